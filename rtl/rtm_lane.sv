@@ -231,13 +231,10 @@ module rtm_lane #(
     assign way_count[w] = base_word[32*w+14:32*w] & {15{!cm_clear}};
     assign way_hit[w]   = way_row[w] == cm_row && way_count[w] != 15'd0;
 
-    // Increment with saturation
-    logic [15:0] sum;
-    assign sum              = {1'b0, way_count[w]} + 16'd1;
-    assign way_increment[w] = sum[14:0] | {15{sum[15]}};
-
-    // Crossing: count + 1 >= threshold
-    assign way_crossing[w] = threshold_zero || way_count[w] >= threshold_less;
+    // Cross when count + 1 >= threshold. A count at threshold - 1 or above
+    // always takes the crossing path, so the increment needs no saturation.
+    assign way_crossing[w]  = threshold_zero || way_count[w] >= threshold_less;
+    assign way_increment[w] = way_count[w] + 15'd1;
   end
 
   // Compare every pair of counts
