@@ -1,0 +1,216 @@
+// Power token client
+
+module rtm_token_client (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [11:0] refresh_time,
+  input  logic [3:0]  want,
+  output logic [3:0]  request_sent,
+  output logic        tok_req,
+  input  logic        tok_grant,
+  output logic [3:0]  grant,
+  input  logic [3:0]  accepted,
+  output logic        tok_release,
+  output logic        idle
+);
+
+  // Tokens requested, granted, sent or held; no request beyond this
+  localparam int TOKEN_LIMIT = 32;
+
+  // Hold FIFO: one entry per cycle with accepts, at most one per token
+  localparam int HOLD_DEPTH = 32;
+
+  logic [5:0]  tokens;
+  logic [5:0]  tokens_next;
+  logic        room;
+
+  // Request order
+  logic [1:0]  order_port [4];
+  logic [1:0]  order_write;
+  logic [1:0]  order_read;
+  logic [2:0]  order_count;
+  logic        order_push;
+  logic        order_pop;
+  logic [1:0]  request_port;
+  logic [1:0]  head_port;
+
+  // Token holds
+  logic [12:0] now;
+  logic [12:0] threshold;
+  logic [12:0] hold_time  [HOLD_DEPTH];
+  logic [2:0]  hold_count [HOLD_DEPTH];
+  logic [4:0]  hold_write;
+  logic [4:0]  hold_read;
+  logic [5:0]  hold_used;
+  logic [1:0]  head_released;
+  logic [12:0] head_time;
+  logic [2:0]  head_count;
+  logic        head_due;
+  logic        hold_push;
+  logic [2:0]  push_count;
+  logic        release_now;
+  logic        head_done;
+
+  // Take one request a cycle, lowest port first
+  assign room = tokens < 6'(TOKEN_LIMIT);
+
+  always_comb begin
+    request_sent = '0;
+    request_port = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (want[p] && room) begin
+        request_sent = 4'b0001 << p;
+        request_port = 2'(p);
+      end
+    end
+  end
+
+  assign order_push = |request_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_req <= 1'b0;
+    end else begin
+      tok_req <= order_push;
+    end
+  end
+
+  // Queue the requesting ports in order
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_port[order_write] <= request_port;
+    end
+  end
+
+  assign order_pop = tok_grant && order_count != 3'd0;
+  assign head_port = order_port[order_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read  <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 2'd1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 2'd1;
+      end
+      if (order_push && !order_pop) begin
+        order_count <= order_count + 3'd1;
+      end else if (order_pop && !order_push) begin
+        order_count <= order_count - 3'd1;
+      end
+    end
+  end
+
+  // Give each grant to the oldest request
+  assign grant = {4{order_pop}} & (4'b0001 << head_port);
+
+  // Count cycles for the hold timestamps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now       <= '0;
+      threshold <= '0;
+    end else begin
+      now       <= now + 13'd1;
+      threshold <= now + 13'd1 - {1'b0, refresh_time};
+    end
+  end
+
+  // Record the accepts of one cycle as one entry
+  assign hold_push  = |accepted;
+  assign push_count = 3'(accepted[0]) + 3'(accepted[1]) + 3'(accepted[2]) + 3'(accepted[3]);
+
+  for (genvar e = 0; e < HOLD_DEPTH; e++) begin : g_hold
+    logic entry_clk;
+
+    rtm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (hold_push && hold_write == 5'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    logic [12:0] entry_time;
+    logic [2:0]  entry_count;
+
+    // Stamp the entry with the cycle in which it becomes visible
+    always_ff @(posedge entry_clk) begin
+      entry_time  <= now + 13'd1;
+      entry_count <= push_count;
+    end
+
+    assign hold_time[e]  = entry_time;
+    assign hold_count[e] = entry_count;
+  end
+
+  // Release the head's tokens one a cycle once the refresh time has passed.
+  // The age is taken modulo 2**13; holds never exceed 4095 plus a few cycles.
+  assign head_time     = hold_time[hold_read];
+  assign head_count    = hold_count[hold_read];
+  assign head_due      = 13'(threshold - head_time) < 13'd4096;
+  assign release_now   = hold_used != 6'd0 && head_due;
+  assign head_done     = 3'(head_released) + 3'd1 == head_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_write    <= '0;
+      hold_read     <= '0;
+      hold_used     <= '0;
+      head_released <= '0;
+    end else begin
+      if (hold_push) begin
+        hold_write <= hold_write + 5'd1;
+      end
+      if (release_now && head_done) begin
+        hold_read     <= hold_read + 5'd1;
+        head_released <= '0;
+      end else if (release_now) begin
+        head_released <= head_released + 2'd1;
+      end
+      if (hold_push && !(release_now && head_done)) begin
+        hold_used <= hold_used + 6'd1;
+      end else if (!hold_push && release_now && head_done) begin
+        hold_used <= hold_used - 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_release <= 1'b0;
+    end else begin
+      tok_release <= release_now;
+    end
+  end
+
+  // Count tokens from request to release
+  always_comb begin
+    tokens_next = tokens;
+    if (order_push && !release_now) begin
+      tokens_next = tokens + 6'd1;
+    end else if (release_now && !order_push) begin
+      tokens_next = tokens - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens <= '0;
+      idle   <= 1'b1;
+    end else begin
+      tokens <= tokens_next;
+      idle   <= tokens_next == 6'd0 && !release_now;
+    end
+  end
+
+  // Check the token accounting
+  assert property (@(posedge clk) disable iff (!rst_n) tok_grant |-> order_count != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) order_push |-> order_count != 3'd4 || order_pop);
+  assert property (@(posedge clk) disable iff (!rst_n) hold_push |-> hold_used != 6'(HOLD_DEPTH) || release_now && head_done);
+  assert property (@(posedge clk) disable iff (!rst_n) tokens <= 6'(TOKEN_LIMIT));
+
+endmodule
