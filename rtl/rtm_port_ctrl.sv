@@ -213,13 +213,13 @@ module rtm_port_ctrl (
   end
 
   // Check the port handshake
-  assert property (@(posedge clk) disable iff (!rst_n) grant |-> requested);
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> credit != 3'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> !outstanding);
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> periodic_valid || target_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> !periodic_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) q_pop |-> q_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> outstanding);
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> requested);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> credit != 3'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> !outstanding);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> periodic_valid || target_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> !periodic_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) q_pop |-> q_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> outstanding);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'd4);
 
 endmodule

@@ -83,7 +83,7 @@ module rtm_ref_timers (
     assign due[c] = pending != 3'd0;
 
     // Check that only due channels are visited
-    assert property (@(posedge clk) disable iff (!rst_n) take |-> pending != 3'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> pending != 3'd0);
   end
 
 endmodule

@@ -344,7 +344,7 @@ module rtm_sched (
   );
 
   // Check that the single-port macro never gets a read and a write together
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_request && write_request));
-  assert property (@(posedge clk) disable iff (!rst_n) visit_read |-> ram_enable && !ram_write);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_request && write_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) visit_read |-> ram_enable && !ram_write);
 
 endmodule

@@ -208,9 +208,9 @@ module rtm_token_client (
   end
 
   // Check the token accounting
-  assert property (@(posedge clk) disable iff (!rst_n) tok_grant |-> order_count != 3'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) order_push |-> order_count != 3'd4 || order_pop);
-  assert property (@(posedge clk) disable iff (!rst_n) hold_push |-> hold_used != 6'(HOLD_DEPTH) || release_now && head_done);
-  assert property (@(posedge clk) disable iff (!rst_n) tokens <= 6'(TOKEN_LIMIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tok_grant |-> order_count != 3'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) order_push |-> order_count != 3'd4 || order_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_push |-> hold_used != 6'(HOLD_DEPTH) || release_now && head_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tokens <= 6'(TOKEN_LIMIT));
 
 endmodule
