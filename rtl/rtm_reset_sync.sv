@@ -1,0 +1,20 @@
+// Reset synchronizer
+
+module rtm_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  output logic rst_n
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  // Both edges pass two flops because the kit's scan flops have no asynchronous reset
+  always_ff @(posedge clk) begin
+    meta_q <= rst_async_n;
+    sync_q <= meta_q;
+  end
+
+  assign rst_n = sync_q;
+
+endmodule
