@@ -13,6 +13,7 @@ module rtm_port_ctrl (
   input  logic [16:0] fill_row,
   input  logic [16:0] fill_row_next,
   output logic        periodic_busy,
+  input  logic [7:0]  channel_due,
   input  logic        q_valid,
   input  logic [2:0]  q_channel,
   input  logic [3:0]  q_bank,
@@ -40,6 +41,7 @@ module rtm_port_ctrl (
   logic [16:0] periodic_row_next;
   logic        periodic_load;
   logic        periodic_clk;
+  logic        periodic_late;
 
   // Targeted slot: the neighbours of one queue entry
   logic        target_low;
@@ -61,8 +63,13 @@ module rtm_port_ctrl (
   logic        command_load;
   logic        command_clk;
 
+  // Promote a waiting periodic refresh while any channel of the port is due,
+  // because the full slot holds back their visits; otherwise a steady stream
+  // of targeted refreshes would starve periodic refresh
+  assign periodic_late = |channel_due;
+
   // Choose the command: urgent periodic, then targeted, then periodic
-  assign use_target      = target_valid && !(periodic_valid && periodic_urgent);
+  assign use_target      = target_valid && !(periodic_valid && (periodic_urgent || periodic_late));
   assign target_send_row = target_low ? target_row - 17'd1 : target_row + 17'd1;
   assign target_valid    = target_low || target_high;
   assign periodic_busy   = periodic_valid;

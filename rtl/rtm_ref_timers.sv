@@ -34,13 +34,7 @@ module rtm_ref_timers (
 
     // Compare against the interval of the current scale; a shorter interval
     // takes effect at once, so a channel that heats up mid-period expires early
-    always_comb begin
-      case (channel_scale)
-        2'd1:    limit = limit_two;
-        2'd2:    limit = limit_four;
-        default: limit = limit_one;
-      endcase
-    end
+    assign limit = channel_scale[1] ? limit_four : channel_scale[0] ? limit_two : limit_one;
 
     assign elapsed_next = elapsed + 16'd1;
     assign expire       = elapsed_next >= limit;

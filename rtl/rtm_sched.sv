@@ -234,12 +234,19 @@ module rtm_sched (
     end
   end
 
+  // Compare the channel's demand while the macro reads
+  assign demand = dmd_level[4*visit_channel +: 4];
+
+  always_ff @(posedge clk) begin
+    if (visit_read) begin
+      demand_high <= demand >= demand_level;
+    end
+  end
+
   // Decide the visit from the word read: {credit, row pointer} per bank
   assign state_half  = visit_bank[0] ? ram_read_data[52:32] : ram_read_data[20:0];
   assign credit      = state_half[20:17];
   assign row_pointer = state_half[16:0];
-  assign demand      = dmd_level[4*visit_channel +: 4];
-  assign demand_high = demand >= demand_level;
   assign postpone    = demand_high && credit < credit_limit;
   assign urgent      = demand_high && !postpone;
   assign payback     = !demand_high && credit != 4'd0;
@@ -309,6 +316,7 @@ module rtm_sched (
       .fill_row      (row_pointer),
       .fill_row_next (first_sum[16:0]),
       .periodic_busy (periodic_busy[p]),
+      .channel_due   (due[8*p+7:8*p]),
       .q_valid       (q_valid[p]),
       .q_channel     (q_channel[3*p+2:3*p]),
       .q_bank        (q_bank[4*p+3:4*p]),
