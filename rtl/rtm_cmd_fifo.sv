@@ -14,89 +14,102 @@ module rtm_cmd_fifo #(
   output logic             empty
 );
 
-  logic [3:0]       valid_q;
+  logic             head_valid_q;
   logic [WIDTH-1:0] head_q;
   logic [WIDTH-1:0] tail_q [3];
-  logic [WIDTH-1:0] entry_q [5];
+  logic [1:0]       read_q;
+  logic [1:0]       write_q;
+  logic [1:0]       count_q;
   logic             accept_q;
+
   logic             pop;
-  logic [4:0]       valid_ext;
-  logic [3:0]       hold_valid;
-  logic [3:0]       shift_valid;
-  logic [WIDTH-1:0] hold_entry [4];
-  logic [WIDTH-1:0] shift_entry [4];
+  logic             tail_empty;
+  logic             tail_full;
+  logic             to_tail;
+  logic [1:0]       read_next;
+  logic [1:0]       write_next;
+  logic [WIDTH-1:0] tail_head;
+  logic [WIDTH-1:0] stay_entry;
+  logic [WIDTH-1:0] leave_entry;
+  logic             stay_valid;
+  logic             leave_valid;
+  logic [1:0]       stay_count;
+  logic [1:0]       leave_count;
+  logic [1:0]       stay_write;
+  logic [1:0]       leave_write;
+  logic [1:0]       leave_read;
 
-  assign valid_ext = {1'b0, valid_q};
+  assign tail_empty = count_q == 2'd0;
+  assign tail_full  = count_q == 2'd3;
+  assign to_tail    = push & head_valid_q;
+  assign read_next  = (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
+  assign write_next = (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
+  assign tail_head  = (read_q == 2'd0) ? tail_q[0] : (read_q == 2'd1) ? tail_q[1] : tail_q[2];
 
-  // View the entries as one array, with the incoming entry past the end
+  // Prepare the next state for a cycle without a pop, with the reset folded in
   always_comb begin
-    entry_q[0] = head_q;
-    for (int i = 1; i < 4; i++) begin
-      entry_q[i] = tail_q[i-1];
-    end
-    entry_q[4] = push_entry;
-  end
-
-  // Prepare both next states before ready arrives, so ready only selects
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (i == 0) begin
-        hold_valid[i] = valid_q[i] | push;
-      end else begin
-        hold_valid[i] = valid_q[i] | (push & valid_q[i-1]);
-      end
-      shift_valid[i] = valid_ext[i+1] | (push & valid_q[i]);
-      if (push && !valid_q[i] && (i == 0 || valid_q[i-1])) begin
-        hold_entry[i] = push_entry;
-      end else begin
-        hold_entry[i] = entry_q[i];
-      end
-      if (valid_ext[i+1]) begin
-        shift_entry[i] = entry_q[i+1];
-      end else if (push && !valid_ext[i+1] && valid_q[i]) begin
-        shift_entry[i] = push_entry;
-      end else begin
-        shift_entry[i] = entry_q[i];
-      end
+    if (!rst_n) begin
+      stay_entry = '0;
+      stay_valid = 1'b0;
+      stay_count = 2'd0;
+      stay_write = 2'd0;
+    end else begin
+      stay_entry = (head_valid_q || !push) ? head_q : push_entry;
+      stay_valid = head_valid_q | push;
+      stay_count = count_q + 2'(to_tail);
+      stay_write = to_tail ? write_next : write_q;
     end
   end
 
-  // Pop straight from the pin
-  assign pop = valid_q[0] & ready;
+  // Prepare the next state for a cycle with a pop
+  always_comb begin
+    leave_entry = tail_empty ? push_entry : tail_head;
+    leave_valid = ~tail_empty | push;
+    leave_read  = tail_empty ? read_q : read_next;
+    if (tail_empty) begin
+      leave_count = 2'd0;
+      leave_write = write_q;
+    end else begin
+      leave_count = count_q - 2'd1 + 2'(to_tail);
+      leave_write = to_tail ? write_next : write_q;
+    end
+  end
 
-  // Update the valid bits and the accept pulse
+  // Let ready select between the two, straight from the pin
+  assign pop = ready & head_valid_q & rst_n;
+
+  always_ff @(posedge clk) begin
+    head_q       <= pop ? leave_entry : stay_entry;
+    head_valid_q <= pop ? leave_valid : stay_valid;
+    count_q      <= pop ? leave_count : stay_count;
+    write_q      <= pop ? leave_write : stay_write;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q  <= '0;
+      read_q   <= 2'd0;
       accept_q <= 1'b0;
     end else begin
-      valid_q  <= pop ? shift_valid : hold_valid;
+      read_q   <= pop ? leave_read : read_q;
       accept_q <= pop;
     end
   end
 
-  // Keep the head register at a known value for the output pins
+  // Write behind the head into the slot after the last entry; a pop that empties the head takes the entry instead
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_q <= '0;
-    end else begin
-      head_q <= pop ? shift_entry[0] : hold_entry[0];
+    for (int i = 0; i < 3; i++) begin
+      if (to_tail && write_q == 2'(i)) begin
+        tail_q[i] <= push_entry;
+      end
     end
   end
 
-  // Load the other entries
-  always_ff @(posedge clk) begin
-    for (int i = 1; i < 4; i++) begin
-      tail_q[i-1] <= pop ? shift_entry[i] : hold_entry[i];
-    end
-  end
-
-  assign head_valid = valid_q[0];
+  assign head_valid = head_valid_q;
   assign head_entry = head_q;
   assign accept     = accept_q;
-  assign empty      = ~valid_q[0];
+  assign empty      = ~head_valid_q;
 
   // Check that credit flow keeps the FIFO from overflowing
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && valid_q[3] && !pop));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && head_valid_q && tail_full && !pop));
 
 endmodule

@@ -211,20 +211,25 @@ module rtm_ring_station #(
   end
 
   // Hold a command write until it is sent
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_q <= 1'b0;
-    end else if (command_write) begin
-      command_q <= 1'b1;
-    end else if (start_command) begin
-      command_q <= 1'b0;
+  if (COMMAND != 0) begin : g_command
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        command_q <= 1'b0;
+      end else if (command_write) begin
+        command_q <= 1'b1;
+      end else if (start_command) begin
+        command_q <= 1'b0;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (command_write) begin
-      command_data_q <= write_value;
+    always_ff @(posedge clk) begin
+      if (command_write) begin
+        command_data_q <= write_value;
+      end
     end
+  end else begin : g_no_command
+    assign command_q      = 1'b0;
+    assign command_data_q = 16'd0;
   end
 
   // Send to the core side with a four-phase handshake

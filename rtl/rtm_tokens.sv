@@ -95,7 +95,7 @@ module rtm_tokens #(
   // Grant round-robin from the pointer while tokens last
   always_comb begin
     for (int j = 0; j < PARTS; j++) begin
-      rotated[j] = requesting[(j + int'(pointer_q)) % PARTS];
+      rotated[j] = requesting[PW'(j) + pointer_q];
     end
     rank          = '0;
     first_denied  = '0;
@@ -110,7 +110,7 @@ module rtm_tokens #(
       rank = rank + (PW+1)'(rotated[j]);
     end
     for (int p = 0; p < PARTS; p++) begin
-      grant_next[p] = rotated_grant[(p + PARTS - int'(pointer_q)) % PARTS];
+      grant_next[p] = rotated_grant[PW'(p) - pointer_q];
     end
   end
 
