@@ -1,0 +1,157 @@
+=========================
+Mandovi-RTM Design Review
+=========================
+
+The table lists every fault shown in the plan of the design, each with the
+case that fails, its severity, the fix that followed or the reason for
+leaving it, and the run or check that covers it. Findings R1 to R14 concern
+the first plan, and S1 to S5 the plan after their fixes. A bench run is named
+as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A token request held as a level for the 8 edges of the loop is granted
+       up to eight times, so seven tokens sit unused and other partitions
+       starve at a small cap.
+     - Serious
+     - One request pulse per token; the allocator counts pending requests per
+       partition.
+     - ``tokens`` (planned); allocator assertion that a grant goes only to a
+       partition with a request pending
+   * - R2
+     - The token hold started when the band took the command, so with
+       ``ref_ready`` low for 1,000 cycles the token came back while the
+       command still waited, and up to 64 refreshes beyond the cap could run.
+     - Serious
+     - The band returns ``ref_accept`` at the pin handshake and the hold
+       starts there.
+     - ``stalls`` (planned): no window of ``REFRESH_TIME`` cycles holds more
+       taken commands than ``TOKEN_CAP``
+   * - R3
+     - Two-entry skid buffers lose commands: four registers lie between the
+       band and the scheduler, so three commands reach a full buffer when
+       ``ref_ready`` falls at one command a cycle.
+     - Serious
+     - Four-entry FIFO per port under credit flow, credits returned by
+       ``ref_accept``.
+     - ``stalls`` (planned); FIFO overflow assertion
+   * - R4
+     - Two rows crossing one cycle apart with one queue slot left both lose
+       their counts, and the second is then dropped at a full queue with a
+       count of 0.
+     - Serious
+     - The compute stage reserves a slot, counting the insert in flight, and
+       lowers a count only with a reservation.
+     - ``queue`` (planned); lane assertion that a reservation always finds a
+       slot
+   * - R5
+     - Activations of one bank 3 cycles apart: the second reads at the edge
+       of the first's write, and no register held the first's result.
+     - Serious
+     - ``wr_q`` holds the written word; ``rd_q`` forwards from ``upd_q``
+       then ``wr_q``; the macro models return X on a same-edge read and
+       write.
+     - ``bypass`` (planned); ``workload``
+   * - R6
+     - Power-down did not stop the schedulers: commands kept coming, sat in
+       band buffers when the clamps engaged, and late releases reached a
+       cleared allocator.
+     - Serious
+     - ``cfg_stop``, ``stat_idle``, empty FIFOs before isolation, a drain
+       time-out with an error bit, counts held at zero while isolated.
+     - ``power_cycle`` and ``power_timeout`` (planned)
+   * - R7
+     - A 1 shifted through the sequencer's registers clamps every
+       ``scan_out`` and toggles ``reg_rm_on`` during scan.
+     - Serious
+     - Gates after those registers hold ``iso_rm`` at 0 and ``reg_rm_on`` at
+       1 under ``test_mode``; ``shift`` sets ``test_mode`` by case analysis.
+     - Scan shift simulation (planned)
+   * - R8
+     - After a power cycle or core reset the map came back cold, so a hot
+       channel refreshed at a quarter of its rate until its sensors reported.
+     - Serious
+     - The sweep writes ``8'hFF``, the hottest code.
+     - ``thermal`` (planned)
+   * - R9
+     - A plain clock trunk from the middle puts the port registers under the
+       middle and end partitions about 100 ps apart, against 45 ps.
+     - Serious
+     - Balanced ``clk_core`` tree with equal delay to every partition and
+       band tap.
+     - Sign-off clock check; flat timing (planned)
+   * - R10
+     - Top rows over the whole strip are filled to about 17%, and a partition
+       sized at 63% on its trial netlist lands at 74 to 82% after placement.
+     - Serious
+     - Partition outline for 63% after placement (1.3 times the trial area);
+       top rows only in bands and ends.
+     - Floorplan check in CI
+   * - R11
+     - A ``temp_`` write and a scheduler read of one word at one edge return
+       X, which reaches a channel timer and ``ref_valid``.
+     - Serious
+     - The written code is forwarded into the read data.
+     - ``thermal`` (planned)
+   * - R12
+     - The kit's macro models are single-port and OR their writes.
+     - Minor
+     - The project's own models behind the wrappers.
+     - Every simulation uses them
+   * - R13
+     - The cell ceilings (twice each estimate) would pass a design far above
+       its planned size.
+     - Minor
+     - Left as it is: counts are estimates, and ``MITQ_DEPTH`` is set against
+       the 39,000-cell estimate and recorded.
+     - None
+   * - R14
+     - ``VDD_AO`` is held to the top's 2.0% although it has no partition
+       share.
+     - Minor
+     - Left as it is: the limit is one figure per level, and the margin sits
+       on the rail with the fewest bumps.
+     - Own IR sum check of ``VDD_RM`` (planned)
+   * - S1
+     - Clearing a count to 0 at a crossing lets an untracked row that had
+       reached the old lowest count enter with a count of 1, so it can stay
+       under the threshold for a second full threshold of activations.
+     - Serious
+     - The count is set to the lowest count of the other three ways.
+     - ``workload`` and ``queue`` (planned), against the model
+   * - S2
+     - Row pointers and credits restart at 0 after a power cycle or core
+       reset, so rows that the interrupted round had not reached could wait
+       up to two rounds if the stack left self-refresh at once.
+     - Serious
+     - Live only after ``SRF_HOLD`` (one refresh window); the stack stays in
+       self-refresh until live.
+     - ``power_cycle`` and ``reset_core`` (planned)
+   * - S3
+     - A targeted refresh carried the hammered row itself, so its neighbours
+       were never refreshed.
+     - Serious
+     - Two commands, rows ``r-1`` and ``r+1``, each with its own token; one
+       at the first and last row.
+     - ``queue`` (planned); ``workload``
+   * - S4
+     - With one grant per cycle die-wide, eight partitions asking together
+       wait up to 7 more cycles, 14 edges against the limit of 8.
+     - Serious
+     - Each cycle grants one token to every partition asking while tokens
+       last; round robin only when fewer are free.
+     - ``tokens`` (planned); top assertion of the 8-edge limit
+   * - S5
+     - A port stalled by ``ref_ready`` kept requesting, so 32 stalled ports
+       could hold four tokens each, more than the cap of 64.
+     - Serious
+     - At most one token-holding command not yet taken per port.
+     - ``stalls`` (planned)

@@ -1,0 +1,1069 @@
+======================
+Mandovi-RTM Interface
+======================
+
+This document gives what can be seen at the ports of ``rtm_top`` and
+``rtm_part``: every port, every register, the frame of the register ring, the
+protocols cycle by cycle, and the outcome wherever two requests meet on one
+address or resource. The testbench and the reference model are written from
+it. How the design works inside is described in *Mandovi-RTM Specification*.
+
+Conventions
+===========
+
+Every port is sampled or driven at the rising edge of its clock. Cycle ``n``
+is the clock period that ends with edge ``n+1``. A register loaded at edge
+``n`` shows its new value during cycle ``n``. When a latency is given as
+"``k`` edges", an input valid at the pins in cycle 0 is taken by a register at
+edge 1 and reaches the named register at edge ``k``.
+
+Per-lane fields are packed by global lane ``g`` (0 to 31), lowest lane in the
+lowest bits: ``act_channel[3g+2:3g]``, ``act_bank[4g+3:4g]``,
+``act_row[17g+16:17g]``, and the same for ``ref_``. ``dmd_level[4c+3:4c]`` is
+the level of global channel ``c`` (0 to 255). Lane ``g`` carries channels
+``8g`` to ``8g+7``, and the channel field of a lane is the channel within the
+lane (0 to 7). Partition ``p`` owns global lanes ``2p``, ``2p+1``, ``16+2p``
+and ``17+2p`` as its local lanes 0 to 3. In a partition, local channel
+``c = 8l + k`` is channel ``k`` of local lane ``l``.
+
+The budget of a port is the external delay allowed on it, counted from the
+mean clock arrival at the registers: an input arrives at most that long after
+the clock edge, and an output must be valid that long before the next edge.
+The minimum external delay is 0 on every port.
+
+Ports of rtm_top
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 10 45 16
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+     - Budget
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock
+     - 909 ps period
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - Ring clock, asynchronous to ``clk_core``
+     - 4 ns period
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+     - Low at least 16 ``clk_core`` cycles
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+     - Low at least 8 ``clk_ring`` cycles
+   * - ``act_valid``
+     - in
+     - 32
+     - ``clk_core``
+     - Lane ``g`` issues an activation this cycle
+     - In 400 ps
+   * - ``act_channel``
+     - in
+     - 96
+     - ``clk_core``
+     - Channel within the lane
+     - In 400 ps
+   * - ``act_bank``
+     - in
+     - 128
+     - ``clk_core``
+     - Bank
+     - In 400 ps
+   * - ``act_row``
+     - in
+     - 544
+     - ``clk_core``
+     - Row
+     - In 400 ps
+   * - ``dmd_level``
+     - in
+     - 1024
+     - ``clk_core``
+     - Demand level of each channel, 0 (idle) to 15
+     - In 360 ps
+   * - ``ref_valid``
+     - out
+     - 32
+     - ``clk_core``
+     - Lane ``g`` offers a refresh command; held until taken
+     - Out 450 ps
+   * - ``ref_kind``
+     - out
+     - 32
+     - ``clk_core``
+     - 0 periodic, 1 targeted
+     - Out 450 ps
+   * - ``ref_channel``
+     - out
+     - 96
+     - ``clk_core``
+     - Channel within the lane
+     - Out 450 ps
+   * - ``ref_bank``
+     - out
+     - 128
+     - ``clk_core``
+     - Bank
+     - Out 450 ps
+   * - ``ref_row``
+     - out
+     - 544
+     - ``clk_core``
+     - Periodic: first row of the group. Targeted: the row to refresh
+     - Out 450 ps
+   * - ``ref_ready``
+     - in
+     - 32
+     - ``clk_core``
+     - The controller of lane ``g`` takes the command offered
+     - In 400 ps
+   * - ``sens_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - A temperature reading is present
+     - In 480 ps
+   * - ``sens_die``
+     - in
+     - 3
+     - ``clk_core``
+     - Die 0 to 7 of the stack
+     - In 480 ps
+   * - ``sens_channel``
+     - in
+     - 8
+     - ``clk_core``
+     - Global channel 0 to 255
+     - In 480 ps
+   * - ``sens_code``
+     - in
+     - 8
+     - ``clk_core``
+     - Temperature code, higher is hotter
+     - In 480 ps
+   * - ``reg_rm_on``
+     - out
+     - 1
+     - async
+     - Request for ``VDD_RM`` to the package regulator
+     - Register output
+   * - ``reg_rm_good``
+     - in
+     - 1
+     - async
+     - ``VDD_RM`` is in regulation
+     - Two-flop synchronizer
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``clk_ring``
+     - A frame byte is present
+     - In 1.6 ns
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``clk_ring``
+     - Frame byte
+     - In 1.6 ns
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``clk_ring``
+     - A frame byte leaves the ring
+     - Out 1.6 ns
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``clk_ring``
+     - Frame byte
+     - Out 1.6 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - Scan shift enable
+     - Shift mode only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test mode, 0 in use
+     - Static
+   * - ``scan_in``
+     - in
+     - 9
+     - shift
+     - Chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ring``
+     - Shift mode only
+   * - ``scan_out``
+     - out
+     - 9
+     - shift
+     - Chain outputs (0 in the RTL, stitched by the flow)
+     - Shift mode only
+
+Ports of rtm_part
+=================
+
+Every input is registered at the partition's edge and every output comes
+from a register. Each side of the boundary has half the period: every data
+port has a budget of 454.5 ps outside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 55
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the power sequencer
+   * - ``test_mode``
+     - in
+     - 1
+     - Opens every clock gate (``SE``)
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs, west edge
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs, east edge (0 in the RTL)
+   * - ``act_valid``
+     - in
+     - 4
+     - Activation of local lane ``l``
+   * - ``act_channel``
+     - in
+     - 12
+     - 3 bits per lane, channel within the lane
+   * - ``act_bank``
+     - in
+     - 16
+     - 4 bits per lane
+   * - ``act_row``
+     - in
+     - 68
+     - 17 bits per lane
+   * - ``dmd_level``
+     - in
+     - 128
+     - 4 bits per local channel, ``[4c+3:4c]``
+   * - ``ref_valid``
+     - out
+     - 4
+     - One-cycle pulse per command on port ``l``
+   * - ``ref_kind``
+     - out
+     - 4
+     - 0 periodic, 1 targeted
+   * - ``ref_channel``
+     - out
+     - 12
+     - 3 bits per port
+   * - ``ref_bank``
+     - out
+     - 16
+     - 4 bits per port
+   * - ``ref_row``
+     - out
+     - 68
+     - 17 bits per port
+   * - ``ref_accept``
+     - in
+     - 4
+     - One-cycle pulse: that port's command left the band FIFO at the pins
+   * - ``tok_req``
+     - out
+     - 1
+     - One-cycle pulse per token wanted
+   * - ``tok_grant``
+     - in
+     - 1
+     - One-cycle pulse per token given
+   * - ``tok_release``
+     - out
+     - 1
+     - One-cycle pulse per token returned
+   * - ``temp_valid``
+     - in
+     - 1
+     - Thermal map write
+   * - ``temp_channel``
+     - in
+     - 5
+     - Local channel 0 to 31
+   * - ``temp_die``
+     - in
+     - 3
+     - Die 0 to 7
+   * - ``temp_code``
+     - in
+     - 8
+     - Temperature code
+   * - ``cfg_valid``
+     - in
+     - 1
+     - Configuration write strobe
+   * - ``cfg_addr``
+     - in
+     - 3
+     - Register 0 to 7
+   * - ``cfg_data``
+     - in
+     - 16
+     - Value, low bits used
+   * - ``cfg_stop``
+     - in
+     - 1
+     - Level: start no command and request no token
+   * - ``stat_idle``
+     - out
+     - 1
+     - No token requested, granted, held or being released, and no command
+       sent and not accepted
+   * - ``stat_ready``
+     - out
+     - 1
+     - Initialisation sweeps done
+   * - ``stat_refuse``
+     - out
+     - 4
+     - One-cycle pulse per lane: a row crossed the threshold and found no
+       queue slot
+
+Registers
+=========
+
+Partition configuration
+-----------------------
+
+The partition holds eight configuration registers, written over ``cfg_``.
+The ring copy in the partition's station is the source of every value, and
+the power sequencer replays it after every partition reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 8 10 60
+
+   * - Addr
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - ``THRESHOLD``
+     - 14:0
+     - 4096
+     - A row whose count reaches this value crosses. 0 makes every
+       activation cross.
+   * - 1
+     - ``REF_INTERVAL``
+     - 15:0
+     - 2048
+     - Cycles between two visits of one channel at scale 1. At scale 2 and 4
+       the interval is ``REF_INTERVAL >> 1`` and ``REF_INTERVAL >> 2``.
+   * - 2
+     - ``DEMAND_LEVEL``
+     - 3:0
+     - 12
+     - A visit postpones while the channel's demand is at or above this level
+   * - 3
+     - ``CREDIT_LIMIT``
+     - 3:0
+     - 8
+     - Most postponed refreshes per bank
+   * - 4
+     - ``REFRESH_TIME``
+     - 11:0
+     - 200
+     - Cycles a token is held after its command's ``ref_accept``
+   * - 5
+     - ``TEMP_WARM``
+     - 7:0
+     - ``8'h60``
+     - A hottest die code at or above this gives scale 2
+   * - 6
+     - ``TEMP_HOT``
+     - 7:0
+     - ``8'hA0``
+     - A hottest die code at or above this gives scale 4
+   * - 7
+     - ``ROW_STEP``
+     - 3:0
+     - 4
+     - A periodic refresh covers ``2**ROW_STEP`` rows
+
+Bits above those listed are ignored on a write. ``TEMP_HOT`` wins over
+``TEMP_WARM`` when both are met.
+
+Ring stations
+-------------
+
+Each station holds 16-bit registers. A read of an address that the station
+does not list returns 0, and a write to it, or to a read-only register, has
+no effect. Counts saturate at ``16'hFFFF`` and are cleared only by a core
+reset. Read-only values are snapshots taken from ``clk_core`` and are at most
+16 ``clk_ring`` cycles old when the frame's byte 2 passes the station.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 16 8 12 48
+
+   * - Station
+     - Addr
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0 to 7
+     - 0 to 7
+     - Partition configuration
+     - RW
+     - As above
+     - Ring copy of partition ``p``'s register at the same address
+   * - 0 to 7
+     - 8
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Activations of partition ``p``'s lanes dropped while it was not live
+   * - 0 to 7
+     - 9
+     - ``REFUSE_COUNT``
+     - RO
+     - 0
+     - ``stat_refuse`` pulses of partition ``p``, all lanes
+   * - 8
+     - 0
+     - ``TOKEN_CAP``
+     - RW
+     - 64
+     - Most tokens held die-wide; bits 7:0 used
+   * - 8
+     - 1
+     - ``TOKENS_HELD``
+     - RO
+     - 0
+     - Tokens held die-wide, in bits 7:0
+   * - 9
+     - 0
+     - ``SENS_MAX``
+     - RW
+     - ``8'hFE``
+     - A reading whose code is above this is discarded; bits 7:0 used
+   * - 9
+     - 1
+     - ``DISCARD_COUNT``
+     - RO
+     - 0
+     - Readings discarded
+   * - 10
+     - 0
+     - ``SEQ_CMD``
+     - WO
+     - 0
+     - Write 1 to power down, 2 to power up; other values are ignored.
+       Reads 0.
+   * - 10
+     - 1
+     - ``DRAIN_TIMEOUT``
+     - RW
+     - 4096
+     - Cycles that a power-down waits for the partitions to drain
+   * - 10
+     - 2
+     - ``RESET_CYCLES``
+     - RW
+     - 16
+     - Cycles the partition reset is held after the rail is good
+   * - 10
+     - 3
+     - ``SRF_HOLD``
+     - RW
+     - 34375
+     - Wait before live, in units of 1024 cycles (32 ms)
+   * - 10
+     - 4
+     - ``SEQ_STATUS``
+     - RO
+     - See below
+     - Power sequencer status
+
+``SEQ_STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - state
+     - Sequencer state, coded as in the table below
+   * - 4
+     - live
+     - Activations are tracked and the stack may leave self-refresh
+   * - 5
+     - error
+     - A power-down timed out or the rail was lost; cleared by the next
+       ``SEQ_CMD`` write of 1 or 2
+   * - 6
+     - rail on
+     - ``reg_rm_on`` as requested by the sequencer (before the test-mode
+       gate)
+   * - 7
+     - rail good
+     - ``reg_rm_good`` after its synchronizer
+   * - 15:8
+     -
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - ``OFF``
+     - Rail off, clamps on, partitions in reset
+   * - 1
+     - ``BOOT``
+     - After a core reset: every station sends its registers to the core
+   * - 2
+     - ``BOOT_END``
+     - Waits for the stations' acknowledges to fall
+   * - 3
+     - ``RAIL_UP``
+     - ``reg_rm_on`` high, waits for ``reg_rm_good``
+   * - 4
+     - ``RESET_HOLD``
+     - Partition reset held for ``RESET_CYCLES``
+   * - 5
+     - ``UNCLAMP``
+     - Clamps released, reset still held, 8 cycles
+   * - 6
+     - ``INIT``
+     - Reset released, waits for every ``stat_ready``
+   * - 7
+     - ``RELOAD``
+     - Every station sends its registers
+   * - 8
+     - ``RELOAD_END``
+     - Waits for the stations' acknowledges to fall
+   * - 9
+     - ``SRF_WAIT``
+     - Waits ``SRF_HOLD`` x 1024 cycles
+   * - 10
+     - ``LIVE``
+     - Tracking and refresh running
+   * - 11
+     - ``DRAIN``
+     - Power-down: waits for every partition to drain
+   * - 12
+     - ``ISOLATE``
+     - Clamps on, 8 cycles
+   * - 13
+     - ``PART_RESET``
+     - Partition reset asserted, 8 cycles
+   * - 14
+     - ``RAIL_DOWN``
+     - ``reg_rm_on`` low, waits for ``reg_rm_good`` to fall
+
+Register ring
+=============
+
+Frame
+-----
+
+A frame is four bytes on four consecutive ``clk_ring`` cycles with
+``ring_in_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Byte
+     - Bits
+     - Content
+   * - 0
+     - ``[7:6]`` op, ``[5:0]`` station
+     - op 1 writes, op 2 reads, op 0 and 3 pass every station untouched
+   * - 1
+     - ``[3:0]`` register address
+     - ``[7:4]`` are ignored
+   * - 2
+     - data ``[15:8]``
+     - Replaced by the register's value on a read
+   * - 3
+     - data ``[7:0]``
+     - Replaced by the register's value on a read
+
+Byte positions are counted from the first valid byte after ``ring_in_valid``
+was low, or after reset. While ``ring_in_valid`` stays high, every fourth
+byte starts a new frame, so frames may follow each other without a gap. A
+cycle with ``ring_in_valid`` low ends any frame in progress.
+
+Each byte leaves at ``ring_out`` 15 ``clk_ring`` cycles after it entered at
+``ring_in``, with ``ring_out_valid`` following ``ring_in_valid``. The station
+addressed by byte 0 acts on the frame as it passes. A write takes effect in
+the ring copy when byte 3 passes, and a frame cut short before byte 3 writes
+nothing. A read replaces bytes 2 and 3 with the register's value as it was
+when byte 2 passed. A frame for a station number above 10 passes unchanged.
+
+Transfer to the core
+--------------------
+
+A write to a configuration register (stations 0 to 10) marks it dirty. Each
+station sends its dirty registers to the core side one at a time, lowest
+address first, with a ``SEQ_CMD`` write ahead of them. A transfer is taken in
+the core within 16 ``clk_ring`` cycles, and the next one can follow it. A
+write therefore takes effect in the core within 16 x (``k`` + 1)
+``clk_ring`` cycles after its byte 3 leaves at ``ring_out``, where ``k`` is
+the number of registers that the station still has to send at that time.
+
+Protocols
+=========
+
+Activations
+-----------
+
+An activation is a single cycle with ``act_valid[g]`` high; there is no
+back-pressure, and each lane can take one every cycle. The band registers it
+at edge 1 and the partition at edge 2. While the partition is not live the
+band drops it instead and adds it to ``DROP_COUNT``. The row reaches the
+mitigation queue at edge 6 if it crosses the threshold.
+
+Demand levels
+-------------
+
+``dmd_level`` is sampled, not handshaken. A visit compares the level of its
+channel once. The controller must hold a level for at least 4 cycles before
+a visit is expected to see it.
+
+Scheduling
+----------
+
+What a visit does is given in *Mandovi-RTM Specification*, section
+Scheduler. The rules for when it happens are these:
+
+* Every channel timer starts at zero when the partition leaves reset, with
+  scale 4, so all 32 channels of a partition first expire together,
+  ``REF_INTERVAL >> 2`` cycles later.
+* A timer expires every ``T_v = REF_INTERVAL >> s`` cycles. At each expiry it
+  reloads, and the scale ``s`` for the next interval is chosen from the
+  channel's eight codes in the thermal map at that time.
+* A timer counts the expiries that have not yet been visited, up to 7. An
+  expiry that finds 7 waiting is lost.
+* A channel with a waiting expiry is visited when its port has no periodic
+  refresh waiting to be sent and ``cfg_stop`` is low. A partition starts at
+  most one visit every three cycles. When several channels qualify, the
+  first one after the channel visited last, in channel order, goes first.
+  A visit takes one waiting expiry and steps the channel's bank pointer
+  (0 to 15, then 0).
+* A visit compares the demand level that its channel had at the pins three
+  cycles before the visit's decision, and reads the bank's credit and
+  pointer from the refresh-state macro.
+
+A port sends at most one command per grant, and chooses it when the grant
+arrives: an urgent periodic refresh first, then a targeted refresh, then any
+other periodic refresh. The port pops its lane's queue as soon as its
+targeted slot is empty and ``cfg_stop`` is low, and sends the command for row
+``r-1`` before the one for row ``r+1``. A visit that issues two periodic
+refreshes sends the one at the pointer first.
+
+Refresh commands at the pins
+----------------------------
+
+Each lane's port is a valid/ready interface. ``ref_valid[g]`` rises with a
+command and stays high, with the fields unchanged, until ``ref_ready[g]`` is
+high at a clock edge. That edge completes the transfer. If another command is
+waiting in the FIFO, it is offered in the next cycle; otherwise
+``ref_valid[g]`` falls. ``ref_ready`` may be high without ``ref_valid`` and
+has no effect then.
+
+A periodic command (``ref_kind`` 0) asks the controller to refresh
+``2**ROW_STEP`` rows of the bank starting at ``ref_row``. A targeted command
+(``ref_kind`` 1) asks it to refresh row ``ref_row`` of the bank.
+
+Commands on one port come in the order the scheduler sends them. A port has
+at most one command that holds a token and has not been taken, so at most
+one command waits at the pins of a lane at a time. Consecutive commands on
+one port are at least 13 cycles apart at the pins when ``ref_ready`` is high,
+because each needs its own token.
+
+Commands across the partition boundary
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 0
+     - ``tok_grant`` is high in the partition's input register; the port
+       that asked first sends its command
+   * - 1
+     - ``ref_valid`` pulse and fields in the partition's output registers
+   * - 2
+     - Band register after the clamp
+   * - 3
+     - FIFO head: ``ref_valid`` at the pins, if the FIFO was empty
+   * - ``A``
+     - ``ref_valid`` and ``ref_ready`` high at this edge: the FIFO pops and
+       the band's ``ref_accept`` register loads
+   * - ``A+1``
+     - ``ref_accept`` in the partition's input register; the token hold
+       starts and the port may request its next token in this cycle
+
+The partition keeps four FIFO credits per port and spends one per command,
+and ``ref_accept`` returns it.
+
+Tokens
+------
+
+A partition sends one ``tok_req`` pulse per token it wants, at most one per
+cycle, and gets one ``tok_grant`` pulse per token given. It returns each
+token with one ``tok_release`` pulse. Within a partition, grants go to the
+ports in the order of their requests, and ports asking in the same cycle are
+taken lowest first, one per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - 0
+     - Partition request register (``tok_req``)
+   * - 1
+     - Band register after the clamp
+   * - 2
+     - Wire stage
+   * - 3
+     - Allocator input register
+   * - 4
+     - Grant register, if a token is free for this partition
+   * - 5
+     - Wire stage
+   * - 6
+     - Band register
+   * - 7
+     - Partition input register (``tok_grant``)
+
+The allocator holds, for each partition, a pending count (at most 4) and a
+held count, and the die-wide total held. In each cycle it grants at most one
+token to each partition that has a request pending, up to
+``TOKEN_CAP`` minus the total held. When that is fewer than the partitions
+asking, they are served in round-robin order from a pointer, and the first
+partition refused in a cycle becomes the first in line for the next cycle. A
+release reaches the allocator over the same stages as a request and frees
+its token for the grants of the following cycle.
+
+The token of a command is held from its grant until ``REFRESH_TIME`` cycles
+after the partition sees ``ref_accept``. The partition's ``tok_release``
+pulse follows ``REFRESH_TIME`` + 2 cycles after ``ref_accept`` in its input
+register, one release per cycle when several holds end together. The token is
+therefore free in the allocator no earlier than ``REFRESH_TIME`` + 8 cycles
+after the command was taken at the pins. Seen at the pins, no window of
+``REFRESH_TIME`` consecutive cycles holds more taken commands than
+``TOKEN_CAP``.
+
+A partition asks for at most 32 tokens that it has not yet returned. Its
+hold list has 32 entries, one per cycle in which it sees ``ref_accept``, so
+it can never be full when an accept arrives.
+
+Configuration
+-------------
+
+``cfg_valid`` is a one-cycle strobe with ``cfg_addr`` and ``cfg_data``. The
+partition registers the three at its edge and writes the register at the
+next edge, so a value is in use within 4 ``clk_core`` cycles after the
+station's core side presents it. Writes to one register are applied in the
+order they arrive.
+
+``cfg_stop`` is a level. While it is high, the scheduler starts no visit,
+requests no token and pops no queue entry, but a port that already asked for
+a token sends its command when the grant arrives, and every hold runs to its
+end and is released.
+
+Temperature
+-----------
+
+A reading with ``sens_valid`` high and ``sens_code`` at most ``SENS_MAX`` is
+written into the thermal map of the partition that owns ``sens_channel``. A
+reading with a higher code is discarded and counted in ``DISCARD_COUNT``.
+Global channel ``c`` belongs to partition ``c[6:4]`` as local channel
+``{c[7], c[3], c[2:0]}``. The sensors may send a reading every cycle.
+
+A reading at the pins in cycle ``S`` is written into partition ``p``'s map at
+edge ``S + 6 + p/2`` (``p/2`` rounded down). A timer reload at that edge or
+later uses it. Readings that reach a partition while it is in reset or in its
+initialisation sweep are dropped, and the channel's codes stay at ``8'hFF``
+until the next reading.
+
+Status
+------
+
+``stat_idle`` and ``stat_ready`` are levels from registers. ``stat_refuse[l]``
+is a one-cycle pulse at the edge after lane ``l`` made its decision (edge 6 of
+the refused activation). ``stat_ready`` rises after the sweeps of every
+macro, about 260 cycles after ``rst_n`` is released.
+
+Regulator handshake
+-------------------
+
+``reg_rm_on`` and ``reg_rm_good`` are a level handshake. The sequencer raises
+``reg_rm_on`` and waits for ``reg_rm_good`` to rise, and lowers it and waits
+for ``reg_rm_good`` to fall. ``reg_rm_good`` passes a two-flop synchronizer,
+so changes shorter than two ``clk_core`` cycles may be missed.
+
+Resets at the ports
+-------------------
+
+Let ``E`` be the first ``clk_core`` edge at which ``rst_core_n`` is sampled
+high. The top's core logic leaves reset at edge ``E+3`` and takes its first
+inputs at edge ``E+4``: an activation at the pins in the cycle before edge
+``E+4`` is the first one counted in ``DROP_COUNT``. Until the power-up that
+follows is complete the partitions are not live, so every activation is
+dropped and counted.
+
+Let ``E'`` be the first ``clk_core`` edge that samples ``rst_core_n`` low.
+``ref_valid`` is low from edge ``E'+4`` until the partitions send again. A
+command still offered in the cycle before edge ``E'+4`` is removed at that
+edge whether or not ``ref_ready`` is high, so the controller may count it as
+taken or not.
+
+Let ``R`` be the first ``clk_ring`` edge at which ``rst_ring_n`` is sampled
+high. Ring bytes sampled at edge ``R+2`` and later are taken, so a frame whose
+byte 0 is present in the cycle before edge ``R+2`` is the first one that
+counts. ``ring_out_valid`` is low from the second edge after ``rst_ring_n``
+is sampled low until a frame taken after the reset reaches the exit.
+
+Both clocks must run while their reset is asserted.
+
+Power sequence at the ports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Seen at the ports
+   * - Power-down command
+     - ``SEQ_CMD`` written with 1 while live. Activations are dropped and
+       counted from then on. Commands already granted still appear at the
+       ``ref_`` pins; no new command starts.
+   * - Drained
+     - Every partition idle and every band FIFO empty for 32 consecutive
+       cycles, within ``DRAIN_TIMEOUT`` cycles of the start of the drain.
+       Otherwise the power-down is cancelled: the sequencer returns to live,
+       sets the error bit and traffic resumes.
+   * - Isolated
+     - Clamps on for 8 cycles, then the partition reset for 8 cycles
+   * - Rail off
+     - ``reg_rm_on`` falls; the state is ``OFF`` once ``reg_rm_good`` has
+       fallen
+   * - Power-up command
+     - ``SEQ_CMD`` written with 2 while off, or a core reset (which first
+       passes ``BOOT``)
+   * - Rail on
+     - ``reg_rm_on`` rises; the sequence goes on once ``reg_rm_good`` is high
+   * - Partitions start
+     - Reset held ``RESET_CYCLES`` cycles, clamps released 8 cycles before
+       the reset, sweeps, configuration replayed
+   * - Self-refresh hold
+     - ``SRF_HOLD`` x 1024 cycles; the schedulers run, activations are still
+       dropped
+   * - Live
+     - ``SEQ_STATUS`` live bit set; activations are tracked
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two activations of one lane, channel and bank at distance 1 to 5
+       cycles at the pins
+     - The second is counted on the result of the first, exactly as if the
+       first had been written before the second was read. The word comes
+       from the first's ``upd_q`` (distance 1 and 2), its ``wr_q`` (3) or the
+       macro (4 and more). With several earlier activations of the bank in
+       flight, each activation sees all of them.
+   * - A crossing row already valid in the lane's queue
+     - Not inserted. Its way's count is already set to the lowest of the
+       other three ways. No ``stat_refuse`` pulse; the reservation is
+       returned.
+   * - Two crossings in consecutive cycles with one slot free
+     - The first is reserved and queued. The second is refused: its count is
+       set to ``THRESHOLD``, ``stat_refuse`` pulses and ``REFUSE_COUNT``
+       counts it. The second row crosses again on its next activation.
+   * - A crossing while the queue is full, with a pop in the same cycle
+     - Refused. A pop frees its slot only for the next cycle's decision.
+   * - A crossing of a row that is queued, while the queue is full
+     - Refused and counted, because the reservation is decided before the
+       duplicate compare.
+   * - The same row crossing in two consecutive activations
+     - The first is queued; the second is a duplicate of it and is dropped.
+   * - A pop and an insert in one cycle
+     - Both take effect and the occupancy is unchanged. The popped head no
+       longer counts as valid, so an insert equal to it is queued.
+   * - A round clear and an activation of the same bank
+     - The clear bit is set two edges after the visit that wrapped the
+       bank's pointer. An activation at the pins in the cycle after that
+       visit, or later, counts from the cleared state; one that takes the
+       bit at the edge it is set does not, and leaves it for the next.
+       Seen at the pins, every activation of the bank in the 11 cycles
+       before the wrapping periodic command first appears, and every later
+       one, counts from the cleared state.
+   * - ``TOKEN_CAP`` reached
+     - No grant while the total held equals or exceeds ``TOKEN_CAP``.
+       Lowering the cap below the total revokes no token; grants resume once
+       releases bring the total under it. A cap of 0 stops every command.
+   * - More partitions asking than tokens free
+     - Round robin from the pointer; the first partition refused becomes
+       first in line for the next cycle. No partition waits more than 8
+       cycles with a free token in each of them.
+   * - A partition's request or release while it is isolated or in reset
+     - Ignored; its counts stay at zero. A release for a partition that
+       holds no token is ignored.
+   * - A ring write during a reload
+     - The register is marked dirty again and sent after the value in
+       flight. The core ends with the latest ring value of every register.
+   * - Two ring writes to one register
+     - Applied to the ring copy in order; the core may skip the first but
+       ends with the second.
+   * - A ring write to a partition register while the partition is off or
+       in reset
+     - Kept in the ring copy and applied by the replay at the next power-up.
+   * - A sensor write and a scheduler read of one word at one edge
+     - The read returns the new code for the die written and the stored
+       codes of the other seven dies.
+   * - Two readings for one channel and die
+     - Written in order; the later one stays.
+   * - A power-down with commands in flight
+     - Commands that hold a token are sent and taken; their holds end and
+       the tokens are released. Queue entries not yet sent and visits not
+       yet started are discarded. Isolation starts only after 32 drained
+       cycles.
+   * - A power-down that cannot drain (``ref_ready`` held low)
+     - After ``DRAIN_TIMEOUT`` cycles in ``DRAIN`` the power-down is
+       cancelled: live again, ``cfg_stop`` low, error bit set. The waiting
+       command is still offered.
+   * - A ``SEQ_CMD`` write while a sequence runs
+     - Held and acted on when the sequencer next reaches ``LIVE`` or
+       ``OFF``; a later write replaces it. A power-up while live or a
+       power-down while off is discarded.
+   * - A core reset during a ring-to-core transfer
+     - The core side takes the transfer again after the reset. The
+       sequencer's ``BOOT`` and ``RELOAD`` steps send every register again,
+       so the core ends with the latest ring value of every register.
+   * - A ring reset during a ring-to-core transfer
+     - The ring copy returns to its defaults and every register is sent
+       again once the core's acknowledge of the broken transfer has fallen.
+       The core may apply the value that was in flight first, and ends with
+       the defaults.
+   * - ``reg_rm_good`` falls while the partitions are powered
+     - Taken as a lost rail in every state from ``RESET_HOLD`` to ``DRAIN``:
+       error bit set, clamps on, partition reset, ``reg_rm_on`` low, then
+       ``OFF``. Commands left in the band FIFOs may still be offered until
+       the partition reset flushes them, and the counts of that partition
+       may take spurious pulses before the clamps engage. A power-up command
+       is needed to restart.
+   * - ``reg_rm_good`` does not fall after ``reg_rm_on`` falls
+     - The sequencer waits in ``RAIL_DOWN`` with no time-out.
+   * - ``reg_rm_good`` does not rise after ``reg_rm_on`` rises
+     - The sequencer waits in ``RAIL_UP`` with no time-out.
+   * - ``cfg_stop`` rises while a port waits for its grant
+     - The grant is used and the command sent.
+
+Obligations of the system
+=========================
+
+Self-refresh after power-up or core reset
+-----------------------------------------
+
+After a power-up or a core reset, every row pointer and credit starts at
+zero. The stack must stay in self-refresh until ``SEQ_STATUS`` shows live,
+which is ``SRF_HOLD`` x 1024 cycles after the configuration replay (32 ms
+with the default). ``SRF_HOLD`` must be at least one refresh window of the
+stack. The schedulers already send commands during this hold, and the
+controllers must take them within the limit below; they may discard them
+while the stack self-refreshes.
+
+Longest ``ref_ready`` low time
+------------------------------
+
+While ``ref_ready[g]`` is low, the port of lane ``g`` sends nothing, and the
+visits of its eight channels wait. After ``ref_ready`` rises, the port needs a
+token for each command, which costs up to ``D_tok`` cycles. The delay that a
+stall adds to a channel's refreshes must fit within the postponement that the
+credits allow, ``CREDIT_LIMIT`` visit intervals:
+
+  ``S_max + D_tok <= CREDIT_LIMIT x T_v``
+
+``T_v = REF_INTERVAL >> s`` is the visit interval at the hottest scale in
+use. ``D_tok`` is the longest wait for a token. A token held by an accepted
+command is free again at most ``REFRESH_TIME`` + 8 cycles after the command
+was taken, and at most one token per port (32 in all) is held by a command
+that has not been taken. With ``TOKEN_CAP`` at least 64, at least 32 tokens
+come free within that time, which serves every request ahead of the port.
+Adding the request and grant path gives
+
+  ``D_tok = REFRESH_TIME + 24``
+
+With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
+``REFRESH_TIME`` = 200), a controller may hold ``ref_ready`` low for at most
+``8 x 512 - 224 = 3,872`` cycles (3.5 us) at a time. A channel's timer keeps
+at most 7 expiries that have not been visited; a further expiry is lost, so
+``CREDIT_LIMIT`` above 7 gives no more room than 7.
+
+Sensors and regulator
+---------------------
+
+The sensors should repeat every channel and die reading at least once per
+``REF_INTERVAL`` cycles, so that a code lost during a reset or power-up is
+replaced. The regulator must keep ``reg_rm_good`` high while ``VDD_RM`` is in
+regulation and ``reg_rm_on`` is high, and lower it when ``reg_rm_on`` has
+fallen and the rail is off. A core reset lowers ``reg_rm_on`` until the
+sequencer reaches ``RAIL_UP``; if the regulator starts to turn the rail off in
+that time, it must lower ``reg_rm_good`` before the sequencer reaches
+``RAIL_UP``, or keep the rail on.
