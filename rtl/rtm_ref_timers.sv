@@ -26,7 +26,7 @@ module rtm_ref_timers (
     logic [15:0] elapsed_next;
     logic [15:0] limit;
     logic [1:0]  channel_scale;
-    logic [2:0]  pending;
+    logic [3:0]  pending;
     logic        expire;
     logic        take;
     logic        count_up;
@@ -59,25 +59,26 @@ module rtm_ref_timers (
       end
     end
 
-    // Count expiries not yet visited, saturating at seven
+    // Count expiries not yet visited, saturating at 15, which holds the eight
+    // that fall due at scale 4 during a stop of 4096 cycles
     assign take       = take_valid && take_channel == 5'(c);
-    assign count_up   = expire && (pending != 3'd7 || take);
+    assign count_up   = expire && (pending != 4'd15 || take);
     assign count_down = take;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending <= '0;
       end else if (count_up && !count_down) begin
-        pending <= pending + 3'd1;
+        pending <= pending + 4'd1;
       end else if (count_down && !count_up) begin
-        pending <= pending - 3'd1;
+        pending <= pending - 4'd1;
       end
     end
 
-    assign due[c] = pending != 3'd0;
+    assign due[c] = pending != 4'd0;
 
     // Check that only due channels are visited
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> pending != 3'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> pending != 4'd0);
   end
 
 endmodule
