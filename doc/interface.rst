@@ -433,7 +433,8 @@ Each station holds 16-bit registers. A read of an address that the station
 does not list returns 0, and a write to it, or to a read-only register, has
 no effect. Counts saturate at ``16'hFFFF`` and are cleared only by a core
 reset. Read-only values are snapshots taken from ``clk_core`` and are at most
-16 ``clk_ring`` cycles old when the frame's byte 2 passes the station.
+16 ``clk_ring`` cycles old when the frame's byte 2 passes the station; after a
+ring reset they read 0 until the first snapshot arrives.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +517,8 @@ reset. Read-only values are snapshots taken from ``clk_core`` and are at most
      - 4
      - ``SEQ_STATUS``
      - RO
-     - See below
-     - Power sequencer status
+     - State 1
+     - Power sequencer status, fields below
 
 ``SEQ_STATUS`` fields:
 
@@ -685,8 +686,8 @@ Scheduler. The rules for when it happens are these:
 * A timer expires every ``T_v = REF_INTERVAL >> s`` cycles. At each expiry it
   reloads, and the scale ``s`` for the next interval is chosen from the
   channel's eight codes in the thermal map at that time.
-* A timer counts the expiries that have not yet been visited, up to 7. An
-  expiry that finds 7 waiting is lost.
+* A timer counts the expiries that have not yet been visited, up to 15. An
+  expiry that finds 15 waiting is lost.
 * A channel with a waiting expiry is visited when its port has no periodic
   refresh waiting to be sent and ``cfg_stop`` is low. A partition starts at
   most one visit every three cycles. When several channels qualify, the
@@ -1053,8 +1054,9 @@ Adding the request and grant path gives
 With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
 ``REFRESH_TIME`` = 200), a controller may hold ``ref_ready`` low for at most
 ``8 x 512 - 224 = 3,872`` cycles (3.5 us) at a time. A channel's timer keeps
-at most 7 expiries that have not been visited; a further expiry is lost, so
-``CREDIT_LIMIT`` above 7 gives no more room than 7.
+up to 15 expiries that have not been visited. A stall within the limit adds
+at most ``CREDIT_LIMIT`` + 1 of them, and the port works them off at one
+command per token loop, so at the defaults no visit is lost.
 
 Sensors and regulator
 ---------------------
