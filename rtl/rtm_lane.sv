@@ -328,13 +328,13 @@ module rtm_lane #(
   );
 
   // Check the queue latency: four edges from the input register
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     upd_reserved |-> $past(in_valid, 3) && $past({in_address, in_row}, 3) == {upd_address, upd_row});
 
   // Check that a reservation always finds a free slot
-  assert property (@(posedge clk) disable iff (!rst_n) upd_reserved |-> room_one);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) upd_reserved |-> room_one);
 
   // Check that a row is held by one way at most
-  assert property (@(posedge clk) disable iff (!rst_n) cm_valid |-> $onehot0(way_hit));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cm_valid |-> $onehot0(way_hit));
 
 endmodule

@@ -115,8 +115,8 @@ module rtm_mitq #(
   assign room_two = count < 6'(MITQ_DEPTH - 1);
 
   // Check occupancy
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 6'(MITQ_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> room_one);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> q_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 6'(MITQ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> room_one);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> q_valid);
 
 endmodule
