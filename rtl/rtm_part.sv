@@ -1,7 +1,7 @@
 // Partition
 
 module rtm_part #(
-  parameter int MITQ_DEPTH = 24
+  parameter int MITQ_DEPTH = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
