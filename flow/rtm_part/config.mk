@@ -1,0 +1,59 @@
+# rtm_part flow settings
+
+# Design
+export DESIGN_NAME     = rtm_part
+export DESIGN_NICKNAME = rtm_part
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/rtm_part_func.sdc
+export SYNTH_NETLIST_FILES = $(LEVEL_NETLIST)
+PART_FLOW   = $(PROJECT_ROOT)/flow/rtm_part
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+
+# The flow drops SDC_FILE after synthesis, so the repair after the clock tree reads it under this name.
+export LEVEL_SDC = $(SDC_FILE)
+
+# Libraries
+# LVT comes first, so flops, clock buffers, taps and fill are LVT. SLVT is there for repair only.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS      = slow fast
+MACROS = fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Supplies
+# The partition sits on the switched rail, and its grid names it.
+export PWR_NETS_VOLTAGES = VDD_RM 0.63
+export GND_NETS_VOLTAGES = VSS 0.0
+
+# Floorplan
+# The core is 139.32 x 109.08 um, 2,580 sites by 404 rows. The runs records derive it: 63% of the core for
+# cells, taps and macros once the tree and hold buffers are in, about 60% after placement.
+export DIE_AREA  = 0 0 141.48 111.24
+export CORE_AREA = 1.08 1.08 140.4 110.16
+export FOOTPRINT_TCL       = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(COMMON_FLOW)/taps.tcl
+export PDN_TCL             = $(PART_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Placement
+export PLACE_DENSITY         = 0.68
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# Port delays follow the built tree, so repair waits for the SDC to be read again after the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+
+# Repair
+# Hold inside the partition reads a few ps worse in flat timing of the top than alone.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,28 @@
+# rtm_part power grid
+
+# Connect the supplies
+# The partition runs on the switched rail VDD_RM. Macros, taps and cells all join it.
+add_global_connection -net VDD_RM -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD_RM -ground VSS
+
+# Build the core grid
+# Rails on M1 and M2 follow the rows, M5 straps run north to south and M6 straps east to west. The M6 straps
+# are the partition's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Build a grid over each macro
+# The macros' supply pins are M4 stripes. Closer M5 straps cross every macro and join them to the core's M6.
+# The grid's halo is narrower than the rows' cut, so that the core straps still reach the rails beside a macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
