@@ -1,0 +1,51 @@
+{
+  "top": "rtm_part",
+  "files": [
+    "rtl/rtm_clock_gate.sv",
+    "rtl/rtm_sram_2p_128x64.sv",
+    "rtl/rtm_sram_1p_256x64.sv",
+    "rtl/rtm_sram_2p_64x64.sv",
+    "rtl/rtm_mitq.sv",
+    "rtl/rtm_lane.sv",
+    "rtl/rtm_cfg.sv",
+    "rtl/rtm_thermal.sv",
+    "rtl/rtm_ref_timers.sv",
+    "rtl/rtm_port_ctrl.sv",
+    "rtl/rtm_token_client.sv",
+    "rtl/rtm_sched.sv",
+    "rtl/rtm_part.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rtm_tb",
+    "files": [
+      "rtl/rtm_sync.sv",
+      "rtl/rtm_reset_sync.sv",
+      "rtl/rtm_clamp.sv",
+      "rtl/rtm_pipe.sv",
+      "rtl/rtm_cmd_fifo.sv",
+      "rtl/rtm_band.sv",
+      "rtl/rtm_station_core.sv",
+      "rtl/rtm_ring_station.sv",
+      "rtl/rtm_slice.sv",
+      "rtl/rtm_tokens.sv",
+      "rtl/rtm_sensor.sv",
+      "rtl/rtm_powerseq.sv",
+      "rtl/rtm_top.sv",
+      "tb/rtm_tb.sv",
+      "tb/rtm_model.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part_0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rtm_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rtm_part/config.mk", "sdc": ["constraints/rtm_part_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,37 @@
+# rtm_part sign-off
+include = "signoff/rtm_part.limits.toml"
+design = "designs/rtm_part.json"
+
+[files]
+synth = "build/rtm_part/synth/rtm_part.v"
+def = "build/rtm_part/rtm_part_final.def"
+gds = "build/rtm_part/rtm_part_final.gds"
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rtm_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtm_part_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched in the layout, so the RTL's scan ports are unused and its scan outputs tied low"
