@@ -150,8 +150,9 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
        last; round robin only when fewer are free.
      - ``tokens`` (planned); top assertion of the 8-edge limit
    * - S5
-     - A port stalled by ``ref_ready`` kept requesting, so 32 stalled ports
-       could hold four tokens each, more than the cap of 64.
+     - A port stalled by ``ref_ready`` kept requesting tokens for the
+       commands behind its first, so stalled ports could hold four tokens
+       each, 128 in all, and take every token under the cap of 64.
      - Serious
      - At most one token-holding command not yet taken per port.
      - ``stalls`` (planned)

@@ -1058,6 +1058,25 @@ up to 15 expiries that have not been visited. A stall within the limit adds
 at most ``CREDIT_LIMIT`` + 1 of them, and the port works them off at one
 command per token loop, so at the defaults no visit is lost.
 
+Refresh throughput
+------------------
+
+A token serves at most one command every ``REFRESH_TIME`` + 15 cycles: 6
+cycles from its grant to the pins, the hold after the controller takes the
+command, and 8 cycles for the release to free it in the allocator. The die
+therefore issues at most ``TOKEN_CAP / (REFRESH_TIME + 15)`` commands per
+cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at the hottest
+scale in use, a visit with a pay-back needs two, and every queue entry gives
+up to two targeted commands. The configuration must keep the token rate above
+the sum.
+
+The defaults give ``64 / 215 = 0.30`` commands per cycle. That covers scale 1
+(0.125) and scale 2 (0.25), but not scale 4 (0.5), so at the defaults
+periodic refresh falls behind while the stack is hot and after every power-up
+until the sensors report. Expiries then wait, up to 15 per channel, and later
+ones are lost. Raise ``TOKEN_CAP`` (at most 255) or lower ``REFRESH_TIME``
+before the stack can run hot.
+
 Sensors and regulator
 ---------------------
 
