@@ -1015,6 +1015,21 @@ Where requests meet
      - The sequencer waits in ``RAIL_UP`` with no time-out.
    * - ``cfg_stop`` rises while a port waits for its grant
      - The grant is used and the command sent.
+   * - ``THRESHOLD`` lowered below counts already stored
+     - A way at or above the new ``THRESHOLD - 1`` crosses on its next
+       activation.
+   * - ``CREDIT_LIMIT`` lowered below a bank's credit
+     - The bank's next visit issues an urgent refresh if demand is high (the
+       credit stays), or pays back one credit if demand is low.
+   * - ``ROW_STEP`` changed during a round
+     - Pointers advance by the new step from their current row; a round ends
+       when a pointer passes row 131,071, wherever it then lands.
+   * - ``REF_INTERVAL`` changed while timers run
+     - The running intervals compare against the new value at once; a timer
+       that has already counted that far expires in the next cycle.
+   * - ``TOKEN_CAP`` or ``SENS_MAX`` changed while traffic runs
+     - Used from the cycle after the value reaches the allocator or the
+       aggregator; grants already made and readings already passed stand.
 
 Obligations of the system
 =========================
@@ -1061,9 +1076,10 @@ command per token loop, so at the defaults no visit is lost.
 Refresh throughput
 ------------------
 
-A token serves at most one command every ``REFRESH_TIME`` + 15 cycles: 6
-cycles from its grant to the pins, the hold after the controller takes the
-command, and 8 cycles for the release to free it in the allocator. The die
+A token serves at most one command every ``REFRESH_TIME`` + 15 cycles: 7
+cycles from its grant until the controller can take the command, the hold,
+and 8 cycles from the end of the hold until the allocator can grant the token
+again. The die
 therefore issues at most ``TOKEN_CAP / (REFRESH_TIME + 15)`` commands per
 cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at the hottest
 scale in use, a visit with a pay-back needs two, and every queue entry gives
