@@ -223,143 +223,209 @@ Ports of rtm_part
 =================
 
 Every input is registered at the partition's edge and every output comes
-from a register. Each side of the boundary has half the period: every data
-port has a budget of 454.5 ps outside the partition.
+from a register, so each side of the boundary has half the period. The
+budget of every data port is 454.5 ps outside the partition, counted from
+the mean clock arrival at the partition's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 6 7 55
+   :widths: 16 6 7 10 45 16
 
    * - Port
      - Dir
      - Width
+     - Clock
      - Meaning
+     - Budget
    * - ``clk_core``
      - in
      - 1
+     -
      - Core clock
+     - 909 ps period
    * - ``rst_n``
      - in
      - 1
+     - ``clk_core``
      - Synchronous reset, active low, from the power sequencer
+     - 454.5 ps
    * - ``test_mode``
      - in
      - 1
+     - static
      - Opens every clock gate (``SE``)
+     - 454.5 ps
    * - ``scan_en``
      - in
      - 1
+     - ``clk_core``
      - Scan shift enable
+     - 454.5 ps
    * - ``scan_in``
      - in
      - 8
+     - ``clk_core``
      - Chain inputs, west edge
+     - 454.5 ps
    * - ``scan_out``
      - out
      - 8
+     - ``clk_core``
      - Chain outputs, east edge (0 in the RTL)
+     - 454.5 ps
    * - ``act_valid``
      - in
      - 4
+     - ``clk_core``
      - Activation of local lane ``l``
+     - 454.5 ps
    * - ``act_channel``
      - in
      - 12
+     - ``clk_core``
      - 3 bits per lane, channel within the lane
+     - 454.5 ps
    * - ``act_bank``
      - in
      - 16
+     - ``clk_core``
      - 4 bits per lane
+     - 454.5 ps
    * - ``act_row``
      - in
      - 68
+     - ``clk_core``
      - 17 bits per lane
+     - 454.5 ps
    * - ``dmd_level``
      - in
      - 128
+     - ``clk_core``
      - 4 bits per local channel, ``[4c+3:4c]``
+     - 454.5 ps
    * - ``ref_valid``
      - out
      - 4
+     - ``clk_core``
      - One-cycle pulse per command on port ``l``
+     - 454.5 ps
    * - ``ref_kind``
      - out
      - 4
+     - ``clk_core``
      - 0 periodic, 1 targeted
+     - 454.5 ps
    * - ``ref_channel``
      - out
      - 12
+     - ``clk_core``
      - 3 bits per port
+     - 454.5 ps
    * - ``ref_bank``
      - out
      - 16
+     - ``clk_core``
      - 4 bits per port
+     - 454.5 ps
    * - ``ref_row``
      - out
      - 68
+     - ``clk_core``
      - 17 bits per port
+     - 454.5 ps
    * - ``ref_accept``
      - in
      - 4
-     - One-cycle pulse: that port's command left the band FIFO at the pins
+     - ``clk_core``
+     - One-cycle pulse: that port's command left the band FIFO at the
+       pins
+     - 454.5 ps
    * - ``tok_req``
      - out
      - 1
+     - ``clk_core``
      - One-cycle pulse per token wanted
+     - 454.5 ps
    * - ``tok_grant``
      - in
      - 1
+     - ``clk_core``
      - One-cycle pulse per token given
+     - 454.5 ps
    * - ``tok_release``
      - out
      - 1
+     - ``clk_core``
      - One-cycle pulse per token returned
+     - 454.5 ps
    * - ``temp_valid``
      - in
      - 1
+     - ``clk_core``
      - Thermal map write
+     - 454.5 ps
    * - ``temp_channel``
      - in
      - 5
+     - ``clk_core``
      - Local channel 0 to 31
+     - 454.5 ps
    * - ``temp_die``
      - in
      - 3
+     - ``clk_core``
      - Die 0 to 7
+     - 454.5 ps
    * - ``temp_code``
      - in
      - 8
+     - ``clk_core``
      - Temperature code
+     - 454.5 ps
    * - ``cfg_valid``
      - in
      - 1
+     - ``clk_core``
      - Configuration write strobe
+     - 454.5 ps
    * - ``cfg_addr``
      - in
      - 3
+     - ``clk_core``
      - Register 0 to 7
+     - 454.5 ps
    * - ``cfg_data``
      - in
      - 16
+     - ``clk_core``
      - Value, low bits used
+     - 454.5 ps
    * - ``cfg_stop``
      - in
      - 1
-     - Level: start no command and request no token
+     - ``clk_core``
+     - Level: start no visit or command and request no token
+     - 454.5 ps
    * - ``stat_idle``
      - out
      - 1
-     - No token requested, granted, held or being released, and no command
-       sent and not accepted
+     - ``clk_core``
+     - No token requested, granted, held or being released, and no
+       command sent and not accepted
+     - 454.5 ps
    * - ``stat_ready``
      - out
      - 1
+     - ``clk_core``
      - Initialisation sweeps done
+     - 454.5 ps
    * - ``stat_refuse``
      - out
      - 4
-     - One-cycle pulse per lane: a row crossed the threshold and found no
-       queue slot
+     - ``clk_core``
+     - One-cycle pulse per lane: a row crossed the threshold and found
+       no queue slot
+     - 454.5 ps
 
 Registers
 =========
