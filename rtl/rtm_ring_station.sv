@@ -140,7 +140,9 @@ module rtm_ring_station #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_frame && byte_q == 2'd2) begin
+    if (!rst_n) begin
+      out_data_q <= 8'd0;
+    end else if (read_frame && byte_q == 2'd2) begin
       out_data_q <= read_value[15:8];
     end else if (read_frame && byte_q == 2'd3) begin
       out_data_q <= low_q;
