@@ -176,7 +176,8 @@ module rtm_powerseq #(
           end
         end
         BOOT_END: begin
-          if (!any_ack) begin
+          // Wait for the rail to be seen off, since it may still be good from before the core reset
+          if (!any_ack && !rm_good) begin
             state_next = RAIL_UP;
           end
         end
