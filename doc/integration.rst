@@ -109,9 +109,10 @@ The regulator must:
   and lower it if the rail is lost;
 * lower ``reg_rm_good`` once the rail is off after ``reg_rm_on`` has fallen.
 
-The sequencer has no time-out while it waits for the regulator. ``reg_rm_on``
-is low during a core reset and while the sequencer reloads its registers
-after it, and is held high while ``test_mode`` is high. A loss of
+The sequencer has no time-out while it waits for the regulator.
+``reg_rm_on`` falls at a core reset, and the sequencer raises it again only
+after it has seen ``reg_rm_good`` low, so every core reset cycles the rail.
+``reg_rm_on`` is held high while ``test_mode`` is high. A loss of
 ``reg_rm_good`` while the partitions are powered is taken as a fault (see
 *Mandovi-RTM Interface*, section Where requests meet).
 

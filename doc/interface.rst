@@ -631,7 +631,8 @@ ring reset they read 0 until the first snapshot arrives.
      - After a core reset: every station sends its registers to the core
    * - 2
      - ``BOOT_END``
-     - Waits for the stations' acknowledges to fall
+     - Waits for the stations' acknowledges to fall and for ``reg_rm_good``
+       to be low
    * - 3
      - ``RAIL_UP``
      - ``reg_rm_on`` high, waits for ``reg_rm_good``
@@ -967,7 +968,7 @@ Power sequence at the ports
        fallen
    * - Power-up command
      - ``SEQ_CMD`` written with 2 while off, or a core reset (which first
-       passes ``BOOT``)
+       passes ``BOOT`` and waits for ``reg_rm_good`` to be low)
    * - Rail on
      - ``reg_rm_on`` rises; the sequence goes on once ``reg_rm_good`` is high
    * - Partitions start
@@ -1076,7 +1077,8 @@ Where requests meet
        may take spurious pulses before the clamps engage. A power-up command
        is needed to restart.
    * - ``reg_rm_good`` does not fall after ``reg_rm_on`` falls
-     - The sequencer waits in ``RAIL_DOWN`` with no time-out.
+     - The sequencer waits in ``RAIL_DOWN``, or after a core reset in
+       ``BOOT_END``, with no time-out.
    * - ``reg_rm_good`` does not rise after ``reg_rm_on`` rises
      - The sequencer waits in ``RAIL_UP`` with no time-out.
    * - ``cfg_stop`` rises while a port waits for its grant
@@ -1166,7 +1168,7 @@ The sensors should repeat every channel and die reading at least once per
 ``REF_INTERVAL`` cycles, so that a code lost during a reset or power-up is
 replaced. The regulator must keep ``reg_rm_good`` high while ``VDD_RM`` is in
 regulation and ``reg_rm_on`` is high, and lower it when ``reg_rm_on`` has
-fallen and the rail is off. A core reset lowers ``reg_rm_on`` until the
-sequencer reaches ``RAIL_UP``; if the regulator starts to turn the rail off in
-that time, it must lower ``reg_rm_good`` before the sequencer reaches
-``RAIL_UP``, or keep the rail on.
+fallen and the rail is off. A core reset lowers ``reg_rm_on``, and the
+sequencer raises it again only after it has seen ``reg_rm_good`` low, so the
+regulator must turn the rail off after every core reset as after a
+power-down.
