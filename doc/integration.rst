@@ -65,7 +65,7 @@ and ``VSS``. The block's grid reaches the bumps on M9.
 Power intent
 ============
 
-The UPF describes two domains:
+The power intent has two domains:
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +89,10 @@ placed in the parent. No state is retained: after power-up the partitions
 sweep their macros and the sequencer replays their configuration from the
 always-on ring.
 
-Inputs to the switched domain are driven from ``VDD_AO`` registers and need
-no isolation. While ``VDD_RM`` is off, those registers keep toggling only if
-the ports upstream do, because the bands drop activations.
+Inputs of the switched domain are driven from ``VDD_AO`` band registers and
+need no isolation. While ``VDD_RM`` is off, the bands hold every activation
+valid bit at 0, but the other band registers follow their ports. The UPF
+that states this intent is not in the repository yet.
 
 Regulator handshake
 ===================
