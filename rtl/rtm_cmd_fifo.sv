@@ -95,7 +95,8 @@ module rtm_cmd_fifo #(
     end
   end
 
-  // Write behind the head into the slot after the last entry; a pop that empties the head takes the entry instead
+  // Write behind the head at the write pointer
+  // A pop that finds the tail empty moves the entry straight into the head, and the pointer then stays.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (to_tail && write_q == 2'(i)) begin

@@ -171,7 +171,7 @@ module rtm_tokens #(
   assign held_total = total_q;
   assign quiet      = quiet_q;
 
-  // A request arriving now is granted at this edge: no backlog and enough tokens for all
+  // Flag partitions whose arriving request is granted at this edge, for the latency check
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       open_slot[p] = ~off_q & (pending_q[p] == 3'd0) & (request_count <= free);

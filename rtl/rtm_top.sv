@@ -594,7 +594,7 @@ module rtm_top (
   assign scan_out = 9'd0;
 
   // Partition 0
-  // Every partition's chains take the top's scan inputs, and the flow later stitches chain k of all partitions in series, west to east
+  // Every partition's chains take the top's scan inputs here. The flow stitches chain k of all partitions in series, west to east.
   rtm_part u_part_0 (
     .clk_core    (clk_core),
     .rst_n       (part_rst_n[0]),
