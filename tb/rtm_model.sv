@@ -1,0 +1,880 @@
+// Mandovi-RTM reference model
+
+`timescale 1ns/1ps
+
+module rtm_model;
+
+  localparam int ROWS = 131072;
+  localparam int LAST_ROW = ROWS - 1;
+  localparam int COUNT_MAX = 32767;
+  localparam int LANES = 32;
+  localparam int CHANNELS = 256;
+  localparam int ENTRIES = 4096;
+  localparam int HYPOTHESES = 16;
+  localparam int EVENTS = 65536;
+  localparam int WINDOW = 8192;
+
+  // Activations and targeted commands are replayed this many cycles late, so
+  // that a round clear, which is only seen when its periodic command reaches
+  // the pins, is known before the activations around it are counted.
+  localparam int REPLAY_DELAY = 160;
+
+  // A wrapping periodic command first seen at the pins in cycle m clears
+  // its bank for every activation taken at edge m - 10 or later. Activations
+  // up to clear_lead_max cycles before that may or may not see the clear,
+  // because the visit that wrapped the pointer came earlier by a time that
+  // depends on the port's traffic.
+  int unsigned clear_lead_max = 128;
+
+  // Cycles from the activation at the pins (edge 1) to the queue insert
+  localparam int INSERT_EDGE = 5;
+
+  // Fewest cycles from a crossing activation to its first targeted command
+  // at the pins: queue insert (6 edges), pop and token request (2), token
+  // loop (7), command register and the band's clamp register and FIFO head (3).
+  int unsigned targeted_latency_min = 9;
+
+  // configuration
+  int unsigned threshold_low [8];
+  int unsigned threshold_high [8];
+  int unsigned row_step;
+  int unsigned demand_level;
+  int unsigned credit_limit;
+  int unsigned refresh_time;
+  int unsigned token_cap;
+  int unsigned depth_low;
+  int unsigned depth_high;
+  bit periodic_strict;
+  int unsigned demand [CHANNELS];
+
+  // results
+  int unsigned errors;
+  int unsigned ambiguities;
+  int unsigned activations_counted;
+  int unsigned crossings;
+  int unsigned refusals;
+  int unsigned duplicates;
+  int unsigned periodic_seen;
+  int unsigned targeted_seen;
+  int unsigned accepts_seen;
+
+  // tracker: hypotheses of the four ways of every bank
+  int unsigned hyp_count [LANES][128];
+  int unsigned hyp_row [LANES][128][HYPOTHESES][4];
+  int unsigned hyp_level [LANES][128][HYPOTHESES][4];
+  bit hyp_clear [LANES][128][HYPOTHESES];
+
+  // round clears seen at the pins, not yet applied to the replay
+  int unsigned clear_pending [LANES][128];
+  int unsigned clear_set_low [LANES][128];
+  int unsigned clear_set_high [LANES][128];
+
+  // expected queue entries per lane
+  typedef struct {
+    int unsigned channel;
+    int unsigned bank;
+    int unsigned row;
+    int unsigned crossed;
+    bit optional;
+    bit tentative;
+    bit skipped;
+    bit seen_low;
+    bit seen_high;
+    int unsigned first_seen;
+    bit seen_any;
+  } entry_t;
+
+  entry_t entry [LANES][ENTRIES];
+  int unsigned entry_head [LANES];
+  int unsigned entry_tail [LANES];
+  int unsigned reserve_cycle [LANES];
+  bit reserve_valid [LANES];
+
+  // replay queues
+  int unsigned act_time [EVENTS];
+  int unsigned act_lane [EVENTS];
+  int unsigned act_channel [EVENTS];
+  int unsigned act_bank [EVENTS];
+  int unsigned act_row [EVENTS];
+  int unsigned act_head;
+  int unsigned act_tail;
+  int unsigned obs_time [EVENTS];
+  int unsigned obs_lane [EVENTS];
+  int unsigned obs_channel [EVENTS];
+  int unsigned obs_bank [EVENTS];
+  int unsigned obs_row [EVENTS];
+  int unsigned obs_head;
+  int unsigned obs_tail;
+
+  // periodic refresh state per bank and channel
+  int unsigned bank_pointer [CHANNELS][16];
+  int unsigned bank_credit [CHANNELS][16];
+  int unsigned visit_bank [CHANNELS];
+  int unsigned pending_count [CHANNELS];
+  int unsigned pending_bank [CHANNELS][2];
+  int unsigned pending_row [CHANNELS][2];
+  bit pending_wrap [CHANNELS][2];
+  int unsigned periodic_count [CHANNELS];
+  int unsigned periodic_last [CHANNELS];
+  int unsigned periodic_history [CHANNELS][8];
+  int unsigned visits_made [CHANNELS];
+
+  // accepts at the pins for the token window
+  int unsigned accept_window [WINDOW];
+  int unsigned accept_sum;
+  int unsigned accept_last_cycle;
+  int unsigned accept_peak;
+
+  // ring register copy
+  int unsigned ring_value [11][16];
+
+  function automatic int unsigned part_of_lane(int unsigned lane);
+    return (lane < 16) ? lane / 2 : (lane - 16) / 2;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL model: %s", text);
+  endfunction
+
+  // Start from reset
+
+  function automatic void reset_lane(int unsigned lane);
+    for (int b = 0; b < 128; b++) begin
+      hyp_count[lane][b] = 1;
+      for (int w = 0; w < 4; w++) begin
+        hyp_row[lane][b][0][w] = 0;
+        hyp_level[lane][b][0][w] = 0;
+      end
+      hyp_clear[lane][b][0] = 0;
+      clear_pending[lane][b] = 0;
+    end
+    entry_head[lane] = entry_tail[lane];
+    reserve_valid[lane] = 0;
+  endfunction
+
+  function automatic void reset_channel(int unsigned channel);
+    for (int b = 0; b < 16; b++) begin
+      bank_pointer[channel][b] = 0;
+      bank_credit[channel][b] = 0;
+    end
+    visit_bank[channel] = 0;
+    pending_count[channel] = 0;
+    periodic_count[channel] = 0;
+    visits_made[channel] = 0;
+  endfunction
+
+  // Drop all expected state of one partition after its reset. Activations
+  // still waiting for replay are dropped with it.
+  function automatic void reset_partition(int unsigned part);
+    int unsigned lanes [4];
+    lanes[0] = 2 * part;
+    lanes[1] = 2 * part + 1;
+    lanes[2] = 16 + 2 * part;
+    lanes[3] = 17 + 2 * part;
+    for (int i = 0; i < 4; i++) begin
+      reset_lane(lanes[i]);
+      for (int k = 0; k < 8; k++)
+        reset_channel(8 * lanes[i] + k);
+    end
+  endfunction
+
+  function automatic void reset_all();
+    act_head = act_tail;
+    obs_head = obs_tail;
+    for (int p = 0; p < 8; p++)
+      reset_partition(p);
+    for (int i = 0; i < WINDOW; i++)
+      accept_window[i] = 0;
+    accept_sum = 0;
+  endfunction
+
+  function automatic void set_ring_defaults();
+    for (int s = 0; s < 11; s++)
+      for (int a = 0; a < 16; a++)
+        ring_value[s][a] = 0;
+    for (int s = 0; s < 8; s++) begin
+      ring_value[s][0] = 4096;
+      ring_value[s][1] = 2048;
+      ring_value[s][2] = 12;
+      ring_value[s][3] = 8;
+      ring_value[s][4] = 200;
+      ring_value[s][5] = 'h60;
+      ring_value[s][6] = 'hA0;
+      ring_value[s][7] = 4;
+    end
+    ring_value[8][0] = 64;
+    ring_value[9][0] = 'hFE;
+    ring_value[10][1] = 4096;
+    ring_value[10][2] = 16;
+    ring_value[10][3] = 34375;
+  endfunction
+
+  initial begin
+    errors = 0;
+    ambiguities = 0;
+    activations_counted = 0;
+    crossings = 0;
+    refusals = 0;
+    duplicates = 0;
+    periodic_seen = 0;
+    targeted_seen = 0;
+    accepts_seen = 0;
+    act_head = 0;
+    act_tail = 0;
+    obs_head = 0;
+    obs_tail = 0;
+    accept_last_cycle = 0;
+    accept_peak = 0;
+    for (int g = 0; g < LANES; g++) begin
+      entry_head[g] = 0;
+      entry_tail[g] = 0;
+      reserve_cycle[g] = 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      threshold_low[p] = 4096;
+      threshold_high[p] = 4096;
+    end
+    row_step = 4;
+    demand_level = 12;
+    credit_limit = 8;
+    refresh_time = 200;
+    token_cap = 64;
+    depth_low = 6;
+    depth_high = 32;
+    periodic_strict = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      demand[c] = 0;
+      periodic_last[c] = 0;
+      for (int i = 0; i < 8; i++)
+        periodic_history[c][i] = 0;
+    end
+    set_ring_defaults();
+    reset_all();
+  end
+
+  // Record an activation that the band took
+
+  function automatic void activation(int unsigned cycle, int unsigned lane,
+                                     int unsigned channel, int unsigned bank,
+                                     int unsigned row);
+    if (act_tail - act_head >= EVENTS) begin
+      fail("activation replay queue overflow");
+      return;
+    end
+    act_time[act_tail % EVENTS] = cycle;
+    act_lane[act_tail % EVENTS] = lane;
+    act_channel[act_tail % EVENTS] = channel;
+    act_bank[act_tail % EVENTS] = bank;
+    act_row[act_tail % EVENTS] = row;
+    act_tail++;
+  endfunction
+
+  // Record a targeted command at the pins
+
+  function automatic void targeted(int unsigned cycle, int unsigned lane,
+                                   int unsigned channel, int unsigned bank,
+                                   int unsigned row);
+    targeted_seen++;
+    obs_time[obs_tail % EVENTS] = cycle;
+    obs_lane[obs_tail % EVENTS] = lane;
+    obs_channel[obs_tail % EVENTS] = channel;
+    obs_bank[obs_tail % EVENTS] = bank;
+    obs_row[obs_tail % EVENTS] = row;
+    obs_tail++;
+  endfunction
+
+  // Queue occupancy bounds at an insert
+
+  // An entry is surely popped once one of its commands was seen at or before
+  // the cycle in question. At most one entry, the oldest real one not yet
+  // seen, can be popped and in progress with no command at the pins, because
+  // a port takes its next token only after the previous command's accept.
+  function automatic void occupancy(int unsigned lane, int unsigned cycle,
+                                    int unsigned older_than,
+                                    output int unsigned upper,
+                                    output int unsigned lower);
+    int unsigned mandatory;
+    upper = 0;
+    mandatory = 0;
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
+      int unsigned k;
+      k = i % ENTRIES;
+      if (entry[lane][k].skipped || entry[lane][k].crossed >= older_than)
+        continue;
+      if (entry[lane][k].seen_any && entry[lane][k].first_seen <= cycle)
+        continue;
+      upper++;
+      if (!entry[lane][k].optional && !entry[lane][k].tentative)
+        mandatory++;
+    end
+    lower = (mandatory > 0) ? mandatory - 1 : 0;
+  endfunction
+
+  // Duplicate test at the insert: 0 inserted, 1 duplicate, 2 either
+  function automatic int unsigned duplicate_state(int unsigned lane,
+                                                  int unsigned cycle,
+                                                  int unsigned channel,
+                                                  int unsigned bank,
+                                                  int unsigned row);
+    bit blocked_mandatory;
+    int unsigned result;
+    result = 0;
+    blocked_mandatory = 0;
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
+      int unsigned k;
+      k = i % ENTRIES;
+      if (entry[lane][k].skipped)
+        continue;
+      if (entry[lane][k].seen_any && entry[lane][k].first_seen <= cycle) begin
+        continue;
+      end
+      if (entry[lane][k].channel == channel && entry[lane][k].bank == bank &&
+          entry[lane][k].row == row) begin
+        if (!entry[lane][k].optional && !entry[lane][k].tentative &&
+            blocked_mandatory)
+          return 1;
+        result = 2;
+        if (!entry[lane][k].optional && !entry[lane][k].tentative && !blocked_mandatory) begin
+          // it may be the entry in progress
+          result = 2;
+        end
+      end
+      if (!entry[lane][k].optional && !entry[lane][k].tentative)
+        blocked_mandatory = 1;
+    end
+    return result;
+  endfunction
+
+  // Apply one activation to one hypothesis of a bank
+  function automatic void update_ways(int unsigned lane, int unsigned key,
+                                      int unsigned h, int unsigned row,
+                                      output int unsigned way,
+                                      output int unsigned level,
+                                      output int unsigned others_low);
+    int unsigned hit;
+    int unsigned low;
+    hit = 4;
+    if (hyp_clear[lane][key][h]) begin
+      for (int w = 0; w < 4; w++)
+        hyp_level[lane][key][h][w] = 0;
+      hyp_clear[lane][key][h] = 0;
+    end
+    for (int w = 0; w < 4; w++)
+      if (hit == 4 && hyp_level[lane][key][h][w] != 0 && hyp_row[lane][key][h][w] == row)
+        hit = w;
+    if (hit != 4) begin
+      way = hit;
+      level = hyp_level[lane][key][h][hit] + 1;
+    end else begin
+      low = 0;
+      for (int w = 1; w < 4; w++)
+        if (hyp_level[lane][key][h][w] < hyp_level[lane][key][h][low])
+          low = w;
+      way = low;
+      level = hyp_level[lane][key][h][low] + 1;
+    end
+    if (level > COUNT_MAX)
+      level = COUNT_MAX;
+    others_low = COUNT_MAX + 1;
+    for (int w = 0; w < 4; w++)
+      if (w != way && hyp_level[lane][key][h][w] < others_low)
+        others_low = hyp_level[lane][key][h][w];
+  endfunction
+
+  function automatic void merge_hypotheses(int unsigned lane, int unsigned key);
+    int unsigned kept;
+    kept = 0;
+    for (int unsigned h = 0; h < hyp_count[lane][key]; h++) begin
+      bit same;
+      same = 0;
+      for (int unsigned j = 0; j < kept && !same; j++) begin
+        bit equal;
+        equal = (hyp_clear[lane][key][j] == hyp_clear[lane][key][h]);
+        for (int w = 0; w < 4; w++)
+          if (hyp_level[lane][key][j][w] != hyp_level[lane][key][h][w] ||
+              (hyp_level[lane][key][j][w] != 0 &&
+               hyp_row[lane][key][j][w] != hyp_row[lane][key][h][w]))
+            equal = 0;
+        if (equal)
+          same = 1;
+      end
+      if (!same) begin
+        for (int w = 0; w < 4; w++) begin
+          hyp_row[lane][key][kept][w] = hyp_row[lane][key][h][w];
+          hyp_level[lane][key][kept][w] = hyp_level[lane][key][h][w];
+        end
+        hyp_clear[lane][key][kept] = hyp_clear[lane][key][h];
+        kept++;
+      end
+    end
+    hyp_count[lane][key] = kept;
+  endfunction
+
+  // Fork the hypotheses of a bank where a round clear may have been set
+  // before this activation took it.
+  function automatic void apply_clear(int unsigned lane, int unsigned key,
+                                      int unsigned cycle);
+    if (!clear_pending[lane][key])
+      return;
+    if (cycle >= clear_set_high[lane][key]) begin
+      for (int unsigned h = 0; h < hyp_count[lane][key]; h++)
+        hyp_clear[lane][key][h] = 1;
+      clear_pending[lane][key] = 0;
+    end else if (cycle >= clear_set_low[lane][key]) begin
+      int unsigned n;
+      n = hyp_count[lane][key];
+      if (2 * n > HYPOTHESES) begin
+        fail($sformatf("lane %0d bank %0d: too many round-clear hypotheses", lane, key));
+        return;
+      end
+      for (int unsigned h = 0; h < n; h++) begin
+        for (int w = 0; w < 4; w++) begin
+          hyp_row[lane][key][n + h][w] = hyp_row[lane][key][h][w];
+          hyp_level[lane][key][n + h][w] = hyp_level[lane][key][h][w];
+        end
+        hyp_clear[lane][key][n + h] = 1;
+      end
+      hyp_count[lane][key] = 2 * n;
+      // Later activations branch again only while still inside the window.
+      clear_set_low[lane][key] = cycle + 1;
+    end
+  endfunction
+
+  function automatic void add_entry(int unsigned lane, int unsigned cycle,
+                                    int unsigned channel, int unsigned bank,
+                                    int unsigned row, bit optional,
+                                    bit tentative);
+    int unsigned k;
+    if (entry_tail[lane] - entry_head[lane] >= ENTRIES) begin
+      fail("entry list overflow");
+      return;
+    end
+    k = entry_tail[lane] % ENTRIES;
+    entry[lane][k].channel = channel;
+    entry[lane][k].bank = bank;
+    entry[lane][k].row = row;
+    entry[lane][k].crossed = cycle;
+    entry[lane][k].optional = optional;
+    entry[lane][k].tentative = tentative;
+    entry[lane][k].skipped = 0;
+    entry[lane][k].seen_low = (row == 0);
+    entry[lane][k].seen_high = (row == LAST_ROW);
+    entry[lane][k].seen_any = 0;
+    entry[lane][k].first_seen = 0;
+    entry_tail[lane]++;
+  endfunction
+
+  // Lane in depth discovery: every crossing is reserved as tentative
+  bit discovery [LANES];
+
+  function automatic void replay_activation(int unsigned cycle, int unsigned lane,
+                                            int unsigned channel, int unsigned bank,
+                                            int unsigned row);
+    int unsigned key;
+    int unsigned part;
+    int unsigned insert;
+    int unsigned n;
+    bit cross_any;
+    bit cross_all;
+    int unsigned cross_row;
+    bit reserve;
+    int unsigned upper;
+    int unsigned lower;
+    int unsigned way [HYPOTHESES];
+    int unsigned level [HYPOTHESES];
+    int unsigned low [HYPOTHESES];
+    bit crossed [HYPOTHESES];
+
+    key = channel * 16 + bank;
+    part = part_of_lane(lane);
+    insert = cycle + INSERT_EDGE;
+    activations_counted++;
+
+    apply_clear(lane, key, cycle);
+    n = hyp_count[lane][key];
+    cross_any = 0;
+    cross_all = 1;
+    for (int unsigned h = 0; h < n; h++) begin
+      update_ways(lane, key, h, row, way[h], level[h], low[h]);
+      if (level[h] >= threshold_high[part])
+        crossed[h] = 1;
+      else if (level[h] < threshold_low[part])
+        crossed[h] = 0;
+      else begin
+        fail($sformatf("lane %0d: count %0d of row %0d is between the possible thresholds %0d and %0d",
+                       lane, level[h], row, threshold_low[part], threshold_high[part]));
+        ambiguities++;
+        crossed[h] = 0;
+      end
+      cross_any |= crossed[h];
+      cross_all &= crossed[h];
+    end
+    if (cross_any && !cross_all) begin
+      fail($sformatf("lane %0d channel %0d bank %0d row %0d: crossing depends on the round-clear time",
+                     lane, channel, bank, row));
+      ambiguities++;
+    end
+
+    // Reserve a queue slot
+    reserve = 0;
+    if (cross_any) begin
+      crossings++;
+      occupancy(lane, insert - 1, cycle - 1, upper, lower);
+      if (reserve_valid[lane] && reserve_cycle[lane] + 1 == cycle) begin
+        upper++;
+        lower++;
+      end
+      if (discovery[lane]) begin
+        reserve = 1;
+      end else if (upper < depth_low) begin
+        reserve = 1;
+      end else if (lower >= depth_high) begin
+        reserve = 0;
+      end else begin
+        fail($sformatf("lane %0d: queue may or may not be full at cycle %0d (between %0d and %0d, depth %0d to %0d)",
+                       lane, cycle, lower, upper, depth_low, depth_high));
+        ambiguities++;
+        reserve = 1;
+      end
+    end
+
+    // Write the ways back
+    for (int unsigned h = 0; h < n; h++) begin
+      hyp_row[lane][key][h][way[h]] = row;
+      if (!crossed[h])
+        hyp_level[lane][key][h][way[h]] = level[h];
+      else if (reserve)
+        hyp_level[lane][key][h][way[h]] = low[h];
+      else
+        hyp_level[lane][key][h][way[h]] = threshold_high[part];
+    end
+    if (n > 1)
+      merge_hypotheses(lane, key);
+
+    if (!cross_any)
+      return;
+    if (!reserve) begin
+      refusals++;
+      return;
+    end
+    reserve_valid[lane] = 1;
+    reserve_cycle[lane] = cycle;
+
+    // Insert or drop as a duplicate
+    if (discovery[lane]) begin
+      add_entry(lane, cycle, channel, bank, row, 0, 1);
+      return;
+    end
+    case (duplicate_state(lane, insert - 1, channel, bank, row))
+      0: add_entry(lane, cycle, channel, bank, row, 0, 0);
+      1: duplicates++;
+      default: add_entry(lane, cycle, channel, bank, row, 1, 0);
+    endcase
+  endfunction
+
+  // Match a targeted command with the oldest open entry of its lane. An
+  // optional entry that does not match was a duplicate and is passed over.
+  function automatic void replay_targeted(int unsigned cycle, int unsigned lane,
+                                          int unsigned channel, int unsigned bank,
+                                          int unsigned row);
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
+      int unsigned k;
+      bit low_match;
+      bit high_match;
+      bit partial;
+      k = i % ENTRIES;
+      if (entry[lane][k].skipped)
+        continue;
+      if (entry[lane][k].seen_low && entry[lane][k].seen_high)
+        continue;
+      low_match = !entry[lane][k].seen_low && entry[lane][k].row != 0 &&
+                  row == entry[lane][k].row - 1;
+      high_match = !entry[lane][k].seen_high && entry[lane][k].row != LAST_ROW &&
+                   row == entry[lane][k].row + 1;
+      partial = entry[lane][k].seen_any;
+      if (entry[lane][k].channel == channel && entry[lane][k].bank == bank &&
+          (low_match || high_match)) begin
+        if (low_match)
+          entry[lane][k].seen_low = 1;
+        else
+          entry[lane][k].seen_high = 1;
+        if (!entry[lane][k].seen_any) begin
+          entry[lane][k].seen_any = 1;
+          entry[lane][k].first_seen = cycle;
+          if (cycle < entry[lane][k].crossed + targeted_latency_min)
+            fail($sformatf("lane %0d: targeted refresh of row %0d at cycle %0d, only %0d cycles after its crossing (at least %0d)",
+                           lane, row, cycle, cycle - entry[lane][k].crossed,
+                           targeted_latency_min));
+        end
+        for (int unsigned j = entry_head[lane]; j != i; j++)
+          if (!entry[lane][j % ENTRIES].seen_any)
+            entry[lane][j % ENTRIES].skipped = 1;
+        while (entry_head[lane] != entry_tail[lane] &&
+               (entry[lane][entry_head[lane] % ENTRIES].skipped ||
+                (entry[lane][entry_head[lane] % ENTRIES].seen_low &&
+                 entry[lane][entry_head[lane] % ENTRIES].seen_high)))
+          entry_head[lane]++;
+        return;
+      end
+      if (partial) begin
+        fail($sformatf("lane %0d cycle %0d: targeted row %0d (channel %0d bank %0d), but the entry in progress is row %0d channel %0d bank %0d",
+                       lane, cycle, row, channel, bank, entry[lane][k].row,
+                       entry[lane][k].channel, entry[lane][k].bank));
+        return;
+      end
+      if (!entry[lane][k].optional) begin
+        fail($sformatf("lane %0d cycle %0d: targeted row %0d (channel %0d bank %0d), expected neighbours of row %0d channel %0d bank %0d",
+                       lane, cycle, row, channel, bank, entry[lane][k].row,
+                       entry[lane][k].channel, entry[lane][k].bank));
+        return;
+      end
+    end
+    fail($sformatf("lane %0d cycle %0d: targeted row %0d channel %0d bank %0d not expected",
+                   lane, cycle, row, channel, bank));
+  endfunction
+
+  // Replay everything older than the delay, in order of insert time
+  function automatic void step(int unsigned now);
+    int unsigned horizon;
+    if (now < REPLAY_DELAY)
+      return;
+    horizon = now - REPLAY_DELAY;
+    forever begin
+      bit take_obs;
+      bit take_act;
+      take_obs = (obs_head != obs_tail) && obs_time[obs_head % EVENTS] <= horizon;
+      take_act = (act_head != act_tail) &&
+                 act_time[act_head % EVENTS] + INSERT_EDGE <= horizon;
+      if (take_obs && take_act)
+        take_act = act_time[act_head % EVENTS] + INSERT_EDGE < obs_time[obs_head % EVENTS];
+      if (take_act) begin
+        int unsigned k;
+        k = act_head % EVENTS;
+        replay_activation(act_time[k], act_lane[k], act_channel[k], act_bank[k], act_row[k]);
+        act_head++;
+      end else if (take_obs) begin
+        int unsigned k;
+        k = obs_head % EVENTS;
+        replay_targeted(obs_time[k], obs_lane[k], obs_channel[k], obs_bank[k], obs_row[k]);
+        obs_head++;
+      end else
+        break;
+    end
+  endfunction
+
+  // Entries still owed at the pins
+  function automatic int unsigned open_entries(int unsigned lane);
+    int unsigned n;
+    n = 0;
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
+      int unsigned k;
+      k = i % ENTRIES;
+      if (!entry[lane][k].skipped && !entry[lane][k].optional &&
+          !entry[lane][k].tentative &&
+          !(entry[lane][k].seen_low && entry[lane][k].seen_high))
+        n++;
+    end
+    return n;
+  endfunction
+
+  function automatic int unsigned open_total();
+    int unsigned n;
+    n = 0;
+    for (int g = 0; g < LANES; g++)
+      n += open_entries(g);
+    return n;
+  endfunction
+
+  function automatic bit replay_done();
+    return act_head == act_tail && obs_head == obs_tail;
+  endfunction
+
+  function automatic void report_open();
+    for (int g = 0; g < LANES; g++)
+      for (int unsigned i = entry_head[g]; i != entry_tail[g]; i++) begin
+        int unsigned k;
+        k = i % ENTRIES;
+        if (!entry[g][k].skipped && !entry[g][k].optional && !entry[g][k].tentative &&
+            !(entry[g][k].seen_low && entry[g][k].seen_high))
+          fail($sformatf("lane %0d: no targeted refresh for row %0d channel %0d bank %0d crossed at cycle %0d",
+                         g, entry[g][k].row, entry[g][k].channel, entry[g][k].bank,
+                         entry[g][k].crossed));
+      end
+  endfunction
+
+  // Before a power-down the queues may be dropped with entries in them and
+  // an entry may lose its second command, so nothing open is owed any more.
+  function automatic void release_partition(int unsigned part);
+    int unsigned lanes [4];
+    lanes[0] = 2 * part;
+    lanes[1] = 2 * part + 1;
+    lanes[2] = 16 + 2 * part;
+    lanes[3] = 17 + 2 * part;
+    for (int i = 0; i < 4; i++)
+      for (int unsigned j = entry_head[lanes[i]]; j != entry_tail[lanes[i]]; j++)
+        entry[lanes[i]][j % ENTRIES].optional = 1;
+  endfunction
+
+  // Settle the tentative entries of a depth discovery: the first `kept`
+  // were queued and the others refused.
+  function automatic void resolve_discovery(int unsigned lane, int unsigned kept);
+    int unsigned n;
+    n = 0;
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
+      int unsigned k;
+      k = i % ENTRIES;
+      if (entry[lane][k].tentative) begin
+        entry[lane][k].tentative = 0;
+        if (n >= kept) begin
+          entry[lane][k].skipped = 1;
+          refusals++;
+        end
+        n++;
+      end
+    end
+    discovery[lane] = 0;
+  endfunction
+
+  function automatic int unsigned tentative_count(int unsigned lane);
+    int unsigned n;
+    n = 0;
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++)
+      if (entry[lane][i % ENTRIES].tentative)
+        n++;
+    return n;
+  endfunction
+
+  // Periodic refresh
+
+  // Run visits of one channel until a command comes out. The scheduler
+  // visits a channel's banks in order, and the demand level is the one at
+  // the visit, so the bench changes a channel's demand only just after one of
+  // its commands and far from its next visit.
+  function automatic void next_visit(int unsigned channel);
+    for (int n = 0; n < 16 * 17 && pending_count[channel] == 0; n++) begin
+      int unsigned b;
+      bit high;
+      b = visit_bank[channel];
+      visit_bank[channel] = (b + 1) % 16;
+      visits_made[channel]++;
+      high = demand[channel] >= demand_level;
+      if (high && bank_credit[channel][b] < credit_limit) begin
+        bank_credit[channel][b]++;
+      end else begin
+        pending_bank[channel][0] = b;
+        pending_row[channel][0] = bank_pointer[channel][b];
+        pending_count[channel] = 1;
+        bank_pointer[channel][b] += (1 << row_step);
+        pending_wrap[channel][0] = bank_pointer[channel][b] >= ROWS;
+        bank_pointer[channel][b] %= ROWS;
+        pending_wrap[channel][1] = 0;
+        if (!high && bank_credit[channel][b] > 0) begin
+          pending_bank[channel][1] = b;
+          pending_row[channel][1] = bank_pointer[channel][b];
+          pending_count[channel] = 2;
+          bank_pointer[channel][b] += (1 << row_step);
+          pending_wrap[channel][1] = bank_pointer[channel][b] >= ROWS;
+          bank_pointer[channel][b] %= ROWS;
+          bank_credit[channel][b]--;
+        end
+      end
+    end
+  endfunction
+
+  // A wrap of the row pointer is a round clear of that bank in the lane
+  function automatic void note_wrap(int unsigned cycle, int unsigned channel,
+                                    int unsigned bank);
+    int unsigned lane;
+    int unsigned key;
+    lane = channel / 8;
+    key = (channel % 8) * 16 + bank;
+    if (clear_pending[lane][key])
+      fail($sformatf("lane %0d bank %0d: second round clear before the first was applied", lane, key));
+    clear_pending[lane][key] = 1;
+    clear_set_low[lane][key] = (cycle > clear_lead_max + 10) ? cycle - 10 - clear_lead_max : 0;
+    clear_set_high[lane][key] = cycle - 10;
+  endfunction
+
+  function automatic void periodic(int unsigned cycle, int unsigned lane,
+                                   int unsigned channel_in_lane, int unsigned bank,
+                                   int unsigned row);
+    int unsigned channel;
+    channel = 8 * lane + channel_in_lane;
+    periodic_seen++;
+    for (int i = 7; i > 0; i--)
+      periodic_history[channel][i] = periodic_history[channel][i - 1];
+    periodic_history[channel][0] = cycle;
+    periodic_last[channel] = cycle;
+    periodic_count[channel]++;
+    if (!periodic_strict) begin
+      // Follow the design while the configuration settles.
+      pending_count[channel] = 0;
+      visit_bank[channel] = (bank + 1) % 16;
+      bank_pointer[channel][bank] = row + (1 << row_step);
+      if (bank_pointer[channel][bank] >= ROWS)
+        bank_pointer[channel][bank] = bank_pointer[channel][bank] % ROWS;
+      return;
+    end
+    if (pending_count[channel] == 0)
+      next_visit(channel);
+    if (pending_count[channel] == 0) begin
+      fail($sformatf("channel %0d cycle %0d: periodic bank %0d row %0d, but every visit is postponed",
+                     channel, cycle, bank, row));
+      return;
+    end
+    if (pending_bank[channel][0] != bank || pending_row[channel][0] != row)
+      fail($sformatf("channel %0d cycle %0d: periodic bank %0d row %0d, expected bank %0d row %0d",
+                     channel, cycle, bank, row, pending_bank[channel][0],
+                     pending_row[channel][0]));
+    if (pending_wrap[channel][0])
+      note_wrap(cycle, channel, pending_bank[channel][0]);
+    pending_bank[channel][0] = pending_bank[channel][1];
+    pending_row[channel][0] = pending_row[channel][1];
+    pending_wrap[channel][0] = pending_wrap[channel][1];
+    pending_count[channel]--;
+  endfunction
+
+  // Token cap at the pins
+
+  // A token is held from its command's accept at the pins for REFRESH_TIME
+  // cycles and then travels back through the allocator before it can be
+  // granted again, so any REFRESH_TIME consecutive cycles hold at most
+  // TOKEN_CAP accepts.
+  function automatic void accepts(int unsigned cycle, int unsigned count);
+    while (accept_last_cycle < cycle) begin
+      accept_last_cycle++;
+      accept_sum -= accept_window[(accept_last_cycle + WINDOW - refresh_time) % WINDOW];
+      accept_window[(accept_last_cycle + WINDOW - refresh_time) % WINDOW] = 0;
+    end
+    accept_window[cycle % WINDOW] += count;
+    accept_sum += count;
+    accepts_seen += count;
+    if (accept_sum > accept_peak)
+      accept_peak = accept_sum;
+    if (accept_sum > token_cap)
+      fail($sformatf("cycle %0d: %0d commands accepted within %0d cycles, cap %0d",
+                     cycle, accept_sum, refresh_time, token_cap));
+  endfunction
+
+  // Restart the window, after a reset or a change of the cap or hold
+  function automatic void restart_window(int unsigned cycle);
+    for (int i = 0; i < WINDOW; i++)
+      accept_window[i] = 0;
+    accept_sum = 0;
+    accept_last_cycle = cycle;
+  endfunction
+
+  // Set the lane's tracker straight, for the bench's directed setups
+  function automatic int unsigned count_of(int unsigned lane, int unsigned channel,
+                                           int unsigned bank, int unsigned row);
+    int unsigned key;
+    key = channel * 16 + bank;
+    for (int w = 0; w < 4; w++)
+      if (hyp_level[lane][key][0][w] != 0 && hyp_row[lane][key][0][w] == row)
+        return hyp_level[lane][key][0][w];
+    return 0;
+  endfunction
+
+endmodule
