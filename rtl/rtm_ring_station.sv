@@ -61,9 +61,7 @@ module rtm_ring_station #(
   logic [15:0]          write_value;
   logic [15:0]          read_value;
   logic [REGS-1:0]      write_hit;
-  logic                 command_write;
   logic                 start;
-  logic                 start_command;
   logic [REGS-1:0]      start_reg;
   logic [3:0]           start_addr;
   logic [15:0]          start_data;
@@ -161,8 +159,6 @@ module rtm_ring_station #(
     end
   end
 
-  assign command_write = (COMMAND != 0) & write_now & (addr_q == 4'd0);
-
   // Pick the next transfer, a command first, then the lowest dirty register
   always_comb begin
     start_reg = '0;
@@ -187,9 +183,8 @@ module rtm_ring_station #(
     end
   end
 
-  assign start         = ~busy_q & ~xfer_ack_sync & (command_q | (|dirty_q));
-  assign start_command = start & command_q;
-  assign reload_start  = reload_sync & ~reload_seen_q;
+  assign start        = ~busy_q & ~xfer_ack_sync & (command_q | (|dirty_q));
+  assign reload_start = reload_sync & ~reload_seen_q;
 
   // Keep the ring copy and its dirty bits
   always_ff @(posedge clk) begin
@@ -214,12 +209,16 @@ module rtm_ring_station #(
 
   // Hold a command write until it is sent
   if (COMMAND != 0) begin : g_command
+    logic command_write;
+
+    assign command_write = write_now & (addr_q == 4'd0);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         command_q <= 1'b0;
       end else if (command_write) begin
         command_q <= 1'b1;
-      end else if (start_command) begin
+      end else if (start) begin
         command_q <= 1'b0;
       end
     end
