@@ -197,27 +197,27 @@ Ports of rtm_top
    * - ``scan_en``
      - in
      - 1
-     - shift
-     - Scan shift enable
-     - Shift mode only
+     - static
+     - Scan shift enable, 0 in use
+     - Constant in each mode
    * - ``test_mode``
      - in
      - 1
      - static
      - Scan test mode, 0 in use
-     - Static
+     - Constant in each mode
    * - ``scan_in``
      - in
      - 9
-     - shift
+     - both
      - Chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ring``
-     - Shift mode only
+     - In 20% of the period
    * - ``scan_out``
      - out
      - 9
-     - shift
+     - both
      - Chain outputs (0 in the RTL, stitched by the flow)
-     - Shift mode only
+     - Out 20% of the period
 
 Ports of rtm_part
 =================
