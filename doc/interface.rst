@@ -1069,6 +1069,13 @@ Where requests meet
        again once the core's acknowledge of the broken transfer has fallen.
        The core may apply the value that was in flight first, and ends with
        the defaults.
+   * - A ring reset during a reload
+     - The stations start the reload again from their defaults; the
+       sequencer goes on once every station has sent all its registers, and
+       the partitions end with the defaults.
+   * - A core reset during a power-down or power-up
+     - The sequence is abandoned. The sequencer starts again from ``BOOT``,
+       waits for the rail to be seen off and powers up.
    * - ``reg_rm_good`` falls while the partitions are powered
      - Taken as a lost rail in every state from ``RESET_HOLD`` to ``DRAIN``:
        error bit set, clamps on, partition reset, ``reg_rm_on`` low, then
