@@ -20,9 +20,8 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # Port drivers and loads
-# Band registers of the top drive the inputs, and its clamps load the outputs.
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# Band registers and the clock tree of the top drive the inputs, and its clamps load the outputs.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets

@@ -7,6 +7,25 @@ synth = "build/rtm_part/synth/rtm_part.v"
 def = "build/rtm_part/rtm_part_final.def"
 gds = "build/rtm_part/rtm_part_final.gds"
 
+# Port budgets
+# Every input is registered at the partition's edge and every output leaves a register, so the top and the
+# partition each take half the period. The top's band registers drive the inputs and its clamps load the outputs.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Memories, with the project's own models
 [[macro]]
 name = "fakeregfile_128x64"
