@@ -35,12 +35,14 @@ $(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tc
   $$($(1)_TOP) $$($(1)_PARAMETERS) $$($(1)_MACROS) $$(SYNTH_OPTIONS) $$(TOOL_VERSIONS))
 $(1)_PLACE_HASH := $$(call content_hash,$$($(1)_CONFIG) $$($(1)_FLOW) $$($(1)_SDC) tools/flow.mk,\
   $$($(1)_SYNTH_HASH) $$(FLOW_OPTIONS) $$(TOOL_VERSIONS))
+$(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
 $(1)_EARLY_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml) \
   $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_PLACE_HASH))
 
-.PHONY: synth-$(1) place-$(1) early-$(1)
+.PHONY: synth-$(1) place-$(1) views-$(1) early-$(1)
 synth-$(1): $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp
 place-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
+views-$(1): $$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
 
 # Synthesize
@@ -63,6 +65,14 @@ $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp: $$($(1)_SYNTH_DIR)/synth.$$($(1
 	mkdir -p $$($(1)_STAMPS)
 	touch $$@
 
+# Write the abstract and the slow and fast timing views of the placed design
+# These let the top start its floorplan. They have no clock tree yet, so the top must not balance to them.
+$$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
+	@echo "views-$(1): abstract and timing views of the placed design"
+	rm -f $$($(1)_STAMPS)/views.*.stamp
+	$$(call run_views,$(1),3_place,$(BUILD)/$(1)/views)
+	touch $$@
+
 # Check constraints and taps on the placed design
 $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 	@echo "early-$(1): sign-off's early checks on $$($(1)_PLACED)"
@@ -73,7 +83,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Targets for LEVEL
-.PHONY: synth place early
+.PHONY: synth place views early
 synth: synth-$(LEVEL)
 place: place-$(LEVEL)
+views: views-$(LEVEL)
 early: early-$(LEVEL)

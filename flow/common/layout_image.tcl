@@ -5,5 +5,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Save a small picture of the whole die
-save_image -width 900 $::env(IMAGE_FILE)
+# Save the whole die without the row rails and cell pins, which would hide the cells
+save_image -width 700 \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(IMAGE_FILE)
