@@ -189,6 +189,9 @@ Hand-off views
    * - SDC
      - Constraints of ``rtm_top`` by mode (``func``, ``rm_off``, ``shift``)
 
-The Makefile builds the views under ``build/`` from the routed databases of
-both levels. The SDC files are taken as they stand in ``constraints/``. The
-target that collects them is not in the Makefile yet.
+``make views-rtm_part`` and ``make views-rtm_top`` write a level's LEF and
+its slow and fast Liberty into ``build/NAME/views``, at present from the
+placed database. The GDS, the routed netlist and the SPEF come from each
+level's routed database, and the SDC files are used as they stand in
+``constraints/``. A target that collects all six views of the routed design
+is not in the Makefile yet.
