@@ -3,10 +3,10 @@ Mandovi-RTM Integration Notes
 =============================
 
 Mandovi-RTM is delivered as one hard block, ``rtm_top``, with its eight
-``rtm_part`` partitions placed inside it. These notes give what you need to
-place it on the logic die, supply it, clock it, reset it and connect it to
-the package regulator, and where the hand-off views come from. Ports,
-registers and protocols are given in *Mandovi-RTM Interface*.
+``rtm_part`` partitions placed inside it. It sits between the two rows of
+channel controllers, takes two supplies, one of which the package switches,
+and answers the package regulator over a level handshake. Ports, registers
+and protocols are given in *Mandovi-RTM Interface*.
 
 Placement on the die
 ====================

@@ -2,16 +2,19 @@
 Mandovi-RTM Interface
 ======================
 
-This document gives what can be seen at the ports of ``rtm_top`` and
-``rtm_part``: every port, every register, the frame of the register ring, the
-protocols cycle by cycle, and the outcome wherever two requests meet on one
-address or resource. The testbench and the reference model are written from
-it. How the design works inside is described in *Mandovi-RTM Specification*.
+Mandovi-RTM meets the channel controllers through 32 lanes of activation,
+demand and refresh-command ports, the temperature sensors and the package
+regulator at its west end, and the register ring at its east end. Inside, the
+top meets each partition through registered ports. The rules below are what
+those ports show, cycle by cycle, including the outcome wherever two
+requests meet on one address or resource. The testbench and the reference
+model are written from them. How the design works inside is described in
+*Mandovi-RTM Specification*.
 
 Conventions
 ===========
 
-Every port is sampled or driven at the rising edge of its clock. Cycle ``n``
+Ports are sampled and driven at the rising edge of their clock. Cycle ``n``
 is the clock period that ends with edge ``n+1``. A register loaded at edge
 ``n`` shows its new value during cycle ``n``. When a latency is given as
 "``k`` edges", an input valid at the pins in cycle 0 is taken by a register at
@@ -29,7 +32,7 @@ and ``17+2p`` as its local lanes 0 to 3. In a partition, local channel
 The budget of a port is the external delay allowed on it, counted from the
 mean clock arrival at the registers: an input arrives at most that long after
 the clock edge, and an output must be valid that long before the next edge.
-The minimum external delay is 0 on every port.
+The minimum external delay is 0 on all ports.
 
 Ports of rtm_top
 ================
@@ -434,8 +437,8 @@ Partition configuration
 -----------------------
 
 The partition holds eight configuration registers, written over ``cfg_``.
-The ring copy in the partition's station is the source of every value, and
-the power sequencer replays it after every partition reset.
+The ring copy in the partition's station is the source of the values, and
+the power sequencer replays it after each partition reset.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +631,7 @@ ring reset they read 0 until the first snapshot arrives.
      - Rail off, clamps on, partitions in reset
    * - 1
      - ``BOOT``
-     - After a core reset: every station sends its registers to the core
+     - After a core reset: all stations send their registers to the core
    * - 2
      - ``BOOT_END``
      - Waits for the stations' acknowledges to fall and for ``reg_rm_good``
@@ -644,10 +647,10 @@ ring reset they read 0 until the first snapshot arrives.
      - Clamps released, reset still held, 8 cycles
    * - 6
      - ``INIT``
-     - Reset released, waits for every ``stat_ready``
+     - Reset released, waits for all ``stat_ready``
    * - 7
      - ``RELOAD``
-     - Every station sends its registers
+     - All stations send their registers
    * - 8
      - ``RELOAD_END``
      - Waits for the stations' acknowledges to fall
@@ -659,7 +662,7 @@ ring reset they read 0 until the first snapshot arrives.
      - Tracking and refresh running
    * - 11
      - ``DRAIN``
-     - Power-down: waits for every partition to drain
+     - Power-down: waits for the partitions to drain
    * - 12
      - ``ISOLATE``
      - Clamps on, 8 cycles
@@ -688,7 +691,7 @@ A frame is four bytes on four consecutive ``clk_ring`` cycles with
      - Content
    * - 0
      - ``[7:6]`` op, ``[5:0]`` station
-     - op 1 writes, op 2 reads, op 0 and 3 pass every station untouched
+     - op 1 writes, op 2 reads, op 0 and 3 pass all stations untouched
    * - 1
      - ``[3:0]`` register address
      - ``[7:4]`` are ignored
@@ -729,7 +732,7 @@ Activations
 -----------
 
 An activation is a single cycle with ``act_valid[g]`` high; there is no
-back-pressure, and each lane can take one every cycle. The band registers it
+back-pressure, and each lane can take one in each cycle. The band registers it
 at edge 1 and the partition at edge 2. While the partition is not live the
 band drops it instead and adds it to ``DROP_COUNT``. The row reaches the
 mitigation queue at edge 6 if it crosses the threshold.
@@ -747,7 +750,7 @@ Scheduling
 What a visit does is given in *Mandovi-RTM Specification*, section
 Scheduler. The rules for when it happens are these:
 
-* Every channel timer starts at zero when the partition leaves reset, with
+* The channel timers start at zero when the partition leaves reset, with
   scale 4, so all 32 channels of a partition first expire together,
   ``REF_INTERVAL >> 2`` cycles later.
 * A timer expires every ``T_v = REF_INTERVAL >> s`` cycles. At each expiry it
@@ -885,7 +888,7 @@ order they arrive.
 
 ``cfg_stop`` is a level. While it is high, the scheduler starts no visit,
 requests no token and pops no queue entry, but a port that already asked for
-a token sends its command when the grant arrives, and every hold runs to its
+a token sends its command when the grant arrives, and each hold runs to its
 end and is released.
 
 Temperature
@@ -908,7 +911,7 @@ Status
 
 ``stat_idle`` and ``stat_ready`` are levels from registers. ``stat_refuse[l]``
 is a one-cycle pulse at the edge after lane ``l`` made its decision (edge 6 of
-the refused activation). ``stat_ready`` rises after the sweeps of every
+the refused activation). ``stat_ready`` rises after the sweeps of all
 macro, about 260 cycles after ``rst_n`` is released.
 
 Regulator handshake
@@ -926,7 +929,7 @@ Let ``E`` be the first ``clk_core`` edge at which ``rst_core_n`` is sampled
 high. The top's core logic leaves reset at edge ``E+3`` and takes its first
 inputs at edge ``E+4``: an activation at the pins in the cycle before edge
 ``E+4`` is the first one counted in ``DROP_COUNT``. Until the power-up that
-follows is complete the partitions are not live, so every activation is
+follows is complete the partitions are not live, so all activations are
 dropped and counted.
 
 Let ``E'`` be the first ``clk_core`` edge that samples ``rst_core_n`` low.
@@ -957,7 +960,7 @@ Power sequence at the ports
        counted from then on. Commands already granted still appear at the
        ``ref_`` pins; no new command starts.
    * - Drained
-     - Every partition idle and every band FIFO empty for 32 consecutive
+     - All partitions idle and all band FIFOs empty for 32 consecutive
        cycles, within ``DRAIN_TIMEOUT`` cycles of the start of the drain.
        Otherwise the power-down is cancelled: the sequencer returns to live,
        sets the error bit and traffic resumes.
@@ -1025,7 +1028,7 @@ Where requests meet
    * - ``TOKEN_CAP`` reached
      - No grant while the total held equals or exceeds ``TOKEN_CAP``.
        Lowering the cap below the total revokes no token; grants resume once
-       releases bring the total under it. A cap of 0 stops every command.
+       releases bring the total under it. A cap of 0 stops all commands.
    * - More partitions asking than tokens free
      - Round robin from the pointer; the first partition refused becomes
        first in line for the next cycle. No partition waits more than 8
@@ -1112,7 +1115,7 @@ Obligations of the system
 Self-refresh after power-up or core reset
 -----------------------------------------
 
-After a power-up or a core reset, every row pointer and credit starts at
+After a power-up or a core reset, all row pointers and credits start at
 zero. The stack must stay in self-refresh until ``SEQ_STATUS`` shows live,
 which is ``SRF_HOLD`` x 1024 cycles after the configuration replay (32 ms
 with the default). ``SRF_HOLD`` must be at least one refresh window of the
@@ -1136,7 +1139,7 @@ use. ``D_tok`` is the longest wait for a token. A token held by an accepted
 command is free again at most ``REFRESH_TIME`` + 8 cycles after the command
 was taken, and at most one token per port (32 in all) is held by a command
 that has not been taken. With ``TOKEN_CAP`` at least 64, at least 32 tokens
-come free within that time, which serves every request ahead of the port.
+come free within that time, which serves all requests ahead of the port.
 Adding the request and grant path gives
 
   ``D_tok = REFRESH_TIME + 24``
@@ -1163,7 +1166,7 @@ the sum.
 
 The defaults give ``64 / 215 = 0.30`` commands per cycle. That covers scale 1
 (0.125) and scale 2 (0.25), but not scale 4 (0.5), so at the defaults
-periodic refresh falls behind while the stack is hot and after every power-up
+periodic refresh falls behind while the stack is hot and after each power-up
 until the sensors report. Expiries then wait, up to 15 per channel, and later
 ones are lost. Raise ``TOKEN_CAP`` (at most 255) or lower ``REFRESH_TIME``
 before the stack can run hot.
@@ -1171,11 +1174,11 @@ before the stack can run hot.
 Sensors and regulator
 ---------------------
 
-The sensors should repeat every channel and die reading at least once per
+The sensors should repeat each channel and die reading at least once per
 ``REF_INTERVAL`` cycles, so that a code lost during a reset or power-up is
 replaced. The regulator must keep ``reg_rm_good`` high while ``VDD_RM`` is in
 regulation and ``reg_rm_on`` is high, and lower it when ``reg_rm_on`` has
 fallen and the rail is off. A core reset lowers ``reg_rm_on``, and the
 sequencer raises it again only after it has seen ``reg_rm_good`` low, so the
-regulator must turn the rail off after every core reset as after a
+regulator must turn the rail off after each core reset as after a
 power-down.
