@@ -6,7 +6,7 @@ The table lists every fault shown in the plan of the design, each with the
 case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
 the first plan, and S1 to S5 the plan after their fixes. A bench run is named
-as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
+as ``+test=NAME``. "planned" marks a run or check that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +22,9 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
        up to eight times, so seven tokens sit unused and other partitions
        starve at a small cap.
      - Serious
-     - One request pulse per token; the allocator counts pending requests per
+     - One request pulse per token. The allocator counts pending requests per
        partition.
-     - ``tokens`` (planned); allocator assertion that a grant goes only to a
+     - ``tokens`` (planned) and an allocator assertion that a grant goes only to a
        partition with a request pending
    * - R2
      - The token hold started when the band took the command, so with
@@ -42,7 +42,7 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
      - Serious
      - Four-entry FIFO per port under credit flow, credits returned by
        ``ref_accept``.
-     - ``stalls`` (planned); FIFO overflow assertion
+     - ``stalls`` (planned) and the FIFO overflow assertion
    * - R4
      - Two rows crossing one cycle apart with one queue slot left both lose
        their counts, and the second is then dropped at a full queue with a
@@ -50,16 +50,16 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
      - Serious
      - The compute stage reserves a slot, counting the insert in flight, and
        lowers a count only with a reservation.
-     - ``queue`` (planned); lane assertion that a reservation always finds a
+     - ``queue`` (planned) and a lane assertion that a reservation always finds a
        slot
    * - R5
      - Activations of one bank 3 cycles apart: the second reads at the edge
        of the first's write, and no register held the first's result.
      - Serious
-     - ``wr_q`` holds the written word; ``rd_q`` forwards from ``upd_q``
-       then ``wr_q``; the macro models return X on a same-edge read and
+     - ``wr_q`` holds the written word. ``rd_q`` forwards from ``upd_q``
+       then ``wr_q``. The macro models return X on a same-edge read and
        write.
-     - ``bypass`` (planned); ``workload``
+     - ``bypass`` (planned) and ``workload``
    * - R6
      - Power-down did not stop the schedulers: commands kept coming, sat in
        band buffers when the clamps engaged, and late releases reached a
@@ -73,7 +73,7 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
        ``scan_out`` and toggles ``reg_rm_on`` during scan.
      - Serious
      - Gates after those registers hold ``iso_rm`` at 0 and ``reg_rm_on`` at
-       1 under ``test_mode``; ``shift`` sets ``test_mode`` by case analysis.
+       1 under ``test_mode``. ``shift`` sets ``test_mode`` by case analysis.
      - Scan shift simulation (planned)
    * - R8
      - After a power cycle or core reset the map came back cold, so a hot
@@ -87,13 +87,13 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
      - Serious
      - Balanced ``clk_core`` tree with equal delay to every partition and
        band tap.
-     - Sign-off clock check; flat timing (planned)
+     - Sign-off clock check and flat timing (planned)
    * - R10
      - Top rows over the whole strip are filled to about 17%, and a partition
        sized at 63% on its trial netlist lands at 74 to 82% after placement.
      - Serious
-     - Partition outline for 63% after placement (1.3 times the trial area);
-       top rows only in bands and ends.
+     - Partition outline for 63% after placement (1.3 times the trial area).
+       Top rows only in bands and ends.
      - Floorplan check in CI
    * - R11
      - A ``temp_`` write and a scheduler read of one word at one edge return
@@ -132,23 +132,23 @@ as ``+test=NAME``; "planned" marks a run or check that does not exist yet.
        reset, so rows that the interrupted round had not reached could wait
        up to two rounds if the stack left self-refresh at once.
      - Serious
-     - Live only after ``SRF_HOLD`` (one refresh window); the stack stays in
+     - Live only after ``SRF_HOLD`` (one refresh window). The stack stays in
        self-refresh until live.
      - ``power_cycle`` and ``reset_core`` (planned)
    * - S3
      - A targeted refresh carried the hammered row itself, so its neighbours
        were never refreshed.
      - Serious
-     - Two commands, rows ``r-1`` and ``r+1``, each with its own token; one
+     - Two commands, rows ``r-1`` and ``r+1``, each with its own token. One
        at the first and last row.
-     - ``queue`` (planned); ``workload``
+     - ``queue`` (planned) and ``workload``
    * - S4
      - With one grant per cycle die-wide, eight partitions asking together
        wait up to 7 more cycles, 14 edges against the limit of 8.
      - Serious
      - Each cycle grants one token to every partition asking while tokens
-       last; round robin only when fewer are free.
-     - ``tokens`` (planned); top assertion of the 8-edge limit
+       last. Round robin only when fewer are free.
+     - ``tokens`` (planned) and a top assertion of the 8-edge limit
    * - S5
      - A port stalled by ``ref_ready`` kept requesting tokens for the
        commands behind its first, so stalled ports could hold four tokens

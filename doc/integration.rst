@@ -22,7 +22,7 @@ controllers' order:
      - Pins
    * - North
      - ``act_``, ``dmd_`` and ``ref_`` of channels 0 to 127 (lanes 0 to 15),
-       west to east; ``clk_core`` at the middle
+       west to east, with ``clk_core`` at the middle
    * - South
      - The same for channels 128 to 255 (lanes 16 to 31), west to east
    * - West
@@ -34,7 +34,7 @@ controllers' order:
 Place the temperature sensor hub and the regulator interface beside the west
 end, and the register ring master beside the east end. Lane ``g``'s pins lie
 over the partition that serves it, so each controller should sit directly
-across from its lane. The block's outline is set after trial synthesis; the
+across from its lane. The block's outline is set after trial synthesis. The
 flow writes it into the LEF.
 
 Supplies
@@ -130,7 +130,7 @@ Clocks
    * - ``clk_core``
      - 909 ps (1.1 GHz)
      - Middle of the north edge
-     - Balanced tree inside the block; port registers within 45 ps of their
+     - Balanced tree inside the block, port registers within 45 ps of their
        mean arrival
    * - ``clk_ring``
      - 4 ns (250 MHz)
@@ -165,7 +165,7 @@ Scan
 The block has nine scan chains: chains 0 to 7 on ``clk_core``, each running
 west to east through the partitions, and chain 8 on ``clk_ring``. Inputs are
 on the west edge and outputs on the east edge. Shift with both rails on and
-``test_mode`` high; ``test_mode`` must stay low in use.
+``test_mode`` high. ``test_mode`` must stay low in use.
 
 Hand-off views
 ==============

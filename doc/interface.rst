@@ -105,7 +105,7 @@ Ports of rtm_top
      - out
      - 32
      - ``clk_core``
-     - Lane ``g`` offers a refresh command; held until taken
+     - Lane ``g`` offers a refresh command, held until taken
      - Out 450 ps
    * - ``ref_kind``
      - out
@@ -502,7 +502,7 @@ Each station holds 16-bit registers. A read of an address that the station
 does not list returns 0, and a write to it, or to a read-only register, has
 no effect. Counts saturate at ``16'hFFFF`` and are cleared only by a core
 reset. Read-only values are snapshots taken from ``clk_core`` and are at most
-16 ``clk_ring`` cycles old when the frame's byte 2 passes the station; after a
+16 ``clk_ring`` cycles old when the frame's byte 2 passes the station. After a
 ring reset they read 0 until the first snapshot arrives.
 
 .. list-table::
@@ -538,7 +538,7 @@ ring reset they read 0 until the first snapshot arrives.
      - ``TOKEN_CAP``
      - RW
      - 64
-     - Most tokens held die-wide; bits 7:0 used
+     - Most tokens held die-wide (bits 7:0)
    * - 8
      - 1
      - ``TOKENS_HELD``
@@ -550,7 +550,7 @@ ring reset they read 0 until the first snapshot arrives.
      - ``SENS_MAX``
      - RW
      - ``8'hFE``
-     - A reading whose code is above this is discarded; bits 7:0 used
+     - A reading whose code is above this is discarded (bits 7:0)
    * - 9
      - 1
      - ``DISCARD_COUNT``
@@ -562,7 +562,7 @@ ring reset they read 0 until the first snapshot arrives.
      - ``SEQ_CMD``
      - WO
      - 0
-     - Write 1 to power down, 2 to power up; other values are ignored.
+     - Write 1 to power down, 2 to power up. Other values are ignored.
        Reads 0.
    * - 10
      - 1
@@ -606,7 +606,7 @@ ring reset they read 0 until the first snapshot arrives.
      - Activations are tracked and the stack may leave self-refresh
    * - 5
      - error
-     - A power-down timed out or the rail was lost; cleared by the next
+     - A power-down timed out or the rail was lost. Cleared by the next
        ``SEQ_CMD`` write of 1 or 2
    * - 6
      - rail on
@@ -731,7 +731,7 @@ Protocols
 Activations
 -----------
 
-An activation is a single cycle with ``act_valid[g]`` high; there is no
+An activation is a single cycle with ``act_valid[g]`` high. There is no
 back-pressure, and each lane can take one in each cycle. The band registers it
 at edge 1 and the partition at edge 2. While the partition is not live the
 band drops it instead and adds it to ``DROP_COUNT``. The row reaches the
@@ -781,7 +781,7 @@ Refresh commands at the pins
 Each lane's port is a valid/ready interface. ``ref_valid[g]`` rises with a
 command and stays high, with the fields unchanged, until ``ref_ready[g]`` is
 high at a clock edge. That edge completes the transfer. If another command is
-waiting in the FIFO, it is offered in the next cycle; otherwise
+waiting in the FIFO, it is offered in the next cycle. Otherwise
 ``ref_valid[g]`` falls. ``ref_ready`` may be high without ``ref_valid`` and
 has no effect then.
 
@@ -805,7 +805,7 @@ Commands across the partition boundary
    * - Edge
      - Event
    * - 0
-     - ``tok_grant`` is high in the partition's input register; the port
+     - ``tok_grant`` is high in the partition's input register. The port
        that asked first sends its command
    * - 1
      - ``ref_valid`` pulse and fields in the partition's output registers
@@ -817,7 +817,7 @@ Commands across the partition boundary
      - ``ref_valid`` and ``ref_ready`` high at this edge: the FIFO pops and
        the band's ``ref_accept`` register loads
    * - ``A+1``
-     - ``ref_accept`` in the partition's input register; the token hold
+     - ``ref_accept`` in the partition's input register. The token hold
        starts and the port may request its next token in this cycle
 
 The partition keeps four FIFO credits per port and spends one per command,
@@ -958,7 +958,7 @@ Power sequence at the ports
    * - Power-down command
      - ``SEQ_CMD`` written with 1 while live. Activations are dropped and
        counted from then on. Commands already granted still appear at the
-       ``ref_`` pins; no new command starts.
+       ``ref_`` pins. No new command starts.
    * - Drained
      - All partitions idle and all band FIFOs empty for 32 consecutive
        cycles, within ``DRAIN_TIMEOUT`` cycles of the start of the drain.
@@ -967,21 +967,21 @@ Power sequence at the ports
    * - Isolated
      - Clamps on for 8 cycles, then the partition reset for 8 cycles
    * - Rail off
-     - ``reg_rm_on`` falls; the state is ``OFF`` once ``reg_rm_good`` has
+     - ``reg_rm_on`` falls. The state is ``OFF`` once ``reg_rm_good`` has
        fallen
    * - Power-up command
      - ``SEQ_CMD`` written with 2 while off, or a core reset (which first
        passes ``BOOT`` and waits for ``reg_rm_good`` to be low)
    * - Rail on
-     - ``reg_rm_on`` rises; the sequence goes on once ``reg_rm_good`` is high
+     - ``reg_rm_on`` rises. The sequence goes on once ``reg_rm_good`` is high
    * - Partitions start
      - Reset held ``RESET_CYCLES`` cycles, clamps released 8 cycles before
        the reset, sweeps, configuration replayed
    * - Self-refresh hold
-     - ``SRF_HOLD`` x 1024 cycles; the schedulers run, activations are still
+     - ``SRF_HOLD`` x 1024 cycles. The schedulers run, activations are still
        dropped
    * - Live
-     - ``SEQ_STATUS`` live bit set; activations are tracked
+     - ``SEQ_STATUS`` live bit set. Activations are tracked
 
 Where requests meet
 ===================
@@ -1001,7 +1001,7 @@ Where requests meet
        flight, each activation sees all of them.
    * - A crossing row already valid in the lane's queue
      - Not inserted. Its way's count is already set to the lowest of the
-       other three ways. No ``stat_refuse`` pulse; the reservation is
+       other three ways. No ``stat_refuse`` pulse. The reservation is
        returned.
    * - Two crossings in consecutive cycles with one slot free
      - The first is reserved and queued. The second is refused: its count is
@@ -1013,34 +1013,34 @@ Where requests meet
      - Refused and counted, because the reservation is decided before the
        duplicate compare.
    * - The same row crossing in two consecutive activations
-     - The first is queued; the second is a duplicate of it and is dropped.
+     - The first is queued. The second is a duplicate of it and is dropped.
    * - A pop and an insert in one cycle
      - Both take effect and the occupancy is unchanged. The popped head no
        longer counts as valid, so an insert equal to it is queued.
    * - A round clear and an activation of the same bank
      - The clear bit is set two edges after the visit that wrapped the
        bank's pointer. An activation at the pins in the cycle after that
-       visit, or later, counts from the cleared state; one that takes the
+       visit, or later, counts from the cleared state. One that takes the
        bit at the edge it is set does not, and leaves it for the next.
        Seen at the pins, every activation of the bank in the 11 cycles
        before the wrapping periodic command first appears, and every later
        one, counts from the cleared state.
    * - ``TOKEN_CAP`` reached
      - No grant while the total held equals or exceeds ``TOKEN_CAP``.
-       Lowering the cap below the total revokes no token; grants resume once
+       Lowering the cap below the total revokes no token. Grants resume once
        releases bring the total under it. A cap of 0 stops all commands.
    * - More partitions asking than tokens free
-     - Round robin from the pointer; the first partition refused becomes
+     - Round robin from the pointer. The first partition refused becomes
        first in line for the next cycle. No partition waits more than 8
        cycles with a free token in each of them.
    * - A partition's request or release while it is isolated or in reset
-     - Ignored; its counts stay at zero. A release for a partition that
+     - Ignored. Its counts stay at zero. A release for a partition that
        holds no token is ignored.
    * - A ring write during a reload
      - The register is marked dirty again and sent after the value in
        flight. The core ends with the latest ring value of every register.
    * - Two ring writes to one register
-     - Applied to the ring copy in order; the core may skip the first but
+     - Applied to the ring copy in order. The core may skip the first but
        ends with the second.
    * - A ring write to a partition register while the partition is off or
        in reset
@@ -1049,9 +1049,9 @@ Where requests meet
      - The read returns the new code for the die written and the stored
        codes of the other seven dies.
    * - Two readings for one channel and die
-     - Written in order; the later one stays.
+     - Written in order. The later one stays.
    * - A power-down with commands in flight
-     - Commands that hold a token are sent and taken; their holds end and
+     - Commands that hold a token are sent and taken. Their holds end and
        the tokens are released. Queue entries not yet sent and visits not
        yet started are discarded. Isolation starts only after 32 drained
        cycles.
@@ -1061,7 +1061,7 @@ Where requests meet
        command is still offered.
    * - A ``SEQ_CMD`` write while a sequence runs
      - Held and acted on when the sequencer next reaches ``LIVE`` or
-       ``OFF``; a later write replaces it. A power-up while live or a
+       ``OFF``. A later write replaces it. A power-up while live or a
        power-down while off is discarded.
    * - A core reset during a ring-to-core transfer
      - The core side takes the transfer again after the reset. The
@@ -1073,7 +1073,7 @@ Where requests meet
        The core may apply the value that was in flight first, and ends with
        the defaults.
    * - A ring reset during a reload
-     - The stations start the reload again from their defaults; the
+     - The stations start the reload again from their defaults. The
        sequencer goes on once every station has sent all its registers, and
        the partitions end with the defaults.
    * - A core reset during a power-down or power-up
@@ -1100,14 +1100,14 @@ Where requests meet
      - The bank's next visit issues an urgent refresh if demand is high (the
        credit stays), or pays back one credit if demand is low.
    * - ``ROW_STEP`` changed during a round
-     - Pointers advance by the new step from their current row; a round ends
+     - Pointers advance by the new step from their current row. A round ends
        when a pointer passes row 131,071, wherever it then lands.
    * - ``REF_INTERVAL`` changed while timers run
-     - The running intervals compare against the new value at once; a timer
+     - The running intervals compare against the new value at once. A timer
        that has already counted that far expires in the next cycle.
    * - ``TOKEN_CAP`` or ``SENS_MAX`` changed while traffic runs
      - Used from the cycle after the value reaches the allocator or the
-       aggregator; grants already made and readings already passed stand.
+       aggregator. Grants already made and readings already passed stand.
 
 Obligations of the system
 =========================
@@ -1120,7 +1120,7 @@ zero. The stack must stay in self-refresh until ``SEQ_STATUS`` shows live,
 which is ``SRF_HOLD`` x 1024 cycles after the configuration replay (32 ms
 with the default). ``SRF_HOLD`` must be at least one refresh window of the
 stack. The schedulers already send commands during this hold, and the
-controllers must take them within the limit below; they may discard them
+controllers must take them within the limit below. They may discard them
 while the stack self-refreshes.
 
 Longest ``ref_ready`` low time
