@@ -1,7 +1,7 @@
 # Synthesis and place and route commands
 
-# The Makefile calls run_synthesis, run_place, run_stage_def, run_report, run_image and run_views with a
-# level's name,
+# The Makefile calls run_synthesis, run_place, run_stage_def, run_report, run_image, run_views and
+# run_floorplan_check with a level's name,
 # and reads TOOL_VERSIONS into every stage's hash.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,6 +13,12 @@ THREADS    = 6
 
 ASAP7_DIR  = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIBS = $(ASAP7_DIR)/lib/NLDM
+
+# A level's macros: views named by the level, else the platform's views of its macro cells
+macro_libs = $(or $($(1)_MACRO_LIBS),$(foreach macro,$($(1)_MACROS),$(ASAP7_LIBS)/$(macro).lib))
+macro_lefs = $(or $($(1)_MACRO_LEFS),$(foreach macro,$($(1)_MACROS),$(ASAP7_DIR)/lef/$(macro).lef))
+cell_lefs  = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1) $(shell $(ROUTER) -version 2>/dev/null | head -1)
 
@@ -37,7 +43,7 @@ define run_synthesis
 	  SYNTH_TOP='$($(1)_TOP)' \
 	  SYNTH_FILES='$(abspath $($(1)_RTL))' \
 	  SYNTH_SDC='$(abspath $($(1)_SDC))' \
-	  SYNTH_LIBS='$(strip $(SYNTH_CELL_LIBS) $(foreach macro,$($(1)_MACROS),$(ASAP7_LIBS)/$(macro).lib))' \
+	  SYNTH_LIBS='$(strip $(SYNTH_CELL_LIBS) $(call macro_libs,$(1)))' \
 	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	  SYNTH_PARAMETERS='$($(1)_PARAMETERS)' \
 	  SYNTH_THREADS=$(THREADS) \
@@ -94,7 +100,7 @@ endef
 # The picture is cut to 32 colours, which keeps it small enough to commit.
 define run_image
 	env QT_QPA_PLATFORM=offscreen \
-	  IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$($(1)_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)' \
+	  IMAGE_LEFS='$(strip $(cell_lefs) $(call macro_lefs,$(1)))' \
 	  IMAGE_DEF=$(2) IMAGE_FILE=$(3).full.png \
 	  $(VIEWER) -no_init -no_splash -exit $(PROJECT_ROOT)/flow/common/layout_image.tcl > $(3).log 2>&1 \
 	  || { tail -20 $(3).log; exit 1; }
@@ -111,4 +117,13 @@ define run_views
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=$(2)_views_$$corner VIEW_STAGE=$(2) VIEW_DIR=$(3) > /dev/null || exit 1; \
 	done
+endef
+
+# run_floorplan_check LEVEL DEF
+define run_floorplan_check
+	env CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(abspath $($(1)_CONFIG)) \
+	  CHECK_LEFS='$(strip $(cell_lefs) $(call macro_lefs,$(1)))' \
+	  $(VIEWER) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/$(1)/floorplan_check.log 2>&1 \
+	  || { grep -E '^(FAIL|ok|note)|check_floorplan' $(BUILD)/$(1)/floorplan_check.log; exit 1; }
+	grep -E '^(FAIL|note)|check_floorplan' $(BUILD)/$(1)/floorplan_check.log
 endef
