@@ -10,7 +10,9 @@ LEVELS       :=
 #   NAME_TOP         top module
 #   NAME_RTL         RTL files that synthesis reads
 #   NAME_SDC         constraints for synthesis and the flow
-#   NAME_MACROS      macro cells, whose LEF and Liberty come from the platform
+#   NAME_MACROS      macro cells, whose LEF and Liberty come from the platform unless the next two are set
+#   NAME_MACRO_LIBS  Liberty of the macros and hardened blocks, read last by synthesis (optional)
+#   NAME_MACRO_LEFS  LEF of the macros and hardened blocks, for pictures and checks (optional)
 #   NAME_CONFIG      the flow's settings
 #   NAME_FLOW        every other file that the flow reads (hooks, floorplan, pins, grid)
 #   NAME_SIGNOFF     sign-off configuration
@@ -31,19 +33,20 @@ $(1)_NETLIST   := $$($(1)_SYNTH_DIR)/$(1).v
 $(1)_STAMPS    := $(BUILD)/$(1)/stamps
 $(1)_PLACED    := $(BUILD)/$(1)/$(1)_placed.def
 
-$(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/flow.mk,\
+$(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) $$(call macro_libs,$(1)) tools/synth.tcl tools/flow.mk,\
   $$($(1)_TOP) $$($(1)_PARAMETERS) $$($(1)_MACROS) $$(SYNTH_OPTIONS) $$(TOOL_VERSIONS))
-$(1)_PLACE_HASH := $$(call content_hash,$$($(1)_CONFIG) $$($(1)_FLOW) $$($(1)_SDC) tools/flow.mk,\
+$(1)_PLACE_HASH := $$(call content_hash,$$($(1)_CONFIG) $$($(1)_FLOW) $$($(1)_SDC) $$(call macro_lefs,$(1)) tools/flow.mk,\
   $$($(1)_SYNTH_HASH) $$(FLOW_OPTIONS) $$(TOOL_VERSIONS))
 $(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
 $(1)_EARLY_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml) \
   $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_PLACE_HASH))
 
-.PHONY: synth-$(1) place-$(1) views-$(1) early-$(1)
+.PHONY: synth-$(1) place-$(1) views-$(1) early-$(1) floorplan-$(1) bench-$(1) ci-$(1)
 synth-$(1): $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp
 place-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 views-$(1): $$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
+ci-$(1): bench-$(1) early-$(1) floorplan-$(1)
 
 # Synthesize
 $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp:
@@ -79,12 +82,27 @@ $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_P
 	rm -f $$($(1)_STAMPS)/early.*.stamp
 	signoff run $$($(1)_SIGNOFF) --early $$($(1)_PLACED) --out $(BUILD)/$(1)/signoff_early -j $(THREADS)
 	touch $$@
+
+# Hold the placed design to the floorplan and scan targets
+floorplan-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
+	$$(call run_floorplan_check,$(1),$$($(1)_PLACED))
+
+# Check the design description and run the testbench
+bench-$(1):
+	signoff run $$($(1)_SIGNOFF) --only lock,design,bench --out $(BUILD)/$(1)/signoff_bench -j $(THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Targets for LEVEL
-.PHONY: synth place views early
+.PHONY: synth place views early floorplan bench
 synth: synth-$(LEVEL)
 place: place-$(LEVEL)
 views: views-$(LEVEL)
 early: early-$(LEVEL)
+floorplan: floorplan-$(LEVEL)
+bench: bench-$(LEVEL)
+
+# Continuous integration
+# Every level is placed as far as the flow goes, held to its floorplan targets and checked early.
+.PHONY: ci
+ci: $(foreach level,$(LEVELS),ci-$(level))
