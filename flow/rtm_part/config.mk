@@ -13,7 +13,7 @@ COMMON_FLOW = $(PROJECT_ROOT)/flow/common
 export LEVEL_SDC = $(SDC_FILE)
 
 # Libraries
-# LVT comes first, so flops, clock buffers, taps and fill are LVT. SLVT is there for repair only.
+# LVT comes first, so the clock buffers, taps and fill are LVT. SLVT is kept for the few paths that need it.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS      = slow fast
 MACROS = fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
@@ -29,8 +29,9 @@ export PWR_NETS_VOLTAGES = VDD_RM 0.63
 export GND_NETS_VOLTAGES = VSS 0.0
 
 # Floorplan
-# The core is 139.32 x 109.08 um, 2,580 sites by 404 rows. The runs records derive it: 63% of the core for
-# cells, taps and macros once the tree and hold buffers are in, about 60% after placement.
+# The core is 139.32 x 109.08 um, 2,580 sites by 404 rows, as the trial synthesis record in runs/ derives:
+# about 60% of it for cells, taps and macros after placement, 63% once the tree and hold buffers are in.
+# The pins are placed with the floorplan, as a footprint, so the flow's own pin placement is skipped.
 export DIE_AREA  = 0 0 141.48 111.24
 export CORE_AREA = 1.08 1.08 140.4 110.16
 export FOOTPRINT_TCL       = $(PART_FLOW)/pins.tcl
