@@ -1,0 +1,73 @@
+# rtm_top flow settings
+
+# Design
+export DESIGN_NAME     = rtm_top
+export DESIGN_NICKNAME = rtm_top
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/rtm_top_func.sdc
+export SYNTH_NETLIST_FILES = $(LEVEL_NETLIST)
+TOP_FLOW    = $(PROJECT_ROOT)/flow/rtm_top
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+
+# The flow drops SDC_FILE after synthesis, so later steps read it under this name.
+export LEVEL_SDC = $(SDC_FILE)
+
+# Partition views
+# The hardened partition's abstract and timing views, written from its placed or routed database.
+export PARTITION         = rtm_part
+export PARTITION_PATTERN = u_part_.*
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/rtm_part/views
+export PARTITION_LEF      = $(PARTITION_VIEWS)/rtm_part.lef
+export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/rtm_part_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/rtm_part_fast.lib
+
+# Libraries
+# LVT comes first, so flops, clock buffers and taps are LVT, as in the partition.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
+
+# Supplies
+# The partitions sit on the switched rail and the top's cells on the always-on rail, with one ground.
+export PWR_NETS_VOLTAGES = VDD_AO 0.63 VDD_RM 0.63
+export GND_NETS_VOLTAGES = VSS 0.0
+
+# Floorplan
+# The die follows from the partition outline in floorplan.tcl: eight partitions west to east with channels
+# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. Twelve rows
+# a band and 6 um ends give about 1.85 times the synthesized cell area in rows, which the placed top, with
+# scan flops, repair buffers and taps, fills to about 67%.
+export CORE_MARGIN      = 0.54
+export CHANNEL_WIDTH    = 6.0
+export PARTITION_HALO_X = 2.0
+export PARTITION_HALO_Y = 1.08
+export BAND_ROWS        = 12
+export END_WIDTH        = 6.0
+export TAP_PITCH        = 25
+export BUMP_PITCH       = 50
+export BUMP_PAD         = 16
+export PDN_M7_PITCH     = 10.8
+export PDN_M8_PITCH     = 10.8
+export PDN_M9_PITCH     = 10.0
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# The floorplan script places the pins, so the flow's pin placement leaves them as they are.
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.72
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# Port delays follow the built tree, so repair waits for the SDC to be read again after the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,188 @@
+# rtm_top level
+
+# Rules here must not take over the Makefile's default goal
+rtm_top_default_goal := $(.DEFAULT_GOAL)
+
+# The top synthesizes with the partition as a hardened block, read from its Liberty, so it has stage rules
+# of its own. They reuse the flow's commands and its placement steps.
+rtm_top_TOP     = rtm_top
+rtm_top_RTL     = rtl/rtm_sync.sv rtl/rtm_reset_sync.sv rtl/rtm_clamp.sv rtl/rtm_pipe.sv \
+                  rtl/rtm_cmd_fifo.sv rtl/rtm_band.sv rtl/rtm_ring_station.sv rtl/rtm_station_core.sv \
+                  rtl/rtm_sensor.sv rtl/rtm_powerseq.sv rtl/rtm_tokens.sv rtl/rtm_slice.sv rtl/rtm_top.sv
+rtm_top_SDC     = constraints/rtm_top_func.sdc
+rtm_top_MODES   = $(rtm_top_SDC) constraints/rtm_top_rm_off.sdc constraints/rtm_top_shift.sdc \
+                  constraints/rtm_top_common.sdc
+rtm_top_MACROS  =
+rtm_top_CONFIG  = flow/rtm_top/config.mk
+rtm_top_FLOW    = flow/rtm_top/floorplan.tcl flow/rtm_top/pins.tcl flow/rtm_top/taps.tcl \
+                  flow/rtm_top/pdn.tcl flow/rtm_top/bumps.tcl flow/common/scan_swap.tcl flow/common/report_timing.tcl \
+                  flow/rtm_top/image.tcl
+rtm_top_SIGNOFF = signoff/rtm_top.toml
+rtm_top_DIR     = $(BUILD)/rtm_top
+rtm_top_SYNTH_DIR = $(rtm_top_DIR)/synth
+rtm_top_NETLIST = $(rtm_top_SYNTH_DIR)/rtm_top.v
+rtm_top_PLACED  = $(rtm_top_DIR)/rtm_top_placed.def
+rtm_top_LOGS    = $(rtm_top_DIR)/logs/asap7/rtm_top/base
+rtm_top_THREADS = 4
+
+# Partition views
+PARTITION_VIEWS ?= $(BUILD)/rtm_part/views
+rtm_top_VIEWS = $(PARTITION_VIEWS)/rtm_part.lef $(PARTITION_VIEWS)/rtm_part_slow.lib \
+                $(PARTITION_VIEWS)/rtm_part_fast.lib
+
+# Content hashes
+# Each stage's stamp is named by the hash of its inputs' content, so a stage runs again when an input changes,
+# whatever the files' dates.
+top_hash = $(firstword $(shell { cat $(1) 2>/dev/null || echo missing; echo '$(strip $(2))'; } | sha256sum))
+rtm_top_SYNTH_HASH := $(call top_hash,$(rtm_top_RTL) $(rtm_top_MODES) $(PARTITION_VIEWS)/rtm_part_slow.lib \
+  tools/synth.tcl tools/flow.mk flow/rtm_top/top.mk,$(SYNTH_OPTIONS) $(TOOL_VERSIONS))
+rtm_top_PLACE_HASH := $(call top_hash,$(rtm_top_CONFIG) $(rtm_top_FLOW) $(rtm_top_MODES) $(rtm_top_VIEWS),\
+  $(rtm_top_SYNTH_HASH) $(FLOW_OPTIONS) $(TOOL_VERSIONS))
+rtm_top_EARLY_HASH := $(call top_hash,$(rtm_top_SIGNOFF) signoff/rtm_top.limits.toml designs/rtm_top.json,\
+  $(rtm_top_PLACE_HASH))
+rtm_top_CHECK_HASH := $(call top_hash,scripts/check_floorplan.tcl,$(rtm_top_PLACE_HASH))
+
+rtm_top_SYNTH_STAMP = $(rtm_top_SYNTH_DIR)/synth.$(rtm_top_SYNTH_HASH).stamp
+rtm_top_PLACE_STAMP = $(rtm_top_DIR)/stamps/place.$(rtm_top_PLACE_HASH).stamp
+rtm_top_EARLY_STAMP = $(rtm_top_DIR)/stamps/early.$(rtm_top_EARLY_HASH).stamp
+rtm_top_CHECK_STAMP = $(rtm_top_DIR)/stamps/check.$(rtm_top_CHECK_HASH).stamp
+
+.PHONY: synth-rtm_top place-rtm_top early-rtm_top check-floorplan-rtm_top
+synth-rtm_top: $(rtm_top_SYNTH_STAMP)
+place-rtm_top: $(rtm_top_PLACE_STAMP)
+early-rtm_top: $(rtm_top_EARLY_STAMP)
+check-floorplan-rtm_top: $(rtm_top_CHECK_STAMP)
+
+$(rtm_top_SYNTH_STAMP) $(rtm_top_PLACE_STAMP) $(rtm_top_EARLY_STAMP) $(rtm_top_CHECK_STAMP): THREADS = $(rtm_top_THREADS)
+
+# Typical view of the partition
+# The partition's own views cover the slow and fast corners, and sign-off also times the typical one, so it is
+# written here from the same placed database, in a session of its own, with the partition's settings.
+PARTITION_STAGE ?= 3_place
+rtm_top_TYPICAL_DIR  = $(rtm_top_DIR)/partition_typical
+rtm_top_TYPICAL_HASH := $(call top_hash,$(PARTITION_VIEWS)/rtm_part_slow.lib flow/rtm_part/config.mk \
+  flow/common/write_views.tcl,$(PARTITION_STAGE) $(TOOL_VERSIONS))
+rtm_top_TYPICAL_STAMP = $(rtm_top_TYPICAL_DIR)/typical.$(rtm_top_TYPICAL_HASH).stamp
+rtm_top_TYPICAL_RESULTS = $(rtm_top_TYPICAL_DIR)/results/asap7/rtm_part/base
+rtm_part_RESULTS = $(BUILD)/rtm_part/results/asap7/rtm_part/base
+
+.PHONY: partition-typical
+partition-typical: $(rtm_top_TYPICAL_STAMP)
+$(rtm_top_TYPICAL_STAMP): THREADS = $(rtm_top_THREADS)
+$(rtm_top_TYPICAL_STAMP):
+	@echo "partition-typical: typical view of rtm_part from its $(PARTITION_STAGE) database"
+	rm -rf $(rtm_top_TYPICAL_DIR)
+	mkdir -p $(rtm_top_TYPICAL_RESULTS)
+	cp $(rtm_part_RESULTS)/$(PARTITION_STAGE).odb $(rtm_part_RESULTS)/$(PARTITION_STAGE).sdc $(rtm_top_TYPICAL_RESULTS)/
+	env PROJECT_ROOT=$(PROJECT_ROOT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath flow/rtm_part/config.mk) WORK_HOME=$(rtm_top_TYPICAL_DIR) OPENROAD_EXE=$(ROUTER) \
+	  NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' run CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  VIEW_STAGE=$(PARTITION_STAGE) VIEW_DIR=$(rtm_top_TYPICAL_DIR) > $(rtm_top_TYPICAL_DIR)/views.log 2>&1 \
+	  || { tail -20 $(rtm_top_TYPICAL_DIR)/views.log; exit 1; }
+	test -s $(rtm_top_TYPICAL_DIR)/rtm_part_typical.lib
+	touch $@
+
+# Stop early when the partition's views are missing
+rtm_top_views_present = @for view in $(rtm_top_VIEWS); do \
+	  test -s $$view || { echo "rtm_top: partition view $$view is missing"; exit 1; }; done
+
+# Synthesize with the partition as a hardened block
+# The partition's RTL stays out, and its slow Liberty comes last, as macros' views do.
+$(rtm_top_SYNTH_STAMP):
+	@echo "synth-rtm_top: synthesizing rtm_top with rtm_part hardened"
+	$(rtm_top_views_present)
+	rm -f $(rtm_top_SYNTH_DIR)/synth.*.stamp
+	mkdir -p $(rtm_top_SYNTH_DIR)
+	cd $(rtm_top_SYNTH_DIR) && env \
+	  SYNTH_TOP=rtm_top \
+	  SYNTH_FILES='$(abspath $(rtm_top_RTL))' \
+	  SYNTH_SDC='$(abspath $(rtm_top_SDC))' \
+	  SYNTH_LIBS='$(strip $(SYNTH_CELL_LIBS) $(PARTITION_VIEWS)/rtm_part_slow.lib)' \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	  SYNTH_THREADS=$(THREADS) \
+	  SYNTH_NETLIST=$(rtm_top_NETLIST) \
+	  SYNTH_REPORTS=$(rtm_top_SYNTH_DIR)/reports \
+	  $(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl > $(rtm_top_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(rtm_top_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(rtm_top_SYNTH_DIR)/synth.log
+	touch $@
+
+# Floorplan and place
+# The floorplan script derives the strip, places the partitions, pins, taps and grid, and swaps in scan flops.
+# The flow's own placement steps follow from its database, then one round of setup repair. The placed
+# database is the repaired one; the timing before repair is kept beside it.
+$(rtm_top_PLACE_STAMP): $(rtm_top_SYNTH_STAMP)
+	@echo "place-rtm_top: floorplan and placement"
+	$(rtm_top_views_present)
+	rm -f $(rtm_top_DIR)/stamps/place.*.stamp $(rtm_top_DIR)/stamps/early.*.stamp $(rtm_top_DIR)/stamps/check.*.stamp
+	rm -rf $(rtm_top_DIR)/results $(rtm_top_DIR)/logs $(rtm_top_DIR)/reports $(rtm_top_DIR)/objects
+	$(call flow_make,rtm_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rtm_top/floorplan.tcl \
+	  RUN_LOG_NAME_STEM=2_floorplan > $(rtm_top_DIR)/floorplan.log 2>&1 \
+	  || { grep -v PPL-0070 $(rtm_top_DIR)/floorplan.log | tail -20; exit 1; }
+	grep '^floorplan:\|^pins:\|^taps:\|^scan_swap:' $(rtm_top_DIR)/floorplan.log
+	$(call flow_make,rtm_top) do-place
+	$(call run_report,rtm_top,3_place)
+	cp $(rtm_top_LOGS)/3_place_timing.log $(rtm_top_DIR)/3_place_unrepaired_timing.log
+	$(call flow_make,rtm_top) do-3_6_place_repair_timing
+	cp $(call flow_results,rtm_top)/3_6_place_repair_timing.odb $(call flow_results,rtm_top)/3_place.odb
+	$(call run_stage_def,rtm_top,3_place)
+	$(call run_report,rtm_top,3_place)
+	cp $(rtm_top_LOGS)/3_place_timing.log $(rtm_top_DIR)/3_place_timing.log
+	cp $(call flow_results,rtm_top)/3_place.odb.def $(rtm_top_PLACED)
+	cmp -s $(call flow_results,rtm_top)/rtm_top.bumps.toml signoff/rtm_top.bumps.toml \
+	  || echo "place-rtm_top: the floorplan's bump map differs from signoff/rtm_top.bumps.toml; make bumps-rtm_top copies it"
+	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 \
+	  IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
+	  IMAGE_DEF=$(rtm_top_PLACED) IMAGE_FILE=$(rtm_top_DIR)/rtm_top_placed.png \
+	  timeout 600 $(VIEWER) -gui -no_init -no_splash $(PROJECT_ROOT)/flow/rtm_top/image.tcl > $(rtm_top_DIR)/image.log 2>&1 \
+	  || { tail -20 $(rtm_top_DIR)/image.log; exit 1; }
+	$(IMAGE_TOOL) $(rtm_top_DIR)/rtm_top_placed.png.strip.png $(rtm_top_DIR)/rtm_top_placed.png.west.png -append \
+	  -colors 32 -strip -set comment 'Generated by make place-rtm_top from rtm_top_placed.def' \
+	  PNG8:$(rtm_top_DIR)/rtm_top_placed.png
+	mkdir -p $(rtm_top_DIR)/stamps
+	touch $@
+
+# Copy the floorplan's bump map into the sign-off configuration
+.PHONY: bumps-rtm_top
+bumps-rtm_top: $(rtm_top_PLACE_STAMP)
+	cp $(call flow_results,rtm_top)/rtm_top.bumps.toml signoff/rtm_top.bumps.toml
+
+# Check constraints and taps on the placed design
+$(rtm_top_EARLY_STAMP): $(rtm_top_PLACE_STAMP) $(rtm_top_TYPICAL_STAMP)
+	@echo "early-rtm_top: sign-off's early checks on $(rtm_top_PLACED)"
+	rm -f $(rtm_top_DIR)/stamps/early.*.stamp
+	signoff run $(rtm_top_SIGNOFF) --early $(rtm_top_PLACED) --out $(rtm_top_DIR)/signoff_early -j $(THREADS)
+	touch $@
+
+# Hold the placed design to the floorplan and scan targets
+$(rtm_top_CHECK_STAMP): $(rtm_top_PLACE_STAMP)
+	@echo "check-floorplan-rtm_top: floorplan and scan targets on $(rtm_top_PLACED)"
+	rm -f $(rtm_top_DIR)/stamps/check.*.stamp
+	env CHECK_LEVEL=rtm_top CHECK_DEF=$(rtm_top_PLACED) CHECK_CONFIG=$(rtm_top_CONFIG) \
+	  CHECK_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
+	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	touch $@
+
+# Check the partition's placed design, from its own placement run
+rtm_part_CHECK_DEF = $(BUILD)/rtm_part/rtm_part_placed.def
+.PHONY: check-floorplan-rtm_part check-floorplan
+check-floorplan-rtm_part:
+	@echo "check-floorplan-rtm_part: floorplan and scan targets on $(rtm_part_CHECK_DEF)"
+	env CHECK_LEVEL=rtm_part CHECK_DEF=$(rtm_part_CHECK_DEF) CHECK_CONFIG=flow/rtm_part/config.mk \
+	  CHECK_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(macro).lef)' \
+	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan: check-floorplan-rtm_part check-floorplan-rtm_top
+
+# Continuous integration
+# The top needs the partition's views, so it follows the partition's own stages.
+.PHONY: floorplan-rtm_top ci-rtm_top
+floorplan-rtm_top: check-floorplan-rtm_top
+ci-rtm_top: views-rtm_part
+	$(MAKE) --no-print-directory place-rtm_top
+	$(MAKE) --no-print-directory check-floorplan-rtm_top
+	$(MAKE) --no-print-directory early-rtm_top
+ci: ci-rtm_top
+
+.DEFAULT_GOAL := $(rtm_top_default_goal)
