@@ -58,9 +58,11 @@ Supplies
      -
 
 Both rails are 0.7 V nominal (0.63 V at the SS corner) and need no level
-shifters. Supply enters only at the bump array of 50 um pitch over the strip.
-Every eighth bump is ``VDD_AO`` and the others alternate between ``VDD_RM``
-and ``VSS``. The block's grid reaches the bumps on M9.
+shifters. Supply enters only at a bump array of 50 um pitch over the strip,
+24 columns in 3 rows. ``VDD_AO`` has a bump in every third column,
+alternately in the south and north row, 8 in all. The other bumps alternate
+between ``VDD_RM`` and ``VSS``. The block's grid meets the bumps on M9, and
+the flow writes the bump positions for the drop analysis.
 
 Power intent
 ============
