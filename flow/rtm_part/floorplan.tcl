@@ -52,13 +52,15 @@ proc place_on_grid {inst x y orientation} {
     set off_track [expr {$off_track + $m4_pitch}]
   }
   set y [expr {$y - $off_track}]
-  $inst setPlacementStatus PLACED
   if {$off_track > 0 && $y < [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]} {
     set y [expr {$y + $m4_pitch}]
   }
+
+  # Free the macro, which place_macro locks, and place it again on the track
+  $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
-  puts "floorplan: [$inst getName] [[$inst getMaster] getName] at $x $y $orientation"
+  puts [format "floorplan: %s %s at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
 }
 
 # Find the macros
