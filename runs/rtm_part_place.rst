@@ -98,6 +98,16 @@ committed.
    * - Early sign-off failed ``sdc``: no port budgets, drivers or loads, and no driver on ``clk_core``
      - ``[[timing.port]]`` entries in the sign-off configuration and a driver on every input
 
+Clock tree trial
+----------------
+
+To try the settings of the next stage, the flow's clock tree stage was run once by hand on this placement,
+outside the make targets. The tree took 690 buffers for 8,401 sinks in seven levels, with 170 to 300 ps of
+insertion delay. After the constraints were read again on the built tree, repair left 17.0 ps of setup slack
+at the slow corner and 10.0 ps of hold slack at the fast corner, with placement parasitics. It inserted
+1,549 hold buffers, most of them behind inputs, whose earliest arrival is taken as the mean clock arrival
+itself, and the utilization rose to 62% (9,399 um2 over 15,197 um2).
+
 Not checked
 -----------
 
