@@ -492,8 +492,9 @@ the power sequencer replays it after each partition reset.
      - 4
      - A periodic refresh covers ``2**ROW_STEP`` rows
 
-Bits above those listed are ignored on a write. ``TEMP_HOT`` wins over
-``TEMP_WARM`` when both are met.
+Bits above those listed are ignored by the partition, but the ring copy
+keeps all 16 bits written and a ring read returns them. ``TEMP_HOT`` wins
+over ``TEMP_WARM`` when both are met.
 
 Ring stations
 -------------
