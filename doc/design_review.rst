@@ -132,7 +132,7 @@ as ``+test=NAME``. "planned" marks a run or check that does not exist yet.
        reset, so rows that the interrupted round had not reached could wait
        up to two rounds if the stack left self-refresh at once.
      - Serious
-     - Live only after ``SRF_HOLD`` (one refresh window). The stack stays in
+     - Live only after ``SRF_HOLD``, one full refresh round. The stack stays in
        self-refresh until live.
      - ``power_cycle`` and ``reset_core`` (planned)
    * - S3

@@ -1119,8 +1119,8 @@ Self-refresh after power-up or core reset
 After a power-up or a core reset, all row pointers and credits start at
 zero. The stack must stay in self-refresh until ``SEQ_STATUS`` shows live,
 which is ``SRF_HOLD`` x 1024 cycles after the configuration replay (32 ms
-with the default). ``SRF_HOLD`` must be at least one refresh window of the
-stack. The schedulers already send commands during this hold, and the
+with the default). ``SRF_HOLD`` must cover one full refresh round of the
+stack's self-refresh, its refresh window. The schedulers already send commands during this hold, and the
 controllers must take them within the limit below. They may discard them
 while the stack self-refreshes.
 
