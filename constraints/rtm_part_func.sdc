@@ -31,39 +31,45 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set half_period [expr {$period / 2.0}]
 
+# The top's band registers launch every functional input, so the earliest input is their clock-to-output:
+# 26.8 ps for the smallest LVT scan flop at the fast corner and its lightest load, 25 ps after the 5% early
+# derate. This holds while the top clocks its band registers no earlier than the partition's mean arrival,
+# as its tree is built to do. Scan and test inputs keep a minimum of zero.
+set band_earliest 25
+
 # Activations and demand levels
 set lane_inputs [get_ports {act_valid* act_channel* act_bank* act_row* dmd_level*}]
 set_input_delay {*}$outside -max $half_period $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min $band_earliest $lane_inputs
 
 # Refresh command ports
 set command_outputs [get_ports {ref_valid* ref_kind* ref_channel* ref_bank* ref_row*}]
 set_output_delay {*}$outside -max $half_period $command_outputs
 set_output_delay {*}$outside -min 0 $command_outputs
 set_input_delay {*}$outside -max $half_period [get_ports ref_accept*]
-set_input_delay {*}$outside -min 0 [get_ports ref_accept*]
+set_input_delay {*}$outside -min $band_earliest [get_ports ref_accept*]
 
 # Power tokens
 set_output_delay {*}$outside -max $half_period [get_ports {tok_req tok_release}]
 set_output_delay {*}$outside -min 0 [get_ports {tok_req tok_release}]
 set_input_delay {*}$outside -max $half_period [get_ports tok_grant]
-set_input_delay {*}$outside -min 0 [get_ports tok_grant]
+set_input_delay {*}$outside -min $band_earliest [get_ports tok_grant]
 
 # Temperature map writes
 set temperature_inputs [get_ports {temp_valid temp_channel* temp_die* temp_code*}]
 set_input_delay {*}$outside -max $half_period $temperature_inputs
-set_input_delay {*}$outside -min 0 $temperature_inputs
+set_input_delay {*}$outside -min $band_earliest $temperature_inputs
 
 # Configuration and status
 set config_inputs [get_ports {cfg_valid cfg_addr* cfg_data* cfg_stop}]
 set_input_delay {*}$outside -max $half_period $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -min $band_earliest $config_inputs
 set_output_delay {*}$outside -max $half_period [get_ports stat_*]
 set_output_delay {*}$outside -min 0 [get_ports stat_*]
 
 # Partition reset
 set_input_delay {*}$outside -max $half_period [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $band_earliest [get_ports rst_n]
 
 # Scan and test inputs
 # test_mode and scan_en stay free here, so that the flow also times and repairs the scan enable tree and the

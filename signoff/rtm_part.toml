@@ -10,8 +10,18 @@ gds = "build/rtm_part/rtm_part_final.gds"
 # Port budgets
 # Every input is registered at the partition's edge and every output leaves a register, so the top and the
 # partition each take half the period. The top's band registers drive the inputs and its clamps load the outputs.
+# The band registers' fast-corner clock-to-output, 25 ps after derating, is the earliest a functional input
+# arrives. Scan and test inputs may arrive with the clock.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.4545]
+output_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.4545]
 output_ns = [0.0, 0.4545]
@@ -19,7 +29,22 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
 name = "*"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
