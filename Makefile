@@ -14,11 +14,16 @@ LEVELS       :=
 #   NAME_MACRO_LIBS  Liberty of the macros and hardened blocks, read last by synthesis (optional)
 #   NAME_MACRO_LEFS  LEF of the macros and hardened blocks, for pictures and checks (optional)
 #   NAME_CONFIG      the flow's settings
-#   NAME_FLOW        every other file that the flow reads (hooks, floorplan, pins, grid)
+#   NAME_FLOW        every other file that floorplan and placement read (hooks, floorplan, pins, grid)
+#   NAME_CTS_FLOW    files that the clock tree and its repair read (optional)
+#   NAME_ROUTE_FLOW  files that routing reads (optional)
+#   NAME_FINAL_FLOW  files that the final report, the GDS and the views read (optional)
 #   NAME_SIGNOFF     sign-off configuration
 #   NAME_PARAMETERS  top parameters as name=value, for trial synthesis only (empty: the RTL's defaults)
 #   NAME_SYNTH_DIR   folder of the synthesized netlist (default build/NAME/synth)
 include tools/flow.mk
+include tools/stages.mk
+include tools/checks.mk
 include flow/rtm_part/part.mk
 include $(wildcard flow/rtm_top/top.mk)
 
@@ -26,6 +31,9 @@ include $(wildcard flow/rtm_top/top.mk)
 # A stage runs again when the content of its inputs changes, whatever their dates, because build/ outlives
 # the checkout. Each stage leaves a stamp named by the hash of its inputs, its settings and the tools.
 content_hash = $(firstword $(shell { cat $(1); echo '$(strip $(2))'; } | sha256sum))
+
+# clear_stamps LEVEL STAGES
+clear_stamps = rm -f $(foreach stage,$(2),$($(1)_STAMPS)/$(stage).*.stamp)
 
 define level_rules
 $(1)_SYNTH_DIR ?= $(BUILD)/$(1)/synth
@@ -37,14 +45,27 @@ $(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) $$(call macro_
   $$($(1)_TOP) $$($(1)_PARAMETERS) $$($(1)_MACROS) $$(SYNTH_OPTIONS) $$(TOOL_VERSIONS))
 $(1)_PLACE_HASH := $$(call content_hash,$$($(1)_CONFIG) $$($(1)_FLOW) $$($(1)_SDC) $$(call macro_lefs,$(1)) tools/flow.mk,\
   $$($(1)_SYNTH_HASH) $$(FLOW_OPTIONS) $$(TOOL_VERSIONS))
-$(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
+$(1)_CTS_HASH   := $$(call content_hash,$$($(1)_CTS_FLOW) tools/stages.mk,$$($(1)_PLACE_HASH))
+$(1)_GRT_HASH   := $$(call content_hash,$$($(1)_ROUTE_FLOW) tools/stages.mk,$$($(1)_CTS_HASH))
+$(1)_ROUTE_HASH := $$(call content_hash,tools/stages.mk,$$($(1)_GRT_HASH))
+$(1)_FINAL_HASH := $$(call content_hash,$$($(1)_FINAL_FLOW) tools/stages.mk,$$($(1)_ROUTE_HASH))
+$(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_FINAL_HASH))
+$(1)_PLACED_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
+$(1)_SCAN_HASH  := $$(call content_hash,$$(SCAN_TEST_FILES) tools/stages.mk,$$($(1)_FINAL_HASH))
 $(1)_EARLY_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml) \
   $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_PLACE_HASH))
 
-.PHONY: synth-$(1) place-$(1) views-$(1) early-$(1) floorplan-$(1) bench-$(1) ci-$(1)
+.PHONY: synth-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) placed-views-$(1)
+.PHONY: scan-$(1) early-$(1) floorplan-$(1) bench-$(1) ci-$(1)
 synth-$(1): $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp
 place-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
+cts-$(1): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp
+grt-$(1): $$($(1)_STAMPS)/grt.$$($(1)_GRT_HASH).stamp
+route-$(1): $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH).stamp
+final-$(1): $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
 views-$(1): $$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp
+placed-views-$(1): $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp
+scan-$(1): $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
 ci-$(1): bench-$(1) early-$(1) floorplan-$(1)
 
@@ -59,7 +80,7 @@ $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp:
 # The flow saves a database after every stage. The placed DEF is for sign-off and the picture.
 $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp: $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp
 	@echo "place-$(1): floorplan and placement"
-	rm -f $$($(1)_STAMPS)/place.*.stamp $$($(1)_STAMPS)/early.*.stamp
+	rm -f $$($(1)_STAMPS)/*.stamp
 	$$(call run_place,$(1))
 	$$(call run_stage_def,$(1),3_place)
 	cp $$(call flow_results,$(1))/3_place.odb.def $$($(1)_PLACED)
@@ -68,12 +89,71 @@ $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp: $$($(1)_SYNTH_DIR)/synth.$$($(1
 	mkdir -p $$($(1)_STAMPS)
 	touch $$@
 
-# Write the abstract and the slow and fast timing views of the placed design
-# These let the top start its floorplan. They have no clock tree yet, so the top must not balance to them.
-$$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
-	@echo "views-$(1): abstract and timing views of the placed design"
+# Build the clock tree and repair on it
+$$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
+	@echo "cts-$(1): clock tree, setup and hold repair"
+	$$(call clear_stamps,$(1),cts grt route final views scan eqcheck signoff)
+	$$(call run_stages,$(1),do-cts)
+	$$(call run_stage_report,$(1),4_cts)
+	touch $$@
+
+# Route globally and repair on the routes
+# A route with overflow stops here, with the congestion map in the reports.
+$$($(1)_STAMPS)/grt.$$($(1)_GRT_HASH).stamp: $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp
+	@echo "grt-$(1): global routing"
+	$$(call clear_stamps,$(1),grt route final views scan eqcheck signoff)
+	$$(call run_stages,$(1),do-5_1_grt)
+	$$(call run_stage_report,$(1),5_1_grt)
+	$$(call check_overflow,$(1))
+	touch $$@
+
+# Route in detail and place the filler cells
+# A route with violations stops here, with their places in the reports.
+$$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH).stamp: $$($(1)_STAMPS)/grt.$$($(1)_GRT_HASH).stamp
+	@echo "route-$(1): detailed routing and filler cells"
+	$$(call clear_stamps,$(1),route final views scan eqcheck signoff)
+	$$(call run_stages,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call check_router_drc,$(1))
+	touch $$@
+
+# Write the final database, DEF, netlist and GDS, and report on extracted wires
+# The DEF is written by the router before extraction. The GDS is merged with the platform's layer map.
+$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp: $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH).stamp
+	@echo "final-$(1): final database, DEF, GDS and reports"
+	$$(call clear_stamps,$(1),final views scan eqcheck signoff)
+	$$(call run_stages,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$$(call run_stages,$(1),do-gds)
+	cp $$(call flow_results,$(1))/6_final.def $(BUILD)/$(1)/$(1)_final.def
+	cp $$(call flow_results,$(1))/6_final.gds $(BUILD)/$(1)/$(1)_final.gds
+	cp $$(call flow_results,$(1))/6_final.v $(BUILD)/$(1)/$(1)_final.v
+	$$(call run_stage_report,$(1),6_final)
+	$$(call run_image,$(1),$(BUILD)/$(1)/$(1)_final.def,$(BUILD)/$(1)/$(1)_routed.png)
+	touch $$@
+
+# Write the views of the routed design for the top
+# LEF abstract, slow and fast Liberty, each corner in a session of its own, GDS and netlist.
+$$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
+	@echo "views-$(1): abstract, timing views, GDS and netlist of the routed design"
 	rm -f $$($(1)_STAMPS)/views.*.stamp
-	$$(call run_views,$(1),3_place,$(BUILD)/$(1)/views)
+	$$(call run_views,$(1),6_final,$(BUILD)/$(1)/views)
+	cp $(BUILD)/$(1)/$(1)_final.gds $(BUILD)/$(1)/views/$(1).gds
+	cp $(BUILD)/$(1)/$(1)_final.v $(BUILD)/$(1)/views/$(1).v
+	touch $$@
+
+# Write the abstract and the slow and fast timing views of the placed design
+# These let the top start its floorplan before the partition is routed. They have no clock tree, so the top
+# must not balance to them.
+$$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
+	@echo "placed-views-$(1): abstract and timing views of the placed design"
+	rm -f $$($(1)_STAMPS)/placed_views.*.stamp
+	$$(call run_views,$(1),3_place,$(BUILD)/$(1)/views_placed)
+	touch $$@
+
+# Shift a pattern through every scan chain of the final netlist
+$$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
+	@echo "scan-$(1): scan shift through every chain of $(1)_final.v"
+	rm -f $$($(1)_STAMPS)/scan.*.stamp
+	$$(call run_scan_shift,$(1),$(BUILD)/$(1)/$(1)_final.v,$$(call flow_results,$(1))/scan_chains.txt,$(BUILD)/$(1)/scan)
 	touch $$@
 
 # Check constraints and taps on the placed design
@@ -93,11 +173,49 @@ bench-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Equivalence of the last netlist with the RTL
+# Scan is compared in functional mode, with scan_en and test_mode held at 0 and the scan outputs left out.
+# Macros and hardened blocks are compared at their pins. A level can name another netlist, so that a
+# damaged copy can be seen to fail.
+define eqcheck_rules
+$(1)_EQ_NETLIST       ?= $(BUILD)/$(1)/$(1)_final.v
+$(1)_EQ_LIBS          ?= $$(call macro_libs,$(1))
+$(1)_EQ_BOXES         ?=
+$(1)_EQ_CLOCKS        ?= clk_core
+$(1)_EQ_CONSTANTS     ?= scan_en: 0, test_mode: 0
+$(1)_EQ_REMOVED_PORTS ?= scan_out
+$(1)_EQ_DIR           ?= $(BUILD)/$(1)/eqcheck
+$(1)_EQ_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_EQ_LIBS) tools/checks.mk scripts/netlist_without_ports.tcl,\
+  $$($(1)_EQ_NETLIST) $$($(1)_EQ_BOXES) $$($(1)_EQ_CLOCKS) $$($(1)_EQ_CONSTANTS) $$($(1)_EQ_REMOVED_PORTS) \
+  $$($(1)_FINAL_HASH) $$(TOOL_VERSIONS))
+
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $(BUILD)/$(1)/stamps/eqcheck.$$($(1)_EQ_HASH).stamp
+$(BUILD)/$(1)/stamps/eqcheck.$$($(1)_EQ_HASH).stamp: $$(if $$(filter $(1),$$(LEVELS)),$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp)
+	@echo "eqcheck-$(1): $$(notdir $$($(1)_EQ_NETLIST)) against the RTL"
+	rm -f $(BUILD)/$(1)/stamps/eqcheck.*.stamp
+	$$(call run_eqcheck,$(1),$$(abspath $$($(1)_EQ_NETLIST)),$$($(1)_EQ_DIR))
+	mkdir -p $(BUILD)/$(1)/stamps
+	touch $$@
+endef
+
+# The top compares its partitions as boxes, through their Liberty.
+rtm_top_EQ_LIBS  ?= $(BUILD)/rtm_part/views/rtm_part_slow.lib
+rtm_top_EQ_BOXES ?= rtm_part
+rtm_top_EQ_CLOCKS ?= clk_core clk_ring
+$(foreach level,$(LEVELS) $(if $(rtm_top_TOP),rtm_top),$(eval $(call eqcheck_rules,$(level))))
+
 # Targets for LEVEL
-.PHONY: synth place views early floorplan bench
+.PHONY: synth place cts grt route final views scan eqcheck early floorplan bench
 synth: synth-$(LEVEL)
 place: place-$(LEVEL)
+cts: cts-$(LEVEL)
+grt: grt-$(LEVEL)
+route: route-$(LEVEL)
+final: final-$(LEVEL)
 views: views-$(LEVEL)
+scan: scan-$(LEVEL)
+eqcheck: eqcheck-$(LEVEL)
 early: early-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 bench: bench-$(LEVEL)

@@ -49,12 +49,13 @@ export PLACE_DENSITY         = 0.68
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree
-# Port delays follow the built tree, so repair waits for the SDC to be read again after the tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+# Scan
+# The chains are stitched by place once global placement has run, before repair builds the scan enable tree.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS      = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
-# Repair
-# Hold inside the partition reads a few ps worse in flat timing of the top than alone.
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Later stages
+# Their settings stand in files of their own, so that a change there leaves the placement as it is.
+include $(PART_FLOW)/cts.mk
+include $(PART_FLOW)/route.mk

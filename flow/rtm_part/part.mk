@@ -11,7 +11,11 @@ rtm_part_SDC    = constraints/rtm_part_func.sdc
 rtm_part_MACROS = fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
 rtm_part_CONFIG = flow/rtm_part/config.mk
 rtm_part_FLOW   = flow/rtm_part/floorplan.tcl flow/rtm_part/pins.tcl flow/rtm_part/pdn.tcl \
-                  flow/common/scan_swap.tcl flow/common/taps.tcl flow/common/post_cts.tcl \
+                  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/taps.tcl \
                   flow/common/report_timing.tcl flow/common/layout_image.tcl
+rtm_part_CTS_FLOW   = flow/rtm_part/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+                      flow/common/report_stage.tcl
+rtm_part_ROUTE_FLOW = flow/rtm_part/route.mk
+rtm_part_FINAL_FLOW = flow/common/layout_image.tcl
 rtm_part_SIGNOFF = signoff/rtm_part.toml
 rtm_part_PARAMETERS ?=
