@@ -6,7 +6,8 @@ The table lists every fault shown in the plan of the design, each with the
 case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
 the first plan, and S1 to S5 the plan after their fixes. A bench run is named
-as ``+test=NAME``. "planned" marks a run or check that does not exist yet.
+as ``+test=NAME``, and the word "planned" marks a run or check that does
+not exist yet.
 
 .. list-table::
    :header-rows: 1

@@ -191,9 +191,12 @@ Hand-off views
    * - SDC
      - Constraints of ``rtm_top`` by mode (``func``, ``rm_off``, ``shift``)
 
-``make views-rtm_part`` and ``make views-rtm_top`` write a level's LEF and
-its slow and fast Liberty into ``build/NAME/views``, at present from the
-placed database. The GDS, the routed netlist and the SPEF come from each
-level's routed database, and the SDC files are used as they stand in
-``constraints/``. A target that collects all six views of the routed design
-is not in the Makefile yet.
+``make views-NAME`` writes the views of a routed level into
+``build/NAME/views``: the LEF abstract, the slow and fast Liberty (each
+corner in a session of its own, from the final stage's parasitics where the
+flow wrote them), the GDS and the routed netlist. ``make placed-views-NAME``
+writes the LEF and Liberty of the placed level, which let the top's
+floorplan start before the partition is routed and carry no clock tree. The
+SDC files are used as they stand in ``constraints/``. The SPEF of the routed
+design stays in the flow's results and is not yet copied beside the other
+views.
