@@ -15,16 +15,23 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) -offset 1.0 -nets {VDD_AO VSS}
 
 # Lay one VDD_AO and VSS pair of M8 over each band, and VDD_RM and VSS pairs over the partition row
+# A pair takes 4 um, centred on the band and its halo, and the offset names the first strap's centre. Long M8
+# wires need 1 um of spacing.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set core_h [expr {double([$core dy]) / $dbu}]
-set band_h [expr {$::env(BAND_ROWS) * 0.27}]
-set band_pitch [expr {$core_h - $band_h}]
-add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 0.5 -pitch $band_pitch \
-  -offset [expr {$band_h / 2 - 2.05}] -nets {VDD_AO VSS}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition $inst
+    break
+  }
+}
+set south_zone [expr {double([[$partition getBBox] yMin] - [$core yMin]) / $dbu}]
+set north_start [expr {double([[$partition getBBox] yMax] - [$core yMin]) / $dbu}]
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch $north_start \
+  -offset [expr {($south_zone - 4.0) / 2 + 0.75}] -nets {VDD_AO VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) \
-  -offset [expr {$band_h + $::env(PARTITION_HALO_Y) + 2.0}] -nets {VDD_RM VSS}
+  -offset [expr {$south_zone + 2.0}] -nets {VDD_RM VSS}
 
 # Lay M9 in groups of the three nets, so that every bump finds straps of its own net below it
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(PDN_M9_PITCH) -offset 1.0 \
