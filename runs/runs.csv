@@ -3,3 +3,6 @@ rtm_part-trial-mitq6,2026-12-25,9897eab,rtm_part,synth,4,,,,,6550.8,23587,MITQ_D
 rtm_part-trial-mitq24,2026-12-25,9897eab,rtm_part,synth,0,,,,,7689.4,30182,MITQ_DEPTH 24 given to synthesis; slack is synthesis's own estimate
 rtm_part-trial-mitq32,2026-12-25,9897eab,rtm_part,synth,1,,,,,8184.0,33091,MITQ_DEPTH 32 given to synthesis; chosen depth
 rtm_part-place-1,2026-12-25,9897eab,rtm_part,place,9.7,0,-4.2,,,9104,37533,ideal clocks; setup at slow and hold at fast before hold repair; utilization 59.9%; early sign-off PARTIAL
+rtm_top-prelim-place,2026-12-25,6e5ea92,rtm_top,place,61.4,0,5.7,,,5998,39152,"preliminary partition views rescaled by hand (estimate); -104.4 ps and TNS -254.5 ps before the repair round; flow files not yet committed"
+rtm_top-synth-1,2026-12-25,46ab16d,rtm_top,synth,5,,,,,4905.5,31876,"partition hardened from its own placed views; slack is synthesis's own estimate; area and cells of the top's own logic"
+rtm_top-place-1,2026-12-25,46ab16d,rtm_top,place,76.3,0,3.6,,,6068,40871,"ideal clocks; -112.6 ps and TNS -6157 ps before the repair round; hold at fast before hold repair; utilization 66.8% over bands and ends; floorplan check 12 of 12; early sign-off PARTIAL"

@@ -57,14 +57,15 @@ $(rtm_top_SYNTH_STAMP) $(rtm_top_PLACE_STAMP) $(rtm_top_EARLY_STAMP) $(rtm_top_C
 
 # Typical view of the partition
 # The partition's own views cover the slow and fast corners, and sign-off also times the typical one, so it is
-# written here from the same placed database, in a session of its own, with the partition's settings.
-PARTITION_STAGE ?= 3_place
+# written here from the same database, routed where the partition has been routed, in a session of its own
+# and with the partition's settings.
+rtm_part_RESULTS = $(BUILD)/rtm_part/results/asap7/rtm_part/base
+PARTITION_STAGE ?= $(if $(wildcard $(rtm_part_RESULTS)/6_final.odb),6_final,3_place)
 rtm_top_TYPICAL_DIR  = $(rtm_top_DIR)/partition_typical
 rtm_top_TYPICAL_HASH := $(call top_hash,$(PARTITION_VIEWS)/rtm_part_slow.lib flow/rtm_part/config.mk \
   flow/common/write_views.tcl,$(PARTITION_STAGE) $(TOOL_VERSIONS))
 rtm_top_TYPICAL_STAMP = $(rtm_top_TYPICAL_DIR)/typical.$(rtm_top_TYPICAL_HASH).stamp
 rtm_top_TYPICAL_RESULTS = $(rtm_top_TYPICAL_DIR)/results/asap7/rtm_part/base
-rtm_part_RESULTS = $(BUILD)/rtm_part/results/asap7/rtm_part/base
 
 .PHONY: partition-typical
 partition-typical: $(rtm_top_TYPICAL_STAMP)
@@ -73,7 +74,7 @@ $(rtm_top_TYPICAL_STAMP):
 	@echo "partition-typical: typical view of rtm_part from its $(PARTITION_STAGE) database"
 	rm -rf $(rtm_top_TYPICAL_DIR)
 	mkdir -p $(rtm_top_TYPICAL_RESULTS)
-	cp $(rtm_part_RESULTS)/$(PARTITION_STAGE).odb $(rtm_part_RESULTS)/$(PARTITION_STAGE).sdc $(rtm_top_TYPICAL_RESULTS)/
+	cp $(wildcard $(addprefix $(rtm_part_RESULTS)/$(PARTITION_STAGE).,odb sdc spef)) $(rtm_top_TYPICAL_RESULTS)/
 	env PROJECT_ROOT=$(PROJECT_ROOT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(abspath flow/rtm_part/config.mk) WORK_HOME=$(rtm_top_TYPICAL_DIR) OPENROAD_EXE=$(ROUTER) \
 	  NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' run CORNERS=typical \
