@@ -22,7 +22,7 @@ script now swaps the flops before it reads the constraints.
 =====================================  ================================  ====================
 Figure                                 Swap after the constraints        Swap before
 =====================================  ================================  ====================
-STA-3294 warnings                      one for each crossing exception   none
+STA-3294 warnings                      on most crossing exceptions       none
 Worst setup path                       ``snap_data_q`` to ``status_q``     power sequencer
 Setup WNS before repair, slow corner   -206.4 ps                         -43.5 ps
 =====================================  ================================  ====================
