@@ -19,10 +19,13 @@ set site_width 0.054
 set m4_pitch   0.048
 set m4_offset  0.012
 
-# The gap between a lane's two macros is their two halos and holds no rows, only the outer macro's wiring.
+# The gap between a lane's two macros is within their two halos and holds no rows, only the outer macro's
+# wiring. It makes the pair's pitch a multiple of 0.432 um, the common multiple of the site width and the M3
+# and M5 pitches, so that the pins of both macros of a pair meet the tracks alike. With a pitch of 12.42 um
+# the router could not reach the M4 pins of the mirrored inner macros past their M4 supply stripes.
 # The channel between the scheduler's two macros leaves rows of at least 14 um, so that those rows get taps.
 set halo $::env(MACRO_ROWS_HALO_X)
-set tracker_gap [expr {ceil(2 * $halo / $site_width) * $site_width}]
+set pair_grid 0.432
 set channel [expr {ceil((14.0 + 2 * $halo) / $site_width) * $site_width}]
 
 proc find_macros_of {master_name} {
@@ -92,6 +95,8 @@ foreach lane {0 1 2 3} {
 set tracker_master [[lindex $trackers 0] getMaster]
 set tracker_width  [ord::dbu_to_microns [$tracker_master getWidth]]
 set tracker_height [ord::dbu_to_microns [$tracker_master getHeight]]
+set pair_pitch [expr {floor(($tracker_width + 2 * $halo) / $pair_grid) * $pair_grid}]
+set tracker_gap [expr {$pair_pitch - $tracker_width}]
 
 # Place the tracker pairs at the outer corners
 # Each lane's two macros stand side by side at the partition's west or east edge with their pins towards the
