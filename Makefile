@@ -30,6 +30,8 @@ include $(wildcard flow/rtm_top/top.mk)
 # Content hashes
 # A stage runs again when the content of its inputs changes, whatever their dates, because build/ outlives
 # the checkout. Each stage leaves a stamp named by the hash of its inputs, its settings and the tools.
+SIGNOFF_JOBS      = 4
+SIGNOFF_MEMORY_GB = 30
 content_hash = $(firstword $(shell { cat $(1); echo '$(strip $(2))'; } | sha256sum))
 
 # clear_stamps LEVEL STAGES
@@ -52,11 +54,13 @@ $(1)_FINAL_HASH := $$(call content_hash,$$($(1)_FINAL_FLOW) tools/stages.mk,$$($
 $(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_FINAL_HASH))
 $(1)_PLACED_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
 $(1)_SCAN_HASH  := $$(call content_hash,$$(SCAN_TEST_FILES) tools/stages.mk,$$($(1)_FINAL_HASH))
+$(1)_SIGNOFF_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml signoff/pending) \
+  $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_FINAL_HASH))
 $(1)_EARLY_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml) \
   $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_PLACE_HASH))
 
 .PHONY: synth-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) placed-views-$(1)
-.PHONY: scan-$(1) early-$(1) floorplan-$(1) bench-$(1) ci-$(1)
+.PHONY: scan-$(1) signoff-$(1) early-$(1) floorplan-$(1) bench-$(1) ci-$(1)
 synth-$(1): $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp
 place-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 cts-$(1): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp
@@ -66,6 +70,7 @@ final-$(1): $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
 views-$(1): $$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp
 placed-views-$(1): $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp
 scan-$(1): $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp
+signoff-$(1): $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
 ci-$(1): bench-$(1) early-$(1) floorplan-$(1)
 
@@ -166,6 +171,17 @@ $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_P
 # Hold the placed design to the floorplan and scan targets
 floorplan-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 	$$(call run_floorplan_check,$(1),$$($(1)_PLACED))
+
+# Run the whole sign-off on the routed design
+# A whole run takes much memory, so it waits for SIGNOFF_MEMORY_GB of free memory and runs one at a time.
+$$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
+	@echo "signoff-$(1): whole sign-off of $(1)_final.def and $(1)_final.gds"
+	$$(call clear_stamps,$(1),signoff)
+	@available=$$$$(awk '/^MemAvailable/ {print int($$$$2 / 1048576)}' /proc/meminfo); \
+	  if [ $$$$available -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	    echo "signoff-$(1): $$$$available GB free, under $(SIGNOFF_MEMORY_GB) GB"; exit 1; fi
+	signoff run $$($(1)_SIGNOFF) --out $(BUILD)/$(1)/signoff_full -j $(SIGNOFF_JOBS)
+	touch $$@
 
 # Check the design description and run the testbench
 bench-$(1):
