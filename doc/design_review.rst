@@ -75,8 +75,8 @@ not exist yet.
      - Serious
      - Gates after those registers hold ``iso_rm`` at 0 and ``reg_rm_on`` at
        1 under ``test_mode``. ``shift`` sets ``test_mode`` by case analysis.
-     - Scan shift simulation of the top with these checks (planned); the
-       partition's shift simulation exists
+     - Scan shift simulation of the top with these checks (planned). The
+       partition's shift simulation exists.
    * - R8
      - After a power cycle or core reset the map came back cold, so a hot
        channel refreshed at a quarter of its rate until its sensors reported.
