@@ -1019,13 +1019,15 @@ Where requests meet
      - Both take effect and the occupancy is unchanged. The popped head no
        longer counts as valid, so an insert equal to it is queued.
    * - A round clear and an activation of the same bank
-     - The clear bit is set two edges after the visit that wrapped the
-       bank's pointer. An activation at the pins in the cycle after that
-       visit, or later, counts from the cleared state. One that takes the
-       bit at the edge it is set does not, and leaves it for the next.
-       Seen at the pins, every activation of the bank in the 11 cycles
-       before the wrapping periodic command first appears, and every later
-       one, counts from the cleared state.
+     - Let ``X`` be the cycle in which the visit that wraps the bank's
+       pointer is decided. An activation of the bank at the pins in cycle
+       ``X+1`` or later counts from the cleared state. One at the pins in
+       cycle ``X`` takes the clear bit at the edge that sets it, does not
+       see it and leaves it for the next. The wrapping periodic command
+       reaches the pins in cycle ``X+4`` at the earliest, so every
+       activation of the bank from 3 cycles before that command first
+       appears counts from the cleared state. Earlier ones may fall on
+       either side.
    * - ``TOKEN_CAP`` reached
      - No grant while the total held equals or exceeds ``TOKEN_CAP``.
        Lowering the cap below the total revokes no token. Grants resume once
