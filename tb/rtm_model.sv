@@ -10,7 +10,7 @@ module rtm_model;
   localparam int LANES = 32;
   localparam int CHANNELS = 256;
   localparam int ENTRIES = 4096;
-  localparam int HYPOTHESES = 16;
+  localparam int HYPOTHESES = 32;
   localparam int EVENTS = 65536;
   localparam int WINDOW = 8192;
 
@@ -34,9 +34,14 @@ module rtm_model;
   // loop (7), command register and the band's clamp register and FIFO head (3).
   int unsigned targeted_latency_min = 9;
 
-  // configuration
+  // configuration; a THRESHOLD change is known only as a range of values
+  // from a cycle on, because the ring's transfer to the core takes a while
   int unsigned threshold_low [8];
   int unsigned threshold_high [8];
+  int unsigned threshold_cycle [8][16];
+  int unsigned threshold_from [8][16];
+  int unsigned threshold_to [8][16];
+  int unsigned threshold_changes [8];
   int unsigned row_step;
   int unsigned demand_level;
   int unsigned credit_limit;
@@ -53,6 +58,8 @@ module rtm_model;
   int unsigned activations_counted;
   int unsigned crossings;
   int unsigned refusals;
+  int unsigned refusals_part [8];
+  int unsigned assumed_reservations;
   int unsigned duplicates;
   int unsigned periodic_seen;
   int unsigned targeted_seen;
@@ -66,6 +73,7 @@ module rtm_model;
 
   // round clears seen at the pins, not yet applied to the replay
   int unsigned clear_pending [LANES][128];
+  bit hyp_consumed [LANES][128][HYPOTHESES];
   int unsigned clear_set_low [LANES][128];
   int unsigned clear_set_high [LANES][128];
 
@@ -128,6 +136,37 @@ module rtm_model;
   // ring register copy
   int unsigned ring_value [11][16];
 
+  function automatic void set_threshold(int unsigned part, int unsigned cycle,
+                                        int unsigned low, int unsigned high);
+    int unsigned n;
+    n = threshold_changes[part];
+    if (n == 16) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 15; i++) begin
+        threshold_cycle[part][i] = threshold_cycle[part][i + 1];
+        threshold_from[part][i] = threshold_from[part][i + 1];
+        threshold_to[part][i] = threshold_to[part][i + 1];
+      end
+      n = 15;
+    end
+    threshold_cycle[part][n] = cycle;
+    threshold_from[part][n] = low;
+    threshold_to[part][n] = high;
+    threshold_changes[part] = n + 1;
+  endfunction
+
+  function automatic void threshold_at(int unsigned part, int unsigned cycle,
+                                       output int unsigned low, output int unsigned high);
+    low = threshold_low[part];
+    high = threshold_high[part];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++)
+      if (i < threshold_changes[part] && threshold_cycle[part][i] <= cycle) begin
+        low = threshold_from[part][i];
+        high = threshold_to[part][i];
+      end
+  endfunction
+
   function automatic int unsigned part_of_lane(int unsigned lane);
     return (lane < 16) ? lane / 2 : (lane - 16) / 2;
   endfunction
@@ -141,13 +180,16 @@ module rtm_model;
   // Start from reset
 
   function automatic void reset_lane(int unsigned lane);
+    /* verilator unroll_disable */
     for (int b = 0; b < 128; b++) begin
       hyp_count[lane][b] = 1;
+      /* verilator unroll_disable */
       for (int w = 0; w < 4; w++) begin
         hyp_row[lane][b][0][w] = 0;
         hyp_level[lane][b][0][w] = 0;
       end
       hyp_clear[lane][b][0] = 0;
+      hyp_consumed[lane][b][0] = 0;
       clear_pending[lane][b] = 0;
     end
     entry_head[lane] = entry_tail[lane];
@@ -155,6 +197,7 @@ module rtm_model;
   endfunction
 
   function automatic void reset_channel(int unsigned channel);
+    /* verilator unroll_disable */
     for (int b = 0; b < 16; b++) begin
       bank_pointer[channel][b] = 0;
       bank_credit[channel][b] = 0;
@@ -173,8 +216,10 @@ module rtm_model;
     lanes[1] = 2 * part + 1;
     lanes[2] = 16 + 2 * part;
     lanes[3] = 17 + 2 * part;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       reset_lane(lanes[i]);
+      /* verilator unroll_disable */
       for (int k = 0; k < 8; k++)
         reset_channel(8 * lanes[i] + k);
     end
@@ -184,16 +229,29 @@ module rtm_model;
     act_head = act_tail;
     obs_head = obs_tail;
     for (int p = 0; p < 8; p++)
+      refusals_part[p] = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
       reset_partition(p);
+    /* verilator unroll_disable */
     for (int i = 0; i < WINDOW; i++)
       accept_window[i] = 0;
     accept_sum = 0;
   endfunction
 
+  // Counts in the ring stations that a core reset clears
+  function automatic void clear_counts();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      refusals_part[p] = 0;
+  endfunction
+
   function automatic void set_ring_defaults();
+    /* verilator unroll_disable */
     for (int s = 0; s < 11; s++)
       for (int a = 0; a < 16; a++)
         ring_value[s][a] = 0;
+    /* verilator unroll_disable */
     for (int s = 0; s < 8; s++) begin
       ring_value[s][0] = 4096;
       ring_value[s][1] = 2048;
@@ -217,6 +275,7 @@ module rtm_model;
     activations_counted = 0;
     crossings = 0;
     refusals = 0;
+    assumed_reservations = 0;
     duplicates = 0;
     periodic_seen = 0;
     targeted_seen = 0;
@@ -227,14 +286,21 @@ module rtm_model;
     obs_tail = 0;
     accept_last_cycle = 0;
     accept_peak = 0;
+    /* verilator unroll_disable */
     for (int g = 0; g < LANES; g++) begin
       entry_head[g] = 0;
       entry_tail[g] = 0;
       reserve_cycle[g] = 0;
+      discovery_from[g] = 1;
+      discovery_until[g] = 0;
+      frozen_from[g] = 1;
+      frozen_until[g] = 0;
     end
+    /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
       threshold_low[p] = 4096;
       threshold_high[p] = 4096;
+      threshold_changes[p] = 0;
     end
     row_step = 4;
     demand_level = 12;
@@ -244,9 +310,11 @@ module rtm_model;
     depth_low = 6;
     depth_high = 32;
     periodic_strict = 1;
+    /* verilator unroll_disable */
     for (int c = 0; c < CHANNELS; c++) begin
       demand[c] = 0;
       periodic_last[c] = 0;
+      /* verilator unroll_disable */
       for (int i = 0; i < 8; i++)
         periodic_history[c][i] = 0;
     end
@@ -285,6 +353,24 @@ module rtm_model;
     obs_tail++;
   endfunction
 
+  // Cycles in which a lane is in depth discovery: every crossing is
+  // reserved as tentative
+  int unsigned discovery_from [LANES];
+  int unsigned discovery_until [LANES];
+
+  function automatic bit discovery(int unsigned lane, int unsigned cycle);
+    return cycle >= discovery_from[lane] && cycle <= discovery_until[lane];
+  endfunction
+
+  // Cycles in which the bench held a lane's port with a targeted command
+  // waiting at the pins, so that no further entry could be popped
+  int unsigned frozen_from [LANES];
+  int unsigned frozen_until [LANES];
+
+  function automatic bit frozen(int unsigned lane, int unsigned cycle);
+    return cycle >= frozen_from[lane] && cycle <= frozen_until[lane];
+  endfunction
+
   // Queue occupancy bounds at an insert
 
   // An entry is surely popped once one of its commands was seen at or before
@@ -298,6 +384,7 @@ module rtm_model;
     int unsigned mandatory;
     upper = 0;
     mandatory = 0;
+    /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
       k = i % ENTRIES;
@@ -309,7 +396,7 @@ module rtm_model;
       if (!entry[lane][k].optional && !entry[lane][k].tentative)
         mandatory++;
     end
-    lower = (mandatory > 0) ? mandatory - 1 : 0;
+    lower = (mandatory > 0 && !frozen(lane, cycle)) ? mandatory - 1 : mandatory;
   endfunction
 
   // Duplicate test at the insert: 0 inserted, 1 duplicate, 2 either
@@ -321,7 +408,8 @@ module rtm_model;
     bit blocked_mandatory;
     int unsigned result;
     result = 0;
-    blocked_mandatory = 0;
+    blocked_mandatory = frozen(lane, cycle);
+    /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
       k = i % ENTRIES;
@@ -357,10 +445,12 @@ module rtm_model;
     int unsigned low;
     hit = 4;
     if (hyp_clear[lane][key][h]) begin
+      /* verilator unroll_disable */
       for (int w = 0; w < 4; w++)
         hyp_level[lane][key][h][w] = 0;
       hyp_clear[lane][key][h] = 0;
     end
+    /* verilator unroll_disable */
     for (int w = 0; w < 4; w++)
       if (hit == 4 && hyp_level[lane][key][h][w] != 0 && hyp_row[lane][key][h][w] == row)
         hit = w;
@@ -369,6 +459,7 @@ module rtm_model;
       level = hyp_level[lane][key][h][hit] + 1;
     end else begin
       low = 0;
+      /* verilator unroll_disable */
       for (int w = 1; w < 4; w++)
         if (hyp_level[lane][key][h][w] < hyp_level[lane][key][h][low])
           low = w;
@@ -378,6 +469,7 @@ module rtm_model;
     if (level > COUNT_MAX)
       level = COUNT_MAX;
     others_low = COUNT_MAX + 1;
+    /* verilator unroll_disable */
     for (int w = 0; w < 4; w++)
       if (w != way && hyp_level[lane][key][h][w] < others_low)
         others_low = hyp_level[lane][key][h][w];
@@ -386,12 +478,16 @@ module rtm_model;
   function automatic void merge_hypotheses(int unsigned lane, int unsigned key);
     int unsigned kept;
     kept = 0;
+    /* verilator unroll_disable */
     for (int unsigned h = 0; h < hyp_count[lane][key]; h++) begin
       bit same;
       same = 0;
+      /* verilator unroll_disable */
       for (int unsigned j = 0; j < kept && !same; j++) begin
         bit equal;
-        equal = (hyp_clear[lane][key][j] == hyp_clear[lane][key][h]);
+        equal = (hyp_clear[lane][key][j] == hyp_clear[lane][key][h]) &&
+                (hyp_consumed[lane][key][j] == hyp_consumed[lane][key][h]);
+        /* verilator unroll_disable */
         for (int w = 0; w < 4; w++)
           if (hyp_level[lane][key][j][w] != hyp_level[lane][key][h][w] ||
               (hyp_level[lane][key][j][w] != 0 &&
@@ -401,11 +497,13 @@ module rtm_model;
           same = 1;
       end
       if (!same) begin
+        /* verilator unroll_disable */
         for (int w = 0; w < 4; w++) begin
           hyp_row[lane][key][kept][w] = hyp_row[lane][key][h][w];
           hyp_level[lane][key][kept][w] = hyp_level[lane][key][h][w];
         end
         hyp_clear[lane][key][kept] = hyp_clear[lane][key][h];
+        hyp_consumed[lane][key][kept] = hyp_consumed[lane][key][h];
         kept++;
       end
     end
@@ -413,32 +511,40 @@ module rtm_model;
   endfunction
 
   // Fork the hypotheses of a bank where a round clear may have been set
-  // before this activation took it.
+  // before this activation took it. A hypothesis that has taken the clear
+  // is marked consumed until the clear is certain for every hypothesis.
   function automatic void apply_clear(int unsigned lane, int unsigned key,
                                       int unsigned cycle);
     if (!clear_pending[lane][key])
       return;
     if (cycle >= clear_set_high[lane][key]) begin
-      for (int unsigned h = 0; h < hyp_count[lane][key]; h++)
-        hyp_clear[lane][key][h] = 1;
+      /* verilator unroll_disable */
+      for (int unsigned h = 0; h < hyp_count[lane][key]; h++) begin
+        if (!hyp_consumed[lane][key][h])
+          hyp_clear[lane][key][h] = 1;
+        hyp_consumed[lane][key][h] = 0;
+      end
       clear_pending[lane][key] = 0;
     end else if (cycle >= clear_set_low[lane][key]) begin
       int unsigned n;
       n = hyp_count[lane][key];
-      if (2 * n > HYPOTHESES) begin
-        fail($sformatf("lane %0d bank %0d: too many round-clear hypotheses", lane, key));
-        return;
-      end
+      /* verilator unroll_disable */
       for (int unsigned h = 0; h < n; h++) begin
-        for (int w = 0; w < 4; w++) begin
-          hyp_row[lane][key][n + h][w] = hyp_row[lane][key][h][w];
-          hyp_level[lane][key][n + h][w] = hyp_level[lane][key][h][w];
+        if (hyp_consumed[lane][key][h])
+          continue;
+        if (hyp_count[lane][key] >= HYPOTHESES) begin
+          fail($sformatf("lane %0d bank %0d: too many round-clear hypotheses", lane, key));
+          return;
         end
-        hyp_clear[lane][key][n + h] = 1;
+        /* verilator unroll_disable */
+        for (int w = 0; w < 4; w++) begin
+          hyp_row[lane][key][hyp_count[lane][key]][w] = hyp_row[lane][key][h][w];
+          hyp_level[lane][key][hyp_count[lane][key]][w] = hyp_level[lane][key][h][w];
+        end
+        hyp_clear[lane][key][hyp_count[lane][key]] = 1;
+        hyp_consumed[lane][key][hyp_count[lane][key]] = 1;
+        hyp_count[lane][key]++;
       end
-      hyp_count[lane][key] = 2 * n;
-      // Later activations branch again only while still inside the window.
-      clear_set_low[lane][key] = cycle + 1;
     end
   endfunction
 
@@ -466,9 +572,6 @@ module rtm_model;
     entry_tail[lane]++;
   endfunction
 
-  // Lane in depth discovery: every crossing is reserved as tentative
-  bit discovery [LANES];
-
   function automatic void replay_activation(int unsigned cycle, int unsigned lane,
                                             int unsigned channel, int unsigned bank,
                                             int unsigned row);
@@ -482,6 +585,8 @@ module rtm_model;
     bit reserve;
     int unsigned upper;
     int unsigned lower;
+    int unsigned low_threshold;
+    int unsigned high_threshold;
     int unsigned way [HYPOTHESES];
     int unsigned level [HYPOTHESES];
     int unsigned low [HYPOTHESES];
@@ -492,19 +597,21 @@ module rtm_model;
     insert = cycle + INSERT_EDGE;
     activations_counted++;
 
+    threshold_at(part, cycle, low_threshold, high_threshold);
     apply_clear(lane, key, cycle);
     n = hyp_count[lane][key];
     cross_any = 0;
     cross_all = 1;
+    /* verilator unroll_disable */
     for (int unsigned h = 0; h < n; h++) begin
       update_ways(lane, key, h, row, way[h], level[h], low[h]);
-      if (level[h] >= threshold_high[part])
+      if (level[h] >= high_threshold)
         crossed[h] = 1;
-      else if (level[h] < threshold_low[part])
+      else if (level[h] < low_threshold)
         crossed[h] = 0;
       else begin
         fail($sformatf("lane %0d: count %0d of row %0d is between the possible thresholds %0d and %0d",
-                       lane, level[h], row, threshold_low[part], threshold_high[part]));
+                       lane, level[h], row, low_threshold, high_threshold));
         ambiguities++;
         crossed[h] = 0;
       end
@@ -526,21 +633,23 @@ module rtm_model;
         upper++;
         lower++;
       end
-      if (discovery[lane]) begin
+      if (discovery(lane, cycle)) begin
         reserve = 1;
       end else if (upper < depth_low) begin
         reserve = 1;
       end else if (lower >= depth_high) begin
         reserve = 0;
       end else begin
-        fail($sformatf("lane %0d: queue may or may not be full at cycle %0d (between %0d and %0d, depth %0d to %0d)",
-                       lane, cycle, lower, upper, depth_low, depth_high));
-        ambiguities++;
+        // The queue may be full only if its depth is small. Take the slot as
+        // reserved; the bench compares every partition's REFUSE_COUNT with
+        // the model's refusals at the end of the run.
+        assumed_reservations++;
         reserve = 1;
       end
     end
 
     // Write the ways back
+    /* verilator unroll_disable */
     for (int unsigned h = 0; h < n; h++) begin
       hyp_row[lane][key][h][way[h]] = row;
       if (!crossed[h])
@@ -548,7 +657,7 @@ module rtm_model;
       else if (reserve)
         hyp_level[lane][key][h][way[h]] = low[h];
       else
-        hyp_level[lane][key][h][way[h]] = threshold_high[part];
+        hyp_level[lane][key][h][way[h]] = high_threshold;
     end
     if (n > 1)
       merge_hypotheses(lane, key);
@@ -557,13 +666,14 @@ module rtm_model;
       return;
     if (!reserve) begin
       refusals++;
+      refusals_part[part]++;
       return;
     end
     reserve_valid[lane] = 1;
     reserve_cycle[lane] = cycle;
 
     // Insert or drop as a duplicate
-    if (discovery[lane]) begin
+    if (discovery(lane, cycle)) begin
       add_entry(lane, cycle, channel, bank, row, 0, 1);
       return;
     end
@@ -579,6 +689,7 @@ module rtm_model;
   function automatic void replay_targeted(int unsigned cycle, int unsigned lane,
                                           int unsigned channel, int unsigned bank,
                                           int unsigned row);
+    /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
       bit low_match;
@@ -608,6 +719,7 @@ module rtm_model;
                            lane, row, cycle, cycle - entry[lane][k].crossed,
                            targeted_latency_min));
         end
+        /* verilator unroll_disable */
         for (int unsigned j = entry_head[lane]; j != i; j++)
           if (!entry[lane][j % ENTRIES].seen_any)
             entry[lane][j % ENTRIES].skipped = 1;
@@ -664,10 +776,16 @@ module rtm_model;
     end
   endfunction
 
+  // Replay everything now, before a reset drops the state behind it
+  function automatic void flush();
+    step(32'hFFFF_FFF0);
+  endfunction
+
   // Entries still owed at the pins
   function automatic int unsigned open_entries(int unsigned lane);
     int unsigned n;
     n = 0;
+    /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
       k = i % ENTRIES;
@@ -682,6 +800,7 @@ module rtm_model;
   function automatic int unsigned open_total();
     int unsigned n;
     n = 0;
+    /* verilator unroll_disable */
     for (int g = 0; g < LANES; g++)
       n += open_entries(g);
     return n;
@@ -692,6 +811,7 @@ module rtm_model;
   endfunction
 
   function automatic void report_open();
+    /* verilator unroll_disable */
     for (int g = 0; g < LANES; g++)
       for (int unsigned i = entry_head[g]; i != entry_tail[g]; i++) begin
         int unsigned k;
@@ -712,6 +832,7 @@ module rtm_model;
     lanes[1] = 2 * part + 1;
     lanes[2] = 16 + 2 * part;
     lanes[3] = 17 + 2 * part;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++)
       for (int unsigned j = entry_head[lanes[i]]; j != entry_tail[lanes[i]]; j++)
         entry[lanes[i]][j % ENTRIES].optional = 1;
@@ -722,6 +843,7 @@ module rtm_model;
   function automatic void resolve_discovery(int unsigned lane, int unsigned kept);
     int unsigned n;
     n = 0;
+    /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
       k = i % ENTRIES;
@@ -730,16 +852,17 @@ module rtm_model;
         if (n >= kept) begin
           entry[lane][k].skipped = 1;
           refusals++;
+          refusals_part[part_of_lane(lane)]++;
         end
         n++;
       end
     end
-    discovery[lane] = 0;
   endfunction
 
   function automatic int unsigned tentative_count(int unsigned lane);
     int unsigned n;
     n = 0;
+    /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++)
       if (entry[lane][i % ENTRIES].tentative)
         n++;
@@ -753,6 +876,7 @@ module rtm_model;
   // the visit, so the bench changes a channel's demand only just after one of
   // its commands and far from its next visit.
   function automatic void next_visit(int unsigned channel);
+    /* verilator unroll_disable */
     for (int n = 0; n < 16 * 17 && pending_count[channel] == 0; n++) begin
       int unsigned b;
       bit high;
@@ -790,10 +914,11 @@ module rtm_model;
     int unsigned key;
     lane = channel / 8;
     key = (channel % 8) * 16 + bank;
-    if (clear_pending[lane][key])
-      fail($sformatf("lane %0d bank %0d: second round clear before the first was applied", lane, key));
+    // A second wrap before any activation took the first clear widens the
+    // window; a bank wraps at most every few thousand cycles.
+    if (!clear_pending[lane][key])
+      clear_set_low[lane][key] = (cycle > clear_lead_max + 10) ? cycle - 10 - clear_lead_max : 0;
     clear_pending[lane][key] = 1;
-    clear_set_low[lane][key] = (cycle > clear_lead_max + 10) ? cycle - 10 - clear_lead_max : 0;
     clear_set_high[lane][key] = cycle - 10;
   endfunction
 
@@ -803,6 +928,7 @@ module rtm_model;
     int unsigned channel;
     channel = 8 * lane + channel_in_lane;
     periodic_seen++;
+    /* verilator unroll_disable */
     for (int i = 7; i > 0; i--)
       periodic_history[channel][i] = periodic_history[channel][i - 1];
     periodic_history[channel][0] = cycle;
@@ -860,6 +986,7 @@ module rtm_model;
 
   // Restart the window, after a reset or a change of the cap or hold
   function automatic void restart_window(int unsigned cycle);
+    /* verilator unroll_disable */
     for (int i = 0; i < WINDOW; i++)
       accept_window[i] = 0;
     accept_sum = 0;
@@ -871,6 +998,7 @@ module rtm_model;
                                            int unsigned bank, int unsigned row);
     int unsigned key;
     key = channel * 16 + bank;
+    /* verilator unroll_disable */
     for (int w = 0; w < 4; w++)
       if (hyp_level[lane][key][0][w] != 0 && hyp_row[lane][key][0][w] == row)
         return hyp_level[lane][key][0][w];

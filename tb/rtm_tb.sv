@@ -129,15 +129,32 @@ module rtm_tb;
     $display("[%0d] %s", cycle, text);
   endfunction
 
+  // Compare every partition's REFUSE_COUNT with the model
+  task automatic check_refusals();
+    int unsigned count;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p, 9, count);
+      if (count != model.refusals_part[p])
+        fail($sformatf("partition %0d: REFUSE_COUNT %0d, the model refused %0d", p, count,
+                       model.refusals_part[p]));
+    end
+  endtask
+
   task automatic finish_run();
     model.report_open();
-    $display("Summary: %0d activations counted, %0d crossings, %0d refusals, %0d duplicates",
-             model.activations_counted, model.crossings, model.refusals, model.duplicates);
+    $display("Summary: %0d activations counted, %0d crossings, %0d refusals, %0d duplicates, %0d slots taken as free",
+             model.activations_counted, model.crossings, model.refusals, model.duplicates,
+             model.assumed_reservations);
     $display("Summary: %0d periodic and %0d targeted commands, %0d accepts, peak %0d in a token window",
              model.periodic_seen, model.targeted_seen, model.accepts_seen, model.accept_peak);
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++)
+        $display("port %0d: %0d periodic, %0d targeted, %0d targeted owed", g,
+                 periodic_on_port[g], targeted_on_port[g], model.open_entries(g));
       $display("%0d bench and %0d model failures", bench_errors, model.errors);
       $display("BENCH FAIL");
       $error("testbench found failures");
@@ -229,11 +246,13 @@ module rtm_tb;
   endfunction
 
   function automatic void push_idle(int unsigned lane, int unsigned n);
+    /* verilator unroll_disable */
     for (int i = 0; i < n; i++)
       push_act(lane, 0, 0, 0, 0);
   endfunction
 
   function automatic bit directed_empty();
+    /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       if (directed_head[g] != directed_tail[g])
         return 0;
@@ -247,6 +266,7 @@ module rtm_tb;
 
   function automatic void choose_hot_rows(int unsigned rows);
     hot_rows = rows;
+    /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       for (int i = 0; i < rows; i++) begin
         hot_channel[g][i] = (i < rows / 2) ? g % 8 : (g + 3) % 8;
@@ -302,6 +322,11 @@ module rtm_tb;
   int unsigned last_command_cycle [32];
   int unsigned first_targeted_cycle [32];
   bit check_targeted_first;
+  bit taken_at_once [32];
+  int unsigned last_valid_cycle;
+  int unsigned targeted_on_port [32];
+  int unsigned periodic_on_port [32];
+  bit partitions_off;
 
   initial begin
     rst_core_n = 0;
@@ -339,8 +364,11 @@ module rtm_tb;
     sensor_tail = 0;
     commands_seen = 0;
     check_targeted_first = 0;
+    last_valid_cycle = 0;
+    partitions_off = 0;
     watchdog_limit = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15;
+    /* verilator unroll_disable */
     for (int g = 0; g < 32; g++) begin
       directed_head[g] = 0;
       directed_tail[g] = 0;
@@ -349,7 +377,11 @@ module rtm_tb;
       waiting_fields[g] = '0;
       last_command_cycle[g] = 0;
       first_targeted_cycle[g] = 0;
+      taken_at_once[g] = 0;
+      targeted_on_port[g] = 0;
+      periodic_on_port[g] = 0;
     end
+    /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       demand[c] = 0;
   end
@@ -358,6 +390,7 @@ module rtm_tb;
     int unsigned accepted;
 
     // Choose ref_ready for the next edge
+    /* verilator unroll_disable */
     for (int g = 0; g < 32; g++) begin
       case (ready_mode)
         READY_ALWAYS: ready_level[g] = 1;
@@ -380,6 +413,7 @@ module rtm_tb;
         fail($sformatf("ref_valid unknown: %b", ref_valid));
       if ($isunknown(reg_rm_on))
         fail("reg_rm_on unknown");
+      /* verilator unroll_disable */
       for (int g = 0; g < 32; g++) begin
         logic [24:0] fields;
         fields = {ref_kind[g], ref_channel[3*g +: 3], ref_bank[4*g +: 4], ref_row[17*g +: 17]};
@@ -394,10 +428,29 @@ module rtm_tb;
           else if (fields !== waiting_fields[g])
             fail($sformatf("port %0d: command changed while waiting for ref_ready", g));
         end
+        if (ref_valid[g] === 1'b1) begin
+          last_valid_cycle = cycle;
+          if (partitions_off)
+            fail($sformatf("port %0d: ref_valid high while the partitions are off", g));
+        end
         if (ref_valid[g] === 1'b1 && !(waiting[g] && !in_core_reset)) begin
+          // Each command needs its own token, which the port asks for only
+          // after the previous command was taken.
+          if (taken_at_once[g] && cycle < last_command_cycle[g] + 13 && !in_core_reset)
+            fail($sformatf("port %0d: commands %0d cycles apart, at least 13 expected", g,
+                           cycle - last_command_cycle[g]));
+          taken_at_once[g] = ref_ready[g];
           commands_seen++;
           last_command_cycle[g] = cycle;
           if (fields[24])
+            targeted_on_port[g]++;
+          else
+            periodic_on_port[g]++;
+          // Commands still offered in the first cycles of a core reset
+          // belong to the state before it and are not modelled.
+          if (in_core_reset)
+            ;
+          else if (fields[24])
             model.targeted(cycle, g, fields[23:21], fields[20:17], fields[16:0]);
           else
             model.periodic(cycle, g, fields[23:21], fields[20:17], fields[16:0]);
@@ -415,6 +468,7 @@ module rtm_tb;
 
     // Drive activations for the next edge
     act_valid = '0;
+    /* verilator unroll_disable */
     for (int g = 0; g < 32; g++) begin
       bit valid;
       int unsigned channel;
@@ -465,6 +519,7 @@ module rtm_tb;
     end
 
     // Drive demand and sensors
+    /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       dmd_level[4*c +: 4] = demand[c][3:0];
     sens_valid = 0;
@@ -527,6 +582,7 @@ module rtm_tb;
     in_ring_reset = 1;
     ring_reset_cycle = 0;
     ring_bytes_out = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < RING_SLOTS; i++) begin
       expect_valid[i] = 0;
       expect_data[i] = '0;
@@ -546,21 +602,9 @@ module rtm_tb;
     return 0;
   endfunction
 
+  // Every station register holds 16 bits; the partition uses only the
+  // low bits of each configuration register.
   function automatic int unsigned field_mask(int unsigned station, int unsigned address);
-    if (station < 8)
-      case (address)
-        0: return 'h7FFF;
-        1: return 'hFFFF;
-        2: return 'hF;
-        3: return 'hF;
-        4: return 'hFFF;
-        5: return 'hFF;
-        6: return 'hFF;
-        7: return 'hF;
-        default: return 'hFFFF;
-      endcase
-    if (station == 8 || station == 9)
-      return 'hFF;
     return 'hFFFF;
   endfunction
 
@@ -697,6 +741,37 @@ module rtm_tb;
 
   // Ring helpers
 
+  // Reads sent back to back, checked when they return
+  int unsigned check_id [QUEUE];
+  int unsigned check_expected [QUEUE];
+  int unsigned check_count;
+  initial check_count = 0;
+
+  function automatic void ring_expect(int unsigned station, int unsigned address,
+                                      int unsigned expected);
+    check_id[check_count] = ring_push_bytes(OP_READ, station, address, 0, 4, 0);
+    check_expected[check_count] = expected;
+    check_count++;
+  endfunction
+
+  task automatic ring_expect_wait();
+    int unsigned start;
+    start = ring_cycle;
+    /* verilator unroll_disable */
+    for (int i = 0; i < check_count; i++) begin
+      while (!ring_result_valid[check_id[i] % QUEUE] && ring_cycle < start + 2000)
+        @(posedge clk_ring);
+      if (!ring_result_valid[check_id[i] % QUEUE])
+        fail($sformatf("ring read of station %0d register %0d never returned",
+                       ring_frame[check_id[i] % QUEUE][29:24], ring_frame[check_id[i] % QUEUE][19:16]));
+      else if (ring_result[check_id[i] % QUEUE] != check_expected[i])
+        fail($sformatf("ring station %0d register %0d reads %h, expected %h",
+                       ring_frame[check_id[i] % QUEUE][29:24], ring_frame[check_id[i] % QUEUE][19:16],
+                       ring_result[check_id[i] % QUEUE], check_expected[i]));
+    end
+    check_count = 0;
+  endtask
+
   task automatic ring_check(int unsigned station, int unsigned address, int unsigned expected);
     int unsigned data;
     ring_read(station, address, data);
@@ -706,6 +781,7 @@ module rtm_tb;
   endtask
 
   function automatic void write_partitions(int unsigned address, int unsigned data);
+    /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       void'(ring_push(OP_WRITE, p, address, data));
   endfunction
@@ -724,11 +800,16 @@ module rtm_tb;
 
   task automatic wait_live(int unsigned limit);
     int unsigned status;
+    int unsigned shown;
     int unsigned start;
     start = cycle;
     status = 0;
+    shown = 32'hFFFF_FFFF;
     while (!status[STATUS_LIVE]) begin
       read_status(status);
+      if (status != shown)
+        note($sformatf("sequencer status %h", status));
+      shown = status;
       if (cycle > start + limit) begin
         fail($sformatf("partitions not live %0d cycles after power-up (status %h)", limit, status));
         return;
@@ -768,9 +849,11 @@ module rtm_tb;
 
   // Tell the model what the partitions will run with
   function automatic void model_config();
+    /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
       model.threshold_low[p] = cfg_threshold;
       model.threshold_high[p] = cfg_threshold;
+      model.threshold_changes[p] = 0;
     end
     model.row_step = cfg_row_step;
     model.demand_level = cfg_demand_level;
@@ -821,6 +904,7 @@ module rtm_tb;
     core_reset_cycle = cycle;
     bench_live = 0;
     waiting = '0;
+    model.clear_counts();
   endtask
 
   task automatic release_core_reset();
@@ -841,6 +925,7 @@ module rtm_tb;
     ring_byte = 0;
     ring_send_gap = 0;
     expect_known[(ring_cycle + 1) % RING_SLOTS] = 0;
+    /* verilator unroll_disable */
     for (int i = 2; i <= RING_LATENCY; i++) begin
       expect_valid[(ring_cycle + i) % RING_SLOTS] = 0;
       expect_known[(ring_cycle + i) % RING_SLOTS] = 1;
@@ -854,6 +939,8 @@ module rtm_tb;
     rst_ring_n = 1;
     in_ring_reset = 0;
     ring_taken_from = ring_cycle + 2;
+    if (trace_ring)
+      $display("ring reset released after ring edge %0d", ring_cycle);
   endtask
 
   // Bring the design up from reset with the current configuration. The
@@ -877,6 +964,7 @@ module rtm_tb;
     ring_back_to_back = 0;
     model_config();
     model.reset_all();
+    model.clear_counts();
     model.restart_window(cycle);
     release_core_reset();
     judge = 1;
@@ -911,11 +999,106 @@ module rtm_tb;
   // Hammer one row with a gap between activations
   function automatic void hammer(int unsigned lane, int unsigned channel, int unsigned bank,
                                  int unsigned row, int unsigned count, int unsigned gap);
+    /* verilator unroll_disable */
     for (int i = 0; i < count; i++) begin
       push_act(lane, 1, channel, bank, row);
       push_idle(lane, gap);
     end
   endfunction
+
+  // Test helpers
+
+  function automatic int unsigned global_channel(int unsigned part, int unsigned local_channel);
+    return ((local_channel >> 4) << 7) | (part << 4) | (((local_channel >> 3) & 1) << 3) |
+           (local_channel & 7);
+  endfunction
+
+  task automatic wait_state(int unsigned state, int unsigned limit, output int unsigned status);
+    int unsigned start;
+    start = cycle;
+    read_status(status);
+    while (status[3:0] != state) begin
+      if (cycle > start + limit) begin
+        fail($sformatf("sequencer not in state %0d after %0d cycles (status %h)", state, limit,
+                       status));
+        return;
+      end
+      read_status(status);
+    end
+  endtask
+
+  // Wait until nothing is owed and the ports have been quiet for a while
+  task automatic wait_quiet(int unsigned limit);
+    int unsigned start;
+    start = cycle;
+    cycles(model.REPLAY_DELAY + 8);
+    while (model.open_total() != 0 || !model.replay_done() || waiting != 0 ||
+           cycle < last_valid_cycle + 64) begin
+      cycles(16);
+      if (cycle > start + limit) begin
+        fail($sformatf("ports not quiet after %0d cycles, %0d targeted refreshes owed", limit,
+                       model.open_total()));
+        return;
+      end
+    end
+  endtask
+
+  // Read back the ring copy of every writable register
+  task automatic check_ring_copy();
+    /* verilator unroll_disable */
+    for (int station = 0; station <= 10; station++)
+      for (int address = 0; address < 8; address++)
+        if (station_writable(station, address))
+          ring_expect(station, address, model.ring_value[station][address]);
+    ring_expect_wait();
+  endtask
+
+  // Mean visit interval of a channel over its last gaps, from the pins. The
+  // cycle of a visit within its timer period is not fixed (the port and the
+  // token loop delay it), so the mean over several gaps is checked.
+  int unsigned periodic_mark [256];
+
+  function automatic void mark_periodic();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      periodic_mark[c] = model.periodic_count[c];
+  endfunction
+
+  function automatic void check_interval(int unsigned channel, int unsigned expected,
+                                         int unsigned gaps);
+    int unsigned seen;
+    int unsigned span;
+    int unsigned tolerance;
+    seen = model.periodic_count[channel] - periodic_mark[channel];
+    if (seen < gaps + 1) begin
+      fail($sformatf("channel %0d: %0d periodic refreshes since the mark, %0d needed",
+                     channel, seen, gaps + 1));
+      return;
+    end
+    span = model.periodic_history[channel][0] - model.periodic_history[channel][gaps];
+    tolerance = expected / 8 + 120 / gaps;
+    if (span + tolerance * gaps < expected * gaps || span > (expected + tolerance) * gaps)
+      fail($sformatf("channel %0d: mean visit interval %0d cycles, expected %0d",
+                     channel, span / gaps, expected));
+  endfunction
+
+  // Cross a row: THRESHOLD activations in a row on one lane
+  function automatic void cross_row(int unsigned lane, int unsigned channel, int unsigned bank,
+                                int unsigned row);
+    hammer(lane, channel, bank, row, cfg_threshold, 0);
+  endfunction
+
+  task automatic wait_waiting(int unsigned lane, int unsigned limit);
+    int unsigned start;
+    start = cycle;
+    while (!waiting[lane]) begin
+      @(posedge clk_core);
+      if (cycle > start + limit) begin
+        fail($sformatf("port %0d: no command waiting after %0d cycles", lane, limit));
+        return;
+      end
+    end
+  endtask
 
   // Tests
 
@@ -930,6 +1113,7 @@ module rtm_tb;
     cfg_threshold = 48;
     cfg_credit_limit = 2;
     cfg_refresh_time = 16;
+    /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       set_demand(c, (random_below(4) == 0) ? 12 + random_below(4) : random_below(12));
     start_up();
@@ -937,6 +1121,7 @@ module rtm_tb;
     hot_percent = 40;
     act_mode = MODE_WORKLOAD;
     cycles(200);
+    /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       ring_read(p, 8, drops_before[p]);
     window_cycles = 2000;
@@ -944,12 +1129,14 @@ module rtm_tb;
     window_start = activations_counted;
     cycles(window_cycles);
     window_driven = activations_counted - window_start;
+    /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       ring_read(p, 8, drops_after[p]);
     act_mode = MODE_IDLE;
     bench_live = 0;
     drain(4000);
     dropped = 0;
+    /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       dropped += drops_after[p] - drops_before[p];
     note($sformatf("window: %0d activations driven in %0d cycles, %0d dropped", window_driven,
@@ -960,9 +1147,1061 @@ module rtm_tb;
       $display("FIGURE activations_per_kcycle %0d", (window_driven - dropped) * 1000 / window_cycles);
   endtask
 
+  // Highest command rate under long random ref_ready stalls
+  task automatic test_stalls();
+    watchdog_limit = 20000;
+    cfg_threshold = 32;
+    cfg_interval = 256;
+    cfg_refresh_time = 24;
+    start_up();
+    choose_hot_rows(6);
+    hot_percent = 20;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_LONG;
+    ready_percent = 200;
+    cycles(3000);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    ready_mode = READY_ALWAYS;
+    wait_quiet(6000);
+    note($sformatf("%0d commands seen, longest token window held %0d", commands_seen,
+                   model.accept_peak));
+    if (model.targeted_seen < 100 || model.periodic_seen < 500)
+      fail("too few commands for the highest rate");
+  endtask
+
+  // Token cap at the pins, one token per request, every partition served
+  task automatic test_tokens();
+    int unsigned held;
+    int unsigned first [4];
+    int unsigned crossed;
+    int unsigned parts [4];
+    watchdog_limit = 20000;
+    cfg_threshold = 16;
+    cfg_interval = 256;
+    cfg_refresh_time = 48;
+    cfg_token_cap = 8;
+    start_up();
+
+    // Cap of 8 under long stalls with every port busy
+    note("cap 8 under long ref_ready stalls");
+    choose_hot_rows(4);
+    hot_percent = 20;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_LONG;
+    ready_percent = 150;
+    cycles(2500);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    ready_mode = READY_ALWAYS;
+    if (model.accept_peak != 8)
+      fail($sformatf("the busiest token window held %0d commands, the cap of 8 was never reached",
+                     model.accept_peak));
+
+    // Stop the periodic refreshes and let the backlog drain
+    write_partitions(1, 16'hFFFF);
+    ring_write(8, 0, 64);
+    model.token_cap = 64;
+    cycles(600);
+    wait_quiet(8000);
+    model.token_cap = 64;
+    model.restart_window(cycle);
+    bench_live = 1;
+
+    // Four far partitions asking in one cycle with tokens free
+    note("four far partitions in one cycle");
+    parts[0] = 0;
+    parts[1] = 1;
+    parts[2] = 6;
+    parts[3] = 7;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      first_targeted_cycle[lane_of(parts[i], 0)] = 0;
+      cross_row(lane_of(parts[i], 0), 1, 2, 500 + i);
+    end
+    crossed = cycle + cfg_threshold;
+    wait_directed();
+    cycles(60);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      first[i] = first_targeted_cycle[lane_of(parts[i], 0)];
+      // Queue insert at edge 6, pop at 7, token request at 8, grant at 15
+      // (limit 16), then the command, band and FIFO registers.
+      if (first[i] == 0 || first[i] > crossed + 19)
+        fail($sformatf("partition %0d: first targeted refresh at cycle %0d, crossing at %0d",
+                       parts[i], first[i], crossed));
+      if (first[i] != first[0])
+        fail($sformatf("partition %0d served at cycle %0d, partition 0 at %0d; the token loop is not uniform",
+                       parts[i], first[i], first[0]));
+    end
+    wait_quiet(2000);
+
+    // One partition asking for one token with the cap at 1
+    note("cap 1, one partition");
+    ring_write(8, 0, 1);
+    ring_write(0, 4, 100);
+    ring_flush();
+    cycles(300);
+    model.token_cap = 1;
+    model.refresh_time = 100;
+    model.restart_window(cycle);
+    cross_row(lane_of(0, 1), 3, 4, 900);
+    wait_directed();
+    cycles(30);
+    ring_read(8, 1, held);
+    if (held > 1)
+      fail($sformatf("%0d tokens held with a cap of 1", held));
+    wait_quiet(2000);
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens still held after every hold ended", held));
+
+    // Every partition asking at once, one token
+    note("cap 1, every partition");
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      cross_row(lane_of(p, 2), 5, 6, 1200 + p);
+    wait_directed();
+    wait_quiet(4000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      if (targeted_on_port[lane_of(p, 2)] != 2)
+        fail($sformatf("partition %0d: %0d targeted refreshes, 2 expected", p,
+                       targeted_on_port[lane_of(p, 2)]));
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens still held at the end", held));
+  endtask
+
+  // Queue reservation, refusal, duplicates and the edge rows
+  int unsigned next_key;
+
+  function automatic void fresh_bank(output int unsigned channel, output int unsigned bank);
+    channel = next_key / 16;
+    bank = next_key % 16;
+    next_key++;
+  endfunction
+
+  task automatic test_queue();
+    int unsigned lane;
+    int unsigned channel;
+    int unsigned bank;
+    int unsigned refused_before;
+    int unsigned refused;
+    int unsigned depth;
+    int unsigned kept;
+    int unsigned x_channel, x_bank, y_channel, y_bank, w_channel, w_bank, w_row;
+    int unsigned z_channel, z_bank;
+    watchdog_limit = 24000;
+    cfg_threshold = 4;
+    cfg_interval = 16'hFFFF;
+    cfg_refresh_time = 16;
+    start_up();
+    lane = 0;
+    next_key = 0;
+    wait_quiet(4000);
+
+    // Find the queue depth: hold the port with one entry popped, then
+    // offer more crossings than any depth allows.
+    note("queue depth");
+    ring_read(0, 9, refused_before);
+    ready_force_low[lane] = 1;
+    fresh_bank(channel, bank);
+    cross_row(lane, channel, bank, 1000);
+    wait_waiting(lane, 200);
+    model.frozen_from[lane] = cycle;
+    model.frozen_until[lane] = 32'hFFFF_FFFF;
+    model.discovery_from[lane] = cycle;
+    model.discovery_until[lane] = 32'hFFFF_FFFF;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 36; i++) begin
+      fresh_bank(channel, bank);
+      cross_row(lane, channel, bank, 2000 + i);
+    end
+    wait_directed();
+    model.discovery_until[lane] = cycle + 2;
+    cycles(model.REPLAY_DELAY + 20);
+    ring_read(0, 9, refused);
+    kept = 36 - (refused - refused_before);
+    depth = kept;
+    note($sformatf("queue depth %0d", depth));
+    if (depth < 6 || depth > 32)
+      fail($sformatf("queue took %0d entries, the depth is 6 to 32", depth));
+    model.resolve_discovery(lane, kept);
+    model.depth_low = depth;
+    model.depth_high = depth;
+    ready_force_low[lane] = 0;
+    model.frozen_until[lane] = cycle;
+    wait_quiet(3000);
+
+    // One slot free and two crossings in consecutive cycles
+    note("one slot, two crossings");
+    fresh_bank(x_channel, x_bank);
+    fresh_bank(y_channel, y_bank);
+    hammer(lane, x_channel, x_bank, 3000, cfg_threshold - 1, 0);
+    hammer(lane, y_channel, y_bank, 3001, cfg_threshold - 1, 0);
+    wait_directed();
+    ring_read(0, 9, refused_before);
+    ready_force_low[lane] = 1;
+    fresh_bank(channel, bank);
+    cross_row(lane, channel, bank, 3002);
+    wait_waiting(lane, 200);
+    model.frozen_from[lane] = cycle;
+    model.frozen_until[lane] = 32'hFFFF_FFFF;
+    fresh_bank(w_channel, w_bank);
+    w_row = 3100;
+    cross_row(lane, w_channel, w_bank, w_row);
+    /* verilator unroll_disable */
+    for (int i = 1; i < depth - 1; i++) begin
+      fresh_bank(channel, bank);
+      cross_row(lane, channel, bank, 3100 + i);
+    end
+    push_act(lane, 1, x_channel, x_bank, 3000);
+    push_act(lane, 1, y_channel, y_bank, 3001);
+    push_idle(lane, 4);
+    // A queued row crossing again while the queue is full is refused too.
+    cross_row(lane, w_channel, w_bank, w_row);
+    wait_directed();
+    cycles(40);
+    ring_read(0, 9, refused);
+    if (refused - refused_before != 2)
+      fail($sformatf("%0d refusals counted, 2 expected", refused - refused_before));
+    ready_force_low[lane] = 0;
+    model.frozen_until[lane] = cycle;
+    wait_quiet(3000);
+    // The refused row crosses again on its next activation.
+    push_act(lane, 1, y_channel, y_bank, 3001);
+    wait_directed();
+    wait_quiet(1000);
+
+    // Duplicates: a row crossing again while queued, and in two
+    // consecutive activations
+    note("duplicates");
+    ready_force_low[lane] = 1;
+    fresh_bank(channel, bank);
+    cross_row(lane, channel, bank, 4000);
+    wait_waiting(lane, 200);
+    model.frozen_from[lane] = cycle;
+    model.frozen_until[lane] = 32'hFFFF_FFFF;
+    fresh_bank(z_channel, z_bank);
+    cross_row(lane, z_channel, z_bank, 4100);
+    cross_row(lane, z_channel, z_bank, 4100);
+    fresh_bank(channel, bank);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++)
+      hammer(lane, channel, bank, 4200 + i, cfg_threshold - 1, 0);
+    hammer(lane, channel, bank, 4300, cfg_threshold + 1, 0);
+    wait_directed();
+    cycles(40);
+    ready_force_low[lane] = 0;
+    model.frozen_until[lane] = cycle;
+    wait_quiet(2000);
+
+    // Neighbours of the first and last rows
+    note("rows 0 and 131071");
+    fresh_bank(channel, bank);
+    cross_row(lane, channel, bank, 0);
+    fresh_bank(channel, bank);
+    cross_row(lane, channel, bank, 131071);
+    wait_directed();
+    wait_quiet(2000);
+
+    // Two rows alternating against three rows just under the threshold
+    note("alternating rows");
+    fresh_bank(channel, bank);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++)
+      hammer(lane, channel, bank, 5000 + i, cfg_threshold - 1, 1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++)
+      push_act(lane, 1, channel, bank, 5100 + (i % 2));
+    wait_directed();
+    wait_quiet(3000);
+    if (model.duplicates == 0 || model.refusals < 2)
+      fail("no duplicate or refusal was seen");
+  endtask
+
+  // Same-bank activations at distances 1 to 5, bursts and round clears
+  task automatic test_bypass();
+    int unsigned clear_lane [4];
+    int unsigned third_seen [4];
+    bit loaded [4];
+    bit done [4];
+    int unsigned wrap_seen [4];
+    int unsigned start;
+    watchdog_limit = 30000;
+    cfg_threshold = 12;
+    cfg_interval = 128;
+    cfg_refresh_time = 16;
+    cfg_row_step = 15;
+    model.periodic_strict = 0;
+    model.row_step = 4;
+    start_up();
+    model.row_step = 15;
+    model.periodic_strict = 1;
+
+    // Pairs at distances 1 to 5, other banks in between
+    note("same-bank distances 1 to 5");
+    /* verilator unroll_disable */
+    for (int d = 1; d <= 5; d++) begin
+      int unsigned lane;
+      lane = d - 1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 60; i++) begin
+        push_act(lane, 1, 2, 7, 600 + ((i / 2) % 2));
+        /* verilator unroll_disable */
+        for (int j = 1; j < d; j++)
+          push_act(lane, 1, 2, (8 + j) % 16, random_below(131072));
+      end
+      lane = 16 + d - 1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 60; i++) begin
+        push_act(lane, 1, 3, 9, 700);
+        push_idle(lane, d - 1);
+      end
+    end
+
+    // Random single-bank bursts
+    note("single-bank bursts");
+    /* verilator unroll_disable */
+    for (int lane = 8; lane < 12; lane++)
+      for (int i = 0; i < 250; i++) begin
+        int unsigned pick;
+        pick = random_below(8);
+        push_act(lane, 1, 4, 1, (pick < 6) ? 800 + pick % 3 : random_below(131072));
+        push_idle(lane, random_below(3));
+      end
+    wait_directed();
+    wait_quiet(4000);
+
+    // Round clears: load a row to THRESHOLD - 1, let the bank wrap while
+    // another row is activated now and then, and check the loaded row
+    // counts from zero afterwards.
+    note("round clears");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      clear_lane[i] = 24 + i;
+      loaded[i] = 0;
+      done[i] = 0;
+      third_seen[i] = 0;
+    end
+    start = cycle;
+    while (!(done[0] && done[1] && done[2] && done[3])) begin
+      cycles(8);
+      if (cycle > start + 12000) begin
+        fail("round clear phase did not finish");
+        break;
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < 4; i++) begin
+        int unsigned channel;
+        channel = 8 * clear_lane[i];
+        if (!loaded[i] && model.bank_pointer[channel][0] == 98304) begin
+          hammer(clear_lane[i], 0, 0, 900, cfg_threshold - 1, 0);
+          loaded[i] = 1;
+          third_seen[i] = cycle;
+        end else if (loaded[i] && !done[i]) begin
+          if (model.bank_pointer[channel][0] == 0 && directed_head[clear_lane[i]] == directed_tail[clear_lane[i]]) begin
+            if (wrap_seen[i] == 0)
+              wrap_seen[i] = cycle;
+            else if (cycle > wrap_seen[i] + 40) begin
+              hammer(clear_lane[i], 0, 0, 900, cfg_threshold + 2, 2);
+              done[i] = 1;
+            end
+          end else if (directed_head[clear_lane[i]] == directed_tail[clear_lane[i]] &&
+                       cycle > third_seen[i] + cfg_threshold) begin
+            push_act(clear_lane[i], 1, 0, 0, 950);
+            push_idle(clear_lane[i], 15);
+          end
+        end
+      end
+    end
+    wait_directed();
+    wait_quiet(4000);
+  endtask
+
+  // Thermal map: writes meeting the scheduler's reads, discards, scales
+  task automatic test_thermal();
+    int unsigned discarded;
+    int unsigned discard_count;
+    watchdog_limit = 20000;
+    cfg_threshold = 4096;
+    cfg_interval = 512;
+    cfg_refresh_time = 16;
+    start_up();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      wait_state_dummy(c);
+    cycles(300);
+
+    // Every cycle a reading for partition 0, whose 32 timers reload
+    // together, so reloads meet writes of their own word.
+    note("readings against reloads");
+    mark_periodic();
+    discarded = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 1200; i++) begin
+      int unsigned local_channel;
+      int unsigned code;
+      local_channel = random_below(32);
+      code = 8'hA0 + random_below(8'h5F);
+      if (random_below(8) == 0) begin
+        code = 8'hFF;
+        discarded++;
+      end
+      push_sensor(global_channel(0, local_channel), random_below(8), code);
+    end
+    while (sensor_head != sensor_tail)
+      cycles(8);
+    cycles(200);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++)
+      check_interval(global_channel(0, k), cfg_interval >> 2, 4);
+    ring_read(9, 1, discard_count);
+    if (discard_count != discarded)
+      fail($sformatf("%0d readings discarded, %0d counted", discarded, discard_count));
+
+    // Scales 1, 2 and 4 in partition 1
+    note("scales 1, 2 and 4");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      for (int die = 0; die < 8; die++) begin
+        push_sensor(global_channel(1, k), die, 8'h10 + die);
+        push_sensor(global_channel(1, 8 + k), die, (die == k) ? 8'h70 : 8'h20);
+        push_sensor(global_channel(1, 16 + k), die, (die == k) ? 8'hB0 : 8'h30);
+      end
+    while (sensor_head != sensor_tail)
+      cycles(8);
+    cycles(cfg_interval + 64);
+    mark_periodic();
+    cycles(3 * cfg_interval + 200);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      check_interval(global_channel(1, k), cfg_interval, 2);
+      check_interval(global_channel(1, 8 + k), cfg_interval >> 1, 3);
+      check_interval(global_channel(1, 16 + k), cfg_interval >> 2, 3);
+      check_interval(global_channel(1, 24 + k), cfg_interval >> 2, 3);
+    end
+  endtask
+
+  function automatic void wait_state_dummy(int unsigned channel);
+  endfunction
+
+  // Power-down in mid-traffic and power-up at a hot temperature
+  task automatic test_power_cycle();
+    int unsigned status;
+    int unsigned held;
+    int unsigned drops_before;
+    int unsigned drops_after;
+    int unsigned before_wait;
+    int unsigned live_seen;
+    int unsigned rail_fall;
+    watchdog_limit = 30000;
+    cfg_threshold = 32;
+    cfg_interval = 1024;
+    cfg_refresh_time = 24;
+    cfg_srf_hold = 1;
+    cfg_drain_timeout = 2000;
+    start_up();
+
+    // Cool lane 0 to scale 1 before the power cycle
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      for (int die = 0; die < 8; die++)
+        push_sensor(k, die, 8'h20);
+    choose_hot_rows(6);
+    hot_percent = 30;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(1200);
+
+    // Power down with commands in flight
+    note("power-down");
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    ring_write(10, 0, 1);
+    rail_fall = 0;
+    while (reg_rm_on === 1'b1) begin
+      @(posedge clk_core);
+      if (cycle > live_cycle + 20000)
+        break;
+    end
+    rail_fall = cycle;
+    if (rail_fall < last_valid_cycle + 48)
+      fail($sformatf("rail request fell %0d cycles after the last command; 32 drained cycles, isolation and reset come first",
+                     rail_fall - last_valid_cycle));
+    partitions_off = 1;
+    wait_state(STATE_OFF, 2000, status);
+    ready_mode = READY_ALWAYS;
+    model.flush();
+    model.reset_all();
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens held with the partitions off", held));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++)
+      push_sensor(random_below(256), random_below(8), 8'hF0);
+    cycles(100);
+
+    // Power up; activations before live are dropped
+    note("power-up");
+    ring_read(0, 8, drops_before);
+    ring_write(10, 0, 2);
+    mark_periodic();
+    before_wait = cycle;
+    read_status(status);
+    while (status[3:0] != 9) begin
+      if (status[3:0] != 0)
+        partitions_off = 0;
+      before_wait = cycle;
+      read_status(status);
+      if (cycle > rail_fall + 6000) begin
+        fail($sformatf("power-up stuck, status %h", status));
+        break;
+      end
+    end
+    partitions_off = 0;
+    hammer(0, 1, 1, 777, 40, 0);
+    while (!status[STATUS_LIVE]) begin
+      read_status(status);
+      if (cycle > rail_fall + 9000) begin
+        fail("partitions not live after power-up");
+        break;
+      end
+    end
+    live_seen = cycle;
+    if (live_seen < before_wait + 1024 * cfg_srf_hold)
+      fail($sformatf("live %0d cycles after the self-refresh hold began, SRF_HOLD gives %0d",
+                     live_seen - before_wait, 1024 * cfg_srf_hold));
+    ring_read(0, 8, drops_after);
+    if (drops_after - drops_before != 40)
+      fail($sformatf("%0d activations dropped during power-up, 40 driven", drops_after - drops_before));
+
+    // Lane 0's channels at scale 4 from the first reload
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      check_interval(k, cfg_interval >> 2, 3);
+
+    // Traffic again
+    note("traffic after power-up");
+    live_cycle = cycle;
+    bench_live = 1;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    cycles(1000);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    ready_mode = READY_ALWAYS;
+    wait_quiet(4000);
+    check_tokens_return();
+  endtask
+
+  // The periodic refreshes keep taking tokens, so the count must come back
+  // to zero in one of several reads rather than in a given one.
+  task automatic check_tokens_return();
+    int unsigned held;
+    held = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20 && held != 0; i++)
+      ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("TOKENS_HELD never came back to zero, last read %0d", held));
+  endtask
+
+  // Power-down that cannot drain
+  task automatic test_power_timeout();
+    int unsigned status;
+    int unsigned issued;
+    int unsigned targeted_before;
+    int unsigned periodic_before;
+    watchdog_limit = 20000;
+    cfg_threshold = 32;
+    cfg_interval = 1024;
+    cfg_refresh_time = 24;
+    cfg_drain_timeout = 300;
+    start_up();
+    choose_hot_rows(6);
+    hot_percent = 30;
+    act_mode = MODE_WORKLOAD;
+    cycles(600);
+
+    // Hold port 5 with a command waiting
+    ready_force_low[5] = 1;
+    wait_waiting(5, 2000);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    cycles(model.REPLAY_DELAY);
+    ring_write(10, 0, 1);
+    issued = cycle;
+    note("power-down with port 5 held");
+    read_status(status);
+    while (!status[STATUS_ERROR]) begin
+      if (reg_rm_on !== 1'b1)
+        fail("rail request fell during a power-down that cannot drain");
+      if (cycle > issued + 3000) begin
+        fail($sformatf("power-down not cancelled, status %h", status));
+        break;
+      end
+      read_status(status);
+    end
+    if (cycle < issued + cfg_drain_timeout)
+      fail($sformatf("power-down cancelled after %0d cycles, DRAIN_TIMEOUT is %0d",
+                     cycle - issued, cfg_drain_timeout));
+    if (status[3:0] != STATE_LIVE || !status[STATUS_LIVE])
+      fail($sformatf("not live after the cancelled power-down, status %h", status));
+    if (!waiting[5])
+      fail("the held command is no longer offered");
+
+    // Traffic resumes
+    note("traffic resumes");
+    ready_force_low[5] = 0;
+    targeted_before = model.targeted_seen;
+    periodic_before = model.periodic_seen;
+    cycles(16);
+    bench_live = 1;
+    act_mode = MODE_WORKLOAD;
+    cycles(800);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    wait_quiet(3000);
+    if (model.targeted_seen == targeted_before || model.periodic_seen == periodic_before)
+      fail("traffic did not resume");
+
+    // A power-up while live is discarded but clears the error bit
+    ring_write(10, 0, 2);
+    ring_flush();
+    cycles(200);
+    read_status(status);
+    if (status[STATUS_ERROR] || status[3:0] != STATE_LIVE)
+      fail($sformatf("status %h after a power-up command while live", status));
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_reset_core();
+    int unsigned status;
+    int unsigned drops;
+    int unsigned before_wait;
+    int unsigned ring_data;
+    watchdog_limit = 24000;
+    cfg_threshold = 32;
+    cfg_interval = 1024;
+    cfg_refresh_time = 24;
+    cfg_srf_hold = 1;
+    start_up();
+    choose_hot_rows(6);
+    hot_percent = 30;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(800);
+
+    // Reset the core with ring frames in flight
+    note("core reset");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++)
+      void'(ring_push(OP_READ, i % 11, i % 8, 16'h5A5A));
+    model.flush();
+    assert_core_reset();
+    act_mode = MODE_COLD;
+    model.reset_all();
+    model.restart_window(cycle);
+    cycles(20);
+    act_mode = MODE_IDLE;
+    ready_mode = READY_ALWAYS;
+    // Six activations from the first cycle after the reset ends; the
+    // two taken at edge E+4 and E+5 are the first ones counted.
+    @(posedge clk_core);
+    #0.1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++)
+      push_act(0, 1, 6, 6, 1500);
+    rst_core_n = 1;
+    in_core_reset = 0;
+    ring_flush();
+    check_ring_copy();
+    before_wait = cycle;
+    read_status(status);
+    while (status[3:0] != 9 && status[3:0] != STATE_LIVE) begin
+      before_wait = cycle;
+      read_status(status);
+      if (cycle > before_wait + 6000)
+        break;
+    end
+    while (!status[STATUS_LIVE]) begin
+      read_status(status);
+      if (cycle > before_wait + 8000) begin
+        fail("not live after the core reset");
+        break;
+      end
+    end
+    if (cycle < before_wait + 1024 * cfg_srf_hold)
+      fail($sformatf("live %0d cycles after the self-refresh hold began", cycle - before_wait));
+    ring_read(0, 8, drops);
+    if (drops != 2)
+      fail($sformatf("DROP_COUNT %0d after the reset, 2 expected", drops));
+
+    // The row activated right after the reset starts from zero.
+    live_cycle = cycle;
+    bench_live = 1;
+    hammer(0, 6, 6, 1500, cfg_threshold - 1, 0);
+    wait_directed();
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    cycles(800);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    ready_mode = READY_ALWAYS;
+    wait_quiet(3000);
+  endtask
+
+  // Ring reset alone in mid-traffic
+  task automatic test_reset_ring();
+    int unsigned data;
+    int unsigned first_frame;
+    watchdog_limit = 24000;
+    cfg_threshold = 48;
+    cfg_interval = 2048;
+    cfg_refresh_time = 200;
+    start_up();
+    choose_hot_rows(6);
+    hot_percent = 10;
+    act_mode = MODE_WORKLOAD;
+    cycles(800);
+
+    // Keep counts away from both thresholds while the defaults arrive.
+    act_mode = MODE_COLD;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.set_threshold(p, cycle, 48, 4096);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++)
+      void'(ring_push(OP_READ, i, 0, 0));
+    repeat (6) @(posedge clk_ring);
+    note("ring reset");
+    assert_ring_reset();
+    repeat (10) @(posedge clk_ring);
+    release_ring_reset();
+    // A frame from the first cycle after the reset: its first byte is
+    // ignored, the rest pass as a cut frame that writes nothing.
+    void'(ring_push(OP_WRITE, 0, 0, 16'h0101));
+    model.ring_value[0][0] = 4096;
+    ring_flush();
+    repeat (8) @(posedge clk_ring);
+    check_ring_copy();
+    ring_check(10, 0, 0);
+    ring_check(0, 9, model.refusals);
+
+    // Defaults in the partitions: a row hammered past 48 does not cross.
+    cycles(600);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.set_threshold(p, cycle, 4096, 4096);
+    act_mode = MODE_IDLE;
+    hammer(3, 2, 2, 2222, 60, 0);
+    wait_directed();
+    act_mode = MODE_COLD;
+
+    // Set the threshold again and go back to hot traffic
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.set_threshold(p, cycle, 48, 4096);
+    write_partitions(0, 48);
+    ring_flush();
+    cycles(400);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.set_threshold(p, cycle, 48, 48);
+    act_mode = MODE_WORKLOAD;
+    cycles(800);
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    wait_quiet(6000);
+  endtask
+
+  // Resets at their minimum lengths
+  task automatic test_reset_min();
+    int unsigned status;
+    int unsigned value;
+    int unsigned threshold;
+    watchdog_limit = 60000;
+    cfg_threshold = 16;
+    cfg_interval = 2048;
+    cfg_refresh_time = 24;
+
+    // Random start: inputs toggle before any reset
+    note("random start");
+    rst_core_n = 1;
+    rst_ring_n = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 60; i++) begin
+      @(negedge clk_core);
+      act_valid = random32();
+      ring_in_valid = random32();
+      ring_in_data = random32();
+      sens_valid = random32();
+      ref_ready = random32();
+    end
+
+    // Both at their minimum, together
+    note("both resets at their minimum");
+    @(negedge clk_ring);
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    in_core_reset = 1;
+    in_ring_reset = 1;
+    fork
+      begin
+        repeat (16) @(posedge clk_core);
+        #0.1;
+        rst_core_n = 1;
+        in_core_reset = 0;
+      end
+      begin
+        repeat (8) @(posedge clk_ring);
+        #0.1;
+        rst_ring_n = 1;
+        in_ring_reset = 0;
+        ring_taken_from = ring_cycle + 2;
+      end
+    join
+    ring_judge = 1;
+    judge = 1;
+    repeat (4) @(posedge clk_ring);
+    ring_back_to_back = 1;
+    send_config();
+    ring_back_to_back = 0;
+    model_config();
+    model.reset_all();
+    model.clear_counts();
+    model.restart_window(cycle);
+    wait_live(8000);
+    live_cycle = cycle;
+    bench_live = 1;
+    check_ring_copy();
+    choose_hot_rows(4);
+    hot_percent = 30;
+    act_mode = MODE_WORKLOAD;
+    cycles(400);
+
+    // Core reset alone at its minimum
+    note("core reset at its minimum");
+    act_mode = MODE_IDLE;
+    bench_live = 0;
+    model.flush();
+    assert_core_reset();
+    model.reset_all();
+    model.restart_window(cycle);
+    repeat (15) @(posedge clk_core);
+    release_core_reset();
+    wait_live(8000);
+    bench_live = 1;
+    act_mode = MODE_WORKLOAD;
+    cycles(400);
+    act_mode = MODE_IDLE;
+    cycles(model.REPLAY_DELAY);
+
+    // Core reset at points spread over a transfer of THRESHOLD to partition
+    // 0: the write's byte 3 passes station 0 about 8 ring cycles after it
+    // enters, and the transfer takes up to 16 ring cycles after that.
+    note("core reset during a ring-to-core transfer");
+    cfg_reset_cycles = 1;
+    ring_write(10, 2, 1);
+    ring_flush();
+    /* verilator unroll_disable */
+    for (int offset = 6; offset <= 27; offset += 3) begin
+      threshold = 9 + (offset / 3) % 2;
+      bench_live = 0;
+      void'(ring_push(OP_WRITE, 0, 0, threshold));
+      ring_flush_no_wait();
+      repeat (offset) @(posedge clk_ring);
+      model.flush();
+      assert_core_reset();
+      model.reset_all();
+      model.restart_window(cycle);
+      repeat (15) @(posedge clk_core);
+      release_core_reset();
+      wait_live(8000);
+      model.set_threshold(0, cycle, threshold, threshold);
+      bench_live = 1;
+      hammer(0, 1, 1, 3000 + offset, threshold, 0);
+      wait_directed();
+      cycles(40);
+    end
+    wait_quiet(2000);
+
+    // Ring reset at its minimum in each ring cycle of a transfer; the
+    // partition ends with the default THRESHOLD.
+    note("ring reset during a ring-to-core transfer");
+    /* verilator unroll_disable */
+    for (int offset = 4; offset < 28; offset++) begin
+      void'(ring_push(OP_WRITE, 0, 0, 11));
+      ring_flush_no_wait();
+      model.set_threshold(0, cycle, 11, 4096);
+      repeat (offset) @(posedge clk_ring);
+      assert_ring_reset();
+      repeat (7) @(posedge clk_ring);
+      release_ring_reset();
+      repeat (4) @(posedge clk_ring);
+      ring_expect(0, 0, 4096);
+      ring_expect_wait();
+    end
+    cycles(600);
+    model.set_threshold(0, cycle, 4096, 4096);
+    hammer(0, 2, 2, 4000, 40, 0);
+    wait_directed();
+    wait_quiet(2000);
+  endtask
+
+  task automatic ring_flush_no_wait();
+    while (ring_send_head != ring_send_tail || ring_byte != 0)
+      @(posedge clk_ring);
+  endtask
+
+  // Register ring: every station, pass-through, cut frames, reload writes
+  task automatic test_ring();
+    int unsigned data;
+    int unsigned status;
+    watchdog_limit = 24000;
+    cfg_threshold = 24;
+    cfg_interval = 2048;
+    cfg_refresh_time = 24;
+    start_up();
+
+    // Reset values and the read-only registers
+    note("every register");
+    check_ring_copy();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_expect(p, 8, 0);
+      ring_expect(p, 9, 0);
+      /* verilator unroll_disable */
+      for (int address = 10; address < 16; address++)
+        ring_expect(p, address, 0);
+    end
+    ring_expect(8, 5, 0);
+    ring_expect(9, 1, 0);
+    ring_expect(9, 7, 0);
+    ring_expect(10, 0, 0);
+    ring_expect(10, 9, 0);
+    ring_expect(10, 4, {8'h00, 1'b1, 1'b1, 1'b0, 1'b1, 4'(STATE_LIVE)});
+    ring_expect_wait();
+
+    // Write every writable register with all ones, then put it back
+    note("writes to every register");
+    /* verilator unroll_disable */
+    for (int station = 0; station <= 10; station++)
+      for (int address = 0; address < 8; address++)
+        if (station_writable(station, address) && !(station < 8 && (address == 0 || address == 4 || address == 7)))
+          ring_write(station, address, 16'hFFFF);
+    // Read-only and unlisted registers ignore writes.
+    ring_write(0, 8, 16'h1234);
+    ring_write(3, 9, 16'h1234);
+    ring_write(8, 1, 16'h1234);
+    ring_write(9, 1, 16'h1234);
+    ring_write(10, 4, 16'h1234);
+    ring_write(5, 12, 16'h1234);
+    check_ring_copy();
+    ring_expect(0, 8, 0);
+    ring_expect(3, 9, 0);
+    ring_expect(9, 1, 0);
+    ring_expect(5, 12, 0);
+    ring_expect_wait();
+
+    // Pass-through operations and stations above 10
+    note("pass-through and back-to-back frames");
+    ring_back_to_back = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++)
+      case (i % 4)
+        0: void'(ring_push(0, i, i, 16'hA5A5 + i));
+        1: void'(ring_push(3, i, i, 16'h5A5A + i));
+        2: void'(ring_push(OP_READ, 11 + i, i, 16'h1111 * (i % 16)));
+        default: void'(ring_push(OP_WRITE, 20 + i, i, 16'hBEEF));
+      endcase
+    /* verilator unroll_disable */
+    for (int station = 0; station <= 10; station++)
+      void'(ring_push(OP_READ, station, 0, 0));
+    ring_back_to_back = 0;
+    ring_flush();
+
+    // Cut frames write nothing
+    note("cut frames");
+    void'(ring_push_bytes(OP_WRITE, 1, 0, 16'h0055, 3, 1));
+    void'(ring_push_bytes(OP_WRITE, 2, 0, 16'h0055, 2, 1));
+    void'(ring_push_bytes(OP_READ, 2, 0, 0, 1, 1));
+    ring_flush();
+    check_ring_copy();
+
+    // Restore the configuration
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_write(p, 1, cfg_interval);
+      ring_write(p, 2, cfg_demand_level);
+      ring_write(p, 3, cfg_credit_limit);
+      ring_write(p, 5, cfg_temp_warm);
+      ring_write(p, 6, cfg_temp_hot);
+    end
+    ring_write(8, 0, cfg_token_cap);
+    ring_write(9, 0, 8'hFE);
+    ring_write(10, 1, cfg_drain_timeout);
+    ring_write(10, 2, cfg_reset_cycles);
+    ring_write(10, 3, cfg_srf_hold);
+    ring_flush();
+    cycles(400);
+
+    // Writes during a reload: the partition ends with the last one
+    note("writes during a reload");
+    model.flush();
+    assert_core_reset();
+    model.reset_all();
+    model.restart_window(cycle);
+    cycles(20);
+    release_core_reset();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 60; i++) begin
+      int unsigned value;
+      value = 20 + (i % 5);
+      ring_write(0, 0, value);
+      ring_flush_no_wait();
+      repeat (12) @(posedge clk_ring);
+      read_status(status);
+      if (status[STATUS_LIVE])
+        break;
+    end
+    // Bits above THRESHOLD's 15 are not used.
+    ring_write(0, 0, 16'h8016);
+    ring_flush();
+    cycles(300);
+    model.set_threshold(0, cycle, 22, 22);
+    wait_live(8000);
+    bench_live = 1;
+    hammer(0, 5, 5, 6000, 21, 0);
+    hammer(1, 5, 5, 6001, 22, 0);
+    wait_directed();
+    wait_quiet(2000);
+    if (targeted_on_port[0] != 0 || targeted_on_port[1] != 2)
+      fail($sformatf("partition 0 did not end with THRESHOLD 22 (%0d, %0d targeted)",
+                     targeted_on_port[0], targeted_on_port[1]));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "stalls": test_stalls();
+      "tokens": test_tokens();
+      "queue": test_queue();
+      "bypass": test_bypass();
+      "thermal": test_thermal();
+      "power_cycle": test_power_cycle();
+      "power_timeout": test_power_timeout();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_min": test_reset_min();
+      "ring": test_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -971,11 +2210,14 @@ module rtm_tb;
   initial begin
     @(posedge clk_core);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20) ^ 64'(seed);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       void'(random32());
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns));
     default_config();
     run_test();
+    if (!in_core_reset && !in_ring_reset)
+      check_refusals();
     finish_run();
   end
 
