@@ -7,7 +7,8 @@ case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
 the first plan, and S1 to S5 the plan after their fixes. A bench run is named
 as ``+test=NAME``, and the word "planned" marks a run or check that does
-not exist yet.
+not exist yet. A run named without it is in the testbench, and its result is
+in the bench's sign-off report, not here.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,9 @@ not exist yet.
      - Serious
      - One request pulse per token. The allocator counts pending requests per
        partition.
-     - ``tokens`` (planned) and an allocator assertion that a grant goes only to a
-       partition with a request pending
+     - ``tokens`` (cap 1 with one partition, then with all) and an
+       allocator assertion that a grant goes only to a partition with a
+       request pending
    * - R2
      - The token hold started when the band took the command, so with
        ``ref_ready`` low for 1,000 cycles the token came back while the
@@ -34,8 +36,8 @@ not exist yet.
      - Serious
      - The band returns ``ref_accept`` at the pin handshake and the hold
        starts there.
-     - ``stalls`` (planned): no window of ``REFRESH_TIME`` cycles holds more
-       taken commands than ``TOKEN_CAP``
+     - ``stalls``: no window of ``REFRESH_TIME`` cycles holds more taken
+       commands than ``TOKEN_CAP``
    * - R3
      - Two-entry skid buffers lose commands: four registers lie between the
        band and the scheduler, so three commands reach a full buffer when
@@ -43,7 +45,7 @@ not exist yet.
      - Serious
      - Four-entry FIFO per port under credit flow, credits returned by
        ``ref_accept``.
-     - ``stalls`` (planned) and the FIFO overflow assertion
+     - ``stalls`` and the FIFO overflow assertion
    * - R4
      - Two rows crossing one cycle apart with one queue slot left both lose
        their counts, and the second is then dropped at a full queue with a
@@ -51,8 +53,8 @@ not exist yet.
      - Serious
      - The compute stage reserves a slot, counting the insert in flight, and
        lowers a count only with a reservation.
-     - ``queue`` (planned) and a lane assertion that a reservation always finds a
-       slot
+     - ``queue`` (one slot, two crossings) and a lane assertion that a
+       reservation always finds a slot
    * - R5
      - Activations of one bank 3 cycles apart: the second reads at the edge
        of the first's write, and no register held the first's result.
@@ -60,7 +62,7 @@ not exist yet.
      - ``wr_q`` holds the written word. ``rd_q`` forwards from ``upd_q``
        then ``wr_q``. The macro models return X on a same-edge read and
        write.
-     - ``bypass`` (planned) and ``workload``
+     - ``bypass`` (distances 1 to 5, single-bank bursts) and ``workload``
    * - R6
      - Power-down did not stop the schedulers: commands kept coming, sat in
        band buffers when the clamps engaged, and late releases reached a
@@ -68,7 +70,7 @@ not exist yet.
      - Serious
      - ``cfg_stop``, ``stat_idle``, empty FIFOs before isolation, a drain
        time-out with an error bit, counts held at zero while isolated.
-     - ``power_cycle`` and ``power_timeout`` (planned)
+     - ``power_cycle`` and ``power_timeout``
    * - R7
      - A 1 shifted through the sequencer's registers clamps every
        ``scan_out`` and toggles ``reg_rm_on`` during scan.
@@ -82,7 +84,7 @@ not exist yet.
        channel refreshed at a quarter of its rate until its sensors reported.
      - Serious
      - The sweep writes ``8'hFF``, the hottest code.
-     - ``thermal`` (planned)
+     - ``thermal`` (power cycle with lane 0 hot)
    * - R9
      - A plain clock trunk from the middle puts the port registers under the
        middle and end partitions about 100 ps apart, against 45 ps.
@@ -102,7 +104,7 @@ not exist yet.
        X, which reaches a channel timer and ``ref_valid``.
      - Serious
      - The written code is forwarded into the read data.
-     - ``thermal`` (planned)
+     - ``thermal`` (readings against reloads)
    * - R12
      - The kit's macro models are single-port and OR their writes.
      - Minor
@@ -128,7 +130,7 @@ not exist yet.
        under the threshold for a second full threshold of activations.
      - Serious
      - The count is set to the lowest count of the other three ways.
-     - ``workload`` and ``queue`` (planned), against the model
+     - ``workload`` and ``queue``, against the model
    * - S2
      - Row pointers and credits restart at 0 after a power cycle or core
        reset, so rows that the interrupted round had not reached could wait
@@ -136,25 +138,26 @@ not exist yet.
      - Serious
      - Live only after ``SRF_HOLD``, one full refresh round. The stack stays in
        self-refresh until live.
-     - ``power_cycle`` and ``reset_core`` (planned)
+     - ``power_cycle`` and ``reset_core``
    * - S3
      - A targeted refresh carried the hammered row itself, so its neighbours
        were never refreshed.
      - Serious
      - Two commands, rows ``r-1`` and ``r+1``, each with its own token. One
        at the first and last row.
-     - ``queue`` (planned) and ``workload``
+     - ``queue`` (rows 0 and 131,071) and ``workload``
    * - S4
      - With one grant per cycle die-wide, eight partitions asking together
        wait up to 7 more cycles, 14 edges against the limit of 8.
      - Serious
      - Each cycle grants one token to every partition asking while tokens
        last. Round robin only when fewer are free.
-     - ``tokens`` (planned) and a top assertion of the 8-edge limit
+     - ``tokens`` (four far partitions in one cycle) and a top assertion of
+       the 8-edge limit
    * - S5
      - A port stalled by ``ref_ready`` kept requesting tokens for the
        commands behind its first, so stalled ports could hold four tokens
        each, 128 in all, and take every token under the cap of 64.
      - Serious
      - At most one token-holding command not yet taken per port.
-     - ``stalls`` (planned)
+     - ``stalls``
