@@ -912,8 +912,8 @@ Status
 
 ``stat_idle`` and ``stat_ready`` are levels from registers. ``stat_refuse[l]``
 is a one-cycle pulse at the edge after lane ``l`` made its decision (edge 6 of
-the refused activation). ``stat_ready`` rises after the sweeps of all
-macro, about 260 cycles after ``rst_n`` is released.
+the refused activation). ``stat_ready`` rises after the sweeps of all its
+macros, about 260 cycles after ``rst_n`` is released.
 
 Regulator handshake
 -------------------
@@ -976,8 +976,9 @@ Power sequence at the ports
    * - Rail on
      - ``reg_rm_on`` rises. The sequence goes on once ``reg_rm_good`` is high
    * - Partitions start
-     - Reset held ``RESET_CYCLES`` cycles, clamps released 8 cycles before
-       the reset, sweeps, configuration replayed
+     - Reset held ``RESET_CYCLES`` cycles with the clamps on, clamps
+       released, reset released 8 cycles later, sweeps, configuration
+       replayed
    * - Self-refresh hold
      - ``SRF_HOLD`` x 1024 cycles. The schedulers run, activations are still
        dropped
