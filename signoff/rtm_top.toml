@@ -117,6 +117,22 @@ scheme = "synchroniser"
 from = ["reg_rm_good"]
 reason = "the package regulator drives it without a clock of this die"
 
+# Ring stations and their core sides
+[[crossing]]
+scheme = "synchroniser"
+from = ["*station.req_q*", "*station.reload_ack_q*", "*station.snap_req_q*"]
+reason = "four-phase handshake requests from the ring side, each through a two-flop synchronizer into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*station_core.xfer_ack_q*", "*station_core.snap_ack_q*"]
+reason = "acknowledges from the core side, each through a two-flop synchronizer into clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*station.xfer_addr_q*", "*station.xfer_data_q*", "*station_core.snap_data_q*"]
+reason = "address, data and status held for the whole handshake and taken only on the synchronized request or acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
