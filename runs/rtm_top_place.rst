@@ -78,6 +78,42 @@ After the repair round the worst path is ``ref_ready[30]`` to the head of
 ``g_slice[7].u_slice.u_south.g_lane[0].u_fifo``, +76.3 ps through 7 cells: the FIFO pops from the pin, as the
 specification asks, within the 509 ps that the 400 ps input budget leaves.
 
+Placement on the routed partition
+---------------------------------
+
+When the partition's views moved to its routed database, the same scripts at ``a7f6e03`` left the scan inputs
+as the worst paths: until the chains are stitched, each ``scan_in`` bit reaches all eight partitions, and the
+routed partition's scan input takes most of the half period. ``scan_in[2]`` to ``u_part_7/scan_in[2]`` missed by
+261 ps after the repair round, across 1,040 um. Scan data moves only while ``scan_en`` is high, which the
+functional and partitions-off modes hold low, so those modes now hold the scan inputs at 0 as well (commit
+``6531ea1``), and scan shift times them.
+
+Leaving ``scan_en`` and ``test_mode`` free in the functional mode, as the partition does so that the flow
+repairs the scan enable tree and the shift paths' hold, was tried too and dropped: the enable's tree spans the
+strip, about 1,050 ps from the pin, and reaches the ring's synchronizers under their 909 ps bound. Shift paths'
+hold therefore needs the shift constraints at the clock tree stage.
+
+=================================  ===================  ======================  ======================
+Figure                             Placed partition     Routed, ``scan_en``     Routed, scan inputs
+                                   (``46ab16d``)        free                    held (``6531ea1``)
+=================================  ===================  ======================  ======================
+Setup WNS before repair            -112.6 ps            -1,617.0 ps             -68.6 ps
+Setup TNS before repair            -6,157 ps            -4,210,137 ps           -968 ps
+Setup WNS after repair             +76.3 ps             -1,335.0 ps             +91.3 ps
+Hold WNS, fast, unrepaired         +3.6 ps              +1.6 ps                 +5.7 ps
+Utilization, bands and ends        66.8%                not checked             65.3%
+Cells placed                       40,871               not counted             39,262
+SLVT share                         3.6%                 not counted             3.9%
+=================================  ===================  ======================  ======================
+
+In the last run the worst paths before repair are the slices' drop counters again (``g_slice[3]``, -68.6 ps,
+22 cells after the flop), the status return from slice 6 to the sequencer, and the sequencer's decode.
+``g_slice[6].g_far.u_status_pipe.stage_q[2][0]`` to ``u_powerseq.ack_q[6]`` misses by 43.9 ps over 720 um
+with 10 buffers: the pipe has its three stages, but the placer keeps all of them beside slice 6, so the
+last hop spans the strip. The early checks passed on this placement (PARTIAL, 5 groups, 23 exceptions). After
+repair the worst path is inside the token allocator, ``u_tokens.off_q`` to ``u_tokens.total_q[7]``, +91.3 ps
+through 23 cells.
+
 Floorplan check on a bad input
 ------------------------------
 
