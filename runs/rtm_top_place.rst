@@ -100,7 +100,7 @@ Figure                             Placed partition     Routed, ``scan_en``     
 Setup WNS before repair            -112.6 ps            -1,617.0 ps             -68.6 ps
 Setup TNS before repair            -6,157 ps            -4,210,137 ps           -968 ps
 Setup WNS after repair             +76.3 ps             -1,335.0 ps             +91.3 ps
-Hold WNS, fast, unrepaired         +3.6 ps              +1.6 ps                 +5.7 ps
+Hold WNS, fast, unrepaired         +3.6 ps              +2.6 ps                 +5.7 ps
 Utilization, bands and ends        66.8%                not checked             65.3%
 Cells placed                       40,871               not counted             39,262
 SLVT share                         3.6%                 not counted             3.9%
@@ -109,7 +109,7 @@ SLVT share                         3.6%                 not counted             
 In the last run the worst paths before repair are the slices' drop counters again (``g_slice[3]``, -68.6 ps,
 22 cells after the flop), the status return from slice 6 to the sequencer, and the sequencer's decode.
 ``g_slice[6].g_far.u_status_pipe.stage_q[2][0]`` to ``u_powerseq.ack_q[6]`` misses by 43.9 ps over 720 um
-with 10 buffers: the pipe has its three stages, but the placer keeps all of them beside slice 6, so the
+through nine buffers and one gate: the pipe has its three stages, but the placer keeps all of them beside slice 6, so the
 last hop spans the strip. The early checks passed on this placement (PARTIAL, 5 groups, 23 exceptions). After
 repair the worst path is inside the token allocator, ``u_tokens.off_q`` to ``u_tokens.total_q[7]``, +91.3 ps
 through 23 cells.
