@@ -109,10 +109,10 @@ SLVT share                         3.6%                 not counted             
 In the last run the worst paths before repair are the slices' drop counters again (``g_slice[3]``, -68.6 ps,
 22 cells after the flop), the status return from slice 6 to the sequencer, and the sequencer's decode.
 ``g_slice[6].g_far.u_status_pipe.stage_q[2][0]`` to ``u_powerseq.ack_q[6]`` misses by 43.9 ps over 720 um
-through nine buffers and one gate: the pipe has its three stages, but the placer keeps all of them beside slice 6, so the
-last hop spans the strip. The early checks passed on this placement (PARTIAL, 5 groups, 23 exceptions). After
-repair the worst path is inside the token allocator, ``u_tokens.off_q`` to ``u_tokens.total_q[7]``, +91.3 ps
-through 23 cells.
+through nine buffers and one gate: the pipe has its three stages, but the placer keeps all of them beside
+slice 6, so the last hop spans the strip. The early checks passed on this placement (PARTIAL, 5 groups, 23
+exceptions). After repair the worst path is inside the token allocator, ``u_tokens.off_q`` to
+``u_tokens.total_q[7]``, +91.3 ps through 23 cells.
 
 Floorplan check on a bad input
 ------------------------------
