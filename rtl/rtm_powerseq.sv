@@ -81,6 +81,8 @@ module rtm_powerseq #(
   logic                all_ready;
   logic                all_ack;
   logic                any_ack;
+  logic                all_ack_q;
+  logic                any_ack_q;
   logic                rail_lost;
   logic                command_write;
   logic                command_taken;
@@ -113,8 +115,20 @@ module rtm_powerseq #(
 
   assign all_drained = (&drained_q) & tokens_quiet_q;
   assign all_ready   = &ready_q;
-  assign all_ack     = &ack_q;
-  assign any_ack     = |ack_q;
+
+  // Reduce the acknowledges a cycle ahead of the state decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_ack_q <= 1'b0;
+      any_ack_q <= 1'b0;
+    end else begin
+      all_ack_q <= &ack_q;
+      any_ack_q <= |ack_q;
+    end
+  end
+
+  assign all_ack     = all_ack_q;
+  assign any_ack     = any_ack_q;
 
   // Take configuration and commands from the ring
   assign command_write = write_valid & (write_addr == 4'd0) & (write_data[15:2] == 14'd0) &

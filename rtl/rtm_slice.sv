@@ -97,6 +97,8 @@ module rtm_slice #(
   logic [15:0]  refusals_q;
   logic [2:0]   drop_count;
   logic [2:0]   refuse_count;
+  logic [2:0]   drop_count_q;
+  logic [2:0]   refuse_count_q;
   logic [16:0]  drops_sum;
   logic [16:0]  refusals_sum;
   logic         xfer_req;
@@ -265,18 +267,23 @@ module rtm_slice #(
   assign part_temp_code    = temp_code_q;
 
   // Count dropped activations and queue refusals, saturating
+  // The flags come from both bands, so they are summed in one cycle and added in the next.
   assign drop_count   = 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
   assign refuse_count = 3'(refuse_q[0]) + 3'(refuse_q[1]) + 3'(refuse_q[2]) + 3'(refuse_q[3]);
-  assign drops_sum    = {1'b0, drops_q} + 17'(drop_count);
-  assign refusals_sum = {1'b0, refusals_q} + 17'(refuse_count);
+  assign drops_sum    = {1'b0, drops_q} + 17'(drop_count_q);
+  assign refusals_sum = {1'b0, refusals_q} + 17'(refuse_count_q);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      drops_q    <= 16'd0;
-      refusals_q <= 16'd0;
+      drop_count_q   <= 3'd0;
+      refuse_count_q <= 3'd0;
+      drops_q        <= 16'd0;
+      refusals_q     <= 16'd0;
     end else begin
-      drops_q    <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
-      refusals_q <= refusals_sum[16] ? 16'hFFFF : refusals_sum[15:0];
+      drop_count_q   <= drop_count;
+      refuse_count_q <= refuse_count;
+      drops_q        <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
+      refusals_q     <= refusals_sum[16] ? 16'hFFFF : refusals_sum[15:0];
     end
   end
 
