@@ -68,7 +68,9 @@ module rtm_slice #(
   output logic         part_cfg_stop,
   input  logic         part_stat_idle,
   input  logic         part_stat_ready,
-  input  logic [3:0]   part_stat_refuse
+  input  logic [3:0]   part_stat_refuse,
+  input  logic [7:0]   part_scan_out,
+  output logic [7:0]   scan_chain_out
 );
 
   localparam logic [16*8-1:0] DEFAULTS = {16'd4, 16'h00A0, 16'h0060, 16'd200, 16'd8, 16'd12, 16'd2048, 16'd4096};
@@ -226,6 +228,15 @@ module rtm_slice #(
       refuse_q      <= stat_clamped[3:0];
     end
   end
+
+  // Clamp the partition's scan outputs before they feed the next partition
+  rtm_clamp #(
+    .WIDTH(8)
+  ) u_scan_clamp (
+    .iso(iso),
+    .in (part_scan_out),
+    .out(scan_chain_out)
+  );
 
   // Check that no token or status pulse passes the clamps while isolated
   a_clamped: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) iso |-> (stat_clamped == '0));

@@ -2,7 +2,7 @@
 
 module rtm_tokens #(
   parameter int         PARTS = 8,
-  parameter logic [7:0] CAP   = 8'd64
+  parameter logic [7:0] CAP   = 8'd192
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -83,6 +83,8 @@ module rtm_top (
   logic [PARTS-1:0] part_stat_idle;
   logic [PARTS-1:0] part_stat_ready;
   logic [3:0]       part_stat_refuse [PARTS];
+  logic [7:0]       part_scan_out [PARTS];
+  logic [7:0]       chain_scan [PARTS];
 
   // Slice status and token pulses
   logic [PARTS-1:0] slice_drained;
@@ -349,7 +351,9 @@ module rtm_top (
       .part_cfg_stop    (part_cfg_stop[p]),
       .part_stat_idle   (part_stat_idle[p]),
       .part_stat_ready  (part_stat_ready[p]),
-      .part_stat_refuse (part_stat_refuse[p])
+      .part_stat_refuse (part_stat_refuse[p]),
+      .part_scan_out    (part_scan_out[p]),
+      .scan_chain_out   (chain_scan[p])
     );
 
     // Return the status west, one register per 300 um
@@ -540,7 +544,7 @@ module rtm_top (
     .COMMAND (0),
     .REGS    (1),
     .STATUS  (1),
-    .DEFAULTS(16'd64)
+    .DEFAULTS(16'd192)
   ) u_tokens_station (
     .clk       (clk_ring),
     .rst_n     (ring_rst_n),
@@ -590,18 +594,18 @@ module rtm_top (
     .out  ({ring_out_valid, ring_out_data})
   );
 
-  // Scan chains are stitched by the flow, so the top's outputs stay 0 here
-  assign scan_out = 9'd0;
+  // Chain the partitions west to east through their scan clamps
+  // Chain 8 holds only the ring's registers, which the flow stitches, so its output stays 0 here.
+  assign scan_out = {1'b0, chain_scan[PARTS-1]};
 
   // Partition 0
-  // Every partition's chains take the top's scan inputs here. The flow stitches chain k of all partitions in series, west to east.
   rtm_part u_part_0 (
     .clk_core    (clk_core),
     .rst_n       (part_rst_n[0]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_out    (part_scan_out[0]),
     .act_valid   (part_act_valid[0]),
     .act_channel (part_act_channel[0]),
     .act_bank    (part_act_bank[0]),
@@ -635,8 +639,8 @@ module rtm_top (
     .rst_n       (part_rst_n[1]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[0]),
+    .scan_out    (part_scan_out[1]),
     .act_valid   (part_act_valid[1]),
     .act_channel (part_act_channel[1]),
     .act_bank    (part_act_bank[1]),
@@ -670,8 +674,8 @@ module rtm_top (
     .rst_n       (part_rst_n[2]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[1]),
+    .scan_out    (part_scan_out[2]),
     .act_valid   (part_act_valid[2]),
     .act_channel (part_act_channel[2]),
     .act_bank    (part_act_bank[2]),
@@ -705,8 +709,8 @@ module rtm_top (
     .rst_n       (part_rst_n[3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[2]),
+    .scan_out    (part_scan_out[3]),
     .act_valid   (part_act_valid[3]),
     .act_channel (part_act_channel[3]),
     .act_bank    (part_act_bank[3]),
@@ -740,8 +744,8 @@ module rtm_top (
     .rst_n       (part_rst_n[4]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[3]),
+    .scan_out    (part_scan_out[4]),
     .act_valid   (part_act_valid[4]),
     .act_channel (part_act_channel[4]),
     .act_bank    (part_act_bank[4]),
@@ -775,8 +779,8 @@ module rtm_top (
     .rst_n       (part_rst_n[5]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[4]),
+    .scan_out    (part_scan_out[5]),
     .act_valid   (part_act_valid[5]),
     .act_channel (part_act_channel[5]),
     .act_bank    (part_act_bank[5]),
@@ -810,8 +814,8 @@ module rtm_top (
     .rst_n       (part_rst_n[6]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[5]),
+    .scan_out    (part_scan_out[6]),
     .act_valid   (part_act_valid[6]),
     .act_channel (part_act_channel[6]),
     .act_bank    (part_act_bank[6]),
@@ -845,8 +849,8 @@ module rtm_top (
     .rst_n       (part_rst_n[7]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:0]),
-    .scan_out    (),
+    .scan_in     (chain_scan[6]),
+    .scan_out    (part_scan_out[7]),
     .act_valid   (part_act_valid[7]),
     .act_channel (part_act_channel[7]),
     .act_bank    (part_act_bank[7]),
