@@ -1,0 +1,75 @@
+# Project checks beyond sign-off
+
+include tools/project_checks.mk
+
+# Rules here must not take over the Makefile's default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS         = $(BUILD)/checks
+PART_SIGNOFF   = $(BUILD)/rtm_part/signoff_full
+TOP_SIGNOFF    = $(BUILD)/rtm_top/signoff_full
+PENDING        = $(PROJECT_ROOT)/signoff/pending
+MACRO_LIBERTY  = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64,$(ASAP7_LIBS)/$(macro).lib)
+
+# Flat timing
+# Each level's netlist and parasitics come from its own sign-off run, which writes them from the layout.
+FLAT_MODES        ?= func rm_off shift
+FLAT_CORNERS      ?= SS TT FF
+FLAT_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF     ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
+FLAT_PART_SPEF    ?= $(PART_SIGNOFF)/parasitics/CORNER.spef
+FLAT_DIR          ?= $(CHECKS)/flat
+
+# Run one session for each mode and corner, and fail if any fails or gives no figures
+define run_flat_timing
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.tsv
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(PROJECT_ROOT) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	    FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_PART_SPEF=$(subst CORNER,$$corner,$(FLAT_PART_SPEF)) \
+	    FLAT_LIBERTY=$(ASAP7_LIBS) FLAT_MACROS='$(MACRO_LIBERTY)' FLAT_PENDING=$(PENDING) \
+	    FLAT_RESULT=$(FLAT_DIR)/$$mode.$$corner.tsv \
+	    $(FLAT_TIMER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^flat_timing: \([a-z_]* *\(setup\|hold\) \|FAIL\|note\)' $(FLAT_DIR)/$$mode.$$corner.log; \
+	  if [ "$$(grep -c . $(FLAT_DIR)/$$mode.$$corner.tsv 2>/dev/null)" != 2 ]; then \
+	    echo "flat_timing: $$mode $$corner gave no figures, see $(FLAT_DIR)/$$mode.$$corner.log"; status=1; fi; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAILED, see $(FLAT_DIR)"; else echo "flat-timing: passed"; fi; \
+	exit $$status
+endef
+
+.PHONY: flat-timing flat-timing-placed
+flat-timing:
+	$(run_flat_timing)
+
+# Time the placed top over the routed partition
+# The top's netlist is written from its placed DEF, which has no clock tree and no wires yet.
+flat-timing-placed: FLAT_DIR = $(CHECKS)/flat_placed
+flat-timing-placed: FLAT_TOP_NETLIST = $(CHECKS)/flat_placed/rtm_top_placed.v
+flat-timing-placed: FLAT_TOP_SPEF = none
+flat-timing-placed:
+	@mkdir -p $(FLAT_DIR)
+	@{ for lef in $(cell_lefs) $(BUILD)/rtm_part/views/rtm_part.lef; do echo "read_lef $$lef"; done; \
+	  echo "read_def $(BUILD)/rtm_top/rtm_top_placed.def"; \
+	  echo "write_verilog $(FLAT_TOP_NETLIST)"; } > $(FLAT_DIR)/netlist.tcl
+	$(VIEWER) -no_init -no_splash -exit $(FLAT_DIR)/netlist.tcl > $(FLAT_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/netlist.log; exit 1; }
+	$(run_flat_timing)
+
+# Four-state reset simulation
+# The RTL runs first, then the netlists, which are the final ones unless named otherwise.
+RESET_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
+RESET_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
+RESET_DIR          ?= $(CHECKS)/reset
+reset_simulate = env FOUR_STATE_SIMULATE='$(FOUR_STATE_SIMULATE)' CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
+  $(PROJECT_ROOT)/scripts/reset_four_state
+
+.PHONY: reset-four-state
+reset-four-state:
+	$(reset_simulate) $(RESET_DIR)/rtl
+	$(reset_simulate) $(RESET_DIR)/netlist $(RESET_TOP_NETLIST) $(RESET_PART_NETLIST)
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,119 @@
+# Flat timing across the hierarchy
+
+# One session times one mode at one corner. The environment names the inputs:
+#   FLAT_MODE, FLAT_CORNER        mode (constraints/rtm_top_MODE.sdc) and corner (SS, TT or FF)
+#   FLAT_TOP_NETLIST, FLAT_PART_NETLIST, FLAT_TOP_SPEF, FLAT_PART_SPEF
+#   FLAT_LIBERTY                  folder of the kit's Liberty, FLAT_MACROS the macros' Liberty files
+#   FLAT_PENDING                  the pending list, FLAT_RESULT the file that gets this session's figures
+# FLAT_TOP_SPEF may be "none" for a placed top, which has no clock tree and no wires yet. Its wires are then
+# not counted and every clock is ideal, partitions' trees included, so that the figures show the data paths alone.
+proc stop {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF
+              FLAT_LIBERTY FLAT_MACROS FLAT_PENDING FLAT_RESULT FLAT_ROOT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set root $::env(FLAT_ROOT)
+set sdc [file join $root constraints rtm_top_$mode.sdc]
+set inputs [list $sdc $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) $::env(FLAT_PART_SPEF) {*}$::env(FLAT_MACROS)]
+if {$::env(FLAT_TOP_SPEF) ne "none"} { lappend inputs $::env(FLAT_TOP_SPEF) }
+foreach file $inputs {
+  if {![file readable $file] || [file size $file] == 0} { stop "$mode $corner: $file is missing or empty" }
+}
+puts "flat_timing: $mode at $corner"
+
+# Read the corner's cells, LVT first for the units, then the macros
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set found [glob -nocomplain [file join $::env(FLAT_LIBERTY) asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    if {[llength $found] != 1} { stop "$mode $corner: [llength $found] Liberty files for $group $vt" }
+    lappend libraries [lindex $found 0]
+  }
+}
+foreach library [concat $libraries $::env(FLAT_MACROS)] { read_liberty $library }
+
+# Link the top over the partition's netlist
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rtm_top
+set partitions [get_cells -quiet -filter "ref_name == rtm_part" *]
+if {[llength $partitions] != 8} { stop "$mode $corner: [llength $partitions] partition instances, not 8" }
+set part_names [lsort [lmap instance $partitions { get_full_name $instance }]]
+puts "flat_timing: partitions $part_names"
+
+# Read the parasitics, the top's over its own nets and the partition's under each copy
+set placed [expr {$::env(FLAT_TOP_SPEF) eq "none"}]
+if {$placed} {
+  puts "flat_timing: note: placed top, so its wires are not counted and the clocks are ideal"
+} else {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+foreach instance $part_names {
+  read_spef -path $instance $::env(FLAT_PART_SPEF)
+}
+
+# Read the mode's constraints as sign-off does, after the clock tree
+set ::clock_tree_built [expr {!$placed}]
+read_sdc $sdc
+if {!$placed} { set_propagated_clock [all_clocks] }
+
+# Derate the memories inside the partitions, which have a typical view only, as the partition's constraints do
+set typical_only [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram_256x64 */fakeregfile_64x64}]
+if {[llength $typical_only] != 3} { stop "$mode $corner: the memories' Liberty cells were not found" }
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Measure setup and hold
+set figures {}
+foreach {check delay} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $delay]
+  set total [sta::total_negative_slack_cmd $delay]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set worst_ps [expr {$worst > 1e20 ? "none" : [format %.1f [expr {$worst * 1e12}]]}]
+  set total_ps [format %.1f [expr {$total * 1e12}]]
+  puts [format "flat_timing: %-6s %-5s %-2s worst %8s ps  total %10s ps  %d failing endpoints" $mode $check $corner $worst_ps $total_ps [llength $paths]]
+  lappend figures [list $check $worst_ps $total_ps [llength $paths]]
+  if {[llength $paths]} {
+    report_checks -path_delay $delay -group_path_count 5 -format end
+    report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
+  }
+}
+
+# Judge each check against the pending list
+set pending {}
+if {[file readable $::env(FLAT_PENDING)]} {
+  set handle [open $::env(FLAT_PENDING)]
+  foreach line [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match flat_timing/* $key]} { lappend pending $key }
+  }
+  close $handle
+}
+set handle [open $::env(FLAT_RESULT) w]
+set failed 0
+foreach figure $figures {
+  lassign $figure check worst_ps total_ps count
+  set key flat_timing/$check/$mode/$corner
+  set listed 0
+  foreach row $pending {
+    if {[string match $row $key]} { set listed 1 }
+  }
+  if {$worst_ps eq "none" || $worst_ps >= 0} {
+    set verdict pass
+  } elseif {$listed} {
+    set verdict pending
+  } else {
+    set verdict fail
+    incr failed
+  }
+  puts $handle [join [list $key $worst_ps $total_ps $count $verdict] \t]
+  puts "flat_timing: $key $verdict"
+}
+close $handle
+exit [expr {$failed ? 1 : 0}]
