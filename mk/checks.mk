@@ -72,4 +72,31 @@ reset-four-state:
 	$(reset_simulate) $(RESET_DIR)/rtl
 	$(reset_simulate) $(RESET_DIR)/netlist $(RESET_TOP_NETLIST) $(RESET_PART_NETLIST)
 
+# Targets that sign-off does not measure
+# Netlists, layouts and voltage files come from each level's sign-off run. Utilization and channels are
+# those of the floorplan check, run on the layout without its filler and decap cells.
+TARGETS_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
+TARGETS_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
+TARGETS_PART_DEF     ?= $(PART_SIGNOFF)/layout/final.def
+TARGETS_TOP_DEF      ?= $(TOP_SIGNOFF)/layout/final.def
+TARGETS_PART_IR      ?= $(PART_SIGNOFF)/ir
+TARGETS_TOP_IR       ?= $(TOP_SIGNOFF)/ir
+TARGETS_IMAGES       ?= $(PROJECT_ROOT)/doc/images
+TARGETS_ONLY         ?= slvt,floorplan,latency,ir
+TARGETS_DIR          ?= $(CHECKS)/targets
+TARGETS_DESIGN       ?= designs/rtm_top.json
+
+.PHONY: targets
+targets:
+	python3 $(PROJECT_ROOT)/scripts/targets.py --root $(PROJECT_ROOT) --out $(TARGETS_DIR) --pending $(PENDING) \
+	  --part-netlist $(TARGETS_PART_NETLIST) --top-netlist $(TARGETS_TOP_NETLIST) \
+	  --part-def $(TARGETS_PART_DEF) --top-def $(TARGETS_TOP_DEF) \
+	  --part-lefs '$(strip $(cell_lefs) $(call macro_lefs,rtm_part))' \
+	  --top-lefs '$(strip $(cell_lefs) $(BUILD)/rtm_part/views/rtm_part.lef)' \
+	  --viewer '$(VIEWER) -no_init -no_splash -exit' --simulate '$(FOUR_STATE_SIMULATE)' \
+	  --cell-models $(ASAP7_DIR)/verilog/stdcell --design $(TARGETS_DESIGN) \
+	  --liberty $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	  --part-ir $(TARGETS_PART_IR) --top-ir $(TARGETS_TOP_IR) \
+	  --image-tool '$(IMAGE_TOOL)' --images $(TARGETS_IMAGES) --only $(TARGETS_ONLY)
+
 .DEFAULT_GOAL := $(checks_default_goal)

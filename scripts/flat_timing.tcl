@@ -28,10 +28,11 @@ foreach file $inputs {
 puts "flat_timing: $mode at $corner"
 
 # Read the corner's cells, LVT first for the units, then the macros
+# The kit has two releases of some groups, so each group's release is named as the platform names it.
 set libraries {}
 foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain [file join $::env(FLAT_LIBERTY) asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set found [glob -nocomplain [file join $::env(FLAT_LIBERTY) asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]]
     if {[llength $found] != 1} { stop "$mode $corner: [llength $found] Liberty files for $group $vt" }
     lappend libraries [lindex $found 0]
   }

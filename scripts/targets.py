@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+# Targets that sign-off does not measure
+
+import argparse
+import csv
+import fnmatch
+import gzip
+import os
+import re
+import shlex
+import struct
+import subprocess
+import sys
+import zlib
+from pathlib import Path
+
+import numpy
+
+# The specification's limits
+SLVT_SHARE_PCT = 25.0
+QUEUE_LATENCY = 7
+TOKEN_LATENCY = 8
+VDD_RM_SUM_PCT = 2.4
+
+PARTITIONS = [f"u_part_{index}" for index in range(8)]
+FILL_MASTERS = re.compile(r"^(FILLER|DECAP)\w*_ASAP7_75t_\w+$")
+CELL_MASTER = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+
+
+class CannotRun(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, pending):
+        self.pending = pending
+        self.rows = []
+
+    def judge(self, key, passed, text, figure=""):
+        if passed:
+            verdict = "ok"
+        elif any(fnmatch.fnmatchcase(key, row) for row in self.pending):
+            verdict = "pending"
+        else:
+            verdict = "FAIL"
+        self.rows.append((key, verdict, figure, text))
+        print(f"targets: {verdict:7s} {key}: {text}", flush=True)
+
+    def cannot_run(self, key, reason):
+        self.rows.append((key, "FAIL", "", f"cannot run: {reason}"))
+        print(f"targets: FAIL    {key}: cannot run: {reason}", flush=True)
+
+
+def read_pending(path):
+    rows = []
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith("targets/"):
+                rows.append(words[0])
+    return rows
+
+
+def need(path, what):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise CannotRun(f"{what} {path} is missing or empty")
+    return path
+
+
+# Count cells by threshold voltage in a netlist
+def slvt_share(netlist):
+    counts = {"L": 0, "R": 0, "SL": 0}
+    with open(need(netlist, "netlist")) as stream:
+        for line in stream:
+            match = re.match(r"\s*([A-Za-z0-9_]+)\s+\S", line)
+            if not match:
+                continue
+            master = match.group(1)
+            if FILL_MASTERS.match(master) or master.startswith("TAPCELL"):
+                continue
+            flavour = CELL_MASTER.search(master)
+            if flavour:
+                counts[flavour.group(1)] += 1
+    total = sum(counts.values())
+    if total == 0:
+        raise CannotRun(f"no cells of the kit in {netlist}")
+    return counts, total
+
+
+# Write a copy of a DEF without filler and decap cells, which are no part of utilization
+def strip_fill(source, target):
+    kept = []
+    removed = 0
+    in_components = False
+    pending = ""
+    with open(need(source, "DEF")) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS "):
+                in_components = True
+                component_line = len(kept)
+                kept.append(line)
+                continue
+            if in_components and line.startswith("END COMPONENTS"):
+                in_components = False
+                kept.append(line)
+                continue
+            if not in_components:
+                kept.append(line)
+                continue
+            pending += line
+            if ";" not in line:
+                continue
+            words = pending.split()
+            if len(words) >= 3 and words[0] == "-" and FILL_MASTERS.match(words[2]):
+                removed += 1
+            else:
+                kept.append(pending)
+            pending = ""
+    if in_components or "component_line" not in locals():
+        raise CannotRun(f"no complete COMPONENTS section in {source}")
+    count = int(kept[component_line].split()[1])
+    kept[component_line] = f"COMPONENTS {count - removed} ;\n"
+    Path(target).write_text("".join(kept))
+    return removed
+
+
+# Run the project's floorplan check on a DEF and take its utilization and channel lines
+def floorplan_lines(level, definition, config, lefs, viewer, folder):
+    log = folder / f"{level}_floorplan.log"
+    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_DEF=str(definition), CHECK_CONFIG=str(config),
+                       CHECK_LEFS=" ".join(str(lef) for lef in lefs))
+    script = Path(__file__).resolve().parent / "check_floorplan.tcl"
+    with open(log, "w") as stream:
+        subprocess.run(shlex.split(viewer) + [str(script)], env=environment, stdout=stream, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    if not re.search(rf"^check_floorplan: {level} (passed|FAILED)", text, re.M):
+        raise CannotRun(f"the floorplan check did not finish, see {log}")
+    found = {}
+    for name in ("utilization", "channels"):
+        match = re.search(rf"^(ok|FAIL)\s+({name}:? .*)$", text, re.M)
+        if match:
+            found[name] = (match.group(1) == "ok", match.group(2))
+    return found
+
+
+# Simulate the latency testbench on the RTL
+def latency(root, design, simulate, models, folder):
+    files = [str(path) for path in sorted(Path(models).glob("asap7sc7p5t_*_RVT_TT_*.v"))]
+    if not files:
+        raise CannotRun(f"no cell models in {models}")
+    files += [str(root / "models" / f"{memory}.v") for memory in ("fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64")]
+    import json
+    description = json.loads(need(design, "design description").read_text())
+    files += [str(root / name) for name in description["files"]]
+    files.append(str(root / "tests" / "latency_tb.sv"))
+    listing = folder / "latency_files.f"
+    listing.write_text("\n".join(files) + "\n")
+    log = folder / "latency.log"
+    with open(log, "w") as stream:
+        status = subprocess.run(shlex.split(simulate) + ["-f", str(listing), "--top", "latency_tb"],
+                                stdout=stream, stderr=subprocess.STDOUT).returncode
+    text = log.read_text()
+    for line in text.splitlines():
+        if line.startswith("latency_tb") or line.startswith("LATENCY"):
+            print(f"         {line}")
+    if status != 0 or "LATENCY MEASURED" not in text:
+        raise CannotRun(f"the latency simulation failed (exit {status}), see {log}")
+    figures = dict(re.findall(r"^LATENCY (\w+) (-?\d+)$", text, re.M))
+    if set(figures) != {"activation_to_queue", "token_request_to_grant"}:
+        raise CannotRun(f"the latency simulation printed no figures, see {log}")
+    return {name: int(value) for name, value in figures.items()}
+
+
+def supply_volts(liberty):
+    opener = gzip.open if str(liberty).endswith(".gz") else open
+    with opener(need(liberty, "Liberty"), "rt") as stream:
+        for line in stream:
+            match = re.search(r"voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)", line)
+            if match:
+                return float(match.group(1))
+    raise CannotRun(f"no VDD voltage_map in {liberty}")
+
+
+# Read a voltage file of the sign-off's IR check: instance, terminal, layer, x, y, voltage
+def read_voltages(path):
+    rows = []
+    with open(need(path, "voltage file")) as stream:
+        reader = csv.DictReader(stream)
+        for field in ("Instance", "X location", "Y location", "Voltage"):
+            if field not in (reader.fieldnames or []):
+                raise CannotRun(f"{path} has no column {field}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                rows.append((row["Instance"].replace("\\", ""), float(row["X location"]), float(row["Y location"]),
+                             float(row["Voltage"])))
+            except ValueError:
+                raise CannotRun(f"{path} line {number} is not a number: {row}")
+    if not rows:
+        raise CannotRun(f"{path} has no rows")
+    return rows
+
+
+def write_png(path, pixels, comment):
+    height, width, _ = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].astype(numpy.uint8).tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                           + chunk(b"tEXt", b"Comment\x00" + comment.encode()) + chunk(b"IDAT", zlib.compress(raw, 9))
+                           + chunk(b"IEND", b""))
+
+
+# Colour a share of the worst drop from blue through green and yellow to red
+def colours(share):
+    share = numpy.clip(share, 0.0, 1.0)
+    channels = [numpy.clip(1.5 - numpy.abs(4.0 * share - centre), 0.0, 1.0) for centre in (3.0, 2.0, 1.0)]
+    return numpy.stack(channels, axis=-1) * 255
+
+
+# Draw a drop map: each pixel shows the worst drop of the pins inside it
+def draw_map(rows, volts, title, target, image_tool, source):
+    xs = numpy.array([row[1] for row in rows])
+    ys = numpy.array([row[2] for row in rows])
+    drops = (volts - numpy.array([row[3] for row in rows])) * 1e3
+    scale = min(1200.0 / max(xs.max() - xs.min(), 1e-3), 600.0 / max(ys.max() - ys.min(), 1e-3))
+    width = int((xs.max() - xs.min()) * scale) + 1
+    height = int((ys.max() - ys.min()) * scale) + 1
+    grid = numpy.full((height, width), -1.0)
+    columns = ((xs - xs.min()) * scale).astype(int)
+    lines = (height - 1 - (ys - ys.min()) * scale).astype(int)
+    # Widen sparse pins, such as the partitions' at the top, into squares that can be seen
+    radius = 1 if len(rows) > 20000 else 4
+    for line_offset in range(-radius + 1, radius):
+        for column_offset in range(-radius + 1, radius):
+            numpy.maximum.at(grid, (numpy.clip(lines + line_offset, 0, height - 1),
+                                    numpy.clip(columns + column_offset, 0, width - 1)), drops)
+    worst = max(drops.max(), 1e-6)
+    pixels = numpy.where(grid[..., None] < 0, 255, colours(grid / worst))
+    bar = numpy.repeat(colours(numpy.linspace(0, 1, width))[None, :, :], 12, axis=0)
+    picture = numpy.concatenate([pixels, numpy.full((4, width, 3), 255), bar])
+    comment = f"Generated by scripts/targets.py from {source}"
+    raster = Path(str(target) + ".raw.png")
+    write_png(raster, picture, comment)
+    caption = (f"{title}: static drop from 0 (blue) to {worst:.2f} mV (red), "
+               f"{100 * worst / 1e3 / volts:.2f}% of {volts:.2f} V, worst at pins")
+    command = shlex.split(image_tool) + [str(raster), "-background", "white", "-font", "DejaVu-Sans", "-pointsize", "14",
+                                         "-gravity", "north", "-splice", "0x24", "-annotate", "+0+4", caption,
+                                         "-strip", "-set", "comment", comment,
+                                         f"PNG8:{target}"]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    raster.unlink()
+    if result.returncode != 0 or not Path(target).is_file():
+        raise CannotRun(f"the picture {target} was not written: {result.stdout.strip()}")
+    print(f"         picture {target}, worst {worst:.2f} mV")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Targets that sign-off does not measure")
+    parser.add_argument("--root", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--pending", type=Path, required=True)
+    parser.add_argument("--part-netlist", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--part-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--part-lefs", required=True)
+    parser.add_argument("--top-lefs", required=True)
+    parser.add_argument("--viewer", required=True)
+    parser.add_argument("--simulate", required=True)
+    parser.add_argument("--cell-models", required=True)
+    parser.add_argument("--design", default="designs/rtm_top.json")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--part-ir", required=True)
+    parser.add_argument("--top-ir", required=True)
+    parser.add_argument("--image-tool", required=True)
+    parser.add_argument("--images", type=Path, required=True)
+    parser.add_argument("--only", default="slvt,floorplan,latency,ir")
+    arguments = parser.parse_args()
+    root = arguments.root.resolve()
+    folder = arguments.out
+    folder.mkdir(parents=True, exist_ok=True)
+    report = Report(read_pending(arguments.pending))
+    only = set(arguments.only.split(","))
+    levels = {
+        "rtm_part": (arguments.part_netlist, arguments.part_def, arguments.part_lefs, root / "flow/rtm_part/config.mk"),
+        "rtm_top": (arguments.top_netlist, arguments.top_def, arguments.top_lefs, root / "flow/rtm_top/config.mk"),
+    }
+
+    # SLVT share of each level's own cells
+    if "slvt" in only:
+        for level, (netlist, _, _, _) in levels.items():
+            key = f"targets/slvt/{level}"
+            try:
+                counts, total = slvt_share(netlist)
+                share = 100.0 * counts["SL"] / total
+                report.judge(key, share <= SLVT_SHARE_PCT,
+                             f"SLVT {share:.1f}% of {total} cells (at most {SLVT_SHARE_PCT:g}%), LVT {counts['L']}, "
+                             f"RVT {counts['R']}, SLVT {counts['SL']}, in {netlist}", f"{share:.2f}")
+            except CannotRun as reason:
+                report.cannot_run(key, reason)
+
+    # Utilization and channels from the floorplan check, on the layout without filler and decap cells
+    if "floorplan" in only:
+        for level, (_, definition, lefs, config) in levels.items():
+            names = ["utilization"] + (["channels"] if level == "rtm_top" else [])
+            try:
+                stripped = folder / f"{level}_without_fill.def"
+                removed = strip_fill(definition, stripped)
+                print(f"         {level}: {removed} filler and decap cells left out of {definition}")
+                found = floorplan_lines(level, stripped, config, lefs.split(), arguments.viewer, folder)
+                for name in names:
+                    if name not in found:
+                        raise CannotRun(f"the floorplan check printed no {name} line, see {folder}/{level}_floorplan.log")
+                for name in names:
+                    report.judge(f"targets/{name}/{level}", *found[name])
+            except CannotRun as reason:
+                for name in names:
+                    report.cannot_run(f"targets/{name}/{level}", reason)
+
+    # Activation to queue entry and token request to grant, measured on the RTL
+    if "latency" in only:
+        try:
+            figures = latency(root, root / arguments.design, arguments.simulate, arguments.cell_models, folder)
+            queue = figures["activation_to_queue"]
+            token = figures["token_request_to_grant"]
+            report.judge("targets/latency/activation_to_queue", 0 < queue <= QUEUE_LATENCY,
+                         f"{queue} edges from the pins to the queue entry, worst of 32 lanes (at most {QUEUE_LATENCY})", queue)
+            report.judge("targets/latency/token_request_to_grant", 0 < token <= TOKEN_LATENCY,
+                         f"{token} edges from the request register to the grant input register, worst of every request "
+                         f"(at most {TOKEN_LATENCY})", token)
+        except CannotRun as reason:
+            report.cannot_run("targets/latency/activation_to_queue", reason)
+            report.cannot_run("targets/latency/token_request_to_grant", reason)
+
+    # VDD_RM drop summed over the levels, and the drop maps of both rails
+    if "ir" in only:
+        try:
+            volts = supply_volts(arguments.liberty)
+            part_rows = read_voltages(Path(arguments.part_ir) / "VDD_RM.voltage.csv")
+            top_rm = read_voltages(Path(arguments.top_ir) / "VDD_RM.voltage.csv")
+            top_ao = read_voltages(Path(arguments.top_ir) / "VDD_AO.voltage.csv")
+            part_drop = volts - min(row[3] for row in part_rows)
+            print(f"         supply {volts:g} V, partition's own worst VDD_RM drop {1e3 * part_drop:.2f} mV")
+            for instance in PARTITIONS:
+                key = f"targets/ir_sum/{instance}"
+                pins = [row[3] for row in top_rm if row[0] == instance]
+                if not pins:
+                    report.cannot_run(key, f"no VDD_RM pin of {instance} in the top's voltage file")
+                    continue
+                top_drop = volts - min(pins)
+                total = 100.0 * (part_drop + top_drop) / volts
+                report.judge(key, total <= VDD_RM_SUM_PCT,
+                             f"{total:.2f}% (at most {VDD_RM_SUM_PCT:g}%): {1e3 * part_drop:.2f} mV inside the partition "
+                             f"and {1e3 * top_drop:.2f} mV at its pins", f"{total:.3f}")
+            arguments.images.mkdir(parents=True, exist_ok=True)
+            draw_map(part_rows, volts, "rtm_part VDD_RM", arguments.images / "rtm_part_ir_VDD_RM.png",
+                     arguments.image_tool, "the partition's VDD_RM.voltage.csv")
+            draw_map(top_rm, volts, "rtm_top VDD_RM", arguments.images / "rtm_top_ir_VDD_RM.png",
+                     arguments.image_tool, "the top's VDD_RM.voltage.csv")
+            draw_map(top_ao, volts, "rtm_top VDD_AO", arguments.images / "rtm_top_ir_VDD_AO.png",
+                     arguments.image_tool, "the top's VDD_AO.voltage.csv")
+        except CannotRun as reason:
+            report.cannot_run("targets/ir_sum", reason)
+
+    # Summary
+    with open(folder / "targets.tsv", "w") as stream:
+        for row in report.rows:
+            stream.write("\t".join(str(field) for field in row) + "\n")
+    failed = [row for row in report.rows if row[1] == "FAIL"]
+    listed = [row for row in report.rows if row[1] == "pending"]
+    if not report.rows:
+        print("targets: FAIL no check ran")
+        return 1
+    print(f"targets: {len(report.rows) - len(failed) - len(listed)} met, {len(listed)} pending, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
