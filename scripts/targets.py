@@ -164,12 +164,15 @@ def latency(root, design, simulate, models, folder):
     for line in text.splitlines():
         if line.startswith("latency_tb") or line.startswith("LATENCY"):
             print(f"         {line}")
-    if status != 0 or "LATENCY MEASURED" not in text:
-        raise CannotRun(f"the latency simulation failed (exit {status}), see {log}")
     figures = dict(re.findall(r"^LATENCY (\w+) (-?\d+)$", text, re.M))
     if set(figures) != {"activation_to_queue", "token_request_to_grant"}:
-        raise CannotRun(f"the latency simulation printed no figures, see {log}")
-    return {name: int(value) for name, value in figures.items()}
+        raise CannotRun(f"the latency simulation printed no figures (exit {status}), see {log}")
+    errors = [line.strip() for line in text.splitlines() if re.search(r"error|assert", line, re.I)]
+    if status == 0 and "LATENCY MEASURED" in text:
+        errors = []
+    elif not errors:
+        errors = [f"exit {status}"]
+    return {name: int(value) for name, value in figures.items()}, errors, log
 
 
 def supply_volts(liberty):
@@ -221,23 +224,23 @@ def colours(share):
     return numpy.stack(channels, axis=-1) * 255
 
 
-# Draw a drop map: each pixel shows the worst drop of the pins inside it
+# Draw a drop map: the die is cut into 240 squares across, and each shows the worst drop of the pins inside it
 def draw_map(rows, volts, title, target, image_tool, source):
     xs = numpy.array([row[1] for row in rows])
     ys = numpy.array([row[2] for row in rows])
     drops = (volts - numpy.array([row[3] for row in rows])) * 1e3
-    scale = min(1200.0 / max(xs.max() - xs.min(), 1e-3), 600.0 / max(ys.max() - ys.min(), 1e-3))
-    width = int((xs.max() - xs.min()) * scale) + 1
-    height = int((ys.max() - ys.min()) * scale) + 1
-    grid = numpy.full((height, width), -1.0)
-    columns = ((xs - xs.min()) * scale).astype(int)
-    lines = (height - 1 - (ys - ys.min()) * scale).astype(int)
-    # Widen sparse pins, such as the partitions' at the top, into squares that can be seen
-    radius = 1 if len(rows) > 20000 else 4
-    for line_offset in range(-radius + 1, radius):
-        for column_offset in range(-radius + 1, radius):
-            numpy.maximum.at(grid, (numpy.clip(lines + line_offset, 0, height - 1),
-                                    numpy.clip(columns + column_offset, 0, width - 1)), drops)
+    size = max(xs.max() - xs.min(), ys.max() - ys.min(), 1e-3) / 240
+    columns = ((xs - xs.min()) / size).astype(int)
+    lines = ((ys.max() - ys) / size).astype(int)
+    grid = numpy.full((lines.max() + 1, columns.max() + 1), -1.0)
+    # Widen sparse pins, such as the partitions' at the top, so that they can be seen
+    reach = 0 if len(rows) > 2000 else 2
+    for line_offset in range(-reach, reach + 1):
+        for column_offset in range(-reach, reach + 1):
+            numpy.maximum.at(grid, (numpy.clip(lines + line_offset, 0, grid.shape[0] - 1),
+                                    numpy.clip(columns + column_offset, 0, grid.shape[1] - 1)), drops)
+    grid = numpy.repeat(numpy.repeat(grid, 4, axis=0), 4, axis=1)
+    width = grid.shape[1]
     worst = max(drops.max(), 1e-6)
     pixels = numpy.where(grid[..., None] < 0, 255, colours(grid / worst))
     bar = numpy.repeat(colours(numpy.linspace(0, 1, width))[None, :, :], 12, axis=0)
@@ -246,7 +249,8 @@ def draw_map(rows, volts, title, target, image_tool, source):
     raster = Path(str(target) + ".raw.png")
     write_png(raster, picture, comment)
     caption = (f"{title}: static drop from 0 (blue) to {worst:.2f} mV (red), "
-               f"{100 * worst / 1e3 / volts:.2f}% of {volts:.2f} V, worst at pins")
+               f"{100 * worst / 1e3 / volts:.2f}% of {volts:.2f} V, over {xs.max() - xs.min():.0f} by "
+               f"{ys.max() - ys.min():.0f} um of pins")
     command = shlex.split(image_tool) + [str(raster), "-background", "white", "-font", "DejaVu-Sans", "-pointsize", "14",
                                          "-gravity", "north", "-splice", "0x24", "-annotate", "+0+4", caption,
                                          "-strip", "-set", "comment", comment,
@@ -324,7 +328,9 @@ def main():
     # Activation to queue entry and token request to grant, measured on the RTL
     if "latency" in only:
         try:
-            figures = latency(root, root / arguments.design, arguments.simulate, arguments.cell_models, folder)
+            figures, errors, log = latency(root, root / arguments.design, arguments.simulate, arguments.cell_models, folder)
+            report.judge("targets/latency/simulation", not errors,
+                         f"the simulation ended {'cleanly' if not errors else 'with ' + errors[0]}, see {log}")
             queue = figures["activation_to_queue"]
             token = figures["token_request_to_grant"]
             report.judge("targets/latency/activation_to_queue", 0 < queue <= QUEUE_LATENCY,
