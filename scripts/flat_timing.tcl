@@ -105,7 +105,10 @@ foreach figure $figures {
   foreach row $pending {
     if {[string match $row $key]} { set listed 1 }
   }
-  if {$worst_ps eq "none" || $worst_ps >= 0} {
+  if {($worst_ps eq "none" || $worst_ps >= 0) && $key in $pending} {
+    set verdict "fail, met but still on the pending list"
+    incr failed
+  } elseif {$worst_ps eq "none" || $worst_ps >= 0} {
     set verdict pass
   } elseif {$listed} {
     set verdict pending

@@ -37,7 +37,10 @@ class Report:
         self.rows = []
 
     def judge(self, key, passed, text, figure=""):
-        if passed:
+        if passed and key in self.pending:
+            verdict = "FAIL"
+            text += ", met but still on the pending list"
+        elif passed:
             verdict = "ok"
         elif any(fnmatch.fnmatchcase(key, row) for row in self.pending):
             verdict = "pending"
@@ -342,18 +345,29 @@ def main():
             report.cannot_run("targets/latency/activation_to_queue", reason)
             report.cannot_run("targets/latency/token_request_to_grant", reason)
 
-    # VDD_RM drop summed over the levels, and the drop maps of both rails
+    # VDD_RM drop summed over the levels, and the drop maps of both rails from whichever voltage files exist
     if "ir" in only:
+        maps = [("rtm_part", "VDD_RM", arguments.part_ir), ("rtm_top", "VDD_RM", arguments.top_ir),
+                ("rtm_top", "VDD_AO", arguments.top_ir)]
+        voltages = {}
         try:
             volts = supply_volts(arguments.liberty)
-            part_rows = read_voltages(Path(arguments.part_ir) / "VDD_RM.voltage.csv")
-            top_rm = read_voltages(Path(arguments.top_ir) / "VDD_RM.voltage.csv")
-            top_ao = read_voltages(Path(arguments.top_ir) / "VDD_AO.voltage.csv")
-            part_drop = volts - min(row[3] for row in part_rows)
+            for level, net, ir in maps:
+                try:
+                    voltages[level, net] = read_voltages(Path(ir) / f"{net}.voltage.csv")
+                except CannotRun as reason:
+                    report.cannot_run(f"targets/ir_map/{level}/{net}", reason)
+            arguments.images.mkdir(parents=True, exist_ok=True)
+            for (level, net), rows in voltages.items():
+                draw_map(rows, volts, f"{level} {net}", arguments.images / f"{level}_ir_{net}.png", arguments.image_tool,
+                         f"the {net} voltage file of {level}'s sign-off run")
+            if ("rtm_part", "VDD_RM") not in voltages or ("rtm_top", "VDD_RM") not in voltages:
+                raise CannotRun("the sum needs the VDD_RM voltage files of both levels")
+            part_drop = volts - min(row[3] for row in voltages["rtm_part", "VDD_RM"])
             print(f"         supply {volts:g} V, partition's own worst VDD_RM drop {1e3 * part_drop:.2f} mV")
             for instance in PARTITIONS:
                 key = f"targets/ir_sum/{instance}"
-                pins = [row[3] for row in top_rm if row[0] == instance]
+                pins = [row[3] for row in voltages["rtm_top", "VDD_RM"] if row[0] == instance]
                 if not pins:
                     report.cannot_run(key, f"no VDD_RM pin of {instance} in the top's voltage file")
                     continue
@@ -362,13 +376,6 @@ def main():
                 report.judge(key, total <= VDD_RM_SUM_PCT,
                              f"{total:.2f}% (at most {VDD_RM_SUM_PCT:g}%): {1e3 * part_drop:.2f} mV inside the partition "
                              f"and {1e3 * top_drop:.2f} mV at its pins", f"{total:.3f}")
-            arguments.images.mkdir(parents=True, exist_ok=True)
-            draw_map(part_rows, volts, "rtm_part VDD_RM", arguments.images / "rtm_part_ir_VDD_RM.png",
-                     arguments.image_tool, "the partition's VDD_RM.voltage.csv")
-            draw_map(top_rm, volts, "rtm_top VDD_RM", arguments.images / "rtm_top_ir_VDD_RM.png",
-                     arguments.image_tool, "the top's VDD_RM.voltage.csv")
-            draw_map(top_ao, volts, "rtm_top VDD_AO", arguments.images / "rtm_top_ir_VDD_AO.png",
-                     arguments.image_tool, "the top's VDD_AO.voltage.csv")
         except CannotRun as reason:
             report.cannot_run("targets/ir_sum", reason)
 
