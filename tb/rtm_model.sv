@@ -19,6 +19,9 @@ module rtm_model;
   // the pins, is known before the activations around it are counted.
   localparam int REPLAY_DELAY = 160;
 
+  // Reset value of TOKEN_CAP
+  localparam int TOKEN_CAP_DEFAULT = 64;
+
   // A wrapping periodic command first seen at the pins in cycle m clears
   // its bank for every activation taken at edge m - 10 or later. Activations
   // up to clear_lead_max cycles before that may or may not see the clear,
@@ -262,7 +265,7 @@ module rtm_model;
       ring_value[s][6] = 'hA0;
       ring_value[s][7] = 4;
     end
-    ring_value[8][0] = 64;
+    ring_value[8][0] = TOKEN_CAP_DEFAULT;
     ring_value[9][0] = 'hFE;
     ring_value[10][1] = 4096;
     ring_value[10][2] = 16;

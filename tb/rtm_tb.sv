@@ -259,9 +259,11 @@ module rtm_tb;
     return 1;
   endfunction
 
+  // Return once every directed activation has been taken at the pins
   task automatic wait_directed();
     while (!directed_empty())
       @(posedge clk_core);
+    cycles(2);
   endtask
 
   function automatic void choose_hot_rows(int unsigned rows);
@@ -817,6 +819,48 @@ module rtm_tb;
     end
   endtask
 
+  // Wait for live and check that the self-refresh hold came first. The hold
+  // began after the snapshot of the last read that still showed an earlier
+  // state, and a snapshot is at most 16 ring cycles (about 70 core cycles)
+  // older than the read.
+  bit hammer_in_hold;
+  initial hammer_in_hold = 0;
+
+  task automatic wait_live_after_hold(int unsigned limit);
+    int unsigned status;
+    int unsigned shown;
+    int unsigned issued;
+    int unsigned before_hold;
+    int unsigned start;
+    start = cycle;
+    before_hold = 0;
+    status = 0;
+    shown = 32'hFFFF_FFFF;
+    while (!status[STATUS_LIVE]) begin
+      issued = cycle;
+      read_status(status);
+      if (status != shown)
+        note($sformatf("sequencer status %h", status));
+      shown = status;
+      if (status[3:0] <= 8)
+        before_hold = issued;
+      // Activations during the hold are dropped and counted.
+      if (status[3:0] == 9 && hammer_in_hold) begin
+        hammer(0, 1, 1, 777, 40, 0);
+        hammer_in_hold = 0;
+      end
+      if (cycle > start + limit) begin
+        fail($sformatf("partitions not live %0d cycles after power-up (status %h)", limit, status));
+        return;
+      end
+    end
+    if (before_hold == 0)
+      fail("no status read came before the self-refresh hold");
+    else if (cycle + 70 < before_hold + 1024 * cfg_srf_hold)
+      fail($sformatf("live at most %0d cycles after the self-refresh hold began, SRF_HOLD gives %0d",
+                     cycle + 70 - before_hold, 1024 * cfg_srf_hold));
+  endtask
+
   // Configuration
 
   int unsigned cfg_threshold;
@@ -870,8 +914,7 @@ module rtm_tb;
       void'(ring_push(OP_WRITE, 10, 1, cfg_drain_timeout));
     if (cfg_reset_cycles != 16)
       void'(ring_push(OP_WRITE, 10, 2, cfg_reset_cycles));
-    if (cfg_token_cap != 64)
-      void'(ring_push(OP_WRITE, 8, 0, cfg_token_cap));
+    void'(ring_push(OP_WRITE, 8, 0, cfg_token_cap));
     if (cfg_threshold != 4096)
       write_partitions(0, cfg_threshold);
     if (cfg_interval != 2048)
@@ -925,8 +968,9 @@ module rtm_tb;
     ring_byte = 0;
     ring_send_gap = 0;
     expect_known[(ring_cycle + 1) % RING_SLOTS] = 0;
+    expect_known[(ring_cycle + 2) % RING_SLOTS] = 0;
     /* verilator unroll_disable */
-    for (int i = 2; i <= RING_LATENCY; i++) begin
+    for (int i = 3; i <= RING_LATENCY; i++) begin
       expect_valid[(ring_cycle + i) % RING_SLOTS] = 0;
       expect_known[(ring_cycle + i) % RING_SLOTS] = 1;
     end
@@ -1173,9 +1217,9 @@ module rtm_tb;
   // Token cap at the pins, one token per request, every partition served
   task automatic test_tokens();
     int unsigned held;
-    int unsigned first [4];
+    int unsigned first [8];
+    int unsigned served [8];
     int unsigned crossed;
-    int unsigned parts [4];
     watchdog_limit = 20000;
     cfg_threshold = 16;
     cfg_interval = 256;
@@ -1208,38 +1252,37 @@ module rtm_tb;
     model.restart_window(cycle);
     bench_live = 1;
 
-    // Four far partitions asking in one cycle with tokens free
-    note("four far partitions in one cycle");
-    parts[0] = 0;
-    parts[1] = 1;
-    parts[2] = 6;
-    parts[3] = 7;
+    // Every partition asking in one cycle with tokens free, the four far
+    // ones among them
+    note("every partition in one cycle");
     /* verilator unroll_disable */
-    for (int i = 0; i < 4; i++) begin
-      first_targeted_cycle[lane_of(parts[i], 0)] = 0;
-      cross_row(lane_of(parts[i], 0), 1, 2, 500 + i);
+    for (int p = 0; p < 8; p++) begin
+      first_targeted_cycle[lane_of(p, 0)] = 0;
+      cross_row(lane_of(p, 0), 1, 2, 500 + p);
     end
     crossed = cycle + cfg_threshold;
     wait_directed();
     cycles(60);
     /* verilator unroll_disable */
-    for (int i = 0; i < 4; i++) begin
-      first[i] = first_targeted_cycle[lane_of(parts[i], 0)];
+    for (int p = 0; p < 8; p++) begin
+      first[p] = first_targeted_cycle[lane_of(p, 0)];
+      note($sformatf("partition %0d: first targeted refresh %0d cycles after the crossing",
+                     p, first[p] - crossed));
       // Queue insert at edge 6, pop at 7, token request at 8, grant at 15
       // (limit 16), then the command, band and FIFO registers.
-      if (first[i] == 0 || first[i] > crossed + 19)
+      if (first[p] == 0 || first[p] > crossed + 19)
         fail($sformatf("partition %0d: first targeted refresh at cycle %0d, crossing at %0d",
-                       parts[i], first[i], crossed));
-      if (first[i] != first[0])
+                       p, first[p], crossed));
+      if (first[p] != first[0])
         fail($sformatf("partition %0d served at cycle %0d, partition 0 at %0d; the token loop is not uniform",
-                       parts[i], first[i], first[0]));
+                       p, first[p], first[0]));
     end
     wait_quiet(2000);
 
     // One partition asking for one token with the cap at 1
     note("cap 1, one partition");
     ring_write(8, 0, 1);
-    ring_write(0, 4, 100);
+    write_partitions(4, 100);
     ring_flush();
     cycles(300);
     model.token_cap = 1;
@@ -1259,15 +1302,17 @@ module rtm_tb;
     // Every partition asking at once, one token
     note("cap 1, every partition");
     /* verilator unroll_disable */
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 8; p++) begin
+      served[p] = targeted_on_port[lane_of(p, 2)];
       cross_row(lane_of(p, 2), 5, 6, 1200 + p);
+    end
     wait_directed();
     wait_quiet(4000);
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
-      if (targeted_on_port[lane_of(p, 2)] != 2)
+      if (targeted_on_port[lane_of(p, 2)] - served[p] != 2)
         fail($sformatf("partition %0d: %0d targeted refreshes, 2 expected", p,
-                       targeted_on_port[lane_of(p, 2)]));
+                       targeted_on_port[lane_of(p, 2)] - served[p]));
     ring_read(8, 1, held);
     if (held != 0)
       fail($sformatf("%0d tokens still held at the end", held));
@@ -1431,9 +1476,16 @@ module rtm_tb;
     int unsigned start;
     watchdog_limit = 30000;
     cfg_threshold = 12;
-    cfg_interval = 128;
+    cfg_interval = 512;
     cfg_refresh_time = 16;
     cfg_row_step = 15;
+    cfg_credit_limit = 15;
+    // Every channel but channel 0 of lanes 24 to 27 postpones its visits,
+    // so those four reach a full round within a few thousand cycles and
+    // the ports stay free for the targeted refreshes.
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      set_demand(c, (c % 8 == 0 && c >= 192 && c < 224) ? 0 : 15);
     model.periodic_strict = 0;
     model.row_step = 4;
     start_up();
@@ -1449,9 +1501,8 @@ module rtm_tb;
       /* verilator unroll_disable */
       for (int i = 0; i < 60; i++) begin
         push_act(lane, 1, 2, 7, 600 + ((i / 2) % 2));
-        /* verilator unroll_disable */
         for (int j = 1; j < d; j++)
-          push_act(lane, 1, 2, (8 + j) % 16, random_below(131072));
+          push_act(lane, 1, 2, (8 + j) % 16, 650 + 10 * j + ((i / 3) % 2));
       end
       lane = 16 + d - 1;
       /* verilator unroll_disable */
@@ -1461,21 +1512,22 @@ module rtm_tb;
       end
     end
 
-    // Random single-bank bursts
+    // Random single-bank bursts over five rows, so that four ways keep
+    // replacing each other, kept short enough that the bank's lowest count
+    // stays well under THRESHOLD
     note("single-bank bursts");
     /* verilator unroll_disable */
     for (int lane = 8; lane < 12; lane++)
-      for (int i = 0; i < 250; i++) begin
-        int unsigned pick;
-        pick = random_below(8);
-        push_act(lane, 1, 4, 1, (pick < 6) ? 800 + pick % 3 : random_below(131072));
+      for (int i = 0; i < 120; i++) begin
+        push_act(lane, 1, 4, 1, 800 + 10 * random_below(5));
         push_idle(lane, random_below(3));
       end
     wait_directed();
     wait_quiet(4000);
 
-    // Round clears: load a row to THRESHOLD - 1, let the bank wrap while
-    // another row is activated now and then, and check the loaded row
+    // Round clears: load a row to THRESHOLD - 1 once the bank's pointer is
+    // a visit short of wrapping, activate another row of the bank now and
+    // then while the wrapping visit comes, and check that the loaded row
     // counts from zero afterwards.
     note("round clears");
     /* verilator unroll_disable */
@@ -1483,7 +1535,7 @@ module rtm_tb;
       clear_lane[i] = 24 + i;
       loaded[i] = 0;
       done[i] = 0;
-      third_seen[i] = 0;
+      wrap_seen[i] = 0;
     end
     start = cycle;
     while (!(done[0] && done[1] && done[2] && done[3])) begin
@@ -1494,25 +1546,27 @@ module rtm_tb;
       end
       /* verilator unroll_disable */
       for (int i = 0; i < 4; i++) begin
+        int unsigned lane;
         int unsigned channel;
-        channel = 8 * clear_lane[i];
-        if (!loaded[i] && model.bank_pointer[channel][0] == 98304) begin
-          hammer(clear_lane[i], 0, 0, 900, cfg_threshold - 1, 0);
-          loaded[i] = 1;
-          third_seen[i] = cycle;
-        end else if (loaded[i] && !done[i]) begin
-          if (model.bank_pointer[channel][0] == 0 && directed_head[clear_lane[i]] == directed_tail[clear_lane[i]]) begin
-            if (wrap_seen[i] == 0)
-              wrap_seen[i] = cycle;
-            else if (cycle > wrap_seen[i] + 40) begin
-              hammer(clear_lane[i], 0, 0, 900, cfg_threshold + 2, 2);
-              done[i] = 1;
-            end
-          end else if (directed_head[clear_lane[i]] == directed_tail[clear_lane[i]] &&
-                       cycle > third_seen[i] + cfg_threshold) begin
-            push_act(clear_lane[i], 1, 0, 0, 950);
-            push_idle(clear_lane[i], 15);
+        lane = clear_lane[i];
+        channel = 8 * lane;
+        if (done[i] || directed_head[lane] != directed_tail[lane])
+          continue;
+        if (!loaded[i]) begin
+          if (model.bank_pointer[channel][0] == 98304) begin
+            hammer(lane, 0, 0, 900, cfg_threshold - 1, 0);
+            loaded[i] = 1;
           end
+        end else if (model.bank_pointer[channel][0] == 0) begin
+          if (wrap_seen[i] == 0)
+            wrap_seen[i] = cycle;
+          else if (cycle > wrap_seen[i] + 40) begin
+            hammer(lane, 0, 0, 900, cfg_threshold + 2, 2);
+            done[i] = 1;
+          end
+        end else if (model.visit_bank[channel] == 0) begin
+          push_act(lane, 1, 0, 0, 950);
+          push_idle(lane, 23);
         end
       end
     end
@@ -1652,31 +1706,11 @@ module rtm_tb;
     ring_read(0, 8, drops_before);
     ring_write(10, 0, 2);
     mark_periodic();
-    before_wait = cycle;
-    read_status(status);
-    while (status[3:0] != 9) begin
-      if (status[3:0] != 0)
-        partitions_off = 0;
-      before_wait = cycle;
-      read_status(status);
-      if (cycle > rail_fall + 6000) begin
-        fail($sformatf("power-up stuck, status %h", status));
-        break;
-      end
-    end
     partitions_off = 0;
-    hammer(0, 1, 1, 777, 40, 0);
-    while (!status[STATUS_LIVE]) begin
-      read_status(status);
-      if (cycle > rail_fall + 9000) begin
-        fail("partitions not live after power-up");
-        break;
-      end
-    end
-    live_seen = cycle;
-    if (live_seen < before_wait + 1024 * cfg_srf_hold)
-      fail($sformatf("live %0d cycles after the self-refresh hold began, SRF_HOLD gives %0d",
-                     live_seen - before_wait, 1024 * cfg_srf_hold));
+    hammer_in_hold = 1;
+    wait_live_after_hold(8000);
+    if (hammer_in_hold)
+      fail("the self-refresh hold was never seen");
     ring_read(0, 8, drops_after);
     if (drops_after - drops_before != 40)
       fail($sformatf("%0d activations dropped during power-up, 40 driven", drops_after - drops_before));
@@ -1821,25 +1855,9 @@ module rtm_tb;
       push_act(0, 1, 6, 6, 1500);
     rst_core_n = 1;
     in_core_reset = 0;
+    wait_live_after_hold(8000);
     ring_flush();
     check_ring_copy();
-    before_wait = cycle;
-    read_status(status);
-    while (status[3:0] != 9 && status[3:0] != STATE_LIVE) begin
-      before_wait = cycle;
-      read_status(status);
-      if (cycle > before_wait + 6000)
-        break;
-    end
-    while (!status[STATUS_LIVE]) begin
-      read_status(status);
-      if (cycle > before_wait + 8000) begin
-        fail("not live after the core reset");
-        break;
-      end
-    end
-    if (cycle < before_wait + 1024 * cfg_srf_hold)
-      fail($sformatf("live %0d cycles after the self-refresh hold began", cycle - before_wait));
     ring_read(0, 8, drops);
     if (drops != 2)
       fail($sformatf("DROP_COUNT %0d after the reset, 2 expected", drops));
@@ -1883,6 +1901,7 @@ module rtm_tb;
     repeat (6) @(posedge clk_ring);
     note("ring reset");
     assert_ring_reset();
+    model.token_cap = model.TOKEN_CAP_DEFAULT;
     repeat (10) @(posedge clk_ring);
     release_ring_reset();
     // A frame from the first cycle after the reset: its first byte is
