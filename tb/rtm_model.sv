@@ -80,6 +80,24 @@ module rtm_model;
   int unsigned clear_set_low [LANES][128];
   int unsigned clear_set_high [LANES][128];
 
+  // Cycles in which a lane is in depth discovery: every crossing is
+  // reserved as tentative
+  int unsigned discovery_from [LANES];
+  int unsigned discovery_until [LANES];
+
+  function automatic bit discovery(int unsigned lane, int unsigned cycle);
+    return cycle >= discovery_from[lane] && cycle <= discovery_until[lane];
+  endfunction
+
+  // Cycles in which the bench held a lane's port with a targeted command
+  // waiting at the pins, so that no further entry could be popped
+  int unsigned frozen_from [LANES];
+  int unsigned frozen_until [LANES];
+
+  function automatic bit frozen(int unsigned lane, int unsigned cycle);
+    return cycle >= frozen_from[lane] && cycle <= frozen_until[lane];
+  endfunction
+
   // expected queue entries per lane
   typedef struct {
     int unsigned channel;
@@ -354,24 +372,6 @@ module rtm_model;
     obs_bank[obs_tail % EVENTS] = bank;
     obs_row[obs_tail % EVENTS] = row;
     obs_tail++;
-  endfunction
-
-  // Cycles in which a lane is in depth discovery: every crossing is
-  // reserved as tentative
-  int unsigned discovery_from [LANES];
-  int unsigned discovery_until [LANES];
-
-  function automatic bit discovery(int unsigned lane, int unsigned cycle);
-    return cycle >= discovery_from[lane] && cycle <= discovery_until[lane];
-  endfunction
-
-  // Cycles in which the bench held a lane's port with a targeted command
-  // waiting at the pins, so that no further entry could be popped
-  int unsigned frozen_from [LANES];
-  int unsigned frozen_until [LANES];
-
-  function automatic bit frozen(int unsigned lane, int unsigned cycle);
-    return cycle >= frozen_from[lane] && cycle <= frozen_until[lane];
   endfunction
 
   // Queue occupancy bounds at an insert

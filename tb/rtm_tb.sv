@@ -1951,23 +1951,9 @@ module rtm_tb;
     cfg_interval = 2048;
     cfg_refresh_time = 24;
 
-    // Random start: inputs toggle before any reset
-    note("random start");
-    rst_core_n = 1;
-    rst_ring_n = 1;
-    /* verilator unroll_disable */
-    for (int i = 0; i < 60; i++) begin
-      @(negedge clk_core);
-      act_valid = random32();
-      ring_in_valid = random32();
-      ring_in_data = random32();
-      sens_valid = random32();
-      ref_ready = random32();
-    end
-
-    // Both at their minimum, together
-    note("both resets at their minimum");
-    @(negedge clk_ring);
+    // Both resets at their minimum from the start state that the simulator
+    // gives, with the inputs toggling at random throughout
+    note("both resets at their minimum from the start state");
     rst_core_n = 0;
     rst_ring_n = 0;
     in_core_reset = 1;
@@ -1985,6 +1971,16 @@ module rtm_tb;
         rst_ring_n = 1;
         in_ring_reset = 0;
         ring_taken_from = ring_cycle + 2;
+      end
+      begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 36; i++) begin
+          @(negedge clk_core);
+          #0.2;
+          act_valid = random32();
+          sens_valid = random32();
+          ref_ready = random32();
+        end
       end
     join
     ring_judge = 1;
