@@ -1,0 +1,35 @@
+# Four-state testbench runs in Poppy
+#
+#   make -f mk/bench.mk bench-4state      every run of rtm_tb in four states
+#   make -f mk/bench.mk power-cycle       rtm_power_tb, partition outputs unknown while VDD_RM is off
+#
+# POWER_NETLIST replaces the RTL with a netlist and its cell models for the
+# power-cycle simulation on the final netlists.
+
+POPPY        ?= poppy
+POPPY_SEED   ?= 1
+POWER_NETLIST ?=
+
+.PHONY: bench-4state power-cycle
+
+$(BENCH_DIR)/rtl.f: $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_RTL) $(CELL_MODELS) > $@
+
+bench-4state: $(BENCH_DIR)/rtl.f
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(POPPY) sim -f $(BENCH_DIR)/rtl.f $(BENCH_TB) --top rtm_tb --threads 2 --seed $(POPPY_SEED) \
+	    +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.4state.log 2>&1 \
+	    && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.4state.log \
+	    && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.4state.log \
+	    && echo "$$run pass" || { echo "$$run FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+power-cycle: $(BENCH_DIR)/rtl.f
+	$(POPPY) sim $(if $(POWER_NETLIST),$(POWER_NETLIST) $(CELL_MODELS) models/*.v -nospecify,-f $(BENCH_DIR)/rtl.f) \
+	  $(BENCH_TB) tb/rtm_power_tb.sv --top rtm_power_tb --threads 2 --seed $(POPPY_SEED) \
+	  +test=power_cycle +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/power_cycle.power.log 2>&1
+	grep -qx "BENCH PASS" $(BENCH_DIR)/power_cycle.power.log
+	! grep -q "BENCH FAIL" $(BENCH_DIR)/power_cycle.power.log
