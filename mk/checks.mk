@@ -21,22 +21,35 @@ FLAT_TOP_SPEF     ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 FLAT_PART_SPEF    ?= $(PART_SIGNOFF)/parasitics/CORNER.spef
 FLAT_DIR          ?= $(CHECKS)/flat
 
-# Run one session for each mode and corner, and fail if any fails or gives no figures
+# Run one session for each mode and corner, CHECK_THREADS at a time, and fail if any fails or gives no figures.
+# Each session holds both levels flat, so the run first makes sure that enough memory is free.
+FLAT_MEMORY_GB ?= 6
 define run_flat_timing
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.tsv
-	@status=0; \
+	@available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	  if [ $$available -lt $$(( $(FLAT_MEMORY_GB) * $(CHECK_THREADS) )) ]; then \
+	    echo "flat-timing: FAILED, $$available GB free, under $(FLAT_MEMORY_GB) GB for each of $(CHECK_THREADS) sessions"; exit 1; fi
+	@status=0; running=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat-timing: $$mode at $$corner"; \
 	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(PROJECT_ROOT) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
 	    FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_PART_SPEF=$(subst CORNER,$$corner,$(FLAT_PART_SPEF)) \
 	    FLAT_LIBERTY=$(ASAP7_LIBS) FLAT_MACROS='$(MACRO_LIBERTY)' FLAT_PENDING=$(PENDING) \
 	    FLAT_RESULT=$(FLAT_DIR)/$$mode.$$corner.tsv \
-	    $(FLAT_TIMER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	    $(FLAT_TIMER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 & \
+	  running="$$running $$!"; \
+	  if [ $$(echo $$running | wc -w) -ge $(CHECK_THREADS) ]; then \
+	    for job in $$running; do wait $$job || status=1; done; running=""; fi; \
+	done; done; \
+	for job in $$running; do wait $$job || status=1; done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  grep '^flat_timing: \([a-z_]* *\(setup\|hold\) \|FAIL\|note\)' $(FLAT_DIR)/$$mode.$$corner.log; \
 	  if [ "$$(grep -c . $(FLAT_DIR)/$$mode.$$corner.tsv 2>/dev/null)" != 2 ]; then \
 	    echo "flat_timing: $$mode $$corner gave no figures, see $(FLAT_DIR)/$$mode.$$corner.log"; status=1; fi; \
 	done; done; \
+	grep -h 'flat_timing/' $(FLAT_DIR)/*.tsv > $(FLAT_DIR)/summary.tsv 2>/dev/null; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAILED, see $(FLAT_DIR)"; else echo "flat-timing: passed"; fi; \
 	exit $$status
 endef
@@ -86,8 +99,8 @@ TARGETS_ONLY         ?= slvt,floorplan,latency,ir
 TARGETS_DIR          ?= $(CHECKS)/targets
 TARGETS_DESIGN       ?= designs/rtm_top.json
 
-.PHONY: targets
-targets:
+.PHONY: check-targets
+check-targets:
 	python3 $(PROJECT_ROOT)/scripts/targets.py --root $(PROJECT_ROOT) --out $(TARGETS_DIR) --pending $(PENDING) \
 	  --part-netlist $(TARGETS_PART_NETLIST) --top-netlist $(TARGETS_TOP_NETLIST) \
 	  --part-def $(TARGETS_PART_DEF) --top-def $(TARGETS_TOP_DEF) \
@@ -98,5 +111,13 @@ targets:
 	  --liberty $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
 	  --part-ir $(TARGETS_PART_IR) --top-ir $(TARGETS_TOP_IR) \
 	  --image-tool '$(IMAGE_TOOL)' --images $(TARGETS_IMAGES) --only $(TARGETS_ONLY)
+
+# Every check of this file, each run even when one before it fails
+.PHONY: project-checks
+project-checks:
+	@status=0; \
+	for target in flat-timing reset-four-state check-targets; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 .DEFAULT_GOAL := $(checks_default_goal)

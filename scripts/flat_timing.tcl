@@ -1,12 +1,8 @@
 # Flat timing across the hierarchy
 
-# One session times one mode at one corner. The environment names the inputs:
-#   FLAT_MODE, FLAT_CORNER        mode (constraints/rtm_top_MODE.sdc) and corner (SS, TT or FF)
-#   FLAT_TOP_NETLIST, FLAT_PART_NETLIST, FLAT_TOP_SPEF, FLAT_PART_SPEF
-#   FLAT_LIBERTY                  folder of the kit's Liberty, FLAT_MACROS the macros' Liberty files
-#   FLAT_PENDING                  the pending list, FLAT_RESULT the file that gets this session's figures
-# FLAT_TOP_SPEF may be "none" for a placed top, which has no clock tree and no wires yet. Its wires are then
-# not counted and every clock is ideal, partitions' trees included, so that the figures show the data paths alone.
+# One session times one mode at one corner, with the inputs that mk/checks.mk names in FLAT_* variables.
+# A placed top (FLAT_TOP_SPEF "none") has no clock tree and no wires yet. Its wires are then not counted and
+# every clock is ideal, the partitions' trees included, so that the figures show the data paths alone.
 proc stop {message} {
   puts "flat_timing: FAIL $message"
   exit 1
@@ -46,7 +42,11 @@ link_design rtm_top
 set partitions [get_cells -quiet -filter "ref_name == rtm_part" *]
 if {[llength $partitions] != 8} { stop "$mode $corner: [llength $partitions] partition instances, not 8" }
 set part_names [lsort [lmap instance $partitions { get_full_name $instance }]]
-puts "flat_timing: partitions $part_names"
+foreach instance $part_names {
+  set inside [llength [get_cells -quiet $instance/*]]
+  if {$inside < 1000} { stop "$mode $corner: $instance holds $inside cells, so the partition's netlist was not linked into it" }
+}
+puts "flat_timing: partitions $part_names, [llength [get_cells -quiet [lindex $part_names 0]/*]] cells at the first level of each"
 
 # Read the parasitics, the top's over its own nets and the partition's under each copy
 set placed [expr {$::env(FLAT_TOP_SPEF) eq "none"}]
@@ -87,6 +87,8 @@ foreach {check delay} {setup max hold min} {
 }
 
 # Judge each check against the pending list
+# A miss passes only while signoff/pending lists it as flat_timing/CHECK/MODE/CORNER, where * may stand for
+# any part. A row without * whose check is met must be taken off.
 set pending {}
 if {[file readable $::env(FLAT_PENDING)]} {
   set handle [open $::env(FLAT_PENDING)]
