@@ -43,3 +43,15 @@ define run_eqcheck
 	  status=$$?; grep 'Verdict' out/eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck-$(1): not proved (exit $$status), see $(3)/out"; exit 1; fi
 endef
+
+# Simulation
+SIMULATOR = poppy
+SCAN_TEST_FILES = scripts/scan_shift.sh tests/scan_shift_tb.sv
+
+# run_scan_shift LEVEL NETLIST CHAINS FOLDER
+# The netlist runs with ideal cells (no specify blocks) from unknown flop states.
+define run_scan_shift
+	env SCAN_SIMULATE='$(SIMULATOR) sim --threads $(THREADS) -nospecify' \
+	  CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
+	  $(PROJECT_ROOT)/scripts/scan_shift.sh $(2) $(3) $(4)
+endef

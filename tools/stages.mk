@@ -14,18 +14,6 @@ define run_stage_report
 	grep -E '^(worst slack|tns) (max|min)|^Design area' $(BUILD)/$(1)/logs/asap7/$($(1)_TOP)/base/$(2)_timing.log
 endef
 
-# Simulation
-SIMULATOR = poppy
-SCAN_TEST_FILES = scripts/scan_shift.sh tests/scan_shift_tb.sv
-
-# run_scan_shift LEVEL NETLIST CHAINS FOLDER
-# The netlist runs with ideal cells (no specify blocks) from unknown flop states.
-define run_scan_shift
-	env SCAN_SIMULATE='$(SIMULATOR) sim --threads $(THREADS) -nospecify' \
-	  CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
-	  $(PROJECT_ROOT)/scripts/scan_shift.sh $(2) $(3) $(4)
-endef
-
 # check_overflow LEVEL
 # Every global route, the first and those after repair, must end without overflow.
 define check_overflow
