@@ -10,11 +10,15 @@ set_voltage_domain -name CORE -power VDD_RM -ground VSS
 # Build the core grid
 # Rails on M1 and M2 follow the rows, M5 straps run north to south and M6 straps east to west. The M6 straps
 # are the partition's supply pins, which the top reaches from M7.
+# The rails are thin (about 46 ohm a micron on M2), so a cell's drop is mostly the rail between it and the
+# nearest M5 strap. With straps every 5.4 um the partition dropped 0.75% on VDD_RM and 0.91% on VSS at
+# sign-off, against its share of 0.4%. M5 every 2.16 um and M6 every 2.7 um take about 14% and 25% of
+# those layers' tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
