@@ -42,6 +42,37 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins] > 0} {
     lappend leaves [list $x $y $clock_net]
   }
 
+  # Find a place beyond the macro's nearest edge
+  # Rows beside a macro end in its halo, and their rails are fed from one side only, so the buffer goes a
+  # few microns into the rows, past any other macro in the way, where the grid holds its current's drop down.
+  proc away_from_macro {block inst x y offset} {
+    set box [$inst getBBox]
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] -1 0] \
+      [list [expr {[$box xMax] - $x}] 1 0] \
+      [list [expr {$y - [$box yMin]}] 0 -1] \
+      [list [expr {[$box yMax] - $y}] 0 1]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance step_x step_y
+    set step [expr {$offset / 4}]
+    for {set moved 0} {$moved < 400} {incr moved} {
+      set x [expr {$x + $step_x * $step}]
+      set y [expr {$y + $step_y * $step}]
+      set clear 1
+      foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock]} continue
+        set other_box [$other getBBox]
+        if {$x > [$other_box xMin] - $offset && $x < [$other_box xMax] + $offset &&
+            $y > [$other_box yMin] - $offset && $y < [$other_box yMax] + $offset} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} break
+    }
+    return [list $x $y]
+  }
+  set offset [expr {round($::env(CTS_MACRO_CLOCK_BUFFER_OFFSET) * [$block getDbUnitsPerMicron])}]
+
   set index 0
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name
@@ -71,21 +102,29 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins] > 0} {
       }
     }
 
-    # Drive the pin from a buffer of its own at the pin
+    # Drive the pin from a buffer of its own beside it
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
     set clock_net [odb::dbNet_create $block "clknet_macro_$index"]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $clock_net
     $iterm connect $clock_net
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}[away_from_macro $block [$block findInst $inst_name] $pin_x $pin_y $offset]
     $buffer setPlacementStatus PLACED
     puts [format "post_cts: %s/%s on clkbuf_macro_%d from %s, above %s, %.1f um from its nearest register" \
       $inst_name $pin_name $index [$source getName] [$leaf getName] \
       [expr {$leaf_distance / double([$block getDbUnitsPerMicron])}]]
     incr index
   }
+
+  # Keep the buffers where they are legalized
+  # Repair would otherwise pull them back to the macros' pins for the shorter wire.
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_macro_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
 }
 
 # Read the constraints again on the built tree

@@ -7,6 +7,7 @@ export PRE_CTS_TCL  = $(COMMON_FLOW)/pre_cts.tcl
 export CTS_ARGS     = -max_skew 20 -max_slew 60 -apply_ndr half
 export CTS_MACRO_CLOCK_PINS   = clk rclk wclk
 export CTS_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+export CTS_MACRO_CLOCK_BUFFER_OFFSET = 4
 
 # Port delays follow the built tree, so repair waits for the SDC to be read again after the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
