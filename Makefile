@@ -32,6 +32,7 @@ include $(wildcard flow/rtm_top/top.mk)
 # the checkout. Each stage leaves a stamp named by the hash of its inputs, its settings and the tools.
 SIGNOFF_JOBS      = 4
 SIGNOFF_MEMORY_GB = 30
+SIGNOFF_FLAGS    ?=
 content_hash = $(firstword $(shell { cat $(1); echo '$(strip $(2))'; } | sha256sum))
 
 # clear_stamps LEVEL STAGES
@@ -53,7 +54,7 @@ $(1)_ROUTE_HASH := $$(call content_hash,tools/stages.mk,$$($(1)_GRT_HASH))
 $(1)_FINAL_HASH := $$(call content_hash,$$($(1)_FINAL_FLOW) tools/stages.mk,$$($(1)_ROUTE_HASH))
 $(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_FINAL_HASH))
 $(1)_PLACED_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
-$(1)_SCAN_HASH  := $$(call content_hash,$$(SCAN_TEST_FILES) tools/stages.mk,$$($(1)_FINAL_HASH))
+$(1)_SCAN_HASH  := $$(call content_hash,$$(SCAN_TEST_FILES) tools/checks.mk,$$($(1)_FINAL_HASH))
 $(1)_SIGNOFF_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml signoff/pending) \
   $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_FINAL_HASH))
 $(1)_EARLY_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml) \
@@ -180,7 +181,7 @@ $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp: $$($(1)_STAMPS)/final.$$($(
 	@available=$$$$(awk '/^MemAvailable/ {print int($$$$2 / 1048576)}' /proc/meminfo); \
 	  if [ $$$$available -lt $(SIGNOFF_MEMORY_GB) ]; then \
 	    echo "signoff-$(1): $$$$available GB free, under $(SIGNOFF_MEMORY_GB) GB"; exit 1; fi
-	signoff run $$($(1)_SIGNOFF) --out $(BUILD)/$(1)/signoff_full -j $(SIGNOFF_JOBS)
+	signoff run $$($(1)_SIGNOFF) --out $(BUILD)/$(1)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	touch $$@
 
 # Check the design description and run the testbench
