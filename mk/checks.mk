@@ -9,10 +9,14 @@ CHECKS         = $(BUILD)/checks
 PART_SIGNOFF   = $(BUILD)/rtm_part/signoff_full
 TOP_SIGNOFF    = $(BUILD)/rtm_top/signoff_full
 PENDING        = $(PROJECT_ROOT)/signoff/pending
+PART_VIEWS     = $(or $(PARTITION_VIEWS),$(BUILD)/rtm_part/views)
 MACRO_LIBERTY  = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64,$(ASAP7_LIBS)/$(macro).lib)
 
 # Flat timing
 # Each level's netlist and parasitics come from its own sign-off run, which writes them from the layout.
+# Seen to fail on a placed top timed with its clocks propagated through no tree (setup -8,537 ps and hold
+# -7,803 ps in func at SS), on missing top parasitics, and on the placed top's unbuffered scan inputs in
+# shift at FF (hold -11.3 ps).
 FLAT_MODES        ?= func rm_off shift
 FLAT_CORNERS      ?= SS TT FF
 FLAT_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
@@ -65,7 +69,7 @@ flat-timing-placed: FLAT_TOP_NETLIST = $(CHECKS)/flat_placed/rtm_top_placed.v
 flat-timing-placed: FLAT_TOP_SPEF = none
 flat-timing-placed:
 	@mkdir -p $(FLAT_DIR)
-	@{ for lef in $(cell_lefs) $(BUILD)/rtm_part/views/rtm_part.lef; do echo "read_lef $$lef"; done; \
+	@{ for lef in $(cell_lefs) $(PART_VIEWS)/rtm_part.lef; do echo "read_lef $$lef"; done; \
 	  echo "read_def $(BUILD)/rtm_top/rtm_top_placed.def"; \
 	  echo "write_verilog $(FLAT_TOP_NETLIST)"; } > $(FLAT_DIR)/netlist.tcl
 	$(VIEWER) -no_init -no_splash -exit $(FLAT_DIR)/netlist.tcl > $(FLAT_DIR)/netlist.log 2>&1 \
@@ -73,7 +77,8 @@ flat-timing-placed:
 	$(run_flat_timing)
 
 # Four-state reset simulation
-# The RTL runs first, then the netlists, which are the final ones unless named otherwise.
+# The RTL runs first, then the netlists, which are the final ones unless named otherwise. Seen to fail on a
+# synthesized top whose core reset synchronizer took a constant 1 in place of rst_core_n.
 RESET_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
 RESET_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
 RESET_DIR          ?= $(CHECKS)/reset
@@ -87,7 +92,10 @@ reset-four-state:
 
 # Targets that sign-off does not measure
 # Netlists, layouts and voltage files come from each level's sign-off run. Utilization and channels are
-# those of the floorplan check, run on the layout without its filler and decap cells.
+# those of the floorplan check, run on the layout without its filler and decap cells. Seen to fail on a
+# partition netlist with its RVT cells renamed SLVT (87.8%), a partition layout without its northern rows
+# (125.4%), u_part_7 moved 10 um east (a 16.264 um channel), a grant wire of three stages (9 edges), and a
+# top voltage file with 12 mV at the pins of u_part_3 (2.65%).
 TARGETS_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
 TARGETS_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
 TARGETS_PART_DEF     ?= $(PART_SIGNOFF)/layout/final.def
@@ -105,7 +113,7 @@ check-targets:
 	  --part-netlist $(TARGETS_PART_NETLIST) --top-netlist $(TARGETS_TOP_NETLIST) \
 	  --part-def $(TARGETS_PART_DEF) --top-def $(TARGETS_TOP_DEF) \
 	  --part-lefs '$(strip $(cell_lefs) $(call macro_lefs,rtm_part))' \
-	  --top-lefs '$(strip $(cell_lefs) $(BUILD)/rtm_part/views/rtm_part.lef)' \
+	  --top-lefs '$(strip $(cell_lefs) $(PART_VIEWS)/rtm_part.lef)' \
 	  --viewer '$(VIEWER) -no_init -no_splash -exit' --simulate '$(FOUR_STATE_SIMULATE)' \
 	  --cell-models $(ASAP7_DIR)/verilog/stdcell --design $(TARGETS_DESIGN) \
 	  --liberty $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
