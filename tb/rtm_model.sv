@@ -148,6 +148,12 @@ module rtm_model;
   int unsigned periodic_history [CHANNELS][8];
   int unsigned visits_made [CHANNELS];
 
+  // Fewest cycles between two visits of a channel, and the cycle from which
+  // visits are counted. Silent (postponed) visits leave nothing at the pins,
+  // so the model bounds their number by the time that has passed.
+  int unsigned visit_interval_min;
+  int unsigned visit_start [CHANNELS];
+
   // accepts at the pins for the token window
   int unsigned accept_window [WINDOW];
   int unsigned accept_sum;
@@ -200,6 +206,9 @@ module rtm_model;
 
   // Start from reset
 
+  // The bench's cycle, for the resets below
+  int unsigned now;
+
   function automatic void reset_lane(int unsigned lane);
     /* verilator unroll_disable */
     for (int b = 0; b < 128; b++) begin
@@ -227,6 +236,7 @@ module rtm_model;
     pending_count[channel] = 0;
     periodic_count[channel] = 0;
     visits_made[channel] = 0;
+    visit_start[channel] = now;
   endfunction
 
   // Drop all expected state of one partition after its reset. Activations
@@ -331,6 +341,8 @@ module rtm_model;
     depth_low = 6;
     depth_high = 32;
     periodic_strict = 1;
+    visit_interval_min = 0;
+    now = 0;
     /* verilator unroll_disable */
     for (int c = 0; c < CHANNELS; c++) begin
       demand[c] = 0;
@@ -886,6 +898,10 @@ module rtm_model;
       b = visit_bank[channel];
       visit_bank[channel] = (b + 1) % 16;
       visits_made[channel]++;
+      if (visit_interval_min != 0 && periodic_last[channel] >= visit_start[channel] &&
+          visits_made[channel] > (periodic_last[channel] - visit_start[channel]) / visit_interval_min + 2)
+        fail($sformatf("channel %0d: %0d visits needed by cycle %0d, more than the timer allows",
+                       channel, visits_made[channel], periodic_last[channel]));
       high = demand[channel] >= demand_level;
       if (high && bank_credit[channel][b] < credit_limit) begin
         bank_credit[channel][b]++;

@@ -466,6 +466,7 @@ module rtm_tb;
       end
       model.accepts(cycle + 1, accepted);
     end
+    model.now = cycle;
     model.step(cycle);
 
     // Drive activations for the next edge
@@ -904,6 +905,9 @@ module rtm_tb;
     model.credit_limit = cfg_credit_limit;
     model.refresh_time = cfg_refresh_time;
     model.token_cap = cfg_token_cap;
+    // The first expiry after a partition reset comes a quarter of the reset
+    // interval (2048) or of the configured one after the reset.
+    model.visit_interval_min = ((cfg_interval < 2048) ? cfg_interval : 2048) >> 2;
   endfunction
 
   // Write every register that differs from its reset value
@@ -1582,6 +1586,9 @@ module rtm_tb;
     cfg_threshold = 4096;
     cfg_interval = 512;
     cfg_refresh_time = 16;
+    // Periodic refresh at scale 4 needs two tokens a cycle here, so the cap
+    // is raised above the 64 that would just cover it.
+    cfg_token_cap = 128;
     start_up();
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
