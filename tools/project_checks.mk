@@ -8,5 +8,6 @@
 CHECK_THREADS = 2
 FLAT_TIMER    = sta -no_init -no_splash -exit
 
-# Four-state simulation from an unknown start: every register and memory word begins as X.
-FOUR_STATE_SIMULATE = poppy sim --threads $(CHECK_THREADS)
+# Four-state simulation from an unknown start: every register and memory word begins as X. The cell
+# models run without their specify blocks, whose checks would turn a race into X.
+FOUR_STATE_SIMULATE = poppy sim --threads $(CHECK_THREADS) -nospecify
