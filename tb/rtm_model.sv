@@ -23,10 +23,10 @@ module rtm_model;
   localparam int TOKEN_CAP_DEFAULT = 64;
 
   // A wrapping periodic command first seen at the pins in cycle m clears
-  // its bank for every activation taken at edge m - 10 or later. Activations
-  // up to clear_lead_max cycles before that may or may not see the clear,
-  // because the visit that wrapped the pointer came earlier by a time that
-  // depends on the port's traffic.
+  // its bank for every activation at the pins in cycle m - 3 or later (taken
+  // at edge m - 2). Activations up to clear_lead_max cycles before that may
+  // or may not see the clear, because the visit that wrapped the pointer came
+  // earlier by a time that depends on the port's traffic.
   int unsigned clear_lead_max = 128;
 
   // Cycles from the activation at the pins (edge 1) to the queue insert
@@ -936,9 +936,9 @@ module rtm_model;
     // A second wrap before any activation took the first clear widens the
     // window; a bank wraps at most every few thousand cycles.
     if (!clear_pending[lane][key])
-      clear_set_low[lane][key] = (cycle > clear_lead_max + 10) ? cycle - 10 - clear_lead_max : 0;
+      clear_set_low[lane][key] = (cycle > clear_lead_max + 2) ? cycle - 2 - clear_lead_max : 0;
     clear_pending[lane][key] = 1;
-    clear_set_high[lane][key] = cycle - 10;
+    clear_set_high[lane][key] = cycle - 2;
   endfunction
 
   function automatic void periodic(int unsigned cycle, int unsigned lane,
