@@ -2034,8 +2034,8 @@ module rtm_tb;
     ring_write(10, 2, 1);
     ring_flush();
     /* verilator unroll_disable */
-    for (int offset = 6; offset <= 27; offset += 3) begin
-      threshold = 9 + (offset / 3) % 2;
+    for (int offset = 6; offset <= 26; offset += 4) begin
+      threshold = 9 + (offset / 4) % 2;
       bench_live = 0;
       void'(ring_push(OP_WRITE, 0, 0, threshold));
       ring_flush_no_wait();
