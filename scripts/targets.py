@@ -5,6 +5,7 @@ import argparse
 import csv
 import fnmatch
 import gzip
+import json
 import os
 import re
 import shlex
@@ -98,6 +99,7 @@ def strip_fill(source, target):
     kept = []
     removed = 0
     in_components = False
+    component_line = None
     pending = ""
     with open(need(source, "DEF")) as stream:
         for line in stream:
@@ -122,7 +124,7 @@ def strip_fill(source, target):
             else:
                 kept.append(pending)
             pending = ""
-    if in_components or "component_line" not in locals():
+    if in_components or component_line is None:
         raise CannotRun(f"no complete COMPONENTS section in {source}")
     count = int(kept[component_line].split()[1])
     kept[component_line] = f"COMPONENTS {count - removed} ;\n"
@@ -155,7 +157,6 @@ def latency(root, design, simulate, models, folder):
     if not files:
         raise CannotRun(f"no cell models in {models}")
     files += [str(root / "models" / f"{memory}.v") for memory in ("fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64")]
-    import json
     description = json.loads(need(design, "design description").read_text())
     files += [str(root / name) for name in description["files"]]
     files.append(str(root / "tests" / "latency_tb.sv"))
