@@ -538,7 +538,7 @@ ring reset they read 0 until the first snapshot arrives.
      - 0
      - ``TOKEN_CAP``
      - RW
-     - 64
+     - 192
      - Most tokens held die-wide (bits 7:0)
    * - 8
      - 1
@@ -1142,8 +1142,8 @@ credits allow, ``CREDIT_LIMIT`` visit intervals:
 use. ``D_tok`` is the longest wait for a token. A token held by an accepted
 command is free again at most ``REFRESH_TIME`` + 8 cycles after the command
 was taken, and at most one token per port (32 in all) is held by a command
-that has not been taken. With ``TOKEN_CAP`` at least 64, at least 32 tokens
-come free within that time, which serves all requests ahead of the port.
+that has not been taken. With ``TOKEN_CAP`` at least 64 (the default is 192), at
+least 32 tokens come free within that time, which serves all requests ahead of the port.
 Adding the request and grant path gives
 
   ``D_tok = REFRESH_TIME + 24``
@@ -1168,12 +1168,12 @@ scale in use, a visit with a pay-back needs two, and every queue entry gives
 up to two targeted commands. The configuration must keep the token rate above
 the sum.
 
-The defaults give ``64 / 215 = 0.30`` commands per cycle. That covers scale 1
-(0.125) and scale 2 (0.25), but not scale 4 (0.5), so at the defaults
-periodic refresh falls behind while the stack is hot and after each power-up
-until the sensors report. Expiries then wait, up to 15 per channel, and later
-ones are lost. Raise ``TOKEN_CAP`` (at most 255) or lower ``REFRESH_TIME``
-before the stack can run hot.
+The defaults give ``192 / 215 = 0.89`` commands per cycle. That covers
+periodic refresh at scale 4 (0.5), which every channel runs at after each
+power-up until the sensors report, and leaves 0.39 commands per cycle for
+pay-backs and targeted refreshes. A lower ``TOKEN_CAP`` or a longer
+``REFRESH_TIME`` must keep the token rate above the sum, or expiries wait, up
+to 15 per channel, and later ones are lost.
 
 Sensors and regulator
 ---------------------
