@@ -1,0 +1,274 @@
+# Top scan chain stitching
+
+# The flow sources this file inside a procedure, so the values that the procedures below read are global.
+global scan_block scan_dbu scan_buffer strip_middle
+
+set scan_block [ord::get_db_block]
+set scan_dbu [$scan_block getDbUnitsPerMicron]
+set scan_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set clamp_master [[ord::get_db] findMaster $::env(SCAN_CLAMP_CELL)]
+foreach {master name} [list $scan_buffer SCAN_PORT_BUFFER $clamp_master SCAN_CLAMP_CELL] {
+  if {$master eq "NULL"} { utl::error FLW 951 "scan_stitch_top: no master for $name" }
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::scan_block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_center {name} {
+  set box [[lindex [[$::scan_block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Remove buffers, inverters and ties that drive nothing any more, back to the port or gate behind them
+proc prune {net} {
+  if {$net eq "NULL"} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength [$net getBTerms]] > 0} return
+  foreach driver $drivers {
+    if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} return
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { prune $input }
+  }
+}
+
+# Drive an output port from a net through a buffer of its own at the port
+proc drive_port {name source} {
+  set bterm [$::scan_block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    prune $old
+  }
+  set net [odb::dbNet_create $::scan_block "${name}_scan"]
+  $bterm connect $net
+  set buffer [odb::dbInst_create $::scan_block $::scan_buffer "scan_out_buffer_[regsub -all {\W} $name {}]"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[port_center $name]
+  $buffer setPlacementStatus PLACED
+}
+
+# Take an input port through a buffer of its own at the port, and return the buffered net
+proc buffer_port {name} {
+  set bterm [$::scan_block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::scan_block $name]
+    $bterm connect $net
+  }
+  set index [regsub -all {\W} $name {}]
+  set buffer [odb::dbInst_create $::scan_block $::scan_buffer "scan_in_buffer_$index"]
+  set link [odb::dbNet_create $::scan_block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link
+  $buffer setLocation {*}[port_center $name]
+  $buffer setPlacementStatus PLACED
+  return $link
+}
+
+# Find the partitions, west to east
+set partitions {}
+foreach inst [$scan_block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+    lappend partitions [list $inst [lindex [$inst getLocation] 0]]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 1 $partitions] { lindex $entry 0 }]
+set part_count [llength $partitions]
+if {$part_count == 0} { utl::error FLW 952 "scan_stitch_top: no partitions" }
+set chain_count $::env(SCAN_CHAINS)
+
+# Segment boundaries at the partitions' middles: segment 0 runs from the west edge to the middle of the first
+# partition, segment s from partition s-1's middle to partition s's, the last to the east edge.
+set middles {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set core [$scan_block getCoreArea]
+set strip_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Collect the scan flops by clock, with each synchronizer's stages as one unit
+# A synchronizer's first stage must feed its second stage alone, so the chain takes both in a row.
+set units [dict create]
+set paired {}
+set flop_count 0
+foreach inst [$scan_block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr flop_count
+  set name [$inst getName]
+  if {[string match {*sync_q*} $name]} {
+    set first [$scan_block findInst [string map {sync_q meta_q} $name]]
+    if {$first ne "NULL"} continue
+  }
+  set members [list $inst]
+  if {[string match {*meta_q*} $name]} {
+    set second [$scan_block findInst [string map {meta_q sync_q} $name]]
+    if {$second eq "NULL"} { utl::error FLW 953 "scan_stitch_top: $name has no second stage" }
+    lappend members $second
+    lappend paired $name
+  }
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  lassign [$inst getLocation] x y
+  dict lappend units $clock [list $members $x $y]
+}
+puts "scan_stitch_top: $flop_count scan flops, [llength $paired] synchronizer first stages kept beside their second"
+
+# Order a group of units along the band, west to east, south band first
+proc band_order {group} {
+  global strip_middle
+  set south {}
+  set north {}
+  foreach unit $group {
+    if {[lindex $unit 2] < $strip_middle} { lappend south $unit } else { lappend north $unit }
+  }
+  concat [lsort -integer -index 1 $south] [lsort -integer -index 1 $north]
+}
+
+# Link a list of units behind a net and return the last output
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+proc link_units {net units} {
+  foreach unit $units {
+    foreach inst [lindex $unit 0] {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+  }
+  return $net
+}
+proc unit_count {units} {
+  set count 0
+  foreach unit $units { incr count [llength [lindex $unit 0]] }
+  return $count
+}
+
+# Split the clk_core flops into segments between the partitions' middles, and each segment into one share a chain
+set segments [lrepeat [expr {$part_count + 1}] {}]
+foreach unit [dict get $units clk_core] {
+  set x [lindex $unit 1]
+  set segment 0
+  while {$segment < $part_count && $x >= [lindex $middles $segment]} { incr segment }
+  lset segments $segment [concat [lindex $segments $segment] [list $unit]]
+}
+set shares {}
+foreach group $segments {
+  set ordered [band_order $group]
+  set parts {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {($chain + 1) * [llength $ordered] / $chain_count}]
+    lappend parts [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+  }
+  lappend shares $parts
+}
+
+# Stitch chains 0 to 7: scan_in, west end, then each partition's chain behind a clamp and the band flops to the next
+# The clamps keep the band flops' scan inputs at 0 while the partitions' rail is off. They are AND gates on the
+# clamp enable of the partition's own slice, like the functional clamps, so that the partitions-off mode holds them too.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [buffer_port "scan_in\[$chain\]"]
+  set flops 0
+  set top_flops 0
+  for {set segment 0} {$segment <= $part_count} {incr segment} {
+    set share [lindex $shares $segment $chain]
+    if {$segment > 0} {
+      set part [lindex $partitions [expr {$segment - 1}]]
+      set scan_output [$part findITerm "scan_out\[$chain\]"]
+      set part_output [net_of $scan_output "[$part getName]_scan_out_$chain"]
+      set reference [$scan_block findInst "g_slice\[[expr {$segment - 1}]\].u_slice.u_clamp.g_bit\[0\].u_and"]
+      if {$reference eq "NULL"} { utl::error FLW 954 "scan_stitch_top: no clamp in slice [expr {$segment - 1}]" }
+      set clamp [odb::dbInst_create $scan_block $clamp_master \
+        "g_scan\[[expr {$segment - 1}]\].u_clamp.g_bit\[$chain\].u_and"]
+      set net [odb::dbNet_create $scan_block "g_scan\[[expr {$segment - 1}]\].scan_clamped\[$chain\]"]
+      [$clamp findITerm A] connect $part_output
+      [$clamp findITerm B] connect [[$reference findITerm B] getNet]
+      [$clamp findITerm Y] connect $net
+      lassign [pin_center $scan_output] x y
+      set y [expr {$y < $strip_middle ? [$core yMin] : [$core yMax] - 270}]
+      $clamp setLocation $x $y
+      $clamp setPlacementStatus PLACED
+    }
+    set net [link_units $net $share]
+    incr flops [unit_count $share]
+    incr top_flops [unit_count $share]
+    if {$segment < $part_count} {
+      set part [lindex $partitions $segment]
+      set scan_input [$part findITerm "scan_in\[$chain\]"]
+      set old [$scan_input getNet]
+      $scan_input disconnect
+      if {$old ne "NULL"} { prune $old }
+      $scan_input connect $net
+    }
+  }
+  drive_port "scan_out\[$chain\]" $net
+  puts "scan_stitch_top: chain $chain, $top_flops top flops and chain $chain of $part_count partitions"
+  puts $chain_file "$chain $top_flops $part_count"
+}
+
+# Stitch chain 8 through the clk_ring flops, in the same segments, west to east
+set ring_chain $chain_count
+set net [buffer_port "scan_in\[$ring_chain\]"]
+set ring_segments [lrepeat [expr {$part_count + 1}] {}]
+foreach unit [dict get $units clk_ring] {
+  set x [lindex $unit 1]
+  set segment 0
+  while {$segment < $part_count && $x >= [lindex $middles $segment]} { incr segment }
+  lset ring_segments $segment [concat [lindex $ring_segments $segment] [list $unit]]
+}
+set ring_flops 0
+foreach group $ring_segments {
+  set net [link_units $net [band_order $group]]
+  incr ring_flops [unit_count $group]
+}
+drive_port "scan_out\[$ring_chain\]" $net
+puts "scan_stitch_top: chain $ring_chain, $ring_flops clk_ring flops"
+puts $chain_file "$ring_chain $ring_flops 0"
+close $chain_file
+
+# Check that every scan input is on a chain and that no partition scan input is left on a shared net
+set open 0
+foreach inst [$scan_block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} { incr open }
+}
+if {$open > 0} { utl::error FLW 955 "scan_stitch_top: $open flops still loop their output to their scan input" }
+foreach part $partitions {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$part findITerm "scan_in\[$chain\]"] getNet]
+    set partition_inputs 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq [$part getMaster]} { incr partition_inputs }
+    }
+    if {$partition_inputs != 1} { utl::error FLW 956 "scan_stitch_top: [$part getName] scan_in\[$chain\] shares its net" }
+  }
+}
