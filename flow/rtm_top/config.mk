@@ -63,11 +63,15 @@ export PLACE_DENSITY          = 0.72
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree
-# Port delays follow the built tree, so repair waits for the SDC to be read again after the tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+# Scan
+# Chains 0 to 7 are stitched by place once global placement has run, through the partitions' own chains, and
+# chain 8 through the clk_ring flops. Repair then builds the scan enable tree.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch_top.tcl
+export SCAN_CHAINS      = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_CLAMP_CELL  = AND2x2_ASAP7_75t_R
 
-# Repair
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Later stages
+# Their settings stand in files of their own, so that a change there leaves the placement as it is.
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

@@ -15,8 +15,8 @@ rtm_top_MODES   = $(rtm_top_SDC) constraints/rtm_top_rm_off.sdc constraints/rtm_
 rtm_top_MACROS  =
 rtm_top_CONFIG  = flow/rtm_top/config.mk
 rtm_top_FLOW    = flow/rtm_top/floorplan.tcl flow/rtm_top/pins.tcl flow/rtm_top/taps.tcl \
-                  flow/rtm_top/pdn.tcl flow/rtm_top/bumps.tcl flow/common/scan_swap.tcl flow/common/report_timing.tcl \
-                  flow/rtm_top/image.tcl
+                  flow/rtm_top/pdn.tcl flow/rtm_top/bumps.tcl flow/common/scan_swap.tcl flow/rtm_top/scan_stitch_top.tcl \
+                  flow/common/report_timing.tcl flow/rtm_top/image.tcl
 rtm_top_SIGNOFF = signoff/rtm_top.toml
 rtm_top_DIR     = $(BUILD)/rtm_top
 rtm_top_SYNTH_DIR = $(rtm_top_DIR)/synth
@@ -35,7 +35,7 @@ rtm_top_VIEWS = $(PARTITION_VIEWS)/rtm_part.lef $(PARTITION_VIEWS)/rtm_part_slow
 # whatever the files' dates.
 top_hash = $(firstword $(shell { cat $(1) 2>/dev/null || echo missing; echo '$(strip $(2))'; } | sha256sum))
 rtm_top_SYNTH_HASH := $(call top_hash,$(rtm_top_RTL) $(rtm_top_MODES) $(PARTITION_VIEWS)/rtm_part_slow.lib \
-  tools/synth.tcl tools/flow.mk flow/rtm_top/top.mk,$(SYNTH_OPTIONS) $(TOOL_VERSIONS))
+  tools/synth.tcl tools/flow.mk,$(rtm_top_RTL) $(SYNTH_OPTIONS) $(TOOL_VERSIONS))
 rtm_top_PLACE_HASH := $(call top_hash,$(rtm_top_CONFIG) $(rtm_top_FLOW) $(rtm_top_MODES) $(rtm_top_VIEWS),\
   $(rtm_top_SYNTH_HASH) $(FLOW_OPTIONS) $(TOOL_VERSIONS))
 rtm_top_EARLY_HASH := $(call top_hash,$(rtm_top_SIGNOFF) signoff/rtm_top.limits.toml designs/rtm_top.json,\
@@ -164,6 +164,90 @@ $(rtm_top_CHECK_STAMP): $(rtm_top_PLACE_STAMP)
 	env CHECK_LEVEL=rtm_top CHECK_DEF=$(rtm_top_PLACED) CHECK_CONFIG=$(rtm_top_CONFIG) \
 	  CHECK_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
 	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	touch $@
+
+# Later stages
+# Each stage starts from the database that the stage before saved, and its stamp is named by the hash of its
+# own files and the stage before.
+rtm_top_CTS_FLOW   = flow/rtm_top/cts.mk flow/rtm_top/cts.tcl flow/rtm_top/clock_report.tcl \
+                     flow/common/report_stage.tcl
+rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk
+rtm_top_RESULTS    = $(call flow_results,rtm_top)
+rtm_top_CTS_HASH   := $(call top_hash,$(rtm_top_CTS_FLOW) tools/stages.mk,$(rtm_top_PLACE_HASH))
+rtm_top_ROUTE_HASH := $(call top_hash,$(rtm_top_ROUTE_FLOW) tools/stages.mk,$(rtm_top_CTS_HASH))
+rtm_top_GDS_HASH   := $(call top_hash,$(PARTITION_VIEWS)/rtm_part.gds flow/rtm_top/image_routed.tcl,$(rtm_top_ROUTE_HASH))
+rtm_top_SIGNOFF_HASH := $(call top_hash,$(rtm_top_SIGNOFF) signoff/rtm_top.limits.toml signoff/rtm_top.bumps.toml \
+  $(wildcard signoff/pending) designs/rtm_top.json $(rtm_top_MODES),$(rtm_top_GDS_HASH))
+
+rtm_top_CTS_STAMP     = $(rtm_top_DIR)/stamps/cts.$(rtm_top_CTS_HASH).stamp
+rtm_top_ROUTE_STAMP   = $(rtm_top_DIR)/stamps/route.$(rtm_top_ROUTE_HASH).stamp
+rtm_top_GDS_STAMP     = $(rtm_top_DIR)/stamps/gds.$(rtm_top_GDS_HASH).stamp
+rtm_top_SIGNOFF_STAMP = $(rtm_top_DIR)/stamps/signoff.$(rtm_top_SIGNOFF_HASH).stamp
+
+.PHONY: cts-rtm_top route-rtm_top gds-rtm_top signoff-rtm_top
+cts-rtm_top: $(rtm_top_CTS_STAMP)
+route-rtm_top: $(rtm_top_ROUTE_STAMP)
+gds-rtm_top: $(rtm_top_GDS_STAMP)
+signoff-rtm_top: $(rtm_top_SIGNOFF_STAMP)
+
+$(rtm_top_CTS_STAMP) $(rtm_top_ROUTE_STAMP) $(rtm_top_GDS_STAMP): THREADS = $(rtm_top_THREADS)
+
+# Build the clock trees and repair on them
+# cts.tcl builds the clk_core trunk, the trees below its taps and the clk_ring tree, reads the constraints
+# again on the built tree, and repairs setup and hold.
+$(rtm_top_CTS_STAMP): $(rtm_top_PLACE_STAMP)
+	@echo "cts-rtm_top: clock trees, setup and hold repair"
+	rm -f $(rtm_top_DIR)/stamps/cts.*.stamp $(rtm_top_DIR)/stamps/route.*.stamp $(rtm_top_DIR)/stamps/gds.*.stamp \
+	  $(rtm_top_DIR)/stamps/signoff.*.stamp
+	$(call flow_make,rtm_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rtm_top/cts.tcl \
+	  RUN_LOG_NAME_STEM=4_1_cts > $(rtm_top_DIR)/cts.log 2>&1 || { tail -30 $(rtm_top_DIR)/cts.log; exit 1; }
+	grep -A12 '^cts' $(rtm_top_DIR)/cts.log
+	cp $(rtm_top_RESULTS)/4_1_cts.odb $(rtm_top_RESULTS)/4_cts.odb
+	$(call run_stage_report,rtm_top,4_cts)
+	touch $@
+
+# Route globally, repair on the routes and route in detail
+# A global route with overflow or a detailed route with violations stops here, with the reports in the logs.
+$(rtm_top_ROUTE_STAMP): $(rtm_top_CTS_STAMP)
+	@echo "route-rtm_top: global and detailed routing"
+	rm -f $(rtm_top_DIR)/stamps/route.*.stamp $(rtm_top_DIR)/stamps/gds.*.stamp $(rtm_top_DIR)/stamps/signoff.*.stamp
+	$(call run_stages,rtm_top,do-5_1_grt)
+	$(call check_overflow,rtm_top)
+	$(call run_stage_report,rtm_top,5_1_grt)
+	$(call run_stages,rtm_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call check_router_drc,rtm_top)
+	touch $@
+
+# Write the final database, DEF and netlist, merge the GDS with the partitions' and draw the routed strip
+$(rtm_top_GDS_STAMP): $(rtm_top_ROUTE_STAMP)
+	@echo "gds-rtm_top: final database, DEF, netlist and merged GDS"
+	rm -f $(rtm_top_DIR)/stamps/gds.*.stamp $(rtm_top_DIR)/stamps/signoff.*.stamp
+	$(call run_stages,rtm_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call run_stages,rtm_top,do-gds)
+	cp $(rtm_top_RESULTS)/6_final.def $(rtm_top_DIR)/rtm_top_final.def
+	cp $(rtm_top_RESULTS)/6_final.gds $(rtm_top_DIR)/rtm_top_final.gds
+	cp $(rtm_top_RESULTS)/6_final.v $(rtm_top_DIR)/rtm_top_final.v
+	$(call run_stage_report,rtm_top,6_final)
+	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 \
+	  IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
+	  IMAGE_DEF=$(rtm_top_DIR)/rtm_top_final.def IMAGE_FILE=$(rtm_top_DIR)/rtm_top_routed.png \
+	  timeout 900 $(VIEWER) -gui -no_init -no_splash $(PROJECT_ROOT)/flow/rtm_top/image_routed.tcl > $(rtm_top_DIR)/image_routed.log 2>&1 \
+	  || { tail -20 $(rtm_top_DIR)/image_routed.log; exit 1; }
+	$(IMAGE_TOOL) $(rtm_top_DIR)/rtm_top_routed.png.strip.png $(rtm_top_DIR)/rtm_top_routed.png.west.png -append \
+	  -colors 32 -strip -set comment 'Generated by make gds-rtm_top from rtm_top_final.def' \
+	  PNG8:$(rtm_top_DIR)/rtm_top_routed.png
+	touch $@
+
+# Run the whole sign-off on the routed top
+# A whole run takes much memory, so it waits its turn behind any other whole run and needs SIGNOFF_MEMORY_GB free.
+$(rtm_top_SIGNOFF_STAMP): $(rtm_top_GDS_STAMP) $(rtm_top_TYPICAL_STAMP)
+	@echo "signoff-rtm_top: whole sign-off of rtm_top_final.def and rtm_top_final.gds"
+	rm -f $(rtm_top_DIR)/stamps/signoff.*.stamp
+	@available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	  if [ $$available -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	    echo "signoff-rtm_top: $$available GB free, under $(SIGNOFF_MEMORY_GB) GB"; exit 1; fi
+	flock /var/cache/mandovi-rtm/signoff.lock \
+	  signoff run $(rtm_top_SIGNOFF) --out $(rtm_top_DIR)/signoff_full -j $(SIGNOFF_JOBS)
 	touch $@
 
 # Check the partition's placed design, from its own placement run

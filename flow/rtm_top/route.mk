@@ -1,0 +1,11 @@
+# rtm_top routing and finishing settings
+
+# Routing
+# The layers are set with the floorplan: signals on M2 to M7, the clock from M4, supply alone on M8 and M9.
+# Over the partitions, whose abstracts block M1 to M6, only M7 is free, so the long wires stay in the bands.
+export SKIP_REPORT_METRICS = 1
+
+# GDS
+# The merged GDS takes each partition's layout from its own GDS, whose memories are empty views.
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/rtm_part.gds
+export GDS_ALLOW_EMPTY = fake.*
