@@ -12,8 +12,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold the scan inputs
-# Scan data moves only while scan_en is high, which this mode holds low, and scan shift times it. Before the
-# chains are stitched, each scan input also reaches all eight partitions along the strip.
+# Scan data moves only while scan_en is high, which this mode holds low, and scan shift times it.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] rtm_top_common.sdc]
