@@ -67,6 +67,7 @@ module rtm_model;
   int unsigned periodic_seen;
   int unsigned targeted_seen;
   int unsigned accepts_seen;
+  int unsigned paybacks;
 
   // tracker: hypotheses of the four ways of every bank
   int unsigned hyp_count [LANES][128];
@@ -311,6 +312,7 @@ module rtm_model;
     periodic_seen = 0;
     targeted_seen = 0;
     accepts_seen = 0;
+    paybacks = 0;
     act_head = 0;
     act_tail = 0;
     obs_head = 0;
@@ -921,6 +923,7 @@ module rtm_model;
           pending_wrap[channel][1] = bank_pointer[channel][b] >= ROWS;
           bank_pointer[channel][b] %= ROWS;
           bank_credit[channel][b]--;
+          paybacks++;
         end
       end
     end

@@ -368,7 +368,7 @@ module rtm_tb;
     check_targeted_first = 0;
     last_valid_cycle = 0;
     partitions_off = 0;
-    watchdog_limit = 0;
+    watchdog_limit = 100000;
     random_state = 64'h9E37_79B9_7F4A_7C15;
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++) begin
@@ -1580,6 +1580,7 @@ module rtm_tb;
 
   // Thermal map: writes meeting the scheduler's reads, discards, scales
   task automatic test_thermal();
+    int unsigned lowered [8];
     int unsigned discarded;
     int unsigned discard_count;
     watchdog_limit = 20000;
@@ -1589,6 +1590,13 @@ module rtm_tb;
     // Periodic refresh at scale 4 needs two tokens a cycle here, so the cap
     // is raised above the 64 that would just cover it.
     cfg_token_cap = 128;
+    // Channel 0 of lanes 14 and 15 postpones under high demand until its
+    // credit limit of 1, then sends urgent refreshes, then pays back once the
+    // demand falls. One channel a port keeps the port within its command
+    // rate while it pays back.
+    cfg_credit_limit = 1;
+    set_demand(112, 15);
+    set_demand(120, 15);
     start_up();
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
@@ -1643,6 +1651,35 @@ module rtm_tb;
       check_interval(global_channel(1, 16 + k), cfg_interval >> 2, 3);
       check_interval(global_channel(1, 24 + k), cfg_interval >> 2, 3);
     end
+
+    // Lower the demand just after an urgent refresh, far from the next
+    // visit, so that the next visit pays back.
+    note("urgent refreshes and pay-back");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      int unsigned channel;
+      int unsigned seen;
+      int unsigned start;
+      channel = 112 + 8 * k;
+      if (model.periodic_count[channel] == 0)
+        fail($sformatf("channel %0d: no urgent refresh under high demand", channel));
+      seen = model.periodic_count[channel];
+      start = cycle;
+      while (model.periodic_count[channel] == seen && cycle < start + 600)
+        cycles(1);
+      cycles(16);
+      set_demand(channel, 0);
+      lowered[k] = model.periodic_count[channel];
+    end
+    cycles(5 * (cfg_interval >> 2));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++)
+      if (model.periodic_count[112 + 8 * k] < lowered[k] + 2)
+        fail($sformatf("channel %0d: no pay-back refresh after the demand fell (last periodic refresh at cycle %0d)",
+                       112 + 8 * k, model.periodic_last[112 + 8 * k]));
+    note($sformatf("%0d pay-back visits seen", model.paybacks));
+    if (model.paybacks == 0)
+      fail("no visit paid back a credit");
   endtask
 
   function automatic void wait_state_dummy(int unsigned channel);
