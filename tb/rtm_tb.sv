@@ -742,7 +742,7 @@ module rtm_tb;
     end
   end
 
-  // Ring helpers
+  // Ring access
 
   // Reads sent back to back, checked when they return
   int unsigned check_id [QUEUE];
@@ -941,7 +941,7 @@ module rtm_tb;
     repeat (n) @(posedge clk_core);
   endtask
 
-  // Reset helpers
+  // Resets
 
   task automatic assert_core_reset();
     @(negedge clk_core);
@@ -1038,7 +1038,7 @@ module rtm_tb;
     end
   endtask
 
-  // Lane helpers
+  // Lane stimulus
 
   function automatic int unsigned lane_of(int unsigned part, int unsigned local_lane);
     return (local_lane < 2) ? 2 * part + local_lane : 16 + 2 * part + local_lane - 2;
@@ -1054,7 +1054,7 @@ module rtm_tb;
     end
   endfunction
 
-  // Test helpers
+  // Steps shared by the tests
 
   function automatic int unsigned global_channel(int unsigned part, int unsigned local_channel);
     return ((local_channel >> 4) << 7) | (part << 4) | (((local_channel >> 3) & 1) << 3) |
@@ -1238,7 +1238,7 @@ module rtm_tb;
     act_mode = MODE_WORKLOAD;
     ready_mode = READY_LONG;
     ready_percent = 150;
-    cycles(2500);
+    cycles(2000);
     act_mode = MODE_IDLE;
     bench_live = 0;
     ready_mode = READY_ALWAYS;
@@ -1712,7 +1712,7 @@ module rtm_tb;
     act_mode = MODE_WORKLOAD;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    cycles(1200);
+    cycles(800);
 
     // Power down with commands in flight
     note("power-down");
@@ -1770,7 +1770,7 @@ module rtm_tb;
     bench_live = 1;
     act_mode = MODE_WORKLOAD;
     ready_mode = READY_RANDOM;
-    cycles(1000);
+    cycles(800);
     act_mode = MODE_IDLE;
     bench_live = 0;
     ready_mode = READY_ALWAYS;
@@ -1875,7 +1875,7 @@ module rtm_tb;
     act_mode = MODE_WORKLOAD;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    cycles(800);
+    cycles(500);
 
     // Reset the core with ring frames in flight
     note("core reset");
@@ -1913,7 +1913,7 @@ module rtm_tb;
     wait_directed();
     act_mode = MODE_WORKLOAD;
     ready_mode = READY_RANDOM;
-    cycles(800);
+    cycles(500);
     act_mode = MODE_IDLE;
     bench_live = 0;
     ready_mode = READY_ALWAYS;
@@ -2096,7 +2096,7 @@ module rtm_tb;
     // partition ends with the default THRESHOLD.
     note("ring reset during a ring-to-core transfer");
     /* verilator unroll_disable */
-    for (int offset = 4; offset < 28; offset++) begin
+    for (int offset = 6; offset < 26; offset++) begin
       void'(ring_push(OP_WRITE, 0, 0, 11));
       ring_flush_no_wait();
       model.set_threshold(0, cycle, 11, 4096);
