@@ -83,6 +83,8 @@ foreach {check delay} {setup max hold min} {
   if {[llength $paths]} {
     report_checks -path_delay $delay -group_path_count 5 -format end
     report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
+  } else {
+    report_checks -path_delay $delay -group_path_count 1 -format end
   }
 }
 
