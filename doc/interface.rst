@@ -770,8 +770,11 @@ Scheduler. The rules for when it happens are these:
   pointer from the refresh-state macro.
 
 A port sends at most one command per grant, and chooses it when the grant
-arrives: an urgent periodic refresh first, then a targeted refresh, then any
-other periodic refresh. The port pops its lane's queue as soon as its
+arrives. An urgent periodic refresh goes first. Otherwise a targeted refresh
+goes ahead of a periodic one, except while any channel of the port has an
+expiry waiting for a visit: then the two kinds alternate, and the periodic
+refresh goes if the port's last command was targeted. This keeps either kind
+from starving the other under a steady load. The port pops its lane's queue as soon as its
 targeted slot is empty and ``cfg_stop`` is low, and sends the command for row
 ``r-1`` before the one for row ``r+1``. A visit that issues two periodic
 refreshes sends the one at the pointer first.

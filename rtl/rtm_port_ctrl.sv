@@ -42,6 +42,7 @@ module rtm_port_ctrl (
   logic        periodic_load;
   logic        periodic_clk;
   logic        periodic_late;
+  logic        last_target;
 
   // Targeted slot: the neighbours of one queue entry
   logic        target_low;
@@ -63,13 +64,14 @@ module rtm_port_ctrl (
   logic        command_load;
   logic        command_clk;
 
-  // Promote a waiting periodic refresh while any channel of the port is due,
-  // because the full slot holds back their visits; otherwise a steady stream
-  // of targeted refreshes would starve periodic refresh
+  // Alternate targeted and periodic refreshes while any channel of the port is due,
+  // because the full periodic slot holds back their visits. Either kind given
+  // strict priority starves the other under a steady load.
   assign periodic_late = |channel_due;
 
   // Choose the command: urgent periodic, then targeted, then periodic
-  assign use_target      = target_valid && !(periodic_valid && (periodic_urgent || periodic_late));
+  assign use_target      = target_valid &&
+                           !(periodic_valid && (periodic_urgent || (periodic_late && last_target)));
   assign target_send_row = target_low ? target_row - 17'd1 : target_row + 17'd1;
   assign target_valid    = target_low || target_high;
   assign periodic_busy   = periodic_valid;
@@ -81,6 +83,15 @@ module rtm_port_ctrl (
   // Ask for a token once the previous command is accepted
   assign want = (periodic_valid || target_valid) && !requested && (!outstanding || accept) &&
                 credit != 3'd0 && !stop;
+
+  // Remember the kind of the last command sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_target <= 1'b0;
+    end else if (send) begin
+      last_target <= use_target;
+    end
+  end
 
   // Track the periodic slot
   always_ff @(posedge clk) begin
