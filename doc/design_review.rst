@@ -5,7 +5,8 @@ Mandovi-RTM Design Review
 The table lists every fault shown in the plan of the design, each with the
 case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
-the first plan, and S1 to S5 the plan after their fixes. A bench run is named
+the first plan, S1 to S5 the plan after their fixes, and S6 to S8 faults
+found in the design's own runs and derivations as it was built. A bench run is named
 as ``+test=NAME``, and the word "planned" marks a run or check that does
 not exist yet. A run named without it is in the testbench, and its result is
 in the bench's sign-off report, not here.
@@ -161,3 +162,34 @@ in the bench's sign-off report, not here.
      - Serious
      - At most one token-holding command not yet taken per port.
      - ``stalls``
+   * - S6
+     - Strict priority on a port starves one kind of refresh. With targeted
+       refreshes first, a steady hammering load left channels' periodic
+       visits waiting until their expiry counts overflowed. With waiting
+       periodic refreshes first, the ``stalls`` run (``REF_INTERVAL`` 256)
+       sent no targeted refresh at all on any port.
+     - Serious
+     - Urgent periodic refreshes first. While a channel of the port has an
+       expiry waiting, targeted and periodic refreshes alternate, and
+       otherwise targeted ones go first.
+     - ``stalls`` (nothing owed at the end) and ``thermal`` (periodic rate
+       under targeted load)
+   * - S7
+     - The partitions' scan outputs reached the top with no clamp, so a
+       partition that is off could drive an unknown into the next
+       partition's chain and the top's scan output.
+     - Minor
+     - Every partition's ``scan_out`` passes an always-on clamp before it
+       feeds the next partition or the top's ``scan_out``. ``test_mode``
+       holds the clamps open during shift.
+     - Power-cycle bench (unknown partition outputs) and the scan shift
+       simulation (planned at the top)
+   * - S8
+     - At a token cap of 64 and a refresh time of 200 cycles the die issues
+       at most 0.30 commands per cycle, while periodic refresh at scale 4,
+       the rate after every power-up, needs 0.5, so visits are lost until
+       the sensors report.
+     - Serious
+     - ``TOKEN_CAP`` resets to 192, which gives 0.89 commands per cycle. The
+       interface gives the rule that any other setting must keep.
+     - ``power_cycle`` (scale 4 after power-up) and ``ring`` (reset values)
