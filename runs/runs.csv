@@ -8,3 +8,11 @@ rtm_top-synth-1,2026-12-25,46ab16d,rtm_top,synth,5,,,,,4905.5,31876,"partition h
 rtm_top-place-1,2026-12-25,46ab16d,rtm_top,place,76.3,0,3.6,,,6068,40871,"ideal clocks; -112.6 ps and TNS -6157 ps before the repair round; hold at fast before hold repair; utilization 66.8% over bands and ends; floorplan check 12 of 12; early sign-off PARTIAL"
 rtm_top-place-scanfree,2026-12-25,a7f6e03,rtm_top,place,-1335.0,-2988350.5,2.6,,,,,"routed partition views; scan_en and test_mode left free in the functional mode (local change, dropped); -1617.0 ps before the repair round"
 rtm_top-place-2,2026-12-25,6531ea1,rtm_top,place,91.3,0,5.7,,,5933,39262,"routed partition views; scan inputs held at 0 outside shift; -68.6 ps and TNS -968 ps before the repair round; utilization 65.3% over bands and ends; floorplan check 12 of 12; early sign-off PARTIAL"
+rtm_part-cts-1,2026-12-25,acdfd5e,rtm_part,cts,23.1,0,10.0,,,9429,,memory clock pins on register leaf nets; zero minimum input delay; 3106 hold buffers; utilization 62%; scripts committed later in cccc0d7
+rtm_part-cts-2,2026-12-25,cccc0d7,rtm_part,cts,17.5,0,10.1,,,9348,38185,one clock buffer per memory pin at the pin; functional inputs' minimum delay 25 ps; 1420 hold buffers
+rtm_part-route-1,2026-12-25,cccc0d7,rtm_part,route,16.1,0,10.2,0,829,9437,38832,829 router violations on M4 beside the mirrored inner west memories; WNS and hold at global route
+rtm_part-final-1,2026-12-25,e4a4561,rtm_part,final,15.0,0,7.9,0,0,9437,38832,tracker pair pitch 12.096 um; sign-off 1 FAIL (ir 0.75% and 0.91%; gatesim; mutants; record); sign-off setup +34.0 ps and hold +8.6 ps
+rtm_part-grt-3,2026-12-25,02a8074,rtm_part,grt,15.0,0,10.6,1,,9353,,M5 straps every 2.16 um and M6 every 2.7 um; outer memories' clock buffers fell on the inner memories' row ends; one M2 overflow at (24.5 91.8); scripts before a843b74
+rtm_part-final-4,2026-12-25,a843b74,rtm_part,final,11.3,0,10.0,0,0,9365,38028,memory clock buffers 4 um into the rows past any macro; flow's drop estimate 0.29% and 0.30%
+rtm_part-signoff-2,2026-12-25,a843b74,rtm_part,signoff,26.6,0,9.2,0,0,9365,38018,sign-off FAIL (ir 0.557% and 0.517% at the thermal map's memory; gatesim; mutants); skew 20.6 ps; typical clock slew 42.2 ps; utilization 61.6%; first row in runs/signoff.csv
+rtm_part-final-5,2026-12-25,5cbb981,rtm_part,final,9.9,0,9.0,0,0,9439,39198,M5 straps every 1.08 um over the thermal map's memory; 1993 hold buffers after the tree; flow's drop estimate 0.25% and 0.24%
