@@ -21,18 +21,22 @@ LEVELS       :=
 #   NAME_SIGNOFF     sign-off configuration
 #   NAME_PARAMETERS  top parameters as name=value, for trial synthesis only (empty: the RTL's defaults)
 #   NAME_SYNTH_DIR   folder of the synthesized netlist (default build/NAME/synth)
+# and, for the equivalence check, optionally:
+#   NAME_EQ_NETLIST, NAME_EQ_LIBS, NAME_EQ_BOXES, NAME_EQ_CLOCKS, NAME_EQ_CONSTANTS, NAME_EQ_REMOVED_PORTS
 include tools/flow.mk
 include tools/stages.mk
 include tools/checks.mk
 include flow/rtm_part/part.mk
 include $(wildcard flow/rtm_top/top.mk)
 
-# Content hashes
-# A stage runs again when the content of its inputs changes, whatever their dates, because build/ outlives
-# the checkout. Each stage leaves a stamp named by the hash of its inputs, its settings and the tools.
+# Whole sign-off
 SIGNOFF_JOBS      = 4
 SIGNOFF_MEMORY_GB = 30
 SIGNOFF_FLAGS    ?=
+
+# Content hashes
+# A stage runs again when the content of its inputs changes, whatever their dates, because build/ outlives
+# the checkout. Each stage leaves a stamp named by the hash of its inputs, its settings and the tools.
 content_hash = $(firstword $(shell { cat $(1); echo '$(strip $(2))'; } | sha256sum))
 
 # clear_stamps LEVEL STAGES
@@ -223,7 +227,7 @@ rtm_top_EQ_CLOCKS ?= clk_core clk_ring
 $(foreach level,$(LEVELS) $(if $(rtm_top_TOP),rtm_top),$(eval $(call eqcheck_rules,$(level))))
 
 # Targets for LEVEL
-.PHONY: synth place cts grt route final views scan eqcheck early floorplan bench
+.PHONY: synth place cts grt route final views placed-views scan eqcheck early floorplan bench
 synth: synth-$(LEVEL)
 place: place-$(LEVEL)
 cts: cts-$(LEVEL)
@@ -231,6 +235,7 @@ grt: grt-$(LEVEL)
 route: route-$(LEVEL)
 final: final-$(LEVEL)
 views: views-$(LEVEL)
+placed-views: placed-views-$(LEVEL)
 scan: scan-$(LEVEL)
 eqcheck: eqcheck-$(LEVEL)
 early: early-$(LEVEL)
