@@ -77,7 +77,7 @@ placed-views-$(1): $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp
 scan-$(1): $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp
 signoff-$(1): $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
-ci-$(1): bench-$(1) early-$(1) floorplan-$(1)
+ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) eqcheck-$(1)
 
 # Synthesize
 $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp:
@@ -243,6 +243,7 @@ floorplan: floorplan-$(LEVEL)
 bench: bench-$(LEVEL)
 
 # Continuous integration
-# Every level is placed as far as the flow goes, held to its floorplan targets and checked early.
+# Every level is placed, routed and proved as far as the flow goes, held to its floorplan targets and checked
+# early.
 .PHONY: ci
 ci: $(foreach level,$(LEVELS),ci-$(level))

@@ -93,6 +93,22 @@ ones, and the router could not reach them past the stripes. The floorplan now se
 12.096 um, a multiple of 0.432 um (the common multiple of the site width and the M3 and M5 pitches), so
 that both memories of a pair meet the tracks alike. The next detailed route had no violation.
 
+Equivalence
+-----------
+
+``make eqcheck LEVEL=rtm_part`` proves the final netlist equal to the RTL in functional mode, with
+``scan_en`` and ``test_mode`` held at 0, ``scan_out`` left out of both sides and the ten memories compared
+at their pins. It passed on every routed netlist in about 25 s::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
+    free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...;
+    boxes, compared at their pins alone: 10
+
+With one ``AND2x2`` of the final netlist turned into an ``OR2x2`` in a copy, given as
+``rtm_part_EQ_NETLIST``, the check ended ``NOT-EQUIVALENT (exit 1)`` and the target failed, as it must.
+The registers are free rather than paired, and the mode compares from any power-up state that serves, so
+the proof says nothing about reset values, which sign-off's ``rtl`` check covers.
+
 Results
 -------
 
