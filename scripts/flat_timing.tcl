@@ -48,16 +48,36 @@ foreach instance $part_names {
 }
 puts "flat_timing: partitions $part_names, [llength [get_cells -quiet [lindex $part_names 0]/*]] cells at the first level of each"
 
+# Escape the brackets of escaped bus names in a SPEF's name map
+# The layout tools write bit 1 of the bus \g_scan[7].scan_clamped as g_scan[7]\.scan_clamped[1], which the
+# SPEF reader cannot find in the netlist, so those nets would keep no parasitics. A corrected copy is read.
+proc readable_spef {spef} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {([^\\])\[([0-9]+)\]\\\.} $text {\1\\[\2\\]\\.} text]
+  if {$count == 0} { return $spef }
+  set copy [file rootname $::env(FLAT_RESULT)].[file tail $spef]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "flat_timing: note: $count bus names escaped in a copy of [file tail $spef]"
+  return $copy
+}
+
 # Read the parasitics, the top's over its own nets and the partition's under each copy
 set placed [expr {$::env(FLAT_TOP_SPEF) eq "none"}]
 if {$placed} {
   puts "flat_timing: note: placed top, so its wires are not counted and the clocks are ideal"
 } else {
-  read_spef $::env(FLAT_TOP_SPEF)
+  read_spef [readable_spef $::env(FLAT_TOP_SPEF)]
 }
+set part_spef [readable_spef $::env(FLAT_PART_SPEF)]
 foreach instance $part_names {
-  read_spef -path $instance $::env(FLAT_PART_SPEF)
+  read_spef -path $instance $part_spef
 }
+with_output_to_variable annotation { report_parasitic_annotation }
+puts "flat_timing: note: parasitics: [string map {"\n" " "} [string trim $annotation]]"
 
 # Read the mode's constraints as sign-off does, after the clock tree
 set ::clock_tree_built [expr {!$placed}]
@@ -70,9 +90,18 @@ if {[llength $typical_only] != 3} { stop "$mode $corner: the memories' Liberty c
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# Measure setup and hold
+# Name where a path pin lies: a port, the top's own logic or a partition. Slacks of paths are in the
+# session's unit, ps as the Liberty gives it.
+proc place_of {pin} {
+  if {[$pin is_top_level_port]} { return port }
+  if {[regexp {^u_part_[0-9]+/} [get_full_name $pin]]} { return partition }
+  return top
+}
+
+# Measure setup and hold, and sort the failing paths by where they start and end
 set figures {}
 foreach {check delay} {setup max hold min} {
+  set worst_of [dict create]
   set worst [sta::worst_slack_cmd $delay]
   set total [sta::total_negative_slack_cmd $delay]
   set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -80,6 +109,16 @@ foreach {check delay} {setup max hold min} {
   set total_ps [format %.1f [expr {$total * 1e12}]]
   puts [format "flat_timing: %-6s %-5s %-2s worst %8s ps  total %10s ps  %d failing endpoints" $mode $check $corner $worst_ps $total_ps [llength $paths]]
   lappend figures [list $check $worst_ps $total_ps [llength $paths]]
+  set kinds [dict create]
+  foreach path $paths {
+    set kind "[place_of [get_property $path startpoint]] to [place_of [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    dict incr kinds $kind
+    if {![dict exists $worst_of $kind] || $slack < [dict get $worst_of $kind]} { dict set worst_of $kind $slack }
+  }
+  dict for {kind count} $kinds {
+    puts [format "flat_timing: %-6s %-5s %-2s %5d failing from %s, worst %.1f ps" $mode $check $corner $count $kind [dict get $worst_of $kind]]
+  }
   if {[llength $paths]} {
     report_checks -path_delay $delay -group_path_count 5 -format end
     report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
