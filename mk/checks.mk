@@ -34,12 +34,24 @@ define run_flat_timing
 	@available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	  if [ $$available -lt $$(( $(FLAT_MEMORY_GB) * $(CHECK_THREADS) )) ]; then \
 	    echo "flat-timing: FAILED, $$available GB free, under $(FLAT_MEMORY_GB) GB for each of $(CHECK_THREADS) sessions"; exit 1; fi
+	@echo "flat-timing: copying the netlists and parasitics, so that a level's new run cannot change them midway"
+	@rm -rf $(FLAT_DIR)/inputs
+	@mkdir -p $(FLAT_DIR)/inputs
+	@cp $(FLAT_TOP_NETLIST) $(FLAT_DIR)/inputs/top.v && cp $(FLAT_PART_NETLIST) $(FLAT_DIR)/inputs/part.v \
+	  || { echo "flat-timing: FAILED, a netlist is missing"; exit 1; }
+	@for corner in $(FLAT_CORNERS); do \
+	  if [ "$(FLAT_TOP_SPEF)" != none ]; then cp $(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) $(FLAT_DIR)/inputs/top.$$corner.spef \
+	    || { echo "flat-timing: FAILED, the top's $$corner parasitics are missing"; exit 1; }; fi; \
+	  cp $(subst CORNER,$$corner,$(FLAT_PART_SPEF)) $(FLAT_DIR)/inputs/part.$$corner.spef \
+	    || { echo "flat-timing: FAILED, the partition's $$corner parasitics are missing"; exit 1; }; \
+	done
 	@status=0; running=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat-timing: $$mode at $$corner"; \
 	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROOT=$(PROJECT_ROOT) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
-	    FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_PART_SPEF=$(subst CORNER,$$corner,$(FLAT_PART_SPEF)) \
+	    FLAT_TOP_NETLIST=$(FLAT_DIR)/inputs/top.v FLAT_PART_NETLIST=$(FLAT_DIR)/inputs/part.v \
+	    FLAT_TOP_SPEF=$(if $(filter none,$(FLAT_TOP_SPEF)),none,$(FLAT_DIR)/inputs/top.$$corner.spef) \
+	    FLAT_PART_SPEF=$(FLAT_DIR)/inputs/part.$$corner.spef \
 	    FLAT_LIBERTY=$(ASAP7_LIBS) FLAT_MACROS='$(MACRO_LIBERTY)' FLAT_PENDING=$(PENDING) \
 	    FLAT_RESULT=$(FLAT_DIR)/$$mode.$$corner.tsv \
 	    $(FLAT_TIMER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 & \
