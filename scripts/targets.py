@@ -215,6 +215,57 @@ def png_chunk(kind, data):
     return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
 
+# Read each partition's place and orientation, and the die's size, from a DEF
+def placements(definition):
+    found = {}
+    units = None
+    die = None
+    with open(need(definition, "DEF")) as stream:
+        for line in stream:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                die = [int(value) for value in match.groups()]
+            match = re.match(r"\s*- (u_part_\d+) rtm_part \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if match:
+                found[match.group(1)] = (int(match.group(2)), int(match.group(3)), match.group(4))
+            if line.startswith("END COMPONENTS"):
+                break
+    if units is None or die is None:
+        raise CannotRun(f"no units or die area in {definition}")
+    return {name: (x / units, y / units, orient) for name, (x, y, orient) in found.items()}, \
+        [value / units for value in die]
+
+
+# Lay each partition's own VDD_RM drop over the die, raised by the top's drop at that partition's pins
+def die_drops(part_rows, part_die, top_rows, top_definition, volts):
+    places, _ = placements(top_definition)
+    width = part_die[2] - part_die[0]
+    height = part_die[3] - part_die[1]
+    rows = []
+    for instance in PARTITIONS:
+        if instance not in places:
+            raise CannotRun(f"{instance} is not placed in {top_definition}")
+        pins = [row[3] for row in top_rows if row[0] == instance]
+        if not pins:
+            raise CannotRun(f"no VDD_RM pin of {instance} in the top's voltage file")
+        x0, y0, orient = places[instance]
+        top_drop = volts - min(pins)
+        for name, x, y, voltage in part_rows:
+            x -= part_die[0]
+            y -= part_die[1]
+            if orient in ("S", "FN"):
+                x = width - x
+            if orient in ("S", "FS"):
+                y = height - y
+            if orient not in ("N", "S", "FN", "FS"):
+                raise CannotRun(f"{instance} is turned {orient}, which the map does not draw")
+            rows.append((f"{instance}/{name}", x0 + x, y0 + y, voltage - top_drop))
+    return rows
+
+
 def write_png(path, pixels):
     height, width, _ = pixels.shape
     raw = b"".join(b"\x00" + pixels[row].astype(numpy.uint8).tobytes() for row in range(height))
@@ -236,12 +287,13 @@ def colours(share):
     return numpy.stack(channels, axis=-1) * 255
 
 
-# Draw a drop map: the die is cut into 240 squares across, and each shows the worst drop of the pins inside it
+# Draw a drop map: the die is cut into 300 squares along its longer side, and each shows the worst drop of the
+# pins inside it
 def draw_map(rows, volts, title, target, image_tool, source):
     xs = numpy.array([row[1] for row in rows])
     ys = numpy.array([row[2] for row in rows])
     drops = (volts - numpy.array([row[3] for row in rows])) * 1e3
-    size = max(xs.max() - xs.min(), ys.max() - ys.min(), 1e-3) / 240
+    size = max(xs.max() - xs.min(), ys.max() - ys.min(), 1e-3) / 300
     columns = ((xs - xs.min()) / size).astype(int)
     lines = ((ys.max() - ys) / size).astype(int)
     grid = numpy.full((lines.max() + 1, columns.max() + 1), -1.0)
@@ -368,8 +420,21 @@ def main():
                     report.cannot_run(f"targets/ir_map/{level}/{net}", reason)
             arguments.images.mkdir(parents=True, exist_ok=True)
             for (level, net), rows in voltages.items():
+                if (level, net) == ("rtm_top", "VDD_RM"):
+                    continue
                 draw_map(rows, volts, f"{level} {net}", arguments.images / f"{level}_ir_{net}.png", arguments.image_tool,
                          f"the {net} voltage file of {level}'s sign-off run")
+            # The top's VDD_RM reaches only the partitions' pins, so its map carries each partition's own drop too
+            if ("rtm_part", "VDD_RM") in voltages and ("rtm_top", "VDD_RM") in voltages:
+                try:
+                    _, part_die = placements(arguments.part_def)
+                    rows = die_drops(voltages["rtm_part", "VDD_RM"], part_die, voltages["rtm_top", "VDD_RM"],
+                                     arguments.top_def, volts)
+                    draw_map(rows, volts, "rtm_top VDD_RM, the partitions' own drop added to the top's",
+                             arguments.images / "rtm_top_ir_VDD_RM.png", arguments.image_tool,
+                             "the VDD_RM voltage files of both levels' sign-off runs and the top's DEF")
+                except CannotRun as reason:
+                    report.cannot_run("targets/ir_map/rtm_top/VDD_RM", reason)
             if ("rtm_part", "VDD_RM") not in voltages or ("rtm_top", "VDD_RM") not in voltages:
                 raise CannotRun("the sum needs the VDD_RM voltage files of both levels")
             part_drop = volts - min(row[3] for row in voltages["rtm_part", "VDD_RM"])
