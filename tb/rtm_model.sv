@@ -20,7 +20,7 @@ module rtm_model;
   localparam int REPLAY_DELAY = 160;
 
   // Reset value of TOKEN_CAP
-  localparam int TOKEN_CAP_DEFAULT = 64;
+  localparam int TOKEN_CAP_DEFAULT = 192;
 
   // A wrapping periodic command first seen at the pins in cycle m clears
   // its bank for every activation at the pins in cycle m - 3 or later (taken
@@ -339,7 +339,7 @@ module rtm_model;
     demand_level = 12;
     credit_limit = 8;
     refresh_time = 200;
-    token_cap = 64;
+    token_cap = TOKEN_CAP_DEFAULT;
     depth_low = 6;
     depth_high = 32;
     periodic_strict = 1;
