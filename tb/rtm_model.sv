@@ -37,6 +37,10 @@ module rtm_model;
   // loop (7), command register and the band's clamp register and FIFO head (3).
   int unsigned targeted_latency_min = 9;
 
+  // Cycles from each lane's latest first-served crossing to its first
+  // targeted command at the pins
+  int unsigned first_latency [LANES];
+
   // configuration; a THRESHOLD change is known only as a range of values
   // from a cycle on, because the ring's transfer to the core takes a while
   int unsigned threshold_low [8];
@@ -144,6 +148,7 @@ module rtm_model;
   int unsigned pending_bank [CHANNELS][2];
   int unsigned pending_row [CHANNELS][2];
   bit pending_wrap [CHANNELS][2];
+  bit pending_urgent [CHANNELS][2];
   int unsigned periodic_count [CHANNELS];
   int unsigned periodic_last [CHANNELS];
   int unsigned periodic_history [CHANNELS][8];
@@ -163,6 +168,17 @@ module rtm_model;
 
   // ring register copy
   int unsigned ring_value [11][16];
+
+  // Order of the two kinds on each port: the kind of the last command seen
+  // (0 none, 1 periodic, 2 targeted), and periodic commands that followed a
+  // periodic one, checked once the activations before them are replayed
+  int unsigned port_last_kind [LANES];
+  bit order_check;
+  int unsigned order_time [EVENTS];
+  int unsigned order_lane [EVENTS];
+  int unsigned order_head;
+  int unsigned order_tail;
+  int unsigned order_checked;
 
   function automatic void set_threshold(int unsigned part, int unsigned cycle,
                                         int unsigned low, int unsigned high);
@@ -225,6 +241,7 @@ module rtm_model;
     end
     entry_head[lane] = entry_tail[lane];
     reserve_valid[lane] = 0;
+    port_last_kind[lane] = 0;
   endfunction
 
   function automatic void reset_channel(int unsigned channel);
@@ -260,6 +277,7 @@ module rtm_model;
   function automatic void reset_all();
     act_head = act_tail;
     obs_head = obs_tail;
+    order_head = order_tail;
     for (int p = 0; p < 8; p++)
       refusals_part[p] = 0;
     /* verilator unroll_disable */
@@ -317,6 +335,10 @@ module rtm_model;
     act_tail = 0;
     obs_head = 0;
     obs_tail = 0;
+    order_head = 0;
+    order_tail = 0;
+    order_checked = 0;
+    order_check = 1;
     accept_last_cycle = 0;
     accept_peak = 0;
     /* verilator unroll_disable */
@@ -380,6 +402,7 @@ module rtm_model;
                                    int unsigned channel, int unsigned bank,
                                    int unsigned row);
     targeted_seen++;
+    port_last_kind[lane] = 2;
     obs_time[obs_tail % EVENTS] = cycle;
     obs_lane[obs_tail % EVENTS] = lane;
     obs_channel[obs_tail % EVENTS] = channel;
@@ -731,6 +754,7 @@ module rtm_model;
         if (!entry[lane][k].seen_any) begin
           entry[lane][k].seen_any = 1;
           entry[lane][k].first_seen = cycle;
+          first_latency[lane] = cycle - entry[lane][k].crossed;
           if (cycle < entry[lane][k].crossed + targeted_latency_min)
             fail($sformatf("lane %0d: targeted refresh of row %0d at cycle %0d, only %0d cycles after its crossing (at least %0d)",
                            lane, row, cycle, cycle - entry[lane][k].crossed,
@@ -764,6 +788,30 @@ module rtm_model;
                    lane, cycle, row, channel, bank));
   endfunction
 
+  // A port sends a targeted refresh ahead of a periodic one unless the
+  // periodic one is urgent or the last command was targeted, so a periodic
+  // refresh right after another one finds no targeted refresh ready. An entry
+  // whose crossing was targeted_latency_min cycles or more before the command
+  // was in the port's targeted slot, or behind an older one there, when the
+  // grant arrived.
+  function automatic void check_order(int unsigned cycle, int unsigned lane);
+    order_checked++;
+    /* verilator unroll_disable */
+    for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
+      int unsigned k;
+      k = i % ENTRIES;
+      if (entry[lane][k].skipped || entry[lane][k].optional || entry[lane][k].tentative ||
+          (entry[lane][k].seen_low && entry[lane][k].seen_high))
+        continue;
+      if (entry[lane][k].crossed + targeted_latency_min <= cycle) begin
+        fail($sformatf("lane %0d cycle %0d: two periodic refreshes in a row while the targeted refresh of row %0d (channel %0d bank %0d, crossed at cycle %0d) was ready",
+                       lane, cycle, entry[lane][k].row, entry[lane][k].channel,
+                       entry[lane][k].bank, entry[lane][k].crossed));
+        return;
+      end
+    end
+  endfunction
+
   // Replay everything older than the delay, in order of insert time
   function automatic void step(int unsigned now);
     int unsigned horizon;
@@ -773,12 +821,20 @@ module rtm_model;
     forever begin
       bit take_obs;
       bit take_act;
+      bit take_order;
       take_obs = (obs_head != obs_tail) && obs_time[obs_head % EVENTS] <= horizon;
       take_act = (act_head != act_tail) &&
                  act_time[act_head % EVENTS] + INSERT_EDGE <= horizon;
       if (take_obs && take_act)
         take_act = act_time[act_head % EVENTS] + INSERT_EDGE < obs_time[obs_head % EVENTS];
-      if (take_act) begin
+      // An order check sees the entries as they stood in its own cycle.
+      take_order = (order_head != order_tail) && order_time[order_head % EVENTS] <= horizon &&
+                   !(take_act && act_time[act_head % EVENTS] + INSERT_EDGE < order_time[order_head % EVENTS]) &&
+                   !(take_obs && obs_time[obs_head % EVENTS] < order_time[order_head % EVENTS]);
+      if (take_order) begin
+        check_order(order_time[order_head % EVENTS], order_lane[order_head % EVENTS]);
+        order_head++;
+      end else if (take_act) begin
         int unsigned k;
         k = act_head % EVENTS;
         replay_activation(act_time[k], act_lane[k], act_channel[k], act_bank[k], act_row[k]);
@@ -821,6 +877,13 @@ module rtm_model;
     for (int g = 0; g < LANES; g++)
       n += open_entries(g);
     return n;
+  endfunction
+
+  // Periodic refresh never stops, so order checks are always arriving and
+  // are not waited for.
+  function automatic string replay_state();
+    return $sformatf("%0d activations and %0d targeted commands not replayed",
+                     act_tail - act_head, obs_tail - obs_head);
   endfunction
 
   function automatic bit replay_done();
@@ -910,6 +973,8 @@ module rtm_model;
       end else begin
         pending_bank[channel][0] = b;
         pending_row[channel][0] = bank_pointer[channel][b];
+        pending_urgent[channel][0] = high;
+        pending_urgent[channel][1] = 0;
         pending_count[channel] = 1;
         bank_pointer[channel][b] += (1 << row_step);
         pending_wrap[channel][0] = bank_pointer[channel][b] >= ROWS;
@@ -958,6 +1023,7 @@ module rtm_model;
     periodic_count[channel]++;
     if (!periodic_strict) begin
       // Follow the design while the configuration settles.
+      port_last_kind[lane] = 1;
       pending_count[channel] = 0;
       visit_bank[channel] = (bank + 1) % 16;
       bank_pointer[channel][bank] = row + (1 << row_step);
@@ -978,9 +1044,18 @@ module rtm_model;
                      pending_row[channel][0]));
     if (pending_wrap[channel][0])
       note_wrap(cycle, channel, pending_bank[channel][0]);
+    // A periodic refresh after a periodic one is checked against the queue
+    // unless it is urgent.
+    if (order_check && port_last_kind[lane] == 1 && !pending_urgent[channel][0]) begin
+      order_time[order_tail % EVENTS] = cycle;
+      order_lane[order_tail % EVENTS] = lane;
+      order_tail++;
+    end
+    port_last_kind[lane] = 1;
     pending_bank[channel][0] = pending_bank[channel][1];
     pending_row[channel][0] = pending_row[channel][1];
     pending_wrap[channel][0] = pending_wrap[channel][1];
+    pending_urgent[channel][0] = pending_urgent[channel][1];
     pending_count[channel]--;
   endfunction
 

@@ -330,6 +330,12 @@ module rtm_tb;
   int unsigned periodic_on_port [32];
   bit partitions_off;
 
+  // With one token and requests always waiting, every taken command frees
+  // the token for the next one after the same number of cycles.
+  int unsigned accept_spacing;
+  int unsigned last_accept_cycle;
+  int unsigned spaced_accepts;
+
   initial begin
     rst_core_n = 0;
     rst_ring_n = 0;
@@ -368,6 +374,9 @@ module rtm_tb;
     check_targeted_first = 0;
     last_valid_cycle = 0;
     partitions_off = 0;
+    accept_spacing = 0;
+    last_accept_cycle = 0;
+    spaced_accepts = 0;
     watchdog_limit = 100000;
     random_state = 64'h9E37_79B9_7F4A_7C15;
     /* verilator unroll_disable */
@@ -465,6 +474,15 @@ module rtm_tb;
           accepted++;
       end
       model.accepts(cycle + 1, accepted);
+      if (accept_spacing != 0 && accepted != 0) begin
+        if (accepted > 1)
+          fail($sformatf("%0d commands taken in one cycle with a token cap of 1", accepted));
+        if (last_accept_cycle != 0 && cycle - last_accept_cycle != accept_spacing)
+          fail($sformatf("commands taken %0d cycles apart with a token cap of 1 and requests waiting, %0d expected",
+                         cycle - last_accept_cycle, accept_spacing));
+        last_accept_cycle = cycle;
+        spaced_accepts++;
+      end
     end
     model.now = cycle;
     model.step(cycle);
@@ -1031,8 +1049,8 @@ module rtm_tb;
     while (model.open_total() != 0 || !model.replay_done()) begin
       cycles(16);
       if (cycle > start + limit) begin
-        fail($sformatf("%0d targeted refreshes still owed after %0d cycles",
-                       model.open_total(), limit));
+        fail($sformatf("%0d targeted refreshes still owed after %0d cycles, %s",
+                       model.open_total(), limit, model.replay_state()));
         return;
       end
     end
@@ -1084,8 +1102,8 @@ module rtm_tb;
            cycle < last_valid_cycle + 64) begin
       cycles(16);
       if (cycle > start + limit) begin
-        fail($sformatf("ports not quiet after %0d cycles, %0d targeted refreshes owed", limit,
-                       model.open_total()));
+        fail($sformatf("ports not quiet after %0d cycles, %0d targeted refreshes owed, %s", limit,
+                       model.open_total(), model.replay_state()));
         return;
       end
     end
@@ -1211,11 +1229,19 @@ module rtm_tb;
     act_mode = MODE_IDLE;
     bench_live = 0;
     ready_mode = READY_ALWAYS;
-    wait_quiet(6000);
-    note($sformatf("%0d commands seen, longest token window held %0d", commands_seen,
-                   model.accept_peak));
+    note($sformatf("%0d commands seen, longest token window held %0d, %0d periodic refreshes checked against the queue",
+                   commands_seen, model.accept_peak, model.order_checked));
     if (model.targeted_seen < 100 || model.periodic_seen < 500)
       fail("too few commands for the highest rate");
+
+    // Slow periodic refresh so that the ports can fall quiet. Every channel
+    // still works off the expiries it has waiting, and every crossing is
+    // still owed its targeted refreshes.
+    note("periodic refresh slowed over the ring");
+    write_partitions(1, 16'hFFFF);
+    ring_flush();
+    wait_quiet(6000);
+    check_tokens_return();
   endtask
 
   // Token cap at the pins, one token per request, every partition served
@@ -1223,7 +1249,6 @@ module rtm_tb;
     int unsigned held;
     int unsigned first [8];
     int unsigned served [8];
-    int unsigned crossed;
     watchdog_limit = 20000;
     cfg_threshold = 16;
     cfg_interval = 256;
@@ -1262,26 +1287,34 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
       first_targeted_cycle[lane_of(p, 0)] = 0;
+      model.first_latency[lane_of(p, 0)] = 0;
       cross_row(lane_of(p, 0), 1, 2, 500 + p);
     end
-    crossed = cycle + cfg_threshold;
     wait_directed();
-    cycles(60);
+    wait_quiet(2000);
+
+    // A new row takes the lowest count of its bank plus one, so the rows
+    // cross at different activations in different partitions; the latency
+    // is taken from the crossing that the model replays. With the ports idle
+    // and tokens free, the queue insert (edge 6 of the activation), the pop,
+    // the request register, the seven edges of the token loop, the command
+    // register, the band register and the FIFO head put the first command 17
+    // cycles after the crossing in every partition. One more edge in any
+    // partition's loop shows here.
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
-      first[p] = first_targeted_cycle[lane_of(p, 0)];
+      first[p] = model.first_latency[lane_of(p, 0)];
       note($sformatf("partition %0d: first targeted refresh %0d cycles after the crossing",
-                     p, first[p] - crossed));
-      // Queue insert at edge 6, pop at 7, token request at 8, grant at 15
-      // (limit 16), then the command, band and FIFO registers.
-      if (first[p] == 0 || first[p] > crossed + 19)
-        fail($sformatf("partition %0d: first targeted refresh at cycle %0d, crossing at %0d",
-                       p, first[p], crossed));
-      if (first[p] != first[0])
-        fail($sformatf("partition %0d served at cycle %0d, partition 0 at %0d; the token loop is not uniform",
+                     p, first[p]));
+      if (first_targeted_cycle[lane_of(p, 0)] == 0 || first[p] == 0)
+        fail($sformatf("partition %0d: no targeted refresh after the crossing", p));
+      else if (first[p] > 17)
+        fail($sformatf("partition %0d: first targeted refresh %0d cycles after the crossing, the token loop allows 17",
+                       p, first[p]));
+      else if (first[p] != first[0])
+        fail($sformatf("partition %0d served %0d cycles after its crossing, partition 0 after %0d; the token loop is not uniform",
                        p, first[p], first[0]));
     end
-    wait_quiet(2000);
 
     // One partition asking for one token with the cap at 1
     note("cap 1, one partition");
@@ -1303,15 +1336,26 @@ module rtm_tb;
     if (held != 0)
       fail($sformatf("%0d tokens still held after every hold ended", held));
 
-    // Every partition asking at once, one token
+    // Every partition asking at once, one token. A token serves one command
+    // every REFRESH_TIME + 15 cycles: 7 from its grant until the controller
+    // can take the command, the hold, and 8 more until it can be granted
+    // again. Each partition asks for its second token right after its first
+    // command is taken, so requests wait until the last command.
     note("cap 1, every partition");
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
       served[p] = targeted_on_port[lane_of(p, 2)];
       cross_row(lane_of(p, 2), 5, 6, 1200 + p);
     end
+    last_accept_cycle = 0;
+    spaced_accepts = 0;
+    accept_spacing = 100 + 15;
     wait_directed();
     wait_quiet(4000);
+    accept_spacing = 0;
+    note($sformatf("%0d commands taken at the spacing of one token", spaced_accepts));
+    if (spaced_accepts != 16)
+      fail($sformatf("%0d commands taken with one token, 16 expected", spaced_accepts));
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       if (targeted_on_port[lane_of(p, 2)] - served[p] != 2)
@@ -1721,6 +1765,8 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       model.release_partition(p);
+    // The ports pop no entry while stopped, so the kinds' order is not checked.
+    model.order_check = 0;
     ring_write(10, 0, 1);
     rail_fall = 0;
     while (reg_rm_on === 1'b1) begin
@@ -1766,6 +1812,7 @@ module rtm_tb;
 
     // Traffic again
     note("traffic after power-up");
+    model.order_check = 1;
     live_cycle = cycle;
     bench_live = 1;
     act_mode = MODE_WORKLOAD;
@@ -1813,6 +1860,7 @@ module rtm_tb;
     act_mode = MODE_IDLE;
     bench_live = 0;
     cycles(model.REPLAY_DELAY);
+    model.order_check = 0;
     ring_write(10, 0, 1);
     issued = cycle;
     note("power-down with port 5 held");
@@ -1840,6 +1888,7 @@ module rtm_tb;
     targeted_before = model.targeted_seen;
     periodic_before = model.periodic_seen;
     cycles(16);
+    model.order_check = 1;
     bench_live = 1;
     act_mode = MODE_WORKLOAD;
     cycles(800);
