@@ -169,6 +169,29 @@ module rtm_tb;
       finish_run();
     end
 
+  // Judge no assertion until both resets have reached every register: the
+  // start state may be random, and the partitions' reset arrives through the
+  // sequencer several edges after the core reset.
+  int unsigned core_reset_edges;
+  int unsigned ring_reset_edges;
+
+  initial begin
+    $assertoff;
+    core_reset_edges = 0;
+    ring_reset_edges = 0;
+    while (core_reset_edges < 14 || ring_reset_edges < 4)
+      @(posedge clk_core) begin
+        if (rst_core_n === 1'b0)
+          core_reset_edges++;
+      end
+    $asserton;
+    note("assertions on");
+  end
+
+  always @(posedge clk_ring)
+    if (rst_ring_n === 1'b0 && ring_reset_edges < 4)
+      ring_reset_edges++;
+
   // Random numbers
 
   // The bench keeps its own generator so that both simulators draw the same
