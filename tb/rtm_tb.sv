@@ -1036,6 +1036,8 @@ module rtm_tb;
   // configuration frames are sent while the core boots, and all of them
   // have left the ring before the partitions' reload starts.
   int unsigned live_cycle;
+  realtime window_start_ns;
+  realtime window_end_ns;
 
   task automatic start_up();
     rst_core_n = 0;
@@ -1202,13 +1204,16 @@ module rtm_tb;
     cfg_threshold = 48;
     cfg_credit_limit = 2;
     cfg_refresh_time = 16;
+    // Partition 0 keeps its demand low, so that every visit of its channels
+    // sends a refresh for the scale step below.
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
-      set_demand(c, (random_below(4) == 0) ? 12 + random_below(4) : random_below(12));
+      set_demand(c, (random_below(4) == 0 && c[6:4] != 0) ? 12 + random_below(4) : random_below(12));
     start_up();
     choose_hot_rows(6);
     hot_percent = 40;
     act_mode = MODE_WORKLOAD;
+    window_start_ns = $realtime;
     cycles(200);
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
@@ -1223,6 +1228,7 @@ module rtm_tb;
       ring_read(p, 8, drops_after[p]);
     act_mode = MODE_IDLE;
     bench_live = 0;
+    window_end_ns = $realtime;
     drain(4000);
     dropped = 0;
     /* verilator unroll_disable */
@@ -1232,8 +1238,94 @@ module rtm_tb;
                    window_cycles, dropped));
     if (model.targeted_seen == 0 || model.periodic_seen == 0)
       fail("workload made no targeted or no periodic refresh");
+
+    // Short checks after the traffic, outside the window of full activity
+    check_scales();
+    check_one_token(10);
+    check_power_down();
+
+    $display("FIGURE workload_window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE workload_window_end_ns %0d", longint'(window_end_ns));
     if (bench_errors + model.errors == 0)
       $display("FIGURE activations_per_kcycle %0d", (window_driven - dropped) * 1000 / window_cycles);
+  endtask
+
+  // Scales 1, 2 and 4 in partition 0 from readings of every channel, with
+  // REF_INTERVAL at 512 there; each port then needs a command every 27
+  // cycles or so, well within its rate.
+  task automatic check_scales();
+    int unsigned scale [32];
+    note("scales 1, 2 and 4 in partition 0");
+    void'(ring_push(OP_WRITE, 0, 1, 512));
+    model.visit_interval_min = 512 >> 2;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++) begin
+      scale[k] = k % 3;
+      for (int die = 0; die < 8; die++)
+        push_sensor(global_channel(0, k), die,
+                    (die != k % 8) ? 8'h20 : (scale[k] == 0) ? 8'h5F : (scale[k] == 1) ? 8'h9F : 8'hA0);
+    end
+    while (sensor_head != sensor_tail)
+      cycles(8);
+    cycles(600);
+    mark_periodic();
+    cycles(1700);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++)
+      check_interval(global_channel(0, k), 512 >> scale[k], 2 + 2 * scale[k]);
+  endtask
+
+  // With one token and refreshes always waiting, consecutive commands are
+  // taken REFRESH_TIME + 15 cycles apart. The tokens held under the old cap
+  // are released first.
+  task automatic check_one_token(int unsigned count);
+    int unsigned start;
+    note("one token");
+    ring_write(8, 0, 1);
+    ring_flush();
+    cycles(cfg_refresh_time + 64);
+    model.token_cap = 1;
+    model.restart_window(cycle);
+    last_accept_cycle = 0;
+    spaced_accepts = 0;
+    accept_spacing = cfg_refresh_time + 15;
+    start = cycle;
+    while (spaced_accepts < count && cycle < start + count * (cfg_refresh_time + 15) + 200)
+      cycles(1);
+    accept_spacing = 0;
+    if (spaced_accepts < count)
+      fail($sformatf("%0d commands taken with one token in %0d cycles, %0d expected", spaced_accepts,
+                     cycle - start, count));
+    ring_write(8, 0, cfg_token_cap);
+    model.token_cap = cfg_token_cap;
+    ring_flush();
+  endtask
+
+  // Power down: the partitions drain with stat_idle, the rail falls without
+  // an error and every token is returned.
+  task automatic check_power_down();
+    int unsigned status;
+    int unsigned held;
+    int unsigned start;
+    note("power-down");
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    ring_write(10, 0, 1);
+    start = cycle;
+    while (reg_rm_on === 1'b1 && cycle < start + cfg_drain_timeout + 400)
+      cycles(1);
+    if (reg_rm_on === 1'b1)
+      fail($sformatf("rail request still high %0d cycles after the power-down command", cycle - start));
+    partitions_off = 1;
+    wait_state(STATE_OFF, 2000, status);
+    read_status(status);
+    if (status[STATUS_ERROR])
+      fail($sformatf("power-down ended with the error bit set, status %h", status));
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens held with the partitions off", held));
   endtask
 
   // Highest command rate under long random ref_ready stalls
