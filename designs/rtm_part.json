@@ -16,8 +16,18 @@
     "rtl/rtm_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rtm_tb",
     "files": [
@@ -39,13 +49,41 @@
     ],
     "inc": [],
     "instance": "dut.u_part_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min",
+      "+test=power_cycle",
+      "+test=power_timeout",
+      "+test=tokens",
+      "+test=stalls",
+      "+test=queue",
+      "+test=bypass",
+      "+test=thermal",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rtm_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rtm_part/config.mk", "sdc": ["constraints/rtm_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rtm_part/config.mk",
+    "sdc": [
+      "constraints/rtm_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
