@@ -353,6 +353,12 @@ module rtm_tb;
   int unsigned periodic_on_port [32];
   bit partitions_off;
 
+  // Kinds of the commands on a port after a hold of its ref_ready, 1 for
+  // targeted
+  int unsigned kind_watch [32];
+  int unsigned kind_count [32];
+  bit [15:0] kind_log [32];
+
   // With one token and requests always waiting, every taken command frees
   // the token for the next one after the same number of cycles.
   int unsigned accept_spacing;
@@ -414,6 +420,9 @@ module rtm_tb;
       taken_at_once[g] = 0;
       targeted_on_port[g] = 0;
       periodic_on_port[g] = 0;
+      kind_watch[g] = 0;
+      kind_count[g] = 0;
+      kind_log[g] = '0;
     end
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
@@ -490,6 +499,11 @@ module rtm_tb;
             model.periodic(cycle, g, fields[23:21], fields[20:17], fields[16:0]);
           if (fields[24] && first_targeted_cycle[g] == 0)
             first_targeted_cycle[g] = cycle;
+          if (kind_watch[g] != 0) begin
+            kind_log[g][kind_count[g]] = fields[24];
+            kind_count[g]++;
+            kind_watch[g]--;
+          end
         end
         waiting[g] = (ref_valid[g] === 1'b1) && !ref_ready[g];
         waiting_fields[g] = fields;
@@ -1204,11 +1218,12 @@ module rtm_tb;
     cfg_threshold = 48;
     cfg_credit_limit = 2;
     cfg_refresh_time = 16;
-    // Partition 0 keeps its demand low, so that every visit of its channels
-    // sends a refresh for the scale step below.
+    // Partitions 0 and 1 and the held lanes keep their demand low, so that
+    // every visit of their channels sends a refresh.
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
-      set_demand(c, (random_below(4) == 0 && c[6:4] != 0) ? 12 + random_below(4) : random_below(12));
+      set_demand(c, (random_below(4) == 0 && c[6:4] > 1 && !held_lane(c / 8)) ?
+                    12 + random_below(4) : random_below(12));
     start_up();
     choose_hot_rows(6);
     hot_percent = 40;
@@ -1221,8 +1236,11 @@ module rtm_tb;
     window_cycles = 2000;
     cycles(1);
     window_start = activations_counted;
-    cycles(window_cycles);
+    cycles(500);
+    hold_ports(700);
+    cycles(window_cycles - 1200);
     window_driven = activations_counted - window_start;
+    check_alternation();
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       ring_read(p, 8, drops_after[p]);
@@ -1250,9 +1268,71 @@ module rtm_tb;
       $display("FIGURE activations_per_kcycle %0d", (window_driven - dropped) * 1000 / window_cycles);
   endtask
 
+  // Ports held in the workload, one of each local number, in partitions 0
+  // to 3
+  function automatic bit held_lane(int unsigned lane);
+    return lane == lane_of(0, 0) || lane == lane_of(1, 1) || lane == lane_of(2, 2) ||
+           lane == lane_of(3, 3);
+  endfunction
+
+  // Hold ref_ready low on the held ports while their queues fill and their
+  // channels' expiries wait behind a full periodic slot, then record the
+  // kinds of the next twelve commands, the one left waiting first.
+  task automatic hold_ports(int unsigned length);
+    note("ports held");
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (held_lane(g))
+        ready_force_low[g] = 1;
+    cycles(length);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (held_lane(g)) begin
+        kind_count[g] = 0;
+        if (waiting[g]) begin
+          kind_log[g][0] = waiting_fields[g][24];
+          kind_count[g] = 1;
+        end
+        kind_watch[g] = 12 - kind_count[g];
+        ready_force_low[g] = 0;
+      end
+  endtask
+
+  // After the hold every channel of a held port has expiries waiting and a
+  // refreshed periodic slot is filled again before the next grant, so the
+  // kinds alternate while targeted refreshes last: no two targeted in a row,
+  // and none after two periodic in a row.
+  function automatic void check_alternation();
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (held_lane(g)) begin
+        bit ran_out;
+        string kinds;
+        ran_out = 0;
+        kinds = "";
+        /* verilator unroll_disable */
+        for (int i = 0; i < kind_count[g]; i++)
+          kinds = {kinds, kind_log[g][i] ? "T" : "P"};
+        note($sformatf("port %0d after the hold: %s", g, kinds));
+        if (kind_count[g] < 12)
+          fail($sformatf("port %0d: %0d commands after the hold, 12 expected", g, kind_count[g]));
+        /* verilator unroll_disable */
+        for (int i = 1; i < kind_count[g]; i++) begin
+          if (kind_log[g][i] && kind_log[g][i - 1])
+            fail($sformatf("port %0d: targeted refreshes %0d and %0d after the hold in a row while expiries wait (%s)",
+                           g, i - 1, i, kinds));
+          if (!kind_log[g][i] && !kind_log[g][i - 1])
+            ran_out = 1;
+          else if (kind_log[g][i] && ran_out)
+            fail($sformatf("port %0d: targeted refresh %0d after the hold follows two periodic ones (%s)",
+                           g, i, kinds));
+        end
+      end
+  endfunction
+
   // Scales 1, 2 and 4 in partition 0 from readings of every channel, with
   // REF_INTERVAL at 512 there; each port then needs a command every 27
-  // cycles or so, well within its rate.
+  // cycles or so, well within its rate. Partition 1 stays at scale 4.
   task automatic check_scales();
     int unsigned scale [32];
     note("scales 1, 2 and 4 in partition 0");
@@ -1265,14 +1345,19 @@ module rtm_tb;
         push_sensor(global_channel(0, k), die,
                     (die != k % 8) ? 8'h20 : (scale[k] == 0) ? 8'h5F : (scale[k] == 1) ? 8'h9F : 8'hA0);
     end
+    // Partition 1 keeps the code of its initialisation sweep, which must be
+    // hot at the highest limit.
+    void'(ring_push(OP_WRITE, 1, 6, 8'hFF));
     while (sensor_head != sensor_tail)
       cycles(8);
     cycles(600);
     mark_periodic();
     cycles(1700);
     /* verilator unroll_disable */
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 32; k++) begin
       check_interval(global_channel(0, k), 512 >> scale[k], 2 + 2 * scale[k]);
+      check_interval(global_channel(1, k), cfg_interval >> 2, 4);
+    end
   endtask
 
   // With one token and refreshes always waiting, consecutive commands are
