@@ -2,6 +2,7 @@
 #
 #   make -f mk/bench.mk bench-4state      every run of rtm_tb in four states
 #   make -f mk/bench.mk power-cycle       rtm_power_tb, partition outputs unknown while VDD_RM is off
+#   make -f mk/bench.mk bench-4state-starts   every run with rtm_top started from random values and all ones
 #
 # POWER_NETLIST replaces the RTL with a netlist and its cell models for the
 # power-cycle simulation on the final netlists.
@@ -10,7 +11,7 @@ POPPY        ?= poppy
 POPPY_SEED   ?= 1
 POWER_NETLIST ?=
 
-.PHONY: bench-4state power-cycle
+.PHONY: bench-4state bench-4state-starts power-cycle
 
 $(BENCH_DIR)/rtl.f: $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
@@ -24,6 +25,22 @@ bench-4state: $(BENCH_DIR)/rtl.f
 	    && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.4state.log \
 	    && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.4state.log \
 	    && echo "$$run pass" || { echo "$$run FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Poppy draws the start state of every rtm_top register and memory and checks
+# the run against its four-state one; it runs at plain pace, about 50 s a run.
+bench-4state-starts: $(BENCH_DIR)/rtl.f
+	@status=0; \
+	for start in $(addprefix random:,$(START_SEEDS)) 1; do \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/$$run.4state_$$(echo $$start | tr : _).log; \
+	    $(POPPY) sim -f $(BENCH_DIR)/rtl.f $(BENCH_TB) --top rtm_tb --threads 2 --seed $(POPPY_SEED) \
+	      --two-state=$$start --two-state-module rtm_top \
+	      +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	      && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	      && echo "$$run $$start pass" || { echo "$$run $$start FAIL"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
