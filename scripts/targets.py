@@ -303,6 +303,11 @@ def draw_map(rows, volts, title, target, image_tool, source):
         for column_offset in range(-reach, reach + 1):
             numpy.maximum.at(grid, (numpy.clip(lines + line_offset, 0, grid.shape[0] - 1),
                                     numpy.clip(columns + column_offset, 0, grid.shape[1] - 1)), drops)
+    # Fill a square left empty between two rows of cells, which the row pitch leaves now and then
+    above = numpy.vstack([grid[:1], grid[:-1]])
+    below = numpy.vstack([grid[1:], grid[-1:]])
+    gaps = (grid < 0) & (above >= 0) & (below >= 0)
+    grid[gaps] = numpy.maximum(above, below)[gaps]
     grid = numpy.repeat(numpy.repeat(grid, 4, axis=0), 4, axis=1)
     width = grid.shape[1]
     worst = max(drops.max(), 1e-6)
