@@ -86,6 +86,19 @@ foreach inst $partitions {
   incr index
 }
 
+# Lay the M4 tracks through the partitions' west and east pins
+# The partitions stand on the row grid, and the M4 pitch does not divide the row height, so the platform's M4
+# tracks would pass 12 nm beside those pins. The partitions' own M4 tracks start as far above their origin as the
+# platform's above the die's.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+odb::dbTrackGrid_destroy $m4_grid
+set m4_offset [expr {(round($part_y0 * $dbu) + $m4_origin) % $m4_pitch}]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {double($m4_offset) / $dbu}] \
+  -y_pitch [expr {double($m4_pitch) / $dbu}]
+puts [format "floorplan: M4 tracks from %.3f um" [expr {double($m4_offset) / $dbu}]]
+
 # Keep top rows only in the bands and the ends.
 # Rows beside the partition row are cut to the two ends, which leaves the channels without rows.
 set row_lo [expr {round(($part_y0 - $halo_y) * $dbu)}]

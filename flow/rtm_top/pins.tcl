@@ -8,6 +8,20 @@ proc on_track {value offset pitch} {
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
 
+# Find the first track and the pitch of a layer's grid across its preferred direction, in um
+proc track_grid {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  }
+  set dbu [$block getDefUnits]
+  list [expr {double($origin) / $dbu}] [expr {double($pitch) / $dbu}]
+}
+
 # Place a list of ports evenly between two points of one edge
 proc place_edge {names edge from to} {
   set count [llength $names]
@@ -19,14 +33,15 @@ proc place_edge {names edge from to} {
   set step [expr {($to - $from) / $count}]
   set layer [expr {$edge in {north south} ? "M5" : "M4"}]
   set size [expr {$edge in {north south} ? {0.024 0.192} : {0.192 0.024}}]
+  lassign [track_grid $layer] offset pitch
   set index 0
   foreach name $names {
     set at [expr {$from + ($index + 0.5) * $step}]
     switch $edge {
-      north { set location [list [on_track $at 0.012 0.048] $die_h] }
-      south { set location [list [on_track $at 0.012 0.048] 0] }
-      west  { set location [list 0 [on_track $at 0.012 0.048]] }
-      east  { set location [list $die_w [on_track $at 0.012 0.048]] }
+      north { set location [list [on_track $at $offset $pitch] $die_h] }
+      south { set location [list [on_track $at $offset $pitch] 0] }
+      west  { set location [list 0 [on_track $at $offset $pitch]] }
+      east  { set location [list $die_w [on_track $at $offset $pitch]] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
