@@ -150,4 +150,4 @@ modes = ["shift"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and the chains are stitched in the layout, so the RTL's scan ports are unused and its scan outputs tied low"
+reason = "the RTL chains the partitions through their scan clamps to scan_out and leaves scan_in[8] unused; scan flops replace the plain ones after the floorplan, and the layout stitches the top's flops between the last clamps and scan_out and through the ring's flops into chain 8"

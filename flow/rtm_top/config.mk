@@ -64,12 +64,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Scan
-# Chains 0 to 7 are stitched by place once global placement has run, through the partitions' own chains, and
-# chain 8 through the clk_ring flops. Repair then builds the scan enable tree.
+# The top's flops are stitched by place once global placement has run: chains 0 to 7 behind the partitions'
+# chains, chain 8 through the clk_ring flops. Repair then builds the scan enable tree.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch_top.tcl
 export SCAN_CHAINS      = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
-export SCAN_CLAMP_CELL  = AND2x2_ASAP7_75t_R
 
 # Later stages
 # Their settings stand in files of their own, so that a change there leaves the placement as it is.

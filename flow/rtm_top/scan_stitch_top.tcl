@@ -6,10 +6,7 @@ global scan_block scan_dbu scan_buffer strip_middle
 set scan_block [ord::get_db_block]
 set scan_dbu [$scan_block getDbUnitsPerMicron]
 set scan_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
-set clamp_master [[ord::get_db] findMaster $::env(SCAN_CLAMP_CELL)]
-foreach {master name} [list $scan_buffer SCAN_PORT_BUFFER $clamp_master SCAN_CLAMP_CELL] {
-  if {$master eq "NULL"} { utl::error FLW 951 "scan_stitch_top: no master for $name" }
-}
+if {$scan_buffer eq "NULL"} { utl::error FLW 951 "scan_stitch_top: no master $::env(SCAN_PORT_BUFFER)" }
 
 proc net_of {iterm name} {
   set net [$iterm getNet]
@@ -18,11 +15,6 @@ proc net_of {iterm name} {
     $iterm connect $net
   }
   return $net
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc port_center {name} {
@@ -105,13 +97,6 @@ set part_count [llength $partitions]
 if {$part_count == 0} { utl::error FLW 952 "scan_stitch_top: no partitions" }
 set chain_count $::env(SCAN_CHAINS)
 
-# Segment boundaries at the partitions' middles: segment 0 runs from the west edge to the middle of the first
-# partition, segment s from partition s-1's middle to partition s's, the last to the east edge.
-set middles {}
-foreach inst $partitions {
-  set box [$inst getBBox]
-  lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
-}
 set core [$scan_block getCoreArea]
 set strip_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
@@ -171,7 +156,19 @@ proc unit_count {units} {
   return $count
 }
 
-# Split the clk_core flops into segments between the partitions' middles, and each segment into one share a chain
+# Stitch chains 0 to 7 behind the partitions
+# The RTL chains the partitions west to east, each partition's scan outputs through clamps into the next one's
+# scan inputs, and the last clamps drive scan_out. The top's own flops go between those last clamps and scan_out,
+# the one place where they change no partition input. The strip is cut at the partitions' middles into
+# segments, and each segment's flops, in band order, into one share a chain. A chain runs from the last clamp
+# west through every other flop of its shares and back east through the rest, so that no link is longer than
+# the gap between two shares: the scan links are timed in the functional mode too, and the partitions' scan
+# outputs come late in the period.
+set middles {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 set segments [lrepeat [expr {$part_count + 1}] {}]
 foreach unit [dict get $units clk_core] {
   set x [lindex $unit 1]
@@ -179,96 +176,49 @@ foreach unit [dict get $units clk_core] {
   while {$segment < $part_count && $x >= [lindex $middles $segment]} { incr segment }
   lset segments $segment [concat [lindex $segments $segment] [list $unit]]
 }
-set shares {}
+set shares [lrepeat $chain_count {}]
 foreach group $segments {
   set ordered [band_order $group]
-  set parts {}
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set end [expr {($chain + 1) * [llength $ordered] / $chain_count}]
-    lappend parts [lrange $ordered $start [expr {$end - 1}]]
+    lset shares $chain [concat [lindex $shares $chain] [lrange $ordered $start [expr {$end - 1}]]]
     set start $end
   }
-  lappend shares $parts
 }
-
-# Stitch chains 0 to 7: scan_in, west end, then each partition's chain behind a clamp and the band flops to the next
-# The clamps keep the band flops' scan inputs at 0 while the partitions' rail is off. They are AND gates on the
-# clamp enable of the partition's own slice, like the functional clamps, so that the partitions-off mode holds them too.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [buffer_port "scan_in\[$chain\]"]
-  set flops 0
-  set top_flops 0
-  for {set segment 0} {$segment <= $part_count} {incr segment} {
-    set share [lindex $shares $segment $chain]
-    if {$segment > 0} {
-      set part [lindex $partitions [expr {$segment - 1}]]
-      set scan_output [$part findITerm "scan_out\[$chain\]"]
-      set part_output [net_of $scan_output "[$part getName]_scan_out_$chain"]
-      set reference [$scan_block findInst "g_slice\[[expr {$segment - 1}]\].u_slice.u_clamp.g_bit\[0\].u_and"]
-      if {$reference eq "NULL"} { utl::error FLW 954 "scan_stitch_top: no clamp in slice [expr {$segment - 1}]" }
-      set clamp [odb::dbInst_create $scan_block $clamp_master \
-        "g_scan\[[expr {$segment - 1}]\].u_clamp.g_bit\[$chain\].u_and"]
-      set net [odb::dbNet_create $scan_block "g_scan\[[expr {$segment - 1}]\].scan_clamped\[$chain\]"]
-      [$clamp findITerm A] connect $part_output
-      [$clamp findITerm B] connect [[$reference findITerm B] getNet]
-      [$clamp findITerm Y] connect $net
-      lassign [pin_center $scan_output] x y
-      set y [expr {$y < $strip_middle ? [$core yMin] : [$core yMax] - 270}]
-      $clamp setLocation $x $y
-      $clamp setPlacementStatus PLACED
-    }
-    set net [link_units $net $share]
-    incr flops [unit_count $share]
-    incr top_flops [unit_count $share]
-    if {$segment < $part_count} {
-      set part [lindex $partitions $segment]
-      set scan_input [$part findITerm "scan_in\[$chain\]"]
-      set old [$scan_input getNet]
-      $scan_input disconnect
-      if {$old ne "NULL"} { prune $old }
-      $scan_input connect $net
-    }
+  set outbound {}
+  set inbound {}
+  set index 0
+  foreach unit [lsort -integer -index 1 [lindex $shares $chain]] {
+    if {[incr index] % 2} { lappend inbound $unit } else { lappend outbound $unit }
   }
+  set share [concat [lreverse $outbound] $inbound]
+  set bterm [$scan_block findBTerm "scan_out\[$chain\]"]
+  set source [$bterm getNet]
+  if {$source eq "NULL"} { utl::error FLW 954 "scan_stitch_top: scan_out\[$chain\] has no driver" }
+  $bterm disconnect
+  set net [link_units $source $share]
   drive_port "scan_out\[$chain\]" $net
-  puts "scan_stitch_top: chain $chain, $top_flops top flops and chain $chain of $part_count partitions"
-  puts $chain_file "$chain $top_flops $part_count"
+  puts "scan_stitch_top: chain $chain, [unit_count $share] top flops behind the partitions' chain $chain"
+  puts $chain_file "$chain [unit_count $share] $part_count"
 }
 
-# Stitch chain 8 through the clk_ring flops, in the same segments, west to east
+# Stitch chain 8 through the clk_ring flops, west to east in each band, south first
 set ring_chain $chain_count
 set net [buffer_port "scan_in\[$ring_chain\]"]
-set ring_segments [lrepeat [expr {$part_count + 1}] {}]
-foreach unit [dict get $units clk_ring] {
-  set x [lindex $unit 1]
-  set segment 0
-  while {$segment < $part_count && $x >= [lindex $middles $segment]} { incr segment }
-  lset ring_segments $segment [concat [lindex $ring_segments $segment] [list $unit]]
-}
-set ring_flops 0
-foreach group $ring_segments {
-  set net [link_units $net [band_order $group]]
-  incr ring_flops [unit_count $group]
-}
+set ring_units [band_order [dict get $units clk_ring]]
+set ring_flops [unit_count $ring_units]
+set net [link_units $net $ring_units]
 drive_port "scan_out\[$ring_chain\]" $net
 puts "scan_stitch_top: chain $ring_chain, $ring_flops clk_ring flops"
 puts $chain_file "$ring_chain $ring_flops 0"
 close $chain_file
 
-# Check that every scan input is on a chain and that no partition scan input is left on a shared net
+# Check that every scan input is on a chain
 set open 0
 foreach inst [$scan_block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} { incr open }
 }
 if {$open > 0} { utl::error FLW 955 "scan_stitch_top: $open flops still loop their output to their scan input" }
-foreach part $partitions {
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[$part findITerm "scan_in\[$chain\]"] getNet]
-    set partition_inputs 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getMaster] eq [$part getMaster]} { incr partition_inputs }
-    }
-    if {$partition_inputs != 1} { utl::error FLW 956 "scan_stitch_top: [$part getName] scan_in\[$chain\] shares its net" }
-  }
-}
