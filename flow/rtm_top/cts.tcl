@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
-source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Estimate clock wires on M5
 # The platform's clock estimate is about 2.7 times M5's resistance, which makes the tree builder add levels.
@@ -72,7 +72,10 @@ proc trunk_branch {input x indices name} {
   }
   if {[llength $indices] == 1} {
     trunk_buffer clk_core_part_$index $target $input
-    return [list [trunk_buffer clk_core_tap_$index $target $input]]
+    set nets [list [trunk_buffer clk_core_tap_$index $target $input]]
+    if {$index == 0} { lappend nets [trunk_buffer clk_core_tap_west $target $input] }
+    if {$index == [llength $taps] - 1} { lappend nets [trunk_buffer clk_core_tap_east $target $input] }
+    return $nets
   }
   set node [trunk_buffer ${name}_node $target $input]
   set half [expr {[llength $indices] / 2}]
@@ -92,10 +95,19 @@ set tap_nets [concat [trunk_branch $root $root_x [lrange $indices 0 [expr {$half
   [trunk_branch $root $root_x [lrange $indices $half end] clk_core_trunk_e]]
 puts "cts: clk_core trunk of [llength $trunk_cells] $::env(CTS_TRUNK_BUFFER) from x [format %.1f [expr {double($root_x) / $dbu}]] um"
 
-# Hang each partition's clock pin on its own leaf, and every other sink on the tap nearest to it along the strip
-# The leaf and the tap above a partition hang from the same trunk node, so every partition pin and every tap
-# sees the same delay from the port.
-set counts [lrepeat [llength $taps] 0]
+# Hang each partition's clock pin on its own leaf, the registers of each end on the end's tap, and every other
+# register on the tap nearest to it along the strip
+# The leaf and the taps above a partition hang from the same trunk node, so every partition pin and every tap
+# sees the same delay from the port. The ends have taps of their own because their registers fill the end's
+# full height, which would make the first and last partition's trees deeper than the others.
+set west_limit [[[lindex $partitions 0] getBBox] xMin]
+set east_limit [[[lindex $partitions end] getBBox] xMax]
+set tap_index [dict create]
+foreach net $tap_nets {
+  regexp {^clk_core_tap_(\w+)_net$} [$net getName] -> name
+  dict set tap_index $name $net
+}
+set counts [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[$inst getName] eq "clk_core_root"} continue
@@ -104,9 +116,14 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect [$block findNet clk_core_part_${index}_net]
     continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x < $west_limit} {
+    set index west
+  } elseif {$x > $east_limit} {
+    set index east
   } else {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set index 0
     set best {}
     for {set i 0} {$i < [llength $taps]} {incr i} {
@@ -118,10 +135,10 @@ foreach iterm $sinks {
     }
   }
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $index]
-  lset counts $index [expr {[lindex $counts $index] + 1}]
+  $iterm connect [dict get $tap_index $index]
+  dict incr counts $index
 }
-puts "cts: sinks per tap, west to east: $counts"
+puts "cts: registers per tap: [join [lmap {name count} $counts { string cat $name : $count }] { }]"
 
 # Legalize the trunk and keep its cells out of the tree builder's and repair's hands
 # Its nets are held too once the delay chains below are in.
@@ -139,83 +156,15 @@ estimate_parasitics -placement
 report_top_clocks "cts: after the tree"
 
 # Delay each tap's registers to the partitions' own insertion delay
-# The registers of every tap are to see the clock when the partitions' registers do: at the partition pins'
-# arrival plus the clock tree delay inside the partition, midway between the shortest and the longest that its
-# timing views give. A chain of buffers after each tap makes up the difference at the slow and the fast corner
-# together: RVT stages grow more from fast to slow than LVT ones, and the mix of the two that comes nearest at
-# both corners is taken.
-set insertion [dict create slow [partition_insertion $::env(PARTITION_SLOW_LIB)] \
-  fast [partition_insertion $::env(PARTITION_FAST_LIB)]]
-set delay_cells $::env(CTS_DELAY_CELLS)
-set stage_delays [lrange $::env(CTS_DELAY_STAGES) 0 1]
-set other_delays [lrange $::env(CTS_DELAY_STAGES) 2 3]
-proc tap_needs {} {
-  global insertion
-  set needs {}
-  foreach scene {slow fast} {
-    lassign [top_latencies $scene] groups pins
-    set target [expr {$pins + [dict get $insertion $scene]}]
-    puts [format "cts: %s corner, partition pins %.1f ps, target %.1f ps, taps %s" $scene $pins $target \
-      [join [lmap {tap time} $groups { format %.1f $time }] " "]]
-    dict for {tap time} $groups { dict set needs $tap $scene [expr {$target - $time}] }
-  }
-  return $needs
-}
-set needs [tap_needs]
-set chain_cells {}
-dict for {tap need} $needs {
-  set best {}
-  for {set rvt_count 0} {$rvt_count <= 16} {incr rvt_count} {
-    for {set lvt_count 0} {$lvt_count <= 16} {incr lvt_count} {
-      set worst 0
-      foreach scene {slow fast} index {0 1} {
-        set made [expr {$rvt_count * [lindex $stage_delays $index] + $lvt_count * [lindex $other_delays $index]}]
-        set worst [expr {max($worst, abs($made - [dict get $need $scene]))}]
-      }
-      if {$best eq {} || $worst < [lindex $best 0]} { set best [list $worst $rvt_count $lvt_count] }
-    }
-  }
-  lassign $best error rvt_count lvt_count
-  # The chain goes in ahead of the tap buffer, so that each stage drives the next alone and the tap buffer still
-  # drives the tree
-  set tap_buffer [$block findInst clk_core_tap_$tap]
-  unset_dont_touch [get_cells clk_core_tap_$tap]
-  set net [[$tap_buffer findITerm A] getNet]
-  lassign [$tap_buffer getLocation] x y
-  set stage 0
-  foreach cell $delay_cells count [list $rvt_count $lvt_count] {
-    set master [[ord::get_db] findMaster $cell]
-    for {set i 0} {$i < $count} {incr i} {
-      set name clk_core_delay_${tap}_$stage
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend chain_cells $name
-      set net $output
-      incr stage
-    }
-  }
-  [$tap_buffer findITerm A] disconnect
-  [$tap_buffer findITerm A] connect $net
-  set_dont_touch [get_cells clk_core_tap_$tap]
-  puts [format "cts: tap %d needs %.1f ps slow and %.1f fast, given %d %s and %d %s" $tap \
-    [dict get $need slow] [dict get $need fast] $rvt_count [lindex $delay_cells 0] $lvt_count [lindex $delay_cells 1]]
-}
+hold_chains [balance_taps cts]
 detailed_placement
-foreach name $chain_cells {
-  set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets ${name}_net]
-}
-# The tap nets stay free, so that repair can size the tree below them.
+
+# Hold the trunk's nets, but for the tap nets, which repair may size below
 foreach name $trunk_nets {
   if {![string match clk_core_tap_* $name]} { set_dont_touch [get_nets $name] }
 }
 estimate_parasitics -placement
-set needs [tap_needs]
+tap_needs cts
 report_top_clocks "cts: after the delay chains"
 
 set_placement_padding -global \
@@ -245,6 +194,26 @@ report_top_clocks "cts: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Route the trunk on M6 and M7 at twice the width and spacing, with each level's nets of one length
+# Left to the router, the trunk's long nets took M4 or M6 by turns, and after extraction the partition pins came
+# out 33 ps apart at the slow corner.
+create_ndr -name clk_core_trunk -width *2 -spacing *2
+set levels [dict create]
+foreach name $trunk_nets {
+  if {[string match clk_core_tap_* $name]} continue
+  assign_ndr -ndr clk_core_trunk -net $name
+  if {[regexp {^clk_core_trunk_([we]+)_(\w+)_net$} $name -> branch step]} {
+    dict lappend levels "[string length $branch] $step" $name
+  } elseif {[string match clk_core_part_* $name]} {
+    dict lappend levels part $name
+  } else {
+    dict lappend levels $name $name
+  }
+}
+dict for {level names} $levels {
+  set_net_routing -layers M6-M7 -match_length 2 [get_nets $names]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
