@@ -5,7 +5,17 @@
 # Over the partitions, whose abstracts block M1 to M6, only M7 is free, so the long wires stay in the bands.
 export SKIP_REPORT_METRICS = 1
 
+# Balance the taps again on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl
+
+# Repair on the extracted routes, with a smaller hold margin than before routing, whose wires are now known
+export POST_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/route_repair.tcl
+export ROUTED_HOLD_SLACK_MARGIN = 5
+
 # GDS
 # The merged GDS takes each partition's layout from its own GDS, whose memories are empty views.
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/rtm_part.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

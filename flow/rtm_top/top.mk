@@ -169,9 +169,9 @@ $(rtm_top_CHECK_STAMP): $(rtm_top_PLACE_STAMP)
 # Later stages
 # Each stage starts from the database that the stage before saved, and its stamp is named by the hash of its
 # own files and the stage before.
-rtm_top_CTS_FLOW   = flow/rtm_top/cts.mk flow/rtm_top/cts.tcl flow/rtm_top/clock_report.tcl \
+rtm_top_CTS_FLOW   = flow/rtm_top/cts.mk flow/rtm_top/cts.tcl flow/rtm_top/clock_balance.tcl \
                      flow/common/report_stage.tcl
-rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk
+rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk flow/rtm_top/grt_balance.tcl flow/rtm_top/route_repair.tcl flow/rtm_top/final_rc.tcl
 rtm_top_RESULTS    = $(call flow_results,rtm_top)
 rtm_top_CTS_HASH   := $(call top_hash,$(rtm_top_CTS_FLOW) tools/stages.mk,$(rtm_top_PLACE_HASH))
 rtm_top_ROUTE_HASH := $(call top_hash,$(rtm_top_ROUTE_FLOW) tools/stages.mk,$(rtm_top_CTS_HASH))
@@ -190,7 +190,8 @@ route-rtm_top: $(rtm_top_ROUTE_STAMP)
 gds-rtm_top: $(rtm_top_GDS_STAMP)
 signoff-rtm_top: $(rtm_top_SIGNOFF_STAMP)
 
-$(rtm_top_CTS_STAMP) $(rtm_top_ROUTE_STAMP) $(rtm_top_GDS_STAMP): THREADS = $(rtm_top_THREADS)
+$(rtm_top_CTS_STAMP) $(rtm_top_GDS_STAMP): THREADS = $(rtm_top_THREADS)
+$(rtm_top_ROUTE_STAMP): THREADS = 6
 
 # Build the clock trees and repair on them
 # cts.tcl builds the clk_core trunk, the trees below its taps and the clk_ring tree, reads the constraints
