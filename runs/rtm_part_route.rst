@@ -16,31 +16,33 @@ every path through a memory is an estimate.
 Scan chains
 -----------
 
-Global placement is followed by the stitching script, which cuts the 8,382 scan flops into eight
-horizontal bands of equal count and runs each chain west to east through columns of 32 flops, up one
-column and down the next. Chain ``k`` enters at ``scan_in[k]`` through a buffer at the west edge and leaves
-through a buffer at ``scan_out[k]`` on the east edge, in place of the tie cell that synthesis left there.
-The partition holds no synchronizer, so no chain can end on a synchronizer's first stage.
+Global placement is followed by the stitching script, which cuts the scan flops (8,386 in the final
+netlist) into eight horizontal bands of equal count and runs each chain west to east through columns of
+32 flops, up one column and down the next. Chain ``k`` enters at ``scan_in[k]`` through a buffer at the west
+edge and leaves through a buffer at ``scan_out[k]`` on the east edge, in place of the tie cell that
+synthesis left there. The partition holds no synchronizer, so no chain can end on a synchronizer's first
+stage. The last run stitched these chains:
 
-=====  =====  ===============  ==================================================
+=====  =====  ===============  ====================================================
 Chain  Flops  Links (um)       Ends
-=====  =====  ===============  ==================================================
-0      1,047  1,405            ``g_lane[2]`` input register to ``g_lane[3].wr_q``
-1      1,048  1,518            ``g_lane[2].rd_q`` to ``g_lane[3].wr_q``
-2      1,048  1,725            ``g_lane[2].wr_q`` to ``g_lane[3]`` queue slot 23
-3      1,048  2,168            ``g_lane[2].wr_q`` to ``g_lane[3]`` queue slot 18
-4      1,047  1,913            ``g_lane[2]`` clear bits to ``g_lane[3]`` queue slot 29
-5      1,048  1,777            ``g_lane[0].rd_q`` to ``g_lane[3]`` queue tail
-6      1,048  1,509            ``g_lane[0].rd_q`` to ``g_lane[1].wr_q``
-7      1,048  1,506            ``g_lane[0].wr_q`` to ``g_lane[1].wr_q``
-=====  =====  ===============  ==================================================
+=====  =====  ===============  ====================================================
+0      1,048  1,488            ``g_lane[2]`` input register to ``g_lane[3].wr_q``
+1      1,048  1,512            ``g_lane[2].wr_q`` to ``g_lane[3].wr_q``
+2      1,048  1,744            ``g_lane[2].wr_q`` to ``g_lane[3].wr_q``
+3      1,049  1,743            ``g_lane[2]`` input register to ``g_lane[1]`` queue slot 29
+4      1,048  1,851            ``g_lane[2].threshold_q`` to ``g_lane[1]`` queue slot 29
+5      1,048  2,114            ``g_lane[0].rd_q`` to ``g_lane[1]`` queue slot 23
+6      1,048  1,531            ``g_lane[0].wr_q`` to ``g_lane[1].wr_q``
+7      1,049  1,519            ``g_lane[0].wr_q`` to ``g_lane[1].wr_q``
+=====  =====  ===============  ====================================================
 
 Repair after placement builds the ``scan_en`` tree, which in the final netlist holds 566 buffers in 11
 levels, with at most 64 loads on a net. ``make scan
 LEVEL=rtm_part`` shifts a random pattern of each chain's length plus 256 bits through all eight chains of
 the final netlist and compares the last 256 bits at ``scan_out``, taking the inversion of each ``QN`` into
-account: all 2,048 bits matched. With the scan input of ``g_lane[1].u_lane.rd_q[40]`` tied low in a copy
-of the netlist, chain 5 returned 122 wrong bits of 256 and the test failed, as it must. The simulation
+account: all 2,048 bits matched on every routed netlist. With the scan input of
+``g_lane[1].u_lane.rd_q[40]`` tied low in a copy of an earlier final netlist, chain 5 returned 122 wrong bits
+of 256 and the test failed, as it must. The simulation
 uses ideal cells, so it checks connection and order, not hold, which timing covers.
 
 Clock tree
@@ -112,7 +114,8 @@ the proof says nothing about reset values, which sign-off's ``rtl`` check covers
 Results
 -------
 
-The last run, at commit ``5cbb981``, with the grid that the first two sign-offs asked for (M5 straps every
+The last run, at commit ``5cbb981`` on the RTL of commit ``4044319`` (8,386 registers), with the grid that
+the first two sign-offs asked for (M5 straps every
 2.16 um, M6 every 2.7 um and M5 every 1.08 um over the thermal map's memory):
 
 =====================================  ===========================
@@ -124,7 +127,7 @@ TNS, setup and hold                    0
 Global route overflow                  0
 Router violations                      0
 Wire length                            202 mm, none on M1 or M7
-Cells, memories, no fill or taps       39,198
+Cells, memories, no fill or taps       39,198 (8,386 scan flops)
 Design area, utilization               9,439 um2, 62%
 Hold buffers, tree and global route    1,993 and 752
 Tree latency and skew, slow, placed    269 to 294 ps, 25.3 ps

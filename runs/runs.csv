@@ -16,3 +16,4 @@ rtm_part-grt-3,2026-12-25,02a8074,rtm_part,grt,15.0,0,10.6,1,,9353,,M5 straps ev
 rtm_part-final-4,2026-12-25,a843b74,rtm_part,final,11.3,0,10.0,0,0,9365,38028,memory clock buffers 4 um into the rows past any macro; flow's drop estimate 0.29% and 0.30%
 rtm_part-signoff-2,2026-12-25,a843b74,rtm_part,signoff,26.6,0,9.2,0,0,9365,38018,sign-off FAIL (ir 0.557% and 0.517% at the thermal map's memory; gatesim; mutants); skew 20.6 ps; typical clock slew 42.2 ps; utilization 61.6%; first row in runs/signoff.csv
 rtm_part-final-5,2026-12-25,5cbb981,rtm_part,final,9.9,0,9.0,0,0,9439,39198,M5 straps every 1.08 um over the thermal map's memory; 1993 hold buffers after the tree; flow's drop estimate 0.25% and 0.24%
+rtm_part-signoff-3,2026-12-25,5cbb981,rtm_part,signoff,23.7,0,9.4,0,0,9439,39188,sign-off FAIL on bench; coverage; gatesim and mutants only (the RTL's own workload run fails at cycle 8714); ir passes at 0.36%; skew 24.4 ps; typical clock slew 38.7 ps; utilization 62.1%; figures recorded in runs/signoff.csv

@@ -1,0 +1,13 @@
+name,figure,value
+rtm_part,cell_area_um2,6196.85
+rtm_part,core_area_um2,15197
+rtm_part,die_area_um2,15738.2
+rtm_part,excepted_endpoints,0
+rtm_part,exceptions,2
+rtm_part,hold_slack_ns,0.009377
+rtm_part,period_ns,0.909
+rtm_part,power_mw,87.0577
+rtm_part,setup_slack_ns,0.023716
+rtm_part,synth_cells,33217
+rtm_part,timed_endpoints,44394
+rtm_part,wire_length_um,202111
