@@ -50,6 +50,8 @@ module rtm_model;
   int unsigned threshold_to [8][16];
   int unsigned threshold_changes [8];
   int unsigned row_step;
+  bit part_row_step_set [8];
+  int unsigned part_row_step [8];
   int unsigned demand_level;
   int unsigned credit_limit;
   int unsigned refresh_time;
@@ -358,6 +360,9 @@ module rtm_model;
       threshold_changes[p] = 0;
     end
     row_step = 4;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      part_row_step_set[p] = 0;
     demand_level = 12;
     credit_limit = 8;
     refresh_time = 200;
@@ -951,6 +956,13 @@ module rtm_model;
 
   // Periodic refresh
 
+  // ROW_STEP of a channel's partition
+  function automatic int unsigned row_step_of(int unsigned channel);
+    int unsigned part;
+    part = part_of_lane(channel / 8);
+    return part_row_step_set[part] ? part_row_step[part] : row_step;
+  endfunction
+
   // Run visits of one channel until a command comes out. The scheduler
   // visits a channel's banks in order, and the demand level is the one at
   // the visit, so the bench changes a channel's demand only just after one of
@@ -976,7 +988,7 @@ module rtm_model;
         pending_urgent[channel][0] = high;
         pending_urgent[channel][1] = 0;
         pending_count[channel] = 1;
-        bank_pointer[channel][b] += (1 << row_step);
+        bank_pointer[channel][b] += (1 << row_step_of(channel));
         pending_wrap[channel][0] = bank_pointer[channel][b] >= ROWS;
         bank_pointer[channel][b] %= ROWS;
         pending_wrap[channel][1] = 0;
@@ -984,7 +996,7 @@ module rtm_model;
           pending_bank[channel][1] = b;
           pending_row[channel][1] = bank_pointer[channel][b];
           pending_count[channel] = 2;
-          bank_pointer[channel][b] += (1 << row_step);
+          bank_pointer[channel][b] += (1 << row_step_of(channel));
           pending_wrap[channel][1] = bank_pointer[channel][b] >= ROWS;
           bank_pointer[channel][b] %= ROWS;
           bank_credit[channel][b]--;
@@ -1026,7 +1038,7 @@ module rtm_model;
       port_last_kind[lane] = 1;
       pending_count[channel] = 0;
       visit_bank[channel] = (bank + 1) % 16;
-      bank_pointer[channel][bank] = row + (1 << row_step);
+      bank_pointer[channel][bank] = row + (1 << row_step_of(channel));
       if (bank_pointer[channel][bank] >= ROWS)
         bank_pointer[channel][bank] = bank_pointer[channel][bank] % ROWS;
       return;
@@ -1088,6 +1100,20 @@ module rtm_model;
       accept_window[i] = 0;
     accept_sum = 0;
     accept_last_cycle = cycle;
+  endfunction
+
+  // Lowest count of a bank in the first hypothesis
+  function automatic int unsigned lowest_count(int unsigned lane, int unsigned channel,
+                                               int unsigned bank);
+    int unsigned key;
+    int unsigned low;
+    key = channel * 16 + bank;
+    low = hyp_level[lane][key][0][0];
+    /* verilator unroll_disable */
+    for (int w = 1; w < 4; w++)
+      if (hyp_level[lane][key][0][w] < low)
+        low = hyp_level[lane][key][0][w];
+    return low;
   endfunction
 
   // Set the lane's tracker straight, for the bench's directed setups

@@ -304,9 +304,12 @@ module rtm_tb;
 
   int unsigned demand [256];
 
+  bit demand_changed;
+
   function automatic void set_demand(int unsigned channel, int unsigned level);
     demand[channel] = level;
     model.demand[channel] = level;
+    demand_changed = 1;
   endfunction
 
   // ref_ready driver
@@ -427,6 +430,7 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       demand[c] = 0;
+    demand_changed = 1;
   end
 
   always @(negedge clk_core) begin
@@ -577,9 +581,12 @@ module rtm_tb;
     end
 
     // Drive demand and sensors
-    /* verilator unroll_disable */
-    for (int c = 0; c < 256; c++)
-      dmd_level[4*c +: 4] = demand[c][3:0];
+    if (demand_changed) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < 256; c++)
+        dmd_level[4*c +: 4] = demand[c][3:0];
+      demand_changed = 0;
+    end
     sens_valid = 0;
     if (sensor_head != sensor_tail) begin
       logic [18:0] item;
@@ -927,6 +934,8 @@ module rtm_tb;
   int unsigned cfg_temp_warm;
   int unsigned cfg_temp_hot;
   int unsigned cfg_row_step;
+  bit cfg_part_row_step_set [8];
+  int unsigned cfg_part_row_step [8];
   int unsigned cfg_token_cap;
   int unsigned cfg_srf_hold;
   int unsigned cfg_drain_timeout;
@@ -941,6 +950,9 @@ module rtm_tb;
     cfg_temp_warm = 'h60;
     cfg_temp_hot = 'hA0;
     cfg_row_step = 4;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      cfg_part_row_step_set[p] = 0;
     cfg_token_cap = 64;
     cfg_srf_hold = 0;
     cfg_drain_timeout = 512;
@@ -956,6 +968,11 @@ module rtm_tb;
       model.threshold_changes[p] = 0;
     end
     model.row_step = cfg_row_step;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      model.part_row_step_set[p] = cfg_part_row_step_set[p];
+      model.part_row_step[p] = cfg_part_row_step[p];
+    end
     model.demand_level = cfg_demand_level;
     model.credit_limit = cfg_credit_limit;
     model.refresh_time = cfg_refresh_time;
@@ -990,6 +1007,10 @@ module rtm_tb;
       write_partitions(6, cfg_temp_hot);
     if (cfg_row_step != 4)
       write_partitions(7, cfg_row_step);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      if (cfg_part_row_step_set[p])
+        void'(ring_push(OP_WRITE, p, 7, cfg_part_row_step[p]));
   endfunction
 
   task automatic cycles(int unsigned n);
@@ -1216,14 +1237,23 @@ module rtm_tb;
     int unsigned window_cycles;
     watchdog_limit = 60000;
     cfg_threshold = 48;
-    cfg_credit_limit = 2;
+    cfg_credit_limit = 6;
     cfg_refresh_time = 16;
+    cfg_part_row_step_set[2] = 1;
+    cfg_part_row_step[2] = 15;
     // Partitions 0 and 1 and the held lanes keep their demand low, so that
     // every visit of their channels sends a refresh.
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       set_demand(c, (random_below(4) == 0 && c[6:4] > 1 && !held_lane(c / 8)) ?
                     12 + random_below(4) : random_below(12));
+    // In the lanes of the round clears, channel 0 sends every visit and the
+    // other seven postpone, so that channel 0 is visited often.
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      set_demand(8 * lane_of(2, 0) + k, (k == 0) ? 0 : 15);
+      set_demand(8 * lane_of(2, 3) + k, (k == 0) ? 0 : 15);
+    end
     start_up();
     choose_hot_rows(6);
     hot_percent = 40;
@@ -1348,16 +1378,87 @@ module rtm_tb;
     // Partition 1 keeps the code of its initialisation sweep, which must be
     // hot at the highest limit.
     void'(ring_push(OP_WRITE, 1, 6, 8'hFF));
+    start_round_clears();
     while (sensor_head != sensor_tail)
-      cycles(8);
-    cycles(600);
+      run_round_clears(8);
+    run_round_clears(600);
     mark_periodic();
-    cycles(1700);
+    run_round_clears(1700);
     /* verilator unroll_disable */
     for (int k = 0; k < 32; k++) begin
       check_interval(global_channel(0, k), 512 >> scale[k], 2 + 2 * scale[k]);
       check_interval(global_channel(1, k), cfg_interval >> 2, 4);
     end
+    finish_round_clears();
+  endtask
+
+  // Round clears in lanes 0 and 3 of partition 2, which run with ROW_STEP 15
+  // so that four visits finish a bank's round. REF_INTERVAL 4 keeps every
+  // channel due, and ports 1 and 2 are held with full periodic slots, so
+  // that the visits go to the channels of ports 0 and 3. Bank 0 of channel 0
+  // takes a row to THRESHOLD - 1 a visit before its pointer wraps; after the
+  // wrap the row counts from zero and crosses on its THRESHOLD-th
+  // activation.
+  int unsigned clear_state [2];
+  int unsigned clear_wrap_cycle [2];
+
+  task automatic start_round_clears();
+    note("round clears in partition 2");
+    ready_force_low[lane_of(2, 1)] = 1;
+    ready_force_low[lane_of(2, 2)] = 1;
+    void'(ring_push(OP_WRITE, 2, 1, 4));
+    model.visit_interval_min = 1;
+    bench_live = 1;
+    clear_state[0] = 0;
+    clear_state[1] = 0;
+  endtask
+
+  task automatic run_round_clears(int unsigned length);
+    /* verilator unroll_disable */
+    for (int n = 0; n < length; n += 8) begin
+      cycles(8);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 2; i++) begin
+        int unsigned lane;
+        lane = lane_of(2, 3 * i);
+        if (directed_head[lane] != directed_tail[lane])
+          continue;
+        case (clear_state[i])
+          0: if (model.bank_pointer[8 * lane][0] == 98304 && model.replay_done()) begin
+            if (model.lowest_count(lane, 0, 0) + 1 < cfg_threshold)
+              hammer(lane, 0, 0, 900, cfg_threshold - 1 - model.lowest_count(lane, 0, 0), 0);
+            clear_state[i] = 1;
+          end
+          1: if (model.bank_pointer[8 * lane][0] == 0) begin
+            note($sformatf("lane %0d: bank 0 of channel 0 wrapped", lane));
+            clear_wrap_cycle[i] = cycle;
+            clear_state[i] = 2;
+          end
+          2: if (cycle > clear_wrap_cycle[i] + 40) begin
+            hammer(lane, 0, 0, 900, cfg_threshold + 2, 2);
+            clear_state[i] = 3;
+          end
+          default: ;
+        endcase
+      end
+    end
+  endtask
+
+  task automatic finish_round_clears();
+    int unsigned start;
+    start = cycle;
+    while ((clear_state[0] != 3 || clear_state[1] != 3) && cycle < start + 3000)
+      run_round_clears(8);
+    if (clear_state[0] != 3 || clear_state[1] != 3)
+      fail($sformatf("round clears in partition 2 not reached (steps %0d and %0d)", clear_state[0],
+                     clear_state[1]));
+    note($sformatf("round clears after %0d cycles more", cycle - start));
+    void'(ring_push(OP_WRITE, 2, 1, cfg_interval));
+    ready_force_low[lane_of(2, 1)] = 0;
+    ready_force_low[lane_of(2, 2)] = 0;
+    wait_directed();
+    drain(2000);
+    bench_live = 0;
   endtask
 
   // With one token and refreshes always waiting, consecutive commands are
