@@ -54,6 +54,8 @@ module rtm_model;
   int unsigned part_row_step [8];
   int unsigned demand_level;
   int unsigned credit_limit;
+  bit part_credit_limit_set [8];
+  int unsigned part_credit_limit [8];
   int unsigned refresh_time;
   int unsigned token_cap;
   int unsigned depth_low;
@@ -361,8 +363,10 @@ module rtm_model;
     end
     row_step = 4;
     /* verilator unroll_disable */
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 8; p++) begin
       part_row_step_set[p] = 0;
+      part_credit_limit_set[p] = 0;
+    end
     demand_level = 12;
     credit_limit = 8;
     refresh_time = 200;
@@ -664,8 +668,8 @@ module rtm_model;
       cross_all &= crossed[h];
     end
     if (cross_any && !cross_all) begin
-      fail($sformatf("lane %0d channel %0d bank %0d row %0d: crossing depends on the round-clear time",
-                     lane, channel, bank, row));
+      fail($sformatf("lane %0d channel %0d bank %0d row %0d at cycle %0d: crossing depends on the round-clear time (set between cycles %0d and %0d)",
+                     lane, channel, bank, row, cycle, clear_set_low[lane][key], clear_set_high[lane][key]));
       ambiguities++;
     end
 
@@ -963,6 +967,13 @@ module rtm_model;
     return part_row_step_set[part] ? part_row_step[part] : row_step;
   endfunction
 
+  // CREDIT_LIMIT of a channel's partition
+  function automatic int unsigned credit_limit_of(int unsigned channel);
+    int unsigned part;
+    part = part_of_lane(channel / 8);
+    return part_credit_limit_set[part] ? part_credit_limit[part] : credit_limit;
+  endfunction
+
   // Run visits of one channel until a command comes out. The scheduler
   // visits a channel's banks in order, and the demand level is the one at
   // the visit, so the bench changes a channel's demand only just after one of
@@ -980,7 +991,7 @@ module rtm_model;
         fail($sformatf("channel %0d: %0d visits needed by cycle %0d, more than the timer allows",
                        channel, visits_made[channel], periodic_last[channel]));
       high = demand[channel] >= demand_level;
-      if (high && bank_credit[channel][b] < credit_limit) begin
+      if (high && bank_credit[channel][b] < credit_limit_of(channel)) begin
         bank_credit[channel][b]++;
       end else begin
         pending_bank[channel][0] = b;

@@ -936,6 +936,8 @@ module rtm_tb;
   int unsigned cfg_row_step;
   bit cfg_part_row_step_set [8];
   int unsigned cfg_part_row_step [8];
+  bit cfg_part_credit_limit_set [8];
+  int unsigned cfg_part_credit_limit [8];
   int unsigned cfg_token_cap;
   int unsigned cfg_srf_hold;
   int unsigned cfg_drain_timeout;
@@ -951,8 +953,10 @@ module rtm_tb;
     cfg_temp_hot = 'hA0;
     cfg_row_step = 4;
     /* verilator unroll_disable */
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 8; p++) begin
       cfg_part_row_step_set[p] = 0;
+      cfg_part_credit_limit_set[p] = 0;
+    end
     cfg_token_cap = 64;
     cfg_srf_hold = 0;
     cfg_drain_timeout = 512;
@@ -972,6 +976,8 @@ module rtm_tb;
     for (int p = 0; p < 8; p++) begin
       model.part_row_step_set[p] = cfg_part_row_step_set[p];
       model.part_row_step[p] = cfg_part_row_step[p];
+      model.part_credit_limit_set[p] = cfg_part_credit_limit_set[p];
+      model.part_credit_limit[p] = cfg_part_credit_limit[p];
     end
     model.demand_level = cfg_demand_level;
     model.credit_limit = cfg_credit_limit;
@@ -1011,6 +1017,10 @@ module rtm_tb;
     for (int p = 0; p < 8; p++)
       if (cfg_part_row_step_set[p])
         void'(ring_push(OP_WRITE, p, 7, cfg_part_row_step[p]));
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      if (cfg_part_credit_limit_set[p])
+        void'(ring_push(OP_WRITE, p, 3, cfg_part_credit_limit[p]));
   endfunction
 
   task automatic cycles(int unsigned n);
@@ -1241,6 +1251,9 @@ module rtm_tb;
     cfg_refresh_time = 16;
     cfg_part_row_step_set[2] = 1;
     cfg_part_row_step[2] = 15;
+    // Partition 3 sends an urgent refresh at every visit under high demand.
+    cfg_part_credit_limit_set[3] = 1;
+    cfg_part_credit_limit[3] = 0;
     // Partitions 0 and 1 and the held lanes keep their demand low, so that
     // every visit of their channels sends a refresh.
     /* verilator unroll_disable */
@@ -1271,6 +1284,7 @@ module rtm_tb;
     cycles(window_cycles - 1200);
     window_driven = activations_counted - window_start;
     check_alternation();
+    check_refresh_alive(1000);
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       ring_read(p, 8, drops_after[p]);
@@ -1360,6 +1374,23 @@ module rtm_tb;
       end
   endfunction
 
+  // Every channel whose visits all send a refresh has sent one lately: those
+  // with demand under DEMAND_LEVEL, and all of partition 3, whose
+  // CREDIT_LIMIT is 0. The held ports are still working off their backlog.
+  function automatic void check_refresh_alive(int unsigned limit);
+    int unsigned checked;
+    checked = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      if ((demand[c] < cfg_demand_level || c[6:4] == 3) && !held_lane(c / 8)) begin
+        checked++;
+        if (model.periodic_count[c] == 0 || cycle > model.periodic_last[c] + limit)
+          fail($sformatf("channel %0d: last periodic refresh at cycle %0d, none in the last %0d cycles",
+                         c, model.periodic_last[c], limit));
+      end
+    note($sformatf("%0d channels sent a periodic refresh within %0d cycles", checked, limit));
+  endfunction
+
   // Scales 1, 2 and 4 in partition 0 from readings of every channel, with
   // REF_INTERVAL at 512 there; each port then needs a command every 27
   // cycles or so, well within its rate. Partition 1 stays at scale 4.
@@ -1424,9 +1455,10 @@ module rtm_tb;
         if (directed_head[lane] != directed_tail[lane])
           continue;
         case (clear_state[i])
-          0: if (model.bank_pointer[8 * lane][0] == 98304 && model.replay_done()) begin
+          0: if (model.bank_pointer[8 * lane][0] == 98304) begin
             if (model.lowest_count(lane, 0, 0) + 1 < cfg_threshold)
               hammer(lane, 0, 0, 900, cfg_threshold - 1 - model.lowest_count(lane, 0, 0), 0);
+            note($sformatf("lane %0d: bank 0 of channel 0 loaded a visit before its wrap", lane));
             clear_state[i] = 1;
           end
           1: if (model.bank_pointer[8 * lane][0] == 0) begin
