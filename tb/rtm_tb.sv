@@ -1284,7 +1284,7 @@ module rtm_tb;
     cycles(window_cycles - 1200);
     window_driven = activations_counted - window_start;
     check_alternation();
-    check_refresh_alive(1000);
+    check_refresh_alive(600);
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       ring_read(p, 8, drops_after[p]);
@@ -1379,16 +1379,21 @@ module rtm_tb;
   // CREDIT_LIMIT is 0. The held ports are still working off their backlog.
   function automatic void check_refresh_alive(int unsigned limit);
     int unsigned checked;
+    int unsigned longest;
     checked = 0;
+    longest = 0;
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       if ((demand[c] < cfg_demand_level || c[6:4] == 3) && !held_lane(c / 8)) begin
         checked++;
+        if (cycle - model.periodic_last[c] > longest)
+          longest = cycle - model.periodic_last[c];
         if (model.periodic_count[c] == 0 || cycle > model.periodic_last[c] + limit)
           fail($sformatf("channel %0d: last periodic refresh at cycle %0d, none in the last %0d cycles",
                          c, model.periodic_last[c], limit));
       end
-    note($sformatf("%0d channels sent a periodic refresh within %0d cycles", checked, limit));
+    note($sformatf("%0d channels sent a periodic refresh within %0d cycles (the longest wait %0d)",
+                   checked, limit, longest));
   endfunction
 
   // Scales 1, 2 and 4 in partition 0 from readings of every channel, with
@@ -1652,11 +1657,11 @@ module rtm_tb;
     // One partition asking for one token with the cap at 1
     note("cap 1, one partition");
     ring_write(8, 0, 1);
-    write_partitions(4, 100);
+    write_partitions(4, 103);
     ring_flush();
     cycles(300);
     model.token_cap = 1;
-    model.refresh_time = 100;
+    model.refresh_time = 103;
     model.restart_window(cycle);
     cross_row(lane_of(0, 1), 3, 4, 900);
     wait_directed();
@@ -1682,7 +1687,7 @@ module rtm_tb;
     end
     last_accept_cycle = 0;
     spaced_accepts = 0;
-    accept_spacing = 100 + 15;
+    accept_spacing = 103 + 15;
     wait_directed();
     wait_quiet(4000);
     accept_spacing = 0;
@@ -1848,12 +1853,16 @@ module rtm_tb;
   endtask
 
   // Same-bank activations at distances 1 to 5, bursts and round clears
+  // Channel and bank of a lane's round clear in the bypass run
+  function automatic int unsigned clear_key(int unsigned lane);
+    return (lane % 2 == 1) ? 7 : 0;
+  endfunction
+
   task automatic test_bypass();
-    int unsigned clear_lane [4];
-    int unsigned third_seen [4];
-    bit loaded [4];
-    bit done [4];
-    int unsigned wrap_seen [4];
+    bit loaded [32];
+    bit done [32];
+    bit all_done;
+    int unsigned wrap_seen [32];
     int unsigned start;
     watchdog_limit = 30000;
     cfg_threshold = 12;
@@ -1861,12 +1870,13 @@ module rtm_tb;
     cfg_refresh_time = 16;
     cfg_row_step = 15;
     cfg_credit_limit = 15;
-    // Every channel but channel 0 of lanes 24 to 27 postpones its visits,
-    // so those four reach a full round within a few thousand cycles and
-    // the ports stay free for the targeted refreshes.
+    // One channel of every lane sends at each visit and the others
+    // postpone, so that the round clears of every lane come within a few
+    // thousand cycles and the ports stay free for the targeted refreshes.
+    // Even lanes clear bank 0 of channel 0, odd lanes bank 7 of channel 7.
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
-      set_demand(c, (c % 8 == 0 && c >= 192 && c < 224) ? 0 : 15);
+      set_demand(c, (c % 8 == clear_key(c / 8)) ? 0 : 15);
     model.periodic_strict = 0;
     model.row_step = 4;
     start_up();
@@ -1904,55 +1914,59 @@ module rtm_tb;
         push_idle(lane, random_below(3));
       end
     wait_directed();
-    wait_quiet(4000);
+    drain(4000);
 
     // Round clears: load a row to THRESHOLD - 1 once the bank's pointer is
     // a visit short of wrapping, activate another row of the bank now and
     // then while the wrapping visit comes, and check that the loaded row
     // counts from zero afterwards.
-    note("round clears");
+    note("round clears in every lane");
     /* verilator unroll_disable */
-    for (int i = 0; i < 4; i++) begin
-      clear_lane[i] = 24 + i;
+    for (int i = 0; i < 32; i++) begin
       loaded[i] = 0;
       done[i] = 0;
       wrap_seen[i] = 0;
     end
     start = cycle;
-    while (!(done[0] && done[1] && done[2] && done[3])) begin
+    all_done = 0;
+    while (!all_done) begin
       cycles(8);
       if (cycle > start + 12000) begin
         fail("round clear phase did not finish");
         break;
       end
+      all_done = 1;
       /* verilator unroll_disable */
-      for (int i = 0; i < 4; i++) begin
-        int unsigned lane;
+      for (int lane = 0; lane < 32; lane++) begin
+        int unsigned key;
         int unsigned channel;
-        lane = clear_lane[i];
-        channel = 8 * lane;
-        if (done[i] || directed_head[lane] != directed_tail[lane])
+        key = clear_key(lane);
+        channel = 8 * lane + key;
+        all_done &= done[lane];
+        if (done[lane] || directed_head[lane] != directed_tail[lane])
           continue;
-        if (!loaded[i]) begin
-          if (model.bank_pointer[channel][0] == 98304) begin
-            hammer(lane, 0, 0, 900, cfg_threshold - 1, 0);
-            loaded[i] = 1;
+        if (!loaded[lane]) begin
+          if (model.bank_pointer[channel][key] == 98304) begin
+            if (model.lowest_count(lane, key, key) + 1 < cfg_threshold)
+              hammer(lane, key, key, 900, cfg_threshold - 1 - model.lowest_count(lane, key, key), 0);
+            loaded[lane] = 1;
           end
-        end else if (model.bank_pointer[channel][0] == 0) begin
-          if (wrap_seen[i] == 0)
-            wrap_seen[i] = cycle;
-          else if (cycle > wrap_seen[i] + 40) begin
-            hammer(lane, 0, 0, 900, cfg_threshold + 2, 2);
-            done[i] = 1;
+        end else if (model.bank_pointer[channel][key] == 0) begin
+          if (wrap_seen[lane] == 0)
+            wrap_seen[lane] = cycle;
+          else if (cycle > wrap_seen[lane] + 40) begin
+            hammer(lane, key, key, 900, cfg_threshold + 2, 2);
+            done[lane] = 1;
           end
-        end else if (model.visit_bank[channel] == 0) begin
-          push_act(lane, 1, 0, 0, 950);
+        end else if (model.visit_bank[channel] == key) begin
+          push_act(lane, 1, key, key, 950);
           push_idle(lane, 23);
         end
       end
     end
+    note($sformatf("round clears of every lane checked after %0d cycles", cycle - start));
     wait_directed();
-    wait_quiet(4000);
+    drain(4000);
   endtask
 
   // Thermal map: writes meeting the scheduler's reads, discards, scales
@@ -2007,14 +2021,23 @@ module rtm_tb;
     if (discard_count != discarded)
       fail($sformatf("%0d readings discarded, %0d counted", discarded, discard_count));
 
-    // Scales 1, 2 and 4 in partition 1
+    // Scales 1, 2 and 4 in every partition, each channel at the scale that
+    // its number and its partition's give. Channels 112 to 127 keep their
+    // sweep codes for the pay-back step below.
     note("scales 1, 2 and 4");
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++)
-      for (int die = 0; die < 8; die++) begin
-        push_sensor(global_channel(1, k), die, 8'h10 + die);
-        push_sensor(global_channel(1, 8 + k), die, (die == k) ? 8'h70 : 8'h20);
-        push_sensor(global_channel(1, 16 + k), die, (die == k) ? 8'hB0 : 8'h30);
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 32; k++) begin
+        int unsigned channel;
+        channel = global_channel(p, k);
+        if (channel >= 112 && channel < 128)
+          continue;
+        for (int die = 0; die < 8; die++)
+          case ((k + p) % 3)
+            0: push_sensor(channel, die, 8'h10 + die);
+            1: push_sensor(channel, die, (die == k % 8) ? 8'h70 : 8'h20);
+            default: push_sensor(channel, die, (die == k % 8) ? 8'hB0 : 8'h30);
+          endcase
       end
     while (sensor_head != sensor_tail)
       cycles(8);
@@ -2022,12 +2045,19 @@ module rtm_tb;
     mark_periodic();
     cycles(3 * cfg_interval + 200);
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++) begin
-      check_interval(global_channel(1, k), cfg_interval, 2);
-      check_interval(global_channel(1, 8 + k), cfg_interval >> 1, 3);
-      check_interval(global_channel(1, 16 + k), cfg_interval >> 2, 3);
-      check_interval(global_channel(1, 24 + k), cfg_interval >> 2, 3);
-    end
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 32; k++) begin
+        int unsigned channel;
+        channel = global_channel(p, k);
+        if (channel >= 112 && channel < 128)
+          check_interval(channel, cfg_interval >> 2, 3);
+        else
+          case ((k + p) % 3)
+            0: check_interval(channel, cfg_interval, 2);
+            1: check_interval(channel, cfg_interval >> 1, 3);
+            default: check_interval(channel, cfg_interval >> 2, 3);
+          endcase
+      end
 
     // Lower the demand just after an urgent refresh, far from the next
     // visit, so that the next visit pays back.
@@ -2272,21 +2302,26 @@ module rtm_tb;
     cycles(20);
     act_mode = MODE_IDLE;
     ready_mode = READY_ALWAYS;
-    // Six activations from the first cycle after the reset ends; the
-    // two taken at edge E+4 and E+5 are the first ones counted.
+    // Activations from the first cycle after the reset ends; those taken at
+    // edge E+4 and later are counted, two in partition 0 and one more in
+    // each partition after it.
     @(posedge clk_core);
     #0.1;
     /* verilator unroll_disable */
-    for (int i = 0; i < 6; i++)
-      push_act(0, 1, 6, 6, 1500);
+    for (int p = 0; p < 8; p++)
+      for (int i = 0; i < 6 + p; i++)
+        push_act(lane_of(p, 0), 1, 6, 6, 1500);
     rst_core_n = 1;
     in_core_reset = 0;
     wait_live_after_hold(8000);
     ring_flush();
     check_ring_copy();
-    ring_read(0, 8, drops);
-    if (drops != 2)
-      fail($sformatf("DROP_COUNT %0d after the reset, 2 expected", drops));
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p, 8, drops);
+      if (drops != 2 + p)
+        fail($sformatf("partition %0d: DROP_COUNT %0d after the reset, %0d expected", p, drops, 2 + p));
+    end
 
     // The row activated right after the reset starts from zero.
     live_cycle = cycle;
