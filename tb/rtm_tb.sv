@@ -1723,6 +1723,7 @@ module rtm_tb;
     int unsigned kept;
     int unsigned x_channel, x_bank, y_channel, y_bank, w_channel, w_bank, w_row;
     int unsigned z_channel, z_bank;
+    int unsigned refused_part [8];
     watchdog_limit = 24000;
     cfg_threshold = 4;
     cfg_interval = 16'hFFFF;
@@ -1732,38 +1733,64 @@ module rtm_tb;
     next_key = 0;
     wait_quiet(4000);
 
-    // Find the queue depth: hold the port with one entry popped, then
-    // offer more crossings than any depth allows.
-    note("queue depth");
-    ring_read(0, 9, refused_before);
-    ready_force_low[lane] = 1;
+    // Find the queue depth in every lane at once: hold the ports with one
+    // entry popped, then offer more crossings than any depth allows. Every
+    // partition must refuse the same number.
+    note("queue depth in every lane");
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      ring_read(p, 9, refused_part[p]);
     fresh_bank(channel, bank);
-    cross_row(lane, channel, bank, 1000);
-    wait_waiting(lane, 200);
-    model.frozen_from[lane] = cycle;
-    model.frozen_until[lane] = 32'hFFFF_FFFF;
-    model.discovery_from[lane] = cycle;
-    model.discovery_until[lane] = 32'hFFFF_FFFF;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      ready_force_low[g] = 1;
+      cross_row(g, channel, bank, 1000);
+    end
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      wait_waiting(g, 200);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      model.frozen_from[g] = cycle;
+      model.frozen_until[g] = 32'hFFFF_FFFF;
+      model.discovery_from[g] = cycle;
+      model.discovery_until[g] = 32'hFFFF_FFFF;
+    end
     /* verilator unroll_disable */
     for (int i = 0; i < 36; i++) begin
       fresh_bank(channel, bank);
-      cross_row(lane, channel, bank, 2000 + i);
+      for (int g = 0; g < 32; g++)
+        cross_row(g, channel, bank, 2000 + i);
     end
     wait_directed();
-    model.discovery_until[lane] = cycle + 2;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      model.discovery_until[g] = cycle + 2;
     cycles(model.REPLAY_DELAY + 20);
-    ring_read(0, 9, refused);
-    kept = 36 - (refused - refused_before);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p, 9, refused);
+      refused_part[p] = refused - refused_part[p];
+    end
+    kept = 36 - refused_part[0] / 4;
     depth = kept;
     note($sformatf("queue depth %0d", depth));
-    if (depth < 6 || depth > 32)
-      fail($sformatf("queue took %0d entries, the depth is 6 to 32", depth));
-    model.resolve_discovery(lane, kept);
+    if (depth < 6 || depth > 32 || refused_part[0] % 4 != 0)
+      fail($sformatf("partition 0 refused %0d of 4 x 36 crossings, the depth is 6 to 32", refused_part[0]));
+    /* verilator unroll_disable */
+    for (int p = 1; p < 8; p++)
+      if (refused_part[p] != refused_part[0])
+        fail($sformatf("partition %0d refused %0d crossings, partition 0 %0d", p, refused_part[p],
+                       refused_part[0]));
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      model.resolve_discovery(g, kept);
+      ready_force_low[g] = 0;
+      model.frozen_until[g] = cycle;
+    end
     model.depth_low = depth;
     model.depth_high = depth;
-    ready_force_low[lane] = 0;
-    model.frozen_until[lane] = cycle;
-    wait_quiet(3000);
+    wait_quiet(4000);
 
     // One slot free and two crossings in consecutive cycles
     note("one slot, two crossings");
