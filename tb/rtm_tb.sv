@@ -223,8 +223,12 @@ module rtm_tb;
     regulator_down = 0;
   end
 
+  // A regulator fault drops the rail whatever the request.
+  bit regulator_fault;
+  initial regulator_fault = 0;
+
   always @(posedge clk_ring) begin
-    if (reg_rm_on === 1'b1) begin
+    if (reg_rm_on === 1'b1 && !regulator_fault) begin
       regulator_down = 0;
       if (regulator_up < 10)
         regulator_up++;
@@ -2295,6 +2299,32 @@ module rtm_tb;
     read_status(status);
     if (status[STATUS_ERROR] || status[3:0] != STATE_LIVE)
       fail($sformatf("status %h after a power-up command while live", status));
+
+    // Rail lost while live: the error bit, the clamps, the partition reset
+    // and OFF follow, and a power-up command restarts
+    note("rail lost while live");
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    regulator_fault = 1;
+    wait_state(STATE_OFF, 2000, status);
+    if (!status[STATUS_ERROR] || reg_rm_on !== 1'b0)
+      fail($sformatf("status %h and rail request %b after the rail was lost", status, reg_rm_on));
+    partitions_off = 1;
+    model.flush();
+    model.reset_all();
+    cycles(50);
+    check_tokens_return();
+    regulator_fault = 0;
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    read_status(status);
+    if (status[STATUS_ERROR])
+      fail($sformatf("error bit still set after the power-up, status %h", status));
+    model.order_check = 1;
+    cycles(300);
   endtask
 
   // Core reset alone in mid-traffic
