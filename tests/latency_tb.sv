@@ -130,13 +130,17 @@ module latency_tb;
   int token_worst = -1;
   int token_pairs [Parts];
   bit tokens_watched = 1'b0;
+  bit failed = 1'b0;
 
   always @(negedge clk_core) begin
     if (tokens_watched) begin
       for (int p = 0; p < Parts; p++) begin
         if (tok_req[p] === 1'b1)
           requests[p].push_back(edge_count);
-        if (tok_grant[p] === 1'b1 && requests[p].size() > 0) begin
+        if (tok_grant[p] === 1'b1 && requests[p].size() == 0) begin
+          $error("latency_tb: partition %0d: grant with no open request", p);
+          failed = 1'b1;
+        end else if (tok_grant[p] === 1'b1) begin
           int latency;
           latency = edge_count + 1 - requests[p].pop_front();
           token_pairs[p]++;
@@ -148,7 +152,6 @@ module latency_tb;
   end
 
   int unsigned limit;
-  bit failed = 1'b0;
 
   initial begin
     foreach (queue_latency[g]) queue_latency[g] = -1;
@@ -171,7 +174,7 @@ module latency_tb;
     tokens_watched = 1'b1;
     $display("latency_tb: ring configured, core reset released");
 
-    // Wait until the partitions are live, and watch the token loop from then on
+    // Wait until the partitions are live
     limit = edge_count + 20000;
     while (dut.u_powerseq.live !== 1'b1 && edge_count < limit)
       @(posedge clk_core);
