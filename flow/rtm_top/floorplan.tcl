@@ -75,6 +75,11 @@ initialize_floorplan \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
+# Set the routing layers and their reserve, as the flow's own floorplan step does
+# Signals and clocks keep to M2 to M7, and M8 and M9 carry supply alone. Without this the global router took
+# signals onto M8 and M9, and without the platform's reserve the detailed router could not close the bands.
+source $::env(FASTROUTE_TCL)
+
 # Place the partitions in one row, west to east
 set index 0
 foreach inst $partitions {
