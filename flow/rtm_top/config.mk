@@ -36,14 +36,15 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # Floorplan
 # The die follows from the partition outline in floorplan.tcl: eight partitions west to east with channels
-# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. Twelve rows
-# a band and 6 um ends give about 1.85 times the synthesized cell area in rows, which the placed top, with
-# scan flops, repair buffers and taps, fills to about 67%.
+# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. Fourteen rows
+# a band and 6 um ends leave the placed top, with scan flops, repair buffers and taps, at about 60% of its rows.
+# Twelve rows filled them to 67% and, with the clock tree's hold buffers, to 74%, and the bands' horizontal
+# tracks then overflowed in global routing once signals were kept off M8 and M9.
 export CORE_MARGIN      = 0.54
 export CHANNEL_WIDTH    = 6.0
 export PARTITION_HALO_X = 2.0
 export PARTITION_HALO_Y = 1.08
-export BAND_ROWS        = 12
+export BAND_ROWS        = 14
 export END_WIDTH        = 6.0
 export TAP_PITCH        = 25
 export BUMP_PITCH       = 50
@@ -59,7 +60,10 @@ export MAX_ROUTING_LAYER     = M7
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 
 # Placement
-export PLACE_DENSITY          = 0.72
+# The clock tree's hold buffers and repair add about a third to the placed cells. Packed to 0.72, a spot of
+# 12 x 8 um in the south band beside the last partition ended at 123% of what detailed routing can fill, and
+# the router stopped at 5 violations there.
+export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
