@@ -5,12 +5,19 @@
 # Over the partitions, whose abstracts block M1 to M6, only M7 is free, so the long wires stay in the bands.
 export SKIP_REPORT_METRICS = 1
 
+# Count every track in global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
+export TOP_LAYER_ADJUSTMENT = 0
+
 # Balance the taps again on the global routes
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl
 
-# Repair on the extracted routes, with a smaller hold margin than before routing, whose wires are now known
-export POST_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/route_repair.tcl
-export ROUTED_HOLD_SLACK_MARGIN = 5
+# Repair on the extracted routes
+# The hold margin is smaller than before routing, since the wires are now known. The setup margin covers the gap
+# between the router's extraction and sign-off's on the input ports, which missed there by up to 13 ps.
+export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW)/route_repair.tcl
+export ROUTED_HOLD_SLACK_MARGIN  = 5
+export ROUTED_SETUP_SLACK_MARGIN = 15
 
 # GDS
 # The merged GDS takes each partition's layout from its own GDS, whose memories are empty views.

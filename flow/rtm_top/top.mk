@@ -171,7 +171,7 @@ $(rtm_top_CHECK_STAMP): $(rtm_top_PLACE_STAMP)
 # own files and the stage before.
 rtm_top_CTS_FLOW   = flow/rtm_top/cts.mk flow/rtm_top/cts.tcl flow/rtm_top/clock_balance.tcl \
                      flow/common/report_stage.tcl
-rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk flow/rtm_top/grt_balance.tcl flow/rtm_top/route_repair.tcl flow/rtm_top/final_rc.tcl
+rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk flow/rtm_top/grt_layers.tcl flow/rtm_top/grt_balance.tcl flow/rtm_top/route_repair.tcl flow/rtm_top/final_rc.tcl
 rtm_top_RESULTS    = $(call flow_results,rtm_top)
 rtm_top_CTS_HASH   := $(call top_hash,$(rtm_top_CTS_FLOW) tools/stages.mk,$(rtm_top_PLACE_HASH))
 rtm_top_ROUTE_HASH := $(call top_hash,$(rtm_top_ROUTE_FLOW) tools/stages.mk,$(rtm_top_CTS_HASH))
