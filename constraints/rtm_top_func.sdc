@@ -11,8 +11,4 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the scan inputs
-# Scan data moves only while scan_en is high, which this mode holds low, and scan shift times it.
-set_case_analysis 0 [get_ports {scan_in[*]}]
-
 source [file join [file dirname [info script]] rtm_top_common.sdc]

@@ -11,10 +11,6 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the scan inputs
-# Scan data moves only while scan_en is high, which this mode holds low, and scan shift times it.
-set_case_analysis 0 [get_ports {scan_in[*]}]
-
 # Engage the clamps
 # The sequencer's isolation reaches each band through pipeline registers, where a constant would stop, so it
 # is held at the clamps: every enable pin is 0, every clamp drives 0, and no path starts inside a partition,

@@ -187,6 +187,12 @@ foreach group $segments {
   }
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # Buffer the scan input at its port, ahead of the first partition
+  set first_input [[lindex $partitions 0] findITerm "scan_in\[$chain\]"]
+  set buffered [buffer_port "scan_in\[$chain\]"]
+  $first_input disconnect
+  $first_input connect $buffered
+
   set outbound {}
   set inbound {}
   set index 0
