@@ -17,3 +17,7 @@ rtm_part-final-4,2026-12-25,a843b74,rtm_part,final,11.3,0,10.0,0,0,9365,38028,me
 rtm_part-signoff-2,2026-12-25,a843b74,rtm_part,signoff,26.6,0,9.2,0,0,9365,38018,sign-off FAIL (ir 0.557% and 0.517% at the thermal map's memory; gatesim; mutants); skew 20.6 ps; typical clock slew 42.2 ps; utilization 61.6%; first row in runs/signoff.csv
 rtm_part-final-5,2026-12-25,5cbb981,rtm_part,final,9.9,0,9.0,0,0,9439,39198,M5 straps every 1.08 um over the thermal map's memory; 1993 hold buffers after the tree; flow's drop estimate 0.25% and 0.24%
 rtm_part-signoff-3,2026-12-25,5cbb981,rtm_part,signoff,23.7,0,9.4,0,0,9439,39188,sign-off FAIL on bench; coverage; gatesim and mutants only (the RTL's own workload run fails at cycle 8714); ir passes at 0.36%; skew 24.4 ps; typical clock slew 38.7 ps; utilization 62.1%; figures recorded in runs/signoff.csv
+rtm_top-place-3,2026-12-25,4970b50,rtm_top,place,78.7,0,3.7,,,6053,38614,"ideal clocks; scan stitched after global placement; bands of 14 rows at density 0.64; -125.6 ps and TNS -584 ps before the repair round; area and cells without partitions and taps"
+rtm_top-cts-1,2026-12-25,4970b50,rtm_top,cts,5.8,0,10.1,,,6489,42515,"own clk_core trunk, taps and delay chains, clk_ring tree; hold at both corners after the constraints were read again on the tree; placement estimates"
+rtm_top-grt-1,2026-12-25,4970b50,rtm_top,grt,26.7,0,10.4,0,,7228,51023,"taps balanced again on the global routes; every track counted"
+rtm_top-route-1,2026-12-25,4970b50,rtm_top,route,33.8,0,10.2,0,0,7228,51025,"extracted after one routed repair; 70.6% of the band and end rows; partition pins within 10.4 ps and taps within 16.7 ps at the slow corner"
