@@ -79,3 +79,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched in the layout, so the RTL's scan ports are unused and its scan outputs tied low"
+
+# Power over the workload's measured window
+# The workload run ends with slower checks after its window, which would dilute the peak load.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
