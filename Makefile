@@ -3,6 +3,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
 LEVEL        ?= rtm_part
+BENCH_CHECKS ?= lock,design,bench,mutants
 LEVELS       :=
 
 # Levels
@@ -188,11 +189,17 @@ $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp: $$($(1)_STAMPS)/final.$$($(
 	signoff run $$($(1)_SIGNOFF) --out $(BUILD)/$(1)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	touch $$@
 
-# Check the design description and run the testbench
+# Check the design description, run the testbench and draw its mutants
 bench-$(1):
-	signoff run $$($(1)_SIGNOFF) --only lock,design,bench --out $(BUILD)/$(1)/signoff_bench -j $(THREADS)
+	signoff run $$($(1)_SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/$(1)/signoff_bench -j $(THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top's testbench and mutants
+# The top has its own layout rules, but its testbench check is the same as a level's.
+.PHONY: bench-rtm_top
+bench-rtm_top:
+	signoff run signoff/rtm_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/rtm_top/signoff_bench -j $(THREADS)
 
 # Equivalence of the last netlist with the RTL
 # Scan is compared in functional mode, with scan_en and test_mode held at 0 and the scan outputs left out.
@@ -246,4 +253,4 @@ bench: bench-$(LEVEL)
 # Every level is placed, routed and proved as far as the flow goes, held to its floorplan targets and checked
 # early.
 .PHONY: ci
-ci: $(foreach level,$(LEVELS),ci-$(level))
+ci: $(foreach level,$(LEVELS),ci-$(level)) bench-rtm_top
