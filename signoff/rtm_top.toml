@@ -129,6 +129,11 @@ from = ["*station_core.xfer_ack_q*", "*station_core.snap_ack_q*"]
 reason = "acknowledges from the core side, each through a two-flop synchronizer into clk_ring"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_powerseq.reload_q", "g_chain[*].u_ctl_pipe.stage_q"]
+reason = "the sequencer's reload request, a level held until the stations acknowledge, passes the control pipe to each station's two-flop synchronizer into clk_ring"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*station.xfer_addr_q*", "*station.xfer_data_q*", "*station_core.snap_data_q*"]
 reason = "address, data and status held for the whole handshake and taken only on the synchronized request or acknowledge"
@@ -138,12 +143,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "asserted at any time, released through two-flop synchronizers in their own domains"
 modes = ["func", "rm_off"]
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-reason = "scan shift holds both resets inactive, and the synchronizers are plain links of the chains"
-modes = ["shift"]
 
 # Scan
 [[inserted]]
