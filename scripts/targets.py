@@ -241,6 +241,10 @@ def placements(definition):
 
 # Lay each partition's own VDD_RM drop over the die, raised by the top's drop at that partition's pins
 def die_drops(part_rows, part_die, top_rows, top_definition, volts):
+    pin_drops = [volts - row[3] for row in top_rows if row[0] in PARTITIONS]
+    if pin_drops and max(pin_drops) < 1e-6:
+        raise CannotRun("the top's VDD_RM has no drop at any partition's pins, so the partitions drew no current "
+                        "in the top's analysis")
     places, _ = placements(top_definition)
     width = part_die[2] - part_die[0]
     height = part_die[3] - part_die[1]
@@ -442,6 +446,10 @@ def main():
                     report.cannot_run("targets/ir_map/rtm_top/VDD_RM", reason)
             if ("rtm_part", "VDD_RM") not in voltages or ("rtm_top", "VDD_RM") not in voltages:
                 raise CannotRun("the sum needs the VDD_RM voltage files of both levels")
+            pin_drops = [volts - row[3] for row in voltages["rtm_top", "VDD_RM"] if row[0] in PARTITIONS]
+            if not pin_drops or max(pin_drops) < 1e-6:
+                raise CannotRun("the top's VDD_RM has no drop at any partition's pins, so the partitions drew no "
+                                "current in the top's analysis and the sum would hold the partition's share alone")
             part_drop = volts - min(row[3] for row in voltages["rtm_part", "VDD_RM"])
             print(f"         supply {volts:g} V, partition's own worst VDD_RM drop {1e3 * part_drop:.2f} mV")
             for instance in PARTITIONS:
