@@ -79,15 +79,19 @@ if {[width $die] == 0 || [width $core] == 0} { missing "no die or core area" }
 if {[llength [$block getRows]] == 0} { missing "no rows" }
 
 # Sort instances into macros, taps and other cells
+# Fill and decap cells fill the rows after routing, so they are left out of the utilization.
 set macros {}
 set cells {}
 set taps {}
+set fills {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     lappend taps $inst
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    lappend fills $inst
   } elseif {[$master isCore]} {
     lappend cells $inst
   }

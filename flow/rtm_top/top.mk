@@ -40,7 +40,6 @@ rtm_top_PLACE_HASH := $(call top_hash,$(rtm_top_CONFIG) $(rtm_top_FLOW) $(rtm_to
   $(rtm_top_SYNTH_HASH) $(FLOW_OPTIONS) $(TOOL_VERSIONS))
 rtm_top_EARLY_HASH := $(call top_hash,$(rtm_top_SIGNOFF) signoff/rtm_top.limits.toml designs/rtm_top.json,\
   $(rtm_top_PLACE_HASH))
-rtm_top_CHECK_HASH := $(call top_hash,scripts/check_floorplan.tcl,$(rtm_top_PLACE_HASH))
 
 rtm_top_SYNTH_STAMP = $(rtm_top_SYNTH_DIR)/synth.$(rtm_top_SYNTH_HASH).stamp
 rtm_top_PLACE_STAMP = $(rtm_top_DIR)/stamps/place.$(rtm_top_PLACE_HASH).stamp
@@ -51,7 +50,6 @@ rtm_top_CHECK_STAMP = $(rtm_top_DIR)/stamps/check.$(rtm_top_CHECK_HASH).stamp
 synth-rtm_top: $(rtm_top_SYNTH_STAMP)
 place-rtm_top: $(rtm_top_PLACE_STAMP)
 early-rtm_top: $(rtm_top_EARLY_STAMP)
-check-floorplan-rtm_top: $(rtm_top_CHECK_STAMP)
 
 $(rtm_top_SYNTH_STAMP) $(rtm_top_PLACE_STAMP) $(rtm_top_EARLY_STAMP) $(rtm_top_CHECK_STAMP): THREADS = $(rtm_top_THREADS)
 
@@ -157,15 +155,6 @@ $(rtm_top_EARLY_STAMP): $(rtm_top_PLACE_STAMP) $(rtm_top_TYPICAL_STAMP)
 	signoff run $(rtm_top_SIGNOFF) --early $(rtm_top_PLACED) --out $(rtm_top_DIR)/signoff_early -j $(THREADS)
 	touch $@
 
-# Hold the placed design to the floorplan and scan targets
-$(rtm_top_CHECK_STAMP): $(rtm_top_PLACE_STAMP)
-	@echo "check-floorplan-rtm_top: floorplan and scan targets on $(rtm_top_PLACED)"
-	rm -f $(rtm_top_DIR)/stamps/check.*.stamp
-	env CHECK_LEVEL=rtm_top CHECK_DEF=$(rtm_top_PLACED) CHECK_CONFIG=$(rtm_top_CONFIG) \
-	  CHECK_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
-	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
-	touch $@
-
 # Later stages
 # Each stage starts from the database that the stage before saved, and its stamp is named by the hash of its
 # own files and the stage before.
@@ -261,14 +250,29 @@ check-floorplan-rtm_part:
 	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-rtm_part check-floorplan-rtm_top
 
+# Hold the routed design to the floorplan and scan targets
+# Utilization is a target for the finished rows, with the clock trees, hold buffers and repair in them, which
+# add about ten points in the bands after placement, so the check reads the final DEF.
+rtm_top_CHECK_HASH := $(call top_hash,scripts/check_floorplan.tcl,$(rtm_top_GDS_HASH))
+check-floorplan-rtm_top: $(rtm_top_CHECK_STAMP)
+
+$(rtm_top_CHECK_STAMP): $(rtm_top_GDS_STAMP)
+	@echo "check-floorplan-rtm_top: floorplan and scan targets on $(rtm_top_DIR)/rtm_top_final.def"
+	rm -f $(rtm_top_DIR)/stamps/check.*.stamp
+	env CHECK_LEVEL=rtm_top CHECK_DEF=$(rtm_top_DIR)/rtm_top_final.def CHECK_CONFIG=$(rtm_top_CONFIG) \
+	  CHECK_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
+	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	touch $@
+
 # Continuous integration
 # The top needs the partition's views, so it follows the partition's own stages.
 .PHONY: floorplan-rtm_top ci-rtm_top
 floorplan-rtm_top: check-floorplan-rtm_top
 ci-rtm_top: views-rtm_part
 	$(MAKE) --no-print-directory place-rtm_top
-	$(MAKE) --no-print-directory check-floorplan-rtm_top
 	$(MAKE) --no-print-directory early-rtm_top
+	$(MAKE) --no-print-directory gds-rtm_top
+	$(MAKE) --no-print-directory check-floorplan-rtm_top
 ci: ci-rtm_top
 
 .DEFAULT_GOAL := $(rtm_top_default_goal)
