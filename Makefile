@@ -29,6 +29,7 @@ include tools/stages.mk
 include tools/checks.mk
 include flow/rtm_part/part.mk
 include $(wildcard flow/rtm_top/top.mk)
+include mk/checks.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4
