@@ -93,8 +93,9 @@ always-on ring.
 
 Inputs of the switched domain are driven from ``VDD_AO`` band registers and
 need no isolation. While ``VDD_RM`` is off, the bands hold every activation
-valid bit at 0, but the other band registers follow their ports. The UPF
-that states this intent is not in the repository yet.
+valid bit at 0, but the other band registers follow their ports. The UPF in
+``upf/rtm_top.upf`` states this intent. No tool of the flow reads it yet, so
+its syntax has not been checked by a tool.
 
 Regulator handshake
 ===================
