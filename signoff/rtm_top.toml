@@ -150,3 +150,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL chains the partitions through their scan clamps to scan_out and leaves scan_in[8] unused; scan flops replace the plain ones after the floorplan, and the layout stitches the top's flops between the last clamps and scan_out and through the ring's flops into chain 8"
+
+# Power over the workload's measured window
+# The workload run ends with slower checks after its window, which would dilute the peak load. Each partition
+# draws the power of its own whole sign-off run (87.1 mW at commit 5cbb981, over the whole workload run), so
+# that the top's VDD_RM drop at the partitions' pins is not left at zero.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+macro_mw.rtm_part = 87.1
