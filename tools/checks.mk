@@ -6,14 +6,14 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# run_eqcheck LEVEL NETLIST FOLDER
+# run_equivalence LEVEL NETLIST FOLDER
 # The RTL is written out as the reference, with the macros and hardened blocks as boxes compared at their
 # pins and the removed ports left out. The netlist's copy drops those ports too. The checker refuses paths
 # through a symbolic link and inputs in its working folder, so it runs in the folder's real path with its
 # inputs one folder below. With several clocks the control rule is off, so glitches and crossings go
 # unchecked there. Only exit 0 passes.
-define run_eqcheck
-	test -s $(2) || { echo "eqcheck-$(1): no netlist $(2)"; exit 1; }
+define run_equivalence
+	test -s $(2) || { echo "equiv-$(1): no netlist $(2)"; exit 1; }
 	rm -rf $(3)
 	mkdir -p $(3)/in $(3)/out
 	$(SYNTHESIS) ref --top $($(1)_TOP) \
@@ -41,7 +41,7 @@ define run_eqcheck
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; } > $(3)/job.yaml
 	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > out/eqcheck.out 2>&1; \
 	  status=$$?; grep 'Verdict' out/eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck-$(1): not proved (exit $$status), see $(3)/out"; exit 1; fi
+	  if [ $$status -ne 0 ]; then echo "equiv-$(1): not proved (exit $$status), see $(3)/out"; exit 1; fi
 endef
 
 # Simulation
