@@ -79,7 +79,7 @@ placed-views-$(1): $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp
 scan-$(1): $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp
 signoff-$(1): $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
-ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) eqcheck-$(1)
+ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) equiv-$(1)
 
 # Synthesize
 $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp:
@@ -104,7 +104,7 @@ $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp: $$($(1)_SYNTH_DIR)/synth.$$($(1
 # Build the clock tree and repair on it
 $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 	@echo "cts-$(1): clock tree, setup and hold repair"
-	$$(call clear_stamps,$(1),cts grt route final views scan eqcheck signoff)
+	$$(call clear_stamps,$(1),cts grt route final views scan equiv signoff)
 	$$(call run_stages,$(1),do-cts)
 	$$(call run_stage_report,$(1),4_cts)
 	touch $$@
@@ -113,7 +113,7 @@ $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE
 # A route with overflow stops here, with the congestion map in the reports.
 $$($(1)_STAMPS)/grt.$$($(1)_GRT_HASH).stamp: $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp
 	@echo "grt-$(1): global routing"
-	$$(call clear_stamps,$(1),grt route final views scan eqcheck signoff)
+	$$(call clear_stamps,$(1),grt route final views scan equiv signoff)
 	$$(call run_stages,$(1),do-5_1_grt)
 	$$(call run_stage_report,$(1),5_1_grt)
 	$$(call check_overflow,$(1))
@@ -123,7 +123,7 @@ $$($(1)_STAMPS)/grt.$$($(1)_GRT_HASH).stamp: $$($(1)_STAMPS)/cts.$$($(1)_CTS_HAS
 # A route with violations stops here, with their places in the reports.
 $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH).stamp: $$($(1)_STAMPS)/grt.$$($(1)_GRT_HASH).stamp
 	@echo "route-$(1): detailed routing and filler cells"
-	$$(call clear_stamps,$(1),route final views scan eqcheck signoff)
+	$$(call clear_stamps,$(1),route final views scan equiv signoff)
 	$$(call run_stages,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$$(call check_router_drc,$(1))
 	touch $$@
@@ -132,7 +132,7 @@ $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH).stamp: $$($(1)_STAMPS)/grt.$$($(1)_GRT
 # The DEF is written by the router before extraction. The GDS is merged with the platform's layer map.
 $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp: $$($(1)_STAMPS)/route.$$($(1)_ROUTE_HASH).stamp
 	@echo "final-$(1): final database, DEF, GDS and reports"
-	$$(call clear_stamps,$(1),final views scan eqcheck signoff)
+	$$(call clear_stamps,$(1),final views scan equiv signoff)
 	$$(call run_stages,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$$(call run_stages,$(1),do-gds)
 	cp $$(call flow_results,$(1))/6_final.def $(BUILD)/$(1)/$(1)_final.def
@@ -206,24 +206,24 @@ bench-rtm_top:
 # Scan is compared in functional mode, with scan_en and test_mode held at 0 and the scan outputs left out.
 # Macros and hardened blocks are compared at their pins. A level can name another netlist, so that a
 # damaged copy can be seen to fail.
-define eqcheck_rules
+define equiv_rules
 $(1)_EQ_NETLIST       ?= $(BUILD)/$(1)/$(1)_final.v
 $(1)_EQ_LIBS          ?= $$(call macro_libs,$(1))
 $(1)_EQ_BOXES         ?=
 $(1)_EQ_CLOCKS        ?= clk_core
 $(1)_EQ_CONSTANTS     ?= scan_en: 0, test_mode: 0
 $(1)_EQ_REMOVED_PORTS ?= scan_out
-$(1)_EQ_DIR           ?= $(BUILD)/$(1)/eqcheck
+$(1)_EQ_DIR           ?= $(BUILD)/$(1)/equiv
 $(1)_EQ_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_EQ_LIBS) tools/checks.mk scripts/netlist_without_ports.tcl,\
   $$($(1)_EQ_NETLIST) $$($(1)_EQ_BOXES) $$($(1)_EQ_CLOCKS) $$($(1)_EQ_CONSTANTS) $$($(1)_EQ_REMOVED_PORTS) \
   $$($(1)_FINAL_HASH) $$(TOOL_VERSIONS))
 
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $(BUILD)/$(1)/stamps/eqcheck.$$($(1)_EQ_HASH).stamp
-$(BUILD)/$(1)/stamps/eqcheck.$$($(1)_EQ_HASH).stamp: $$(if $$(filter $(1),$$(LEVELS)),$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp)
-	@echo "eqcheck-$(1): $$(notdir $$($(1)_EQ_NETLIST)) against the RTL"
-	rm -f $(BUILD)/$(1)/stamps/eqcheck.*.stamp
-	$$(call run_eqcheck,$(1),$$(abspath $$($(1)_EQ_NETLIST)),$$($(1)_EQ_DIR))
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/stamps/equiv.$$($(1)_EQ_HASH).stamp
+$(BUILD)/$(1)/stamps/equiv.$$($(1)_EQ_HASH).stamp: $$(if $$(filter $(1),$$(LEVELS)),$$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp)
+	@echo "equiv-$(1): $$(notdir $$($(1)_EQ_NETLIST)) against the RTL"
+	rm -f $(BUILD)/$(1)/stamps/equiv.*.stamp
+	$$(call run_equivalence,$(1),$$(abspath $$($(1)_EQ_NETLIST)),$$($(1)_EQ_DIR))
 	mkdir -p $(BUILD)/$(1)/stamps
 	touch $$@
 endef
@@ -232,10 +232,10 @@ endef
 rtm_top_EQ_LIBS  ?= $(BUILD)/rtm_part/views/rtm_part_slow.lib
 rtm_top_EQ_BOXES ?= rtm_part
 rtm_top_EQ_CLOCKS ?= clk_core clk_ring
-$(foreach level,$(LEVELS) $(if $(rtm_top_TOP),rtm_top),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(LEVELS) $(if $(rtm_top_TOP),rtm_top),$(eval $(call equiv_rules,$(level))))
 
 # Targets for LEVEL
-.PHONY: synth place cts grt route final views placed-views scan eqcheck early floorplan bench
+.PHONY: synth place cts grt route final views placed-views scan equiv early floorplan bench
 synth: synth-$(LEVEL)
 place: place-$(LEVEL)
 cts: cts-$(LEVEL)
@@ -245,7 +245,7 @@ final: final-$(LEVEL)
 views: views-$(LEVEL)
 placed-views: placed-views-$(LEVEL)
 scan: scan-$(LEVEL)
-eqcheck: eqcheck-$(LEVEL)
+equiv: equiv-$(LEVEL)
 early: early-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 bench: bench-$(LEVEL)

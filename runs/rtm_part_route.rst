@@ -98,7 +98,7 @@ that both memories of a pair meet the tracks alike. The next detailed route had 
 Equivalence
 -----------
 
-``make eqcheck LEVEL=rtm_part`` proves the final netlist equal to the RTL in functional mode, with
+``make equiv LEVEL=rtm_part`` proves the final netlist equal to the RTL in functional mode, with
 ``scan_en`` and ``test_mode`` held at 0, ``scan_out`` left out of both sides and the ten memories compared
 at their pins. It passed on every routed netlist in about 25 s::
 

@@ -273,7 +273,7 @@ ci-rtm_top: views-rtm_part
 	$(MAKE) --no-print-directory early-rtm_top
 	$(MAKE) --no-print-directory gds-rtm_top
 	$(MAKE) --no-print-directory check-floorplan-rtm_top
-	$(MAKE) --no-print-directory eqcheck-rtm_top
+	$(MAKE) --no-print-directory equiv-rtm_top
 ci: ci-rtm_top
 
 .DEFAULT_GOAL := $(rtm_top_default_goal)
