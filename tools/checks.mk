@@ -48,10 +48,13 @@ endef
 SIMULATOR = poppy
 SCAN_TEST_FILES = scripts/scan_shift.sh tests/scan_shift_tb.sv
 
-# run_scan_shift LEVEL NETLIST CHAINS FOLDER
-# The netlist runs with ideal cells (no specify blocks) from unknown flop states.
+# Netlists run with ideal cells (no specify blocks) from unknown flop states.
+NETLIST_SIMULATE = $(SIMULATOR) sim --threads $(THREADS) -nospecify
+
+# run_scan_shift LEVEL NETLIST CHAINS FOLDER [PARTITION_NETLIST PARTITION_CHAINS]
+# The top also names its partition's netlist and chain list.
 define run_scan_shift
-	env SCAN_SIMULATE='$(SIMULATOR) sim --threads $(THREADS) -nospecify' \
+	env SCAN_SIMULATE='$(NETLIST_SIMULATE)' \
 	  CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
-	  $(PROJECT_ROOT)/scripts/scan_shift.sh $(2) $(3) $(4)
+	  $(PROJECT_ROOT)/scripts/scan_shift.sh $(2) $(3) $(4) $(5) $(6)
 endef
