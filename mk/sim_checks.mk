@@ -1,0 +1,34 @@
+# Simulations of the final netlists
+#
+#   make scan-shift-top            scan shift through the top's nine chains
+#
+# It also runs alone with make -f mk/sim_checks.mk from the project's root.
+
+ifndef PROJECT_ROOT
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD        := $(PROJECT_ROOT)/build
+include $(PROJECT_ROOT)/tools/flow.mk
+include $(PROJECT_ROOT)/tools/checks.mk
+endif
+
+# Rules here must not take over the Makefile's default goal
+sim_checks_default_goal := $(.DEFAULT_GOAL)
+
+SIM_CHECKS_DIR   ?= $(BUILD)/checks
+SIM_TOP_NETLIST  ?= $(BUILD)/rtm_top/rtm_top_final.v
+SIM_PART_NETLIST ?= $(BUILD)/rtm_part/rtm_part_final.v
+SIM_TOP_CHAINS   ?= $(BUILD)/rtm_top/results/asap7/rtm_top/base/scan_chains.txt
+SIM_PART_CHAINS  ?= $(BUILD)/rtm_part/results/asap7/rtm_part/base/scan_chains.txt
+
+# Shift a random pattern through every chain of the top, with test_mode and scan_en at 1
+# A chain's length is its own top flops plus the partitions' chain of the same number. While shifting,
+# reg_rm_on and every clamp enable must stay at 1, and each iso_q and rm_on_q register must take both values.
+# Seen to fail on a copy of the top netlist with partition 1's scan_in[0] tied to 0 (chain 0, 148 of 256 bits
+# wrong), and on one whose gates for reg_rm_on and partition 3's clamp enable took 0 in place of test_mode
+# (668 changes with reg_rm_on and a clamp enable not 1, chains 0 to 7 wrong).
+.PHONY: scan-shift-top
+scan-shift-top:
+	@echo "scan-shift-top: $(notdir $(SIM_TOP_NETLIST)) with $(notdir $(SIM_PART_NETLIST))"
+	$(call run_scan_shift,rtm_top,$(SIM_TOP_NETLIST),$(SIM_TOP_CHAINS),$(SIM_CHECKS_DIR)/scan_top,$(SIM_PART_NETLIST),$(SIM_PART_CHAINS))
+
+.DEFAULT_GOAL := $(sim_checks_default_goal)
