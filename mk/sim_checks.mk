@@ -1,8 +1,9 @@
 # Simulations of the final netlists
 #
 #   make scan-shift-top            scan shift through the top's nine chains
+#   make power-cycle-netlist       power-cycle bench on the top and partition netlists
 #
-# It also runs alone with make -f mk/sim_checks.mk from the project's root.
+# Both also run alone with make -f mk/sim_checks.mk from the project's root.
 
 ifndef PROJECT_ROOT
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -30,5 +31,18 @@ SIM_PART_CHAINS  ?= $(BUILD)/rtm_part/results/asap7/rtm_part/base/scan_chains.tx
 scan-shift-top:
 	@echo "scan-shift-top: $(notdir $(SIM_TOP_NETLIST)) with $(notdir $(SIM_PART_NETLIST))"
 	$(call run_scan_shift,rtm_top,$(SIM_TOP_NETLIST),$(SIM_TOP_CHAINS),$(SIM_CHECKS_DIR)/scan_top,$(SIM_PART_NETLIST),$(SIM_PART_CHAINS))
+
+# Run the power_cycle test of the testbench on the final netlists
+# Every partition output is forced unknown while VDD_RM is off. No flop of the top that has once been known
+# and no top output may go unknown, and the workload after power-up must match the model. Seen to fail on a
+# copy of the top netlist whose clamp on partition 0's tok_req had its enable tied to 1 (tok_req_q, the
+# request pipe and the allocator's request register went unknown while the rail was off).
+POWER_TEST ?= power_cycle
+
+.PHONY: power-cycle-netlist
+power-cycle-netlist:
+	@echo "power-cycle-netlist: $(notdir $(SIM_TOP_NETLIST)) with $(notdir $(SIM_PART_NETLIST))"
+	env POWER_SIMULATE='$(NETLIST_SIMULATE)' POWER_TEST=$(POWER_TEST) CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
+	  $(PROJECT_ROOT)/scripts/power_netlist.sh $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_CHECKS_DIR)/power_netlist
 
 .DEFAULT_GOAL := $(sim_checks_default_goal)

@@ -57,8 +57,13 @@ module rtm_power_tb;
     if (bench.judge) begin
       if (bench.reg_rm_good !== 1'b1)
         off_cycles++;
+`ifndef RTM_POWER_NETLIST
       if ($isunknown(bench.ref_valid) || $isunknown(bench.reg_rm_on) ||
           $isunknown(bench.scan_out))
+`else
+      // A netlist drives scan_out from its last scan flop, which may hold no value before its first load.
+      if ($isunknown(bench.ref_valid) || $isunknown(bench.reg_rm_on))
+`endif
         bench.fail("a top output is unknown");
       /* verilator unroll_disable */
       for (int g = 0; g < 32; g++)

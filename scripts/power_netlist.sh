@@ -1,0 +1,85 @@
+#!/bin/sh
+# Power-cycle simulation on the final netlists
+#
+# Usage: power_netlist.sh TOP_NETLIST PARTITION_NETLIST FOLDER
+# POWER_SIMULATE is the simulator's command, which takes a file list, a top and plusargs,
+# and CELL_MODELS the folder of the platform's cell models. POWER_TEST names the bench's run
+# (power_cycle by default).
+
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+: "${POWER_SIMULATE:?POWER_SIMULATE is not set}"
+: "${CELL_MODELS:?CELL_MODELS is not set}"
+if [ $# -ne 3 ]; then
+  echo "power_netlist: usage: power_netlist.sh TOP_NETLIST PARTITION_NETLIST FOLDER"
+  exit 1
+fi
+for netlist in "$1" "$2"; do
+  if [ ! -s "$netlist" ]; then
+    echo "power_netlist: FAIL netlist $netlist is missing or empty"
+    exit 1
+  fi
+done
+top_netlist=$(realpath "$1")
+part_netlist=$(realpath "$2")
+folder=$3
+test_name=${POWER_TEST:-power_cycle}
+mkdir -p "$folder"
+folder=$(realpath "$folder")
+if ! ls "$CELL_MODELS"/asap7sc7p5t_*_RVT_TT_*.v > /dev/null 2>&1; then
+  echo "power_netlist: FAIL no cell models in $CELL_MODELS"
+  exit 1
+fi
+
+# Copy the cell models for each threshold voltage
+# The platform models RVT cells alone, so LVT and SLVT copies are made by name. Flop outputs get 50 ps of
+# delay, because with ideal cells a flop behind more clock buffers would take its neighbour's new value.
+echo "power_netlist: cell models in $folder/cells"
+rm -rf "$folder/cells"
+mkdir -p "$folder/cells"
+for model in "$CELL_MODELS"/asap7sc7p5t_*_RVT_TT_*.v; do
+  name=$(basename "$model" .v)
+  sed -e 's/^\(\s*\)buf (\(QN*\), int_fwire_I\(QN*\));/\1buf #0.05 (\2, int_fwire_I\3);/' "$model" > "$folder/cells/$name.v"
+  for flavour in L SL; do
+    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' "$folder/cells/$name.v" |
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" > "$folder/cells/${name}_$flavour.v"
+  done
+done
+if ! grep -q 'buf #0.05 (QN, int_fwire_IQN)' "$folder"/cells/asap7sc7p5t_SEQ_RVT_TT_*.v; then
+  echo "power_netlist: FAIL the flop models did not take the output delay"
+  exit 1
+fi
+
+# Find the top's flops and the nets behind the partitions' outputs
+python3 "$root/scripts/netlist_probes.py" "$top_netlist" "$folder/power_netlist_probes.svh" \
+  --scope power.bench.dut --groups always_on_flop,part_output
+
+# List the sources
+{
+  echo "+incdir+$folder"
+  echo "+define+RTM_POWER_NETLIST"
+  ls "$folder"/cells/*.v
+  for memory in fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64; do
+    echo "$root/models/$memory.v"
+  done
+  echo "$part_netlist"
+  echo "$top_netlist"
+  echo "$root/tb/rtm_model.sv"
+  echo "$root/tb/rtm_tb.sv"
+  echo "$root/tb/rtm_power_tb.sv"
+  echo "$root/tests/power_netlist_tb.sv"
+} > "$folder/files.f"
+
+# Simulate
+echo "power_netlist: simulating the $test_name run on $top_netlist and $part_netlist"
+status=0
+$POWER_SIMULATE -f "$folder/files.f" --top power_netlist_tb \
+  +test="$test_name" +seed=1 +period_ns=0.909 > "$folder/power_netlist.log" 2>&1 || status=$?
+grep '^\[\|^power_netlist\|^Summary\|BENCH\|POWER NETLIST' "$folder/power_netlist.log" | head -60 || true
+if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$folder/power_netlist.log" ||
+   grep -q 'BENCH FAIL' "$folder/power_netlist.log" || ! grep -qx 'POWER NETLIST PASS' "$folder/power_netlist.log"; then
+  echo "power_netlist: FAIL (exit $status), see $folder/power_netlist.log"
+  tail -5 "$folder/power_netlist.log"
+  exit 1
+fi
+echo "power_netlist: passed"
