@@ -48,8 +48,10 @@ endef
 SIMULATOR = poppy
 SCAN_TEST_FILES = scripts/scan_shift.sh tests/scan_shift_tb.sv
 
-# Netlists run with ideal cells (no specify blocks) from unknown flop states.
-NETLIST_SIMULATE = $(SIMULATOR) sim --threads $(THREADS) -nospecify
+# Netlists run with ideal cells (no specify blocks) from unknown flop states. NETLIST_ZERO_START starts the
+# cells' flops at 0 instead, and leaves memories and testbench variables as they were.
+NETLIST_SIMULATE   = $(SIMULATOR) sim --threads $(THREADS) -nospecify
+NETLIST_ZERO_START = -initreg 0
 
 # run_scan_shift LEVEL NETLIST CHAINS FOLDER [PARTITION_NETLIST PARTITION_CHAINS]
 # The top also names its partition's netlist and chain list.
