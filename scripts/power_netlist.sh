@@ -4,7 +4,8 @@
 # Usage: power_netlist.sh TOP_NETLIST PARTITION_NETLIST FOLDER
 # POWER_SIMULATE is the simulator's command, which takes a file list, a top and plusargs,
 # and CELL_MODELS the folder of the platform's cell models. POWER_TEST names the bench's run
-# (power_cycle by default).
+# (power_cycle by default). POWER_ALL_KNOWN=1 requires every flop of the top to be known throughout, for a
+# run whose flops start at 0.
 
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -74,7 +75,8 @@ python3 "$root/scripts/netlist_probes.py" "$top_netlist" "$folder/power_netlist_
 echo "power_netlist: simulating the $test_name run on $top_netlist and $part_netlist"
 status=0
 $POWER_SIMULATE -f "$folder/files.f" --top power_netlist_tb \
-  +test="$test_name" +seed=1 +period_ns=0.909 > "$folder/power_netlist.log" 2>&1 || status=$?
+  +test="$test_name" +seed=1 +period_ns=0.909 ${POWER_ALL_KNOWN:++all_flops_known} \
+  > "$folder/power_netlist.log" 2>&1 || status=$?
 grep '^\[\|^power_netlist\|^Summary\|BENCH\|POWER NETLIST' "$folder/power_netlist.log" | head -60 || true
 if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$folder/power_netlist.log" ||
    grep -q 'BENCH FAIL' "$folder/power_netlist.log" || ! grep -qx 'POWER NETLIST PASS' "$folder/power_netlist.log"; then

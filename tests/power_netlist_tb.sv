@@ -23,6 +23,10 @@ module power_netlist_tb;
   int unsigned off_periods = 0;
   int unsigned unknown_when_forced = 0;
 
+  // From a start with every flop at 0, each flop must stay known throughout
+  bit all_flops_known;
+  initial all_flops_known = $test$plusargs("all_flops_known");
+
   // A flop or output that has once been known must never be unknown again. Storage that no write has
   // reached yet (FIFO entries, ring data) starts unknown and is left out until it is written, and so is
   // scan_out, which shows the last flop of a chain.
@@ -99,8 +103,12 @@ module power_netlist_tb;
              ALWAYS_ON_FLOP_COUNT, $countones(flop_known), ALWAYS_ON_FLOP_COUNT - $countones(flop_known), unknown_when_forced);
     $display("power_netlist: %0d partition output nets watched, %0d cycles with a flop gone unknown, %0d with a top output gone unknown, %0d with a forced output known",
              PART_OUTPUT_COUNT, lost_flop_cycles, lost_output_cycles, unforced_cycles);
+    if (all_flops_known && ($countones(flop_known) != ALWAYS_ON_FLOP_COUNT || unknown_when_forced != 0))
+      $display("power_netlist: %0d flops were unknown with every flop started at 0",
+               ALWAYS_ON_FLOP_COUNT - $countones(flop_known) + unknown_when_forced);
     if (off_periods == 0 || forced_cycles == 0 || lost_flop_cycles != 0 || lost_output_cycles != 0 ||
-        unforced_cycles != 0)
+        unforced_cycles != 0 || (all_flops_known && ($countones(flop_known) != ALWAYS_ON_FLOP_COUNT ||
+        unknown_when_forced != 0)))
       $display("POWER NETLIST FAIL");
     else
       $display("POWER NETLIST PASS");
