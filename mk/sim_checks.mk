@@ -24,9 +24,10 @@ SIM_PART_CHAINS  ?= $(BUILD)/rtm_part/results/asap7/rtm_part/base/scan_chains.tx
 # Shift a random pattern through every chain of the top, with test_mode and scan_en at 1
 # A chain's length is its own top flops plus the partitions' chain of the same number. While shifting,
 # reg_rm_on and every clamp enable must stay at 1, and each iso_q and rm_on_q register must take both values.
-# Seen to fail on a copy of the top netlist with partition 1's scan_in[0] tied to 0 (chain 0, 148 of 256 bits
-# wrong), and on one whose gates for reg_rm_on and partition 3's clamp enable took 0 in place of test_mode
-# (668 changes with reg_rm_on and a clamp enable not 1, chains 0 to 7 wrong).
+# Seen to fail on copies of the top netlist: with partition 1's scan_in[0] tied to 0 (chain 0, 148 of 256 bits
+# wrong), with 0 in place of test_mode at the gate of reg_rm_on (201 changes with reg_rm_on not 1, every chain
+# right), and with 0 there and at the gate of partition 3's clamp enable (668 changes of each, chains 0 to 7
+# wrong).
 .PHONY: scan-shift-top
 scan-shift-top:
 	@echo "scan-shift-top: $(notdir $(SIM_TOP_NETLIST)) with $(notdir $(SIM_PART_NETLIST))"

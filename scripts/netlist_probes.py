@@ -15,8 +15,8 @@ OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 
 # Each group GROUP becomes GROUP_COUNT, the vector GROUP_probe (bit i is entry i) and GROUP_names
 GROUPS = {
-    "clamp_enable": "the enable of every clamp cell that keeps its RTL name, and the gate that drives it "
-                    "through buffers",
+    "clamp_enable": "the enable of every clamp cell that keeps its RTL name, the gate that drives it "
+                    "through buffers, and every buffer on that tree",
     "sequencer_flop": "the registers behind iso_rm and reg_rm_on",
     "always_on_flop": "every flop of the top, outside the partitions",
     "part_output": "every net that a partition output pin drives",
@@ -80,12 +80,15 @@ def main():
 
     instances = read_instances(args.netlist)
     drivers = {}
+    buffer_loads = {}
     for cell, name, connections in instances:
         if cell == PARTITION:
             continue
         for pin, nets in connections.items():
             if pin in OUTPUTS and nets:
                 drivers[nets[0]] = (cell, name, connections)
+        if BUFFER.match(cell) and "A" in connections and "Y" in connections:
+            buffer_loads.setdefault(connections["A"][0], []).append(connections["Y"][0])
     print(f"netlist_probes: {len(instances)} instances in {args.netlist}")
 
     # Find the clamp enables and the gates that drive them through buffers
@@ -102,6 +105,14 @@ def main():
         while net in drivers and BUFFER.match(drivers[net][0]):
             net = drivers[net][2]["A"][0]
         enables.setdefault(net, f"{net} (root)")
+
+    # Add every net that buffers drive from those, which also reaches clamps that lost their names
+    pending = list(enables)
+    while pending:
+        for net in buffer_loads.get(pending.pop(), []):
+            if net not in enables:
+                enables[net] = f"{net} (buffered enable)"
+                pending.append(net)
     print(f"netlist_probes: {clamps} clamp cells by name, {len(enables)} enable nets")
 
     # Find the flops
