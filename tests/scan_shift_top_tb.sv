@@ -108,7 +108,7 @@ module scan_shift_top_tb;
     int parts;
     int seed;
     int failures;
-    int mismatch;
+    int unexercised;
 
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("chains=%s", chain_file)) begin
@@ -223,16 +223,16 @@ module scan_shift_top_tb;
         failures++;
       end
     end
-    mismatch = 0;
+    unexercised = 0;
     for (int i = 0; i < SEQUENCER_FLOP_COUNT; i++) begin
       if (!seen_zero[i] || !seen_one[i]) begin
         $display("scan_shift_top: %s never held both values", sequencer_flop_names[i]);
-        mismatch++;
+        unexercised++;
       end
     end
     $display("scan_shift_top: %0d of %0d sequencer registers held both values, %0d changes with reg_rm_on not 1, %0d with a clamp enable not 1",
-             SEQUENCER_FLOP_COUNT - mismatch, SEQUENCER_FLOP_COUNT, rail_faults, clamp_faults);
-    if (mismatch != 0 || rail_faults != 0 || clamp_faults != 0) begin
+             SEQUENCER_FLOP_COUNT - unexercised, SEQUENCER_FLOP_COUNT, rail_faults, clamp_faults);
+    if (unexercised != 0 || rail_faults != 0 || clamp_faults != 0) begin
       failures++;
     end
     if (failures != 0) begin
