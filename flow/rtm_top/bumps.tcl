@@ -1,25 +1,12 @@
-# Supply bump map
+# Supply bump feed points
 
-# The package feeds the strip from a bump array of BUMP_PITCH um, three rows over the full length. Every
-# third column has a VDD_AO bump, alternately in the south and north row, so that VDD_AO lands beside a
-# band and at both ends and takes about one bump in eight. The other bumps alternate VDD_RM and VSS in a
-# checkerboard.
+source [file join [file dirname [info script]] bump_map.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set die_w [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-set die_h [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-set pitch $::env(BUMP_PITCH)
-set pad_half [expr {$::env(BUMP_PAD) / 2.0}]
-set rows 3
-set columns [expr {int(floor(($die_w - 2 * $pad_half) / $pitch)) + 1}]
-set x0 [expr {($die_w - ($columns - 1) * $pitch) / 2}]
-set y0 [expr {($die_h - ($rows - 1) * $pitch) / 2}]
-
-proc bump_net {column row} {
-  if {$column % 3 == 0 && $row == 2 * (($column / 3) % 2)} { return VDD_AO }
-  expr {($column + $row) % 2 == 0 ? "VDD_RM" : "VSS"}
-}
+set pitch $::bump_pitch
+set pad_half $::bump_pad_half
+set rows $::bump_rows
+set columns $::bump_columns
 
 # Collect each net's M9 straps as x ranges
 set m9 [[[ord::get_db] getTech] findLayer M9]
@@ -36,24 +23,27 @@ foreach net_name {VDD_AO VDD_RM VSS} {
   }
 }
 
-# Feed each bump at the middle of every strap of its net under its pad
+# Feed each bump along every strap of its net that lies wholly under its pad
+# The pad joins such a strap over the pad's height, so the strap gets a feed point every 2 um there.
 set sources [dict create VDD_AO {} VDD_RM {} VSS {}]
 set counts [dict create VDD_AO 0 VDD_RM 0 VSS 0]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set net [bump_net $column $row]
-    set x [expr {$x0 + $column * $pitch}]
-    set y [expr {$y0 + $row * $pitch}]
-    set points 0
+    set x [bump_x $column]
+    set y [bump_y $row]
+    set straps_under 0
     foreach strap [dict get $straps $net] {
       lassign $strap left right bottom top
+      if {$left < ($x - $pad_half) * $dbu - 1 || $right > ($x + $pad_half) * $dbu + 1} continue
       set middle [expr {($left + $right) / 2.0 / $dbu}]
-      if {abs($middle - $x) > $pad_half} continue
-      set at_y [expr {min(max($y, double($bottom) / $dbu), double($top) / $dbu)}]
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle $at_y]
-      incr points
+      for {set at_y [expr {$y - $pad_half + 1.0}]} {$at_y < $y + $pad_half} {set at_y [expr {$at_y + 2.0}]} {
+        if {$at_y * $dbu < $bottom || $at_y * $dbu > $top} continue
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle $at_y]
+      }
+      incr straps_under
     }
-    if {$points == 0} { error "bumps: the $net bump at ($x, $y) has no $net strap under it" }
+    if {$straps_under == 0} { error "bumps: the $net bump at ($x, $y) has no $net strap wholly under it" }
     dict incr counts $net
   }
 }

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(PROJECT_ROOT)/tools/hooks.tcl
 
 # Estimate clock wires on M5
 # The platform's clock estimate is about 2.7 times M5's resistance, which makes the tree builder add levels.
@@ -212,7 +213,7 @@ foreach name $trunk_nets {
   }
 }
 dict for {level names} $levels {
-  set_net_routing -layers M6-M7 -match_length 2 [get_nets $names]
+  match_net_lengths M6-M7 2 [get_nets $names]
 }
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb

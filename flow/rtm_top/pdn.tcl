@@ -8,34 +8,61 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD_AO -ground VSS -secondary_power VDD_RM
 
-# Build the band and end grid: rails, M7 straps, then M8 and M9 for the bumps
+# Find the strip's geometry
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_h [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+
+# Build the band and end grid: rails, then M7 straps
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) -offset 1.0 -nets {VDD_AO VSS}
 
-# Lay one VDD_AO and VSS pair of M8 over each band, and VDD_RM and VSS pairs over the partition row
-# A pair takes 4 um, centred on the band and its halo, and the offset names the first strap's centre. Long M8
-# wires need 1 um of spacing.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set partition $inst
-    break
+# Add M7 pairs in the end columns between the band pitch's pairs
+# An end column is fed by M8 through its own M7 straps alone, and with one pair VDD_AO dropped most there.
+set core_w [expr {double([$core xMax] - [$core xMin]) / $dbu}]
+set pair_width [expr {2 * 0.544 + 0.48}]
+set last_pair [expr {1.0 + floor(($core_w - 1.0 - $pair_width) / $::env(PDN_M7_PITCH)) * $::env(PDN_M7_PITCH)}]
+foreach offset $::env(PDN_END_M7_OFFSETS) {
+  foreach centre [list $offset [expr {$last_pair + 1.0 - $offset}]] {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch [expr {2 * $core_w}] -offset $centre \
+      -nets {VDD_AO VSS}
   }
 }
-set south_zone [expr {double([[$partition getBBox] yMin] - [$core yMin]) / $dbu}]
-set north_start [expr {double([[$partition getBBox] yMax] - [$core yMin]) / $dbu}]
-add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch $north_start \
-  -offset [expr {($south_zone - 4.0) / 2 + 0.75}] -nets {VDD_AO VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) \
-  -offset [expr {$south_zone + 2.0}] -nets {VDD_RM VSS}
 
-# Lay M9 in groups of the three nets, so that every bump finds straps of its own net below it
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(PDN_M9_PITCH) -offset 1.0 \
-  -nets {VDD_RM VSS VDD_AO}
+# Lay M8 over the whole strip
+# M8 and M9 carry supply alone, so they are filled as far as the kit allows: straps of 1.8 um (wider ones need
+# two cuts in every via) with the 1 um that long wide wires need between them. Each band gets a VDD_AO and VSS
+# pair inside its rows. Over the partition row, VDD_RM and VSS alternate with a VDD_AO strap in every sixth
+# place, so that VDD_AO spreads along the strip from its few bumps; the offsets name strap centres.
+set m8_width 1.8
+set m8_pitch [expr {$m8_width + 1.0}]
+set south_centre [expr {$m8_width / 2}]
+set north_centre [expr {$core_h - $m8_width / 2 - $m8_pitch}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing 1.0 -pitch [expr {$north_centre - $south_centre}] \
+  -offset $south_centre -nets {VDD_AO VSS}
+set pattern {VDD_RM VSS VDD_RM VSS VDD_RM VDD_AO VSS VDD_RM VSS VDD_RM VSS VDD_AO}
+set first [expr {$south_centre + 2 * $m8_pitch}]
+set last [expr {$north_centre - $m8_pitch}]
+set places [expr {int(floor(($last - $first) / $m8_pitch + 1e-9)) + 1}]
+set row_nets [lrepeat [expr {$places / [llength $pattern]}] {*}$pattern]
+set row_span [expr {([llength $row_nets] - 1) * $m8_pitch}]
+# One set spans the row, so the pitch only has to exceed the core.
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing 1.0 -pitch [expr {2 * $core_h}] \
+  -offset [expr {($first + $last - $row_span) / 2}] -nets $row_nets
+
+# Lay M9 in the bumps' columns
+# Sixteen straps repeat every bump pitch, placed so that a VDD_AO strap lies under the middle of every bump and
+# halfway between bumps, and two straps of each other net lie wholly under every pad.
+source [file join [file dirname [info script]] bump_map.tcl]
+set m9_pitch [expr {$::bump_pitch / 16.0}]
+set m9_nets {VSS VDD_RM VSS VDD_RM VSS VDD_RM VDD_AO VSS VDD_RM VSS VDD_RM VSS VDD_RM VSS VDD_AO VDD_RM}
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$m9_pitch - 2.0}] -pitch $::bump_pitch \
+  -offset [expr {$::bump_x0 - 6 * $m9_pitch - $core_x0}] -nets $m9_nets
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
@@ -48,7 +75,7 @@ set grid_halo_x [expr {$::env(PARTITION_HALO_X) / 2}]
 set grid_halo_y [expr {$::env(PARTITION_HALO_Y) / 2}]
 define_pdn_grid -macro -name partitions -cells $::env(PARTITION) -voltage_domains CORE \
   -halo [list $grid_halo_x $grid_halo_y $grid_halo_x $grid_halo_y]
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) -offset 1.0 \
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_PARTITION_M7_PITCH) -offset 1.0 \
   -nets {VDD_RM VSS}
 # pdngen's own V6 arrays stand closer than the kit's via spacing allows, hence the cut pitch here and above.
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

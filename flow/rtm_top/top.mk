@@ -15,7 +15,7 @@ rtm_top_MODES   = $(rtm_top_SDC) constraints/rtm_top_rm_off.sdc constraints/rtm_
 rtm_top_MACROS  =
 rtm_top_CONFIG  = flow/rtm_top/config.mk
 rtm_top_FLOW    = flow/rtm_top/floorplan.tcl flow/rtm_top/pins.tcl flow/rtm_top/taps.tcl \
-                  flow/rtm_top/pdn.tcl flow/rtm_top/bumps.tcl flow/common/scan_swap.tcl flow/rtm_top/scan_stitch_top.tcl \
+                  flow/rtm_top/pdn.tcl flow/rtm_top/bump_map.tcl flow/rtm_top/bumps.tcl flow/common/scan_swap.tcl flow/rtm_top/scan_stitch_top.tcl \
                   flow/common/report_timing.tcl flow/rtm_top/image.tcl
 rtm_top_SIGNOFF = signoff/rtm_top.toml
 rtm_top_DIR     = $(BUILD)/rtm_top
@@ -158,7 +158,7 @@ $(rtm_top_EARLY_STAMP): $(rtm_top_PLACE_STAMP) $(rtm_top_TYPICAL_STAMP)
 # Later stages
 # Each stage starts from the database that the stage before saved, and its stamp is named by the hash of its
 # own files and the stage before.
-rtm_top_CTS_FLOW   = flow/rtm_top/cts.mk flow/rtm_top/cts.tcl flow/rtm_top/clock_balance.tcl \
+rtm_top_CTS_FLOW   = flow/rtm_top/cts.mk flow/rtm_top/cts.tcl tools/hooks.tcl flow/rtm_top/clock_balance.tcl \
                      flow/common/report_stage.tcl
 rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk flow/rtm_top/grt_layers.tcl flow/rtm_top/grt_balance.tcl flow/rtm_top/route_repair.tcl flow/rtm_top/final_rc.tcl
 rtm_top_RESULTS    = $(call flow_results,rtm_top)
@@ -217,6 +217,7 @@ $(rtm_top_GDS_STAMP): $(rtm_top_ROUTE_STAMP)
 	cp $(rtm_top_RESULTS)/6_final.def $(rtm_top_DIR)/rtm_top_final.def
 	cp $(rtm_top_RESULTS)/6_final.gds $(rtm_top_DIR)/rtm_top_final.gds
 	cp $(rtm_top_RESULTS)/6_final.v $(rtm_top_DIR)/rtm_top_final.v
+	cp $(rtm_top_RESULTS)/scan_chains.txt $(rtm_top_DIR)/rtm_top_final_chains.txt
 	$(call run_stage_report,rtm_top,6_final)
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 \
 	  IMAGE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PARTITION_VIEWS)/rtm_part.lef' \
