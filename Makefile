@@ -3,7 +3,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
 LEVEL        ?= rtm_part
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 LEVELS       :=
 
 # Levels
@@ -30,6 +30,7 @@ include tools/checks.mk
 include flow/rtm_part/part.mk
 include $(wildcard flow/rtm_top/top.mk)
 include mk/checks.mk
+include mk/sim_checks.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4
@@ -138,6 +139,7 @@ $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp: $$($(1)_STAMPS)/route.$$($(1)_R
 	cp $$(call flow_results,$(1))/6_final.def $(BUILD)/$(1)/$(1)_final.def
 	cp $$(call flow_results,$(1))/6_final.gds $(BUILD)/$(1)/$(1)_final.gds
 	cp $$(call flow_results,$(1))/6_final.v $(BUILD)/$(1)/$(1)_final.v
+	cp $$(call flow_results,$(1))/scan_chains.txt $(BUILD)/$(1)/$(1)_final_chains.txt
 	$$(call run_stage_report,$(1),6_final)
 	$$(call run_image,$(1),$(BUILD)/$(1)/$(1)_final.def,$(BUILD)/$(1)/$(1)_routed.png)
 	touch $$@
@@ -165,7 +167,7 @@ $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp: $$($(1)_STAMPS)/p
 $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
 	@echo "scan-$(1): scan shift through every chain of $(1)_final.v"
 	rm -f $$($(1)_STAMPS)/scan.*.stamp
-	$$(call run_scan_shift,$(1),$(BUILD)/$(1)/$(1)_final.v,$$(call flow_results,$(1))/scan_chains.txt,$(BUILD)/$(1)/scan)
+	$$(call run_scan_shift,$(1),$(BUILD)/$(1)/$(1)_final.v,$(BUILD)/$(1)/$(1)_final_chains.txt,$(BUILD)/$(1)/scan)
 	touch $$@
 
 # Check constraints and taps on the placed design

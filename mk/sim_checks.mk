@@ -18,8 +18,8 @@ sim_checks_default_goal := $(.DEFAULT_GOAL)
 SIM_CHECKS_DIR   ?= $(BUILD)/checks
 SIM_TOP_NETLIST  ?= $(BUILD)/rtm_top/rtm_top_final.v
 SIM_PART_NETLIST ?= $(BUILD)/rtm_part/rtm_part_final.v
-SIM_TOP_CHAINS   ?= $(BUILD)/rtm_top/results/asap7/rtm_top/base/scan_chains.txt
-SIM_PART_CHAINS  ?= $(BUILD)/rtm_part/results/asap7/rtm_part/base/scan_chains.txt
+SIM_TOP_CHAINS   ?= $(BUILD)/rtm_top/rtm_top_final_chains.txt
+SIM_PART_CHAINS  ?= $(BUILD)/rtm_part/rtm_part_final_chains.txt
 
 # Shift a random pattern through every chain of the top, with test_mode and scan_en at 1
 # A chain's length is its own top flops plus the partitions' chain of the same number. While shifting,
