@@ -24,7 +24,9 @@ flow_gate_input = $(or $(FLOW_GATE_$(2)),$(3))
 # failed supply, and a destroyed wire failed unrouted. A cell moved by two sites failed router_drc (12
 # violations in the final layout), as did a route log whose last count was 4 and a report with two entries.
 # A missing parasitics file or route log failed the checks that read it, and a pending row for a check that
-# passes failed too. The setup miss passed with flow_gate/rtm_part/setup on the pending list.
+# passes failed too. The setup miss passed with flow_gate/rtm_part/setup on the pending list. On a copy of the
+# top's routed database, u_part_3 moved 10 nm west failed macros (off the site grid, 385 pins off their tracks)
+# and router_drc, though not unrouted.
 define flow_gate_rules
 .PHONY: flow-gate-$(1)
 flow-gate-$(1): THREADS = $(CHECK_THREADS)

@@ -308,7 +308,10 @@ foreach {name side} {setup max hold min} {
       set worst [worst_slack -$side -scene $corner]
       set total [total_negative_slack -$side -scene $corner]
       if {![string is double -strict $worst] || abs($worst) > 1e6} { error "no timed path at $corner" }
-      if {$worst < 0} { set ok 0 }
+      if {$worst < 0} {
+        set ok 0
+        report_checks -path_delay $side -scene $corner -format end -group_path_count 5
+      }
       lappend figures "$corner [ps $worst] ps (tns [ps $total])"
     }
     record $name $ok [join $figures ", "]
