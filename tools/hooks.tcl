@@ -12,3 +12,8 @@ proc repair_extracted_routes {rc_rules setup_margin hold_margin} {
     -setup_margin $setup_margin \
     -hold_margin $hold_margin
 }
+
+# Count the wiring faults (opens, dangling wires) that the router's own check finds
+proc wiring_fault_count {} {
+  check_wiring
+}
