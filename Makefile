@@ -31,6 +31,7 @@ include flow/rtm_part/part.mk
 include $(wildcard flow/rtm_top/top.mk)
 include mk/checks.mk
 include mk/sim_checks.mk
+include mk/flow_gate.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4

@@ -47,6 +47,7 @@ foreach name {FLOW_GATE_LEVEL FLOW_GATE_ODB FLOW_GATE_SPEF FLOW_GATE_SDC FLOW_GA
     exit 1
   }
 }
+source $::env(PROJECT_ROOT)/tools/hooks.tcl
 set level $::env(FLOW_GATE_LEVEL)
 set out $::env(FLOW_GATE_OUT)
 set corners $::env(CORNERS)
@@ -181,7 +182,7 @@ check unrouted {
     if {[$net getWire] eq "NULL"} { lappend bare [$net getName] }
   }
   if {!$nets} { error "no signal nets with two pins" }
-  set faults [check_wiring]
+  set faults [wiring_fault_count]
   if {![string is integer -strict $faults]} { error "the wiring check gave no count" }
   set figure "[llength $bare] of $nets nets without wire"
   if {[llength $bare]} { append figure [some $bare] }
