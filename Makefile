@@ -81,7 +81,7 @@ placed-views-$(1): $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp
 scan-$(1): $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp
 signoff-$(1): $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
-ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) equiv-$(1)
+ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) equiv-$(1) flow-gate-$(1)
 
 # Synthesize
 $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp:

@@ -273,6 +273,7 @@ ci-rtm_top: views-rtm_part
 	$(MAKE) --no-print-directory place-rtm_top
 	$(MAKE) --no-print-directory early-rtm_top
 	$(MAKE) --no-print-directory gds-rtm_top
+	$(MAKE) --no-print-directory flow-gate-rtm_top
 	$(MAKE) --no-print-directory check-floorplan-rtm_top
 	$(MAKE) --no-print-directory equiv-rtm_top
 ci: ci-rtm_top
