@@ -2346,6 +2346,14 @@ module rtm_tb;
     ready_percent = 70;
     cycles(500);
 
+    // Hold every port with a command waiting, so that each port has a
+    // command sent and not yet taken when the reset comes
+    note("every port holding a command");
+    ready_force_low = '1;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      wait_waiting(g, 800);
+
     // Reset the core with ring frames in flight
     note("core reset");
     /* verilator unroll_disable */
@@ -2357,6 +2365,8 @@ module rtm_tb;
     model.reset_all();
     model.restart_window(cycle);
     cycles(20);
+    // The reset removes the held commands without their being taken
+    ready_force_low = '0;
     act_mode = MODE_IDLE;
     ready_mode = READY_ALWAYS;
     // Activations from the first cycle after the reset ends; those taken at
@@ -2384,6 +2394,11 @@ module rtm_tb;
     live_cycle = cycle;
     bench_live = 1;
     hammer(0, 6, 6, 1500, cfg_threshold - 1, 0);
+
+    // Every port sends again, the ones that held a command at the reset too
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      cross_row(g, 2, 3, 1600 + g);
     wait_directed();
     act_mode = MODE_WORKLOAD;
     ready_mode = READY_RANDOM;
