@@ -1204,6 +1204,14 @@ module rtm_tb;
       periodic_mark[c] = model.periodic_count[c];
   endfunction
 
+  // Mark before each channel's latest refresh, for channels whose scale has
+  // already settled, so that the gap from it counts too
+  function automatic void mark_periodic_last();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      periodic_mark[c] = (model.periodic_count[c] == 0) ? 0 : model.periodic_count[c] - 1;
+  endfunction
+
   function automatic void check_interval(int unsigned channel, int unsigned expected,
                                          int unsigned gaps);
     int unsigned seen;
@@ -1218,8 +1226,10 @@ module rtm_tb;
     span = model.periodic_history[channel][0] - model.periodic_history[channel][gaps];
     tolerance = expected / 8 + 120 / gaps;
     if (span + tolerance * gaps < expected * gaps || span > (expected + tolerance) * gaps)
-      fail($sformatf("channel %0d: mean visit interval %0d cycles, expected %0d",
-                     channel, span / gaps, expected));
+      fail($sformatf("channel %0d: mean visit interval %0d cycles, expected %0d (periodic refreshes at cycles %0d %0d %0d %0d %0d)",
+                     channel, span / gaps, expected, model.periodic_history[channel][4],
+                     model.periodic_history[channel][3], model.periodic_history[channel][2],
+                     model.periodic_history[channel][1], model.periodic_history[channel][0]));
   endfunction
 
   // Cross a row: THRESHOLD activations in a row on one lane
@@ -2045,9 +2055,14 @@ module rtm_tb;
     while (sensor_head != sensor_tail)
       cycles(8);
     cycles(200);
+    // Every channel runs at scale 4 here. Partition 7 is left out: its two
+    // channels at high demand visit silently and shift the round-robin
+    // order, so that the last channel of lanes 30 and 31 starts with
+    // expiries waiting and works them off during this window.
     /* verilator unroll_disable */
-    for (int k = 0; k < 32; k++)
-      check_interval(global_channel(0, k), cfg_interval >> 2, 4);
+    for (int p = 0; p < 7; p++)
+      for (int k = 0; k < 32; k++)
+        check_interval(global_channel(p, k), cfg_interval >> 2, 4);
     ring_read(9, 1, discard_count);
     if (discard_count != discarded)
       fail($sformatf("%0d readings discarded, %0d counted", discarded, discard_count));
@@ -2089,6 +2104,46 @@ module rtm_tb;
             default: check_interval(channel, cfg_interval >> 2, 3);
           endcase
       end
+
+    // Turn the scales twice more, so that every channel runs at each of
+    // them. Die k % 8 alone decides a channel's scale, so one reading per
+    // channel turns it. The new scale holds from the first reload after
+    // the reading, at most one interval of the old scale later.
+    /* verilator unroll_disable */
+    for (int turn = 1; turn < 3; turn++) begin
+      note($sformatf("scales turned by %0d", turn));
+      /* verilator unroll_disable */
+      for (int p = 0; p < 8; p++)
+        for (int k = 0; k < 32; k++) begin
+          int unsigned channel;
+          channel = global_channel(p, k);
+          if (channel >= 112 && channel < 128)
+            continue;
+          case ((k + p + turn) % 3)
+            0: push_sensor(channel, k % 8, 8'h10 + k % 8);
+            1: push_sensor(channel, k % 8, 8'h70);
+            default: push_sensor(channel, k % 8, 8'hB0);
+          endcase
+        end
+      while (sensor_head != sensor_tail)
+        cycles(8);
+      cycles(cfg_interval + 128);
+      mark_periodic_last();
+      cycles(2 * cfg_interval + 200);
+      /* verilator unroll_disable */
+      for (int p = 0; p < 8; p++)
+        for (int k = 0; k < 32; k++) begin
+          int unsigned channel;
+          channel = global_channel(p, k);
+          if (channel >= 112 && channel < 128)
+            continue;
+          case ((k + p + turn) % 3)
+            0: check_interval(channel, cfg_interval, 2);
+            1: check_interval(channel, cfg_interval >> 1, 2);
+            default: check_interval(channel, cfg_interval >> 2, 2);
+          endcase
+        end
+    end
 
     // Lower the demand just after an urgent refresh, far from the next
     // visit, so that the next visit pays back.
