@@ -364,7 +364,7 @@ module rtm_tb;
   // targeted
   int unsigned kind_watch [32];
   int unsigned kind_count [32];
-  bit [15:0] kind_log [32];
+  bit [31:0] kind_log [32];
 
   // With one token and requests always waiting, every taken command frees
   // the token for the next one after the same number of cycles.
@@ -1738,7 +1738,7 @@ module rtm_tb;
     int unsigned x_channel, x_bank, y_channel, y_bank, w_channel, w_bank, w_row;
     int unsigned z_channel, z_bank;
     int unsigned refused_part [8];
-    watchdog_limit = 24000;
+    watchdog_limit = 40000;
     cfg_threshold = 4;
     cfg_interval = 16'hFFFF;
     cfg_refresh_time = 16;
@@ -1805,6 +1805,9 @@ module rtm_tb;
     model.depth_low = depth;
     model.depth_high = depth;
     wait_quiet(4000);
+
+    duplicate_at_pop(depth);
+    targeted_before_periodic();
 
     // One slot free and two crossings in consecutive cycles
     note("one slot, two crossings");
@@ -1891,6 +1894,136 @@ module rtm_tb;
     wait_quiet(3000);
     if (model.duplicates == 0 || model.refusals < 2)
       fail("no duplicate or refusal was seen");
+  endtask
+
+  // THRESHOLD for every partition, with no activation while it changes
+  task automatic change_threshold(int unsigned value);
+    int unsigned low;
+    int unsigned high;
+    low = (value < cfg_threshold) ? value : cfg_threshold;
+    high = (value < cfg_threshold) ? cfg_threshold : value;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.set_threshold(p, cycle, low, high);
+    write_partitions(0, value);
+    ring_flush();
+    cycles(200);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.set_threshold(p, cycle, value, value);
+    cfg_threshold = value;
+  endtask
+
+  // The depth search leaves every queue empty with its tail at slot 1. With
+  // THRESHOLD at 1 each activation crosses, so the rows of one bank fill
+  // slots 1 to depth - 1 in order and the first is popped at once. The row
+  // in the last slot is then activated in every cycle while the port pops
+  // the older entries: each of those crossings meets a valid copy in the
+  // queue and must be dropped, the ones in the cycles of a pop too.
+  task automatic duplicate_at_pop(int unsigned depth);
+    int unsigned channel;
+    int unsigned bank;
+    note("the row in the last slot crossing again during pops");
+    change_threshold(1);
+    fresh_bank(channel, bank);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      ready_force_low[g] = 1;
+      cross_row(g, channel, bank, 6000);
+    end
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      wait_waiting(g, 200);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      model.frozen_from[g] = cycle;
+      model.frozen_until[g] = 32'hFFFF_FFFF;
+      for (int i = 1; i < depth - 1; i++)
+        cross_row(g, channel, bank, 6000 + i);
+    end
+    wait_directed();
+    cycles(20);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      ready_force_low[g] = 0;
+      model.frozen_until[g] = cycle;
+      hammer(g, channel, bank, 6000 + depth - 2, 240, 0);
+    end
+    wait_directed();
+    wait_quiet(4000);
+    change_threshold(4);
+  endtask
+
+  // Eight entries wait in every lane while each port holds a targeted
+  // command at the pins. One expiry on every channel follows: a short
+  // REF_INTERVAL that all timers have already passed, then the long one
+  // again. Each port alternates while its channels wait for their visits,
+  // and once the last channel's visit fills the periodic slot no expiry
+  // waits, so every targeted refresh left goes first and the periodic one
+  // is the last of the 24 commands.
+  task automatic targeted_before_periodic();
+    int unsigned channel;
+    int unsigned bank;
+    int unsigned start;
+    bit logged;
+    note("targeted refreshes ahead of the last visit's periodic refresh");
+    fresh_bank(channel, bank);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      ready_force_low[g] = 1;
+      for (int i = 0; i < 8; i++)
+        cross_row(g, channel, bank, 7000 + i);
+    end
+    wait_directed();
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      wait_waiting(g, 200);
+    write_partitions(1, 4096);
+    ring_flush();
+    cycles(100);
+    write_partitions(1, 16'hFFFF);
+    ring_flush();
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      kind_log[g] = '0;
+      kind_log[g][0] = waiting_fields[g][24];
+      kind_count[g] = 1;
+      kind_watch[g] = 23;
+      ready_force_low[g] = 0;
+    end
+    start = cycle;
+    logged = 0;
+    while (!logged && cycle < start + 3000) begin
+      cycles(16);
+      logged = 1;
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++)
+        if (kind_watch[g] != 0)
+          logged = 0;
+    end
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      string kinds;
+      int unsigned periodic;
+      kinds = "";
+      periodic = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < kind_count[g]; i++) begin
+        kinds = {kinds, kind_log[g][i] ? "T" : "P"};
+        if (!kind_log[g][i])
+          periodic++;
+      end
+      if (g == 0 || g == 31)
+        note($sformatf("port %0d: %s", g, kinds));
+      if (kind_count[g] != 24 || periodic != 8)
+        fail($sformatf("port %0d: %0d commands with %0d periodic after the expiry, 24 with 8 expected (%s)",
+                       g, kind_count[g], periodic, kinds));
+      else if (kind_log[g][23])
+        fail($sformatf("port %0d: a periodic refresh went ahead of a targeted one with no expiry waiting (%s)",
+                       g, kinds));
+      kind_watch[g] = 0;
+    end
+    wait_quiet(3000);
   endtask
 
   // Same-bank activations at distances 1 to 5, bursts and round clears
