@@ -1894,6 +1894,8 @@ module rtm_tb;
     wait_quiet(3000);
     if (model.duplicates == 0 || model.refusals < 2)
       fail("no duplicate or refusal was seen");
+
+    round_clears_every_bank(depth);
   endtask
 
   // THRESHOLD for every partition, with no activation while it changes
@@ -2024,6 +2026,150 @@ module rtm_tb;
       kind_watch[g] = 0;
     end
     wait_quiet(3000);
+  endtask
+
+  // Visits of a channel before the one that wraps a bank's pointer, with
+  // ROW_STEP at 15
+  function automatic int unsigned visits_to_wrap(int unsigned channel, int unsigned bank);
+    int unsigned steps;
+    steps = (131072 - model.bank_pointer[channel][bank] + 32767) / 32768;
+    return ((bank + 16 - model.visit_bank[channel]) % 16) + 16 * (steps - 1);
+  endfunction
+
+  // Activations that take a row of a bank to THRESHOLD, from the model
+  function automatic int unsigned activations_to_cross(int unsigned lane, int unsigned channel,
+                                                       int unsigned bank, int unsigned row);
+    int unsigned key;
+    int unsigned level;
+    key = channel * 16 + bank;
+    if (model.clear_pending[lane][key] || model.hyp_clear[lane][key][0])
+      level = 0;
+    else begin
+      level = model.count_of(lane, channel, bank, row);
+      if (level == 0)
+        level = model.lowest_count(lane, channel, bank);
+    end
+    return (level < cfg_threshold) ? cfg_threshold - level : 1;
+  endfunction
+
+  // Round clears of all 128 banks of every lane. With ROW_STEP at 15 and
+  // REF_INTERVAL at 512 every channel visits one bank each 128 cycles, so
+  // each bank's pointer wraps on its fourth visit. Every bank is activated
+  // once before its round ends, and once more inside the eight visits of
+  // its channel that separate it from bank b + 8 or b - 8: banks 0 to 7
+  // just after their own wrap, banks 8 to 15 after the wrap of bank b - 8
+  // and at least four visits before their own. The counts are then checked
+  // with the ports held and every queue full: each bank's row is activated
+  // until it crosses once more, and every crossing is refused and counted.
+  int unsigned round_step [32][128];
+  int unsigned round_last [32][128];
+
+  task automatic round_clears_every_bank(int unsigned depth);
+    int unsigned start;
+    bit all_done;
+    int unsigned waiting_banks;
+    note("round clears of every bank");
+    write_partitions(7, 15);
+    ring_write(8, 0, 192);
+    ring_flush();
+    cycles(100);
+    model.row_step = 15;
+    model.token_cap = 192;
+    model.restart_window(cycle);
+    model.visit_interval_min = 128;
+
+    // Load each bank's row where the bank has room for it
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      for (int key = 0; key < 128; key++) begin
+        round_step[g][key] = 0;
+        round_last[g][key] = visits_to_wrap(8 * g + key / 16, key % 16);
+        if (model.lowest_count(g, key / 16, key % 16) == 0)
+          push_act(g, 1, key / 16, key % 16, 40000 + key);
+      end
+    wait_directed();
+    write_partitions(1, 512);
+
+    // Follow the visits, every bank of every lane
+    start = cycle;
+    all_done = 0;
+    while (!all_done) begin
+      cycles(32);
+      if (cycle > start + 12000) begin
+        fail($sformatf("round clears of every bank not finished, %0d banks waiting", waiting_banks));
+        break;
+      end
+      all_done = 1;
+      waiting_banks = 0;
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++)
+        for (int key = 0; key < 128; key++) begin
+          int unsigned bank;
+          int unsigned left;
+          bit wrapped;
+          bank = key % 16;
+          left = visits_to_wrap(8 * g + key / 16, bank);
+          wrapped = left > round_last[g][key];
+          round_last[g][key] = left;
+          case (round_step[g][key])
+            0: begin
+              if (bank < 8 && wrapped) begin
+                push_act(g, 1, key / 16, bank, 40000 + key);
+                round_step[g][key] = 2;
+              end else if (bank >= 8 && left >= 4 && left <= 7) begin
+                push_act(g, 1, key / 16, bank, 40000 + key);
+                round_step[g][key] = 1;
+              end
+            end
+            1: if (wrapped)
+              round_step[g][key] = 2;
+            default: ;
+          endcase
+          if (round_step[g][key] != 2) begin
+            all_done = 0;
+            waiting_banks++;
+          end
+        end
+    end
+    note($sformatf("every bank of every lane wrapped after %0d cycles", cycle - start));
+    write_partitions(1, 16'hFFFF);
+    ring_flush();
+    wait_directed();
+    wait_quiet(4000);
+
+    // Fill every queue behind a held port, then cross each bank's row once
+    note("counts of every bank after its round clear");
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      ready_force_low[g] = 1;
+      cross_row(g, 0, 0, 50000);
+    end
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      wait_waiting(g, 200);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      model.frozen_from[g] = cycle;
+      model.frozen_until[g] = 32'hFFFF_FFFF;
+      for (int i = 1; i <= depth; i++)
+        cross_row(g, i / 16, i % 16, 50000 + i);
+    end
+    wait_directed();
+    cycles(model.REPLAY_DELAY + 20);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      for (int key = 0; key < 128; key++)
+        hammer(g, key / 16, key % 16, 40000 + key,
+               activations_to_cross(g, key / 16, key % 16, 40000 + key), 0);
+    wait_directed();
+    cycles(model.REPLAY_DELAY + 20);
+    check_refusals();
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      ready_force_low[g] = 0;
+      model.frozen_until[g] = cycle;
+    end
+    wait_quiet(4000);
   endtask
 
   // Same-bank activations at distances 1 to 5, bursts and round clears
