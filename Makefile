@@ -258,3 +258,15 @@ bench: bench-$(LEVEL)
 # early.
 .PHONY: ci
 ci: $(foreach level,$(LEVELS),ci-$(level)) bench-rtm_top
+
+# Release sign-off
+# Every level is built from the committed files to GDS and signed off whole, then the project's own checks run
+# on the final data. Each step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-rtm_part views-rtm_part signoff-rtm_top scan-rtm_part scan-shift-top power-cycle-netlist \
+  flow-gate project-checks
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for target in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; done; \
+	exit $$status

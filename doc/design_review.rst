@@ -7,9 +7,9 @@ case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
 the first plan, S1 to S5 the plan after their fixes, and S6 to S8 faults
 found in the design's own runs and derivations as it was built. A bench run is named
-as ``+test=NAME``, and the word "planned" marks a run or check that does
-not exist yet. A run named without it is in the testbench, and its result is
-in the bench's sign-off report, not here.
+as ``+test=NAME`` or by its name alone, and its result is in the bench's
+sign-off report, not here. The project's own checks are named by their make
+targets, and their results by run in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +78,9 @@ in the bench's sign-off report, not here.
      - Serious
      - Gates after those registers hold ``iso_rm`` at 0 and ``reg_rm_on`` at
        1 under ``test_mode``. ``shift`` sets ``test_mode`` by case analysis.
-     - Scan shift simulation of the top with these checks (planned). The
-       partition's shift simulation exists.
+     - The top's scan shift simulation (``make scan-shift-top``), which
+       holds ``reg_rm_on`` and every clamp enable at 1 through all nine
+       chains, and the partition's own shift simulation
    * - R8
      - After a power cycle or core reset the map came back cold, so a hot
        channel refreshed at a quarter of its rate until its sensors reported.
@@ -92,7 +93,8 @@ in the bench's sign-off report, not here.
      - Serious
      - Balanced ``clk_core`` tree with equal delay to every partition and
        band tap.
-     - Sign-off clock check and flat timing (planned)
+     - Sign-off's clock and slack checks at the top, and flat timing of
+       both levels at every mode and corner (``make flat-timing``)
    * - R10
      - Top rows over the whole strip are filled to about 17%, and a partition
        sized at 63% on its trial netlist lands at 74 to 82% after placement.
@@ -124,7 +126,8 @@ in the bench's sign-off report, not here.
      - Minor
      - Left as it is: the limit is one figure per level, and the margin sits
        on the rail with the fewest bumps.
-     - Own IR sum check of ``VDD_RM`` (planned)
+     - The targets check (``make check-targets``), which adds each
+       partition's drop to the top's at its pins and draws both rails' maps
    * - S1
      - Clearing a count to 0 at a crossing lets an untracked row that had
        reached the old lowest count enter with a count of 1, so it can stay
@@ -182,8 +185,8 @@ in the bench's sign-off report, not here.
      - Every partition's ``scan_out`` passes an always-on clamp before it
        feeds the next partition or the top's ``scan_out``. ``test_mode``
        holds the clamps open during shift.
-     - Power-cycle bench (unknown partition outputs) and the scan shift
-       simulation (planned at the top)
+     - The power-cycle bench on RTL and on the final netlists
+       (``make power-cycle-netlist``) and the top's scan shift simulation
    * - S8
      - At a token cap of 64 and a refresh time of 200 cycles the die issues
        at most 0.30 commands per cycle, while periodic refresh at scale 4,
