@@ -190,7 +190,8 @@ $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp: $$($(1)_STAMPS)/final.$$($(
 	@available=$$$$(awk '/^MemAvailable/ {print int($$$$2 / 1048576)}' /proc/meminfo); \
 	  if [ $$$$available -lt $(SIGNOFF_MEMORY_GB) ]; then \
 	    echo "signoff-$(1): $$$$available GB free, under $(SIGNOFF_MEMORY_GB) GB"; exit 1; fi
-	signoff run $$($(1)_SIGNOFF) --out $(BUILD)/$(1)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	flock $(BUILD)/signoff.lock \
+	  signoff run $$($(1)_SIGNOFF) --out $(BUILD)/$(1)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	touch $$@
 
 # Check the design description, run the testbench and draw its mutants

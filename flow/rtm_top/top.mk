@@ -237,8 +237,9 @@ $(rtm_top_SIGNOFF_STAMP): $(rtm_top_GDS_STAMP) $(rtm_top_TYPICAL_STAMP)
 	@available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	  if [ $$available -lt $(SIGNOFF_MEMORY_GB) ]; then \
 	    echo "signoff-rtm_top: $$available GB free, under $(SIGNOFF_MEMORY_GB) GB"; exit 1; fi
-	flock /var/cache/mandovi-rtm/signoff.lock \
-	  signoff run $(rtm_top_SIGNOFF) --out $(rtm_top_DIR)/signoff_full -j $(SIGNOFF_JOBS)
+	mkdir -p $(BUILD)
+	flock $(BUILD)/signoff.lock \
+	  signoff run $(rtm_top_SIGNOFF) --out $(rtm_top_DIR)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	touch $@
 
 # Check the partition's placed design, from its own placement run
