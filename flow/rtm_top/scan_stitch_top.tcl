@@ -54,8 +54,11 @@ proc prune {net} {
 proc drive_port {name source} {
   set bterm [$::scan_block findBTerm $name]
   set old [$bterm getNet]
+  # Rename the old net, which the chain may still use, since a netlist writer takes a net that bears a port's
+  # name for the port itself, and the port would then have two drivers.
   if {$old ne "NULL"} {
     $bterm disconnect
+    $old rename "${name}_core"
     prune $old
   }
   set net [odb::dbNet_create $::scan_block "${name}_scan"]
