@@ -51,13 +51,12 @@ export BUMP_PITCH       = 50
 export BUMP_PAD         = 16
 # M7 supply straps, VDD_AO and VSS pairs over the bands and ends, VDD_RM and VSS pairs over the partitions
 # With pairs every 10.8 um over the partitions, VDD_RM dropped 1.35% between their M6 pins and ideal M9
-# straps, and 0.19% with pairs every 2.16 um. In the bands, pairs every 10.8 um left VDD_AO at 2.15% in
-# sign-off, with two more pairs in each end column. Pairs every 3.24 um took the router's own estimate from
-# 1.75% to 1.34%, but the routed repair then left 85 router violations in the bands; every 5.4 um, with one
-# more pair in each end column, routed clean and gave 1.44% against 1.84% for 10.8 um in the same estimate,
-# which has the bumps as feed points and the cell power of the last sign-off run.
-export PDN_M7_PITCH           = 5.4
-export PDN_END_M7_OFFSETS     = 3.7
+# straps, and 0.19% with pairs every 2.16 um. In the bands, pairs every 10.8 um, with two more pairs in each
+# end column, left VDD_AO at 2.15% in sign-off. Pairs every 3.24 um left 85 router violations after the routed
+# repair, and every 5.4 um took 4,176 hold buffers (3,043 at 10.8 um) and 72.1% of the rows. Every 7.2 um,
+# with one more pair in each end column, gives 1.93% in sign-off and 71.4% of the rows.
+export PDN_M7_PITCH           = 7.2
+export PDN_END_M7_OFFSETS     = 4.6
 export PDN_PARTITION_M7_PITCH = 2.16
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
