@@ -1,0 +1,32 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``4044319``, the last change to ``rtl/`` and ``models/``. From here an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with it.
+
+The runs that came after that commit called for no RTL change. The partition's whole sign-off runs, the top's
+grid and routing runs, the flow gate, the scan shift and power-cycle simulations of the final netlists and the
+stronger testbench steps (``runs/bench_mutants.rst``) found no fault in the design. The surviving mutants were
+answered with tests, or traced to states that the pins cannot show, never with a design change.
+
+Coverage at freeze, from each level's sign-off with the testbench at ``83b5a64``: partition 100% of lines and
+100% of branches, top 99.3% and 96.6%, against 90%.
+
+Outline
+-------
+
+The outline follows from the partition's utilization target and from the top's rows, which hold only the two
+bands and the end columns. It is built from the partition's size by ``flow/rtm_top/floorplan.tcl``.
+
+==========================  ==========================================================================
+Item                        Value
+==========================  ==========================================================================
+Die                         1,192.86 x 122.04 um, core 1,191.78 x 120.96 um, margin 0.54 um
+Partition                   141.48 x 111.24 um, eight in one row, R0, at a pitch of 147.744 um
+Channels                    6.264 um, without rows
+Bands                       14 rows (3.78 um) north and south, 1.08 um from the partitions
+End columns                 6.100 um (west) and 5.992 um (east) of rows, 2.0 um from the partitions
+Utilization                 partition 62.1% of its core (target 63%), top 71.4% of the band and end
+                            rows (target 68%, within 4 points)
+Bumps                       24 columns x 3 rows at 50 um, pads of 16 um; 9 VDD_AO, 31 VDD_RM, 32 VSS
+==========================  ==========================================================================
