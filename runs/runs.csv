@@ -21,3 +21,8 @@ rtm_top-place-3,2026-12-25,4970b50,rtm_top,place,78.7,0,3.7,,,6053,38614,"ideal 
 rtm_top-cts-1,2026-12-25,4970b50,rtm_top,cts,5.8,0,10.1,,,6489,42515,"own clk_core trunk, taps and delay chains, clk_ring tree; hold at both corners after the constraints were read again on the tree; placement estimates"
 rtm_top-grt-1,2026-12-25,4970b50,rtm_top,grt,26.7,0,10.4,0,,7228,51023,"taps balanced again on the global routes; every track counted"
 rtm_top-route-1,2026-12-25,4970b50,rtm_top,route,33.8,0,10.2,0,0,7228,51025,"extracted after one routed repair; 70.6% of the band and end rows; partition pins within 10.4 ps and taps within 16.7 ps at the slow corner"
+rtm_part-signoff-4,2026-12-25,b741c9b,rtm_part,signoff,23.7,0,9.4,0,0,,39188,"sign-off trial with the testbench being edited: FAIL on mutants (the bench failed on the RTL as read for mutants), the gatesim pending row (every run passes now) and record (no --record); every layout, timing, drc and ir check passed; 89.2 mW"
+rtm_top-route-2,2026-12-25,df7a1d4,rtm_top,route,,,,0,85,,,"bands' M7 pairs every 3.24 um: 85 router violations left after the routed repair, so the pitch was dropped"
+rtm_top-final-2,2026-12-25,df7a1d4,rtm_top,final,23.7,0,10.6,0,0,,,"new grid with bands' M7 pairs every 10.8 um and two more in each end column; sign-off --only ir: VDD_AO 2.15%, VDD_RM 2.51%, VSS 2.49%"
+rtm_top-final-3,2026-12-25,518f14d,rtm_top,final,21.4,0,10.6,0,0,,,"bands' M7 pairs every 5.4 um: 4,176 hold buffers and 72.1% of the band and end rows, over the 68% target's 4 points (CI's floorplan check failed)"
+rtm_top-final-4,2026-12-25,d54035d,rtm_top,final,34.3,0,11.0,0,0,,52539,"bands' M7 pairs every 7.2 um: 4,132 hold buffers, 71.4% of the rows; sign-off --only ir: VDD_AO 1.93%, VDD_RM 2.57%, VSS 2.54%; flow gate 8 of 8"
