@@ -21,3 +21,24 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Buffer again every input port that the repair left driving logic
+# Hold repair on the global routes can take out the buffer behind a port, and sign-off wants one there.
+set block [ord::get_db_block]
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    puts "grt: buffering input port [$bterm getName] again"
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] -buffer_name port_buffer
+  }
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing

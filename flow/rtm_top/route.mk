@@ -9,8 +9,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export TOP_LAYER_ADJUSTMENT = 0
 
-# Balance the taps again on the global routes
+# Balance the taps again on the global routes, then buffer again any input port that repair left bare
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl
+export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_R
 
 # Repair on the extracted routes
 # The hold margin is smaller than before routing, since the wires are now known. The setup margin covers the gap
