@@ -30,6 +30,8 @@ name = "rtm_part"
 lef = "$part/rtm_part.lef"
 gds = "build/rtm_part/rtm_part_final.gds"
 lib = { slow = "$part/rtm_part_slow.lib", typical = "build/rtm_top/partition_typical/rtm_part_typical.lib", fast = "$part/rtm_part_fast.lib" }
+# The partition's own whole run, whose verdict on this GDS and RTL the levels check reads
+report = "build/rtm_part/signoff_full/report.json"
 
 # Ports that the specification leaves to the project
 # Scan chains give the tester a fifth of the period on each side, in every mode.
