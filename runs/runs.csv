@@ -27,3 +27,4 @@ rtm_top-final-2,2026-12-25,df7a1d4,rtm_top,final,23.7,0,10.6,0,0,,,"new grid wit
 rtm_top-final-3,2026-12-25,518f14d,rtm_top,final,21.4,0,10.6,0,0,,,"bands' M7 pairs every 5.4 um: 4,176 hold buffers and 72.1% of the band and end rows, over the 68% target's 4 points (CI's floorplan check failed)"
 rtm_top-final-4,2026-12-25,d54035d,rtm_top,final,34.3,0,11.0,0,0,,52539,"bands' M7 pairs every 7.2 um: 4,132 hold buffers, 71.4% of the rows; sign-off --only ir: VDD_AO 1.93%, VDD_RM 2.57%, VSS 2.54%; flow gate 8 of 8"
 rtm_part-signoff-5,2026-12-25,35ba616,rtm_part,signoff,23.7,0,9.4,0,0,6196.8,39188,"SIGNOFF PASS: 27 passed; mutants 27 of 30 and 18 of 20; coverage 100% lines and branches; skew 24.4 ps; typical clock slew 38.7 ps; utilization 62.1%; drop 0.36%; 89.2 mW; figures recorded in runs/signoff.csv"
+rtm_top-signoff-2,2026-12-25,ddaae87,rtm_top,signoff,23.3,0,10.9,0,0,7318.2,52549,"SIGNOFF FAIL on levels alone (the partition's report was not named; --only levels passes since), ir open on VDD_RM 2.57% and VSS 2.54%; VDD_AO 1.93%; drc and every timing mode pass; mutants 27 of 30 and 14 of 20; 729.9 mW"
