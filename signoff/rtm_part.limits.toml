@@ -14,11 +14,17 @@ ir_drop_pct = 0.4
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Memories are counted at their abstract views' own power. Those views charge 1.345 pJ at every edge of each
+# clock pin, about 6.0 mW for a 1R1W macro and 3.1 mW for the single-port one at 1.1 GHz with the clocks
+# running every cycle, which is above the specification's 2.0, 0.8 and 1.5 mW. No macro_mw is set, because
+# the command adds it to a view's own power and would count every memory twice.
 [power]
 corner = "SS"
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeram_256x64 = 1.5
-macro_mw.fakeregfile_64x64 = 0.8
+
+# Outline at RTL freeze, 141.48 x 111.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 15750
 
 [[timing.clock]]
 name = "clk_core"

@@ -80,3 +80,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_activations_per_kcycle"
 min = 32000
+
+# Outline at RTL freeze, 1,192.86 x 122.04 um, with room for one more row in each band, which the top's 68%
+# needs at its placed cell count
+[[goal]]
+figure = "die_area_um2"
+max = 146250

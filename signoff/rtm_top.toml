@@ -155,9 +155,8 @@ reason = "the RTL chains the partitions through their scan clamps to scan_out an
 
 # Power over the workload's measured window
 # The workload run ends with slower checks after its window, which would dilute the peak load. Each partition
-# draws the power of its own sign-off run over the same window (89.2 mW in the trial run at commit b741c9b), so
-# that the top's VDD_RM drop at the partitions' pins is not left at zero.
+# draws the power of its own whole sign-off run (the report named under its [[macro]] entry), so that the
+# top's VDD_RM drop at the partitions' pins is not left at zero.
 [power]
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
-macro_mw.rtm_part = 89.2
