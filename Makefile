@@ -32,6 +32,8 @@ include $(wildcard flow/rtm_top/top.mk)
 include mk/checks.mk
 include mk/sim_checks.mk
 include mk/flow_gate.mk
+include mk/upf.mk
+include mk/handoff.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4

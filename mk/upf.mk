@@ -1,0 +1,1 @@
+# Supply intent check
