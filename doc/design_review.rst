@@ -5,8 +5,9 @@ Mandovi-RTM Design Review
 The table lists every fault shown in the plan of the design, each with the
 case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
-the first plan, S1 to S5 the plan after their fixes, and S6 to S8 faults
-found in the design's own runs and derivations as it was built. A bench run is named
+the first plan, S1 to S5 the plan after their fixes, S6 to S8 faults
+found in the design's own runs and derivations as it was built, and S9 a
+fault of the design at RTL freeze, fixed after it. A bench run is named
 as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The project's own checks are named by their make
 targets, and their results by run in ``runs/``.
@@ -196,3 +197,20 @@ targets, and their results by run in ``runs/``.
      - ``TOKEN_CAP`` resets to 192, which gives 0.89 commands per cycle. The
        interface gives the rule that any other setting must keep.
      - ``power_cycle`` (scale 4 after power-up) and ``ring`` (reset values)
+   * - S9
+     - A regulator that never raises ``reg_rm_good`` after ``reg_rm_on``
+       rises, or never lowers it after ``reg_rm_on`` falls or after a core
+       reset, holds the sequencer in ``RAIL_UP``, ``RAIL_DOWN`` or
+       ``BOOT_END`` for ever, with the stack in self-refresh and nothing in
+       the status to show why.
+     - Serious
+     - Each of these waits ends after ``RAIL_TIMEOUT`` (station 10,
+       address 5, 4096 units of 1024 cycles). The rail is then requested
+       off, the partitions stay clamped and in reset, ``SEQ_STATUS`` bit 8
+       is set, and the sequencer waits in ``RAIL_FAULT`` (state 15) for a
+       ``SEQ_CMD`` write, which clears the bit. It then waits for the rail
+       to be seen off, and a power-up write retries. The change is in the
+       sequencer, the ring station (a register above the status word) and
+       the top. The partition is unchanged.
+     - ``rail_timeout``, a directed run that the testbench does not yet
+       contain

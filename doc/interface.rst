@@ -589,6 +589,13 @@ ring reset they read 0 until the first snapshot arrives.
      - RO
      - State 1
      - Power sequencer status, fields below
+   * - 10
+     - 5
+     - ``RAIL_TIMEOUT``
+     - RW
+     - 4096
+     - Longest wait for ``reg_rm_good``, in units of 1024 cycles (4096 is
+       3.81 ms). 0 waits without limit. See `Regulator time-out`_
 
 ``SEQ_STATUS`` fields:
 
@@ -616,7 +623,11 @@ ring reset they read 0 until the first snapshot arrives.
    * - 7
      - rail good
      - ``reg_rm_good`` after its synchronizer
-   * - 15:8
+   * - 8
+     - rail timeout
+     - The regulator did not answer within ``RAIL_TIMEOUT``. Cleared by the
+       next ``SEQ_CMD`` write of 1 or 2
+   * - 15:9
      -
      - 0
 
@@ -636,10 +647,11 @@ ring reset they read 0 until the first snapshot arrives.
    * - 2
      - ``BOOT_END``
      - Waits for the stations' acknowledges to fall and for ``reg_rm_good``
-       to be low
+       to be low, at most ``RAIL_TIMEOUT``
    * - 3
      - ``RAIL_UP``
-     - ``reg_rm_on`` high, waits for ``reg_rm_good``
+     - ``reg_rm_on`` high, waits for ``reg_rm_good``, at most
+       ``RAIL_TIMEOUT``
    * - 4
      - ``RESET_HOLD``
      - Partition reset held for ``RESET_CYCLES``
@@ -672,7 +684,12 @@ ring reset they read 0 until the first snapshot arrives.
      - Partition reset asserted, 8 cycles
    * - 14
      - ``RAIL_DOWN``
-     - ``reg_rm_on`` low, waits for ``reg_rm_good`` to fall
+     - ``reg_rm_on`` low, waits for ``reg_rm_good`` to fall, at most
+       ``RAIL_TIMEOUT``
+   * - 15
+     - ``RAIL_FAULT``
+     - After a regulator time-out: rail off, clamps on, partitions in
+       reset. Waits for a ``SEQ_CMD`` write
 
 Register ring
 =============
@@ -924,7 +941,8 @@ Regulator handshake
 ``reg_rm_on`` and ``reg_rm_good`` are a level handshake. The sequencer raises
 ``reg_rm_on`` and waits for ``reg_rm_good`` to rise, and lowers it and waits
 for ``reg_rm_good`` to fall. ``reg_rm_good`` passes a two-flop synchronizer,
-so changes shorter than two ``clk_core`` cycles may be missed.
+so changes shorter than two ``clk_core`` cycles may be missed. Each wait is
+limited by ``RAIL_TIMEOUT`` (see `Regulator time-out`_).
 
 Resets at the ports
 -------------------
@@ -987,6 +1005,63 @@ Power sequence at the ports
        dropped
    * - Live
      - ``SEQ_STATUS`` live bit set. Activations are tracked
+
+Regulator time-out
+------------------
+
+The sequencer waits for the regulator in three states: ``RAIL_UP`` for
+``reg_rm_good`` to rise, ``RAIL_DOWN`` for it to fall, and ``BOOT_END``, after
+a core reset, for it to be low. Each wait is limited to ``RAIL_TIMEOUT`` units
+of 1024 ``clk_core`` cycles, counted from the edge that enters the state.
+
+Let ``E`` be the edge at which the sequencer enters one of these states (in
+``RAIL_UP`` the edge at which ``reg_rm_on`` rises, in ``RAIL_DOWN`` the edge at
+which it falls) and ``T`` the value of ``RAIL_TIMEOUT``. The wait ends in time
+if ``reg_rm_good`` is sampled at the pins with the awaited value at edge
+``E + 1024T - 1`` or earlier, because the synchronizer takes two edges. In
+``BOOT_END`` the stations' acknowledges must also have fallen by then, which
+takes well under 1024 cycles. Otherwise the sequencer enters ``RAIL_FAULT`` at
+edge ``E + 1024T + 1``. In a power-up that times out, ``reg_rm_on`` is
+therefore high for exactly ``1024T + 1`` cycles.
+
+At the edge that enters ``RAIL_FAULT``:
+
+* ``reg_rm_on`` is low, or falls in the power-up case, and stays low.
+* ``iso_rm`` stays high and the partition reset stays asserted. They are
+  already so in every state from which the time-out can fire.
+* ``cfg_stop`` stays high and the live bit stays clear, so activations are
+  dropped and counted as while off.
+* ``SEQ_STATUS`` shows state 15 and sets the rail timeout bit (bit 8).
+* A ``SEQ_CMD`` value held by the sequencer, or taken by it in the same
+  cycle, is discarded.
+
+The sequencer stays in ``RAIL_FAULT`` until it takes a ``SEQ_CMD`` write of 1
+or 2. The write clears bit 8 (and bit 5) at the edge at which the sequencer
+takes it, and the sequencer enters ``RAIL_DOWN`` at the next edge, with
+``reg_rm_on`` still low. There it waits for ``reg_rm_good`` to be low, under
+the same time-out, and then enters ``OFF``. A power-up write then starts
+``RAIL_UP`` at the next edge, so a write of 2 retries the power-up. A
+power-down write is discarded in ``OFF``, so a write of 1 leaves the
+sequencer off. If ``reg_rm_good`` stays high, ``RAIL_DOWN`` times out again
+and the sequencer returns to ``RAIL_FAULT``.
+
+A ``RAIL_TIMEOUT`` of 0 turns the time-out off, and the sequencer waits for
+the regulator without limit. A new value is compared with the count from the
+cycle after it reaches the sequencer and does not restart the count, so a
+value at or below the count already reached fires the time-out in that
+cycle. A core reset clears bit 8 and starts the sequencer again from
+``BOOT``.
+
+The reset value, 4096 units (4,194,304 cycles, 3.81 ms at 1.1 GHz), is chosen
+because the specification gives no ramp time for the regulator. It is
+several times the soft-start of a typical package regulator, so a working
+regulator does not trip it, and it is an eighth of the 32 ms self-refresh
+hold that every power-up waits anyway, so a regulator that never answers is
+reported at a small cost in time. The longest setting, 65,535 units, is
+61.0 ms. The power-up that follows a core reset starts as soon as the
+stations have sent their registers, so at start-up it normally runs with the
+reset value. If your regulator is slower, write a longer ``RAIL_TIMEOUT`` and
+then ``SEQ_CMD`` 2 when you find the fault.
 
 Where requests meet
 ===================
@@ -1067,9 +1142,14 @@ Where requests meet
        cancelled: live again, ``cfg_stop`` low, error bit set. The waiting
        command is still offered.
    * - A ``SEQ_CMD`` write while a sequence runs
-     - Held and acted on when the sequencer next reaches ``LIVE`` or
-       ``OFF``. A later write replaces it. A power-up while live or a
-       power-down while off is discarded.
+     - Held and acted on when the sequencer next reaches ``LIVE``, ``OFF``
+       or ``RAIL_FAULT``. A later write replaces it. A power-up while live
+       or a power-down while off is discarded. A held write is discarded if
+       the regulator time-out fires.
+   * - A ``SEQ_CMD`` write in the cycle in which the regulator time-out
+       fires
+     - Discarded. The rail timeout bit is set and stays set, and the
+       sequencer waits in ``RAIL_FAULT`` for the next write.
    * - A core reset during a ring-to-core transfer
      - The core side takes the transfer again after the reset. The
        sequencer's ``BOOT`` and ``RELOAD`` steps send every register again,
@@ -1095,9 +1175,19 @@ Where requests meet
        is needed to restart.
    * - ``reg_rm_good`` does not fall after ``reg_rm_on`` falls
      - The sequencer waits in ``RAIL_DOWN``, or after a core reset in
-       ``BOOT_END``, with no time-out.
+       ``BOOT_END``, for ``RAIL_TIMEOUT`` and then enters ``RAIL_FAULT``
+       with the rail timeout bit set (see `Regulator time-out`_).
    * - ``reg_rm_good`` does not rise after ``reg_rm_on`` rises
-     - The sequencer waits in ``RAIL_UP`` with no time-out.
+     - The sequencer waits in ``RAIL_UP`` for ``RAIL_TIMEOUT``, then lowers
+       ``reg_rm_on`` and enters ``RAIL_FAULT`` with the rail timeout bit
+       set. The partitions stay clamped and in reset.
+   * - ``reg_rm_good`` arrives in the last cycle of the wait
+     - The wait ends normally if the pins show it at edge ``E + 1024T - 1``,
+       and the time-out fires if they show it later.
+   * - A ``RAIL_TIMEOUT`` write while the sequencer waits for the regulator
+     - The running count is compared with the new value from the next
+       cycle. 0 stops the time-out. A value at or below the count reached
+       fires it at once.
    * - ``cfg_stop`` rises while a port waits for its grant
      - The grant is used and the command sent.
    * - ``THRESHOLD`` lowered below counts already stored
@@ -1185,7 +1275,9 @@ The sensors should repeat each channel and die reading at least once per
 ``REF_INTERVAL`` cycles, so that a code lost during a reset or power-up is
 replaced. The regulator must keep ``reg_rm_good`` high while ``VDD_RM`` is in
 regulation and ``reg_rm_on`` is high, and lower it when ``reg_rm_on`` has
-fallen and the rail is off. A core reset lowers ``reg_rm_on``, and the
+fallen and the rail is off. It must answer each change of ``reg_rm_on``
+within ``1024 x RAIL_TIMEOUT - 1`` cycles (3.81 ms with the reset value), or
+the sequencer stops in ``RAIL_FAULT``. A core reset lowers ``reg_rm_on``, and the
 sequencer raises it again only after it has seen ``reg_rm_good`` low, so the
 regulator must turn the rail off after each core reset as after a
 power-down.

@@ -5,7 +5,8 @@ module rtm_powerseq #(
   parameter int          STATIONS      = 11,
   parameter logic [15:0] DRAIN_TIMEOUT = 16'd4096,
   parameter logic [15:0] RESET_CYCLES  = 16'd16,
-  parameter logic [15:0] SRF_HOLD      = 16'd34375
+  parameter logic [15:0] SRF_HOLD      = 16'd34375,
+  parameter logic [15:0] RAIL_TIMEOUT  = 16'd4096
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -46,7 +47,8 @@ module rtm_powerseq #(
     DRAIN       = 4'd11,
     ISOLATE     = 4'd12,
     PART_RESET  = 4'd13,
-    RAIL_DOWN   = 4'd14
+    RAIL_DOWN   = 4'd14,
+    RAIL_FAULT  = 4'd15
   } state_t;
 
   localparam logic [1:0]  CMD_NONE = 2'd0;
@@ -61,10 +63,12 @@ module rtm_powerseq #(
   logic [15:0]         timeout_q;
   logic [15:0]         reset_cycles_q;
   logic [15:0]         srf_hold_q;
+  logic [15:0]         rail_timeout_q;
   logic [15:0]         count_q;
   logic [9:0]          prescale_q;
   logic [5:0]          quiet_q;
   logic                error_q;
+  logic                rail_error_q;
   logic [PARTS-1:0]    drained_q;
   logic [PARTS-1:0]    ready_q;
   logic                tokens_quiet_q;
@@ -88,6 +92,9 @@ module rtm_powerseq #(
   logic                command_taken;
   logic                count_clear;
   logic                set_error;
+  logic                rail_wait;
+  logic                rail_expired;
+  logic                set_rail_error;
 
   // Synchronize the regulator's good signal
   rtm_sync #(
@@ -139,6 +146,7 @@ module rtm_powerseq #(
       timeout_q      <= DRAIN_TIMEOUT;
       reset_cycles_q <= RESET_CYCLES;
       srf_hold_q     <= SRF_HOLD;
+      rail_timeout_q <= RAIL_TIMEOUT;
     end else if (write_valid) begin
       if (write_addr == 4'd1) begin
         timeout_q <= write_data;
@@ -149,14 +157,20 @@ module rtm_powerseq #(
       if (write_addr == 4'd3) begin
         srf_hold_q <= write_data;
       end
+      if (write_addr == 4'd5) begin
+        rail_timeout_q <= write_data;
+      end
     end
   end
 
   // Hold the latest command until the sequencer is live or off
   assign command_taken = (state_q == LIVE || state_q == OFF) && command_q != CMD_NONE;
 
+  // Drop a held command at a rail time-out, so that the fault state waits for a new write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      command_q <= CMD_NONE;
+    end else if (set_rail_error) begin
       command_q <= CMD_NONE;
     end else if (command_write) begin
       command_q <= write_data[1:0];
@@ -170,10 +184,15 @@ module rtm_powerseq #(
                                  state_q == RELOAD || state_q == RELOAD_END || state_q == SRF_WAIT ||
                                  state_q == LIVE || state_q == DRAIN);
 
+  // Time the waits for the regulator, in units of 1024 cycles, with 0 waiting for ever
+  assign rail_wait    = state_q == BOOT_END || state_q == RAIL_UP || state_q == RAIL_DOWN;
+  assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;
+
   // Step through the sequence
   always_comb begin
-    state_next = state_q;
-    set_error  = 1'b0;
+    state_next     = state_q;
+    set_error      = 1'b0;
+    set_rail_error = 1'b0;
     if (rail_lost) begin
       state_next = ISOLATE;
       set_error  = 1'b1;
@@ -193,11 +212,17 @@ module rtm_powerseq #(
           // Wait for the rail to be seen off, since it may still be good from before the core reset
           if (!any_ack && !rm_good) begin
             state_next = RAIL_UP;
+          end else if (rail_expired) begin
+            state_next     = RAIL_FAULT;
+            set_rail_error = 1'b1;
           end
         end
         RAIL_UP: begin
           if (rm_good) begin
             state_next = RESET_HOLD;
+          end else if (rail_expired) begin
+            state_next     = RAIL_FAULT;
+            set_rail_error = 1'b1;
           end
         end
         RESET_HOLD: begin
@@ -256,6 +281,14 @@ module rtm_powerseq #(
         RAIL_DOWN: begin
           if (!rm_good) begin
             state_next = OFF;
+          end else if (rail_expired) begin
+            state_next     = RAIL_FAULT;
+            set_rail_error = 1'b1;
+          end
+        end
+        RAIL_FAULT: begin
+          if (command_q != CMD_NONE) begin
+            state_next = RAIL_DOWN;
           end
         end
         default: begin
@@ -275,14 +308,14 @@ module rtm_powerseq #(
     end
   end
 
-  // Count cycles in a state, in units of 1024 cycles while waiting in self-refresh
+  // Count cycles in a state, in units of 1024 cycles while waiting in self-refresh or for the regulator
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
       count_q    <= 16'd0;
       prescale_q <= 10'd0;
     end else begin
       prescale_q <= prescale_q + 10'd1;
-      if ((state_q != SRF_WAIT || prescale_q == 10'h3FF) && count_q != 16'hFFFF) begin
+      if ((!(state_q == SRF_WAIT || rail_wait) || prescale_q == 10'h3FF) && count_q != 16'hFFFF) begin
         count_q <= count_q + 16'd1;
       end
     end
@@ -308,6 +341,17 @@ module rtm_powerseq #(
     end
   end
 
+  // Keep the rail time-out bit the same way
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rail_error_q <= 1'b0;
+    end else if (set_rail_error) begin
+      rail_error_q <= 1'b1;
+    end else if (command_write) begin
+      rail_error_q <= 1'b0;
+    end
+  end
+
   // Decode the outputs of the next state into registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,7 +367,7 @@ module rtm_powerseq #(
       cfg_stop_q   <= !(state_next inside {SRF_WAIT, LIVE});
       live_q       <= state_next == LIVE;
       reload_q     <= state_next inside {BOOT, RELOAD};
-      rm_on_q      <= !(state_next inside {OFF, BOOT, BOOT_END, RAIL_DOWN});
+      rm_on_q      <= !(state_next inside {OFF, BOOT, BOOT_END, RAIL_DOWN, RAIL_FAULT});
     end
   end
 
@@ -336,6 +380,6 @@ module rtm_powerseq #(
   // Hold the rail on in test mode, after the register
   assign reg_rm_on = rm_on_q | test_mode;
 
-  assign status = {8'd0, rm_good, rm_on_q, error_q, live_q, state_q};
+  assign status = {7'd0, rail_error_q, rm_good, rm_on_q, error_q, live_q, state_q};
 
 endmodule

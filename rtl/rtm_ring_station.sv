@@ -1,11 +1,12 @@
 // Register ring station, ring side
 
 module rtm_ring_station #(
-  parameter logic [5:0]        STATION  = 6'd0,
-  parameter int                COMMAND  = 0,
-  parameter int                REGS     = 8,
-  parameter int                STATUS   = 1,
-  parameter logic [REGS*16-1:0] DEFAULTS = '0
+  parameter logic [5:0]         STATION     = 6'd0,
+  parameter int                 COMMAND     = 0,
+  parameter int                 REGS        = 8,
+  parameter int                 STATUS      = 1,
+  parameter int                 STATUS_BASE = COMMAND + REGS,
+  parameter logic [REGS*16-1:0] DEFAULTS    = '0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -26,7 +27,6 @@ module rtm_ring_station #(
   input  logic [STATUS*16-1:0] snap_data
 );
 
-  localparam int          STATUS_BASE = COMMAND + REGS;
   localparam logic [1:0]  OP_WRITE    = 2'd1;
   localparam logic [1:0]  OP_READ     = 2'd2;
 
@@ -76,6 +76,11 @@ module rtm_ring_station #(
     .out({xfer_ack_sync, reload_sync, snap_ack_sync})
   );
 
+  // Skip the status words in the register addresses
+  function automatic logic [3:0] reg_addr(int index);
+    return 4'(COMMAND + index + ((COMMAND + index >= STATUS_BASE) ? STATUS : 0));
+  endfunction
+
   // Track the byte position in the frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,7 +122,7 @@ module rtm_ring_station #(
   always_comb begin
     read_value = 16'd0;
     for (int i = 0; i < REGS; i++) begin
-      if (addr_q == 4'(COMMAND + i)) begin
+      if (addr_q == reg_addr(i)) begin
         read_value = copy_q[i];
       end
     end
@@ -155,7 +160,7 @@ module rtm_ring_station #(
   // Decode writes
   always_comb begin
     for (int i = 0; i < REGS; i++) begin
-      write_hit[i] = write_now & (addr_q == 4'(COMMAND + i));
+      write_hit[i] = write_now & (addr_q == reg_addr(i));
     end
   end
 
@@ -172,7 +177,7 @@ module rtm_ring_station #(
     start_data = command_data_q;
     for (int i = 0; i < REGS; i++) begin
       if (start_reg[i]) begin
-        start_addr = 4'(COMMAND + i);
+        start_addr = reg_addr(i);
         start_data = copy_q[i];
       end
     end

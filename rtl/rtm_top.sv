@@ -440,10 +440,11 @@ module rtm_top (
   // Station 10, power sequencer
   rtm_ring_station #(
     .STATION (6'd10),
-    .COMMAND (1),
-    .REGS    (3),
-    .STATUS  (1),
-    .DEFAULTS({16'd34375, 16'd16, 16'd4096})
+    .COMMAND    (1),
+    .REGS       (4),
+    .STATUS     (1),
+    .STATUS_BASE(4),
+    .DEFAULTS   ({16'd4096, 16'd34375, 16'd16, 16'd4096})
   ) u_seq_station (
     .clk       (clk_ring),
     .rst_n     (ring_rst_n),

@@ -12,6 +12,33 @@ answered with tests, or traced to states that the pins cannot show, never with a
 Coverage at freeze, from each level's sign-off with the testbench at ``83b5a64``: partition 100% of lines and
 100% of branches, top 99.3% and 96.6%, against 90%.
 
+Changes after freeze
+--------------------
+
+The power sequencer waited for ``reg_rm_good`` without a limit, so a regulator that never answered held it for
+ever with the stack in self-refresh (*Mandovi-RTM Design Review*, finding S9). The sequencer now limits each wait
+by the new register ``RAIL_TIMEOUT`` and stops in the state ``RAIL_FAULT`` with a status bit set. The ring station
+can place a register above its status word, which the sequencer's station uses, and the top gives that station
+the new register. The partition's RTL is unchanged. *Mandovi-RTM Interface*, section Regulator time-out,
+specifies the behaviour.
+
+The top's testbench passed all 16 items of ``bench`` (with ``lock`` and ``design``) on the changed RTL. Its
+mutants and coverage, and the directed run ``rail_timeout``, were not part of that run. Synthesis of the top
+against the same partition views gives:
+
+==============================  ===========  ===========
+Top, partitions as blocks       At freeze    Changed
+==============================  ===========  ===========
+Standard cells                  32,008       31,240
+Registers                       9,995        10,029
+Standard-cell area (um2)        4,925.8      4,923.8
+Estimated setup slack (ps)      1            4
+==============================  ===========  ===========
+
+The 34 new registers are the time-out register and the bit in the sequencer and the register's ring copy with its
+dirty bit. The cell count fell although logic was only added, which is a change in the synthesis mapping rather
+than in the design, and the area is the same within 2 um2. The lint of the whole top shows the same four unused-bit warnings as at freeze and no new one.
+
 Outline
 -------
 

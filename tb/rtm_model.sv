@@ -321,6 +321,7 @@ module rtm_model;
     ring_value[10][1] = 4096;
     ring_value[10][2] = 16;
     ring_value[10][3] = 34375;
+    ring_value[10][5] = 4096;
   endfunction
 
   initial begin
