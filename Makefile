@@ -71,7 +71,7 @@ $(1)_EARLY_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1
   $$(wildcard designs/$(1).json) $$(wildcard constraints/$(1)_*.sdc),$$($(1)_PLACE_HASH))
 
 .PHONY: synth-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) placed-views-$(1)
-.PHONY: scan-$(1) signoff-$(1) early-$(1) floorplan-$(1) bench-$(1) ci-$(1)
+.PHONY: scan-$(1) signoff-$(1) early-$(1) floorplan-$(1) bench-$(1)
 synth-$(1): $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp
 place-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 cts-$(1): $$($(1)_STAMPS)/cts.$$($(1)_CTS_HASH).stamp
@@ -83,7 +83,6 @@ placed-views-$(1): $$($(1)_STAMPS)/placed_views.$$($(1)_PLACED_VIEWS_HASH).stamp
 scan-$(1): $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp
 signoff-$(1): $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp
 early-$(1): $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp
-ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) equiv-$(1) flow-gate-$(1)
 
 # Synthesize
 $$($(1)_SYNTH_DIR)/synth.$$($(1)_SYNTH_HASH).stamp:
@@ -177,7 +176,7 @@ $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp: $$($(1)_STAMPS)/final.$$($(1)_FIN
 $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
 	@echo "early-$(1): sign-off's early checks on $$($(1)_PLACED)"
 	rm -f $$($(1)_STAMPS)/early.*.stamp
-	signoff run $$($(1)_SIGNOFF) --early $$($(1)_PLACED) --out $(BUILD)/$(1)/signoff_early -j $(THREADS)
+	signoff run $$($(1)_SIGNOFF) --early $$($(1)_PLACED) --out $(BUILD)/$(1)/signoff_early -j $$(THREADS)
 	touch $$@
 
 # Hold the placed design to the floorplan and scan targets
@@ -198,7 +197,7 @@ $$($(1)_STAMPS)/signoff.$$($(1)_SIGNOFF_HASH).stamp: $$($(1)_STAMPS)/final.$$($(
 
 # Check the design description, run the testbench and draw its mutants
 bench-$(1):
-	signoff run $$($(1)_SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/$(1)/signoff_bench -j $(THREADS)
+	signoff run $$($(1)_SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/$(1)/signoff_bench -j $$(THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -258,9 +257,44 @@ bench: bench-$(LEVEL)
 
 # Continuous integration
 # Every level is placed, routed and proved as far as the flow goes, held to its floorplan targets and checked
-# early.
+# early. make ci runs three jobs at a time, each with its threads pinned, 15 in all. The top's testbench and
+# mutants take CI_BENCH_THREADS. The partition's flow and then the top's flow and checks take at most THREADS,
+# one step at a time, since the top needs the partition's views. The partition's testbench and then its checks
+# take CI_CHECK_THREADS. Each job's output is printed whole when the job ends.
+CI_JOBS          = 3
+CI_BENCH_THREADS = 6
+CI_CHECK_THREADS = 3
+
+ifeq ($(MAKECMDGOALS),ci)
+MAKEFLAGS += --jobs=$(CI_JOBS) --output-sync=target
+endif
+
 .PHONY: ci
 ci: $(foreach level,$(LEVELS),ci-$(level)) bench-rtm_top
+
+# A level's checks
+# The flow gate names no prerequisites, so it runs once the checks on the final database have passed.
+define ci_rules
+.PHONY: ci-$(1)
+ci-$(1): bench-$(1) early-$(1) floorplan-$(1) route-$(1) scan-$(1) equiv-$(1)
+	$$(MAKE) --no-print-directory flow-gate-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+# Pin the threads of the checks and hold them back until the testbench and the views are done
+# Make gives a free slot to the first job that is ready, so a check that waited on the flow alone could take the
+# flow's slot and delay the top. The thread counts are private, because a stage that a check needs must still
+# run with THREADS, which its hash holds.
+define ci_check_slots
+bench-$(1) $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp \
+  $$($(1)_STAMPS)/equiv.$$($(1)_EQ_HASH).stamp: private THREADS = $(CI_CHECK_THREADS)
+$$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp $$($(1)_STAMPS)/scan.$$($(1)_SCAN_HASH).stamp \
+  $$($(1)_STAMPS)/equiv.$$($(1)_EQ_HASH).stamp floorplan-$(1): | bench-$(1) views-$(1)
+endef
+ifeq ($(MAKECMDGOALS),ci)
+bench-rtm_top: private THREADS = $(CI_BENCH_THREADS)
+$(foreach level,$(LEVELS),$(eval $(call ci_check_slots,$(level))))
+endif
 
 # Release sign-off
 # Every level is built from the committed files to GDS and signed off whole, then the project's own checks run
