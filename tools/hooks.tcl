@@ -17,3 +17,27 @@ proc repair_extracted_routes {rc_rules setup_margin hold_margin} {
 proc wiring_fault_count {} {
   check_wiring
 }
+
+# List the nets that the router's own crossing report finds between supplies, as {net from to}
+# The report names the top's supply as "top (NET)", and its closing count must match the lines read.
+proc supply_crossings {report} {
+  report_domain_crossings > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set crossings {}
+  set total ""
+  foreach line $lines {
+    if {[regexp {^(\S+): (.+?) (?:[-0-9.]+|\?) V -> (.+?) (?:[-0-9.]+|\?) V, } $line -> net from to]} {
+      regexp {\((\S+)\)$} $from -> from
+      regexp {\((\S+)\)$} $to -> to
+      lappend crossings [list $net $from $to]
+    } else {
+      regexp {^(\d+) crossings between supplies} $line -> total
+    }
+  }
+  if {$total eq "" || $total != [llength $crossings]} {
+    error "the crossing report gave [llength $crossings] lines against a count of '$total'"
+  }
+  return $crossings
+}
