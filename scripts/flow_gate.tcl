@@ -1,8 +1,10 @@
 # Flow gate after detailed routing
 
-# The flow's make sets the corners and their Liberty. mk/flow_gate.mk names the level's inputs in FLOW_GATE_*
-# variables, and tools/project_checks.mk the tool messages that the gate reads.
-set ::checks {unconstrained unmatched_sdc macros supply unrouted router_drc setup hold}
+# The flow's make sets the corners and their Liberty. mk/flow_gate.mk names the level's inputs and one mode in
+# FLOW_GATE_* variables, and tools/project_checks.mk the tool messages that the gate reads. A session times one
+# mode, and the layout checks run in the main mode's session alone.
+set layout_checks {macros supply unrouted router_drc}
+set mode_checks {unconstrained unmatched_sdc setup hold}
 set ::results [dict create]
 
 proc record {name ok figure} {
@@ -13,8 +15,9 @@ proc cannot_run {names reason} {
   foreach name $names { record $name 0 "cannot run: $reason" }
 }
 
-# Run one check, which fails if it cannot run
+# Run one check of this session, which fails if it cannot run
 proc check {name body} {
+  if {$name ni $::checks} return
   if {[catch {uplevel 1 $body} message] == 1} {
     cannot_run $name [lindex [split $message "\n"] 0]
   }
@@ -39,20 +42,27 @@ proc some {items {separator ", "}} {
   return " ($text)"
 }
 
-foreach name {FLOW_GATE_LEVEL FLOW_GATE_ODB FLOW_GATE_SPEF FLOW_GATE_SDC FLOW_GATE_ROUTE_LOG FLOW_GATE_DRC_REPORT
-              FLOW_GATE_PENDING FLOW_GATE_OUT FLOW_GATE_SDC_MESSAGES FLOW_GATE_DRC_COUNT FLOW_GATE_DRC_ENTRY
-              FLOW_GATE_UNCONSTRAINED CORNERS} {
+foreach name {FLOW_GATE_LEVEL FLOW_GATE_MODE FLOW_GATE_LAYOUT FLOW_GATE_ODB FLOW_GATE_SPEF FLOW_GATE_SDC
+              FLOW_GATE_ROUTE_LOG FLOW_GATE_DRC_REPORT FLOW_GATE_PENDING FLOW_GATE_OUT FLOW_GATE_SDC_MESSAGES
+              FLOW_GATE_DRC_COUNT FLOW_GATE_DRC_ENTRY FLOW_GATE_UNCONSTRAINED CORNERS PROJECT_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flow_gate: FAIL $name is not set"
     exit 1
   }
 }
+if {![info exists ::env(FLOW_GATE_VARS)] || [catch {dict size $::env(FLOW_GATE_VARS)}]} {
+  puts "flow_gate: FAIL FLOW_GATE_VARS is not a list of names and values"
+  exit 1
+}
 source $::env(PROJECT_ROOT)/tools/hooks.tcl
 set level $::env(FLOW_GATE_LEVEL)
-set out $::env(FLOW_GATE_OUT)
+set mode $::env(FLOW_GATE_MODE)
+set out [file normalize $::env(FLOW_GATE_OUT)]
 set corners $::env(CORNERS)
+set timing_checks [lmap name $mode_checks { string cat $name / $mode }]
+set ::checks [expr {$::env(FLOW_GATE_LAYOUT) ? [concat $layout_checks $timing_checks] : $timing_checks}]
 file mkdir $out
-puts "flow_gate: $level from $::env(FLOW_GATE_ODB) and $::env(FLOW_GATE_SDC)"
+puts "flow_gate: $level in mode $mode from $::env(FLOW_GATE_ODB) and [join $::env(FLOW_GATE_SDC) {, }]"
 
 # Load the final database with the flow's corners
 set loaded [expr {![catch {
@@ -231,9 +241,12 @@ check router_drc {
 set timed [expr {$loaded && ![catch {
   foreach corner $corners { read_spef -corner $corner [readable $::env(FLOW_GATE_SPEF)] }
 } message]}]
-if {$loaded && !$timed} { cannot_run {unmatched_sdc unconstrained setup hold} "no parasitics: $message" }
+if {$loaded && !$timed} { cannot_run $timing_checks "no parasitics: $message" }
 
-# Read the level's constraints on the built tree
+# Read the mode's constraints on the built tree, as sign-off reads them
+# The files are read in their order from the project's root, with the mode's variables and SIGNOFF_MODE set
+# in Tcl and in the environment. One session holds every corner of the flow, so SIGNOFF_CORNER and
+# SIGNOFF_ROLE are left unset, and a constraint that reads them fails here rather than take one corner's value.
 # Object queries are wrapped for the read, so that one that finds nothing is counted. The tool resolves
 # plain names and -clock values itself, with quiet queries, so those misses are counted by its messages.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
@@ -248,8 +261,18 @@ if {$timed} {
     }]
   }
   set ::clock_tree_built 1
+  foreach name {SIGNOFF_CORNER SIGNOFF_ROLE} {
+    unset -nocomplain ::$name ::env($name)
+  }
+  dict for {name value} [concat [list SIGNOFF_MODE $mode] $::env(FLOW_GATE_VARS)] {
+    set ::$name $value
+    set ::env($name) $value
+  }
+  cd $::env(PROJECT_ROOT)
   sta::redirect_string_begin
-  set sdc_error [catch {read_sdc [readable $::env(FLOW_GATE_SDC)]} message]
+  set sdc_error [catch {
+    foreach sdc $::env(FLOW_GATE_SDC) { read_sdc [readable $sdc] }
+  } message]
   set messages [sta::redirect_string_end]
   foreach query $queries {
     rename $query {}
@@ -257,7 +280,7 @@ if {$timed} {
   }
   puts -nonewline $messages
   if {$sdc_error} {
-    cannot_run {unmatched_sdc unconstrained setup hold} "constraints not read: $message"
+    cannot_run $timing_checks "constraints not read: $message"
     set timed 0
   } else {
     set_propagated_clock [all_clocks]
@@ -265,7 +288,7 @@ if {$timed} {
 }
 
 # Count the constraints that match nothing
-check unmatched_sdc {
+check unmatched_sdc/$mode {
   if {!$timed} return
   set missed {}
   foreach line [split $messages "\n"] {
@@ -276,11 +299,11 @@ check unmatched_sdc {
   set figure "[count [llength $::empty_queries] {empty query} {empty queries}], [count [llength $missed] message] of objects not found"
   if {[llength $::empty_queries]} { append figure [some $::empty_queries] }
   if {[llength $missed]} { append figure [some $missed "; "] }
-  record unmatched_sdc [expr {![llength $::empty_queries] && ![llength $missed]}] $figure
+  record unmatched_sdc/$mode [expr {![llength $::empty_queries] && ![llength $missed]}] $figure
 }
 
 # Count the unconstrained endpoints
-check unconstrained {
+check unconstrained/$mode {
   if {!$timed} return
   with_output_to_variable listing { set clean [check_setup -unconstrained_endpoints -verbose] }
   set handle [open [file join $out unconstrained.txt] w]
@@ -296,12 +319,12 @@ check unconstrained {
   if {$count} {
     append figure [some [lmap line [split $listing "\n"] { if {[string match " *" $line]} { string trim $line } else continue }]]
   }
-  record unconstrained $clean $figure
+  record unconstrained/$mode $clean $figure
 }
 
 # Take the worst setup and hold slack at each corner
 foreach {name side} {setup max hold min} {
-  check $name {
+  check $name/$mode {
     if {!$timed} return
     set ok 1
     set figures {}
@@ -315,16 +338,17 @@ foreach {name side} {setup max hold min} {
       }
       lappend figures "$corner [ps $worst] ps (tns [ps $total])"
     }
-    record $name $ok [join $figures ", "]
+    record $name/$mode $ok [join $figures ", "]
   }
 }
 
 # Read the pending rows
-# A failure passes only while signoff/pending lists it as flow_gate/LEVEL/CHECK, where * may stand for any
-# part. A row without * whose check passes must be taken off.
+# A failure passes only while signoff/pending lists it as flow_gate/LEVEL/CHECK, or flow_gate/LEVEL/CHECK/MODE
+# for a check of the constraints, where * may stand for any part. A row without * whose check passes must be
+# taken off.
 set pending {}
 if {[catch {
-  set handle [open [readable $::env(FLOW_GATE_PENDING)]]
+  set handle [open [readable [file normalize $::env(FLOW_GATE_PENDING)]]]
   foreach line [split [read $handle] "\n"] {
     set key [lindex [split [string trim $line]] 0]
     if {[string match flow_gate/* $key]} { lappend pending $key }
@@ -356,5 +380,5 @@ foreach name $::checks {
     incr failed
   }
 }
-puts "flow_gate: $level [llength $::checks] checks, $failed failing, $listed pending"
+puts "flow_gate: $level $mode [llength $::checks] checks, $failed failing, $listed pending"
 exit [expr {$failed ? 1 : 0}]
