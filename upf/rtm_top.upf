@@ -1,10 +1,11 @@
 # rtm_top power intent
 
-# The flow reads none of this file. The partitions' rail comes from the hardened partition and the top's grid
-# (flow/rtm_top/pdn.tcl joins u_part_* to VDD_RM and every other cell to VDD_AO), the clamps are instances in the
-# RTL (rtm_clamp) and the flow's scan stitching, and sign-off checks each rail's grid, drop and LVS but not the
-# intent. No tool here reads it: OpenROAD's reader takes only a subset of UPF and stops at set_design_top and
-# -include_scope, so the file is unchecked. It states the intent for the tools of the die that takes the block.
+# The flow builds none of this from the file. The partitions' rail comes from the hardened partition and the
+# top's grid (flow/rtm_top/pdn.tcl joins u_part_* to VDD_RM and every other cell to VDD_AO), and the clamps are
+# instances in the RTL (rtm_clamp). make upf-check has the router read the file over the top's final database
+# and holds it to the cells' supplies, the supply pins and nets, and the clamps. OpenROAD's own reader stops at
+# set_design_top and has no supply, port state or power state table commands, so it cannot read the file. The
+# file states the intent for the tools of the die that takes the block.
 
 set_design_top rtm_top
 
@@ -37,14 +38,16 @@ add_pst_state rm_off -pst rtm_states -state {ON OFF ON}
 add_pst_state shift -pst rtm_states -state {ON ON ON}
 
 # Isolation of the partitions' outputs
-# The clamps exist already: an AND2x2 on VDD_AO in the band for every functional output, and one for every scan
-# output that the flow adds, each driving 0 while its slice's iso is high. Each partition has its own slice's
-# signal, so each has a strategy of its own. The partitions' inputs come from VDD_AO registers and need none.
+# The clamps exist already as AND2x2 cells on VDD_AO, each driving 0 while its slice's iso is high: in the bands
+# for the refresh commands, and in the slice for the tokens, the status and the scan outputs. Each partition has
+# its own slice's signal, so each has a strategy of its own. The partitions' inputs come from VDD_AO registers
+# and need none. Timing repair may give a clamp another threshold voltage, so every flavour of the cell is mapped.
 foreach part {0 1 2 3 4 5 6 7} {
   set_isolation iso_part_$part -domain PD_RM -elements [list u_part_$part] -applies_to outputs \
     -clamp_value 0 -isolation_power_net VDD_AO -isolation_ground_net VSS \
     -isolation_signal "g_slice\[$part\]/u_slice/iso" -isolation_sense high -location parent
-  use_interface_cell iso_clamp_$part -strategy iso_part_$part -domain PD_RM -lib_cells {AND2x2_ASAP7_75t_R}
+  use_interface_cell iso_clamp_$part -strategy iso_part_$part -domain PD_RM \
+    -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}
 }
 
 # Level shifters
