@@ -300,7 +300,7 @@ endif
 # Every level is built from the committed files to GDS and signed off whole, then the project's own checks run
 # on the final data. Each step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_STEPS = signoff-rtm_part views-rtm_part signoff-rtm_top scan-rtm_part scan-shift-top power-cycle-netlist \
-  flow-gate project-checks
+  flow-gate upf-check project-checks
 .PHONY: signoff
 signoff:
 	@status=0; \
