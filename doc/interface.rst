@@ -771,20 +771,44 @@ Scheduler. The rules for when it happens are these:
 * The channel timers start at zero when the partition leaves reset, with
   scale 4, so all 32 channels of a partition first expire together,
   ``REF_INTERVAL >> 2`` cycles later.
-* A timer expires every ``T_v = REF_INTERVAL >> s`` cycles. At each expiry it
-  reloads, and the scale ``s`` for the next interval is chosen from the
-  channel's eight codes in the thermal map at that time.
+* A timer expires every ``T_v = REF_INTERVAL >> s`` cycles and then starts
+  again from zero. Each visit of the channel chooses the scale ``s`` from the
+  channel's eight codes, which it reads from the thermal map as it starts.
+  The new scale applies to the interval already running, so a timer that has
+  counted past the shorter interval expires in the next cycle.
 * A timer counts the expiries that have not yet been visited, up to 15. An
-  expiry that finds 15 waiting is lost.
+  expiry that finds 15 waiting is lost, unless a visit takes one in the same
+  cycle, in which case 15 stay waiting.
 * A channel with a waiting expiry is visited when its port has no periodic
   refresh waiting to be sent and ``cfg_stop`` is low. A partition starts at
-  most one visit every three cycles. When several channels qualify, the
-  first one after the channel visited last, in channel order, goes first.
-  A visit takes one waiting expiry and steps the channel's bank pointer
-  (0 to 15, then 0).
+  most one visit every three cycles. A visit takes one waiting expiry and
+  steps the channel's bank pointer (0 to 15, then 0).
 * A visit compares the demand level that its channel had at the pins three
   cycles before the visit's decision, and reads the bank's credit and
   pointer from the refresh-state macro.
+
+When several channels qualify in one cycle, one pointer decides for all 32
+channels of the partition. It holds the channel visited last (31 after
+reset), and the first qualifying channel after it in channel order, wrapping
+from 31 to 0, is visited. Ports therefore take turns in channel order, and a
+port whose periodic refresh waits is passed over until that refresh is sent.
+
+Because the four ports share the pointer, the order within one port depends
+on the visits of the others. You can rely on exactly this:
+
+* If no channel of another port is visited between two visits of a port, the
+  second visit goes to the port's next qualifying channel after the first,
+  so a run of such visits goes round the port's channels in turn.
+* If a channel of another port is visited in between, the pointer has left
+  the port, and its next visit goes to its lowest-numbered qualifying
+  channel.
+
+A channel with several expiries waiting can therefore be visited again ahead
+of a higher-numbered channel of its port, which also has an expiry waiting.
+This happens while the port works off a backlog, for example after a long
+``ref_ready`` stall, with other ports visiting too. No bound on the number
+of visits that a waiting channel is passed over for is given, beyond the
+limit of 15 expiries that each channel of the port can hold.
 
 A port sends at most one command per grant, and chooses it when the grant
 arrives. An urgent periodic refresh goes first. Otherwise a targeted refresh
@@ -814,7 +838,9 @@ Commands on one port come in the order the scheduler sends them. A port has
 at most one command that holds a token and has not been taken, so at most
 one command waits at the pins of a lane at a time. Consecutive commands on
 one port are at least 13 cycles apart at the pins when ``ref_ready`` is high,
-because each needs its own token.
+because each needs its own token. A command reaches the band FIFO at least 12
+cycles after the pop of the previous one, so a push never meets a pop or a
+full FIFO.
 
 Commands across the partition boundary
 --------------------------------------
@@ -851,7 +877,10 @@ A partition sends one ``tok_req`` pulse per token it wants, at most one per
 cycle, and gets one ``tok_grant`` pulse per token given. It returns each
 token with one ``tok_release`` pulse. Within a partition, grants go to the
 ports in the order of their requests, and ports asking in the same cycle are
-taken lowest first, one per cycle.
+taken lowest first, one per cycle. A port has at most one request waiting
+for its grant, so a port that asks waits at most 3 cycles behind the lower
+ports before its request is sent, unless ``cfg_stop`` rises or the partition
+already has 32 tokens asked for and not returned.
 
 .. list-table::
    :header-rows: 1
@@ -922,10 +951,10 @@ Global channel ``c`` belongs to partition ``c[6:4]`` as local channel
 ``{c[7], c[3], c[2:0]}``. The sensors may send a reading every cycle.
 
 A reading at the pins in cycle ``S`` is written into partition ``p``'s map at
-edge ``S + 6 + p/2`` (``p/2`` rounded down). A timer reload at that edge or
-later uses it. Readings that reach a partition while it is in reset or in its
-initialisation sweep are dropped, and the channel's codes stay at ``8'hFF``
-until the next reading.
+edge ``S + 6 + p/2`` (``p/2`` rounded down). A visit that reads the map at
+that edge or later uses it. Readings that reach a partition while it is in
+reset or in its initialisation sweep are dropped, and the channel's codes
+stay at ``8'hFF`` until the next reading.
 
 Status
 ------
@@ -1097,6 +1126,25 @@ Where requests meet
    * - A pop and an insert in one cycle
      - Both take effect and the occupancy is unchanged. The popped head no
        longer counts as valid, so an insert equal to it is queued.
+   * - Several channels of a partition qualifying for a visit in one cycle
+     - The first after the channel visited last, in channel order, across
+       all four ports (see `Scheduling`_). The others wait for later visits.
+   * - An expiry and a visit of one channel in one cycle
+     - Both count, and the number of expiries waiting is unchanged. At 15
+       waiting the expiry is kept.
+   * - A grant in the cycle in which a visit fills the port's periodic slot,
+       or a queue entry its targeted slot
+     - The grant chooses from the slots as they were before that cycle. The
+       new refresh goes with a later grant.
+   * - A command reaching a band FIFO in the cycle of a pop
+     - Does not occur, because a port's next command reaches the FIFO at
+       least 12 cycles after the previous pop. The FIFO would take both.
+   * - ``ref_ready`` high in the cycle in which the partition reset of a
+       lost rail flushes the band FIFO
+     - The command leaves the pins at that edge whether or not
+       ``ref_ready`` is high, so the controller may count it as taken or
+       not. No ``ref_accept`` returns. A core reset does the same (see
+       `Resets at the ports`_).
    * - A round clear and an activation of the same bank
      - Let ``X`` be the cycle in which the visit that wraps the bank's
        pointer is decided. An activation of the bank at the pins in cycle
@@ -1115,12 +1163,26 @@ Where requests meet
      - Round robin from the pointer. The first partition refused becomes
        first in line for the next cycle. No partition waits more than 8
        cycles with a free token in each of them.
+   * - A release and a request at the allocator in one cycle
+     - The request is served from the tokens free before the release. The
+       released token can be granted from the next cycle.
+   * - Several ports of one partition asking for a token in one cycle
+     - The lowest port's request is sent first, one a cycle. Grants go to
+       the ports in the order in which their requests were sent.
    * - A partition's request or release while it is isolated or in reset
      - Ignored. Its counts stay at zero. A release for a partition that
        holds no token is ignored.
    * - A ring write during a reload
      - The register is marked dirty again and sent after the value in
-       flight. The core ends with the latest ring value of every register.
+       flight. The station acknowledges the reload only once no register is
+       dirty, so the replay ends with the latest ring value of every
+       register.
+   * - A ring write after the station has acknowledged the reload
+     - Sent as an ordinary write and applied by the partition when it
+       arrives.
+   * - A ``SEQ_CMD`` write while station 10 has registers to send
+     - A transfer already started finishes first. The command is sent next,
+       ahead of the dirty registers.
    * - Two ring writes to one register
      - Applied to the ring copy in order. The core may skip the first but
        ends with the second.
@@ -1133,19 +1195,26 @@ Where requests meet
    * - Two readings for one channel and die
      - Written in order. The later one stays.
    * - A power-down with commands in flight
-     - Commands that hold a token are sent and taken. Their holds end and
-       the tokens are released. Queue entries not yet sent and visits not
-       yet started are discarded. Isolation starts only after 32 drained
-       cycles.
+     - Commands whose port has asked for a token are sent when the grant
+       arrives and are taken. Their holds end and the tokens are released.
+       Queue entries, refreshes that wait in a port without a token request,
+       and visits not yet started are discarded. Isolation starts only after
+       32 drained cycles.
    * - A power-down that cannot drain (``ref_ready`` held low)
      - After ``DRAIN_TIMEOUT`` cycles in ``DRAIN`` the power-down is
        cancelled: live again, ``cfg_stop`` low, error bit set. The waiting
        command is still offered.
+   * - The drain ends in the cycle in which ``DRAIN_TIMEOUT`` is reached
+     - The power-down goes on to ``ISOLATE``, and no error is set.
    * - A ``SEQ_CMD`` write while a sequence runs
      - Held and acted on when the sequencer next reaches ``LIVE``, ``OFF``
        or ``RAIL_FAULT``. A later write replaces it. A power-up while live
        or a power-down while off is discarded. A held write is discarded if
        the regulator time-out fires.
+   * - A ``SEQ_CMD`` write in the cycle in which the sequencer acts on a
+       held one
+     - The held command is carried out. The new write is held and acted on
+       when the sequencer next reaches ``LIVE``, ``OFF`` or ``RAIL_FAULT``.
    * - A ``SEQ_CMD`` write in the cycle in which the regulator time-out
        fires
      - Discarded. The rail timeout bit is set and stays set, and the
@@ -1172,7 +1241,8 @@ Where requests meet
        ``OFF``. Commands left in the band FIFOs may still be offered until
        the partition reset flushes them, and the counts of that partition
        may take spurious pulses before the clamps engage. A power-up command
-       is needed to restart.
+       is needed to restart. The lost rail wins over any other step due in
+       the same cycle, including the end of the drain and its time-out.
    * - ``reg_rm_good`` does not fall after ``reg_rm_on`` falls
      - The sequencer waits in ``RAIL_DOWN``, or after a core reset in
        ``BOOT_END``, for ``RAIL_TIMEOUT`` and then enters ``RAIL_FAULT``
@@ -1202,6 +1272,16 @@ Where requests meet
    * - ``REF_INTERVAL`` changed while timers run
      - The running intervals compare against the new value at once. A timer
        that has already counted that far expires in the next cycle.
+   * - ``TEMP_WARM``, ``TEMP_HOT`` or ``DEMAND_LEVEL`` changed while timers
+       run
+     - A visit compares the demand with ``DEMAND_LEVEL`` one cycle before
+       its decision, and the codes with ``TEMP_WARM`` and ``TEMP_HOT`` in
+       its decision cycle, with the values that the partition holds then. A
+       channel keeps its scale until its next visit.
+   * - ``REFRESH_TIME`` changed while tokens are held
+     - The holds already running compare against the new value at once.
+       Holds that have already lasted that long end together and are
+       released one a cycle, oldest first.
    * - ``TOKEN_CAP`` or ``SENS_MAX`` changed while traffic runs
      - Used from the cycle after the value reaches the allocator or the
        aggregator. Grants already made and readings already passed stand.
