@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Mutated copies of the RTL
+
+    scripts/mutant_apply.py --list
+    scripts/mutant_apply.py NAME SOURCE_DIR OUT_DIR
+
+Copies every file of SOURCE_DIR (an rtl/ folder) to OUT_DIR and applies the
+named mutant, one of the survivors of sign-off's mutant check. Each mutant is
+an edit that must match exactly once. Sign-off mutates a single
+instance, so an edit limits itself to that instance where a generate index
+names it. A module that the partition and the top share is mutated in all
+eight partitions, which is more than sign-off's mutant of partition 0.
+"""
+
+import shutil
+import sys
+from pathlib import Path
+
+# name: (file, text, mutated text, sign-off's description)
+MUTANTS = {
+    "part_scale_28": (
+        "rtm_ref_timers.sv",
+        "end else if (scale_valid && scale_channel == 5'(c)) begin",
+        "end else if ((c == 28 ? 1'b1 : scale_valid) && scale_channel == 5'(c)) begin",
+        "u_sched.u_timers.scale_valid stuck at 1 in g_channel[28].channel_scale",
+    ),
+    "part_scale_7": (
+        "rtm_ref_timers.sv",
+        "end else if (scale_valid && scale_channel == 5'(c)) begin",
+        "end else if ((c == 7 ? !scale_valid : scale_valid) && scale_channel == 5'(c)) begin",
+        "u_sched.u_timers.scale_valid inverted in g_channel[7].channel_scale",
+    ),
+    "part_payback_row": (
+        "rtm_port_ctrl.sv",
+        "      periodic_row      <= periodic_row_next;\n",
+        "      periodic_row      <= periodic_row_next;\n"
+        "      periodic_row_next[11] <= !periodic_row_next[11];\n",
+        "u_sched.g_port[1].u_port.periodic_row_next[11] inverted when not filled (every port here)",
+    ),
+    "part_cfg_threshold": (
+        "rtm_cfg.sv",
+        "    end else if (cfg_valid) begin",
+        "    end else if (cfg_valid || cfg_addr == 3'd0) begin",
+        "cfg_valid_q stuck at 1 in the logic of u_cfg.threshold",
+    ),
+    "part_therm_read": (
+        "rtm_sched.sv",
+        "      therm_read <= 1'b0;",
+        "      therm_read <= 1'b1;",
+        "the reset value of u_sched.therm_read stuck at 1",
+    ),
+}
+
+def apply(name, source, out):
+    out.mkdir(parents=True, exist_ok=True)
+    for path in sorted(source.iterdir()):
+        if path.is_file():
+            shutil.copy(path, out / path.name)
+    file, text, mutated, _ = MUTANTS[name]
+    target = out / file
+    content = target.read_text()
+    found = content.count(text)
+    if found != 1:
+        sys.exit(f"mutant_apply: {name}: the text to change is found {found} times in {file}")
+    target.write_text(content.replace(text, mutated))
+    print(f"mutant_apply: {name}: {file} changed in {out}")
+
+
+def main():
+    if len(sys.argv) == 2 and sys.argv[1] == "--list":
+        for name, (file, _, _, description) in MUTANTS.items():
+            print(f"{name:22} {file:20} {description}")
+        return
+    if len(sys.argv) != 4 or sys.argv[1] not in MUTANTS:
+        sys.exit(__doc__)
+    apply(sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]))
+
+
+if __name__ == "__main__":
+    main()
