@@ -2452,6 +2452,103 @@ module rtm_tb;
     note($sformatf("%0d pay-back visits seen", model.paybacks));
     if (model.paybacks == 0)
       fail("no visit paid back a credit");
+
+    late_visits();
+  endtask
+
+  // A visit that comes late in its channel's interval, just after the read of
+  // a hotter channel, must not shorten the interval. Local channels 7 and 28
+  // of partition 0 run at scale 1 with REF_INTERVAL 1024 and every other
+  // channel there at scale 4. Each target's port is held from 600 cycles
+  // after one of its refreshes until 320 cycles past its next expiry, so the
+  // visit waits at least 256 cycles, a full interval at scale 4, and the
+  // channel's only waiting expiry is then visited. Its next expiry is an
+  // interval after the last, so no refresh of the channel may follow the
+  // late one within 200 cycles. The targets are handled 400 cycles apart, so
+  // that neither late visit follows the other's cold read.
+  task automatic late_visits();
+    int unsigned target [2];
+    int unsigned lane [2];
+    int unsigned state [2];
+    int unsigned marked [2];
+    int unsigned late [2];
+    int unsigned seen [2];
+    int unsigned start;
+    note("late visits after hot reads");
+
+    // Heat every channel of partition 0 but the targets
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++)
+      push_sensor(global_channel(0, k), k % 8, (k == 7 || k == 28) ? 8'h10 + k % 8 : 8'hB0);
+    while (sensor_head != sensor_tail)
+      cycles(8);
+    cycles(cfg_interval + 8);
+    void'(ring_push(OP_WRITE, 0, 1, 1024));
+    ring_flush();
+    cycles(100);
+
+    // Follow both targets
+    target[0] = global_channel(0, 7);
+    target[1] = global_channel(0, 28);
+    lane[0] = lane_of(0, 0);
+    lane[1] = lane_of(0, 3);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2; i++) begin
+      state[i] = 0;
+      seen[i] = model.periodic_count[target[i]];
+    end
+    start = cycle;
+    while ((state[0] != 4 || state[1] != 4) && cycle < start + 8000) begin
+      cycles(4);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 2; i++) begin
+        int unsigned count;
+        count = model.periodic_count[target[i]];
+        case (state[i])
+          0: if (count != seen[i]) begin
+            seen[i] = count;
+            if (i == 0 || (state[0] != 0 && model.periodic_last[target[i]] >= marked[0] + 400)) begin
+              marked[i] = model.periodic_last[target[i]];
+              state[i] = 1;
+            end
+          end
+          1: if (cycle >= marked[i] + 600) begin
+            ready_force_low[lane[i]] = 1;
+            state[i] = 2;
+          end
+          2: if (cycle >= marked[i] + 1024 + 320) begin
+            ready_force_low[lane[i]] = 0;
+            seen[i] = count;
+            state[i] = 3;
+          end
+          3: if (count != seen[i]) begin
+            late[i] = model.periodic_last[target[i]];
+            seen[i] = count;
+            note($sformatf("channel %0d: refreshes at cycles %0d and %0d around the held port", target[i],
+                           marked[i], late[i]));
+            if (late[i] < marked[i] + 1024 + 256 + 64)
+              fail($sformatf("channel %0d: refresh %0d cycles after the last, so its visit did not wait",
+                             target[i], late[i] - marked[i]));
+            state[i] = 4;
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (state[0] != 4 || state[1] != 4)
+      fail($sformatf("late visits not finished (steps %0d and %0d)", state[0], state[1]));
+
+    // Count the refreshes that followed each late one
+    cycles(200);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2; i++)
+      for (int h = 0; h < 8; h++)
+        if (state[i] == 4 && model.periodic_history[target[i]][h] > late[i] &&
+            model.periodic_history[target[i]][h] < late[i] + 200)
+          fail($sformatf("channel %0d: another refresh %0d cycles after the late visit, which used the only expiry",
+                         target[i], model.periodic_history[target[i]][h] - late[i]));
+    void'(ring_push(OP_WRITE, 0, 1, cfg_interval));
+    ring_flush();
   endtask
 
   function automatic void wait_state_dummy(int unsigned channel);
