@@ -9,7 +9,7 @@ rtm_part,excepted_endpoints,0
 rtm_part,exceptions,2
 rtm_part,hold_slack_ns,0.009377
 rtm_part,period_ns,0.909
-rtm_part,power_mw,89.1939
+rtm_part,power_mw,70.8939
 rtm_part,setup_slack_ns,0.023716
 rtm_part,synth_cells,33217
 rtm_part,timed_endpoints,44394
