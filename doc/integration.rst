@@ -2,202 +2,852 @@
 Mandovi-RTM Integration Notes
 =============================
 
-Mandovi-RTM is delivered as one hard block, ``rtm_top``, with its eight
-``rtm_part`` partitions placed inside it. It sits between the two rows of
-channel controllers, takes two supplies, one of which the package switches,
-and answers the package regulator over a level handshake. Ports, registers
-and protocols are given in *Mandovi-RTM Interface*.
+Mandovi-RTM is delivered as one hard block, ``rtm_top``, a strip of
+1,192.86 by 122.04 um. Its eight ``rtm_part`` partitions stand in one row
+along the middle of the strip, and the always-on logic sits in a band of rows
+along each long edge and in the two ends. You place the block between the
+north and south rows of channel controllers, feed it two supplies and ground
+through 72 bumps, and reach its registers over the byte-serial ring at its east end. The
+partitions run on ``VDD_RM``, which the package regulator switches on the
+block's request, and the rest of the block on ``VDD_AO``. Ports, registers
+and protocols are defined in *Mandovi-RTM Interface*, and the design is
+described in *Mandovi-RTM Specification*.
+
+The layout figures here are those of the last recorded layout of each level:
+the routed top of commit ``ddaae87`` and the routed partition of ``5cbb981``,
+signed off at ``35ba616``. Every figure from a run names the record it comes
+from.
 
 Placement on the die
 ====================
 
-The block is a strip about 10:1 that sits between the north and south rows
-of channel controllers, with its long edges facing them. Its pins follow the
-controllers' order:
+Place the block in orientation ``R0`` with partition 0 at the west end. Its
+north edge then faces the controllers of channels 0 to 127 and its south edge
+those of channels 128 to 255. Coordinates below are in um from the block's
+south-west corner. Every partition spans y 5.400 to 116.640, and the channels
+between partitions are 6.264 um wide.
+
+============  ======================  ======================  ======================
+Partition     x                       North lanes (channels)  South lanes (channels)
+============  ======================  ======================  ======================
+``u_part_0``  8.640 to 150.120        0, 1 (0 to 15)          16, 17 (128 to 143)
+``u_part_1``  156.384 to 297.864      2, 3 (16 to 31)         18, 19 (144 to 159)
+``u_part_2``  304.128 to 445.608      4, 5 (32 to 47)         20, 21 (160 to 175)
+``u_part_3``  451.872 to 593.352      6, 7 (48 to 63)         22, 23 (176 to 191)
+``u_part_4``  599.616 to 741.096      8, 9 (64 to 79)         24, 25 (192 to 207)
+``u_part_5``  747.360 to 888.840      10, 11 (80 to 95)       26, 27 (208 to 223)
+``u_part_6``  895.104 to 1,036.584    12, 13 (96 to 111)      28, 29 (224 to 239)
+``u_part_7``  1,042.848 to 1,184.328  14, 15 (112 to 127)     30, 31 (240 to 255)
+============  ======================  ======================  ======================
+
+Pins
+----
+
+Each lane has 84 pins on its edge. North lane ``2p`` spreads them evenly over
+the west half of partition ``p`` and lane ``2p+1`` over the east half, about
+0.84 um apart. South lanes ``16+2p`` and ``17+2p`` take the same places on the
+south edge. Within a lane the pins run from west to east in this order, each
+bus lowest bit first:
+
+#. ``act_valid``, ``act_channel`` (3 bits), ``act_bank`` (4), ``act_row`` (17)
+#. ``dmd_level`` of the lane's eight channels (32 bits, channel ``8g`` first)
+#. ``ref_ready``, ``ref_valid``, ``ref_kind``
+#. ``ref_channel`` (3), ``ref_bank`` (4), ``ref_row`` (17)
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 8 82
 
    * - Edge
+     - Layer
      - Pins
    * - North
-     - ``act_``, ``dmd_`` and ``ref_`` of channels 0 to 127 (lanes 0 to 15),
-       west to east, with ``clk_core`` at the middle
+     - M5
+     - Lanes 0 to 15 over their partitions, and ``clk_core`` at x 596.508 in
+       the channel between ``u_part_3`` and ``u_part_4``
    * - South
-     - The same for channels 128 to 255 (lanes 16 to 31), west to east
+     - M5
+     - Lanes 16 to 31 over their partitions
    * - West
-     - ``sens_``, ``reg_rm_on``, ``reg_rm_good``, ``rst_core_n``,
-       ``scan_in``, ``scan_en``, ``test_mode``
+     - M4
+     - From south to north, evenly between y 2.3 and 119.7, each bus lowest
+       bit first: ``sens_valid``, ``sens_die``, ``sens_channel``,
+       ``sens_code``, ``reg_rm_on``, ``reg_rm_good``, ``rst_core_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``
    * - East
-     - ``ring_``, ``clk_ring``, ``rst_ring_n``, ``scan_out``
+     - M4
+     - From south to north, evenly between y 2.6 and 119.4, each bus lowest
+       bit first: ``ring_in_valid``, ``ring_in_data``, ``clk_ring``,
+       ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data``, ``scan_out``
 
-Place the temperature sensor hub and the regulator interface beside the west
-end, and the register ring master beside the east end. Lane ``g``'s pins lie
-over the partition that serves it, so each controller should sit directly
-across from its lane. The block's outline is set after trial synthesis. The
-flow writes it into the LEF.
+Signal pins are 0.024 by 0.192 um and sit on the routing tracks. The supply
+pins are the M9 straps described under `Supplies and bumps`_.
+``flow/rtm_top/pins.tcl`` places every pin from the partition outline, so the
+positions move with it.
 
-Supplies
-========
+Put each controller directly across from its lane's pins. No activation or
+refresh command travels along the strip, so a lane's wires are short only if
+its controller faces it. Put the temperature sensor hub and the regulator
+interface beside the west end, and the ring master beside the east end.
+
+Supplies and bumps
+==================
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 58 30
 
    * - Net
      - Feeds
      - Switched
    * - ``VDD_AO``
-     - Every top cell: port registers, command FIFOs, clamps, allocator,
-       sensor aggregator, power sequencer, ring stations
+     - Every top cell: port registers, command FIFOs, clamps, token
+       allocator, sensor aggregator, power sequencer, ring stations
      - Never
    * - ``VDD_RM``
-     - The eight partitions and their macros
-     - By the package regulator, off while the stack self-refreshes
+     - The eight partitions and their 80 memories
+     - By the package regulator, on ``reg_rm_on``
    * - ``VSS``
-     - Both, one ground joined in metal
+     - Both, one ground
      -
 
-Both rails are 0.7 V nominal (0.63 V at the SS corner) and need no level
-shifters. Supply enters only at a bump array of 50 um pitch over the strip,
-24 columns in 3 rows. ``VDD_AO`` has a bump in every third column,
-alternately in the south and north row, 8 in all. The other bumps alternate
-between ``VDD_RM`` and ``VSS``. The block's grid meets the bumps on M9, and
-the flow writes the bump positions for the drop analysis.
+Both rails are at one voltage, 0.7 V nominal in the power intent and 0.63 V at
+the slow corner, where sign-off analyses the drop. No signal needs a level
+shifter.
 
-Power intent
-============
+Bump map
+--------
 
-The power intent has two domains:
+Supply enters only through 72 bumps over the strip, 24 columns by 3 rows at a
+pitch of 50 um, with pads of 16 um. The centre of the bump in column ``c`` (0
+to 23) lies at x = 21.43 + 50c, and the rows lie at y 11.02 (south), 61.02
+(middle) and 111.02 (north). Nine bumps carry ``VDD_AO``, 31 ``VDD_RM`` and
+32 ``VSS``. ``VDD_AO`` takes one bump in eight, spread evenly from the west
+column to the east one and alternately in the south and north row. The other
+bumps alternate between ``VDD_RM`` and ``VSS`` in a checkerboard.
+
+======  ========  ==========  ==========  ==========
+Column  x         South       Middle      North
+======  ========  ==========  ==========  ==========
+0       21.43     ``VDD_AO``  ``VSS``     ``VDD_RM``
+1       71.43     ``VSS``     ``VDD_RM``  ``VSS``
+2       121.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
+3       171.43    ``VSS``     ``VDD_RM``  ``VDD_AO``
+4       221.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
+5       271.43    ``VSS``     ``VDD_RM``  ``VSS``
+6       321.43    ``VDD_AO``  ``VSS``     ``VDD_RM``
+7       371.43    ``VSS``     ``VDD_RM``  ``VSS``
+8       421.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
+9       471.43    ``VSS``     ``VDD_RM``  ``VDD_AO``
+10      521.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
+11      571.43    ``VSS``     ``VDD_RM``  ``VSS``
+12      621.43    ``VDD_AO``  ``VSS``     ``VDD_RM``
+13      671.43    ``VSS``     ``VDD_RM``  ``VSS``
+14      721.43    ``VDD_RM``  ``VSS``     ``VDD_AO``
+15      771.43    ``VSS``     ``VDD_RM``  ``VSS``
+16      821.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
+17      871.43    ``VDD_AO``  ``VDD_RM``  ``VSS``
+18      921.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
+19      971.43    ``VSS``     ``VDD_RM``  ``VSS``
+20      1,021.43  ``VDD_RM``  ``VSS``     ``VDD_AO``
+21      1,071.43  ``VSS``     ``VDD_RM``  ``VSS``
+22      1,121.43  ``VDD_RM``  ``VSS``     ``VDD_RM``
+23      1,171.43  ``VDD_AO``  ``VDD_RM``  ``VSS``
+======  ========  ==========  ==========  ==========
+
+``flow/rtm_top/bump_map.tcl`` derives the map from the die's width, so a
+change of outline changes the number of columns and the nets with it.
+``flow/rtm_top/bumps.tcl`` writes the feed points of every bump for the drop
+analysis into ``signoff/rtm_top.bumps.toml``: eight points 2 um apart along the
+one ``VDD_AO`` strap under each ``VDD_AO`` pad, and sixteen along the two
+straps of its own net under every other pad. The table above agrees with
+that file at all 72 bumps.
+
+Grid under the bumps
+--------------------
+
+The block's supply pins are its M9 straps, 2 um wide and running north to
+south over the whole core height, sixteen to each bump column. A ``VDD_AO``
+strap lies under the middle of every bump and halfway between columns, and
+two straps of each other net lie wholly under every pad. M8 runs east to
+west in 1.8 um straps 1 um apart: a ``VDD_AO`` and ``VSS`` pair in each band,
+and ``VDD_RM`` and ``VSS`` by turns over the partition row with ``VDD_AO`` in
+every sixth place. M7 drops ``VDD_AO`` and ``VSS`` onto the band and end rails
+in pairs every 7.2 um, with one more pair in each end column, and ``VDD_RM``
+and ``VSS`` onto the partitions' M6 supply pins in pairs every 2.16 um.
+
+Static drop at peak load, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Net and level
+     - Drop
+     - Limit
+     - Record
+   * - ``VDD_AO``, top
+     - 1.93%, 12.2 mV, north band at (13.1, 119.1)
+     - 2.0%
+     - *Supply grid of rtm_top* (``d54035d``), *Whole sign-off of rtm_top*
+       (``ddaae87``)
+   * - ``VDD_RM``, top
+     - 2.57%, 16.2 mV, centre of ``u_part_7``
+     - 2.0%
+     - Same
+   * - ``VSS``, top
+     - 2.54%, 16.0 mV, centre of ``u_part_0``
+     - 2.0%
+     - Same
+   * - ``VDD_RM``, partition
+     - 0.36%, 2.27 mV
+     - 0.4%
+     - *Sign-off of rtm_part: SIGNOFF PASS* (``35ba616``)
+   * - ``VDD_RM``, both levels added
+     - 2.28% to 2.94%, over the limit at ``u_part_0``, ``2``, ``4``, ``6``
+       and ``7``
+     - 2.4%
+     - *Project checks on the final data*
+
+The drop over the limit is open (see `Open items`_). Each ``VDD_RM`` bump
+carries about 36 mA under the sign-off workload (record *Supply grid of
+rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM`` at the top, and of
+``VDD_RM`` in the partition, are in ``doc/images``.
+
+Power intent and clamps
+=======================
+
+The power intent, ``upf/rtm_top.upf``, has two domains:
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
      - Elements
-     - Supply
-   * - Always-on (top)
+     - Supplies
+   * - ``PD_AO``
      - ``rtm_top`` except the partitions
      - ``VDD_AO``, ``VSS``
-   * - Switched
+   * - ``PD_RM``
      - ``u_part_0`` to ``u_part_7``
      - ``VDD_RM``, ``VSS``
 
-``VDD_RM`` is switched outside the die, so the UPF has no power switch on the
-die. The isolation cells are in the RTL: ``rtm_clamp`` places an ASAP7
-``AND2x2`` on ``VDD_AO`` in the band at every partition output, which drives
-0 while ``iso_rm`` is high. The UPF declares them as existing isolation of
-the switched domain's outputs, clamping to 0, with ``iso_rm`` as the enable,
-placed in the parent. No state is retained: after power-up the partitions
-sweep their macros and the sequencer replays their configuration from the
-always-on ring.
+Its power states are ``func`` and ``shift`` with all supplies on, and
+``rm_off`` with ``VDD_RM`` off. The die has no power switch, because the
+package switches ``VDD_RM``, and the block retains no state across an off
+period. After each power-up the partitions sweep their memories and the
+sequencer replays their configuration from the always-on ring.
 
-Inputs of the switched domain are driven from ``VDD_AO`` band registers and
-need no isolation. While ``VDD_RM`` is off, the bands hold every activation
-valid bit at 0, but the other band registers follow their ports. The UPF in
-``upf/rtm_top.upf`` states this intent. No tool of the flow reads it yet, so
-its syntax has not been checked by a tool.
+Every output of a partition passes a clamp before it reaches any top register
+or the next partition. The clamps are ``AND2x2`` cells on ``VDD_AO``, in the
+RTL as ``rtm_clamp``, and each drives 0 while its partition's isolation
+enable is high. Timing repair gave 40 of them the LVT or SLVT flavour of the
+same cell. The power intent declares them as existing isolation of the
+switched domain's outputs, one strategy per partition, placed in the parent.
 
-Regulator handshake
-===================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 16 40
 
-``reg_rm_on`` asks the package regulator for ``VDD_RM`` and ``reg_rm_good``
-answers that the rail is in regulation. Both are levels and are asynchronous
-to the block's clocks. ``reg_rm_good`` passes a two-flop synchronizer on
-``clk_core``.
+   * - Partition outputs
+     - Bits
+     - Clamped to
+     - Place of the clamps
+   * - ``ref_valid``, ``ref_kind``, ``ref_channel``, ``ref_bank``,
+       ``ref_row``
+     - 104
+     - 0
+     - North and south bands, before the band registers and FIFOs
+   * - ``tok_req``, ``tok_release``, ``stat_idle``, ``stat_ready``,
+       ``stat_refuse``
+     - 8
+     - 0
+     - Slice of the partition, before its status registers
+   * - ``scan_out``
+     - 8
+     - 0
+     - Slice of the partition, before the next partition's ``scan_in``
 
-The regulator must:
+While ``VDD_RM`` is off, the block's pins behave as follows:
 
-* raise ``reg_rm_good`` only once ``VDD_RM`` is in regulation after
-  ``reg_rm_on`` has risen;
-* keep ``reg_rm_good`` high while ``reg_rm_on`` is high and the rail is good,
-  and lower it if the rail is lost;
-* lower ``reg_rm_good`` once the rail is off after ``reg_rm_on`` has fallen.
+* ``ref_valid`` is low on all 32 lanes. The band FIFOs were emptied by the
+  drain or flushed by the partition reset before the rail went off, and the
+  clamps hold the partitions' commands at 0.
+* ``reg_rm_on`` is low.
+* Activations are dropped and counted in ``DROP_COUNT``. Sensor readings are
+  taken, and those for a partition that is off are dropped there.
+* The ring runs as usual, and ring writes to a partition's registers are kept
+  in the ring copy and replayed at the next power-up.
 
-The sequencer has no time-out while it waits for the regulator.
-``reg_rm_on`` falls at a core reset, and the sequencer raises it again only
-after it has seen ``reg_rm_good`` low, so every core reset cycles the rail.
-``reg_rm_on`` is held high while ``test_mode`` is high. A loss of
-``reg_rm_good`` while the partitions are powered is taken as a fault (see
-*Mandovi-RTM Interface*, section Where requests meet).
+The partitions' inputs are driven from ``VDD_AO`` registers and have no
+isolation. While ``VDD_RM`` is off, the partition reset is held asserted,
+``cfg_stop`` is high and the bands hold every activation valid bit at 0, but
+the other band registers follow their ports and so may toggle into the
+unpowered partitions.
+
+While ``test_mode`` is high, gates after the sequencer's registers hold the
+isolation enables at 0 and ``reg_rm_on`` at 1, so the clamps stay open and
+the rail stays on during scan.
+
+``make upf-check`` reads the power intent over the top's final database and
+holds it to the cells' supply pins, the supply nets and the clamps. No record
+of its result on the final top is committed yet.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 22 42
 
    * - Clock
-     - Period
+     - ``func`` and ``rm_off``
+     - ``shift``
      - Entry
-     - Notes
    * - ``clk_core``
      - 909 ps (1.1 GHz)
-     - Middle of the north edge
-     - Balanced tree inside the block, port registers within 45 ps of their
-       mean arrival
+     - 10 ns (100 MHz)
+     - North edge, x 596.508
    * - ``clk_ring``
-     - 4 ns (250 MHz)
-     - East edge
-     - Asynchronous to ``clk_core``
-   * - Shift
-     - 10 ns on both ports
-     -
-     - Scan shift, ``test_mode`` and ``scan_en`` high
+     - 4 ns (250 MHz), asynchronous to ``clk_core``
+     - 10 ns (100 MHz)
+     - East edge, y 40.16
 
-Drive each clock port with a clock that meets the setup uncertainty of 27 ps
-and hold uncertainty of 8 ps that the block's constraints assume. The port
-budgets count from the mean clock arrival at the block's port registers, so
-the die's clock must reach the block's ``clk_core`` pin aligned with the
-controllers' clock at their pins.
+The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both
+clocks, 5% on-chip variation on cells and wires, and 10% on the memories. The
+setup uncertainty must cover the jitter of your clocks.
+
+``clk_core`` drives a balanced tree along the strip, with the same delay from
+the pin to each partition's clock pin and to each band tap. In the record
+*Clock tree and routing of rtm_top* (``4970b50``) the arrivals from the pin
+were:
+
+=====================================  ==============  ==============  ==============
+Arrival (ps)                           Slow            Typical         Fast
+=====================================  ==============  ==============  ==============
+Partition registers                    537.2           402.8           325.9
+Top registers, mean of each tap        510.4 to 527.1  382.4 to 395.2  308.7 to 321.0
+=====================================  ==============  ==============  ==============
+
+``clk_ring`` reached its registers between 461 and 917 ps at the slow corner
+in the same run. Its only crossings with ``clk_core`` pass synchronizers. The
+final top (``ddaae87``) has 35.5 ps of clock skew, 13.4 ps of skew between its
+port registers and 40.7 ps of clock slew (record *Whole sign-off of rtm_top*).
+That record does not give the insertion delay, and the top's timing views
+have not been written in a recorded run.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. Balance your tree so that the controllers'
+registers see ``clk_core`` at the same time as the block's port registers,
+which is later than the block's ``clk_core`` pin by the insertion delay above.
+
+Port budgets
+============
+
+The budget of a port is the delay left to your side of the path, counted
+from the mean clock arrival at the block's registers. For an input, your
+clock to output and wire must deliver the value within the budget after the
+edge, and must not change it before the edge, because the minimum external
+delay is 0 on every port. For an output, your wire and your register's setup
+must fit in the budget before the next edge, and your register must need no
+hold time after the edge. Every input is timed as driven by a
+``BUFx2_ASAP7_75t_R``, and every output with a load of 5 fF. Drive the inputs
+at least as strongly and keep each output's load within 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 23 23
+
+   * - Ports
+     - Clock
+     - Dir
+     - ``func``, ``rm_off``
+     - ``shift``
+   * - ``act_valid``, ``act_channel``, ``act_bank``, ``act_row``
+     - ``clk_core``
+     - in
+     - 400 ps
+     - 400 ps
+   * - ``dmd_level``
+     - ``clk_core``
+     - in
+     - 360 ps
+     - 360 ps
+   * - ``ref_ready``
+     - ``clk_core``
+     - in
+     - 400 ps
+     - 400 ps
+   * - ``ref_valid``, ``ref_kind``, ``ref_channel``, ``ref_bank``,
+       ``ref_row``
+     - ``clk_core``
+     - out
+     - 450 ps
+     - 450 ps
+   * - ``sens_valid``, ``sens_die``, ``sens_channel``, ``sens_code``
+     - ``clk_core``
+     - in
+     - 480 ps
+     - 480 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_ring``
+     - in
+     - 1.6 ns
+     - 1.6 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_ring``
+     - out
+     - 1.6 ns
+     - 1.6 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - in, out
+     - 181.8 ps (20%)
+     - 2 ns (20%)
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_ring``
+     - in, out
+     - 800 ps (20%)
+     - 2 ns (20%)
+   * - ``test_mode``, ``scan_en``
+     - static
+     - in
+     - Held at 0
+     - Held at 1
+   * - ``rst_core_n``, ``rst_ring_n``, ``reg_rm_good``
+     - async
+     - in
+     - None
+     - None
+   * - ``reg_rm_on``
+     - async
+     - out
+     - None
+     - None
+
+The asynchronous inputs reach only their two-flop synchronizers, and the
+block bounds each of those paths to 909 ps inside itself. ``reg_rm_on`` leaves
+a register of the sequencer, bounded to 909 ps from that register to the pin.
+Your side has no timing to meet on these four ports, but ``reg_rm_good`` must
+hold each level for at least two ``clk_core`` cycles, or the synchronizer may
+miss it.
+
+The block meets every budget in its sign-off at SS, TT and FF, with setup
++23.3 ps and hold +10.9 ps at worst over the three modes (record *Whole
+sign-off of rtm_top*, ``ddaae87``). Timed flat with both levels, the worst
+slack is +14.7 ps of setup and +9.4 ps of hold (record *Project checks on the
+final data*).
 
 Resets
 ======
 
-``rst_core_n`` and ``rst_ring_n`` are active low, may be asserted at any
-time, and are synchronized inside the block. Hold ``rst_core_n`` low for at
-least 16 ``clk_core`` cycles and ``rst_ring_n`` for at least 8 ``clk_ring``
-cycles, with the clocks running. Each can be used alone. A core reset keeps
-the ring's configuration and restarts the power-up sequence, so the stack
-must be in self-refresh before ``rst_core_n`` falls and must stay there
-until the ring status shows live. A ring reset restores the default
-configuration and leaves tracking and refresh running.
+Both reset ports are active low, may be asserted at any time and pass a
+two-flop synchronizer into their own clock domain. The clock of each domain
+must run while its reset is asserted. Either reset can be used alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Reset
+     - Domain
+     - Shortest assertion
+     - Effect
+   * - ``rst_core_n``
+     - ``clk_core``, ``VDD_AO``
+     - 16 ``clk_core`` cycles
+     - Clears the bands, allocator, sensor aggregator, sequencer and the core
+       side of the ring stations, and through the sequencer every partition.
+       Keeps the ring registers. Cycles ``VDD_RM`` and ends with the
+       self-refresh hold.
+   * - ``rst_ring_n``
+     - ``clk_ring``, ``VDD_AO``
+     - 8 ``clk_ring`` cycles
+     - Returns the ring registers to their reset values and sends them to
+       the core. Tracking and refresh go on.
+   * - Partition reset (inside the block)
+     - ``clk_core``, ``VDD_RM``
+     - Set by the sequencer
+     - Held for ``RESET_CYCLES`` cycles (16 after reset) with the clamps on
+       and 8 more with the clamps off after the rail is good. Asserted 8
+       cycles before ``reg_rm_on`` falls and held while the rail is off.
+
+Put the stack into self-refresh before ``rst_core_n`` falls, and keep it there
+until ``SEQ_STATUS`` shows live. The core reset lowers ``reg_rm_on`` and waits
+to see ``reg_rm_good`` low before it powers the partitions up again, so your
+regulator must turn the rail off after every core reset, as after a
+power-down. *Mandovi-RTM Interface*, section Resets at the ports, gives the
+first edge at which each domain takes its inputs again.
+
+``reg_rm_on`` comes from a register with a synchronous reset, so its value is
+undefined from the time ``VDD_AO`` comes up until the core reset has reached
+that register, which happens within the shortest core reset. Hold
+``rst_core_n`` low with ``clk_core`` running from power-on, and have the
+regulator ignore ``reg_rm_on`` until the core reset has lasted 16 cycles.
+
+Power sequencing
+================
+
+The power sequencer at the west end drives ``reg_rm_on`` to the package
+regulator and takes ``reg_rm_good`` back. You control it through station 10
+of the ring:
+
+====  ==================  ======  =======  ==================================================
+Addr  Register            Access  Reset    Use
+====  ==================  ======  =======  ==================================================
+0     ``SEQ_CMD``         WO      0        1 powers down, 2 powers up
+1     ``DRAIN_TIMEOUT``   RW      4096     Longest drain, in cycles
+2     ``RESET_CYCLES``    RW      16       Partition reset after the rail is good, in cycles
+3     ``SRF_HOLD``        RW      34375    Self-refresh hold, in units of 1024 cycles
+                                           (32 ms)
+4     ``SEQ_STATUS``      RO      State 1  State (bits 3:0), live (4), error (5), rail on
+                                           (6), rail good (7), rail timeout (8)
+5     ``RAIL_TIMEOUT``    RW      4096     Longest wait for ``reg_rm_good``, in units of
+                                           1024 cycles (3.81 ms). 0 waits without limit
+====  ==================  ======  =======  ==================================================
+
+*Mandovi-RTM Interface*, section Ring stations, defines every field and state
+code.
+
+Regulator handshake
+-------------------
+
+``reg_rm_on`` asks for ``VDD_RM`` and ``reg_rm_good`` answers that the rail is
+in regulation. Both are levels. Your regulator must:
+
+* Raise ``reg_rm_good`` only once ``VDD_RM`` is in regulation after
+  ``reg_rm_on`` has risen.
+* Keep ``reg_rm_good`` high while ``reg_rm_on`` is high and the rail is good,
+  and lower it if the rail is lost.
+* Lower ``reg_rm_good`` once the rail is off after ``reg_rm_on`` has fallen.
+* Answer each change of ``reg_rm_on`` within ``1024 x RAIL_TIMEOUT - 1``
+  ``clk_core`` cycles, which is 4,194,303 cycles (3.81 ms) with the reset
+  value.
+
+Power-down
+----------
+
+A power-down starts with a ``SEQ_CMD`` write of 1 while the block is live.
+Activations are dropped and counted from that write on, and no longer
+tracked, so the stack should issue none after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - State (code)
+     - What happens
+     - Length
+   * - ``DRAIN`` (11)
+     - ``cfg_stop`` high, so no new command starts. Commands already granted
+       are still offered, and the controllers must take them.
+     - 32 cycles with every partition idle, every band FIFO empty and no
+       token held, within ``DRAIN_TIMEOUT``
+   * - ``ISOLATE`` (12)
+     - Clamps on
+     - 8 cycles
+   * - ``PART_RESET`` (13)
+     - Partition reset asserted
+     - 8 cycles
+   * - ``RAIL_DOWN`` (14)
+     - ``reg_rm_on`` low, waits for ``reg_rm_good`` to fall
+     - At most ``RAIL_TIMEOUT``
+   * - ``OFF`` (0)
+     - Rail off, clamps on, partitions in reset
+     - Until a ``SEQ_CMD`` write of 2
+
+If the drain does not end within ``DRAIN_TIMEOUT`` cycles, for example because
+a controller holds ``ref_ready`` low, the power-down is cancelled. The
+sequencer returns to live, sets the error bit and traffic resumes.
+
+Power-up
+--------
+
+A power-up starts with a ``SEQ_CMD`` write of 2 while off. After a core reset
+it starts by itself, once the sequencer has passed ``BOOT`` (1), where every
+station sends its registers to the core, and ``BOOT_END`` (2), where it waits
+at most ``RAIL_TIMEOUT`` to see ``reg_rm_good`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - State (code)
+     - What happens
+     - Length
+   * - ``RAIL_UP`` (3)
+     - ``reg_rm_on`` high, waits for ``reg_rm_good``
+     - At most ``RAIL_TIMEOUT``
+   * - ``RESET_HOLD`` (4)
+     - Partition reset held, clamps on
+     - ``RESET_CYCLES``
+   * - ``UNCLAMP`` (5)
+     - Clamps off, partition reset still held
+     - 8 cycles
+   * - ``INIT`` (6)
+     - Partition reset released, memories swept
+     - About 260 cycles
+   * - ``RELOAD`` (7), ``RELOAD_END`` (8)
+     - Configuration replayed from the ring
+     - Until every station has sent its registers
+   * - ``SRF_WAIT`` (9)
+     - ``cfg_stop`` low, so the schedulers run and send commands.
+       Activations are still dropped.
+     - ``SRF_HOLD`` x 1024 cycles
+   * - ``LIVE`` (10)
+     - Live bit set, activations tracked
+     -
+
+A ``SEQ_CMD`` write that arrives while a sequence runs is held until the
+sequencer is live, off or in ``RAIL_FAULT``. A power-up while live or a
+power-down while off is discarded.
+
+Self-refresh hold
+-----------------
+
+After every power-up and every core reset, the row pointers and credits of
+all banks start again at zero, so the block no longer knows which rows the
+interrupted round had reached. Keep the stack in self-refresh until
+``SEQ_STATUS`` shows live, which is ``SRF_HOLD`` x 1024 cycles after the
+configuration replay. With the reset value that is 35,200,000 cycles, or
+32.0 ms at 1.1 GHz. ``SRF_HOLD`` must cover one full refresh round of the
+stack's self-refresh. During the hold the controllers must take the commands
+that are offered, and may discard them.
+
+Once live, your controllers must keep to the limits in *Mandovi-RTM
+Interface*, section Obligations of the system. With the reset values a
+controller may hold ``ref_ready`` low for at most 3,872 cycles (3.5 us) at a
+time, and the sensors should repeat each reading at least once every
+``REF_INTERVAL`` cycles.
+
+Regulator time-out
+------------------
+
+Each wait for the regulator, in ``RAIL_UP``, ``RAIL_DOWN`` and ``BOOT_END``,
+ends after ``RAIL_TIMEOUT`` units of 1024 ``clk_core`` cycles. The wait ends in
+time if ``reg_rm_good`` shows the awaited value at the pins by edge
+``E + 1024T - 1``, where ``E`` is the edge that entered the state and ``T`` is
+``RAIL_TIMEOUT``. Otherwise the sequencer enters ``RAIL_FAULT`` (15) at edge
+``E + 1024T + 1``. At that edge:
+
+* ``reg_rm_on`` is low, or falls if the time-out fired in ``RAIL_UP``. In a
+  power-up that times out it has been high for exactly ``1024T + 1`` cycles.
+* The clamps stay on, the partition reset stays asserted and activations
+  are dropped.
+* ``SEQ_STATUS`` shows state 15 with the rail timeout bit (8) set.
+* A ``SEQ_CMD`` value held by the sequencer or arriving in that cycle is
+  discarded.
+
+To recover, write ``SEQ_CMD`` with 1 or 2. The write clears bits 8 and 5,
+and the sequencer enters ``RAIL_DOWN`` and waits, under the same time-out,
+for ``reg_rm_good`` to be low. A write of 2 then powers up again once the rail is
+seen off. A write of 1 leaves the block off. If ``reg_rm_good`` stays high,
+``RAIL_DOWN`` times out again and the sequencer returns to ``RAIL_FAULT``.
+
+The reset value of 4096 units (3.81 ms) was chosen because the specification
+gives no ramp time for the regulator. The longest setting, 65,535 units, is
+61.0 ms. The power-up after a core reset starts as soon as the stations have
+sent their registers, so at start-up it runs with the reset value. If your
+regulator needs longer, write a larger ``RAIL_TIMEOUT`` and then ``SEQ_CMD``
+2 when the fault shows. A value of 0 turns the time-out off. *Mandovi-RTM
+Interface*, section Regulator time-out, gives every cycle count.
+
+Lost rail
+---------
+
+If ``reg_rm_good`` falls in any state from ``RESET_HOLD`` to ``DRAIN``, the
+sequencer takes it as a lost rail. It sets the error bit, turns the clamps
+on, resets the partitions, lowers ``reg_rm_on`` and goes to ``OFF``. Commands
+left in the band FIFOs may still be offered until the partition reset
+flushes them, and the counts of that partition may take spurious pulses
+before the clamps engage. A ``SEQ_CMD`` write of 2 is needed to power up
+again.
 
 Scan
 ====
 
-The block has nine scan chains: chains 0 to 7 on ``clk_core``, each running
-west to east through the partitions, and chain 8 on ``clk_ring``. Inputs are
-on the west edge and outputs on the east edge. Shift with both rails on and
-``test_mode`` high. ``test_mode`` must stay low in use.
-
-Hand-off views
-==============
+The block has nine scan chains. Their inputs are on the west edge and their
+outputs on the east edge. No chain needs a lockup latch.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 12 48 30
 
-   * - View
-     - Contents
-   * - GDS
-     - Merged layout of the top with the partitions and macros
-   * - LEF
-     - Abstract of ``rtm_top``: outline, pins, blockages up to M9
-   * - Liberty
-     - Timing model of ``rtm_top`` at the slow and fast corners, in
-       ``func`` mode
-   * - Netlist
-     - Routed Verilog of ``rtm_top`` and ``rtm_part``
-   * - SPEF
-     - Parasitics of each level at each corner
-   * - SDC
-     - Constraints of ``rtm_top`` by mode (``func``, ``rm_off``, ``shift``)
+   * - Chain
+     - Clock
+     - Path
+     - Flops
+   * - 0 to 7
+     - ``clk_core``
+     - ``scan_in[k]``, chain ``k`` of partitions 0 to 7 through their
+       clamps, then top flops, to ``scan_out[k]``
+     - 9,349 to 9,373 a chain
+   * - 8
+     - ``clk_ring``
+     - ``scan_in[8]``, the ring's flops, to ``scan_out[8]``
+     - 2,234
+
+The flop counts are those of the final netlists in the record *Project checks
+on the final data*, where every chain shifted end to end at both levels with
+no wrong bit, and ``reg_rm_on`` stayed high and every clamp open throughout.
+
+To shift, keep both rails on, hold ``test_mode`` and ``scan_en`` high, and run
+both clocks at 10 ns (100 MHz). ``test_mode`` opens every clock gate, keeps the
+clamps open and holds ``reg_rm_on`` high, so a shifted pattern can neither
+clamp the chains nor switch the rail. In use, hold ``test_mode`` and
+``scan_en`` at 0. The functional modes are timed with both at 0, so no mode
+of the block's constraints times capture with ``test_mode`` high and
+``scan_en`` low, and no test patterns have been generated.
+
+Layers and routing over the block
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1
+     - Cell pins, supply rails
+     - Cell pins, supply rails
+   * - M2, M3
+     - Signals, M2 supply rails
+     - Signals, M2 supply rails
+   * - M4
+     - Signals, clock, west and east pins
+     - Signals, clock, west and east pins
+   * - M5
+     - Signals, clock, supply straps, north and south pins
+     - Signals, clock, north and south pins
+   * - M6
+     - Signals, clock, supply straps and supply pins
+     - Signals, clock
+   * - M7
+     - Not used
+     - Signals, clock, supply pairs
+   * - M8
+     - Not used
+     - Supply only
+   * - M9
+     - Not used
+     - Supply only, supply pins under the bumps
+
+Signals route on M2 to M6 in the partition and on M2 to M7 in the top, and the
+clock keeps to M4 and above at both levels. Over the partitions, whose
+abstracts block M1 to M6, the top routes only on M7, so its long wires run in
+the bands.
+
+The block uses every layer from M1 to M9 across its outline, and its
+abstract view, written with every occupied layer blocked, shows them so.
+Route nothing of the die over the block. The channels between partitions
+carry the block's own routing, clock and supply, and have no rows, so they
+offer no feedthrough either. Reach the block only at its edge pins and
+through the bumps.
+
+Views
+=====
 
 ``make views-NAME`` writes the views of a routed level into
-``build/NAME/views``: the LEF abstract, the slow and fast Liberty (each
-corner in a session of its own, from the final stage's parasitics where the
-flow wrote them), the GDS and the routed netlist. ``make placed-views-NAME``
-writes the LEF and Liberty of the placed level, which let the top's
-floorplan start before the partition is routed and carry no clock tree. The
-SDC files are used as they stand in ``constraints/``. The SPEF of the routed
-design stays in the flow's results and is not yet copied beside the other
-views.
+``build/NAME/views``: the LEF abstract, Liberty at the slow and fast corners
+in the ``func`` mode, the GDS and the routed netlist. ``make gds-rtm_top``
+writes the top's GDS with the partitions merged into it. The constraints of
+each mode are in ``constraints/`` (``func``, ``rm_off`` and ``shift`` for the
+top) and the power intent in ``upf/``. The parasitics stay in the flow's
+results and are not copied beside the other views. The top's views have not
+been written in a recorded run.
+
+The merged GDS holds each memory as an empty cell, because the kit's memories
+have abstract views alone. Merge the memories' own layouts into your GDS.
+
+Estimates and open items
+========================
+
+Memory views
+------------
+
+The three memories (``fakeregfile_128x64``, ``fakeram_256x64`` and
+``fakeregfile_64x64``, 80 in all) have abstract views only, with timing and
+power at the typical corner alone. Every figure that includes a memory is
+therefore an estimate:
+
+* Timing through a memory uses the typical view at every corner, with a 10%
+  derate in place of the cells' 5%.
+* The views charge 1.345 pJ at every edge of a memory's clock pin, about
+  6.0 mW for a two-port memory and 3.1 mW for the single-port one at
+  1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
+* The partition drew 89.2 mW, 75.9 mW of it in its memories, in the record
+  *Sign-off of rtm_part: SIGNOFF PASS* (``35ba616``). Its sign-off figures as
+  recorded at ``23ab37f`` give 70.9 mW with each memory's power counted once.
+* The top drew 729.9 mW, with each partition at 89.2 mW (record *Whole
+  sign-off of rtm_top*, ``ddaae87``), and every drop figure above rests on
+  that power.
+
+The memories are simulated with the project's own models. The thermal map
+relies on a read of a word that a write changes at the same edge returning
+the bytes that the write leaves unchanged, as the model of
+``fakeregfile_64x64`` does. Check that the memory you build in behaves so.
+
+Open items
+----------
+
+These are the limits not met and the weaknesses still listed in
+``signoff/pending`` and the README, with what else bears on integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - State
+     - Record
+   * - Top drop on ``VDD_RM`` and ``VSS``
+     - 2.57% and 2.54% against 2.0%, after three grids. Meeting the limit
+       needs more metal above M9 or more bumps for these nets.
+     - *Supply grid of rtm_top*
+   * - ``VDD_RM`` drop of both levels added
+     - 2.70%, 2.61%, 2.62%, 2.82% and 2.94% at ``u_part_0``, ``2``, ``4``,
+       ``6`` and ``7``, against 2.4%
+     - *Project checks on the final data*
+   * - Top sign-off
+     - ``SIGNOFF FAIL`` at ``ddaae87`` on ``levels`` alone, with ``ir``
+       open. ``levels`` has passed alone since. A new whole run, expected
+       to end ``OPEN``, has not been made.
+     - *Whole sign-off of rtm_top*
+   * - Regulator time-out
+     - In the RTL since ``6e88e2b``, after the last layout. No layout,
+       sign-off, coverage or mutant run of the top includes it, and the
+       directed run ``rail_timeout`` is not yet in the testbench. Synthesis
+       of the changed top gives 31,240 cells and 10,029 registers.
+     - *RTL freeze*, section Changes after freeze
+   * - Partition power
+     - 89.2 mW in the record, 70.9 mW in the figures at ``23ab37f``. The
+       top's power and drop still use 89.2 mW.
+     - *Sign-off of rtm_part: SIGNOFF PASS*
+   * - Cell counts
+     - Top 32,008 synthesized against the specification's estimate of
+       25,000. Partition 33,217 at ``MITQ_DEPTH`` 32, the top of its range,
+       against the estimate of 39,000.
+     - *RTL freeze*, README
+   * - Top utilization
+     - 71.4% of the band and end rows against 68%, within the 4 points
+       allowed
+     - *Project checks on the final data*
+   * - Top mutants in control logic
+     - 14 of 20 caught (70%), at the limit
+     - *Whole sign-off of rtm_top*
+   * - Scan capture
+     - Not timed, and no test patterns generated
+     - None
+   * - Power intent check
+     - No recorded result on the final top
+     - None
+
+The top's timing, clock, power, drop, cell and scan figures in this guide will
+change with the top's next layout and sign-off, which will carry the regulator
+time-out. Until then they are those of the records *Whole sign-off of rtm_top*
+(``ddaae87``), *Supply grid of rtm_top* (``d54035d``), *Project checks on the
+final data* and *Clock tree and routing of rtm_top* (``4970b50``). The
+partition's RTL did not change, so its figures stand as recorded in *Sign-off
+of rtm_part: SIGNOFF PASS*, apart from its power (see `Memory views`_).
