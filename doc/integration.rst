@@ -749,17 +749,35 @@ through the bumps.
 Views
 =====
 
-``make views-NAME`` writes the views of a routed level into
-``build/NAME/views``: the LEF abstract, Liberty at the slow and fast corners
-in the ``func`` mode, the GDS and the routed netlist. ``make gds-rtm_top``
-writes the top's GDS with the partitions merged into it. The constraints of
-each mode are in ``constraints/`` (``func``, ``rm_off`` and ``shift`` for the
-top) and the power intent in ``upf/``. The parasitics stay in the flow's
-results and are not copied beside the other views. The top's views have not
-been written in a recorded run.
+``make handoff`` gathers the views of both levels from their final data into
+``build/handoff``, with a manifest that names the source and stage of every
+file:
 
-The merged GDS holds each memory as an empty cell, because the kit's memories
-have abstract views alone. Merge the memories' own layouts into your GDS.
+* GDS of the partition, and of the top with the partitions merged into it
+* LEF abstracts of both levels
+* Liberty of both levels at SS, TT and FF, in the ``func`` mode
+* netlists with and without the physical-only cells
+* the sign-off runs' parasitics of both levels at each corner
+* the constraints of each mode (``func``, ``rm_off`` and ``shift`` for the
+  top), written by the timer over the final netlist and parasitics
+* the power intent and the IR maps
+
+``make handoff-try`` then times every mode at every corner from those files
+alone, as you would, and reads both GDS files. No record of either run is
+committed yet.
+
+Note these points when you use the views:
+
+* The timing model leaves out the exceptions given with ``-through`` or
+  ``-to``, so it may be tighter than the block.
+* One set of extraction rules serves every corner, so the three parasitics
+  files of a level hold the same extraction.
+* The written constraints name, for each budget, the register nearest the
+  mean clock arrival over all three corners. Sign-off finds that register at
+  each corner on its own, so the two may differ.
+* The memories are black boxes without geometry in the kit, so the GDS holds
+  each memory as an empty cell. Merge the memories' own layouts into your
+  GDS.
 
 Estimates and open items
 ========================
@@ -840,7 +858,7 @@ These are the limits not met and the weaknesses still listed in
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
-   * - Power intent check
+   * - Power intent check, hand-off trial
      - No recorded result on the final top
      - None
 
