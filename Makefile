@@ -179,9 +179,9 @@ $$($(1)_STAMPS)/early.$$($(1)_EARLY_HASH).stamp: $$($(1)_STAMPS)/place.$$($(1)_P
 	signoff run $$($(1)_SIGNOFF) --early $$($(1)_PLACED) --out $(BUILD)/$(1)/signoff_early -j $$(THREADS)
 	touch $$@
 
-# Hold the placed design to the floorplan and scan targets
-floorplan-$(1): $$($(1)_STAMPS)/place.$$($(1)_PLACE_HASH).stamp
-	$$(call run_floorplan_check,$(1),$$($(1)_PLACED))
+# Hold the finished design to the floorplan and scan targets
+floorplan-$(1): $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
+	$$(call run_floorplan_check,$(1),$(BUILD)/$(1)/$(1)_final.def)
 
 # Run the whole sign-off on the routed design
 # A whole run takes much memory, so it waits for SIGNOFF_MEMORY_GB of free memory and runs one at a time.

@@ -158,8 +158,9 @@ foreach inst $macros { set macro_area [expr {$macro_area + [area [$inst getBBox]
 set row_area 0.0
 foreach row [$block getRows] { set row_area [expr {$row_area + [area [$row getBBox]]}] }
 
-# Both targets are the specification's; a placed level may lie within 4 points of its target.
-set tolerance 4.0
+# Both targets are the specification's; a level may lie within 1 point of its target, which rounding of rows and
+# sites needs.
+set tolerance 1.0
 incr checks
 if {$level eq "rtm_top"} {
   set target 68.0

@@ -242,8 +242,8 @@ $(rtm_top_SIGNOFF_STAMP): $(rtm_top_GDS_STAMP) $(rtm_top_TYPICAL_STAMP)
 	  signoff run $(rtm_top_SIGNOFF) --out $(rtm_top_DIR)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	touch $@
 
-# Check the partition's placed design, from its own placement run
-rtm_part_CHECK_DEF = $(BUILD)/rtm_part/rtm_part_placed.def
+# Check the partition's finished design
+rtm_part_CHECK_DEF = $(BUILD)/rtm_part/rtm_part_final.def
 .PHONY: check-floorplan-rtm_part check-floorplan
 check-floorplan-rtm_part:
 	@echo "check-floorplan-rtm_part: floorplan and scan targets on $(rtm_part_CHECK_DEF)"
