@@ -41,8 +41,9 @@ handoff_part_stage_FF = views-rtm_part
 # Stamps of the final data
 # The hand-off packs the final data that the build holds now and never builds them, so it takes the stamps
 # that exist. A stamp other than the one that the current sources would give is reported as a note.
-handoff_final_stamps = $(sort $(wildcard $(rtm_part_STAMPS)/final.*.stamp $(rtm_part_STAMPS)/views.*.stamp \
-  $(BUILD)/rtm_top/stamps/gds.*.stamp $(rtm_top_TYPICAL_DIR)/typical.*.stamp))
+handoff_stamp_globs  = $(rtm_part_STAMPS)/final.*.stamp $(rtm_part_STAMPS)/views.*.stamp \
+  $(BUILD)/rtm_top/stamps/gds.*.stamp $(rtm_top_TYPICAL_DIR)/typical.*.stamp
+handoff_final_stamps = $(sort $(wildcard $(handoff_stamp_globs)))
 handoff_current_stamps = $(rtm_part_STAMPS)/final.$(rtm_part_FINAL_HASH).stamp \
   $(rtm_part_STAMPS)/views.$(rtm_part_VIEWS_HASH).stamp $(rtm_top_GDS_STAMP) $(rtm_top_TYPICAL_STAMP)
 
@@ -152,6 +153,7 @@ $(HANDOFF_WORK)/handoff.%.stamp:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc \
 	  $(HANDOFF)/upf $(HANDOFF)/ir $(HANDOFF_WORK)/views $(HANDOFF_WORK)/sdc
+	@ls -1 $(handoff_stamp_globs) 2>/dev/null | sort > $(HANDOFF_WORK)/final_stamps.txt
 
 # Check that the partition's views and both sign-off runs come from the final data
 # A sign-off run exports its layout from the level's final DEF, so its copy matches that DEF but for comments.
@@ -216,6 +218,11 @@ $(HANDOFF_WORK)/handoff.%.stamp:
 
 # Copy the power intent and the IR maps
 	@$(handoff_copy_intent)
+
+# Check that no final data were rebuilt while the hand-off read them
+# Seen to fail on the stamps of a hand-off that began before the top was placed, routed and written again.
+	@ls -1 $(handoff_stamp_globs) 2>/dev/null | sort | cmp -s - $(HANDOFF_WORK)/final_stamps.txt \
+	  || { echo "handoff: FAIL final data were rebuilt during the hand-off, run it again when the rebuild ends"; exit 1; }
 
 # List every file and check that none is missing or empty
 # Seen to fail on a listing with a missing file, an empty one and an unparsed line, and on a stray file.

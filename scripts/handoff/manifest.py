@@ -59,10 +59,13 @@ def main():
         if not path.is_file() or path.stat().st_size == 0:
             problems.append(f"{name} is {'empty' if path.is_file() else 'missing'}")
             continue
-        if not Path(source).exists():
+        if stage == "handoff":
+            commit = handoff_commit
+        elif Path(source).exists():
+            commit = commit_of(arguments.root, source)
+        else:
             problems.append(f"{name}: its source {source} is missing")
             continue
-        commit = handoff_commit if stage == "handoff" else commit_of(arguments.root, source)
         rows.append([name, path.stat().st_size, level, view, corner, stage, commit, source, note])
 
     # Every file in the folder is listed, and nothing else
