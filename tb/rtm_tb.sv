@@ -223,9 +223,14 @@ module rtm_tb;
     regulator_down = 0;
   end
 
-  // A regulator fault drops the rail whatever the request.
+  // A regulator fault drops the rail whatever the request. A stuck
+  // regulator keeps it good whatever the request.
   bit regulator_fault;
-  initial regulator_fault = 0;
+  bit regulator_stuck;
+  initial begin
+    regulator_fault = 0;
+    regulator_stuck = 0;
+  end
 
   always @(posedge clk_ring) begin
     if (reg_rm_on === 1'b1 && !regulator_fault) begin
@@ -234,13 +239,32 @@ module rtm_tb;
         regulator_up++;
       else
         reg_rm_good = 1;
-    end else begin
+    end else if (!regulator_stuck) begin
       regulator_up = 0;
       if (regulator_down < 5)
         regulator_down++;
       else
         reg_rm_good = 0;
     end
+  end
+
+  // Cycles in which the rail request last rose and fell
+  int unsigned rail_on_rise;
+  int unsigned rail_on_fall;
+  logic rail_on_seen;
+
+  initial begin
+    rail_on_rise = 0;
+    rail_on_fall = 0;
+    rail_on_seen = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (reg_rm_on === 1'b1 && rail_on_seen !== 1'b1)
+      rail_on_rise = cycle;
+    if (reg_rm_on !== 1'b1 && rail_on_seen === 1'b1)
+      rail_on_fall = cycle;
+    rail_on_seen = reg_rm_on;
   end
 
   // Activation driver
@@ -667,7 +691,7 @@ module rtm_tb;
     if (station == 8 || station == 9)
       return address == 0;
     if (station == 10)
-      return address >= 1 && address <= 3;
+      return (address >= 1 && address <= 3) || address == 5;
     return 0;
   endfunction
 
@@ -860,8 +884,11 @@ module rtm_tb;
   localparam int STATUS_ERROR = 5;
   localparam int STATUS_RAIL_ON = 6;
   localparam int STATUS_RAIL_GOOD = 7;
+  localparam int STATUS_RAIL_TIMEOUT = 8;
   localparam int STATE_OFF = 0;
   localparam int STATE_LIVE = 10;
+  localparam int STATE_RAIL_DOWN = 14;
+  localparam int STATE_RAIL_FAULT = 15;
 
   task automatic read_status(output int unsigned status);
     ring_read(10, 4, status);
@@ -2756,6 +2783,163 @@ module rtm_tb;
       fail($sformatf("error bit still set after the power-up, status %h", status));
     model.order_check = 1;
     cycles(300);
+
+    rail_timeout();
+  endtask
+
+  // The regulator time-out alone, with the configuration of power_timeout
+  task automatic test_rail_timeout();
+    watchdog_limit = 20000;
+    cfg_threshold = 32;
+    cfg_interval = 1024;
+    cfg_refresh_time = 24;
+    cfg_drain_timeout = 300;
+    start_up();
+    cycles(300);
+    rail_timeout();
+  endtask
+
+  // Regulator time-outs with RAIL_TIMEOUT at one unit of 1024 cycles: a
+  // regulator that never raises reg_rm_good at power-up, then one that never
+  // lowers it at power-down. Each leaves the sequencer in RAIL_FAULT with the
+  // rail request low, the partitions off and the rail timeout bit set, until
+  // a SEQ_CMD write clears the bit.
+  task automatic rail_timeout();
+    int unsigned status;
+    int unsigned start;
+    int unsigned drops_before;
+    int unsigned drops_after;
+    int unsigned held;
+    note("rail_timeout: RAIL_TIMEOUT 1");
+    ring_write(10, 5, 1);
+    ring_flush();
+    cycles(100);
+    check_power_down();
+    model.flush();
+    model.reset_all();
+
+    // Power up against a regulator that never answers. The rail request is
+    // high for 1024 + 1 cycles. A power-up written during the wait is held
+    // and then dropped by the time-out.
+    note("rail_timeout: power-up without reg_rm_good");
+    regulator_fault = 1;
+    rail_on_rise = 0;
+    rail_on_fall = 0;
+    ring_write(10, 0, 2);
+    start = cycle;
+    while (rail_on_rise == 0 && cycle < start + 400)
+      cycles(1);
+    if (rail_on_rise == 0)
+      fail("rail request never rose after the power-up command");
+    ring_write(10, 0, 2);
+    while (rail_on_fall == 0 && cycle < start + 1600)
+      cycles(1);
+    if (rail_on_fall == 0)
+      fail("rail request still high 1,600 cycles after the power-up command, with RAIL_TIMEOUT 1");
+    else if (rail_on_fall - rail_on_rise != 1024 + 1)
+      fail($sformatf("rail request high for %0d cycles in a power-up that timed out, 1025 expected",
+                     rail_on_fall - rail_on_rise));
+    cycles(100);
+    check_rail_fault("after the power-up time-out");
+
+    // Activations are dropped and counted, and no token is held
+    ring_read(0, 8, drops_before);
+    hammer(0, 1, 1, 777, 20, 0);
+    wait_directed();
+    cycles(100);
+    ring_read(0, 8, drops_after);
+    if (drops_after - drops_before != 20)
+      fail($sformatf("%0d activations dropped in RAIL_FAULT, 20 driven", drops_after - drops_before));
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens held in RAIL_FAULT", held));
+    check_rail_fault("with the held power-up dropped");
+
+    // A power-up write clears the bit and retries with the regulator mended
+    note("rail_timeout: power-up retried");
+    regulator_fault = 0;
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    read_status(status);
+    if (status[STATUS_RAIL_TIMEOUT] || status[STATUS_ERROR])
+      fail($sformatf("status %h after the retried power-up, rail timeout and error bits clear expected",
+                     status));
+    model.order_check = 1;
+    cycles(300);
+
+    // Power down against a regulator that keeps reg_rm_good high. The
+    // sequencer waits in RAIL_DOWN for 1024 cycles from the fall of the rail
+    // request, then enters RAIL_FAULT.
+    note("rail_timeout: power-down with reg_rm_good stuck high");
+    regulator_stuck = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    rail_on_fall = 0;
+    ring_write(10, 0, 1);
+    start = cycle;
+    while (rail_on_fall == 0 && cycle < start + cfg_drain_timeout + 400)
+      cycles(1);
+    if (rail_on_fall == 0)
+      fail("rail request never fell after the power-down command");
+    partitions_off = 1;
+    model.flush();
+    model.reset_all();
+    while (cycle < rail_on_fall + 1024 - 300)
+      cycles(1);
+    read_status(status);
+    if (status[3:0] != STATE_RAIL_DOWN || status[STATUS_RAIL_TIMEOUT])
+      fail($sformatf("status %h 724 cycles after the rail request fell, RAIL_DOWN expected", status));
+    wait_state(STATE_RAIL_FAULT, 600, status);
+    if (cycle < rail_on_fall + 1024)
+      fail($sformatf("RAIL_FAULT seen %0d cycles after the rail request fell, RAIL_TIMEOUT is 1024",
+                     cycle - rail_on_fall));
+    check_rail_fault("after the power-down time-out");
+
+    // A power-down write clears the bit, and with the rail still good the
+    // wait in RAIL_DOWN times out again
+    note("rail_timeout: cleared with the rail still good");
+    ring_write(10, 0, 1);
+    ring_flush();
+    cycles(100);
+    read_status(status);
+    if (status[3:0] != STATE_RAIL_DOWN || status[STATUS_RAIL_TIMEOUT])
+      fail($sformatf("status %h after a power-down write in RAIL_FAULT, RAIL_DOWN with the bit clear expected",
+                     status));
+    wait_state(STATE_RAIL_FAULT, 1600, status);
+    check_rail_fault("after the second power-down time-out");
+
+    // With the regulator mended, a power-down write clears the bit and leaves
+    // the sequencer off, and a power-up write powers up again
+    note("rail_timeout: cleared with the regulator mended");
+    regulator_stuck = 0;
+    ring_write(10, 0, 1);
+    wait_state(STATE_OFF, 2000, status);
+    cycles(200);
+    read_status(status);
+    if (status[3:0] != STATE_OFF || status[STATUS_RAIL_TIMEOUT] || status[STATUS_ERROR] ||
+        reg_rm_on !== 1'b0)
+      fail($sformatf("status %h and rail request %b after a power-down write in RAIL_FAULT, OFF with both bits clear expected",
+                     status, reg_rm_on));
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    model.order_check = 1;
+    cycles(300);
+    check_tokens_return();
+  endtask
+
+  // RAIL_FAULT at the ring and the pins: the rail request low, the partitions
+  // not live, the rail timeout bit set
+  task automatic check_rail_fault(string when);
+    int unsigned status;
+    read_status(status);
+    if (status[3:0] != STATE_RAIL_FAULT || !status[STATUS_RAIL_TIMEOUT] || status[STATUS_LIVE] ||
+        status[STATUS_RAIL_ON] || reg_rm_on !== 1'b0)
+      fail($sformatf("status %h and rail request %b %s, RAIL_FAULT with the rail timeout bit expected",
+                     status, reg_rm_on, when));
   endtask
 
   // Core reset alone in mid-traffic
@@ -3177,6 +3361,7 @@ module rtm_tb;
       "thermal": test_thermal();
       "power_cycle": test_power_cycle();
       "power_timeout": test_power_timeout();
+      "rail_timeout": test_rail_timeout();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_min": test_reset_min();
