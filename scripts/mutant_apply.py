@@ -49,6 +49,12 @@ MUTANTS = {
         "      therm_read <= 1'b1;",
         "the reset value of u_sched.therm_read stuck at 1",
     ),
+    "top_no_rail_timeout": (
+        "rtm_powerseq.sv",
+        "assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;",
+        "assign rail_expired = 1'b0;",
+        "the sequencer's waits for the regulator without their time-out",
+    ),
 }
 
 def apply(name, source, out):
