@@ -265,8 +265,11 @@ CI_JOBS          = 3
 CI_BENCH_THREADS = 6
 CI_CHECK_THREADS = 3
 
+# Run the jobs of make ci side by side and every nested make one goal at a time
+# The flow's own make takes its goals in the order given, and a stage fails when the next one starts beside it.
 ifeq ($(MAKECMDGOALS),ci)
 MAKEFLAGS += --jobs=$(CI_JOBS) --output-sync=target
+MAKE      += --eval=.NOTPARALLEL:
 endif
 
 .PHONY: ci
