@@ -10,7 +10,8 @@ proc repair_extracted_routes {rc_rules setup_margin hold_margin} {
   repair_routed_timing \
     -extract_args [list -ext_model_file $rc_rules] \
     -setup_margin $setup_margin \
-    -hold_margin $hold_margin
+    -hold_margin $hold_margin \
+    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 }
 
 # Count the wiring faults (opens, dangling wires) that the router's own check finds
@@ -40,4 +41,10 @@ proc supply_crossings {report} {
     error "the crossing report gave [llength $crossings] lines against a count of '$total'"
   }
   return $crossings
+}
+
+# Leave out the router's buffering against crosstalk on nets into and over the partitions
+# No limit asks for it, and at the top it added about 6,000 buffers in the repair after global routing.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
 }
