@@ -212,5 +212,5 @@ targets, and their results by run in ``runs/``.
        to be seen off, and a power-up write retries. The change is in the
        sequencer, the ring station (a register above the status word) and
        the top. The partition is unchanged.
-     - ``rail_timeout``, a directed run that the testbench does not yet
-       contain
+     - ``rail_timeout``, run alone and as the last step of
+       ``power_timeout``

@@ -22,9 +22,33 @@ can place a register above its status word, which the sequencer's station uses, 
 the new register. The partition's RTL is unchanged. *Mandovi-RTM Interface*, section Regulator time-out,
 specifies the behaviour.
 
-The top's testbench passed all 16 items of ``bench`` (with ``lock`` and ``design``) on the changed RTL. Its
-mutants and coverage, and the directed run ``rail_timeout``, were not part of that run. Synthesis of the top
-against the same partition views gives:
+The top's testbench checks were run three times on the changed RTL, each with ``signoff run
+signoff/rtm_top.toml`` in a folder of its own. The last two ran on an export of the committed tree, because the
+working copy then held unfinished testbench edits, so their ``lock`` check had no lock file to compare and
+reported N/A.
+
+=========================  ==============  ===========  ===================  ==================  ==============
+Testbench                  Checks          bench        Lines and branches   Mutants, all        Mutants,
+                                                                                                 control
+=========================  ==============  ===========  ===================  ==================  ==============
+``6e88e2b``                lock, design,   16 of 16     not run              not run             not run
+                           bench
+``6e88e2b``                all five        16 of 16     97.9% and 95.2%      27 of 30 (90%)      13 of 20 (65%)
+``1bb1a19``, with          all five        16 of 16     99.2% and 96.7%      27 of 30 (90%)      13 of 20 (65%)
+``rail_timeout``
+=========================  ==============  ===========  ===================  ==================  ==============
+
+The control-logic mutants fail their bar of 70%. At freeze, with the testbench at ``83b5a64``, the top caught 14 of
+20. The change altered the draw, and one of the new survivors lies in the new logic: ``write_valid`` stuck at 1 in
+the load of ``RAIL_TIMEOUT`` in the sequencer. The register then reloads the core side's held address and data in
+every cycle. Those hold the value of the last transfer, so the register differs only between a core reset and the
+transfer of ``RAIL_TIMEOUT`` in ``BOOT``, before the register is first used in ``BOOT_END``. This is reasoning
+about the design, not a proof, and it is the same case as the survivor ``cfg_valid_q`` stuck at 1. The other six
+survivors in control logic are of the kinds traced in the record *Stronger testbench runs against the surviving
+mutants*, section Survivors: three in the band FIFO's tail, a port's credit bit, a lane's ``ready`` and
+``cfg_valid_q``. The failure is open. The only uncovered branch of the sequencer is the time-out in ``BOOT_END``.
+
+Synthesis of the top against the same partition views gives:
 
 ==============================  ===========  ===========
 Top, partitions as blocks       At freeze    Changed
@@ -37,7 +61,8 @@ Estimated setup slack (ps)      1            4
 
 The 34 new registers are the time-out register and the bit in the sequencer and the register's ring copy with its
 dirty bit. The cell count fell although logic was only added, which is a change in the synthesis mapping rather
-than in the design, and the area is the same within 2 um2. The lint of the whole top shows the same four unused-bit warnings as at freeze and no new one.
+than in the design, and the area is the same within 2 um2. The lint of the whole top shows the same four unused-bit
+warnings as at freeze and no new one.
 
 Outline
 -------
