@@ -267,9 +267,11 @@ CI_CHECK_THREADS = 3
 
 # Run the jobs of make ci side by side and every nested make one goal at a time
 # The flow's own make takes its goals in the order given, and a stage fails when the next one starts beside it.
+# A failed job of make ci stops only the jobs that need it, so that one run reports every failure, but a nested
+# make stops at its first failure, as it would alone.
 ifeq ($(MAKECMDGOALS),ci)
-MAKEFLAGS += --jobs=$(CI_JOBS) --output-sync=target
-MAKE      += --eval=.NOTPARALLEL:
+MAKEFLAGS += --jobs=$(CI_JOBS) --output-sync=target --keep-going
+MAKE      += --eval=.NOTPARALLEL: --no-keep-going
 endif
 
 .PHONY: ci
