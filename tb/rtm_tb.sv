@@ -2801,9 +2801,9 @@ module rtm_tb;
 
   // Regulator time-outs with RAIL_TIMEOUT at one unit of 1024 cycles: a
   // regulator that never raises reg_rm_good at power-up, then one that never
-  // lowers it at power-down. Each leaves the sequencer in RAIL_FAULT with the
-  // rail request low, the partitions off and the rail timeout bit set, until
-  // a SEQ_CMD write clears the bit.
+  // lowers it at power-down or after a core reset. Each leaves the sequencer
+  // in RAIL_FAULT with the rail request low, the partitions off and the rail
+  // timeout bit set, until a SEQ_CMD write clears the bit.
   task automatic rail_timeout();
     int unsigned status;
     int unsigned start;
@@ -2926,6 +2926,38 @@ module rtm_tb;
     partitions_off = 0;
     ring_write(10, 0, 2);
     wait_live(8000);
+    model.order_check = 1;
+    cycles(300);
+
+    // A core reset against a regulator that keeps reg_rm_good high. BOOT
+    // sends RAIL_TIMEOUT again from the ring, and BOOT_END, which waits for
+    // the rail to be seen off, times out into RAIL_FAULT with the rail
+    // request low.
+    note("rail_timeout: core reset with reg_rm_good stuck high");
+    regulator_stuck = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    model.flush();
+    assert_core_reset();
+    model.reset_all();
+    model.restart_window(cycle);
+    cycles(20);
+    release_core_reset();
+    partitions_off = 1;
+    wait_state(STATE_RAIL_FAULT, 3000, status);
+    check_rail_fault("after the time-out in BOOT_END");
+
+    // With the regulator mended, a power-up write powers up again
+    note("rail_timeout: cleared after the core reset");
+    regulator_stuck = 0;
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    read_status(status);
+    if (status[STATUS_RAIL_TIMEOUT] || status[STATUS_ERROR])
+      fail($sformatf("status %h after the power-up that followed the time-out in BOOT_END", status));
     model.order_check = 1;
     cycles(300);
     check_tokens_return();
