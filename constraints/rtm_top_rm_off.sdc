@@ -15,6 +15,6 @@ set_case_analysis 0 [get_ports scan_en]
 # The sequencer's isolation reaches each band through pipeline registers, where a constant would stop, so it
 # is held at the clamps: every enable pin is 0, every clamp drives 0, and no path starts inside a partition,
 # whose rail is off in this mode.
-set_case_analysis 0 [get_pins {*u_clamp.g_bit*.u_and/B}]
+set_case_analysis 0 [get_pins {*clamp.g_bit*.u_and/B}]
 
 source [file join [file dirname [info script]] rtm_top_common.sdc]

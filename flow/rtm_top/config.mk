@@ -36,15 +36,15 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # Floorplan
 # The die follows from the partition outline in floorplan.tcl: eight partitions west to east with channels
-# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. Fourteen rows
-# a band and 6 um ends leave the placed top, with scan flops, repair buffers and taps, at about 60% of its rows.
-# Twelve rows filled them to 67% and, with the clock tree's hold buffers, to 74%, and the bands' horizontal
-# tracks then overflowed in global routing once signals were kept off M8 and M9.
+# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. Thirteen rows
+# a band and 6 um ends leave the finished top, with its trees, hold buffers, repair and taps, at the 68% that
+# the specification asks for. Fourteen rows read 71 to 73% while the router still buffered against crosstalk
+# and padded hold before routing, and 65 to 67% without those.
 export CORE_MARGIN      = 0.54
 export CHANNEL_WIDTH    = 6.0
 export PARTITION_HALO_X = 2.0
 export PARTITION_HALO_Y = 1.08
-export BAND_ROWS        = 14
+export BAND_ROWS        = 13
 export END_WIDTH        = 6.0
 export TAP_PITCH        = 25
 export BUMP_PITCH       = 50
@@ -70,6 +70,11 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 # 12 x 8 um in the south band beside the last partition ended at 123% of what detailed routing can fill, and
 # the router stopped at 5 violations there.
 export PLACE_DENSITY          = 0.64
+
+# Slew and load repair keeps a tenth of each limit in hand, in every stage and in the repair on the extracted
+# routes. Without it, that repair left an INVx1 driving eleven inverters at 347 ps against the 320 ps limit.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

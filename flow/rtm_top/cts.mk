@@ -12,7 +12,10 @@ export CTS_ARGS = -max_skew 20 -max_slew 60 -apply_ndr half
 
 # Repair
 # Hold repair may add buffers up to this share of the cells: the input ports alone take about two each.
-export HOLD_SLACK_MARGIN   = 10
+# Before routing it mends only the ends that fail. With a margin of 10 ps it also padded every end that met hold
+# narrowly, and the input ports left the routed repair with a median hold slack of 40 ps at the fast corner,
+# about two hold cells a port more than they need. The repair on the extracted routes then keeps its own margin.
+export HOLD_SLACK_MARGIN   = -0.1
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_BUFFER_PERCENT = 40
 

@@ -149,11 +149,16 @@ puts [format "floorplan: rows %.0f um2, cells %.0f um2, utilization %.1f%%" $row
 set row_box [list $west_end $row_lo $east_start $row_hi]
 odb::dbBlockage_create $block {*}$row_box
 
-# Pins, taps and supply grid
+# Pins, taps, clamps and supply grid
 source $flow_dir/pins.tcl
 source $flow_dir/taps.tcl
+source $flow_dir/clamps.tcl
 source $flow_dir/pdn.tcl
 source $flow_dir/bumps.tcl
+
+# Repair settings that the database carries to later stages
+source $::env(PROJECT_ROOT)/tools/hooks.tcl
+skip_noise_repair
 
 write_db $results/2_floorplan.odb
 write_sdc $results/2_floorplan.sdc

@@ -22,6 +22,19 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Repair slew and load on the scan enable and test mode trees
+# The functional constraints hold scan_en and test_mode at 0, so no repair before this one sees their trees,
+# and sign-off, which checks slew in every mode, read 364 ps against 320 at the loads of an INVx1 in the scan
+# enable tree. With a tenth of each limit in hand here, two of their pins still read 2 to 3% over once
+# extracted, so these trees keep a quarter.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 25 -cap_margin 25
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Buffer again every input port that the repair left driving logic
 # Hold repair on the global routes can take out the buffer behind a port, and sign-off wants one there.
 set block [ord::get_db_block]

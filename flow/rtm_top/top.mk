@@ -14,9 +14,9 @@ rtm_top_MODES   = $(rtm_top_SDC) constraints/rtm_top_rm_off.sdc constraints/rtm_
                   constraints/rtm_top_common.sdc
 rtm_top_MACROS  =
 rtm_top_CONFIG  = flow/rtm_top/config.mk
-rtm_top_FLOW    = flow/rtm_top/floorplan.tcl flow/rtm_top/pins.tcl flow/rtm_top/taps.tcl \
+rtm_top_FLOW    = flow/rtm_top/floorplan.tcl flow/rtm_top/pins.tcl flow/rtm_top/taps.tcl flow/rtm_top/clamps.tcl \
                   flow/rtm_top/pdn.tcl flow/rtm_top/bump_map.tcl flow/rtm_top/bumps.tcl flow/common/scan_swap.tcl flow/rtm_top/scan_stitch_top.tcl \
-                  flow/common/report_timing.tcl flow/rtm_top/image.tcl
+                  flow/common/report_timing.tcl flow/rtm_top/image.tcl tools/hooks.tcl
 rtm_top_SIGNOFF = signoff/rtm_top.toml
 rtm_top_DIR     = $(BUILD)/rtm_top
 rtm_top_SYNTH_DIR = $(rtm_top_DIR)/synth
@@ -24,6 +24,12 @@ rtm_top_NETLIST = $(rtm_top_SYNTH_DIR)/rtm_top.v
 rtm_top_PLACED  = $(rtm_top_DIR)/rtm_top_placed.def
 rtm_top_LOGS    = $(rtm_top_DIR)/logs/asap7/rtm_top/base
 rtm_top_THREADS = 4
+
+# Cells that the top's layout stages may not use, beyond the flow's own list
+# An INVx1 that repair put in front of eleven inverters reached 355 ps of slew at the slow corner in sign-off,
+# against the 320 ps limit, where the flow's own timing read the net as clean. Repair at the top keeps to INVx2
+# and stronger inverters.
+rtm_top_DONT_USE = */INVx1_ASAP7_75t_*
 
 # Partition views
 PARTITION_VIEWS ?= $(BUILD)/rtm_part/views
@@ -37,7 +43,7 @@ top_hash = $(firstword $(shell { cat $(1) 2>/dev/null || echo missing; echo '$(s
 rtm_top_SYNTH_HASH := $(call top_hash,$(rtm_top_RTL) $(rtm_top_MODES) $(PARTITION_VIEWS)/rtm_part_slow.lib \
   tools/synth.tcl tools/flow.mk,$(rtm_top_RTL) $(SYNTH_OPTIONS) $(TOOL_VERSIONS))
 rtm_top_PLACE_HASH := $(call top_hash,$(rtm_top_CONFIG) $(rtm_top_FLOW) $(rtm_top_MODES) $(rtm_top_VIEWS),\
-  $(rtm_top_SYNTH_HASH) $(FLOW_OPTIONS) $(TOOL_VERSIONS))
+  $(rtm_top_SYNTH_HASH) $(FLOW_OPTIONS) $(rtm_top_DONT_USE) $(TOOL_VERSIONS))
 rtm_top_EARLY_HASH := $(call top_hash,$(rtm_top_SIGNOFF) signoff/rtm_top.limits.toml designs/rtm_top.json,\
   $(rtm_top_PLACE_HASH))
 
@@ -52,6 +58,7 @@ place-rtm_top: $(rtm_top_PLACE_STAMP)
 early-rtm_top: $(rtm_top_EARLY_STAMP)
 
 $(rtm_top_SYNTH_STAMP) $(rtm_top_PLACE_STAMP) $(rtm_top_EARLY_STAMP) $(rtm_top_CHECK_STAMP): THREADS = $(rtm_top_THREADS)
+$(rtm_top_PLACE_STAMP): private FLOW_DONT_USE += $(rtm_top_DONT_USE)
 
 # Typical view of the partition
 # The partition's own views cover the slow and fast corners, and sign-off also times the typical one, so it is
@@ -180,6 +187,7 @@ gds-rtm_top: $(rtm_top_GDS_STAMP)
 signoff-rtm_top: $(rtm_top_SIGNOFF_STAMP)
 
 $(rtm_top_CTS_STAMP) $(rtm_top_GDS_STAMP): THREADS = $(rtm_top_THREADS)
+$(rtm_top_CTS_STAMP) $(rtm_top_ROUTE_STAMP) $(rtm_top_GDS_STAMP): private FLOW_DONT_USE += $(rtm_top_DONT_USE)
 $(rtm_top_ROUTE_STAMP): THREADS = 6
 
 # Build the clock trees and repair on them
@@ -276,6 +284,7 @@ ci-rtm_top: views-rtm_part
 	$(MAKE) --no-print-directory gds-rtm_top
 	$(MAKE) --no-print-directory flow-gate-rtm_top
 	$(MAKE) --no-print-directory check-floorplan-rtm_top
+	$(MAKE) --no-print-directory upf-check
 	$(MAKE) --no-print-directory equiv-rtm_top
 ci: ci-rtm_top
 

@@ -1,0 +1,125 @@
+Top closure: memory power, static drop, repair buffers and rows
+===============================================================
+
+The first full pass left the top with three misses: static drop on ``VDD_RM`` (2.57%) and ``VSS`` (2.54%)
+against the top's 2.0%, 71.4% of its rows filled against the specification's 68%, and 18,292 repair and hold
+buffers among its 51,025 cells. This record follows the runs that closed them. Each top run below was made in
+a scratch checkout of the commit named, from placement to GDS at four threads, and judged with
+``signoff run signoff/rtm_top.toml --only ...`` in a folder of its own.
+
+Memory power counted once
+-------------------------
+
+Sign-off adds ``macro_mw`` to a memory view's own power, and the views already charge 1.345 pJ at every clock
+edge, so the partition's 89.2 mW held every memory twice. With ``macro_mw`` gone from the limits, the
+partition's whole sign-off (``23ab37f``) passed again at 70.9 mW, with its own drop at 0.32% on ``VDD_RM`` and
+0.30% on ``VSS``. The top now takes each partition's power from that run.
+
+On the unchanged top layout, ``--only ir`` then read:
+
+========  ===============  ==============================
+Net       Drop             Worst place
+========  ===============  ==============================
+VDD_AO    1.93%, 12.2 mV   north band, (12.9, 119.1)
+VDD_RM    2.05%, 12.9 mV   centre of ``u_part_7``
+VSS       2.03%, 12.8 mV   centre of ``u_part_0``
+========  ===============  ==============================
+
+Where the buffers sat
+---------------------
+
+The top's final netlist at ``ddaae87`` held 8,091 hold buffers, 6,288 ``load_slew`` buffers, 2,727 setup
+rebuffers, 1,890 input and 758 output buffers. Tracing each hold buffer to its start and end:
+
+========================================  ==========
+Path                                      Hold cells
+========================================  ==========
+``dmd_level`` ports to lane registers     3,224
+``act_row`` ports to lane registers       1,688
+``act_bank``, ``act_channel`` ports       712
+logic to ``ref_row`` and other outputs    about 640
+band registers to band registers          about 450
+========================================  ==========
+
+Three causes were found.
+
+- **Buffering against crosstalk.** The router's repair after global routing buffered 5,513 nets into and over
+  the partitions for sharper edges (its message RSZ-9972). No limit asks for this. With it left out, the
+  ``load_slew`` buffers fell from 6,288 to 222 and the setup rebuffers from 2,727 to about 1,000.
+- **Hold padding before routing.** The input ports pay the 5% derates on the whole clock latency of both the
+  reference register and their own (about 330 ps at the fast corner), so each needs some 30 ps of delay. But
+  after the routed repair their median hold slack at the fast corner was 39.8 ps (10th percentile 30.1 ps,
+  1,856 ports), so the ports carried about two hold cells more than they needed. The repair before routing
+  pads every end that meets hold narrowly while its margin is 0 or more. With the margin just under 0 there,
+  and the routed repair's own 5 ps kept, the hold buffers fell by a quarter.
+- **Clamps.** The supply intent check found 436 partition outputs reaching their clamps through 627 always-on
+  buffers, whose inputs float while ``VDD_RM`` is off, and 29 clamps merged by repair into AND3 gates. Every
+  clamp and the net that it gates are now kept as synthesized.
+
+The clock latency itself was left as it is. The trunk already runs on M6 and M7 at twice the width and
+spacing, from the port at the middle to eight taps over about 520 um each way, in stages of 21 to 25 ps at
+the fast corner. A faster trunk would save at most some 50 ps of the 330 ps, which is about 3 ps of hold a
+port. The partition's own 261 ps would need the partition laid out again.
+
+======  ====================================================  ======  =========  =========  ===========
+Run     Change (cumulative)                                   Hold    load_slew  Rebuffer   Rows filled
+======  ====================================================  ======  =========  =========  ===========
+before  14 rows a band, 6 um ends (``ddaae87``)               8,091   6,288      2,727      71.4%
+E1      15 rows a band                                        9,932   6,253      2,826      68.8%
+E3      14 rows, no crosstalk buffering                       8,796   222        1,022      66.9%
+E4      hold margin -0.1 ps before routing                    6,221   219        1,043      64.6%
+E5      13 rows, clamps kept, sequencer time-out RTL          6,933   269        1,074      69.5%
+E6      7 um ends                                             6,576   280        1,038      67.8%
+E8      scan clamps kept too                                  4,495   289        1,039      66.2%
+E9      6 um ends                                             5,185   262        981        68.3%
+E10     a tenth of each slew and load limit kept in hand      4,873   198        1,021      68.0%
+E11     lane clamps fixed beside their partition pins         4,815   230        1,078      68.5%
+E12     INVx1 barred from the top's repair                    4,792   169        1,223      68.1%
+E13     scan enable and test mode trees repaired              4,791   166        1,223      68.1%
+======  ====================================================  ======  =========  =========  ===========
+
+Rows filled swings by about 1.5 points between runs of nearly the same design, as repair takes other paths.
+The runs repeat exactly at a fixed thread count, so the figure of the committed flow is the one that counts.
+
+E8 failed sign-off's ``electrical`` check on 11 pins at the slow corner: the repair on the extracted routes
+left an INVx1 driving eleven inverters at 347 ps against the 320 ps limit. Slew and load repair now keeps a
+tenth of each limit in hand in every stage, the routed repair included (E10).
+
+E10 then failed ``electrical`` on the clamps themselves: the nets from partition pins to clamps may carry no
+buffer, and the placer had put clamps up to 130 um from their pins (median 22 um), so four clamp inputs of
+``u_part_7`` reached 757 to 904 ps of slew at the slow corner. The floorplan now fixes each of the 896 lane
+clamps in the nearest free site of the band row beside its partition pin, at most 1.3 um away (E11). The 64
+clamps of the scan outputs, whose pins face the channels, which have no rows, are left to the placer.
+``make upf-check`` passes all five of its checks on E10 to E13, against two failing on the layout before.
+
+E11 failed ``electrical`` on 27 pins at the slow corner, at the loads of INVx1 cells that the placement's
+setup repair had put into the scan enable tree (355 ps against 320). E12 barred INVx1 from every repair at the
+top and still failed on 11 pins (364 ps) behind an INVx1 of the same tree. The functional constraints hold
+``scan_en`` and ``test_mode`` at 0, so no repair in the flow ever saw those trees, while sign-off checks slew in
+every mode. E13 repairs them after global routing with the case analysis lifted for that one step.
+
+Static drop
+-----------
+
+Two grid changes were tried on top of the measured baseline:
+
+=======================================================  ========  ========  ========
+Grid (sign-off ``--only ir``)                            VDD_AO    VDD_RM    VSS
+=======================================================  ========  ========  ========
+Baseline, old rows (``ddaae87`` layout, 70.9 mW parts)   1.93%     2.05%     2.03%
+M9: the ``VDD_AO`` strap halfway between columns given   2.22%     2.05%     2.01%
+to ``VDD_RM`` and ``VSS`` by turns (15 rows)
+M8: ``VDD_AO`` in every twelfth place over the           3.40%     4.13%     3.46%
+partition row, not every sixth (E7)
+Grid unchanged, 13 rows, 7 um ends, fewer buffers (E8)   passed    1.97%     passed
+Grid unchanged, 13 rows, 6 um ends (E12)                 1.93%     1.98%     1.90%
+=======================================================  ========  ========  ========
+
+The M9 straps halfway between columns carry ``VDD_AO`` down to the bands between its bumps, so giving them away
+raised ``VDD_AO`` and left ``VDD_RM`` as it was. The M8 pattern broke the spread of all three nets and was
+dropped. The drop came under the limit with the grid unchanged once the strip was 0.54 um lower and the top's
+own cells fewer. With the partition's own 0.32%, the ``VDD_RM`` sum at ``u_part_7`` is 2.30% in E12, under
+2.4%. E12's drop at each partition's pins on ``VDD_RM`` was 1.83, 1.47, 1.75, 1.53, 1.76, 1.49, 1.92 and 1.98%
+from ``u_part_0`` to ``u_part_7``. The margin at ``u_part_7`` is 0.02 points, so a change to the grid, the bump
+map or the partition's power needs this run again. All of these figures rest on the memories' typical-only
+views and are estimates.
