@@ -34,6 +34,7 @@ include mk/sim_checks.mk
 include mk/flow_gate.mk
 include mk/upf.mk
 include mk/handoff.mk
+include mk/mutant_proofs.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4

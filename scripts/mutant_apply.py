@@ -16,43 +16,100 @@ import shutil
 import sys
 from pathlib import Path
 
-# name: (file, text, mutated text, sign-off's description)
+# name: (file, [(text, mutated text), ...], sign-off's description)
 MUTANTS = {
     "part_scale_28": (
         "rtm_ref_timers.sv",
-        "end else if (scale_valid && scale_channel == 5'(c)) begin",
-        "end else if ((c == 28 ? 1'b1 : scale_valid) && scale_channel == 5'(c)) begin",
+        [("end else if (scale_valid && scale_channel == 5'(c)) begin",
+          "end else if ((c == 28 ? 1'b1 : scale_valid) && scale_channel == 5'(c)) begin")],
         "u_sched.u_timers.scale_valid stuck at 1 in g_channel[28].channel_scale",
     ),
     "part_scale_7": (
         "rtm_ref_timers.sv",
-        "end else if (scale_valid && scale_channel == 5'(c)) begin",
-        "end else if ((c == 7 ? !scale_valid : scale_valid) && scale_channel == 5'(c)) begin",
+        [("end else if (scale_valid && scale_channel == 5'(c)) begin",
+          "end else if ((c == 7 ? !scale_valid : scale_valid) && scale_channel == 5'(c)) begin")],
         "u_sched.u_timers.scale_valid inverted in g_channel[7].channel_scale",
     ),
     "part_payback_row": (
         "rtm_port_ctrl.sv",
-        "      periodic_row      <= periodic_row_next;\n",
-        "      periodic_row      <= periodic_row_next;\n"
-        "      periodic_row_next[11] <= !periodic_row_next[11];\n",
+        [("      periodic_row      <= periodic_row_next;\n",
+          "      periodic_row      <= periodic_row_next;\n"
+          "      periodic_row_next[11] <= !periodic_row_next[11];\n")],
         "u_sched.g_port[1].u_port.periodic_row_next[11] inverted when not filled (every port here)",
     ),
     "part_cfg_threshold": (
         "rtm_cfg.sv",
-        "    end else if (cfg_valid) begin",
-        "    end else if (cfg_valid || cfg_addr == 3'd0) begin",
+        [("    end else if (cfg_valid) begin",
+          "    end else if (cfg_valid || cfg_addr == 3'd0) begin")],
         "cfg_valid_q stuck at 1 in the logic of u_cfg.threshold",
     ),
     "part_therm_read": (
         "rtm_sched.sv",
-        "      therm_read <= 1'b0;",
-        "      therm_read <= 1'b1;",
+        [("      therm_read <= 1'b0;",
+          "      therm_read <= 1'b1;")],
         "the reset value of u_sched.therm_read stuck at 1",
+    ),
+    "top_cfg_demand_level": (
+        "rtm_cfg.sv",
+        [("    end else if (cfg_valid) begin",
+          "    end else if (cfg_valid || cfg_addr == 3'd2) begin")],
+        "u_part_2.cfg_valid_q stuck at 1 in the logic of u_part_2.u_cfg.demand_level (every partition here)",
+    ),
+    "top_fifo_stay_entry": (
+        "rtm_cmd_fifo.sv",
+        [("stay_entry = (head_valid_q || !push) ? head_q : push_entry;",
+          "stay_entry = head_valid_q ? head_q : push_entry;")],
+        "'!push' stuck at 0 in the logic of stay_entry (every FIFO here)",
+    ),
+    "top_fifo_stay_write": (
+        "rtm_cmd_fifo.sv",
+        [("stay_write = to_tail ? write_next : write_q;",
+          "stay_write = (to_tail ? write_next : write_q) | 2'b10;")],
+        "stay_write[1] stuck at 1 (every FIFO here)",
+    ),
+    "top_fifo_leave_write": (
+        "rtm_cmd_fifo.sv",
+        [("      leave_write = to_tail ? write_next : write_q;",
+          "      leave_write = to_tail ? (write_next & 2'b10) : write_q;")],
+        "write_next[0] stuck at 0 in the logic of leave_write (every FIFO here)",
+    ),
+    "top_fifo_leave_read": (
+        "rtm_cmd_fifo.sv",
+        [("leave_read  = tail_empty ? read_q : read_next;",
+          "leave_read  = (tail_empty ? read_q : read_next) | 2'b10;")],
+        "leave_read[1] stuck at 1 (every FIFO here)",
+    ),
+    "top_port_credit": (
+        "rtm_port_ctrl.sv",
+        [("  logic [2:0]  credit;\n",
+          "  logic [2:0]  credit;\n  logic [2:0]  credit_q;\n\n  assign credit = credit_q | 3'd1;\n"),
+         ("      credit      <= 3'd4;", "      credit_q    <= 3'd4;"),
+         ("        credit <= credit - 3'd1;", "        credit_q <= credit - 3'd1;"),
+         ("        credit <= credit + 3'd1;", "        credit_q <= credit + 3'd1;")],
+        "u_part_4.u_sched.g_port[1].u_port.credit[0] stuck at 1 (every port here)",
+    ),
+    "top_lane_ready": (
+        "rtm_lane.sv",
+        [("      in_valid <= act_valid && ready;",
+          "      in_valid <= act_valid;")],
+        "u_part_7.g_lane[2].u_lane.ready stuck at 1 in the logic of in_valid (every lane here)",
+    ),
+    "top_rail_timeout_write": (
+        "rtm_powerseq.sv",
+        [("      if (write_addr == 4'd5) begin\n        rail_timeout_q <= write_data;\n      end\n    end\n",
+          "    end\n    if (rst_n && write_addr == 4'd5) begin\n      rail_timeout_q <= write_data;\n    end\n")],
+        "u_powerseq.write_valid stuck at 1 in the logic of u_powerseq.rail_timeout_q",
+    ),
+    "top_command_gate_clock": (
+        "rtm_port_ctrl.sv",
+        [("  rtm_clock_gate u_command_gate (\n    .clk       (clk),",
+          "  rtm_clock_gate u_command_gate (\n    .clk       (!clk),")],
+        "the clock of u_part_6.u_sched.g_port[1].u_port.u_command_gate inverted (every port here)",
     ),
     "top_no_rail_timeout": (
         "rtm_powerseq.sv",
-        "assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;",
-        "assign rail_expired = 1'b0;",
+        [("assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;",
+          "assign rail_expired = 1'b0;")],
         "the sequencer's waits for the regulator without their time-out",
     ),
 }
@@ -62,19 +119,21 @@ def apply(name, source, out):
     for path in sorted(source.iterdir()):
         if path.is_file():
             shutil.copy(path, out / path.name)
-    file, text, mutated, _ = MUTANTS[name]
+    file, edits, _ = MUTANTS[name]
     target = out / file
     content = target.read_text()
-    found = content.count(text)
-    if found != 1:
-        sys.exit(f"mutant_apply: {name}: the text to change is found {found} times in {file}")
-    target.write_text(content.replace(text, mutated))
+    for text, mutated in edits:
+        found = content.count(text)
+        if found != 1:
+            sys.exit(f"mutant_apply: {name}: the text to change is found {found} times in {file}")
+        content = content.replace(text, mutated)
+    target.write_text(content)
     print(f"mutant_apply: {name}: {file} changed in {out}")
 
 
 def main():
     if len(sys.argv) == 2 and sys.argv[1] == "--list":
-        for name, (file, _, _, description) in MUTANTS.items():
+        for name, (file, _, description) in MUTANTS.items():
             print(f"{name:22} {file:20} {description}")
         return
     if len(sys.argv) != 4 or sys.argv[1] not in MUTANTS:

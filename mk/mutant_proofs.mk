@@ -1,0 +1,21 @@
+# Equivalence proofs of surviving mutants
+#
+#   make mutant-proofs            every proof below
+#   make mutant-proof-NAME        one of them
+#
+# Each proof applies a survivor of sign-off's mutant check to a copy of the RTL
+# (scripts/mutant_apply.py) and proves with its miter, tests/mutant_proof_NAME.sv,
+# that the mutant changes no output of the module that holds it. The miter's
+# header states what it assumes. A counterexample, an undecided proof or a
+# time-out fails the target.
+
+MUTANT_PROOFS    = payback_row
+MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
+PROOF_SECONDS    ?= 1800
+
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	PROOF_SECONDS=$(PROOF_SECONDS) $(PROJECT_ROOT)/scripts/mutant_proof.sh $* $(MUTANT_PROOF_DIR)/$*
