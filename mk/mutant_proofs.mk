@@ -9,7 +9,8 @@
 # header states what it assumes. A counterexample, an undecided proof or a
 # time-out fails the target.
 
-MUTANT_PROOFS    = payback_row fifo_stay_entry fifo_stay_write fifo_leave_write fifo_leave_read port_credit lane_ready
+MUTANT_PROOFS    = payback_row fifo_stay_entry fifo_stay_write fifo_leave_write fifo_leave_read port_credit lane_ready \
+                   command_gate
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 PROOF_SECONDS    ?= 1800
 
