@@ -10,7 +10,7 @@
 # time-out fails the target.
 
 MUTANT_PROOFS    = payback_row fifo_stay_entry fifo_stay_write fifo_leave_write fifo_leave_read port_credit lane_ready \
-                   command_gate cfg_demand_level cfg_threshold
+                   command_gate cfg_demand_level cfg_threshold rail_timeout_write
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 PROOF_SECONDS    ?= 1800
 
