@@ -3,7 +3,7 @@ Mandovi-RTM Integration Notes
 =============================
 
 Mandovi-RTM is delivered as one hard block, ``rtm_top``, a strip of
-1,192.86 by 122.04 um. Its eight ``rtm_part`` partitions stand in one row
+1,192.86 by 121.50 um. Its eight ``rtm_part`` partitions stand in one row
 along the middle of the strip, and the always-on logic sits in a band of rows
 along each long edge and in the two ends. You place the block between the
 north and south rows of channel controllers, feed it two supplies and ground
@@ -13,9 +13,11 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The layout figures here are those of the last recorded layout of each level:
-the routed top of commit ``ddaae87`` and the routed partition of ``5cbb981``,
-signed off at ``35ba616``. Every figure from a run names the record it comes
+The partition's figures are those of its routed layout of ``5cbb981``,
+signed off at ``35ba616``. The top's outline, pins, bumps, clamps and drop
+are those of its present layout, and its timing, clock and scan figures are
+still those of the routed top of ``ddaae87``, until a whole sign-off of the
+present layout is recorded. Every figure from a run names the record it comes
 from.
 
 Placement on the die
@@ -24,7 +26,7 @@ Placement on the die
 Place the block in orientation ``R0`` with partition 0 at the west end. Its
 north edge then faces the controllers of channels 0 to 127 and its south edge
 those of channels 128 to 255. Coordinates below are in um from the block's
-south-west corner. Every partition spans y 5.400 to 116.640, and the channels
+south-west corner. Every partition spans y 5.130 to 116.370, and the channels
 between partitions are 6.264 um wide.
 
 ============  ======================  ======================  ======================
@@ -70,13 +72,13 @@ bus lowest bit first:
      - Lanes 16 to 31 over their partitions
    * - West
      - M4
-     - From south to north, evenly between y 2.3 and 119.7, each bus lowest
+     - From south to north, evenly between y 2.3 and 119.2, each bus lowest
        bit first: ``sens_valid``, ``sens_die``, ``sens_channel``,
        ``sens_code``, ``reg_rm_on``, ``reg_rm_good``, ``rst_core_n``,
        ``test_mode``, ``scan_en``, ``scan_in``
    * - East
      - M4
-     - From south to north, evenly between y 2.6 and 119.4, each bus lowest
+     - From south to north, evenly between y 2.6 and 118.9, each bus lowest
        bit first: ``ring_in_valid``, ``ring_in_data``, ``clk_ring``,
        ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data``, ``scan_out``
 
@@ -120,11 +122,12 @@ Bump map
 
 Supply enters only through 72 bumps over the strip, 24 columns by 3 rows at a
 pitch of 50 um, with pads of 16 um. The centre of the bump in column ``c`` (0
-to 23) lies at x = 21.43 + 50c, and the rows lie at y 11.02 (south), 61.02
-(middle) and 111.02 (north). Nine bumps carry ``VDD_AO``, 31 ``VDD_RM`` and
-32 ``VSS``. ``VDD_AO`` takes one bump in eight, spread evenly from the west
-column to the east one and alternately in the south and north row. The other
-bumps alternate between ``VDD_RM`` and ``VSS`` in a checkerboard.
+to 23) lies at x = 21.43 + 50c, and the rows lie at y 10.75 (south), 60.75
+(middle) and 110.75 (north), centred on the die. Nine bumps carry ``VDD_AO``,
+31 ``VDD_RM`` and 32 ``VSS``. ``VDD_AO`` takes one bump in eight, spread
+evenly from the west column to the east one and alternately in the south and
+north row. The other bumps alternate between ``VDD_RM`` and ``VSS`` in a
+checkerboard.
 
 ======  ========  ==========  ==========  ==========
 Column  x         South       Middle      North
@@ -187,32 +190,36 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.93%, 12.2 mV, north band at (13.1, 119.1)
+     - 1.93%
      - 2.0%
-     - *Supply grid of rtm_top* (``d54035d``), *Whole sign-off of rtm_top*
-       (``ddaae87``)
+     - *Top closure: memory power, static drop, repair buffers and rows*,
+       section Static drop (run E12)
    * - ``VDD_RM``, top
-     - 2.57%, 16.2 mV, centre of ``u_part_7``
+     - 1.98%, at the pins of ``u_part_7``
      - 2.0%
      - Same
    * - ``VSS``, top
-     - 2.54%, 16.0 mV, centre of ``u_part_0``
+     - 1.90%
      - 2.0%
      - Same
    * - ``VDD_RM``, partition
-     - 0.36%, 2.27 mV
+     - 0.32%
      - 0.4%
-     - *Sign-off of rtm_part: SIGNOFF PASS* (``35ba616``)
+     - Same record, section Memory power counted once
    * - ``VDD_RM``, both levels added
-     - 2.28% to 2.94%, over the limit at ``u_part_0``, ``2``, ``4``, ``6``
-       and ``7``
+     - At most 2.30%, at ``u_part_7``
      - 2.4%
-     - *Project checks on the final data*
+     - Same record, section Static drop
 
-The drop over the limit is open (see `Open items`_). Each ``VDD_RM`` bump
-carries about 36 mA under the sign-off workload (record *Supply grid of
-rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM`` at the top, and of
-``VDD_RM`` in the partition, are in ``doc/images``.
+The top's figures count each partition at 70.9 mW. They rest on the
+memories' typical-only views, so they are estimates, and no whole sign-off
+run of this layout is recorded yet. The top's ``VDD_RM`` is only
+0.02 points under its share at ``u_part_7``, so a change to the grid, the
+bump map or the partition's power needs the analysis again. With each
+partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
+(record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
+at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
+of the earlier layout, with the partitions at 89.2 mW.
 
 Power intent and clamps
 =======================
@@ -240,10 +247,12 @@ sequencer replays their configuration from the always-on ring.
 
 Every output of a partition passes a clamp before it reaches any top register
 or the next partition. The clamps are ``AND2x2`` cells on ``VDD_AO``, in the
-RTL as ``rtm_clamp``, and each drives 0 while its partition's isolation
-enable is high. Timing repair gave 40 of them the LVT or SLVT flavour of the
-same cell. The power intent declares them as existing isolation of the
-switched domain's outputs, one strategy per partition, placed in the parent.
+RTL as ``rtm_clamp``, and each drives 0 while its partition's isolation enable
+is high. The layout keeps every clamp as the synthesized cell and puts no
+buffer between a partition output and its clamp, because such a buffer would
+sit on ``VDD_AO`` with a floating input while ``VDD_RM`` is off. The power
+intent declares them as existing isolation of the switched domain's outputs,
+one strategy per partition, placed in the parent.
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +266,18 @@ switched domain's outputs, one strategy per partition, placed in the parent.
        ``ref_row``
      - 104
      - 0
-     - North and south bands, before the band registers and FIFOs
+     - Band row beside the partition pin, at most 1.3 um from it, before
+       the band registers and FIFOs
    * - ``tok_req``, ``tok_release``, ``stat_idle``, ``stat_ready``,
        ``stat_refuse``
      - 8
      - 0
-     - Slice of the partition, before its status registers
+     - Slice of the partition, in the band row beside the pin, at most
+       1.3 um from it, before its status registers
    * - ``scan_out``
      - 8
      - 0
-     - Slice of the partition, before the next partition's ``scan_in``
+     - Placed freely, before the next partition's ``scan_in``
 
 While ``VDD_RM`` is off, the block's pins behave as follows:
 
@@ -290,8 +301,10 @@ isolation enables at 0 and ``reg_rm_on`` at 1, so the clamps stay open and
 the rail stays on during scan.
 
 ``make upf-check`` reads the power intent over the top's final database and
-holds it to the cells' supply pins, the supply nets and the clamps. No record
-of its result on the final top is committed yet.
+holds it to the cells' supply pins, the supply nets and the clamps. All five
+of its checks pass on the present layout (record *Top closure: memory power,
+static drop, repair buffers and rows*, section Where the buffers sat), and
+the top's CI runs it.
 
 Clocks
 ======
@@ -311,7 +324,7 @@ Clocks
    * - ``clk_ring``
      - 4 ns (250 MHz), asynchronous to ``clk_core``
      - 10 ns (100 MHz)
-     - East edge, y 40.16
+     - East edge, y 39.99
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both
 clocks, 5% on-chip variation on cells and wires, and 10% on the memories. The
@@ -796,11 +809,13 @@ therefore an estimate:
   6.0 mW for a two-port memory and 3.1 mW for the single-port one at
   1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
 * The partition drew 89.2 mW, 75.9 mW of it in its memories, in the record
-  *Sign-off of rtm_part: SIGNOFF PASS* (``35ba616``). Its sign-off figures as
-  recorded at ``23ab37f`` give 70.9 mW with each memory's power counted once.
+  *Sign-off of rtm_part: SIGNOFF PASS* (``35ba616``), where sign-off counted
+  each memory twice. Counted once, the partition's whole sign-off at
+  ``23ab37f`` passed at 70.9 mW (record *Top closure: memory power, static
+  drop, repair buffers and rows*, section Memory power counted once).
 * The top drew 729.9 mW, with each partition at 89.2 mW (record *Whole
-  sign-off of rtm_top*, ``ddaae87``), and every drop figure above rests on
-  that power.
+  sign-off of rtm_top*, ``ddaae87``). The drop figures above take each
+  partition at 70.9 mW, and the present layout's total is not recorded.
 
 The memories are simulated with the project's own models. The thermal map
 relies on a read of a word that a write changes at the same edge returning
@@ -810,8 +825,8 @@ the bytes that the write leaves unchanged, as the model of
 Open items
 ----------
 
-These are the limits not met and the weaknesses still listed in
-``signoff/pending`` and the README, with what else bears on integration.
+These are the limits not met and the weaknesses still listed as pending for
+sign-off or in the README, with what else bears on integration.
 
 .. list-table::
    :header-rows: 1
@@ -820,52 +835,36 @@ These are the limits not met and the weaknesses still listed in
    * - Item
      - State
      - Record
-   * - Top drop on ``VDD_RM`` and ``VSS``
-     - 2.57% and 2.54% against 2.0%, after three grids. Meeting the limit
-       needs more metal above M9 or more bumps for these nets.
-     - *Supply grid of rtm_top*
-   * - ``VDD_RM`` drop of both levels added
-     - 2.70%, 2.61%, 2.62%, 2.82% and 2.94% at ``u_part_0``, ``2``, ``4``,
-       ``6`` and ``7``, against 2.4%
-     - *Project checks on the final data*
    * - Top sign-off
      - ``SIGNOFF FAIL`` at ``ddaae87`` on ``levels`` alone, with ``ir``
-       open. ``levels`` has passed alone since. A new whole run, expected
-       to end ``OPEN``, has not been made.
-     - *Whole sign-off of rtm_top*
-   * - Regulator time-out
-     - In the RTL since ``6e88e2b``, after the last layout. No layout,
-       sign-off, coverage or mutant run of the top includes it, and the
-       directed run ``rail_timeout`` is not yet in the testbench. Synthesis
-       of the changed top gives 31,240 cells and 10,029 registers.
-     - *RTL freeze*, section Changes after freeze
-   * - Partition power
-     - 89.2 mW in the record, 70.9 mW in the figures at ``23ab37f``. The
-       top's power and drop still use 89.2 mW.
-     - *Sign-off of rtm_part: SIGNOFF PASS*
-   * - Cell counts
-     - Top 32,008 synthesized against the specification's estimate of
-       25,000. Partition 33,217 at ``MITQ_DEPTH`` 32, the top of its range,
-       against the estimate of 39,000.
-     - *RTL freeze*, README
-   * - Top utilization
-     - 71.4% of the band and end rows against 68%, within the 4 points
-       allowed
-     - *Project checks on the final data*
+       open. The present layout, which carries the regulator time-out, was
+       judged one check at a time, and no whole run of it is recorded yet.
+     - *Whole sign-off of rtm_top*, *Top closure: memory power, static
+       drop, repair buffers and rows*
    * - Top mutants in control logic
-     - 14 of 20 caught (70%), at the limit
-     - *Whole sign-off of rtm_top*
+     - 13 of 20 caught (65%) against 70% since the regulator time-out was
+       added. Each of the seven survivors is argued to change nothing at the
+       pins, but the bar is not met.
+     - *RTL freeze*, section Changes after freeze
+   * - Cell counts
+     - Top 31,240 synthesized (32,008 at freeze) against the
+       specification's estimate of 25,000. Partition 33,217 at
+       ``MITQ_DEPTH`` 32, the top of its range, against the estimate of
+       39,000.
+     - *RTL freeze*, README
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
-   * - Power intent check, hand-off trial
+   * - Hand-off trial
      - No recorded result on the final top
      - None
 
-The top's timing, clock, power, drop, cell and scan figures in this guide will
-change with the top's next layout and sign-off, which will carry the regulator
-time-out. Until then they are those of the records *Whole sign-off of rtm_top*
-(``ddaae87``), *Supply grid of rtm_top* (``d54035d``), *Project checks on the
-final data* and *Clock tree and routing of rtm_top* (``4970b50``). The
-partition's RTL did not change, so its figures stand as recorded in *Sign-off
-of rtm_part: SIGNOFF PASS*, apart from its power (see `Memory views`_).
+The top's outline, rows, clamps and drop in this guide are those of the
+present layout, in the record *Top closure: memory power, static drop, repair
+buffers and rows*. Its timing, clock, power and scan figures are still those
+of the earlier layout, in the records *Whole sign-off of rtm_top*
+(``ddaae87``), *Project checks on the final data* and *Clock tree and routing
+of rtm_top* (``4970b50``), and will change with the whole sign-off of the
+present layout. The partition's RTL did not change, so its figures stand as
+recorded in *Sign-off of rtm_part: SIGNOFF PASS*, apart from its power (see
+`Memory views`_).
