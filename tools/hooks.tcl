@@ -48,3 +48,12 @@ proc supply_crossings {report} {
 proc skip_noise_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Repair slew and load alone on the extracted routes, and route the changes again
+proc repair_extracted_limits {rc_rules margin} {
+  repair_routed_timing \
+    -extract_args [list -ext_model_file $rc_rules] \
+    -skip_hold \
+    -rounds 1 \
+    -design_args [list -slew_margin $margin -cap_margin $margin]
+}
