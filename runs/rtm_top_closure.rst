@@ -76,6 +76,8 @@ E10     a tenth of each slew and load limit kept in hand      4,873   198       
 E11     lane clamps fixed beside their partition pins         4,815   230        1,078      68.5%
 E12     INVx1 barred from the top's repair                    4,792   169        1,223      68.1%
 E13     scan enable and test mode trees repaired              4,791   166        1,223      68.1%
+E14     those trees repaired with a quarter in hand           ..      ..         ..         68.2%
+E15     and again on the extracted routes                     ..      ..         ..         68.2%
 ======  ====================================================  ======  =========  =========  ===========
 
 Rows filled swings by about 1.5 points between runs of nearly the same design, as repair takes other paths.
@@ -96,7 +98,11 @@ E11 failed ``electrical`` on 27 pins at the slow corner, at the loads of INVx1 c
 setup repair had put into the scan enable tree (355 ps against 320). E12 barred INVx1 from every repair at the
 top and still failed on 11 pins (364 ps) behind an INVx1 of the same tree. The functional constraints hold
 ``scan_en`` and ``test_mode`` at 0, so no repair in the flow ever saw those trees, while sign-off checks slew in
-every mode. E13 repairs them after global routing with the case analysis lifted for that one step.
+every mode. E13 repairs them after global routing with the case analysis lifted for that one step, and
+still failed on two pins 2 to 3% over. E14 kept a quarter of each limit in hand there and failed on three pins
+at up to 445 ps, behind a BUFx2 of the test mode tree that drove 77 um once routed. E15 repeats that repair on
+the extracted routes, slew and load alone, with the case analysis lifted again, and passed ``electrical``
+(19 of 19 items).
 
 Static drop
 -----------
