@@ -42,6 +42,16 @@ case $name in
     prepare=""
     clocking=gated
     ;;
+  therm_read_use)
+    mutant=part_therm_read
+    module=rtm_sched
+    files="rtm_sched.sv rtm_ref_timers.sv rtm_port_ctrl.sv rtm_token_client.sv rtm_sram_1p_256x64.sv
+           rtm_clock_gate.sv"
+    tops=""
+    clocking=one
+    memories="fakeram_256x64.v"
+    prepare=$(sched_cut rtm_sched_mutant)
+    ;;
   therm_read)
     mutant=part_therm_read
     module=rtm_sched
