@@ -207,6 +207,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source [$bterm getNet]
   if {$source eq "NULL"} { utl::error FLW 954 "scan_stitch_top: scan_out\[$chain\] has no driver" }
   $bterm disconnect
+  # Rename the clamp's net, which keeps the port's name once the port is off it, as drive_port does.
+  $source rename "scan_out\[$chain\]_core"
   set net [link_units $source $share]
   drive_port "scan_out\[$chain\]" $net
   puts "scan_stitch_top: chain $chain, [unit_count $share] top flops behind the partitions' chain $chain"
