@@ -28,3 +28,20 @@ rtm_top-final-3,2026-12-25,518f14d,rtm_top,final,21.4,0,10.6,0,0,,,"bands' M7 pa
 rtm_top-final-4,2026-12-25,d54035d,rtm_top,final,34.3,0,11.0,0,0,,52539,"bands' M7 pairs every 7.2 um: 4,132 hold buffers, 71.4% of the rows; sign-off --only ir: VDD_AO 1.93%, VDD_RM 2.57%, VSS 2.54%; flow gate 8 of 8"
 rtm_part-signoff-5,2026-12-25,35ba616,rtm_part,signoff,23.7,0,9.4,0,0,6196.8,39188,"SIGNOFF PASS: 27 passed; mutants 27 of 30 and 18 of 20; coverage 100% lines and branches; skew 24.4 ps; typical clock slew 38.7 ps; utilization 62.1%; drop 0.36%; 89.2 mW; figures recorded in runs/signoff.csv"
 rtm_top-signoff-2,2026-12-25,ddaae87,rtm_top,signoff,23.3,0,10.9,0,0,7318.2,52549,"SIGNOFF FAIL on levels alone (the partition's report was not named; --only levels passes since), ir open on VDD_RM 2.57% and VSS 2.54%; VDD_AO 1.93%; drc and every timing mode pass; mutants 27 of 30 and 14 of 20; 729.9 mW"
+rtm_part-signoff-6,2026-12-25,23ab37f,rtm_part,signoff,23.7,0,9.4,0,0,6196.8,39188,"SIGNOFF PASS under the new limits: memories counted once, 70.9 mW, drop 0.32%, die 15,738 um2"
+rtm_top-ir-c0,2026-12-25,23ab37f,rtm_top,signoff,,,,,,,,"--only ir on the ddaae87 layout with 70.9 mW partitions: VDD_AO 1.93%, VDD_RM 2.05%, VSS 2.03%"
+rtm_top-ir-c1,2026-12-25,f2dea14,rtm_top,signoff,,,,,,,,"scratch: 15 rows, M9's VDD_AO strap between columns given to VDD_RM and VSS; --only ir: VDD_AO 2.22%, VDD_RM 2.05%, VSS 2.01%; rejected"
+rtm_top-E1,2026-12-25,91ce284,rtm_top,final,,,,0,0,7574,,"scratch: 15 rows a band; 9,932 hold and 6,253 load_slew buffers; 68.8% of rows"
+rtm_top-E3,2026-12-25,91ce284,rtm_top,final,,,,0,0,6933,,"scratch: 14 rows, the router's crosstalk buffering off; 8,796 hold and 222 load_slew buffers; 66.9%"
+rtm_top-E4,2026-12-25,91ce284,rtm_top,final,,,,0,0,6703,,"scratch: hold margin -0.1 ps before routing; 6,221 hold buffers; 64.6%"
+rtm_top-E5,2026-12-25,b5e67c8,rtm_top,final,13.1,0,8.5,0,0,6760,,"scratch: 13 rows, clamps kept, regulator time-out RTL; 69.5%; routed repair figures"
+rtm_top-E6,2026-12-25,b5e67c8,rtm_top,final,16.3,0,7.2,0,0,6780,,"scratch: 7 um ends; 67.8%"
+rtm_top-E7,2026-12-25,b5e67c8,rtm_top,final,,,,0,0,6668,,"scratch: M8 VDD_AO in every twelfth place; --only ir: VDD_AO 3.40%, VDD_RM 4.13%, VSS 3.46%; rejected"
+rtm_top-E8,2026-12-25,b5e67c8,rtm_top,final,,,,0,0,6623,,"scratch: scan clamps kept too; 66.2%; --only ir passes (VDD_RM 1.97%); electrical fails on 11 pins (INVx1 at 347 ps)"
+rtm_top-E9,2026-12-25,b5e67c8,rtm_top,final,15.2,0,5.3,0,0,6644,,"scratch: 6 um ends; 68.3%"
+rtm_top-E10,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.1,0,0,6617,,"scratch: a tenth of each slew and load limit in hand; 68.0%; electrical fails on clamp inputs (904 ps)"
+rtm_top-E11,2026-12-25,b5e67c8,rtm_top,final,12.5,0,5.3,0,0,6663,,"scratch: lane clamps fixed beside their pins; 68.5%; electrical fails on 27 pins of the scan enable tree"
+rtm_top-E12,2026-12-25,b5e67c8,rtm_top,final,17.0,0,5.3,0,0,6627,,"scratch: INVx1 barred; 68.1%; --only ir: VDD_AO 1.93%, VDD_RM 1.98%, VSS 1.90%; electrical fails on 11 pins"
+rtm_top-E13,2026-12-25,b5e67c8,rtm_top,final,19.8,0,5.1,0,0,6626,,"scratch: scan enable and test mode trees repaired after global routing; 68.1%; electrical fails on 2 pins"
+rtm_top-E14,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: those trees with a quarter in hand; 68.2%; electrical fails on 3 pins (445 ps)"
+rtm_top-E15,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: and again on the extracted routes; 68.2%; electrical passes 19 of 19"
