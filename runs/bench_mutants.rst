@@ -2,46 +2,156 @@ Stronger testbench runs against the surviving mutants
 =====================================================
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each level and wants 85% and 70% of them
-caught. At commit ``265391a`` the partition caught 21 of 30 and 18 of 20, and the top 24 of 30 and 14 of 20.
-Four changes to ``tb/rtm_tb.sv`` (commits ``10d09fc`` to ``83b5a64``) added checks to three runs, each derived
-from the specification and checked against the reference model. The design and the draws are unchanged.
+caught. The testbench was strengthened in two rounds, each step derived from the specification and checked
+against the reference model. Mutants that no test can reach were then answered with equivalence proofs
+(``make mutant-proofs``). The design and the draws are unchanged.
 
 Results
 -------
 
-Each level was run with ``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage`` in a folder
-of its own, at ``83b5a64``.
+Each run was ``signoff run signoff/NAME.toml --only lock,design,bench,mutants`` in a folder of its own, the
+first round's and the last runs with ``coverage`` too. The second round's runs are ``part_mut``, ``top_mut``,
+``part_mut2`` and ``top_mut2`` in ``build/work_tests/``.
 
-===========  ===================  ==================  ===========================  ======================
-Level        All modules          Control logic       Lines and branches covered   Bench time in sign-off
-===========  ===================  ==================  ===========================  ======================
-rtm_part     21 to 27 of 30       18 of 20            100% and 100%                30.6 s
-rtm_top      24 to 27 of 30 [#]_  14 of 20            99.3% and 96.6%              29.5 s
-===========  ===================  ==================  ===========================  ======================
+===========  ==============  ===============  =================  ================  ==================  ==============
+Level        Testbench       RTL              All modules        Control logic     Lines, branches     Bench time
+===========  ==============  ===============  =================  ================  ==================  ==============
+rtm_part     ``265391a``     at freeze        21 of 30           18 of 20          not recorded        not recorded
+rtm_part     ``83b5a64``     at freeze        27 of 30           18 of 20          100%, 100%          30.6 s
+rtm_part     ``d0db244``     at freeze        29 of 30           18 of 20          not run             25.0 s
+rtm_part     ``85bae52``     at freeze        29 of 30           18 of 20          100%, 100%          32.6 s
+rtm_top      ``265391a``     at freeze        24 of 30           14 of 20          not recorded        not recorded
+rtm_top      ``83b5a64``     at freeze        27 of 30 [#]_      14 of 20          99.3%, 96.6%        29.5 s
+rtm_top      ``d0db244``     ``6e88e2b``      27 of 30 [#]_      13 of 20          not run             26.6 s
+rtm_top      ``85bae52``     ``6e88e2b``      27 of 30 [#]_      13 of 20          99.5%, 96.9%        34.5 s
+===========  ==============  ===============  =================  ================  ==================  ==============
 
-.. [#] One of the 30 was proved equivalent.
+.. [#] One of the 30 was proved equivalent by sign-off.
+.. [#] One proved equivalent by sign-off.
+.. [#] One proved equivalent by sign-off.
 
-All twelve runs pass. The changed runs (``queue``, ``thermal``, ``reset_core``) also pass from random and
-all-ones start states. Run one after another with ``mk/bench.mk`` on a loaded machine, the whole bench took
-50.5 s. The ``queue`` run grew from about 7,700 to 20,000 cycles.
+The partition now passes both bars. The top's control draw fell from 14 to 13 of 20 with the regulator
+time-out (``6e88e2b``): the draw changed, and one new survivor lies in the new logic. The top's ``mutants``
+check therefore fails at 65%, and stays open. Every control survivor of the top is now proved unable to change
+the outputs of the module that holds it under the rule that excludes it (below), but sign-off counts them all,
+since it does not know those rules.
 
-What the new steps check
-------------------------
+The bench times of the last runs, 32.6 s and 34.5 s against the limit of 40 s, were measured on a loaded
+machine. The second round added about 4,000 cycles to ``thermal`` and 10,300 to ``power_timeout``. Every bench
+run passes at both levels, and ``power_timeout`` and ``thermal`` also pass from three random start states.
+
+Steps of the second round
+-------------------------
+
+=================  ==========================================================================  ======================
+Run                Step                                                                        Catches
+=================  ==========================================================================  ======================
+``thermal``        Local channels 7 and 28 of partition 0 run at scale 1 with                  partition: the scale
+                   ``REF_INTERVAL`` 1024 among channels at scale 4. Each target's port is      update of channels 28
+                   held until its visit comes at least 256 cycles after the expiry, just       and 7 at the wrong
+                   after the read of a hotter channel. No second refresh of the channel        cycle
+                   may follow within 200 cycles, since the visit used its only expiry.
+``power_timeout``  The step ``rail_timeout``, also run alone as ``+test=rail_timeout``, with   no mutant of the
+                   ``RAIL_TIMEOUT`` at 1. A regulator that never raises ``reg_rm_good``        draws. It is the
+                   holds the rail request high for exactly 1,025 cycles, then ``RAIL_FAULT``   directed test of the
+                   with bit 8, the held power-up dropped, activations dropped and counted      regulator time-out,
+                   and no token held, and a power-up write retries. One that never lowers it   and covers the
+                   times out in ``RAIL_DOWN`` and again after a power-down write, and with     time-out in
+                   the regulator mended a write of 1 leaves the sequencer off. A core reset    ``BOOT_END``.
+                   against it times out in ``BOOT_END``.
+=================  ==========================================================================  ======================
+
+Each step was run on a copy of the RTL with its mutant applied (``scripts/mutant_apply.py`` and
+``scripts/mutant_bench.sh``), and fails there while the unchanged RTL passes:
+
+=============================  ===========================================================================
+Copy                           Result of its run
+=============================  ===========================================================================
+``part_scale_28``              ``thermal`` fails: "channel 140: another refresh 65 cycles after the late
+                               visit, which used the only expiry"
+``part_scale_7``               ``thermal`` fails: "channel 7: another refresh 65 cycles after the late
+                               visit, which used the only expiry"
+``top_no_rail_timeout``        ``rail_timeout`` fails in all three parts, the first with "rail request
+                               still high 1,600 cycles after the power-up command"
+=============================  ===========================================================================
+
+The partition's run ``part_mut`` confirms the first two: ``thermal`` catches both.
+
+Proofs of the survivors
+-----------------------
+
+``make mutant-proofs`` (``mk/mutant_proofs.mk``) applies each survivor to a copy of the RTL, builds a miter of
+the original and the mutated module side by side (``tests/mutant_proof_NAME.sv``), and proves that no output
+differs. Both copies start from a state of zeros, and clock gates and their latches are stepped with the clock.
+Memories, and where the miter says so a scheduler's ports, are cut: what they return is one free input shared
+by both copies, and every pin that drives them must agree. Yosys builds the miter and ABC's sequential
+equivalence engine proves it. A counterexample, an undecided proof or a time-out fails the target. At
+``55a6b8f``, ``make mutant-proofs`` (run into ``build/work_tests/mp_final``) proved all 13, the longest,
+``rail_timeout_write``, in about 13 minutes.
+
+Most survivors are excluded only by a rule that the module's surroundings keep. Each rule is written in its
+miter as logic on the free inputs, and all proofs but one were also run once without their rule, where they
+fail:
+
+===========================  ======================  ====================================================  ===============
+Survivors                    Proof                   Rule that excludes the mutant                         Without it
+===========================  ======================  ====================================================  ===============
+part 27, pay-back row        ``payback_row``         ``test_mode`` at 0                                    fails, frame 7
+part 91, ``cfg_valid_q``     ``cfg_threshold``       no activation before ``THRESHOLD`` is written after   fails, frame
+(``THRESHOLD``)                                      a reset, address and data held between strobes        132
+top 13, FIFO entry           ``fifo_stay_entry``     fields read only with ``ref_valid``                   fails, frame 1
+top 90, 103, 108, FIFO       ``fifo_stay_write``,    a push finds the FIFO empty (one command per port     fails, frame 3
+tail                         ``fifo_leave_write``,   in flight)
+                             ``fifo_leave_read``
+top 93, credit bit           ``port_credit``         grants only to a port that asked, requests only       fails, frame 9
+                                                     from one that wants a token, accepts only for a
+                                                     command in flight
+top 91, lane ``ready``       ``lane_ready``          activations only after the lane's sweep               fails, frame 1
+top 1, command gate clock    ``command_gate``        outputs taken at the rising edge, fields only with    fails, frame 9
+                                                     ``ref_valid``, ``test_mode`` at 0, the first cycle
+                                                     of a partition reset ignored
+top 100, ``RAIL_TIMEOUT``    ``rail_timeout_write``  station 10 sends address 5 before it acknowledges     not run
+load                                                 the reload, address and data held between strobes
+top 109, ``cfg_valid_q``     ``cfg_demand_level``    ``cfg_stop`` high until ``DEMAND_LEVEL`` is written   fails, frame 3
+(``DEMAND_LEVEL``)                                   after a reset, address and data held between strobes
+===========================  ======================  ====================================================  ===============
+
+The frame is the step of the first counterexample, two to a clock cycle in the miters with clock gates. For
+``fifo_stay_write`` the FIFO's other two tail proofs share the rule and were not run without it. For
+``command_gate`` the run without a rule dropped the first-cycle exception. Without its rule the proof of
+``rail_timeout_write`` would need a counterexample of more than 1,024 cycles, and was not run.
+
+Survivors
+---------
+
+- ``therm_read`` at reset (partition 107): ``therm_read`` proves that both schedulers, fed the original map's
+  data, agree, and that the mutant's map gives the same data whenever a visit's decision uses it. The second
+  half, that the mutated scheduler reads the map's data in no other cycle, was left undecided by the engine
+  (``therm_read_use``, not in ``make mutant-proofs``), so the survivor is not proved.
+- The status pipe stage of partition 6 without its reset (top 19): the stage keeps its value through a core
+  reset, and that value reaches the sequencer for one cycle in ``BOOT``. It carries the station's reload
+  acknowledge, which a core reset does not change, so the sequencer sees the same bit. This is reasoning about
+  the design, not a proof.
+- Every proved survivor above still counts as a survivor in sign-off.
+
+First round
+-----------
+
+At ``265391a`` the partition caught 21 of 30 and 18 of 20, and the top 24 of 30 and 14 of 20. Four changes
+(``10d09fc`` to ``83b5a64``) added these steps:
 
 =================  =====================================================================  ==========================
-Run                Step                                                                   Mutants now caught
+Run                Step                                                                   Mutants then caught
 =================  =====================================================================  ==========================
 ``reset_core``     Every port holds a command not yet accepted when the core reset         partition: a port's
-                   comes, and ``ref_ready`` stays low until the reset has removed them.   ``outstanding`` flag
+                   comes, and ``ref_ready`` stays low until the reset has removed them.    ``outstanding`` flag
                    A row then crosses on every lane, so a port whose flag survived never   without its reset
                    sends again.
 ``thermal``        Every channel of partitions 0 to 6 is timed at scale 4, and the         top: one channel's timer
-                   scales are turned twice more, so that every channel is timed at         limit (the scale-2 limit,
-                   scales 1, 2 and 4.                                                      as the mutated netlist
-                                                                                           shows)
+                   scales are turned twice more, so that every channel is timed at         limit
+                   scales 1, 2 and 4.
 ``queue``          The row in the last queue slot is activated every cycle at              partition: the slot
-                   ``THRESHOLD`` 1 while the port pops older entries. A copy inserted      compare's pop mask
-                   during a pop shows as an unexpected targeted refresh.
+                   ``THRESHOLD`` 1 while the port pops older entries.                      compare's pop mask
 ``queue``          One expiry is forced on every channel while eight queue entries         partition: the
                    wait. Once the last visit's periodic refresh is in its slot, the        alternation rule with no
                    remaining targeted refreshes must go first.                             expiry waiting
@@ -51,40 +161,18 @@ Run                Step                                                         
                    each partition is compared with the model.
 =================  =====================================================================  ==========================
 
-Survivors
----------
+Known weaknesses
+----------------
 
-Three of the 30 survive at each level, and six of the top's 20 and two of the partition's 20 in control logic.
-Those below were traced through the design and found to change nothing at the top's pins under the interface's
-rules. This is reasoning about the design, not a proof.
-
-- The band FIFO's tail and a credit bit (top): a port asks for its next token only after the accept, so at
-  most one command waits in a lane's band FIFO and the tail is never used. The only other effect of the tail
-  mutant is on the ``ref_`` fields while ``ref_valid`` is low, which the interface leaves undefined.
-- The command gate's clock inverted (top): the field registers load half a cycle early with the same values,
-  and the band stores them only with ``ref_valid`` a cycle later.
-- One status pipe stage without its reset (top): the stale bit reaches the sequencer for one cycle while it
-  waits in its boot state, in which those bits are not read.
-- A lane's ``ready`` stuck at 1 (top): the band drops every activation until the partitions are live, which
-  is after every sweep has ended.
-- ``cfg_valid_q`` stuck at 1 (both levels): a station's held address and data equal the partition register
-  except between a partition reset and the configuration replay, when activations are dropped and
-  ``cfg_stop`` is high. The testbench drives only the top's pins, so it cannot hold ``cfg_data`` elsewhere.
-- The pay-back row of port 1 (partition): the corrupted value is loaded after its last use and overwritten by
-  the next fill. It would show only with ``test_mode`` high.
-- ``therm_read`` at reset (partition): a thermal read during reset that no output uses.
-
-Two partition mutants, a scale update at the wrong cycle in channels 28 and 7, can be caught: a late visit that
-follows a read of a hotter channel gives a spurious early expiry. No test was written for them, since it needs
-the timer's phase and a held port.
-
-Known weaknesses of the new steps
----------------------------------
-
+- The late-visit step needs each target's visit to come late enough. It fails rather than passes if the hold
+  does not delay the visit by 256 cycles, but a change of the port's timing could move a mutant's second
+  refresh past the 200-cycle window.
+- The time-out step runs ``RAIL_TIMEOUT`` at 1 only. The reset value and longer settings were not run.
+- The proofs cover the module that holds each mutant. That equal outputs of that module leave the pins equal
+  follows from the rest of the design being the same in both copies, which no proof covers. Unknown values in
+  the memory models are taken as 0 in both copies.
 - The scale-4 check leaves out partition 7, whose two high-demand channels shift the visit order.
-- The all-banks step tests only bank bit 3 (b against b +- 8). A decode fault that confuses two channels'
-  same bank would be missed.
+- The all-banks step tests only bank bit 3 (b against b +- 8), and ``REFUSE_COUNT`` adds up over a
+  partition, so two opposite errors in one partition would cancel.
 - The last-slot step tests only the last slot's pop mask.
-- ``REFUSE_COUNT`` adds up over a partition, so two opposite errors in one partition would cancel.
-- The forced-expiry step relies on the timers being at least 1,024 cycles into their period when it runs
-  (about 5,500 cycles now).
+- The forced-expiry step relies on the timers being at least 1,024 cycles into their period when it runs.
