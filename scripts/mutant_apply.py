@@ -106,6 +106,12 @@ MUTANTS = {
           "  rtm_clock_gate u_command_gate (\n    .clk       (!clk),")],
         "the clock of u_part_6.u_sched.g_port[1].u_port.u_command_gate inverted (every port here)",
     ),
+    "top_rail_timeout_late": (
+        "rtm_powerseq.sv",
+        [("assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;",
+          "assign rail_expired = rail_timeout_q != 16'd0 && count_q > rail_timeout_q;")],
+        "the sequencer's regulator time-out one unit late",
+    ),
     "top_no_rail_timeout": (
         "rtm_powerseq.sv",
         [("assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;",

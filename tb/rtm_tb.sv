@@ -232,8 +232,24 @@ module rtm_tb;
     regulator_stuck = 0;
   end
 
+  // A regulator on the core clock raises reg_rm_good at the falling edge of a
+  // chosen cycle, so that the edge that first samples it is known.
+  bit regulator_timed;
+  int unsigned regulator_answer;
+  initial begin
+    regulator_timed = 0;
+    regulator_answer = 0;
+  end
+
+  always @(negedge clk_core)
+    if (regulator_timed)
+      reg_rm_good = reg_rm_on === 1'b1 && rail_on_rise != 0 && cycle >= regulator_answer;
+
   always @(posedge clk_ring) begin
-    if (reg_rm_on === 1'b1 && !regulator_fault) begin
+    if (regulator_timed) begin
+      regulator_up = 0;
+      regulator_down = 0;
+    end else if (reg_rm_on === 1'b1 && !regulator_fault) begin
       regulator_down = 0;
       if (regulator_up < 10)
         regulator_up++;
@@ -887,6 +903,8 @@ module rtm_tb;
   localparam int STATUS_RAIL_TIMEOUT = 8;
   localparam int STATE_OFF = 0;
   localparam int STATE_LIVE = 10;
+  localparam int STATE_BOOT = 1;
+  localparam int STATE_BOOT_END = 2;
   localparam int STATE_RAIL_DOWN = 14;
   localparam int STATE_RAIL_FAULT = 15;
 
@@ -2800,10 +2818,11 @@ module rtm_tb;
   endtask
 
   // Regulator time-outs with RAIL_TIMEOUT at one unit of 1024 cycles: a
-  // regulator that never raises reg_rm_good at power-up, then one that never
-  // lowers it at power-down or after a core reset. Each leaves the sequencer
-  // in RAIL_FAULT with the rail request low, the partitions off and the rail
-  // timeout bit set, until a SEQ_CMD write clears the bit.
+  // regulator that never raises reg_rm_good at power-up or raises it one
+  // edge too late, then one that never lowers it at power-down or after a
+  // core reset. Each leaves the sequencer in RAIL_FAULT with the rail request
+  // low, the partitions off and the rail timeout bit set, until a SEQ_CMD
+  // write or a core reset clears the bit.
   task automatic rail_timeout();
     int unsigned status;
     int unsigned start;
@@ -2855,15 +2874,31 @@ module rtm_tb;
       fail($sformatf("%0d tokens held in RAIL_FAULT", held));
     check_rail_fault("with the held power-up dropped");
 
-    // A power-up write clears the bit and retries with the regulator mended
-    note("rail_timeout: power-up retried");
+    // A power-up write clears the bit and retries. reg_rm_good rises one
+    // edge too late: sampled first at edge E + 1024, after the rail request
+    // rose at edge E, so the wait times out again.
+    note("rail_timeout: reg_rm_good one edge late");
     regulator_fault = 0;
+    regulator_timed = 1;
+    timed_power_up(1024);
+    if (rail_on_fall == 0)
+      fail("rail request still high with reg_rm_good first sampled at E + 1024, after the time-out");
+    else if (rail_on_fall - rail_on_rise != 1024 + 1)
+      fail($sformatf("rail request high for %0d cycles with reg_rm_good first sampled at E + 1024, 1025 expected",
+                     rail_on_fall - rail_on_rise));
+    cycles(100);
+    check_rail_fault("with reg_rm_good one edge late");
+
+    // Retry with reg_rm_good first sampled at edge E + 1023, the last in
+    // time: the power-up goes on
+    note("rail_timeout: reg_rm_good at the last edge in time");
     partitions_off = 0;
-    ring_write(10, 0, 2);
+    timed_power_up(1023);
     wait_live(8000);
+    regulator_timed = 0;
     read_status(status);
-    if (status[STATUS_RAIL_TIMEOUT] || status[STATUS_ERROR])
-      fail($sformatf("status %h after the retried power-up, rail timeout and error bits clear expected",
+    if (rail_on_fall != 0 || status[STATUS_RAIL_TIMEOUT] || status[STATUS_ERROR])
+      fail($sformatf("status %h after reg_rm_good at the last edge in time, live without the rail timeout and error bits expected",
                      status));
     model.order_check = 1;
     cycles(300);
@@ -2911,6 +2946,23 @@ module rtm_tb;
     wait_state(STATE_RAIL_FAULT, 1600, status);
     check_rail_fault("after the second power-down time-out");
 
+    // A core reset in RAIL_FAULT clears the bit and starts again from BOOT.
+    // With the rail still good, BOOT_END, which waits for the rail to be seen
+    // off, times out into RAIL_FAULT, since BOOT sends RAIL_TIMEOUT again.
+    note("rail_timeout: core reset in RAIL_FAULT with reg_rm_good stuck high");
+    model.flush();
+    assert_core_reset();
+    model.reset_all();
+    model.restart_window(cycle);
+    cycles(20);
+    release_core_reset();
+    read_status(status);
+    if ((status[3:0] != STATE_BOOT && status[3:0] != STATE_BOOT_END) || status[STATUS_RAIL_TIMEOUT])
+      fail($sformatf("status %h after a core reset in RAIL_FAULT, BOOT or BOOT_END with the bit clear expected",
+                     status));
+    wait_state(STATE_RAIL_FAULT, 3000, status);
+    check_rail_fault("after the time-out in BOOT_END");
+
     // With the regulator mended, a power-down write clears the bit and leaves
     // the sequencer off, and a power-up write powers up again
     note("rail_timeout: cleared with the regulator mended");
@@ -2928,39 +2980,27 @@ module rtm_tb;
     wait_live(8000);
     model.order_check = 1;
     cycles(300);
-
-    // A core reset against a regulator that keeps reg_rm_good high. BOOT
-    // sends RAIL_TIMEOUT again from the ring, and BOOT_END, which waits for
-    // the rail to be seen off, times out into RAIL_FAULT with the rail
-    // request low.
-    note("rail_timeout: core reset with reg_rm_good stuck high");
-    regulator_stuck = 1;
-    /* verilator unroll_disable */
-    for (int p = 0; p < 8; p++)
-      model.release_partition(p);
-    model.order_check = 0;
-    model.flush();
-    assert_core_reset();
-    model.reset_all();
-    model.restart_window(cycle);
-    cycles(20);
-    release_core_reset();
-    partitions_off = 1;
-    wait_state(STATE_RAIL_FAULT, 3000, status);
-    check_rail_fault("after the time-out in BOOT_END");
-
-    // With the regulator mended, a power-up write powers up again
-    note("rail_timeout: cleared after the core reset");
-    regulator_stuck = 0;
-    partitions_off = 0;
-    ring_write(10, 0, 2);
-    wait_live(8000);
-    read_status(status);
-    if (status[STATUS_RAIL_TIMEOUT] || status[STATUS_ERROR])
-      fail($sformatf("status %h after the power-up that followed the time-out in BOOT_END", status));
-    model.order_check = 1;
-    cycles(300);
     check_tokens_return();
+  endtask
+
+  // Power up from RAIL_FAULT with reg_rm_good first sampled at edge E +
+  // delay, where E is the edge at which the rail request rises
+  task automatic timed_power_up(int unsigned delay);
+    int unsigned start;
+    rail_on_rise = 0;
+    rail_on_fall = 0;
+    regulator_answer = 32'hFFFF_FFFF;
+    ring_write(10, 0, 2);
+    start = cycle;
+    while (rail_on_rise == 0 && cycle < start + 600)
+      @(negedge clk_core);
+    if (rail_on_rise == 0) begin
+      fail("rail request never rose after the power-up command");
+      return;
+    end
+    regulator_answer = rail_on_rise + delay - 1;
+    while (rail_on_fall == 0 && cycle < rail_on_rise + 1200)
+      cycles(1);
   endtask
 
   // RAIL_FAULT at the ring and the pins: the rail request low, the partitions
