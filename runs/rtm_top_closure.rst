@@ -78,6 +78,7 @@ E12     INVx1 barred from the top's repair                    4,792   169       
 E13     scan enable and test mode trees repaired              4,791   166        1,223      68.1%
 E14     those trees repaired with a quarter in hand           ..      ..         ..         68.2%
 E15     and again on the extracted routes                     ..      ..         ..         68.2%
+E16     that step repairing hold too (not kept)               ..      ..         ..         68.2%
 ======  ====================================================  ======  =========  =========  ===========
 
 Rows filled swings by about 1.5 points between runs of nearly the same design, as repair takes other paths.
@@ -103,6 +104,16 @@ still failed on two pins 2 to 3% over. E14 kept a quarter of each limit in hand 
 at up to 445 ps, behind a BUFx2 of the test mode tree that drove 77 um once routed. E15 repeats that repair on
 the extracted routes, slew and load alone, with the case analysis lifted again, and passed ``electrical``
 (19 of 19 items).
+
+The release run of this flow then failed ``slack`` on one endpoint: the scan link from
+``g_slice[1].u_slice.u_station.u_sync.sync_q[2]`` to ``g_slice[2].u_slice.u_station.status_q[25]/SI``, a
+flop-to-flop link of chain 8 on ``clk_ring``, missed hold at the fast corner by 1.9 ps in every mode. The
+``clk_ring`` tree spans the strip in sixteen levels, and the capture flop is clocked 103 ps after the launch
+flop (``hold.rpt``, 0.526 against 0.629 ns before pessimism removal). The router's own timing of the
+extracted routes reads every hold end at 5.2 ps or more, so neither its routed repair nor E16, which let the
+last step repair hold with the case analysis lifted, adds a cell there. E16 was not kept. The next step is a
+scripted ECO on the routed database that puts a delay cell before that pin, and a look at the ``clk_ring``
+tree's skew between neighbouring stations.
 
 Static drop
 -----------
