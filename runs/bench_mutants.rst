@@ -11,7 +11,7 @@ Results
 
 Each run was ``signoff run signoff/NAME.toml --only lock,design,bench,mutants`` in a folder of its own, the
 first round's and the last runs with ``coverage`` too. The second round's runs are ``part_mut``, ``top_mut``,
-``part_mut2`` and ``top_mut2`` in ``build/work_tests/``.
+``part_mut2``, ``top_mut2``, ``part_mut3`` and ``top_mut3`` in ``build/work_tests/``, in that order.
 
 ===========  ==============  ===============  =================  ================  ==================  ==============
 Level        Testbench       RTL              All modules        Control logic     Lines, branches     Bench time
@@ -20,15 +20,15 @@ rtm_part     ``265391a``     at freeze        21 of 30           18 of 20       
 rtm_part     ``83b5a64``     at freeze        27 of 30           18 of 20          100%, 100%          30.6 s
 rtm_part     ``d0db244``     at freeze        29 of 30           18 of 20          not run             25.0 s
 rtm_part     ``85bae52``     at freeze        29 of 30           18 of 20          100%, 100%          32.6 s
+rtm_part     ``47752d3``     at freeze        29 of 30           18 of 20          100%, 100%          33.4 s
 rtm_top      ``265391a``     at freeze        24 of 30           14 of 20          not recorded        not recorded
-rtm_top      ``83b5a64``     at freeze        27 of 30 [#]_      14 of 20          99.3%, 96.6%        29.5 s
-rtm_top      ``d0db244``     ``6e88e2b``      27 of 30 [#]_      13 of 20          not run             26.6 s
-rtm_top      ``85bae52``     ``6e88e2b``      27 of 30 [#]_      13 of 20          99.5%, 96.9%        34.5 s
+rtm_top      ``83b5a64``     at freeze        27 of 30           14 of 20          99.3%, 96.6%        29.5 s
+rtm_top      ``d0db244``     ``6e88e2b``      27 of 30           13 of 20          not run             26.6 s
+rtm_top      ``85bae52``     ``6e88e2b``      27 of 30           13 of 20          99.5%, 96.9%        34.5 s
+rtm_top      ``47752d3``     ``6e88e2b``      27 of 30           13 of 20          99.5%, 96.9%        35.4 s
 ===========  ==============  ===============  =================  ================  ==================  ==============
 
-.. [#] One of the 30 was proved equivalent by sign-off.
-.. [#] One proved equivalent by sign-off.
-.. [#] One proved equivalent by sign-off.
+In every top run from ``83b5a64`` on, sign-off proved one more of the 30 and one more of the 20 equivalent.
 
 The partition now passes both bars. The top's control draw fell from 14 to 13 of 20 with the regulator
 time-out (``6e88e2b``): the draw changed, and one new survivor lies in the new logic. The top's ``mutants``
@@ -36,8 +36,8 @@ check therefore fails at 65%, and stays open. Every control survivor of the top 
 the outputs of the module that holds it under the rule that excludes it (below), but sign-off counts them all,
 since it does not know those rules.
 
-The bench times of the last runs, 32.6 s and 34.5 s against the limit of 40 s, were measured on a loaded
-machine. The second round added about 4,000 cycles to ``thermal`` and 10,300 to ``power_timeout``. Every bench
+The bench times of the last runs, 33.4 s and 35.4 s against the limit of 40 s, were measured on a loaded
+machine. The second round added about 4,000 cycles to ``thermal`` and 11,600 to ``power_timeout``. Every bench
 run passes at both levels, and ``power_timeout`` and ``thermal`` also pass from three random start states.
 
 Steps of the second round
@@ -55,10 +55,13 @@ Run                Step                                                         
                    ``RAIL_TIMEOUT`` at 1. A regulator that never raises ``reg_rm_good``        draws. It is the
                    holds the rail request high for exactly 1,025 cycles, then ``RAIL_FAULT``   directed test of the
                    with bit 8, the held power-up dropped, activations dropped and counted      regulator time-out,
-                   and no token held, and a power-up write retries. One that never lowers it   and covers the
-                   times out in ``RAIL_DOWN`` and again after a power-down write, and with     time-out in
-                   the regulator mended a write of 1 leaves the sequencer off. A core reset    ``BOOT_END``.
-                   against it times out in ``BOOT_END``.
+                   and no token held. ``reg_rm_good`` first sampled at edge ``E + 1024``       and covers the
+                   after the request rose at ``E`` times out the same way, and at edge         time-out in
+                   ``E + 1023`` the power-up goes on. One that never lowers it times out in    ``BOOT_END``.
+                   ``RAIL_DOWN`` and again after a power-down write, and a core reset in
+                   ``RAIL_FAULT`` clears bit 8 before ``BOOT_END`` times out. With the
+                   regulator mended, a write of 1 leaves the sequencer off and a write of 2
+                   powers up.
 =================  ==========================================================================  ======================
 
 Each step was run on a copy of the RTL with its mutant applied (``scripts/mutant_apply.py`` and
@@ -71,8 +74,10 @@ Copy                           Result of its run
                                visit, which used the only expiry"
 ``part_scale_7``               ``thermal`` fails: "channel 7: another refresh 65 cycles after the late
                                visit, which used the only expiry"
-``top_no_rail_timeout``        ``rail_timeout`` fails in all three parts, the first with "rail request
+``top_no_rail_timeout``        ``rail_timeout`` fails in every part, 13 failures, the first "rail request
                                still high 1,600 cycles after the power-up command"
+``top_rail_timeout_late``      ``rail_timeout`` fails: the compare fires one unit late, and the step reports
+                               "status 000000c7 and rail request 1 with reg_rm_good one edge late"
 =============================  ===========================================================================
 
 The partition's run ``part_mut`` confirms the first two: ``thermal`` catches both.
@@ -86,12 +91,12 @@ differs. Both copies start from a state of zeros, and clock gates and their latc
 Memories, and where the miter says so a scheduler's ports, are cut: what they return is one free input shared
 by both copies, and every pin that drives them must agree. Yosys builds the miter and ABC's sequential
 equivalence engine proves it. A counterexample, an undecided proof or a time-out fails the target. At
-``55a6b8f``, ``make mutant-proofs`` (run into ``build/work_tests/mp_final``) proved all 13, the longest,
+``55a6b8f``, ``make mutant-proofs`` (run into ``build/work_tests/mp_final``) proved all 12, the longest,
 ``rail_timeout_write``, in about 13 minutes.
 
 Most survivors are excluded only by a rule that the module's surroundings keep. Each rule is written in its
-miter as logic on the free inputs, and all proofs but one were also run once without their rule, where they
-fail:
+miter as logic on the free inputs, and most proofs were also run once without their rule, where they fail
+(last column):
 
 ===========================  ======================  ====================================================  ===============
 Survivors                    Proof                   Rule that excludes the mutant                         Without it
