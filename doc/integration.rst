@@ -13,12 +13,12 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The partition's figures are those of its routed layout of ``5cbb981``,
-signed off at ``35ba616``. The top's outline, pins, bumps, clamps and drop
-are those of its present layout, and its timing, clock and scan figures are
-still those of the routed top of ``ddaae87``, until a whole sign-off of the
-present layout is recorded. Every figure from a run names the record it comes
-from.
+The figures in this guide come from the release run of ``make signoff``,
+recorded in *Release 1.0 sign-off run*, unless another record is named. That
+run signed off the partition at ``0b3293b`` (``SIGNOFF PASS``) and the top at
+``d3ec1b3``, which ended ``SIGNOFF FAIL`` on one hold path (see `Open
+items`_). A few figures that the release record does not give still come
+from earlier runs, and each of them names its record.
 
 Placement on the die
 ====================
@@ -192,8 +192,7 @@ Static drop at peak load, at the slow corner:
    * - ``VDD_AO``, top
      - 1.93%
      - 2.0%
-     - *Top closure: memory power, static drop, repair buffers and rows*,
-       section Static drop (run E12)
+     - *Release 1.0 sign-off run*
    * - ``VDD_RM``, top
      - 1.98%, at the pins of ``u_part_7``
      - 2.0%
@@ -205,17 +204,23 @@ Static drop at peak load, at the slow corner:
    * - ``VDD_RM``, partition
      - 0.32%
      - 0.4%
-     - Same record, section Memory power counted once
+     - Same
+   * - ``VSS``, partition
+     - 0.30%
+     - 0.4%
+     - Same
    * - ``VDD_RM``, both levels added
      - At most 2.30%, at ``u_part_7``
      - 2.4%
-     - Same record, section Static drop
+     - *Top closure: memory power, static drop, repair buffers and rows*,
+       section Static drop
 
 The top's figures count each partition at 70.9 mW. They rest on the
-memories' typical-only views, so they are estimates, and no whole sign-off
-run of this layout is recorded yet. The top's ``VDD_RM`` is only
-0.02 points under its share at ``u_part_7``, so a change to the grid, the
-bump map or the partition's power needs the analysis again. With each
+memories' typical-only views, so they are estimates. The release run gives
+the same top figures as the closure run E12 in *Top closure: memory power,
+static drop, repair buffers and rows*, and the sum across both levels is
+still that record's. The top's ``VDD_RM`` is only 0.02 points under its
+share at ``u_part_7``, so a change to the grid, the bump map or the partition's power needs the analysis again. With each
 partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
 (record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
 at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
@@ -302,9 +307,7 @@ the rail stays on during scan.
 
 ``make upf-check`` reads the power intent over the top's final database and
 holds it to the cells' supply pins, the supply nets and the clamps. All five
-of its checks pass on the present layout (record *Top closure: memory power,
-static drop, repair buffers and rows*, section Where the buffers sat), and
-the top's CI runs it.
+of its checks pass on the top of the release run, and the top's CI runs it.
 
 Clocks
 ======
@@ -331,9 +334,10 @@ clocks, 5% on-chip variation on cells and wires, and 10% on the memories. The
 setup uncertainty must cover the jitter of your clocks.
 
 ``clk_core`` drives a balanced tree along the strip, with the same delay from
-the pin to each partition's clock pin and to each band tap. In the record
-*Clock tree and routing of rtm_top* (``4970b50``) the arrivals from the pin
-were:
+the pin to each partition's clock pin and to each band tap. In the release
+run its mean latency at the slow corner is 0.555 ns. The release record
+gives no arrivals by corner, so the table below is still that of an earlier
+layout, in the record *Clock tree and routing of rtm_top* (``4970b50``):
 
 =====================================  ==============  ==============  ==============
 Arrival (ps)                           Slow            Typical         Fast
@@ -343,16 +347,43 @@ Top registers, mean of each tap        510.4 to 527.1  382.4 to 395.2  308.7 to 
 =====================================  ==============  ==============  ==============
 
 ``clk_ring`` reached its registers between 461 and 917 ps at the slow corner
-in the same run. Its only crossings with ``clk_core`` pass synchronizers. The
-final top (``ddaae87``) has 35.5 ps of clock skew, 13.4 ps of skew between its
-port registers and 40.7 ps of clock slew (record *Whole sign-off of rtm_top*).
-That record does not give the insertion delay, and the top's timing views
-have not been written in a recorded run.
+in that run. Its only crossings with ``clk_core`` pass synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Release run
+     - Top
+     - Partition
+     - Limit
+   * - Skew between port registers, ``clk_core`` (SS)
+     - 22.0 ps
+     - 12.3 ps
+     - 45.5 ps
+   * - Skew between port registers, ``clk_ring`` (SS)
+     - 15.2 ps
+     -
+     -
+   * - Clock skew (SS)
+     - Not given
+     - 24.4 ps
+     -
+   * - Clock slew (TT)
+     - 37.9 ps
+     - 38.7 ps
+     - 60 ps
+
+The release record does not give the top's whole clock skew. The last
+recorded figure, 35.5 ps, is that of the earlier top of ``ddaae87`` (record
+*Whole sign-off of rtm_top*). The top's timing views have not been written
+in a recorded run.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. Balance your tree so that the controllers'
 registers see ``clk_core`` at the same time as the block's port registers,
-which is later than the block's ``clk_core`` pin by the insertion delay above.
+which is later than the block's ``clk_core`` pin by the mean latency above
+(0.555 ns at the slow corner).
 
 Port budgets
 ============
@@ -445,11 +476,14 @@ Your side has no timing to meet on these four ports, but ``reg_rm_good`` must
 hold each level for at least two ``clk_core`` cycles, or the synchronizer may
 miss it.
 
-The block meets every budget in its sign-off at SS, TT and FF, with setup
-+23.3 ps and hold +10.9 ps at worst over the three modes (record *Whole
-sign-off of rtm_top*, ``ddaae87``). Timed flat with both levels, the worst
-slack is +14.7 ps of setup and +9.4 ps of hold (record *Project checks on the
-final data*).
+The block meets every port budget in the release run at SS, TT and FF in
+all three modes. The worst setup slack is +9.8 ps at SS, +135.7 ps at TT and
++206.6 ps at FF. The worst hold slack is +21.5 ps at SS and +12.9 ps at TT.
+At FF one internal path misses hold by 1.9 ps in every mode, a scan link of
+``clk_ring`` that no port takes part in (see `Open items`_). The flat timing
+of both levels was not repeated on the release run, so its worst slack of
++14.7 ps of setup and +9.4 ps of hold is still that of the earlier top of
+``ddaae87`` (record *Project checks on the final data*).
 
 Resets
 ======
@@ -700,9 +734,13 @@ outputs on the east edge. No chain needs a lockup latch.
      - ``scan_in[8]``, the ring's flops, to ``scan_out[8]``
      - 2,234
 
-The flop counts are those of the final netlists in the record *Project checks
-on the final data*, where every chain shifted end to end at both levels with
-no wrong bit, and ``reg_rm_on`` stayed high and every clamp open throughout.
+Scan shift through the chains passed at both levels on the netlists of the
+release run. That record does not give the flop counts, so the counts above
+are still those of the earlier top of ``ddaae87``, in the record *Project
+checks on the final data*. There every chain shifted end to end with no wrong
+bit, and ``reg_rm_on`` stayed high and every clamp open throughout. Note that
+one link of chain 8 misses hold at the fast corner (see `Open items`_), and
+hold does not ease at the slower shift clock.
 
 To shift, keep both rails on, hold ``test_mode`` and ``scan_en`` high, and run
 both clocks at 10 ns (100 MHz). ``test_mode`` opens every clock gate, keeps the
@@ -808,14 +846,10 @@ therefore an estimate:
 * The views charge 1.345 pJ at every edge of a memory's clock pin, about
   6.0 mW for a two-port memory and 3.1 mW for the single-port one at
   1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
-* The partition drew 89.2 mW, 75.9 mW of it in its memories, in the record
-  *Sign-off of rtm_part: SIGNOFF PASS* (``35ba616``), where sign-off counted
-  each memory twice. Counted once, the partition's whole sign-off at
-  ``23ab37f`` passed at 70.9 mW (record *Top closure: memory power, static
-  drop, repair buffers and rows*, section Memory power counted once).
-* The top drew 729.9 mW, with each partition at 89.2 mW (record *Whole
-  sign-off of rtm_top*, ``ddaae87``). The drop figures above take each
-  partition at 70.9 mW, and the present layout's total is not recorded.
+* In the release run the partition drew 70.9 mW, 57.6 mW of it in its
+  memories' views, with each memory counted once.
+* In the same run the top drew 583.2 mW, of which 567.2 mW in the eight
+  partitions. The drop figures above take each partition at 70.9 mW.
 
 The memories are simulated with the project's own models. The thermal map
 relies on a read of a word that a write changes at the same edge returning
@@ -836,22 +870,39 @@ sign-off or in the README, with what else bears on integration.
      - State
      - Record
    * - Top sign-off
-     - ``SIGNOFF FAIL`` at ``ddaae87`` on ``levels`` alone, with ``ir``
-       open. The present layout, which carries the regulator time-out, was
-       judged one check at a time, and no whole run of it is recorded yet.
-     - *Whole sign-off of rtm_top*, *Top closure: memory power, static
-       drop, repair buffers and rows*
+     - ``SIGNOFF FAIL`` at ``d3ec1b3``, with 27 checks passed, ``slack``
+       failed on the hold miss below and ``mutants`` open. ``drc``, ``lvs``,
+       ``ir``, ``electrical``, ``clocks``, ``crossings``, ``levels`` and
+       ``goals`` pass. The partition passes at ``0b3293b`` with 28 checks
+       passed.
+     - *Release 1.0 sign-off run*
+   * - Hold at the fast corner
+     - -1.9 ps in every mode on one scan link of ``clk_ring``, from the
+       ``u_sync.sync_q[2]`` flop of the ``g_slice[1]`` station to
+       ``status_q[25]/SI`` of the ``g_slice[2]`` station. The flow's own gate
+       times with the router's timing and did not see it (hold +8.3 ps at
+       the fast corner, setup +11.4 ps at the slow corner). The next step is
+       a scripted ECO on the routed database that puts a delay cell before
+       that pin, and a look at the skew of ``clk_ring`` between neighbouring
+       stations.
+     - *Release 1.0 sign-off run*, *Top closure: memory power, static
+       drop, repair buffers and rows*, section Where the buffers sat
    * - Top mutants in control logic
-     - 13 of 20 caught (65%) against 70% since the regulator time-out was
-       added. Each of the seven survivors is argued to change nothing at the
-       pins, but the bar is not met.
-     - *RTL freeze*, section Changes after freeze
+     - 13 of 20 caught (65%) against a bar of 14 (70%), since the regulator
+       time-out was added. ``make mutant-proofs`` proves each of the seven
+       survivors unable to change any output of its module under the
+       interface's rules, but the bar is not met, and ``signoff/pending``
+       lists it with that reason. All mutants: 27 of 30 at the top, and 29 of
+       30 with 18 of 20 in control logic at the partition.
+     - *Release 1.0 sign-off run*, *Stronger testbench runs against the
+       surviving mutants*
    * - Cell counts
-     - Top 31,240 synthesized (32,008 at freeze) against the
-       specification's estimate of 25,000. Partition 33,217 at
-       ``MITQ_DEPTH`` 32, the top of its range, against the estimate of
-       39,000.
-     - *RTL freeze*, README
+     - Top 31,240 synthesized (32,008 at freeze) and 43,175 placed, 296,894
+       with the partitions, against the specification's estimate of 25,000
+       synthesized. Partition 33,217 synthesized at ``MITQ_DEPTH`` 32, the
+       top of its range, against the estimate of 39,000.
+     - *Release 1.0 sign-off run* for the top, *RTL freeze* for the
+       partition
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
@@ -859,12 +910,7 @@ sign-off or in the README, with what else bears on integration.
      - No recorded result on the final top
      - None
 
-The top's outline, rows, clamps and drop in this guide are those of the
-present layout, in the record *Top closure: memory power, static drop, repair
-buffers and rows*. Its timing, clock, power and scan figures are still those
-of the earlier layout, in the records *Whole sign-off of rtm_top*
-(``ddaae87``), *Project checks on the final data* and *Clock tree and routing
-of rtm_top* (``4970b50``), and will change with the whole sign-off of the
-present layout. The partition's RTL did not change, so its figures stand as
-recorded in *Sign-off of rtm_part: SIGNOFF PASS*, apart from its power (see
-`Memory views`_).
+Other results of the release run bear on integration. The top's die is
+144,932 um2 with its rows 68.2% filled, and the partition's die 15,738 um2.
+Coverage is 99.5% of lines and 96.9% of branches at the top, and 100% of
+both at the partition. The power-cycle run on the netlists passed.
