@@ -220,8 +220,9 @@ memories' typical-only views, so they are estimates. The release run gives
 the same top figures as the closure run E12 in *Top closure: memory power,
 static drop, repair buffers and rows*, and the sum across both levels is
 still that record's. The top's ``VDD_RM`` is only 0.02 points under its
-share at ``u_part_7``, so a change to the grid, the bump map or the partition's power needs the analysis again. With each
-partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
+share at ``u_part_7``, so a change to the grid, the bump map or the
+partition's power needs the analysis again. With each partition counted at
+89.2 mW, each ``VDD_RM`` bump carried about 36 mA
 (record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
 at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
 of the earlier layout, with the partitions at 89.2 mW.
