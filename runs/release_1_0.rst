@@ -114,6 +114,17 @@ Flat timing                 not finished when this record was written: ``make fl
                             minutes on the flat 300,000 cells; no result of it is recorded for this run
 ==========================  ===================================================================================
 
+Hand-off views
+--------------
+
+``make handoff`` ran in the same clone after the sign-offs (8 minutes 20 seconds). It wrote 29 files, 596 MB,
+into ``build/handoff`` and its manifest check read ``29 files listed ..., 0 problems``. ``make handoff-try``
+(which first rebuilt the hand-off, since the IR maps had been redrawn, and took 15 minutes 48 seconds in all)
+read every view in 15 of 15 timer sessions (the top in three modes and the partition in two, each at SS, TT and
+FF). The top's figures there agree with sign-off, the hold miss included: func and rm_off at FF read setup
++207.1 ps and hold -1.9 ps. KLayout read both GDS files, the top as 1,192.860 x 121.500 um with 381 cells and
+45 layers. The three memories have no geometry in either, since the kit gives them none.
+
 Run time
 --------
 
