@@ -23,9 +23,10 @@ define check_overflow
 	grep -E 'GRT-9011|GRT-0018' $(BUILD)/$(1)/logs/asap7/$($(1)_TOP)/base/5_1_grt.log
 endef
 
-# check_router_drc LEVEL
+# check_router_drc LEVEL [LOG_STEM]
+# The log is the detailed route's (5_2_route) unless a stage's own is named.
 define check_router_drc
 	awk '/Number of violations =/ {found = 1; count = $$NF + 0} END {if (!found) {print "route: no violation count"; exit 1} \
 	  print "route: " count " router violations"; exit count != 0}' \
-	  $(BUILD)/$(1)/logs/asap7/$($(1)_TOP)/base/5_2_route.log
+	  $(BUILD)/$(1)/logs/asap7/$($(1)_TOP)/base/$(or $(2),5_2_route).log
 endef
