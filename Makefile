@@ -27,6 +27,7 @@ LEVELS       :=
 include tools/flow.mk
 include tools/stages.mk
 include tools/checks.mk
+include mk/rcx.mk
 include flow/rtm_part/part.mk
 include $(wildcard flow/rtm_top/top.mk)
 include mk/checks.mk

@@ -10,6 +10,9 @@ FLOW_GATE_PENDING ?= $(PROJECT_ROOT)/signoff/pending
 FLOW_GATE_LEVELS   = $(LEVELS) $(if $(rtm_top_TOP),rtm_top)
 
 # Each input is the level's own unless named on the command line, so that a damaged copy can be seen to fail.
+# The parasitics are extracted from the level's final DEF as sign-off extracts them (mk/rcx.mk), unless
+# FLOW_GATE_SPEF names a file: the router's own extraction read the top's failing clk_ring hold link at
+# +10.3 ps, where sign-off read -1.9 ps, so a gate on it could not see that miss.
 # FLOW_GATE_SIGNOFF names another sign-off configuration, whose [[mode]] entries are read in place of the level's.
 flow_gate_input = $(or $(FLOW_GATE_$(2)),$(3))
 
@@ -37,6 +40,8 @@ flow_gate_input = $(or $(FLOW_GATE_$(2)),$(3))
 # failed all four checks of that mode as unable to run, and a mode without an SDC stopped before any session.
 # The shift setup miss passed as pending with flow_gate/rtm_top/setup/shift listed, and the same row failed
 # once the mode met setup again.
+flow_gate_lefs = $(if $(filter rtm_top,$(1)),$(PARTITION_VIEWS)/rtm_part.lef,$(call macro_lefs,$(1)))
+
 define flow_gate_rules
 .PHONY: flow-gate-$(1)
 flow-gate-$(1): THREADS = $(CHECK_THREADS)
@@ -46,6 +51,12 @@ flow-gate-$(1):
 	@python3 $(PROJECT_ROOT)/scripts/flow_gate_modes.py $(abspath $(call flow_gate_input,$(1),SIGNOFF,$($(1)_SIGNOFF))) \
 	  $(PROJECT_ROOT) > $(FLOW_GATE_DIR)/$(1)/modes.tsv \
 	  || { echo "flow-gate-$(1): FAIL, the modes were not read"; exit 1; }
+	@$(if $(FLOW_GATE_SPEF),echo "flow-gate-$(1): parasitics from $(FLOW_GATE_SPEF)",\
+	  echo "flow-gate-$(1): extracting $(call flow_gate_input,$(1),DEF,$(call flow_results,$(1))/6_final.def) as sign-off does"; \
+	  rm -f $(FLOW_GATE_DIR)/$(1)/rcx.spef; \
+	  $(call rcx_extract,$(call flow_gate_input,$(1),DEF,$(call flow_results,$(1))/6_final.def),$(call flow_gate_lefs,$(1)),$(FLOW_GATE_DIR)/$(1)/rcx.spef) \
+	    > $(FLOW_GATE_DIR)/$(1)/extract.log 2>&1 \
+	    || { tail -5 $(FLOW_GATE_DIR)/$(1)/extract.log; echo "flow-gate-$(1): FAIL, the final design was not extracted"; exit 1; })
 	@status=0; layout=1; tab=$$$$(printf '\t'); \
 	while IFS="$$$$tab" read -r mode sdc vars; do \
 	  log=$(FLOW_GATE_DIR)/$(1)/$$$$mode/flow_gate.log; \
@@ -53,7 +64,7 @@ flow-gate-$(1):
 	  env FLOW_GATE_LEVEL=$(1) FLOW_GATE_MODE=$$$$mode FLOW_GATE_SDC="$$$$sdc" FLOW_GATE_VARS="$$$$vars" \
 	    FLOW_GATE_LAYOUT=$$$$layout \
 	    FLOW_GATE_ODB=$(call flow_gate_input,$(1),ODB,$(call flow_results,$(1))/6_final.odb) \
-	    FLOW_GATE_SPEF=$(call flow_gate_input,$(1),SPEF,$(call flow_results,$(1))/6_final.spef) \
+	    FLOW_GATE_SPEF=$(call flow_gate_input,$(1),SPEF,$(FLOW_GATE_DIR)/$(1)/rcx.spef) \
 	    FLOW_GATE_ROUTE_LOG=$(call flow_gate_input,$(1),ROUTE_LOG,$(BUILD)/$(1)/logs/asap7/$($(1)_TOP)/base/5_2_route.log) \
 	    FLOW_GATE_DRC_REPORT=$(call flow_gate_input,$(1),DRC_REPORT,$(BUILD)/$(1)/reports/asap7/$($(1)_TOP)/base/5_route_drc.rpt) \
 	    FLOW_GATE_PENDING=$(FLOW_GATE_PENDING) \

@@ -3,6 +3,8 @@
 # Rules here must not take over the Makefile's default goal
 rtm_top_default_goal := $(.DEFAULT_GOAL)
 
+include flow/rtm_top/eco.mk
+
 # The top synthesizes with the partition as a hardened block, read from its Liberty, so it has stage rules
 # of its own. They reuse the flow's commands and its placement steps.
 rtm_top_TOP     = rtm_top
@@ -171,32 +173,37 @@ rtm_top_ROUTE_FLOW = flow/rtm_top/route.mk flow/rtm_top/grt_layers.tcl flow/rtm_
 rtm_top_RESULTS    = $(call flow_results,rtm_top)
 rtm_top_CTS_HASH   := $(call top_hash,$(rtm_top_CTS_FLOW) tools/stages.mk,$(rtm_top_PLACE_HASH))
 rtm_top_ROUTE_HASH := $(call top_hash,$(rtm_top_ROUTE_FLOW) tools/stages.mk,$(rtm_top_CTS_HASH))
-rtm_top_GDS_HASH   := $(call top_hash,$(PARTITION_VIEWS)/rtm_part.gds flow/rtm_top/image_routed.tcl,$(rtm_top_ROUTE_HASH))
+rtm_top_ECO_FLOW   = flow/rtm_top/eco.mk flow/rtm_top/eco_hold.tcl flow/common/extract_rcx.tcl mk/rcx.mk
+rtm_top_ECO_HASH   := $(call top_hash,$(rtm_top_ECO_FLOW) tools/stages.mk,$(rtm_top_ROUTE_HASH) \
+  $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) $(ECO_MAX_CELLS) $(ECO_SCAN_PORTS))
+rtm_top_GDS_HASH   := $(call top_hash,$(PARTITION_VIEWS)/rtm_part.gds flow/rtm_top/image_routed.tcl,$(rtm_top_ECO_HASH))
 rtm_top_SIGNOFF_HASH := $(call top_hash,$(rtm_top_SIGNOFF) signoff/rtm_top.limits.toml signoff/rtm_top.bumps.toml \
   $(wildcard signoff/pending) designs/rtm_top.json $(rtm_top_MODES),$(rtm_top_GDS_HASH))
 
 rtm_top_CTS_STAMP     = $(rtm_top_DIR)/stamps/cts.$(rtm_top_CTS_HASH).stamp
 rtm_top_ROUTE_STAMP   = $(rtm_top_DIR)/stamps/route.$(rtm_top_ROUTE_HASH).stamp
+rtm_top_ECO_STAMP     = $(rtm_top_DIR)/stamps/eco.$(rtm_top_ECO_HASH).stamp
 rtm_top_GDS_STAMP     = $(rtm_top_DIR)/stamps/gds.$(rtm_top_GDS_HASH).stamp
 rtm_top_SIGNOFF_STAMP = $(rtm_top_DIR)/stamps/signoff.$(rtm_top_SIGNOFF_HASH).stamp
 
-.PHONY: cts-rtm_top route-rtm_top gds-rtm_top signoff-rtm_top
+.PHONY: cts-rtm_top route-rtm_top eco-rtm_top gds-rtm_top signoff-rtm_top
 cts-rtm_top: $(rtm_top_CTS_STAMP)
 route-rtm_top: $(rtm_top_ROUTE_STAMP)
+eco-rtm_top: $(rtm_top_ECO_STAMP)
 gds-rtm_top: $(rtm_top_GDS_STAMP)
 signoff-rtm_top: $(rtm_top_SIGNOFF_STAMP)
 
 $(rtm_top_CTS_STAMP) $(rtm_top_GDS_STAMP): THREADS = $(rtm_top_THREADS)
-$(rtm_top_CTS_STAMP) $(rtm_top_ROUTE_STAMP) $(rtm_top_GDS_STAMP): private FLOW_DONT_USE += $(rtm_top_DONT_USE)
-$(rtm_top_ROUTE_STAMP): THREADS = 6
+$(rtm_top_CTS_STAMP) $(rtm_top_ROUTE_STAMP) $(rtm_top_ECO_STAMP) $(rtm_top_GDS_STAMP): private FLOW_DONT_USE += $(rtm_top_DONT_USE)
+$(rtm_top_ROUTE_STAMP) $(rtm_top_ECO_STAMP): THREADS = 6
 
 # Build the clock trees and repair on them
 # cts.tcl builds the clk_core trunk, the trees below its taps and the clk_ring tree, reads the constraints
 # again on the built tree, and repairs setup and hold.
 $(rtm_top_CTS_STAMP): $(rtm_top_PLACE_STAMP)
 	@echo "cts-rtm_top: clock trees, setup and hold repair"
-	rm -f $(rtm_top_DIR)/stamps/cts.*.stamp $(rtm_top_DIR)/stamps/route.*.stamp $(rtm_top_DIR)/stamps/gds.*.stamp \
-	  $(rtm_top_DIR)/stamps/signoff.*.stamp
+	rm -f $(rtm_top_DIR)/stamps/cts.*.stamp $(rtm_top_DIR)/stamps/route.*.stamp $(rtm_top_DIR)/stamps/eco.*.stamp \
+	  $(rtm_top_DIR)/stamps/gds.*.stamp $(rtm_top_DIR)/stamps/signoff.*.stamp
 	$(call flow_make,rtm_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rtm_top/cts.tcl \
 	  RUN_LOG_NAME_STEM=4_1_cts > $(rtm_top_DIR)/cts.log 2>&1 || { tail -30 $(rtm_top_DIR)/cts.log; exit 1; }
 	grep -A12 '^cts' $(rtm_top_DIR)/cts.log
@@ -208,7 +215,8 @@ $(rtm_top_CTS_STAMP): $(rtm_top_PLACE_STAMP)
 # A global route with overflow or a detailed route with violations stops here, with the reports in the logs.
 $(rtm_top_ROUTE_STAMP): $(rtm_top_CTS_STAMP)
 	@echo "route-rtm_top: global and detailed routing"
-	rm -f $(rtm_top_DIR)/stamps/route.*.stamp $(rtm_top_DIR)/stamps/gds.*.stamp $(rtm_top_DIR)/stamps/signoff.*.stamp
+	rm -f $(rtm_top_DIR)/stamps/route.*.stamp $(rtm_top_DIR)/stamps/eco.*.stamp $(rtm_top_DIR)/stamps/gds.*.stamp \
+	  $(rtm_top_DIR)/stamps/signoff.*.stamp
 	$(call run_stages,rtm_top,do-5_1_grt)
 	$(call check_overflow,rtm_top)
 	$(call run_stage_report,rtm_top,5_1_grt)
@@ -216,8 +224,32 @@ $(rtm_top_ROUTE_STAMP): $(rtm_top_CTS_STAMP)
 	$(call check_router_drc,rtm_top)
 	touch $@
 
+# Hold ECO on the routed database
+# The routed design is extracted as sign-off extracts it, and data pins still short of hold at the fast corner
+# get hold cells in front (flow/rtm_top/eco_hold.tcl). The stage starts from the router's filled database each
+# time and writes the one that the flow's later stages read. A detailed route with violations stops here.
+$(rtm_top_ECO_STAMP): $(rtm_top_ROUTE_STAMP)
+	@echo "eco-rtm_top: hold ECO on the routed design"
+	rm -f $(rtm_top_DIR)/stamps/eco.*.stamp $(rtm_top_DIR)/stamps/gds.*.stamp $(rtm_top_DIR)/stamps/signoff.*.stamp
+	rm -rf $(rtm_top_DIR)/eco $(rtm_top_RESULTS)/5_4_eco.odb $(rtm_top_RESULTS)/5_3_fillcell.odb.def
+	mkdir -p $(rtm_top_DIR)/eco
+	$(call run_stage_def,rtm_top,5_3_fillcell)
+	$(call rcx_extract,$(rtm_top_RESULTS)/5_3_fillcell.odb.def,$(PARTITION_VIEWS)/rtm_part.lef,$(rtm_top_DIR)/eco/routed.spef) \
+	  > $(rtm_top_DIR)/eco/extract.log 2>&1 || { tail -20 $(rtm_top_DIR)/eco/extract.log; exit 1; }
+	grep '^extract_rcx:' $(rtm_top_DIR)/eco/extract.log
+	env ECO_SPEF=$(rtm_top_DIR)/eco/routed.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	  ECO_MAX_CELLS=$(ECO_MAX_CELLS) 'ECO_SCAN_PORTS=$(ECO_SCAN_PORTS)' \
+	  $(call flow_make,rtm_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rtm_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  > $(rtm_top_DIR)/eco/eco.log 2>&1 || { tail -30 $(rtm_top_DIR)/eco/eco.log; exit 1; }
+	grep '^eco_hold:' $(rtm_top_DIR)/eco/eco.log
+	if grep -q '^eco_hold: 0 hold cells added' $(rtm_top_DIR)/eco/eco.log; then echo "eco: nothing routed again"; \
+	else $(call check_router_drc,rtm_top,5_4_eco); fi
+	test -s $(rtm_top_RESULTS)/5_4_eco.odb
+	cp $(rtm_top_RESULTS)/5_4_eco.odb $(rtm_top_RESULTS)/5_route.odb
+	touch $@
+
 # Write the final database, DEF and netlist, merge the GDS with the partitions' and draw the routed strip
-$(rtm_top_GDS_STAMP): $(rtm_top_ROUTE_STAMP)
+$(rtm_top_GDS_STAMP): $(rtm_top_ECO_STAMP)
 	@echo "gds-rtm_top: final database, DEF, netlist and merged GDS"
 	rm -f $(rtm_top_DIR)/stamps/gds.*.stamp $(rtm_top_DIR)/stamps/signoff.*.stamp
 	$(call run_stages,rtm_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
