@@ -25,15 +25,18 @@ FLAT_TOP_SPEF     ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 FLAT_PART_SPEF    ?= $(PART_SIGNOFF)/parasitics/CORNER.spef
 FLAT_DIR          ?= $(CHECKS)/flat
 
-# Run one session for each mode and corner, CHECK_THREADS at a time, and fail if any fails or gives no figures.
-# Each session holds both levels flat, so the run first makes sure that enough memory is free.
+# Run one session for each mode and corner, FLAT_SESSIONS at a time, and fail if any fails or gives no figures.
+# Each session holds both levels flat, so the run first makes sure that enough memory is free. A session took
+# about 14 minutes in the release run's checks, two at a time, so that the nine did not end before the run was
+# stopped; in make signoff the check runs after both levels' sign-off, with the memory to itself.
 FLAT_MEMORY_GB ?= 6
+FLAT_SESSIONS  ?= 5
 define run_flat_timing
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.tsv
 	@available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
-	  if [ $$available -lt $$(( $(FLAT_MEMORY_GB) * $(CHECK_THREADS) )) ]; then \
-	    echo "flat-timing: FAILED, $$available GB free, under $(FLAT_MEMORY_GB) GB for each of $(CHECK_THREADS) sessions"; exit 1; fi
+	  if [ $$available -lt $$(( $(FLAT_MEMORY_GB) * $(FLAT_SESSIONS) )) ]; then \
+	    echo "flat-timing: FAILED, $$available GB free, under $(FLAT_MEMORY_GB) GB for each of $(FLAT_SESSIONS) sessions"; exit 1; fi
 	@echo "flat-timing: copying the netlists and parasitics, so that a level's new run cannot change them midway"
 	@rm -rf $(FLAT_DIR)/inputs
 	@mkdir -p $(FLAT_DIR)/inputs
@@ -56,7 +59,7 @@ define run_flat_timing
 	    FLAT_RESULT=$(FLAT_DIR)/$$mode.$$corner.tsv \
 	    $(FLAT_TIMER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 & \
 	  running="$$running $$!"; \
-	  if [ $$(echo $$running | wc -w) -ge $(CHECK_THREADS) ]; then \
+	  if [ $$(echo $$running | wc -w) -ge $(FLAT_SESSIONS) ]; then \
 	    for job in $$running; do wait $$job || status=1; done; running=""; fi; \
 	done; done; \
 	for job in $$running; do wait $$job || status=1; done; \

@@ -79,6 +79,7 @@ E13     scan enable and test mode trees repaired              4,791   166       
 E14     those trees repaired with a quarter in hand           ..      ..         ..         68.2%
 E15     and again on the extracted routes                     ..      ..         ..         68.2%
 E16     that step repairing hold too (not kept)               ..      ..         ..         68.2%
+E17     hold ECO on OpenRCX's parasitics after routing        +1      ..         ..         68.2%
 ======  ====================================================  ======  =========  =========  ===========
 
 Rows filled swings by about 1.5 points between runs of nearly the same design, as repair takes other paths.
@@ -114,6 +115,43 @@ extracted routes reads every hold end at 5.2 ps or more, so neither its routed r
 last step repair hold with the case analysis lifted, adds a cell there. E16 was not kept. The next step is a
 scripted ECO on the routed database that puts a delay cell before that pin, and a look at the ``clk_ring``
 tree's skew between neighbouring stations.
+
+Hold ECO (E17)
+~~~~~~~~~~~~~~
+
+The gap lay in the extraction, not in the timing. The release run's routed top was timed in the router's
+session with the functional constraints at the fast corner on three sets of parasitics:
+
+=========================================================  ====================  ==========================
+Parasitics of the release run's ``6_final``                Hold at ``.../SI``    Capture minus launch clock
+=========================================================  ====================  ==========================
+The router's own extraction (``6_final.spef``)             +10.26 ps             88.6 ps
+OpenRCX, platform rules, no via resistance                 +1.86 ps              ..
+OpenRCX, platform rules and the platform's via resistance  -2.09 ps              103.2 ps
+Sign-off's own parasitics (``parasitics/FF.spef``)         -2.09 ps              103.2 ps
+=========================================================  ====================  ==========================
+
+The router's extraction reads the long ``clk_ring`` wires light (the launch flop's clock arrived 40 ps
+earlier on it), so the repair on the extracted routes, which extracts the same way, saw no miss. The top
+now has a stage between routing and the final database (``make eco-rtm_top``, ``flow/rtm_top/eco_hold.tcl``):
+the filled, routed database is written as DEF, extracted with OpenRCX and the platform's via resistances
+(``flow/common/extract_rcx.tcl``), and timed in the functional mode and with ``scan_en`` and ``test_mode``
+at 1. Each data pin under 3 ps of hold at the fast corner gets ``HB1xp67`` cells in front, one at a time,
+until it meets 3 ps with its new nets counted as bare; only the new cells are legalized and only the touched
+nets are routed again. On the release run's routed top (scratch worktree at ``611c26c`` with this stage) one
+pin was under 3 ps, the scan link above, at -2.09 ps. One cell went in (estimate +11.97 ps), two nets were
+routed again with no violation, and the stage took 40 s. The flow gate, which now times OpenRCX's
+parasitics of the final DEF too, read on the ECO's final database:
+
+* hold +5.6 ps at the fast corner in ``func``, ``rm_off`` and ``shift`` (the clk_core FIFO bit
+  ``g_slice[0].u_slice.u_south.g_lane[0].u_fifo.head_q[21]/D``), setup +10.3 ps at the slow corner;
+* on the release run's own final database, without the ECO, it failed hold in all three modes at -2.1 ps,
+  as sign-off did.
+
+``signoff run signoff/rtm_top.toml --only slack,electrical`` on the ECO's final design: ``slack`` 54 of 54
+items passed (setup +9.8 ps, hold +5.7 ps), ``electrical`` 19 of 19. The whole run is the release run.
+The ``clk_ring`` tree itself was not rebuilt: the ring runs at 4 ns, so its skew costs hold only, and one
+link in chain 8 was short.
 
 Static drop
 -----------

@@ -45,3 +45,4 @@ rtm_top-E12,2026-12-25,b5e67c8,rtm_top,final,17.0,0,5.3,0,0,6627,,"scratch: INVx
 rtm_top-E13,2026-12-25,b5e67c8,rtm_top,final,19.8,0,5.1,0,0,6626,,"scratch: scan enable and test mode trees repaired after global routing; 68.1%; electrical fails on 2 pins"
 rtm_top-E14,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: those trees with a quarter in hand; 68.2%; electrical fails on 3 pins (445 ps)"
 rtm_top-E15,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: and again on the extracted routes; 68.2%; electrical passes 19 of 19"
+rtm_top-E17,2026-12-26,611c26c,rtm_top,final,9.8,0,5.7,0,0,,,"scratch: release run's routed top with the hold ECO stage; one HB1xp67 before the clk_ring scan link; sign-off --only slack,electrical passes"
