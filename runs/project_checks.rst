@@ -39,6 +39,21 @@ rm_off   +14.7         +15.0       +155.0        +15.3       +221.1        +9.4
 shift    +331.8        +24.2       +516.7        +15.7       +621.5        +9.7
 =======  ============  ==========  ============  ==========  ============  ==========
 
+The release run at ``d65e4d9`` (*Release 1.0 sign-off run*) timed its own final data flat in the same way,
+five sessions at a time, and every session passed:
+
+=======  ============  ==========  ============  ==========  ============  ==========
+Mode     Setup SS      Hold SS     Setup TT      Hold TT     Setup FF      Hold FF
+=======  ============  ==========  ============  ==========  ============  ==========
+func     +0.2          +15.0       +127.9        +14.4       +197.8        +5.7
+rm_off   +0.2          +15.0       +127.9        +14.4       +197.8        +5.7
+shift    +445.0        +21.5       +577.7        +14.4       +655.0        +5.7
+=======  ============  ==========  ============  ==========  ============  ==========
+
+Its worst setup path ends at a band FIFO bit of the top,
+``g_slice[1].u_slice.u_south.g_lane[1].u_fifo.head_q[5]/D``. Sign-off, which times the top with the
+partition's views, reads the top's worst setup at +9.8 ps.
+
 Targets
 -------
 

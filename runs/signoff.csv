@@ -17,12 +17,12 @@ rtm_part,wire_length_um,202111
 rtm_top,bench_activations_per_kcycle,32000
 rtm_top,bench_workload_window_end_ns,4315
 rtm_top,bench_workload_window_start_ns,1099
-rtm_top,cell_area_um2,6542.08
+rtm_top,cell_area_um2,6542.13
 rtm_top,core_area_um2,143514
 rtm_top,die_area_um2,144932
 rtm_top,excepted_endpoints,3418
 rtm_top,exceptions,21
-rtm_top,hold_slack_ns,-0.001948
+rtm_top,hold_slack_ns,0.005685
 rtm_top,max_delays_ns,0.909
 rtm_top,period_ns,0.909
 rtm_top,power_mw,583.226
