@@ -13,12 +13,12 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The figures in this guide come from the release run of ``make signoff``,
-recorded in *Release 1.0 sign-off run*, unless another record is named. That
-run signed off the partition at ``0b3293b`` (``SIGNOFF PASS``) and the top at
-``d3ec1b3``, which ended ``SIGNOFF FAIL`` on one hold path (see `Open
-items`_). A few figures that the release record does not give still come
-from earlier runs, and each of them names its record.
+The figures in this guide come from the release run of ``make signoff`` at
+``d65e4d9``, recorded in *Release 1.0 sign-off run*, unless another record is
+named. That run signed off the partition (``SIGNOFF PASS``). The top passed
+every check but its control-logic mutant bar and ended ``SIGNOFF OPEN`` (see
+`Open items`_). A few figures that the release record does not give still
+come from earlier runs, and each of them names its record.
 
 Placement on the die
 ====================
@@ -478,13 +478,10 @@ hold each level for at least two ``clk_core`` cycles, or the synchronizer may
 miss it.
 
 The block meets every port budget in the release run at SS, TT and FF in
-all three modes. The worst setup slack is +9.8 ps at SS, +135.7 ps at TT and
-+206.6 ps at FF. The worst hold slack is +21.5 ps at SS and +12.9 ps at TT.
-At FF one internal path misses hold by 1.9 ps in every mode, a scan link of
-``clk_ring`` that no port takes part in (see `Open items`_). The flat timing
-of both levels was not repeated on the release run, so its worst slack of
-+14.7 ps of setup and +9.4 ps of hold is still that of the earlier top of
-``ddaae87`` (record *Project checks on the final data*).
+all three modes. The worst setup slack of the top is +9.8 ps and its worst
+hold slack +5.7 ps. Timed flat, with the partitions' netlists and parasitics
+in place of their views, both levels together give +0.2 ps of setup at SS,
+on a path from a partition into a band FIFO, and +5.7 ps of hold at FF.
 
 Resets
 ======
@@ -739,9 +736,7 @@ Scan shift through the chains passed at both levels on the netlists of the
 release run. That record does not give the flop counts, so the counts above
 are still those of the earlier top of ``ddaae87``, in the record *Project
 checks on the final data*. There every chain shifted end to end with no wrong
-bit, and ``reg_rm_on`` stayed high and every clamp open throughout. Note that
-one link of chain 8 misses hold at the fast corner (see `Open items`_), and
-hold does not ease at the slower shift clock.
+bit, and ``reg_rm_on`` stayed high and every clamp open throughout.
 
 To shift, keep both rails on, hold ``test_mode`` and ``scan_en`` high, and run
 both clocks at 10 ns (100 MHz). ``test_mode`` opens every clock gate, keeps the
@@ -871,23 +866,24 @@ sign-off or in the README, with what else bears on integration.
      - State
      - Record
    * - Top sign-off
-     - ``SIGNOFF FAIL`` at ``d3ec1b3``, with 27 checks passed, ``slack``
-       failed on the hold miss below and ``mutants`` open. ``drc``, ``lvs``,
-       ``ir``, ``electrical``, ``clocks``, ``crossings``, ``levels`` and
-       ``goals`` pass. The partition passes at ``0b3293b`` with 28 checks
-       passed.
+     - ``SIGNOFF OPEN`` at ``d65e4d9``, with 28 checks passed and
+       ``mutants`` open. ``slack``, ``drc``, ``lvs``, ``ir``,
+       ``electrical``, ``clocks``, ``crossings``, ``levels`` and ``goals``
+       pass. The partition passes with 28 checks passed.
      - *Release 1.0 sign-off run*
-   * - Hold at the fast corner
-     - -1.9 ps in every mode on one scan link of ``clk_ring``, from the
-       ``u_sync.sync_q[2]`` flop of the ``g_slice[1]`` station to
-       ``status_q[25]/SI`` of the ``g_slice[2]`` station. The flow's own gate
-       times with the router's timing and did not see it (hold +8.3 ps at
-       the fast corner, setup +11.4 ps at the slow corner). The next step is
-       a scripted ECO on the routed database that puts a delay cell before
-       that pin, and a look at the skew of ``clk_ring`` between neighbouring
-       stations.
-     - *Release 1.0 sign-off run*, *Top closure: memory power, static
-       drop, repair buffers and rows*, section Where the buffers sat
+   * - Hold margin at the fast corner
+     - +5.7 ps at the top, after one hold cell that the ECO stage put before
+       a ``clk_ring`` scan link. The router's own extraction reads the
+       top's long clock wires light, by 12 ps of hold on that link, so the
+       ECO and the flow gate time on OpenRCX's parasitics, as sign-off
+       does. A change to the top's layout should be judged on those.
+     - *Top closure: memory power, static drop, repair buffers and rows*,
+       section Hold ECO
+   * - Setup margin timed flat
+     - +0.2 ps at SS, on a path from a partition into a band FIFO, where
+       sign-off with the partition's views reads +9.8 ps at the top. Judge a
+       change at either level on the flat timing too.
+     - *Release 1.0 sign-off run*, *Project checks on the final data*
    * - Top mutants in control logic
      - 13 of 20 caught (65%) against a bar of 14 (70%), since the regulator
        time-out was added. ``make mutant-proofs`` proves each of the seven
@@ -898,7 +894,7 @@ sign-off or in the README, with what else bears on integration.
      - *Release 1.0 sign-off run*, *Stronger testbench runs against the
        surviving mutants*
    * - Cell counts
-     - Top 31,240 synthesized (32,008 at freeze) and 43,175 placed, 296,894
+     - Top 31,240 synthesized (32,008 at freeze) and 43,176 placed, 296,894
        with the partitions, against the specification's estimate of 25,000
        synthesized. Partition 33,217 synthesized at ``MITQ_DEPTH`` 32, the
        top of its range, against the estimate of 39,000.
@@ -908,8 +904,10 @@ sign-off or in the README, with what else bears on integration.
      - Not timed, and no test patterns generated
      - None
    * - Hand-off trial
-     - No recorded result on the final top
-     - None
+     - Passed on the release data: 15 of 15 timer sessions read every view
+       (top hold +5.7 ps at FF, setup +11.3 ps at SS), and KLayout read
+       both GDS files
+     - *Release 1.0 sign-off run*
 
 Other results of the release run bear on integration. The top's die is
 144,932 um2 with its rows 68.2% filled, and the partition's die 15,738 um2.

@@ -112,6 +112,17 @@ Targets                     ``make check-targets``: 16 met, 0 pending, 0 failed.
                             ``VDD_RM`` sum 1.79% to 2.30% (2.30% at ``u_part_7``)
 ==========================  ===================================================================================
 
+Hand-off views
+--------------
+
+``make handoff`` ran in the same clone after ``make signoff`` (8 minutes 32 seconds). It wrote 29 files,
+596 MB, into ``build/handoff`` and its manifest check read ``29 files listed ..., 0 problems``.
+``make handoff-try`` (6 minutes 18 seconds) read every view in 15 of 15 timer sessions, the top in three modes
+and the partition in two, each at SS, TT and FF. The top read setup +11.3 ps at SS and hold +5.7 ps at FF in
+``func``, and the partition setup +23.7 ps and hold +9.0 ps. KLayout read both GDS files, the top as
+1,192.860 x 121.500 um with 381 cells and 45 layers. The three memories have no geometry in either, since the
+kit gives them none.
+
 Run time
 --------
 

@@ -46,3 +46,5 @@ rtm_top-E13,2026-12-25,b5e67c8,rtm_top,final,19.8,0,5.1,0,0,6626,,"scratch: scan
 rtm_top-E14,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: those trees with a quarter in hand; 68.2%; electrical fails on 3 pins (445 ps)"
 rtm_top-E15,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: and again on the extracted routes; 68.2%; electrical passes 19 of 19"
 rtm_top-E17,2026-12-26,611c26c,rtm_top,final,9.8,0,5.7,0,0,,,"scratch: release run's routed top with the hold ECO stage; one HB1xp67 before the clk_ring scan link; sign-off --only slack,electrical passes"
+rtm_part-release-1.0,2026-12-26,d65e4d9,rtm_part,signoff,23.7,0,9.4,0,0,6196.8,39188,"release run of make signoff from an empty build: SIGNOFF PASS, 28 passed; 70.9 mW, drop 0.32%"
+rtm_top-release-1.0,2026-12-26,d65e4d9,rtm_top,signoff,9.8,0,5.7,0,0,6542.1,43176,"release run of make signoff from an empty build: SIGNOFF OPEN, 28 passed, control mutants 13 of 20 open; one ECO hold cell; 583.2 mW; drop 1.93/1.98/1.90%; every own check passed"
