@@ -6,9 +6,11 @@ The table lists every fault shown in the plan of the design, each with the
 case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
 the first plan, S1 to S5 the plan after their fixes, S6 to S8 faults
-found in the design's own runs and derivations as it was built, and S9 a
-fault of the design at RTL freeze, fixed after it. The review of that fix
-follows the table, with its own findings S9.1 to S9.6. A bench run is named
+found in the design's own runs and derivations as it was built, S9 a
+fault of the design at RTL freeze, fixed after it, and R15 the change of
+release 1.1, which replaces the band's command FIFOs by one-entry command
+registers. The reviews of the S9 fix and of the R15 change follow the table,
+with their own findings S9.1 to S9.6 and S10.1 to S10.13. A bench run is named
 as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The project's own checks are named by their make
 targets, and their results by run in ``runs/``.
@@ -215,6 +217,27 @@ targets, and their results by run in ``runs/``.
        the top. The partition is unchanged.
      - ``rail_timeout``, run alone and as the last step of
        ``power_timeout``
+   * - R15
+     - Three of the four entries of each band FIFO, and the partition's four
+       credits per port, never change an output. A port holds at most one
+       command that the controller has not taken and asks for its next
+       token only after ``ref_accept``, so every push finds the FIFO empty,
+       even with ``ref_ready`` low for 1,000 cycles. The equivalence proofs
+       of the surviving FIFO select and credit mutants of release 1.0 show
+       it. That is 32 x 75 tail flops with their pointers and read
+       multiplexers at the top, and 32 three-bit counters in the
+       partitions, in a top of 31,240 synthesized cells against an estimate
+       of 25,000.
+     - Minor
+     - One command register per port in the band, which is the port's
+       output register. ``ref_ready`` still goes straight from the pin to
+       its pop, the port's outstanding flag is the only flow control, and
+       ``stat_idle`` no longer counts credits.
+     - ``stalls`` (highest command rate, random ``ref_ready`` stalls, every
+       command matched once with the model), a band assertion that a push
+       never meets a held command, a proof that the band's pins are
+       unchanged under the one-command rule, and the review below (S10.1 to
+       S10.13)
 
 Review of S9
 ------------
@@ -383,3 +406,302 @@ directed simulation drives the sequencer's own ports, so the ring path of
        ports, but it is not in the testbench, so neither the bench nor its
        mutants use it.
      - ``rail_timeout``, in part
+
+Review of the one-entry command register (release 1.1)
+------------------------------------------------------
+
+The change for R15 was reviewed as a plan, because its RTL was being written
+at the same time and was not read. The plan was read in its sections
+Partition units and pipeline, Top units, and Clocks, resets and power
+sequencing, against *Mandovi-RTM Interface*, sections Refresh commands at the
+pins, Commands across the partition boundary, Tokens, Resets at the ports,
+Power sequence at the ports, Where requests meet and Longest ``ref_ready``
+low time, and against *Mandovi-RTM Specification*, sections Scheduler,
+Command FIFOs under credit flow, Resets, Power sequencing and Modes. To see
+how release 1.0 handled each case, its RTL of the band and the command FIFO,
+the port controller, the token client, the partition's reset and input
+registers, the top's logic beside each partition and the sequencer was read.
+In the testbench the command-port checks and the steps of ``stalls``,
+``tokens``, ``power_cycle``, ``power_timeout``, ``rail_timeout``,
+``reset_core`` and ``reset_min`` were read, and so was the power-cycle bench.
+No simulation or proof was run for this review.
+
+Every case below rests on one spacing. A port asks for its next token in the
+cycle in which ``ref_accept`` reaches its input register, and the grant
+comes back over the 7 edges of the token loop, so the port's next command
+reaches the band's command register at least 12 edges after the pop of the
+one before. The register therefore meets a push only where the port has
+lost track of it: after a partition reset that leaves it full, after scan
+shift, or from a partition whose rail is failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S10.1
+     - A push that meets a held command, and a push in the cycle of a pop.
+       Neither occurs under the one-command rule, but the plan does not say
+       what the register does if one did. If it loads its fields on every
+       push, a push that meets a held command changes the fields while
+       ``ref_valid`` is high. If it loads a push in the cycle of a pop,
+       ``ref_ready`` reaches the enables of the 25 field flops from the
+       pin. The release 1.0 FIFO took both, and a push behind a valid head
+       went to the tail.
+     - Minor
+     - The register loads a push only while it is empty. A held command
+       then stays unchanged at the pins, and ``ref_ready`` drives only the
+       valid bit and the ``ref_accept`` register. A push that meets a held
+       command, with or without a pop, is dropped, and the band assertion
+       is written as ``push |-> !valid``, so that it flags both cases. The interface's row for a
+       command reaching the band in the cycle of a pop should say this in
+       place of "The FIFO would take both".
+     - The band assertion named in R15, in every bench run, and the proof
+       of the band's pins under the one-command rule
+   * - S10.2
+     - ``ref_ready`` high with no command in the register.
+     - None
+     - The pop is ``ref_ready`` and the valid bit together, and
+       ``ref_accept`` is the registered pop, as in the release 1.0 FIFO.
+       The gating is needed: a ``ref_accept`` made from ``ref_ready`` alone
+       would reach the port while its command is still between its output
+       register and the command register, clear the outstanding flag,
+       start the token hold early, and let the next command meet this one.
+     - ``stalls`` (random ``ref_ready``, high with no command in most
+       cycles), with the band's push assertion and the port's assertion
+       that ``ref_accept`` finds its command outstanding
+   * - S10.3
+     - The plan makes the command register "the port's output register"
+       and also keeps a clamp and then a top register on every partition
+       output, without saying whether these are two registers. If the
+       register after the clamp were dropped, the command would reach the
+       pins at edge 2, and the figures that rest on edge 3 would no longer
+       hold: 13 cycles between commands on a port, 12 edges from a pop to
+       the next push, the edge table of *Mandovi-RTM Interface*, section
+       Commands across the partition boundary, and the ``REFRESH_TIME`` +
+       15 cycles per token of section Refresh throughput.
+     - Minor
+     - Keep the band register after the clamp and put the command register
+       behind it, where the FIFO's head was, so that every edge of the
+       interface stands. The plan should say so.
+     - The bench's check of at least 13 cycles between commands on a port,
+       in every run, and ``tokens`` (commands taken exactly
+       ``REFRESH_TIME`` + 15 cycles apart with one token)
+   * - S10.4
+     - A power-down whose drain starts while a port has ``ref_valid`` high
+       and ``ref_ready`` low.
+     - None
+     - The command keeps its token until ``REFRESH_TIME`` cycles after its
+       ``ref_accept``, so ``stat_idle`` stays low and the drain cannot end
+       while the command is held. The clamps and the partition reset
+       therefore find the register empty. It sits on ``VDD_AO`` behind the
+       clamp and the band register, so the clamps do not touch it. The
+       empty flag in the drained condition repeats what ``stat_idle``
+       already says and stays, as the plan has it. The release 1.0 FIFO
+       behaved the same.
+     - ``power_cycle`` (``ref_ready`` low in 30% of cycles at the
+       power-down), in part. New: a ``power_cycle`` step that holds one
+       port's ``ref_ready`` low from the ``SEQ_CMD`` write for 1,000
+       cycles, half its ``DRAIN_TIMEOUT``, with a command at the pins,
+       and checks that the command is taken once, that no error bit is set
+       and that ``reg_rm_on`` falls at least ``REFRESH_TIME`` + 48 cycles
+       after the take
+   * - S10.5
+     - ``ref_ready`` held low past ``DRAIN_TIMEOUT``.
+     - None
+     - The cancel lowers ``cfg_stop`` and returns to ``LIVE`` without a
+       partition reset, so the register keeps the command unchanged and
+       the port keeps its outstanding flag and asks for no token. When
+       ``ref_ready`` rises the command is taken once, its hold starts, and
+       the token is free again some ``REFRESH_TIME`` + 8 cycles later, so the
+       allocator's count comes back to zero once traffic stops. The
+       release 1.0 FIFO behaved the same.
+     - ``power_timeout`` (cancel after ``DRAIN_TIMEOUT``, error bit set,
+       the command still offered, traffic against the model), in part,
+       since ``TOKENS_HELD`` is read only after the lost-rail step, where
+       the allocator has cleared the counts anyway. New: after the
+       ``wait_quiet`` that follows the resume, read ``TOKENS_HELD``
+       (station 8, address 1) and expect 0, then run a second power-down,
+       which must reach ``OFF`` with no error bit, and a power-up before
+       the lost-rail step
+   * - S10.6
+     - At the defaults a controller may hold ``ref_ready`` low for 3,872
+       cycles (*Mandovi-RTM Interface*, section Longest ``ref_ready`` low
+       time). If a command is at the pins when the drain starts and
+       ``ref_ready`` stays low that long, the command is taken at about
+       cycle 3,872 of the drain. Its hold ends ``REFRESH_TIME`` + 2 cycles
+       after the partition sees ``ref_accept``, the idle status needs some
+       10 cycles to reach the sequencer, and the drain then needs 32
+       drained cycles, so it would end at about cycle 4,115.
+       ``DRAIN_TIMEOUT``, 4096 after reset, cancels it first and sets the
+       error bit although both sides kept their rules. A port whose grant
+       was still on its way when ``cfg_stop`` rose adds up to ``D_tok``
+       (224 cycles) before its command appears. Release 1.0 had the same
+       limits.
+     - Minor
+     - Open. The interface should give the rule that ``DRAIN_TIMEOUT`` is
+       at least ``CREDIT_LIMIT x T_v + REFRESH_TIME + 64`` cycles (4,360 at
+       the defaults), and the reset value should meet it, for example
+       8,192, alike in the sequencer, station 10's defaults and the
+       reference model. The power-down then waits longer only when a
+       controller stalls.
+     - None. New: a ``power_timeout`` step with ``DRAIN_TIMEOUT``,
+       ``REF_INTERVAL``, ``CREDIT_LIMIT`` and ``REFRESH_TIME`` at their
+       reset values, in which one port has a command at the pins when
+       ``SEQ_CMD`` 1 is written and ``ref_ready`` stays low for 3,872
+       cycles. The power-down must reach ``OFF`` with no error bit. By the
+       count above it fails at the present reset value
+   * - S10.7
+     - ``reg_rm_good`` falls while live and port ``g`` holds a command with
+       ``ref_ready`` low. The sequencer clamps, resets the partitions and
+       goes to ``OFF``. The plan names no reset of the command register.
+       If only the core reset clears it, the command stays at the pins
+       with the partitions off. After the power-up the port, whose
+       outstanding flag the partition reset cleared, sends its first
+       command into a full register, so one of the two is lost, and the
+       old command's ``ref_accept`` later clears the new command's flag
+       and starts its hold early. The release 1.0 FIFO was reset by the
+       core reset and the partition reset together, so the partition reset
+       flushed it.
+     - Serious
+     - RTL, as in release 1.0: the register's valid bit and its
+       ``ref_accept`` register are cleared while the core reset or the
+       partition reset is asserted, and the pop is gated by the same
+       reset, so that no ``ref_accept`` is made in the cycle of the flush.
+       At the pins this is the interface's lost-rail row: the command is
+       removed at the flush whether or not ``ref_ready`` is high, and no
+       ``ref_accept`` returns. The plan and the specification should say
+       so.
+     - None. New: the lost-rail step of ``power_timeout`` with every port
+       held by ``ref_ready`` low until it shows a command when
+       ``reg_rm_good`` falls, and ``ref_ready`` raised at random on some
+       ports during the clamp-on cycles. The bench allows a held command
+       to go only at the flush, checks that ``ref_valid`` stays low while
+       the partitions are off, and after the power-up that every port
+       sends again with every command matched once with the model and no
+       band assertion firing
+   * - S10.8
+     - On a lost rail the partition outputs are undefined until the clamps
+       engage. The clamp enable follows ``reg_rm_good`` through its
+       synchronizer, the sequencer's register, up to 3 control stages and
+       the register beside the partition, so the band register after the
+       clamp samples undefined outputs for 4 to 7 edges after
+       ``reg_rm_good`` is first sampled low, and for as long as the rail
+       was out of regulation before that. A spurious ``ref_valid`` then
+       pushes into the command register. In release 1.0 it went behind a
+       held head. With one entry and the fix of S10.1, a held command
+       stays unchanged, but an empty register can take a command that no
+       partition sent and offer it until the flush. The power-cycle bench
+       forces the partition outputs unknown only in ``power_cycle``, whose
+       rail goes off after the clamps, so this case is not simulated.
+     - Minor
+     - Open, in the documents. The interface's lost-rail row and the
+       integration notes, section Lost rail, should say that the ``ref_``
+       pins may offer commands that no partition sent until the partition
+       reset, as the counts may take spurious pulses. The register needs
+       nothing beyond S10.1 and S10.7.
+     - None. New: the power-cycle bench on the lost-rail step of
+       ``power_timeout``, which allows unknown ``ref_`` values only from
+       the fall of ``reg_rm_good`` to the flush and checks that a command
+       held when the rail fell keeps its fields until it is taken or
+       flushed
+   * - S10.9
+     - A regulator time-out with the ports in any state.
+     - None
+     - The partition reset is asserted in ``BOOT_END``, ``RAIL_UP``,
+       ``RAIL_DOWN`` and ``RAIL_FAULT``. ``RAIL_DOWN`` is reached after a
+       drain, which leaves the register empty, or after a lost rail, whose
+       ``PART_RESET`` has flushed it (S10.7). With that flush the register
+       stays empty in every state of the time-out, and a core reset in
+       ``RAIL_FAULT`` clears it as well. The release 1.0 FIFO was held in
+       reset the same way.
+     - ``rail_timeout`` (no ``ref_valid`` while the partitions are off, no
+       token held), once S10.7 is in the RTL
+   * - S10.10
+     - A core reset in mid-transfer: ``rst_core_n`` falling while a command
+       is held at the pins, while its ``ref_accept`` is in flight, or while
+       a command is between the partition's output register and the band
+       register, and rising with any of these before it.
+     - None
+     - The core reset clears the band registers, the command register and
+       its ``ref_accept`` register at the same edge at which the clamp
+       enable beside the partition is set and the partition reset is
+       asserted. The partition's units follow 2 edges later. A held command
+       is removed at edge ``E'+4`` (*Mandovi-RTM Interface*, section Resets
+       at the ports). A command in the partition's output register meets a
+       set clamp, and one in the band register is cleared. A ``ref_accept``
+       in the band's register is cleared, and one already in the
+       partition's input register is used before the port's own reset
+       clears its state. After the release the partitions stay clamped
+       and in reset until the power-up, so the register starts empty.
+       Release 1.0 behaved the same.
+     - ``reset_core`` (every port holding a command at the reset, every
+       port sending again) and ``reset_min``. New: ``rst_core_n`` first
+       sampled low at each offset of 0 to 15 cycles after one port's
+       command is taken at the pins with ``ref_ready`` high and the other
+       ports idle, so that the reset finds the ``ref_accept`` in the
+       band's register and in the partition's input register, the next
+       request and grant in flight, and the next command in the
+       partition's output register, the band register and the command
+       register. After each, ``ref_valid`` is low from ``E'+4`` and the
+       port's commands after live match the model
+   * - S10.11
+     - A ``ref_accept`` that reaches a partition after the partition's
+       reset.
+     - None
+     - It needs a command in the band that outlives the port's state. A
+       core reset clears both (S10.10). A partition reset alone comes only
+       after a drain, which leaves the register empty, or after a lost
+       rail, where the flush of S10.7 clears the register and its
+       ``ref_accept`` register at the reset's first edge, 2 edges before
+       the partition's units, and the reset lasts at least 8 cycles. A
+       ``ref_accept`` made while the clamps are on after a lost rail
+       reaches a partition that is isolated and then reset, and the
+       allocator ignores its pulses while isolated. The port also takes
+       ``ref_accept`` only while its command is outstanding, and asserts
+       that it is.
+     - The port's assertion, in every bench run, and the new step of
+       S10.7
+   * - S10.12
+     - Scan shift with a command held. While ``test_mode`` is high the
+       clamps are open and the test-mode gates hold ``iso_rm`` at 0 and
+       ``reg_rm_on`` at 1. With ``scan_en`` high the command register, its
+       ``ref_accept`` register and the port's outstanding flag are scan
+       flops and take chain data, not the clamped command or
+       ``ref_ready``, so the ``ref_`` pins toggle during shift. After shift
+       they need not agree. A valid register with the flag clear offers a
+       command that no port sent. A set flag with an empty register keeps
+       the port from asking for a token again, so its eight channels are
+       never refreshed and no drain ends. Release 1.0 had the same, and a
+       shifted credit count of 0 also stopped a port. The documents do not
+       say that a core reset must follow scan test.
+     - Minor
+     - Open, in the documents. The integration notes, section Scan, and
+       the interface, section Resets at the ports, should say that the
+       controllers ignore the ``ref_`` pins while ``test_mode`` is high,
+       and that a core reset of at least its minimum length, with
+       ``test_mode`` and ``scan_en`` low, must follow scan test before
+       use.
+     - The top's scan shift simulation (``make scan-shift-top``) for the
+       chains, and ``reset_min`` (both resets at their minimum from the
+       simulator's start state, then traffic against the model) for the
+       recovery
+   * - S10.13
+     - The specification (sections Scheduler, Command FIFOs under credit
+       flow, Resets, Power sequencing and Port budgets), the interface
+       (sections Ports of rtm_part, Refresh commands at the pins, Commands
+       across the partition boundary, Power sequence at the ports and
+       Where requests meet) and the integration notes (sections Power-down
+       and Lost rail) still describe the four-entry FIFO and the four
+       credits per port, for example "If another command is waiting in the
+       FIFO, it is offered in the next cycle". The testbench and the
+       reference model are written from these documents.
+     - Minor
+     - Open, with the change. Those passages are rewritten for one command
+       register per port without credits, and the outcomes of S10.1,
+       S10.3, S10.7 and S10.8 are added to the rows that they touch.
+     - None
