@@ -35,7 +35,7 @@
       "rtl/rtm_reset_sync.sv",
       "rtl/rtm_clamp.sv",
       "rtl/rtm_pipe.sv",
-      "rtl/rtm_cmd_fifo.sv",
+      "rtl/rtm_cmd_reg.sv",
       "rtl/rtm_band.sv",
       "rtl/rtm_station_core.sv",
       "rtl/rtm_ring_station.sv",

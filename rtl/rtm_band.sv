@@ -47,8 +47,8 @@ module rtm_band (
   logic [51:0] ref_clamped;
   logic [1:0]  cmd_valid_q;
   logic [49:0] cmd_data_q;
-  logic        fifo_rst_n;
-  logic [1:0]  fifo_empty;
+  logic        cmd_rst_n;
+  logic [1:0]  cmd_empty;
 
   // Register activations and drop them while the partition is not live
   always_ff @(posedge clk) begin
@@ -101,24 +101,24 @@ module rtm_band (
     cmd_data_q <= ref_clamped[49:0];
   end
 
-  // Flush the FIFOs while the partition is in reset
-  assign fifo_rst_n = rst_n & part_rst_n;
+  // Flush the command registers while the partition is in reset
+  assign cmd_rst_n = rst_n & part_rst_n;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [ENTRY-1:0] head;
 
-    rtm_cmd_fifo #(
+    rtm_cmd_reg #(
       .WIDTH(ENTRY)
-    ) u_fifo (
+    ) u_cmd (
       .clk       (clk),
-      .rst_n     (fifo_rst_n),
+      .rst_n     (cmd_rst_n),
       .push      (cmd_valid_q[l]),
       .push_entry(cmd_data_q[ENTRY*l +: ENTRY]),
       .ready     (ref_ready[l]),
       .head_valid(ref_valid[l]),
       .head_entry(head),
       .accept    (part_ref_accept[l]),
-      .empty     (fifo_empty[l])
+      .empty     (cmd_empty[l])
     );
 
     assign ref_kind[l]           = head[24];
@@ -127,7 +127,7 @@ module rtm_band (
     assign ref_row[17*l +: 17]   = head[16:0];
   end
 
-  assign empty = &fifo_empty;
+  assign empty = &cmd_empty;
 
   // Check that no partition output passes the clamps while isolated
   a_clamped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) iso |-> (ref_clamped == '0));

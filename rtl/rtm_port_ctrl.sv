@@ -58,7 +58,6 @@ module rtm_port_ctrl (
   // Command handshake
   logic        requested;
   logic        outstanding;
-  logic [2:0]  credit;
   logic        send;
   logic        use_target;
   logic        command_load;
@@ -76,13 +75,12 @@ module rtm_port_ctrl (
   assign target_valid    = target_low || target_high;
   assign periodic_busy   = periodic_valid;
 
-  // Send on the grant; the request was made only with a command and a credit
+  // Send on the grant; the request was made only with a command and nothing outstanding
   assign send     = grant;
   assign accepted = accept && outstanding;
 
   // Ask for a token once the previous command is accepted
-  assign want = (periodic_valid || target_valid) && !requested && (!outstanding || accept) &&
-                credit != 3'd0 && !stop;
+  assign want = (periodic_valid || target_valid) && !requested && (!outstanding || accept) && !stop;
 
   // Remember the kind of the last command sent
   always_ff @(posedge clk) begin
@@ -167,12 +165,11 @@ module rtm_port_ctrl (
     target_row     <= q_row;
   end
 
-  // Track the token request, the unaccepted command and the FIFO credits
+  // Track the token request and the unaccepted command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       requested   <= 1'b0;
       outstanding <= 1'b0;
-      credit      <= 3'd4;
     end else begin
       if (request_sent) begin
         requested <= 1'b1;
@@ -183,11 +180,6 @@ module rtm_port_ctrl (
         outstanding <= 1'b1;
       end else if (accepted) begin
         outstanding <= 1'b0;
-      end
-      if (send && !accepted) begin
-        credit <= credit - 3'd1;
-      end else if (accepted && !send) begin
-        credit <= credit + 3'd1;
       end
     end
   end
@@ -232,12 +224,10 @@ module rtm_port_ctrl (
 
   // Check the port handshake
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> requested);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> credit != 3'd0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> !outstanding);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> periodic_valid || target_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> !periodic_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) q_pop |-> q_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> outstanding);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'd4);
 
 endmodule

@@ -9,7 +9,7 @@ include flow/rtm_top/eco.mk
 # of its own. They reuse the flow's commands and its placement steps.
 rtm_top_TOP     = rtm_top
 rtm_top_RTL     = rtl/rtm_sync.sv rtl/rtm_reset_sync.sv rtl/rtm_clamp.sv rtl/rtm_pipe.sv \
-                  rtl/rtm_cmd_fifo.sv rtl/rtm_band.sv rtl/rtm_ring_station.sv rtl/rtm_station_core.sv \
+                  rtl/rtm_cmd_reg.sv rtl/rtm_band.sv rtl/rtm_ring_station.sv rtl/rtm_station_core.sv \
                   rtl/rtm_sensor.sv rtl/rtm_powerseq.sv rtl/rtm_tokens.sv rtl/rtm_slice.sv rtl/rtm_top.sv
 rtm_top_SDC     = constraints/rtm_top_func.sdc
 rtm_top_MODES   = $(rtm_top_SDC) constraints/rtm_top_rm_off.sdc constraints/rtm_top_shift.sdc \
