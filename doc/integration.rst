@@ -103,7 +103,7 @@ Supplies and bumps
      - Feeds
      - Switched
    * - ``VDD_AO``
-     - Every top cell: port registers, command FIFOs, clamps, token
+     - Every top cell: port registers, command registers, clamps, token
        allocator, sensor aggregator, power sequencer, ring stations
      - Never
    * - ``VDD_RM``
@@ -273,7 +273,7 @@ one strategy per partition, placed in the parent.
      - 104
      - 0
      - Band row beside the partition pin, at most 1.3 um from it, before
-       the band registers and FIFOs
+       the band registers and command registers
    * - ``tok_req``, ``tok_release``, ``stat_idle``, ``stat_ready``,
        ``stat_refuse``
      - 8
@@ -287,9 +287,9 @@ one strategy per partition, placed in the parent.
 
 While ``VDD_RM`` is off, the block's pins behave as follows:
 
-* ``ref_valid`` is low on all 32 lanes. The band FIFOs were emptied by the
-  drain or flushed by the partition reset before the rail went off, and the
-  clamps hold the partitions' commands at 0.
+* ``ref_valid`` is low on all 32 lanes. The bands' command registers were
+  emptied by the drain or flushed by the partition reset before the rail went
+  off, and the clamps hold the partitions' commands at 0.
 * ``reg_rm_on`` is low.
 * Activations are dropped and counted in ``DROP_COUNT``. Sensor readings are
   taken, and those for a partition that is off are dropped there.
@@ -586,8 +586,8 @@ tracked, so the stack should issue none after it.
    * - ``DRAIN`` (11)
      - ``cfg_stop`` high, so no new command starts. Commands already granted
        are still offered, and the controllers must take them.
-     - 32 cycles with every partition idle, every band FIFO empty and no
-       token held, within ``DRAIN_TIMEOUT``
+     - 32 cycles with every partition idle, every band command register
+       empty and no token held, within ``DRAIN_TIMEOUT``
    * - ``ISOLATE`` (12)
      - Clamps on
      - 8 cycles
@@ -604,6 +604,16 @@ tracked, so the stack should issue none after it.
 If the drain does not end within ``DRAIN_TIMEOUT`` cycles, for example because
 a controller holds ``ref_ready`` low, the power-down is cancelled. The
 sequencer returns to live, sets the error bit and traffic resumes.
+
+The reset value of ``DRAIN_TIMEOUT``, 4096 cycles, is shorter than the
+longest stall that your controllers may make plus the drain after it. At the
+reset value, a controller that holds ``ref_ready`` low for the longest time
+it is allowed, with a command offered when the drain starts, cancels the
+power-down with the error bit set, although it kept its rule. If your
+controllers may stall that long, write ``DRAIN_TIMEOUT`` with at least
+``CREDIT_LIMIT x T_v + REFRESH_TIME + 64`` cycles, 4,360 with the reset
+values, before you power down. *Mandovi-RTM Interface*, section Drain
+time-out, derives the rule. Release 1.1 keeps the reset value of 4096.
 
 Power-up
 --------
@@ -702,11 +712,14 @@ Lost rail
 
 If ``reg_rm_good`` falls in any state from ``RESET_HOLD`` to ``DRAIN``, the
 sequencer takes it as a lost rail. It sets the error bit, turns the clamps
-on, resets the partitions, lowers ``reg_rm_on`` and goes to ``OFF``. Commands
-left in the band FIFOs may still be offered until the partition reset
-flushes them, and the counts of that partition may take spurious pulses
-before the clamps engage. A ``SEQ_CMD`` write of 2 is needed to power up
-again.
+on, resets the partitions, lowers ``reg_rm_on`` and goes to ``OFF``. Until
+the clamps engage, the bands sample the partitions' undefined outputs, for 4
+to 7 edges after ``reg_rm_good`` is first sampled low and for as long as the
+rail was out of regulation before that. A command that a band already held
+stays unchanged until the partition reset flushes it, but the ``ref_`` pins
+of a lane with no command held may offer one that no partition sent, until
+that flush. The counts of that partition may likewise take spurious
+pulses. A ``SEQ_CMD`` write of 2 is needed to power up again.
 
 Scan
 ====
@@ -741,10 +754,17 @@ bit, and ``reg_rm_on`` stayed high and every clamp open throughout.
 To shift, keep both rails on, hold ``test_mode`` and ``scan_en`` high, and run
 both clocks at 10 ns (100 MHz). ``test_mode`` opens every clock gate, keeps the
 clamps open and holds ``reg_rm_on`` high, so a shifted pattern can neither
-clamp the chains nor switch the rail. In use, hold ``test_mode`` and
-``scan_en`` at 0. The functional modes are timed with both at 0, so no mode
-of the block's constraints times capture with ``test_mode`` high and
-``scan_en`` low, and no test patterns have been generated.
+clamp the chains nor switch the rail. While ``scan_en`` is high the band's
+command registers and the partitions' port state shift chain data, so the
+``ref_`` pins toggle. Have your controllers ignore the ``ref_`` pins while
+``test_mode`` is high. After scan test, and before the block is used, assert
+``rst_core_n`` for at least 16 ``clk_core`` cycles with ``test_mode`` and
+``scan_en`` at 0, because shift can leave a command offered that no port
+sent, or a port that never asks for a token again (*Mandovi-RTM Interface*,
+section Resets at the ports). In use, hold ``test_mode`` and ``scan_en``
+at 0. The functional modes are timed with both at 0, so no mode of the
+block's constraints times capture with ``test_mode`` high and ``scan_en``
+low, and no test patterns have been generated.
 
 Layers and routing over the block
 =================================

@@ -340,8 +340,8 @@ the mean clock arrival at the partition's registers.
      - in
      - 4
      - ``clk_core``
-     - One-cycle pulse: that port's command left the band FIFO at the
-       pins
+     - One-cycle pulse: that port's command left the band's command
+       register at the pins
      - 454.5 ps
    * - ``tok_req``
      - out
@@ -570,7 +570,8 @@ ring reset they read 0 until the first snapshot arrives.
      - ``DRAIN_TIMEOUT``
      - RW
      - 4096
-     - Cycles that a power-down waits for the partitions to drain
+     - Cycles that a power-down waits for the partitions to drain. See
+       `Drain time-out`_
    * - 10
      - 2
      - ``RESET_CYCLES``
@@ -825,9 +826,8 @@ Refresh commands at the pins
 
 Each lane's port is a valid/ready interface. ``ref_valid[g]`` rises with a
 command and stays high, with the fields unchanged, until ``ref_ready[g]`` is
-high at a clock edge. That edge completes the transfer. If another command is
-waiting in the FIFO, it is offered in the next cycle. Otherwise
-``ref_valid[g]`` falls. ``ref_ready`` may be high without ``ref_valid`` and
+high at a clock edge. That edge completes the transfer, and ``ref_valid[g]``
+is low in the next cycle. ``ref_ready`` may be high without ``ref_valid`` and
 has no effect then.
 
 A periodic command (``ref_kind`` 0) asks the controller to refresh
@@ -838,9 +838,9 @@ Commands on one port come in the order the scheduler sends them. A port has
 at most one command that holds a token and has not been taken, so at most
 one command waits at the pins of a lane at a time. Consecutive commands on
 one port are at least 13 cycles apart at the pins when ``ref_ready`` is high,
-because each needs its own token. A command reaches the band FIFO at least 12
-cycles after the pop of the previous one, so a push never meets a pop or a
-full FIFO.
+because each needs its own token. A command reaches the band's command
+register at least 12 cycles after the pop of the previous one, so it always
+finds the register empty.
 
 Commands across the partition boundary
 --------------------------------------
@@ -859,16 +859,19 @@ Commands across the partition boundary
    * - 2
      - Band register after the clamp
    * - 3
-     - FIFO head: ``ref_valid`` at the pins, if the FIFO was empty
+     - Command register: ``ref_valid`` at the pins
    * - ``A``
-     - ``ref_valid`` and ``ref_ready`` high at this edge: the FIFO pops and
-       the band's ``ref_accept`` register loads
+     - ``ref_valid`` and ``ref_ready`` high at this edge: the command
+       register pops and the band's ``ref_accept`` register loads
    * - ``A+1``
      - ``ref_accept`` in the partition's input register. The token hold
        starts and the port may request its next token in this cycle
 
-The partition keeps four FIFO credits per port and spends one per command,
-and ``ref_accept`` returns it.
+The port's outstanding flag is its only flow control. It is set when the
+port sends and cleared by ``ref_accept``. The port's next request loads its
+request register at edge ``A+2``, the grant reaches the partition 7 edges
+later, and the command that it sends reaches the command register 3 edges
+after that, at edge ``A+12`` at the earliest.
 
 Tokens
 ------
@@ -997,6 +1000,16 @@ is sampled low until a frame taken after the reset reaches the exit.
 
 Both clocks must run while their reset is asserted.
 
+In scan test the command registers, their ``ref_accept`` registers and the
+ports' outstanding flags are scan flops. While ``scan_en`` is high they take
+chain data, so the ``ref_`` pins toggle and carry no commands. The controllers
+must ignore the ``ref_`` pins while ``test_mode`` is high. After shift the
+registers and the flags need not agree: a register can offer a command
+that no port sent, and a port whose flag is set with an empty register
+never asks for a token again. A core reset of at least 16 ``clk_core``
+cycles, with ``test_mode`` and ``scan_en`` low, must therefore follow scan
+test before the block is used.
+
 Power sequence at the ports
 ---------------------------
 
@@ -1011,9 +1024,9 @@ Power sequence at the ports
        counted from then on. Commands already granted still appear at the
        ``ref_`` pins. No new command starts.
    * - Drained
-     - All partitions idle and all band FIFOs empty for 32 consecutive
-       cycles, within ``DRAIN_TIMEOUT`` cycles of the start of the drain.
-       Otherwise the power-down is cancelled: the sequencer returns to live,
+     - All partitions idle and all band command registers empty for 32
+       consecutive cycles, within ``DRAIN_TIMEOUT`` cycles of the start of
+       the drain. Otherwise the power-down is cancelled: the sequencer returns to live,
        sets the error bit and traffic resumes.
    * - Isolated
      - Clamps on for 8 cycles, then the partition reset for 8 cycles
@@ -1136,11 +1149,14 @@ Where requests meet
        or a queue entry its targeted slot
      - The grant chooses from the slots as they were before that cycle. The
        new refresh goes with a later grant.
-   * - A command reaching a band FIFO in the cycle of a pop
-     - Does not occur, because a port's next command reaches the FIFO at
-       least 12 cycles after the previous pop. The FIFO would take both.
+   * - A command reaching a band command register that holds a command,
+       with or without a pop in that cycle
+     - Does not occur, because a port's next command reaches the register
+       at least 12 cycles after the previous pop. The register loads only
+       while empty, so such a command would be dropped and the held command
+       would stay unchanged at the pins.
    * - ``ref_ready`` high in the cycle in which the partition reset of a
-       lost rail flushes the band FIFO
+       lost rail flushes the band's command register
      - The command leaves the pins at that edge whether or not
        ``ref_ready`` is high, so the controller may count it as taken or
        not. No ``ref_accept`` returns. A core reset does the same (see
@@ -1203,7 +1219,9 @@ Where requests meet
    * - A power-down that cannot drain (``ref_ready`` held low)
      - After ``DRAIN_TIMEOUT`` cycles in ``DRAIN`` the power-down is
        cancelled: live again, ``cfg_stop`` low, error bit set. The waiting
-       command is still offered.
+       command is still offered, unchanged, and is taken once when
+       ``ref_ready`` rises. At the reset value of ``DRAIN_TIMEOUT`` a legal
+       stall can do this (see `Drain time-out`_).
    * - The drain ends in the cycle in which ``DRAIN_TIMEOUT`` is reached
      - The power-down goes on to ``ISOLATE``, and no error is set.
    * - A ``SEQ_CMD`` write while a sequence runs
@@ -1238,9 +1256,13 @@ Where requests meet
    * - ``reg_rm_good`` falls while the partitions are powered
      - Taken as a lost rail in every state from ``RESET_HOLD`` to ``DRAIN``:
        error bit set, clamps on, partition reset, ``reg_rm_on`` low, then
-       ``OFF``. Commands left in the band FIFOs may still be offered until
-       the partition reset flushes them, and the counts of that partition
-       may take spurious pulses before the clamps engage. A power-up command
+       ``OFF``. Until the clamps engage, the band samples the partition's
+       undefined outputs, for as long as the rail was out of regulation
+       before ``reg_rm_good`` was first sampled low and for 4 to 7 edges
+       after. A command held in a command register stays unchanged, but the
+       ``ref_`` pins of an empty one may offer a command that no partition
+       sent, until the partition reset flushes it. The counts of that
+       partition may likewise take spurious pulses. A power-up command
        is needed to restart. The lost rail wins over any other step due in
        the same cycle, including the end of the drain and its time-out.
    * - ``reg_rm_good`` does not fall after ``reg_rm_on`` falls
@@ -1327,6 +1349,27 @@ With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
 up to 15 expiries that have not been visited. A stall within the limit adds
 at most ``CREDIT_LIMIT`` + 1 of them, and the port works them off at one
 command per token loop, so at the defaults no visit is lost.
+
+Drain time-out
+--------------
+
+A power-down must not be cancelled by a stall that keeps to the limit
+above. A command at the pins when the drain starts may be held by a stall
+of ``S_max`` cycles, and a grant still on its way when ``cfg_stop`` rises adds up to ``D_tok``
+before its command appears, so the command is taken at most
+``CREDIT_LIMIT x T_v`` cycles into the drain. Its hold of ``REFRESH_TIME``
+cycles, the path of ``stat_idle`` to the sequencer and the 32 drained
+cycles then add about 45 cycles more, which the rule rounds up to 64:
+
+  ``DRAIN_TIMEOUT >= CREDIT_LIMIT x T_v + REFRESH_TIME + 64``
+
+At the defaults at scale 4 this is ``4,096 + 200 + 64 = 4,360`` cycles. The
+reset value of ``DRAIN_TIMEOUT``, 4096, does not meet it. At the reset
+value, a stall of the longest legal length that meets a command at the
+start of the drain cancels the power-down and sets the error bit, although
+both sides kept their rules. Where the controllers may stall that long,
+software must write ``DRAIN_TIMEOUT`` with at least the rule's value before
+it powers down. Release 1.1 keeps the reset value of 4096.
 
 Refresh throughput
 ------------------
