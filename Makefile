@@ -36,6 +36,7 @@ include mk/flow_gate.mk
 include mk/upf.mk
 include mk/handoff.mk
 include mk/mutant_proofs.mk
+include mk/pin_proofs.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4

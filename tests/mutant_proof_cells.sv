@@ -1,4 +1,4 @@
-// Clock gate cell for the mutant proofs
+// Kit cells for the equivalence proofs
 
 // The enable passes a latch that is open while the clock is low, and the
 // gated clock is the clock ANDed with it, as in the kit's cell. The kit's own
@@ -17,5 +17,16 @@ module ICGx1_ASAP7_75t_R (
       enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// The isolation clamp's always-on AND gate
+module AND2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
 
 endmodule
