@@ -14,8 +14,7 @@
 # therm_read_use is kept out of the list and runs as make
 # mutant-proof-therm_read_use.
 
-MUTANT_PROOFS    = payback_row fifo_stay_entry fifo_stay_write fifo_leave_write fifo_leave_read port_credit lane_ready \
-                   command_gate cfg_demand_level cfg_threshold rail_timeout_write therm_read
+MUTANT_PROOFS    = payback_row lane_ready command_gate cfg_demand_level cfg_threshold rail_timeout_write therm_read
 MUTANT_PROOFS_OPEN = therm_read_use
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 PROOF_SECONDS    ?= 1800

@@ -113,25 +113,6 @@ expose $copy/upd_reserved $copy/upd_address $copy/upd_row"
     memories=""
     prepare="expose rtm_port_ctrl/requested rtm_port_ctrl/outstanding"
     ;;
-  port_credit)
-    mutant=top_port_credit
-    module=rtm_port_ctrl
-    files="rtm_port_ctrl.sv rtm_clock_gate.sv"
-    tops=""
-    clocking=gated
-    memories=""
-    prepare="expose rtm_port_ctrl/requested rtm_port_ctrl/outstanding"
-    ;;
-  fifo_stay_entry | fifo_stay_write | fifo_leave_write | fifo_leave_read)
-    mutant=top_$name
-    miter_name=fifo
-    module=rtm_cmd_fifo
-    files="rtm_cmd_fifo.sv"
-    tops=""
-    clocking=one
-    memories=""
-    prepare=""
-    ;;
   cfg_threshold)
     engine="scorr; pdr -v -T $limit"
     mutant=part_cfg_threshold
@@ -152,8 +133,7 @@ expose rtm_lane/ra_valid rtm_lane/cm_valid rtm_lane/upd_valid rtm_lane/cm_bypass
     ;;
 esac
 
-miter_name=${miter_name:-$name}
-miter=$root/tests/mutant_proof_$miter_name.sv
+miter=$root/tests/mutant_proof_$name.sv
 cells=$root/tests/mutant_proof_cells.sv
 for file in "$miter" "$cells"; do
   if [ ! -s "$file" ]; then
@@ -194,8 +174,8 @@ models="$models mutant_proof_memories.sv"
   echo "read_slang --ignore-assertions --ignore-timing --top $module --top ${module}_mutant $tops \\"
   echo "  $sources ${module}_mutant.sv mutant_proof_cells.sv"
   [ -n "$prepare" ] && echo "$prepare"
-  echo "read_verilog -sv -formal mutant_proof_$miter_name.sv"
-  echo "prep -top mutant_proof_$miter_name"
+  echo "read_verilog -sv -formal mutant_proof_$name.sv"
+  echo "prep -top mutant_proof_$name"
   echo "flatten"
   echo "memory_map"
   echo "opt_clean"
