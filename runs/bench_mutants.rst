@@ -139,6 +139,96 @@ Survivors
   the design, not a proof.
 - Every proved survivor above still counts as a survivor in sign-off.
 
+Release 1.1
+-----------
+
+Release 1.1 replaces the four-entry command FIFO on each ``ref_`` port of the top's band by a one-entry command
+register (``rtm_cmd_reg``), and removes the four FIFO credits of each port controller. The proofs
+``fifo_stay_entry``, ``fifo_stay_write``, ``fifo_leave_write``, ``fifo_leave_read`` (top survivors 13, 90, 103
+and 108) and ``port_credit`` (top 93) went with that logic, since their mutants no longer exist. They are out of
+``make mutant-proofs``, and release 1.0 at ``471a1b9`` keeps them with their miters. Their rules, one command per
+port in flight and the fields read only with ``ref_valid``, move into the pin proofs below.
+
+Pin proofs
+~~~~~~~~~~
+
+``make pin-proofs`` (``mk/pin_proofs.mk``) proves that the change leaves the pins of both modules as they were.
+Each proof builds a miter of the release 1.0 module and the module in ``rtl/``, and proves it in the same way as
+the mutant proofs: both copies start from zeros, and a counterexample, an undecided proof or a time-out fails
+the target. The release 1.0 modules are kept under ``tests/release_1_0`` with the suffix ``_r10``, written from
+``471a1b9`` by ``scripts/release_reference.sh``, so that you can run the proofs from a checkout without history.
+
+=========  ================================  ==========================================  =================
+Proof      Modules                           Rule kept as logic on the free inputs       Compared
+=========  ================================  ==========================================  =================
+``band``   ``rtm_band_r10`` with             a lane's ``part_ref_valid`` rises only      every output in
+           ``rtm_cmd_fifo_r10`` against      while the release 1.0 band holds none of    every cycle, the
+           ``rtm_band`` with                 its commands, from ``part_ref_valid`` to    command fields
+           ``rtm_cmd_reg``, both with        ``part_ref_accept``. The flag also clears   only while their
+           ``rtm_clamp``                     once the band has dropped the command (an   lane's
+                                             isolated command, or one lost to a          ``ref_valid`` is
+                                             reset). ``rst_n``, ``part_rst_n``,          high
+                                             ``live``, ``iso`` and ``ref_ready`` are
+                                             free.
+``port``   ``rtm_port_ctrl_r10`` against     requests only from a port that wants a      every output in
+           ``rtm_port_ctrl``                 token, grants only to a port that asked,    every step from
+                                             ``ref_accept`` only for a command in        the first reset
+                                             flight. ``test_mode`` is free.
+=========  ================================  ==========================================  =================
+
+Run on the RTL of ``39eef17`` into ``/var/cache/mandovi-rtm/pinproof/pin_proofs``, both passed:
+
+.. code-block:: text
+
+   pin_proof: band proved equivalent in 1 s
+   pin_proof: port proved equivalent in 1 s
+
+The same target, run on a copy of the work tree without its git folder, passed too. Each proof was also run once
+on a bad input in a scratch copy, and failed as it should:
+
+=================================================================  ===============
+Bad input                                                          Result
+=================================================================  ===============
+``band`` without the one-command rule (``part_ref_valid`` free)    fails, frame 3
+``band`` with its command registers not flushed by ``part_rst_n``  fails, frame 2
+``band`` with bit 0 of the stored command inverted                 fails, frame 2
+``port`` without its three rules                                   fails, frame 9
+``port`` without the request rule alone                            fails, frame 11
+``port`` without the grant rule alone                              fails, frame 9
+``port`` without the accept rule alone                             passes
+``band`` with the flag cleared by ``part_ref_accept`` alone        passes
+=================================================================  ===============
+
+The ``port`` proof does not need its accept rule, since the port ignores ``ref_accept`` with nothing
+outstanding. The last row is a stricter rule, under which a dropped command keeps its lane busy for good.
+
+Note that the one-command rule of ``band`` is a rule of the partition, which the proof takes as given. Release
+1.1 states it as the assertion ``a_no_overwrite`` of the command register, and no proof here shows that the
+partition keeps it. The proofs compare the two modules alone, and the rest of the design is the same in both
+releases.
+
+Remaining mutant proofs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` was run on the RTL of ``39eef17`` into ``/var/cache/mandovi-rtm/pinproof/mutant_proofs``,
+four proofs at a time, and proved all seven. No miter named the credits, so none was changed. ``command_gate``
+exposes the port's ``requested`` and ``outstanding``, which release 1.1 keeps.
+
+======================  ============  ==========
+Proof                   Result        Time
+======================  ============  ==========
+``payback_row``         proved        0.1 s
+``lane_ready``          proved        0.2 s
+``cfg_demand_level``    proved        10 s
+``cfg_threshold``       proved        152 s
+``therm_read``          proved        7 s
+``command_gate``        proved        503 s
+``rail_timeout_write``  proved        745 s
+======================  ============  ==========
+
+The times are the engine's, and the whole target took 12.5 minutes. ``therm_read_use``, which is not in the
+list, was not run, so the partition's survivor 107 is still not proved.
+
 First round
 -----------
 
