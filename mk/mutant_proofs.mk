@@ -5,8 +5,9 @@
 #
 # Each proof applies a survivor of sign-off's mutant check to a copy of the RTL
 # (scripts/mutant_apply.py) and proves with its miter, tests/mutant_proof_NAME.sv,
-# that the mutant changes no output of the module that holds it. The miter's
-# header states what it assumes. A counterexample, an undecided proof or a
+# that the mutant changes no output of the module that holds it. cmd_reg_load
+# takes its miter from tests/mutant_proof_cmd_reg.sv. The miter's header states
+# what it assumes. A counterexample, an undecided proof or a
 # time-out fails the target.
 #
 # therm_read is half of the proof of its survivor, and therm_read_use, the
@@ -14,7 +15,8 @@
 # therm_read_use is kept out of the list and runs as make
 # mutant-proof-therm_read_use.
 
-MUTANT_PROOFS    = payback_row lane_ready command_gate cfg_demand_level cfg_threshold rail_timeout_write therm_read
+MUTANT_PROOFS    = payback_row lane_ready command_gate cfg_demand_level cfg_threshold rail_timeout_write therm_read \
+                   cmd_reg_load
 MUTANT_PROOFS_OPEN = therm_read_use
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 PROOF_SECONDS    ?= 1800

@@ -203,7 +203,7 @@ The ``port`` proof does not need its accept rule, since the port ignores ``ref_a
 outstanding. The last row is a stricter rule, under which a dropped command keeps its lane busy for good.
 
 Note that the one-command rule of ``band`` is a rule of the partition, which the proof takes as given. Release
-1.1 states it as the assertion ``a_no_overwrite`` of the command register, and no proof here shows that the
+1.1 states it as the assertion ``a_push_empty`` of the command register, and no proof here shows that the
 partition keeps it. The proofs compare the two modules alone, and the rest of the design is the same in both
 releases.
 
@@ -224,10 +224,19 @@ Proof                   Result        Time
 ``therm_read``          proved        7 s
 ``command_gate``        proved        503 s
 ``rail_timeout_write``  proved        745 s
+``cmd_reg_load``        proved        0.1 s
 ======================  ============  ==========
 
-The times are the engine's, and the whole target took 12.5 minutes. ``therm_read_use``, which is not in the
-list, was not run, so the partition's survivor 107 is still not proved.
+The times are the engine's, and the run of the first seven took 12.5 minutes. ``therm_read_use``, which is not in
+the list, was not run, so the partition's survivor 107 is still not proved.
+
+``cmd_reg_load`` was added later for the top's control survivor 93 on the release 1.1 RTL, in which ``!valid_q`` is
+stuck at 1 in the load of ``g_slice[3].u_slice.u_south.g_lane[0].u_cmd.entry_q``. The command register then loads
+on every push, not only while it is empty. The one-command rule (``a_push_empty``) keeps a push away from a held
+command, so no test at the pins can reach the mutant. Its miter, ``tests/mutant_proof_cmd_reg.sv``, masks the push
+while the original register holds a command. The proof was run alone on the RTL of ``39eef17`` into
+``/var/cache/mandovi-rtm/proof93/p`` and passed, with 1.3 s for the whole target. Run once in a scratch copy
+without the rule (``push`` free), it fails in frame 2. The survivor still counts in sign-off.
 
 First round
 -----------

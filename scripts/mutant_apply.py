@@ -73,6 +73,13 @@ MUTANTS = {
           "  rtm_clock_gate u_command_gate (\n    .clk       (!clk),")],
         "the clock of u_part_6.u_sched.g_port[1].u_port.u_command_gate inverted (every port here)",
     ),
+    "top_cmd_reg_load": (
+        "rtm_cmd_reg.sv",
+        [("      if (push && !valid_q) begin",
+          "      if (push && 1'b1) begin")],
+        "'!valid_q' stuck at 1 in the logic of g_slice[3].u_slice.u_south.g_lane[0].u_cmd.entry_q"
+        " (every command register here)",
+    ),
     "top_rail_timeout_late": (
         "rtm_powerseq.sv",
         [("assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;",

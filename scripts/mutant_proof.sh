@@ -113,6 +113,16 @@ expose $copy/upd_reserved $copy/upd_address $copy/upd_row"
     memories=""
     prepare="expose rtm_port_ctrl/requested rtm_port_ctrl/outstanding"
     ;;
+  cmd_reg_load)
+    mutant=top_cmd_reg_load
+    miter_name=cmd_reg
+    module=rtm_cmd_reg
+    files="rtm_cmd_reg.sv"
+    tops=""
+    clocking=one
+    memories=""
+    prepare=""
+    ;;
   cfg_threshold)
     engine="scorr; pdr -v -T $limit"
     mutant=part_cfg_threshold
@@ -133,7 +143,8 @@ expose rtm_lane/ra_valid rtm_lane/cm_valid rtm_lane/upd_valid rtm_lane/cm_bypass
     ;;
 esac
 
-miter=$root/tests/mutant_proof_$name.sv
+miter_name=${miter_name:-$name}
+miter=$root/tests/mutant_proof_$miter_name.sv
 cells=$root/tests/mutant_proof_cells.sv
 for file in "$miter" "$cells"; do
   if [ ! -s "$file" ]; then
@@ -174,8 +185,8 @@ models="$models mutant_proof_memories.sv"
   echo "read_slang --ignore-assertions --ignore-timing --top $module --top ${module}_mutant $tops \\"
   echo "  $sources ${module}_mutant.sv mutant_proof_cells.sv"
   [ -n "$prepare" ] && echo "$prepare"
-  echo "read_verilog -sv -formal mutant_proof_$name.sv"
-  echo "prep -top mutant_proof_$name"
+  echo "read_verilog -sv -formal mutant_proof_$miter_name.sv"
+  echo "prep -top mutant_proof_$miter_name"
   echo "flatten"
   echo "memory_map"
   echo "opt_clean"
