@@ -504,12 +504,11 @@ shift, or from a partition whose rail is failing.
        already says and stays, as the plan has it. The release 1.0 FIFO
        behaved the same.
      - ``power_cycle`` (``ref_ready`` low in 30% of cycles at the
-       power-down), in part. New: a ``power_cycle`` step that holds one
-       port's ``ref_ready`` low from the ``SEQ_CMD`` write for 1,000
-       cycles, half its ``DRAIN_TIMEOUT``, with a command at the pins,
-       and checks that the command is taken once, that no error bit is set
-       and that ``reg_rm_on`` falls at least ``REFRESH_TIME`` + 48 cycles
-       after the take
+       power-down, and port 9 held with a command at the pins for 1,000
+       cycles from the ``SEQ_CMD`` write, half its ``DRAIN_TIMEOUT``). The
+       held command is taken once, the port sends nothing new,
+       ``reg_rm_on`` falls at least ``REFRESH_TIME`` + 48 cycles after the
+       take, and ``OFF`` is reached with no error bit and no token held
    * - S10.5
      - ``ref_ready`` held low past ``DRAIN_TIMEOUT``.
      - None
@@ -521,13 +520,10 @@ shift, or from a partition whose rail is failing.
        allocator's count comes back to zero once traffic stops. The
        release 1.0 FIFO behaved the same.
      - ``power_timeout`` (cancel after ``DRAIN_TIMEOUT``, error bit set,
-       the command still offered, traffic against the model), in part,
-       since ``TOKENS_HELD`` is read only after the lost-rail step, where
-       the allocator has cleared the counts anyway. New: after the
-       ``wait_quiet`` that follows the resume, read ``TOKENS_HELD``
-       (station 8, address 1) and expect 0, then run a second power-down,
-       which must reach ``OFF`` with no error bit, and a power-up before
-       the lost-rail step
+       the command still offered, traffic against the model).
+       ``TOKENS_HELD`` comes back to 0 after the resume, and a second
+       power-down reaches ``OFF`` with no error bit and no token held,
+       followed by a power-up, before the lost-rail step
    * - S10.6
      - At the defaults a controller may hold ``ref_ready`` low for 3,872
        cycles (*Mandovi-RTM Interface*, section Longest ``ref_ready`` low
@@ -549,12 +545,14 @@ shift, or from a partition whose rail is failing.
        8,192, alike in the sequencer, station 10's defaults and the
        reference model. The power-down then waits longer only when a
        controller stalls.
-     - None. New: a ``power_timeout`` step with ``DRAIN_TIMEOUT``,
-       ``REF_INTERVAL``, ``CREDIT_LIMIT`` and ``REFRESH_TIME`` at their
-       reset values, in which one port has a command at the pins when
-       ``SEQ_CMD`` 1 is written and ``ref_ready`` stays low for 3,872
-       cycles. The power-down must reach ``OFF`` with no error bit. By the
-       count above it fails at the present reset value
+     - The longest-stall step at the end of ``power_timeout``, with
+       ``REF_INTERVAL``, ``CREDIT_LIMIT``, ``REFRESH_TIME`` and
+       ``TOKEN_CAP`` at their reset values. Port 5 has a command at the
+       pins when ``SEQ_CMD`` 1 is written, and its ``ref_ready`` stays low
+       for at least 3,872 cycles from the start of the drain. With
+       ``DRAIN_TIMEOUT`` at its reset value the power-down is cancelled
+       with the error bit, as the count above predicts. With 4,360, the
+       least value of the rule, it reaches ``OFF`` with no error bit
    * - S10.7
      - ``reg_rm_good`` falls while live and port ``g`` holds a command with
        ``ref_ready`` low. The sequencer clamps, resets the partitions and
@@ -576,14 +574,14 @@ shift, or from a partition whose rail is failing.
        removed at the flush whether or not ``ref_ready`` is high, and no
        ``ref_accept`` returns. The plan and the specification should say
        so.
-     - None. New: the lost-rail step of ``power_timeout`` with every port
-       held by ``ref_ready`` low until it shows a command when
-       ``reg_rm_good`` falls, and ``ref_ready`` raised at random on some
-       ports during the clamp-on cycles. The bench allows a held command
-       to go only at the flush, checks that ``ref_valid`` stays low while
-       the partitions are off, and after the power-up that every port
-       sends again with every command matched once with the model and no
-       band assertion firing
+     - The lost-rail step of ``power_timeout``. Every port is held by
+       ``ref_ready`` low until it shows a command, and ``ref_ready`` is
+       raised at random on some ports in the 16 cycles after
+       ``reg_rm_good`` falls. A held command may leave the pins only while
+       the rail is lost, all within 4 cycles, and a flushed port offers
+       nothing until the power-up. After it every port sends again, with a
+       crossing on every lane, every command matched once with the model
+       and no band assertion firing
    * - S10.8
      - On a lost rail the partition outputs are undefined until the clamps
        engage. The clamp enable follows ``reg_rm_good`` through its
@@ -640,15 +638,13 @@ shift, or from a partition whose rail is failing.
        and in reset until the power-up, so the register starts empty.
        Release 1.0 behaved the same.
      - ``reset_core`` (every port holding a command at the reset, every
-       port sending again) and ``reset_min``. New: ``rst_core_n`` first
-       sampled low at each offset of 0 to 15 cycles after one port's
-       command is taken at the pins with ``ref_ready`` high and the other
-       ports idle, so that the reset finds the ``ref_accept`` in the
-       band's register and in the partition's input register, the next
-       request and grant in flight, and the next command in the
-       partition's output register, the band register and the command
-       register. After each, ``ref_valid`` is low from ``E'+4`` and the
-       port's commands after live match the model
+       port sending again, then the core reset sweep) and ``reset_min``.
+       In the sweep ``rst_core_n`` is first sampled low at each offset of
+       0 to 15 cycles after the first targeted refresh of a crossing on
+       lane 22 is taken with ``ref_ready`` high and the other ports idle.
+       After each reset ``ref_valid`` is low from ``E'+4``, and the first
+       periodic refreshes after the power-up and the next crossing's
+       commands match the model
    * - S10.11
      - A ``ref_accept`` that reaches a partition after the partition's
        reset.
@@ -664,8 +660,8 @@ shift, or from a partition whose rail is failing.
        allocator ignores its pulses while isolated. The port also takes
        ``ref_accept`` only while its command is outstanding, and asserts
        that it is.
-     - The port's assertion, in every bench run, and the new step of
-       S10.7
+     - The port's assertion, in every bench run, and the lost-rail step
+       of ``power_timeout``
    * - S10.12
      - Scan shift with a command held. While ``test_mode`` is high the
        clamps are open and the test-mode gates hold ``iso_rm`` at 0 and

@@ -146,6 +146,7 @@ module rtm_tb;
     $display("Summary: %0d activations counted, %0d crossings, %0d refusals, %0d duplicates, %0d slots taken as free",
              model.activations_counted, model.crossings, model.refusals, model.duplicates,
              model.assumed_reservations);
+    $display("Summary: run ended at cycle %0d", cycle);
     $display("Summary: %0d periodic and %0d targeted commands, %0d accepts, peak %0d in a token window",
              model.periodic_seen, model.targeted_seen, model.accepts_seen, model.accept_peak);
     if (bench_errors + model.errors == 0) begin
@@ -400,6 +401,17 @@ module rtm_tb;
   int unsigned periodic_on_port [32];
   bit partitions_off;
 
+  // Takes at the pins per port, and the cycle of the last
+  int unsigned taken_on_port [32];
+  int unsigned last_take_cycle [32];
+
+  // While the rail is lost a held command may leave the pins at the flush,
+  // and a flushed port offers nothing until the power-up
+  bit rail_lost;
+  bit [31:0] flushed;
+  int unsigned first_flush_cycle;
+  int unsigned last_flush_cycle;
+
   // Kinds of the commands on a port after a hold of its ref_ready, 1 for
   // targeted
   int unsigned kind_watch [32];
@@ -450,6 +462,10 @@ module rtm_tb;
     check_targeted_first = 0;
     last_valid_cycle = 0;
     partitions_off = 0;
+    rail_lost = 0;
+    flushed = '0;
+    first_flush_cycle = 0;
+    last_flush_cycle = 0;
     accept_spacing = 0;
     last_accept_cycle = 0;
     spaced_accepts = 0;
@@ -470,6 +486,8 @@ module rtm_tb;
       kind_watch[g] = 0;
       kind_count[g] = 0;
       kind_log[g] = '0;
+      taken_on_port[g] = 0;
+      last_take_cycle[g] = 0;
     end
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
@@ -513,7 +531,12 @@ module rtm_tb;
         if (ref_valid[g] === 1'b1 && $isunknown(fields))
           fail($sformatf("port %0d: command fields unknown", g));
         if (waiting[g] && !in_core_reset) begin
-          if (ref_valid[g] !== 1'b1)
+          if (ref_valid[g] !== 1'b1 && rail_lost) begin
+            if (flushed == '0)
+              first_flush_cycle = cycle;
+            last_flush_cycle = cycle;
+            flushed[g] = 1;
+          end else if (ref_valid[g] !== 1'b1)
             fail($sformatf("port %0d: command withdrawn before ref_ready (row %0d)", g,
                            waiting_fields[g][16:0]));
           else if (fields !== waiting_fields[g])
@@ -523,6 +546,8 @@ module rtm_tb;
           last_valid_cycle = cycle;
           if (partitions_off)
             fail($sformatf("port %0d: ref_valid high while the partitions are off", g));
+          if (flushed[g])
+            fail($sformatf("port %0d: ref_valid high after the flush of a lost rail", g));
         end
         if (ref_valid[g] === 1'b1 && !(waiting[g] && !in_core_reset)) begin
           // Each command needs its own token, which the port asks for only
@@ -555,8 +580,11 @@ module rtm_tb;
         end
         waiting[g] = (ref_valid[g] === 1'b1) && !ref_ready[g];
         waiting_fields[g] = fields;
-        if (ref_valid[g] === 1'b1 && ref_ready[g])
+        if (ref_valid[g] === 1'b1 && ref_ready[g]) begin
           accepted++;
+          taken_on_port[g]++;
+          last_take_cycle[g] = cycle;
+        end
       end
       model.accepts(cycle + 1, accepted);
       if (accept_spacing != 0 && accepted != 0) begin
@@ -1081,13 +1109,18 @@ module rtm_tb;
   task automatic assert_core_reset();
     @(negedge clk_core);
     #0.1;
+    core_reset_now();
+  endtask
+
+  // Lower rst_core_n at once, for the next rising edge
+  function automatic void core_reset_now();
     rst_core_n = 0;
     in_core_reset = 1;
     core_reset_cycle = cycle;
     bench_live = 0;
     waiting = '0;
     model.clear_counts();
-  endtask
+  endfunction
 
   task automatic release_core_reset();
     @(negedge clk_core);
@@ -2608,6 +2641,10 @@ module rtm_tb;
     int unsigned before_wait;
     int unsigned live_seen;
     int unsigned rail_fall;
+    int unsigned held_port;
+    int unsigned issued;
+    int unsigned takes_before;
+    int unsigned sent_before;
     watchdog_limit = 30000;
     cfg_threshold = 32;
     cfg_interval = 1024;
@@ -2628,8 +2665,13 @@ module rtm_tb;
     ready_percent = 70;
     cycles(800);
 
+    // Hold one port with a command at the pins into the power-down
+    held_port = 9;
+    ready_force_low[held_port] = 1;
+    wait_waiting(held_port, 2000);
+
     // Power down with commands in flight
-    note("power-down");
+    note($sformatf("power-down with port %0d held for 1000 cycles", held_port));
     act_mode = MODE_IDLE;
     bench_live = 0;
     /* verilator unroll_disable */
@@ -2637,19 +2679,38 @@ module rtm_tb;
       model.release_partition(p);
     // The ports pop no entry while stopped, so the kinds' order is not checked.
     model.order_check = 0;
+    takes_before = taken_on_port[held_port];
+    sent_before = periodic_on_port[held_port] + targeted_on_port[held_port];
     ring_write(10, 0, 1);
+    issued = cycle;
     rail_fall = 0;
     while (reg_rm_on === 1'b1) begin
       @(posedge clk_core);
+      if (cycle == issued + 1000)
+        ready_force_low[held_port] = 0;
       if (cycle > live_cycle + 20000)
         break;
     end
     rail_fall = cycle;
+    ready_force_low[held_port] = 0;
     if (rail_fall < last_valid_cycle + 48)
       fail($sformatf("rail request fell %0d cycles after the last command; 32 drained cycles, isolation and reset come first",
                      rail_fall - last_valid_cycle));
+
+    // The held command keeps its token, so the rail falls only after its take and hold
+    if (taken_on_port[held_port] - takes_before != 1)
+      fail($sformatf("port %0d: %0d takes in the power-down, the held command once expected", held_port,
+                     taken_on_port[held_port] - takes_before));
+    else if (rail_fall < last_take_cycle[held_port] + cfg_refresh_time + 48)
+      fail($sformatf("port %0d: rail request fell %0d cycles after the held command was taken, at least REFRESH_TIME + 48 expected",
+                     held_port, rail_fall - last_take_cycle[held_port]));
+    if (periodic_on_port[held_port] + targeted_on_port[held_port] != sent_before)
+      fail($sformatf("port %0d: %0d new commands during the power-down, none expected", held_port,
+                     periodic_on_port[held_port] + targeted_on_port[held_port] - sent_before));
     partitions_off = 1;
     wait_state(STATE_OFF, 2000, status);
+    if (status[STATUS_ERROR])
+      fail($sformatf("power-down with a held port ended with the error bit set, status %h", status));
     ready_mode = READY_ALWAYS;
     model.flush();
     model.reset_all();
@@ -2711,9 +2772,11 @@ module rtm_tb;
   task automatic test_power_timeout();
     int unsigned status;
     int unsigned issued;
+    int unsigned start;
     int unsigned targeted_before;
     int unsigned periodic_before;
-    watchdog_limit = 20000;
+    int unsigned sent_before [32];
+    watchdog_limit = 40000;
     cfg_threshold = 32;
     cfg_interval = 1024;
     cfg_refresh_time = 24;
@@ -2768,6 +2831,9 @@ module rtm_tb;
     if (model.targeted_seen == targeted_before || model.periodic_seen == periodic_before)
       fail("traffic did not resume");
 
+    // The command held through the cancel returned its token
+    check_tokens_return();
+
     // A power-up while live is discarded but clears the error bit
     ring_write(10, 0, 2);
     ring_flush();
@@ -2776,24 +2842,68 @@ module rtm_tb;
     if (status[STATUS_ERROR] || status[3:0] != STATE_LIVE)
       fail($sformatf("status %h after a power-up command while live", status));
 
+    // Power down again after the cancel, then power up
+    check_power_down();
+    model.flush();
+    model.reset_all();
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    model.order_check = 1;
+    cycles(100);
+
+    // Hold every port until it shows a command
+    note("every port holding a command");
+    ready_force_low = '1;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      wait_waiting(g, 2000);
+
     // Rail lost while live: the error bit, the clamps, the partition reset
-    // and OFF follow, and a power-up command restarts
+    // and OFF follow, and a power-up command restarts. A held command may
+    // leave the pins only at the flush, and some ports raise ref_ready while
+    // the clamps go on.
     note("rail lost while live");
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       model.release_partition(p);
     model.order_check = 0;
+    flushed = '0;
+    rail_lost = 1;
     regulator_fault = 1;
+    start = cycle;
+    while (reg_rm_good === 1'b1 && cycle < start + 200)
+      cycles(1);
+    repeat (16) begin
+      @(posedge clk_core);
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++)
+        if (random_below(32) == 0)
+          ready_force_low[g] = 0;
+    end
     wait_state(STATE_OFF, 2000, status);
     if (!status[STATUS_ERROR] || reg_rm_on !== 1'b0)
       fail($sformatf("status %h and rail request %b after the rail was lost", status, reg_rm_on));
     partitions_off = 1;
+    note($sformatf("%0d held commands flushed, in cycles %0d to %0d", $countones(flushed),
+                   first_flush_cycle, last_flush_cycle));
+    if (flushed == '0)
+      fail("no held command was flushed after the rail was lost");
+    else if (last_flush_cycle - first_flush_cycle > 3)
+      fail($sformatf("held commands flushed over %0d cycles, one partition reset expected",
+                     last_flush_cycle - first_flush_cycle + 1));
+    ready_force_low = '0;
     model.flush();
     model.reset_all();
     cycles(50);
     check_tokens_return();
     regulator_fault = 0;
+    rail_lost = 0;
+    flushed = '0;
     partitions_off = 0;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      sent_before[g] = periodic_on_port[g] + targeted_on_port[g];
     ring_write(10, 0, 2);
     wait_live(8000);
     read_status(status);
@@ -2802,7 +2912,126 @@ module rtm_tb;
     model.order_check = 1;
     cycles(300);
 
+    // Every port sends again, each command matched once with the model
+    note("traffic after the lost rail");
+    live_cycle = cycle;
+    bench_live = 1;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      cross_row(g, 4, 7, 2400 + g);
+    wait_directed();
+    bench_live = 0;
+    wait_quiet(3000);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (periodic_on_port[g] + targeted_on_port[g] == sent_before[g])
+        fail($sformatf("port %0d: no command after the power-up", g));
+
     rail_timeout();
+
+    // Longest ref_ready stall in a power-down, with REF_INTERVAL, CREDIT_LIMIT
+    // and REFRESH_TIME at their reset values. TOKEN_CAP goes back to its
+    // reset value too, because 64 tokens serve less than the periodic
+    // refresh of the hottest scale at this REFRESH_TIME.
+    note("longest stall: partitions back to their reset values");
+    check_power_down();
+    model.flush();
+    model.reset_all();
+    cfg_interval = 2048;
+    cfg_credit_limit = 8;
+    cfg_refresh_time = 200;
+    cfg_token_cap = 192;
+    ring_write(8, 0, cfg_token_cap);
+    write_partitions(1, cfg_interval);
+    write_partitions(3, cfg_credit_limit);
+    write_partitions(4, cfg_refresh_time);
+    model_config();
+    model.restart_window(cycle);
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    model.order_check = 1;
+    stall_power_down(4096, 1);
+    stall_power_down(4360, 0);
+  endtask
+
+  // Power down with port 5 holding a command and ref_ready low for 3,872
+  // cycles from the start of the drain, the longest stall at the reset
+  // values. The take at the end of the stall, the hold, the idle status and
+  // the 32 drained cycles need more than the reset value of DRAIN_TIMEOUT,
+  // 4096, which cancels the power-down with the error bit, and fit within
+  // CREDIT_LIMIT x T_v + REFRESH_TIME + 64 = 4,360, which reaches OFF.
+  task automatic stall_power_down(int unsigned drain_timeout, bit cancel);
+    int unsigned status;
+    int unsigned issued;
+    int unsigned stall_end;
+    int unsigned takes_before;
+    note($sformatf("longest stall: DRAIN_TIMEOUT %0d", drain_timeout));
+    cfg_drain_timeout = drain_timeout;
+    ring_write(10, 1, drain_timeout);
+    ring_flush();
+    ready_force_low[5] = 1;
+    wait_waiting(5, 3000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    takes_before = taken_on_port[5];
+
+    // The write is in use within 16 clk_ring cycles after its byte 3 leaves
+    // the ring, and ring_flush returns 4 cycles after that, so the stall
+    // from the start of the drain is at least 3,872 cycles.
+    ring_write(10, 0, 1);
+    issued = cycle;
+    ring_flush();
+    repeat (12) @(posedge clk_ring);
+    stall_end = cycle + 3872;
+    while (cycle < stall_end) begin
+      cycles(1);
+      if (reg_rm_on !== 1'b1) begin
+        fail("rail request fell while port 5 held its command");
+        break;
+      end
+    end
+    ready_force_low[5] = 0;
+    cycles(4);
+    if (taken_on_port[5] - takes_before != 1)
+      fail($sformatf("port 5: %0d takes after the stall, the held command once expected",
+                     taken_on_port[5] - takes_before));
+
+    if (cancel) begin
+      // Cancelled with the error bit, as the interface states for a
+      // DRAIN_TIMEOUT below its rule
+      read_status(status);
+      while (!status[STATUS_ERROR] && reg_rm_on === 1'b1 && cycle < issued + drain_timeout + 1000)
+        read_status(status);
+      if (!status[STATUS_ERROR] || status[3:0] != STATE_LIVE || !status[STATUS_LIVE] ||
+          reg_rm_on !== 1'b1)
+        fail($sformatf("status %h and rail request %b after the stall with DRAIN_TIMEOUT %0d, a cancel with the error bit expected",
+                       status, reg_rm_on, drain_timeout));
+      else
+        note($sformatf("power-down cancelled %0d cycles after the write, status %h", cycle - issued,
+                       status));
+      // The backlog of the stall takes thousands of cycles to work off at
+      // this REFRESH_TIME, so the token count is checked at OFF below.
+      model.order_check = 1;
+      cycles(200);
+    end else begin
+      // Drained within DRAIN_TIMEOUT: OFF with no error bit
+      while (reg_rm_on === 1'b1 && cycle < issued + drain_timeout + 1000)
+        cycles(1);
+      if (reg_rm_on === 1'b1)
+        fail($sformatf("rail request still high %0d cycles after the power-down command, DRAIN_TIMEOUT %0d",
+                       cycle - issued, drain_timeout));
+      else
+        note($sformatf("rail request fell %0d cycles after the write", cycle - issued));
+      partitions_off = 1;
+      wait_state(STATE_OFF, 2000, status);
+      if (status[STATUS_ERROR])
+        fail($sformatf("stall with DRAIN_TIMEOUT %0d ended with the error bit set, status %h",
+                       drain_timeout, status));
+      check_tokens_return();
+    end
   endtask
 
   // The regulator time-out alone, with the configuration of power_timeout
@@ -3020,7 +3249,7 @@ module rtm_tb;
     int unsigned drops;
     int unsigned before_wait;
     int unsigned ring_data;
-    watchdog_limit = 24000;
+    watchdog_limit = 60000;
     cfg_threshold = 32;
     cfg_interval = 1024;
     cfg_refresh_time = 24;
@@ -3093,6 +3322,71 @@ module rtm_tb;
     act_mode = MODE_IDLE;
     bench_live = 0;
     ready_mode = READY_ALWAYS;
+    wait_quiet(3000);
+
+    core_reset_sweep();
+  endtask
+
+  // Core resets first sampled low 0 to 15 cycles after a take on one port,
+  // with the other ports idle. The reset then finds the accept, the next
+  // token request and grant, and the next command, a crossing's second
+  // targeted refresh, on their way.
+  task automatic core_reset_sweep();
+    int unsigned lane;
+    int unsigned takes;
+    int unsigned start;
+    lane = lane_of(3, 2);
+    note("core reset sweep");
+
+    // Slow periodic refresh so that the ports fall idle, and skip the self-refresh hold
+    cfg_interval = 16'hFFFF;
+    cfg_srf_hold = 0;
+    write_partitions(1, cfg_interval);
+    ring_write(10, 3, cfg_srf_hold);
+    ring_flush();
+    wait_quiet(6000);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      // Cross a row and wait for the first take of its targeted refreshes
+      live_cycle = cycle;
+      bench_live = 1;
+      takes = taken_on_port[lane];
+      cross_row(lane, 5, 9, 3000 + offset);
+      start = cycle;
+      while (taken_on_port[lane] == takes && cycle < start + 400) begin
+        @(negedge clk_core);
+        #0.05;
+      end
+      if (taken_on_port[lane] == takes) begin
+        fail($sformatf("port %0d: no command taken after a crossing", lane));
+        return;
+      end
+
+      // Reset sampled low at the edge of the take plus the offset
+      repeat (offset) @(negedge clk_core);
+      #0.05;
+      model.flush();
+      core_reset_now();
+      model.reset_all();
+      model.restart_window(cycle);
+      cycles(20);
+      release_core_reset();
+      wait_live(8000);
+
+      // Wait for the first periodic refresh of every channel after the
+      // reset, which the model checks at the next flush
+      start = cycle;
+      while (cycle < last_valid_cycle + 64 && cycle < start + 3000)
+        cycles(16);
+    end
+
+    // Traffic after the last reset
+    note("traffic after the sweep");
+    live_cycle = cycle;
+    bench_live = 1;
+    cross_row(lane, 5, 9, 3100);
+    wait_directed();
+    bench_live = 0;
     wait_quiet(3000);
   endtask
 
