@@ -56,7 +56,7 @@ define run_flat_timing
 	    FLAT_TOP_SPEF=$(if $(filter none,$(FLAT_TOP_SPEF)),none,$(FLAT_DIR)/inputs/top.$$corner.spef) \
 	    FLAT_PART_SPEF=$(FLAT_DIR)/inputs/part.$$corner.spef \
 	    FLAT_LIBERTY=$(ASAP7_LIBS) FLAT_MACROS='$(MACRO_LIBERTY)' FLAT_PENDING=$(PENDING) \
-	    FLAT_RESULT=$(FLAT_DIR)/$$mode.$$corner.tsv \
+	    FLAT_RESULT=$(FLAT_DIR)/$$mode.$$corner.tsv FLAT_BOUNDARY=$(FLAT_DIR)/$$mode.$$corner.boundary.tsv \
 	    $(FLAT_TIMER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 & \
 	  running="$$running $$!"; \
 	  if [ $$(echo $$running | wc -w) -ge $(FLAT_SESSIONS) ]; then \
@@ -90,6 +90,37 @@ flat-timing-placed:
 	$(VIEWER) -no_init -no_splash -exit $(FLAT_DIR)/netlist.tcl > $(FLAT_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(FLAT_DIR)/netlist.log; exit 1; }
 	$(run_flat_timing)
+
+# Compare the partition's views with flat timing on its boundary
+# The top is timed over each corner's view in a session of its own, as sign-off times it, and each partition
+# pin's slack and its outputs' arrivals at the top's loads are set against those that make flat-timing wrote for
+# the same mode and corner. A view may be at most 2 ps optimistic. Run make flat-timing first. Seen to fail on the
+# release 1.0 views, which were written from the router's own parasitics (14 ps in setup at SS, 47 ps in hold).
+VIEW_MODE    ?= func
+VIEW_CORNERS ?= SS:slow FF:fast
+VIEW_DIR     ?= $(CHECKS)/view_correlation
+VIEW_LIMIT_PS = 2.0
+
+.PHONY: view-correlation
+view-correlation:
+	@mkdir -p $(VIEW_DIR)
+	@rm -f $(VIEW_DIR)/*.tsv
+	@status=0; pairs=""; \
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; view=$(PART_VIEWS)/rtm_part_$${pair##*:}.lib; \
+	  echo "view-correlation: $(VIEW_MODE) at $$corner over $$view"; \
+	  env VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$$corner VIEWS_ROOT=$(PROJECT_ROOT) \
+	    VIEWS_DATABASE=$(TOP_SIGNOFF)/layout/final.odb VIEWS_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    VIEWS_LIBERTY=$(ASAP7_LIBS) VIEWS_MACROS='$(MACRO_LIBERTY)' VIEWS_PART_LIBERTY=$$view \
+	    VIEWS_RESULT=$(VIEW_DIR)/$(VIEW_MODE).$$corner.views.tsv \
+	    $(VIEWER) -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/views_timing.tcl \
+	    > $(VIEW_DIR)/$(VIEW_MODE).$$corner.log 2>&1 \
+	    || { grep '^views_timing: FAIL' $(VIEW_DIR)/$(VIEW_MODE).$$corner.log || tail -5 $(VIEW_DIR)/$(VIEW_MODE).$$corner.log; status=1; }; \
+	  pairs="$$pairs --corner $$corner $(VIEW_DIR)/$(VIEW_MODE).$$corner.views.tsv $(FLAT_DIR)/$(VIEW_MODE).$$corner.boundary.tsv"; \
+	done; \
+	python3 $(PROJECT_ROOT)/scripts/view_correlation.py $$pairs --limit $(VIEW_LIMIT_PS) \
+	  --out $(VIEW_DIR)/$(VIEW_MODE).figures.tsv || status=1; \
+	exit $$status
 
 # Four-state reset simulation
 # The RTL runs first, then the netlists, which are the final ones unless named otherwise. Seen to fail on a

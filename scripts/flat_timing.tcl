@@ -79,10 +79,31 @@ foreach instance $part_names {
 with_output_to_variable annotation { report_parasitic_annotation }
 puts "flat_timing: note: parasitics: [string map {"\n" " "} [string trim $annotation]]"
 
+# Cut the partitions' clock inputs while the constraints are read
+# Sign-off times the top with each partition as a block, so the top's port budgets count from the mean clock
+# arrival at the top's own registers. Flat, the mean took in the partitions' registers too, whose clock comes
+# later, and every top port path read 9.5 ps worse at SS than in sign-off.
+set partition_clocks {}
+foreach instance $part_names {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk_core] -filter "direction == input"] {
+    if {![$pin is_hierarchical]} { lappend partition_clocks $pin }
+  }
+}
+if {[llength $partition_clocks] < [llength $part_names]} { stop "$mode $corner: the partitions' clock inputs were not found" }
+set_disable_timing $partition_clocks
+
 # Read the mode's constraints as sign-off does, after the clock tree
 set ::clock_tree_built [expr {!$placed}]
 read_sdc $sdc
 if {!$placed} { set_propagated_clock [all_clocks] }
+set top_means {}
+foreach clock [all_clocks] {
+  lappend top_means [get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]
+}
+unset_disable_timing $partition_clocks
+foreach {clock top_mean} $top_means {
+  puts "flat_timing: note: $clock budgets count from $top_mean ps, the top registers' mean, against [format %.1f [mean_clock_arrival $clock]] ps for the whole die"
+}
 
 # Derate the memories inside the partitions, which have a typical view only, as the partition's constraints do
 set typical_only [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram_256x64 */fakeregfile_64x64}]
@@ -124,7 +145,14 @@ foreach {check delay} {setup max hold min} {
     report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
   } else {
     report_checks -path_delay $delay -group_path_count 1 -format end
+    report_checks -path_delay $delay -fields {slew cap input_pins} -digits 1
   }
+}
+
+# Write the partitions' boundary figures for the views' correlation
+if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""} {
+  source [file join $root scripts boundary_figures.tcl]
+  write_boundary_figures $part_names clk_core $::env(FLAT_BOUNDARY)
 }
 
 # Judge each check against the pending list
