@@ -65,7 +65,7 @@ $(1)_CTS_HASH   := $$(call content_hash,$$($(1)_CTS_FLOW) tools/stages.mk,$$($(1
 $(1)_GRT_HASH   := $$(call content_hash,$$($(1)_ROUTE_FLOW) tools/stages.mk,$$($(1)_CTS_HASH))
 $(1)_ROUTE_HASH := $$(call content_hash,tools/stages.mk,$$($(1)_GRT_HASH))
 $(1)_FINAL_HASH := $$(call content_hash,$$($(1)_FINAL_FLOW) tools/stages.mk,$$($(1)_ROUTE_HASH))
-$(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_FINAL_HASH))
+$(1)_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl flow/common/extract_rcx.tcl mk/rcx.mk,$$($(1)_FINAL_HASH))
 $(1)_PLACED_VIEWS_HASH := $$(call content_hash,flow/common/write_views.tcl,$$($(1)_PLACE_HASH))
 $(1)_SCAN_HASH  := $$(call content_hash,$$(SCAN_TEST_FILES) tools/checks.mk,$$($(1)_FINAL_HASH))
 $(1)_SIGNOFF_HASH := $$(call content_hash,$$($(1)_SIGNOFF) $$(wildcard signoff/$(1).limits.toml signoff/pending) \
@@ -150,10 +150,15 @@ $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp: $$($(1)_STAMPS)/route.$$($(1)_R
 	touch $$@
 
 # Write the views of the routed design for the top
-# LEF abstract, slow and fast Liberty, each corner in a session of its own, GDS and netlist.
+# LEF abstract, slow and fast Liberty, each corner in a session of its own, GDS and netlist. The timing views
+# read the final layout extracted as sign-off extracts it, since on the router's own parasitics the partition's
+# views were up to 14 ps optimistic in setup and 47 ps in hold against flat timing.
+$$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp: export VIEW_SPEF = $(BUILD)/$(1)/views_rcx.spef
 $$($(1)_STAMPS)/views.$$($(1)_VIEWS_HASH).stamp: $$($(1)_STAMPS)/final.$$($(1)_FINAL_HASH).stamp
 	@echo "views-$(1): abstract, timing views, GDS and netlist of the routed design"
 	rm -f $$($(1)_STAMPS)/views.*.stamp
+	$$(call rcx_extract,$$(call flow_results,$(1))/6_final.def,$$(if $$(filter rtm_top,$(1)),$$(PARTITION_VIEWS)/rtm_part.lef,$$(call macro_lefs,$(1))),$$(VIEW_SPEF)) \
+	  > $(BUILD)/$(1)/views_rcx.log 2>&1 || { tail -5 $(BUILD)/$(1)/views_rcx.log; exit 1; }
 	$$(call run_views,$(1),6_final,$(BUILD)/$(1)/views)
 	cp $(BUILD)/$(1)/$(1)_final.gds $(BUILD)/$(1)/views/$(1).gds
 	cp $(BUILD)/$(1)/$(1)_final.v $(BUILD)/$(1)/views/$(1).v

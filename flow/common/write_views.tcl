@@ -14,7 +14,17 @@ close $target
 # With several corners loaded, every view takes the slow corner's clock to output.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb ${stage}_views.sdc
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+
+# Read the routed wires as sign-off extracts them
+# On the router's own parasitics the release views were up to 14 ps optimistic in setup and 47 ps in hold
+# against flat timing, which reads sign-off's. VIEW_SPEF names an OpenRCX extraction of the same layout.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  if {![file readable $::env(VIEW_SPEF)]} {
+    puts "write_views: FAIL, $::env(VIEW_SPEF) is missing"
+    exit 1
+  }
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
