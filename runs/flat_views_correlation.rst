@@ -1,0 +1,159 @@
+Partition views against flat timing
+===================================
+
+The top ``rtm_top`` holds eight hardened copies of ``rtm_part`` (``u_part_0`` to ``u_part_7``). Sign-off times
+the top with the partition's hand-off Liberty, one corner a session, while ``make flat-timing`` times both
+levels' netlists flat with each level's sign-off parasitics. A view may be at most 2 ps optimistic against flat
+timing on any boundary path: setup and hold of the arcs into the partition, and clock-to-output out of it.
+
+All figures here come from the release 1.0 data at ``d65e4d9`` (the release build's netlists, sign-off
+parasitics and views), timed again in ``func`` at SS and FF. The runs named in the tables are:
+
+=================  =============================================================================================
+Run                What was timed
+=================  =============================================================================================
+release flat       ``make flat-timing`` of the release run at ``d65e4d9``, as logged there
+flat               both levels flat with the corrected flat session described below
+release views      the top's database and parasitics with the release views ``rtm_part_slow.lib`` and
+                   ``rtm_part_fast.lib``, read as sign-off reads them (``scripts/views_timing.tcl``)
+new views          the same session with views written again from the release partition's final database,
+                   on an OpenRCX extraction of its final DEF
+=================  =============================================================================================
+
+Two path reports
+----------------
+
+The release flat run read worst setup +0.2 ps at SS, sign-off +9.8 ps, on the same path. It starts at the top
+input ``ref_ready[19]`` and ends at ``g_slice[1].u_slice.u_south.g_lane[1].u_fifo.head_q[5]/D``, a band FIFO
+bit of the top, so no partition view lies on it:
+
+==========================  ================  ================  ================
+Figure at SS (ps)           Sign-off (views)  Release flat      Flat, corrected
+==========================  ================  ================  ================
+Data arrival                1365.0            1374.52           1364.97
+Data required               1374.7            1374.73           1374.73
+Slack                       +9.8              +0.2              +9.76
+==========================  ================  ================  ================
+
+Lines of sign-off's report (ns) and of the corrected flat session's (ps); the release flat run logged the
+path's end only:
+
+.. code-block:: text
+
+   sign-off   0.5957 ^ g_slice[7].u_slice.u_station_core.snap_data_q[0]$_DFFE_PP_/CLK
+              0.9957 ^ input external delay
+              1.3650   data arrival time
+              1.3747   data required time
+              0.0098   slack (MET)
+
+   flat        995.7 ^ input external delay
+              1365.0   data arrival time
+              1374.7   data required time
+                 9.8   slack (MET)
+
+The required time agrees and the arrival differs by 9.5 ps. In sign-off's report the input delay of 400 ps
+counts from the clock pin of ``g_slice[7].u_slice.u_station_core.snap_data_q[0]``, which is the top register
+nearest the mean clock arrival (0.5957 ns, then 0.9957 ns with the delay). The top's constraints place every
+port budget at the registers' mean arrival. Sign-off reads each partition as a block and leaves it out of
+that mean. The flat session had no blocks, so the mean also took in the registers of the eight partitions,
+whose clock comes later through each partition's own tree:
+
+==========================  ================  ================
+Mean clock arrival (ps)     SS                FF
+==========================  ================  ================
+Top registers only          554.7             341.8
+Whole die                   562.2             347.5
+==========================  ================  ================
+
+The reference register moved accordingly, and every top port path in the flat session read about 9.5 ps worse
+at SS than in sign-off.
+
+Cause and fix
+-------------
+
+There were two causes, one on each side.
+
+The flat session's own constraint reference was wrong for the top's ports. ``scripts/flat_timing.tcl`` now
+cuts the partitions' clock inputs while the constraints are read, so that the mean arrival counts the top's
+own registers as in sign-off, and restores them before any path is timed. Clock latency, uncertainty, derates
+and port delays were otherwise the same as sign-off's. With the change the flat session gives the head FIFO
+path at +9.76 ps, the same path and figure as sign-off, and the views session gives the same (+9.76 ps).
+Flat setup at FF moved from +197.8 ps to +206.6 ps for the same reason, and hold stayed at +15.0 ps (SS) and
++5.7 ps (FF).
+
+The views themselves were optimistic on the boundary, which the head FIFO path does not show. They were written
+from the router's own parasitics of the final partition, while flat timing and sign-off use OpenRCX with the
+platform's via resistances. On ``act_row[37]``, for example, the router's extraction gives the port net
+1.92 fF and sign-off's 2.36 fF. ``flow/common/write_views.tcl`` now reads the
+extraction that ``VIEW_SPEF`` names, and the views rule of the Makefile extracts the final DEF with OpenRCX
+(``flow/common/extract_rcx.tcl``) and passes it. Written so from the release partition, the views come within
+2 ps of flat timing on every boundary figure except the hold of a few inputs (below). The same views written
+from sign-off's own SS and FF parasitics gave exactly the same figures.
+
+Boundary figures
+----------------
+
+Each figure is measured on every data pin of the eight copies (2,240 inputs and 960 outputs). An input's slack
+is taken where the partition takes it: on the view's pin, and flat on the loads just inside the copy. An
+output is measured on the top's loads of its net, which are the same cells in both sessions, so its arrival
+there is the clock-to-output that the top sees. Optimism is the view's slack minus flat timing's, or for an
+output arrival the amount by which the view is early on the late side or late on the early side.
+
+The worst optimism over all copies and pins, in ps, with the count of figures over 2 ps:
+
+===========================  ====================  ====================  ====================  ====================
+Figure                       SS, release views     SS, new views         FF, release views     FF, new views
+===========================  ====================  ====================  ====================  ====================
+Setup slack                  13.80 (130)           0.12 (0)              4.71 (47)             1.69 (0)
+Hold slack                   47.14 (1,300)         2.99 (43)             24.54 (611)           2.91 (32)
+Latest output arrival        -0.42 (0)             -0.19 (0)             0.82 (0)              0.01 (0)
+Earliest output arrival      8.00 (858)            1.77 (0)              2.89 (129)            0.94 (0)
+===========================  ====================  ====================  ====================  ====================
+
+The worst boundary paths in flat timing, and those on which either set of views was most optimistic, in ps:
+
+=======  ======================  ====  =============  =========  ======  =================  =============
+Check    Pin                     Side  Release views  New views  Flat    Optimism, release  Optimism, new
+=======  ======================  ====  =============  =========  ======  =================  =============
+Setup    u_part_6/cfg_data[4]    in    164.00         164.05     164.08  -0.08              -0.03
+Setup    u_part_5/act_row[37]    in    563.25         549.31     549.45  13.80              -0.14
+Setup    u_part_4/ref_bank[7]    out   296.13         301.19     301.45  -5.32              -0.26
+Setup    u_part_2/ref_valid[0]   out   513.33         512.76     513.14  0.19               -0.38
+Hold     u_part_0/scan_in[4]     in    19.01          17.54      17.57   1.44               -0.03
+Hold     u_part_4/act_bank[0]    in    60.25          53.28      53.00   7.25               0.28
+Hold     u_part_0/dmd_level[73]  in    57.93          56.94      54.03   3.90               2.91
+Hold     u_part_7/scan_out[7]    out   37.26          37.12      37.02   0.24               0.10
+Hold     u_part_2/stat_idle      out   132.73         108.13     108.19  24.54              -0.06
+=======  ======================  ====  =============  =========  ======  =================  =============
+
+Setup is at SS and hold at FF, both slacks. The tightest boundary paths keep well over 2 ps either way (17.6 ps
+of hold and 164 ps of setup flat), so the release views hid no failing path. The top's worst hold at FF
+(+5.7 ps) is inside the top.
+
+Checking the correlation
+------------------------
+
+``make view-correlation`` times the top over each corner's view as sign-off does, in a session of its own, and
+compares every boundary figure with those that ``make flat-timing`` now writes beside its logs for the same mode
+and corner. It fails above 2 ps of optimism, on a pin measured in only one session, on a figure that flat timing
+gives and the view does not, and on a missing or unreadable file. You run ``make flat-timing`` first, since the
+flat figures come from it. The target was run on the release views and failed with 3,075 figures over the
+limit, as it should. On the new views it fails on the seven input ports listed below. Comparing the flat
+figures with themselves passed, and a missing file failed. It is a make target only, and is not part of
+``project-checks``.
+
+Open items
+----------
+
+- The new views still miss the limit on the hold of seven input ports, in every copy: ``dmd_level[72]``,
+  ``[73]``, ``[74]``, ``[89]``, ``[100]`` and ``ref_accept[1]``, ``[3]``, by up to 2.99 ps at SS and 2.91 ps at
+  FF. The same pins are pessimistic in setup by about as much (``dmd_level[73]``: -2.78 ps at SS). Their views
+  carry a large input capacitance (10.8 fF on ``dmd_level[73]``, against 0.85 fF on ``dmd_level[20]``), since a
+  long wire inside the partition runs from the pin to its first buffer. The view lumps that wire on the pin, so
+  the top's driver is slowed by it as well. Placing those input buffers at their pins in the partition would
+  remove it. This was not tried here, so ``make view-correlation`` fails on these pins.
+- Only ``func`` was compared. ``rm_off`` gave the same flat figures as ``func`` in the release run, and
+  ``shift`` was not timed over the views.
+- The new views were written in this run from the release database, not by a whole ``make views`` of the
+  partition, and the top's own hand-off views (``make handoff``) still read the router's parasitics.
+- The flat runs took 13 and 18 minutes with about 6.4 GB each. The views sessions took 1.5 minutes each.
