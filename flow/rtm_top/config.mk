@@ -36,16 +36,18 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # Floorplan
 # The die follows from the partition outline in floorplan.tcl: eight partitions west to east with channels
-# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. Thirteen rows
-# a band and 6 um ends leave the finished top, with its trees, hold buffers, repair and taps, at the 68% that
-# the specification asks for. Fourteen rows read 71 to 73% while the router still buffered against crosstalk
-# and padded hold before routing, and 65 to 67% without those.
+# between them, a halo round each, a band of top rows to each pin edge, and an end at each side. With release
+# 1.1's one-entry command registers, ten rows a band and 6 um ends read 65.4% of the rows (5,097 um2 of cells
+# and taps; bands 68% and 64%, ends 67%). Nine rows in the north band overflowed in global routing at the edge
+# gcell rows under the lanes' pins, and with the core moved 0.81 um in to give those rows tracks, the tree's tap
+# under the first partition came some 50 ps late and hold repair took 3,864 buffers (71.4%). Ten rows a band and
+# 5 um ends give 68.1%; 4.8 um ends overflowed. Release 1.0's four-entry FIFOs had thirteen rows a band.
 export CORE_MARGIN      = 0.54
 export CHANNEL_WIDTH    = 6.0
 export PARTITION_HALO_X = 2.0
 export PARTITION_HALO_Y = 1.08
-export BAND_ROWS        = 13
-export END_WIDTH        = 6.0
+export BAND_ROWS        = 10
+export END_WIDTH        = 5.0
 export TAP_PITCH        = 25
 export BUMP_PITCH       = 50
 export BUMP_PAD         = 16
