@@ -15,7 +15,7 @@ rtm_part_FLOW   = flow/rtm_part/floorplan.tcl flow/rtm_part/pins.tcl flow/rtm_pa
                   flow/common/report_timing.tcl flow/common/layout_image.tcl
 rtm_part_CTS_FLOW   = flow/rtm_part/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
                       flow/common/report_stage.tcl
-rtm_part_ROUTE_FLOW = flow/rtm_part/route.mk
+rtm_part_ROUTE_FLOW = flow/rtm_part/route.mk flow/rtm_part/port_buffers.tcl
 rtm_part_FINAL_FLOW = flow/common/layout_image.tcl
 rtm_part_SIGNOFF = signoff/rtm_part.toml
 rtm_part_PARAMETERS ?=
