@@ -113,13 +113,19 @@ handoff_modes_rtm_top  = $(HANDOFF_TOP_MODES)
 
 # handoff_views CORNER
 # The top's timing view at one corner, in a session of its own, from its final database copied into the work
-# folder. The typical corner reads the partition's typical view, which the top's settings do not name.
+# folder. The typical corner reads the partition's typical view, which the top's settings do not name. Every
+# corner reads one OpenRCX extraction of the final layout, as sign-off and the partition's views do.
+handoff_top_def  = $(BUILD)/rtm_top/results/asap7/rtm_top/base/6_final.def
+handoff_top_lefs = $(PARTITION_VIEWS)/rtm_part.lef
 define handoff_views
 	@echo "handoff: rtm_top views at $(1)"
+	test -s $(HANDOFF_WORK)/rtm_top_rcx.spef || { $(call rcx_extract,$(handoff_top_def),$(handoff_top_lefs),$(HANDOFF_WORK)/rtm_top_rcx.spef) \
+	  > $(HANDOFF_WORK)/rtm_top_rcx.log 2>&1 || { tail -5 $(HANDOFF_WORK)/rtm_top_rcx.log; exit 1; }; }
 	$(call flow_make,rtm_top) run WORK_HOME=$(HANDOFF_WORK)/rtm_top CORNERS=$(handoff_view_$(1)) \
 	  $(if $(filter TT,$(1)),'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(HANDOFF)/lib/rtm_part_TT.lib') \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-	  VIEW_STAGE=6_final VIEW_DIR=$(HANDOFF_WORK)/views < /dev/null > $(HANDOFF_WORK)/rtm_top_views_$(1).log 2>&1 \
+	  VIEW_STAGE=6_final VIEW_DIR=$(HANDOFF_WORK)/views VIEW_SPEF=$(HANDOFF_WORK)/rtm_top_rcx.spef \
+	  < /dev/null > $(HANDOFF_WORK)/rtm_top_views_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/rtm_top_views_$(1).log; exit 1; }
 	@grep -h '^write_views:' $(HANDOFF_WORK)/rtm_top_views_$(1).log
 

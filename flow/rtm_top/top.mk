@@ -65,12 +65,13 @@ $(rtm_top_PLACE_STAMP): private FLOW_DONT_USE += $(rtm_top_DONT_USE)
 # Typical view of the partition
 # The partition's own views cover the slow and fast corners, and sign-off also times the typical one, so it is
 # written here from the same database, routed where the partition has been routed, in a session of its own
-# and with the partition's settings.
+# and with the partition's settings. A routed partition's view reads the same extraction as its other views.
 rtm_part_RESULTS = $(BUILD)/rtm_part/results/asap7/rtm_part/base
 PARTITION_STAGE ?= $(if $(wildcard $(rtm_part_RESULTS)/6_final.odb),6_final,3_place)
 rtm_top_TYPICAL_DIR  = $(rtm_top_DIR)/partition_typical
+rtm_top_TYPICAL_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(BUILD)/rtm_part/views_rcx.spef)
 rtm_top_TYPICAL_HASH := $(call top_hash,$(PARTITION_VIEWS)/rtm_part_slow.lib flow/rtm_part/config.mk \
-  flow/common/write_views.tcl,$(PARTITION_STAGE) $(TOOL_VERSIONS))
+  flow/common/write_views.tcl $(rtm_top_TYPICAL_SPEF),$(PARTITION_STAGE) $(TOOL_VERSIONS))
 rtm_top_TYPICAL_STAMP = $(rtm_top_TYPICAL_DIR)/typical.$(rtm_top_TYPICAL_HASH).stamp
 rtm_top_TYPICAL_RESULTS = $(rtm_top_TYPICAL_DIR)/results/asap7/rtm_part/base
 
@@ -87,7 +88,8 @@ $(rtm_top_TYPICAL_STAMP):
 	  NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' run CORNERS=typical \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
-	  VIEW_STAGE=$(PARTITION_STAGE) VIEW_DIR=$(rtm_top_TYPICAL_DIR) > $(rtm_top_TYPICAL_DIR)/views.log 2>&1 \
+	  VIEW_STAGE=$(PARTITION_STAGE) VIEW_DIR=$(rtm_top_TYPICAL_DIR) VIEW_SPEF=$(rtm_top_TYPICAL_SPEF) \
+	  > $(rtm_top_TYPICAL_DIR)/views.log 2>&1 \
 	  || { tail -20 $(rtm_top_TYPICAL_DIR)/views.log; exit 1; }
 	test -s $(rtm_top_TYPICAL_DIR)/rtm_part_typical.lib
 	touch $@
