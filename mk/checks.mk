@@ -166,11 +166,12 @@ check-targets:
 	  --part-ir $(TARGETS_PART_IR) --top-ir $(TARGETS_TOP_IR) \
 	  --image-tool '$(IMAGE_TOOL)' --images $(TARGETS_IMAGES) --only $(TARGETS_ONLY)
 
-# Every check of this file, each run even when one before it fails
+# Every check of this file, each run even when one before it fails; the views are compared with flat timing
+# after it, since the comparison reads its boundary figures
 .PHONY: project-checks
 project-checks:
 	@status=0; \
-	for target in flat-timing reset-four-state check-targets; do \
+	for target in flat-timing view-correlation reset-four-state check-targets; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
