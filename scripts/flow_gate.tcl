@@ -346,9 +346,11 @@ foreach {name side} {setup max hold min} {
 # A failure passes only while signoff/pending lists it as flow_gate/LEVEL/CHECK, or flow_gate/LEVEL/CHECK/MODE
 # for a check of the constraints, where * may stand for any part. A row without * whose check passes must be
 # taken off.
+# An empty or absent list has no rows; one that exists and cannot be read fails.
 set pending {}
-if {[catch {
-  set handle [open [readable [file normalize $::env(FLOW_GATE_PENDING)]]]
+set pending_file [file normalize $::env(FLOW_GATE_PENDING)]
+if {[file exists $pending_file] && [catch {
+  set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
     set key [lindex [split [string trim $line]] 0]
     if {[string match flow_gate/* $key]} { lappend pending $key }

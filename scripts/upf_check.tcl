@@ -487,9 +487,11 @@ check crossings {
 # Read the pending rows
 # A failure passes only while signoff/pending lists it as upf_check/LEVEL/CHECK, where * may stand for any
 # part. A row without * whose check passes must be taken off.
+# An empty or absent list has no rows; one that exists and cannot be read fails.
 set pending {}
-if {[catch {
-  set handle [open [readable [file normalize $::env(UPF_CHECK_PENDING)]]]
+set pending_file [file normalize $::env(UPF_CHECK_PENDING)]
+if {[file exists $pending_file] && [catch {
+  set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
     set key [lindex [split [string trim $line]] 0]
     if {[string match upf_check/* $key]} { lappend pending $key }
