@@ -42,10 +42,14 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # gcell rows under the lanes' pins, and with the core moved 0.81 um in to give those rows tracks, the tree's tap
 # under the first partition came some 50 ps late and hold repair took 3,864 buffers (71.4%). Ten rows a band and
 # 5 um ends give 68.1%; 4.8 um ends overflowed. Release 1.0's four-entry FIFOs had thirteen rows a band.
+# Once the partition's input buffers stood at its pins, the same floorplan overflowed in the gcell row between
+# each band and the partitions' pins (141% at the tightest). A halo of five rows there in place of four gives
+# that row a quarter more horizontal tracks and no cell rows: 127% at the tightest, 67.9% of the rows. Six rows
+# routed too, but its repair took 110 um2 more buffers and the rows read 69.3%.
 export CORE_MARGIN      = 0.54
 export CHANNEL_WIDTH    = 6.0
 export PARTITION_HALO_X = 2.0
-export PARTITION_HALO_Y = 1.08
+export PARTITION_HALO_Y = 1.35
 export BAND_ROWS        = 10
 export END_WIDTH        = 5.0
 export TAP_PITCH        = 25
