@@ -178,3 +178,62 @@ own cells fewer. With the partition's own 0.32%, the ``VDD_RM`` sum at ``u_part_
 from ``u_part_0`` to ``u_part_7``. The margin at ``u_part_7`` is 0.02 points, so a change to the grid, the bump
 map or the partition's power needs this run again. All of these figures rest on the memories' typical-only
 views and are estimates.
+
+Release 1.1: bands for the one-entry command registers
+------------------------------------------------------
+
+Release 1.1 replaced each port's four-entry band FIFO by a one-entry command register (review row R15), and
+synthesis took the top from 31,248 to 23,849 cells (10,029 to 7,437 registers) at ``39eef17``. The bands then
+held far fewer cells than their 13 rows, so they were derived again. Each run below went from placement to GDS
+at six threads in a scratch checkout at ``39eef17`` with the floorplan settings named, over the partition of
+``39eef17``; utilization is the floorplan check's on the final DEF (cells and taps over rows). E18 to E24 read
+the partition's views as written then, on the router's own parasitics; E25 reads views written on OpenRCX's
+(*Correlation of the partition's views with flat timing*).
+
+======  ===============================================  ==========  ===================================================
+Run     Bands, ends, core margin                         Rows        Result
+======  ===============================================  ==========  ===================================================
+E18     10 and 10 rows, 6 um ends, 0.54 um               65.4%       routed clean; 5,097 um2; taps within 18 ps
+E19     10 south and 9 north, 6 um ends, 0.54 um         --          global routing overflowed: 344 gcell edges in
+                                                                     the edge gcell rows under the lanes' pins, 152%
+                                                                     at the tightest (x 24 to 75 um)
+E20     10 and 9, 6 um ends, 0.81 um                     71.4%       routed, but the tap under ``u_part_0`` came
+                                                                     about 50 ps late and hold repair took 3,864
+                                                                     buffers (5,347 um2)
+E21     10 and 10, 6 um ends, 0.81 um                    --          stopped: the same late tap, 3,538 hold buffers
+                                                                     before detailed routing
+E22     10 and 9, 6 um ends, 0.81 um, density 0.70       --          global routing overflowed
+E23     10 and 10, 5 um ends, 0.54 um                    68.1%       routed clean; 317 hold buffers; taps within
+                                                                     16 ps; sign-off ``--only slack,electrical``:
+                                                                     setup +14.9 ps, hold +4.1 ps, 19 of 19
+E24     10 and 10, 4.8 um ends, 0.54 um                  --          global routing overflowed (144% at x 116 um)
+E25     as E23, views on OpenRCX's parasitics            68.0%       routed; setup +25.3 ps and hold +5.2 ps on the
+                                                                     router's extraction; 5,149 um2
+======  ===============================================  ==========  ===================================================
+
+The cells and taps of E18 lay 68% and 64% in the south and north bands and 67% in the ends, so no whole number
+of rows in both bands reaches 68%: twenty rows read 65.4% and nineteen about 71%. Nineteen rows also crowd the
+edge gcell rows, which carry the wires along the die edge to the lanes' pins, and moving the core inward to
+relieve them shifted the partitions and the tree's taps enough to leave the first tap late. The ends were the
+other lever: at 67% they were no emptier than the bands, and 5 um ends (E23) bring the rows to 68.1% with the
+taps balanced, while 4.8 um ends overflowed. The flow took E23's settings: ten rows a band and 5 um ends.
+
+The partition then kept its input buffers at its pins (*Correlation of the partition's views with flat
+timing*), and a clean clone's ``make ci`` at ``439fb59`` overflowed with those settings in the gcell row
+between each band and the partitions' pins (151 gcell edges, 141% at the tightest, x 994 um). That row holds
+no cells, only the wires into the partitions' pins, so two runs gave it more tracks by a taller halo, over the
+new partition built from an empty folder:
+
+======  ===============================================  ==========  ===================================================
+Run     Bands, ends, halo above and below                Rows        Result
+======  ===============================================  ==========  ===================================================
+E26     10 rows, 5 um ends, 5 rows (1.35 um)             67.9%       routed clean; 127% at the tightest; 337 hold
+                                                                     buffers before routing; router's setup +41.1 ps,
+                                                                     hold +5.5 ps; taps within 26 ps
+E27     10 rows, 5 um ends, 6 rows (1.62 um)             69.3%       routed clean; 122% at the tightest; taps within
+                                                                     10 ps; 110 um2 more repair buffers than E26
+======  ===============================================  ==========  ===================================================
+
+The flow takes E26's settings: ten rows a band, 5 um ends and a halo of five rows, a die of 1,190.97 x
+120.42 um (143,415 um2) against 1,192.86 x 121.50 um (144,932 um2) at release 1.0. The bump map follows the new
+outline.

@@ -48,3 +48,17 @@ rtm_top-E15,2026-12-25,b5e67c8,rtm_top,final,17.1,0,5.2,0,0,6628,,"scratch: and 
 rtm_top-E17,2026-12-26,611c26c,rtm_top,final,9.8,0,5.7,0,0,,,"scratch: release run's routed top with the hold ECO stage; one HB1xp67 before the clk_ring scan link; sign-off --only slack,electrical passes"
 rtm_part-release-1.0,2026-12-26,d65e4d9,rtm_part,signoff,23.7,0,9.4,0,0,6196.8,39188,"release run of make signoff from an empty build: SIGNOFF PASS, 28 passed; 70.9 mW, drop 0.32%"
 rtm_top-release-1.0,2026-12-26,d65e4d9,rtm_top,signoff,9.8,0,5.7,0,0,6542.1,43176,"release run of make signoff from an empty build: SIGNOFF OPEN, 28 passed, control mutants 13 of 20 open; one ECO hold cell; 583.2 mW; drop 1.93/1.98/1.90%; every own check passed"
+rtm_part-synth-1.1,2026-12-26,39eef17,rtm_part,synth,4,,,,,8189.2,33121,"release 1.1 RTL, port credits removed; release 1.0 gave 33,227 cells and 8200.8; slack is synthesis's own estimate"
+rtm_top-synth-1.1,2026-12-26,39eef17,rtm_top,synth,4,,,,,77902.4,23849,"release 1.1 RTL, one-entry command registers; release 1.0 gave 31,248 cells (10,029 registers, now 7,437) and 79449.0; slack is synthesis's own estimate"
+rtm_top-E18,2026-12-26,39eef17,rtm_top,final,31.1,0,5.6,0,0,5097,,"scratch: 10 rows a band, 6 um ends; 65.4% of the rows; figures are the router's on its extraction"
+rtm_top-E19,2026-12-26,39eef17,rtm_top,grt,,,,344,,,,"scratch: 10 south and 9 north rows; global routing overflowed in the edge gcell rows"
+rtm_top-E20,2026-12-26,39eef17,rtm_top,final,52.6,0,6.9,0,0,5347,,"scratch: 10 and 9 rows, core 0.81 um in; 71.4%; tap under u_part_0 about 50 ps late, 3,864 hold buffers"
+rtm_top-E21,2026-12-26,39eef17,rtm_top,route,,,,,,,,"scratch: 10 and 10 rows, core 0.81 um in; stopped with the same late tap and 3,538 hold buffers"
+rtm_top-E22,2026-12-26,39eef17,rtm_top,grt,,,,1,,,,"scratch: 10 and 9 rows, core 0.81 um in, density 0.70; global routing overflowed"
+rtm_top-E23,2026-12-26,39eef17,rtm_top,final,14.9,0,4.1,0,0,5159,,"scratch: 10 rows a band, 5 um ends; 68.1%; sign-off --only slack,electrical passes"
+rtm_top-E24,2026-12-26,39eef17,rtm_top,grt,,,,1,,,,"scratch: 10 rows a band, 4.8 um ends; global routing overflowed"
+rtm_top-E25,2026-12-26,182bd39,rtm_top,final,25.3,0,5.2,0,0,5149,,"E23's settings over views written on OpenRCX's parasitics; 68.0%; figures are the router's"
+rtm_part-P1,2026-12-26,462b835,rtm_part,final,,,,0,,,,"scratch: no buffer removal in repair; 105 of 283 data inputs still had their first gate over 10 um from the pin"
+rtm_part-P2,2026-12-26,32784af,rtm_part,final,15.8,0,10.3,0,0,,,"input buffers at their pins from an empty build; 52 inputs beside the memories keep about 22 um to the first legal row; figures are the router's"
+rtm_top-E26,2026-12-26,6314cec,rtm_top,final,41.1,0,5.5,0,0,5146,,"scratch: halo of five rows over the partition with input buffers at its pins; 67.9%; figures are the router's"
+rtm_top-E27,2026-12-26,6314cec,rtm_top,final,24.5,0,7.3,0,0,5257,,"scratch: halo of six rows; 69.3%; figures are the router's"
