@@ -36,10 +36,10 @@ scan-shift-top:
 # Run the power_cycle test of the testbench on the final netlists
 # Every partition output is forced unknown while VDD_RM is off. No flop of the top that has once been known
 # and no top output may go unknown, and the workload after power-up must match the model. The first run
-# starts every flop unknown, which leaves storage that is never written (2,400 FIFO flops) unjudged, so a
-# second run starts the flops at 0 and requires all of them to stay known. Both runs were seen to fail on a
-# copy of the top netlist whose clamp on partition 0's tok_req had its enable tied to 1 (tok_req_q, the
-# request pipe and the allocator's request register went unknown while the rail was off).
+# starts every flop unknown, which leaves storage that is never written unjudged (release 1.0's 2,400 FIFO
+# tail flops), so a second run starts the flops at 0 and requires all of them to stay known. Both runs were
+# seen to fail on a copy of the top netlist whose clamp on partition 0's tok_req had its enable tied to 1
+# (tok_req_q, the request pipe and the allocator's request register went unknown while the rail was off).
 POWER_TEST ?= power_cycle
 power_netlist = env POWER_TEST=$(POWER_TEST) CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
   $(PROJECT_ROOT)/scripts/power_netlist.sh $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)

@@ -34,7 +34,7 @@ module rtm_model;
 
   // Fewest cycles from a crossing activation to its first targeted command
   // at the pins: queue insert (6 edges), pop and token request (2), token
-  // loop (7), command register and the band's clamp register and FIFO head (3).
+  // loop (7), the port's command register, the band's clamp register and its command register (3).
   int unsigned targeted_latency_min = 9;
 
   // Cycles from each lane's latest first-served crossing to its first
