@@ -280,3 +280,41 @@ Known weaknesses
   partition, so two opposite errors in one partition would cancel.
 - The last-slot step tests only the last slot's pop mask.
 - The forced-expiry step relies on the timers being at least 1,024 cycles into their period when it runs.
+
+Mutant draws before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws its mutants from the design, so the change gave the top a new draw. The figures are those of the
+release runs: release 1.0 at ``d65e4d9`` (*Release 1.0 sign-off run*) and release 1.1 at ``3c34b46``
+(*Release 1.1 sign-off run*); an earlier ``signoff run --only mutants`` at ``39eef17``, with the bench before
+the review's new steps, drew the same mutants and left the same survivors.
+
+==========================  ==================================  ==================================
+Draw                        Release 1.0                         Release 1.1
+==========================  ==================================  ==================================
+Top, all                    27 of 30 caught, 1 equivalent       28 of 30 caught, 1 equivalent
+Top, control (bar 70%)      13 of 20 caught, 1 equivalent       16 of 20 caught, 2 equivalent
+Partition, all              29 of 30                            29 of 30
+Partition, control          18 of 20                            18 of 20
+==========================  ==================================  ==================================
+
+The top's survivors at release 1.0 were 1, 13, 19 (all) and 90, 91, 93, 100, 103, 108, 109 (control). Five went
+with the removed logic: 13 (the FIFO's ``stay_entry``), 90 (``stay_write``), 103 (``leave_write``), 108
+(``leave_read``) and 93 (a port's credit bit). The other kinds survive in the new draw under new numbers:
+
+======  ========  ======================================================  ==================================
+Number  Draw      Mutant                                                  Proof
+======  ========  ======================================================  ==================================
+1       all       a gated clock inverted at a command port's clock gate   ``command_gate`` (release 1.0's 1)
+18      all       a status pipe's reset value inverted                    none; reasoning only (1.0's 19)
+90      control   a lane's ``ready`` stuck at 1 before ``in_valid``        ``lane_ready`` (release 1.0's 91)
+93      control   the command register loading on every push, not only    ``cmd_reg_load`` (new)
+                  while empty
+98      control   ``RAIL_TIMEOUT`` loaded without ``write_valid``         ``rail_timeout_write`` (1.0's 100)
+103     control   ``cfg_valid_q`` stuck at 1 in ``demand_level``          ``cfg_demand_level`` (1.0's 109)
+======  ========  ======================================================  ==================================
+
+Survivor 93 is the only new one. It loads the register's fields on a push that meets a held command, which the
+one-command rule excludes, so no test at the pins can reach it; ``make mutant-proof-cmd_reg_load`` proves it
+unable to change the register's outputs under that rule, and the design was not changed for it. The control
+bar is met at the top (80% against 70%), so ``signoff/pending`` no longer lists it.
