@@ -13,12 +13,13 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The figures in this guide come from the release run of ``make signoff`` at
-``d65e4d9``, recorded in *Release 1.0 sign-off run*, unless another record is
-named. That run signed off the partition (``SIGNOFF PASS``). The top passed
-every check but its control-logic mutant bar and ended ``SIGNOFF OPEN`` (see
-`Open items`_). A few figures that the release record does not give still
-come from earlier runs, and each of them names its record.
+The figures in this guide come from the release 1.1 run of ``make signoff``
+at ``3c34b46``, recorded in *Release 1.1 sign-off run*, unless another record
+is named. That run signed off the partition (``SIGNOFF PASS``, and the release
+bars passed). The top passed every check but its static drop, where
+``VDD_RM`` reads 2.06% against 2.0%, and ended ``SIGNOFF FAIL``: the top is
+not signed off (see `Open items`_). A few figures that the release record does
+not give still come from earlier runs, and each of them names its record.
 
 Placement on the die
 ====================
@@ -190,15 +191,15 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.93%
+     - 1.69%
      - 2.0%
-     - *Release 1.0 sign-off run*
+     - *Release 1.1 sign-off run*
    * - ``VDD_RM``, top
-     - 1.98%, at the pins of ``u_part_7``
+     - **2.06%**, at the pins of ``u_part_7``; not met
      - 2.0%
      - Same
    * - ``VSS``, top
-     - 1.90%
+     - 1.97%
      - 2.0%
      - Same
    * - ``VDD_RM``, partition
@@ -210,22 +211,20 @@ Static drop at peak load, at the slow corner:
      - 0.4%
      - Same
    * - ``VDD_RM``, both levels added
-     - At most 2.30%, at ``u_part_7``
+     - At most 2.38%, at ``u_part_7``
      - 2.4%
-     - *Top closure: memory power, static drop, repair buffers and rows*,
-       section Static drop
+     - *Project checks on the final data*
 
-The top's figures count each partition at 70.9 mW. They rest on the
-memories' typical-only views, so they are estimates. The release run gives
-the same top figures as the closure run E12 in *Top closure: memory power,
-static drop, repair buffers and rows*, and the sum across both levels is
-still that record's. The top's ``VDD_RM`` is only 0.02 points under its
-share at ``u_part_7``, so a change to the grid, the bump map or the
-partition's power needs the analysis again. With each partition counted at
-89.2 mW, each ``VDD_RM`` bump carried about 36 mA
-(record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
-at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
-of the earlier layout, with the partitions at 89.2 mW.
+The top's figures count each partition at 71.3 mW. They rest on the
+memories' typical-only views, so they are estimates. At release 1.0, with each
+partition at 70.9 mW and the same grid, ``VDD_RM`` read 1.98% at
+``u_part_7``; release 1.1 reads about 4% more at every partition, and the
+cause beyond the partition's 0.6% more power is not yet found (*Release 1.1
+sign-off run*). Until the grid is changed the top does not meet its share on
+``VDD_RM``. With each partition counted at 89.2 mW, each ``VDD_RM`` bump
+carried about 36 mA (record *Supply grid of rtm_top*). The IR maps of
+``VDD_AO`` and ``VDD_RM`` at the top, and of ``VDD_RM`` in the partition, in
+``doc/images`` are those of the release 1.1 run.
 
 Power intent and clamps
 =======================
@@ -478,10 +477,14 @@ hold each level for at least two ``clk_core`` cycles, or the synchronizer may
 miss it.
 
 The block meets every port budget in the release run at SS, TT and FF in
-all three modes. The worst setup slack of the top is +9.8 ps and its worst
-hold slack +5.7 ps. Timed flat, with the partitions' netlists and parasitics
-in place of their views, both levels together give +0.2 ps of setup at SS,
-on a path from a partition into a band FIFO, and +5.7 ps of hold at FF.
+all three modes. The worst setup slack of the top is +45.4 ps and its worst
+hold slack +3.1 ps. Timed flat, with the partitions' netlists and parasitics
+in place of their views, both levels together give +21.3 ps of
+setup at SS, inside a partition's refresh timers, and +3.1 ps of hold at FF.
+The partition's timing views read within 2 ps of flat timing on every input;
+on seven outputs of each partition they give the earliest clock-to-output up
+to 5 ps late, so the top's hold into the band reads up to 8.6 ps better
+through the views than flat (*Project checks on the final data*).
 
 Resets
 ======
@@ -862,10 +865,10 @@ therefore an estimate:
 * The views charge 1.345 pJ at every edge of a memory's clock pin, about
   6.0 mW for a two-port memory and 3.1 mW for the single-port one at
   1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
-* In the release run the partition drew 70.9 mW, 57.6 mW of it in its
+* In the release run the partition drew 71.3 mW, 57.6 mW of it in its
   memories' views, with each memory counted once.
-* In the same run the top drew 583.2 mW, of which 567.2 mW in the eight
-  partitions. The drop figures above take each partition at 70.9 mW.
+* In the same run the top drew 582.9 mW, of which 570.5 mW in the eight
+  partitions. The drop figures above take each partition at 71.3 mW.
 
 The memories are simulated with the project's own models. The thermal map
 relies on a read of a word that a write changes at the same edge returning
@@ -886,50 +889,65 @@ sign-off or in the README, with what else bears on integration.
      - State
      - Record
    * - Top sign-off
-     - ``SIGNOFF OPEN`` at ``d65e4d9``, with 28 checks passed and
-       ``mutants`` open. ``slack``, ``drc``, ``lvs``, ``ir``,
-       ``electrical``, ``clocks``, ``crossings``, ``levels`` and ``goals``
-       pass. The partition passes with 28 checks passed.
-     - *Release 1.0 sign-off run*
+     - ``SIGNOFF FAIL`` at ``3c34b46``, with 28 checks passed and ``ir``
+       failed: ``VDD_RM`` 2.06% at ``u_part_7`` against 2.0%, listed in
+       ``signoff/pending``. ``slack``, ``drc``, ``lvs``, ``electrical``,
+       ``clocks``, ``crossings``, ``mutants``, ``levels`` and ``goals``
+       pass. The partition passes with 28 checks passed, and with the
+       release bars (``signoff run --release``, 29 passed).
+     - *Release 1.1 sign-off run*
+   * - Static drop on the partitions' rails
+     - ``VDD_RM`` 2.06% and ``VSS`` 1.97% at the top against 2.0%, about 4%
+       above release 1.0 on the same grid. M9 straps of 2.124 um in place of
+       2.0 gave 2.04% in a scratch run. The grid needs a change for the
+       partitions' rails before the top can be signed off.
+     - *Release 1.1 sign-off run*
    * - Hold margin at the fast corner
-     - +5.7 ps at the top, after one hold cell that the ECO stage put before
-       a ``clk_ring`` scan link. The router's own extraction reads the
-       top's long clock wires light, by 12 ps of hold on that link, so the
-       ECO and the flow gate time on OpenRCX's parasitics, as sign-off
-       does. A change to the top's layout should be judged on those.
+     - +3.1 ps at the top, with no hold cell from the ECO stage, whose
+       margin is 3 ps on OpenRCX's parasitics. The router's own extraction
+       reads the top's long clock wires light, so the ECO and the flow gate
+       time on OpenRCX's parasitics, as sign-off does. A change to the top's
+       layout should be judged on those.
      - *Top closure: memory power, static drop, repair buffers and rows*,
        section Hold ECO
-   * - Setup margin timed flat
-     - +0.2 ps at SS, on a path from a partition into a band FIFO, where
-       sign-off with the partition's views reads +9.8 ps at the top. Judge a
-       change at either level on the flat timing too.
-     - *Release 1.0 sign-off run*, *Project checks on the final data*
+   * - Timing views against flat timing
+     - Every input within 2 ps of flat timing. Seven outputs of each partition
+       (``ref_row[38]``, ``[41]``, ``[42]``, ``[43]``, ``[45]``,
+       ``ref_bank[11]``, ``ref_channel[8]``) up to 8.6 ps optimistic in hold
+       at SS and 4.5 ps at FF, and two scan outputs of ``u_part_7`` 3.9 ps in
+       setup at FF, against the 2 ps allowed; flat timing itself reads 31 ps
+       of hold or more there. Judge the top's hold on those outputs flat.
+     - *Correlation of the partition's views with flat timing*, *Project
+       checks on the final data*
    * - Top mutants in control logic
-     - 13 of 20 caught (65%) against a bar of 14 (70%), since the regulator
-       time-out was added. ``make mutant-proofs`` proves each of the seven
-       survivors unable to change any output of its module under the
-       interface's rules, but the bar is not met, and ``signoff/pending``
-       lists it with that reason. All mutants: 27 of 30 at the top, and 29 of
-       30 with 18 of 20 in control logic at the partition.
-     - *Release 1.0 sign-off run*, *Stronger testbench runs against the
+     - 16 of 20 caught (80%) against a bar of 70%. ``make mutant-proofs``
+       proves each of the four survivors unable to change any output of its
+       module under the interface's rules. All mutants: 28 of 30 at the top,
+       and 29 of 30 with 18 of 20 in control logic at the partition.
+     - *Release 1.1 sign-off run*, *Stronger testbench runs against the
        surviving mutants*
+   * - Drain time-out at its reset value
+     - A stall of ``ref_ready`` that the interface allows can outlast the
+       reset value of ``DRAIN_TIMEOUT`` (4096) and cancel a power-down with
+       the error bit. Software writes at least the interface's figure (4,360
+       at the defaults) where controllers may stall that long; the RTL was
+       not changed for it in release 1.1.
+     - *Mandovi-RTM Design Review*, row S10.6
    * - Cell counts
-     - Top 31,240 synthesized (32,008 at freeze) and 43,176 placed, 296,894
-       with the partitions, against the specification's estimate of 25,000
-       synthesized. Partition 33,217 synthesized at ``MITQ_DEPTH`` 32, the
-       top of its range, against the estimate of 39,000.
-     - *Release 1.0 sign-off run* for the top, *RTL freeze* for the
-       partition
+     - Top 23,877 synthesized and 35,580 placed, 288,683 with the
+       partitions, against the specification's estimate of 25,000
+       synthesized (31,240 at release 1.0). Partition 33,111 synthesized at
+       ``MITQ_DEPTH`` 32, the top of its range, against the estimate of
+       39,000.
+     - *Release 1.1 sign-off run*
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
    * - Hand-off trial
-     - Passed on the release data: 15 of 15 timer sessions read every view
-       (top hold +5.7 ps at FF, setup +11.3 ps at SS), and KLayout read
-       both GDS files
-     - *Release 1.0 sign-off run*
+     - «HANDOFF»
+     - *Release 1.1 sign-off run*
 
 Other results of the release run bear on integration. The top's die is
-144,932 um2 with its rows 68.2% filled, and the partition's die 15,738 um2.
-Coverage is 99.5% of lines and 96.9% of branches at the top, and 100% of
+143,417 um2 with its rows 67.9% filled, and the partition's die 15,738 um2.
+Coverage is 100% of lines and 99.5% of branches at the top, and 100% of
 both at the partition. The power-cycle run on the netlists passed.

@@ -157,3 +157,16 @@ Open items
 - The new views were written in this run from the release database, not by a whole ``make views`` of the
   partition, and the top's own hand-off views (``make handoff``) still read the router's parasitics.
 - The flat runs took 13 and 18 minutes with about 6.4 GB each. The views sessions took 1.5 minutes each.
+
+Release 1.1
+-----------
+
+The release 1.1 run at ``3c34b46`` (*Release 1.1 sign-off run*) wrote the partition's views on OpenRCX's
+parasitics, with the partition's data inputs buffered at their pins, and ran ``make view-correlation`` after
+flat timing on its own final data. Every input came within 2 ps (worst 0.9 ps, hold of ``act_bank[8]`` at SS),
+the seven inputs of the table above among them. Seven outputs of every partition did not: ``ref_row[38]``,
+``[41]``, ``[42]``, ``[43]``, ``[45]``, ``ref_bank[11]`` and ``ref_channel[8]`` read their earliest
+clock-to-output up to 5.0 ps late in the views at SS (2.6 ps at FF), and the top's hold into them up to 8.6 ps
+optimistic (4.5 ps at FF); ``scan_out[0]`` and ``scan_out[1]`` of ``u_part_7`` read up to 3.9 ps optimistic in
+setup at FF. The check failed with 186 findings. The cause was not looked for in that release; flat timing reads
+31 ps of hold or more at those pins.

@@ -62,3 +62,6 @@ rtm_part-P1,2026-12-26,462b835,rtm_part,final,,,,0,,,,"scratch: no buffer remova
 rtm_part-P2,2026-12-26,32784af,rtm_part,final,15.8,0,10.3,0,0,,,"input buffers at their pins from an empty build; 52 inputs beside the memories keep about 22 um to the first legal row; figures are the router's"
 rtm_top-E26,2026-12-26,6314cec,rtm_top,final,41.1,0,5.5,0,0,5146,,"scratch: halo of five rows over the partition with input buffers at its pins; 67.9%; figures are the router's"
 rtm_top-E27,2026-12-26,6314cec,rtm_top,final,24.5,0,7.3,0,0,5257,,"scratch: halo of six rows; 69.3%; figures are the router's"
+rtm_part-release-1.1,2026-12-26,3c34b46,rtm_part,signoff,21.3,0,10.1,0,0,6222.9,39303,"release 1.1 run of make signoff from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
+rtm_top-release-1.1,2026-12-26,3c34b46,rtm_top,signoff,45.4,0,3.1,0,0,5068.1,35580,"release 1.1 run of make signoff from an empty build: SIGNOFF FAIL, 28 passed, ir failed on VDD_RM 2.06% at u_part_7 (VDD_AO 1.69%, VSS 1.97%); 582.9 mW; 23,877 synthesized cells; die 143,417 um2; view-correlation failed on seven outputs"
+rtm_top-E28,2026-12-26,72211e6,rtm_top,signoff,,,,0,,,,"scratch: the release 1.1 settings and partition with M9 straps of 2.124 um, laid out again; signoff --only power,ir: VDD_RM 2.04%, VDD_AO 1.80%"
