@@ -944,7 +944,9 @@ sign-off or in the README, with what else bears on integration.
      - Not timed, and no test patterns generated
      - None
    * - Hand-off trial
-     - «HANDOFF»
+     - Passed on the release 1.1 data: 15 of 15 timer sessions read every
+       view (top hold +2.9 ps at FF, setup +46.6 ps at SS), and KLayout read
+       both GDS files
      - *Release 1.1 sign-off run*
 
 Other results of the release run bear on integration. The top's die is
