@@ -2,9 +2,10 @@ Release 1.1 sign-off run
 ========================
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` was run once, without a break, in a fresh clone of the
-repository at ``3c34b46``, with ``build/`` an empty folder at the start. It began at 12:32 and ended at 15:20 with exit 2. Both
-levels were synthesized, laid out and signed off whole from the committed files, and the project's own checks
-followed in the same run. Later commits change only records, documents and comments.
+repository at ``3c34b46``, with ``build/`` an empty folder at the start. It began at 12:32 and ended at 15:20
+with exit 2. Both levels were synthesized, laid out and signed off whole from the committed files, and the
+project's own checks followed in the same run. Later commits change only records, documents, comments and the
+pending list.
 
 Release 1.1 differs from release 1.0 (*Release 1.0 sign-off run*, at ``d65e4d9``) in these ways:
 
