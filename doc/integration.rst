@@ -123,41 +123,41 @@ Bump map
 
 Supply enters only through 72 bumps over the strip, 24 columns by 3 rows at a
 pitch of 50 um, with pads of 16 um. The centre of the bump in column ``c`` (0
-to 23) lies at x = 21.43 + 50c, and the rows lie at y 10.75 (south), 60.75
-(middle) and 110.75 (north), centred on the die. Nine bumps carry ``VDD_AO``,
+to 23) lies at x = 20.485 + 50c, and the rows lie at y 10.21 (south), 60.21
+(middle) and 110.21 (north), centred on the die. Nine bumps carry ``VDD_AO``,
 31 ``VDD_RM`` and 32 ``VSS``. ``VDD_AO`` takes one bump in eight, spread
 evenly from the west column to the east one and alternately in the south and
 north row. The other bumps alternate between ``VDD_RM`` and ``VSS`` in a
 checkerboard.
 
-======  ========  ==========  ==========  ==========
-Column  x         South       Middle      North
-======  ========  ==========  ==========  ==========
-0       21.43     ``VDD_AO``  ``VSS``     ``VDD_RM``
-1       71.43     ``VSS``     ``VDD_RM``  ``VSS``
-2       121.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
-3       171.43    ``VSS``     ``VDD_RM``  ``VDD_AO``
-4       221.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
-5       271.43    ``VSS``     ``VDD_RM``  ``VSS``
-6       321.43    ``VDD_AO``  ``VSS``     ``VDD_RM``
-7       371.43    ``VSS``     ``VDD_RM``  ``VSS``
-8       421.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
-9       471.43    ``VSS``     ``VDD_RM``  ``VDD_AO``
-10      521.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
-11      571.43    ``VSS``     ``VDD_RM``  ``VSS``
-12      621.43    ``VDD_AO``  ``VSS``     ``VDD_RM``
-13      671.43    ``VSS``     ``VDD_RM``  ``VSS``
-14      721.43    ``VDD_RM``  ``VSS``     ``VDD_AO``
-15      771.43    ``VSS``     ``VDD_RM``  ``VSS``
-16      821.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
-17      871.43    ``VDD_AO``  ``VDD_RM``  ``VSS``
-18      921.43    ``VDD_RM``  ``VSS``     ``VDD_RM``
-19      971.43    ``VSS``     ``VDD_RM``  ``VSS``
-20      1,021.43  ``VDD_RM``  ``VSS``     ``VDD_AO``
-21      1,071.43  ``VSS``     ``VDD_RM``  ``VSS``
-22      1,121.43  ``VDD_RM``  ``VSS``     ``VDD_RM``
-23      1,171.43  ``VDD_AO``  ``VDD_RM``  ``VSS``
-======  ========  ==========  ==========  ==========
+======  ==========  ==========  ==========  ==========
+Column  x           South       Middle      North
+======  ==========  ==========  ==========  ==========
+0       20.485      ``VDD_AO``  ``VSS``     ``VDD_RM``
+1       70.485      ``VSS``     ``VDD_RM``  ``VSS``
+2       120.485     ``VDD_RM``  ``VSS``     ``VDD_RM``
+3       170.485     ``VSS``     ``VDD_RM``  ``VDD_AO``
+4       220.485     ``VDD_RM``  ``VSS``     ``VDD_RM``
+5       270.485     ``VSS``     ``VDD_RM``  ``VSS``
+6       320.485     ``VDD_AO``  ``VSS``     ``VDD_RM``
+7       370.485     ``VSS``     ``VDD_RM``  ``VSS``
+8       420.485     ``VDD_RM``  ``VSS``     ``VDD_RM``
+9       470.485     ``VSS``     ``VDD_RM``  ``VDD_AO``
+10      520.485     ``VDD_RM``  ``VSS``     ``VDD_RM``
+11      570.485     ``VSS``     ``VDD_RM``  ``VSS``
+12      620.485     ``VDD_AO``  ``VSS``     ``VDD_RM``
+13      670.485     ``VSS``     ``VDD_RM``  ``VSS``
+14      720.485     ``VDD_RM``  ``VSS``     ``VDD_AO``
+15      770.485     ``VSS``     ``VDD_RM``  ``VSS``
+16      820.485     ``VDD_RM``  ``VSS``     ``VDD_RM``
+17      870.485     ``VDD_AO``  ``VDD_RM``  ``VSS``
+18      920.485     ``VDD_RM``  ``VSS``     ``VDD_RM``
+19      970.485     ``VSS``     ``VDD_RM``  ``VSS``
+20      1,020.485   ``VDD_RM``  ``VSS``     ``VDD_AO``
+21      1,070.485   ``VSS``     ``VDD_RM``  ``VSS``
+22      1,120.485   ``VDD_RM``  ``VSS``     ``VDD_RM``
+23      1,170.485   ``VDD_AO``  ``VDD_RM``  ``VSS``
+======  ==========  ==========  ==========  ==========
 
 ``flow/rtm_top/bump_map.tcl`` derives the map from the die's width, so a
 change of outline changes the number of columns and the nets with it.
@@ -170,13 +170,14 @@ that file at all 72 bumps.
 Grid under the bumps
 --------------------
 
-The block's supply pins are its M9 straps, 2 um wide and running north to
-south over the whole core height, sixteen to each bump column. A ``VDD_AO``
-strap lies under the middle of every bump and halfway between columns, and
-two straps of each other net lie wholly under every pad. M8 runs east to
-west in 1.8 um straps 1 um apart: a ``VDD_AO`` and ``VSS`` pair in each band,
-and ``VDD_RM`` and ``VSS`` by turns over the partition row with ``VDD_AO`` in
-every sixth place. M7 drops ``VDD_AO`` and ``VSS`` onto the band and end rails
+The block's supply pins are its M9 straps, 2.124 um wide and running north
+to south over the whole core height, sixteen to each bump column. A
+``VDD_AO`` strap lies under the middle of every bump and halfway between
+columns, and two straps of each other net lie wholly under every pad. M8 runs
+east to west in 1.8 um straps 1 um apart. Each band has a ``VDD_AO`` and
+``VSS`` pair, and 38 straps fill the partition row. Under each bump row they
+carry ``VDD_RM`` and ``VSS`` by turns, so that every pad crosses straps of
+its own net, and between the rows six of them carry ``VDD_AO``. M7 drops ``VDD_AO`` and ``VSS`` onto the band and end rails
 in pairs every 7.2 um, with one more pair in each end column, and ``VDD_RM``
 and ``VSS`` onto the partitions' M6 supply pins in pairs every 2.16 um.
 

@@ -237,3 +237,36 @@ E27     10 rows, 5 um ends, 6 rows (1.62 um)             69.3%       routed clea
 The flow takes E26's settings: ten rows a band, 5 um ends and a halo of five rows, a die of 1,190.97 x
 120.42 um (143,415 um2) against 1,192.86 x 121.50 um (144,932 um2) at release 1.0. The bump map follows the new
 outline.
+
+Release 1.1: drop on the partitions' rail
+-----------------------------------------
+
+The release 1.1 run read 2.06% on ``VDD_RM`` at ``u_part_7`` (*Release 1.1 sign-off run*). The sign-off's own
+current file for that run shows where the drop builds up. Its heaviest ``VDD_RM`` segments are on M9 at the
+edges of the pads, up to 12.5 mA in one strap at the middle row against 8.0 mA at release 1.0, so a bump's
+current runs along its two M9 straps out of the pad to reach M8 of its net. Under the pads, M8 held two
+``VDD_RM`` straps in the south and middle rows and one in the north row. The M8 row was also laid in whole
+repeats of its twelve-place pattern, which left two of its 38 places empty at this outline. Each run below laid
+the top out again in a scratch checkout of ``11bfb3a`` over the release 1.1 partition and was judged with
+``signoff run signoff/rtm_top.toml --only power,ir``:
+
+======  ======================================================  ========  ========  ========
+Run     Grid                                                    VDD_AO    VDD_RM    VSS
+======  ======================================================  ========  ========  ========
+rel.    Release 1.1 grid (release run)                          1.69%     2.06%     1.97%
+E28     M9 straps of 2.124 um in place of 2.0                   1.80%     2.04%     1.96%
+E29     Every M8 place filled; the places under each bump row   1.74%     1.93%     1.76%
+        hold ``VDD_RM`` and ``VSS`` by turns, and ``VDD_AO``
+        one place in six between the rows
+E30     E29 with M9 straps of 2.124 um                          1.84%     1.90%     1.74%
+E31     E30 with M8 over the partition row in 0.996 um straps   1.69%     1.82%     1.72%
+        0.5 um apart (72 places, 12 of them ``VDD_AO``)
+======  ======================================================  ========  ========  ========
+
+E29 gives the bumps three ``VDD_RM`` straps under the south and middle rows and two under the north row. Straps
+narrower than 1 um need only 0.5 um between them in the kit's LEF, so E31 covered 67% of the partition row
+against 64% and crossed M7 and M9 twice as often. The sign-off deck holds any two M8 edges of 1 um or longer
+1 um apart, though, and ``signoff run --only grid,routing,drc`` on E31's layout passed grid and routing but
+found rule ``M8.S.8`` between the narrow straps in each of the first 79 of its 312 windows, a class that no
+earlier layout had; the run was stopped there. The flow takes E30's grid. All of these figures rest on the
+memories' typical-only views and are estimates.
