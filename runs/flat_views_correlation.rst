@@ -170,3 +170,33 @@ clock-to-output up to 5.0 ps late in the views at SS (2.6 ps at FF), and the top
 optimistic (4.5 ps at FF); ``scan_out[0]`` and ``scan_out[1]`` of ``u_part_7`` read up to 3.9 ps optimistic in
 setup at FF. The check failed with 186 findings. The cause was not looked for in that release; flat timing reads
 31 ps of hold or more at those pins.
+
+Output buffers at the pins
+--------------------------
+
+The seven outputs shared one trait in the views: each arc's load axis kept only four of the driver's six
+points (``ref_row[43]``: 4.2, 23.0, 46.1 and 92.2 fF), and each output's last buffer stood up to about 30 um
+from its pin inside the partition. Over such a wire the clock-to-output delay is not linear in the load, so
+the model's interpolation between those points ran up to 7 ps late at the top's loads, in both the earliest
+and the latest arrival. Other outputs with the same sparse axis had loads nearer a kept point. The partition's
+parasitics were not the cause: the views' OpenRCX extraction and sign-off's give the same net totals.
+
+``flow/rtm_part/port_buffers.tcl`` now moves each output's last buffer to its pin as well, before the repair
+that moves no cell. A scratch partition at ``11bfb3a`` with that change was laid out and its views written;
+``make flat-timing`` (``func`` at SS and FF) and ``make view-correlation`` then ran over the release 1.1 top
+with the partition's netlist, its OpenRCX parasitics and the new views:
+
+==========================================  ===============  ===============  ========================
+Partition                                   Worst optimism   Worst optimism   Findings over 2 ps
+                                            SS               FF
+==========================================  ===============  ===============  ========================
+Release 1.1, buffers where placement left   8.6 ps, hold     4.5 ps, hold     186
+Output buffers at their pins                0.7 ps, hold     2.6 ps, setup    2
+Same, with each output buffer a BUFx4       1.0 ps, hold     3.6 ps, setup    2
+==========================================  ===============  ===============  ========================
+
+The two findings left are the setup of ``u_part_7``'s ``scan_out[0]`` and ``scan_out[1]`` at FF, 2.58 and
+2.20 ps optimistic against 636 and 682 ps of slack. The view's arrival at those pins is within 0.11 ps of
+flat timing, so the difference arises after the pin, on a top wire of 17 fF to the scan clamp in the band.
+A stronger buffer made it worse, so the drive strength is not the cause, and the cause was not found in this
+session. The flow keeps the output buffers at their pins as BUFx2.
