@@ -196,7 +196,11 @@ Same, with each output buffer a BUFx4       1.0 ps, hold     3.6 ps, setup    2
 ==========================================  ===============  ===============  ========================
 
 The two findings left are the setup of ``u_part_7``'s ``scan_out[0]`` and ``scan_out[1]`` at FF, 2.58 and
-2.20 ps optimistic against 636 and 682 ps of slack. The view's arrival at those pins is within 0.11 ps of
-flat timing, so the difference arises after the pin, on a top wire of 17 fF to the scan clamp in the band.
-A stronger buffer made it worse, so the drive strength is not the cause, and the cause was not found in this
-session. The flow keeps the output buffers at their pins as BUFx2.
+2.20 ps optimistic against 636 and 682 ps of slack. Path reports of ``scan_out[0]`` from both sessions show
+where it comes from. The arrival at the scan clamp's input agrees within 0.3 ps (484.3 ps in the views, 484.6
+flat), but the slew there does not: 69.8 ps when the delay calculator starts from the view's pin (53.2 ps) and
+80.0 ps when it starts from the partition's buffer (46.9 ps) over the same 17 fF of top wire. The clamp's AND
+gate is then 2.2 ps faster in the views. A stronger buffer made it worse, so the drive strength is not the
+cause. The slew over a long wire is where the two calculations part, so a shorter top wire from that pin to
+its clamp in the band should remove it; that was not tried in this session.
+The flow keeps the output buffers at their pins as BUFx2.
