@@ -15,10 +15,10 @@ export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_R
 
 # Repair on the extracted routes
 # The setup margin covers the gap between the router's extraction and sign-off's on the input ports, which
-# missed there by up to 13 ps. The hold margin is just under zero, as before routing. With a margin of 5 ps and
-# no end failing, the repair padded 2,121 ends that it judged to meet hold narrowly, with 3,059 hold buffers,
-# and took the rows to 70.0% over the partition whose outputs are buffered at their pins. The hold ECO stage
-# then mends every data pin under 3 ps on sign-off's kind of parasitics (5 pins with that partition, 67.5%).
+# missed there by up to 13 ps. The hold margin is just under zero, as before routing. With a margin of 3 or
+# 5 ps, the repair also padded the 2,121 ends that it judged to meet hold narrowly, with about 3,000 hold
+# buffers, and took the rows to 70.0% over the partition whose outputs are buffered at their pins. The hold ECO
+# stage then mends every data pin under 3 ps on sign-off's kind of parasitics (5 pins with that partition).
 export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW)/route_repair.tcl
 export ROUTED_HOLD_SLACK_MARGIN  = -0.1
 export ROUTED_SETUP_SLACK_MARGIN = 15
