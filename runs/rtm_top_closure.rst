@@ -268,5 +268,30 @@ narrower than 1 um need only 0.5 um between them in the kit's LEF, so E31 covere
 against 64% and crossed M7 and M9 twice as often. The sign-off deck holds any two M8 edges of 1 um or longer
 1 um apart, though, and ``signoff run --only grid,routing,drc`` on E31's layout passed grid and routing but
 found rule ``M8.S.8`` between the narrow straps in each of the first 79 of its 312 windows, a class that no
-earlier layout had; the run was stopped there. The flow takes E30's grid. All of these figures rest on the
-memories' typical-only views and are estimates.
+earlier layout had; the run was stopped there. ``--only drc`` on E30's layout found only classes that the
+release 1.1 layout had too, over the 279 of 312 windows that it ran before it was stopped for the release
+run's own. The flow takes E30's grid. The release 1.1 run then read ``VDD_AO`` 1.92%, ``VDD_RM`` 1.90% and
+``VSS`` 1.74% on its own layout (*Release 1.1 sign-off run*). All of these figures rest on the memories'
+typical-only views and are estimates.
+
+Release 1.1: hold padding after routing
+---------------------------------------
+
+With the partition's outputs buffered at their pins (*Correlation of the partition's views with flat timing*),
+a clean clone's ``make ci`` at ``d68e800`` failed the top's floorplan check at 70.0% of the rows. The routed
+hold slack was 3.7 ps with no end failing, and the repair on the extracted routes, whose hold margin was 5 ps,
+padded the 2,121 ends that it judged to meet hold narrowly. Hold cells in the final netlist went from 4,784 to
+7,856 against the same grid over the earlier partition. Runs from that routed stage in the same clone:
+
+=======================  ===========  ===============  ===================  ==========
+Routed hold margin       Hold cells   Rows filled      Hold ECO             Result
+                         added        (check)
+=======================  ===========  ===============  ===================  ==========
+5 ps (as before)         3,371        70.0%            --                   failed
+3 ps                     3,059        --               --                   stopped
+-0.1 ps                  0            67.5%            5 cells, pins from   passed
+                                                       1.5 to 3.0 ps
+=======================  ===========  ===============  ===================  ==========
+
+The clock tree stage already repairs hold at -0.1 ps for the same reason, and the hold ECO on sign-off's kind
+of parasitics keeps every data pin at 3 ps or more, so the routed repair now takes -0.1 ps too (``24484c7``).
