@@ -68,3 +68,5 @@ rtm_top-E28,2026-12-26,72211e6,rtm_top,signoff,,,,0,,,,"scratch: the release 1.1
 rtm_top-E29,2026-12-26,11bfb3a,rtm_top,signoff,,,,0,,,,"scratch: every M8 place filled, VDD_RM and VSS by turns under the bump rows, VDD_AO one place in six between them; signoff --only power,ir: VDD_AO 1.74%, VDD_RM 1.93%, VSS 1.76%"
 rtm_top-E30,2026-12-26,11bfb3a,rtm_top,signoff,,,,0,,,,"scratch: E29 with M9 straps of 2.124 um; signoff --only power,ir: VDD_AO 1.84%, VDD_RM 1.90%, VSS 1.74%"
 rtm_top-E31,2026-12-26,11bfb3a,rtm_top,signoff,,,,0,,,,"scratch: E30 with M8 over the partition row in 0.996 um straps 0.5 um apart; signoff --only power,ir: VDD_AO 1.69%, VDD_RM 1.82%, VSS 1.72%; grid and routing passed, drc found M8.S.8 between the narrow straps (stopped after 79 of 312 windows)"
+rtm_top-E32,2026-12-26,d68e800,rtm_top,final,,,,0,,,,"make ci in a clean clone over the partition with output buffers at its pins: the routed repair at a 5 ps hold margin padded 2,121 ends with 3,371 hold buffers; rows 70.0%, floorplan check failed"
+rtm_top-E33,2026-12-26,d68e800,rtm_top,final,,,,0,,,,"the same clone from the routed stage with a routed hold margin of -0.1 ps: no padding, the hold ECO added 5 cells; rows 67.5%"
