@@ -2,31 +2,31 @@ name,figure,value
 rtm_part,bench_activations_per_kcycle,32000
 rtm_part,bench_workload_window_end_ns,4315
 rtm_part,bench_workload_window_start_ns,1099
-rtm_part,cell_area_um2,6222.89
+rtm_part,cell_area_um2,6223.12
 rtm_part,core_area_um2,15197
 rtm_part,die_area_um2,15738.2
 rtm_part,excepted_endpoints,0
 rtm_part,exceptions,2
-rtm_part,hold_slack_ns,0.010125
+rtm_part,hold_slack_ns,0.010127
 rtm_part,period_ns,0.909
-rtm_part,power_mw,71.3141
-rtm_part,setup_slack_ns,0.02125
+rtm_part,power_mw,71.3142
+rtm_part,setup_slack_ns,0.02191
 rtm_part,synth_cells,33111
 rtm_part,timed_endpoints,44334
-rtm_part,wire_length_um,199317
+rtm_part,wire_length_um,199388
 rtm_top,bench_activations_per_kcycle,32000
 rtm_top,bench_workload_window_end_ns,4315
 rtm_top,bench_workload_window_start_ns,1099
-rtm_top,cell_area_um2,5068.14
+rtm_top,cell_area_um2,5036.91
 rtm_top,core_area_um2,142001
 rtm_top,die_area_um2,143417
 rtm_top,excepted_endpoints,3418
 rtm_top,exceptions,21
-rtm_top,hold_slack_ns,0.003132
+rtm_top,hold_slack_ns,0.002809
 rtm_top,max_delays_ns,0.909
 rtm_top,period_ns,0.909
-rtm_top,power_mw,582.853
-rtm_top,setup_slack_ns,0.045354
-rtm_top,synth_cells,23877
+rtm_top,power_mw,582.28
+rtm_top,setup_slack_ns,0.036888
+rtm_top,synth_cells,23824
 rtm_top,timed_endpoints,52934
-rtm_top,wire_length_um,391149
+rtm_top,wire_length_um,381547
