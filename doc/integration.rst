@@ -192,15 +192,15 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.69%
+     - 1.92%
      - 2.0%
      - *Release 1.1 sign-off run*
    * - ``VDD_RM``, top
-     - **2.06%**, at the pins of ``u_part_7``; not met
+     - 1.90%, at the pins of ``u_part_7``
      - 2.0%
      - Same
    * - ``VSS``, top
-     - 1.97%
+     - 1.74%
      - 2.0%
      - Same
    * - ``VDD_RM``, partition
@@ -217,15 +217,14 @@ Static drop at peak load, at the slow corner:
      - *Project checks on the final data*
 
 The top's figures count each partition at 71.3 mW. They rest on the
-memories' typical-only views, so they are estimates. At release 1.0, with each
-partition at 70.9 mW and the same grid, ``VDD_RM`` read 1.98% at
-``u_part_7``; release 1.1 reads about 4% more at every partition, and the
-cause beyond the partition's 0.6% more power is not yet found (*Release 1.1
-sign-off run*). Until the grid is changed the top does not meet its share on
-``VDD_RM``. With each partition counted at 89.2 mW, each ``VDD_RM`` bump
-carried about 36 mA (record *Supply grid of rtm_top*). The IR maps of
-``VDD_AO`` and ``VDD_RM`` at the top, and of ``VDD_RM`` in the partition, in
-``doc/images`` are those of the release 1.1 run.
+memories' typical-only views, so they are estimates. The first release 1.1
+run read 2.06% on ``VDD_RM`` at ``u_part_7`` over the release 1.0 grid; the
+grid above, with every M8 place filled and both supply nets under every bump
+row, brought it to 1.90% (*Top closure*, section Release 1.1). With each
+partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
+(record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
+at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
+of the release 1.1 run.
 
 Power intent and clamps
 =======================
