@@ -14,12 +14,11 @@ and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
 The figures in this guide come from the release 1.1 run of ``make signoff``
-at ``3c34b46``, recorded in *Release 1.1 sign-off run*, unless another record
-is named. That run signed off the partition (``SIGNOFF PASS``, and the release
-bars passed). The top passed every check but its static drop, where
-``VDD_RM`` reads 2.06% against 2.0%, and ended ``SIGNOFF FAIL``: the top is
-not signed off (see `Open items`_). A few figures that the release record does
-not give still come from earlier runs, and each of them names its record.
+(the partition at ``d68e800`` and the top at ``24484c7``), recorded in
+*Release 1.1 sign-off run*, unless another record is named. That run signed
+off both levels (``SIGNOFF PASS``), and the partition passed the release bars
+too (see `Open items`_ for the top's). A few figures that the release record
+does not give still come from earlier runs, and each of them names its record.
 
 Placement on the die
 ====================
@@ -27,20 +26,20 @@ Placement on the die
 Place the block in orientation ``R0`` with partition 0 at the west end. Its
 north edge then faces the controllers of channels 0 to 127 and its south edge
 those of channels 128 to 255. Coordinates below are in um from the block's
-south-west corner. Every partition spans y 5.130 to 116.370, and the channels
+south-west corner. Every partition spans y 4.590 to 115.830, and the channels
 between partitions are 6.264 um wide.
 
 ============  ======================  ======================  ======================
 Partition     x                       North lanes (channels)  South lanes (channels)
 ============  ======================  ======================  ======================
-``u_part_0``  8.640 to 150.120        0, 1 (0 to 15)          16, 17 (128 to 143)
-``u_part_1``  156.384 to 297.864      2, 3 (16 to 31)         18, 19 (144 to 159)
-``u_part_2``  304.128 to 445.608      4, 5 (32 to 47)         20, 21 (160 to 175)
-``u_part_3``  451.872 to 593.352      6, 7 (48 to 63)         22, 23 (176 to 191)
-``u_part_4``  599.616 to 741.096      8, 9 (64 to 79)         24, 25 (192 to 207)
-``u_part_5``  747.360 to 888.840      10, 11 (80 to 95)       26, 27 (208 to 223)
-``u_part_6``  895.104 to 1,036.584    12, 13 (96 to 111)      28, 29 (224 to 239)
-``u_part_7``  1,042.848 to 1,184.328  14, 15 (112 to 127)     30, 31 (240 to 255)
+``u_part_0``  7.776 to 149.256        0, 1 (0 to 15)          16, 17 (128 to 143)
+``u_part_1``  155.520 to 297.000      2, 3 (16 to 31)         18, 19 (144 to 159)
+``u_part_2``  303.264 to 444.744      4, 5 (32 to 47)         20, 21 (160 to 175)
+``u_part_3``  451.008 to 592.488      6, 7 (48 to 63)         22, 23 (176 to 191)
+``u_part_4``  598.752 to 740.232      8, 9 (64 to 79)         24, 25 (192 to 207)
+``u_part_5``  746.496 to 887.976      10, 11 (80 to 95)       26, 27 (208 to 223)
+``u_part_6``  894.240 to 1,035.720    12, 13 (96 to 111)      28, 29 (224 to 239)
+``u_part_7``  1,041.984 to 1,183.464  14, 15 (112 to 127)     30, 31 (240 to 255)
 ============  ======================  ======================  ======================
 
 Pins
@@ -66,20 +65,20 @@ bus lowest bit first:
      - Pins
    * - North
      - M5
-     - Lanes 0 to 15 over their partitions, and ``clk_core`` at x 596.508 in
+     - Lanes 0 to 15 over their partitions, and ``clk_core`` at x 595.644 in
        the channel between ``u_part_3`` and ``u_part_4``
    * - South
      - M5
      - Lanes 16 to 31 over their partitions
    * - West
      - M4
-     - From south to north, evenly between y 2.3 and 119.2, each bus lowest
+     - From south to north, evenly between y 2.3 and 118.1, each bus lowest
        bit first: ``sens_valid``, ``sens_die``, ``sens_channel``,
        ``sens_code``, ``reg_rm_on``, ``reg_rm_good``, ``rst_core_n``,
        ``test_mode``, ``scan_en``, ``scan_in``
    * - East
      - M4
-     - From south to north, evenly between y 2.6 and 118.9, each bus lowest
+     - From south to north, evenly between y 2.6 and 117.8, each bus lowest
        bit first: ``ring_in_valid``, ``ring_in_data``, ``clk_ring``,
        ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data``, ``scan_out``
 
@@ -212,7 +211,7 @@ Static drop at peak load, at the slow corner:
      - 0.4%
      - Same
    * - ``VDD_RM``, both levels added
-     - At most 2.38%, at ``u_part_7``
+     - At most 2.22%, at ``u_part_7``
      - 2.4%
      - *Project checks on the final data*
 
@@ -888,37 +887,33 @@ sign-off or in the README, with what else bears on integration.
    * - Item
      - State
      - Record
-   * - Top sign-off
-     - ``SIGNOFF FAIL`` at ``3c34b46``, with 28 checks passed and ``ir``
-       failed: ``VDD_RM`` 2.06% at ``u_part_7`` against 2.0%, listed in
-       ``signoff/pending``. ``slack``, ``drc``, ``lvs``, ``electrical``,
-       ``clocks``, ``crossings``, ``mutants``, ``levels`` and ``goals``
-       pass. The partition passes with 28 checks passed, and with the
-       release bars (``signoff run --release``, 29 passed).
-     - *Release 1.1 sign-off run*
-   * - Static drop on the partitions' rails
-     - ``VDD_RM`` 2.06% and ``VSS`` 1.97% at the top against 2.0%, about 4%
-       above release 1.0 on the same grid. M9 straps of 2.124 um in place of
-       2.0 gave 2.04% in a scratch run. The grid needs a change for the
-       partitions' rails before the top can be signed off.
+   * - Release bars of the top
+     - ``signoff run --release`` passed on the top as on the partition
+       (29 checks each). Nothing is pending for sign-off.
      - *Release 1.1 sign-off run*
    * - Hold margin at the fast corner
-     - +3.1 ps at the top, with no hold cell from the ECO stage, whose
-       margin is 3 ps on OpenRCX's parasitics. The router's own extraction
-       reads the top's long clock wires light, so the ECO and the flow gate
-       time on OpenRCX's parasitics, as sign-off does. A change to the top's
-       layout should be judged on those.
+     - +2.8 ps at the top in sign-off, after the ECO stage added 5 hold cells
+       before data pins under its margin of 3 ps on OpenRCX's parasitics.
+       The router's own extraction reads the top's long clock wires light,
+       so the ECO and the flow gate time on OpenRCX's parasitics, as
+       sign-off does. A change to the top's layout should be judged on those.
      - *Top closure: memory power, static drop, repair buffers and rows*,
-       section Hold ECO
+       sections Hold ECO and Release 1.1
    * - Timing views against flat timing
-     - Every input within 2 ps of flat timing. Seven outputs of each partition
-       (``ref_row[38]``, ``[41]``, ``[42]``, ``[43]``, ``[45]``,
-       ``ref_bank[11]``, ``ref_channel[8]``) up to 8.6 ps optimistic in hold
-       at SS and 4.5 ps at FF, and two scan outputs of ``u_part_7`` 3.9 ps in
-       setup at FF, against the 2 ps allowed; flat timing itself reads 31 ps
-       of hold or more there. Judge the top's hold on those outputs flat.
+     - Every pin within 2 ps of flat timing but ``scan_out[0]`` and
+       ``scan_out[1]`` of ``u_part_7``, 2.41 and 2.2 ps optimistic in setup
+       at FF, where flat timing reads over 600 ps of slack. The slew over the
+       top's 17 fF wire from those pins to their scan clamp comes out
+       differently from the view than from the partition's buffer.
      - *Correlation of the partition's views with flat timing*, *Project
        checks on the final data*
+   * - DRC marker inside the partition
+     - A 15 nm M3 notch (rule ``M3.W.1``) beside a memory pin at x 117.0,
+       y 5.27 um of the partition. The top's sampled DRC met it in the
+       partition copies that its windows covered and passed; the
+       partition's own DRC samples 36 of 180 windows and did not cover it.
+       It is not mended.
+     - *Release 1.1 sign-off run*
    * - Top mutants in control logic
      - 16 of 20 caught (80%) against a bar of 70%. ``make mutant-proofs``
        proves each of the four survivors unable to change any output of its
@@ -934,9 +929,9 @@ sign-off or in the README, with what else bears on integration.
        not changed for it in release 1.1.
      - *Mandovi-RTM Design Review*, row S10.6
    * - Cell counts
-     - Top 23,877 synthesized and 35,580 placed, 288,683 with the
-       partitions, against the specification's estimate of 25,000
-       synthesized (31,240 at release 1.0). Partition 33,111 synthesized at
+     - Top 23,824 synthesized and 35,696 placed, against the
+       specification's estimate of 25,000 synthesized (31,240 at release
+       1.0). Partition 33,111 synthesized at
        ``MITQ_DEPTH`` 32, the top of its range, against the estimate of
        39,000.
      - *Release 1.1 sign-off run*
@@ -945,11 +940,11 @@ sign-off or in the README, with what else bears on integration.
      - None
    * - Hand-off trial
      - Passed on the release 1.1 data: 15 of 15 timer sessions read every
-       view (top hold +2.9 ps at FF, setup +46.6 ps at SS), and KLayout read
+       view (top hold +1.8 ps at FF, setup +36.9 ps at SS), and KLayout read
        both GDS files
      - *Release 1.1 sign-off run*
 
 Other results of the release run bear on integration. The top's die is
-143,417 um2 with its rows 67.9% filled, and the partition's die 15,738 um2.
+143,417 um2 with its rows 67.5% filled, and the partition's die 15,738 um2.
 Coverage is 100% of lines and 99.5% of branches at the top, and 100% of
 both at the partition. The power-cycle run on the netlists passed.

@@ -62,11 +62,13 @@ rtm_part-P1,2026-12-26,462b835,rtm_part,final,,,,0,,,,"scratch: no buffer remova
 rtm_part-P2,2026-12-26,32784af,rtm_part,final,15.8,0,10.3,0,0,,,"input buffers at their pins from an empty build; 52 inputs beside the memories keep about 22 um to the first legal row; figures are the router's"
 rtm_top-E26,2026-12-26,6314cec,rtm_top,final,41.1,0,5.5,0,0,5146,,"scratch: halo of five rows over the partition with input buffers at its pins; 67.9%; figures are the router's"
 rtm_top-E27,2026-12-26,6314cec,rtm_top,final,24.5,0,7.3,0,0,5257,,"scratch: halo of six rows; 69.3%; figures are the router's"
-rtm_part-release-1.1,2026-12-26,3c34b46,rtm_part,signoff,21.3,0,10.1,0,0,6222.9,39303,"release 1.1 run of make signoff from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
-rtm_top-release-1.1,2026-12-26,3c34b46,rtm_top,signoff,45.4,0,3.1,0,0,5068.1,35580,"release 1.1 run of make signoff from an empty build: SIGNOFF FAIL, 28 passed, ir failed on VDD_RM 2.06% at u_part_7 (VDD_AO 1.69%, VSS 1.97%); 582.9 mW; 23,877 synthesized cells; die 143,417 um2; view-correlation failed on seven outputs"
+rtm_part-release-1.1-first,2026-12-26,3c34b46,rtm_part,signoff,21.3,0,10.1,0,0,6222.9,39303,"release 1.1 run of make signoff from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
+rtm_top-release-1.1-first,2026-12-26,3c34b46,rtm_top,signoff,45.4,0,3.1,0,0,5068.1,35580,"release 1.1 run of make signoff from an empty build: SIGNOFF FAIL, 28 passed, ir failed on VDD_RM 2.06% at u_part_7 (VDD_AO 1.69%, VSS 1.97%); 582.9 mW; 23,877 synthesized cells; die 143,417 um2; view-correlation failed on seven outputs"
 rtm_top-E28,2026-12-26,72211e6,rtm_top,signoff,,,,0,,,,"scratch: the release 1.1 settings and partition with M9 straps of 2.124 um, laid out again; signoff --only power,ir: VDD_RM 2.04%, VDD_AO 1.80%"
 rtm_top-E29,2026-12-26,11bfb3a,rtm_top,signoff,,,,0,,,,"scratch: every M8 place filled, VDD_RM and VSS by turns under the bump rows, VDD_AO one place in six between them; signoff --only power,ir: VDD_AO 1.74%, VDD_RM 1.93%, VSS 1.76%"
 rtm_top-E30,2026-12-26,11bfb3a,rtm_top,signoff,,,,0,,,,"scratch: E29 with M9 straps of 2.124 um; signoff --only power,ir: VDD_AO 1.84%, VDD_RM 1.90%, VSS 1.74%"
 rtm_top-E31,2026-12-26,11bfb3a,rtm_top,signoff,,,,0,,,,"scratch: E30 with M8 over the partition row in 0.996 um straps 0.5 um apart; signoff --only power,ir: VDD_AO 1.69%, VDD_RM 1.82%, VSS 1.72%; grid and routing passed, drc found M8.S.8 between the narrow straps (stopped after 79 of 312 windows)"
 rtm_top-E32,2026-12-26,d68e800,rtm_top,final,,,,0,,,,"make ci in a clean clone over the partition with output buffers at its pins: the routed repair at a 5 ps hold margin padded 2,121 ends with 3,371 hold buffers; rows 70.0%, floorplan check failed"
 rtm_top-E33,2026-12-26,d68e800,rtm_top,final,,,,0,,,,"the same clone from the routed stage with a routed hold margin of -0.1 ps: no padding, the hold ECO added 5 cells; rows 67.5%"
+rtm_part-release-1.1,2026-12-26,d68e800,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,39305,"release 1.1 run of make signoff from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
+rtm_top-release-1.1,2026-12-26,24484c7,rtm_top,signoff,36.9,0,2.8,0,0,5036.9,35696,"release 1.1 run of make signoff, top part after git pull over the partition of d68e800: SIGNOFF PASS, 29 passed; drop VDD_AO 1.92%, VDD_RM 1.90%, VSS 1.74%; 582.3 mW; 23,824 synthesized cells; die 143,417 um2; signoff run --release PASS"
