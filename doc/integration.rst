@@ -476,14 +476,14 @@ hold each level for at least two ``clk_core`` cycles, or the synchronizer may
 miss it.
 
 The block meets every port budget in the release run at SS, TT and FF in
-all three modes. The worst setup slack of the top is +45.4 ps and its worst
-hold slack +3.1 ps. Timed flat, with the partitions' netlists and parasitics
-in place of their views, both levels together give +21.3 ps of
-setup at SS, inside a partition's refresh timers, and +3.1 ps of hold at FF.
-The partition's timing views read within 2 ps of flat timing on every input;
-on seven outputs of each partition they give the earliest clock-to-output up
-to 5 ps late, so the top's hold into the band reads up to 8.6 ps better
-through the views than flat (*Project checks on the final data*).
+all three modes. The worst setup slack of the top is +36.9 ps and its worst
+hold slack +2.8 ps. Timed flat, with the partitions' netlists and parasitics
+in place of their views, both levels together give +21.9 ps of
+setup at SS, inside a partition's refresh timers, and +2.8 ps of hold at FF.
+The partition's timing views read within 2 ps of flat timing at every pin but
+``scan_out[0]`` and ``scan_out[1]`` of ``u_part_7``, whose setup at FF they
+give up to 2.4 ps better than flat, where flat timing reads over 600 ps of
+slack (*Project checks on the final data*).
 
 Resets
 ======
