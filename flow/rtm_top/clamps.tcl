@@ -66,7 +66,7 @@ proc free_site {used want count limit} {
 # Place each clamp of a north or south pin in the band row beside its partition, at the pin, and fix it there
 # The net from the pin to the clamp carries no buffer, so the clamp must stand at the pin: placed freely,
 # clamps landed up to 130 um away, and their inputs reached 904 ps of slew against the 320 ps limit. Clamps
-# of pins on a partition's west or east edge, which face channels without rows, are left to the placer.
+# of pins on a partition's west or east edge are placed in the next section.
 set placed 0
 set worst 0.0
 foreach entry [lsort -command {apply {{a b} {
@@ -124,5 +124,82 @@ foreach entry [lsort -command {apply {{a b} {
   set worst [expr {max($worst, double($cost) / $dbu)}]
   incr placed
 }
-puts [format "clamps: %d clamps kept as synthesized, %d fixed beside their pins, at most %.2f um away" \
-  [llength $clamps] $placed $worst]
+# Mark the sites that fixed cells, partitions and placement blockages take in a row, within a window of sites
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER FIXED}} { lappend blocked [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend blocked [$blockage getBBox] }
+}
+proc window_used {row first last boxes} {
+  set box [$row getBBox]
+  set site_w [[$row getSite] getWidth]
+  set used [dict create]
+  foreach ibox $boxes {
+    if {[$ibox yMax] <= [$box yMin] || [$ibox yMin] >= [$box yMax]} continue
+    set lo [expr {max($first, ([$ibox xMin] - [$box xMin]) / $site_w)}]
+    set hi [expr {min($last, ([$ibox xMax] - [$box xMin] + $site_w - 1) / $site_w)}]
+    for {set i $lo} {$i < $hi} {incr i} { dict set used $i 1 }
+  }
+  return $used
+}
+
+# Place each clamp of a west or east pin in the nearest free sites at the pin's height, and fix it there
+# Only the die's end rows meet a partition's side edge: the other side edges face channels inside the placement
+# blockage, and their clamps stay with the placer, which put them at the channels' mouths. Left to the placer,
+# u_part_7's scan output clamps went up to 72 um north of their pins, toward the top's scan flops, and over that
+# wire the partition's views read the clamp's input slew 10 ps faster than flat timing did.
+set side_placed 0
+set side_limit [expr {5 * $dbu}]
+foreach entry $clamps {
+  lassign $entry inst pin
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
+  set part_box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edge [expr {2 * $dbu}]
+  set east [expr {[$part_box xMax] - $pin_x < $edge}]
+  if {!$east && $pin_x - [$part_box xMin] >= $edge} continue
+
+  # Rows at the pin's height, nearest first
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$part_box yMin] || [$box yMax] > [$part_box yMax]} continue
+    if {$east ? [$box xMax] <= $pin_x : [$box xMin] >= $pin_x} continue
+    lappend candidates [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach candidate [lrange $candidates 0 4] {
+    lassign $candidate gap row
+    set box [$row getBBox]
+    set site_w [[$row getSite] getWidth]
+    set ::clamp_row_sites [expr {([$box xMax] - [$box xMin]) / $site_w}]
+    set count [expr {($width + $site_w - 1) / $site_w}]
+    set want [expr {($pin_x - [$box xMin]) / $site_w - ($east ? 0 : $count)}]
+    set limit [expr {$side_limit / $site_w}]
+    set used [window_used $row [expr {$want - $limit}] [expr {$want + $limit + $count}] $blocked]
+    set start [free_site $used $want $count $limit]
+    if {$start < 0} continue
+    set cost [expr {abs($start - $want) * $site_w + $gap}]
+    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $row $start] }
+  }
+  if {$best eq {}} continue
+
+  lassign $best cost row start
+  set box [$row getBBox]
+  set site_w [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$box xMin] + $start * $site_w}] [$box yMin]
+  $inst setPlacementStatus FIRM
+  lappend blocked [$inst getBBox]
+  set worst [expr {max($worst, double($cost) / $dbu)}]
+  incr side_placed
+}
+puts [format "clamps: %d clamps kept as synthesized, %d fixed beside north or south pins and %d beside west or east pins, at most %.2f um away" \
+  [llength $clamps] $placed $side_placed $worst]
