@@ -40,8 +40,13 @@ scan-shift-top:
 # tail flops), so a second run starts the flops at 0 and requires all of them to stay known. Both runs were
 # seen to fail on a copy of the top netlist whose clamp on partition 0's tok_req had its enable tied to 1
 # (tok_req_q, the request pipe and the allocator's request register went unknown while the rail was off).
+# A third run takes power_timeout, whose rail is lost while live. There a port's ref_ pins, the flops and
+# scan_out may be unknown from the fall of reg_rm_good to the partition reset's flush, every flop must be
+# known again after it, and a command held at the fall must keep its fields until taken or flushed. It was
+# seen to fail on a copy of the top netlist whose port 0 command register loaded its entry at every edge
+# (the hold term of its load mux tied to 0), where port 0's held command changed while the rail was lost.
 POWER_TEST ?= power_cycle
-power_netlist = env POWER_TEST=$(POWER_TEST) CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
+power_netlist = env POWER_TEST=$(or $(1),$(POWER_TEST)) CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
   $(PROJECT_ROOT)/scripts/power_netlist.sh $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 
 .PHONY: power-cycle-netlist
@@ -51,5 +56,7 @@ power-cycle-netlist:
 	@echo "power-cycle-netlist: $(notdir $(SIM_TOP_NETLIST)) with $(notdir $(SIM_PART_NETLIST)), flops from 0"
 	POWER_SIMULATE='$(NETLIST_SIMULATE) $(NETLIST_ZERO_START)' POWER_ALL_KNOWN=1 $(power_netlist) \
 	  $(SIM_CHECKS_DIR)/power_netlist/zero_start
+	@echo "power-cycle-netlist: $(notdir $(SIM_TOP_NETLIST)) with $(notdir $(SIM_PART_NETLIST)), lost rail, flops from unknown"
+	POWER_SIMULATE='$(NETLIST_SIMULATE)' $(call power_netlist,power_timeout) $(SIM_CHECKS_DIR)/power_netlist/lost_rail
 
 .DEFAULT_GOAL := $(sim_checks_default_goal)

@@ -44,6 +44,104 @@ module rtm_power_tb;
   `RTM_FORCE_PART(6)
   `RTM_FORCE_PART(7)
 
+  // Partition reset of each partition, as its pin sees it
+  wire [7:0] part_reset_n = {bench.dut.u_part_7.rst_n, bench.dut.u_part_6.rst_n, bench.dut.u_part_5.rst_n,
+                             bench.dut.u_part_4.rst_n, bench.dut.u_part_3.rst_n, bench.dut.u_part_2.rst_n,
+                             bench.dut.u_part_1.rst_n, bench.dut.u_part_0.rst_n};
+
+  function automatic int unsigned port_partition(int unsigned g);
+    return (g % 16) / 2;
+  endfunction
+
+  // Lost rail in power_timeout
+  // The bands sample the forced outputs until the clamps engage, so a port's ref_ pins may be unknown from the
+  // fall of reg_rm_good until its command register is flushed. The flush is the first clk_core edge that
+  // samples the partition reset low, since the register beside the partition drives the partition's rst_n
+  // pin and the command registers' synchronous reset alike. The clamps follow within 7 edges and the reset
+  // after the 8 cycles of ISOLATE, so a window still open 32 cycles after the fall fails.
+  localparam int WindowLimit = 32;
+  bit window_open = 1'b0;
+  bit [31:0] held = '0;
+  logic [24:0] held_fields [32];
+  int unsigned window_start;
+  int unsigned lost_rail_windows = 0;
+  int unsigned window_cycles = 0;
+  int unsigned held_at_fall = 0;
+  int unsigned held_taken = 0;
+  int unsigned held_flushed = 0;
+  int unsigned held_broken = 0;
+
+  function automatic logic [24:0] port_fields(int unsigned g);
+    return {bench.ref_kind[g], bench.ref_channel[3*g +: 3], bench.ref_bank[4*g +: 4], bench.ref_row[17*g +: 17]};
+  endfunction
+
+  // Open the windows and note the commands held at the pins
+  always @(negedge bench.reg_rm_good)
+    if (bench.judge && bench.test_name == "power_timeout") begin
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++) begin
+        if (part_reset_n[port_partition(g)] !== 1'b1)
+          continue;
+        bench.ref_unknown_allowed[g] = 1'b1;
+        if (bench.ref_valid[g] === 1'b1 && bench.ref_ready[g] === 1'b0) begin
+          held[g] = 1'b1;
+          held_fields[g] = port_fields(g);
+          held_at_fall++;
+        end
+      end
+      if (bench.ref_unknown_allowed != '0) begin
+        window_open = 1'b1;
+        lost_rail_windows++;
+        window_start = bench.cycle;
+        $display("[%0d] lost rail: %0d ports open, %0d commands held", bench.cycle,
+                 $countones(bench.ref_unknown_allowed), $countones(held));
+      end
+    end
+
+  // End a held command at its take or at the flush, and close the windows at the flush
+  // A take needs ref_valid and ref_ready high at an edge, and the flush removes the command even with
+  // ref_ready high.
+  always @(posedge bench.clk_core)
+    if (window_open || held != '0) begin
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++) begin
+        if (part_reset_n[port_partition(g)] === 1'b0) begin
+          if (held[g])
+            held_flushed++;
+          held[g] = 1'b0;
+          bench.ref_unknown_allowed[g] = 1'b0;
+        end else if (held[g] && bench.ref_valid[g] === 1'b1 && bench.ref_ready[g] === 1'b1) begin
+          held_taken++;
+          held[g] = 1'b0;
+        end
+      end
+      if (bench.ref_unknown_allowed != '0 && bench.cycle >= window_start + WindowLimit) begin
+        bench.fail($sformatf("lost rail: %0d ports not flushed %0d cycles after reg_rm_good fell",
+                             $countones(bench.ref_unknown_allowed), WindowLimit));
+        bench.ref_unknown_allowed = '0;
+      end
+      if (window_open && bench.ref_unknown_allowed == '0) begin
+        window_open = 1'b0;
+        $display("[%0d] lost rail: windows closed after %0d cycles, %0d held commands taken and %0d flushed",
+                 bench.cycle, bench.cycle - window_start, held_taken, held_flushed);
+      end
+    end
+
+  // Check that a held command keeps its fields until it ends
+  always @(negedge bench.clk_core) begin
+    if (bench.ref_unknown_allowed != '0)
+      window_cycles++;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (held[g] && (bench.ref_valid[g] !== 1'b1 || port_fields(g) !== held_fields[g])) begin
+        bench.fail($sformatf("port %0d: held command %s before it was taken or flushed, valid %b fields %h (%h held)",
+                             g, bench.ref_valid[g] === 1'b1 ? "changed" : "left the pins", bench.ref_valid[g],
+                             port_fields(g), held_fields[g]));
+        held[g] = 1'b0;
+        held_broken++;
+      end
+  end
+
   // Count the cycles spent with the rail off
   int unsigned off_cycles;
   initial off_cycles = 0;
@@ -58,16 +156,16 @@ module rtm_power_tb;
       if (bench.reg_rm_good !== 1'b1)
         off_cycles++;
 `ifndef RTM_POWER_NETLIST
-      if ($isunknown(bench.ref_valid) || $isunknown(bench.reg_rm_on) ||
+      if ($isunknown(bench.ref_valid & ~bench.ref_unknown_allowed) || $isunknown(bench.reg_rm_on) ||
           $isunknown(bench.scan_out))
 `else
       // A netlist drives scan_out from its last scan flop, which may hold no value before its first load.
-      if ($isunknown(bench.ref_valid) || $isunknown(bench.reg_rm_on))
+      if ($isunknown(bench.ref_valid & ~bench.ref_unknown_allowed) || $isunknown(bench.reg_rm_on))
 `endif
         bench.fail("a top output is unknown");
       /* verilator unroll_disable */
       for (int g = 0; g < 32; g++)
-        if (bench.ref_valid[g] === 1'b1 &&
+        if (bench.ref_valid[g] === 1'b1 && !bench.ref_unknown_allowed[g] &&
             $isunknown({bench.ref_kind[g], bench.ref_channel[3*g +: 3], bench.ref_bank[4*g +: 4],
                         bench.ref_row[17*g +: 17]}))
           bench.fail($sformatf("port %0d: command fields unknown", g));

@@ -412,6 +412,10 @@ module rtm_tb;
   int unsigned first_flush_cycle;
   int unsigned last_flush_cycle;
 
+  // Ports whose ref_ pins may be unknown, set by the power-cycle bench from
+  // a lost rail to the flush
+  bit [31:0] ref_unknown_allowed;
+
   // Kinds of the commands on a port after a hold of its ref_ready, 1 for
   // targeted
   int unsigned kind_watch [32];
@@ -466,6 +470,7 @@ module rtm_tb;
     flushed = '0;
     first_flush_cycle = 0;
     last_flush_cycle = 0;
+    ref_unknown_allowed = '0;
     accept_spacing = 0;
     last_accept_cycle = 0;
     spaced_accepts = 0;
@@ -518,7 +523,7 @@ module rtm_tb;
     // Check the command ports
     accepted = 0;
     if (judge) begin
-      if ($isunknown(ref_valid))
+      if ($isunknown(ref_valid & ~ref_unknown_allowed))
         fail($sformatf("ref_valid unknown: %b", ref_valid));
       if ($isunknown(reg_rm_on))
         fail("reg_rm_on unknown");
@@ -528,7 +533,7 @@ module rtm_tb;
         fields = {ref_kind[g], ref_channel[3*g +: 3], ref_bank[4*g +: 4], ref_row[17*g +: 17]};
         if (in_core_reset && cycle >= core_reset_cycle + 5 && ref_valid[g] === 1'b1)
           fail($sformatf("port %0d: ref_valid high during core reset", g));
-        if (ref_valid[g] === 1'b1 && $isunknown(fields))
+        if (ref_valid[g] === 1'b1 && $isunknown(fields) && !ref_unknown_allowed[g])
           fail($sformatf("port %0d: command fields unknown", g));
         if (waiting[g] && !in_core_reset) begin
           if (ref_valid[g] !== 1'b1 && rail_lost) begin

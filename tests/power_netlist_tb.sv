@@ -27,6 +27,10 @@ module power_netlist_tb;
   bit all_flops_known;
   initial all_flops_known = $test$plusargs("all_flops_known");
 
+  // The lost-rail step must have run in power_timeout
+  bit lost_rail_run;
+  initial lost_rail_run = $test$plusargs("test=power_timeout");
+
   // A flop or output that has once been known must never be unknown again. Storage that no write has
   // reached yet (FIFO entries, ring data) starts unknown and is left out until it is written, and so is
   // scan_out, which shows the last flop of a chain.
@@ -35,10 +39,51 @@ module power_netlist_tb;
   bit [ALWAYS_ON_FLOP_COUNT-1:0] flop_known_now;
   bit [Outputs-1:0] output_known = '0;
   bit [Outputs-1:0] output_known_now;
+  bit [Outputs-1:0] output_allowed;
   logic [Outputs-1:0] outputs;
 
   assign outputs = {power.bench.ref_valid, power.bench.ref_kind, power.bench.ref_channel, power.bench.ref_bank,
                     power.bench.ref_row, power.bench.scan_out};
+
+  // Report flops by register, with the cell suffix and the last bit index taken off their names
+  function automatic void report_registers(bit [ALWAYS_ON_FLOP_COUNT-1:0] lost, string when);
+    int unsigned bits [string];
+    string name;
+    int cut;
+    for (int i = 0; i < ALWAYS_ON_FLOP_COUNT; i++)
+      if (lost[i]) begin
+        name = always_on_flop_names[i];
+        cut = name.len();
+        for (int c = 0; c < name.len(); c++)
+          if (name[c] == "$") begin
+            cut = c;
+            break;
+          end
+        if (cut > 0 && name[cut-1] == "]")
+          for (int c = cut - 1; c >= 0; c--)
+            if (name[c] == "[") begin
+              cut = c;
+              break;
+            end
+        name = name.substr(0, cut - 1);
+        bits[name]++;
+      end
+    foreach (bits[register])
+      $display("power_netlist: %s: %s, %0d bits unknown", when, register, bits[register]);
+  endfunction
+
+  // Map the ports that may be unknown to the bits of outputs
+  function automatic bit [Outputs-1:0] port_bits(bit [31:0] ports);
+    bit [95:0] channel;
+    bit [127:0] bank;
+    bit [543:0] row;
+    for (int g = 0; g < 32; g++) begin
+      channel[3*g +: 3] = {3{ports[g]}};
+      bank[4*g +: 4] = {4{ports[g]}};
+      row[17*g +: 17] = {17{ports[g]}};
+    end
+    return {ports, ports, channel, bank, row, 9'b0};
+  endfunction
 
   // Report the first flops of one cycle that were known before
   function automatic void report_flops(bit [ALWAYS_ON_FLOP_COUNT-1:0] lost, string when);
@@ -55,6 +100,12 @@ module power_netlist_tb;
     if (power.bench.judge)
       off_periods++;
 
+  // In the lost rail of power_timeout, flops and ports may be unknown until the flush, and every flop known
+  // before the rail fell must be known again after it
+  bit lost_rail_open = 1'b0;
+  int unsigned unknown_in_window = 0;
+  int unsigned unknown_after_window = 0;
+
   // Check every always-on flop and every top output once reset has acted
   // A bit that is unknown turns the 2-state copy of the complement of (x ^ x) to 0.
   always @(negedge power.bench.clk_core)
@@ -66,15 +117,30 @@ module power_netlist_tb;
         off_cycles++;
       if (forcing && $countbits(always_on_flop_probe, 1'bx, 1'bz) > unknown_when_forced)
         unknown_when_forced = $countbits(always_on_flop_probe, 1'bx, 1'bz);
-      if ((flop_known & ~flop_known_now) != '0) begin
+      if (power.window_open) begin
+        lost_rail_open = 1'b1;
+        if ($countones(flop_known & ~flop_known_now) > unknown_in_window)
+          unknown_in_window = $countones(flop_known & ~flop_known_now);
+      end else if (lost_rail_open) begin
+        lost_rail_open = 1'b0;
+        unknown_after_window = $countones(flop_known & ~flop_known_now);
+        $display("power_netlist: lost rail flushed: %0d flops known before it are unknown", unknown_after_window);
+        report_registers(flop_known & ~flop_known_now, "after the flush");
+      end
+      if (!power.window_open && (flop_known & ~flop_known_now) != '0) begin
         if (lost_flop_cycles < 4)
           report_flops(flop_known & ~flop_known_now, power.bench.reg_rm_good === 1'b1 ? "rail on" : "rail off");
         lost_flop_cycles++;
         power.bench.fail($sformatf("%0d always-on flops went unknown", $countones(flop_known & ~flop_known_now)));
       end
-      if ((output_known & ~output_known_now) != '0) begin
+      // scan_out shows the last flop of a chain, so it follows the flops in the lost-rail window
+      output_allowed = port_bits(power.bench.ref_unknown_allowed);
+      if (power.window_open)
+        output_allowed[8:0] = '1;
+      if ((output_known & ~output_known_now & ~output_allowed) != '0) begin
         lost_output_cycles++;
-        power.bench.fail($sformatf("%0d top output bits went unknown", $countones(output_known & ~output_known_now)));
+        power.bench.fail($sformatf("%0d top output bits went unknown",
+                                   $countones(output_known & ~output_known_now & ~output_allowed)));
       end
       flop_known |= flop_known_now;
       output_known |= output_known_now;
@@ -106,9 +172,14 @@ module power_netlist_tb;
     if (all_flops_known && ($countones(flop_known) != ALWAYS_ON_FLOP_COUNT || unknown_when_forced != 0))
       $display("power_netlist: %0d flops were unknown with every flop started at 0",
                ALWAYS_ON_FLOP_COUNT - $countones(flop_known) + unknown_when_forced);
+    if (lost_rail_run)
+      $display("power_netlist: lost rail: %0d windows, %0d cycles with ports open, %0d commands held, %0d taken, %0d flushed, %0d broken, at most %0d flops unknown in it and %0d after the flush",
+               power.lost_rail_windows, power.window_cycles, power.held_at_fall, power.held_taken,
+               power.held_flushed, power.held_broken, unknown_in_window, unknown_after_window);
     if (off_periods == 0 || forced_cycles == 0 || lost_flop_cycles != 0 || lost_output_cycles != 0 ||
         unforced_cycles != 0 || (all_flops_known && ($countones(flop_known) != ALWAYS_ON_FLOP_COUNT ||
-        unknown_when_forced != 0)))
+        unknown_when_forced != 0)) ||
+        (lost_rail_run && (power.lost_rail_windows == 0 || power.held_at_fall == 0 || power.held_broken != 0)))
       $display("POWER NETLIST FAIL");
     else
       $display("POWER NETLIST PASS");
