@@ -597,16 +597,30 @@ shift, or from a partition whose rail is failing.
        forces the partition outputs unknown only in ``power_cycle``, whose
        rail goes off after the clamps, so this case is not simulated.
      - Minor
-     - Open, in the documents. The interface's lost-rail row and the
-       integration notes, section Lost rail, should say that the ``ref_``
-       pins may offer commands that no partition sent until the partition
-       reset, as the counts may take spurious pulses. The register needs
-       nothing beyond S10.1 and S10.7.
-     - None. New: the power-cycle bench on the lost-rail step of
-       ``power_timeout``, which allows unknown ``ref_`` values only from
-       the fall of ``reg_rm_good`` to the flush and checks that a command
-       held when the rail fell keeps its fields until it is taken or
-       flushed
+     - Open. The register needs nothing beyond S10.1 and S10.7. The
+       lost-rail row of *Mandovi-RTM Interface*, section Where requests
+       meet, and *Mandovi-RTM Integration Notes*, section Lost rail, say
+       that the ``ref_`` pins may offer commands that no partition sent
+       until the partition reset, and that the counts may take spurious
+       pulses. The netlist run shows one more effect, which neither names.
+       The spurious ``tok_req`` and ``tok_release`` pulses reach the
+       allocator's request registers 3 edges before its ``off`` register
+       is set, so its round-robin pointer, which only the core reset
+       clears, takes an undefined value. Any value is a legal start, but in
+       a four-state simulation the pointer stays unknown, and after the
+       power-up so do the grants and every ``ref_valid``.
+     - ``make power-cycle-netlist``, third run: the lost-rail step of
+       ``power_timeout`` on the final netlists, flops from unknown. A
+       port's ``ref_`` pins, the top's flops and ``scan_out`` may be
+       unknown from the fall of ``reg_rm_good`` until the first edge that
+       samples the port's partition reset low, for at most 32 cycles. Every
+       flop known before must be known after it, and a command held at the
+       fall must keep its fields until it is taken or flushed. On the
+       release netlists the run fails. The windows closed after 16 cycles
+       and all 32 held commands kept their fields (11 taken, 21 flushed),
+       but 60 bits of the refusal counts and the allocator's 3-bit pointer
+       stay unknown after the flush. A copy of the top netlist whose port 0
+       command register loads at every edge fails the held-command check
    * - S10.9
      - A regulator time-out with the ports in any state.
      - None
