@@ -595,7 +595,8 @@ shift, or from a partition whose rail is failing.
        stays unchanged, but an empty register can take a command that no
        partition sent and offer it until the flush. The power-cycle bench
        forces the partition outputs unknown only in ``power_cycle``, whose
-       rail goes off after the clamps, so this case is not simulated.
+       rail goes off after the clamps, so this case was not simulated before
+       the lost-rail run of ``make power-cycle-netlist``.
      - Minor
      - Open. The register needs nothing beyond S10.1 and S10.7. The
        lost-rail row of *Mandovi-RTM Interface*, section Where requests

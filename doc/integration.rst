@@ -721,7 +721,11 @@ rail was out of regulation before that. A command that a band already held
 stays unchanged until the partition reset flushes it, but the ``ref_`` pins
 of a lane with no command held may offer one that no partition sent, until
 that flush. The counts of that partition may likewise take spurious
-pulses. A ``SEQ_CMD`` write of 2 is needed to power up again.
+pulses, and the token allocator's round-robin pointer may take any of its
+eight values, each a legal start. A four-state simulation of the netlists
+shows those counts and the pointer unknown until a core reset, and the
+grants and ``ref_valid`` unknown after the power-up (design review S10.8).
+A ``SEQ_CMD`` write of 2 is needed to power up again.
 
 Scan
 ====
