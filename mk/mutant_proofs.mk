@@ -10,20 +10,18 @@
 # what it assumes. A counterexample, an undecided proof or a
 # time-out fails the target.
 #
-# therm_read is half of the proof of its survivor, and therm_read_use, the
-# other half, is left undecided by the engine, so that survivor is not proved.
-# therm_read_use is kept out of the list and runs as make
-# mutant-proof-therm_read_use.
+# therm_read and therm_read_use prove one survivor together: the first
+# compares the schedulers fed the original map's data, and the second shows
+# that the mutated scheduler reads the map's data only in a visit's decision.
 
 MUTANT_PROOFS    = payback_row lane_ready command_gate cfg_demand_level cfg_threshold rail_timeout_write therm_read \
-                   cmd_reg_load
-MUTANT_PROOFS_OPEN = therm_read_use
+                   therm_read_use cmd_reg_load
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 PROOF_SECONDS    ?= 1800
 
-.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_PROOFS_OPEN))
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
-$(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_PROOFS_OPEN)): mutant-proof-%:
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	PROOF_SECONDS=$(PROOF_SECONDS) $(PROJECT_ROOT)/scripts/mutant_proof.sh $* $(MUTANT_PROOF_DIR)/$*

@@ -43,6 +43,10 @@ case $name in
     clocking=gated
     ;;
   therm_read_use)
+    # Allow the induction 100,000 conflicts a node. At the default of 1,000
+    # some register pairs of the two copies stay undecided and drop out of
+    # the correspondence, and the proof is left open.
+    engine="dprove -v -C 100000 -T $limit"
     mutant=part_therm_read
     module=rtm_sched
     files="rtm_sched.sv rtm_ref_timers.sv rtm_port_ctrl.sv rtm_token_client.sv rtm_sram_1p_256x64.sv
