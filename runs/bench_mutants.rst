@@ -129,10 +129,11 @@ The frame is the step of the first counterexample, two to a clock cycle in the m
 Survivors
 ---------
 
-- ``therm_read`` at reset (partition 107): ``therm_read`` proves that both schedulers, fed the original map's
-  data, agree, and that the mutant's map gives the same data whenever a visit's decision uses it. The second
-  half, that the mutated scheduler reads the map's data in no other cycle, was left undecided by the engine
-  (``therm_read_use``, not in ``make mutant-proofs``), so the survivor is not proved.
+- ``therm_read`` at reset (partition 107): proved by two miters. ``therm_read`` proves that both schedulers, fed
+  the original map's data, agree, and that the mutant's map gives the same data whenever a visit's decision uses
+  it. ``therm_read_use`` proves that the mutated scheduler reads the map's data in no other cycle. The step from
+  the two to the mutated scheduler fed by its own map is reasoning: the second proof holds for any data outside a
+  decision, so also for the data of the mutant's map.
 - The status pipe stage of partition 6 without its reset (top 19): the stage keeps its value through a core
   reset, and that value reaches the sequencer for one cycle in ``BOOT``. It carries the station's reload
   acknowledge, which a core reset does not change, so the sequencer sees the same bit. This is reasoning about
@@ -212,23 +213,56 @@ Remaining mutant proofs
 
 ``make mutant-proofs`` was run on the RTL of ``39eef17`` into ``/var/cache/mandovi-rtm/pinproof/mutant_proofs``,
 four proofs at a time, and proved all seven. No miter named the credits, so none was changed. ``command_gate``
-exposes the port's ``requested`` and ``outstanding``, which release 1.1 keeps.
+exposes the port's ``requested`` and ``outstanding``, which release 1.1 keeps. At ``9c3d1e4``, on the same RTL,
+``make -j4 mutant-proofs`` was run again into ``/var/cache/mandovi-rtm/therm_build/mutant_proofs`` with
+``therm_read_use`` in the list, and proved all nine in 13.6 minutes:
 
-======================  ============  ==========
-Proof                   Result        Time
-======================  ============  ==========
-``payback_row``         proved        0.1 s
-``lane_ready``          proved        0.2 s
-``cfg_demand_level``    proved        10 s
-``cfg_threshold``       proved        152 s
-``therm_read``          proved        7 s
-``command_gate``        proved        503 s
-``rail_timeout_write``  proved        745 s
-``cmd_reg_load``        proved        0.1 s
-======================  ============  ==========
+======================  ============  ============
+Proof                   ``39eef17``   ``9c3d1e4``
+======================  ============  ============
+``payback_row``         0.1 s         0.1 s
+``lane_ready``          0.2 s         0.3 s
+``cfg_demand_level``    10 s          13 s
+``cfg_threshold``       152 s         172 s
+``therm_read``          7 s           6 s
+``therm_read_use``      not run       17 s
+``command_gate``        503 s         574 s
+``rail_timeout_write``  745 s         807 s
+``cmd_reg_load``        0.1 s         0.0 s
+======================  ============  ============
 
-The times are the engine's, and the run of the first seven took 12.5 minutes. ``therm_read_use``, which is not in
-the list, was not run, so the partition's survivor 107 is still not proved.
+Every entry is a proof, and the times are the engine's. The first seven took 12.5 minutes at ``39eef17``, and
+``cmd_reg_load`` was run alone there (below).
+
+``therm_read_use`` had been left undecided. Run alone at the engine's defaults, it ended after 608 s with the
+global conflict limit exceeded and 1,866 registers still apart after the induction, against 1,889 in the miter:
+
+.. code-block:: text
+
+   K-step (K= 1,I= 23):  Latches =  1866. Nodes =  27718. Time =    22.74 sec
+   K-step (K= 2,I=811):  Latches =  1866. Nodes =  24521. Time =   578.20 sec
+   Networks are UNDECIDED.   Time =   607.64 sec
+
+The induction gives each candidate pair 1,000 conflicts by default. In a run of the induction alone, 528 of its
+calls gave up at that limit, and each pair so left is dropped as unproved, together with the pairs that rest on
+it. With 100,000 conflicts a node (``scripts/mutant_proof.sh``) no call gave up, and every register pair of the
+two scheduler copies is proved in one induction step. The miter and its claim are unchanged:
+
+.. code-block:: text
+
+   K-step (K= 1,I= 22):  Latches =     0. Nodes =      0. Time =    13.46 sec
+   Networks are equivalent.  Time =    17.31 sec
+
+Each bad input below was run once in a scratch copy of ``scripts``, ``tests``, ``rtl`` and ``models`` under
+``/var/cache/mandovi-rtm/therm_build/scratch``, and failed as it should:
+
+======================================================================  ===================
+Bad input                                                               Result
+======================================================================  ===================
+the second copy's map data free in every cycle                          fails, frame 5
+the map data agreeing in the visit's read cycle, not its decision       fails, frame 5
+the timers loading a channel's scale without ``scale_valid`` (RTL)      fails, frame 2
+======================================================================  ===================
 
 ``cmd_reg_load`` was added later for the top's control survivor 93 on the release 1.1 RTL, in which ``!valid_q`` is
 stuck at 1 in the load of ``g_slice[3].u_slice.u_south.g_lane[0].u_cmd.entry_q``. The command register then loads
