@@ -10,12 +10,14 @@
 # what it assumes. A counterexample, an undecided proof or a
 # time-out fails the target.
 #
-# therm_read and therm_read_use prove one survivor together: the first
-# compares the schedulers fed the original map's data, and the second shows
-# that the mutated scheduler reads the map's data only in a visit's decision.
+# therm_read_whole proves the partition's therm_read survivor alone, with the
+# mutated scheduler fed by its own map. therm_read and therm_read_use prove
+# it in two parts: the first compares the schedulers fed the original map's
+# data, and the second shows that the mutated scheduler reads the map's data
+# only in a visit's decision.
 
 MUTANT_PROOFS    = payback_row lane_ready command_gate cfg_demand_level cfg_threshold rail_timeout_write therm_read \
-                   therm_read_use cmd_reg_load
+                   therm_read_use therm_read_whole cmd_reg_load
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 PROOF_SECONDS    ?= 1800
 

@@ -56,7 +56,12 @@ case $name in
     memories="fakeram_256x64.v"
     prepare=$(sched_cut rtm_sched_mutant)
     ;;
-  therm_read)
+  therm_read | therm_read_whole)
+    # Give therm_read_whole the conflict limit of therm_read_use. At the
+    # default its induction was left undecided after 561 s.
+    if [ "$name" = therm_read_whole ]; then
+      engine="dprove -v -C 100000 -T $limit"
+    fi
     mutant=part_therm_read
     module=rtm_sched
     files="rtm_sched.sv rtm_thermal.sv rtm_ref_timers.sv rtm_port_ctrl.sv rtm_token_client.sv
