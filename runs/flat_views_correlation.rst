@@ -204,3 +204,36 @@ gate is then 2.2 ps faster in the views. A stronger buffer made it worse, so the
 cause. The slew over a long wire is where the two calculations part, so a shorter top wire from that pin to
 its clamp in the band should remove it; that was not tried in this session.
 The flow keeps the output buffers at their pins as BUFx2.
+
+Scan output clamps at their pins
+--------------------------------
+
+The scan outputs of ``u_part_0`` to ``u_part_6`` leave the east edge into a channel inside the top's placement
+blockage, and the placer puts their clamps at the channel's mouths, up to 72 um from their pins, next to the
+following partition's scan inputs. Those of ``u_part_7`` face the die's east end rows instead and feed the top's
+own scan flops. Left to the placer there, they stood up to 72 um north of their pins, toward those flops
+(``scan_out[0]``'s clamp at y 84.2 um, its pin at y 12.4 um), which made the 17 fF wire of the two misses above.
+A stronger driver had already made the miss worse, so the wire itself was shortened. The other partitions'
+scan outputs, over wires as long, read within 2 ps before and after the change; why they differ from
+``u_part_7``'s was not looked into further.
+
+``flow/rtm_top/clamps.tcl`` now fixes the clamp of each pin on a partition's west or east edge in the nearest
+free sites at the pin's height, where a row meets that edge within 5 um. On the release 1.1 floorplan this
+places ``u_part_7``'s eight scan output clamps in the east end rows, at most 2.34 um from their pins; the clamps
+of the pins that face a channel stay with the placer. The top was laid out and signed off again at
+``f2051ab`` over the unchanged partition of ``d68e800``, and ``make flat-timing`` and ``make view-correlation``
+ran on that sign-off's data:
+
+==========================  ============================  ============================
+Figure (``func``, FF)       Clamps left to the placer     Clamps at their pins
+==========================  ============================  ============================
+Setup slack at a pin        2.41 ps, 2 over 2 ps          0.12 ps, 0
+Hold slack at a pin         0.62 ps, 0                    0.61 ps, 0
+Latest output arrival       0.10 ps, 0                    -0.05 ps, 0
+Earliest output arrival     0.26 ps, 0                    0.19 ps, 0
+==========================  ============================  ============================
+
+Each figure is the worst optimism of the views over 3,200 pins or 960 outputs. The first column is the release
+1.1 run at ``24484c7``; the second is a ``func`` run at FF alone on the data of ``f2051ab``, made while that
+run's sign-off was still going. Those runs' data were lost with the machine they ran on; the release run of
+*Release 1.1 sign-off run* checks the views again at SS and FF.
