@@ -129,7 +129,8 @@ The frame is the step of the first counterexample, two to a clock cycle in the m
 Survivors
 ---------
 
-- ``therm_read`` at reset (partition 107): proved by two miters. ``therm_read`` proves that both schedulers, fed
+- ``therm_read`` at reset (partition 107): proved whole by ``therm_read_whole`` (Release 1.1, below), and
+  earlier by two miters. ``therm_read`` proves that both schedulers, fed
   the original map's data, agree, and that the mutant's map gives the same data whenever a visit's decision uses
   it. ``therm_read_use`` proves that the mutated scheduler reads the map's data in no other cycle. The step from
   the two to the mutated scheduler fed by its own map is reasoning: the second proof holds for any data outside a
@@ -263,6 +264,24 @@ the second copy's map data free in every cycle                          fails, f
 the map data agreeing in the visit's read cycle, not its decision       fails, frame 5
 the timers loading a channel's scale without ``scale_valid`` (RTL)      fails, frame 2
 ======================================================================  ===================
+
+``therm_read_whole`` (``tests/mutant_proof_therm_read_whole.sv``, ``7fbd22f``) proves the same survivor with one
+miter and no reasoning: each scheduler copy drives its own thermal map and takes that map's read data, as in the
+partition, and the two maps share the addressed word, which stands for any contents while both take the same
+writes. It runs at the conflict limit of ``therm_read_use``; at the engine's default its induction was left
+undecided after 561 s. Run alone with ``make mutant-proof-therm_read_whole`` at ``4a92627`` (same RTL as
+``39eef17``), it proved the mutant equivalent in 17.0 s:
+
+.. code-block:: text
+
+   miter                         : i/o =  441/   28  lat = 2107  and =  32597  lev = 93
+   K-step (K= 1,I= 21):  Latches =     0. Nodes =      0. Time =    13.30 sec
+   Networks are equivalent.  Time =    17.02 sec
+
+Run once in a scratch copy under ``/var/cache/mandovi-rtm/twbad`` whose mutated scheduler took a free input in
+place of its map's read data, it failed as it should (``Output 0 of miter "miter" was asserted in frame 6``, after
+263 s). So the partition's ``therm_read`` survivor is now proved by one miter as well as by the two joined by
+reasoning, and ``make mutant-proofs`` holds ten proofs.
 
 ``cmd_reg_load`` was added later for the top's control survivor 93 on the release 1.1 RTL, in which ``!valid_q`` is
 stuck at 1 in the load of ``g_slice[3].u_slice.u_south.g_lane[0].u_cmd.entry_q``. The command register then loads
