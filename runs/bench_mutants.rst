@@ -339,9 +339,9 @@ Mutant draws before and after
 
 Sign-off draws its mutants from the design, so the change gave the top a new draw. The figures are those of the
 release runs: release 1.0 at ``d65e4d9`` (*Release 1.0 sign-off run*) and release 1.1 (*Release 1.1 sign-off
-run*, the partition at ``d68e800`` and the top at ``24484c7``). The first release 1.1 run at ``3c34b46`` and an
-earlier ``signoff run --only mutants`` at ``39eef17``, with the bench before the review's new steps, drew the
-same mutants and left the same survivors.
+run*, at ``4a92627``). The earlier release 1.1 runs (the first at ``3c34b46``, the second with the partition at
+``d68e800`` and the top at ``24484c7``) and an earlier ``signoff run --only mutants`` at ``39eef17``, with the
+bench before the review's new steps, drew the same mutants and left the same survivors.
 
 ==========================  ==================================  ==================================
 Draw                        Release 1.0                         Release 1.1

@@ -72,3 +72,5 @@ rtm_top-E32,2026-12-26,d68e800,rtm_top,final,,,,0,,,,"make ci in a clean clone o
 rtm_top-E33,2026-12-26,d68e800,rtm_top,final,,,,0,,,,"the same clone from the routed stage with a routed hold margin of -0.1 ps: no padding, the hold ECO added 5 cells; rows 67.5%"
 rtm_part-release-1.1,2026-12-26,d68e800,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,39305,"release 1.1 run of make signoff from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
 rtm_top-release-1.1,2026-12-26,24484c7,rtm_top,signoff,36.9,0,2.8,0,0,5036.9,35696,"release 1.1 run of make signoff, top part after git pull over the partition of d68e800: SIGNOFF PASS, 29 passed; drop VDD_AO 1.92%, VDD_RM 1.90%, VSS 1.74%; 582.3 mW; 23,824 synthesized cells; die 143,417 um2; signoff run --release PASS"
+rtm_part-release-1.1-final,2026-12-27,4a92627,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,39305,"release 1.1 run of make signoff in one pass from an empty build: SIGNOFF PASS, 27 passed (lock not applicable in the clone); signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
+rtm_top-release-1.1-final,2026-12-27,4a92627,rtm_top,signoff,30.3,0,4.6,0,0,5028.4,35237,"release 1.1 run of make signoff in one pass from an empty build: SIGNOFF PASS, 28 passed (lock not applicable in the clone); signoff run --release PASS, 30 passed; drop VDD_AO 1.74%, VDD_RM 1.90%, VSS 1.74%; 582.6 mW; hold ECO 3 cells; view-correlation 1 finding (u_part_5/tok_req pin slack at SS); lost-rail netlist run failed"
