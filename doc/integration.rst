@@ -14,10 +14,9 @@ and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
 The figures in this guide come from the release 1.1 run of ``make signoff``
-(the partition at ``d68e800`` and the top at ``24484c7``), recorded in
-*Release 1.1 sign-off run*, unless another record is named. That run signed
-off both levels (``SIGNOFF PASS``), and the partition passed the release bars
-too (see `Open items`_ for the top's). A few figures that the release record
+at ``4a92627``, one pass from an empty build, recorded in *Release 1.1
+sign-off run*, unless another record is named. That run signed off both
+levels (``SIGNOFF PASS``), and both passed the release bars too. A few figures that the release record
 does not give still come from earlier runs, and each of them names its record.
 
 Placement on the die
@@ -191,7 +190,7 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.92%
+     - 1.74%
      - 2.0%
      - *Release 1.1 sign-off run*
    * - ``VDD_RM``, top
@@ -281,7 +280,10 @@ one strategy per partition, placed in the parent.
    * - ``scan_out``
      - 8
      - 0
-     - Placed freely, before the next partition's ``scan_in``
+     - Partitions 0 to 6: placed freely at the channel's mouths, before the
+       next partition's ``scan_in``. ``u_part_7``: in the die's east end
+       rows beside the pin, at most 2.34 um from it, before the top's own
+       scan flops
 
 While ``VDD_RM`` is off, the block's pins behave as follows:
 
@@ -334,9 +336,12 @@ setup uncertainty must cover the jitter of your clocks.
 
 ``clk_core`` drives a balanced tree along the strip, with the same delay from
 the pin to each partition's clock pin and to each band tap. In the release
-run its mean latency at the slow corner is 0.555 ns. The release record
-gives no arrivals by corner, so the table below is still that of an earlier
-layout, in the record *Clock tree and routing of rtm_top* (``4970b50``):
+run its mean arrival at the top's port registers is 585.1 ps at SS, 440.7 ps
+at TT and 357.1 ps at FF, and over every register of the die, partitions
+included, 587.8, 441.4 and 357.9 ps (flat timing's notes). The release
+record gives no arrivals by kind of register, so the table below is still
+that of an earlier layout, in the record *Clock tree and routing of rtm_top*
+(``4970b50``):
 
 =====================================  ==============  ==============  ==============
 Arrival (ps)                           Slow            Typical         Fast
@@ -357,26 +362,25 @@ in that run. Its only crossings with ``clk_core`` pass synchronizers.
      - Partition
      - Limit
    * - Skew between port registers, ``clk_core`` (SS)
-     - 22.0 ps
-     - 12.3 ps
+     - 16.2 ps
+     - 14.9 ps
      - 45.5 ps
    * - Skew between port registers, ``clk_ring`` (SS)
-     - 15.2 ps
+     - 7.7 ps
      -
-     -
-   * - Clock skew (SS)
-     - Not given
-     - 24.4 ps
+     - 200 ps
+   * - Clock skew, sign-off's figure
+     - 65.0 ps
+     - 20.3 ps
      -
    * - Clock slew (TT)
-     - 37.9 ps
-     - 38.7 ps
+     - 37.1 ps
+     - 39.6 ps
      - 60 ps
 
-The release record does not give the top's whole clock skew. The last
-recorded figure, 35.5 ps, is that of the earlier top of ``ddaae87`` (record
-*Whole sign-off of rtm_top*). The top's timing views have not been written
-in a recorded run.
+The top's largest skew between port registers is that of ``clk_ring`` at FF,
+28.8 ps against 200 ps. The top's own timing views are written by ``make
+handoff`` (see `Views`_).
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. Balance your tree so that the controllers'
@@ -476,14 +480,15 @@ hold each level for at least two ``clk_core`` cycles, or the synchronizer may
 miss it.
 
 The block meets every port budget in the release run at SS, TT and FF in
-all three modes. The worst setup slack of the top is +36.9 ps and its worst
-hold slack +2.8 ps. Timed flat, with the partitions' netlists and parasitics
+all three modes. The worst setup slack of the top is +30.3 ps and its worst
+hold slack +4.6 ps. Timed flat, with the partitions' netlists and parasitics
 in place of their views, both levels together give +21.9 ps of
-setup at SS, inside a partition's refresh timers, and +2.8 ps of hold at FF.
+setup at SS, inside a partition's refresh timers, and +4.6 ps of hold at FF.
 The partition's timing views read within 2 ps of flat timing at every pin but
-``scan_out[0]`` and ``scan_out[1]`` of ``u_part_7``, whose setup at FF they
-give up to 2.4 ps better than flat, where flat timing reads over 600 ps of
-slack (*Project checks on the final data*).
+``tok_req`` of ``u_part_5`` at SS, whose pin slack the view gives 10.2 ps
+better than flat, with over 380 ps of slack; the worst path through that pin
+reads 12.2 ps worse over the view than flat (*Project checks on the final
+data*).
 
 Resets
 ======
@@ -745,17 +750,16 @@ outputs on the east edge. No chain needs a lockup latch.
      - ``clk_core``
      - ``scan_in[k]``, chain ``k`` of partitions 0 to 7 through their
        clamps, then top flops, to ``scan_out[k]``
-     - 9,349 to 9,373 a chain
+     - 9,013 to 9,028 a chain
    * - 8
      - ``clk_ring``
      - ``scan_in[8]``, the ring's flops, to ``scan_out[8]``
-     - 2,234
+     - 2,251
 
 Scan shift through the chains passed at both levels on the netlists of the
-release run. That record does not give the flop counts, so the counts above
-are still those of the earlier top of ``ddaae87``, in the record *Project
-checks on the final data*. There every chain shifted end to end with no wrong
-bit, and ``reg_rm_on`` stayed high and every clamp open throughout.
+release run, which gives the flop counts above. Every chain shifted end to end
+with no wrong bit in 256 compared, and ``reg_rm_on`` stayed high and every
+clamp open throughout.
 
 To shift, keep both rails on, hold ``test_mode`` and ``scan_en`` high, and run
 both clocks at 10 ns (100 MHz). ``test_mode`` opens every clock gate, keeps the
@@ -836,8 +840,8 @@ file:
 * the power intent and the IR maps
 
 ``make handoff-try`` then times every mode at every corner from those files
-alone, as you would, and reads both GDS files. No record of either run is
-committed yet.
+alone, as you would, and reads both GDS files. Both ran on the release run's
+data; *Release 1.1 sign-off run*, section Hand-off views, records them.
 
 Note these points when you use the views:
 
@@ -891,12 +895,12 @@ sign-off or in the README, with what else bears on integration.
    * - Item
      - State
      - Record
-   * - Release bars of the top
-     - ``signoff run --release`` passed on the top as on the partition
-       (29 checks each). Nothing is pending for sign-off.
+   * - Release bars
+     - ``signoff run --release`` passed on the top (30 checks) and on the
+       partition (29). Nothing is pending for sign-off.
      - *Release 1.1 sign-off run*
    * - Hold margin at the fast corner
-     - +2.8 ps at the top in sign-off, after the ECO stage added 5 hold cells
+     - +4.6 ps at the top in sign-off, after the ECO stage added 3 hold cells
        before data pins under its margin of 3 ps on OpenRCX's parasitics.
        The router's own extraction reads the top's long clock wires light,
        so the ECO and the flow gate time on OpenRCX's parasitics, as
@@ -904,20 +908,18 @@ sign-off or in the README, with what else bears on integration.
      - *Top closure: memory power, static drop, repair buffers and rows*,
        sections Hold ECO and Release 1.1
    * - Timing views against flat timing
-     - Every pin within 2 ps of flat timing but ``scan_out[0]`` and
-       ``scan_out[1]`` of ``u_part_7``, 2.41 and 2.2 ps optimistic in setup
-       at FF, where flat timing reads over 600 ps of slack. The slew over the
-       top's 17 fF wire from those pins to their scan clamp comes out
-       differently from the view than from the partition's buffer.
-     - *Correlation of the partition's views with flat timing*, *Project
-       checks on the final data*
-   * - DRC marker inside the partition
-     - A 15 nm M3 notch (rule ``M3.W.1``) beside a memory pin at x 117.0,
-       y 5.27 um of the partition. The top's sampled DRC met it in the
-       partition copies that its windows covered and passed; the
-       partition's own DRC samples 36 of 180 windows and did not cover it.
-       It is not mended.
-     - *Release 1.1 sign-off run*
+     - Every pin within 2 ps of flat timing but ``tok_req`` of ``u_part_5``
+       in setup at SS: its pin slack reads 10.19 ps better over the view,
+       while the worst path through it reads 12.2 ps worse, and its arrival
+       agrees within 0.73 ps. The flat pin slack there is 10.8 ps below the
+       flat session's own worst path; why was not found.
+     - *Release 1.1 sign-off run*, *Project checks on the final data*
+   * - Lost rail in four-state simulation
+     - On the netlists, the slices' refusal counters and the token
+       allocator's pointer stay unknown after a lost rail's flush, until a
+       core reset, and the pointer's unknown reaches the grants after
+       power-up. In silicon they hold some value; see `Lost rail`_.
+     - *Release 1.1 sign-off run*, *Mandovi-RTM Design Review*, row S10.8
    * - Top mutants in control logic
      - 16 of 20 caught (80%) against a bar of 70%. ``make mutant-proofs``
        proves each of the four survivors unable to change any output of its
@@ -933,7 +935,7 @@ sign-off or in the README, with what else bears on integration.
        not changed for it in release 1.1.
      - *Mandovi-RTM Design Review*, row S10.6
    * - Cell counts
-     - Top 23,824 synthesized and 35,696 placed, against the
+     - Top 23,824 synthesized and 35,237 placed, against the
        specification's estimate of 25,000 synthesized (31,240 at release
        1.0). Partition 33,111 synthesized at
        ``MITQ_DEPTH`` 32, the top of its range, against the estimate of
@@ -949,6 +951,8 @@ sign-off or in the README, with what else bears on integration.
      - *Release 1.1 sign-off run*
 
 Other results of the release run bear on integration. The top's die is
-143,417 um2 with its rows 67.5% filled, and the partition's die 15,738 um2.
+143,417 um2 with its rows 67.4% filled, and the partition's die 15,738 um2.
 Coverage is 100% of lines and 99.5% of branches at the top, and 100% of
-both at the partition. The power-cycle run on the netlists passed.
+both at the partition. The power-cycle run on the netlists passed from an
+unknown and from a zero start, and failed on the lost rail (see the open
+items).
