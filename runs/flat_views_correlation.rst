@@ -236,4 +236,7 @@ Earliest output arrival     0.26 ps, 0                    0.19 ps, 0
 Each figure is the worst optimism of the views over 3,200 pins or 960 outputs. The first column is the release
 1.1 run at ``24484c7``; the second is a ``func`` run at FF alone on the data of ``f2051ab``, made while that
 run's sign-off was still going. Those runs' data were lost with the machine they ran on; the release run of
-*Release 1.1 sign-off run* checks the views again at SS and FF.
+*Release 1.1 sign-off run* checks the views again at SS and FF. There, at ``4a92627``, every pin at FF read
+within 0.61 ps, ``u_part_7``'s scan outputs 0.12 ps or less, and one pin at SS, ``u_part_5/tok_req``, read
+10.19 ps better in pin slack over the view, while its worst path reads 12.2 ps worse over the view (that record,
+section Project checks).

@@ -174,8 +174,10 @@ flushed, and the windows closed after 16 cycles. After the partition reset's flu
 known before the loss were still unknown: the ``refusals_q`` counters of the eight slices (60 bits) and the token
 allocator's ``pointer_q`` (3 bits). The partitions' outputs give spurious ``tok_req`` and ``tok_release`` pulses
 in the cycles between the loss and the clamps' closing, and the four-state simulation turns them into unknown
-values there; only a core reset clears those flops. From the allocator's pointer the unknown spreads to the
-grants and to ``ref_valid`` after the next power-up, so one top output bit is unknown from cycle 6,144. In silicon
+values there; only a core reset clears those flops. One top output bit is unknown from cycle 6,144, right after
+the flush, and from the allocator's pointer the unknown spreads to the grants and to ``ref_valid`` after the next
+power-up: over the run's 39,944 judged cycles, 33,858 have a top output unknown, and the bench counts 162,826
+failures against its model. In silicon
 each of those flops holds some value: any of the pointer's eight values is legal, and the counters count the
 spurious pulses (*Mandovi-RTM Integration Notes*, section Lost rail; *Mandovi-RTM Design Review*, row S10.8). The
 run stays in as a listed miss. Clearing the pointer while the rail is off would change the RTL, which this
