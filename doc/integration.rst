@@ -612,15 +612,16 @@ If the drain does not end within ``DRAIN_TIMEOUT`` cycles, for example because
 a controller holds ``ref_ready`` low, the power-down is cancelled. The
 sequencer returns to live, sets the error bit and traffic resumes.
 
-The reset value of ``DRAIN_TIMEOUT``, 4096 cycles, is shorter than the
-longest stall that your controllers may make plus the drain after it. At the
-reset value, a controller that holds ``ref_ready`` low for the longest time
-it is allowed, with a command offered when the drain starts, cancels the
-power-down with the error bit set, although it kept its rule. If your
-controllers may stall that long, write ``DRAIN_TIMEOUT`` with at least
-``CREDIT_LIMIT x T_v + REFRESH_TIME + 64`` cycles, 4,360 with the reset
-values, before you power down. *Mandovi-RTM Interface*, section Drain
-time-out, derives the rule. Release 1.1 keeps the reset value of 4096.
+``DRAIN_TIMEOUT`` must be at least ``CREDIT_LIMIT x T_v + REFRESH_TIME +
+64`` cycles, so that a controller holding ``ref_ready`` low for the longest
+time it is allowed, with a command offered when the drain starts, does not
+cancel the power-down. Its reset value, 4,360 cycles, is that figure at the
+reset values of the other registers, so a power-down straight after reset
+needs no write. If you raise ``REF_INTERVAL``, ``CREDIT_LIMIT`` or
+``REFRESH_TIME``, raise ``DRAIN_TIMEOUT`` by the same rule before you power
+down. *Mandovi-RTM Interface*, section Drain time-out, derives the rule.
+Releases 1.0 and 1.1 reset it to 4096, under the rule, so with those
+releases software had to write it.
 
 Power-up
 --------
@@ -725,12 +726,37 @@ to 7 edges after ``reg_rm_good`` is first sampled low and for as long as the
 rail was out of regulation before that. A command that a band already held
 stays unchanged until the partition reset flushes it, but the ``ref_`` pins
 of a lane with no command held may offer one that no partition sent, until
-that flush. The counts of that partition may likewise take spurious
-pulses, and the token allocator's round-robin pointer may take any of its
-eight values, each a legal start. A four-state simulation of the netlists
-shows those counts and the pointer unknown until a core reset, and the
-grants and ``ref_valid`` unknown after the power-up (design review S10.8).
-A ``SEQ_CMD`` write of 2 is needed to power up again.
+that flush. ``REFUSE_COUNT`` and ``TOKENS_HELD`` read in that window are
+undefined.
+
+With the partition reset the sequencer sends a flush, which clears every
+partition's ``REFUSE_COUNT`` and the token allocator's round-robin pointer.
+From the end of the flush, when the partition reset of the lost rail ends,
+every top output and every always-on register is defined:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State
+     - After a lost rail
+   * - ``ref_`` command registers
+     - Empty. A held command leaves the pins without a ``ref_accept``
+   * - ``REFUSE_COUNT`` of each partition
+     - 0. Refusals counted before the loss are lost
+   * - ``TOKENS_HELD`` and the allocator's pointer
+     - 0
+   * - ``DROP_COUNT``, ``DISCARD_COUNT``, ``TOKEN_CAP``, the configuration
+       copies and the sequencer's registers
+     - Kept
+   * - ``SEQ_STATUS``
+     - State ``OFF``, error bit set until the next ``SEQ_CMD`` write
+
+The error bit tells you that the counts restarted. Read ``DROP_COUNT`` and
+the status after the loss if you need them, and write ``SEQ_CMD`` 2 to power
+up again. The power-up replays the configuration, as after any power-down.
+Release 1.1 left the refusal counts and the pointer unknown in four-state
+simulation after a lost rail (design review R16).
 
 Scan
 ====

@@ -501,8 +501,9 @@ Ring stations
 
 Each station holds 16-bit registers. A read of an address that the station
 does not list returns 0, and a write to it, or to a read-only register, has
-no effect. Counts saturate at ``16'hFFFF`` and are cleared only by a core
-reset. Read-only values are snapshots taken from ``clk_core`` and are at most
+no effect. Counts saturate at ``16'hFFFF`` and are cleared by a core reset.
+``REFUSE_COUNT`` is also cleared by the flush after a lost rail (see `Power
+sequence at the ports`_). Read-only values are snapshots taken from ``clk_core`` and are at most
 16 ``clk_ring`` cycles old when the frame's byte 2 passes the station. After a
 ring reset they read 0 until the first snapshot arrives.
 
@@ -533,7 +534,8 @@ ring reset they read 0 until the first snapshot arrives.
      - ``REFUSE_COUNT``
      - RO
      - 0
-     - ``stat_refuse`` pulses of partition ``p``, all lanes
+     - ``stat_refuse`` pulses of partition ``p``, all lanes, since the last
+       core reset or lost rail
    * - 8
      - 0
      - ``TOKEN_CAP``
@@ -569,7 +571,7 @@ ring reset they read 0 until the first snapshot arrives.
      - 1
      - ``DRAIN_TIMEOUT``
      - RW
-     - 4096
+     - 4360
      - Cycles that a power-down waits for the partitions to drain. See
        `Drain time-out`_
    * - 10
@@ -1029,7 +1031,9 @@ Power sequence at the ports
        the drain. Otherwise the power-down is cancelled: the sequencer returns to live,
        sets the error bit and traffic resumes.
    * - Isolated
-     - Clamps on for 8 cycles, then the partition reset for 8 cycles
+     - Clamps on for 8 cycles, then the partition reset for 8 cycles. After
+       a lost rail, ``REFUSE_COUNT`` of every partition reads 0 from the
+       end of the partition reset
    * - Rail off
      - ``reg_rm_on`` falls. The state is ``OFF`` once ``reg_rm_good`` has
        fallen
@@ -1220,8 +1224,8 @@ Where requests meet
      - After ``DRAIN_TIMEOUT`` cycles in ``DRAIN`` the power-down is
        cancelled: live again, ``cfg_stop`` low, error bit set. The waiting
        command is still offered, unchanged, and is taken once when
-       ``ref_ready`` rises. At the reset value of ``DRAIN_TIMEOUT`` a legal
-       stall can do this (see `Drain time-out`_).
+       ``ref_ready`` rises. With ``DRAIN_TIMEOUT`` at the rule's value or
+       above, no legal stall does this (see `Drain time-out`_).
    * - The drain ends in the cycle in which ``DRAIN_TIMEOUT`` is reached
      - The power-down goes on to ``ISOLATE``, and no error is set.
    * - A ``SEQ_CMD`` write while a sequence runs
@@ -1261,10 +1265,16 @@ Where requests meet
        before ``reg_rm_good`` was first sampled low and for 4 to 7 edges
        after. A command held in a command register stays unchanged, but the
        ``ref_`` pins of an empty one may offer a command that no partition
-       sent, until the partition reset flushes it. The counts of that
-       partition may likewise take spurious pulses. A power-up command
-       is needed to restart. The lost rail wins over any other step due in
-       the same cycle, including the end of the drain and its time-out.
+       sent, until the partition reset flushes it. ``REFUSE_COUNT`` and
+       ``TOKENS_HELD`` read in that window are undefined. The flush that
+       comes with the partition reset then clears every partition's
+       ``REFUSE_COUNT`` and the allocator's round-robin pointer, and the
+       allocator's counts are already held at zero, so from the end of the
+       flush every top output and register is defined (*Mandovi-RTM
+       Specification*, section Lost rail). ``DROP_COUNT`` and the
+       configuration are kept. A power-up command is needed to restart. The
+       lost rail wins over any other step due in the same cycle, including
+       the end of the drain and its time-out.
    * - ``reg_rm_good`` does not fall after ``reg_rm_on`` falls
      - The sequencer waits in ``RAIL_DOWN``, or after a core reset in
        ``BOOT_END``, for ``RAIL_TIMEOUT`` and then enters ``RAIL_FAULT``
@@ -1363,13 +1373,13 @@ cycles then add about 45 cycles more, which the rule rounds up to 64:
 
   ``DRAIN_TIMEOUT >= CREDIT_LIMIT x T_v + REFRESH_TIME + 64``
 
-At the defaults at scale 4 this is ``4,096 + 200 + 64 = 4,360`` cycles. The
-reset value of ``DRAIN_TIMEOUT``, 4096, does not meet it. At the reset
-value, a stall of the longest legal length that meets a command at the
-start of the drain cancels the power-down and sets the error bit, although
-both sides kept their rules. Where the controllers may stall that long,
-software must write ``DRAIN_TIMEOUT`` with at least the rule's value before
-it powers down. Release 1.1 keeps the reset value of 4096.
+At the defaults at scale 4 this is ``4,096 + 200 + 64 = 4,360`` cycles, and
+that is the reset value of ``DRAIN_TIMEOUT``. A power-down straight after
+reset therefore completes through any legal stall. Software that changes
+``REF_INTERVAL``, ``CREDIT_LIMIT`` or ``REFRESH_TIME`` must keep
+``DRAIN_TIMEOUT`` at the rule's value or above before it powers down. Releases 1.0 and 1.1
+reset it to 4096, under the rule, so that a legal stall meeting a command
+at the start of the drain could cancel the power-down.
 
 Refresh throughput
 ------------------
