@@ -7,10 +7,13 @@ case that fails, its severity, the fix that followed or the reason for
 leaving it, and the run or check that covers it. Findings R1 to R14 concern
 the first plan, S1 to S5 the plan after their fixes, S6 to S8 faults
 found in the design's own runs and derivations as it was built, S9 a
-fault of the design at RTL freeze, fixed after it, and R15 the change of
+fault of the design at RTL freeze, fixed after it, R15 the change of
 release 1.1, which replaces the band's command FIFOs by one-entry command
-registers. The reviews of the S9 fix and of the R15 change follow the table,
-with their own findings S9.1 to S9.6 and S10.1 to S10.13. A bench run is named
+registers, and R16 and R17 the faults of release 1.1 that release 1.2 fixes
+with the lost-rail flush and a new reset value of ``DRAIN_TIMEOUT``. The
+reviews of the S9 fix, of the R15 change and of the R16 and R17 change follow
+the table, with their own findings S9.1 to S9.6, S10.1 to S10.13 and S11.1 to
+S11.14. A bench run is named
 as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The project's own checks are named by their make
 targets, and their results by run in ``runs/``.
@@ -238,6 +241,45 @@ targets, and their results by run in ``runs/``.
        never meets a held command, a proof that the band's pins are
        unchanged under the one-command rule, and the review below (S10.1 to
        S10.13)
+   * - R16
+     - A lost rail leaves always-on registers that no reset defines. Until
+       the clamps engage, the slices and the allocator sample undefined
+       partition outputs, and the partition reset that follows clears the
+       band command registers but not what counted or arbitrated on those
+       samples. In the lost-rail step of ``power_timeout`` on the release
+       1.1 netlists (``make power-cycle-netlist``, third run), 63 always-on
+       flops stay unknown after the flush: 60 bits of the slices' refusal
+       counts and the allocator's 3-bit round-robin pointer, which only a
+       core reset clears. After the next power-up the grants and
+       ``ref_valid`` are unknown at the pins.
+     - Serious
+     - The sequencer drives a registered flush in ``PART_RESET`` of a
+       power-down that a lost rail started. It travels east as a sixth bit
+       of the control chain, beside the partition reset. While it is high
+       each slice clears its refusal count and the refusals summed in its
+       cycle, and the allocator clears its pointer to 0. ``REFUSE_COUNT``
+       restarts from 0, and the error bit tells software so. The drop
+       count and the partition are unchanged. The review below (S11.1 to
+       S11.14) found faults at the edges of the change.
+     - ``+test=lost_rail``, a step for each state from ``RESET_HOLD`` to
+       ``DRAIN`` (to be added), and ``make power-cycle-netlist``, third
+       run, on the netlists of the change, with no unknown at any top
+       output or always-on flop after the flush and the model matched
+       after the power-up
+   * - R17
+     - ``DRAIN_TIMEOUT`` resets to 4096, below the interface's own rule,
+       ``CREDIT_LIMIT x T_v + REFRESH_TIME + 64``, which gives 4,360 at the
+       reset values at scale 4. Straight after reset, with no register
+       written, a command at the pins when the drain starts and
+       ``ref_ready`` held low for a legal 3,872 cycles from then would let
+       the drain end at about cycle 4,115, and the time-out cancels the
+       power-down first with the error bit (S10.6).
+     - Minor
+     - ``DRAIN_TIMEOUT`` resets to 4,360 in the sequencer and in station
+       10's defaults. S11.12 shows that the figure holds at scale 4 only.
+     - ``+test=drain_stall``, the ``ref_ready`` stall at the interface's
+       figure with every configuration value at its reset value, the
+       power-down reaching ``OFF`` with no error bit (to be added)
 
 Review of S9
 ------------
@@ -715,4 +757,329 @@ shift, or from a partition whose rail is failing.
      - Open, with the change. Those passages are rewritten for one command
        register per port without credits, and the outcomes of S10.1,
        S10.3, S10.7 and S10.8 are added to the rows that they touch.
+     - None
+
+Review of the lost-rail flush and the drain time-out (release 1.2)
+------------------------------------------------------------------
+
+The change for R16 and R17 was reviewed as *Mandovi-RTM Specification*,
+sections Power sequencing and Lost rail, describes it, because its RTL was
+being written at the same time and was not read. The sequencer gets a
+registered flush output, high during the 9 cycles of ``PART_RESET`` in a
+power-down that a lost rail started, from a flag set at the loss and cleared
+once the power-down has passed the partition reset. The flush travels east
+as a sixth bit of the control chain, through the same stages as the
+partition reset. Each slice registers it and, while it is high, clears
+``refusals_q`` and ``refuse_count_q``. The allocator registers it and, while
+it is high, clears ``pointer_q`` to 0. ``DRAIN_TIMEOUT`` resets to 4,360 in
+the sequencer and in station 10's defaults, and nothing else changes.
+
+The RTL of release 1.1 at ``201c2ea`` was read for the sequencer, the slice,
+the band, the command register, the allocator, the wire stages, both sides
+of the ring station and the top, and the change was worked through it cycle
+by cycle. The specification was also read in its sections Resets, Token
+allocator, Command registers and Clamps, *Mandovi-RTM Interface* in its
+sections Ring stations, Power sequence at the ports, Regulator time-out,
+Where requests meet, Longest ``ref_ready`` low time and Drain time-out, and
+*Mandovi-RTM Integration Notes* in their sections Power sequencing and Lost
+rail, each as commit ``45cf897`` left it when it specified the change. No
+simulation or proof was run for this review, and the partition's RTL was not
+read.
+
+Let ``F`` be the first ``clk_core`` edge that samples ``reg_rm_good`` low at
+the pins in a state from ``RESET_HOLD`` to ``DRAIN``, and ``S`` the number of
+control stages in front of slice ``p`` (``p / 2``, so 0 to 3). The allocator
+takes its controls after two stages. With the change, a lost rail runs as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Event
+   * - ``F + 2``
+     - ``ISOLATE`` entered, clamp enable and error bit set, flag set
+   * - ``F + 3 + S``
+     - Clamps of slice ``p`` closed. This is the last edge at which its
+       registers take an undefined partition output, so 4 to 7 edges from
+       ``F`` as the interface gives
+   * - ``F + 5 + S``
+     - Last edge at which ``refusals_q`` of slice ``p`` takes an undefined
+       sum
+   * - ``F + 5``, ``F + 6``
+     - The allocator's ``off`` register is set, and its pending, held and
+       total counts are cleared. ``F + 6`` is the last edge at which the
+       pointer can take an undefined value
+   * - ``F + 11``
+     - ``PART_RESET`` entered, partition reset asserted, flush high for 9
+       cycles
+   * - ``F + 13 + S`` to ``F + 21 + S``
+     - Slice ``p`` clears its refusal count, and its command registers are
+       cleared from the first of these edges
+   * - ``F + 15`` to ``F + 23``
+     - The allocator clears its pointer
+   * - ``F + 20``, ``F + 21``
+     - ``reg_rm_on`` falls, and ``OFF`` is entered with ``reg_rm_good``
+       already low
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case or question
+     - Severity
+     - Finding and fix or reason
+     - Covered by
+   * - S11.1
+     - The rail lost in ``INIT``, ``RELOAD``, ``RELOAD_END``,
+       ``SRF_WAIT``, ``LIVE`` or ``DRAIN``, including the cycle in which
+       the drain ends and the cycle in which it times out.
+     - None
+     - The flush reaches each slice 9 cycles after its clamps closed and 8
+       edges after the last undefined sum entered its count, and the
+       allocator 9 edges after the last undefined pointer update. From
+       ``off`` onwards no partition requests a token, so the pointer cannot
+       move again before ``INIT`` of the next power-up, when the partition
+       outputs are reset values. The lost rail wins over the end of the
+       drain and over its time-out, so both set the flag. A loss in
+       ``RELOAD`` lowers the reload request, and the stations' handshake
+       starts again in the next power-up's ``RELOAD``.
+     - ``+test=lost_rail``, steps ``INIT``, ``RELOAD``, ``RELOAD_END``,
+       ``SRF_WAIT``, ``LIVE`` and ``DRAIN``, the last also in the cycle of
+       the drain's end and of its time-out (to be added), and
+       ``make power-cycle-netlist``, third run
+   * - S11.2
+     - A commanded power-down whose drain ends at edge ``D`` (``ISOLATE``
+       from ``D``), with ``reg_rm_good`` first sampled low at the pins at
+       any edge from ``D - 1`` to ``D + 4``.
+     - Serious
+     - The sequencer sees the fall only after its synchronizer, in
+       ``ISOLATE``, which is not a lost-rail state, so no error bit and no
+       flag are set and no flush follows. The clamps of slice ``p`` close
+       after edge ``D + 1 + S``, so the slices and the allocator sample the
+       failing outputs as in R16. The refusal counts and the pointer stay
+       unknown, an empty command register can offer a command that no
+       partition sent until ``D + 11 + S``, and the power-down reaches
+       ``OFF`` as if it were clean. Fix in the sequencer: in ``ISOLATE`` a
+       low ``reg_rm_good`` after its synchronizer sets the error bit and the
+       flag and leaves the state alone, so the flush follows in
+       ``PART_RESET``. Adding ``ISOLATE`` to the states of the present
+       lost-rail branch would not do, because that branch sets the next
+       state to ``ISOLATE`` and would hold the sequencer there for as long
+       as ``reg_rm_good`` stays low. The specification's range of lost-rail
+       states and the interface's lost-rail row become ``RESET_HOLD`` to
+       ``ISOLATE``.
+     - ``lost_rail, step ISOLATE``, with the fall at each edge from
+       ``D - 1`` to ``D + 4`` of a commanded power-down, error bit set and
+       no unknown after the flush (to be added), and
+       ``make power-cycle-netlist``, third run, with that step
+   * - S11.3
+     - The rail lost in ``RESET_HOLD`` or ``UNCLAMP``.
+     - Minor
+     - ``ISOLATE`` decodes the partition reset as released, so a loss in
+       either state releases it for the 9 cycles of ``ISOLATE`` and asserts
+       it again in ``PART_RESET``. In ``UNCLAMP`` the clamps are open, so
+       at edge ``F + 3 + S`` the band register takes an undefined
+       ``ref_valid`` in the edge at which the command register leaves
+       reset, and from ``F + 4 + S`` to ``F + 13 + S`` the port offers a
+       command that no partition sent, with ``ref_accept`` sent to an
+       isolated partition if ``ref_ready`` is high. The port's pins were
+       known and in reset when the rail fell, so the check of
+       ``make power-cycle-netlist`` that a flop known before the window is
+       known after it fails in this step. In ``RESET_HOLD`` the clamps were
+       closed throughout, so only the reset pulse remains, and the flush
+       clears counts that took no undefined value. Fix in the sequencer:
+       ``ISOLATE`` keeps the partition reset as it was
+       (``part_rst_n_q <= (state_next inside {INIT .. DRAIN}) ||
+       (state_next == ISOLATE && part_rst_n_q)``), which leaves a
+       commanded power-down and a loss from ``INIT`` to ``DRAIN``
+       unchanged.
+     - ``lost_rail, step RESET_HOLD`` and ``lost_rail, step UNCLAMP``,
+       with ``ref_valid`` low at every edge (to be added), and
+       ``make power-cycle-netlist``, third run
+   * - S11.4
+     - ``reg_rm_good`` falling one cycle or more after the partition
+       outputs become undefined, in ``INIT`` with every partition ready or
+       in ``DRAIN`` after 31 drained cycles, in a four-state simulation.
+     - Minor
+     - The sequencer's ``ready_q`` and ``drained_q`` take the undefined
+       status 2 edges after the outputs fail, the same delay as the
+       synchronizer, so with a regulator that lowers ``reg_rm_good`` with
+       the rail the lost-rail branch wins in time. If ``reg_rm_good`` comes
+       later, the next state in ``INIT`` (through ``all_ready``) or in
+       ``DRAIN`` (through the quiet count at 31) rests on an unknown. On
+       the netlists the state register then goes unknown, and since the
+       lost-rail branch decodes the state it does not recover before a
+       core reset. In silicon ``INIT`` may step to ``RELOAD`` for a cycle,
+       which the loss then overrides, and the drain may end early, which
+       S11.2's fix covers. No RTL change. The interface's regulator
+       obligations should say that ``reg_rm_good`` falls no later than
+       ``VDD_RM`` leaves regulation, and the power-cycle bench lowers it no
+       later than it forces the partition outputs unknown.
+     - ``make power-cycle-netlist``, third run, steps ``INIT`` (every
+       partition ready) and ``DRAIN`` (31 drained cycles) with the fall at
+       the edge of the forcing (to be added)
+   * - S11.5
+     - A core reset whose first reset edge at the units falls in the cycle
+       in which the loss is seen, or one or two cycles before or after it.
+     - None
+     - The reset distribution brings the sequencer, the control stages,
+       the slices and the allocator into reset at one edge. Each slice's
+       clamp enable resets to closed at that edge, so the clamps close no
+       later than on the lost-rail path, and every register that took an
+       undefined value is cleared while the reset lasts. The flag and the
+       flush reset to 0, so a reset that ends the lost-rail sequence leaves
+       no flush behind, and the sequencer starts again from ``BOOT``, which
+       is not a lost-rail state. A reset in the cycle of the loss takes
+       precedence, as the specification says. The ring-side snapshots are
+       not cleared by it (S11.7).
+     - ``lost_rail, step CORE_RESET``, with the reset reaching the units
+       at each offset from 2 cycles before to 2 cycles after the loss is
+       seen (to be added), and ``reset_core``
+   * - S11.6
+     - A token grant or release in flight at the loss.
+     - None
+     - A grant already in the allocator's grant register goes on through
+       its wire stage and the slice to a partition that is off, and
+       ``off`` clears the grant register from ``F + 6``. A release that
+       reaches the allocator before ``off`` is counted, and later ones are
+       ignored. The pending, held and total counts are held at 0 until
+       ``INIT`` of the next power-up, and the partition reset clears every
+       port's outstanding flag and hold, so no grant or release of the old
+       power-up reaches the new one. The latency assertion takes
+       ``open_slot``, which includes ``~off``, so a request met by ``off``
+       does not fire it.
+     - ``lost_rail, step LIVE``, with grants and releases in flight at the
+       loss (to be added)
+   * - S11.7
+     - A ring read of ``REFUSE_COUNT`` or ``TOKENS_HELD`` in the cycles of
+       the flush, and any status snapshot taken between the loss and the
+       flush.
+     - Minor
+     - The station's core side captures ``refusals_q`` until ``F + 13 + S``
+       and the allocator's total until ``F + 6`` while they are undefined,
+       and the ring copy keeps such a snapshot until the next one arrives,
+       up to 16 ``clk_ring`` cycles (about 71 ``clk_core`` cycles) later.
+       A core reset clears neither copy. So a read whose byte 2 passes the
+       station up to 16 ``clk_ring`` cycles after the flush can return an
+       undefined value at ``ring_out_data``, and the snapshot flops of
+       stations 0 to 8 may still be unknown some 90 cycles after ``F``,
+       past the 32-cycle window of the netlist run. The specification's
+       section Lost rail, *Mandovi-RTM Interface*, sections Power sequence
+       at the ports and Where requests meet, and *Mandovi-RTM Integration
+       Notes*, section Lost rail, promise 0 and every register defined from
+       the end of the flush, without this delay. Fix in the documents:
+       these reads return 0 from 16 ``clk_ring`` cycles after the flush and
+       may return any value before, and the netlist run checks the snapshot
+       flops and the ring reads from then on. No RTL change.
+     - ``lost_rail, step RING``, reading both registers in every cycle of
+       the flush and after it (to be added), and
+       ``make power-cycle-netlist``, third run, with the later check
+   * - S11.8
+     - A ``TOKEN_CAP`` or ``SEQ_CMD`` write in a cycle of the flush, and a
+       ``SEQ_CMD`` write anywhere in the lost-rail power-down.
+     - None
+     - ``TOKEN_CAP`` is kept and used from the next cycle, and the flush
+       touches neither it nor the totals that ``off`` already holds at 0. A
+       ``SEQ_CMD`` write is held until ``OFF``, so a write of 2 powers up
+       straight after the loss and a write of 1 is dropped there. The
+       write clears the error bit at once, as the bit's row says, even in
+       ``ISOLATE`` before the flush. This is safe only while the flag is a
+       register of its own. It must be set by the lost rail alone and not
+       by the error set, which a drain time-out also raises, or the next
+       commanded power-down would clear counts that it should keep, and a
+       ``SEQ_CMD`` write must not clear it, or the write would stop the
+       flush.
+     - ``lost_rail, step SEQ_CMD``, with writes in ``ISOLATE`` and in
+       each cycle of the flush, and a time-out of ``power_timeout``
+       followed by a commanded power-down that keeps ``REFUSE_COUNT``
+       (to be added)
+   * - S11.9
+     - Scan shift with ``test_mode`` high.
+     - None
+     - The clamps stay open and ``reg_rm_on`` high after their gates. The
+       flush drives only the clears of always-on counts, so it needs no
+       test-mode gate. Its registers are scan flops like the rest of the
+       control chain, and chain data in them can clear counts only in a
+       capture cycle. The core reset that must follow scan test (S10.12)
+       clears the flag and the flush with the rest.
+     - The top's scan shift simulation (``make scan-shift-top``)
+   * - S11.10
+     - A second loss, and a rail time-out after a loss.
+     - None
+     - A fall in ``PART_RESET`` or later is not taken again, and the
+       flag is clear from ``RAIL_DOWN``. A loss after the next power-up
+       sets it anew. If ``reg_rm_good`` rises again after the loss,
+       ``RAIL_DOWN`` times out into ``RAIL_FAULT``, bit 8 is set, bit 5
+       stays set and no flush follows, and with ``RAIL_TIMEOUT`` 0 the
+       sequencer waits in ``RAIL_DOWN`` with the rail request low.
+     - ``lost_rail, step SECOND`` and ``lost_rail, step RAIL_TIMEOUT``
+       (to be added)
+   * - S11.11
+     - ``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` at 0 and at 65,535.
+     - None
+     - The flush lasts its 9 cycles whatever these values are, because
+       ``ISOLATE`` and ``PART_RESET`` count to a fixed 8. ``RESET_CYCLES`` 0
+       gives a ``RESET_HOLD`` of one cycle, with the clamps closed, and
+       65,535 a long one, and a loss in either is S11.3. ``DRAIN_TIMEOUT``
+       0 cancels every power-down in its first ``DRAIN`` cycle, unless the
+       rail is lost in that cycle, which wins and sets the flag. At 65,535
+       the count saturates and the time-out still fires.
+     - ``lost_rail, step RESET_HOLD`` at both ends of ``RESET_CYCLES``
+       and ``lost_rail, step DRAIN`` at both ends of ``DRAIN_TIMEOUT``
+       (to be added)
+   * - S11.12
+     - The reset value against the interface's rule, at the reset values
+       of the other registers.
+     - Minor
+     - The arithmetic holds at scale 4: ``T_v`` = 2048 >> 2 = 512,
+       ``8 x 512 + 200 + 64 = 4,360``, with ``S_max`` = 3,872 and
+       ``D_tok`` = 224. The interface takes ``T_v`` at the hottest scale in
+       use, however, and on a cool die every channel runs at scale 1 once
+       the sensors report. There a controller may hold ``ref_ready`` low
+       for ``8 x 2048 - 224 = 16,160`` cycles, and the rule asks for
+       16,648 cycles (8,456 at scale 2). Failing case: reset values, every
+       sensor code below ``TEMP_WARM``, a command at port 5 when
+       ``SEQ_CMD`` 1 is written and ``ref_ready`` low for 16,000 cycles.
+       The power-down is cancelled with the error bit. Fix, in the
+       interface, not the RTL: the stall limit takes ``T_v`` at scale 4,
+       which every channel runs at after a power-up and which a channel
+       can reach at its next visit after a hot reading, so 4,360 covers
+       every legal stall. Otherwise the reset value must be 16,648. The
+       specification's sentence should say "at scale 4".
+     - ``+test=drain_stall`` (to be added) at scale 4. A step at scale 1
+       is needed only if the interface keeps its present wording
+   * - S11.13
+     - Where the old reset value still stands.
+     - Minor
+     - *Mandovi-RTM Interface* and the specification give 4,360, but
+       *Mandovi-RTM Integration Notes* still give 4096 in the register
+       table of their section Power sequencing and in their open items, and
+       the README lists the old value as an open item. The reference model
+       and the testbench's reset-value check still expect 4096, so ``ring``
+       fails on the changed RTL until they follow, and the stall step of
+       ``power_timeout`` still expects the reset value to cancel. Station
+       10's defaults hold 4096 twice, and only the last field, address 1,
+       changes, while ``RAIL_TIMEOUT`` stays 4096. Fix: these passages and
+       the model follow the change.
+     - ``ring`` (reset values), once the model follows
+   * - S11.14
+     - The cycle counts and the table of the specification's section Lost
+       rail.
+     - Minor
+     - ``ISOLATE`` and ``PART_RESET`` each last 9 cycles (the count runs
+       from 0 to 8 against a limit of 8), while the section and
+       *Mandovi-RTM Interface*, sections Ring stations (the state table)
+       and Power sequence at the ports, say 8. The section's "the
+       partition reset for 8 cycles" can be read as a reset that ends,
+       while it stays asserted until the next power-up. The table says that
+       the sequencer's registers sample no partition output, but its
+       drained, ready and token-quiet registers do, through the status
+       stages. They take the clamps' zeros (quiet 1) by about ``F + 10``
+       and are not used before the next ``INIT`` or ``DRAIN``, so the
+       table, and the like table of *Mandovi-RTM Integration Notes*,
+       section Lost rail, should name them with the registers behind the
+       clamps. Fix in the documents only.
      - None
