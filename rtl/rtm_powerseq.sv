@@ -3,7 +3,7 @@
 module rtm_powerseq #(
   parameter int          PARTS         = 8,
   parameter int          STATIONS      = 11,
-  parameter logic [15:0] DRAIN_TIMEOUT = 16'd4096,
+  parameter logic [15:0] DRAIN_TIMEOUT = 16'd4360,
   parameter logic [15:0] RESET_CYCLES  = 16'd16,
   parameter logic [15:0] SRF_HOLD      = 16'd34375,
   parameter logic [15:0] RAIL_TIMEOUT  = 16'd4096
@@ -29,7 +29,8 @@ module rtm_powerseq #(
   output logic                part_rst_n,
   output logic                cfg_stop,
   output logic                live,
-  output logic                reload_req
+  output logic                reload_req,
+  output logic                flush
 );
 
   typedef enum logic [3:0] {
@@ -79,6 +80,8 @@ module rtm_powerseq #(
   logic                live_q;
   logic                reload_q;
   logic                rm_on_q;
+  logic                lost_q;
+  logic                flush_q;
   logic                rm_good;
 
   logic                all_drained;
@@ -88,6 +91,7 @@ module rtm_powerseq #(
   logic                all_ack_q;
   logic                any_ack_q;
   logic                rail_lost;
+  logic                rail_fell;
   logic                command_write;
   logic                command_taken;
   logic                count_clear;
@@ -184,6 +188,9 @@ module rtm_powerseq #(
                                  state_q == RELOAD || state_q == RELOAD_END || state_q == SRF_WAIT ||
                                  state_q == LIVE || state_q == DRAIN);
 
+  // Take a rail seen low while the clamps close as lost too, since the synchronizer hides the last cycles of the drain
+  assign rail_fell = ~rm_good & (state_q == ISOLATE);
+
   // Time the waits for the regulator, in units of 1024 cycles, with 0 waiting for ever
   assign rail_wait    = state_q == BOOT_END || state_q == RAIL_UP || state_q == RAIL_DOWN;
   assign rail_expired = rail_timeout_q != 16'd0 && count_q >= rail_timeout_q;
@@ -269,6 +276,7 @@ module rtm_powerseq #(
           end
         end
         ISOLATE: begin
+          set_error = rail_fell;
           if (count_q >= SETTLE) begin
             state_next = PART_RESET;
           end
@@ -352,6 +360,17 @@ module rtm_powerseq #(
     end
   end
 
+  // Remember a lost rail until its power-down has passed the partition reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_q <= 1'b0;
+    end else if (rail_lost || rail_fell) begin
+      lost_q <= 1'b1;
+    end else if (state_q == RAIL_DOWN) begin
+      lost_q <= 1'b0;
+    end
+  end
+
   // Decode the outputs of the next state into registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,13 +380,16 @@ module rtm_powerseq #(
       live_q       <= 1'b0;
       reload_q     <= 1'b0;
       rm_on_q      <= 1'b0;
+      flush_q      <= 1'b0;
     end else begin
       iso_q        <= !(state_next inside {UNCLAMP, INIT, RELOAD, RELOAD_END, SRF_WAIT, LIVE, DRAIN});
-      part_rst_n_q <= state_next inside {INIT, RELOAD, RELOAD_END, SRF_WAIT, LIVE, DRAIN, ISOLATE};
+      part_rst_n_q <= state_next inside {INIT, RELOAD, RELOAD_END, SRF_WAIT, LIVE, DRAIN} ||
+                      (state_next == ISOLATE && part_rst_n_q);
       cfg_stop_q   <= !(state_next inside {SRF_WAIT, LIVE});
       live_q       <= state_next == LIVE;
       reload_q     <= state_next inside {BOOT, RELOAD};
       rm_on_q      <= !(state_next inside {OFF, BOOT, BOOT_END, RAIL_DOWN, RAIL_FAULT});
+      flush_q      <= lost_q && state_next == PART_RESET;
     end
   end
 
@@ -376,6 +398,7 @@ module rtm_powerseq #(
   assign cfg_stop   = cfg_stop_q;
   assign live       = live_q;
   assign reload_req = reload_q;
+  assign flush      = flush_q;
 
   // Hold the rail on in test mode, after the register
   assign reg_rm_on = rm_on_q | test_mode;

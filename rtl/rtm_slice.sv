@@ -14,6 +14,7 @@ module rtm_slice #(
   input  logic         ctl_cfg_stop,
   input  logic         ctl_live,
   input  logic         ctl_reload,
+  input  logic         ctl_flush,
   input  logic         bus_valid,
   input  logic [2:0]   bus_part,
   input  logic [4:0]   bus_channel,
@@ -79,6 +80,7 @@ module rtm_slice #(
   logic         part_rst_n_q;
   logic         cfg_stop_q;
   logic         live_q;
+  logic         flush_q;
   logic         iso;
   logic [7:0]   stat_raw;
   logic [7:0]   stat_clamped;
@@ -122,11 +124,13 @@ module rtm_slice #(
       part_rst_n_q <= 1'b0;
       cfg_stop_q   <= 1'b1;
       live_q       <= 1'b0;
+      flush_q      <= 1'b0;
     end else begin
       iso_q        <= ctl_iso;
       part_rst_n_q <= ctl_part_rst_n;
       cfg_stop_q   <= ctl_cfg_stop;
       live_q       <= ctl_live;
+      flush_q      <= ctl_flush;
     end
   end
 
@@ -286,14 +290,21 @@ module rtm_slice #(
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      drop_count_q   <= 3'd0;
+      drop_count_q <= 3'd0;
+      drops_q      <= 16'd0;
+    end else begin
+      drop_count_q <= drop_count;
+      drops_q      <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
+    end
+  end
+
+  // Restart the refusal count at the flush after a lost rail, since it may have taken unclamped pulses
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush_q) begin
       refuse_count_q <= 3'd0;
-      drops_q        <= 16'd0;
       refusals_q     <= 16'd0;
     end else begin
-      drop_count_q   <= drop_count;
       refuse_count_q <= refuse_count;
-      drops_q        <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
       refusals_q     <= refusals_sum[16] ? 16'hFFFF : refusals_sum[15:0];
     end
   end

@@ -7,6 +7,7 @@ module rtm_tokens #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             off,
+  input  logic             flush,
   input  logic [PARTS-1:0] request,
   input  logic [PARTS-1:0] release_token,
   output logic [PARTS-1:0] grant,
@@ -20,6 +21,7 @@ module rtm_tokens #(
   localparam int PW = $clog2(PARTS);
 
   logic             off_q;
+  logic             flush_q;
   logic [PARTS-1:0] request_q;
   logic [PARTS-1:0] release_q;
   logic [PARTS-1:0] grant_q;
@@ -50,10 +52,12 @@ module rtm_tokens #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       off_q     <= 1'b1;
+      flush_q   <= 1'b0;
       request_q <= '0;
       release_q <= '0;
     end else begin
       off_q     <= off;
+      flush_q   <= flush;
       request_q <= request;
       release_q <= release_token;
     end
@@ -134,8 +138,9 @@ module rtm_tokens #(
   end
 
   // Give the first partition denied this cycle the first turn next cycle
+  // The flush after a lost rail restarts the pointer, which may have taken unclamped requests.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush_q) begin
       pointer_q <= '0;
     end else if (denied) begin
       pointer_q <= pointer_q + first_denied;

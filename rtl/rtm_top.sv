@@ -39,8 +39,11 @@ module rtm_top (
 );
 
   localparam int PARTS = 8;
-  localparam int CTL   = 5;
+  localparam int CTL   = 6;
   localparam int BUS   = 20;
+
+  // The longest ref_ready stall and drain at the reset values, from the interface's drain time-out rule
+  localparam logic [15:0] DRAIN_TIMEOUT = 16'd4360;
 
   // Reset distribution
   logic core_sync_n;
@@ -119,6 +122,7 @@ module rtm_top (
   logic        seq_cfg_stop;
   logic        seq_live;
   logic        seq_reload;
+  logic        seq_flush;
   logic [15:0] seq_status;
   logic        seq_xfer_req;
   logic [3:0]  seq_xfer_addr;
@@ -190,7 +194,9 @@ module rtm_top (
   end
 
   // Power sequencer, west
-  rtm_powerseq u_powerseq (
+  rtm_powerseq #(
+    .DRAIN_TIMEOUT(DRAIN_TIMEOUT)
+  ) u_powerseq (
     .clk         (clk_core),
     .rst_n       (rst_west_q),
     .test_mode   (test_mode),
@@ -208,10 +214,11 @@ module rtm_top (
     .part_rst_n  (seq_part_rst_n),
     .cfg_stop    (seq_cfg_stop),
     .live        (seq_live),
-    .reload_req  (seq_reload)
+    .reload_req  (seq_reload),
+    .flush       (seq_flush)
   );
 
-  assign ctl[0] = {seq_reload, seq_live, seq_cfg_stop, seq_part_rst_n, seq_iso};
+  assign ctl[0] = {seq_flush, seq_reload, seq_live, seq_cfg_stop, seq_part_rst_n, seq_iso};
 
   // Sensor aggregator, west
   rtm_sensor u_sensor (
@@ -236,7 +243,7 @@ module rtm_top (
     rtm_pipe #(
       .WIDTH (CTL),
       .STAGES(1),
-      .RESET (5'b00101)
+      .RESET (6'b000101)
     ) u_ctl_pipe (
       .clk  (clk_core),
       .rst_n(rst_slice_q[2*k]),
@@ -300,6 +307,7 @@ module rtm_top (
       .ctl_cfg_stop     (ctl[STAGES][2]),
       .ctl_live         (ctl[STAGES][3]),
       .ctl_reload       (ctl[STAGES][4]),
+      .ctl_flush        (ctl[STAGES][5]),
       .bus_valid        (bus[STAGES][19]),
       .bus_part         (bus[STAGES][18:16]),
       .bus_channel      (bus[STAGES][15:11]),
@@ -405,6 +413,7 @@ module rtm_top (
     .clk          (clk_core),
     .rst_n        (rst_middle_q),
     .off          (ctl[2][0] | ~ctl[2][1]),
+    .flush        (ctl[2][5]),
     .request      (middle_tok_req),
     .release_token(middle_tok_release),
     .grant        (middle_tok_grant),
@@ -444,7 +453,7 @@ module rtm_top (
     .REGS       (4),
     .STATUS     (1),
     .STATUS_BASE(4),
-    .DEFAULTS   ({16'd4096, 16'd34375, 16'd16, 16'd4096})
+    .DEFAULTS   ({16'd4096, 16'd34375, 16'd16, DRAIN_TIMEOUT})
   ) u_seq_station (
     .clk       (clk_ring),
     .rst_n     (ring_rst_n),
