@@ -548,7 +548,7 @@ of the ring:
 Addr  Register            Access  Reset    Use
 ====  ==================  ======  =======  ==================================================
 0     ``SEQ_CMD``         WO      0        1 powers down, 2 powers up
-1     ``DRAIN_TIMEOUT``   RW      4096     Longest drain, in cycles
+1     ``DRAIN_TIMEOUT``   RW      4360     Longest drain, in cycles
 2     ``RESET_CYCLES``    RW      16       Partition reset after the rail is good, in cycles
 3     ``SRF_HOLD``        RW      34375    Self-refresh hold, in units of 1024 cycles
                                            (32 ms)
@@ -597,10 +597,10 @@ tracked, so the stack should issue none after it.
        empty and no token held, within ``DRAIN_TIMEOUT``
    * - ``ISOLATE`` (12)
      - Clamps on
-     - 8 cycles
+     - 9 cycles
    * - ``PART_RESET`` (13)
-     - Partition reset asserted
-     - 8 cycles
+     - Partition reset asserted, and after a lost rail the flush
+     - 9 cycles
    * - ``RAIL_DOWN`` (14)
      - ``reg_rm_on`` low, waits for ``reg_rm_good`` to fall
      - At most ``RAIL_TIMEOUT``
@@ -718,16 +718,16 @@ Interface*, section Regulator time-out, gives every cycle count.
 Lost rail
 ---------
 
-If ``reg_rm_good`` falls in any state from ``RESET_HOLD`` to ``DRAIN``, the
-sequencer takes it as a lost rail. It sets the error bit, turns the clamps
+If ``reg_rm_good`` falls in any state from ``RESET_HOLD`` to ``DRAIN``, or
+is first seen low in ``ISOLATE``, the sequencer takes it as a lost rail. It sets the error bit, turns the clamps
 on, resets the partitions, lowers ``reg_rm_on`` and goes to ``OFF``. Until
 the clamps engage, the bands sample the partitions' undefined outputs, for 4
 to 7 edges after ``reg_rm_good`` is first sampled low and for as long as the
 rail was out of regulation before that. A command that a band already held
 stays unchanged until the partition reset flushes it, but the ``ref_`` pins
 of a lane with no command held may offer one that no partition sent, until
-that flush. ``REFUSE_COUNT`` and ``TOKENS_HELD`` read in that window are
-undefined.
+that flush. ``REFUSE_COUNT`` and ``TOKENS_HELD`` read in that window, or
+up to 16 ``clk_ring`` cycles after the flush, are undefined.
 
 With the partition reset the sequencer sends a flush, which clears every
 partition's ``REFUSE_COUNT`` and the token allocator's round-robin pointer.

@@ -1031,9 +1031,11 @@ Power sequence at the ports
        the drain. Otherwise the power-down is cancelled: the sequencer returns to live,
        sets the error bit and traffic resumes.
    * - Isolated
-     - Clamps on for 8 cycles, then the partition reset for 8 cycles. After
-       a lost rail, ``REFUSE_COUNT`` of every partition reads 0 from the
-       end of the partition reset
+     - Clamps on, and 9 cycles later the partition reset, which stays
+       asserted while the partitions are off. 9 cycles after that
+       ``reg_rm_on`` falls. After
+       a lost rail, ``REFUSE_COUNT`` of every partition reads 0 from 16
+       ``clk_ring`` cycles after the end of the partition reset
    * - Rail off
      - ``reg_rm_on`` falls. The state is ``OFF`` once ``reg_rm_good`` has
        fallen
@@ -1258,7 +1260,8 @@ Where requests meet
      - The sequence is abandoned. The sequencer starts again from ``BOOT``,
        waits for the rail to be seen off and powers up.
    * - ``reg_rm_good`` falls while the partitions are powered
-     - Taken as a lost rail in every state from ``RESET_HOLD`` to ``DRAIN``:
+     - Taken as a lost rail in every state from ``RESET_HOLD`` to ``DRAIN``,
+       and in ``ISOLATE``:
        error bit set, clamps on, partition reset, ``reg_rm_on`` low, then
        ``OFF``. Until the clamps engage, the band samples the partition's
        undefined outputs, for as long as the rail was out of regulation
@@ -1266,7 +1269,8 @@ Where requests meet
        after. A command held in a command register stays unchanged, but the
        ``ref_`` pins of an empty one may offer a command that no partition
        sent, until the partition reset flushes it. ``REFUSE_COUNT`` and
-       ``TOKENS_HELD`` read in that window are undefined. The flush that
+       ``TOKENS_HELD`` read in that window, or up to 16 ``clk_ring`` cycles
+       after the flush, are undefined. The flush that
        comes with the partition reset then clears every partition's
        ``REFUSE_COUNT`` and the allocator's round-robin pointer, and the
        allocator's counts are already held at zero, so from the end of the
@@ -1343,8 +1347,9 @@ credits allow, ``CREDIT_LIMIT`` visit intervals:
 
   ``S_max + D_tok <= CREDIT_LIMIT x T_v``
 
-``T_v = REF_INTERVAL >> s`` is the visit interval at the hottest scale in
-use. ``D_tok`` is the longest wait for a token. A token held by an accepted
+``T_v = REF_INTERVAL >> 2`` is the visit interval at scale 4, the hottest.
+A channel can move to scale 4 at any visit during a stall, so a controller
+must keep to the limit at scale 4 whatever the die's temperature. ``D_tok`` is the longest wait for a token. A token held by an accepted
 command is free again at most ``REFRESH_TIME`` + 8 cycles after the command
 was taken, and at most one token per port (32 in all) is held by a command
 that has not been taken. With ``TOKEN_CAP`` at least 64 (the default is 192), at
@@ -1408,7 +1413,11 @@ The sensors should repeat each channel and die reading at least once per
 ``REF_INTERVAL`` cycles, so that a code lost during a reset or power-up is
 replaced. The regulator must keep ``reg_rm_good`` high while ``VDD_RM`` is in
 regulation and ``reg_rm_on`` is high, and lower it when ``reg_rm_on`` has
-fallen and the rail is off. It must answer each change of ``reg_rm_on``
+fallen and the rail is off. If the rail leaves regulation while
+``reg_rm_on`` is high, it must lower ``reg_rm_good`` no later than the
+partitions' logic stops holding its values, so that the sequencer's
+decisions in the cycles before it sees the loss rest on defined status. It
+must answer each change of ``reg_rm_on``
 within ``1024 x RAIL_TIMEOUT - 1`` cycles (3.81 ms with the reset value), or
 the sequencer stops in ``RAIL_FAULT``. A core reset lowers ``reg_rm_on``, and the
 sequencer raises it again only after it has seen ``reg_rm_good`` low, so the
