@@ -28,7 +28,8 @@ FLAT_DIR          ?= $(CHECKS)/flat
 # Run one session for each mode and corner, FLAT_SESSIONS at a time, and fail if any fails or gives no figures.
 # Each session holds both levels flat, so the run first makes sure that enough memory is free. A session took
 # about 14 minutes in the release run's checks, two at a time, so that the nine did not end before the run was
-# stopped; in make signoff the check runs after both levels' sign-off, with the memory to itself.
+# stopped; in make signoff the check runs after both levels' sign-off, with the memory to itself. The path
+# searches through the partitions' boundary pins take about 5.5 minutes of that, one thread a session.
 FLAT_MEMORY_GB ?= 6
 FLAT_SESSIONS  ?= 5
 define run_flat_timing
@@ -64,7 +65,7 @@ define run_flat_timing
 	done; done; \
 	for job in $$running; do wait $$job || status=1; done; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  grep '^flat_timing: \([a-z_]* *\(setup\|hold\) \|FAIL\|note\)' $(FLAT_DIR)/$$mode.$$corner.log; \
+	  grep '^\(flat_timing: \([a-z_]* *\(setup\|hold\) \|FAIL\|note\)\|boundary_figures: [^u]\)' $(FLAT_DIR)/$$mode.$$corner.log; \
 	  if [ "$$(grep -c . $(FLAT_DIR)/$$mode.$$corner.tsv 2>/dev/null)" != 2 ]; then \
 	    echo "flat_timing: $$mode $$corner gave no figures, see $(FLAT_DIR)/$$mode.$$corner.log"; status=1; fi; \
 	done; done; \
@@ -92,14 +93,22 @@ flat-timing-placed:
 	$(run_flat_timing)
 
 # Compare the partition's views with flat timing on its boundary
-# The top is timed over each corner's view in a session of its own, as sign-off times it, and each partition
-# pin's slack and its outputs' arrivals at the top's loads are set against those that make flat-timing wrote for
-# the same mode and corner. A view may be at most 2 ps optimistic. Run make flat-timing first. Seen to fail on the
-# release 1.0 views, which were written from the router's own parasitics (14 ps in setup at SS, 47 ps in hold).
-VIEW_MODE    ?= func
-VIEW_CORNERS ?= SS:slow FF:fast
-VIEW_DIR     ?= $(CHECKS)/view_correlation
-VIEW_LIMIT_PS = 2.0
+# The top is timed over each corner's view in a session of its own, as sign-off times it. For each data pin of
+# every copy, each check and each edge at the pin, the worst path slack through the pin is set against the one
+# that make flat-timing found with the same search. A view may be at most 2 ps optimistic. A pin where one
+# session finds a path and the other none, or where a search kept as many paths as allowed, fails. Pins where
+# the view is more than 10 ps pessimistic are listed in VIEW_DIR, since integration gets that margin back only
+# by timing flat. Pin slacks are written beside the path slacks for reading and are not judged. Run make
+# flat-timing first. Seen to fail on the release 1.0 views, which were written from the router's own
+# parasitics (14 ps in setup at SS, 47 ps in hold, on pin slacks), and on a copy of the release 1.1 slow view
+# with every clk_core table of ref_bank[13] made 5 ps faster (make view-correlation VIEW_CORNERS=SS:slow
+# PART_VIEWS=that copy's folder): setup 5.04 ps optimistic on u_part_3/ref_bank[13] and 3.84 ps on u_part_5's,
+# 4 findings. The other copies' ref_bank[13] read 12 ps pessimistic over the release view, so they stayed within.
+VIEW_MODE         ?= func
+VIEW_CORNERS      ?= SS:slow FF:fast
+VIEW_DIR          ?= $(CHECKS)/view_correlation
+VIEW_LIMIT_PS      = 2.0
+VIEW_PESSIMISM_PS  = 10.0
 
 .PHONY: view-correlation
 view-correlation:
@@ -116,10 +125,11 @@ view-correlation:
 	    $(VIEWER) -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/views_timing.tcl \
 	    > $(VIEW_DIR)/$(VIEW_MODE).$$corner.log 2>&1 \
 	    || { grep '^views_timing: FAIL' $(VIEW_DIR)/$(VIEW_MODE).$$corner.log || tail -5 $(VIEW_DIR)/$(VIEW_MODE).$$corner.log; status=1; }; \
+	  grep '^boundary_figures: [^u]' $(VIEW_DIR)/$(VIEW_MODE).$$corner.log; \
 	  pairs="$$pairs --corner $$corner $(VIEW_DIR)/$(VIEW_MODE).$$corner.views.tsv $(FLAT_DIR)/$(VIEW_MODE).$$corner.boundary.tsv"; \
 	done; \
-	python3 $(PROJECT_ROOT)/scripts/view_correlation.py $$pairs --limit $(VIEW_LIMIT_PS) \
-	  --out $(VIEW_DIR)/$(VIEW_MODE).figures.tsv || status=1; \
+	python3 $(PROJECT_ROOT)/scripts/view_correlation.py $$pairs --limit $(VIEW_LIMIT_PS) --pessimism $(VIEW_PESSIMISM_PS) \
+	  --out $(VIEW_DIR)/$(VIEW_MODE).figures.tsv --pessimism-out $(VIEW_DIR)/$(VIEW_MODE).pessimism.tsv || status=1; \
 	exit $$status
 
 # Four-state reset simulation

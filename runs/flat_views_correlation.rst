@@ -240,3 +240,124 @@ run's sign-off was still going. Those runs' data were lost with the machine they
 within 0.61 ps, ``u_part_7``'s scan outputs 0.12 ps or less, and one pin at SS, ``u_part_5/tok_req``, read
 10.19 ps better in pin slack over the view, while its worst path reads 12.2 ps worse over the view (that record,
 section Project checks).
+
+Worst path slack through each pin
+---------------------------------
+
+The pin slack that the check compared until release 1.1 is the timer's slack property at the pin's loads. It
+merges every path through the pin before clock reconvergence credit is settled, so it need not be the slack of
+any path that an integrator's report shows. On ``u_part_5/tok_req`` at SS the flat pin slack (380.56 ps) sat
+10.8 ps below the worst path through the pin (391.36 ps), whose launch and capture clocks share the trunk up to
+``clk_core_trunk_ew_node`` and so take 38.06 ps of credit. Over the view the pin slack read 390.75 ps, 10.19 ps
+better than flat, while the worst path read 379.21 ps, 12.15 ps worse. ``make view-correlation`` now compares the
+worst path slack through each pin instead.
+
+Each boundary pin of the eight copies is searched once in each session, with the same settings: paths through
+the places where the pin is measured (the view's pin, or the loads just inside a flat copy, and for an output the
+top's loads of its net), to the endpoints in their fanout, ``-path_delay min_max``, 1,000 paths in a group and
+20 at an endpoint, no unique-path option, and clock reconvergence pessimism removal on (``same_pin``). The worst
+setup and hold path is kept for the rise and for the fall at the pin, so each pin gives four figures. The
+endpoint count matters because the timer ranks enumerated paths by their slack before credit: over the view a
+search that kept one path at the endpoint returned the 390.75 ps path of ``tok_req`` and missed the 379.21 ps
+one. You can read the pin slacks beside the path slacks in ``func.figures.tsv``, but they are not judged.
+
+The search settings were tried on the release 1.1 data (*Release 1.1 sign-off run*, ``4a92627``) before the
+full run:
+
+- 200 paths at an endpoint and 100,000 in a group gave exactly the same figures as 20 and 1,000 on all 402 pins
+  of ``u_part_5``, in both sessions. No search in the full run kept more than 6 paths for a check.
+- A search to every endpoint gave the same figures as one limited to the fanout on every pin of ``u_part_2`` and
+  ``u_part_5`` over the view, and on 57 pins of ``u_part_5`` flat (every seventh). It took 1.5 s flat against
+  55 ms, and 130 ms over the view against 10 ms.
+
+A figure fails when the view's path slack is more than 2 ps above flat timing's, when only one session finds a
+path, when a search keeps as many paths as it is allowed, and when a table is missing, empty, short of a pin's
+four rows or unreadable. Figures more than 10 ps pessimistic are printed and written to ``func.pessimism.tsv``
+in the check's folder, with the share of the gap that comes from the capture clock, the rest of the required
+time and the arrival. That list does not fail the check.
+
+Figures at the release 1.1 database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make flat-timing`` (``func`` at SS and FF) and ``make view-correlation`` ran on the release 1.1 build with the
+changed scripts. The worst optimism of the views over 6,400 figures a check and corner, and the figures more
+than 10 ps pessimistic:
+
+==============  ====================  ====================  ====================  ====================
+Check           Pin slack, release    Path slack, optimism  Path slack, worst     Path figures over
+                1.1 run               (over 2 ps)           pessimism             10 ps pessimistic
+==============  ====================  ====================  ====================  ====================
+Setup at SS     10.19 ps (1)          0.19 ps (0)           16.83 ps              1,413
+Hold at SS      0.76 ps (0)           0.76 ps (0)           18.20 ps              1,767
+Setup at FF     0.12 ps (0)           0.12 ps (0)           15.45 ps              1,720
+Hold at FF      0.61 ps (0)           0.61 ps (0)           16.19 ps              1,766
+==============  ====================  ====================  ====================  ====================
+
+The check passes. On ``u_part_5/tok_req`` the setup at the rise reads 379.21 ps over the view and 391.36 ps
+flat, the figures of the release 1.1 investigation.
+
+Pessimism over the views
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The list holds 854 of the 960 output pins at each corner and 32 scan inputs. Over all 1,920 output figures of a
+check, the outputs read a median 12.2 ps pessimistic in setup and 14.4 ps in hold at SS (13.1 and 14.1 ps at
+FF). The worst are ``u_part_5/tok_release`` in hold at SS (18.20 ps) and ``u_part_6/ref_row[50]`` in setup at
+SS (16.83 ps). Every output of the views has two ``clk_core`` arcs. The second, with an ``sdf_cond``, holds the
+early times and is about 25 ps faster at SS. On ``u_part_5/tok_req`` the path of 379.21 ps takes 556.92 ps on
+that arc and 0.00 ps of clock reconvergence credit, and the path of 390.75 ps takes 583.45 ps on the first arc
+and 38.06 ps of credit. Every listed output shows the same split: at the same capture clock the view's worst
+path has its required time 37.7 to 38.1 ps earlier at SS (24.6 to 24.9 ps at FF), which is the credit, and its
+arrival 20 to 28 ps earlier (9 to 13 ps at FF). Why the timer gives no credit on the early arc was not looked
+into.
+
+The scan inputs ``scan_in[0]`` to ``[7]`` of ``u_part_1``, ``u_part_3``, ``u_part_5`` and ``u_part_7`` (and the
+scan outputs that feed them) read up to 17.2 ps pessimistic in hold at SS and 15.6 ps at FF, and a few up to
+15.2 ps in setup. Their paths run from one view to the next, so both ends are models, and the paths end at the
+view's own check at its pin, not at a flat register. The split was not taken further.
+
+Integration gets this margin back only by timing flat. Timing over the views reads the same arcs, so wherever
+its path search reaches the early arc its boundary slacks come out low by about that much. Sign-off's own
+reports were not checked for this.
+
+Run time
+^^^^^^^^
+
+The two flat sessions ran side by side at one thread each and took 15 minutes 24 seconds. The path searches took
+330 s of each. The first copy took about 130 s, most of it probably the timer's first update of required
+times, and each later copy took 26 to 31 s. Each session over a view took about
+1.5 minutes, with 33 s (SS) and 37 s (FF) of path searches. Both stay well within 20 minutes a session.
+
+A bad view
+^^^^^^^^^^
+
+A copy of the release 1.1 slow view was made in a scratch folder with every ``cell_rise`` and ``cell_fall``
+value of ``ref_bank[13]``'s two ``clk_core`` arcs lowered by 5 ps. Then
+``make view-correlation VIEW_CORNERS=SS:slow PART_VIEWS=`` that folder, over the same flat figures, gave:
+
+.. code-block:: text
+
+   view_correlation: SS setup  6400 path figures, worst optimism   5.04 ps, 4 over 2.0 ps, ...
+   view_correlation:   u_part_3/ref_bank[13]         rise view    485.89  flat    480.85  optimism   5.04
+   view_correlation:   u_part_3/ref_bank[13]         fall view    513.09  flat    508.08  optimism   5.01
+   view_correlation:   u_part_5/ref_bank[13]         fall view    516.27  flat    512.43  optimism   3.84
+   view_correlation:   u_part_5/ref_bank[13]         rise view    485.31  flat    481.60  optimism   3.71
+   view_correlation: FAIL SS setup: 4 path figures over 2.0 ps, up to 5.04 ps, on u_part_3/ref_bank[13], u_part_5/ref_bank[13]
+   view_correlation: FAILED, 4 findings
+
+In the other six copies ``ref_bank[13]`` reads about 12 ps pessimistic over the release view, because of the
+arc described above, so 5 ps left them 7 ps pessimistic and within the limit. Copies of a views table of
+``u_part_5`` edited to have a missing pin, a missing row, a path in one session only, a saturated search, an
+unreadable figure, a short line, no rows or no file each failed as well. The same table against itself passed.
+
+Open items
+^^^^^^^^^^
+
+- The enumeration depth was checked by doubling it tenfold on one copy, and the fanout limit on two copies over
+  the view and one seventh of a copy flat. Neither is a proof for other data. A search that fills its count
+  fails the check, so a deeper design would be caught, but a path to a point that the fanout does not name as an
+  endpoint would not be.
+- An input's view path ends at the view's own check while its flat path ends at the register inside, so for
+  inputs the split into clock, required time and arrival is only a pointer.
+- The arrivals at the top's loads are written for reading and are no longer judged on their own. A late or early
+  clock-to-output shows in the setup or hold path slack through the pin.
+- Only ``func`` was compared, as before.

@@ -5,13 +5,14 @@ import argparse
 import csv
 import sys
 
-# Kind of each figure: a slack, or the latest or earliest arrival at the top's loads of an output
-FIGURES = {
-    "setup_slack": "slack",
-    "hold_slack": "slack",
-    "arrival_max": "late",
-    "arrival_min": "early",
-}
+COLUMNS = ["instance", "pin", "direction", "check", "edge", "path_slack", "paths", "saturated", "startpoint",
+           "endpoint", "arrival", "required", "capture_clock", "pin_slack", "pin_arrival"]
+TIMES = ["path_slack", "arrival", "required", "capture_clock", "pin_slack", "pin_arrival"]
+CHECKS = [(check, edge) for check in ("setup", "hold") for edge in ("rise", "fall")]
+
+
+def fail(message):
+    sys.exit(f"view_correlation: FAIL {message}")
 
 
 def read_figures(path):
@@ -19,34 +20,63 @@ def read_figures(path):
         with open(path, newline="") as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
     except OSError as error:
-        sys.exit(f"view_correlation: FAIL cannot read {path}: {error}")
+        fail(f"cannot read {path}: {error}")
     if not rows:
-        sys.exit(f"view_correlation: FAIL {path} has no rows")
-    missing = {"instance", "pin", "direction", *FIGURES} - set(rows[0])
+        fail(f"{path} has no rows")
+    missing = set(COLUMNS) - set(rows[0])
     if missing:
-        sys.exit(f"view_correlation: FAIL {path} lacks the columns {', '.join(sorted(missing))}")
+        fail(f"{path} lacks the columns {', '.join(sorted(missing))}")
     figures = {}
-    for row in rows:
-        key = (row["instance"], row["pin"])
-        for name in FIGURES:
-            value = row[name]
-            if value != "none":
-                try:
-                    float(value)
-                except ValueError:
-                    sys.exit(f"view_correlation: FAIL {path}: {row['instance']}/{row['pin']} {name} reads '{value}'")
+    for number, row in enumerate(rows, start=2):
+        if None in row or None in row.values():
+            fail(f"{path} line {number} does not have {len(rows[0])} fields")
+        name = f"{row['instance']}/{row['pin']}"
+        if (row["check"], row["edge"]) not in CHECKS or row["direction"] not in ("input", "output") \
+                or row["saturated"] not in ("yes", "no") or not row["paths"].isdigit():
+            fail(f"{path} line {number} ({name}) reads '{row['check']} {row['edge']} {row['direction']} "
+                 f"{row['saturated']} {row['paths']}'")
+        for name_of in TIMES:
+            if row[name_of] == "none":
+                row[name_of] = None
+                continue
+            try:
+                row[name_of] = float(row[name_of])
+            except ValueError:
+                fail(f"{path} line {number}: {name} {row['check']} {row['edge']} {name_of} reads '{row[name_of]}'")
+        if row["path_slack"] is None and any(row[name_of] is not None for name_of in ("arrival", "required")):
+            fail(f"{path} line {number}: {name} has path times but no path slack")
+        key = (row["instance"], row["pin"], row["check"], row["edge"])
+        if key in figures:
+            fail(f"{path} gives {name} {row['check']} {row['edge']} twice")
         figures[key] = row
+    pins = {(key[0], key[1]) for key in figures}
+    for instance, pin in sorted(pins):
+        if any((instance, pin, check, edge) not in figures for check, edge in CHECKS):
+            fail(f"{path} lacks some of {instance}/{pin}'s four figures")
     return figures
 
 
-def optimism(name, view, flat):
-    """How many ps the view is better than flat timing, positive where the view is optimistic."""
-    kind = FIGURES[name]
-    if kind == "slack":
-        return view - flat
-    if kind == "late":
-        return flat - view
-    return view - flat
+def cause(check, view, flat):
+    """Split the view's slack less flat timing's into the capture clock, the rest of the required time (clock
+    reconvergence credit, or the check itself where the paths end apart) and the arrival."""
+    sign = 1 if check == "setup" else -1
+    clock = sign * (view["capture_clock"] - flat["capture_clock"])
+    required = sign * (view["required"] - flat["required"]) - clock
+    arrival = -sign * (view["arrival"] - flat["arrival"])
+    parts = []
+    if view["endpoint"] != flat["endpoint"]:
+        parts.append(f"ends at {view['endpoint']} over the view and {flat['endpoint']} flat")
+    if abs(clock) >= 0.5:
+        parts.append(f"{clock:+.2f} ps from the capture clock")
+    if abs(required) >= 0.5:
+        if view["endpoint"] == flat["endpoint"]:
+            parts.append(f"{required:+.2f} ps from the required time at the same capture clock "
+                         f"(clock reconvergence credit)")
+        else:
+            parts.append(f"{required:+.2f} ps from the required time (the view's own check at its pin)")
+    if abs(arrival) >= 0.5:
+        parts.append(f"{arrival:+.2f} ps from the arrival")
+    return ", ".join(parts) or "no single term over 0.5 ps", clock + 0.0, required + 0.0, arrival + 0.0
 
 
 def main():
@@ -54,70 +84,125 @@ def main():
     parser.add_argument("--corner", action="append", nargs=3, metavar=("CORNER", "VIEWS_TSV", "FLAT_TSV"),
                         required=True, help="one corner's boundary figures from both sessions")
     parser.add_argument("--limit", type=float, default=2.0, help="optimism allowed, ps")
-    parser.add_argument("--worst", type=int, default=5, help="rows printed for each figure")
-    parser.add_argument("--out", help="table of every compared figure")
+    parser.add_argument("--pessimism", type=float, default=10.0, help="pessimism listed, ps")
+    parser.add_argument("--worst", type=int, default=5, help="rows printed for each check")
+    parser.add_argument("--out", required=True, help="table of every compared figure")
+    parser.add_argument("--pessimism-out", required=True, help="table of the pins over the pessimism listed")
     options = parser.parse_args()
 
     failures = 0
     table = []
+    pessimism = []
     for corner, views_path, flat_path in options.corner:
         views = read_figures(views_path)
         flat = read_figures(flat_path)
-        print(f"view_correlation: {corner}: {len(views)} view pins, {len(flat)} flat pins")
+        pins = {(key[0], key[1]) for key in views}
+        print(f"view_correlation: {corner}: {len(pins)} view pins, {len({(key[0], key[1]) for key in flat})} flat pins")
         for key in sorted(set(views) ^ set(flat)):
-            side = "views" if key in views else "flat timing"
-            print(f"view_correlation: FAIL {corner} {key[0]}/{key[1]} is measured only in {side}")
-            failures += 1
+            if key[2:] == ("setup", "rise"):
+                side = "views" if key in views else "flat timing"
+                print(f"view_correlation: FAIL {corner} {key[0]}/{key[1]} is measured only in {side}")
+                failures += 1
 
-        # Compare each figure where both sessions time the pin
-        for name in FIGURES:
+        for check in ("setup", "hold"):
             compared = []
+            unpathed = 0
             for key in sorted(set(views) & set(flat)):
-                view_value = views[key][name]
-                flat_value = flat[key][name]
-                if view_value == "none" and flat_value == "none":
+                if key[2] != check:
                     continue
-                if view_value == "none":
-                    print(f"view_correlation: FAIL {corner} {key[0]}/{key[1]} {name}: flat timing gives "
-                          f"{flat_value} ps and the view none")
+                view, base = views[key], flat[key]
+                name = f"{key[0]}/{key[1]} {key[3]}"
+                if view["direction"] != base["direction"]:
+                    print(f"view_correlation: FAIL {corner} {name}: {view['direction']} over the view, "
+                          f"{base['direction']} flat")
                     failures += 1
                     continue
-                if flat_value == "none":
-                    print(f"view_correlation: note: {corner} {key[0]}/{key[1]} {name}: the view gives "
-                          f"{view_value} ps and flat timing none")
+                for side, row in (("the view's", view), ("flat timing's", base)):
+                    if row["saturated"] == "yes":
+                        print(f"view_correlation: FAIL {corner} {name} {check}: {side} search kept as many paths "
+                              f"as allowed ({row['paths']}), so the worst may lie beyond them")
+                        failures += 1
+                view_slack, flat_slack = view["path_slack"], base["path_slack"]
+                if view_slack is None and flat_slack is None:
+                    unpathed += 1
                     continue
-                gap = optimism(name, float(view_value), float(flat_value))
-                compared.append((gap, key, float(view_value), float(flat_value)))
-                table.append((corner, key[0], key[1], views[key]["direction"], name, view_value, flat_value,
-                               f"{gap:.2f}"))
+                if view_slack is None or flat_slack is None:
+                    print(f"view_correlation: FAIL {corner} {name} {check}: a path in "
+                          f"{'flat timing' if view_slack is None else 'the view'} only "
+                          f"({flat_slack if view_slack is None else view_slack} ps)")
+                    failures += 1
+                    continue
+                gap = view_slack - flat_slack
+                pin_gap = None
+                if view["pin_slack"] is not None and base["pin_slack"] is not None:
+                    pin_gap = view["pin_slack"] - base["pin_slack"]
+                compared.append((gap, key, view, base, pin_gap))
+                if gap < -options.pessimism:
+                    text, clock, required, arrival = cause(check, view, base)
+                    pessimism.append([corner, key[0], key[1], view["direction"], check, key[3], f"{view_slack:.2f}",
+                                      f"{flat_slack:.2f}", f"{-gap:.2f}", view["endpoint"], base["endpoint"],
+                                      f"{clock:.2f}", f"{required:.2f}", f"{arrival:.2f}", text])
+            for gap, key, view, base, pin_gap in compared:
+                table.append([corner, key[0], key[1], view["direction"], check, key[3], f"{view['path_slack']:.2f}",
+                              f"{base['path_slack']:.2f}", f"{gap:.2f}",
+                              *("none" if value is None else f"{value:.2f}" for value in
+                                (view["pin_slack"], base["pin_slack"], pin_gap, view["pin_arrival"],
+                                 base["pin_arrival"]))])
             if not compared:
+                print(f"view_correlation: FAIL {corner} {check}: no path compared")
+                failures += 1
                 continue
-            compared.sort(reverse=True)
+
+            # Judge the path slacks, and give the pin slacks beside them for reading
+            compared.sort(key=lambda row: row[0], reverse=True)
             over = [row for row in compared if row[0] > options.limit]
-            worst = compared[0][0]
-            print(f"view_correlation: {corner} {name:<11} {len(compared):5d} pins, worst optimism {worst:6.2f} ps, "
-                  f"{len(over)} over {options.limit} ps")
-            for gap, key, view_value, flat_value in compared[:options.worst]:
-                print(f"view_correlation:   {key[0]}/{key[1]:<20} view {view_value:9.2f}  flat {flat_value:9.2f}  "
-                      f"optimism {gap:6.2f}")
+            listed = [row for row in compared if row[0] < -options.pessimism]
+            pin_gaps = [row[4] for row in compared if row[4] is not None]
+            print(f"view_correlation: {corner} {check:<5} {len(compared):5d} path figures, worst optimism "
+                  f"{compared[0][0]:6.2f} ps, {len(over)} over {options.limit} ps, worst pessimism "
+                  f"{0.0 - compared[-1][0]:6.2f} ps, {len(listed)} over {options.pessimism} ps, {unpathed} with no path "
+                  f"in either session; pin slacks, not judged: worst optimism "
+                  f"{max(pin_gaps) if pin_gaps else float('nan'):6.2f} ps")
+            for gap, key, view, base, pin_gap in compared[:options.worst]:
+                pin_text = "none" if pin_gap is None else f"{pin_gap:6.2f}"
+                print(f"view_correlation:   {key[0]}/{key[1]:<20} {key[3]:<4} view {view['path_slack']:9.2f}  "
+                      f"flat {base['path_slack']:9.2f}  optimism {gap:6.2f}  (pin slacks {pin_text})")
             if over:
-                pins = sorted({key[1] for gap, key, view_value, flat_value in over})
-                print(f"view_correlation: FAIL {corner} {name}: {len(over)} pins over {options.limit} ps, "
-                      f"up to {worst:.2f} ps, on {', '.join(pins[:12])}{' and more' if len(pins) > 12 else ''}")
+                names = sorted({f"{key[0]}/{key[1]}" for gap, key, view, base, pin_gap in over})
+                print(f"view_correlation: FAIL {corner} {check}: {len(over)} path figures over {options.limit} ps, "
+                      f"up to {compared[0][0]:.2f} ps, on {', '.join(names[:12])}"
+                      f"{' and more' if len(names) > 12 else ''}")
             failures += len(over)
 
-    if not table:
-        print("view_correlation: FAIL no figure was compared")
-        failures += 1
-    if options.out:
-        with open(options.out, "w", newline="") as handle:
-            writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
-            writer.writerow(["corner", "instance", "pin", "direction", "figure", "view_ps", "flat_ps", "optimism_ps"])
-            writer.writerows(table)
+    # List the pessimism that integration gets back only by timing flat
+    with open(options.pessimism_out, "w", newline="") as handle:
+        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
+        writer.writerow(["corner", "instance", "pin", "direction", "check", "edge", "view_ps", "flat_ps",
+                         "pessimism_ps", "view_endpoint", "flat_endpoint", "capture_clock_ps", "required_ps",
+                         "arrival_ps", "cause"])
+        writer.writerows(pessimism)
+    print(f"view_correlation: {len(pessimism)} path figures over {options.pessimism} ps pessimistic, "
+          f"in {options.pessimism_out}")
+    pins = {}
+    for row in pessimism:
+        pins.setdefault((row[0], row[4], row[3], row[2]), []).append(row)
+    for (corner, check, direction, pin), rows in sorted(pins.items()):
+        rows.sort(key=lambda row: float(row[8]), reverse=True)
+        copies = sorted({row[1] for row in rows})
+        print(f"view_correlation:   pessimism {corner} {check} {direction} {pin}: {len(rows)} figures on "
+              f"{', '.join(copies) if len(copies) < 8 else 'every copy'}, {rows[-1][8]} to {rows[0][8]} ps; "
+              f"worst {rows[0][1]} {rows[0][5]}: {rows[0][14]}")
+
+    with open(options.out, "w", newline="") as handle:
+        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
+        writer.writerow(["corner", "instance", "pin", "direction", "check", "edge", "view_ps", "flat_ps",
+                         "optimism_ps", "view_pin_slack_ps", "flat_pin_slack_ps", "pin_slack_optimism_ps",
+                         "view_pin_arrival_ps", "flat_pin_arrival_ps"])
+        writer.writerows(table)
     if failures:
         print(f"view_correlation: FAILED, {failures} findings")
         return 1
-    print(f"view_correlation: passed, every view figure within {options.limit} ps of flat timing")
+    print(f"view_correlation: passed, every view path slack within {options.limit} ps of flat timing")
     return 0
 
 
