@@ -19,8 +19,9 @@ module rtm_model;
   // the pins, is known before the activations around it are counted.
   localparam int REPLAY_DELAY = 160;
 
-  // Reset value of TOKEN_CAP
+  // Reset values of TOKEN_CAP and DRAIN_TIMEOUT
   localparam int TOKEN_CAP_DEFAULT = 192;
+  localparam int DRAIN_TIMEOUT_DEFAULT = 4360;
 
   // A wrapping periodic command first seen at the pins in cycle m clears
   // its bank for every activation at the pins in cycle m - 3 or later (taken
@@ -278,12 +279,12 @@ module rtm_model;
     end
   endfunction
 
+  // A partition reset keeps REFUSE_COUNT and the allocator's pointer, which
+  // only a core reset or the flush of a lost rail clears
   function automatic void reset_all();
     act_head = act_tail;
     obs_head = obs_tail;
     order_head = order_tail;
-    for (int p = 0; p < 8; p++)
-      refusals_part[p] = 0;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       reset_partition(p);
@@ -293,11 +294,35 @@ module rtm_model;
     accept_sum = 0;
   endfunction
 
+  // Allocator's round-robin pointer: the first partition served when every
+  // partition asks in one cycle with one token free. Each denial moves it,
+  // so the model knows it only from a reset or a flush until the next
+  // contention.
+  int unsigned token_pointer;
+  bit token_pointer_known;
+
   // Counts in the ring stations that a core reset clears
   function automatic void clear_counts();
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       refusals_part[p] = 0;
+    token_pointer = 0;
+    token_pointer_known = 1;
+  endfunction
+
+  // Flush after a lost rail: everything taken before it is replayed, then
+  // the refusal counts and the allocator's pointer restart
+  function automatic void rail_flush();
+    flush();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      refusals_part[p] = 0;
+    token_pointer = 0;
+    token_pointer_known = 1;
+  endfunction
+
+  function automatic void token_contention();
+    token_pointer_known = 0;
   endfunction
 
   function automatic void set_ring_defaults();
@@ -318,7 +343,7 @@ module rtm_model;
     end
     ring_value[8][0] = TOKEN_CAP_DEFAULT;
     ring_value[9][0] = 'hFE;
-    ring_value[10][1] = 4096;
+    ring_value[10][1] = DRAIN_TIMEOUT_DEFAULT;
     ring_value[10][2] = 16;
     ring_value[10][3] = 34375;
     ring_value[10][5] = 4096;
@@ -387,6 +412,7 @@ module rtm_model;
     end
     set_ring_defaults();
     reset_all();
+    clear_counts();
   end
 
   // Record an activation that the band took

@@ -242,12 +242,22 @@ module rtm_tb;
     regulator_answer = 0;
   end
 
+  // A cut rail drops reg_rm_good at the falling edge of clk_core, so that
+  // the sequencer's synchronizer first samples it low at the next edge
+  bit rail_cut;
+  initial rail_cut = 0;
+
   always @(negedge clk_core)
-    if (regulator_timed)
+    if (rail_cut)
+      reg_rm_good = 0;
+    else if (regulator_timed)
       reg_rm_good = reg_rm_on === 1'b1 && rail_on_rise != 0 && cycle >= regulator_answer;
 
   always @(posedge clk_ring) begin
-    if (regulator_timed) begin
+    if (rail_cut) begin
+      reg_rm_good = 0;
+      regulator_up = 0;
+    end else if (regulator_timed) begin
       regulator_up = 0;
       regulator_down = 0;
     end else if (reg_rm_on === 1'b1 && !regulator_fault) begin
@@ -1074,11 +1084,12 @@ module rtm_tb;
   function automatic void send_config();
     if (cfg_srf_hold != 34375)
       void'(ring_push(OP_WRITE, 10, 3, cfg_srf_hold));
-    if (cfg_drain_timeout != 4096)
+    if (cfg_drain_timeout != model.DRAIN_TIMEOUT_DEFAULT)
       void'(ring_push(OP_WRITE, 10, 1, cfg_drain_timeout));
     if (cfg_reset_cycles != 16)
       void'(ring_push(OP_WRITE, 10, 2, cfg_reset_cycles));
-    void'(ring_push(OP_WRITE, 8, 0, cfg_token_cap));
+    if (cfg_token_cap != model.TOKEN_CAP_DEFAULT)
+      void'(ring_push(OP_WRITE, 8, 0, cfg_token_cap));
     if (cfg_threshold != 4096)
       write_partitions(0, cfg_threshold);
     if (cfg_interval != 2048)
@@ -2898,7 +2909,7 @@ module rtm_tb;
       fail($sformatf("held commands flushed over %0d cycles, one partition reset expected",
                      last_flush_cycle - first_flush_cycle + 1));
     ready_force_low = '0;
-    model.flush();
+    model.rail_flush();
     model.reset_all();
     cycles(50);
     check_tokens_return();
@@ -2957,15 +2968,16 @@ module rtm_tb;
     wait_live(8000);
     model.order_check = 1;
     stall_power_down(4096, 1);
-    stall_power_down(4360, 0);
+    stall_power_down(model.DRAIN_TIMEOUT_DEFAULT, 0);
   endtask
 
   // Power down with port 5 holding a command and ref_ready low for 3,872
   // cycles from the start of the drain, the longest stall at the reset
   // values. The take at the end of the stall, the hold, the idle status and
-  // the 32 drained cycles need more than the reset value of DRAIN_TIMEOUT,
-  // 4096, which cancels the power-down with the error bit, and fit within
-  // CREDIT_LIMIT x T_v + REFRESH_TIME + 64 = 4,360, which reaches OFF.
+  // the 32 drained cycles need more than 4096, the reset value of release
+  // 1.1, which cancels the power-down with the error bit, and fit within
+  // CREDIT_LIMIT x T_v + REFRESH_TIME + 64 = 4,360, the reset value now,
+  // which reaches OFF. Both values are written.
   task automatic stall_power_down(int unsigned drain_timeout, bit cancel);
     int unsigned status;
     int unsigned issued;
@@ -3722,6 +3734,913 @@ module rtm_tb;
                      targeted_on_port[0], targeted_on_port[1]));
   endtask
 
+  // Sequencer and allocator probes for the lost-rail and drain steps
+  // The steps time the rail's loss by the sequencer's state and confirm
+  // inside the top that they met the case they aim at. A netlist keeps none
+  // of these names, and its runs take neither test.
+  localparam int STATE_RESET_HOLD = 4;
+  localparam int STATE_UNCLAMP = 5;
+  localparam int STATE_INIT = 6;
+  localparam int STATE_RELOAD = 7;
+  localparam int STATE_RELOAD_END = 8;
+  localparam int STATE_SRF_WAIT = 9;
+  localparam int STATE_DRAIN = 11;
+  localparam int STATE_ISOLATE = 12;
+
+`ifndef RTM_POWER_NETLIST
+  wire [3:0] probe_state = dut.u_powerseq.state_q;
+  wire probe_lost = dut.u_powerseq.lost_q;
+  wire probe_rail_lost = dut.u_powerseq.rail_lost;
+  wire probe_seq_reset_n = dut.u_powerseq.rst_n;
+  wire [2:0] probe_pointer = dut.u_tokens.pointer_q;
+  wire probe_tokens_flush = dut.u_tokens.flush_q;
+  wire probe_cap_valid = dut.u_tokens.cap_valid;
+  wire probe_tokens_capture = dut.u_tokens_station_core.capture;
+  wire [7:0] probe_grants = dut.middle_tok_grant | dut.slice_tok_grant | dut.part_tok_grant;
+  wire [7:0] probe_releases = dut.slice_tok_release | dut.middle_tok_release | dut.u_tokens.release_q;
+  wire [7:0] probe_slice_flush;
+  wire [7:0] probe_slice_capture;
+  for (genvar p = 0; p < 8; p++) begin : g_probe
+    assign probe_slice_flush[p] = dut.g_slice[p].u_slice.flush_q;
+    assign probe_slice_capture[p] = dut.g_slice[p].u_slice.u_station_core.capture;
+  end
+  localparam bit PROBES = 1;
+`else
+  wire [3:0] probe_state = 4'hF;
+  wire probe_lost = 1'b0;
+  wire probe_rail_lost = 1'b0;
+  wire probe_seq_reset_n = 1'b1;
+  wire [2:0] probe_pointer = 3'd0;
+  wire probe_tokens_flush = 1'b0;
+  wire probe_cap_valid = 1'b0;
+  wire probe_tokens_capture = 1'b0;
+  wire [7:0] probe_grants = '0;
+  wire [7:0] probe_releases = '0;
+  wire [7:0] probe_slice_flush = '0;
+  wire [7:0] probe_slice_capture = '0;
+  localparam bit PROBES = 0;
+`endif
+
+  // What the probes saw at the last loss and flush
+  int unsigned loss_state;
+  int unsigned loss_cycle;
+  bit [7:0] loss_grants;
+  bit [7:0] loss_releases;
+  bit loss_seen;
+  int unsigned state_seen;
+  int unsigned flush_start;
+  int unsigned flush_end;
+  bit flush_on;
+  int unsigned tokens_flush_start;
+  bit tokens_flush_on;
+  int unsigned cut_cycle;
+  bit [7:0] captures_in_flush;
+  bit tokens_capture_in_flush;
+  int unsigned cap_write_cycle;
+  bit cap_write_in_flush;
+  bit reset_met_loss;
+  int unsigned drain_enter_cycle;
+  int unsigned isolate_enter_cycle;
+  bit ports_quiet;
+  bit ports_quiet_failed;
+
+  initial begin
+    loss_state = 0;
+    loss_cycle = 0;
+    loss_grants = '0;
+    loss_releases = '0;
+    loss_seen = 0;
+    state_seen = 0;
+    flush_start = 0;
+    flush_end = 0;
+    flush_on = 0;
+    tokens_flush_start = 0;
+    tokens_flush_on = 0;
+    cut_cycle = 0;
+    captures_in_flush = '0;
+    tokens_capture_in_flush = 0;
+    cap_write_cycle = 0;
+    cap_write_in_flush = 0;
+    reset_met_loss = 0;
+    drain_enter_cycle = 0;
+    isolate_enter_cycle = 0;
+    ports_quiet = 0;
+    ports_quiet_failed = 0;
+  end
+
+  // A loss in RESET_HOLD or UNCLAMP must leave every port without a command
+  always @(negedge clk_core)
+    if (ports_quiet && ref_valid !== '0 && !ports_quiet_failed) begin
+      fail($sformatf("ref_valid %b after a loss with the partitions in reset", ref_valid));
+      ports_quiet_failed = 1;
+    end
+
+  always @(negedge clk_core) begin
+    if (probe_lost === 1'b1 && !loss_seen) begin
+      loss_state = state_seen;
+      loss_cycle = cycle;
+    end
+    // Pulses in the top from the cut to the allocator's off, 6 edges after
+    // the loss
+    if (rail_cut && (probe_lost !== 1'b1 || cycle <= loss_cycle + 6))
+      /* verilator unroll_disable */
+      for (int p = 0; p < 8; p++) begin
+        if (probe_grants[p] === 1'b1)
+          loss_grants[p] = 1;
+        if (probe_releases[p] === 1'b1)
+          loss_releases[p] = 1;
+      end
+    loss_seen = probe_lost === 1'b1;
+    if (probe_state === 4'(STATE_DRAIN) && state_seen != STATE_DRAIN)
+      drain_enter_cycle = cycle;
+    if (probe_state === 4'(STATE_ISOLATE) && state_seen != STATE_ISOLATE)
+      isolate_enter_cycle = cycle;
+    state_seen = probe_state;
+    if ((probe_slice_flush | {7'd0, probe_tokens_flush}) != '0) begin
+      if (!flush_on)
+        flush_start = cycle;
+      flush_on = 1;
+      flush_end = cycle;
+    end else
+      flush_on = 0;
+    if (probe_tokens_flush === 1'b1 && !tokens_flush_on)
+      tokens_flush_start = cycle;
+    tokens_flush_on = probe_tokens_flush === 1'b1;
+    captures_in_flush |= probe_slice_capture & probe_slice_flush;
+    if (probe_tokens_capture === 1'b1 && probe_tokens_flush === 1'b1)
+      tokens_capture_in_flush = 1;
+    if (probe_cap_valid === 1'b1) begin
+      cap_write_cycle = cycle;
+      if (probe_tokens_flush === 1'b1)
+        cap_write_in_flush = 1;
+    end
+    if (probe_rail_lost === 1'b1 && probe_seq_reset_n === 1'b0)
+      reset_met_loss = 1;
+  end
+
+  // Lost rail in every sequencer state from RESET_HOLD to DRAIN
+
+  function automatic string state_name(int unsigned state);
+    case (state)
+      STATE_RESET_HOLD: return "RESET_HOLD";
+      STATE_UNCLAMP: return "UNCLAMP";
+      STATE_INIT: return "INIT";
+      STATE_RELOAD: return "RELOAD";
+      STATE_RELOAD_END: return "RELOAD_END";
+      STATE_SRF_WAIT: return "SRF_WAIT";
+      STATE_LIVE: return "LIVE";
+      STATE_DRAIN: return "DRAIN";
+      default: return $sformatf("state %0d", state);
+    endcase
+  endfunction
+
+  int unsigned lost_drops [8];
+  int unsigned model_refusals_before [8];
+  int unsigned lost_depth;
+  int unsigned lost_key;
+
+  // Lanes of the token order, kept out of the workload with those of the
+  // queue fills so that their banks stay fresh and their rows cross at the
+  // same activation
+  function automatic int unsigned order_lane(int unsigned part);
+    return lane_of(part, 1);
+  endfunction
+
+  // Hold the port of local lane 0 in every partition and offer it more
+  // crossings than its queue holds, so that REFUSE_COUNT is not 0 before the
+  // rail falls. The first run finds the depth as the queue test does.
+  task automatic fill_queues(string step);
+    int unsigned refused [8];
+    int unsigned now_refused;
+    int unsigned lane;
+    note($sformatf("lost_rail, step %s: queues filled behind held ports", step));
+    bench_live = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p, 9, refused[p]);
+      lane = lane_of(p, 0);
+      ready_force_low[lane] = 1;
+      cross_row(lane, 7, 15, 900 + lost_key);
+    end
+    lost_key++;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      wait_waiting(lane_of(p, 0), 400);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      lane = lane_of(p, 0);
+      model.frozen_from[lane] = cycle;
+      model.frozen_until[lane] = 32'hFFFF_FFFF;
+      model.discovery_from[lane] = cycle;
+      model.discovery_until[lane] = 32'hFFFF_FFFF;
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 36; i++)
+      for (int p = 0; p < 8; p++)
+        cross_row(lane_of(p, 0), i / 16 + 4, i % 16, 1000 + 40 * lost_key + i);
+    lost_key++;
+    wait_directed();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.discovery_until[lane_of(p, 0)] = cycle + 2;
+    cycles(model.REPLAY_DELAY + 20);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p, 9, now_refused);
+      now_refused -= refused[p];
+      if (now_refused == 0 || now_refused > 30) begin
+        fail($sformatf("lost_rail, step %s: partition %0d refused %0d of 36 crossings behind a held port",
+                       step, p, now_refused));
+        now_refused = 30;
+      end
+      if (lost_depth == 0)
+        lost_depth = 36 - now_refused;
+      else if (36 - now_refused != lost_depth)
+        fail($sformatf("lost_rail, step %s: partition %0d kept %0d crossings, the queue holds %0d",
+                       step, p, 36 - now_refused, lost_depth));
+      model.resolve_discovery(lane_of(p, 0), 36 - now_refused);
+    end
+    model.depth_low = lost_depth;
+    model.depth_high = lost_depth;
+    check_refusals();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model_refusals_before[p] = model.refusals_part[p];
+    note($sformatf("lost_rail, step %s: queue depth %0d, REFUSE_COUNT of partition 0 %0d", step, lost_depth,
+                   model.refusals_part[0]));
+  endtask
+
+  // Every partition asks for tokens in one cycle with TOKEN_CAP at 1, and the
+  // first served shows the allocator's pointer
+  task automatic token_order(string step, output int unsigned first_part);
+    int unsigned first;
+    int unsigned lane;
+    bit tie;
+    ring_write(8, 0, 1);
+    ring_flush();
+    cycles(cfg_refresh_time + 64);
+    wait_quiet(3000);
+    model.token_cap = 1;
+    model.restart_window(cycle);
+    bench_live = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      lane = order_lane(p);
+      first_targeted_cycle[lane] = 0;
+      cross_row(lane, 6, lost_key % 16, 3000 + 8 * lost_key + p);
+    end
+    lost_key++;
+    wait_directed();
+    wait_quiet(4000);
+    first_part = 0;
+    first = 32'hFFFF_FFFF;
+    tie = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      lane = order_lane(p);
+      if (first_targeted_cycle[lane] == 0)
+        fail($sformatf("lost_rail, step %s: partition %0d sent no targeted refresh in the token order", step, p));
+      else if (first_targeted_cycle[lane] == first)
+        tie = 1;
+      else if (first_targeted_cycle[lane] < first) begin
+        first = first_targeted_cycle[lane];
+        first_part = p;
+        tie = 0;
+      end
+    end
+    if (tie)
+      fail($sformatf("lost_rail, step %s: two partitions served first with one token", step));
+    note($sformatf("lost_rail, step %s: partition %0d served first with one token", step, first_part));
+    if (model.token_pointer_known && first_part != model.token_pointer)
+      fail($sformatf("lost_rail, step %s: partition %0d served first, the allocator's pointer is at %0d",
+                     step, first_part, model.token_pointer));
+    model.token_contention();
+    ring_write(8, 0, cfg_token_cap);
+    ring_flush();
+    cycles(40);
+    model.token_cap = cfg_token_cap;
+    model.restart_window(cycle);
+  endtask
+
+  // Read every partition's counts and the tokens held, back to back
+  task automatic check_lost_counts(string step);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      ring_expect(p, 8, lost_drops[p]);
+      ring_expect(p, 9, model.refusals_part[p]);
+    end
+    ring_expect(8, 1, 0);
+    ring_expect_wait();
+    note($sformatf("lost_rail, step %s: DROP_COUNT kept (%0d in partition 7), REFUSE_COUNT 0, TOKENS_HELD 0",
+                   step, lost_drops[7]));
+  endtask
+
+  task automatic read_drops();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      ring_read(p, 8, lost_drops[p]);
+  endtask
+
+  // Cut the rail so that the sequencer first sees it low in the given state,
+  // then follow the power-down of the lost rail to OFF
+  task automatic cut_rail(string step, int unsigned state);
+    int unsigned start;
+    int unsigned status;
+    bit held;
+    start = cycle;
+    while (probe_state !== 4'(state) && cycle < start + 20000)
+      @(posedge clk_core);
+    if (probe_state !== 4'(state)) begin
+      fail($sformatf("lost_rail, step %s: the sequencer never reached %s", step, state_name(state)));
+      return;
+    end
+    // In UNCLAMP the far slices' clamps open 4 edges after the state, so the
+    // cut waits for them and is taken at the state's eighth edge.
+    if (state == STATE_UNCLAMP)
+      cycles(5);
+    held = waiting != '0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    bench_live = 0;
+    flushed = '0;
+    rail_lost = 1;
+    // Activations still queued would be dropped and counted once the bands
+    // leave live, so the directed stimulus ends at the cut.
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      directed_head[g] = directed_tail[g];
+    loss_grants = '0;
+    loss_releases = '0;
+    rail_cut = 1;
+    cut_cycle = cycle;
+    ports_quiet = state == STATE_RESET_HOLD || state == STATE_UNCLAMP;
+    ports_quiet_failed = 0;
+    note($sformatf("lost_rail, step %s: rail cut in %s with %0d commands held", step, state_name(state),
+                   $countones(waiting)));
+    wait_state(STATE_OFF, 3000, status);
+    ports_quiet = 0;
+    if (!status[STATUS_ERROR] || reg_rm_on !== 1'b0)
+      fail($sformatf("lost_rail, step %s: status %h and rail request %b after the rail was lost", step, status,
+                     reg_rm_on));
+    if (loss_cycle < start || loss_state != state)
+      fail($sformatf("lost_rail, step %s: the loss was taken in %s, not %s", step, state_name(loss_state),
+                     state_name(state)));
+    else
+      note($sformatf("lost_rail, step %s: loss taken in %s at cycle %0d, flush in cycles %0d to %0d", step,
+                     state_name(loss_state), loss_cycle, flush_start, flush_end));
+    if (flush_start < loss_cycle || flush_end - flush_start < 8)
+      fail($sformatf("lost_rail, step %s: no flush after the loss (cycles %0d to %0d)", step, flush_start,
+                     flush_end));
+    if (held && flushed == '0)
+      fail($sformatf("lost_rail, step %s: no held command was flushed", step));
+    else if (flushed != '0 && last_flush_cycle - first_flush_cycle > 3)
+      fail($sformatf("lost_rail, step %s: held commands flushed over %0d cycles, one partition reset expected",
+                     step, last_flush_cycle - first_flush_cycle + 1));
+    partitions_off = 1;
+    ready_force_low = '0;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (model.frozen_until[g] > cycle)
+        model.frozen_until[g] = cycle;
+    model.rail_flush();
+    model.reset_all();
+    cycles(20);
+  endtask
+
+  // Power up after a loss: the error bit clears and every port works again
+  task automatic power_up_after(string step, bit order_first = 0);
+    int unsigned status;
+    int unsigned first;
+    int unsigned sent_before [32];
+    rail_cut = 0;
+    rail_lost = 0;
+    flushed = '0;
+    partitions_off = 0;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      sent_before[g] = periodic_on_port[g] + targeted_on_port[g];
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    read_status(status);
+    if (status[STATUS_ERROR])
+      fail($sformatf("lost_rail, step %s: error bit still set after the power-up, status %h", step, status));
+    model.order_check = 1;
+    if (order_first)
+      token_order($sformatf("%s, after the power-up", step), first);
+    note($sformatf("lost_rail, step %s: traffic after the power-up", step));
+    live_cycle = cycle;
+    bench_live = 1;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    cycles(300);
+    act_mode = MODE_IDLE;
+    ready_mode = READY_ALWAYS;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (lane_mask[g])
+        cross_row(g, 3, lost_key % 16, 5000 + 40 * lost_key + g);
+    lost_key++;
+    wait_directed();
+    bench_live = 0;
+    wait_quiet(3000);
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (lane_mask[g] && periodic_on_port[g] + targeted_on_port[g] == sent_before[g])
+        fail($sformatf("lost_rail, step %s: port %0d sent nothing after the power-up", step, g));
+  endtask
+
+  // Commanded power-down to OFF, which keeps the counts
+  task automatic power_down_quiet(string step);
+    note($sformatf("lost_rail, step %s: commanded power-down", step));
+    check_power_down();
+    model.flush();
+    model.reset_all();
+    read_drops();
+  endtask
+
+  // Activations while off are dropped and counted, and the later flushes
+  // keep the counts
+  task automatic drops_while_off(string step);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      hammer(lane_of(p, 2), 1, 1, 777, 3 + p, 0);
+      lost_drops[p] += 3 + p;
+    end
+    wait_directed();
+    cycles(100);
+    check_lost_counts($sformatf("%s, drops while off", step));
+  endtask
+
+  task automatic lost_rail_setup();
+    watchdog_limit = 90000;
+    cfg_threshold = 16;
+    cfg_interval = 16'hFFFF;
+    cfg_refresh_time = 24;
+    cfg_drain_timeout = 2000;
+    cfg_srf_hold = 0;
+    lost_depth = 0;
+    lost_key = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      lane_mask[order_lane(p)] = 0;
+      lane_mask[lane_of(p, 0)] = 0;
+      lost_drops[p] = 0;
+    end
+    start_up();
+    choose_hot_rows(6);
+    hot_percent = 30;
+    wait_quiet(3000);
+  endtask
+
+  // Lost rail in DRAIN and LIVE, with tokens in flight and with a core reset
+  task automatic test_lost_rail();
+    int unsigned first;
+    int unsigned status;
+    int unsigned start;
+    int unsigned pointer_before;
+    int unsigned capture_cycle;
+    int unsigned capture_period;
+    int unsigned target;
+    int unsigned write_latency;
+    int unsigned flush_offset;
+    int unsigned drain_length;
+    int unsigned peak;
+    int unsigned value;
+    int unsigned cleared;
+    int unsigned ids [24];
+    int unsigned stations [24];
+    if (!PROBES) begin
+      fail($sformatf("%s needs the RTL's sequencer state", test_name));
+      return;
+    end
+    lost_rail_setup();
+
+    // Latency of a TOKEN_CAP write and period of the allocator station's
+    // snapshots, which the LIVE step aims at its flush
+    ring_flush();
+    start = cycle;
+    ring_write(8, 0, cfg_token_cap);
+    while (cap_write_cycle < start && cycle < start + 600)
+      @(posedge clk_core);
+    write_latency = cap_write_cycle - start;
+    ring_flush();
+    capture_cycle = 0;
+    capture_period = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      @(negedge clk_core);
+      while (probe_tokens_capture !== 1'b1)
+        @(negedge clk_core);
+      if (capture_cycle != 0)
+        capture_period = cycle - capture_cycle;
+      capture_cycle = cycle;
+    end
+    note($sformatf("lost_rail: TOKEN_CAP write in use %0d cycles after it is queued, allocator snapshots every %0d cycles",
+                   write_latency, capture_period));
+
+    // DRAIN of a power-down with commands in flight: held ports with full
+    // queues, and half of them let go as the drain starts
+    fill_queues("DRAIN");
+    read_drops();
+    model.order_check = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    ring_write(10, 0, 1);
+    start = cycle;
+    while (probe_state !== 4'(STATE_DRAIN) && cycle < start + 2000)
+      @(posedge clk_core);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p += 2) begin
+      ready_force_low[lane_of(p, 0)] = 0;
+      model.frozen_until[lane_of(p, 0)] = cycle;
+    end
+    cycles(60);
+    cut_rail("DRAIN", STATE_DRAIN);
+    check_lost_counts("DRAIN");
+    flush_offset = tokens_flush_start - cut_cycle;
+    note($sformatf("lost_rail, step DRAIN: the allocator's flush starts %0d cycles after the cut", flush_offset));
+    drops_while_off("DRAIN");
+    power_up_after("DRAIN");
+
+    // LIVE, with commands held, full queues and refusals counted. The token
+    // order first moves the allocator's pointer off 0. A TOKEN_CAP write and
+    // back-to-back reads of TOKENS_HELD and REFUSE_COUNT meet the flush: the
+    // middle of the allocator's flush is aimed at a snapshot of its station,
+    // predicted from the last one, and the write at the same cycle.
+    token_order("LIVE", first);
+    fill_queues("LIVE");
+    pointer_before = probe_pointer;
+    note($sformatf("lost_rail, step LIVE: allocator's pointer at %0d before the loss", pointer_before));
+    if (pointer_before == 0)
+      fail("lost_rail, step LIVE: the allocator's pointer is 0 before the loss, so its restart cannot be seen");
+    read_drops();
+    @(negedge clk_core);
+    while (probe_tokens_capture !== 1'b1)
+      @(negedge clk_core);
+    target = cycle;
+    while (target < cycle + write_latency + 2 || target < cycle + flush_offset + 6)
+      target += capture_period;
+    while (cycle + write_latency < target)
+      @(posedge clk_core);
+    ring_back_to_back = 1;
+    ring_write(8, 0, 8);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) begin
+      stations[i] = (i % 3 == 2) ? i / 3 : 8;
+      ids[i] = ring_push(OP_READ, stations[i], stations[i] == 8 ? 1 : 9, 0);
+    end
+    ring_back_to_back = 0;
+    while (cycle + flush_offset + 4 < target)
+      @(posedge clk_core);
+    cut_rail("LIVE", STATE_LIVE);
+    note($sformatf("lost_rail, step LIVE: TOKEN_CAP write in use at cycle %0d, flush in cycles %0d to %0d, snapshots in the flush at %0d partitions and %s allocator",
+                   cap_write_cycle, flush_start, flush_end, $countones(captures_in_flush),
+                   tokens_capture_in_flush ? "the" : "not the"));
+    if (!cap_write_in_flush)
+      fail("lost_rail, step LIVE: the TOKEN_CAP write missed the allocator's flush");
+    if (!tokens_capture_in_flush || captures_in_flush == '0)
+      fail("lost_rail, step LIVE: no snapshot of TOKENS_HELD or of a REFUSE_COUNT in the flush");
+    cleared = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) begin
+      while (!ring_result_valid[ids[i] % QUEUE])
+        @(posedge clk_ring);
+      value = ring_result[ids[i] % QUEUE];
+      if (stations[i] == 8 && value > cfg_token_cap)
+        fail($sformatf("lost_rail, step LIVE: TOKENS_HELD read %0d around the flush", value));
+      if (stations[i] < 8 && value != 0 && value != model_refusals_before[stations[i]])
+        fail($sformatf("lost_rail, step LIVE: partition %0d REFUSE_COUNT read %0d around the flush, %0d or 0 expected",
+                       stations[i], value, model_refusals_before[stations[i]]));
+      if (stations[i] < 8 && value == 0)
+        cleared++;
+    end
+    note($sformatf("lost_rail, step LIVE: 24 reads around the flush, %0d of the 8 REFUSE_COUNT reads already 0",
+                   cleared));
+    model.token_cap = 8;
+    cfg_token_cap = 8;
+    check_lost_counts("LIVE");
+    ring_check(8, 0, 8);
+    peak = model.accept_peak;
+    model.accept_peak = 0;
+    power_up_after("LIVE", 1);
+    // The model fails a window over the cap. The crossings of every port at
+    // once ask for more than 8 tokens, and the token loop lets 7 or 8 of
+    // them fall in one window.
+    if (model.accept_peak < 7)
+      fail($sformatf("lost_rail, step LIVE: at most %0d commands in a token window after the power-up, TOKEN_CAP 8 never approached",
+                     model.accept_peak));
+    else
+      note($sformatf("lost_rail, step LIVE: at most %0d commands in a token window with TOKEN_CAP 8", model.accept_peak));
+    if (peak > model.accept_peak)
+      model.accept_peak = peak;
+    cfg_token_cap = 64;
+    ring_write(8, 0, cfg_token_cap);
+    ring_flush();
+    model.token_cap = cfg_token_cap;
+    model.restart_window(cycle);
+
+    // Tokens in flight at the loss: every port crosses two rows, at cycles
+    // staggered over a token loop and with ref_ready high, so that grants and
+    // releases are on their way through the top when the loss is taken
+    read_drops();
+    bench_live = 1;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      push_idle(g, (g * 5) % 39);
+      hammer(g, 2, lost_key % 16, 6000 + g, cfg_threshold, 0);
+      hammer(g, 2, (lost_key + 1) % 16, 6100 + g, cfg_threshold, 0);
+    end
+    lost_key += 2;
+    start = cycle;
+    @(negedge clk_core);
+    while ((probe_grants == '0 || probe_releases == '0) && cycle < start + 400)
+      @(negedge clk_core);
+    @(posedge clk_core);
+    cut_rail("LIVE, tokens in flight", STATE_LIVE);
+    note($sformatf("lost_rail, step LIVE, tokens in flight: %0d partitions with a grant and %0d with a release in flight at the loss",
+                   $countones(loss_grants), $countones(loss_releases)));
+    if (loss_grants == '0 || loss_releases == '0)
+      fail("lost_rail, step LIVE, tokens in flight: the loss met no grant or no release in flight");
+    check_lost_counts("LIVE, tokens in flight");
+    power_up_after("LIVE, tokens in flight");
+
+    // A core reset in the cycle in which the loss is taken wins: no error
+    // bit and no flush, and the power-up that follows every core reset waits
+    // in RAIL_UP for the rail. rst_core_n sampled low at edge E reaches the
+    // sequencer at E + 4, and a cut after edge C is taken at C + 3, so the
+    // cut follows the reset by two edges.
+    note("lost_rail, step LIVE, core reset: a core reset reaches the sequencer with the loss");
+    wait_quiet(2000);
+    flush_start = 0;
+    reset_met_loss = 0;
+    @(negedge clk_core);
+    #0.1;
+    model.flush();
+    core_reset_now();
+    model.reset_all();
+    model.restart_window(cycle);
+    rail_lost = 1;
+    cycles(2);
+    rail_cut = 1;
+    cycles(20);
+    release_core_reset();
+    if (!reset_met_loss)
+      fail("lost_rail, step LIVE, core reset: the core reset did not reach the sequencer in the cycle of the loss");
+    if (flush_start != 0)
+      fail($sformatf("lost_rail, step LIVE, core reset: a flush at cycle %0d after a core reset with the loss", flush_start));
+    wait_state(3, 3000, status);
+    if (status[STATUS_ERROR])
+      fail($sformatf("lost_rail, step LIVE, core reset: status %h with the rail off, RAIL_UP without the error bit expected",
+                     status));
+    else
+      note($sformatf("lost_rail, step LIVE, core reset: RAIL_UP without the error bit, status %h", status));
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      lost_drops[p] = 0;
+    rail_cut = 0;
+    rail_lost = 0;
+    flushed = '0;
+    wait_live(8000);
+    note("lost_rail, step LIVE, core reset: live again");
+    check_lost_counts("LIVE, core reset");
+    model.order_check = 1;
+    live_cycle = cycle;
+    bench_live = 1;
+    act_mode = MODE_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    cycles(300);
+    act_mode = MODE_IDLE;
+    ready_mode = READY_ALWAYS;
+    bench_live = 0;
+    wait_quiet(3000);
+    token_order("LIVE, core reset", first);
+    check_tokens_return();
+  endtask
+
+  // Lost rail in each state of the power-up, and in ISOLATE as the drain ends
+  task automatic test_lost_rail_up();
+    int unsigned first;
+    int unsigned status;
+    int unsigned start;
+    int unsigned pointer_before;
+    int unsigned capture_cycle;
+    int unsigned capture_period;
+    int unsigned target;
+    int unsigned write_latency;
+    int unsigned flush_offset;
+    int unsigned drain_length;
+    int unsigned peak;
+    int unsigned value;
+    int unsigned cleared;
+    int unsigned ids [24];
+    int unsigned stations [24];
+    if (!PROBES) begin
+      fail($sformatf("%s needs the RTL's sequencer state", test_name));
+      return;
+    end
+    lost_rail_setup();
+
+    // Each state of the power-up, from OFF
+    /* verilator unroll_disable */
+    for (int state = STATE_RESET_HOLD; state <= STATE_SRF_WAIT; state++) begin
+      string step;
+      step = state_name(state);
+      power_down_quiet(step);
+      // SRF_HOLD 1 gives SRF_WAIT 1,024 cycles to lose the rail in.
+      if (state == STATE_SRF_WAIT) begin
+        ring_write(10, 3, 1);
+        cfg_srf_hold = 1;
+      end
+      partitions_off = 0;
+      ring_write(10, 0, 2);
+      cut_rail(step, state);
+      check_lost_counts(step);
+      if (state == STATE_RESET_HOLD)
+        drops_while_off(step);
+      if (state == STATE_SRF_WAIT) begin
+        ring_write(10, 3, 0);
+        cfg_srf_hold = 0;
+      end
+      power_up_after(step);
+    end
+
+    // Fall at each edge from D - 1 to D + 4 of a commanded power-down whose
+    // drain ends at edge D: a lost rail, with the error bit and the flush.
+    // The drain of an idle die takes the same number of cycles each time,
+    // which the first quiet power-down measures.
+    power_down_quiet("ISOLATE");
+    drain_length = isolate_enter_cycle - drain_enter_cycle;
+    /* verilator unroll_disable */
+    for (int offset = -1; offset <= 4; offset++) begin
+      string step;
+      int unsigned edge_d;
+      step = $sformatf("ISOLATE, fall at D %s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      partitions_off = 0;
+      ring_write(10, 0, 2);
+      wait_live(8000);
+      model.order_check = 1;
+      wait_quiet(2000);
+      /* verilator unroll_disable */
+      for (int p = 0; p < 8; p++)
+        model.release_partition(p);
+      model.order_check = 0;
+      ring_write(10, 0, 1);
+      start = cycle;
+      while (probe_state !== 4'(STATE_DRAIN) && cycle < start + 2000)
+        @(negedge clk_core);
+      edge_d = cycle + drain_length;
+      while (cycle + 1 < edge_d + offset)
+        @(posedge clk_core);
+      bench_live = 0;
+      rail_lost = 1;
+      flushed = '0;
+      rail_cut = 1;
+      cut_cycle = cycle;
+      note($sformatf("lost_rail, step %s: rail cut, reg_rm_good first sampled low at edge %0d, the drain ends at edge %0d",
+                     step, cycle + 1, edge_d));
+      wait_state(STATE_OFF, 3000, status);
+      if (isolate_enter_cycle != edge_d)
+        note($sformatf("lost_rail, step %s: the drain ended at edge %0d", step, isolate_enter_cycle));
+      if (!status[STATUS_ERROR] || flush_start < cut_cycle)
+        fail($sformatf("lost_rail, step %s: status %h and %s after the rail fell at the end of the drain, the error bit and a flush expected",
+                       step, status, flush_start < cut_cycle ? "no flush" : "a flush"));
+      else
+        note($sformatf("lost_rail, step %s: error bit set, flush in cycles %0d to %0d", step, flush_start,
+                       flush_end));
+      partitions_off = 1;
+      model.rail_flush();
+      model.reset_all();
+      cycles(20);
+      check_lost_counts(step);
+      rail_cut = 0;
+      rail_lost = 0;
+      ring_write(10, 0, 1);
+      ring_flush();
+      cycles(100);
+    end
+    power_up_after("ISOLATE");
+
+    check_tokens_return();
+  endtask
+
+  // Longest legal ref_ready stall in a power-down, with DRAIN_TIMEOUT never
+  // written and the partitions at their reset configuration. A grant still
+  // on its way when cfg_stop rises cannot be made D_tok late at these values,
+  // because the cap is never reached, so the stall is held S_max + D_tok
+  // from the start of the drain: the command is then taken CREDIT_LIMIT x
+  // T_v = 4,096 cycles into the drain, as in the rule's worst case.
+  task automatic stall_drain(string step, bit cancel);
+    int unsigned status;
+    int unsigned drain_start;
+    int unsigned drain_end;
+    int unsigned takes_before;
+    int unsigned limit;
+    int unsigned next_state;
+    limit = cfg_drain_timeout;
+    note($sformatf("drain_stall, step %s: port 5 held into the drain", step));
+    ready_force_low[5] = 1;
+    wait_waiting(5, 3000);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    takes_before = taken_on_port[5];
+    ring_write(10, 0, 1);
+    while (probe_state !== 4'(STATE_DRAIN) && reg_rm_on === 1'b1)
+      @(negedge clk_core);
+    drain_start = cycle;
+    while (cycle < drain_start + cfg_credit_limit * (cfg_interval >> 2)) begin
+      @(negedge clk_core);
+      if (!waiting[5]) begin
+        fail($sformatf("drain_stall, step %s: port 5 lost its command in the stall", step));
+        break;
+      end
+    end
+    ready_force_low[5] = 0;
+    cycles(2);
+    if (taken_on_port[5] - takes_before != 1)
+      fail($sformatf("drain_stall, step %s: port 5: %0d takes after the stall, the held command once expected", step,
+                     taken_on_port[5] - takes_before));
+    else
+      note($sformatf("drain_stall, step %s: command taken %0d cycles into the drain", step,
+                     last_take_cycle[5] - drain_start));
+    while (probe_state === 4'(STATE_DRAIN))
+      @(negedge clk_core);
+    drain_end = cycle;
+    next_state = probe_state;
+    read_status(status);
+    if (cancel) begin
+      if (!status[STATUS_ERROR] || status[3:0] != STATE_LIVE || reg_rm_on !== 1'b1)
+        fail($sformatf("drain_stall, step %s: status %h and rail request %b after the stall, a cancel with the error bit expected",
+                       step, status, reg_rm_on));
+      else
+        note($sformatf("drain_stall, step %s: cancelled after %0d cycles in DRAIN, status %h", step,
+                       drain_end - drain_start, status));
+      model.order_check = 1;
+      cycles(200);
+    end else begin
+      if (next_state != STATE_ISOLATE)
+        fail($sformatf("drain_stall, step %s: %s after %0d cycles in DRAIN, ISOLATE expected (status %h)", step,
+                       state_name(next_state), drain_end - drain_start, status));
+      else
+        note($sformatf("drain_stall, step %s: drained after %0d cycles in DRAIN, %0d within DRAIN_TIMEOUT", step,
+                       drain_end - drain_start, limit - (drain_end - drain_start)));
+      partitions_off = 1;
+      wait_state(STATE_OFF, 2000, status);
+      if (status[STATUS_ERROR])
+        fail($sformatf("drain_stall, step %s: power-down ended with the error bit set, status %h", step, status));
+      check_tokens_return();
+    end
+  endtask
+
+  task automatic test_drain_stall();
+    int unsigned value;
+    if (!PROBES) begin
+      fail("drain_stall needs the RTL's sequencer state");
+      return;
+    end
+    watchdog_limit = 30000;
+    cfg_threshold = 4096;
+    cfg_interval = 2048;
+    cfg_demand_level = 12;
+    cfg_credit_limit = 8;
+    cfg_refresh_time = 200;
+    cfg_token_cap = model.TOKEN_CAP_DEFAULT;
+    cfg_drain_timeout = model.DRAIN_TIMEOUT_DEFAULT;
+    cfg_reset_cycles = 16;
+    // SRF_HOLD is written 0 to reach LIVE, since its reset value of 34375 x
+    // 1024 cycles is too long to simulate. It acts before the drain alone.
+    cfg_srf_hold = 0;
+    start_up();
+    note("drain_stall: SRF_HOLD written 0 to reach LIVE; DRAIN_TIMEOUT and the partitions at their reset values");
+    ring_read(10, 1, value);
+    if (value != model.DRAIN_TIMEOUT_DEFAULT)
+      fail($sformatf("drain_stall: DRAIN_TIMEOUT reads %0d after reset, %0d expected", value,
+                     model.DRAIN_TIMEOUT_DEFAULT));
+    cycles(600);
+    stall_drain("reset value", 0);
+
+    // The release 1.1 value, written, cancels the same stall
+    model.flush();
+    model.reset_all();
+    partitions_off = 0;
+    ring_write(10, 0, 2);
+    wait_live(8000);
+    model.order_check = 1;
+    cycles(600);
+    cfg_drain_timeout = 4096;
+    ring_write(10, 1, cfg_drain_timeout);
+    ring_flush();
+    stall_drain("DRAIN_TIMEOUT 4096", 1);
+
+    // The stall's backlog is discarded by the next drain, which completes
+    note("drain_stall: power-down after the cancel");
+    check_power_down();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3737,6 +4656,9 @@ module rtm_tb;
       "reset_ring": test_reset_ring();
       "reset_min": test_reset_min();
       "ring": test_ring();
+      "lost_rail": test_lost_rail();
+      "lost_rail_up": test_lost_rail_up();
+      "drain_stall": test_drain_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
