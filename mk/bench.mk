@@ -9,7 +9,7 @@
 BENCH_DIR    ?= build/bench
 BENCH_PERIOD ?= 0.909
 BENCH_RUNS   ?= workload reset_core reset_ring reset_min power_cycle power_timeout \
-                tokens stalls queue bypass thermal ring
+                tokens stalls queue bypass thermal ring lost_rail lost_rail_up drain_stall
 BENCH_SEED   ?= 1
 
 # Start states: random with seeds 1 to 3, then all ones
@@ -24,6 +24,18 @@ BENCH_RTL    := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.v))
 BENCH_TB     := tb/rtm_model.sv tb/rtm_tb.sv
 
 .PHONY: bench bench-build bench-starts
+
+# Registers of the top outside the partitions, for the four-state power-cycle runs
+# The open synthesis tool flattens the top with the partition as a black box and maps the memories to
+# registers. The kit's cells are read as empty boxes.
+$(BENCH_DIR)/rtm_top_registers.svh: $(BENCH_RTL) scripts/rtl_registers.py
+	mkdir -p $(BENCH_DIR)
+	printf '(* blackbox *) module AND2x2_ASAP7_75t_R (input A, input B, output Y); endmodule\n(* blackbox *) module ICGx1_ASAP7_75t_R (input ENA, input SE, input CLK, output GCLK); endmodule\n' \
+	  > $(BENCH_DIR)/kit_boxes.sv
+	yosys -q -l $(BENCH_DIR)/rtm_top_registers.log -p "read_slang $(BENCH_DIR)/kit_boxes.sv $(BENCH_RTL) \
+	  --top rtm_top --ignore-assertions --blackboxed-module rtm_part; hierarchy -top rtm_top; proc; flatten; \
+	  memory_map; write_json $(BENCH_DIR)/rtm_top_registers.json"
+	python3 scripts/rtl_registers.py $(BENCH_DIR)/rtm_top_registers.json $@ --scope bench.dut
 
 bench-build: $(BENCH_DIR)/obj/rtm_tb
 
