@@ -2,16 +2,18 @@
 #
 #   make -f mk/bench.mk bench-4state      every run of rtm_tb in four states
 #   make -f mk/bench.mk power-cycle       rtm_power_tb, partition outputs unknown while VDD_RM is off
+#   make -f mk/bench.mk power-lost-rail   rtm_power_tb on lost_rail, every top register known after each flush
 #   make -f mk/bench.mk bench-4state-starts   every run with rtm_top started from random values and all ones
 #
 # POWER_NETLIST replaces the RTL with a netlist and its cell models for the
-# power-cycle simulation on the final netlists.
+# power-cycle simulation on the final netlists, with the bench's RTL probes
+# and register list left out.
 
 POPPY        ?= poppy
 POPPY_SEED   ?= 1
 POWER_NETLIST ?=
 
-.PHONY: bench-4state bench-4state-starts power-cycle
+.PHONY: bench-4state bench-4state-starts power-cycle power-lost-rail
 
 $(BENCH_DIR)/rtl.f: $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
@@ -44,9 +46,25 @@ bench-4state-starts: $(BENCH_DIR)/rtl.f
 	done; \
 	exit $$status
 
-power-cycle: $(BENCH_DIR)/rtl.f
-	$(POPPY) sim $(if $(POWER_NETLIST),$(POWER_NETLIST) $(CELL_MODELS) models/*.v -nospecify,-f $(BENCH_DIR)/rtl.f) \
-	  $(BENCH_TB) tb/rtm_power_tb.sv --top rtm_power_tb --threads 2 --seed $(POPPY_SEED) \
+power-cycle: $(BENCH_DIR)/rtl.f $(BENCH_DIR)/rtm_top_registers.svh
+	$(POPPY) sim $(if $(POWER_NETLIST),$(POWER_NETLIST) $(CELL_MODELS) models/*.v -nospecify +define+RTM_POWER_NETLIST,-f $(BENCH_DIR)/rtl.f) \
+	  +incdir+$(BENCH_DIR) $(BENCH_TB) tb/rtm_power_tb.sv --top rtm_power_tb --threads 2 --seed $(POPPY_SEED) \
 	  +test=power_cycle +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/power_cycle.power.log 2>&1
 	grep -qx "BENCH PASS" $(BENCH_DIR)/power_cycle.power.log
 	! grep -q "BENCH FAIL" $(BENCH_DIR)/power_cycle.power.log
+
+# The lost rail in every sequencer state, with the partition outputs unknown while the rail is off, in the
+# runs lost_rail and lost_rail_up. Seen to fail on the release 1.1 RTL, whose allocator pointer and refusal
+# counts stay unknown after the loss.
+LOST_RAIL_RUNS ?= lost_rail lost_rail_up
+
+power-lost-rail: $(BENCH_DIR)/rtl.f $(BENCH_DIR)/rtm_top_registers.svh
+	@status=0; \
+	for run in $(LOST_RAIL_RUNS); do \
+	  $(POPPY) sim -f $(BENCH_DIR)/rtl.f +incdir+$(BENCH_DIR) $(BENCH_TB) tb/rtm_power_tb.sv --top rtm_power_tb \
+	    --threads 2 --seed $(POPPY_SEED) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/$$run.power.log 2>&1 \
+	  && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.power.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.power.log \
+	    && echo "$$run pass" || { echo "$$run FAIL"; status=1; }; \
+	done; \
+	exit $$status
