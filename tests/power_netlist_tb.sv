@@ -101,8 +101,34 @@ module power_netlist_tb;
       off_periods++;
 
   // In the lost rail of power_timeout, flops and ports may be unknown until the flush, and every flop known
-  // before the rail fell must be known again after it
+  // before the rail fell must be known again after it. The windows close at the first edge of the last
+  // port's partition reset, and the flush runs with that reset for 8 cycles more. The allocator's flush
+  // starts a stage before the last ports', so every flush has ended 10 cycles after the windows close.
+  // The stations' status snapshots may keep a value taken before the flush until the next snapshot reaches
+  // the ring side, so their flops are judged from 16 clk_ring cycles after the flush.
+  localparam int FlushCycles = 10;
+  localparam int SnapshotRingCycles = 16;
   bit lost_rail_open = 1'b0;
+  int unsigned flush_left = 0;
+  int unsigned snapshots_from = 0;
+  bit [ALWAYS_ON_FLOP_COUNT-1:0] snapshot_flops;
+  bit [ALWAYS_ON_FLOP_COUNT-1:0] lost_now;
+
+  function automatic bit contains(string name, string part);
+    for (int c = 0; c + part.len() <= name.len(); c++)
+      if (name.substr(c, c + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    snapshot_flops = '0;
+    for (int i = 0; i < ALWAYS_ON_FLOP_COUNT; i++)
+      snapshot_flops[i] = contains(always_on_flop_names[i], "station") &&
+                          (contains(always_on_flop_names[i], "status_q") ||
+                           contains(always_on_flop_names[i], "snap_data_q"));
+    $display("power_netlist: %0d flops of status snapshots", $countones(snapshot_flops));
+  end
   int unsigned unknown_in_window = 0;
   int unsigned unknown_after_window = 0;
 
@@ -117,25 +143,32 @@ module power_netlist_tb;
         off_cycles++;
       if (forcing && $countbits(always_on_flop_probe, 1'bx, 1'bz) > unknown_when_forced)
         unknown_when_forced = $countbits(always_on_flop_probe, 1'bx, 1'bz);
-      if (power.window_open) begin
-        lost_rail_open = 1'b1;
+      if (power.window_open || flush_left != 0) begin
+        if (power.window_open) begin
+          lost_rail_open = 1'b1;
+          flush_left = FlushCycles;
+        end else
+          flush_left--;
         if ($countones(flop_known & ~flop_known_now) > unknown_in_window)
           unknown_in_window = $countones(flop_known & ~flop_known_now);
       end else if (lost_rail_open) begin
         lost_rail_open = 1'b0;
-        unknown_after_window = $countones(flop_known & ~flop_known_now);
-        $display("power_netlist: lost rail flushed: %0d flops known before it are unknown", unknown_after_window);
+        snapshots_from = power.bench.ring_cycle + SnapshotRingCycles;
+        unknown_after_window = $countones(flop_known & ~flop_known_now & ~snapshot_flops);
+        $display("power_netlist: lost rail flushed: %0d flops known before it are unknown, outside the snapshots",
+                 unknown_after_window);
         report_registers(flop_known & ~flop_known_now, "after the flush");
       end
-      if (!power.window_open && (flop_known & ~flop_known_now) != '0) begin
+      lost_now = flop_known & ~flop_known_now & ~(power.bench.ring_cycle < snapshots_from ? snapshot_flops : '0);
+      if (!power.window_open && flush_left == 0 && lost_now != '0) begin
         if (lost_flop_cycles < 4)
-          report_flops(flop_known & ~flop_known_now, power.bench.reg_rm_good === 1'b1 ? "rail on" : "rail off");
+          report_flops(lost_now, power.bench.reg_rm_good === 1'b1 ? "rail on" : "rail off");
         lost_flop_cycles++;
-        power.bench.fail($sformatf("%0d always-on flops went unknown", $countones(flop_known & ~flop_known_now)));
+        power.bench.fail($sformatf("%0d always-on flops went unknown", $countones(lost_now)));
       end
       // scan_out shows the last flop of a chain, so it follows the flops in the lost-rail window
       output_allowed = port_bits(power.bench.ref_unknown_allowed);
-      if (power.window_open)
+      if (power.window_open || flush_left != 0)
         output_allowed[8:0] = '1;
       if ((output_known & ~output_known_now & ~output_allowed) != '0) begin
         lost_output_cycles++;
