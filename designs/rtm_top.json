@@ -73,7 +73,10 @@
       "+test=queue",
       "+test=bypass",
       "+test=thermal",
-      "+test=ring"
+      "+test=ring",
+      "+test=lost_rail",
+      "+test=lost_rail_up",
+      "+test=drain_stall"
     ]
   },
   "spec": "doc/spec.rst",
