@@ -37,6 +37,7 @@ include mk/upf.mk
 include mk/handoff.mk
 include mk/mutant_proofs.mk
 include mk/pin_proofs.mk
+include mk/release_proof.mk
 
 # Whole sign-off
 SIGNOFF_JOBS      = 4

@@ -89,3 +89,49 @@ Token request to grant                  7 edges (at most 8)
 The sum adds the partition's own worst drop (2.01 mV, 0.32%) to the top's drop at each partition's pins (11.99
 mV, 1.90%, at ``u_part_7``). Both levels' own shares are met too. The maps of both rails are in
 ``doc/images``, drawn by ``make check-targets`` in this run.
+
+Release 1.2 confinement proof
+-----------------------------
+
+``make release-proof`` (``mk/release_proof.mk``) compares release 1.1's top, written from ``201c2ea`` into
+``tests/release_1_1`` by ``scripts/release_1_1_reference.sh``, with release 1.2's top in ``rtl/``, copied by
+``scripts/release_gate.sh`` with the slices' ``ctl_flush`` and the allocator's ``flush`` tied to 0 and
+``DRAIN_TIMEOUT`` back to 4096 in ``rtm_top.sv``. Both tops are read into generic gates with the eight
+partitions as boxes, and the equivalence checker compares them register by register, at the 851 output bits of
+the top and the 2,264 input pins of the boxes, with every input free and no reset assumed. Each run took under
+10 s of wall time into ``build/release_proof``, on three CPUs. The checker's own lines from these runs are in
+``tools/README.rst``.
+
+At the committed RTL (``e675ac2``) the proof fails. The checker reports the two releases not equivalent at the
+inputs of ``u_powerseq.error_q`` and ``u_powerseq.part_rst_n_q``. The commit holds two changes of the sequencer
+beyond the flush and the time-out, both from the review of the change: a rail first seen low in ``ISOLATE``
+sets the error and counts as lost (``rail_fell``), and a loss in ``RESET_HOLD`` or ``UNCLAMP`` keeps
+``part_rst_n`` low through ``ISOLATE``. The gate's edits do not hold either of them off, so the releases differ
+at the sequencer's status and at every partition's reset whenever the rail drops there. The witnesses are
+one-frame differences with ``state_q`` in ``ISOLATE`` and in ``RESET_HOLD``. That such a state is reached from
+reset was read from the RTL and not proved.
+
+The same target on the work tree before that commit, which held the flush and the time-out alone (run with
+``RELEASE_RTL`` set to a copy of it), passed, and both bad inputs failed on that tree:
+
+=======================================================  ===========================================
+Gate                                                     Result
+=======================================================  ===========================================
+flush tied, time-out 4096 (``RELEASE_GATE=proof``)       proved equivalent, 3 s, 7,309 registers
+                                                         paired
+time-out left at 4360 (``RELEASE_GATE=timeout``)         not equivalent, 2 s, at
+                                                         ``u_seq_station.copy_q[0][3]`` and ``[8]``
+                                                         and ``u_powerseq.timeout_q[3]`` and ``[8]``
+flush left active (``RELEASE_GATE=flush``)               no answer, 27 s, 14 registers of the gate
+                                                         without partner
+=======================================================  ===========================================
+
+The flush input fails the target but gets no counterexample, because a register-by-register comparison has no
+partner for the gate's live flush registers. The reading into gates sweeps registers that are constant or
+unread from both tops alike, and the proof takes that on trust. The release 1.2 flush registers are among them
+in the passing run, and the two gate files of that run were the same byte for byte apart from the top's name.
+
+Two sequential runs from reset, with release 1.1's word-level reference as the golden design and the resets
+held 8 ticks, gave no answer within their budgets (1,208 s and 738 s) and are not part of the target. The
+Yosys miter and the bench comparison that would stand in for the checker were not tried, since the register
+proof above decided.
