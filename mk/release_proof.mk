@@ -3,13 +3,17 @@
 #   make release-proof                         release 1.2's top against release 1.1's
 #   make release-proof RELEASE_GATE=flush      the bad input with the flush left active
 #   make release-proof RELEASE_GATE=timeout    the bad input with the drain time-out left at 4360
+#   make release-proof RELEASE_GATE=isolate    the bad input with the sequencer's ISOLATE changes left in
 #
-# The proof checks that release 1.2 changes the top only through the new flush
-# and the drain time-out. The reference is release 1.1's top RTL in
+# The proof checks that release 1.2 changes the top only through the new flush,
+# the drain time-out and the sequencer's two changes in ISOLATE from the review
+# of the lost rail. The reference is release 1.1's top RTL in
 # tests/release_1_1, written by scripts/release_1_1_reference.sh. The gate is
 # the top's RTL in RELEASE_RTL (rtl/ by default) copied by
 # scripts/release_gate.sh, which ties the slices' ctl_flush and the
-# allocator's flush to 0 and sets DRAIN_TIMEOUT in rtm_top.sv back to 4096.
+# allocator's flush to 0, sets DRAIN_TIMEOUT in rtm_top.sv back to 4096, and in
+# rtm_powerseq.sv ties rail_fell to 0 and releases the partition reset in
+# ISOLATE as release 1.1 did.
 # Both tops are read into generic gates with the partition as a box of the
 # same instance names, and the equivalence checker compares them register by
 # register from any state in which paired registers agree, at every output of
@@ -24,9 +28,9 @@
 # 0. Glitches on the clocks and the resets are not looked at. A difference, an
 # undecided proof, a time-out, a missing file or an edit of
 # scripts/release_gate.sh that does not apply fails the target. Seen to fail
-# on the drain time-out left at 4360, reported as not equivalent, and on the
-# flush left active, which the checker leaves undecided because the flush
-# registers then have no partner.
+# on the drain time-out left at 4360 and on the ISOLATE changes left in, both
+# reported as not equivalent, and on the flush left active, which the checker
+# leaves undecided because the flush registers then have no partner.
 
 RELEASE_GATE          ?= proof
 RELEASE_PROOF_DIR     ?= $(BUILD)/release_proof

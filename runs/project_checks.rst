@@ -102,29 +102,31 @@ the top and the 2,264 input pins of the boxes, with every input free and no rese
 10 s of wall time into ``build/release_proof``, on three CPUs. The checker's own lines from these runs are in
 ``tools/README.rst``.
 
-At the committed RTL (``e675ac2``) the proof fails. The checker reports the two releases not equivalent at the
-inputs of ``u_powerseq.error_q`` and ``u_powerseq.part_rst_n_q``. The commit holds two changes of the sequencer
-beyond the flush and the time-out, both from the review of the change: a rail first seen low in ``ISOLATE``
-sets the error and counts as lost (``rail_fell``), and a loss in ``RESET_HOLD`` or ``UNCLAMP`` keeps
-``part_rst_n`` low through ``ISOLATE``. The gate's edits do not hold either of them off, so the releases differ
-at the sequencer's status and at every partition's reset whenever the rail drops there. The witnesses are
-one-frame differences with ``state_q`` in ``ISOLATE`` and in ``RESET_HOLD``. That such a state is reached from
-reset was read from the RTL and not proved.
+At ``e675ac2`` the proof failed. The checker reported the two releases not equivalent at the inputs of
+``u_powerseq.error_q`` and ``u_powerseq.part_rst_n_q``. That commit holds two changes of the sequencer beyond the
+flush and the time-out, both from the review of the change: a rail first seen low in ``ISOLATE`` sets the error
+and counts as lost (``rail_fell``, review S11.2), and a loss in ``RESET_HOLD`` or ``UNCLAMP`` keeps ``part_rst_n``
+low through ``ISOLATE`` (S11.3). The gate then held neither of them off, so the releases differed at the
+sequencer's status and at every partition's reset whenever the rail dropped there, with one-frame witnesses in
+``ISOLATE`` and ``RESET_HOLD``.
 
-The same target on the work tree before that commit, which held the flush and the time-out alone (run with
-``RELEASE_RTL`` set to a copy of it), passed, and both bad inputs failed on that tree:
+``scripts/release_gate.sh`` now has a third group of edits, in the copy of ``rtm_powerseq.sv``: ``rail_fell`` is
+tied to 0, and the partition reset is released in ``ISOLATE`` as in release 1.1. With all three groups the proof
+passes on the RTL of release 1.2, and leaving out any one group fails:
 
 =======================================================  ===========================================
 Gate                                                     Result
 =======================================================  ===========================================
-flush tied, time-out 4096 (``RELEASE_GATE=proof``)       proved equivalent, 3 s, 7,309 registers
-                                                         paired
-time-out left at 4360 (``RELEASE_GATE=timeout``)         not equivalent, 2 s, at
-                                                         ``u_seq_station.copy_q[0][3]`` and ``[8]``
-                                                         and ``u_powerseq.timeout_q[3]`` and ``[8]``
-flush left active (``RELEASE_GATE=flush``)               no answer, 27 s, 14 registers of the gate
+all three groups held off (``RELEASE_GATE=proof``)       proved equivalent, 2 s
+time-out left at 4360 (``RELEASE_GATE=timeout``)         not equivalent, 2 s
+``ISOLATE`` changes left in (``RELEASE_GATE=isolate``)   not equivalent, 2 s
+flush left active (``RELEASE_GATE=flush``)               no answer, 26 s, registers of the gate
                                                          without partner
 =======================================================  ===========================================
+
+Before the review's changes, on the work tree that held the flush and the time-out alone (run with
+``RELEASE_RTL`` set to a copy of it), the proof paired 7,309 registers in 3 s, and the time-out input failed at
+``u_seq_station.copy_q[0][3]`` and ``[8]`` and ``u_powerseq.timeout_q[3]`` and ``[8]``.
 
 The flush input fails the target but gets no counterexample, because a register-by-register comparison has no
 partner for the gate's live flush registers. The reading into gates sweeps registers that are constant or

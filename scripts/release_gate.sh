@@ -1,12 +1,15 @@
 #!/bin/sh
 # Gate RTL of the release proof
 #
-#   scripts/release_gate.sh OUT_DIR [proof|flush|timeout] [RTL_DIR]
+#   scripts/release_gate.sh OUT_DIR [proof|flush|timeout|isolate] [RTL_DIR]
 #
 # Copies the top's RTL from RTL_DIR (rtl/ by default) into OUT_DIR and edits
-# only rtm_top.sv there: the slices' ctl_flush and the allocator's flush are
-# tied to 0 and the drain time-out goes back to its release 1.1 value of 4096.
-# The words flush and timeout leave one of the two edits out, as the bad
+# only rtm_top.sv and rtm_powerseq.sv there: the slices' ctl_flush and the
+# allocator's flush are tied to 0, the drain time-out goes back to its release
+# 1.1 value of 4096, and the sequencer's two changes from the review of the
+# lost rail are held inactive (a rail first seen low in ISOLATE no longer
+# taken as lost, and the partition reset released in ISOLATE as before). The
+# words flush, timeout and isolate leave one group of edits out, as the bad
 # inputs that the proof must fail on. Exits non-zero if a file is missing or
 # an edit does not apply exactly once.
 
@@ -23,9 +26,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=${3:-$root/rtl}
 
 case $variant in
-  proof)   edits="flush timeout" ;;
-  flush)   edits="timeout" ;;
-  timeout) edits="flush" ;;
+  proof)   edits="flush timeout isolate" ;;
+  flush)   edits="timeout isolate" ;;
+  timeout) edits="flush isolate" ;;
+  isolate) edits="flush timeout" ;;
   *)
     echo "release_gate: no variant $variant" >&2
     exit 2
@@ -43,12 +47,13 @@ top=$out_dir/rtm_top.sv
 
 # Apply one edit, which must match exactly one line
 edit() {
-  count=$(grep -c -- "$1" "$top")
+  file=${4:-$top}
+  count=$(grep -c -- "$1" "$file")
   if [ "$count" -ne 1 ]; then
-    echo "release_gate: $count lines of rtm_top.sv match '$1', not one" >&2
+    echo "release_gate: $count lines of $(basename "$file") match '$1', not one" >&2
     exit 1
   fi
-  sed -i "s/$1/$2/" "$top" || exit 1
+  sed -i "s/$1/$2/" "$file" || exit 1
   echo "release_gate: $3"
 }
 
@@ -60,6 +65,12 @@ for name in $edits; do
       ;;
     timeout)
       edit "DRAIN_TIMEOUT = 16'd4360;" "DRAIN_TIMEOUT = 16'd4096;" "DRAIN_TIMEOUT back to 4096"
+      ;;
+    isolate)
+      edit 'assign rail_fell = ~rm_good & (state_q == ISOLATE);' "assign rail_fell = 1'b0;" \
+        "a rail first seen low in ISOLATE not taken as lost" "$out_dir/rtm_powerseq.sv"
+      edit '(state_next == ISOLATE \&\& part_rst_n_q);' '(state_next == ISOLATE);' \
+        "the partition reset released in ISOLATE as in release 1.1" "$out_dir/rtm_powerseq.sv"
       ;;
   esac
 done
