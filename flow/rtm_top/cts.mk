@@ -5,6 +5,10 @@
 export CTS_TRUNK_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_TRUNK_SEGMENT = 80
 
+# Free sites beside each trunk buffer and each delay cell, to spread the trunk's current along the top rows
+export CTS_TRUNK_PAD = 10
+export CTS_DELAY_PAD = 4
+
 # Trees below the taps and the clk_ring tree
 # The skew bound keeps the port registers near the mean arrival that the port budgets count from, and the
 # slew aim at the slow corner leaves the typical corner under its 60 ps limit.

@@ -142,7 +142,10 @@ foreach iterm $sinks {
 puts "cts: registers per tap: [join [lmap {name count} $counts { string cat $name : $count }] { }]"
 
 # Legalize the trunk and keep its cells out of the tree builder's and repair's hands
-# Its nets are held too once the delay chains below are in.
+# Its nets are held too once the delay chains below are in. Each trunk buffer keeps TRUNK_PAD sites free on
+# either side: the buffers at a partition's pin, its tap and an end's tap are placed at one point, and abutted
+# with their delay chains in the top rows they drew enough current to take VDD_AO over its drop limit there.
+set_placement_padding -left $::env(CTS_TRUNK_PAD) -right $::env(CTS_TRUNK_PAD) -instances [get_cells $trunk_cells]
 detailed_placement
 foreach name $trunk_cells { set_dont_touch [get_cells $name] }
 foreach inst $partitions { set_dont_touch [get_cells [$inst getName]] }
@@ -157,7 +160,13 @@ estimate_parasitics -placement
 report_top_clocks "cts: after the tree"
 
 # Delay each tap's registers to the partitions' own insertion delay
-hold_chains [balance_taps cts]
+# The delay cells keep CTS_DELAY_PAD sites free on either side, so that a chain spreads along the rows beside its
+# tap.
+set delay_cells [balance_taps cts]
+hold_chains $delay_cells
+if {[llength $delay_cells]} {
+  set_placement_padding -left $::env(CTS_DELAY_PAD) -right $::env(CTS_DELAY_PAD) -instances [get_cells $delay_cells]
+}
 detailed_placement
 
 # Hold the trunk's nets, but for the tap nets, which repair may size below
@@ -172,6 +181,11 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# Fix the trunk and the delay chains where they stand, since later legalizations keep no padding of their own
+foreach name [concat $trunk_cells $delay_cells] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 # Read the constraints again on the built tree
 # Port delays then count from the mean arrival at the registers, as at sign-off.

@@ -22,6 +22,14 @@ if {![file readable $::env(ECO_SPEF)] || [file size $::env(ECO_SPEF)] == 0} {
 }
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
 
+# Read the constraints again on the extracted routes
+# The port delays then count from the registers' mean clock arrival on these parasitics, as at sign-off. With
+# the routed stage's written constraints, whose delays are fixed numbers, the reference stood 4.7 ps off on one
+# run, and five input ports that the ECO read at 3 ps of hold failed the flow gate at -1.7 ps.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set margin $::env(ECO_HOLD_MARGIN)
