@@ -705,6 +705,10 @@ module rtm_tb;
   int unsigned ring_byte;
   bit ring_send_gap;
 
+  // The next frame waits until this ring cycle
+  int unsigned ring_hold_until;
+  initial ring_hold_until = 0;
+
   // What the exit must show, by ring cycle
   bit expect_valid [RING_SLOTS];
   logic [7:0] expect_data [RING_SLOTS];
@@ -828,13 +832,15 @@ module rtm_tb;
     frame_id = 0;
     if (ring_send_gap) begin
       ring_send_gap = 0;
-    end else if (ring_send_head != ring_send_tail) begin
+    end else if (ring_send_head != ring_send_tail && (ring_byte != 0 || ring_cycle >= ring_hold_until)) begin
       logic [31:0] frame;
       frame_id = ring_send_head;
       frame = ring_frame[ring_send_head % QUEUE];
       valid = 1;
       data = frame[31 - 8 * ring_byte -: 8];
       ring_byte++;
+      if (ring_byte == 4)
+        ring_write_sent(frame);
       if (ring_byte == ring_frame_bytes[ring_send_head % QUEUE]) begin
         ring_send_gap = ring_frame_gap[ring_send_head % QUEUE] || ring_byte != 4;
         ring_byte = 0;
@@ -1634,16 +1640,20 @@ module rtm_tb;
 
   // Power down: the partitions drain with stat_idle, the rail falls without
   // an error and every token is returned.
-  task automatic check_power_down();
+  task automatic check_power_down(bit timed = 0);
     int unsigned status;
     int unsigned held;
     int unsigned start;
+    int unsigned reach;
     note("power-down");
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       model.release_partition(p);
     model.order_check = 0;
-    ring_write(10, 0, 1);
+    if (timed)
+      send_command(1, reach);
+    else
+      ring_write(10, 0, 1);
     start = cycle;
     while (reg_rm_on === 1'b1 && cycle < start + cfg_drain_timeout + 400)
       cycles(1);
@@ -3734,10 +3744,11 @@ module rtm_tb;
                      targeted_on_port[0], targeted_on_port[1]));
   endtask
 
-  // Sequencer and allocator probes for the lost-rail and drain steps
-  // The steps time the rail's loss by the sequencer's state and confirm
-  // inside the top that they met the case they aim at. A netlist keeps none
-  // of these names, and its runs take neither test.
+  // Sequencer timing from the pins
+  // The lost-rail and drain steps time the rail's loss from events at the
+  // pins: reg_rm_good as the sequencer's synchronizer samples it, the ring
+  // edges of SEQ_CMD and TOKEN_CAP writes, and takes at the ref_ pins. An
+  // edge is numbered by the cycle count at the falling edge after it.
   localparam int STATE_RESET_HOLD = 4;
   localparam int STATE_UNCLAMP = 5;
   localparam int STATE_INIT = 6;
@@ -3747,83 +3758,257 @@ module rtm_tb;
   localparam int STATE_DRAIN = 11;
   localparam int STATE_ISOLATE = 12;
 
-`ifndef RTM_POWER_NETLIST
-  wire [3:0] probe_state = dut.u_powerseq.state_q;
-  wire probe_lost = dut.u_powerseq.lost_q;
-  wire probe_rail_lost = dut.u_powerseq.rail_lost;
-  wire probe_seq_reset_n = dut.u_powerseq.rst_n;
-  wire [2:0] probe_pointer = dut.u_tokens.pointer_q;
-  wire probe_tokens_flush = dut.u_tokens.flush_q;
-  wire probe_cap_valid = dut.u_tokens.cap_valid;
-  wire probe_tokens_capture = dut.u_tokens_station_core.capture;
-  wire [7:0] probe_grants = dut.middle_tok_grant | dut.slice_tok_grant | dut.part_tok_grant;
-  wire [7:0] probe_releases = dut.slice_tok_release | dut.middle_tok_release | dut.u_tokens.release_q;
-  wire [7:0] probe_slice_flush;
-  wire [7:0] probe_slice_capture;
-  for (genvar p = 0; p < 8; p++) begin : g_probe
-    assign probe_slice_flush[p] = dut.g_slice[p].u_slice.flush_q;
-    assign probe_slice_capture[p] = dut.g_slice[p].u_slice.u_station_core.capture;
-  end
-  localparam bit PROBES = 1;
-`else
-  wire [3:0] probe_state = 4'hF;
-  wire probe_lost = 1'b0;
-  wire probe_rail_lost = 1'b0;
-  wire probe_seq_reset_n = 1'b1;
-  wire [2:0] probe_pointer = 3'd0;
-  wire probe_tokens_flush = 1'b0;
-  wire probe_cap_valid = 1'b0;
-  wire probe_tokens_capture = 1'b0;
-  wire [7:0] probe_grants = '0;
-  wire [7:0] probe_releases = '0;
-  wire [7:0] probe_slice_flush = '0;
-  wire [7:0] probe_slice_capture = '0;
-  localparam bit PROBES = 0;
-`endif
+  // ISOLATE and PART_RESET take 9 cycles each, so reg_rm_on falls 18 edges
+  // after the edge that enters ISOLATE.
+  localparam int ISOLATE_TO_RAIL_DOWN = 18;
 
-  // What the probes saw at the last loss and flush
-  int unsigned loss_state;
-  int unsigned loss_cycle;
-  bit [7:0] loss_grants;
-  bit [7:0] loss_releases;
-  bit loss_seen;
-  int unsigned state_seen;
-  int unsigned flush_start;
-  int unsigned flush_end;
-  bit flush_on;
-  int unsigned tokens_flush_start;
-  bit tokens_flush_on;
+  // First edge that samples reg_rm_good high
+  logic rail_good_sampled;
+  logic rail_good_before;
+  int unsigned rail_good_edge;
+
+  initial begin
+    rail_good_before = 0;
+    rail_good_edge = 0;
+  end
+
+  always @(posedge clk_core)
+    rail_good_sampled <= reg_rm_good;
+
+  always @(negedge clk_core) begin
+    if (rail_good_sampled === 1'b1 && rail_good_before !== 1'b1)
+      rail_good_edge = cycle;
+    rail_good_before = rail_good_sampled;
+  end
+
+  // Writes that cross to the core
+  // The last byte of a write enters at ring edge E + 1, where E is the ring
+  // cycle in which it is driven. Station 10 takes it at E + 10 and station 8
+  // at E + 13, after the wire stage to the middle, and each raises its
+  // request one edge later. The core side takes a request two clk_core edges
+  // after the first edge that follows it, and the sequencer acts on a
+  // SEQ_CMD write two edges after that. A station still busy with an earlier
+  // transfer sends the command later, so a SEQ_CMD write within 16 ring
+  // cycles of another write to station 10 is not timed.
+  localparam int SEQ_REQUEST_EDGES = 11;
+  localparam int CAP_REQUEST_EDGES = 14;
+  localparam int SEQ_COMMAND_EDGES = 4;
+  localparam int CAP_WRITE_EDGES = 2;
+
+  int unsigned seq_request_ring;
+  int unsigned seq_write_ring;
+  int unsigned seq_command_edge;
+  bit seq_command_timed;
+  int unsigned cap_request_ring;
+  int unsigned cap_write_edge;
+
+  initial begin
+    seq_request_ring = 0;
+    seq_write_ring = 0;
+    seq_command_edge = 0;
+    seq_command_timed = 0;
+    cap_request_ring = 0;
+    cap_write_edge = 0;
+  end
+
+  function automatic void ring_write_sent(logic [31:0] frame);
+    if (frame[31:30] != 2'(OP_WRITE))
+      return;
+    if (frame[29:24] == 6'd10) begin
+      if (frame[19:16] == 4'd0) begin
+        seq_command_timed = seq_write_ring == 0 || ring_cycle > seq_write_ring + 16;
+        seq_request_ring = ring_cycle + SEQ_REQUEST_EDGES;
+      end
+      seq_write_ring = ring_cycle;
+    end
+    if (frame[29:24] == 6'd8 && frame[19:16] == 4'd0)
+      cap_request_ring = ring_cycle + CAP_REQUEST_EDGES;
+  endfunction
+
+  // The cycle count read at a rising edge is still that of the edge before.
+  always @(posedge clk_core) begin
+    if (seq_request_ring != 0 && ring_cycle >= seq_request_ring) begin
+      seq_command_edge = cycle + 1 + SEQ_COMMAND_EDGES;
+      seq_request_ring = 0;
+    end
+    if (cap_request_ring != 0 && ring_cycle >= cap_request_ring) begin
+      cap_write_edge = cycle + 1 + CAP_WRITE_EDGES;
+      cap_request_ring = 0;
+    end
+  end
+
+  // Wait for the sequencer to act on the last SEQ_CMD write
+  task automatic wait_command(string step, int unsigned since, output int unsigned edge_number);
+    while (seq_command_edge <= since && cycle < since + 400)
+      @(negedge clk_core);
+    edge_number = seq_command_edge;
+    if (seq_command_edge <= since)
+      fail($sformatf("%s: the SEQ_CMD write never reached the core side", step));
+    else if (!seq_command_timed)
+      fail($sformatf("%s: the SEQ_CMD write followed another write to station 10, so its edge is not known",
+                     step));
+  endtask
+
+  // Snapshots of the allocator's station
+  // The bench follows the station's status handshake from the two clocks and
+  // reset pins: the ring side leaves reset 2 clk_ring edges after
+  // rst_ring_n and the core side with the middle of the top, 4 clk_core
+  // edges after rst_core_n. Each side passes the other's signal through two
+  // flops. A snapshot is taken at the second clk_core edge after the first
+  // that follows the ring side's request, so a write whose request rises at
+  // the same ring edge is used at the same edge.
+  bit [1:0] snap_ring_reset;
+  bit [3:0] snap_core_reset;
+  bit snap_request;
+  bit [1:0] snap_ack_sync;
+  bit [1:0] snap_request_sync;
+  bit snap_ack;
+  int unsigned snap_edge;
+  int unsigned snap_period;
+  realtime core_edge_time;
+  realtime core_period;
+  realtime ring_edge_time;
+  realtime ring_period;
+
+  initial begin
+    snap_ring_reset = '0;
+    snap_core_reset = '0;
+    snap_request = 0;
+    snap_ack_sync = '0;
+    snap_request_sync = '0;
+    snap_ack = 0;
+    snap_edge = 0;
+    snap_period = 0;
+    core_edge_time = 0;
+    core_period = 0;
+    ring_edge_time = 0;
+    ring_period = 0;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_period = $realtime - ring_edge_time;
+    ring_edge_time = $realtime;
+    if (!snap_ring_reset[1])
+      snap_request <= 0;
+    else if (!snap_request && !snap_ack_sync[1])
+      snap_request <= 1;
+    else if (snap_request && snap_ack_sync[1])
+      snap_request <= 0;
+    snap_ack_sync <= {snap_ack_sync[0], snap_ack};
+    snap_ring_reset <= {snap_ring_reset[0], rst_ring_n === 1'b1};
+  end
+
+  always @(posedge clk_core) begin
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+    if (snap_core_reset[3] && snap_request_sync[1] && !snap_ack) begin
+      snap_period = cycle + 1 - snap_edge;
+      snap_edge = cycle + 1;
+    end
+    snap_ack <= snap_core_reset[3] && snap_request_sync[1];
+    snap_request_sync <= {snap_request_sync[0], snap_request};
+    snap_core_reset <= {snap_core_reset[2:0], rst_core_n === 1'b1};
+  end
+
+  // Run the handshake ahead of time from the last edges of both clocks. It
+  // returns the ring edges at which the request rises and the core edges of
+  // the snapshots they give, over the next ring_edges ring edges.
+  function automatic int unsigned snap_ahead(int unsigned ring_edges, output int unsigned rises [16],
+                                             output int unsigned snaps [16]);
+    bit ring_reset;
+    bit core_reset;
+    bit request;
+    bit [1:0] ack_sync;
+    bit [1:0] request_sync;
+    bit ack;
+    realtime next_ring;
+    realtime next_core;
+    int unsigned ring_number;
+    int unsigned core_number;
+    int unsigned count;
+    int next_snap;
+    ring_reset = snap_ring_reset[1];
+    core_reset = snap_core_reset[3];
+    request = snap_request;
+    ack_sync = snap_ack_sync;
+    request_sync = snap_request_sync;
+    ack = snap_ack;
+    next_ring = ring_edge_time + ring_period;
+    next_core = core_edge_time + core_period;
+    ring_number = ring_cycle + 1;
+    core_number = cycle + 1;
+    count = 0;
+    // A request that has risen but not been taken gives the first snapshot.
+    next_snap = (request && !ack) ? -1 : 0;
+    while (ring_number <= ring_cycle + ring_edges) begin
+      if (next_ring < next_core) begin
+        if (ring_reset) begin
+          if (!request && !ack_sync[1]) begin
+            request = 1;
+            if (count < 16)
+              rises[count] = ring_number;
+            count++;
+          end else if (request && ack_sync[1])
+            request = 0;
+        end
+        ack_sync = {ack_sync[0], ack};
+        ring_number++;
+        next_ring += ring_period;
+      end else begin
+        bit capture;
+        capture = core_reset && request_sync[1] && !ack;
+        if (capture) begin
+          if (next_snap >= 0 && next_snap < 16)
+            snaps[next_snap] = core_number;
+          next_snap++;
+        end
+        ack = core_reset && request_sync[1];
+        request_sync = {request_sync[0], request};
+        core_number++;
+        next_core += core_period;
+      end
+    end
+    return count < 16 ? count : 16;
+  endfunction
+
+  // Step under way, for the four-state power bench
+  // The power bench reads these to confirm inside the top that each loss met
+  // the state and edge aimed at, and judges a step at lost_step_end.
+  string lost_step;
+  int unsigned lost_state;
+  int unsigned lost_edge;
+  bit lost_step_open;
+  bit lost_with_reset;
+  bit lost_aim_cap_write;
+  bit lost_aim_snapshot;
+  bit lost_aim_in_flight;
+  bit lost_aim_pointer;
+  bit lost_aim_timeout;
+  int unsigned lost_aim_command;
+  int unsigned lost_command_edge;
+  int unsigned lost_reset_edge;
+  int unsigned lost_drain_end;
+  event lost_step_end;
   int unsigned cut_cycle;
-  bit [7:0] captures_in_flush;
-  bit tokens_capture_in_flush;
-  int unsigned cap_write_cycle;
-  bit cap_write_in_flush;
-  bit reset_met_loss;
-  int unsigned drain_enter_cycle;
-  int unsigned isolate_enter_cycle;
   bit ports_quiet;
   bit ports_quiet_failed;
 
   initial begin
-    loss_state = 0;
-    loss_cycle = 0;
-    loss_grants = '0;
-    loss_releases = '0;
-    loss_seen = 0;
-    state_seen = 0;
-    flush_start = 0;
-    flush_end = 0;
-    flush_on = 0;
-    tokens_flush_start = 0;
-    tokens_flush_on = 0;
+    lost_step = "";
+    lost_state = 0;
+    lost_edge = 0;
+    lost_step_open = 0;
+    lost_with_reset = 0;
+    lost_aim_cap_write = 0;
+    lost_aim_snapshot = 0;
+    lost_aim_in_flight = 0;
+    lost_aim_pointer = 0;
+    lost_aim_timeout = 0;
+    lost_aim_command = 0;
+    lost_command_edge = 0;
+    lost_reset_edge = 0;
+    lost_drain_end = 0;
     cut_cycle = 0;
-    captures_in_flush = '0;
-    tokens_capture_in_flush = 0;
-    cap_write_cycle = 0;
-    cap_write_in_flush = 0;
-    reset_met_loss = 0;
-    drain_enter_cycle = 0;
-    isolate_enter_cycle = 0;
     ports_quiet = 0;
     ports_quiet_failed = 0;
   end
@@ -3835,53 +4020,9 @@ module rtm_tb;
       ports_quiet_failed = 1;
     end
 
-  always @(negedge clk_core) begin
-    if (probe_lost === 1'b1 && !loss_seen) begin
-      loss_state = state_seen;
-      loss_cycle = cycle;
-    end
-    // Pulses in the top from the cut to the allocator's off, 6 edges after
-    // the loss
-    if (rail_cut && (probe_lost !== 1'b1 || cycle <= loss_cycle + 6))
-      /* verilator unroll_disable */
-      for (int p = 0; p < 8; p++) begin
-        if (probe_grants[p] === 1'b1)
-          loss_grants[p] = 1;
-        if (probe_releases[p] === 1'b1)
-          loss_releases[p] = 1;
-      end
-    loss_seen = probe_lost === 1'b1;
-    if (probe_state === 4'(STATE_DRAIN) && state_seen != STATE_DRAIN)
-      drain_enter_cycle = cycle;
-    if (probe_state === 4'(STATE_ISOLATE) && state_seen != STATE_ISOLATE)
-      isolate_enter_cycle = cycle;
-    state_seen = probe_state;
-    if ((probe_slice_flush | {7'd0, probe_tokens_flush}) != '0) begin
-      if (!flush_on)
-        flush_start = cycle;
-      flush_on = 1;
-      flush_end = cycle;
-    end else
-      flush_on = 0;
-    if (probe_tokens_flush === 1'b1 && !tokens_flush_on)
-      tokens_flush_start = cycle;
-    tokens_flush_on = probe_tokens_flush === 1'b1;
-    captures_in_flush |= probe_slice_capture & probe_slice_flush;
-    if (probe_tokens_capture === 1'b1 && probe_tokens_flush === 1'b1)
-      tokens_capture_in_flush = 1;
-    if (probe_cap_valid === 1'b1) begin
-      cap_write_cycle = cycle;
-      if (probe_tokens_flush === 1'b1)
-        cap_write_in_flush = 1;
-    end
-    if (probe_rail_lost === 1'b1 && probe_seq_reset_n === 1'b0)
-      reset_met_loss = 1;
-  end
-
-  // Lost rail in every sequencer state from RESET_HOLD to DRAIN
-
   function automatic string state_name(int unsigned state);
     case (state)
+      STATE_BOOT: return "BOOT";
       STATE_RESET_HOLD: return "RESET_HOLD";
       STATE_UNCLAMP: return "UNCLAMP";
       STATE_INIT: return "INIT";
@@ -3890,7 +4031,76 @@ module rtm_tb;
       STATE_SRF_WAIT: return "SRF_WAIT";
       STATE_LIVE: return "LIVE";
       STATE_DRAIN: return "DRAIN";
+      STATE_ISOLATE: return "ISOLATE";
       default: return $sformatf("state %0d", state);
+    endcase
+  endfunction
+
+  // Name the step and the edge after which the sequencer, in the given
+  // state, first sees reg_rm_good low
+  function automatic void open_step(string step, int unsigned state, int unsigned loss_edge);
+    lost_step = step;
+    lost_state = state;
+    lost_edge = loss_edge;
+    lost_step_open = 1;
+  endfunction
+
+  task automatic close_step();
+    -> lost_step_end;
+    #0.01;
+    lost_step_open = 0;
+    lost_with_reset = 0;
+    lost_aim_cap_write = 0;
+    lost_aim_snapshot = 0;
+    lost_aim_in_flight = 0;
+    lost_aim_pointer = 0;
+    lost_aim_timeout = 0;
+    lost_aim_command = 0;
+    lost_command_edge = 0;
+    lost_reset_edge = 0;
+    lost_drain_end = 0;
+  endtask
+
+  // Drop reg_rm_good at the falling edge after edge loss_edge - 2. The
+  // synchronizer first samples it low at loss_edge - 1, and the sequencer
+  // sees the loss in the state it holds after loss_edge.
+  task automatic drop_rail(string step, int unsigned loss_edge);
+    @(negedge clk_core);
+    if (cycle + 2 > loss_edge)
+      fail($sformatf("lost_rail, step %s: edge %0d for the loss already passed at cycle %0d", step, loss_edge,
+                     cycle));
+    while (cycle + 2 < loss_edge)
+      @(negedge clk_core);
+    rail_cut = 1;
+    reg_rm_good = 0;
+    cut_cycle = cycle;
+  endtask
+
+  // Power-up timing after reg_rm_good is first sampled high at edge G. The
+  // sequencer enters RESET_HOLD at G + 2, UNCLAMP after RESET_CYCLES + 1
+  // cycles and INIT 9 cycles later, at G + RESET_CYCLES + 12. INIT then
+  // waits for the sweeps, RELOAD for every station's reload and RELOAD_END
+  // for the acknowledges to fall, which no pin shows. Their edges are fixed
+  // offsets from INIT that fall inside each state in the RTL, which the
+  // four-state power bench confirms at every loss. In the RTL, INIT lasts
+  // 269 cycles, RELOAD about 272 and RELOAD_END about 22, and the stations'
+  // handshakes move the ends of the last two by a cycle with the phase of
+  // clk_ring, so each loss is aimed at the middle of its state.
+  localparam int INIT_LOSS_EDGES = 112;
+  localparam int RELOAD_LOSS_EDGES = 405;
+  localparam int RELOAD_END_LOSS_EDGES = 552;
+  localparam int SRF_WAIT_LOSS_EDGES = 1040;
+
+  function automatic int unsigned power_up_loss_edge(int unsigned state, int unsigned good_edge);
+    case (state)
+      STATE_RESET_HOLD: return good_edge + 2 + cfg_reset_cycles / 2;
+      // The far slices' clamps open 4 edges into UNCLAMP, so the loss is
+      // seen at the state's eighth edge, after them.
+      STATE_UNCLAMP: return good_edge + cfg_reset_cycles + 3 + 7;
+      STATE_INIT: return good_edge + cfg_reset_cycles + 12 + INIT_LOSS_EDGES;
+      STATE_RELOAD: return good_edge + cfg_reset_cycles + 12 + RELOAD_LOSS_EDGES;
+      STATE_RELOAD_END: return good_edge + cfg_reset_cycles + 12 + RELOAD_END_LOSS_EDGES;
+      default: return good_edge + cfg_reset_cycles + 12 + SRF_WAIT_LOSS_EDGES;
     endcase
   endfunction
 
@@ -4041,23 +4251,17 @@ module rtm_tb;
       ring_read(p, 8, lost_drops[p]);
   endtask
 
-  // Cut the rail so that the sequencer first sees it low in the given state,
-  // then follow the power-down of the lost rail to OFF
-  task automatic cut_rail(string step, int unsigned state);
-    int unsigned start;
+  // Cut the rail so that the sequencer first sees it low after loss_edge, in
+  // the given state, then follow the power-down of the lost rail to OFF, or
+  // to the state and error bit given
+  task automatic cut_rail(string step, int unsigned state, int unsigned loss_edge,
+                          int unsigned end_state = STATE_OFF, bit end_error = 1);
     int unsigned status;
     bit held;
-    start = cycle;
-    while (probe_state !== 4'(state) && cycle < start + 20000)
-      @(posedge clk_core);
-    if (probe_state !== 4'(state)) begin
-      fail($sformatf("lost_rail, step %s: the sequencer never reached %s", step, state_name(state)));
-      return;
-    end
-    // In UNCLAMP the far slices' clamps open 4 edges after the state, so the
-    // cut waits for them and is taken at the state's eighth edge.
-    if (state == STATE_UNCLAMP)
-      cycles(5);
+    open_step(step, state, loss_edge);
+    @(negedge clk_core);
+    while (cycle + 3 < loss_edge)
+      @(negedge clk_core);
     held = waiting != '0;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
@@ -4071,28 +4275,21 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       directed_head[g] = directed_tail[g];
-    loss_grants = '0;
-    loss_releases = '0;
-    rail_cut = 1;
-    cut_cycle = cycle;
     ports_quiet = state == STATE_RESET_HOLD || state == STATE_UNCLAMP;
     ports_quiet_failed = 0;
-    note($sformatf("lost_rail, step %s: rail cut in %s with %0d commands held", step, state_name(state),
-                   $countones(waiting)));
-    wait_state(STATE_OFF, 3000, status);
+    drop_rail(step, loss_edge);
+    note($sformatf("lost_rail, step %s: rail cut in %s with %0d commands held, reg_rm_good first sampled low at edge %0d",
+                   step, state_name(state), $countones(waiting), loss_edge - 1));
+    wait_state(end_state, 3000, status);
     ports_quiet = 0;
-    if (!status[STATUS_ERROR] || reg_rm_on !== 1'b0)
-      fail($sformatf("lost_rail, step %s: status %h and rail request %b after the rail was lost", step, status,
-                     reg_rm_on));
-    if (loss_cycle < start || loss_state != state)
-      fail($sformatf("lost_rail, step %s: the loss was taken in %s, not %s", step, state_name(loss_state),
-                     state_name(state)));
+    if (status[STATUS_ERROR] != end_error || status[STATUS_RAIL_TIMEOUT] != (end_state == STATE_RAIL_FAULT) ||
+        reg_rm_on !== (end_state == 3))
+      fail($sformatf("lost_rail, step %s: status %h and rail request %b after the rail was lost, state %0d %s the error bit expected",
+                     step, status, reg_rm_on, end_state, end_error ? "with" : "without"));
     else
-      note($sformatf("lost_rail, step %s: loss taken in %s at cycle %0d, flush in cycles %0d to %0d", step,
-                     state_name(loss_state), loss_cycle, flush_start, flush_end));
-    if (flush_start < loss_cycle || flush_end - flush_start < 8)
-      fail($sformatf("lost_rail, step %s: no flush after the loss (cycles %0d to %0d)", step, flush_start,
-                     flush_end));
+      note($sformatf("lost_rail, step %s: status %h, rail request low at edge %0d", step, status, rail_on_fall));
+    if (rail_on_fall <= cut_cycle)
+      fail($sformatf("lost_rail, step %s: the rail request did not fall after the loss", step));
     if (held && flushed == '0)
       fail($sformatf("lost_rail, step %s: no held command was flushed", step));
     else if (flushed != '0 && last_flush_cycle - first_flush_cycle > 3)
@@ -4107,6 +4304,7 @@ module rtm_tb;
     model.rail_flush();
     model.reset_all();
     cycles(20);
+    close_step();
   endtask
 
   // Power up after a loss: the error bit clears and every port works again
@@ -4154,7 +4352,7 @@ module rtm_tb;
   // Commanded power-down to OFF, which keeps the counts
   task automatic power_down_quiet(string step);
     note($sformatf("lost_rail, step %s: commanded power-down", step));
-    check_power_down();
+    check_power_down(1);
     model.flush();
     model.reset_all();
     read_drops();
@@ -4194,27 +4392,124 @@ module rtm_tb;
     wait_quiet(3000);
   endtask
 
+  // Wait for the first edge that samples reg_rm_good high after a power-up write
+  task automatic wait_rail_good(string step, int unsigned since, output int unsigned edge_number);
+    while (rail_good_edge <= since && cycle < since + 3000)
+      @(negedge clk_core);
+    edge_number = rail_good_edge;
+    if (rail_good_edge <= since)
+      fail($sformatf("lost_rail, step %s: reg_rm_good never rose after the power-up write", step));
+  endtask
+
+  function automatic int unsigned total_takes();
+    int unsigned total;
+    total = 0;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      total += taken_on_port[g];
+    return total;
+  endfunction
+
+  // The rail after a loss: good again at the falling edge after rail_back_edge,
+  // held good whatever the request with rail_back_stuck, and lost again
+  // after rail_again_edge
+  int unsigned rail_back_edge;
+  int unsigned rail_again_edge;
+  bit rail_back_stuck;
+
+  initial begin
+    rail_back_edge = 0;
+    rail_again_edge = 0;
+    rail_back_stuck = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (rail_back_edge != 0 && cycle == rail_back_edge) begin
+      rail_cut = 0;
+      reg_rm_good = 1;
+      regulator_stuck = rail_back_stuck;
+      rail_back_edge = 0;
+    end
+    if (rail_again_edge != 0 && cycle == rail_again_edge) begin
+      rail_cut = 1;
+      reg_rm_good = 0;
+      rail_again_edge = 0;
+    end
+  end
+
+  // First clk_core edge after a ring edge still to come, from the last edges
+  // of both clocks
+  function automatic int unsigned core_edge_after(int unsigned ring_edge);
+    realtime at;
+    realtime next;
+    int unsigned number;
+    at = ring_edge_time + (ring_edge - ring_cycle) * ring_period;
+    next = core_edge_time + core_period;
+    number = cycle + 1;
+    while (next < at) begin
+      next += core_period;
+      number++;
+    end
+    return number;
+  endfunction
+
+  // Time from a ring edge still to come to the first clk_core edge after it
+  function automatic realtime core_gap_after(int unsigned ring_edge);
+    realtime at;
+    realtime next;
+    at = ring_edge_time + (ring_edge - ring_cycle) * ring_period;
+    next = core_edge_time + core_period;
+    while (next < at)
+      next += core_period;
+    return next - at;
+  endfunction
+
+  // Send a SEQ_CMD write from an idle ring, in a ring cycle whose request
+  // edge comes at least 0.1 ns before the next clk_core edge. A netlist
+  // whose flops switch shortly after their clock edge then takes the
+  // request at the same clk_core edge as the RTL. The sequencer acts on the
+  // write at edge reach.
+  task automatic send_command(int unsigned command, output int unsigned reach);
+    int unsigned hold;
+    ring_flush();
+    @(negedge clk_ring);
+    hold = ring_cycle + 2;
+    while (core_gap_after(hold + 3 + SEQ_REQUEST_EDGES) < 0.1)
+      hold++;
+    reach = core_edge_after(hold + 3 + SEQ_REQUEST_EDGES) + SEQ_COMMAND_EDGES;
+    ring_hold_until = hold;
+    ring_write(10, 0, command);
+    while (ring_cycle <= hold + 3)
+      @(negedge clk_ring);
+    if (seq_write_ring != hold + 3)
+      fail($sformatf("SEQ_CMD write sent in ring cycle %0d, not %0d", seq_write_ring, hold + 3));
+  endtask
+
+  // The allocator's flush lasts 9 cycles, the middle one 17 edges after the
+  // edge of the loss. Grants and releases are on their way through the top
+  // from the cut until the allocator turns off, 6 edges after ISOLATE. Both
+  // offsets are confirmed by the four-state power bench.
+  localparam int TOKENS_FLUSH_MIDDLE = 17;
+  localparam int IN_FLIGHT_EDGES = 8;
+
   // Lost rail in DRAIN and LIVE, with tokens in flight and with a core reset
   task automatic test_lost_rail();
     int unsigned first;
     int unsigned status;
     int unsigned start;
-    int unsigned pointer_before;
-    int unsigned capture_cycle;
-    int unsigned capture_period;
-    int unsigned target;
-    int unsigned write_latency;
-    int unsigned flush_offset;
-    int unsigned drain_length;
+    int unsigned sent;
+    int unsigned reach;
+    int unsigned drain_start;
+    int unsigned rises [16];
+    int unsigned snaps [16];
+    int unsigned count;
+    int unsigned pick;
+    int unsigned takes;
     int unsigned peak;
     int unsigned value;
     int unsigned cleared;
     int unsigned ids [24];
     int unsigned stations [24];
-    if (!PROBES) begin
-      fail($sformatf("%s needs the RTL's sequencer state", test_name));
-      return;
-    end
     lost_rail_setup();
 
     // Latency of a TOKEN_CAP write and period of the allocator station's
@@ -4222,23 +4517,9 @@ module rtm_tb;
     ring_flush();
     start = cycle;
     ring_write(8, 0, cfg_token_cap);
-    while (cap_write_cycle < start && cycle < start + 600)
-      @(posedge clk_core);
-    write_latency = cap_write_cycle - start;
     ring_flush();
-    capture_cycle = 0;
-    capture_period = 0;
-    /* verilator unroll_disable */
-    for (int i = 0; i < 3; i++) begin
-      @(negedge clk_core);
-      while (probe_tokens_capture !== 1'b1)
-        @(negedge clk_core);
-      if (capture_cycle != 0)
-        capture_period = cycle - capture_cycle;
-      capture_cycle = cycle;
-    end
-    note($sformatf("lost_rail: TOKEN_CAP write in use %0d cycles after it is queued, allocator snapshots every %0d cycles",
-                   write_latency, capture_period));
+    note($sformatf("lost_rail: TOKEN_CAP write in use at edge %0d, %0d cycles after it is queued, allocator snapshots every %0d or so cycles",
+                   cap_write_edge, cap_write_edge - start, snap_period));
 
     // DRAIN of a power-down with commands in flight: held ports with full
     // queues, and half of them let go as the drain starts
@@ -4248,43 +4529,46 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       model.release_partition(p);
-    ring_write(10, 0, 1);
     start = cycle;
-    while (probe_state !== 4'(STATE_DRAIN) && cycle < start + 2000)
-      @(posedge clk_core);
+    send_command(1, reach);
+    wait_command("lost_rail, step DRAIN", start, drain_start);
+    while (cycle < drain_start)
+      @(negedge clk_core);
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p += 2) begin
       ready_force_low[lane_of(p, 0)] = 0;
       model.frozen_until[lane_of(p, 0)] = cycle;
     end
-    cycles(60);
-    cut_rail("DRAIN", STATE_DRAIN);
+    cut_rail("DRAIN", STATE_DRAIN, drain_start + 64);
     check_lost_counts("DRAIN");
-    flush_offset = tokens_flush_start - cut_cycle;
-    note($sformatf("lost_rail, step DRAIN: the allocator's flush starts %0d cycles after the cut", flush_offset));
     drops_while_off("DRAIN");
     power_up_after("DRAIN");
 
     // LIVE, with commands held, full queues and refusals counted. The token
     // order first moves the allocator's pointer off 0. A TOKEN_CAP write and
     // back-to-back reads of TOKENS_HELD and REFUSE_COUNT meet the flush: the
-    // middle of the allocator's flush is aimed at a snapshot of its station,
-    // predicted from the last one, and the write at the same cycle.
+    // write is sent so that its request rises at the ring edge of a coming
+    // snapshot request of the allocator's station, and both cross at one
+    // edge, at which the middle of the allocator's flush is aimed.
     token_order("LIVE", first);
     fill_queues("LIVE");
-    pointer_before = probe_pointer;
-    note($sformatf("lost_rail, step LIVE: allocator's pointer at %0d before the loss", pointer_before));
-    if (pointer_before == 0)
-      fail("lost_rail, step LIVE: the allocator's pointer is 0 before the loss, so its restart cannot be seen");
+    note($sformatf("lost_rail, step LIVE: partition %0d served first in the token order before the loss", first));
     read_drops();
-    @(negedge clk_core);
-    while (probe_tokens_capture !== 1'b1)
-      @(negedge clk_core);
-    target = cycle;
-    while (target < cycle + write_latency + 2 || target < cycle + flush_offset + 6)
-      target += capture_period;
-    while (cycle + write_latency < target)
-      @(posedge clk_core);
+    ring_flush();
+    @(negedge clk_ring);
+    count = snap_ahead(60, rises, snaps);
+    pick = 16;
+    /* verilator unroll_disable */
+    for (int i = count - 1; i >= 0; i--)
+      if (rises[i] >= ring_cycle + CAP_REQUEST_EDGES + 6)
+        pick = i;
+    if (pick == 16) begin
+      fail("lost_rail, step LIVE: no snapshot of the allocator's station ahead to aim at");
+      pick = 0;
+      rises[0] = ring_cycle + CAP_REQUEST_EDGES + 6;
+      snaps[0] = cycle + 120;
+    end
+    ring_hold_until = rises[pick] - CAP_REQUEST_EDGES - 3;
     ring_back_to_back = 1;
     ring_write(8, 0, 8);
     /* verilator unroll_disable */
@@ -4293,16 +4577,16 @@ module rtm_tb;
       ids[i] = ring_push(OP_READ, stations[i], stations[i] == 8 ? 1 : 9, 0);
     end
     ring_back_to_back = 0;
-    while (cycle + flush_offset + 4 < target)
-      @(posedge clk_core);
-    cut_rail("LIVE", STATE_LIVE);
-    note($sformatf("lost_rail, step LIVE: TOKEN_CAP write in use at cycle %0d, flush in cycles %0d to %0d, snapshots in the flush at %0d partitions and %s allocator",
-                   cap_write_cycle, flush_start, flush_end, $countones(captures_in_flush),
-                   tokens_capture_in_flush ? "the" : "not the"));
-    if (!cap_write_in_flush)
-      fail("lost_rail, step LIVE: the TOKEN_CAP write missed the allocator's flush");
-    if (!tokens_capture_in_flush || captures_in_flush == '0)
-      fail("lost_rail, step LIVE: no snapshot of TOKENS_HELD or of a REFUSE_COUNT in the flush");
+    note($sformatf("lost_rail, step LIVE: TOKEN_CAP write and a snapshot of the allocator's station aimed at edge %0d",
+                   snaps[pick]));
+    lost_aim_cap_write = 1;
+    lost_aim_snapshot = 1;
+    lost_aim_pointer = 1;
+    sent = cap_write_edge;
+    cut_rail("LIVE", STATE_LIVE, snaps[pick] - TOKENS_FLUSH_MIDDLE);
+    if (cap_write_edge == sent || cap_write_edge != snaps[pick])
+      fail($sformatf("lost_rail, step LIVE: the TOKEN_CAP write was used at edge %0d, not at the snapshot's edge %0d",
+                     cap_write_edge, snaps[pick]));
     cleared = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 24; i++) begin
@@ -4355,15 +4639,15 @@ module rtm_tb;
     end
     lost_key += 2;
     start = cycle;
+    takes = total_takes();
     @(negedge clk_core);
-    while ((probe_grants == '0 || probe_releases == '0) && cycle < start + 400)
+    while (total_takes() == takes && cycle < start + 400)
       @(negedge clk_core);
-    @(posedge clk_core);
-    cut_rail("LIVE, tokens in flight", STATE_LIVE);
-    note($sformatf("lost_rail, step LIVE, tokens in flight: %0d partitions with a grant and %0d with a release in flight at the loss",
-                   $countones(loss_grants), $countones(loss_releases)));
-    if (loss_grants == '0 || loss_releases == '0)
-      fail("lost_rail, step LIVE, tokens in flight: the loss met no grant or no release in flight");
+    if (total_takes() == takes)
+      fail("lost_rail, step LIVE, tokens in flight: no command taken after the crossings");
+    note($sformatf("lost_rail, step LIVE, tokens in flight: first take at edge %0d", cycle + 1));
+    lost_aim_in_flight = 1;
+    cut_rail("LIVE, tokens in flight", STATE_LIVE, cycle + 1 + cfg_refresh_time + IN_FLIGHT_EDGES);
     check_lost_counts("LIVE, tokens in flight");
     power_up_after("LIVE, tokens in flight");
 
@@ -4374,8 +4658,6 @@ module rtm_tb;
     // cut follows the reset by two edges.
     note("lost_rail, step LIVE, core reset: a core reset reaches the sequencer with the loss");
     wait_quiet(2000);
-    flush_start = 0;
-    reset_met_loss = 0;
     @(negedge clk_core);
     #0.1;
     model.flush();
@@ -4383,20 +4665,19 @@ module rtm_tb;
     model.reset_all();
     model.restart_window(cycle);
     rail_lost = 1;
-    cycles(2);
-    rail_cut = 1;
-    cycles(20);
+    open_step("LIVE, core reset", STATE_LIVE, cycle + 4);
+    lost_with_reset = 1;
+    lost_reset_edge = lost_edge;
+    drop_rail("LIVE, core reset", lost_edge);
+    cycles(18);
     release_core_reset();
-    if (!reset_met_loss)
-      fail("lost_rail, step LIVE, core reset: the core reset did not reach the sequencer in the cycle of the loss");
-    if (flush_start != 0)
-      fail($sformatf("lost_rail, step LIVE, core reset: a flush at cycle %0d after a core reset with the loss", flush_start));
     wait_state(3, 3000, status);
     if (status[STATUS_ERROR])
       fail($sformatf("lost_rail, step LIVE, core reset: status %h with the rail off, RAIL_UP without the error bit expected",
                      status));
     else
       note($sformatf("lost_rail, step LIVE, core reset: RAIL_UP without the error bit, status %h", status));
+    close_step();
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       lost_drops[p] = 0;
@@ -4417,7 +4698,188 @@ module rtm_tb;
     bench_live = 0;
     wait_quiet(3000);
     token_order("LIVE, core reset", first);
+    lost_rail_review();
     check_tokens_return();
+  endtask
+
+
+  // A core reset whose first edge at the units comes offset cycles before
+  // the edge after which the loss is seen (after it for a negative offset).
+  // rst_core_n lowered after edge N is first sampled at N + 1, and the
+  // sequencer is in reset from the cycle after N + 4. Either way the reset
+  // leaves no flush and no error bit, and the power-up that follows it
+  // waits in RAIL_UP for the rail.
+  task automatic core_reset_near_loss(int offset);
+    string step;
+    int unsigned status;
+    int unsigned start;
+    int unsigned reset_at;
+    int unsigned cut_at;
+    step = offset > 0 ? $sformatf("CORE_RESET, reset %0d cycles before the loss", offset) :
+           $sformatf("CORE_RESET, reset %0d cycles after the loss", -offset);
+    note($sformatf("lost_rail, step %s", step));
+    wait_quiet(2000);
+    read_drops();
+    @(negedge clk_core);
+    start = cycle;
+    reset_at = start + 2;
+    cut_at = reset_at + 2 + offset;
+    open_step(step, offset > 0 ? STATE_BOOT : STATE_LIVE, reset_at + 4 + offset);
+    lost_with_reset = 1;
+    lost_reset_edge = reset_at + 4;
+    /* verilator unroll_disable */
+    for (int unsigned now = start; now <= reset_at || now <= cut_at; now++) begin
+      if (now == cut_at) begin
+        /* verilator unroll_disable */
+        for (int p = 0; p < 8; p++)
+          model.release_partition(p);
+        model.order_check = 0;
+        bench_live = 0;
+        rail_lost = 1;
+        rail_cut = 1;
+        reg_rm_good = 0;
+        cut_cycle = cycle;
+      end
+      if (now == reset_at) begin
+        #0.1;
+        model.flush();
+        core_reset_now();
+        model.reset_all();
+        model.restart_window(cycle);
+        rail_lost = 1;
+      end
+      @(negedge clk_core);
+    end
+    cycles(18);
+    release_core_reset();
+    wait_state(3, 3000, status);
+    if (status[STATUS_ERROR])
+      fail($sformatf("lost_rail, step %s: status %h with the rail off, RAIL_UP without the error bit expected", step,
+                     status));
+    else
+      note($sformatf("lost_rail, step %s: RAIL_UP without the error bit, status %h", step, status));
+    close_step();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      lost_drops[p] = 0;
+    rail_cut = 0;
+    rail_lost = 0;
+    flushed = '0;
+    wait_live(8000);
+    check_lost_counts(step);
+    model.order_check = 1;
+    live_cycle = cycle;
+    bench_live = 1;
+  endtask
+
+  // A SEQ_CMD write that reaches the sequencer write_offset edges after the
+  // edge of a loss in LIVE. The write is sent at a chosen ring cycle, and
+  // the sequencer takes it in the cycle after edge C + 2, where C is the
+  // first clk_core edge after station 10's request rises.
+  task automatic command_in_loss(string step, int unsigned command, int unsigned write_offset,
+                                 int unsigned aim, int unsigned end_state, bit end_error);
+    int unsigned reach;
+    note($sformatf("lost_rail, step %s: SEQ_CMD %0d written into the lost rail's power-down", step, command));
+    wait_quiet(2000);
+    read_drops();
+    send_command(command, reach);
+    reach -= 2;
+    lost_aim_command = aim;
+    lost_command_edge = reach;
+    cut_rail(step, STATE_LIVE, reach - write_offset, end_state, end_error);
+    if (seq_command_edge != reach + 2)
+      fail($sformatf("lost_rail, step %s: the SEQ_CMD write reached the sequencer after edge %0d, %0d expected", step,
+                     seq_command_edge - 2, reach));
+    check_lost_counts(step);
+  endtask
+
+  // Review steps: SEQ_CMD writes in the lost rail's power-down, a second
+  // loss, a rail time-out after a loss and a loss in the cycle of the
+  // drain's time-out
+  task automatic lost_rail_review();
+    int unsigned status;
+    int unsigned start;
+    int unsigned drain_start;
+    int unsigned reach;
+    int unsigned lane;
+
+    // SEQ_CMD 1 in ISOLATE, with the rail still low, keeps the error bit,
+    // because the fall seen in ISOLATE sets it in the same cycle, and is
+    // discarded in OFF. SEQ_CMD 2 in the flush clears the error bit, leaves
+    // the flush to run and powers up from OFF.
+    command_in_loss("SEQ_CMD in ISOLATE", 1, 5, 1, STATE_OFF, 1);
+    power_up_after("SEQ_CMD in ISOLATE");
+    command_in_loss("SEQ_CMD in the flush", 2, 14, 2, 3, 0);
+    power_up_after("SEQ_CMD in the flush");
+
+    // Second loss: the rail comes back in ISOLATE and falls again in
+    // PART_RESET, which is not taken, so one flush runs
+    note("lost_rail, step SECOND: the rail back in ISOLATE and lost again in PART_RESET");
+    wait_quiet(2000);
+    read_drops();
+    @(negedge clk_core);
+    start = cycle + 8;
+    rail_back_edge = start + 3;
+    rail_again_edge = start + 10;
+    cut_rail("SECOND", STATE_LIVE, start);
+    check_lost_counts("SECOND");
+    power_up_after("SECOND");
+
+    // Rail time-out after a loss: the rail comes back in ISOLATE and stays
+    // good, so RAIL_DOWN times out with RAIL_TIMEOUT at 1 and the error bit
+    // kept. A SEQ_CMD write then clears both bits and the sequencer reaches
+    // OFF once the rail has fallen.
+    note("lost_rail, step RAIL_TIMEOUT: the rail back in ISOLATE and held good");
+    ring_write(10, 5, 1);
+    ring_flush();
+    wait_quiet(2000);
+    read_drops();
+    @(negedge clk_core);
+    start = cycle + 8;
+    rail_back_edge = start + 3;
+    rail_back_stuck = 1;
+    cut_rail("RAIL_TIMEOUT", STATE_LIVE, start, STATE_RAIL_FAULT, 1);
+    check_lost_counts("RAIL_TIMEOUT");
+    regulator_stuck = 0;
+    rail_back_stuck = 0;
+    cycles(100);
+    ring_write(10, 0, 1);
+    wait_state(STATE_OFF, 3000, status);
+    read_status(status);
+    if (status[STATUS_ERROR] || status[STATUS_RAIL_TIMEOUT])
+      fail($sformatf("lost_rail, step RAIL_TIMEOUT: status %h in OFF after the SEQ_CMD write, both bits clear expected",
+                     status));
+    else
+      note($sformatf("lost_rail, step RAIL_TIMEOUT: OFF with both bits clear after the SEQ_CMD write, status %h", status));
+    ring_write(10, 5, 4096);
+    ring_flush();
+    power_up_after("RAIL_TIMEOUT");
+
+    // Loss in the cycle in which the drain times out: a held port keeps the
+    // drain from ending, the time-out falls in the cycle after edge
+    // D + DRAIN_TIMEOUT, where D enters DRAIN, and the loss wins
+    note("lost_rail, step DRAIN, time-out: a held port keeps the drain going");
+    wait_quiet(2000);
+    read_drops();
+    lane = lane_of(2, 0);
+    ready_force_low[lane] = 1;
+    bench_live = 1;
+    cross_row(lane, 5, lost_key % 16, 7000 + lost_key);
+    lost_key++;
+    wait_waiting(lane, 2000);
+    model.frozen_from[lane] = cycle;
+    model.frozen_until[lane] = 32'hFFFF_FFFF;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.release_partition(p);
+    model.order_check = 0;
+    start = cycle;
+    send_command(1, reach);
+    wait_command("lost_rail, step DRAIN, time-out", start, drain_start);
+    lost_aim_timeout = 1;
+    cut_rail("DRAIN, time-out", STATE_DRAIN, drain_start + cfg_drain_timeout);
+    check_lost_counts("DRAIN, time-out");
+    power_up_after("DRAIN, time-out");
   endtask
 
   // Lost rail in each state of the power-up, and in ISOLATE as the drain ends
@@ -4425,22 +4887,10 @@ module rtm_tb;
     int unsigned first;
     int unsigned status;
     int unsigned start;
-    int unsigned pointer_before;
-    int unsigned capture_cycle;
-    int unsigned capture_period;
-    int unsigned target;
-    int unsigned write_latency;
-    int unsigned flush_offset;
+    int unsigned drain_start;
     int unsigned drain_length;
-    int unsigned peak;
-    int unsigned value;
-    int unsigned cleared;
-    int unsigned ids [24];
-    int unsigned stations [24];
-    if (!PROBES) begin
-      fail($sformatf("%s needs the RTL's sequencer state", test_name));
-      return;
-    end
+    int unsigned good;
+    int unsigned reach;
     lost_rail_setup();
 
     // Each state of the power-up, from OFF
@@ -4455,8 +4905,11 @@ module rtm_tb;
         cfg_srf_hold = 1;
       end
       partitions_off = 0;
+      ring_flush();
+      start = cycle;
       ring_write(10, 0, 2);
-      cut_rail(step, state);
+      wait_rail_good(step, start, good);
+      cut_rail(step, state, power_up_loss_edge(state, good));
       check_lost_counts(step);
       if (state == STATE_RESET_HOLD)
         drops_while_off(step);
@@ -4470,9 +4923,14 @@ module rtm_tb;
     // Fall at each edge from D - 1 to D + 4 of a commanded power-down whose
     // drain ends at edge D: a lost rail, with the error bit and the flush.
     // The drain of an idle die takes the same number of cycles each time,
-    // which the first quiet power-down measures.
+    // which the first quiet power-down measures from the SEQ_CMD write to
+    // the fall of reg_rm_on.
+    start = cycle;
     power_down_quiet("ISOLATE");
-    drain_length = isolate_enter_cycle - drain_enter_cycle;
+    wait_command("lost_rail, step ISOLATE", start, drain_start);
+    drain_length = rail_on_fall - ISOLATE_TO_RAIL_DOWN - drain_start;
+    note($sformatf("lost_rail, step ISOLATE: DRAIN from edge %0d, ISOLATE from edge %0d, so the idle drain takes %0d cycles",
+                   drain_start, drain_start + drain_length, drain_length));
     /* verilator unroll_disable */
     for (int offset = -1; offset <= 4; offset++) begin
       string step;
@@ -4487,33 +4945,31 @@ module rtm_tb;
       for (int p = 0; p < 8; p++)
         model.release_partition(p);
       model.order_check = 0;
-      ring_write(10, 0, 1);
       start = cycle;
-      while (probe_state !== 4'(STATE_DRAIN) && cycle < start + 2000)
-        @(negedge clk_core);
-      edge_d = cycle + drain_length;
-      while (cycle + 1 < edge_d + offset)
-        @(posedge clk_core);
+      send_command(1, reach);
+      wait_command($sformatf("lost_rail, step %s", step), start, drain_start);
+      edge_d = drain_start + drain_length;
       bench_live = 0;
       rail_lost = 1;
       flushed = '0;
-      rail_cut = 1;
-      cut_cycle = cycle;
+      open_step(step, STATE_ISOLATE, edge_d + offset + 1);
+      lost_drain_end = edge_d;
+      drop_rail(step, edge_d + offset + 1);
       note($sformatf("lost_rail, step %s: rail cut, reg_rm_good first sampled low at edge %0d, the drain ends at edge %0d",
                      step, cycle + 1, edge_d));
       wait_state(STATE_OFF, 3000, status);
-      if (isolate_enter_cycle != edge_d)
-        note($sformatf("lost_rail, step %s: the drain ended at edge %0d", step, isolate_enter_cycle));
-      if (!status[STATUS_ERROR] || flush_start < cut_cycle)
-        fail($sformatf("lost_rail, step %s: status %h and %s after the rail fell at the end of the drain, the error bit and a flush expected",
-                       step, status, flush_start < cut_cycle ? "no flush" : "a flush"));
+      if (rail_on_fall != edge_d + ISOLATE_TO_RAIL_DOWN)
+        note($sformatf("lost_rail, step %s: the drain ended at edge %0d", step, rail_on_fall - ISOLATE_TO_RAIL_DOWN));
+      if (!status[STATUS_ERROR] || reg_rm_on !== 1'b0)
+        fail($sformatf("lost_rail, step %s: status %h and rail request %b after the rail fell at the end of the drain, the error bit expected",
+                       step, status, reg_rm_on));
       else
-        note($sformatf("lost_rail, step %s: error bit set, flush in cycles %0d to %0d", step, flush_start,
-                       flush_end));
+        note($sformatf("lost_rail, step %s: error bit set, OFF", step));
       partitions_off = 1;
       model.rail_flush();
       model.reset_all();
       cycles(20);
+      close_step();
       check_lost_counts(step);
       rail_cut = 0;
       rail_lost = 0;
@@ -4522,6 +4978,12 @@ module rtm_tb;
       cycles(100);
     end
     power_up_after("ISOLATE");
+
+    // Core reset 2 and 1 cycles before and after the loss
+    /* verilator unroll_disable */
+    for (int offset = -2; offset <= 2; offset++)
+      if (offset != 0)
+        core_reset_near_loss(offset);
 
     check_tokens_return();
   endtask
@@ -4538,7 +5000,8 @@ module rtm_tb;
     int unsigned drain_end;
     int unsigned takes_before;
     int unsigned limit;
-    int unsigned next_state;
+    int unsigned start;
+    int unsigned reach;
     limit = cfg_drain_timeout;
     note($sformatf("drain_stall, step %s: port 5 held into the drain", step));
     ready_force_low[5] = 1;
@@ -4548,10 +5011,11 @@ module rtm_tb;
       model.release_partition(p);
     model.order_check = 0;
     takes_before = taken_on_port[5];
-    ring_write(10, 0, 1);
-    while (probe_state !== 4'(STATE_DRAIN) && reg_rm_on === 1'b1)
+    start = cycle;
+    send_command(1, reach);
+    wait_command($sformatf("drain_stall, step %s", step), start, drain_start);
+    while (cycle < drain_start)
       @(negedge clk_core);
-    drain_start = cycle;
     while (cycle < drain_start + cfg_credit_limit * (cfg_interval >> 2)) begin
       @(negedge clk_core);
       if (!waiting[5]) begin
@@ -4567,24 +5031,26 @@ module rtm_tb;
     else
       note($sformatf("drain_stall, step %s: command taken %0d cycles into the drain", step,
                      last_take_cycle[5] - drain_start));
-    while (probe_state === 4'(STATE_DRAIN))
+    // The drain ends at ISOLATE, 18 edges before reg_rm_on falls, or the
+    // time-out returns to LIVE at the edge after DRAIN_TIMEOUT cycles.
+    rail_on_fall = 0;
+    while (rail_on_fall == 0 && cycle < drain_start + limit + 1 + ISOLATE_TO_RAIL_DOWN + 8)
       @(negedge clk_core);
-    drain_end = cycle;
-    next_state = probe_state;
+    drain_end = rail_on_fall == 0 ? 0 : rail_on_fall - ISOLATE_TO_RAIL_DOWN;
     read_status(status);
     if (cancel) begin
-      if (!status[STATUS_ERROR] || status[3:0] != STATE_LIVE || reg_rm_on !== 1'b1)
+      if (!status[STATUS_ERROR] || status[3:0] != STATE_LIVE || reg_rm_on !== 1'b1 || rail_on_fall != 0)
         fail($sformatf("drain_stall, step %s: status %h and rail request %b after the stall, a cancel with the error bit expected",
                        step, status, reg_rm_on));
       else
-        note($sformatf("drain_stall, step %s: cancelled after %0d cycles in DRAIN, status %h", step,
-                       drain_end - drain_start, status));
+        note($sformatf("drain_stall, step %s: cancelled, LIVE with the error bit and the rail on %0d cycles after DRAIN began, status %h",
+                       step, cycle - drain_start, status));
       model.order_check = 1;
       cycles(200);
     end else begin
-      if (next_state != STATE_ISOLATE)
-        fail($sformatf("drain_stall, step %s: %s after %0d cycles in DRAIN, ISOLATE expected (status %h)", step,
-                       state_name(next_state), drain_end - drain_start, status));
+      if (drain_end == 0 || drain_end - drain_start > limit)
+        fail($sformatf("drain_stall, step %s: no ISOLATE within DRAIN_TIMEOUT of the drain's start (status %h)", step,
+                       status));
       else
         note($sformatf("drain_stall, step %s: drained after %0d cycles in DRAIN, %0d within DRAIN_TIMEOUT", step,
                        drain_end - drain_start, limit - (drain_end - drain_start)));
@@ -4598,10 +5064,6 @@ module rtm_tb;
 
   task automatic test_drain_stall();
     int unsigned value;
-    if (!PROBES) begin
-      fail("drain_stall needs the RTL's sequencer state");
-      return;
-    end
     watchdog_limit = 30000;
     cfg_threshold = 4096;
     cfg_interval = 2048;
@@ -4640,6 +5102,7 @@ module rtm_tb;
     note("drain_stall: power-down after the cancel");
     check_power_down();
   endtask
+
 
   task automatic run_test();
     case (test_name)
