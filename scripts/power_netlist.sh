@@ -5,7 +5,8 @@
 # POWER_SIMULATE is the simulator's command, which takes a file list, a top and plusargs,
 # and CELL_MODELS the folder of the platform's cell models. POWER_TEST names the bench's run
 # (power_cycle by default). POWER_ALL_KNOWN=1 requires every flop of the top to be known throughout, for a
-# run whose flops start at 0.
+# run whose flops start at 0. POWER_BENCH_ONLY=1 runs the sign-off bench rtm_tb alone on the netlists, as
+# sign-off's netlist runs do, without the power benches.
 
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -52,8 +53,11 @@ if ! grep -q 'buf #0.05 (QN, int_fwire_IQN)' "$folder"/cells/asap7sc7p5t_SEQ_RVT
 fi
 
 # Find the top's flops and the nets behind the partitions' outputs
-python3 "$root/scripts/netlist_probes.py" "$top_netlist" "$folder/power_netlist_probes.svh" \
-  --scope power.bench.dut --groups always_on_flop,part_output
+bench_only=${POWER_BENCH_ONLY:-0}
+if [ "$bench_only" != 1 ]; then
+  python3 "$root/scripts/netlist_probes.py" "$top_netlist" "$folder/power_netlist_probes.svh" \
+    --scope power.bench.dut --groups always_on_flop,part_output
+fi
 
 # List the sources
 {
@@ -67,19 +71,29 @@ python3 "$root/scripts/netlist_probes.py" "$top_netlist" "$folder/power_netlist_
   echo "$top_netlist"
   echo "$root/tb/rtm_model.sv"
   echo "$root/tb/rtm_tb.sv"
-  echo "$root/tb/rtm_power_tb.sv"
-  echo "$root/tests/power_netlist_tb.sv"
+  if [ "$bench_only" != 1 ]; then
+    echo "$root/tb/rtm_power_tb.sv"
+    echo "$root/tests/power_netlist_tb.sv"
+  fi
 } > "$folder/files.f"
 
 # Simulate
-echo "power_netlist: simulating the $test_name run on $top_netlist and $part_netlist"
+if [ "$bench_only" = 1 ]; then
+  top=rtm_tb
+  verdict=
+else
+  top=power_netlist_tb
+  verdict='POWER NETLIST PASS'
+fi
+echo "power_netlist: simulating the $test_name run of $top on $top_netlist and $part_netlist"
 status=0
-$POWER_SIMULATE -f "$folder/files.f" --top power_netlist_tb \
+$POWER_SIMULATE -f "$folder/files.f" --top $top \
   +test="$test_name" +seed=1 +period_ns=0.909 ${POWER_ALL_KNOWN:++all_flops_known} \
   > "$folder/power_netlist.log" 2>&1 || status=$?
 grep '^\[\|^power_netlist\|^Summary\|BENCH\|POWER NETLIST' "$folder/power_netlist.log" | head -60 || true
 if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$folder/power_netlist.log" ||
-   grep -q 'BENCH FAIL' "$folder/power_netlist.log" || ! grep -qx 'POWER NETLIST PASS' "$folder/power_netlist.log"; then
+   grep -q 'BENCH FAIL' "$folder/power_netlist.log" ||
+   { [ -n "$verdict" ] && ! grep -qx "$verdict" "$folder/power_netlist.log"; }; then
   echo "power_netlist: FAIL (exit $status), see $folder/power_netlist.log"
   tail -5 "$folder/power_netlist.log"
   exit 1
