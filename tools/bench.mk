@@ -3,11 +3,12 @@
 #   make -f mk/bench.mk bench-4state      every run of rtm_tb in four states
 #   make -f mk/bench.mk power-cycle       rtm_power_tb, partition outputs unknown while VDD_RM is off
 #   make -f mk/bench.mk power-lost-rail   rtm_power_tb on lost_rail, every top register known after each flush
+#   make -f mk/bench.mk bench-netlist     sign-off bench runs on the top and partition netlists
 #   make -f mk/bench.mk bench-4state-starts   every run with rtm_top started from random values and all ones
 #
 # POWER_NETLIST replaces the RTL with a netlist and its cell models for the
-# power-cycle simulation on the final netlists, with the bench's RTL probes
-# and register list left out.
+# power-cycle simulation on the final netlists, with the power bench's RTL
+# checks and register list left out.
 
 POPPY        ?= poppy
 POPPY_SEED   ?= 1
@@ -55,8 +56,9 @@ power-cycle: $(BENCH_DIR)/rtl.f $(BENCH_DIR)/rtm_top_registers.svh
 
 # The lost rail in every sequencer state, with the partition outputs unknown while the rail is off, in the
 # runs lost_rail and lost_rail_up. Seen to fail on the release 1.1 RTL, whose allocator pointer and refusal
-# counts stay unknown after the loss.
-LOST_RAIL_RUNS ?= lost_rail lost_rail_up
+# counts stay unknown after the loss. The power bench also confirms each step's state and edge inside the top,
+# and drain_stall's drain timing.
+LOST_RAIL_RUNS ?= lost_rail lost_rail_up drain_stall
 
 power-lost-rail: $(BENCH_DIR)/rtl.f $(BENCH_DIR)/rtm_top_registers.svh
 	@status=0; \
@@ -66,5 +68,22 @@ power-lost-rail: $(BENCH_DIR)/rtl.f $(BENCH_DIR)/rtm_top_registers.svh
 	    > $(BENCH_DIR)/$$run.power.log 2>&1 \
 	  && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.power.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.power.log \
 	    && echo "$$run pass" || { echo "$$run FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The sign-off bench alone on netlists, four-state, with the kit's cell models as the power-cycle netlist run
+# takes them. The synthesized top can stand in for the final one.
+BENCH_TOP_NETLIST  ?= build/rtm_top/rtm_top_final.v
+BENCH_PART_NETLIST ?= build/rtm_part/rtm_part_final.v
+NETLIST_RUNS       ?= lost_rail lost_rail_up drain_stall
+
+.PHONY: bench-netlist
+bench-netlist:
+	@status=0; \
+	for run in $(NETLIST_RUNS); do \
+	  POWER_SIMULATE='$(POPPY) sim --threads 2 -nospecify' CELL_MODELS=$(CELL_DIR) POWER_TEST=$$run \
+	    POWER_BENCH_ONLY=1 scripts/power_netlist.sh $(BENCH_TOP_NETLIST) $(BENCH_PART_NETLIST) \
+	    $(BENCH_DIR)/netlist_$$run > $(BENCH_DIR)/netlist_$$run.log 2>&1 \
+	  && echo "$$run pass" || { echo "$$run FAIL"; status=1; }; \
 	done; \
 	exit $$status
