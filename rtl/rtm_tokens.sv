@@ -185,14 +185,16 @@ module rtm_tokens #(
 
   // Check the counts
   // A lost rail leaves the counts unknown in four-state simulation until the clamps close and off clears them,
-  // so the bounds are judged only on known counts.
+  // so the bounds are judged only on known counts. The test is in the property, which reads sampled values,
+  // since disable iff reads the values after the edge.
   for (genvar p = 0; p < PARTS; p++) begin : g_check
     a_grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_next[p] |-> requesting[p]);
-    a_pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(pending_q[p]))
-                                      pending_q[p] <= 3'd4);
+    a_pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                      $isunknown(pending_q[p]) || pending_q[p] <= 3'd4);
   end
 
-  a_total_cap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(total_q))
+  a_total_cap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                $isunknown({total_q, $past(total_q), $past(cap_q)}) ||
                                 total_q <= $past(cap_q) || total_q <= $past(total_q));
 
 endmodule
