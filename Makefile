@@ -314,7 +314,12 @@ endif
 # Every level is built from the committed files to GDS and signed off whole, then the project's own checks run
 # on the final data. Each step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_STEPS = signoff-rtm_part views-rtm_part signoff-rtm_top scan-rtm_part scan-shift-top power-cycle-netlist \
-  flow-gate upf-check project-checks
+  power-lost-rail release-proof flow-gate upf-check project-checks
+# Four-state lost-rail runs of the RTL, which require every top register known after each flush
+.PHONY: power-lost-rail
+power-lost-rail:
+	$(MAKE) --no-print-directory -f mk/bench.mk power-lost-rail BENCH_DIR=$(CHECKS)/power_lost_rail
+
 .PHONY: signoff
 signoff:
 	@status=0; \
