@@ -73,10 +73,7 @@
       "+test=queue",
       "+test=bypass",
       "+test=thermal",
-      "+test=ring",
-      "+test=lost_rail",
-      "+test=lost_rail_up",
-      "+test=drain_stall"
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,7 +9,7 @@
 BENCH_DIR    ?= build/bench
 BENCH_PERIOD ?= 0.909
 BENCH_RUNS   ?= workload reset_core reset_ring reset_min power_cycle power_timeout \
-                tokens stalls queue bypass thermal ring lost_rail lost_rail_up drain_stall
+                tokens stalls queue bypass thermal ring
 BENCH_SEED   ?= 1
 
 # Start states: random with seeds 1 to 3, then all ones

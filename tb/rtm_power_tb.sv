@@ -53,7 +53,7 @@ module rtm_power_tb;
     return (g % 16) / 2;
   endfunction
 
-  // Lost rail in power_timeout, lost_rail and lost_rail_up
+  // Lost rail in power_timeout, lost_rail and lost_rail_up, alone or as the part of a merged run
   // The bands sample the forced outputs until the clamps engage, so a port's ref_ pins may be unknown from the
   // fall of reg_rm_good until its command register is flushed. The flush is the first clk_core edge that
   // samples the partition reset low, since the register beside the partition drives the partition's rst_n
@@ -64,7 +64,7 @@ module rtm_power_tb;
   // edge of the lost rail's own.
   localparam int WindowLimit = 32;
   localparam int FlushEarliest = 12;
-  wire lost_rail_test = bench.test_name == "lost_rail" || bench.test_name == "lost_rail_up";
+  wire lost_rail_test = bench.part_name == "lost_rail" || bench.part_name == "lost_rail_up";
   bit window_open = 1'b0;
   bit [31:0] held = '0;
   logic [24:0] held_fields [32];
@@ -82,7 +82,7 @@ module rtm_power_tb;
 
   // Open the windows and note the commands held at the pins
   always @(negedge bench.reg_rm_good)
-    if (bench.judge && (bench.test_name == "power_timeout" || lost_rail_test)) begin
+    if (bench.judge && (bench.part_name == "power_timeout" || lost_rail_test)) begin
       /* verilator unroll_disable */
       for (int g = 0; g < 32; g++) begin
         if (lost_rail_test)
@@ -440,7 +440,7 @@ module rtm_power_tb;
   always @(bench.lost_step_end) begin
     string step;
     int unsigned failures;
-    step = $sformatf("%s, step %s", bench.test_name, bench.lost_step);
+    step = $sformatf("%s, step %s", bench.part_name, bench.lost_step);
     failures = bench.bench_errors;
     if (bench.lost_with_reset && bench.lost_edge > bench.lost_reset_edge) begin
       if (step_loss_seen)
@@ -552,18 +552,33 @@ module rtm_power_tb;
     step_releases = '0;
   end
 
-  // The lost-rail run must have judged its flushes
+  // Each lost-rail part must have judged its steps and flushes, and each lost-rail and drain_stall part its
+  // DRAIN entries, counted from the start of the part
+  int unsigned steps_before = 0;
+  int unsigned flushes_before = 0;
+  int unsigned drain_entries_before = 0;
+
+  always @(bench.part_end) begin
+    $display("[%0d] power: %s: %0d lost-rail steps judged, %0d flushes judged, %0d DRAIN entries at the bench's edge",
+             bench.cycle, bench.part_name, steps_judged - steps_before, flushes_judged - flushes_before,
+             drain_entries_confirmed - drain_entries_before);
+    if (lost_rail_test && steps_judged == steps_before)
+      bench.fail($sformatf("power: %s: no lost-rail step was judged", bench.part_name));
+    if ((lost_rail_test || bench.part_name == "drain_stall") && drain_entries_confirmed == drain_entries_before)
+      bench.fail($sformatf("power: %s: no DRAIN entry was confirmed against the bench's SEQ_CMD timing",
+                           bench.part_name));
+    if (lost_rail_test && flushes_judged == flushes_before)
+      bench.fail($sformatf("power: %s: no flush of a lost rail was judged", bench.part_name));
+    steps_before = steps_judged;
+    flushes_before = flushes_judged;
+    drain_entries_before = drain_entries_confirmed;
+  end
+
   final begin
     $display("power: %0d lost-rail steps judged, %0d failed; %0d of %0d DRAIN entries at the bench's edge; %0d power-ups timed",
              steps_judged, steps_failed, drain_entries_confirmed, drain_entries, power_ups_confirmed);
-    if (lost_rail_test && steps_judged == 0)
-      $display("BENCH FAIL power: no lost-rail step was judged");
-    if ((lost_rail_test || bench.test_name == "drain_stall") && drain_entries_confirmed == 0)
-      $display("BENCH FAIL power: no DRAIN entry was confirmed against the bench's SEQ_CMD timing");
     $display("power: %0d registers, %0d bits, %0d flushes judged, %0d cycles judged, %0d with an unknown register",
              TOP_REGISTER_COUNT, TOP_REGISTER_BITS, flushes_judged, register_cycles, unknown_register_cycles);
-    if (lost_rail_test && flushes_judged == 0)
-      $display("BENCH FAIL power: no flush of a lost rail was judged");
   end
 `endif
 

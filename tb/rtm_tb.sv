@@ -18,12 +18,21 @@ module rtm_tb;
   int unsigned ring_cycle;
   int unsigned watchdog_limit;
 
+  // Test under way and the cycle it began in. A merged run starts a second
+  // test after its first, and each part's watchdog_limit counts from its own
+  // start.
+  string part_name;
+  int unsigned watchdog_base;
+  event part_end;
+
   initial begin
     period_ns = 0.909;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
+    part_name = test_name;
+    watchdog_base = 0;
     void'($value$plusargs("seed=%d", seed));
     trace_ring = $test$plusargs("trace_ring");
     half_ns = period_ns / 2.0;
@@ -165,8 +174,8 @@ module rtm_tb;
 
   // Stop a hung run
   always @(posedge clk_core)
-    if (watchdog_limit != 0 && cycle > watchdog_limit) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
+    if (watchdog_limit != 0 && cycle > watchdog_base + watchdog_limit) begin
+      fail($sformatf("watchdog: %s still going after %0d cycles", part_name, watchdog_limit));
       finish_run();
     end
 
@@ -5104,8 +5113,8 @@ module rtm_tb;
   endtask
 
 
-  task automatic run_test();
-    case (test_name)
+  task automatic run_part(string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "tokens": test_tokens();
@@ -5122,20 +5131,167 @@ module rtm_tb;
       "lost_rail": test_lost_rail();
       "lost_rail_up": test_lost_rail_up();
       "drain_stall": test_drain_stall();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
-  // Run the chosen test
-  initial begin
-    @(posedge clk_core);
+  // Merged runs
+  // Three runs take a second test after their first. +second_part=NAME
+  // replaces it, and +second_part=none runs the first test alone.
+  function automatic string second_part_of(string name);
+    case (name)
+      "power_cycle": return "lost_rail_up";
+      "power_timeout": return "lost_rail";
+      "stalls": return "drain_stall";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic void seed_random();
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20) ^ 64'(seed);
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       void'(random32());
+  endfunction
+
+  // End a part with the checks that end a run, apart from the verdict
+  task automatic end_part();
+    -> part_end;
+    #0.01;
+    if (!in_core_reset && !in_ring_reset)
+      check_refusals();
+  endtask
+
+  // Bring the bench back to the state a run starts from: both resets low,
+  // the regulator idle with the rail off, the stimulus and checks at their
+  // start values, and the model's knobs at theirs. The second test's own
+  // start_up then brings the design up.
+  task automatic restore_bench();
+    // Let the last frames leave the ring and report what is still owed
+    watchdog_base = cycle;
+    watchdog_limit = 100000;
+    ring_flush();
+    model.report_open();
+
+    // Reset the design with the checks off
+    judge = 0;
+    ring_judge = 0;
+    bench_live = 0;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    in_core_reset = 1;
+    in_ring_reset = 1;
+    core_reset_cycle = cycle;
+    ring_reset_cycle = ring_cycle;
+    waiting = '0;
+    ring_send_head = ring_send_tail;
+    ring_byte = 0;
+    ring_send_gap = 0;
+    ring_hold_until = 0;
+    ring_back_to_back = 0;
+    check_count = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < RING_SLOTS; i++)
+      expect_known[i] = 0;
+    model.set_ring_defaults();
+
+    // Let the regulator follow the request down
+    rail_cut = 0;
+    regulator_fault = 0;
+    regulator_stuck = 0;
+    regulator_timed = 0;
+    regulator_answer = 0;
+    rail_back_edge = 0;
+    rail_again_edge = 0;
+    rail_back_stuck = 0;
+    cycles(2);
+    while (reg_rm_good === 1'b1 && cycle < core_reset_cycle + 400)
+      cycles(1);
+    if (reg_rm_good === 1'b1)
+      fail("reg_rm_good still high 400 cycles into the reset between the parts");
+    regulator_up = 0;
+    regulator_down = 0;
+    rail_on_rise = 0;
+    rail_on_fall = 0;
+
+    // Stimulus and checks
+    act_mode = MODE_IDLE;
+    hot_percent = 0;
+    hot_rows = 0;
+    lane_mask = 32'hFFFF_FFFF;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    ready_force_low = '0;
+    sensor_head = sensor_tail;
+    check_targeted_first = 0;
+    partitions_off = 0;
+    rail_lost = 0;
+    flushed = '0;
+    first_flush_cycle = 0;
+    last_flush_cycle = 0;
+    ref_unknown_allowed = '0;
+    accept_spacing = 0;
+    last_accept_cycle = 0;
+    spaced_accepts = 0;
+    hammer_in_hold = 0;
+    ports_quiet = 0;
+    ports_quiet_failed = 0;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      directed_head[g] = directed_tail[g];
+      ready_hold[g] = 0;
+      ready_level[g] = 1;
+      waiting_fields[g] = '0;
+      taken_at_once[g] = 0;
+      first_targeted_cycle[g] = 0;
+      kind_watch[g] = 0;
+      kind_count[g] = 0;
+      kind_log[g] = '0;
+    end
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      demand[c] = 0;
+      model.demand[c] = 0;
+    end
+    demand_changed = 1;
+
+    // Model knobs
+    model.order_check = 1;
+    model.depth_low = 6;
+    model.depth_high = 32;
+    model.periodic_strict = 1;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++) begin
+      model.discovery_from[g] = 1;
+      model.discovery_until[g] = 0;
+      model.frozen_from[g] = 1;
+      model.frozen_until[g] = 0;
+    end
+
+    seed_random();
+    default_config();
+    watchdog_base = cycle;
+  endtask
+
+  // Run the chosen test, and its second part in a merged run
+  initial begin
+    string second;
+    @(posedge clk_core);
+    seed_random();
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns));
     default_config();
-    run_test();
+    run_part(test_name);
+    second = second_part_of(test_name);
+    void'($value$plusargs("second_part=%s", second));
+    if (second != "none") begin
+      end_part();
+      note($sformatf("%s: second part, %s", test_name, second));
+      restore_bench();
+      part_name = second;
+      run_part(second);
+    end
+    -> part_end;
+    #0.01;
     if (!in_core_reset && !in_ring_reset)
       check_refusals();
     finish_run();
