@@ -15,7 +15,10 @@ reviews of the S9 fix, of the R15 change and of the R16 and R17 change follow
 the table, with their own findings S9.1 to S9.6, S10.1 to S10.13 and S11.1 to
 S11.14. A bench run is named
 as ``+test=NAME`` or by its name alone, and its result is in the bench's
-sign-off report, not here. The project's own checks are named by their make
+sign-off report, not here. The sign-off bench takes at most 12 runs, so
+``lost_rail``, ``lost_rail_up`` and ``drain_stall`` run as the second parts of
+``power_timeout``, ``power_cycle`` and ``stalls``, and each can also run
+alone; their steps are named ``lost_rail, step NAME`` in the run's notes. The project's own checks are named by their make
 targets, and their results by run in ``runs/``.
 
 .. list-table::
@@ -261,8 +264,9 @@ targets, and their results by run in ``runs/``.
        restarts from 0, and the error bit tells software so. The drop
        count and the partition are unchanged. The review below (S11.1 to
        S11.14) found faults at the edges of the change.
-     - ``+test=lost_rail``, a step for each state from ``RESET_HOLD`` to
-       ``DRAIN`` (to be added), and ``make power-cycle-netlist``, third
+     - ``lost_rail`` and ``lost_rail_up``, a step for each state from
+       ``RESET_HOLD`` to ``ISOLATE``, ``make power-lost-rail`` on the RTL in
+       four states, and ``make power-cycle-netlist``, third
        run, on the netlists of the change, with no unknown at any top
        output or always-on flop after the flush and the model matched
        after the power-up
@@ -279,7 +283,7 @@ targets, and their results by run in ``runs/``.
        10's defaults. S11.12 shows that the figure holds at scale 4 only.
      - ``+test=drain_stall``, the ``ref_ready`` stall at the interface's
        figure with every configuration value at its reset value, the
-       power-down reaching ``OFF`` with no error bit (to be added)
+       power-down reaching ``OFF`` with no error bit
 
 Review of S9
 ------------
@@ -848,7 +852,7 @@ follows.
        starts again in the next power-up's ``RELOAD``.
      - ``+test=lost_rail``, steps ``INIT``, ``RELOAD``, ``RELOAD_END``,
        ``SRF_WAIT``, ``LIVE`` and ``DRAIN``, the last also in the cycle of
-       the drain's end and of its time-out (to be added), and
+       the drain's end and of its time-out, and
        ``make power-cycle-netlist``, third run
    * - S11.2
      - A commanded power-down whose drain ends at edge ``D`` (``ISOLATE``
@@ -873,7 +877,7 @@ follows.
        ``ISOLATE``.
      - ``lost_rail, step ISOLATE``, with the fall at each edge from
        ``D - 1`` to ``D + 4`` of a commanded power-down, error bit set and
-       no unknown after the flush (to be added), and
+       no unknown after the flush, and
        ``make power-cycle-netlist``, third run, with that step
    * - S11.3
      - The rail lost in ``RESET_HOLD`` or ``UNCLAMP``.
@@ -897,7 +901,7 @@ follows.
        commanded power-down and a loss from ``INIT`` to ``DRAIN``
        unchanged.
      - ``lost_rail, step RESET_HOLD`` and ``lost_rail, step UNCLAMP``,
-       with ``ref_valid`` low at every edge (to be added), and
+       with ``ref_valid`` low at every edge, and
        ``make power-cycle-netlist``, third run
    * - S11.4
      - ``reg_rm_good`` falling one cycle or more after the partition
@@ -920,7 +924,9 @@ follows.
        later than it forces the partition outputs unknown.
      - ``make power-cycle-netlist``, third run, steps ``INIT`` (every
        partition ready) and ``DRAIN`` (31 drained cycles) with the fall at
-       the edge of the forcing (to be added)
+       the edge of the forcing. Not added: the steps are not in the
+       netlist run, and the bench's regulator lowers ``reg_rm_good`` at
+       the edge of the forcing in every lost-rail step
    * - S11.5
      - A core reset whose first reset edge at the units falls in the cycle
        in which the loss is seen, or one or two cycles before or after it.
@@ -937,7 +943,7 @@ follows.
        not cleared by it (S11.7).
      - ``lost_rail, step CORE_RESET``, with the reset reaching the units
        at each offset from 2 cycles before to 2 cycles after the loss is
-       seen (to be added), and ``reset_core``
+       seen, and ``reset_core``
    * - S11.6
      - A token grant or release in flight at the loss.
      - None
@@ -952,7 +958,7 @@ follows.
        ``open_slot``, which includes ``~off``, so a request met by ``off``
        does not fire it.
      - ``lost_rail, step LIVE``, with grants and releases in flight at the
-       loss (to be added)
+       loss
    * - S11.7
      - A ring read of ``REFUSE_COUNT`` or ``TOKENS_HELD`` in the cycles of
        the flush, and any status snapshot taken between the loss and the
@@ -975,7 +981,9 @@ follows.
        may return any value before, and the netlist run checks the snapshot
        flops and the ring reads from then on. No RTL change.
      - ``lost_rail, step RING``, reading both registers in every cycle of
-       the flush and after it (to be added), and
+       the flush and after it. As added, the step reads both registers
+       back to back around the flush and checks them from 16 ring cycles
+       after it, but not in every cycle of the flush, and
        ``make power-cycle-netlist``, third run, with the later check
    * - S11.8
      - A ``TOKEN_CAP`` or ``SEQ_CMD`` write in a cycle of the flush, and a
@@ -994,8 +1002,12 @@ follows.
        flush.
      - ``lost_rail, step SEQ_CMD``, with writes in ``ISOLATE`` and in
        each cycle of the flush, and a time-out of ``power_timeout``
-       followed by a commanded power-down that keeps ``REFUSE_COUNT``
-       (to be added)
+       followed by a commanded power-down that keeps ``REFUSE_COUNT``. As
+       added, one write of 1 in ``ISOLATE`` and one of 2 in the flush, not
+       one in each cycle. With the fix of S11.2 a rail still low in
+       ``ISOLATE`` sets the error bit again in each cycle there, so a write
+       in ``ISOLATE`` does not clear it; the step expects the bit to stay
+       set, which the lost rail's precedence gives
    * - S11.9
      - Scan shift with ``test_mode`` high.
      - None
@@ -1016,7 +1028,6 @@ follows.
        stays set and no flush follows, and with ``RAIL_TIMEOUT`` 0 the
        sequencer waits in ``RAIL_DOWN`` with the rail request low.
      - ``lost_rail, step SECOND`` and ``lost_rail, step RAIL_TIMEOUT``
-       (to be added)
    * - S11.11
      - ``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` at 0 and at 65,535.
      - None
@@ -1028,8 +1039,8 @@ follows.
        rail is lost in that cycle, which wins and sets the flag. At 65,535
        the count saturates and the time-out still fires.
      - ``lost_rail, step RESET_HOLD`` at both ends of ``RESET_CYCLES``
-       and ``lost_rail, step DRAIN`` at both ends of ``DRAIN_TIMEOUT``
-       (to be added)
+       and ``lost_rail, step DRAIN`` at both ends of ``DRAIN_TIMEOUT``.
+       Not added
    * - S11.12
      - The reset value against the interface's rule, at the reset values
        of the other registers.
@@ -1049,8 +1060,9 @@ follows.
        can reach at its next visit after a hot reading, so 4,360 covers
        every legal stall. Otherwise the reset value must be 16,648. The
        specification's sentence should say "at scale 4".
-     - ``+test=drain_stall`` (to be added) at scale 4. A step at scale 1
-       is needed only if the interface keeps its present wording
+     - ``drain_stall`` at scale 4. The interface now gives the stall
+       limit at scale 4 whatever the temperature, so no step at scale 1 is
+       needed
    * - S11.13
      - Where the old reset value still stands.
      - Minor
