@@ -882,6 +882,30 @@ Note these points when you use the views:
   each memory as an empty cell. Merge the memories' own layouts into your
   GDS.
 
+Timing over the partition's views is never optimistic by more than 2 ps on
+a path through a partition pin, against flat timing of both levels'
+netlists (``make view-correlation``). It is pessimistic by more than 10 ps
+on most outputs, and you get that margin back only by timing flat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Pins
+     - Pessimism over the views
+     - Cause
+   * - 854 of the 960 outputs of each copy
+     - Median 12 to 14 ps, at most 18.2 ps (hold at SS)
+     - Each output has a second ``clk_core`` arc, the early one, which is
+       about 25 ps faster at SS. Paths through it take no clock
+       reconvergence credit (about 38 ps at SS and 25 ps at FF) in the
+       timer, which the flat session gives. Why was not found
+   * - ``scan_in[0]`` to ``[7]`` of ``u_part_1``, ``u_part_3``,
+       ``u_part_5`` and ``u_part_7``
+     - Up to 17.2 ps in hold at SS
+     - Paths from one view's scan output to the next view's scan input,
+       which end at the view's own check at its pin
+
 Estimates and open items
 ========================
 
