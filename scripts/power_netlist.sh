@@ -87,8 +87,10 @@ else
 fi
 echo "power_netlist: simulating the $test_name run of $top on $top_netlist and $part_netlist"
 status=0
+# Run the first part of a merged run alone: the power_cycle and power_timeout runs of the sign-off bench end
+# with the lost-rail runs, whose losses would break the zero start's rule that every flop stays known.
 $POWER_SIMULATE -f "$folder/files.f" --top $top \
-  +test="$test_name" +seed=1 +period_ns=0.909 ${POWER_ALL_KNOWN:++all_flops_known} \
+  +test="$test_name" +second_part=none +seed=1 +period_ns=0.909 ${POWER_ALL_KNOWN:++all_flops_known} \
   > "$folder/power_netlist.log" 2>&1 || status=$?
 grep '^\[\|^power_netlist\|^Summary\|BENCH\|POWER NETLIST' "$folder/power_netlist.log" | head -60 || true
 if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$folder/power_netlist.log" ||
