@@ -295,3 +295,43 @@ Routed hold margin       Hold cells   Rows filled      Hold ECO             Resu
 
 The clock tree stage already repairs hold at -0.1 ps for the same reason, and the hold ECO on sign-off's kind
 of parasitics keeps every data pin at 3 ps or more, so the routed repair now takes -0.1 ps too (``24484c7``).
+
+Release 1.2: the trunk's east end and the hold ECO's port reference
+-------------------------------------------------------------------
+
+Release 1.2 adds the lost-rail flush to the top: a sixth bit on the control chain and a flush register in
+each slice and in the allocator. Synthesis gave 23,946 cells (7,451 registers) against release 1.1's 23,824
+(7,437). The top was laid out again over release 1.1's partition, outline, bands, grid and clock trunk, in
+``/work/main``'s build folder, and judged with the flow gate and with ``signoff run --only power,ir`` in a
+clone whose testbench was release 1.1's (the workload run that gives the activity is unchanged).
+
+=======================  =================  ==============  ============  ===============================
+Trial                    Flow gate, func    ECO hold cells  ``VDD_AO``    Worst ``VDD_AO`` place
+                         setup / hold                       drop
+=======================  =================  ==============  ============  ===============================
+RTL before the review    not run            2               not run       --
+Committed RTL            +34.9 / +1.2 ps    6               2.006%        ``clk_core_tap_east``,
+                                                            (limit 2.0)   1113.86, 119.61 um
+Trunk ends spread        +41.4 / -1.7 ps    6               1.82%         a leaf buffer of the east tap,
+                                                                          1186.43, 116.37 um
+ECO on re-read SDC       +41.4 / +3.1 ps    23              --            --
+=======================  =================  ==============  ============  ===============================
+
+**Trunk's east end.** The trunk places the buffer at a partition's clock pin, that partition's tap and the end's
+tap at one point two rows below the core's top edge, and the delay chains that balance the taps start at the
+same point. In the second trial the legalizer put the three ``BUFx16f`` cells and ten delay cells of partition
+7's pin and the east end within 3.6 um of the top three rows, and ``VDD_AO`` read 12.6 mV (2.006%) at
+``clk_core_tap_east``, against 1.74% at release 1.1, where the same cells stood over a wider stretch and the
+worst place was the west end's twin. Each trunk buffer now keeps 10 free sites on either side and each delay
+cell 4, and both are fixed once they are legalized, since later legalizations keep no padding of their own
+(``flow/rtm_top/cts.tcl``, ``CTS_TRUNK_PAD`` and ``CTS_DELAY_PAD``). The cells then spread over 5.2 um, the
+east cluster is no longer the worst place, and ``VDD_AO`` read 1.82%, ``VDD_RM`` 1.90% and ``VSS`` 1.74%.
+
+**Hold ECO's port reference.** The third trial failed the flow gate's hold at the fast corner on five
+``dmd_level`` inputs of partition 7's south band (-1.69 ps at ``dmd_level_q[16]``). The ECO had read that pin at
+3.01 ps. It timed the routed database with the routed stage's written constraints, whose input delays are fixed
+numbers, while the flow gate and sign-off read the project's constraints, which count the port delays from the
+registers' mean clock arrival on the extracted routes. A session with both showed the reference 4.7 ps apart
+on that database. The ECO now reads the constraints again after the parasitics (``flow/rtm_top/eco_hold.tcl``);
+it then added 23 hold cells, and the flow gate passed in every mode. These figures rest on the memories'
+typical-only views and are estimates; the release run (*Release 1.2 sign-off run*) gives the signed-off ones.
