@@ -7,12 +7,15 @@
 # netlist and GDS, its views (abstract, slow and fast timing views, GDS,
 # netlist), the extracted parasitics of the views and the typical view that
 # the top writes. Each file is reported as same or different with both
-# hashes. A GDS that differs is compared again with its library time stamps
-# masked, and the number of differing bytes after that is given. A missing
-# file fails. Exits 0 only when every file is the same. Seen to fail on a
+# hashes. A GDS that differs is compared again with its library and cell
+# time stamps masked, and a SPEF without its *DATE line; a file that then
+# matches is reported as the same but for its time stamps. A missing file
+# fails. Exits 0 only when every file is the same, or the same but for its
+# time stamps. Seen to fail on a
 # copy of release 1.1's partition data with one byte of the view's GDS
-# changed outside its time stamps, a blank added to one line of the slow
-# view, and the abstract removed.
+# changed outside its time stamps, one capacitance of the parasitics
+# changed, a blank added to one line of the slow view, and the abstract
+# removed.
 
 set -u
 
@@ -47,6 +50,7 @@ PYTHON
 
 status=0
 same=0
+stamps=0
 for file in $files; do
   if [ ! -s "$reference/$file" ] || [ ! -s "$build/$file" ]; then
     echo "partition_compare: FAIL $file missing in $( [ -s "$reference/$file" ] && echo "$build" || echo "$reference" )"
@@ -60,20 +64,32 @@ for file in $files; do
     same=$((same + 1))
     continue
   fi
-  status=1
   case $file in
     *.gds)
       masked "$reference/$file" > /tmp/partition_compare.$$.old
       masked "$build/$file" > /tmp/partition_compare.$$.new
-      bytes=$(cmp -l /tmp/partition_compare.$$.old /tmp/partition_compare.$$.new | wc -l)
-      rm -f /tmp/partition_compare.$$.old /tmp/partition_compare.$$.new
-      echo "partition_compare: DIFFERENT $file ($old against $new), $bytes bytes differ with the time stamps masked"
+      count=$(cmp -l /tmp/partition_compare.$$.old /tmp/partition_compare.$$.new | wc -l)
+      unit=bytes
+      ;;
+    *.spef)
+      grep -v '^\*DATE ' "$reference/$file" > /tmp/partition_compare.$$.old
+      grep -v '^\*DATE ' "$build/$file" > /tmp/partition_compare.$$.new
+      count=$(diff /tmp/partition_compare.$$.old /tmp/partition_compare.$$.new | grep -c '^[<>]')
+      unit=lines
       ;;
     *)
-      lines=$(diff "$reference/$file" "$build/$file" | grep -c '^[<>]')
-      echo "partition_compare: DIFFERENT $file ($old against $new), $lines lines differ"
+      count=$(diff "$reference/$file" "$build/$file" | grep -c '^[<>]')
+      unit=lines
       ;;
   esac
+  rm -f /tmp/partition_compare.$$.old /tmp/partition_compare.$$.new
+  if [ "$count" -eq 0 ]; then
+    echo "partition_compare: stamps     $file ($old against $new), the same but for its time stamps"
+    stamps=$((stamps + 1))
+    continue
+  fi
+  status=1
+  echo "partition_compare: DIFFERENT $file ($old against $new), $count $unit differ beyond the time stamps"
 done
-echo "partition_compare: $same of $(echo $files | wc -w) files the same"
+echo "partition_compare: $same of $(echo $files | wc -w) files the same, $stamps the same but for their time stamps"
 exit $status
