@@ -17,16 +17,16 @@ rtm_part,wire_length_um,199388
 rtm_top,bench_activations_per_kcycle,32000
 rtm_top,bench_workload_window_end_ns,4315
 rtm_top,bench_workload_window_start_ns,1099
-rtm_top,cell_area_um2,5028.35
+rtm_top,cell_area_um2,5043.6
 rtm_top,core_area_um2,142001
 rtm_top,die_area_um2,143417
 rtm_top,excepted_endpoints,3418
 rtm_top,exceptions,21
-rtm_top,hold_slack_ns,0.004631
+rtm_top,hold_slack_ns,0.005197
 rtm_top,max_delays_ns,0.909
 rtm_top,period_ns,0.909
-rtm_top,power_mw,582.588
-rtm_top,setup_slack_ns,0.030322
-rtm_top,synth_cells,23824
-rtm_top,timed_endpoints,52934
-rtm_top,wire_length_um,367767
+rtm_top,power_mw,582.813
+rtm_top,setup_slack_ns,0.043451
+rtm_top,synth_cells,23938
+rtm_top,timed_endpoints,53018
+rtm_top,wire_length_um,362740
