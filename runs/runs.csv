@@ -74,3 +74,9 @@ rtm_part-release-1.1,2026-12-26,d68e800,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,
 rtm_top-release-1.1,2026-12-26,24484c7,rtm_top,signoff,36.9,0,2.8,0,0,5036.9,35696,"release 1.1 run of make signoff, top part after git pull over the partition of d68e800: SIGNOFF PASS, 29 passed; drop VDD_AO 1.92%, VDD_RM 1.90%, VSS 1.74%; 582.3 mW; 23,824 synthesized cells; die 143,417 um2; signoff run --release PASS"
 rtm_part-release-1.1-final,2026-12-27,4a92627,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,39305,"release 1.1 run of make signoff in one pass from an empty build: SIGNOFF PASS, 27 passed (lock not applicable in the clone); signoff run --release PASS, 29 passed; 71.3 mW, drop 0.32%"
 rtm_top-release-1.1-final,2026-12-27,4a92627,rtm_top,signoff,30.3,0,4.6,0,0,5028.4,35237,"release 1.1 run of make signoff in one pass from an empty build: SIGNOFF PASS, 28 passed (lock not applicable in the clone); signoff run --release PASS, 30 passed; drop VDD_AO 1.74%, VDD_RM 1.90%, VSS 1.74%; 582.6 mW; hold ECO 3 cells; view-correlation 1 finding (u_part_5/tok_req pin slack at SS); lost-rail netlist run failed"
+rtm_top-1.2-trial-review,2026-12-27,45cf897,rtm_top,final,15.6,0,0.8,0,0,,,"working tree over 45cf897, RTL before the review's sequencer changes; router's parasitics; hold ECO 2 cells"
+rtm_top-1.2-trial-committed,2026-12-27,e675ac2,rtm_top,final,32.0,0,4.5,0,0,,,"flow gate setup +34.9 ps, hold +1.2 ps; sign-off power and ir: VDD_AO 2.006% at clk_core_tap_east (limit 2.0%)"
+rtm_top-1.2-trial-trunk-pad,2026-12-27,e675ac2,rtm_top,final,39.7,0,4.9,0,0,,,"working tree over e675ac2 with the trunk padding of 430df03 before its commit: trunk buffers padded 10 sites, delay cells 4, both fixed: VDD_AO 1.82%, VDD_RM 1.90%, VSS 1.74%; flow gate hold -1.7 ps at five dmd_level inputs of u_part_7"
+rtm_top-1.2-trial-eco-sdc,2026-12-27,430df03,rtm_top,final,39.6,0,4.9,0,0,,,"hold ECO reads the constraints again on its parasitics: 23 hold cells; flow gate setup +41.4 ps, hold +3.1 ps"
+rtm_part-release-1.2,2026-12-27,f02f87d,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,39305,"release 1.2 run of make signoff in one pass from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; netlist, DEF, views the same as release 1.1 byte for byte, GDS and SPEF but for time stamps"
+rtm_top-release-1.2,2026-12-27,f02f87d,rtm_top,signoff,43.5,0,5.2,0,0,5043.6,35580,"release 1.2 run of make signoff in one pass from an empty build, exit 0: SIGNOFF PASS, 29 passed; signoff run --release PASS, 30 passed; drop VDD_AO 1.82%, VDD_RM 1.90%, VSS 1.74%; 582.8 mW; hold ECO 23 cells; every own check passed"
