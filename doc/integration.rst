@@ -13,10 +13,11 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The figures in this guide come from the release 1.1 run of ``make signoff``
-at ``4a92627``, one pass from an empty build, recorded in *Release 1.1
+The figures in this guide come from the release 1.2 run of ``make signoff``
+at ``f02f87d``, one pass from an empty build, recorded in *Release 1.2
 sign-off run*, unless another record is named. That run signed off both
-levels (``SIGNOFF PASS``), and both passed the release bars too. A few figures that the release record
+levels (``SIGNOFF PASS``), both passed the release bars too, and every one of
+the project's own checks passed. A few figures that the release record
 does not give still come from earlier runs, and each of them names its record.
 
 Placement on the die
@@ -190,9 +191,9 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.74%
+     - 1.82%
      - 2.0%
-     - *Release 1.1 sign-off run*
+     - *Release 1.2 sign-off run*
    * - ``VDD_RM``, top
      - 1.90%, at the pins of ``u_part_7``
      - 2.0%
@@ -222,7 +223,9 @@ row, brought it to 1.90% (*Top closure*, section Release 1.1). With each
 partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
 (record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
 at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
-of the release 1.1 run.
+of the release 1.2 run. Release 1.2 keeps release 1.1's grid; its trunk's
+buffers keep free sites beside them, since abutted at the east end they took
+``VDD_AO`` to 2.006% in a trial (*Top closure*, section Release 1.2).
 
 Power intent and clamps
 =======================
@@ -867,7 +870,7 @@ file:
 
 ``make handoff-try`` then times every mode at every corner from those files
 alone, as you would, and reads both GDS files. Both ran on the release run's
-data; *Release 1.1 sign-off run*, section Hand-off views, records them.
+data; *Release 1.2 sign-off run*, section Hand-off views, records them.
 
 Note these points when you use the views:
 
@@ -885,7 +888,9 @@ Note these points when you use the views:
 Timing over the partition's views is never optimistic by more than 2 ps on
 a path through a partition pin, against flat timing of both levels'
 netlists (``make view-correlation``). It is pessimistic by more than 10 ps
-on most outputs, and you get that margin back only by timing flat:
+on most outputs, and you get that margin back only by timing flat. The
+figures are from the release 1.2 run (*Release 1.2 sign-off run*), and the
+whole list is in the check's folder (``func.pessimism.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -894,15 +899,15 @@ on most outputs, and you get that margin back only by timing flat:
    * - Pins
      - Pessimism over the views
      - Cause
-   * - 854 of the 960 outputs of each copy
-     - Median 12 to 14 ps, at most 18.2 ps (hold at SS)
+   * - 883 of the 960 outputs of the eight copies
+     - Median 12.6 to 14.8 ps, at most 18.7 ps (hold at SS)
      - Each output has a second ``clk_core`` arc, the early one, which is
        about 25 ps faster at SS. Paths through it take no clock
        reconvergence credit (about 38 ps at SS and 25 ps at FF) in the
        timer, which the flat session gives. Why was not found
    * - ``scan_in[0]`` to ``[7]`` of ``u_part_1``, ``u_part_3``,
        ``u_part_5`` and ``u_part_7``
-     - Up to 17.2 ps in hold at SS
+     - Up to 17.4 ps in hold at SS
      - Paths from one view's scan output to the next view's scan input,
        which end at the view's own check at its pin
 
@@ -947,62 +952,58 @@ sign-off or in the README, with what else bears on integration.
      - Record
    * - Release bars
      - ``signoff run --release`` passed on the top (30 checks) and on the
-       partition (29). Nothing is pending for sign-off.
-     - *Release 1.1 sign-off run*
+       partition (29). Nothing is pending for sign-off, and every check of
+       the project's own passed in the release run.
+     - *Release 1.2 sign-off run*
    * - Hold margin at the fast corner
-     - +4.6 ps at the top in sign-off, after the ECO stage added 3 hold cells
-       before data pins under its margin of 3 ps on OpenRCX's parasitics.
-       The router's own extraction reads the top's long clock wires light,
-       so the ECO and the flow gate time on OpenRCX's parasitics, as
-       sign-off does. A change to the top's layout should be judged on those.
+     - +5.2 ps at the top in sign-off, after the ECO stage added 23 hold
+       cells before data pins under its margin of 3 ps on OpenRCX's
+       parasitics, with the port delays counted from the registers' mean
+       clock arrival as sign-off counts them. A change to the top's layout
+       should be judged on those parasitics.
      - *Top closure: memory power, static drop, repair buffers and rows*,
-       sections Hold ECO and Release 1.1
+       sections Hold ECO and Release 1.2
    * - Timing views against flat timing
-     - Every pin within 2 ps of flat timing but ``tok_req`` of ``u_part_5``
-       in setup at SS: its pin slack reads 10.19 ps better over the view,
-       while the worst path through it reads 12.2 ps worse, and its arrival
-       agrees within 0.73 ps. The flat pin slack there is 10.8 ps below the
-       flat session's own worst path; why was not found.
-     - *Release 1.1 sign-off run*, *Project checks on the final data*
-   * - Lost rail in four-state simulation
-     - On the netlists, the slices' refusal counters and the token
-       allocator's pointer stay unknown after a lost rail's flush, until a
-       core reset, and the pointer's unknown reaches the grants after
-       power-up. In silicon they hold some value; see `Lost rail`_.
-     - *Release 1.1 sign-off run*, *Mandovi-RTM Design Review*, row S10.8
+     - Within 0.76 ps of flat timing on the worst path through every pin,
+       and pessimistic by more than 10 ps on most outputs (see `Views`_)
+     - *Release 1.2 sign-off run*
+   * - Lost rail
+     - Every top output and always-on register is defined from the end of
+       the flush, on the RTL in four states and on the final netlists.
+       ``REFUSE_COUNT`` restarts from 0 (see `Lost rail`_)
+     - *Release 1.2 sign-off run*, *Mandovi-RTM Design Review*, rows R16,
+       S11.1 to S11.14
+   * - Review findings without a test
+     - S11.4 (a regulator that lowers ``reg_rm_good`` after the outputs
+       fail) and S11.11 (``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` at 0 and
+       65,535) have no bench step; S11.7 and S11.8 are tested at one cycle of
+       the flush, not at each
+     - *Mandovi-RTM Design Review*, section on the lost-rail flush
    * - Top mutants in control logic
-     - 16 of 20 caught (80%) against a bar of 70%. ``make mutant-proofs``
-       proves each of the four survivors unable to change any output of its
-       module under the interface's rules. All mutants: 28 of 30 at the top,
-       and 29 of 30 with 18 of 20 in control logic at the partition.
-     - *Release 1.1 sign-off run*, *Stronger testbench runs against the
+     - 16 of 20 caught (80%) against a bar of 70%, the same control
+       mutants and survivors as release 1.1. ``make mutant-proofs`` proves each of the
+       four survivors unable to change any output of its module under the
+       interface's rules. All mutants: 28 of 30 at the top, and 29 of 30
+       with 18 of 20 in control logic at the partition.
+     - *Release 1.2 sign-off run*, *Stronger testbench runs against the
        surviving mutants*
-   * - Drain time-out at its reset value
-     - A stall of ``ref_ready`` that the interface allows can outlast the
-       reset value of ``DRAIN_TIMEOUT`` (4096) and cancel a power-down with
-       the error bit. Software writes at least the interface's figure (4,360
-       at the defaults) where controllers may stall that long; the RTL was
-       not changed for it in release 1.1.
-     - *Mandovi-RTM Design Review*, row S10.6
    * - Cell counts
-     - Top 23,824 synthesized and 35,237 placed, against the
-       specification's estimate of 25,000 synthesized (31,240 at release
-       1.0). Partition 33,111 synthesized at
-       ``MITQ_DEPTH`` 32, the top of its range, against the estimate of
-       39,000.
-     - *Release 1.1 sign-off run*
+     - Top 23,938 synthesized and 35,580 placed, against the
+       specification's estimate of 25,000 synthesized (23,824 at release
+       1.1). Partition 33,111 synthesized at ``MITQ_DEPTH`` 32, the top of
+       its range, against the estimate of 39,000.
+     - *Release 1.2 sign-off run*
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
    * - Hand-off trial
-     - Passed on the release 1.1 data: 15 of 15 timer sessions read every
-       view (top hold +1.8 ps at FF, setup +36.9 ps at SS), and KLayout read
+     - Passed on the release 1.2 data: 15 of 15 timer sessions read every
+       view (top hold +2.8 ps at FF, setup +41.7 ps at SS), and KLayout read
        both GDS files
-     - *Release 1.1 sign-off run*
+     - *Release 1.2 sign-off run*
 
 Other results of the release run bear on integration. The top's die is
-143,417 um2 with its rows 67.4% filled, and the partition's die 15,738 um2.
+143,417 um2 with its rows 67.6% filled, and the partition's die 15,738 um2.
 Coverage is 100% of lines and 99.5% of branches at the top, and 100% of
 both at the partition. The power-cycle run on the netlists passed from an
-unknown and from a zero start, and failed on the lost rail (see the open
-items).
+unknown and from a zero start, and on the lost rail.
