@@ -240,10 +240,11 @@ Not run or not signed off
 - ``make mutant-proofs`` was not rerun; the draw and its survivors are release 1.1's, whose proofs stand.
 - Review findings S11.4 and S11.11 have no bench step, and S11.7 and S11.8 are tested at one cycle of the flush
   rather than at each (*Mandovi-RTM Design Review*).
-- ``make power-cycle-netlist`` takes the first parts of the merged runs only. The lost-rail steps in each state
-  ran on the final netlists of the trial layout (``make -f mk/bench.mk bench-netlist``, the sign-off bench alone)
-  before this run, not on this run's netlists; sign-off's ``gatesim`` ran every run, second parts included, on
-  this run's netlists and passed.
+- ``make power-cycle-netlist`` takes the first parts of the merged runs only, so the lost-rail steps in each state
+  are not part of ``make signoff`` on the netlists. They ran on this run's final netlists after it, in four states
+  (``make -f mk/bench.mk bench-netlist`` with this run's netlists named, the sign-off bench alone): ``lost_rail``,
+  ``lost_rail_up`` and ``drain_stall`` passed. Sign-off's ``gatesim`` also ran every run, second parts included, on
+  the netlists and passed.
 - Scan capture is not timed.
 - Memory timing and power rest on the memories' typical-only views, so every figure through a memory is an
   estimate.
