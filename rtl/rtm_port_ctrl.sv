@@ -14,6 +14,8 @@ module rtm_port_ctrl (
   input  logic [16:0] fill_row_next,
   output logic        periodic_busy,
   input  logic [7:0]  channel_due,
+  input  logic [7:0]  channel_behind,
+  input  logic [7:0]  channel_full,
   input  logic        q_valid,
   input  logic [2:0]  q_channel,
   input  logic [3:0]  q_bank,
@@ -41,7 +43,8 @@ module rtm_port_ctrl (
   logic [16:0] periodic_row_next;
   logic        periodic_load;
   logic        periodic_clk;
-  logic        periodic_late;
+  logic        periodic_waiting;
+  logic        periodic_behind;
   logic        last_target;
 
   // Targeted slot: the neighbours of one queue entry
@@ -63,14 +66,18 @@ module rtm_port_ctrl (
   logic        command_load;
   logic        command_clk;
 
-  // Alternate targeted and periodic refreshes while any channel of the port is due,
-  // because the full periodic slot holds back their visits. Either kind given
-  // strict priority starves the other under a steady load.
-  assign periodic_late = |channel_due;
+  // Send periodic refreshes first while a channel of the port has missed a
+  // whole interval, so that the port's backlog drains whenever its share of the
+  // tokens covers its periodic need. A channel at 15 waiting expiries is losing
+  // them already, and the kinds then alternate so that targeted refreshes go on.
+  assign periodic_waiting = |channel_due;
+  assign periodic_behind  = |channel_behind && !(|channel_full);
 
-  // Choose the command: urgent periodic, then targeted, then periodic
+  // Choose the command: urgent or behind periodic, then alternate while a
+  // channel waits, then targeted
   assign use_target      = target_valid &&
-                           !(periodic_valid && (periodic_urgent || (periodic_late && last_target)));
+                           !(periodic_valid && (periodic_urgent || periodic_behind ||
+                                                (periodic_waiting && last_target)));
   assign target_send_row = target_low ? target_row - 17'd1 : target_row + 17'd1;
   assign target_valid    = target_low || target_high;
   assign periodic_busy   = periodic_valid;

@@ -53,6 +53,8 @@ module rtm_sched (
 
   // Visit selection
   logic [31:0] due;
+  logic [31:0] behind;
+  logic [31:0] full;
   logic [31:0] eligible;
   logic [31:0] after_last;
   logic [31:0] pick;
@@ -121,7 +123,9 @@ module rtm_sched (
     .scale_valid   (visit_decide),
     .scale_channel (visit_channel),
     .scale         (new_scale),
-    .due           (due)
+    .due           (due),
+    .behind        (behind),
+    .full          (full)
   );
 
   // Start a visit every third cycle at most: the read, the decision, then
@@ -317,6 +321,8 @@ module rtm_sched (
       .fill_row_next (first_sum[16:0]),
       .periodic_busy (periodic_busy[p]),
       .channel_due   (due[8*p+7:8*p]),
+      .channel_behind(behind[8*p+7:8*p]),
+      .channel_full  (full[8*p+7:8*p]),
       .q_valid       (q_valid[p]),
       .q_channel     (q_channel[3*p+2:3*p]),
       .q_bank        (q_bank[4*p+3:4*p]),
