@@ -814,11 +814,16 @@ of visits that a waiting channel is passed over for is given, beyond the
 limit of 15 expiries that each channel of the port can hold.
 
 A port sends at most one command per grant, and chooses it when the grant
-arrives. An urgent periodic refresh goes first. Otherwise a targeted refresh
-goes ahead of a periodic one, except while any channel of the port has an
-expiry waiting for a visit: then the two kinds alternate, and the periodic
-refresh goes if the port's last command was targeted. This keeps either kind
-from starving the other under a steady load. The port pops its lane's queue as soon as its
+arrives. An urgent periodic refresh goes first. A periodic refresh also goes
+first while a channel of the port has two or more expiries waiting, so has
+missed a whole interval, and no channel of the port has 15. Otherwise a
+targeted refresh goes ahead of a periodic one, except while any channel of
+the port has an expiry waiting for a visit: then the two kinds alternate, and
+the periodic refresh goes if the port's last command was targeted. A port
+that has fallen behind therefore catches up whenever its share of the tokens
+covers its periodic need, however full its lane's queue is. The alternation
+keeps either kind from starving the other when the load is beyond the port's
+rate, which is the case once a channel holds 15 expiries. The port pops its lane's queue as soon as its
 targeted slot is empty and ``cfg_stop`` is low, and sends the command for row
 ``r-1`` before the one for row ``r+1``. A visit that issues two periodic
 refreshes sends the one at the pointer first.
@@ -1397,7 +1402,10 @@ therefore issues at most ``TOKEN_CAP / (REFRESH_TIME + 15)`` commands per
 cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at the hottest
 scale in use, a visit with a pay-back needs two, and every queue entry gives
 up to two targeted commands. The configuration must keep the token rate above
-the sum.
+the sum. Each port also sends at most one command every 13 cycles (see
+Refresh commands at the pins), so its own periodic need, ``8 / T_v``
+commands per cycle or twice that with pay-backs, must stay under 1/13,
+which holds for every ``T_v`` of 208 cycles or more.
 
 The defaults give ``192 / 215 = 0.89`` commands per cycle. That covers
 periodic refresh at scale 4 (0.5), which every channel runs at after each
