@@ -523,8 +523,8 @@ must run while its reset is asserted. Either reset can be used alone.
    * - Partition reset (inside the block)
      - ``clk_core``, ``VDD_RM``
      - Set by the sequencer
-     - Held for ``RESET_CYCLES`` cycles (16 after reset) with the clamps on
-       and 8 more with the clamps off after the rail is good. Asserted 8
+     - Held for ``RESET_CYCLES`` + 1 cycles (17 after reset) with the clamps
+       on and 9 more with the clamps off after the rail is good. Asserted 9
        cycles before ``reg_rm_on`` falls and held while the rail is off.
 
 Put the stack into self-refresh before ``rst_core_n`` falls, and keep it there
@@ -552,7 +552,8 @@ Addr  Register            Access  Reset    Use
 ====  ==================  ======  =======  ==================================================
 0     ``SEQ_CMD``         WO      0        1 powers down, 2 powers up
 1     ``DRAIN_TIMEOUT``   RW      4360     Longest drain, in cycles
-2     ``RESET_CYCLES``    RW      16       Partition reset after the rail is good, in cycles
+2     ``RESET_CYCLES``    RW      16       Partition reset with the clamps on after the rail is
+                                           good, held ``RESET_CYCLES`` + 1 cycles
 3     ``SRF_HOLD``        RW      34375    Self-refresh hold, in units of 1024 cycles
                                            (32 ms)
 4     ``SEQ_STATUS``      RO      State 1  State (bits 3:0), live (4), error (5), rail on
@@ -646,10 +647,10 @@ at most ``RAIL_TIMEOUT`` to see ``reg_rm_good`` low.
      - At most ``RAIL_TIMEOUT``
    * - ``RESET_HOLD`` (4)
      - Partition reset held, clamps on
-     - ``RESET_CYCLES``
+     - ``RESET_CYCLES`` + 1 cycles
    * - ``UNCLAMP`` (5)
      - Clamps off, partition reset still held
-     - 8 cycles
+     - 9 cycles
    * - ``INIT`` (6)
      - Partition reset released, memories swept
      - About 260 cycles

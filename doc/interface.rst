@@ -572,14 +572,16 @@ ring reset they read 0 until the first snapshot arrives.
      - ``DRAIN_TIMEOUT``
      - RW
      - 4360
-     - Cycles that a power-down waits for the partitions to drain. See
-       `Drain time-out`_
+     - Cycles that a power-down waits for the partitions to drain. 0
+       cancels a power-down after its first cycle in ``DRAIN``, with the
+       error bit. See `Drain time-out`_
    * - 10
      - 2
      - ``RESET_CYCLES``
      - RW
      - 16
-     - Cycles the partition reset is held after the rail is good
+     - The partition reset is held with the clamps on for ``RESET_CYCLES``
+       + 1 cycles after the rail is good
    * - 10
      - 3
      - ``SRF_HOLD``
@@ -599,6 +601,9 @@ ring reset they read 0 until the first snapshot arrives.
      - 4096
      - Longest wait for ``reg_rm_good``, in units of 1024 cycles (4096 is
        3.81 ms). 0 waits without limit. See `Regulator time-out`_
+
+The ring copies of ``TOKEN_CAP`` and ``SENS_MAX`` also keep all 16 bits
+written, and a read returns them. Only bits 7:0 are used.
 
 ``SEQ_STATUS`` fields:
 
@@ -657,10 +662,10 @@ ring reset they read 0 until the first snapshot arrives.
        ``RAIL_TIMEOUT``
    * - 4
      - ``RESET_HOLD``
-     - Partition reset held for ``RESET_CYCLES``
+     - Partition reset held for ``RESET_CYCLES`` + 1 cycles
    * - 5
      - ``UNCLAMP``
-     - Clamps released, reset still held, 8 cycles
+     - Clamps released, reset still held, 9 cycles
    * - 6
      - ``INIT``
      - Reset released, waits for all ``stat_ready``
@@ -681,10 +686,10 @@ ring reset they read 0 until the first snapshot arrives.
      - Power-down: waits for the partitions to drain
    * - 12
      - ``ISOLATE``
-     - Clamps on, 8 cycles
+     - Clamps on, 9 cycles
    * - 13
      - ``PART_RESET``
-     - Partition reset asserted, 8 cycles
+     - Partition reset asserted, 9 cycles
    * - 14
      - ``RAIL_DOWN``
      - ``reg_rm_on`` low, waits for ``reg_rm_good`` to fall, at most
@@ -823,9 +828,18 @@ the periodic refresh goes if the port's last command was targeted. A port
 that has fallen behind therefore catches up whenever its share of the tokens
 covers its periodic need, however full its lane's queue is. The alternation
 keeps either kind from starving the other when the load is beyond the port's
-rate, which is the case once a channel holds 15 expiries. The port pops its lane's queue as soon as its
-targeted slot is empty and ``cfg_stop`` is low, and sends the command for row
-``r-1`` before the one for row ``r+1``. A visit that issues two periodic
+rate, which is the case once a channel holds 15 expiries.
+
+The port pops its lane's queue as soon as its targeted slot is empty and
+``cfg_stop`` is low, and sends the command for row ``r-1`` before the one for
+row ``r+1``. The slot empties at the edge that sends its last command (edge 1
+in `Commands across the partition boundary`_) and takes the head of the queue
+at the next edge. The entry leaves the queue one edge later, so a head taken
+at edge X no longer counts in the duplicate compare of an insert at edge X+1.
+A row that enters an empty queue at edge 6 of its activation, with the slot
+empty, is taken at edge 7, and the port's request loads its request register
+at edge 8. A ``cfg_stop`` value at the partition's pins in cycle c decides
+whether a head may be taken at edge c+2. A visit that issues two periodic
 refreshes sends the one at the pointer first.
 
 Refresh commands at the pins
@@ -943,8 +957,10 @@ Configuration
 ``cfg_valid`` is a one-cycle strobe with ``cfg_addr`` and ``cfg_data``. The
 partition registers the three at its edge and writes the register at the
 next edge, so a value is in use within 4 ``clk_core`` cycles after the
-station's core side presents it. Writes to one register are applied in the
-order they arrive.
+station's core side presents it. At the partition's pins, a write in cycle w
+is in the register from edge w+2. Each lane registers ``THRESHOLD`` once
+more, so an activation uses a new ``THRESHOLD`` in its compute stage from
+cycle w+3. Writes to one register are applied in the order they arrive.
 
 ``cfg_stop`` is a level. While it is high, the scheduler starts no visit,
 requests no token and pops no queue entry, but a port that already asked for
@@ -1005,6 +1021,12 @@ byte 0 is present in the cycle before edge ``R+2`` is the first one that
 counts. ``ring_out_valid`` is low from the second edge after ``rst_ring_n``
 is sampled low until a frame taken after the reset reaches the exit.
 
+Let F be the first edge at which a partition samples ``rst_n`` high. Its
+``cfg_valid``, ``tok_grant`` and ``ref_accept`` pulses sampled at edge F+2
+and later are taken, and those sampled before are dropped. Activations that
+arrive before ``stat_ready`` rises may be dropped, because the lanes sweep
+their macros first.
+
 Both clocks must run while their reset is asserted.
 
 In scan test the command registers, their ``ref_accept`` registers and the
@@ -1050,8 +1072,8 @@ Power sequence at the ports
    * - Rail on
      - ``reg_rm_on`` rises. The sequence goes on once ``reg_rm_good`` is high
    * - Partitions start
-     - Reset held ``RESET_CYCLES`` cycles with the clamps on, clamps
-       released, reset released 8 cycles later, sweeps, configuration
+     - Reset held ``RESET_CYCLES`` + 1 cycles with the clamps on, clamps
+       released, reset released 9 cycles later, sweeps, configuration
        replayed
    * - Self-refresh hold
      - ``SRF_HOLD`` x 1024 cycles. The schedulers run, activations are still
@@ -1147,6 +1169,9 @@ Where requests meet
        duplicate compare.
    * - The same row crossing in two consecutive activations
      - The first is queued. The second is a duplicate of it and is dropped.
+       This holds also when the first entry is taken by an empty slot at
+       once. Two activations two cycles apart then give two entries, because
+       the first is being popped when the second is compared.
    * - A pop and an insert in one cycle
      - Both take effect and the occupancy is unchanged. The popped head no
        longer counts as valid, so an insert equal to it is queued.
