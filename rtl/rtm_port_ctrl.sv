@@ -15,7 +15,6 @@ module rtm_port_ctrl (
   output logic        periodic_busy,
   input  logic [7:0]  channel_due,
   input  logic [7:0]  channel_behind,
-  input  logic [7:0]  channel_full,
   input  logic        q_valid,
   input  logic [2:0]  q_channel,
   input  logic [3:0]  q_bank,
@@ -46,6 +45,7 @@ module rtm_port_ctrl (
   logic        periodic_waiting;
   logic        periodic_behind;
   logic        last_target;
+  logic [2:0]  periodic_run;
 
   // Targeted slot: the neighbours of one queue entry
   logic        target_low;
@@ -66,18 +66,19 @@ module rtm_port_ctrl (
   logic        command_load;
   logic        command_clk;
 
-  // Send periodic refreshes first while a channel of the port has missed a
-  // whole interval, so that the port's backlog drains whenever its share of the
-  // tokens covers its periodic need. A channel at 15 waiting expiries is losing
-  // them already, and the kinds then alternate so that targeted refreshes go on.
+  // While a channel of the port has missed a whole interval, send seven
+  // periodic refreshes for each targeted one, so that the backlog drains
+  // whenever the port's rate covers its periodic need and a hammered lane
+  // still gets an eighth. Otherwise alternate while a channel waits, because
+  // strict priority for either kind starves the other under a steady load.
   assign periodic_waiting = |channel_due;
-  assign periodic_behind  = |channel_behind && !(|channel_full);
+  assign periodic_behind  = |channel_behind;
 
-  // Choose the command: urgent or behind periodic, then alternate while a
-  // channel waits, then targeted
+  // Choose the command: urgent periodic, then by the backlog, then targeted
   assign use_target      = target_valid &&
-                           !(periodic_valid && (periodic_urgent || periodic_behind ||
-                                                (periodic_waiting && last_target)));
+                           !(periodic_valid && (periodic_urgent ||
+                                                (periodic_behind && periodic_run != 3'd7) ||
+                                                (!periodic_behind && periodic_waiting && last_target)));
   assign target_send_row = target_low ? target_row - 17'd1 : target_row + 17'd1;
   assign target_valid    = target_low || target_high;
   assign periodic_busy   = periodic_valid;
@@ -89,12 +90,19 @@ module rtm_port_ctrl (
   // Ask for a token once the previous command is accepted
   assign want = (periodic_valid || target_valid) && !requested && (!outstanding || accept) && !stop;
 
-  // Remember the kind of the last command sent
+  // Remember the kind of the last command sent, and count periodic commands
+  // sent in a row past a waiting targeted one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_target <= 1'b0;
+      last_target  <= 1'b0;
+      periodic_run <= '0;
     end else if (send) begin
       last_target <= use_target;
+      if (use_target || !target_valid) begin
+        periodic_run <= '0;
+      end else if (periodic_run != 3'd7) begin
+        periodic_run <= periodic_run + 3'd1;
+      end
     end
   end
 

@@ -10,8 +10,7 @@ module rtm_ref_timers (
   input  logic [4:0]  scale_channel,
   input  logic [1:0]  scale,
   output logic [31:0] due,
-  output logic [31:0] behind,
-  output logic [31:0] full
+  output logic [31:0] behind
 );
 
   // Interval at scale 1, 2 and 4
@@ -79,7 +78,6 @@ module rtm_ref_timers (
 
     assign due[c]    = pending != 4'd0;
     assign behind[c] = pending >= 4'd2;
-    assign full[c]   = pending == 4'd15;
 
     // Check that only due channels are visited
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> pending != 4'd0);

@@ -54,11 +54,14 @@ module rtm_sched (
   // Visit selection
   logic [31:0] due;
   logic [31:0] behind;
-  logic [31:0] full;
   logic [31:0] eligible;
-  logic [31:0] after_last;
-  logic [31:0] pick;
-  logic [4:0]  last_channel;
+  logic [2:0]  port_last [4];
+  logic [2:0]  port_pick [4];
+  logic [3:0]  port_eligible;
+  logic [3:0]  after_port;
+  logic [3:0]  pick_port;
+  logic [1:0]  last_port;
+  logic [1:0]  select_port;
   logic [4:0]  select_channel;
   logic        select;
   logic        select_allowed;
@@ -124,8 +127,7 @@ module rtm_sched (
     .scale_channel (visit_channel),
     .scale         (new_scale),
     .due           (due),
-    .behind        (behind),
-    .full          (full)
+    .behind        (behind)
   );
 
   // Start a visit every third cycle at most: the read, the decision, then
@@ -136,25 +138,53 @@ module rtm_sched (
     assign eligible[c] = due[c] && !periodic_busy[c/8] && select_allowed;
   end
 
-  // Choose round-robin, starting after the last visited channel
-  assign after_last = eligible & ~((32'd2 << last_channel) - 32'd1);
-  assign pick       = after_last != 32'd0 ? after_last : eligible;
-  assign select     = eligible != 32'd0;
+  // Choose each port's channel round-robin after the channel it visited last,
+  // so that a port's backlog drains evenly whatever the other ports visit
+  for (genvar p = 0; p < 4; p++) begin : g_pick
+    logic [7:0] port_due;
+    logic [7:0] after_channel;
+    logic [7:0] pick_channel;
 
-  always_comb begin
-    select_channel = '0;
-    for (int c = 31; c >= 0; c--) begin
-      if (pick[c]) begin
-        select_channel = 5'(c);
+    assign port_due         = eligible[8*p+7:8*p];
+    assign after_channel    = port_due & ~((8'd2 << port_last[p]) - 8'd1);
+    assign pick_channel     = after_channel != 8'd0 ? after_channel : port_due;
+    assign port_eligible[p] = port_due != 8'd0;
+
+    always_comb begin
+      port_pick[p] = '0;
+      for (int c = 7; c >= 0; c--) begin
+        if (pick_channel[c]) begin
+          port_pick[p] = 3'(c);
+        end
       end
     end
   end
 
+  // Take the ports in turn, starting after the last visited port
+  assign after_port = port_eligible & ~((4'd2 << last_port) - 4'd1);
+  assign pick_port  = after_port != 4'd0 ? after_port : port_eligible;
+  assign select     = port_eligible != 4'd0;
+
+  always_comb begin
+    select_port = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (pick_port[p]) begin
+        select_port = 2'(p);
+      end
+    end
+  end
+
+  assign select_channel = {select_port, port_pick[select_port]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_channel <= 5'd31;
+      last_port <= 2'd3;
+      for (int p = 0; p < 4; p++) begin
+        port_last[p] <= 3'd7;
+      end
     end else if (select) begin
-      last_channel <= select_channel;
+      last_port              <= select_port;
+      port_last[select_port] <= port_pick[select_port];
     end
   end
 
@@ -322,7 +352,6 @@ module rtm_sched (
       .periodic_busy (periodic_busy[p]),
       .channel_due   (due[8*p+7:8*p]),
       .channel_behind(behind[8*p+7:8*p]),
-      .channel_full  (full[8*p+7:8*p]),
       .q_valid       (q_valid[p]),
       .q_channel     (q_channel[3*p+2:3*p]),
       .q_bank        (q_bank[4*p+3:4*p]),
