@@ -795,40 +795,35 @@ Scheduler. The rules for when it happens are these:
   cycles before the visit's decision, and reads the bank's credit and
   pointer from the refresh-state macro.
 
-When several channels qualify in one cycle, one pointer decides for all 32
-channels of the partition. It holds the channel visited last (31 after
-reset), and the first qualifying channel after it in channel order, wrapping
-from 31 to 0, is visited. Ports therefore take turns in channel order, and a
-port whose periodic refresh waits is passed over until that refresh is sent.
-
-Because the four ports share the pointer, the order within one port depends
-on the visits of the others. You can rely on exactly this:
-
-* If no channel of another port is visited between two visits of a port, the
-  second visit goes to the port's next qualifying channel after the first,
-  so a run of such visits goes round the port's channels in turn.
-* If a channel of another port is visited in between, the pointer has left
-  the port, and its next visit goes to its lowest-numbered qualifying
-  channel.
-
-A channel with several expiries waiting can therefore be visited again ahead
-of a higher-numbered channel of its port, which also has an expiry waiting.
-This happens while the port works off a backlog, for example after a long
-``ref_ready`` stall, with other ports visiting too. No bound on the number
-of visits that a waiting channel is passed over for is given, beyond the
-limit of 15 expiries that each channel of the port can hold.
+When several channels qualify in one cycle, the partition takes the ports in
+turn: the first port after the one visited last (port 3 after reset), in port
+order and wrapping from 3 to 0, that has a qualifying channel is visited. Each
+port holds its own pointer to the channel that it visited last (7 after
+reset), and the port's first qualifying channel after it, wrapping from 7 to
+0, is visited. A port's visits therefore go round its qualifying channels in
+turn, whatever the other ports visit, and a port whose periodic refresh waits
+is passed over until that refresh is sent. While a port works off a backlog,
+for example after a long ``ref_ready`` stall, its channels' waiting expiries
+fall evenly.
 
 A port sends at most one command per grant, and chooses it when the grant
-arrives. An urgent periodic refresh goes first. A periodic refresh also goes
-first while a channel of the port has two or more expiries waiting, so has
-missed a whole interval, and no channel of the port has 15. Otherwise a
-targeted refresh goes ahead of a periodic one, except while any channel of
-the port has an expiry waiting for a visit: then the two kinds alternate, and
-the periodic refresh goes if the port's last command was targeted. A port
-that has fallen behind therefore catches up whenever its share of the tokens
-covers its periodic need, however full its lane's queue is. The alternation
-keeps either kind from starving the other when the load is beyond the port's
-rate, which is the case once a channel holds 15 expiries.
+arrives, in this order:
+
+1. An urgent periodic refresh goes first.
+2. While a channel of the port has two or more expiries waiting, so has
+   missed a whole interval, the port sends seven periodic refreshes for each
+   targeted one: a targeted refresh goes only after seven periodic ones in a
+   row that passed it, and a periodic refresh goes otherwise.
+3. Otherwise, while any channel of the port has an expiry waiting for a
+   visit, the two kinds alternate, and the periodic refresh goes if the
+   port's last command was targeted.
+4. Otherwise a targeted refresh goes ahead of a periodic one.
+
+A kind with nothing to send never holds the other back. A port that has
+fallen behind catches up whenever its rate covers its periodic need (see
+`Refresh throughput`_), however full its lane's queue is, and its lane still
+gets an eighth of its commands for targeted refreshes when the load is beyond
+its rate, so neither kind starves the other.
 
 The port pops its lane's queue as soon as its targeted slot is empty and
 ``cfg_stop`` is low, and sends the command for row ``r-1`` before the one for
@@ -1176,8 +1171,9 @@ Where requests meet
      - Both take effect and the occupancy is unchanged. The popped head no
        longer counts as valid, so an insert equal to it is queued.
    * - Several channels of a partition qualifying for a visit in one cycle
-     - The first after the channel visited last, in channel order, across
-       all four ports (see `Scheduling`_). The others wait for later visits.
+     - The first port with a qualifying channel after the port visited last,
+       and its first qualifying channel after the one it visited last (see
+       `Scheduling`_). The others wait for later visits.
    * - An expiry and a visit of one channel in one cycle
      - Both count, and the number of expiries waiting is unchanged. At 15
        waiting the expiry is kept.
@@ -1392,8 +1388,11 @@ With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
 ``REFRESH_TIME`` = 200), a controller may hold ``ref_ready`` low for at most
 ``8 x 512 - 224 = 3,872`` cycles (3.5 us) at a time. A channel's timer keeps
 up to 15 expiries that have not been visited. A stall within the limit adds
-at most ``CREDIT_LIMIT`` + 1 of them, and the port works them off at one
-command per token loop, so at the defaults no visit is lost.
+at most ``CREDIT_LIMIT`` + 1 of them to the one or two that a channel may
+already have waiting, and the port then works them off with seven periodic
+refreshes for each targeted one. With ``CREDIT_LIMIT`` at 12 or less, the
+default 8 included, no expiry is lost. At 13 to 15 a stall at the limit can
+fill a channel's 15.
 
 Drain time-out
 --------------
@@ -1422,22 +1421,35 @@ Refresh throughput
 A token serves at most one command every ``REFRESH_TIME`` + 15 cycles: 7
 cycles from its grant until the controller can take the command, the hold,
 and 8 cycles from the end of the hold until the allocator can grant the token
-again. The die
-therefore issues at most ``TOKEN_CAP / (REFRESH_TIME + 15)`` commands per
-cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at the hottest
-scale in use, a visit with a pay-back needs two, and every queue entry gives
-up to two targeted commands. The configuration must keep the token rate above
-the sum. Each port also sends at most one command every 13 cycles (see
-Refresh commands at the pins), so its own periodic need, ``8 / T_v``
-commands per cycle or twice that with pay-backs, must stay under 1/13,
-which holds for every ``T_v`` of 208 cycles or more.
+again. The die therefore issues at most ``R = TOKEN_CAP / (REFRESH_TIME + 15)``
+commands per cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at
+the hottest scale in use, a visit with a pay-back needs two, and every queue
+entry gives up to two targeted commands. The configuration must keep the
+token rate ``R`` above the sum.
 
-The defaults give ``192 / 215 = 0.89`` commands per cycle. That covers
+Each port also has a rate of its own, because it asks for its next token only
+after its last command was taken. While tokens are free it sends at most one
+command every 13 cycles (see `Refresh commands at the pins`_). Near
+``TOKEN_CAP`` its requests wait for releases, which the allocator gives to the
+partitions in turn and each partition to its ports in request order, so a
+port that keeps asking gets at least ``R / 32`` commands per cycle when every
+port of the die keeps asking, and more when others ask less. A port's
+periodic need is ``8 / T_v`` commands per cycle, twice that while every visit
+pays back. While it is behind, the port gives an eighth of its commands to
+targeted refreshes, so its rate must stay above 8/7 of its periodic need.
+
+A configuration that keeps the die's token rate above the sum and each port's
+rate above 8/7 of its periodic need loses no expiry on any channel, however
+hard its lanes are hammered. Targeted refreshes beyond what is left of a
+port's rate fill its lane's queue, and crossings that find it full are
+refused and counted in ``REFUSE_COUNT``. A configuration beyond either rule
+lets expiries wait, up to 15 per channel, and later ones are lost.
+
+The defaults give ``R = 192 / 215 = 0.89`` commands per cycle. That covers
 periodic refresh at scale 4 (0.5), which every channel runs at after each
 power-up until the sensors report, and leaves 0.39 commands per cycle for
-pay-backs and targeted refreshes. A lower ``TOKEN_CAP`` or a longer
-``REFRESH_TIME`` must keep the token rate above the sum, or expiries wait, up
-to 15 per channel, and later ones are lost.
+pay-backs and targeted refreshes. A port's periodic need at scale 4 is
+``8 / 512 = 0.016`` commands per cycle, under 7/8 of ``R / 32 = 0.028``.
 
 Sensors and regulator
 ---------------------
