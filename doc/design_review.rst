@@ -9,12 +9,13 @@ the first plan, S1 to S5 the plan after their fixes, S6 to S8 faults
 found in the design's own runs and derivations as it was built, S9 a
 fault of the design at RTL freeze, fixed after it, R15 the change of
 release 1.1, which replaces the band's command FIFOs by one-entry command
-registers, and R16 and R17 the faults of release 1.1 that release 1.2 fixes
-with the lost-rail flush and a new reset value of ``DRAIN_TIMEOUT``. The
-reviews of the S9 fix, of the R15 change and of the R16 and R17 change follow
-the table, with their own findings S9.1 to S9.6, S10.1 to S10.13 and S11.1 to
-S11.14. A bench run is named
-as ``+test=NAME`` or by its name alone, and its result is in the bench's
+registers, R16 and R17 the faults of release 1.1 that release 1.2 fixes
+with the lost-rail flush and a new reset value of ``DRAIN_TIMEOUT``, and R18
+the fault of release 1.2 that release 1.3 fixes with a new order of a port's
+commands. The reviews of the S9 fix, of the R15 change, of the R16 and R17
+change and of the R18 change follow the table, with their own findings S9.1
+to S9.6, S10.1 to S10.13, S11.1 to S11.14 and S12.1 to S12.8. A bench run
+is named as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The sign-off bench takes at most 12 runs, so
 ``lost_rail``, ``lost_rail_up`` and ``drain_stall`` run as the second parts of
 ``power_timeout``, ``power_cycle`` and ``stalls``, and each can also run
@@ -284,6 +285,27 @@ targets, and their results by run in ``runs/``.
      - ``+test=drain_stall``, the ``ref_ready`` stall at the interface's
        figure with every configuration value at its reset value, the
        power-down reaching ``OFF`` with no error bit
+   * - R18
+     - ``REF_INTERVAL`` 1200 and ``THRESHOLD`` 60 in every partition, no
+       sensor readings (scale 4, ``T_v`` 300), ``TOKEN_CAP`` 192,
+       ``REFRESH_TIME`` 200, ``ref_ready`` always high, and one activation a
+       cycle on lane 0 only (channel ``n mod 8``, bank 3, one of eight rows).
+       The need is at most 0.879 commands a cycle against a token rate of
+       0.893, yet lane 0 sends a command only every 19 to 27 cycles, and
+       while a channel of the port has an expiry waiting and the queue holds
+       an entry, every second command is targeted. Periodic refresh then gets
+       one command in 38 to 55 cycles against a need of one in 37.5.
+       Channels 6 and 7 of lane 0 got no periodic refresh in 48,000 cycles,
+       and in another run channel 7 fell 26 expiries behind, while every
+       other lane got all 160 of each channel's.
+     - Serious
+     - A channel with two or more expiries waiting is flagged behind, one
+       with 15 full. A port sends periodic refreshes first while a channel
+       is behind and none is full, and alternates as before otherwise. The
+       review below (S12.1 to S12.8) found that the change meets the failing
+       case but not every configuration that the interface's throughput rule
+       allows.
+     - ``hammer_lane``
 
 Review of S9
 ------------
@@ -1094,4 +1116,234 @@ follows.
        table, and the like table of *Mandovi-RTM Integration Notes*,
        section Lost rail, should name them with the registers behind the
        clamps. Fix in the documents only.
+     - None
+
+Review of the port's command order (release 1.3)
+------------------------------------------------
+
+The change for R18 was read in full: the RTL of the port controller, the
+channel timers and the scheduler at ``ee878b9``, with the token client and
+the allocator as they stand, and the plan, *Mandovi-RTM Specification*,
+sections Scheduler and Token allocator, and *Mandovi-RTM Interface*,
+sections Scheduling, Refresh commands at the pins, Commands across the
+partition boundary, Tokens, Longest ``ref_ready`` low time, Drain time-out
+and Refresh throughput, at ``c36b691``. The testbench and the run records were
+not read, and no bench run, proof or synthesis was made for this review.
+
+A cycle model of the timers, the visit selection, the four ports, the token
+client and the allocator of all eight partitions was written for this review.
+It is not part of the testbench and is not kept in the project. It takes the
+edges of *Mandovi-RTM Interface*, sections Commands across the partition
+boundary and Tokens, and the RTL's choice of command. The lane's tracker is
+not modelled: queue entries arrive at random, 0.0125 a cycle (0.025
+targeted commands), into a queue of 24 without deduplication. With the
+release 1.2 order and the failing case of R18 the model gives lane 0
+160, 160, 160, 160, 160, 80, 0 and 0 periodic commands on channels 0 to 7,
+880 targeted commands, a mean spacing of 27.3 cycles and 0.863 grants a
+cycle die-wide, which are the figures of the release 1.2 design in that
+case, where the die gave 0.864 grants a cycle. Every figure below is from
+this model, over 48,000 cycles after 4,000, with the configuration of R18
+unless another is named. A stall is ``ref_ready`` low
+on lane 0 from cycle 10,000 for ``CREDIT_LIMIT x 300 - 224`` cycles, the
+longest that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 30
+
+   * - Case
+     - Lane 0 expiries lost
+     - Targeted commands
+     - Most expiries waiting, channels 0 to 7
+   * - Release 1.2 order
+     - 384
+     - 880
+     - 1 1 1 1 1 15 15 15
+   * - Order of the change
+     - 0
+     - 490
+     - 1 1 1 1 1 2 2 2
+   * - Change, stall at ``CREDIT_LIMIT`` 8 (2,176 cycles)
+     - 0
+     - 412
+     - 7 7 8 8 8 9 12 14
+   * - Change, stall at ``CREDIT_LIMIT`` 9 (2,476 cycles)
+     - 313
+     - 758
+     - 8 8 9 9 9 15 15 15
+   * - Change, stall at ``CREDIT_LIMIT`` 13 (3,676 cycles)
+     - 351
+     - 758
+     - 12 12 14 15 15 15 15 15
+   * - Change without the case at 15, stall at ``CREDIT_LIMIT`` 13
+     - 14
+     - 371
+     - 12 12 13 13 13 15 15 15
+   * - Change without the case at 15 and with a pointer per port, stall at
+       ``CREDIT_LIMIT`` 13
+     - 0
+     - 350
+     - 13 13 13 13 13 14 14 14
+   * - Change, no queue entries, every visit of lane 0 with a pay-back
+     - 385
+     - 0
+     - 1 1 1 1 1 15 15 15
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case or question
+     - Severity
+     - Finding and fix or reason
+     - Covered by
+   * - S12.1
+     - The failing case of R18 with ``CREDIT_LIMIT`` 9, and one stall of
+       2,476 cycles on lane 0, within the interface's limit of
+       ``9 x 300 - 224``.
+     - Serious
+     - The stall leaves channels 5 to 7 at 15. The port then alternates, so
+       periodic refresh gets one command in about 57 cycles against a need
+       of one in 37.5, and the port cannot get back under 15 while the
+       queue stays full. The fall-back keeps the release 1.2 fault for as
+       long as the hammering lasts: 313 expiries are lost after the stall,
+       and channels 6 and 7 get 22 and 21 of their 160 commands. At
+       ``CREDIT_LIMIT`` 8 the stall leaves channel 7 at 14, one expiry from
+       the same state. A power-down cancelled by its time-out (4,360 cycles
+       of ``cfg_stop`` at the reset value, 14 or 15 expiries at ``T_v``
+       300) should lead to the same state, but was not modelled. The RTL's
+       comment that a channel at 15 is losing expiries already is also not
+       true, since the next expiry is lost only if no visit takes one.
+       Fix in the port: drop the case at 15, and keep targeted refreshes
+       from starving by a fixed share while a channel is behind, for
+       example one targeted command after every seven periodic ones. In the
+       model that loses nothing with the stall at ``CREDIT_LIMIT`` 13 (with
+       the pointer of S12.3), and at ``T_v`` 64 lane 0 still sends 70
+       targeted commands in 20,000 cycles.
+     - No step. ``hammer_lane`` needs a second part with this stall
+   * - S12.2
+     - The per-port rule of *Mandovi-RTM Interface*, section Refresh
+       throughput. The failing case of R18 without the hammering, after a
+       long high demand on the channels of lane 0, so that every visit of
+       the port pays back a credit.
+     - Serious
+     - The die needs 0.853 + 0.027 = 0.880 commands a cycle against 0.893,
+       and the port's need, 16 / 300, is under 1/13, so both rules hold.
+       The port still sends only one command in 27.3 cycles, because every
+       port asks in the same part of each interval and the allocator's
+       round robin and the partition's request order give each of the 32
+       ports about a 32nd of the token rate, ``TOKEN_CAP / (32 x
+       (REFRESH_TIME + 15))`` (one command in 35.8 cycles here), and
+       somewhat more at the end of each interval. Channels 6 and 7 get no
+       periodic refresh and 385 expiries are lost, with the pay-backs
+       lasting the whole window. With up to
+       8 credits in each of 16 banks, a port can pay back for 128 visits,
+       38,400 cycles at ``T_v`` 300. The 1/13 is the port's rate only when
+       the grant comes at once. Also, at ``T_v`` 208 the need with pay-backs
+       equals 1/13, so "under" does not hold there: at ``TOKEN_CAP`` 255 and
+       ``REFRESH_TIME`` 100, with every visit of lane 0 paying back, the
+       port's spacing is 13.9 cycles and channel 7 loses 110 expiries.
+       Fix in the interface: a port's own need (``8 / T_v``, twice that
+       while it pays back, plus its lane's targeted commands) must stay
+       below both 1/13 and a 32nd of the token rate. No RTL change is
+       needed for it.
+     - No step
+   * - S12.3
+     - The visit pointer. How long the highest channel of a port can wait.
+     - Serious
+     - In the failing case of R18 with the change, channel 7 of lane 0
+       waits up to 639 cycles (2 expiries). After a stall at the default
+       ``CREDIT_LIMIT`` the port works off its lowest channels first, since
+       the other ports move the pointer, and channel 7 goes 4,200 cycles
+       without a visit and reaches 14 expiries against 7 for channel 0.
+       Beyond the port's rate (``T_v`` 64), on lanes 0 and 1, the two
+       listed, only channel 0 is visited, and channels 1 to 7 get no
+       periodic refresh at all. Even
+       with the case at 15 dropped, a stall at ``CREDIT_LIMIT`` 9 loses 1
+       expiry and one at 13 loses 14, all on channels 5 to 7. With a
+       pointer per port (each port's next visit goes to its first qualifying
+       channel after the one it visited last), the port's channels wait
+       alike (3,800 to 3,940 cycles after the stall at 13) and nothing is
+       lost. The change of the pointer is therefore needed for no expiry to
+       be lost after a legal stall. Fix in the scheduler, with the
+       interface's two rules on the visit order rewritten for it.
+     - No step
+   * - S12.4
+     - A stall within the interface's limit with ``CREDIT_LIMIT`` 14 or 15.
+     - Minor
+     - Such a stall adds up to ``CREDIT_LIMIT`` + 1 expiries, 15 or 16, to a
+       channel that can hold 15, whatever the port's order. With the case
+       at 15 dropped and a pointer per port in the model, a stall of 4,276
+       cycles at 15 loses 3 expiries. This was so before the change. Fix in
+       the interface: ``CREDIT_LIMIT`` must be 13 or less, which in the
+       model leaves every channel at 14 at most after the stall.
+     - No step
+   * - S12.5
+     - The targeted rate of the hammered lane in the failing case of R18.
+     - Minor
+     - The change takes lane 0 from 880 targeted commands to 490, against
+       the 1,200 that the model's queue asks for, and the queue refuses 391
+       rows instead of 183. While the port works off a stall it sends
+       almost no targeted refresh, for about 3,000 cycles by count. The
+       die-wide rule counts these commands but no rule of a port does, so
+       neither release serves the lane's targeted need although the rule
+       holds. Fix in the
+       interface, with S12.2: the port's own need includes its lane's
+       targeted commands.
+     - No step
+   * - S12.6
+     - S6's purpose: ``REF_INTERVAL`` 256 at scale 4 (``T_v`` 64), a queue
+       entry every 80 cycles on every lane. The threshold of 2 and the
+       boundary at 15.
+     - Minor
+     - Once channels of a port are at 15, the port alternates and lane 0
+       sends 279 targeted and 279 periodic commands in 20,000 cycles, so
+       S6's purpose holds there. Before that, from the first expiry that
+       leaves a channel behind until one reaches 15, about 15 x 64 = 960
+       cycles here, the port sends no targeted refresh, and where the
+       port's rate is just above its periodic need, targeted refreshes get
+       only the small remainder. The 960 cycles are counted, not modelled.
+       The state does not move back and forth at the boundary beyond the
+       port's rate, because several channels stay
+       at 15, and near the rate the change from 15 to 14 never brings the
+       port back (S12.1). A threshold of 1 would give periodic refreshes
+       the port whenever a channel is due, which is the failure of S6. A
+       threshold of 2 keeps every channel at 2 or less in the failing case
+       of R18. The share of S12.1 bounds the starvation in every case.
+     - No step for the start of the load. ``stalls`` (S6) was not read
+       for this review
+   * - S12.7
+     - Statements that the change makes untrue or leaves untrue.
+     - Minor
+     - The specification, section Scheduler, says that periodic refreshes
+       first keep a hammered lane refreshed whenever the token rate is
+       above the need, and the interface, section Scheduling, that a port
+       that has fallen behind catches up whenever its share covers its
+       periodic need and that the load is beyond the port's rate once a
+       channel holds 15. S12.1 and S12.2 show cases against each. Section
+       Longest ``ref_ready`` low time says that the port works a stall's
+       expiries off at one command per token loop, which the alternation at
+       15 and the wait for the grant do not give, and that no visit is lost
+       at the defaults, which at ``T_v`` 300 holds by one expiry in the
+       model (S12.3). ``T_v`` 512 was not modelled. The plan's section
+       Partition units and pipeline still gives targeted refreshes first
+       with only the urgent exception, as it has since S6, and S6's row
+       describes the order of release 1.2. The interface's section Refresh
+       commands at the pins is not changed by ``c36b691``, and its
+       13-cycle figure is the one the new sentence cites. Fix: these
+       passages follow the fixes of S12.1 to S12.4.
+     - None
+   * - S12.8
+     - The figures that must not change: the activation path of 6 edges,
+       the token loop of 7, one command per port that holds a token and has
+       not been taken, ``r-1`` before ``r+1``, and the drain time-out rule.
+     - None
+     - The change adds two flags decoded from the timers' existing counts
+       and one more term in the command choice, which is made at the grant
+       as before. No register is added to the activation path, the token
+       loop, the request or the outstanding flag, ``target_low`` still goes
+       first, and the drain and its time-out do not use the choice. The
+       longer path from the counts through the choice to the command
+       registers was not timed here.
      - None
