@@ -1,4 +1,4 @@
-// Release 1.0 port controller against the release 1.1 port controller
+// Release 1.0 port controller against the release 1.3 port controller
 
 // Release 1.0 counts four credits for the band's FIFO and asks for a token
 // only with a credit left. Three rules of the partition are kept here as
@@ -10,10 +10,18 @@
 // included, and start from zeros. The credits hold no valid count until the
 // first reset, so every output must agree in every step from that reset on.
 //
+// Release 1.3 sends periodic refreshes first while a channel is behind, which
+// release 1.0 never does, so channel_behind is held at 0 and the proof covers
+// the port only while no channel of it is behind. channel_full is left free,
+// because the new order needs a channel behind before channel_full is read.
+// In the partition a full channel is also behind, so a free channel_full
+// covers more than the partition drives.
+//
 // Run once on bad inputs, the proof fails: without the three rules in frame
 // 9, without the request rule alone in frame 11 and without the grant rule
 // alone in frame 9. Without the accept rule alone it still passes, since the
-// port ignores ref_accept with nothing outstanding.
+// port ignores ref_accept with nothing outstanding. With channel_behind free
+// it fails in frame 5.
 module pin_proof_port (
   input logic        rst_n,
   input logic        stop,
@@ -25,6 +33,7 @@ module pin_proof_port (
   input logic [16:0] fill_row,
   input logic [16:0] fill_row_next,
   input logic [7:0]  channel_due,
+  input logic [7:0]  channel_full,
   input logic        q_valid,
   input logic [2:0]  q_channel,
   input logic [3:0]  q_bank,
@@ -99,6 +108,8 @@ module pin_proof_port (
     .fill_row_next (fill_row_next),
     .periodic_busy (gate_out[0]),
     .channel_due   (channel_due),
+    .channel_behind(8'd0),
+    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
