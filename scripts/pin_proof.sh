@@ -3,11 +3,11 @@
 #
 #   scripts/pin_proof.sh NAME OUT_DIR
 #
-# Builds with Yosys the miter tests/pin_proof_NAME.sv of the release 1.0
-# module (tests/release_1_0) and the module in rtl/, and proves with ABC that
-# none of its assertions can fail from a state of zeros. Exits 0 only on a
-# proof; a counterexample, an undecided run, a time-out or a missing file
-# fails. The miter's header states what it assumes.
+# Builds with Yosys the miter tests/pin_proof_NAME.sv of an earlier release's
+# module (tests/release_1_0 or tests/release_1_2) and the module in rtl/, and
+# proves with ABC that none of its assertions can fail from a state of zeros.
+# Exits 0 only on a proof; a counterexample, an undecided run, a time-out or a
+# missing file fails. The miter's header states what it assumes.
 
 set -u
 
@@ -26,6 +26,7 @@ case $name in
   band)
     module=rtm_band
     files="rtm_band.sv rtm_cmd_reg.sv rtm_clamp.sv"
+    release=1.0
     reference="rtm_band_r10.sv rtm_cmd_fifo_r10.sv"
     clocking=one
     prepare="expose rtm_band_r10/cmd_valid_q"
@@ -33,9 +34,18 @@ case $name in
   port)
     module=rtm_port_ctrl
     files="rtm_port_ctrl.sv rtm_clock_gate.sv"
+    release=1.0
     reference="rtm_port_ctrl_r10.sv"
     clocking=gated
     prepare="expose rtm_port_ctrl_r10/requested rtm_port_ctrl_r10/outstanding"
+    ;;
+  port13)
+    module=rtm_port_ctrl
+    files="rtm_port_ctrl.sv rtm_clock_gate.sv"
+    release=1.2
+    reference="rtm_port_ctrl_r12.sv"
+    clocking=gated
+    prepare=""
     ;;
   *)
     echo "pin_proof: no proof named $name" >&2
@@ -43,11 +53,13 @@ case $name in
     ;;
 esac
 
+suffix=_r$(echo $release | tr -d .)
+reference_dir=$root/tests/release_$(echo $release | tr . _)
 miter=$root/tests/pin_proof_$name.sv
 cells=$root/tests/mutant_proof_cells.sv
 
 # Copy both releases into the run's folder
-echo "pin_proof: $name, release 1.0 ${module}_r10 against $module"
+echo "pin_proof: $name, release $release $module$suffix against $module"
 rm -rf "$out_dir"
 mkdir -p "$out_dir/src"
 out_dir=$(cd "$out_dir" && pwd)
@@ -57,7 +69,7 @@ for file in $files; do
   sources="$sources $file"
 done
 for file in $reference; do
-  cp "$root/tests/release_1_0/$file" "$out_dir/src/" || exit 2
+  cp "$reference_dir/$file" "$out_dir/src/" || exit 2
   sources="$sources $file"
 done
 for file in "$miter" "$cells"; do
@@ -71,9 +83,9 @@ done
 # Miter as an AIG, built as for the mutant proofs: every register starts at
 # 0, the assertions become outputs, and clock gates are stepped with the clock
 {
-  echo "read_slang --ignore-assertions --ignore-timing --top ${module}_r10 --top $module \\"
+  echo "read_slang --ignore-assertions --ignore-timing --top $module$suffix --top $module \\"
   echo "  $sources mutant_proof_cells.sv"
-  echo "$prepare"
+  [ -n "$prepare" ] && echo "$prepare"
   echo "read_verilog -sv -formal pin_proof_$name.sv"
   echo "prep -top pin_proof_$name"
   echo "flatten"
