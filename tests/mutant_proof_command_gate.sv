@@ -14,7 +14,8 @@
 // not yet taken. The band ignores the partition in the first cycle of a
 // partition reset, which is not compared: a reset that starts in the cycle
 // after a grant clears the fields half a cycle early in the mutant. Both
-// ports start from zeros.
+// ports start from zeros. channel_behind and channel_full, which the port
+// takes from release 1.3, are free and registered like channel_due.
 module mutant_proof_command_gate (
   input logic        any_rst_n,
   input logic        any_stop,
@@ -26,6 +27,8 @@ module mutant_proof_command_gate (
   input logic [16:0] any_fill_row,
   input logic [16:0] any_fill_row_next,
   input logic [7:0]  any_channel_due,
+  input logic [7:0]  any_channel_behind,
+  input logic [7:0]  any_channel_full,
   input logic        any_q_valid,
   input logic [2:0]  any_q_channel,
   input logic [3:0]  any_q_bank,
@@ -46,6 +49,8 @@ module mutant_proof_command_gate (
   logic [16:0] fill_row;
   logic [16:0] fill_row_next;
   logic [7:0]  channel_due;
+  logic [7:0]  channel_behind;
+  logic [7:0]  channel_full;
   logic        q_valid;
   logic [2:0]  q_channel;
   logic [3:0]  q_bank;
@@ -62,23 +67,25 @@ module mutant_proof_command_gate (
   // Take every input from a register, as the port's inputs are in the
   // partition, so that they hold through each cycle
   always_ff @(posedge clk) begin
-    rst_n         <= any_rst_n;
-    stop          <= any_stop;
-    fill_valid    <= any_fill_valid;
-    fill_urgent   <= any_fill_urgent;
-    fill_payback  <= any_fill_payback;
-    fill_channel  <= any_fill_channel;
-    fill_bank     <= any_fill_bank;
-    fill_row      <= any_fill_row;
-    fill_row_next <= any_fill_row_next;
-    channel_due   <= any_channel_due;
-    q_valid       <= any_q_valid;
-    q_channel     <= any_q_channel;
-    q_bank        <= any_q_bank;
-    q_row         <= any_q_row;
-    request_q     <= any_request_sent;
-    grant_q       <= any_grant;
-    accept_q      <= any_accept;
+    rst_n          <= any_rst_n;
+    stop           <= any_stop;
+    fill_valid     <= any_fill_valid;
+    fill_urgent    <= any_fill_urgent;
+    fill_payback   <= any_fill_payback;
+    fill_channel   <= any_fill_channel;
+    fill_bank      <= any_fill_bank;
+    fill_row       <= any_fill_row;
+    fill_row_next  <= any_fill_row_next;
+    channel_due    <= any_channel_due;
+    channel_behind <= any_channel_behind;
+    channel_full   <= any_channel_full;
+    q_valid        <= any_q_valid;
+    q_channel      <= any_q_channel;
+    q_bank         <= any_q_bank;
+    q_row          <= any_q_row;
+    request_q      <= any_request_sent;
+    grant_q        <= any_grant;
+    accept_q       <= any_accept;
   end
 
   // Keep the partition's rules: the token client takes a request only from a
@@ -105,6 +112,8 @@ module mutant_proof_command_gate (
     .fill_row_next (fill_row_next),
     .periodic_busy (gold_out[0]),
     .channel_due   (channel_due),
+    .channel_behind(channel_behind),
+    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
@@ -138,6 +147,8 @@ module mutant_proof_command_gate (
     .fill_row_next (fill_row_next),
     .periodic_busy (gate_out[0]),
     .channel_due   (channel_due),
+    .channel_behind(channel_behind),
+    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
