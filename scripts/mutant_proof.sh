@@ -235,13 +235,16 @@ if grep -q "Warning.*constraint\|\$assume" miter.log; then
   exit 1
 fi
 engine=${engine:-"dprove -v -T $limit"}
+echo "mutant_proof: $name: proving, at most $limit s"
+start=$(date +%s)
 timeout "$limit" yosys-abc -c "read_aiger miter.aig; print_stats; strash; orpos; $engine" > proof.log 2>&1
 status=$?
+seconds=$(( $(date +%s) - start ))
 grep "i/o =" proof.log | sed 's/\x1b\[[0-9;]*m//g'
 tail -2 proof.log
 if [ $status -eq 0 ] && grep -q "^Networks are equivalent\|^Property proved" proof.log; then
-  echo "mutant_proof: $name proved equivalent"
+  echo "mutant_proof: $name proved equivalent in $seconds s"
   exit 0
 fi
-echo "mutant_proof: $name not proved (exit $status), see $out_dir/proof.log"
+echo "mutant_proof: $name not proved (exit $status) after $seconds s, see $out_dir/proof.log"
 exit 1
