@@ -51,12 +51,14 @@ proc short_ends {margin} {
   return $ends
 }
 
-# Worst hold slack at one pin, over the functional case analysis and scan shift's
+# Worst hold slack at one pin or output port, over the functional case analysis and scan shift's
 proc pin_slack {name} {
+  set end [get_pins -quiet $name]
+  if {$end eq ""} { set end [get_ports $name] }
   set worst ""
   foreach value {0 1} {
     set_case_analysis $value [get_ports $::env(ECO_SCAN_PORTS)]
-    set paths [sta::find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+    set paths [sta::find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} { utl::error FLW 976 "eco_hold: no hold path ends at $name" }
     set slack [[lindex $paths 0] slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
@@ -74,7 +76,8 @@ set_case_analysis 0 [get_ports $::env(ECO_SCAN_PORTS)]
 puts "eco_hold: [dict size $ends] data pins under $margin ps of hold slack"
 dict for {name slack} $ends { puts "eco_hold: before [ps $slack] ps at $name" }
 
-# Only pins of cells can take a cell in front; a port under the margin stops the stage.
+# A cell's data pin takes hold cells in front of it. An output port takes them after its driver, each new
+# cell then driving the port, so that the chain stands between the driver and the port.
 set touched {}
 set added {}
 if {[dict size $ends] > 0} {
@@ -83,24 +86,44 @@ if {[dict size $ends] > 0} {
   set index 0
   dict for {name slack} $ends {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { utl::error FLW 973 "eco_hold: $name is not a pin of a cell, and gets no hold cell here" }
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [[$iterm getInst] getBBox]
+    set bterm "NULL"
+    if {$pin ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [[$iterm getInst] getBBox]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+        utl::error FLW 973 "eco_hold: $name is neither a cell's pin nor an output port"
+      }
+      set driver ""
+      foreach term [[$bterm getNet] getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+      }
+      if {$driver eq ""} { utl::error FLW 977 "eco_hold: no cell drives $name" }
+      set box [$driver getBBox]
+    }
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     set count 0
     while {$slack * 1e12 < $margin} {
       if {$count == $::env(ECO_MAX_CELLS)} {
         utl::error FLW 974 "eco_hold: $name still has [ps $slack] ps after $count hold cells"
       }
-      set old_net [$iterm getNet]
-      lappend touched [$old_net getName]
-      set inst [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pin -location $location \
-                  -buffer_name eco_hold_${index} -net_name eco_hold_net_${index}]
+      if {$bterm eq "NULL"} {
+        set old_net [$iterm getNet]
+        lappend touched [$old_net getName]
+        set inst [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pin -location $location \
+                    -buffer_name eco_hold_${index} -net_name eco_hold_net_${index}]
+        lappend touched [[$iterm getNet] getName]
+      } else {
+        set old_net [$bterm getNet]
+        lappend touched [$old_net getName]
+        set inst [insert_buffer -buffer_cell [get_lib_cells */$cell] -net [get_nets [$old_net getName]] \
+                    -location $location -buffer_name eco_hold_${index} -net_name eco_hold_net_${index}]
+        lappend touched [[$bterm getNet] getName]
+      }
       incr index
       incr count
-      set db_inst [sta::sta_to_db_inst $inst]
-      lappend added $db_inst
-      lappend touched [[$iterm getNet] getName]
+      lappend added [sta::sta_to_db_inst $inst]
       set slack [pin_slack $name]
     }
     puts "eco_hold: $count hold cells before $name, [ps $slack] ps estimated"
