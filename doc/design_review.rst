@@ -12,9 +12,10 @@ release 1.1, which replaces the band's command FIFOs by one-entry command
 registers, R16 and R17 the faults of release 1.1 that release 1.2 fixes
 with the lost-rail flush and a new reset value of ``DRAIN_TIMEOUT``, and R18
 the fault of release 1.2 that release 1.3 fixes with a new order of a port's
-commands. The reviews of the S9 fix, of the R15 change, of the R16 and R17
-change and of the R18 change follow the table, with their own findings S9.1
-to S9.6, S10.1 to S10.13, S11.1 to S11.14 and S12.1 to S12.8. A bench run
+commands and of the partition's visits. The reviews of the S9 fix, of the
+R15 change, of the R16 and R17 change and of the R18 change follow the
+table, with their own findings S9.1 to S9.6, S10.1 to S10.13, S11.1 to
+S11.14 and S12.1 to S12.11. A bench run
 is named as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The sign-off bench takes at most 12 runs, so
 ``lost_rail``, ``lost_rail_up`` and ``drain_stall`` run as the second parts of
@@ -299,12 +300,14 @@ targets, and their results by run in ``runs/``.
        and in another run channel 7 fell 26 expiries behind, while every
        other lane got all 160 of each channel's.
      - Serious
-     - A channel with two or more expiries waiting is flagged behind, one
-       with 15 full. A port sends periodic refreshes first while a channel
-       is behind and none is full, and alternates as before otherwise. The
-       review below (S12.1 to S12.8) found that the change meets the failing
-       case but not every configuration that the interface's throughput rule
-       allows.
+     - A channel with two or more expiries waiting is flagged behind. While
+       a channel of the port is behind, the port sends seven periodic
+       refreshes for each targeted one, and it orders its commands as before
+       otherwise. The partition takes the ports in turn for visits, and each
+       port keeps its own pointer to the channel it visited last. The review
+       below (S12.1 to S12.11) found that the change meets the failing case,
+       but that the interface's new rule for a port's own rate leaves this
+       very configuration outside its promise (S12.9).
      - ``hammer_lane``
 
 Review of S9
@@ -1189,6 +1192,88 @@ longest that the interface allows.
      - 0
      - 1 1 1 1 1 15 15 15
 
+The change was then revised at ``9b26ce2`` (RTL) and ``e839e7a``
+(documents), and the revision was reviewed in the same way. Its RTL was read
+in full: the port controller, the channel timers and the scheduler, with the
+token client and the allocator as they stand. So were *Mandovi-RTM
+Specification*, section Scheduler, and *Mandovi-RTM Interface*, sections
+Scheduling, Refresh commands at the pins, Commands across the partition
+boundary, Tokens, Longest ``ref_ready`` low time, Drain time-out and Refresh
+throughput. The testbench, the run records and the bench run
+``hammer_lane`` were not read, and no bench run, proof or synthesis was
+made. The model above was brought to the revision and checked against its
+RTL: a count of periodic commands sent while a targeted one waits, cleared
+by a targeted command or by a periodic one sent with the targeted slot
+empty, and the visit order of ports in turn with a pointer per port. Its
+edges for the visit, the request, the grant, the accept and the release
+match *Mandovi-RTM Interface*. It differs from the RTL in these ways: it has
+no demand levels, so no visit is urgent or postponed, and a pay-back is
+forced on every visit of a named lane instead; it has no deduplication in
+the queue and no row 0 or 131,071. The figures below are from this model,
+over 48,000 cycles after 4,000 with the configuration of R18 unless another
+is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 30
+
+   * - Case, revision
+     - Lane 0 expiries lost
+     - Targeted commands
+     - Most expiries waiting, channels 0 to 7
+   * - Failing case of R18
+     - 0
+     - 480
+     - 1 1 1 2 2 2 2 2
+   * - Failing case of R18, seven to one with the shared pointer
+     - 0
+     - 480
+     - 1 1 1 1 1 2 2 2
+   * - Stall at ``CREDIT_LIMIT`` 9 (2,476 cycles)
+     - 0
+     - 394
+     - 9 9 9 9 10 10 10 10
+   * - Stall at ``CREDIT_LIMIT`` 12 (3,376 cycles), from cycle 10,000 and
+       from four starts up to 280 cycles later
+     - 0
+     - 361 (start 10,000)
+     - 12 12 12 12 13 13 13 13 at most
+   * - Stall at ``CREDIT_LIMIT`` 13 (3,676 cycles)
+     - 0
+     - 350
+     - 13 13 13 13 14 14 14 14
+   * - Stall at ``CREDIT_LIMIT`` 15 (4,276 cycles)
+     - 4
+     - 332
+     - 15 on every channel
+   * - Two stalls of 2,176 cycles, 14 cycles apart (``CREDIT_LIMIT`` 8)
+     - 6
+     - 334
+     - 15 on every channel
+   * - ``T_v`` 512, three stalls of 3,872 cycles, 14 cycles apart
+       (``CREDIT_LIMIT`` 8), 24,000 cycles
+     - 60
+     - 297
+     - 15 on every channel
+   * - No queue entries, every visit of lane 0 with a pay-back
+     - 315
+     - 0
+     - 15 on every channel
+   * - ``T_v`` 512, every visit of lane 0 with a pay-back, lane 0 hammered
+     - 0
+     - 1,217
+     - 1 1 1 1 1 1 2 2, one command every 17.7 cycles
+   * - ``T_v`` 120, ``TOKEN_CAP`` 255, ``REFRESH_TIME`` 50, 0.0125 entries a
+       cycle on every lane, 16,000 cycles
+     - 0
+     - 164
+     - 2 on every channel, one command every 13.0 cycles
+   * - ``T_v`` 110, ``TOKEN_CAP`` 255, ``REFRESH_TIME`` 50, lane 0
+       hammered, 16,000 cycles
+     - 1, and rising
+     - 153
+     - 15 on every channel, one command every 13.0 cycles
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -1221,7 +1306,15 @@ longest that the interface allows.
        model that loses nothing with the stall at ``CREDIT_LIMIT`` 13 (with
        the pointer of S12.3), and at ``T_v`` 64 lane 0 still sends 70
        targeted commands in 20,000 cycles.
-     - No step. ``hammer_lane`` needs a second part with this stall
+
+       Fixed by the revision: the case at 15 is gone, and while a channel
+       of the port is behind, the port sends one targeted command after
+       every seven periodic ones. In the model the stall at
+       ``CREDIT_LIMIT`` 9 now loses nothing, with 10 expiries waiting at
+       most, and stalls at 12 and 13 lose nothing either. The cancelled
+       power-down was not modelled.
+     - No step. ``hammer_lane`` runs the case without the stall, which the
+       first change met as well
    * - S12.2
      - The per-port rule of *Mandovi-RTM Interface*, section Refresh
        throughput. The failing case of R18 without the hammering, after a
@@ -1248,6 +1341,13 @@ longest that the interface allows.
        while it pays back, plus its lane's targeted commands) must stay
        below both 1/13 and a 32nd of the token rate. No RTL change is
        needed for it.
+
+       The revision adds the port's rule to the interface, with the need
+       doubled while every visit pays back, so both cases now lie outside
+       it (``8/7 x 16/300 = 0.061`` against ``R/32 = 0.028``, and
+       ``8/7 x 16/208`` against 1/13). The design does not meet them: the
+       model still loses 315 expiries in the first. The rule as written has
+       faults of its own (S12.9).
      - No step
    * - S12.3
      - The visit pointer. How long the highest channel of a port can wait.
@@ -1268,7 +1368,18 @@ longest that the interface allows.
        lost. The change of the pointer is therefore needed for no expiry to
        be lost after a legal stall. Fix in the scheduler, with the
        interface's two rules on the visit order rewritten for it.
-     - No step
+
+       Fixed by the revision as proposed. In the RTL a qualifying channel
+       waits at most seven visits of its port, and a port with a qualifying
+       channel and an empty periodic slot waits at most three visits of
+       other ports, since the port turn moves only on a visit. A port whose
+       slot is full is passed over, which costs it nothing, because it could
+       not take the visit. The interface's section Scheduling describes the
+       new order. In the model, after the stall at 13, the port's channels
+       wait 3,832 to 3,940 cycles and nothing is lost.
+     - No step. ``hammer_lane`` does not tell the pointers apart: in the
+       model its case loses nothing with the seven-to-one order and the
+       shared pointer
    * - S12.4
      - A stall within the interface's limit with ``CREDIT_LIMIT`` 14 or 15.
      - Minor
@@ -1278,6 +1389,14 @@ longest that the interface allows.
        cycles at 15 loses 3 expiries. This was so before the change. Fix in
        the interface: ``CREDIT_LIMIT`` must be 13 or less, which in the
        model leaves every channel at 14 at most after the stall.
+
+       The revision states in section Longest ``ref_ready`` low time that
+       no expiry is lost with ``CREDIT_LIMIT`` at 12 or less, and that at
+       13 to 15 a stall at the limit can fill a channel's 15. In the model
+       a stall at 13 or 14 loses none and one at 15 loses 4, so the
+       sentence should say that expiries can be lost at the top of the
+       range. It is a statement, not a limit on ``CREDIT_LIMIT``, which is
+       acceptable, but it holds only for one stall (S12.10).
      - No step
    * - S12.5
      - The targeted rate of the hammered lane in the failing case of R18.
@@ -1291,7 +1410,14 @@ longest that the interface allows.
        holds. Fix in the
        interface, with S12.2: the port's own need includes its lane's
        targeted commands.
-     - No step
+
+       Not fixed as proposed. The revision gives lane 0 480 targeted
+       commands in the case, with 394 rows refused, and the interface now
+       says that targeted refreshes beyond what is left of a port's rate
+       fill the queue and that crossings which find it full are refused and
+       counted. The lane's targeted need is therefore a documented limit,
+       but still not a rule that a configuration can be checked against.
+     - ``hammer_lane`` runs the case
    * - S12.6
      - S6's purpose: ``REF_INTERVAL`` 256 at scale 4 (``T_v`` 64), a queue
        entry every 80 cycles on every lane. The threshold of 2 and the
@@ -1311,6 +1437,11 @@ longest that the interface allows.
        the port whenever a channel is due, which is the failure of S6. A
        threshold of 2 keeps every channel at 2 or less in the failing case
        of R18. The share of S12.1 bounds the starvation in every case.
+
+       Fixed by the revision's share, which starts at the threshold of 2,
+       so no span without targeted refreshes remains while the port is
+       behind. Urgent periodic refreshes still go ahead of the share
+       (S12.11). ``T_v`` 64 was not modelled again.
      - No step for the start of the load. ``stalls`` (S6) was not read
        for this review
    * - S12.7
@@ -1333,6 +1464,13 @@ longest that the interface allows.
        commands at the pins is not changed by ``c36b691``, and its
        13-cycle figure is the one the new sentence cites. Fix: these
        passages follow the fixes of S12.1 to S12.4.
+
+       Partly done. The revision rewrites the specification's section
+       Scheduler and the interface's sections Scheduling, Longest
+       ``ref_ready`` low time and Refresh throughput. The plan's section
+       Partition units and pipeline is unchanged. S6's row records the fix
+       of its own time and stays. The new passages have faults of their own
+       (S12.11).
      - None
    * - S12.8
      - The figures that must not change: the activation path of 6 edges,
@@ -1346,4 +1484,96 @@ longest that the interface allows.
        first, and the drain and its time-out do not use the choice. The
        longer path from the counts through the choice to the command
        registers was not timed here.
+
+       The revision holds them too. It adds a three-bit count in each port,
+       a three-bit pointer per port and a two-bit port pointer, and drops
+       the full flag. ``want``, the request, the outstanding flag, the token
+       client and the allocator are unchanged, and so are the stall limit's
+       formula and the drain rule. The visit choice is now a round robin
+       within each port and one across the ports, in series in the cycle of
+       ``select``, which feeds the timers' take, the bank pointers and the
+       macro address. That path was not timed.
      - None
+   * - S12.9
+     - The interface's rule for a port's own rate, section Refresh
+       throughput, worked for the failing case of R18 and for the defaults.
+     - Serious
+     - The interface bounds a port's rate from below only by ``R / 32``,
+       when every port of the die keeps asking, and gives 1/13 as an upper
+       bound. The lower bound holds: with every lane hammered, beyond the
+       die's rule, every port in the model sends one command every 35.6 to
+       35.7 cycles, against ``32 / R = 35.8``. In R18's configuration
+       ``R / 32 = 0.0279`` and ``8/7 x 8/300 = 0.0305``, so R18's case, which keeps the die's rule and which
+       release 1.3 is to meet, lies beyond the port's rule, and the section
+       says that such a configuration loses expiries. The design does
+       better than the rule: the revision meets the case, and in the model
+       the port sends one command every 27.3 cycles (0.037), because the
+       other ports do not keep asking. The rule is therefore narrower than
+       the design and narrower than the die's rule that R18 holds the
+       design to, and it cannot be checked from the configuration, since
+       the rate it names depends on the other ports' load. The defaults
+       fail it too once every visit of a port pays back (``8/7 x 16/512 =
+       0.036`` against 0.028), which the section's closing figure leaves
+       out, while the model loses nothing there (17.7 cycles a command).
+       The sentence that a configuration beyond either rule loses expiries
+       is untrue of both cases. Fix in the interface: give a lower bound on
+       a port's rate that follows from the die's rule and the allocator
+       (the other ports' need and the grant wait), check it in the model,
+       and state the port's rule with it, so that R18's configuration and
+       the defaults are inside. A wider share while behind is another way:
+       with ``k`` periodic refreshes for each targeted one, the port's rule
+       at ``R / 32`` needs ``(k+1)/k x 8/T_v < R/32``, which R18's margin
+       meets from ``k`` = 22, at the cost of the hammered lane's targeted
+       rate.
+     - ``hammer_lane`` runs R18's case, which the design meets. No step for
+       the rule
+   * - S12.10
+     - The failing case of R18 with two stalls on lane 0 of 2,176 cycles
+       each, 14 cycles apart, each within the limit at the default
+       ``CREDIT_LIMIT`` 8 (``8 x 300 - 224``). The same at the defaults
+       (``T_v`` 512, inside both rules of Refresh throughput) with three
+       stalls of 3,872 cycles.
+     - Minor
+     - Lane 0 loses 6 expiries in the model in the first case and 60 in the
+       second, and every channel reaches 15. Section Longest ``ref_ready``
+       low time limits each stall but not the time between stalls, so its statement that no expiry is lost with
+       ``CREDIT_LIMIT`` at 12 or less, and Refresh throughput's claim that
+       a configuration within both rules loses none however hard its lanes
+       are hammered, do not hold for a controller that keeps to the limit.
+       Any stall that starts before the port has worked off the previous
+       one adds to it. Fix in the interface: bound the low time over a
+       window as well, for example that after a stall ``ref_ready`` stays
+       high long enough for the port to work off its backlog, derived from
+       the port's margin over its need, and state that the two statements
+       rest on it.
+     - No step
+   * - S12.11
+     - Statements that the revision makes untrue or gives twice.
+     - Minor
+     - The interface's section Scheduling says that a port that has fallen
+       behind catches up whenever its rate covers its periodic need,
+       however full its lane's queue is. With a full queue the port gives
+       periodic refresh seven eighths of its rate, so it needs 8/7 of its
+       need, as Refresh throughput says. With ``T_v`` 110, ``TOKEN_CAP`` 255
+       and ``REFRESH_TIME`` 50 (token rate 3.92 against 2.34 needed), lane
+       0 hammered sends one command every 13 cycles, above its need of one
+       in 13.75, yet every channel reaches 15 and expiries are lost. The
+       specification's section Scheduler says that the share lets a port
+       catch up under any targeted load that its lane can queue, with no
+       condition on the port's rate, and S12.2's case loses expiries with no
+       targeted load at all. Scheduling also says that the
+       lane gets an eighth of the port's commands when the load is beyond
+       its rate, so that neither kind starves. An urgent periodic refresh
+       still goes first whatever the count (``periodic_urgent`` in
+       ``use_target``). With demand at or above ``DEMAND_LEVEL`` on every
+       channel of a hammered lane beyond its rate (``T_v`` 64), once each
+       bank's credit is at ``CREDIT_LIMIT`` every visit is urgent. With the
+       partition's other lanes quiet, the slot is filled again 4 cycles
+       after each send while grants are at least 13 apart, and the lane
+       gets no targeted refresh. This is worked from the RTL and not
+       modelled, and release 1.2 did the same. The
+       port's condition and the eighth are stated in both Scheduling and
+       Refresh throughput. Fix: state the port's rule once, in Refresh
+       throughput, with the urgent exception, and let Scheduling and the
+       specification refer to it.
+     - No step
