@@ -1524,7 +1524,15 @@ is named.
        with ``k`` periodic refreshes for each targeted one, the port's rule
        at ``R / 32`` needs ``(k+1)/k x 8/T_v < R/32``, which R18's margin
        meets from ``k`` = 22, at the cost of the hammered lane's targeted
-       rate.
+       rate. Done: Refresh throughput now gives the port's rate as one
+       command every ``13 + W`` cycles with ``R / 32`` as the floor that the
+       configuration alone fixes, states that a port above 7/8 of the floor
+       keeps the rule only while the others leave it a faster rate, and
+       gives R18's case as inside by the rate that its port reaches in
+       ``hammer_lane``. No lower bound that follows from the die's rule was
+       found, and the rule still cannot be checked from the configuration
+       alone. A wider share was not taken, because it cuts the hammered
+       lane's targeted rate.
      - ``hammer_lane`` runs R18's case, which the design meets. No step for
        the rule
    * - S12.10
@@ -1545,7 +1553,11 @@ is named.
        window as well, for example that after a stall ``ref_ready`` stays
        high long enough for the port to work off its backlog, derived from
        the port's margin over its need, and state that the two statements
-       rest on it.
+       rest on it. Done: the stall limit now asks for ``ref_ready`` high
+       between two stalls long enough to drain ``8 x (CREDIT_LIMIT + 1)``
+       visits at the port's surplus over its need at the floor rate, about
+       8,200 cycles at the defaults, and Refresh throughput's claim names
+       the stall limit.
      - No step
    * - S12.11
      - Statements that the revision makes untrue or gives twice.
@@ -1575,5 +1587,5 @@ is named.
        port's condition and the eighth are stated in both Scheduling and
        Refresh throughput. Fix: state the port's rule once, in Refresh
        throughput, with the urgent exception, and let Scheduling and the
-       specification refer to it.
+       specification refer to it. Done as proposed.
      - No step

@@ -819,11 +819,9 @@ arrives, in this order:
    port's last command was targeted.
 4. Otherwise a targeted refresh goes ahead of a periodic one.
 
-A kind with nothing to send never holds the other back. A port that has
-fallen behind catches up whenever its rate covers its periodic need (see
-`Refresh throughput`_), however full its lane's queue is, and its lane still
-gets an eighth of its commands for targeted refreshes when the load is beyond
-its rate, so neither kind starves the other.
+A kind with nothing to send never holds the other back. What this order
+needs of a port's rate, so that it loses no expiry, is given in `Refresh
+throughput`_.
 
 The port pops its lane's queue as soon as its targeted slot is empty and
 ``cfg_stop`` is low, and sends the command for row ``r-1`` before the one for
@@ -1390,9 +1388,14 @@ With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
 up to 15 expiries that have not been visited. A stall within the limit adds
 at most ``CREDIT_LIMIT`` + 1 of them to the one or two that a channel may
 already have waiting, and the port then works them off with seven periodic
-refreshes for each targeted one. With ``CREDIT_LIMIT`` at 12 or less, the
-default 8 included, no expiry is lost. At 13 to 15 a stall at the limit can
-fill a channel's 15.
+refreshes for each targeted one. A stall that starts before the port has
+worked the last one off adds to what is left of it, so ``ref_ready`` must
+then stay high long enough for the backlog of ``8 x (CREDIT_LIMIT + 1)``
+visits to drain at the port's surplus over its need, at least ``7/8 x R /
+32 - 8 / T_v`` visits per cycle. At the defaults that is ``72 / (0.0244 -
+0.0156)``, about 8,200 cycles between two stalls at the limit. With
+``CREDIT_LIMIT`` at 12 or less, the default 8 included, and stalls so spaced,
+no expiry is lost. At 13 to 15 a stall at the limit can lose expiries.
 
 Drain time-out
 --------------
@@ -1428,28 +1431,42 @@ entry gives up to two targeted commands. The configuration must keep the
 token rate ``R`` above the sum.
 
 Each port also has a rate of its own, because it asks for its next token only
-after its last command was taken. While tokens are free it sends at most one
-command every 13 cycles (see `Refresh commands at the pins`_). Near
-``TOKEN_CAP`` its requests wait for releases, which the allocator gives to the
-partitions in turn and each partition to its ports in request order, so a
-port that keeps asking gets at least ``R / 32`` commands per cycle when every
-port of the die keeps asking, and more when others ask less. A port's
-periodic need is ``8 / T_v`` commands per cycle, twice that while every visit
-pays back. While it is behind, the port gives an eighth of its commands to
-targeted refreshes, so its rate must stay above 8/7 of its periodic need.
+after its last command was taken: one command every ``13 + W`` cycles, where
+``W`` is the wait for the grant. While tokens are free ``W`` is 0 (see
+`Refresh commands at the pins`_). Near ``TOKEN_CAP`` requests wait for
+releases, which the allocator gives to the partitions in turn and each
+partition to its ports in request order, so a port that keeps asking gets at
+least ``R / 32`` commands per cycle when every port of the die keeps asking,
+and more when the others ask less. A port's periodic need is ``8 / T_v``
+commands per cycle, twice that while every visit pays back. While it is
+behind, a port with targeted refreshes waiting gives them an eighth of its
+commands, so its rate must stay above 8/7 of its periodic need. Urgent
+periodic refreshes go first whatever the count, so a lane whose demand stays
+at or above ``DEMAND_LEVEL`` beyond its port's rate gets no targeted refresh.
 
 A configuration that keeps the die's token rate above the sum and each port's
-rate above 8/7 of its periodic need loses no expiry on any channel, however
-hard its lanes are hammered. Targeted refreshes beyond what is left of a
-port's rate fill its lane's queue, and crossings that find it full are
-refused and counted in ``REFUSE_COUNT``. A configuration beyond either rule
-lets expiries wait, up to 15 per channel, and later ones are lost.
+rate above 8/7 of its periodic need, with ``ref_ready`` stalls kept to `Longest
+ref_ready low time`_, loses no expiry on any channel. Targeted refreshes
+beyond what is left of a port's rate fill its lane's queue, and crossings
+that find it full are refused and counted in ``REFUSE_COUNT``. A
+configuration beyond either rule can let expiries wait, up to 15 per
+channel, and lose later ones.
+
+A port's rate depends on the other ports' load, so the configuration alone
+fixes only the floor ``R / 32``. A port whose periodic need stays under 7/8 of
+that floor keeps the rule whatever the others do. A port above it keeps the
+rule only while the others leave it a faster rate: with the case of one
+hammered lane at ``T_v`` 300 and the default ``TOKEN_CAP`` and
+``REFRESH_TIME``, 8/7 of the need is 0.031 against a floor of 0.028, and the
+hammered port sends about one command every 27 cycles (0.037) in the
+testbench's ``hammer_lane`` run, so it loses no expiry.
 
 The defaults give ``R = 192 / 215 = 0.89`` commands per cycle. That covers
 periodic refresh at scale 4 (0.5), which every channel runs at after each
 power-up until the sensors report, and leaves 0.39 commands per cycle for
 pay-backs and targeted refreshes. A port's periodic need at scale 4 is
-``8 / 512 = 0.016`` commands per cycle, under 7/8 of ``R / 32 = 0.028``.
+``8 / 512 = 0.016`` commands per cycle, under 7/8 of the floor ``R / 32 =
+0.028``, but twice that while every visit pays back is above it.
 
 Sensors and regulator
 ---------------------
