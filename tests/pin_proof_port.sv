@@ -10,12 +10,9 @@
 // included, and start from zeros. The credits hold no valid count until the
 // first reset, so every output must agree in every step from that reset on.
 //
-// Release 1.3 sends periodic refreshes first while a channel is behind, which
-// release 1.0 never does, so channel_behind is held at 0 and the proof covers
-// the port only while no channel of it is behind. channel_full is left free,
-// because the new order needs a channel behind before channel_full is read.
-// In the partition a full channel is also behind, so a free channel_full
-// covers more than the partition drives.
+// While a channel is behind, release 1.3 sends seven periodic refreshes for
+// each targeted one, which release 1.0 never does. channel_behind is held at
+// 0, so the proof covers the port only while no channel of it is behind.
 //
 // Run once on bad inputs, the proof fails: without the three rules in frame
 // 9, without the request rule alone in frame 11 and without the grant rule
@@ -33,7 +30,6 @@ module pin_proof_port (
   input logic [16:0] fill_row,
   input logic [16:0] fill_row_next,
   input logic [7:0]  channel_due,
-  input logic [7:0]  channel_full,
   input logic        q_valid,
   input logic [2:0]  q_channel,
   input logic [3:0]  q_bank,
@@ -109,7 +105,6 @@ module pin_proof_port (
     .periodic_busy (gate_out[0]),
     .channel_due   (channel_due),
     .channel_behind(8'd0),
-    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),

@@ -1,18 +1,15 @@
 // Release 1.2 port controller against the release 1.3 port controller
 
-// Release 1.3 sends periodic refreshes first while a channel of the port is
-// behind, and otherwise keeps release 1.2's order. channel_behind is held at
-// 0, so the proof covers the port only while no channel of it is behind.
-// channel_full is left free, because the new order needs a channel behind
-// before channel_full is read. In the partition a full channel is also
-// behind, so a free channel_full covers more than the partition drives. Both
-// ports share every other input, test_mode included, with no rule of the
-// partition kept on them, and start from zeros. Every output must agree in
-// every step, before the first reset included.
+// While a channel of the port is behind, release 1.3 sends seven periodic
+// refreshes for each targeted one, and otherwise keeps release 1.2's order.
+// channel_behind is held at 0, so the proof covers the port only while no
+// channel of it is behind. Both ports share every other input, test_mode
+// included, with no rule of the partition kept on them, and start from
+// zeros. Every output must agree in every step, before the first reset
+// included.
 //
-// Run once on a bad input, the proof fails: with channel_behind free in
-// frame 3. With channel_behind free and every channel_full bit at 1 it
-// passes, since a full channel returns the port to release 1.2's order.
+// Run once on a bad input, with channel_behind free, the proof fails in
+// frame 3.
 module pin_proof_port13 (
   input logic        rst_n,
   input logic        test_mode,
@@ -25,7 +22,6 @@ module pin_proof_port13 (
   input logic [16:0] fill_row,
   input logic [16:0] fill_row_next,
   input logic [7:0]  channel_due,
-  input logic [7:0]  channel_full,
   input logic        q_valid,
   input logic [2:0]  q_channel,
   input logic [3:0]  q_bank,
@@ -86,7 +82,6 @@ module pin_proof_port13 (
     .periodic_busy (gate_out[0]),
     .channel_due   (channel_due),
     .channel_behind(8'd0),
-    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
