@@ -14,8 +14,8 @@
 // not yet taken. The band ignores the partition in the first cycle of a
 // partition reset, which is not compared: a reset that starts in the cycle
 // after a grant clears the fields half a cycle early in the mutant. Both
-// ports start from zeros. channel_behind and channel_full, which the port
-// takes from release 1.3, are free and registered like channel_due.
+// ports start from zeros. channel_behind, which the port takes from release
+// 1.3, is free and registered like channel_due.
 module mutant_proof_command_gate (
   input logic        any_rst_n,
   input logic        any_stop,
@@ -28,7 +28,6 @@ module mutant_proof_command_gate (
   input logic [16:0] any_fill_row_next,
   input logic [7:0]  any_channel_due,
   input logic [7:0]  any_channel_behind,
-  input logic [7:0]  any_channel_full,
   input logic        any_q_valid,
   input logic [2:0]  any_q_channel,
   input logic [3:0]  any_q_bank,
@@ -50,7 +49,6 @@ module mutant_proof_command_gate (
   logic [16:0] fill_row_next;
   logic [7:0]  channel_due;
   logic [7:0]  channel_behind;
-  logic [7:0]  channel_full;
   logic        q_valid;
   logic [2:0]  q_channel;
   logic [3:0]  q_bank;
@@ -78,7 +76,6 @@ module mutant_proof_command_gate (
     fill_row_next  <= any_fill_row_next;
     channel_due    <= any_channel_due;
     channel_behind <= any_channel_behind;
-    channel_full   <= any_channel_full;
     q_valid        <= any_q_valid;
     q_channel      <= any_q_channel;
     q_bank         <= any_q_bank;
@@ -113,7 +110,6 @@ module mutant_proof_command_gate (
     .periodic_busy (gold_out[0]),
     .channel_due   (channel_due),
     .channel_behind(channel_behind),
-    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
@@ -148,7 +144,6 @@ module mutant_proof_command_gate (
     .periodic_busy (gate_out[0]),
     .channel_due   (channel_due),
     .channel_behind(channel_behind),
-    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),

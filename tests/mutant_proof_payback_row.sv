@@ -5,8 +5,8 @@
 // row reaches ref_row and this proof fails, so the mutant is excluded only by
 // that rule of the interface. Both ports start from the same state of zeros,
 // and every output must agree in every step, so the mutant cannot change a
-// pin of the partition in use. channel_behind and channel_full, which the
-// port takes from release 1.3, are free like the rest and shared by both.
+// pin of the partition in use. channel_behind, which the port takes from
+// release 1.3, is free like the rest and shared by both.
 module mutant_proof_payback_row (
   input logic        rst_n,
   input logic        stop,
@@ -19,7 +19,6 @@ module mutant_proof_payback_row (
   input logic [16:0] fill_row_next,
   input logic [7:0]  channel_due,
   input logic [7:0]  channel_behind,
-  input logic [7:0]  channel_full,
   input logic        q_valid,
   input logic [2:0]  q_channel,
   input logic [3:0]  q_bank,
@@ -49,7 +48,6 @@ module mutant_proof_payback_row (
     .periodic_busy (gold_out[0]),
     .channel_due   (channel_due),
     .channel_behind(channel_behind),
-    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
@@ -82,7 +80,6 @@ module mutant_proof_payback_row (
     .periodic_busy (gate_out[0]),
     .channel_due   (channel_due),
     .channel_behind(channel_behind),
-    .channel_full  (channel_full),
     .q_valid       (q_valid),
     .q_channel     (q_channel),
     .q_bank        (q_bank),
