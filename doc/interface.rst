@@ -1414,9 +1414,7 @@ At the defaults at scale 4 this is ``4,096 + 200 + 64 = 4,360`` cycles, and
 that is the reset value of ``DRAIN_TIMEOUT``. A power-down straight after
 reset therefore completes through any legal stall. Software that changes
 ``REF_INTERVAL``, ``CREDIT_LIMIT`` or ``REFRESH_TIME`` must keep
-``DRAIN_TIMEOUT`` at the rule's value or above before it powers down. Releases 1.0 and 1.1
-reset it to 4096, under the rule, so that a legal stall meeting a command
-at the start of the drain could cancel the power-down.
+``DRAIN_TIMEOUT`` at the rule's value or above before it powers down.
 
 Refresh throughput
 ------------------
