@@ -3491,12 +3491,80 @@ module rtm_tb;
     wait_quiet(6000);
   endtask
 
+  // Core edges and ring edges after the ring edge that samples byte 3 of a
+  // write to partition 0 at ring_in. Byte 3 passes the entry and stations 7
+  // to 1, so station 0 marks the register dirty at ring edge 8 and raises
+  // its request at ring edge 9 (39.6 core cycles). The request reaches the
+  // core side's first synchronizer stage at core edge 40 or 41, and the
+  // acknowledge rises two edges later. The ring side sees it through two
+  // flops and drops the request at ring edge 12, so the acknowledge falls
+  // at core edge 55 or 56. The core side is in reset from the fourth edge
+  // that samples rst_core_n low, so the sweep starts 4 edges before the
+  // request's first cycle.
+  localparam int HANDSHAKE_FIRST = 36;
+  localparam int HANDSHAKE_LAST = 56;
+
+  // The ring sweep spans the write reaching station 0 and the 16 ring
+  // cycles that a transfer may take, with two cycles either side. Ring
+  // edges 8 to 12 put the reset at core edges 37 to 54, which the sweep by
+  // core cycle already takes, so they are skipped to save run time.
+  localparam int TRANSFER_FIRST = 6;
+  localparam int TRANSFER_LAST = 26;
+  localparam int TRANSFER_SKIP_FIRST = 8;
+  localparam int TRANSFER_SKIP_LAST = 12;
+
+  // Core reset of the minimum length during a THRESHOLD transfer to
+  // partition 0. The reset is first sampled low at the core edge after
+  // ring_edges ring edges, or at core edge core_edges, both counted from
+  // the ring edge that samples the write's byte 3 at ring_in.
+  task automatic reset_in_transfer(int unsigned ring_edges, int unsigned core_edges,
+                                   int unsigned threshold, int unsigned row,
+                                   output int unsigned reset_edge);
+    int unsigned byte3_edge;
+    bench_live = 0;
+    void'(ring_push(OP_WRITE, 0, 0, threshold));
+    ring_flush_no_wait();
+    byte3_edge = cycle;
+
+    // Lower rst_core_n in the cycle before the chosen edge
+    repeat (ring_edges) @(posedge clk_ring);
+    do
+      @(negedge clk_core);
+    while (cycle + 1 < byte3_edge + core_edges);
+    #0.1;
+    model.flush();
+    model.report_open();
+    core_reset_now();
+    reset_edge = cycle + 1 - byte3_edge;
+    note($sformatf("core reset %0d ring edges and %0d core edges after byte 3", ring_edges, reset_edge));
+    model.reset_all();
+    model.restart_window(cycle);
+    repeat (16) @(posedge clk_core);
+    release_core_reset();
+
+    // Cross a row at exactly the new value. The gap before the last
+    // activation makes a crossing at a lower value show as an unexpected
+    // refresh, and a missing crossing is reported before the next reset.
+    wait_live(8000);
+    model.set_threshold(0, cycle, threshold, threshold);
+    bench_live = 1;
+    hammer(0, 1, 1, row, threshold - 1, 0);
+    push_idle(0, 32);
+    push_act(0, 1, 1, 1, row);
+    wait_directed();
+    cycles(40);
+  endtask
+
   // Resets at their minimum lengths
   task automatic test_reset_min();
     int unsigned status;
     int unsigned value;
-    int unsigned threshold;
-    watchdog_limit = 60000;
+    int unsigned points;
+    int unsigned ring_points;
+    int unsigned reset_edge;
+    int unsigned first_edge;
+    int unsigned last_edge;
+    watchdog_limit = 90000;
     cfg_threshold = 16;
     cfg_interval = 2048;
     cfg_refresh_time = 24;
@@ -3560,7 +3628,7 @@ module rtm_tb;
     assert_core_reset();
     model.reset_all();
     model.restart_window(cycle);
-    repeat (15) @(posedge clk_core);
+    repeat (16) @(posedge clk_core);
     release_core_reset();
     wait_live(8000);
     bench_live = 1;
@@ -3569,33 +3637,39 @@ module rtm_tb;
     act_mode = MODE_IDLE;
     cycles(model.REPLAY_DELAY);
 
-    // Core reset at points spread over a transfer of THRESHOLD to partition
-    // 0: the write's byte 3 passes station 0 about 8 ring cycles after it
-    // enters, and the transfer takes up to 16 ring cycles after that.
+    // Core reset during a transfer of THRESHOLD to partition 0, first in
+    // each core cycle of the core side's handshake, then in each ring cycle
+    // of the transfer
     note("core reset during a ring-to-core transfer");
     cfg_reset_cycles = 1;
     ring_write(10, 2, 1);
     ring_flush();
+    points = 0;
     /* verilator unroll_disable */
-    for (int offset = 6; offset <= 26; offset += 4) begin
-      threshold = 9 + (offset / 4) % 2;
-      bench_live = 0;
-      void'(ring_push(OP_WRITE, 0, 0, threshold));
-      ring_flush_no_wait();
-      repeat (offset) @(posedge clk_ring);
-      model.flush();
-      assert_core_reset();
-      model.reset_all();
-      model.restart_window(cycle);
-      repeat (15) @(posedge clk_core);
-      release_core_reset();
-      wait_live(8000);
-      model.set_threshold(0, cycle, threshold, threshold);
-      bench_live = 1;
-      hammer(0, 1, 1, 3000 + offset, threshold, 0);
-      wait_directed();
-      cycles(40);
+    for (int edge_number = HANDSHAKE_FIRST; edge_number <= HANDSHAKE_LAST; edge_number++) begin
+      reset_in_transfer(0, edge_number, 9 + points % 2, 3000 + points, reset_edge);
+      if (edge_number == HANDSHAKE_FIRST)
+        first_edge = reset_edge;
+      last_edge = reset_edge;
+      points++;
     end
+    note($sformatf("core reset sweep by core cycle: first sampled low at core edges %0d to %0d after byte 3, %0d points, step 1 cycle",
+                   first_edge, last_edge, HANDSHAKE_LAST - HANDSHAKE_FIRST + 1));
+    ring_points = 0;
+    /* verilator unroll_disable */
+    for (int offset = TRANSFER_FIRST; offset <= TRANSFER_LAST; offset++) begin
+      if (offset >= TRANSFER_SKIP_FIRST && offset <= TRANSFER_SKIP_LAST)
+        continue;
+      reset_in_transfer(offset, 0, 9 + points % 2, 3000 + points, reset_edge);
+      if (offset == TRANSFER_FIRST)
+        first_edge = reset_edge;
+      last_edge = reset_edge;
+      points++;
+      ring_points++;
+    end
+    note($sformatf("core reset sweep by ring cycle: %0d to %0d ring edges after byte 3 (core edges %0d to %0d), %0d points, step 1 ring cycle, ring edges %0d to %0d taken by core cycle",
+                   TRANSFER_FIRST, TRANSFER_LAST, first_edge, last_edge, ring_points,
+                   TRANSFER_SKIP_FIRST, TRANSFER_SKIP_LAST));
     wait_quiet(2000);
 
     // Ring reset at its minimum in each ring cycle of a transfer; the
@@ -3608,7 +3682,7 @@ module rtm_tb;
       model.set_threshold(0, cycle, 11, 4096);
       repeat (offset) @(posedge clk_ring);
       assert_ring_reset();
-      repeat (7) @(posedge clk_ring);
+      repeat (8) @(posedge clk_ring);
       release_ring_reset();
       repeat (4) @(posedge clk_ring);
       ring_expect(0, 0, 4096);
