@@ -165,6 +165,24 @@ module rtm_model;
   int unsigned visit_interval_min;
   int unsigned visit_start [CHANNELS];
 
+  // Upper bound on the expiries waiting in each channel, for the port's
+  // order. The channels of a partition start their timers together and no
+  // two expiries of a channel come closer than visit_interval_min, so the
+  // model counts expiries at that interval from EXPIRY_LEAD cycles before the
+  // partition's first periodic command, and takes the visits seen at the
+  // pins from them. The bound is never below the true count while the first
+  // command comes within EXPIRY_LEAD cycles of the first expiry. It is above
+  // it by up to one expiry near each expiry, by one more after a change of
+  // the interval or once a channel may have lost expiries at 15, by the
+  // silent visits of high demand, and by every expiry that a longer scale
+  // skips.
+  localparam int EXPIRY_LEAD = 40;
+  bit expiry_known [8];
+  int unsigned expiry_from [8];
+  int unsigned expiry_base [8];
+  int unsigned expiry_interval [8];
+  int unsigned expiry_given_up [CHANNELS];
+
   // accepts at the pins for the token window
   int unsigned accept_window [WINDOW];
   int unsigned accept_sum;
@@ -184,6 +202,7 @@ module rtm_model;
   int unsigned order_head;
   int unsigned order_tail;
   int unsigned order_checked;
+  int unsigned order_allowed;
 
   function automatic void set_threshold(int unsigned part, int unsigned cycle,
                                         int unsigned low, int unsigned high);
@@ -260,6 +279,7 @@ module rtm_model;
     periodic_count[channel] = 0;
     visits_made[channel] = 0;
     visit_start[channel] = now;
+    expiry_given_up[channel] = 0;
   endfunction
 
   // Drop all expected state of one partition after its reset. Activations
@@ -270,6 +290,7 @@ module rtm_model;
     lanes[1] = 2 * part + 1;
     lanes[2] = 16 + 2 * part;
     lanes[3] = 17 + 2 * part;
+    expiry_known[part] = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       reset_lane(lanes[i]);
@@ -368,6 +389,7 @@ module rtm_model;
     order_head = 0;
     order_tail = 0;
     order_checked = 0;
+    order_allowed = 0;
     order_check = 1;
     accept_last_cycle = 0;
     accept_peak = 0;
@@ -825,8 +847,10 @@ module rtm_model;
   endfunction
 
   // A port sends a targeted refresh ahead of a periodic one unless the
-  // periodic one is urgent or the last command was targeted, so a periodic
-  // refresh right after another one finds no targeted refresh ready. An entry
+  // periodic one is urgent, the last command was targeted, or a channel of
+  // the port has two or more expiries waiting. A periodic refresh right after
+  // another one that is neither urgent nor allowed by waiting_bound therefore
+  // finds no targeted refresh ready. An entry
   // whose crossing was targeted_latency_min cycles or more before the command
   // was in the port's targeted slot, or behind an older one there, when the
   // grant arrived.
@@ -1044,6 +1068,62 @@ module rtm_model;
     end
   endfunction
 
+  // Expiries of a partition's channels up to a cycle, at most
+  function automatic int unsigned expiries_bound(int unsigned part, int unsigned cycle);
+    if (cycle < expiry_from[part])
+      return expiry_base[part];
+    return expiry_base[part] + (cycle - expiry_from[part]) / expiry_interval[part] + 1;
+  endfunction
+
+  // Start the count at the partition's first periodic command, and restart
+  // it when the shortest interval changes. A timer that has counted past a
+  // new, shorter interval expires in the next cycle.
+  function automatic void follow_timers(int unsigned part, int unsigned cycle);
+    if (visit_interval_min == 0)
+      expiry_known[part] = 0;
+    else if (!expiry_known[part]) begin
+      expiry_known[part] = 1;
+      expiry_from[part] = (cycle > EXPIRY_LEAD) ? cycle - EXPIRY_LEAD : 0;
+      expiry_base[part] = 0;
+      expiry_interval[part] = visit_interval_min;
+    end else if (expiry_interval[part] != visit_interval_min) begin
+      expiry_base[part] = expiries_bound(part, cycle);
+      expiry_from[part] = cycle + 1;
+      expiry_interval[part] = visit_interval_min;
+    end
+  endfunction
+
+  // Expiries waiting in a channel, at most. Above 15 the excess was lost,
+  // and is given up with one expiry of slack, because the count's phase is
+  // known only to within an expiry.
+  function automatic int unsigned waiting_bound(int unsigned channel, int unsigned cycle);
+    int unsigned part;
+    int unsigned expiries;
+    int unsigned taken;
+    part = part_of_lane(channel / 8);
+    if (!expiry_known[part])
+      return 15;
+    expiries = expiries_bound(part, cycle);
+    taken = visits_made[channel] + expiry_given_up[channel];
+    if (expiries <= taken)
+      return 0;
+    if (expiries - taken > 16) begin
+      expiry_given_up[channel] += expiries - taken - 16;
+      return 16;
+    end
+    return expiries - taken;
+  endfunction
+
+  // A channel of the port may have missed a whole interval. Whether one has
+  // 15 waiting, when the port alternates again, is not judged.
+  function automatic bit port_behind(int unsigned lane, int unsigned cycle);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (waiting_bound(8 * lane + k, cycle) >= 2)
+        return 1;
+    return 0;
+  endfunction
+
   // A wrap of the row pointer is a round clear of that bank in the lane
   function automatic void note_wrap(int unsigned cycle, int unsigned channel,
                                     int unsigned bank);
@@ -1071,6 +1151,7 @@ module rtm_model;
     periodic_history[channel][0] = cycle;
     periodic_last[channel] = cycle;
     periodic_count[channel]++;
+    follow_timers(part_of_lane(lane), cycle);
     if (!periodic_strict) begin
       // Follow the design while the configuration settles.
       port_last_kind[lane] = 1;
@@ -1095,11 +1176,16 @@ module rtm_model;
     if (pending_wrap[channel][0])
       note_wrap(cycle, channel, pending_bank[channel][0]);
     // A periodic refresh after a periodic one is checked against the queue
-    // unless it is urgent.
+    // unless it is urgent or the port may be behind. The visit of this
+    // command is counted already.
     if (order_check && port_last_kind[lane] == 1 && !pending_urgent[channel][0]) begin
-      order_time[order_tail % EVENTS] = cycle;
-      order_lane[order_tail % EVENTS] = lane;
-      order_tail++;
+      if (port_behind(lane, cycle))
+        order_allowed++;
+      else begin
+        order_time[order_tail % EVENTS] = cycle;
+        order_lane[order_tail % EVENTS] = lane;
+        order_tail++;
+      end
     end
     port_last_kind[lane] = 1;
     pending_bank[channel][0] = pending_bank[channel][1];

@@ -1465,17 +1465,18 @@ module rtm_tb;
       end
   endtask
 
-  // After the hold every channel of a held port has expiries waiting and a
-  // refreshed periodic slot is filled again before the next grant, so the
-  // kinds alternate while targeted refreshes last: no two targeted in a row,
-  // and none after two periodic in a row.
+  // The hold is longer than two intervals, so after it every channel of a
+  // held port but the one visited during the hold has two or more expiries
+  // waiting, and none has 15. A refreshed periodic slot is filled again
+  // before the next grant, so the port sends periodic refreshes first until
+  // those seven channels are worked off: the six commands after the first
+  // are periodic. Expiries still wait after twelve commands, so no two
+  // targeted refreshes come in a row.
   function automatic void check_alternation();
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       if (held_lane(g)) begin
-        bit ran_out;
         string kinds;
-        ran_out = 0;
         kinds = "";
         /* verilator unroll_disable */
         for (int i = 0; i < kind_count[g]; i++)
@@ -1488,10 +1489,8 @@ module rtm_tb;
           if (kind_log[g][i] && kind_log[g][i - 1])
             fail($sformatf("port %0d: targeted refreshes %0d and %0d after the hold in a row while expiries wait (%s)",
                            g, i - 1, i, kinds));
-          if (!kind_log[g][i] && !kind_log[g][i - 1])
-            ran_out = 1;
-          else if (kind_log[g][i] && ran_out)
-            fail($sformatf("port %0d: targeted refresh %0d after the hold follows two periodic ones (%s)",
+          if (kind_log[g][i] && i <= 6)
+            fail($sformatf("port %0d: targeted refresh %0d after the hold while channels of the port are behind (%s)",
                            g, i, kinds));
         end
       end
