@@ -314,6 +314,7 @@ module rtm_tb;
   localparam int MODE_IDLE = 0;
   localparam int MODE_WORKLOAD = 1;
   localparam int MODE_COLD = 2;
+  localparam int MODE_HAMMER = 3;
 
   int unsigned act_mode;
   int unsigned hot_percent;
@@ -662,6 +663,11 @@ module rtm_tb;
         channel = random_below(8);
         bank = random_below(16);
         row = random_below(131072);
+      end else if (g == 0 && act_mode == MODE_HAMMER) begin
+        valid = 1;
+        channel = (cycle + 1) % 8;
+        bank = 3;
+        row = 7100 + 40 * random_below(8);
       end
       act_valid[g] = valid;
       act_channel[3*g +: 3] = channel[2:0];
@@ -5112,6 +5118,78 @@ module rtm_tb;
   endtask
 
 
+  // Periodic refresh on a hammered lane. Lane 0 takes an activation in every
+  // cycle, on bank 3 of its channels in turn, so its queue stays full, and
+  // the token rate is only a little above the die's need. Every channel of
+  // every lane must still get its visits over the window, less the 15
+  // expiries that may wait at its end, and more only by those that waited at
+  // its start and the command in the slot.
+  task automatic test_hammer_lane();
+    int unsigned window;
+    int unsigned interval;
+    int unsigned expected;
+    int unsigned seen;
+    int unsigned lowest;
+    int unsigned highest;
+    int unsigned start_count [256];
+    int unsigned start_targeted;
+    string counts;
+    window = 24000;
+    void'($value$plusargs("hammer_window=%d", window));
+    watchdog_limit = window + 30000;
+    cfg_threshold = 60;
+    cfg_interval = 1200;
+    cfg_refresh_time = 200;
+    cfg_token_cap = 192;
+    interval = cfg_interval >> 2;
+    start_up();
+    act_mode = MODE_HAMMER;
+
+    // Warm up, then count each channel's periodic commands
+    cycles(4000);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      start_count[c] = model.periodic_count[c];
+    start_targeted = targeted_on_port[0];
+    note($sformatf("hammer_lane: window of %0d cycles, %0d expiries per channel", window,
+                   window / interval));
+    /* verilator unroll_disable */
+    for (int n = 0; n < window; n += 4000) begin
+      cycles((window - n < 4000) ? window - n : 4000);
+      counts = "";
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        counts = {counts, $sformatf(" %0d", model.periodic_count[k] - start_count[k])};
+      note($sformatf("hammer_lane: lane 0 periodic per channel after %0d cycles:%s",
+                     (window - n < 4000) ? window : n + 4000, counts));
+    end
+    act_mode = MODE_IDLE;
+
+    // Check every channel of every lane
+    expected = window / interval;
+    lowest = 32'hFFFF_FFFF;
+    highest = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      seen = model.periodic_count[c] - start_count[c];
+      if (seen < lowest)
+        lowest = seen;
+      if (seen > highest)
+        highest = seen;
+      if (seen + 15 < expected)
+        fail($sformatf("lane %0d channel %0d: %0d periodic refreshes in %0d cycles, at least %0d expected",
+                       c / 8, c % 8, seen, window, expected - 15));
+      else if (seen > expected + 17)
+        fail($sformatf("lane %0d channel %0d: %0d periodic refreshes in %0d cycles, at most %0d expected",
+                       c / 8, c % 8, seen, window, expected + 17));
+    end
+    note($sformatf("hammer_lane: %0d to %0d periodic refreshes per channel, %0d expected, %0d targeted on lane 0, %0d periodic pairs allowed by a backlog",
+                   lowest, highest, expected, targeted_on_port[0] - start_targeted,
+                   model.order_allowed));
+    bench_live = 0;
+    drain(6000);
+  endtask
+
   task automatic run_part(string name);
     case (name)
       "workload": test_workload();
@@ -5130,18 +5208,20 @@ module rtm_tb;
       "lost_rail": test_lost_rail();
       "lost_rail_up": test_lost_rail_up();
       "drain_stall": test_drain_stall();
+      "hammer_lane": test_hammer_lane();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   // Merged runs
-  // Three runs take a second test after their first. +second_part=NAME
+  // Four runs take a second test after their first. +second_part=NAME
   // replaces it, and +second_part=none runs the first test alone.
   function automatic string second_part_of(string name);
     case (name)
       "power_cycle": return "lost_rail_up";
       "power_timeout": return "lost_rail";
       "stalls": return "drain_stall";
+      "reset_ring": return "hammer_lane";
       default: return "none";
     endcase
   endfunction
