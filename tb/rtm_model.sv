@@ -108,6 +108,17 @@ module rtm_model;
     return cycle >= frozen_from[lane] && cycle <= frozen_until[lane];
   endfunction
 
+  // Lanes whose queue the bench keeps full. A refused row keeps its count and
+  // crosses again at its next activation, so the tracker cannot be followed
+  // without the queue's pop times. Every activation of such a lane is taken
+  // as a possible entry instead, and each targeted command must match one
+  // of them, r-1 before r+1, though not in the order of the activations.
+  // From saturated_from on, the lane's targeted slot holds an entry at every
+  // grant, and REFUSE_COUNT of its partition is only bounded below.
+  bit saturated [LANES];
+  int unsigned saturated_from [LANES];
+  bit refusals_open [8];
+
   // expected queue entries per lane
   typedef struct {
     int unsigned channel;
@@ -165,18 +176,22 @@ module rtm_model;
   int unsigned visit_interval_min;
   int unsigned visit_start [CHANNELS];
 
-  // Upper bound on the expiries waiting in each channel, for the port's
-  // order. The channels of a partition start their timers together and no
-  // two expiries of a channel come closer than visit_interval_min, so the
-  // model counts expiries at that interval from EXPIRY_LEAD cycles before the
-  // partition's first periodic command, and takes the visits seen at the
-  // pins from them. The bound is never below the true count while the first
-  // command comes within EXPIRY_LEAD cycles of the first expiry. It is above
-  // it by up to one expiry near each expiry, by one more after a change of
-  // the interval or once a channel may have lost expiries at 15, by the
-  // silent visits of high demand, and by every expiry that a longer scale
-  // skips.
-  localparam int EXPIRY_LEAD = 40;
+  // Upper bound on the expiries waiting in each channel, for the allowance
+  // of two periodic refreshes in a row. The channels of a partition start
+  // their timers together and no two expiries of a channel come closer than
+  // visit_interval_min, so the model counts expiries at that interval from
+  // one interval before the partition's first periodic command, and takes
+  // the visits seen at the pins from them. The first expiry may come well
+  // before the first command, because the timers run through the reload
+  // while cfg_stop holds the visits back (about 100 cycles at power-up).
+  // The bound is never below the true count while the first command comes
+  // within an interval of the first expiry. It is above it by up to one
+  // expiry at all times, by one more after a change of the interval or once
+  // a channel may have lost expiries at 15, by the silent visits of high
+  // demand, and by every expiry that a longer scale skips. The allowance
+  // therefore covers a port with one expiry waiting on some channel. A
+  // channel seen with more visits than the bound's expiries shows a later
+  // first command, and the partition's count is then raised to match.
   bit expiry_known [8];
   int unsigned expiry_from [8];
   int unsigned expiry_base [8];
@@ -199,6 +214,15 @@ module rtm_model;
   bit order_check;
   int unsigned order_time [EVENTS];
   int unsigned order_lane [EVENTS];
+  bit order_after_periodic [EVENTS];
+  bit order_urgent [EVENTS];
+  bit order_behind [EVENTS];
+
+  // Periodic commands in a row that each passed a targeted refresh that was
+  // surely ready. A command whose pass is not sure restarts the count, so it
+  // is never above the port's own.
+  int unsigned port_run [LANES];
+  int unsigned run_checked;
   int unsigned order_head;
   int unsigned order_tail;
   int unsigned order_checked;
@@ -266,6 +290,7 @@ module rtm_model;
     entry_head[lane] = entry_tail[lane];
     reserve_valid[lane] = 0;
     port_last_kind[lane] = 0;
+    port_run[lane] = 0;
   endfunction
 
   function automatic void reset_channel(int unsigned channel);
@@ -390,6 +415,7 @@ module rtm_model;
     order_tail = 0;
     order_checked = 0;
     order_allowed = 0;
+    run_checked = 0;
     order_check = 1;
     accept_last_cycle = 0;
     accept_peak = 0;
@@ -402,9 +428,13 @@ module rtm_model;
       discovery_until[g] = 0;
       frozen_from[g] = 1;
       frozen_until[g] = 0;
+      saturated[g] = 0;
+      saturated_from[g] = 0;
+      port_run[g] = 0;
     end
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
+      refusals_open[p] = 0;
       threshold_low[p] = 4096;
       threshold_high[p] = 4096;
       threshold_changes[p] = 0;
@@ -694,6 +724,16 @@ module rtm_model;
     part = part_of_lane(lane);
     insert = cycle + INSERT_EDGE;
     activations_counted++;
+    if (saturated[lane]) begin
+      /* verilator unroll_disable */
+      for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++)
+        if (!entry[lane][i % ENTRIES].skipped && !entry[lane][i % ENTRIES].seen_any &&
+            entry[lane][i % ENTRIES].channel == channel && entry[lane][i % ENTRIES].bank == bank &&
+            entry[lane][i % ENTRIES].row == row)
+          return;
+      add_entry(lane, cycle, channel, bank, row, 1, 0);
+      return;
+    end
 
     threshold_at(part, cycle, low_threshold, high_threshold);
     apply_clear(lane, key, cycle);
@@ -787,6 +827,7 @@ module rtm_model;
   function automatic void replay_targeted(int unsigned cycle, int unsigned lane,
                                           int unsigned channel, int unsigned bank,
                                           int unsigned row);
+    port_run[lane] = 0;
     /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
@@ -813,15 +854,18 @@ module rtm_model;
           entry[lane][k].seen_any = 1;
           entry[lane][k].first_seen = cycle;
           first_latency[lane] = cycle - entry[lane][k].crossed;
-          if (cycle < entry[lane][k].crossed + targeted_latency_min)
+          if (cycle < entry[lane][k].crossed + targeted_latency_min && !saturated[lane])
             fail($sformatf("lane %0d: targeted refresh of row %0d at cycle %0d, only %0d cycles after its crossing (at least %0d)",
                            lane, row, cycle, cycle - entry[lane][k].crossed,
                            targeted_latency_min));
         end
-        /* verilator unroll_disable */
-        for (int unsigned j = entry_head[lane]; j != i; j++)
-          if (!entry[lane][j % ENTRIES].seen_any)
-            entry[lane][j % ENTRIES].skipped = 1;
+        // A saturated lane's entries are only possible ones, in no fixed
+        // order, so older ones stay for later commands
+        if (!saturated[lane])
+          /* verilator unroll_disable */
+          for (int unsigned j = entry_head[lane]; j != i; j++)
+            if (!entry[lane][j % ENTRIES].seen_any)
+              entry[lane][j % ENTRIES].skipped = 1;
         while (entry_head[lane] != entry_tail[lane] &&
                (entry[lane][entry_head[lane] % ENTRIES].skipped ||
                 (entry[lane][entry_head[lane] % ENTRIES].seen_low &&
@@ -846,16 +890,17 @@ module rtm_model;
                    lane, cycle, row, channel, bank));
   endfunction
 
-  // A port sends a targeted refresh ahead of a periodic one unless the
-  // periodic one is urgent, the last command was targeted, or a channel of
-  // the port has two or more expiries waiting. A periodic refresh right after
-  // another one that is neither urgent nor allowed by waiting_bound therefore
-  // finds no targeted refresh ready. An entry
-  // whose crossing was targeted_latency_min cycles or more before the command
-  // was in the port's targeted slot, or behind an older one there, when the
-  // grant arrived.
-  function automatic void check_order(int unsigned cycle, int unsigned lane);
-    order_checked++;
+  // A targeted refresh is surely ready at a periodic command's grant when
+  // an entry that is still owed crossed targeted_latency_min cycles or more
+  // before the command: it was then in the port's targeted slot, or behind an
+  // older one there. A saturated lane always has one.
+  function automatic bit target_ready(int unsigned cycle, int unsigned lane,
+                                      output string which);
+    which = "";
+    if (saturated[lane] && cycle >= saturated_from[lane]) begin
+      which = "of the saturated queue";
+      return 1;
+    end
     /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
@@ -864,12 +909,42 @@ module rtm_model;
           (entry[lane][k].seen_low && entry[lane][k].seen_high))
         continue;
       if (entry[lane][k].crossed + targeted_latency_min <= cycle) begin
-        fail($sformatf("lane %0d cycle %0d: two periodic refreshes in a row while the targeted refresh of row %0d (channel %0d bank %0d, crossed at cycle %0d) was ready",
-                       lane, cycle, entry[lane][k].row, entry[lane][k].channel,
-                       entry[lane][k].bank, entry[lane][k].crossed));
-        return;
+        which = $sformatf("of row %0d (channel %0d bank %0d, crossed at cycle %0d)",
+                          entry[lane][k].row, entry[lane][k].channel, entry[lane][k].bank,
+                          entry[lane][k].crossed);
+        return 1;
       end
     end
+    return 0;
+  endfunction
+
+  // Order of a periodic command against a ready targeted refresh. An urgent
+  // one always goes first. Otherwise the port sends a periodic refresh past
+  // a ready targeted one only while a channel of the port has two or more
+  // expiries waiting, and then only until seven have passed it in a row. The
+  // first check rests on waiting_bound and is skipped where the bound allows
+  // a backlog. The second needs no estimate: the count of seven is the
+  // port's own, restarted by every targeted command and by every periodic
+  // command sent with no targeted refresh ready.
+  function automatic void check_order(int unsigned cycle, int unsigned lane, bit after_periodic,
+                                      bit urgent, bit behind);
+    string which;
+    bit ready;
+    ready = target_ready(cycle, lane, which);
+    if (ready && !urgent) begin
+      if (port_run[lane] >= 7)
+        fail($sformatf("lane %0d cycle %0d: a periodic refresh after seven in a row that passed a ready targeted one, while the targeted refresh %s was ready",
+                       lane, cycle, which));
+      run_checked++;
+      if (after_periodic && behind)
+        order_allowed++;
+      else if (after_periodic)
+        fail($sformatf("lane %0d cycle %0d: two periodic refreshes in a row while the targeted refresh %s was ready",
+                       lane, cycle, which));
+    end
+    if (after_periodic && !urgent && !behind)
+      order_checked++;
+    port_run[lane] = ready ? ((port_run[lane] < 7) ? port_run[lane] + 1 : 7) : 0;
   endfunction
 
   // Replay everything older than the delay, in order of insert time
@@ -892,7 +967,9 @@ module rtm_model;
                    !(take_act && act_time[act_head % EVENTS] + INSERT_EDGE < order_time[order_head % EVENTS]) &&
                    !(take_obs && obs_time[obs_head % EVENTS] < order_time[order_head % EVENTS]);
       if (take_order) begin
-        check_order(order_time[order_head % EVENTS], order_lane[order_head % EVENTS]);
+        check_order(order_time[order_head % EVENTS], order_lane[order_head % EVENTS],
+                    order_after_periodic[order_head % EVENTS], order_urgent[order_head % EVENTS],
+                    order_behind[order_head % EVENTS]);
         order_head++;
       end else if (take_act) begin
         int unsigned k;
@@ -1083,7 +1160,7 @@ module rtm_model;
       expiry_known[part] = 0;
     else if (!expiry_known[part]) begin
       expiry_known[part] = 1;
-      expiry_from[part] = (cycle > EXPIRY_LEAD) ? cycle - EXPIRY_LEAD : 0;
+      expiry_from[part] = (cycle > visit_interval_min) ? cycle - visit_interval_min : 0;
       expiry_base[part] = 0;
       expiry_interval[part] = visit_interval_min;
     end else if (expiry_interval[part] != visit_interval_min) begin
@@ -1105,6 +1182,14 @@ module rtm_model;
       return 15;
     expiries = expiries_bound(part, cycle);
     taken = visits_made[channel] + expiry_given_up[channel];
+
+    // More visits than expiries show that the first expiry came more than an
+    // interval before the first command. Move the count's start back by the
+    // difference.
+    if (taken > expiries) begin
+      expiry_base[part] += taken - expiries;
+      expiries = taken;
+    end
     if (expiries <= taken)
       return 0;
     if (expiries - taken > 16) begin
@@ -1175,18 +1260,21 @@ module rtm_model;
                      pending_row[channel][0]));
     if (pending_wrap[channel][0])
       note_wrap(cycle, channel, pending_bank[channel][0]);
-    // A periodic refresh after a periodic one is checked against the queue
-    // unless it is urgent or the port may be behind. The visit of this
-    // command is counted already.
-    if (order_check && port_last_kind[lane] == 1 && !pending_urgent[channel][0]) begin
-      if (port_behind(lane, cycle))
-        order_allowed++;
-      else begin
-        order_time[order_tail % EVENTS] = cycle;
-        order_lane[order_tail % EVENTS] = lane;
-        order_tail++;
-      end
-    end
+    void'(waiting_bound(channel, cycle));
+
+    // Every periodic command is checked against the queue once the
+    // activations before it are replayed. The visit of this command is
+    // counted already.
+    if (order_check) begin
+      order_time[order_tail % EVENTS] = cycle;
+      order_lane[order_tail % EVENTS] = lane;
+      order_after_periodic[order_tail % EVENTS] = port_last_kind[lane] == 1;
+      order_urgent[order_tail % EVENTS] = pending_urgent[channel][0];
+      order_behind[order_tail % EVENTS] = port_last_kind[lane] == 1 && !pending_urgent[channel][0] &&
+                                          port_behind(lane, cycle);
+      order_tail++;
+    end else
+      port_run[lane] = 0;
     port_last_kind[lane] = 1;
     pending_bank[channel][0] = pending_bank[channel][1];
     pending_row[channel][0] = pending_row[channel][1];
