@@ -144,7 +144,13 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
       ring_read(p, 9, count);
-      if (count != model.refusals_part[p])
+      if (model.refusals_open[p]) begin
+        note($sformatf("partition %0d: REFUSE_COUNT %0d with a saturated queue, the model refused %0d elsewhere",
+                       p, count, model.refusals_part[p]));
+        if (count <= model.refusals_part[p])
+          fail($sformatf("partition %0d: REFUSE_COUNT %0d, more than the model's %0d expected with a saturated queue",
+                         p, count, model.refusals_part[p]));
+      end else if (count != model.refusals_part[p])
         fail($sformatf("partition %0d: REFUSE_COUNT %0d, the model refused %0d", p, count,
                        model.refusals_part[p]));
     end
@@ -5143,6 +5149,9 @@ module rtm_tb;
     cfg_token_cap = 192;
     interval = cfg_interval >> 2;
     start_up();
+    model.saturated[0] = 1;
+    model.saturated_from[0] = 32'hFFFF_FFFF;
+    model.refusals_open[0] = 1;
     act_mode = MODE_HAMMER;
 
     // Warm up, then count each channel's periodic commands
@@ -5156,6 +5165,18 @@ module rtm_tb;
     /* verilator unroll_disable */
     for (int n = 0; n < window; n += 4000) begin
       cycles((window - n < 4000) ? window - n : 4000);
+
+      // Take lane 0's targeted slot as always filled once its queue has
+      // refused a row, because the lane's crossings then come far faster
+      // than the port can serve them
+      if (model.saturated_from[0] == 32'hFFFF_FFFF) begin
+        int unsigned refused;
+        ring_read(0, 9, refused);
+        if (refused != 0) begin
+          model.saturated_from[0] = cycle;
+          note($sformatf("hammer_lane: lane 0's queue full, REFUSE_COUNT %0d", refused));
+        end
+      end
       counts = "";
       /* verilator unroll_disable */
       for (int k = 0; k < 8; k++)
@@ -5186,6 +5207,10 @@ module rtm_tb;
     note($sformatf("hammer_lane: %0d to %0d periodic refreshes per channel, %0d expected, %0d targeted on lane 0, %0d periodic pairs allowed by a backlog",
                    lowest, highest, expected, targeted_on_port[0] - start_targeted,
                    model.order_allowed));
+    note($sformatf("hammer_lane: %0d periodic commands checked against the run of seven",
+                   model.run_checked));
+    if (model.saturated_from[0] == 32'hFFFF_FFFF)
+      fail("hammer_lane: lane 0's queue never refused a row");
     bench_live = 0;
     drain(6000);
   endtask
@@ -5345,7 +5370,12 @@ module rtm_tb;
       model.discovery_until[g] = 0;
       model.frozen_from[g] = 1;
       model.frozen_until[g] = 0;
+      model.saturated[g] = 0;
+      model.saturated_from[g] = 0;
     end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.refusals_open[p] = 0;
 
     seed_random();
     default_config();
