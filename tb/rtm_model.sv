@@ -184,14 +184,26 @@ module rtm_model;
   // the visits seen at the pins from them. The first expiry may come well
   // before the first command, because the timers run through the reload
   // while cfg_stop holds the visits back (about 100 cycles at power-up).
-  // The bound is never below the true count while the first command comes
-  // within an interval of the first expiry. It is above it by up to one
-  // expiry at all times, by one more after a change of the interval or once
+  // Because the phase is taken from commands at the pins and the port
+  // chooses its command at the grant, a bound on the estimated phase falls
+  // below the true count for a few cycles around each expiry. Each expiry
+  // is therefore counted EXPIRY_LEAD cycles before its estimated time, and
+  // with that lead the bound is not below the true count while the first
+  // command comes within an interval of the first expiry. It is above it
+  // by up to one expiry at all times, by one more within the lead of an
+  // expiry, by one more after a change of the interval or once
   // a channel may have lost expiries at 15, by the silent visits of high
   // demand, and by every expiry that a longer scale skips. The allowance
   // therefore covers a port with one expiry waiting on some channel. A
   // channel seen with more visits than the bound's expiries shows a later
   // first command, and the partition's count is then raised to match.
+
+  // Lead of a counted expiry. The grant is 3 edges ahead of the pins, and
+  // the first command trails its expiry by a further 3 cycles for the
+  // visit and 10 edges from the request register to the pins, which the
+  // phase does not see. The lead covers the 16 cycles of both.
+  localparam int EXPIRY_LEAD = 16;
+
   bit expiry_known [8];
   int unsigned expiry_from [8];
   int unsigned expiry_base [8];
@@ -1180,7 +1192,7 @@ module rtm_model;
     part = part_of_lane(channel / 8);
     if (!expiry_known[part])
       return 15;
-    expiries = expiries_bound(part, cycle);
+    expiries = expiries_bound(part, cycle + EXPIRY_LEAD);
     taken = visits_made[channel] + expiry_given_up[channel];
 
     // More visits than expiries show that the first expiry came more than an
