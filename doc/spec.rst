@@ -1138,9 +1138,17 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        only after ``SRF_HOLD``, drops counted, commands match the model
    * - ``reset_ring``
      - Ring reset alone in mid-traffic, a frame in the first cycle after it
-       ends
+       ends. Then, after a reset, lane 0 activated in every cycle on bank 3
+       of its channels in turn with ``REF_INTERVAL`` 1200, ``THRESHOLD`` 60
+       and the reset token settings, so that its queue stays full
      - Ring registers back to defaults and sent to the partitions, tracking
-       and refresh not interrupted
+       and refresh not interrupted. Every channel of every lane gets its
+       periodic refreshes over a window of 24,000 cycles (80 expiries), less
+       the 15 expiries that may wait at its end. Lane 0 refuses rows
+       (``REFUSE_COUNT`` of partition 0 above zero), its targeted refreshes
+       come in pairs around rows activated on it earlier, and its port
+       never sends a periodic refresh after seven in a row that passed a
+       ready targeted one unless it is urgent
    * - ``reset_min``
      - Each reset at its minimum length, alone and together, from a random
        start state. Then the core reset during a ``THRESHOLD`` write to

@@ -108,6 +108,17 @@ module rtm_model;
     return cycle >= frozen_from[lane] && cycle <= frozen_until[lane];
   endfunction
 
+  // Lanes whose queue the bench keeps full. A refused row keeps its count and
+  // crosses again at its next activation, so the tracker cannot be followed
+  // without the queue's pop times. Every activation of such a lane is taken
+  // as a possible entry instead, and each targeted command must match one
+  // of them, r-1 before r+1, though not in the order of the activations.
+  // From saturated_from on, the lane's targeted slot holds an entry at every
+  // grant, and REFUSE_COUNT of its partition is only bounded below.
+  bit saturated [LANES];
+  int unsigned saturated_from [LANES];
+  bit refusals_open [8];
+
   // expected queue entries per lane
   typedef struct {
     int unsigned channel;
@@ -165,6 +176,40 @@ module rtm_model;
   int unsigned visit_interval_min;
   int unsigned visit_start [CHANNELS];
 
+  // Upper bound on the expiries waiting in each channel, for the allowance
+  // of two periodic refreshes in a row. The channels of a partition start
+  // their timers together and no two expiries of a channel come closer than
+  // visit_interval_min, so the model counts expiries at that interval from
+  // one interval before the partition's first periodic command, and takes
+  // the visits seen at the pins from them. The first expiry may come well
+  // before the first command, because the timers run through the reload
+  // while cfg_stop holds the visits back (about 100 cycles at power-up).
+  // Because the phase is taken from commands at the pins and the port
+  // chooses its command at the grant, a bound on the estimated phase falls
+  // below the true count for a few cycles around each expiry. Each expiry
+  // is therefore counted EXPIRY_LEAD cycles before its estimated time, and
+  // with that lead the bound is not below the true count while the first
+  // command comes within an interval of the first expiry. It is above it
+  // by up to one expiry at all times, by one more within the lead of an
+  // expiry, by one more after a change of the interval or once
+  // a channel may have lost expiries at 15, by the silent visits of high
+  // demand, and by every expiry that a longer scale skips. The allowance
+  // therefore covers a port with one expiry waiting on some channel. A
+  // channel seen with more visits than the bound's expiries shows a later
+  // first command, and the partition's count is then raised to match.
+
+  // Lead of a counted expiry. The grant is 3 edges ahead of the pins, and
+  // the first command trails its expiry by a further 3 cycles for the
+  // visit and 10 edges from the request register to the pins, which the
+  // phase does not see. The lead covers the 16 cycles of both.
+  localparam int EXPIRY_LEAD = 16;
+
+  bit expiry_known [8];
+  int unsigned expiry_from [8];
+  int unsigned expiry_base [8];
+  int unsigned expiry_interval [8];
+  int unsigned expiry_given_up [CHANNELS];
+
   // accepts at the pins for the token window
   int unsigned accept_window [WINDOW];
   int unsigned accept_sum;
@@ -181,9 +226,19 @@ module rtm_model;
   bit order_check;
   int unsigned order_time [EVENTS];
   int unsigned order_lane [EVENTS];
+  bit order_after_periodic [EVENTS];
+  bit order_urgent [EVENTS];
+  bit order_behind [EVENTS];
+
+  // Periodic commands in a row that each passed a targeted refresh that was
+  // surely ready. A command whose pass is not sure restarts the count, so it
+  // is never above the port's own.
+  int unsigned port_run [LANES];
+  int unsigned run_checked;
   int unsigned order_head;
   int unsigned order_tail;
   int unsigned order_checked;
+  int unsigned order_allowed;
 
   function automatic void set_threshold(int unsigned part, int unsigned cycle,
                                         int unsigned low, int unsigned high);
@@ -247,6 +302,7 @@ module rtm_model;
     entry_head[lane] = entry_tail[lane];
     reserve_valid[lane] = 0;
     port_last_kind[lane] = 0;
+    port_run[lane] = 0;
   endfunction
 
   function automatic void reset_channel(int unsigned channel);
@@ -260,6 +316,7 @@ module rtm_model;
     periodic_count[channel] = 0;
     visits_made[channel] = 0;
     visit_start[channel] = now;
+    expiry_given_up[channel] = 0;
   endfunction
 
   // Drop all expected state of one partition after its reset. Activations
@@ -270,6 +327,7 @@ module rtm_model;
     lanes[1] = 2 * part + 1;
     lanes[2] = 16 + 2 * part;
     lanes[3] = 17 + 2 * part;
+    expiry_known[part] = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       reset_lane(lanes[i]);
@@ -368,6 +426,8 @@ module rtm_model;
     order_head = 0;
     order_tail = 0;
     order_checked = 0;
+    order_allowed = 0;
+    run_checked = 0;
     order_check = 1;
     accept_last_cycle = 0;
     accept_peak = 0;
@@ -380,9 +440,13 @@ module rtm_model;
       discovery_until[g] = 0;
       frozen_from[g] = 1;
       frozen_until[g] = 0;
+      saturated[g] = 0;
+      saturated_from[g] = 0;
+      port_run[g] = 0;
     end
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
+      refusals_open[p] = 0;
       threshold_low[p] = 4096;
       threshold_high[p] = 4096;
       threshold_changes[p] = 0;
@@ -672,6 +736,16 @@ module rtm_model;
     part = part_of_lane(lane);
     insert = cycle + INSERT_EDGE;
     activations_counted++;
+    if (saturated[lane]) begin
+      /* verilator unroll_disable */
+      for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++)
+        if (!entry[lane][i % ENTRIES].skipped && !entry[lane][i % ENTRIES].seen_any &&
+            entry[lane][i % ENTRIES].channel == channel && entry[lane][i % ENTRIES].bank == bank &&
+            entry[lane][i % ENTRIES].row == row)
+          return;
+      add_entry(lane, cycle, channel, bank, row, 1, 0);
+      return;
+    end
 
     threshold_at(part, cycle, low_threshold, high_threshold);
     apply_clear(lane, key, cycle);
@@ -765,6 +839,7 @@ module rtm_model;
   function automatic void replay_targeted(int unsigned cycle, int unsigned lane,
                                           int unsigned channel, int unsigned bank,
                                           int unsigned row);
+    port_run[lane] = 0;
     /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
@@ -791,15 +866,18 @@ module rtm_model;
           entry[lane][k].seen_any = 1;
           entry[lane][k].first_seen = cycle;
           first_latency[lane] = cycle - entry[lane][k].crossed;
-          if (cycle < entry[lane][k].crossed + targeted_latency_min)
+          if (cycle < entry[lane][k].crossed + targeted_latency_min && !saturated[lane])
             fail($sformatf("lane %0d: targeted refresh of row %0d at cycle %0d, only %0d cycles after its crossing (at least %0d)",
                            lane, row, cycle, cycle - entry[lane][k].crossed,
                            targeted_latency_min));
         end
-        /* verilator unroll_disable */
-        for (int unsigned j = entry_head[lane]; j != i; j++)
-          if (!entry[lane][j % ENTRIES].seen_any)
-            entry[lane][j % ENTRIES].skipped = 1;
+        // A saturated lane's entries are only possible ones, in no fixed
+        // order, so older ones stay for later commands
+        if (!saturated[lane])
+          /* verilator unroll_disable */
+          for (int unsigned j = entry_head[lane]; j != i; j++)
+            if (!entry[lane][j % ENTRIES].seen_any)
+              entry[lane][j % ENTRIES].skipped = 1;
         while (entry_head[lane] != entry_tail[lane] &&
                (entry[lane][entry_head[lane] % ENTRIES].skipped ||
                 (entry[lane][entry_head[lane] % ENTRIES].seen_low &&
@@ -824,14 +902,17 @@ module rtm_model;
                    lane, cycle, row, channel, bank));
   endfunction
 
-  // A port sends a targeted refresh ahead of a periodic one unless the
-  // periodic one is urgent or the last command was targeted, so a periodic
-  // refresh right after another one finds no targeted refresh ready. An entry
-  // whose crossing was targeted_latency_min cycles or more before the command
-  // was in the port's targeted slot, or behind an older one there, when the
-  // grant arrived.
-  function automatic void check_order(int unsigned cycle, int unsigned lane);
-    order_checked++;
+  // A targeted refresh is surely ready at a periodic command's grant when
+  // an entry that is still owed crossed targeted_latency_min cycles or more
+  // before the command: it was then in the port's targeted slot, or behind an
+  // older one there. A saturated lane always has one.
+  function automatic bit target_ready(int unsigned cycle, int unsigned lane,
+                                      output string which);
+    which = "";
+    if (saturated[lane] && cycle >= saturated_from[lane]) begin
+      which = "of the saturated queue";
+      return 1;
+    end
     /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
@@ -840,12 +921,42 @@ module rtm_model;
           (entry[lane][k].seen_low && entry[lane][k].seen_high))
         continue;
       if (entry[lane][k].crossed + targeted_latency_min <= cycle) begin
-        fail($sformatf("lane %0d cycle %0d: two periodic refreshes in a row while the targeted refresh of row %0d (channel %0d bank %0d, crossed at cycle %0d) was ready",
-                       lane, cycle, entry[lane][k].row, entry[lane][k].channel,
-                       entry[lane][k].bank, entry[lane][k].crossed));
-        return;
+        which = $sformatf("of row %0d (channel %0d bank %0d, crossed at cycle %0d)",
+                          entry[lane][k].row, entry[lane][k].channel, entry[lane][k].bank,
+                          entry[lane][k].crossed);
+        return 1;
       end
     end
+    return 0;
+  endfunction
+
+  // Order of a periodic command against a ready targeted refresh. An urgent
+  // one always goes first. Otherwise the port sends a periodic refresh past
+  // a ready targeted one only while a channel of the port has two or more
+  // expiries waiting, and then only until seven have passed it in a row. The
+  // first check rests on waiting_bound and is skipped where the bound allows
+  // a backlog. The second needs no estimate: the count of seven is the
+  // port's own, restarted by every targeted command and by every periodic
+  // command sent with no targeted refresh ready.
+  function automatic void check_order(int unsigned cycle, int unsigned lane, bit after_periodic,
+                                      bit urgent, bit behind);
+    string which;
+    bit ready;
+    ready = target_ready(cycle, lane, which);
+    if (ready && !urgent) begin
+      if (port_run[lane] >= 7)
+        fail($sformatf("lane %0d cycle %0d: a periodic refresh after seven in a row that passed a ready targeted one, while the targeted refresh %s was ready",
+                       lane, cycle, which));
+      run_checked++;
+      if (after_periodic && behind)
+        order_allowed++;
+      else if (after_periodic)
+        fail($sformatf("lane %0d cycle %0d: two periodic refreshes in a row while the targeted refresh %s was ready",
+                       lane, cycle, which));
+    end
+    if (after_periodic && !urgent && !behind)
+      order_checked++;
+    port_run[lane] = ready ? ((port_run[lane] < 7) ? port_run[lane] + 1 : 7) : 0;
   endfunction
 
   // Replay everything older than the delay, in order of insert time
@@ -868,7 +979,9 @@ module rtm_model;
                    !(take_act && act_time[act_head % EVENTS] + INSERT_EDGE < order_time[order_head % EVENTS]) &&
                    !(take_obs && obs_time[obs_head % EVENTS] < order_time[order_head % EVENTS]);
       if (take_order) begin
-        check_order(order_time[order_head % EVENTS], order_lane[order_head % EVENTS]);
+        check_order(order_time[order_head % EVENTS], order_lane[order_head % EVENTS],
+                    order_after_periodic[order_head % EVENTS], order_urgent[order_head % EVENTS],
+                    order_behind[order_head % EVENTS]);
         order_head++;
       end else if (take_act) begin
         int unsigned k;
@@ -1044,6 +1157,70 @@ module rtm_model;
     end
   endfunction
 
+  // Expiries of a partition's channels up to a cycle, at most
+  function automatic int unsigned expiries_bound(int unsigned part, int unsigned cycle);
+    if (cycle < expiry_from[part])
+      return expiry_base[part];
+    return expiry_base[part] + (cycle - expiry_from[part]) / expiry_interval[part] + 1;
+  endfunction
+
+  // Start the count at the partition's first periodic command, and restart
+  // it when the shortest interval changes. A timer that has counted past a
+  // new, shorter interval expires in the next cycle.
+  function automatic void follow_timers(int unsigned part, int unsigned cycle);
+    if (visit_interval_min == 0)
+      expiry_known[part] = 0;
+    else if (!expiry_known[part]) begin
+      expiry_known[part] = 1;
+      expiry_from[part] = (cycle > visit_interval_min) ? cycle - visit_interval_min : 0;
+      expiry_base[part] = 0;
+      expiry_interval[part] = visit_interval_min;
+    end else if (expiry_interval[part] != visit_interval_min) begin
+      expiry_base[part] = expiries_bound(part, cycle);
+      expiry_from[part] = cycle + 1;
+      expiry_interval[part] = visit_interval_min;
+    end
+  endfunction
+
+  // Expiries waiting in a channel, at most. Above 15 the excess was lost,
+  // and is given up with one expiry of slack, because the count's phase is
+  // known only to within an expiry.
+  function automatic int unsigned waiting_bound(int unsigned channel, int unsigned cycle);
+    int unsigned part;
+    int unsigned expiries;
+    int unsigned taken;
+    part = part_of_lane(channel / 8);
+    if (!expiry_known[part])
+      return 15;
+    expiries = expiries_bound(part, cycle + EXPIRY_LEAD);
+    taken = visits_made[channel] + expiry_given_up[channel];
+
+    // More visits than expiries show that the first expiry came more than an
+    // interval before the first command. Move the count's start back by the
+    // difference.
+    if (taken > expiries) begin
+      expiry_base[part] += taken - expiries;
+      expiries = taken;
+    end
+    if (expiries <= taken)
+      return 0;
+    if (expiries - taken > 16) begin
+      expiry_given_up[channel] += expiries - taken - 16;
+      return 16;
+    end
+    return expiries - taken;
+  endfunction
+
+  // A channel of the port may have missed a whole interval. Whether one has
+  // 15 waiting, when the port alternates again, is not judged.
+  function automatic bit port_behind(int unsigned lane, int unsigned cycle);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (waiting_bound(8 * lane + k, cycle) >= 2)
+        return 1;
+    return 0;
+  endfunction
+
   // A wrap of the row pointer is a round clear of that bank in the lane
   function automatic void note_wrap(int unsigned cycle, int unsigned channel,
                                     int unsigned bank);
@@ -1071,6 +1248,7 @@ module rtm_model;
     periodic_history[channel][0] = cycle;
     periodic_last[channel] = cycle;
     periodic_count[channel]++;
+    follow_timers(part_of_lane(lane), cycle);
     if (!periodic_strict) begin
       // Follow the design while the configuration settles.
       port_last_kind[lane] = 1;
@@ -1094,13 +1272,21 @@ module rtm_model;
                      pending_row[channel][0]));
     if (pending_wrap[channel][0])
       note_wrap(cycle, channel, pending_bank[channel][0]);
-    // A periodic refresh after a periodic one is checked against the queue
-    // unless it is urgent.
-    if (order_check && port_last_kind[lane] == 1 && !pending_urgent[channel][0]) begin
+    void'(waiting_bound(channel, cycle));
+
+    // Every periodic command is checked against the queue once the
+    // activations before it are replayed. The visit of this command is
+    // counted already.
+    if (order_check) begin
       order_time[order_tail % EVENTS] = cycle;
       order_lane[order_tail % EVENTS] = lane;
+      order_after_periodic[order_tail % EVENTS] = port_last_kind[lane] == 1;
+      order_urgent[order_tail % EVENTS] = pending_urgent[channel][0];
+      order_behind[order_tail % EVENTS] = port_last_kind[lane] == 1 && !pending_urgent[channel][0] &&
+                                          port_behind(lane, cycle);
       order_tail++;
-    end
+    end else
+      port_run[lane] = 0;
     port_last_kind[lane] = 1;
     pending_bank[channel][0] = pending_bank[channel][1];
     pending_row[channel][0] = pending_row[channel][1];
