@@ -26,7 +26,7 @@ Placement on the die
 Place the block in orientation ``R0`` with partition 0 at the west end. Its
 north edge then faces the controllers of channels 0 to 127 and its south edge
 those of channels 128 to 255. Coordinates below are in um from the block's
-south-west corner. Every partition spans y 4.590 to 115.830, and the channels
+south-west corner. Every partition spans y 4.590 to 112.860, and the channels
 between partitions are 6.264 um wide.
 
 ============  ======================  ======================  ======================
@@ -72,13 +72,13 @@ bus lowest bit first:
      - Lanes 16 to 31 over their partitions
    * - West
      - M4
-     - From south to north, evenly between y 2.3 and 118.1, each bus lowest
+     - From south to north, evenly between y 2.3 and 115.2, each bus lowest
        bit first: ``sens_valid``, ``sens_die``, ``sens_channel``,
        ``sens_code``, ``reg_rm_on``, ``reg_rm_good``, ``rst_core_n``,
        ``test_mode``, ``scan_en``, ``scan_in``
    * - East
      - M4
-     - From south to north, evenly between y 2.6 and 117.8, each bus lowest
+     - From south to north, evenly between y 2.5 and 114.9, each bus lowest
        bit first: ``ring_in_valid``, ``ring_in_data``, ``clk_ring``,
        ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data``, ``scan_out``
 
@@ -122,8 +122,8 @@ Bump map
 
 Supply enters only through 72 bumps over the strip, 24 columns by 3 rows at a
 pitch of 50 um, with pads of 16 um. The centre of the bump in column ``c`` (0
-to 23) lies at x = 20.485 + 50c, and the rows lie at y 10.21 (south), 60.21
-(middle) and 110.21 (north), centred on the die. Nine bumps carry ``VDD_AO``,
+to 23) lies at x = 20.485 + 50c, and the rows lie at y 8.725 (south), 58.725
+(middle) and 108.725 (north), centred on the die. Nine bumps carry ``VDD_AO``,
 31 ``VDD_RM`` and 32 ``VSS``. ``VDD_AO`` takes one bump in eight, spread
 evenly from the west column to the east one and alternately in the south and
 north row. The other bumps alternate between ``VDD_RM`` and ``VSS`` in a

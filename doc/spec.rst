@@ -774,11 +774,11 @@ Floorplan
 =========
 
 The die is a strip close to 10:1 between the north and south controller
-rows, planned at about 1,150 by 118 um. With the partition outline from trial
-synthesis (see `Partition outline`_) and bands of 13 rows it comes to
-1,192.86 by 121.50 um. Its height is the partition's 111.24 um plus, on each
-side, a halo of 1.08 um, a band of 3.51 um and a margin of 0.54 um, so the
-partitions stand at y = 5.13 um and the core is 1,191.78 by 120.42 um. The
+rows, planned at about 1,150 by 118 um. With the partition outline (see
+`Partition outline`_) and bands of 10 rows it comes to 1,190.97 by 117.45 um.
+Its height is the partition's 108.27 um plus, on each side, a halo of 1.35
+um, a band of 2.70 um and a margin of 0.54 um, so the partitions stand at
+y = 4.59 um and the core is 1,189.89 by 116.37 um. The
 eight partitions stand in one row, partition 0 at the west, with 6 um
 channels between them (12 um is the limit). The channels carry routing,
 clock and power and have no rows.
@@ -1059,8 +1059,12 @@ cell area before the clock tree, hold buffers and repair, and came to 58.9%
 on that core, so the core was narrowed to 139.32 by 109.08 um (15,197 um2,
 die 141.48 by 111.24 um). It placed at 59.9% (record *First placement of
 rtm_part*), and the remaining growth is expected to bring the routed
-partition near 64%. These are the figures of those runs, and the routed
-figure is set when the partition is first routed.
+partition near 64%. These are the figures of those runs. The routed
+partition came to 62.3% up to release 1.2. With the port's seven-to-one order
+and per-port visit pointer of release 1.3 its cells, taps and macros took
+9,313 um2, 61.3% of that core, so the core was lowered by eleven rows to
+139.32 by 106.11 um (14,783 um2, die 141.48 by 108.27 um), where the routed
+partition comes to 63.6%.
 
 ``MITQ_DEPTH`` is chosen in the same step: it is the value in 6 to 32 that
 brings the trial netlist nearest 39,000 cells per partition. Each step of
