@@ -1152,7 +1152,13 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        (``REFUSE_COUNT`` of partition 0 above zero), its targeted refreshes
        come in pairs around rows activated on it earlier, and its port
        never sends a periodic refresh after seven in a row that passed a
-       ready targeted one unless it is urgent
+       ready targeted one unless it is urgent. Because every channel keeps
+       one interval, the most visits seen on a channel of a partition bound
+       every channel's expiries from below. With that bound, no port visits
+       a channel while an earlier one in its round-robin order has an expiry
+       waiting, and no port sends two targeted refreshes in a row while its
+       periodic slot is full and an expiry waits. Every port of partition 0
+       has visits checked, and lane 0 has targeted refreshes checked
    * - ``reset_min``
      - Each reset at its minimum length, alone and together, from a random
        start state. Then the core reset during a ``THRESHOLD`` write to

@@ -240,6 +240,20 @@ module rtm_model;
   int unsigned order_checked;
   int unsigned order_allowed;
 
+  // Partitions whose channels all keep one interval from their reset, so
+  // that every channel expires in the same cycles. There the most visits
+  // seen on any channel is a lower bound on every channel's expiries, from
+  // the cycle of the command that showed it.
+  localparam int PROOFS = 1024;
+  localparam int SEND_LEAD = 64;
+  bit lockstep [8];
+  int unsigned visits_high [8];
+  int unsigned visits_shown [8][PROOFS];
+  int unsigned lane_last_channel [LANES];
+  int unsigned lane_periodic_cycle [LANES];
+  int unsigned rotation_checked [LANES];
+  int unsigned alternation_checked [LANES];
+
   function automatic void set_threshold(int unsigned part, int unsigned cycle,
                                         int unsigned low, int unsigned high);
     int unsigned n;
@@ -303,6 +317,8 @@ module rtm_model;
     reserve_valid[lane] = 0;
     port_last_kind[lane] = 0;
     port_run[lane] = 0;
+    lane_last_channel[lane] = 7;
+    lane_periodic_cycle[lane] = 0;
   endfunction
 
   function automatic void reset_channel(int unsigned channel);
@@ -328,6 +344,8 @@ module rtm_model;
     lanes[2] = 16 + 2 * part;
     lanes[3] = 17 + 2 * part;
     expiry_known[part] = 0;
+    lockstep[part] = 0;
+    visits_high[part] = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       reset_lane(lanes[i]);
@@ -443,6 +461,8 @@ module rtm_model;
       saturated[g] = 0;
       saturated_from[g] = 0;
       port_run[g] = 0;
+      rotation_checked[g] = 0;
+      alternation_checked[g] = 0;
     end
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
@@ -502,6 +522,7 @@ module rtm_model;
                                    int unsigned channel, int unsigned bank,
                                    int unsigned row);
     targeted_seen++;
+    check_alternation(cycle, lane);
     port_last_kind[lane] = 2;
     obs_time[obs_tail % EVENTS] = cycle;
     obs_lane[obs_tail % EVENTS] = lane;
@@ -1236,6 +1257,85 @@ module rtm_model;
     clear_set_high[lane][key] = cycle - 2;
   endfunction
 
+  // Expiries that every channel of a lockstep partition surely had by a cycle
+  function automatic int unsigned expiries_shown(int unsigned part, int unsigned cycle);
+    /* verilator unroll_disable */
+    for (int v = visits_high[part]; v > 0; v--)
+      if (visits_shown[part][v] <= cycle)
+        return v;
+    return 0;
+  endfunction
+
+  // Channels of a lane whose demand may postpone a visit, which then leaves
+  // nothing at the pins
+  function automatic bit lane_demand_low(int unsigned lane);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (demand[8 * lane + k] >= demand_level)
+        return 0;
+    return 1;
+  endfunction
+
+  // Record the visits of a channel as a bound on its partition's expiries
+  function automatic void show_visits(int unsigned part, int unsigned channel,
+                                      int unsigned cycle);
+    while (visits_high[part] < visits_made[channel] && visits_high[part] + 1 < PROOFS) begin
+      visits_high[part]++;
+      visits_shown[part][visits_high[part]] = cycle;
+    end
+  endfunction
+
+  // A port visits the first channel with an expiry waiting after the one it
+  // visited last. Its slot emptied when the lane's last periodic command was
+  // sent, so every channel passed over since had no expiry waiting then.
+  function automatic void check_rotation(int unsigned cycle, int unsigned lane,
+                                         int unsigned channel_in_lane);
+    int unsigned part;
+    int unsigned shown;
+    int unsigned from;
+    part = part_of_lane(lane);
+    from = lane_periodic_cycle[lane];
+    if (!lockstep[part] || !lane_demand_low(lane) || from < SEND_LEAD)
+      return;
+    shown = expiries_shown(part, from - SEND_LEAD);
+    /* verilator unroll_disable */
+    for (int d = 1; (lane_last_channel[lane] + d) % 8 != channel_in_lane; d++) begin
+      int unsigned skipped;
+      skipped = (lane_last_channel[lane] + d) % 8;
+      if (visits_made[8 * lane + skipped] < shown)
+        fail($sformatf("lane %0d cycle %0d: periodic visit of channel %0d after channel %0d, but channel %0d had an expiry waiting (%0d visits, %0d expiries by cycle %0d)",
+                       lane, cycle, channel_in_lane, lane_last_channel[lane], skipped,
+                       visits_made[8 * lane + skipped], shown, from - SEND_LEAD));
+    end
+    rotation_checked[lane]++;
+  endfunction
+
+  // A targeted refresh after a targeted one is wrong while the port's
+  // periodic slot is full and an expiry waits, because the port either
+  // alternates or sends seven periodic refreshes per targeted one. Two
+  // expiries not yet seen at the pins leave one waiting beside the slot, and
+  // the slot fills within SEND_LEAD cycles of any periodic send.
+  function automatic void check_alternation(int unsigned cycle, int unsigned lane);
+    int unsigned part;
+    int unsigned shown;
+    int unsigned unseen;
+    part = part_of_lane(lane);
+    if (!lockstep[part] || !periodic_strict || !lane_demand_low(lane) || cycle < SEND_LEAD)
+      return;
+    alternation_checked[lane]++;
+    if (port_last_kind[lane] != 2)
+      return;
+    shown = expiries_shown(part, cycle - SEND_LEAD);
+    unseen = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (visits_made[8 * lane + k] < shown)
+        unseen += shown - visits_made[8 * lane + k];
+    if (unseen >= 2)
+      fail($sformatf("lane %0d cycle %0d: two targeted refreshes in a row while the periodic slot was full and an expiry waited (%0d expiries of the lane not yet sent)",
+                     lane, cycle, unseen));
+  endfunction
+
   function automatic void periodic(int unsigned cycle, int unsigned lane,
                                    int unsigned channel_in_lane, int unsigned bank,
                                    int unsigned row);
@@ -1252,6 +1352,8 @@ module rtm_model;
     if (!periodic_strict) begin
       // Follow the design while the configuration settles.
       port_last_kind[lane] = 1;
+      lane_last_channel[lane] = channel_in_lane;
+      lane_periodic_cycle[lane] = cycle;
       pending_count[channel] = 0;
       visit_bank[channel] = (bank + 1) % 16;
       bank_pointer[channel][bank] = row + (1 << row_step_of(channel));
@@ -1259,8 +1361,15 @@ module rtm_model;
         bank_pointer[channel][bank] = bank_pointer[channel][bank] % ROWS;
       return;
     end
-    if (pending_count[channel] == 0)
+    if (pending_count[channel] == 0) begin
       next_visit(channel);
+      if (pending_count[channel] != 0) begin
+        check_rotation(cycle, lane, channel_in_lane);
+        lane_last_channel[lane] = channel_in_lane;
+        show_visits(part_of_lane(lane), channel, cycle);
+      end
+    end
+    lane_periodic_cycle[lane] = cycle;
     if (pending_count[channel] == 0) begin
       fail($sformatf("channel %0d cycle %0d: periodic bank %0d row %0d, but every visit is postponed",
                      channel, cycle, bank, row));

@@ -5203,7 +5203,9 @@ module rtm_tb;
   // the token rate is only a little above the die's need. Every channel of
   // every lane must still get its visits over the window, less the 15
   // expiries that may wait at its end, and more only by those that waited at
-  // its start and the command in the slot.
+  // its start and the command in the slot. Every channel keeps one interval,
+  // so the model also checks each port's round robin and the hammered
+  // port's alternation.
   task automatic test_hammer_lane();
     int unsigned window;
     int unsigned interval;
@@ -5226,6 +5228,9 @@ module rtm_tb;
     model.saturated[0] = 1;
     model.saturated_from[0] = 32'hFFFF_FFFF;
     model.refusals_open[0] = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      model.lockstep[p] = 1;
     act_mode = MODE_HAMMER;
 
     // Warm up, then count each channel's periodic commands
@@ -5283,8 +5288,19 @@ module rtm_tb;
                    model.order_allowed));
     note($sformatf("hammer_lane: %0d periodic commands checked against the run of seven",
                    model.run_checked));
+    note($sformatf("hammer_lane: visits checked for round robin on lanes 0, 1, 16 and 17: %0d %0d %0d %0d, targeted refreshes of lane 0 checked for alternation: %0d",
+                   model.rotation_checked[0], model.rotation_checked[1], model.rotation_checked[16],
+                   model.rotation_checked[17], model.alternation_checked[0]));
     if (model.saturated_from[0] == 32'hFFFF_FFFF)
       fail("hammer_lane: lane 0's queue never refused a row");
+
+    // Every port of partition 0 must have had its round robin checked
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (model.part_of_lane(g) == 0 && model.rotation_checked[g] == 0)
+        fail($sformatf("hammer_lane: no visit of lane %0d checked for round robin", g));
+    if (model.alternation_checked[0] == 0)
+      fail("hammer_lane: no targeted refresh of lane 0 checked for alternation");
     bench_live = 0;
     drain(6000);
   endtask
