@@ -92,6 +92,25 @@ MUTANTS = {
           "assign rail_expired = 1'b0;")],
         "the sequencer's waits for the regulator without their time-out",
     ),
+    "part_port_pick_1": (
+        "rtm_sched.sv",
+        [("      port_last[select_port] <= port_pick[select_port];",
+          "      port_last[select_port] <= port_pick[select_port] | 3'b010;")],
+        "u_sched.port_pick[1] stuck at 1 in port_pick[select_port], in the logic of u_sched.port_last"
+        " (bit 1 of every port's pick here)",
+    ),
+    "part_alternation_port1": (
+        "rtm_port_ctrl.sv",
+        [("(!periodic_behind && periodic_waiting && last_target)",
+          "(periodic_behind && periodic_waiting && last_target)")],
+        "'!periodic_behind' inverted in the logic of u_sched.g_port[1].u_port.use_target (every port here)",
+    ),
+    "part_port_last_address": (
+        "rtm_sched.sv",
+        [("      port_last[select_port] <= port_pick[select_port];",
+          "      port_last[select_port ^ 2'b10] <= port_pick[select_port];")],
+        "bit 1 of the write address of u_sched.port_last inverted",
+    ),
 }
 
 def apply(name, source, out):
