@@ -80,3 +80,9 @@ rtm_top-1.2-trial-trunk-pad,2026-12-27,e675ac2,rtm_top,final,39.7,0,4.9,0,0,,,"w
 rtm_top-1.2-trial-eco-sdc,2026-12-27,430df03,rtm_top,final,39.6,0,4.9,0,0,,,"hold ECO reads the constraints again on its parasitics: 23 hold cells; flow gate setup +41.4 ps, hold +3.1 ps"
 rtm_part-release-1.2,2026-12-27,f02f87d,rtm_part,signoff,21.9,0,10.1,0,0,6223.1,39305,"release 1.2 run of make signoff in one pass from an empty build: SIGNOFF PASS, 28 passed; signoff run --release PASS, 29 passed; netlist, DEF, views the same as release 1.1 byte for byte, GDS and SPEF but for time stamps"
 rtm_top-release-1.2,2026-12-27,f02f87d,rtm_top,signoff,43.5,0,5.2,0,0,5043.6,35580,"release 1.2 run of make signoff in one pass from an empty build, exit 0: SIGNOFF PASS, 29 passed; signoff run --release PASS, 30 passed; drop VDD_AO 1.82%, VDD_RM 1.90%, VSS 1.74%; 582.8 mW; hold ECO 23 cells; every own check passed"
+rtm_part-1.3-trial-first-order,2026-12-27,c36b691,rtm_part,final,25.3,0,9.4,0,0,,41591,"first version of the port change (periodic first while behind, alternation at 15, shared pointer); slack and electrical checks only; replaced after review S12.1 to S12.3"
+rtm_top-1.3-trial-first-order,2026-12-27,c36b691,rtm_top,final,34.8,0,4.9,0,0,,,"first version of the port change; slack and electrical checks only; hold ECO 1 cell"
+rtm_part-1.3-trial-404-rows,2026-12-27,a946031,rtm_part,final,28.8,0,8.3,0,0,,39611,"seven-to-one order and per-port pointer on the 404-row core: 9,313 um2 with macros, 61.3%, floorplan check FAIL in a make ci trial at d8a2243"
+rtm_top-1.3-trial-404-rows,2026-12-27,a946031,rtm_top,final,23.2,0,3.2,0,0,,,"hold ECO stopped on scan_out[7] at 2.76 ps before a946031 let it buffer output ports; slack and electrical checks only"
+rtm_part-release-1.3,2026-12-27,e4fcd16,rtm_part,signoff,16.7,0,10.4,0,0,6167.5,38530,"release 1.3 run on the 393-row core: SIGNOFF PASS, 28 passed; utilization 63.6%; mutants 27 of 30 (three new survivors in the port change), 18 of 20"
+rtm_top-release-1.3,2026-12-27,e4fcd16,rtm_top,signoff,47.9,0,3.1,0,0,,,"release 1.3 run, not ended: ir FAIL on the VDD_RM drop, 2.03% at u_part_7 against 2.0% (1.90% in release 1.2); VDD_AO 1.63%, VSS 1.95%; hold ECO 0 cells; drc and mutants had not ended"

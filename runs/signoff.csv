@@ -2,18 +2,18 @@ name,figure,value
 rtm_part,bench_activations_per_kcycle,32000
 rtm_part,bench_workload_window_end_ns,4315
 rtm_part,bench_workload_window_start_ns,1099
-rtm_part,cell_area_um2,6223.12
-rtm_part,core_area_um2,15197
-rtm_part,die_area_um2,15738.2
+rtm_part,cell_area_um2,6167.47
+rtm_part,core_area_um2,14783.2
+rtm_part,die_area_um2,15318
 rtm_part,excepted_endpoints,0
 rtm_part,exceptions,2
-rtm_part,hold_slack_ns,0.010127
+rtm_part,hold_slack_ns,0.01038
 rtm_part,period_ns,0.909
-rtm_part,power_mw,71.3142
-rtm_part,setup_slack_ns,0.02191
-rtm_part,synth_cells,33111
-rtm_part,timed_endpoints,44334
-rtm_part,wire_length_um,199388
+rtm_part,power_mw,71.0151
+rtm_part,setup_slack_ns,0.016708
+rtm_part,synth_cells,32491
+rtm_part,timed_endpoints,44439
+rtm_part,wire_length_um,202913
 rtm_top,bench_activations_per_kcycle,32000
 rtm_top,bench_workload_window_end_ns,4315
 rtm_top,bench_workload_window_start_ns,1099
