@@ -13,12 +13,13 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The figures in this guide come from the release 1.2 run of ``make signoff``
-at ``f02f87d``, one pass from an empty build, recorded in *Release 1.2
-sign-off run*, unless another record is named. That run signed off both
-levels (``SIGNOFF PASS``), both passed the release bars too, and every one of
-the project's own checks passed. A few figures that the release record
-does not give still come from earlier runs, and each of them names its record.
+The figures in this guide come from the release 1.3 run of ``make signoff``
+at ``e4fcd16``, from an empty build, recorded in *Release 1.3 sign-off run*,
+unless another record is named. That run signed off the partition, but the
+top failed its static drop on ``VDD_RM`` (2.03% against 2.0%), so release
+1.3 is not signed off. Release 1.2 (*Release 1.2 sign-off run*, at
+``f02f87d``) is signed off at both levels with the release bars passed, and
+its figures are given where release 1.3 has none.
 
 Placement on the die
 ====================
@@ -191,15 +192,15 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.82%
+     - 1.63%
      - 2.0%
-     - *Release 1.2 sign-off run*
+     - *Release 1.3 sign-off run*
    * - ``VDD_RM``, top
-     - 1.90%, at the pins of ``u_part_7``
+     - 2.03%, in ``u_part_7``, over the limit (1.90% in release 1.2)
      - 2.0%
      - Same
    * - ``VSS``, top
-     - 1.74%
+     - 1.95%
      - 2.0%
      - Same
    * - ``VDD_RM``, partition
@@ -207,15 +208,16 @@ Static drop at peak load, at the slow corner:
      - 0.4%
      - Same
    * - ``VSS``, partition
-     - 0.30%
+     - 0.31%
      - 0.4%
      - Same
    * - ``VDD_RM``, both levels added
-     - At most 2.22%, at ``u_part_7``
+     - At most 2.22%, at ``u_part_7``, in release 1.2; not run on release
+       1.3
      - 2.4%
      - *Project checks on the final data*
 
-The top's figures count each partition at 71.3 mW. They rest on the
+The top's figures count each partition at 71.0 mW (71.3 mW in release 1.2). They rest on the
 memories' typical-only views, so they are estimates. The first release 1.1
 run read 2.06% on ``VDD_RM`` at ``u_part_7`` over the release 1.0 grid; the
 grid above, with every M8 place filled and both supply nets under every bump
@@ -223,7 +225,9 @@ row, brought it to 1.90% (*Top closure*, section Release 1.1). With each
 partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
 (record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
 at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
-of the release 1.2 run. Release 1.2 keeps release 1.1's grid; its trunk's
+of the release 1.2 run. Release 1.3's partition is 2.97 um lower, and the
+top's ``VDD_RM`` drop at ``u_part_7`` rose from 1.90% to 2.03% with it; the
+cause was not traced. Release 1.2 keeps release 1.1's grid; its trunk's
 buffers keep free sites beside them, since abutted at the east end they took
 ``VDD_AO`` to 2.006% in a trial (*Top closure*, section Release 1.2).
 
@@ -928,7 +932,7 @@ therefore an estimate:
 * The views charge 1.345 pJ at every edge of a memory's clock pin, about
   6.0 mW for a two-port memory and 3.1 mW for the single-port one at
   1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
-* In the release run the partition drew 71.3 mW, 57.6 mW of it in its
+* In the release 1.3 run the partition drew 71.0 mW, 57.6 mW of it in its
   memories' views, with each memory counted once.
 * In the same run the top drew 582.9 mW, of which 570.5 mW in the eight
   partitions. The drop figures above take each partition at 71.3 mW.
@@ -952,48 +956,59 @@ sign-off or in the README, with what else bears on integration.
      - State
      - Record
    * - Release bars
-     - ``signoff run --release`` passed on the top (30 checks) and on the
-       partition (29). Nothing is pending for sign-off, and every check of
-       the project's own passed in the release run.
-     - *Release 1.2 sign-off run*
+     - Not run on release 1.3, whose top fails its ``VDD_RM`` drop.
+       Release 1.2 passed ``signoff run --release`` on the top (30 checks)
+       and on the partition (29)
+     - *Release 1.3 sign-off run*
+   * - A port's own rate
+     - A configuration loses no expiry while the die's token rate stays above
+       the need and each port's rate above 8/7 of its periodic need, with
+       ``ref_ready`` stalls spaced as *Mandovi-RTM Interface*, section Longest
+       ``ref_ready`` low time, asks. A port's rate depends on the other
+       ports' load, and the configuration alone fixes only the floor
+       ``R / 32``. Check your configuration against it, or against the rate
+       that your workload leaves each port.
+     - *Mandovi-RTM Design Review*, findings S12.2, S12.9 and S12.10
    * - Hold margin at the fast corner
-     - +5.2 ps at the top in sign-off, after the ECO stage added 23 hold
-       cells before data pins under its margin of 3 ps on OpenRCX's
-       parasitics, with the port delays counted from the registers' mean
-       clock arrival as sign-off counts them. A change to the top's layout
-       should be judged on those parasitics.
-     - *Top closure: memory power, static drop, repair buffers and rows*,
-       sections Hold ECO and Release 1.2
+     - +3.1 ps at the top in release 1.3's sign-off, at FF, with no hold
+       cell from the ECO stage, whose margin is 3 ps on OpenRCX's parasitics
+       (+5.2 ps in release 1.2). A change to the top's layout should be
+       judged on those parasitics
+     - *Release 1.3 sign-off run*
    * - Timing views against flat timing
-     - Within 0.76 ps of flat timing on the worst path through every pin,
-       and pessimistic by more than 10 ps on most outputs (see `Views`_)
+     - Within 0.76 ps of flat timing on the worst path through every pin
+       in release 1.2, and pessimistic by more than 10 ps on most outputs;
+       not compared to the end on release 1.3 (see `Views`_)
      - *Release 1.2 sign-off run*
    * - Lost rail
      - Every top output and always-on register is defined from the end of
-       the flush, on the RTL in four states and on the final netlists.
-       ``REFUSE_COUNT`` restarts from 0 (see `Lost rail`_)
-     - *Release 1.2 sign-off run*, *Mandovi-RTM Design Review*, rows R16,
+       the flush on the RTL in four states, and on the final netlists of
+       release 1.2. On release 1.3's netlists the check failed on the
+       stations' status snapshots and one ``scan_out`` bit for 7 cycles after
+       the flush; the cause read from the check is its own timing of the
+       snapshot allowance, not confirmed. ``REFUSE_COUNT`` restarts from 0
+       (see `Lost rail`_)
+     - *Release 1.3 sign-off run*, *Mandovi-RTM Design Review*, rows R16,
        S11.1 to S11.14
    * - Review findings without a test
      - S11.4 (a regulator that lowers ``reg_rm_good`` after the outputs
        fail) and S11.11 (``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` at 0 and
        65,535) have no bench step; S11.7 and S11.8 are tested at one cycle of
-       the flush, not at each
-     - *Mandovi-RTM Design Review*, section on the lost-rail flush
-   * - Top mutants in control logic
-     - 16 of 20 caught (80%) against a bar of 70%, the same control
-       mutants and survivors as release 1.1. ``make mutant-proofs`` proves each of the
-       four survivors unable to change any output of its module under the
-       interface's rules. All mutants: 28 of 30 at the top, and 29 of 30
-       with 18 of 20 in control logic at the partition.
-     - *Release 1.2 sign-off run*, *Stronger testbench runs against the
-       surviving mutants*
+       the flush, not at each. Of the port change's findings, S12.1, S12.3,
+       S12.4, S12.6, S12.9 and S12.10 were worked in a cycle model, not in
+       the bench
+     - *Mandovi-RTM Design Review*, sections on the lost-rail flush and on
+       the port's order
+   * - Mutants
+     - Partition 27 of 30, and 18 of 20 in control logic. The three
+       uncaught mutants of all logic are in the port change; checks added
+       after the run catch two of them and the third where it changes every
+       port. The top's mutant check had not ended.
+     - *Release 1.3 sign-off run*
    * - Cell counts
-     - Top 23,938 synthesized and 35,580 placed, against the
-       specification's estimate of 25,000 synthesized (23,824 at release
-       1.1). Partition 33,111 synthesized at ``MITQ_DEPTH`` 32, the top of
-       its range, against the estimate of 39,000.
-     - *Release 1.2 sign-off run*
+     - Partition 32,491 synthesized at ``MITQ_DEPTH`` 32, the top of its
+       range, and 38,530 placed, against the estimate of 39,000. The top's RTL is release 1.2's, and its synthesis report gives 23,865 cells (release 1.2's sign-off counted 23,938); the top's sign-off count was not read in release 1.3.
+     - *Release 1.3 sign-off run*
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
@@ -1003,8 +1018,7 @@ sign-off or in the README, with what else bears on integration.
        both GDS files
      - *Release 1.2 sign-off run*
 
-Other results of the release run bear on integration. The top's die is
-143,417 um2 with its rows 67.6% filled, and the partition's die 15,738 um2.
-Coverage is 100% of lines and 99.5% of branches at the top, and 100% of
-both at the partition. The power-cycle run on the netlists passed from an
-unknown and from a zero start, and on the lost rail.
+Other results of the release 1.3 run bear on integration. The top's die is
+139,879 um2 with its rows 67.3% filled, and the partition's die 15,318 um2.
+The power-cycle run on the netlists passed from an unknown and from a zero
+start, and failed on the lost rail (see Lost rail above).
