@@ -9,6 +9,9 @@ module power_netlist_tb;
   // Flops of the top and the nets behind the partitions' outputs, taken from the netlist
   `include "power_netlist_probes.svh"
 
+  // Last flop of each top chain, which its scan_out shows
+  `include "power_netlist_chains.svh"
+
   // Follow the forces of the power-cycle bench, which act on the same condition
   bit forcing = 1'b0;
   always @(power.bench.reg_rm_good)
@@ -40,6 +43,8 @@ module power_netlist_tb;
   bit [Outputs-1:0] output_known = '0;
   bit [Outputs-1:0] output_known_now;
   bit [Outputs-1:0] output_allowed;
+  bit [ALWAYS_ON_FLOP_COUNT-1:0] flop_allowed;
+  int scan_last_flop [9];
   logic [Outputs-1:0] outputs;
 
   assign outputs = {power.bench.ref_valid, power.bench.ref_kind, power.bench.ref_channel, power.bench.ref_bank,
@@ -105,7 +110,8 @@ module power_netlist_tb;
   // port's partition reset, and the flush runs with that reset for 8 cycles more. The allocator's flush
   // starts a stage before the last ports', so every flush has ended 10 cycles after the windows close.
   // The stations' status snapshots may keep a value taken before the flush until the next snapshot reaches
-  // the ring side, so their flops are judged from 16 clk_ring cycles after the flush.
+  // the ring side, so their flops are allowed unknown from the first cycle after the flush until 16 clk_ring
+  // cycles later.
   localparam int FlushCycles = 10;
   localparam int SnapshotRingCycles = 16;
   bit lost_rail_open = 1'b0;
@@ -128,6 +134,20 @@ module power_netlist_tb;
                           (contains(always_on_flop_names[i], "status_q") ||
                            contains(always_on_flop_names[i], "snap_data_q"));
     $display("power_netlist: %0d flops of status snapshots", $countones(snapshot_flops));
+
+    // Find each chain's last flop among the watched flops
+    if (SCAN_CHAIN_COUNT != 9)
+      $fatal(1, "power_netlist: %0d top chains listed, scan_out has 9 bits", SCAN_CHAIN_COUNT);
+    foreach (scan_last_flop[k]) begin
+      scan_last_flop[k] = -1;
+      for (int i = 0; i < ALWAYS_ON_FLOP_COUNT; i++)
+        if (always_on_flop_names[i] == scan_last_flop_names[k])
+          scan_last_flop[k] = i;
+      if (scan_last_flop[k] < 0)
+        $fatal(1, "power_netlist: last flop %s of chain %0d is not a watched flop", scan_last_flop_names[k], k);
+      $display("power_netlist: scan_out[%0d] shows %s%s", k, scan_last_flop_names[k],
+               snapshot_flops[scan_last_flop[k]] ? ", a snapshot flop" : "");
+    end
   end
   int unsigned unknown_in_window = 0;
   int unsigned unknown_after_window = 0;
@@ -143,34 +163,48 @@ module power_netlist_tb;
         off_cycles++;
       if (forcing && $countbits(always_on_flop_probe, 1'bx, 1'bz) > unknown_when_forced)
         unknown_when_forced = $countbits(always_on_flop_probe, 1'bx, 1'bz);
+      if (power.window_open) begin
+        lost_rail_open = 1'b1;
+        flush_left = FlushCycles;
+      end else if (flush_left != 0)
+        flush_left--;
       if (power.window_open || flush_left != 0) begin
-        if (power.window_open) begin
-          lost_rail_open = 1'b1;
-          flush_left = FlushCycles;
-        end else
-          flush_left--;
         if ($countones(flop_known & ~flop_known_now) > unknown_in_window)
           unknown_in_window = $countones(flop_known & ~flop_known_now);
       end else if (lost_rail_open) begin
         lost_rail_open = 1'b0;
         snapshots_from = power.bench.ring_cycle + SnapshotRingCycles;
         unknown_after_window = $countones(flop_known & ~flop_known_now & ~snapshot_flops);
-        $display("power_netlist: lost rail flushed: %0d flops known before it are unknown, outside the snapshots",
-                 unknown_after_window);
+        $display("power_netlist: lost rail flushed at cycle %0d: %0d flops known before it are unknown, outside the snapshots",
+                 power.bench.cycle, unknown_after_window);
+        $display("power_netlist: snapshots judged from clk_ring cycle %0d", snapshots_from);
         report_registers(flop_known & ~flop_known_now, "after the flush");
       end
-      lost_now = flop_known & ~flop_known_now & ~(power.bench.ring_cycle < snapshots_from ? snapshot_flops : '0);
-      if (!power.window_open && flush_left == 0 && lost_now != '0) begin
+
+      // Judge the flops outside their allowances
+      if (power.window_open || flush_left != 0)
+        flop_allowed = '1;
+      else if (power.bench.ring_cycle < snapshots_from)
+        flop_allowed = snapshot_flops;
+      else
+        flop_allowed = '0;
+      lost_now = flop_known & ~flop_known_now & ~flop_allowed;
+      if (lost_now != '0) begin
         if (lost_flop_cycles < 4)
           report_flops(lost_now, power.bench.reg_rm_good === 1'b1 ? "rail on" : "rail off");
         lost_flop_cycles++;
         power.bench.fail($sformatf("%0d always-on flops went unknown", $countones(lost_now)));
       end
-      // scan_out shows the last flop of a chain, so it follows the flops in the lost-rail window
+      // Allow scan_out[k] unknown exactly when the last flop of chain k is
       output_allowed = port_bits(power.bench.ref_unknown_allowed);
-      if (power.window_open || flush_left != 0)
-        output_allowed[8:0] = '1;
+      foreach (scan_last_flop[k])
+        output_allowed[k] = flop_allowed[scan_last_flop[k]];
       if ((output_known & ~output_known_now & ~output_allowed) != '0) begin
+        if (lost_output_cycles < 4)
+          for (int k = 0; k < 9; k++)
+            if (output_known[k] && !output_known_now[k] && !output_allowed[k])
+              $display("power_netlist: cycle %0d: scan_out[%0d] went unknown, last flop %s is %b", power.bench.cycle,
+                       k, scan_last_flop_names[k], always_on_flop_probe[scan_last_flop[k]]);
         lost_output_cycles++;
         power.bench.fail($sformatf("%0d top output bits went unknown",
                                    $countones(output_known & ~output_known_now & ~output_allowed)));
