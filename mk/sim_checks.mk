@@ -45,15 +45,15 @@ scan-shift-top:
 # partition reset first acts, and every flop must be known again from then on. The stations' status
 # snapshots stay allowed from the flush's end until 16 clk_ring cycles later, when a snapshot taken after it
 # has reached the ring side. scan_out[k] is allowed unknown exactly when the last flop of top chain k is,
-# found in the netlist by walking the chain back from its port, and the walk must match the chain list beside
-# the netlist. A command held at the fall must keep its fields until taken or flushed. It was seen to fail
+# found in the netlist by walking the chain back from its port, and the walk must match the chain list. A
+# command held at the fall must keep its fields until taken or flushed. It was seen to fail
 # on a copy of the top netlist whose port 0 command register loaded its entry at every edge (the hold term
 # of its load mux tied to 0), where port 0's held command changed while the rail was lost, on the release
 # 1.1 netlists, whose refusal counts and allocator pointer have no flush, and on a copy of the release 1.3
 # top whose last flop of chain 7 (slice 7's snap_data_q[19]) loaded partition 7's stat_idle unclamped, where
 # that flop and scan_out[7] went unknown with the rail off, in the lost rail from the snapshot allowance's end.
 POWER_TEST ?= power_cycle
-power_netlist = env POWER_TEST=$(or $(1),$(POWER_TEST)) CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell \
+power_netlist = env POWER_TEST=$(or $(1),$(POWER_TEST)) CELL_MODELS=$(ASAP7_DIR)/verilog/stdcell TOP_CHAINS=$(SIM_TOP_CHAINS) \
   $(PROJECT_ROOT)/scripts/power_netlist.sh $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 
 .PHONY: power-cycle-netlist

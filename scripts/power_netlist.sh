@@ -6,8 +6,8 @@
 # and CELL_MODELS the folder of the platform's cell models. POWER_TEST names the bench's run
 # (power_cycle by default). POWER_ALL_KNOWN=1 requires every flop of the top to be known throughout, for a
 # run whose flops start at 0. POWER_BENCH_ONLY=1 runs the sign-off bench rtm_tb alone on the netlists, as
-# sign-off's netlist runs do, without the power benches. The top's chain list must lie beside its netlist,
-# named as the netlist with _chains.txt in place of .v.
+# sign-off's netlist runs do, without the power benches. TOP_CHAINS names the top's chain list, by default
+# the netlist's name with _chains.txt in place of .v.
 
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -64,7 +64,7 @@ fi
 # Each chain is walked back from its scan_out buffer through buffers and inverters, and must hold as many
 # top flops as the chain list gives.
 if [ "$bench_only" != 1 ]; then
-  top_chains=${top_netlist%.v}_chains.txt
+  top_chains=${TOP_CHAINS:-${top_netlist%.v}_chains.txt}
   if [ ! -s "$top_chains" ]; then
     echo "power_netlist: FAIL chain list $top_chains is missing or empty"
     exit 1
