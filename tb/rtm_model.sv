@@ -113,6 +113,8 @@ module rtm_model;
   // without the queue's pop times. Every activation of such a lane is taken
   // as a possible entry instead, and each targeted command must match one
   // of them, r-1 before r+1, though not in the order of the activations.
+  // A row has at most two entries with no command at the pins yet: one in
+  // the queue and one in the port's targeted slot.
   // From saturated_from on, the lane's targeted slot holds an entry at every
   // grant, and REFUSE_COUNT of its partition is only bounded below.
   bit saturated [LANES];
@@ -253,6 +255,9 @@ module rtm_model;
   int unsigned lane_periodic_cycle [LANES];
   int unsigned rotation_checked [LANES];
   int unsigned alternation_checked [LANES];
+  // Targeted refreshes that followed a periodic one while two or more
+  // expiries of the lane were not yet sent
+  int unsigned alternations [LANES];
 
   function automatic void set_threshold(int unsigned part, int unsigned cycle,
                                         int unsigned low, int unsigned high);
@@ -463,6 +468,7 @@ module rtm_model;
       port_run[g] = 0;
       rotation_checked[g] = 0;
       alternation_checked[g] = 0;
+      alternations[g] = 0;
     end
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
@@ -758,13 +764,20 @@ module rtm_model;
     insert = cycle + INSERT_EDGE;
     activations_counted++;
     if (saturated[lane]) begin
+      int unsigned unseen;
+
+      // Allow a row twice before its first command, because a row popped
+      // into the targeted slot no longer blocks its insert, and its own
+      // command may reach the pins long after it crosses again
+      unseen = 0;
       /* verilator unroll_disable */
       for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++)
         if (!entry[lane][i % ENTRIES].skipped && !entry[lane][i % ENTRIES].seen_any &&
             entry[lane][i % ENTRIES].channel == channel && entry[lane][i % ENTRIES].bank == bank &&
             entry[lane][i % ENTRIES].row == row)
-          return;
-      add_entry(lane, cycle, channel, bank, row, 1, 0);
+          unseen++;
+      if (unseen < 2)
+        add_entry(lane, cycle, channel, bank, row, 1, 0);
       return;
     end
 
@@ -893,12 +906,15 @@ module rtm_model;
                            targeted_latency_min));
         end
         // A saturated lane's entries are only possible ones, in no fixed
-        // order, so older ones stay for later commands
-        if (!saturated[lane])
+        // order, so older ones stay for later commands. Keep the loop in a
+        // block, because the simulator takes the unroll comment as the body
+        // of a bare if and would run the loop on saturated lanes too.
+        if (!saturated[lane]) begin
           /* verilator unroll_disable */
           for (int unsigned j = entry_head[lane]; j != i; j++)
             if (!entry[lane][j % ENTRIES].seen_any)
               entry[lane][j % ENTRIES].skipped = 1;
+        end
         while (entry_head[lane] != entry_tail[lane] &&
                (entry[lane][entry_head[lane] % ENTRIES].skipped ||
                 (entry[lane][entry_head[lane] % ENTRIES].seen_low &&
@@ -1323,14 +1339,17 @@ module rtm_model;
     if (!lockstep[part] || !periodic_strict || !lane_demand_low(lane) || cycle < SEND_LEAD)
       return;
     alternation_checked[lane]++;
-    if (port_last_kind[lane] != 2)
-      return;
     shown = expiries_shown(part, cycle - SEND_LEAD);
     unseen = 0;
     /* verilator unroll_disable */
     for (int k = 0; k < 8; k++)
       if (visits_made[8 * lane + k] < shown)
         unseen += shown - visits_made[8 * lane + k];
+    if (port_last_kind[lane] != 2) begin
+      if (unseen >= 2)
+        alternations[lane]++;
+      return;
+    end
     if (unseen >= 2)
       fail($sformatf("lane %0d cycle %0d: two targeted refreshes in a row while the periodic slot was full and an expiry waited (%0d expiries of the lane not yet sent)",
                      lane, cycle, unseen));
