@@ -1144,7 +1144,9 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
      - Ring reset alone in mid-traffic, a frame in the first cycle after it
        ends. Then, after a reset, lane 0 activated in every cycle on bank 3
        of its channels in turn with ``REF_INTERVAL`` 1200, ``THRESHOLD`` 60
-       and the reset token settings, so that its queue stays full
+       and the reset token settings, so that its queue stays full. Lane 1
+       is activated in every fourth cycle on four rows of bank 5, so that it
+       crosses about every 200 cycles (225 targeted refreshes in the window)
      - Ring registers back to defaults and sent to the partitions, tracking
        and refresh not interrupted. Every channel of every lane gets its
        periodic refreshes over a window of 24,000 cycles (80 expiries), less
@@ -1158,7 +1160,9 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        a channel while an earlier one in its round-robin order has an expiry
        waiting, and no port sends two targeted refreshes in a row while its
        periodic slot is full and an expiry waits. Every port of partition 0
-       has visits checked, and lane 0 has targeted refreshes checked
+       has visits checked. Lanes 0 and 1 each have targeted refreshes
+       checked, and each shows at least one targeted refresh sent after a
+       periodic one while two or more expiries of the lane waited
    * - ``reset_min``
      - Each reset at its minimum length, alone and together, from a random
        start state. Then the core reset during a ``THRESHOLD`` write to

@@ -329,6 +329,8 @@ module rtm_tb;
   int unsigned hot_row [32][8];
   int unsigned hot_rows;
   int unsigned lane_mask;
+  bit [31:0] hammer_lanes;
+  initial hammer_lanes = 1;
   bit bench_live;
   int unsigned activations_driven;
   int unsigned activations_counted;
@@ -669,11 +671,16 @@ module rtm_tb;
         channel = random_below(8);
         bank = random_below(16);
         row = random_below(131072);
-      end else if (g == 0 && act_mode == MODE_HAMMER) begin
+      end else if (hammer_lanes[g] && act_mode == MODE_HAMMER) begin
         valid = 1;
         channel = (cycle + 1) % 8;
         bank = 3;
         row = 7100 + 40 * random_below(8);
+      end else if (g == 1 && act_mode == MODE_HAMMER && cycle % 4 == 0) begin
+        valid = 1;
+        channel = random_below(8);
+        bank = 5;
+        row = 9100 + 40 * random_below(4);
       end
       act_valid[g] = valid;
       act_channel[3*g +: 3] = channel[2:0];
@@ -5200,12 +5207,14 @@ module rtm_tb;
 
   // Periodic refresh on a hammered lane. Lane 0 takes an activation in every
   // cycle, on bank 3 of its channels in turn, so its queue stays full, and
-  // the token rate is only a little above the die's need. Every channel of
-  // every lane must still get its visits over the window, less the 15
+  // the token rate is only a little above the die's need. Lane 1 takes one
+  // in every fourth cycle on four rows of bank 5, which crosses about every
+  // 200 cycles and keeps its port's targeted slot busy now and then. Every channel
+  // of every lane must still get its visits over the window, less the 15
   // expiries that may wait at its end, and more only by those that waited at
   // its start and the command in the slot. Every channel keeps one interval,
-  // so the model also checks each port's round robin and the hammered
-  // port's alternation.
+  // so the model also checks each port's round robin, and the alternation of
+  // ports 0 and 1. +hammer_lanes=MASK saturates other lanes as lane 0.
   task automatic test_hammer_lane();
     int unsigned window;
     int unsigned interval;
@@ -5215,6 +5224,7 @@ module rtm_tb;
     int unsigned highest;
     int unsigned start_count [256];
     int unsigned start_targeted;
+    int unsigned start_targeted_1;
     string counts;
     window = 24000;
     void'($value$plusargs("hammer_window=%d", window));
@@ -5225,9 +5235,14 @@ module rtm_tb;
     cfg_token_cap = 192;
     interval = cfg_interval >> 2;
     start_up();
-    model.saturated[0] = 1;
-    model.saturated_from[0] = 32'hFFFF_FFFF;
-    model.refusals_open[0] = 1;
+    void'($value$plusargs("hammer_lanes=%h", hammer_lanes));
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (hammer_lanes[g]) begin
+        model.saturated[g] = 1;
+        model.saturated_from[g] = 32'hFFFF_FFFF;
+        model.refusals_open[model.part_of_lane(g)] = 1;
+      end
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       model.lockstep[p] = 1;
@@ -5239,6 +5254,7 @@ module rtm_tb;
     for (int c = 0; c < 256; c++)
       start_count[c] = model.periodic_count[c];
     start_targeted = targeted_on_port[0];
+    start_targeted_1 = targeted_on_port[1];
     note($sformatf("hammer_lane: window of %0d cycles, %0d expiries per channel", window,
                    window / interval));
     /* verilator unroll_disable */
@@ -5252,7 +5268,10 @@ module rtm_tb;
         int unsigned refused;
         ring_read(0, 9, refused);
         if (refused != 0) begin
-          model.saturated_from[0] = cycle;
+          /* verilator unroll_disable */
+          for (int g = 0; g < 32; g++)
+            if (hammer_lanes[g])
+              model.saturated_from[g] = cycle;
           note($sformatf("hammer_lane: lane 0's queue full, REFUSE_COUNT %0d", refused));
         end
       end
@@ -5291,6 +5310,10 @@ module rtm_tb;
     note($sformatf("hammer_lane: visits checked for round robin on lanes 0, 1, 16 and 17: %0d %0d %0d %0d, targeted refreshes of lane 0 checked for alternation: %0d",
                    model.rotation_checked[0], model.rotation_checked[1], model.rotation_checked[16],
                    model.rotation_checked[17], model.alternation_checked[0]));
+    note($sformatf("hammer_lane: %0d targeted on lane 1, targeted refreshes of lane 1 checked for alternation: %0d",
+                   targeted_on_port[1] - start_targeted_1, model.alternation_checked[1]));
+    note($sformatf("hammer_lane: targeted refreshes after a periodic one with expiries waiting on lanes 0 and 1: %0d %0d",
+                   model.alternations[0], model.alternations[1]));
     if (model.saturated_from[0] == 32'hFFFF_FFFF)
       fail("hammer_lane: lane 0's queue never refused a row");
 
@@ -5299,8 +5322,13 @@ module rtm_tb;
     for (int g = 0; g < 32; g++)
       if (model.part_of_lane(g) == 0 && model.rotation_checked[g] == 0)
         fail($sformatf("hammer_lane: no visit of lane %0d checked for round robin", g));
-    if (model.alternation_checked[0] == 0)
-      fail("hammer_lane: no targeted refresh of lane 0 checked for alternation");
+    /* verilator unroll_disable */
+    for (int g = 0; g < 2; g++) begin
+      if (model.alternation_checked[g] == 0)
+        fail($sformatf("hammer_lane: no targeted refresh of lane %0d checked for alternation", g));
+      if (model.alternations[g] == 0)
+        fail($sformatf("hammer_lane: no targeted refresh of lane %0d after a periodic one with expiries waiting", g));
+    end
     bench_live = 0;
     drain(6000);
   endtask
