@@ -12,13 +12,17 @@ set_voltage_domain -name CORE -power VDD_RM -ground VSS
 # are the partition's supply pins, which the top reaches from M7.
 # The rails are thin (about 46 ohm a micron on M2), so a cell's drop is mostly the rail between it and the
 # nearest M5 strap. With straps every 5.4 um the partition dropped 0.75% on VDD_RM and 0.91% on VSS at
-# sign-off, against its share of 0.4%. M5 every 2.16 um and M6 every 2.7 um take about 14% and 25% of
+# sign-off, against its share of 0.4%. M5 every 2.16 um and M6 every 2.97 um take about 14% and 31% of
 # those layers' tracks.
+# Wide M6 straps keep the top's drop down, because the top's analysis feeds each partition's current in through
+# these pins and most of its drop on VDD_RM and VSS lay in them. With 0.288 um straps every 2.7 um the top's
+# VDD_RM drop was 2.03%, over its 2.0%. Straps of 0.416 um every 2.7 um took 34% of M6 and left global routing
+# 16 tracks short, so the pitch is 2.97 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 2.97 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
