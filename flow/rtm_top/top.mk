@@ -34,7 +34,7 @@ rtm_top_THREADS = 4
 rtm_top_DONT_USE = */INVx1_ASAP7_75t_*
 
 # Captions of the pictures, which stack the whole strip over its west end at eight times the scale
-STRIP_CAPTION = Whole strip, 1,191 x 120 um: partitions 0 to 7, west to east
+STRIP_CAPTION = Whole strip, 1,191 x 117 um: partitions 0 to 7, west to east
 WEST_CAPTION  = West end, the first eighth of the strip at 8 times the scale: partition 0 and the west-end logic
 image_caption = -background white -gravity northwest -splice 0x26 -font DejaVu-Sans -pointsize 16 -fill black \
   -annotate +6+4 '$(1)'
