@@ -372,3 +372,43 @@ Survivor 93 is the only new one. It loads the register's fields on a push that m
 one-command rule excludes, so no test at the pins can reach it; ``make mutant-proof-cmd_reg_load`` proves it
 unable to change the register's outputs under that rule, and the design was not changed for it. The control
 bar is met at the top (80% against 70%), so ``signoff/pending`` no longer lists it.
+
+Release 1.3's port change
+-------------------------
+
+The release 1.3 partition's first sign-off (``e4fcd16``) left three mutants of the new logic uncaught: the value
+written into a port's visit pointer with bit 1 stuck at 1 (``rtl/rtm_sched.sv``), the address of that write with
+one bit inverted, and in port 1 of partition 0 the term that turns alternation on when no channel is behind,
+inverted (``rtl/rtm_port_ctrl.sv``). ``scripts/mutant_apply.py`` holds each as ``part_port_pick_1``,
+``part_port_last_address`` and ``part_alternation_port1``; the script's copy of the last mutates every port.
+
+Checks of each port's round robin and of the alternation went into ``reset_ring`` (``f1c5b6e``), and then lane 1
+was given a steady stream of targeted refreshes during its ``hammer_lane`` part, with its alternation checked
+(``d404ddd``). That needed a fix in the model first (``e474318``): its loop that skips a lane's older unmatched
+entries stood under a bare ``if`` with a metacomment in front of it, which the simulator took as the ``if``'s
+whole body, so the loop also ran on a saturated lane and dropped entries still queued. Runs on mutated copies,
+``scripts/mutant_bench.sh`` with the bench at ``d404ddd``:
+
+===================================  ==========  ==================================================================
+Mutant                               Run         First failing line
+===================================  ==========  ==================================================================
+Alternation, port 1 of partition 0   reset_ring  ``lane 1 cycle 13386: two targeted refreshes in a row while the
+only (scratch copy, as sign-off                  periodic slot was full and an expiry waited``
+mutates it)
+``part_alternation_port1``           reset_ring  ``lane 0 cycle 10142: two targeted refreshes in a row ...``
+``part_port_last_address``           workload,   ``round clears in partition 2 not reached``; ``lane 1 cycle 7995:
+                                     reset_ring  periodic visit of channel 4 after channel 2, but channel 3 had
+                                                 an expiry waiting``
+``part_port_pick_1``                 reset_ring  ``lane 0 cycle 7992: periodic visit of channel 7 after channel 4,
+                                                 but channel 5 had an expiry waiting``
+Periodic refresh strictly first      reset_ring  ``hammer_lane: no targeted refresh of lane 0 after a periodic one
+while a channel waits (scratch                   with expiries waiting``, and the same for lane 1, besides the
+copy, a bad input for the check                  model's ``two periodic refreshes in a row`` on lane 1
+that alternation happens at all)
+===================================  ==========  ==================================================================
+
+The unmutated RTL passes all twelve runs with this bench, and ``+test=hammer_lane`` now passes alone as well.
+With two saturated lanes (``+hammer_lanes=3``, not a sign-off run) the matching holds, but the run still fails
+in the drain after the window (``0 targeted refreshes still owed after 6000 cycles, 4 targeted commands not
+replayed``); that was not traced. The bench does not check that lane 1's port stays below the rate that puts it
+behind, which its stream is meant to.
