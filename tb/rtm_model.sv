@@ -255,6 +255,13 @@ module rtm_model;
   int unsigned lane_periodic_cycle [LANES];
   int unsigned rotation_checked [LANES];
   int unsigned alternation_checked [LANES];
+  // A lane's first round after its reset: the channel of its next periodic
+  // command, and the channel it visited last before the reset
+  bit first_round_open [LANES];
+  int unsigned first_round_next [LANES];
+  int unsigned first_round_from [LANES];
+  int unsigned first_rounds_checked [LANES];
+  int unsigned first_rounds_moved [LANES];
   // Targeted refreshes that followed a periodic one while two or more
   // expiries of the lane were not yet sent
   int unsigned alternations [LANES];
@@ -322,6 +329,9 @@ module rtm_model;
     reserve_valid[lane] = 0;
     port_last_kind[lane] = 0;
     port_run[lane] = 0;
+    first_round_open[lane] = 1;
+    first_round_next[lane] = 0;
+    first_round_from[lane] = lane_last_channel[lane];
     lane_last_channel[lane] = 7;
     lane_periodic_cycle[lane] = 0;
   endfunction
@@ -469,6 +479,9 @@ module rtm_model;
       rotation_checked[g] = 0;
       alternation_checked[g] = 0;
       alternations[g] = 0;
+      first_rounds_checked[g] = 0;
+      first_rounds_moved[g] = 0;
+      lane_last_channel[g] = 7;
     end
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
@@ -1326,6 +1339,37 @@ module rtm_model;
     rotation_checked[lane]++;
   endfunction
 
+  // Every channel of a partition first expires in one cycle after its
+  // reset, and each port's pointer then names channel 7, so a port's first
+  // eight visits go from channel 0 to 7 in order. A high demand may postpone
+  // a visit without a command, so a lane that may have one ends its round
+  // unchecked. Rounds after a reset that found the lane's last visit away
+  // from channel 7 are counted apart, because only they show that the
+  // pointer was reset.
+  function automatic void check_first_round(int unsigned cycle, int unsigned lane,
+                                            int unsigned channel_in_lane);
+    if (!first_round_open[lane])
+      return;
+    if (!lane_demand_low(lane)) begin
+      first_round_open[lane] = 0;
+      return;
+    end
+    if (channel_in_lane != first_round_next[lane]) begin
+      fail($sformatf("lane %0d cycle %0d: periodic visit %0d after the reset is of channel %0d, channel %0d expected (the lane visited channel %0d last before the reset)",
+                     lane, cycle, first_round_next[lane] + 1, channel_in_lane,
+                     first_round_next[lane], first_round_from[lane]));
+      first_round_open[lane] = 0;
+      return;
+    end
+    first_round_next[lane]++;
+    if (first_round_next[lane] == 8) begin
+      first_round_open[lane] = 0;
+      first_rounds_checked[lane]++;
+      if (first_round_from[lane] != 7)
+        first_rounds_moved[lane]++;
+    end
+  endfunction
+
   // A targeted refresh after a targeted one is wrong while the port's
   // periodic slot is full and an expiry waits, because the port either
   // alternates or sends seven periodic refreshes per targeted one. Two
@@ -1367,6 +1411,7 @@ module rtm_model;
     periodic_history[channel][0] = cycle;
     periodic_last[channel] = cycle;
     periodic_count[channel]++;
+    check_first_round(cycle, lane, channel_in_lane);
     follow_timers(part_of_lane(lane), cycle);
     if (!periodic_strict) begin
       // Follow the design while the configuration settles.

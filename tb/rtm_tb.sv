@@ -164,6 +164,11 @@ module rtm_tb;
     $display("Summary: run ended at cycle %0d", cycle);
     $display("Summary: %0d periodic and %0d targeted commands, %0d accepts, peak %0d in a token window",
              model.periodic_seen, model.targeted_seen, model.accepts_seen, model.accept_peak);
+    $display("Summary: first rounds after a reset checked on lanes 0, 1, 16 and 17: %0d %0d %0d %0d, of them after a last visit away from channel 7: %0d %0d %0d %0d",
+             model.first_rounds_checked[0], model.first_rounds_checked[1],
+             model.first_rounds_checked[16], model.first_rounds_checked[17],
+             model.first_rounds_moved[0], model.first_rounds_moved[1],
+             model.first_rounds_moved[16], model.first_rounds_moved[17]);
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
