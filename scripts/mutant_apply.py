@@ -9,14 +9,25 @@ named mutant, one of the survivors of sign-off's mutant check. Each mutant is
 an edit that must match exactly once. Sign-off mutates a single
 instance, so an edit limits itself to that instance where a generate index
 names it. A module that the partition and the top share is mutated in all
-eight partitions, which is more than sign-off's mutant of partition 0.
+eight partitions, which is more than sign-off's mutant of partition 0,
+unless the mutant also lists the edits that give the scheduler a MUTATE
+parameter set only in u_part_0.
 """
 
 import shutil
 import sys
 from pathlib import Path
 
-# name: (file, [(text, mutated text), ...], sign-off's description)
+# Edits that set the scheduler's MUTATE parameter in partition 0 alone
+PARTITION_0 = [
+    ("rtm_sched.sv", [("module rtm_sched (", "module rtm_sched #(parameter bit MUTATE = 0) (")]),
+    ("rtm_part.sv", [("  parameter int MITQ_DEPTH = 32\n",
+                      "  parameter int MITQ_DEPTH = 32,\n  parameter bit MUTATE = 0\n"),
+                     ("  rtm_sched u_sched (", "  rtm_sched #(.MUTATE(MUTATE)) u_sched (")]),
+    ("rtm_top.sv", [("  rtm_part u_part_0 (", "  rtm_part #(.MUTATE(1)) u_part_0 (")]),
+]
+
+# name: (file, [(text, mutated text), ...], sign-off's description[, more edits])
 MUTANTS = {
     "part_scale_28": (
         "rtm_ref_timers.sv",
@@ -111,6 +122,46 @@ MUTANTS = {
           "      port_last[select_port ^ 2'b10] <= port_pick[select_port];")],
         "bit 1 of the write address of u_sched.port_last inverted",
     ),
+    "part_port_last_reset_0": (
+        "rtm_sched.sv",
+        [("        port_last[p] <= 3'd7;",
+          "        port_last[MUTATE && p == 0 ? p ^ 2 : p] <= 3'd7;")],
+        "bit 1 of a constant inverted in the reset write of u_sched.port_last[0],"
+        " which then keeps its value through a reset (partition 0 only)",
+        PARTITION_0,
+    ),
+    "part_port_last_reset_1": (
+        "rtm_sched.sv",
+        [("        port_last[p] <= 3'd7;",
+          "        port_last[MUTATE && p == 1 ? p ^ 2 : p] <= 3'd7;")],
+        "bit 1 of a constant inverted in the reset write of u_sched.port_last[1],"
+        " which then keeps its value through a reset (partition 0 only)",
+        PARTITION_0,
+    ),
+    "part_port_last_reset_2": (
+        "rtm_sched.sv",
+        [("        port_last[p] <= 3'd7;",
+          "        port_last[MUTATE && p == 2 ? p ^ 2 : p] <= 3'd7;")],
+        "bit 1 of a constant inverted in the reset write of u_sched.port_last[2],"
+        " which then keeps its value through a reset (partition 0 only)",
+        PARTITION_0,
+    ),
+    "part_port_last_reset_3": (
+        "rtm_sched.sv",
+        [("        port_last[p] <= 3'd7;",
+          "        port_last[MUTATE && p == 3 ? p ^ 2 : p] <= 3'd7;")],
+        "bit 1 of a constant inverted in the reset write of u_sched.port_last[3],"
+        " which then keeps its value through a reset (partition 0 only)",
+        PARTITION_0,
+    ),
+    "part_select_stuck": (
+        "rtm_sched.sv",
+        [("    end else if (select) begin\n      last_port ",
+          "    end else if (MUTATE || select) begin\n      last_port ")],
+        "u_sched.select stuck at 1 as the condition of the write of u_sched.last_port"
+        " and port_last (partition 0 only)",
+        PARTITION_0,
+    ),
 }
 
 def apply(name, source, out):
@@ -118,21 +169,23 @@ def apply(name, source, out):
     for path in sorted(source.iterdir()):
         if path.is_file():
             shutil.copy(path, out / path.name)
-    file, edits, _ = MUTANTS[name]
-    target = out / file
-    content = target.read_text()
-    for text, mutated in edits:
-        found = content.count(text)
-        if found != 1:
-            sys.exit(f"mutant_apply: {name}: the text to change is found {found} times in {file}")
-        content = content.replace(text, mutated)
-    target.write_text(content)
-    print(f"mutant_apply: {name}: {file} changed in {out}")
+    file, edits, _, *more = MUTANTS[name]
+    changes = [(file, edits)] + (more[0] if more else [])
+    for changed, changed_edits in changes:
+        target = out / changed
+        content = target.read_text()
+        for text, mutated in changed_edits:
+            found = content.count(text)
+            if found != 1:
+                sys.exit(f"mutant_apply: {name}: the text to change is found {found} times in {changed}")
+            content = content.replace(text, mutated)
+        target.write_text(content)
+        print(f"mutant_apply: {name}: {changed} changed in {out}")
 
 
 def main():
     if len(sys.argv) == 2 and sys.argv[1] == "--list":
-        for name, (file, _, description) in MUTANTS.items():
+        for name, (file, _, description, *_) in MUTANTS.items():
             print(f"{name:22} {file:20} {description}")
         return
     if len(sys.argv) != 4 or sys.argv[1] not in MUTANTS:
