@@ -1139,7 +1139,12 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
      - Core reset alone in mid-traffic, activations in the first cycle after
        it ends
      - Ring registers kept, configuration reloaded, partitions back to live
-       only after ``SRF_HOLD``, drops counted, commands match the model
+       only after ``SRF_HOLD``, drops counted, commands match the model.
+       After every reset of a run, each port whose lane has no demand that
+       can postpone a visit sends its first eight periodic refreshes from
+       channel 0 to 7 in order. The run summary counts these rounds on
+       partition 0's lanes, and those after a reset that found the lane's
+       last visit away from channel 7
    * - ``reset_ring``
      - Ring reset alone in mid-traffic, a frame in the first cycle after it
        ends. Then, after a reset, lane 0 activated in every cycle on bank 3
@@ -1191,7 +1196,7 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        the model afterwards. After each loss the error bit is set,
        ``REFUSE_COUNT`` reads 0, ``DROP_COUNT`` is kept, no command reaches
        the pins from a partition in reset, and the next power-up matches
-       the model
+       the model, each port's first round from channel 0 included
    * - ``power_timeout``
      - Power-down with ``ref_ready`` held low past ``DRAIN_TIMEOUT``. Then,
        after a reset, the rail lost in ``LIVE`` and ``DRAIN`` with commands,

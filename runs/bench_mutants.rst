@@ -412,3 +412,44 @@ With two saturated lanes (``+hammer_lanes=3``, not a sign-off run) the matching 
 in the drain after the window (``0 targeted refreshes still owed after 6000 cycles, 4 targeted commands not
 replayed``); that was not traced. The bench does not check that lane 1's port stays below the rate that puts it
 behind, which its stream is meant to.
+
+Sign-off of the partition at ``d070e53`` left two more mutants of the port pointers in ``rtl/rtm_sched.sv``.
+Survivor 24 inverts bit 1 of the address in one of the reset writes ``port_last[p] <= 3'd7``, so one port keeps
+its visit pointer through a reset. Survivor 108 holds ``select`` at 1 as the condition of the pointer writes, so
+every cycle without a qualifying port sets the port pointer to port 0 and port 0's channel pointer to channel 0.
+The round-robin check reached neither, because it binds only in ``hammer_lane``, where no reset comes, and a port
+0 that restarts after channel 0 before every visit still goes round 1 to 7 and 0 while all its channels expire
+together. The model now checks each port's first round after every reset of its partition (channels 0 to 7 in
+order, while no demand of the lane can postpone a visit), which binds in every run (``d46e784``). Only a reset
+that finds a port's pointer away from channel 7 can show survivor 24, and the run summary counts the rounds
+checked after a last visit away from channel 7. ``scripts/mutant_apply.py`` holds the mutants as
+``part_port_last_reset_0`` to ``part_port_last_reset_3`` and ``part_select_stuck``. Each is confined to
+``u_part_0`` through a scheduler parameter, as sign-off mutates it. Runs of ``scripts/mutant_bench.sh`` with the
+bench at ``d46e784``, every run of ``designs/rtm_top.json``:
+
+=============================  ===================  ============================================================
+Mutant                         Runs that fail       First failing line
+=============================  ===================  ============================================================
+``part_select_stuck``          every run but        ``lane 0 cycle 1092: periodic visit 1 after the reset is of
+                               ``bypass``           channel 1, channel 0 expected`` (``reset_core``)
+``part_port_last_reset_0``     ``reset_core``,      ``lane 0 cycle 3694: periodic visit 1 after the reset is of
+                               ``reset_ring``,      channel 6, channel 0 expected (the lane visited channel 4 last
+                               ``power_timeout``,   before the reset)`` (``reset_core``)
+                               ``stalls``
+``part_port_last_reset_1``     ``reset_core``,      ``lane 1 cycle 3697: periodic visit 1 after the reset is of
+                               ``reset_ring``,      channel 4, channel 0 expected (the lane visited channel 2 last
+                               ``power_timeout``,   before the reset)`` (``reset_core``)
+                               ``stalls``
+``part_port_last_reset_2``     not run              none
+``part_port_last_reset_3``     not run              none
+=============================  ===================  ============================================================
+
+The copies for ports 2 and 3 were made but not built, for lack of time, so whether the bench catches them is not
+shown. Their lanes (16 and 17) had first rounds checked after a last visit away from channel 7 in the same four
+runs on the unmutated RTL, but a visit in flight at the reset can leave the pointer at 7 regardless. Nor were
+``part_port_pick_1``, ``part_alternation_port1`` and ``part_port_last_address`` run again with this bench. The
+change only adds a failure path, and the checks that caught them are unchanged, but that is reasoning, not a run.
+The other half of survivor 108, ``last_port`` set to port 0 so that the port order restarts after it, is not checked by itself.
+``bypass`` passes with ``part_select_stuck`` because its demand postpones most visits, so no first round is checked
+there. The unmutated RTL passes all twelve runs with this bench, in 2.7 s (``bypass``) to 24.3 s
+(``power_timeout``).
