@@ -393,18 +393,18 @@ whole body, so the loop also ran on a saturated lane and dropped entries still q
 Mutant                               Run         First failing line
 ===================================  ==========  ==================================================================
 Alternation, port 1 of partition 0   reset_ring  ``lane 1 cycle 13386: two targeted refreshes in a row while the
-only (scratch copy, as sign-off                  periodic slot was full and an expiry waited``
-mutates it)
+                                                 periodic slot was full and an expiry waited`` (a scratch copy that
+                                                 mutates port 1 of partition 0 alone, as sign-off does)
 ``part_alternation_port1``           reset_ring  ``lane 0 cycle 10142: two targeted refreshes in a row ...``
 ``part_port_last_address``           workload,   ``round clears in partition 2 not reached``; ``lane 1 cycle 7995:
                                      reset_ring  periodic visit of channel 4 after channel 2, but channel 3 had
                                                  an expiry waiting``
 ``part_port_pick_1``                 reset_ring  ``lane 0 cycle 7992: periodic visit of channel 7 after channel 4,
                                                  but channel 5 had an expiry waiting``
-Periodic refresh strictly first      reset_ring  ``hammer_lane: no targeted refresh of lane 0 after a periodic one
-while a channel waits (scratch                   with expiries waiting``, and the same for lane 1, besides the
-copy, a bad input for the check                  model's ``two periodic refreshes in a row`` on lane 1
-that alternation happens at all)
+Periodic first while one waits       reset_ring  ``hammer_lane: no targeted refresh of lane 0 after a periodic one
+                                                 with expiries waiting``, and the same for lane 1, besides the
+                                                 model's ``two periodic refreshes in a row`` on lane 1 (a scratch
+                                                 copy, the bad input for the check that alternation happens)
 ===================================  ==========  ==================================================================
 
 The unmutated RTL passes all twelve runs with this bench, and ``+test=hammer_lane`` now passes alone as well.
