@@ -11,7 +11,8 @@ instance, so an edit limits itself to that instance where a generate index
 names it. A module that the partition and the top share is mutated in all
 eight partitions, which is more than sign-off's mutant of partition 0,
 unless the mutant also lists the edits that give the scheduler a MUTATE
-parameter set only in u_part_0.
+parameter set only in u_part_0, or the port controller one set only in a
+single port of a single partition.
 """
 
 import shutil
@@ -26,6 +27,22 @@ PARTITION_0 = [
                      ("  rtm_sched u_sched (", "  rtm_sched #(.MUTATE(MUTATE)) u_sched (")]),
     ("rtm_top.sv", [("  rtm_part u_part_0 (", "  rtm_part #(.MUTATE(1)) u_part_0 (")]),
 ]
+
+
+
+def one_port(part, port):
+    """Edits that set the port controller's MUTATE parameter in one port of one partition"""
+    return [
+        ("rtm_port_ctrl.sv", [("module rtm_port_ctrl (", "module rtm_port_ctrl #(parameter bit MUTATE = 0) (")]),
+        ("rtm_sched.sv", [("module rtm_sched (", "module rtm_sched #(parameter int MUTATE_PORT = -1) ("),
+                          ("    rtm_port_ctrl u_port (",
+                           "    rtm_port_ctrl #(.MUTATE(MUTATE_PORT == p)) u_port (")]),
+        ("rtm_part.sv", [("  parameter int MITQ_DEPTH = 32\n",
+                          "  parameter int MITQ_DEPTH = 32,\n  parameter int MUTATE_PORT = -1\n"),
+                         ("  rtm_sched u_sched (", "  rtm_sched #(.MUTATE_PORT(MUTATE_PORT)) u_sched (")]),
+        ("rtm_top.sv", [(f"  rtm_part u_part_{part} (", f"  rtm_part #(.MUTATE_PORT({port})) u_part_{part} (")]),
+    ]
+
 
 # name: (file, [(text, mutated text), ...], sign-off's description[, more edits])
 MUTANTS = {
@@ -161,6 +178,22 @@ MUTANTS = {
         "u_sched.select stuck at 1 as the condition of the write of u_sched.last_port"
         " and port_last (partition 0 only)",
         PARTITION_0,
+    ),
+    "top_periodic_run_count": (
+        "rtm_port_ctrl.sv",
+        [("        periodic_run <= periodic_run + 3'd1;",
+          "        periodic_run <= (periodic_run ^ {1'b0, MUTATE, 1'b0}) + 3'd1;")],
+        "u_part_5.u_sched.g_port[2].u_port.periodic_run[1] inverted in 'periodic_run + 3'd1'"
+        " (that port only)",
+        one_port(5, 2),
+    ),
+    "top_port_kind_reset": (
+        "rtm_port_ctrl.sv",
+        [("    if (!rst_n) begin\n      last_target  <= 1'b0;",
+          "    if (MUTATE || !rst_n) begin\n      last_target  <= 1'b0;")],
+        "u_part_1.u_sched.g_port[0].u_port.rst_n stuck at 0 in the logic of"
+        " u_part_1.u_sched.g_port[3].u_port.last_target (that port only)",
+        one_port(1, 3),
     ),
 }
 
