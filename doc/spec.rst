@@ -1131,10 +1131,14 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
      - Shows
    * - ``workload``
      - Every lane activated every cycle, hot temperature on every channel,
-       mixed hammer and random rows
+       mixed hammer and random rows. One port in every partition, each local
+       port number twice, is held with ``ref_ready`` low for 700 cycles
      - Every command matches the model. The run prints
        ``FIGURE activations_per_kcycle N`` for its measured window (32,000
-       expected) only if all matched, and gives the activity for power
+       expected) only if all matched, and gives the activity for power.
+       After the hold, each held port sends its next six commands periodic,
+       no two targeted refreshes in a row, and a targeted one among its
+       second to ninth commands
    * - ``reset_core``
      - Core reset alone in mid-traffic, activations in the first cycle after
        it ends
@@ -1151,7 +1155,9 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        of its channels in turn with ``REF_INTERVAL`` 1200, ``THRESHOLD`` 60
        and the reset token settings, so that its queue stays full. Lane 1
        is activated in every fourth cycle on four rows of bank 5, so that it
-       crosses about every 200 cycles (225 targeted refreshes in the window)
+       crosses about every 200 cycles (225 targeted refreshes in the window).
+       Nine more lanes, at least one in every partition (lanes 4, 7, 9, 12,
+       15, 19, 22, 26 and 29), are activated the same way in every 16th cycle
      - Ring registers back to defaults and sent to the partitions, tracking
        and refresh not interrupted. Every channel of every lane gets its
        periodic refreshes over a window of 24,000 cycles (80 expiries), less
@@ -1165,9 +1171,9 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        a channel while an earlier one in its round-robin order has an expiry
        waiting, and no port sends two targeted refreshes in a row while its
        periodic slot is full and an expiry waits. Every port of partition 0
-       has visits checked. Lanes 0 and 1 each have targeted refreshes
-       checked, and each shows at least one targeted refresh sent after a
-       periodic one while two or more expiries of the lane waited
+       has visits checked. Lanes 0 and 1 and the nine others each have targeted
+       refreshes checked, and each shows at least one targeted refresh sent
+       after a periodic one while two or more expiries of the lane waited
    * - ``reset_min``
      - Each reset at its minimum length, alone and together, from a random
        start state. Then the core reset during a ``THRESHOLD`` write to
@@ -1224,7 +1230,11 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
      - Queue one short of full with its port stalled, two crossings on
        consecutive cycles, duplicates, pop and insert together
      - Reservation rules, refusal pulse and count, refused row offered again,
-       neighbour rows of a targeted refresh including rows 0 and 131,071
+       neighbour rows of a targeted refresh including rows 0 and 131,071.
+       With eight entries in every lane and one expiry on every channel,
+       every port alternates the two kinds until seven periodic refreshes
+       have gone, and sends its last periodic refresh after every targeted
+       one
    * - ``bypass``
      - Same-bank pairs at distances 1 to 5 cycles, single-bank bursts, round
        clears against activations of the same bank

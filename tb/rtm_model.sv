@@ -265,6 +265,10 @@ module rtm_model;
   // Targeted refreshes that followed a periodic one while two or more
   // expiries of the lane were not yet sent
   int unsigned alternations [LANES];
+  // Periodic commands since the lane's last targeted one, and targeted
+  // commands checked against the run of seven while a channel was behind
+  int unsigned periodic_since [LANES];
+  int unsigned behind_checked [LANES];
 
   function automatic void set_threshold(int unsigned part, int unsigned cycle,
                                         int unsigned low, int unsigned high);
@@ -329,6 +333,7 @@ module rtm_model;
     reserve_valid[lane] = 0;
     port_last_kind[lane] = 0;
     port_run[lane] = 0;
+    periodic_since[lane] = 0;
     first_round_open[lane] = 1;
     first_round_next[lane] = 0;
     first_round_from[lane] = lane_last_channel[lane];
@@ -479,6 +484,8 @@ module rtm_model;
       rotation_checked[g] = 0;
       alternation_checked[g] = 0;
       alternations[g] = 0;
+      periodic_since[g] = 0;
+      behind_checked[g] = 0;
       first_rounds_checked[g] = 0;
       first_rounds_moved[g] = 0;
       lane_last_channel[g] = 7;
@@ -543,6 +550,7 @@ module rtm_model;
     targeted_seen++;
     check_alternation(cycle, lane);
     port_last_kind[lane] = 2;
+    periodic_since[lane] = 0;
     obs_time[obs_tail % EVENTS] = cycle;
     obs_lane[obs_tail % EVENTS] = lane;
     obs_channel[obs_tail % EVENTS] = channel;
@@ -1374,21 +1382,37 @@ module rtm_model;
   // periodic slot is full and an expiry waits, because the port either
   // alternates or sends seven periodic refreshes per targeted one. Two
   // expiries not yet seen at the pins leave one waiting beside the slot, and
-  // the slot fills within SEND_LEAD cycles of any periodic send.
+  // the slot fills within SEND_LEAD cycles of any periodic send. A channel
+  // with three expiries not yet seen has two waiting beside the slot, so the
+  // port is behind and sends a targeted refresh only after seven periodic
+  // ones in a row. The port counts only those that passed a ready targeted
+  // refresh, so every periodic command since the last targeted one is at
+  // least its count.
   function automatic void check_alternation(int unsigned cycle, int unsigned lane);
     int unsigned part;
     int unsigned shown;
     int unsigned unseen;
+    int unsigned most;
     part = part_of_lane(lane);
     if (!lockstep[part] || !periodic_strict || !lane_demand_low(lane) || cycle < SEND_LEAD)
       return;
     alternation_checked[lane]++;
     shown = expiries_shown(part, cycle - SEND_LEAD);
     unseen = 0;
+    most = 0;
     /* verilator unroll_disable */
     for (int k = 0; k < 8; k++)
-      if (visits_made[8 * lane + k] < shown)
+      if (visits_made[8 * lane + k] < shown) begin
         unseen += shown - visits_made[8 * lane + k];
+        if (shown - visits_made[8 * lane + k] > most)
+          most = shown - visits_made[8 * lane + k];
+      end
+    if (most >= 3) begin
+      behind_checked[lane]++;
+      if (periodic_since[lane] < 7)
+        fail($sformatf("lane %0d cycle %0d: a targeted refresh after %0d periodic ones while a channel was behind (%0d expiries of it not yet sent)",
+                       lane, cycle, periodic_since[lane], most));
+    end
     if (port_last_kind[lane] != 2) begin
       if (unseen >= 2)
         alternations[lane]++;
@@ -1405,6 +1429,7 @@ module rtm_model;
     int unsigned channel;
     channel = 8 * lane + channel_in_lane;
     periodic_seen++;
+    periodic_since[lane]++;
     /* verilator unroll_disable */
     for (int i = 7; i > 0; i--)
       periodic_history[channel][i] = periodic_history[channel][i - 1];

@@ -336,6 +336,8 @@ module rtm_tb;
   int unsigned lane_mask;
   bit [31:0] hammer_lanes;
   initial hammer_lanes = 1;
+  bit [31:0] light_lanes;
+  initial light_lanes = 32'h2448_9292;
   bit bench_live;
   int unsigned activations_driven;
   int unsigned activations_counted;
@@ -681,7 +683,7 @@ module rtm_tb;
         channel = (cycle + 1) % 8;
         bank = 3;
         row = 7100 + 40 * random_below(8);
-      end else if (g == 1 && act_mode == MODE_HAMMER && cycle % 4 == 0) begin
+      end else if (light_lanes[g] && act_mode == MODE_HAMMER && cycle % ((g == 1) ? 4 : 16) == 0) begin
         valid = 1;
         channel = random_below(8);
         bank = 5;
@@ -1459,11 +1461,12 @@ module rtm_tb;
       $display("FIGURE activations_per_kcycle %0d", (window_driven - dropped) * 1000 / window_cycles);
   endtask
 
-  // Ports held in the workload, one of each local number, in partitions 0
-  // to 3
+  // Ports held in the workload, one in every partition and each local
+  // number twice
   function automatic bit held_lane(int unsigned lane);
     return lane == lane_of(0, 0) || lane == lane_of(1, 1) || lane == lane_of(2, 2) ||
-           lane == lane_of(3, 3);
+           lane == lane_of(3, 3) || lane == lane_of(4, 1) || lane == lane_of(5, 2) ||
+           lane == lane_of(6, 0) || lane == lane_of(7, 3);
   endfunction
 
   // Hold ref_ready low on the held ports while their queues fill and their
@@ -1495,7 +1498,9 @@ module rtm_tb;
   // before the next grant, so the port sends periodic refreshes first until
   // those seven channels are worked off: the six commands after the first
   // are periodic. Expiries still wait after twelve commands, so no two
-  // targeted refreshes come in a row.
+  // targeted refreshes come in a row. The queue filled during the hold, so a
+  // targeted refresh was ready at every grant after it, and seven periodic
+  // ones in a row from the second command let the ninth go at the latest.
   function automatic void check_alternation();
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
@@ -1517,6 +1522,9 @@ module rtm_tb;
             fail($sformatf("port %0d: targeted refresh %0d after the hold while channels of the port are behind (%s)",
                            g, i, kinds));
         end
+        if (kind_count[g] >= 9 && kind_log[g][8:1] == '0)
+          fail($sformatf("port %0d: no targeted refresh among commands 1 to 8 after the hold, with one ready (%s)",
+                         g, kinds));
       end
   endfunction
 
@@ -2098,7 +2106,9 @@ module rtm_tb;
   // again. Each port alternates while its channels wait for their visits,
   // and once the last channel's visit fills the periodic slot no expiry
   // waits, so every targeted refresh left goes first and the periodic one
-  // is the last of the 24 commands.
+  // is the last of the 24 commands. The slot holds at most one visit, so
+  // while six or fewer periodic refreshes have gone, an expiry still waits
+  // and each command differs in kind from the one before it.
   task automatic targeted_before_periodic();
     int unsigned channel;
     int unsigned bank;
@@ -2143,6 +2153,7 @@ module rtm_tb;
     for (int g = 0; g < 32; g++) begin
       string kinds;
       int unsigned periodic;
+      int unsigned sent;
       kinds = "";
       periodic = 0;
       /* verilator unroll_disable */
@@ -2153,6 +2164,16 @@ module rtm_tb;
       end
       if (g == 0 || g == 31)
         note($sformatf("port %0d: %s", g, kinds));
+      sent = 0;
+      /* verilator unroll_disable */
+      for (int i = 1; i < kind_count[g]; i++) begin
+        sent += !kind_log[g][i - 1];
+        if (sent <= 6 && kind_log[g][i] == kind_log[g][i - 1]) begin
+          fail($sformatf("port %0d: commands %0d and %0d of one kind while %0d periodic had gone and expiries waited (%s)",
+                         g, i - 1, i, sent, kinds));
+          break;
+        end
+      end
       if (kind_count[g] != 24 || periodic != 8)
         fail($sformatf("port %0d: %0d commands with %0d periodic after the expiry, 24 with 8 expected (%s)",
                        g, kind_count[g], periodic, kinds));
@@ -5214,12 +5235,16 @@ module rtm_tb;
   // cycle, on bank 3 of its channels in turn, so its queue stays full, and
   // the token rate is only a little above the die's need. Lane 1 takes one
   // in every fourth cycle on four rows of bank 5, which crosses about every
-  // 200 cycles and keeps its port's targeted slot busy now and then. Every channel
-  // of every lane must still get its visits over the window, less the 15
-  // expiries that may wait at its end, and more only by those that waited at
-  // its start and the command in the slot. Every channel keeps one interval,
-  // so the model also checks each port's round robin, and the alternation of
-  // ports 0 and 1. +hammer_lanes=MASK saturates other lanes as lane 0.
+  // 200 cycles and keeps its port's targeted slot busy now and then. Nine
+  // more lanes, at least one in every partition, do the same in every 16th
+  // cycle, which a port that is behind can still serve without a refusal.
+  // Every channel of every lane must still get its visits over the window,
+  // less the 15 expiries that may wait at its end, and more only by those
+  // that waited at its start and the command in the slot. Every channel
+  // keeps one interval, so the model also checks each port's round robin,
+  // and the alternation of every port with targeted refreshes.
+  // +hammer_lanes=MASK saturates other lanes as lane 0, and
+  // +light_lanes=MASK chooses the lanes of the light load.
   task automatic test_hammer_lane();
     int unsigned window;
     int unsigned interval;
@@ -5230,6 +5255,7 @@ module rtm_tb;
     int unsigned start_count [256];
     int unsigned start_targeted;
     int unsigned start_targeted_1;
+    int unsigned behind;
     string counts;
     window = 24000;
     void'($value$plusargs("hammer_window=%d", window));
@@ -5241,6 +5267,7 @@ module rtm_tb;
     interval = cfg_interval >> 2;
     start_up();
     void'($value$plusargs("hammer_lanes=%h", hammer_lanes));
+    void'($value$plusargs("light_lanes=%h", light_lanes));
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       if (hammer_lanes[g]) begin
@@ -5319,8 +5346,20 @@ module rtm_tb;
                    targeted_on_port[1] - start_targeted_1, model.alternation_checked[1]));
     note($sformatf("hammer_lane: targeted refreshes after a periodic one with expiries waiting on lanes 0 and 1: %0d %0d",
                    model.alternations[0], model.alternations[1]));
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (light_lanes[g] || hammer_lanes[g])
+        note($sformatf("hammer_lane: lane %0d (partition %0d): %0d targeted refreshes checked for alternation, %0d after a periodic one with expiries waiting, %0d checked against the run of seven while behind",
+                       g, model.part_of_lane(g), model.alternation_checked[g], model.alternations[g],
+                       model.behind_checked[g]));
     if (model.saturated_from[0] == 32'hFFFF_FFFF)
       fail("hammer_lane: lane 0's queue never refused a row");
+    behind = 0;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      behind += model.behind_checked[g];
+    note($sformatf("hammer_lane: %0d targeted refreshes checked against the run of seven while a channel was behind",
+                   behind));
 
     // Every port of partition 0 must have had its round robin checked
     /* verilator unroll_disable */
@@ -5328,7 +5367,9 @@ module rtm_tb;
       if (model.part_of_lane(g) == 0 && model.rotation_checked[g] == 0)
         fail($sformatf("hammer_lane: no visit of lane %0d checked for round robin", g));
     /* verilator unroll_disable */
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < 32; g++) begin
+      if (!light_lanes[g] && !hammer_lanes[g])
+        continue;
       if (model.alternation_checked[g] == 0)
         fail($sformatf("hammer_lane: no targeted refresh of lane %0d checked for alternation", g));
       if (model.alternations[g] == 0)
