@@ -453,3 +453,56 @@ The other half of survivor 108, ``last_port`` set to port 0 so that the port ord
 ``bypass`` passes with ``part_select_stuck`` because its demand postpones most visits, so no first round is checked
 there. The unmutated RTL passes all twelve runs with this bench, in 2.7 s (``bypass``) to 24.3 s
 (``power_timeout``).
+
+Sign-off of the top at ``d070e53`` draws its mutants over every partition and left two control survivors in
+port controllers outside partition 0, where no order check bound. Survivor 92 inverts bit 1 of ``periodic_run``
+at its adder in port 2 of partition 5, so the port sends a targeted refresh after five periodic ones in a row
+while a channel is behind. Survivor 94 holds ``last_target`` and ``periodic_run`` of port 3 of partition 1 at
+their reset values, so the port never alternates and, while behind, never sends a targeted refresh. Sign-off
+names these ports lanes 22 and 7 (four lanes per partition), and they are lanes 26 and 19 at the pins.
+``scripts/mutant_apply.py`` holds them as ``top_periodic_run_count`` and ``top_port_kind_reset``, each confined to
+its one port through a port controller parameter that the scheduler and the partition pass down.
+
+The order checks now reach every partition. The workload holds one port in each partition (lane 26 among them)
+and also requires a targeted refresh among the second to ninth commands after the hold. The queue run's check of
+24 commands on every port also requires the kinds to alternate while six or fewer periodic refreshes have gone.
+In ``hammer_lane`` nine more lanes, at least one in every partition (lanes 19 and 26 among them), take a light
+stream of crossings in every 16th cycle, and each must have targeted refreshes checked for alternation. The model
+also checks that a port sends a targeted refresh only after seven periodic ones while a channel of it has three
+expiries not yet sent. A first try activated the light lanes in every eighth cycle. There that check bound on
+five light lanes and caught survivor 92 in ``reset_ring``, but the partitions refused 315 to 1,091 rows that the
+model had not predicted, and 58 targeted refreshes were still owed in the drain. That miss of the model was not
+traced. At the slower rate no refusal comes, and the check binds in none of the twelve runs (every lane's count
+is 0 in ``reset_ring``). Runs of ``scripts/mutant_bench.sh``:
+
+=============================  ===================  ============================================================
+Mutant                         Runs that fail       First failing line
+=============================  ===================  ============================================================
+``top_periodic_run_count``     ``workload``         ``port 26: targeted refresh 6 after the hold while channels of
+                                                    the port are behind (TPPPPPTPPPPP)``
+``top_port_kind_reset``        ``reset_ring``,      ``lane 19 cycle 17955: two targeted refreshes in a row while the
+                               ``tokens``,          periodic slot was full and an expiry waited``; ``port 19:
+                               ``stalls``,          commands 0 and 1 of one kind while 0 periodic had gone and
+                               ``queue``            expiries waited`` (``queue``), first bench
+``part_port_last_reset_2``     ``reset_core``,      ``lane 16 cycle 3700: periodic visit 1 after the reset is of
+                               ``reset_ring``,      channel 6, channel 0 expected (the lane visited channel 4 last
+                               ``power_cycle``,     before the reset)`` (``reset_core``)
+                               ``power_timeout``,
+                               ``stalls``
+``part_port_last_reset_3``     the same five        ``lane 17 cycle 3703: periodic visit 1 after the reset is of
+                                                    channel 6, channel 0 expected ...`` (``reset_core``)
+``part_alternation_port1``     ``reset_ring``,      ``lane 0 cycle 10142: two targeted refreshes in a row ...``;
+                               ``queue``            ``port 0: commands 0 and 1 of one kind ...`` (``queue``)
+``part_port_pick_1``           not run              none
+``part_port_last_address``     not run              none
+=============================  ===================  ============================================================
+
+``top_periodic_run_count`` and ``part_alternation_port1`` ran with the final bench, and the two port pointer
+mutants with it before the coverage guard for the behind check was dropped, which changes only ``reset_ring``'s
+verdict on a run without that check bound. ``top_port_kind_reset`` ran only with the first bench (light lanes in
+every eighth cycle). Its ``tokens`` and ``stalls`` failures come from the model's older check of the run of seven,
+so the bench at ``498fdef`` may already catch it, but that was not run. ``part_port_pick_1`` and
+``part_port_last_address`` were not run again for lack of time. With survivor 92, ``reset_ring`` passes with the
+final bench, so only the workload's hold catches it. The unmutated RTL passes all twelve runs with the final bench,
+in 2.7 s (``bypass``) to 25.8 s (``power_timeout``). The lane 1 stream gave 216 targeted refreshes in that
+``reset_ring`` run.
