@@ -1155,7 +1155,7 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        of its channels in turn with ``REF_INTERVAL`` 1200, ``THRESHOLD`` 60
        and the reset token settings, so that its queue stays full. Lane 1
        is activated in every fourth cycle on four rows of bank 5, so that it
-       crosses about every 200 cycles (225 targeted refreshes in the window).
+       crosses about every 200 cycles (216 targeted refreshes in the window at seed 1).
        Nine more lanes, at least one in every partition (lanes 4, 7, 9, 12,
        15, 19, 22, 26 and 29), are activated the same way in every 16th cycle
      - Ring registers back to defaults and sent to the partitions, tracking
