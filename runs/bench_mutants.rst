@@ -480,10 +480,9 @@ Mutant                         Runs that fail       First failing line
 =============================  ===================  ============================================================
 ``top_periodic_run_count``     ``workload``         ``port 26: targeted refresh 6 after the hold while channels of
                                                     the port are behind (TPPPPPTPPPPP)``
-``top_port_kind_reset``        ``reset_ring``,      ``lane 19 cycle 17955: two targeted refreshes in a row while the
-                               ``tokens``,          periodic slot was full and an expiry waited``; ``port 19:
-                               ``stalls``,          commands 0 and 1 of one kind while 0 periodic had gone and
-                               ``queue``            expiries waited`` (``queue``), first bench
+``top_port_kind_reset``        ``queue``,           ``port 19: commands 0 and 1 of one kind while 0 periodic had
+                               ``reset_ring``,      gone and expiries waited`` (``queue``); ``lane 19 cycle 30511:
+                               ``tokens``           two targeted refreshes in a row ...`` (``reset_ring``)
 ``part_port_last_reset_2``     ``reset_core``,      ``lane 16 cycle 3700: periodic visit 1 after the reset is of
                                ``reset_ring``,      channel 6, channel 0 expected (the lane visited channel 4 last
                                ``power_cycle``,     before the reset)`` (``reset_core``)
@@ -493,16 +492,17 @@ Mutant                         Runs that fail       First failing line
                                                     channel 6, channel 0 expected ...`` (``reset_core``)
 ``part_alternation_port1``     ``reset_ring``,      ``lane 0 cycle 10142: two targeted refreshes in a row ...``;
                                ``queue``            ``port 0: commands 0 and 1 of one kind ...`` (``queue``)
-``part_port_pick_1``           not run              none
-``part_port_last_address``     not run              none
+``part_port_pick_1``           ``reset_ring``       ``lane 0 cycle 1065: periodic visit 2 after the reset is of
+                                                    channel 3, channel 1 expected ...``
+``part_port_last_address``     ``workload``,        ``lane 16 cycle 1089: periodic visit 1 after the reset is of
+                               ``reset_ring``       channel 1, channel 0 expected ...`` (``workload``)
 =============================  ===================  ============================================================
 
 ``top_periodic_run_count`` and ``part_alternation_port1`` ran with the final bench, and the two port pointer
 mutants with it before the coverage guard for the behind check was dropped, which changes only ``reset_ring``'s
-verdict on a run without that check bound. ``top_port_kind_reset`` ran only with the first bench (light lanes in
-every eighth cycle). Its ``tokens`` and ``stalls`` failures come from the model's older check of the run of seven,
-so the bench at ``498fdef`` may already catch it, but that was not run. ``part_port_pick_1`` and
-``part_port_last_address`` were not run again for lack of time. With survivor 92, ``reset_ring`` passes with the
+verdict on a run without that check bound. ``top_port_kind_reset``, ``part_port_pick_1`` and
+``part_port_last_address`` ran with the final bench (``9f9da67``) on ``queue``, ``reset_ring`` and ``tokens``,
+``reset_ring``, and ``workload`` and ``reset_ring`` only, each failing every run given. With survivor 92, ``reset_ring`` passes with the
 final bench, so only the workload's hold catches it. The unmutated RTL passes all twelve runs with the final bench,
 in 2.7 s (``bypass``) to 25.8 s (``power_timeout``). The lane 1 stream gave 216 targeted refreshes in that
 ``reset_ring`` run.
