@@ -86,3 +86,9 @@ rtm_part-1.3-trial-404-rows,2026-12-27,a946031,rtm_part,final,28.8,0,8.3,0,0,,39
 rtm_top-1.3-trial-404-rows,2026-12-27,a946031,rtm_top,final,23.2,0,3.2,0,0,,,"hold ECO stopped on scan_out[7] at 2.76 ps before a946031 let it buffer output ports; slack and electrical checks only"
 rtm_part-release-1.3,2026-12-27,e4fcd16,rtm_part,signoff,16.7,0,10.4,0,0,6167.5,38530,"release 1.3 run on the 393-row core: SIGNOFF PASS, 28 passed; utilization 63.6%; mutants 27 of 30 (three new survivors in the port change), 18 of 20"
 rtm_top-release-1.3,2026-12-27,e4fcd16,rtm_top,signoff,47.9,0,3.1,0,0,,,"release 1.3 run, not ended: ir FAIL on the VDD_RM drop, 2.03% at u_part_7 against 2.0% (1.90% in release 1.2); VDD_AO 1.63%, VSS 1.95%; hold ECO 0 cells; drc and mutants had not ended"
+rtm_part-1.3-trial-m6-416-2.7,2026-12-28,9a59f91,rtm_part,grt,,,,16,,,,"grid edited in a scratch tree, M6 supply straps 0.416 um every 2.7 um: global routing 16 tracks short on M6 (one gcell row at the east pins); stopped"
+rtm_part-1.3-trial-m6-416-3.24,2026-12-28,9a59f91,rtm_part,grt,,,,0,,,,"grid edited in a scratch tree, M6 supply straps 0.416 um every 3.24 um: routed globally with no overflow; not taken further"
+rtm_part-1.3-trial-m6-416-2.97,2026-12-28,9a59f91,rtm_part,grt,23.8,0,10.9,0,,,,"grid of 590f666 in a scratch tree, M6 supply straps 0.416 um every 2.97 um, the flow's own slack at global routing; taken"
+rtm_top-1.3-trial-m6-416-2.97,2026-12-28,9a59f91,rtm_top,final,54.1,0,6.1,0,,,,"top over the trial partition: the flow's own slack; VDD_RM 1.77% and VSS 1.71% in a scratch analysis, VDD_AO 1.53% in sign-off's ir check"
+rtm_part-release-1.3-run2,2026-12-28,d070e53,rtm_part,signoff,39.5,0,9.5,0,0,6074.6,37437,"release 1.3 second run, M6 straps 0.416 um every 2.97 um: SIGNOFF PASS, 28 passed; drop 0.34%; mutants 29 of 30, 17 of 20"
+rtm_top-release-1.3-run2,2026-12-28,d070e53,rtm_top,signoff,47.0,0,5.7,0,0,5061.6,35537,"release 1.3 second run: SIGNOFF PASS, 29 passed; VDD_AO 1.53%, VDD_RM 1.76%, VSS 1.71%; hold ECO 0 cells; mutants 28 of 30, 14 of 20"
