@@ -14,12 +14,9 @@ and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
 The figures in this guide come from the release 1.3 run of ``make signoff``
-at ``e4fcd16``, from an empty build, recorded in *Release 1.3 sign-off run*,
-unless another record is named. That run signed off the partition, but the
-top failed its static drop on ``VDD_RM`` (2.03% against 2.0%), so release
-1.3 is not signed off. Release 1.2 (*Release 1.2 sign-off run*, at
-``f02f87d``) is signed off at both levels with the release bars passed, and
-its figures are given where release 1.3 has none.
+at ``d070e53``, from an empty build, recorded in *Release 1.3 sign-off run*,
+unless another record is named. That run signed off both levels, and ``signoff run --release``
+passed at both levels in the same clone.
 
 Placement on the die
 ====================
@@ -192,32 +189,31 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.63%
+     - 1.53%
      - 2.0%
      - *Release 1.3 sign-off run*
    * - ``VDD_RM``, top
-     - 2.03%, in ``u_part_7``, over the limit (1.90% in release 1.2)
+     - 1.76%, at ``u_part_7``
      - 2.0%
      - Same
    * - ``VSS``, top
-     - 1.95%
+     - 1.71%
      - 2.0%
      - Same
    * - ``VDD_RM``, partition
-     - 0.32%
+     - 0.34%
      - 0.4%
      - Same
    * - ``VSS``, partition
-     - 0.31%
+     - 0.32%
      - 0.4%
      - Same
    * - ``VDD_RM``, both levels added
-     - At most 2.22%, at ``u_part_7``, in release 1.2; not run on release
-       1.3
+     - At most 2.10%, at ``u_part_7``
      - 2.4%
-     - *Project checks on the final data*
+     - *Release 1.3 sign-off run*
 
-The top's figures count each partition at 71.0 mW (71.3 mW in release 1.2). They rest on the
+The top's figures count each partition at 70.7 mW (71.3 mW in release 1.2). They rest on the
 memories' typical-only views, so they are estimates. The first release 1.1
 run read 2.06% on ``VDD_RM`` at ``u_part_7`` over the release 1.0 grid; the
 grid above, with every M8 place filled and both supply nets under every bump
@@ -225,9 +221,13 @@ row, brought it to 1.90% (*Top closure*, section Release 1.1). With each
 partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
 (record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
 at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
-of the release 1.2 run. Release 1.3's partition is 2.97 um lower, and the
-top's ``VDD_RM`` drop at ``u_part_7`` rose from 1.90% to 2.03% with it; the
-cause was not traced. Release 1.2 keeps release 1.1's grid; its trunk's
+of the release 1.3 run. The analysis takes each partition's current in at a
+node of its M6 supply pins near its centre, so most of the top's ``VDD_RM``
+and ``VSS`` drop lies in those straps. With the partition 2.97 um lower and
+its straps 0.288 um wide every 2.7 um, the drop at ``u_part_7`` rose to 2.03%
+in a first release 1.3 run; straps of 0.416 um every 2.97 um brought it to
+1.76% (*Release 1.3 sign-off run*, section The top's drop on ``VDD_RM``).
+Release 1.2 keeps release 1.1's grid; its trunk's
 buffers keep free sites beside them, since abutted at the east end they took
 ``VDD_AO`` to 2.006% in a trial (*Top closure*, section Release 1.2).
 
@@ -932,10 +932,10 @@ therefore an estimate:
 * The views charge 1.345 pJ at every edge of a memory's clock pin, about
   6.0 mW for a two-port memory and 3.1 mW for the single-port one at
   1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
-* In the release 1.3 run the partition drew 71.0 mW, 57.6 mW of it in its
+* In the release 1.3 run the partition drew 70.7 mW, 57.6 mW of it in its
   memories' views, with each memory counted once.
-* In the same run the top drew 582.9 mW, of which 570.5 mW in the eight
-  partitions. The drop figures above take each partition at 71.3 mW.
+* In the same run the top drew 578.2 mW, of which 565.9 mW in the eight
+  partitions. The drop figures above take each partition at 70.7 mW.
 
 The memories are simulated with the project's own models. The thermal map
 relies on a read of a word that a write changes at the same edge returning
@@ -956,9 +956,8 @@ sign-off or in the README, with what else bears on integration.
      - State
      - Record
    * - Release bars
-     - Not run on release 1.3, whose top fails its ``VDD_RM`` drop.
-       Release 1.2 passed ``signoff run --release`` on the top (30 checks)
-       and on the partition (29)
+     - Passed on release 1.3 at both levels: ``signoff run --release`` on
+       the top (30 checks) and on the partition (29)
      - *Release 1.3 sign-off run*
    * - A port's own rate
      - A configuration loses no expiry while the die's token rate stays above
@@ -970,24 +969,22 @@ sign-off or in the README, with what else bears on integration.
        that your workload leaves each port.
      - *Mandovi-RTM Design Review*, findings S12.2, S12.9 and S12.10
    * - Hold margin at the fast corner
-     - +3.1 ps at the top in release 1.3's sign-off, at FF, with no hold
+     - +5.7 ps at the top in release 1.3's sign-off, at FF, with no hold
        cell from the ECO stage, whose margin is 3 ps on OpenRCX's parasitics
        (+5.2 ps in release 1.2). A change to the top's layout should be
        judged on those parasitics
      - *Release 1.3 sign-off run*
    * - Timing views against flat timing
-     - Within 0.76 ps of flat timing on the worst path through every pin
-       in release 1.2, and pessimistic by more than 10 ps on most outputs;
-       not compared to the end on release 1.3 (see `Views`_)
-     - *Release 1.2 sign-off run*
+     - Within 0.84 ps of flat timing on the worst path through every pin
+       in release 1.3, and pessimistic by more than 10 ps on 5,371 of the
+       25,600 figures, up to 19.03 ps (see `Views`_)
+     - *Release 1.3 sign-off run*
    * - Lost rail
      - Every top output and always-on register is defined from the end of
        the flush on the RTL in four states, and on the final netlists of
-       release 1.2. On release 1.3's netlists the check failed on the
-       stations' status snapshots and one ``scan_out`` bit for 7 cycles after
-       the flush; the cause read from the check is its own timing of the
-       snapshot allowance, not confirmed. ``REFUSE_COUNT`` restarts from 0
-       (see `Lost rail`_)
+       release 1.3, with the stations' status snapshots, and a ``scan_out``
+       bit whose chain ends on one, defined 16 ``clk_ring`` cycles later.
+       ``REFUSE_COUNT`` restarts from 0 (see `Lost rail`_)
      - *Release 1.3 sign-off run*, *Mandovi-RTM Design Review*, rows R16,
        S11.1 to S11.14
    * - Review findings without a test
@@ -1000,25 +997,29 @@ sign-off or in the README, with what else bears on integration.
      - *Mandovi-RTM Design Review*, sections on the lost-rail flush and on
        the port's order
    * - Mutants
-     - Partition 27 of 30, and 18 of 20 in control logic. The three
-       uncaught mutants of all logic are in the port change; checks added
-       after the run catch two of them and the third where it changes every
-       port. The top's mutant check had not ended.
+     - Partition 29 of 30, and 17 of 20 in control logic; top 28 of 30, and
+       14 of 20, at its bar. Four survivors are in the port change's
+       pointers and order: two in partition 0, which a check added after
+       the run catches on mutated copies (not all forms run), and two in the
+       port controller of other partitions, where no order check binds.
+       Checks added after the run catch all four on mutated copies; they
+       have not run in a sign-off
      - *Release 1.3 sign-off run*
    * - Cell counts
      - Partition 32,491 synthesized at ``MITQ_DEPTH`` 32, the top of its
-       range, and 38,530 placed, against the estimate of 39,000. The top's RTL is release 1.2's, and its synthesis report gives 23,865 cells (release 1.2's sign-off counted 23,938); the top's sign-off count was not read in release 1.3.
+       range, and 37,437 placed, against the estimate of 39,000. Top 23,880
+       synthesized and 35,537 placed, against about 25,000.
      - *Release 1.3 sign-off run*
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
    * - Hand-off trial
-     - Passed on the release 1.2 data: 15 of 15 timer sessions read every
-       view (top hold +2.8 ps at FF, setup +41.7 ps at SS), and KLayout read
+     - Passed on the release 1.3 data: 15 of 15 timer sessions read every
+       view (top hold +5.7 ps at FF, setup +47.0 ps at SS), and KLayout read
        both GDS files
-     - *Release 1.2 sign-off run*
+     - *Release 1.3 sign-off run*
 
 Other results of the release 1.3 run bear on integration. The top's die is
-139,879 um2 with its rows 67.3% filled, and the partition's die 15,318 um2.
+139,879 um2 with its rows 68.1% filled, and the partition's die 15,318 um2.
 The power-cycle run on the netlists passed from an unknown and from a zero
-start, and failed on the lost rail (see Lost rail above).
+start, and on the lost rail.
