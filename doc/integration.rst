@@ -1002,8 +1002,9 @@ sign-off or in the README, with what else bears on integration.
        pointers and order: two in partition 0, which a check added after
        the run catches on mutated copies (not all forms run), and two in the
        port controller of other partitions, where no order check binds.
-       Checks added after the run catch all four on mutated copies; they
-       have not run in a sign-off
+       Checks added after the run catch three of them in sign-off's own
+       mutant check (a CI trial); 108, and a control mutant that the run's
+       bench caught (109), survive there
      - *Release 1.3 sign-off run*
    * - Cell counts
      - Partition 32,491 synthesized at ``MITQ_DEPTH`` 32, the top of its

@@ -506,3 +506,12 @@ verdict on a run without that check bound. ``top_port_kind_reset``, ``part_port_
 final bench, so only the workload's hold catches it. The unmutated RTL passes all twelve runs with the final bench,
 in 2.7 s (``bypass``) to 25.8 s (``power_timeout``). The lane 1 stream gave 216 targeted refreshes in that
 ``reset_ring`` run.
+
+Sign-off's own mutant check ran with the final bench in a CI trial at ``7580c11`` (``make ci``, ``signoff run
+--only lock,design,bench,mutants,coverage`` at each level). The partition caught 30 of 30, and 16 of 20 in control
+logic; the top 28 of 30, and 16 of 20, with 92 and 94 caught. Survivor 24 was caught. Survivor 108 was not:
+sign-off's mutant changes only ``last_port``, the port pointer, while ``part_select_stuck`` also changes port 0's
+channel pointer, which is what the bench catches, so the script's copy is not sign-off's form. No check judges the
+port order after an idle cycle. Control mutant 109 (``rtl/rtm_part.sv``, ``&lane_ready && sched_ready`` inverted in
+``stat_ready``), which ``reset_ring`` caught in the release run at ``d070e53``, survived with the final bench; why
+was not traced.

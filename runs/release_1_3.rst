@@ -185,8 +185,12 @@ were caught by ``reset_ring``. Two mutants of the visit pointers survived: 24, b
 reset writes of ``port_last``, so that one port keeps its pointer through a reset (the first run's third
 survivor, which that run's record read as the address of the visit's write), and 108, ``select`` stuck at 1 as the condition of the pointer writes. The round-robin
 check bound only in ``hammer_lane``, where no reset comes. A check of each port's first round after every reset,
-added after this run (``d46e784``), catches 108 and all four port forms of 24 on mutated copies (*Stronger
-testbench runs against the surviving mutants*, last section). The other two control survivors are release 1.1's ``cfg_valid_q`` and ``therm_read``, which ``make mutant-proofs`` proves
+added after this run (``d46e784``), catches all four port forms of 24 on mutated copies (*Stronger testbench
+runs against the surviving mutants*, last section), and sign-off's own mutant check in a CI trial at ``7580c11``
+caught 24 (30 of 30, and 16 of 20 in control logic). It did not catch 108 there: sign-off's mutant changes only
+the port pointer ``last_port``, while the copy that the bench catches also changes port 0's channel pointer.
+Control mutant 109, ``stat_ready``'s term inverted, caught by ``reset_ring`` in this run, survived in that trial
+with the new bench; why was not traced. The other two control survivors are release 1.1's ``cfg_valid_q`` and ``therm_read``, which ``make mutant-proofs`` proves
 unable to change an output.
 
 Top
@@ -236,8 +240,9 @@ numbers: the lane's ``ready`` (90), the command register's load term (95), the s
 ``RAIL_TIMEOUT`` (101) and a partition's ``cfg_valid_q`` (107), which ``make mutant-proofs`` covers. Two are new,
 both in the port controller of a partition other than 0, where no check of the order binds: 92 inverts bit 1 of
 ``periodic_run`` in its increment (``u_part_5``, port 2), and 94 holds ``last_target`` and ``periodic_run`` of
-``u_part_1``'s port 3 at their reset values. Checks added after the run (``9f9da67``) catch both on mutated copies;
-92 only through the workload's hold. Among all mutants the clock-gate inversion (1) and the
+``u_part_1``'s port 3 at their reset values. Checks added after the run (``9f9da67``) catch both on mutated copies,
+92 only through the workload's hold, and sign-off's mutant check in the CI trial at ``7580c11`` caught both (28 of
+30, and 16 of 20). Among all mutants the clock-gate inversion (1) and the
 reset-pipe inversion (18) survive, as in release 1.2.
 
 Project checks
