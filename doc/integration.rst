@@ -999,12 +999,10 @@ sign-off or in the README, with what else bears on integration.
    * - Mutants
      - Partition 29 of 30, and 17 of 20 in control logic; top 28 of 30, and
        14 of 20, at its bar. Four survivors are in the port change's
-       pointers and order: two in partition 0, which a check added after
-       the run catches on mutated copies (not all forms run), and two in the
-       port controller of other partitions, where no order check binds.
-       Checks added after the run catch three of them in sign-off's own
-       mutant check (a CI trial); 108, and a control mutant that the run's
-       bench caught (109), survive there
+       pointers and order, two in partition 0 and two in the port
+       controllers of other partitions. Checks added after the run catch
+       three of them in sign-off's own mutant check (a CI trial); 108, and a
+       control mutant that the run's bench caught (109), survive there
      - *Release 1.3 sign-off run*
    * - Cell counts
      - Partition 32,491 synthesized at ``MITQ_DEPTH`` 32, the top of its
