@@ -60,7 +60,9 @@ module rtm_port_ctrl (
 
   // Command handshake
   logic        requested;
+  logic        granted;
   logic        outstanding;
+  logic        taken;
   logic        send;
   logic        use_target;
   logic        command_load;
@@ -83,12 +85,15 @@ module rtm_port_ctrl (
   assign target_valid    = target_low || target_high;
   assign periodic_busy   = periodic_valid;
 
-  // Send on the grant; the request was made only with a command and nothing outstanding
-  assign send     = grant;
+  // Send on the grant once the previous command is accepted. A grant that
+  // comes while the previous command still waits for ref_accept is kept.
+  assign taken    = !outstanding || accept;
+  assign send     = (grant || granted) && taken;
   assign accepted = accept && outstanding;
 
-  // Ask for a token once the previous command is accepted
-  assign want = (periodic_valid || target_valid) && !requested && (!outstanding || accept) && !stop;
+  // Ask for the next token as soon as a command waits, while the previous
+  // command is still on its way, so that the grant's wait overlaps the accept
+  assign want = (periodic_valid || target_valid) && !requested && !granted && !stop;
 
   // Remember the kind of the last command sent, and count periodic commands
   // sent in a row past a waiting targeted one
@@ -180,16 +185,22 @@ module rtm_port_ctrl (
     target_row     <= q_row;
   end
 
-  // Track the token request and the unaccepted command
+  // Track the token request, the kept grant and the unaccepted command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       requested   <= 1'b0;
+      granted     <= 1'b0;
       outstanding <= 1'b0;
     end else begin
       if (request_sent) begin
         requested <= 1'b1;
       end else if (grant) begin
         requested <= 1'b0;
+      end
+      if (send) begin
+        granted <= 1'b0;
+      end else if (grant) begin
+        granted <= 1'b1;
       end
       if (send) begin
         outstanding <= 1'b1;
@@ -239,7 +250,8 @@ module rtm_port_ctrl (
 
   // Check the port handshake
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> requested);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> !outstanding);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> !outstanding || accept);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> !granted);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> periodic_valid || target_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> !periodic_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) q_pop |-> q_valid);

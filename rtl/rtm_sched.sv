@@ -54,6 +54,7 @@ module rtm_sched (
   // Visit selection
   logic [31:0] due;
   logic [31:0] behind;
+  logic [3:0]  port_behind;
   logic [31:0] eligible;
   logic [2:0]  port_last [4];
   logic [2:0]  port_pick [4];
@@ -371,12 +372,17 @@ module rtm_sched (
   end
 
   // Request, assign, hold and release power tokens
+  for (genvar p = 0; p < 4; p++) begin : g_behind
+    assign port_behind[p] = |behind[8*p+7:8*p];
+  end
+
   rtm_token_client u_tokens (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .refresh_time (refresh_time),
     .want         (want),
+    .behind       (port_behind),
     .request_sent (request_sent),
     .tok_req      (tok_req),
     .tok_grant    (tok_grant),

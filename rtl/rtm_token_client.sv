@@ -6,6 +6,7 @@ module rtm_token_client (
   input  logic        test_mode,
   input  logic [11:0] refresh_time,
   input  logic [3:0]  want,
+  input  logic [3:0]  behind,
   output logic [3:0]  request_sent,
   output logic        tok_req,
   input  logic        tok_grant,
@@ -16,33 +17,31 @@ module rtm_token_client (
 );
 
   // Tokens requested, granted, sent or held; no request beyond this
-  localparam int TOKEN_LIMIT = 32;
+  localparam int TOKEN_LIMIT = 64;
 
   // Hold FIFO: one entry per cycle with accepts, at most one per token
-  localparam int HOLD_DEPTH = 32;
+  localparam int HOLD_DEPTH = 64;
 
-  logic [5:0]  tokens;
-  logic [5:0]  tokens_next;
+  logic [6:0]  tokens;
+  logic [6:0]  tokens_next;
   logic        room;
 
-  // Request order
-  logic [1:0]  order_port [4];
-  logic [1:0]  order_write;
-  logic [1:0]  order_read;
-  logic [2:0]  order_count;
-  logic        order_push;
-  logic        order_pop;
+  // Requests waiting for a grant, and their order
+  logic [3:0]  waiting;
+  logic [3:0]  older [4];
+  logic [3:0]  behind_q;
+  logic [3:0]  candidate;
+  logic [3:0]  pick;
   logic [1:0]  request_port;
-  logic [1:0]  head_port;
 
   // Token holds
   logic [12:0] now;
   logic [12:0] threshold;
   logic [12:0] hold_time  [HOLD_DEPTH];
   logic [2:0]  hold_count [HOLD_DEPTH];
-  logic [4:0]  hold_write;
-  logic [4:0]  hold_read;
-  logic [5:0]  hold_used;
+  logic [5:0]  hold_write;
+  logic [5:0]  hold_read;
+  logic [6:0]  hold_used;
   logic [1:0]  head_released;
   logic [12:0] head_time;
   logic [2:0]  head_count;
@@ -53,7 +52,7 @@ module rtm_token_client (
   logic        head_done;
 
   // Take one request a cycle, lowest port first
-  assign room = tokens < 6'(TOKEN_LIMIT);
+  assign room = tokens < 7'(TOKEN_LIMIT);
 
   always_comb begin
     request_sent = '0;
@@ -66,48 +65,56 @@ module rtm_token_client (
     end
   end
 
-  assign order_push = |request_sent;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tok_req <= 1'b0;
     end else begin
-      tok_req <= order_push;
+      tok_req <= |request_sent;
     end
   end
 
-  // Queue the requesting ports in order
+  // Track the waiting requests; a new request is younger than every other
   always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_port[order_write] <= request_port;
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= (waiting & ~grant) | request_sent;
     end
   end
 
-  assign order_pop = tok_grant && order_count != 3'd0;
-  assign head_port = order_port[order_read];
+  always_ff @(posedge clk) begin
+    if (|request_sent) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p == int'(request_port)) begin
+          older[p] <= '0;
+        end else begin
+          older[p] <= older[p] | request_sent;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write <= '0;
-      order_read  <= '0;
-      order_count <= '0;
+      behind_q <= '0;
     end else begin
-      if (order_push) begin
-        order_write <= order_write + 2'd1;
-      end
-      if (order_pop) begin
-        order_read <= order_read + 2'd1;
-      end
-      if (order_push && !order_pop) begin
-        order_count <= order_count + 3'd1;
-      end else if (order_pop && !order_push) begin
-        order_count <= order_count - 3'd1;
-      end
+      behind_q <= behind;
     end
   end
 
-  // Give each grant to the oldest request
-  assign grant = {4{order_pop}} & (4'b0001 << head_port);
+  // Give each grant to the oldest request of a port that is behind, or else
+  // to the oldest request. A port with a channel two or more expiries behind
+  // may need more than its share of the partition's grants, and request
+  // order alone gives it one grant per round of the other ports.
+  assign candidate = |(waiting & behind_q) ? waiting & behind_q : waiting;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pick[p] = candidate[p] && ((older[p] & candidate) | (4'b0001 << p)) == candidate;
+    end
+  end
+
+  assign grant = {4{tok_grant}} & pick;
 
   // Count cycles for the hold timestamps
   always_ff @(posedge clk) begin
@@ -129,7 +136,7 @@ module rtm_token_client (
 
     rtm_clock_gate u_gate (
       .clk       (clk),
-      .enable    (hold_push && hold_write == 5'(e)),
+      .enable    (hold_push && hold_write == 6'(e)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -152,7 +159,7 @@ module rtm_token_client (
   assign head_time     = hold_time[hold_read];
   assign head_count    = hold_count[hold_read];
   assign head_due      = 13'(threshold - head_time) < 13'd4096;
-  assign release_now   = hold_used != 6'd0 && head_due;
+  assign release_now   = hold_used != 7'd0 && head_due;
   assign head_done     = 3'(head_released) + 3'd1 == head_count;
 
   always_ff @(posedge clk) begin
@@ -163,18 +170,18 @@ module rtm_token_client (
       head_released <= '0;
     end else begin
       if (hold_push) begin
-        hold_write <= hold_write + 5'd1;
+        hold_write <= hold_write + 6'd1;
       end
       if (release_now && head_done) begin
-        hold_read     <= hold_read + 5'd1;
+        hold_read     <= hold_read + 6'd1;
         head_released <= '0;
       end else if (release_now) begin
         head_released <= head_released + 2'd1;
       end
       if (hold_push && !(release_now && head_done)) begin
-        hold_used <= hold_used + 6'd1;
+        hold_used <= hold_used + 7'd1;
       end else if (!hold_push && release_now && head_done) begin
-        hold_used <= hold_used - 6'd1;
+        hold_used <= hold_used - 7'd1;
       end
     end
   end
@@ -190,10 +197,10 @@ module rtm_token_client (
   // Count tokens from request to release
   always_comb begin
     tokens_next = tokens;
-    if (order_push && !release_now) begin
-      tokens_next = tokens + 6'd1;
-    end else if (release_now && !order_push) begin
-      tokens_next = tokens - 6'd1;
+    if (|request_sent && !release_now) begin
+      tokens_next = tokens + 7'd1;
+    end else if (release_now && !(|request_sent)) begin
+      tokens_next = tokens - 7'd1;
     end
   end
 
@@ -203,14 +210,15 @@ module rtm_token_client (
       idle   <= 1'b1;
     end else begin
       tokens <= tokens_next;
-      idle   <= tokens_next == 6'd0 && !release_now;
+      idle   <= tokens_next == 7'd0 && !release_now;
     end
   end
 
   // Check the token accounting
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tok_grant |-> order_count != 3'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) order_push |-> order_count != 3'd4 || order_pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_push |-> hold_used != 6'(HOLD_DEPTH) || release_now && head_done);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tokens <= 6'(TOKEN_LIMIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tok_grant |-> |waiting);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (request_sent & waiting) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tok_grant |-> $onehot(pick));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_push |-> hold_used != 7'(HOLD_DEPTH) || release_now && head_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tokens <= 7'(TOKEN_LIMIT));
 
 endmodule
