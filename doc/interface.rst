@@ -851,10 +851,11 @@ A periodic command (``ref_kind`` 0) asks the controller to refresh
 Commands on one port come in the order the scheduler sends them. A port has
 at most one command that holds a token and has not been taken, so at most
 one command waits at the pins of a lane at a time. Consecutive commands on
-one port are at least 13 cycles apart at the pins when ``ref_ready`` is high,
-because each needs its own token. A command reaches the band's command
-register at least 12 cycles after the pop of the previous one, so it always
-finds the register empty.
+one port are at least 5 cycles apart at the pins when ``ref_ready`` is high,
+because the port sends its next command no earlier than the cycle in which
+the last one's ``ref_accept`` reaches it. A command reaches the band's
+command register at least 4 cycles after the pop of the previous one, so it
+always finds the register empty.
 
 Commands across the partition boundary
 --------------------------------------
@@ -867,7 +868,8 @@ Commands across the partition boundary
      - Event
    * - 0
      - ``tok_grant`` is high in the partition's input register. The port
-       that asked first sends its command
+       that the grant goes to (see `Tokens`_) sends its command, or keeps
+       the grant until its last command's ``ref_accept``
    * - 1
      - ``ref_valid`` pulse and fields in the partition's output registers
    * - 2
@@ -882,22 +884,33 @@ Commands across the partition boundary
        starts and the port may request its next token in this cycle
 
 The port's outstanding flag is its only flow control. It is set when the
-port sends and cleared by ``ref_accept``. The port's next request loads its
-request register at edge ``A+2``, the grant reaches the partition 7 edges
-later, and the command that it sends reaches the command register 3 edges
-after that, at edge ``A+12`` at the earliest.
+port sends and cleared by ``ref_accept``. The port asks for its next token as
+soon as a command waits in its slots, also while the last command waits for
+``ref_accept``, so the wait for the grant overlaps the command's transfer.
+A grant that arrives before the accept is kept, and the port sends in the
+cycle of edge ``A+1``. That command reaches the command register at edge
+``A+4`` at the earliest.
 
 Tokens
 ------
 
 A partition sends one ``tok_req`` pulse per token it wants, at most one per
 cycle, and gets one ``tok_grant`` pulse per token given. It returns each
-token with one ``tok_release`` pulse. Within a partition, grants go to the
-ports in the order of their requests, and ports asking in the same cycle are
+token with one ``tok_release`` pulse. Ports asking in the same cycle are
 taken lowest first, one per cycle. A port has at most one request waiting
-for its grant, so a port that asks waits at most 3 cycles behind the lower
-ports before its request is sent, unless ``cfg_stop`` rises or the partition
-already has 32 tokens asked for and not returned.
+for its grant and asks no more while it keeps a grant, so a port that asks
+waits at most 3 cycles behind the lower ports before its request is sent,
+unless ``cfg_stop`` rises or the partition already has 64 tokens asked for
+and not returned.
+
+Within a partition, each grant goes to the oldest waiting request of a port
+that is behind, one with a channel that has two or more expiries waiting. If
+no waiting port is behind, it goes to the oldest request. The port's flag is
+registered once, so it is seen one cycle after the expiry or the visit that
+changes it. A port that has fallen behind, or that pays back postponed
+refreshes, therefore takes the grants of its partition that it needs ahead of
+the ports that keep up, and a grant can reach a port sooner than 7 edges
+after its own request.
 
 .. list-table::
    :header-rows: 1
@@ -940,8 +953,8 @@ after the command was taken at the pins. Seen at the pins, no window of
 ``REFRESH_TIME`` consecutive cycles holds more taken commands than
 ``TOKEN_CAP``.
 
-A partition asks for at most 32 tokens that it has not yet returned. Its
-hold list has 32 entries, one per cycle in which it sees ``ref_accept``, so
+A partition asks for at most 64 tokens that it has not yet returned. Its
+hold list has 64 entries, one per cycle in which it sees ``ref_accept``, so
 it can never be full when an accept arrives.
 
 Configuration
@@ -1182,7 +1195,7 @@ Where requests meet
    * - A command reaching a band command register that holds a command,
        with or without a pop in that cycle
      - Does not occur, because a port's next command reaches the register
-       at least 12 cycles after the previous pop. The register loads only
+       at least 4 cycles after the previous pop. The register loads only
        while empty, so such a command would be dropped and the held command
        would stay unchanged at the pins.
    * - ``ref_ready`` high in the cycle in which the partition reset of a
@@ -1375,12 +1388,18 @@ credits allow, ``CREDIT_LIMIT`` visit intervals:
 A channel can move to scale 4 at any visit during a stall, so a controller
 must keep to the limit at scale 4 whatever the die's temperature. ``D_tok`` is the longest wait for a token. A token held by an accepted
 command is free again at most ``REFRESH_TIME`` + 8 cycles after the command
-was taken, and at most one token per port (32 in all) is held by a command
-that has not been taken. With ``TOKEN_CAP`` at least 64 (the default is 192), at
-least 32 tokens come free within that time, which serves all requests ahead of the port.
-Adding the request and grant path gives
+was taken. At most two tokens per port (64 in all) stay held through a stall,
+one by a command that has not been taken and one kept by the port for its
+next command. With ``TOKEN_CAP`` at least 96 (the default is 192), at least
+32 tokens come free within that time, which serves all requests ahead of a
+port that is behind, or of any port while no port of its partition is
+behind. Adding the request and grant path gives
 
   ``D_tok = REFRESH_TIME + 24``
+
+A port that keeps up can wait longer while another port of its partition is
+behind, but none of its channels then has more than one expiry waiting, and
+once one has two, its requests go first.
 
 With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
 ``REFRESH_TIME`` = 200), a controller may hold ``ref_ready`` low for at most
@@ -1391,11 +1410,16 @@ already have waiting, and the port then works them off with seven periodic
 refreshes for each targeted one. A stall that starts before the port has
 worked the last one off adds to what is left of it, so ``ref_ready`` must
 then stay high long enough for the backlog of ``8 x (CREDIT_LIMIT + 1)``
-visits to drain at the port's surplus over its need, at least ``7/8 x R /
-32 - 8 / T_v`` visits per cycle. At the defaults that is ``72 / (0.0244 -
-0.0156)``, about 8,200 cycles between two stalls at the limit. With
-``CREDIT_LIMIT`` at 12 or less, the default 8 included, and stalls so spaced,
-no expiry is lost. At 13 to 15 a stall at the limit can lose expiries.
+visits to drain at the port's surplus over its need. A port that is behind
+gets at least ``R / 8`` commands per cycle, or one every 8 cycles if that is
+less, while it is the only port of its partition that is behind. It gets at
+least ``R / 32`` when all four ports of every partition are behind, since the
+allocator serves the partitions in turn. The surplus is at least ``7/8 x R / 32 - 8 / T_v`` visits per cycle in the worst
+case. At the defaults that is ``72 / (0.0244 - 0.0156)``, about 8,200 cycles
+between two stalls at the limit, and about 900 cycles when only the stalled
+port of its partition is behind. With ``CREDIT_LIMIT`` at 12 or less, the
+default 8 included, and stalls so spaced, no expiry is lost. At 13 to 15 a
+stall at the limit can lose expiries.
 
 Drain time-out
 --------------
@@ -1403,8 +1427,9 @@ Drain time-out
 A power-down must not be cancelled by a stall that keeps to the limit
 above. A command at the pins when the drain starts may be held by a stall
 of ``S_max`` cycles, and a grant still on its way when ``cfg_stop`` rises adds up to ``D_tok``
-before its command appears, so the command is taken at most
-``CREDIT_LIMIT x T_v`` cycles into the drain. Its hold of ``REFRESH_TIME``
+before its command appears. A grant that the stalled port kept sends one more
+command 5 cycles after the held one is taken. Either way the last command is
+taken at most ``CREDIT_LIMIT x T_v`` cycles into the drain. Its hold of ``REFRESH_TIME``
 cycles, the path of ``stat_idle`` to the sequencer and the 32 drained
 cycles then add about 45 cycles more, which the rule rounds up to 64:
 
@@ -1426,45 +1451,30 @@ again. The die therefore issues at most ``R = TOKEN_CAP / (REFRESH_TIME + 15)``
 commands per cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at
 the hottest scale in use, a visit with a pay-back needs two, and every queue
 entry gives up to two targeted commands. The configuration must keep the
-token rate ``R`` above the sum.
+token rate ``R`` above the sum. A configuration that does so loses no expiry
+on any channel. Stalls of ``ref_ready`` must also keep to `Longest ref_ready
+low time`_.
 
-Each port also has a rate of its own, because it asks for its next token only
-after its last command was taken: one command every ``13 + W`` cycles, where
-``W`` is the wait for the grant. While tokens are free ``W`` is 0 (see
-`Refresh commands at the pins`_). Near ``TOKEN_CAP`` requests wait for
-releases, which the allocator gives to the partitions in turn and each
-partition to its ports in request order, so a port that keeps asking gets at
-least ``R / 32`` commands per cycle when every port of the die keeps asking,
-and more when the others ask less. A port's periodic need is ``8 / T_v``
-commands per cycle, twice that while every visit pays back. While it is
-behind, a port with targeted refreshes waiting gives them an eighth of its
-commands, so its rate must stay above 8/7 of its periodic need. Urgent
-periodic refreshes go first whatever the count, so a lane whose demand stays
-at or above ``DEMAND_LEVEL`` beyond its port's rate gets no targeted refresh.
-
-A configuration that keeps the die's token rate above the sum and each port's
-rate above 8/7 of its periodic need, with ``ref_ready`` stalls kept to `Longest
-ref_ready low time`_, loses no expiry on any channel. Targeted refreshes
-beyond what is left of a port's rate fill its lane's queue, and crossings
-that find it full are refused and counted in ``REFUSE_COUNT``. A
-configuration beyond either rule can let expiries wait, up to 15 per
-channel, and lose later ones.
-
-A port's rate depends on the other ports' load, so the configuration alone
-fixes only the floor ``R / 32``. A port whose periodic need stays under 7/8 of
-that floor keeps the rule whatever the others do. A port above it keeps the
-rule only while the others leave it a faster rate: with the case of one
-hammered lane at ``T_v`` 300 and the default ``TOKEN_CAP`` and
-``REFRESH_TIME``, 8/7 of the need is 0.031 against a floor of 0.028, and the
-hammered port sends about one command every 27 cycles (0.037) in the
-testbench's ``hammer_lane`` run, so it loses no expiry.
+Near ``TOKEN_CAP``, requests wait for releases, and the releases come in
+bursts, because tokens granted together are released together. A port that
+needs more than the others, because its visits pay back or its lane is
+hammered, still gets its commands. It asks for its next token while its last
+command is on its way, so it can send one command every 8 cycles, and once a
+channel of the port has two expiries waiting its requests go ahead of those
+of the partition's other ports (see `Tokens`_). A partition can hold 64
+tokens, enough for the periodic refreshes and pay-backs of its four ports
+under the rule above at any ``TOKEN_CAP``. Targeted refreshes beyond what a port can send after its
+periodic ones fill its lane's queue, and crossings that find it full are
+refused and counted in ``REFUSE_COUNT``. Urgent periodic refreshes go first
+whatever the count, so a lane whose demand stays at or above
+``DEMAND_LEVEL`` gets no targeted refresh while its channels are due. A
+configuration beyond the rule can let expiries wait, up to 15 per channel,
+and lose later ones.
 
 The defaults give ``R = 192 / 215 = 0.89`` commands per cycle. That covers
 periodic refresh at scale 4 (0.5), which every channel runs at after each
 power-up until the sensors report, and leaves 0.39 commands per cycle for
-pay-backs and targeted refreshes. A port's periodic need at scale 4 is
-``8 / 512 = 0.016`` commands per cycle, under 7/8 of the floor ``R / 32 =
-0.028``, but twice that while every visit pays back is above it.
+pay-backs and targeted refreshes.
 
 Sensors and regulator
 ---------------------

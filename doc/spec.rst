@@ -284,17 +284,28 @@ refreshes for each targeted one; while a channel has an expiry waiting,
 targeted and periodic refreshes alternately; and otherwise a targeted refresh
 ahead of a periodic one. Strict priority for either kind lets a steady
 stream of it starve the other, and the seven-to-one share lets a port that
-has fallen behind catch up while its rate stays above 8/7 of its periodic
-need (*Mandovi-RTM Interface*, section Refresh throughput).
-A port has at most
-one token-holding command that the controller has not yet accepted. It
-requests a token, waits for the grant, sends the command as a one-cycle
-``ref_valid`` pulse, and requests its next token only after ``ref_accept``
-for that command. The port's outstanding flag, set when it sends and
-cleared by ``ref_accept``, is its only flow control: the next command
-therefore always finds the band's command register empty (see `Command
-registers`_). A token is held for ``REFRESH_TIME`` cycles after its
-command's ``ref_accept`` and then returned with a ``tok_release`` pulse.
+has fallen behind catch up.
+
+A port has at most one token-holding command that the controller has not yet
+accepted. It requests a token as soon as a command waits in its slots, also
+while its previous command still waits for ``ref_accept``, so that the wait
+for the grant overlaps the previous transfer. A grant that arrives before
+that accept is kept, and the port sends the command as a one-cycle
+``ref_valid`` pulse in the cycle in which the accept arrives. The port's
+outstanding flag, set when it sends and cleared by ``ref_accept``, is its
+only flow control: the next command therefore always finds the band's
+command register empty (see `Command registers`_). A token is held for
+``REFRESH_TIME`` cycles after its command's ``ref_accept`` and then returned
+with a ``tok_release`` pulse.
+
+The token client sends the ports' requests to the allocator, one a cycle, and
+hands out the partition's grants. Each grant goes to the oldest waiting
+request of a port with a channel two or more expiries behind, and otherwise
+to the oldest request. A port that pays back postponed refreshes, or whose
+lane is hammered, needs more commands than the others, and near
+``TOKEN_CAP`` the grants come in bursts that request order alone would share
+out equally. The client counts up to 64 tokens requested and not returned,
+and its hold list keeps one entry for each cycle with accepts.
 
 While ``cfg_stop`` is high, the scheduler starts no visit, pops no queue
 entry, requests no token and starts no command. Commands that already have a
