@@ -29,13 +29,15 @@ export PWR_NETS_VOLTAGES = VDD_RM 0.63
 export GND_NETS_VOLTAGES = VSS 0.0
 
 # Floorplan
-# The core is 139.32 x 106.11 um, 2,580 sites by 393 rows, so that the routed partition's cells, taps and
+# The core is 139.32 x 108.81 um, 2,580 sites by 403 rows, so that the routed partition's cells, taps and
 # macros come to 63% of it. The trial synthesis record in runs/ derived 404 rows. With the port's seven-to-one
-# order and per-port visit pointer the routed partition had 9,313 um2 of cells, taps and macros, 61.3% of the
-# 404-row core, and eleven rows fewer bring it back to the specification's figure.
+# order and per-port visit pointer the routed partition had 9,313 um2 of cells, taps and macros, and 393 rows
+# read 63.0%. The token client's hold list of 64 entries and the port's kept grant brought 9,594 um2, 64.9% of
+# 393 rows. 404 rows, the outline at RTL freeze, left global routing 3 tracks short on M6 near the north edge,
+# and 403 rows route.
 # The pins are placed with the floorplan, as a footprint, so the flow's own pin placement is skipped.
-export DIE_AREA  = 0 0 141.48 108.27
-export CORE_AREA = 1.08 1.08 140.4 107.19
+export DIE_AREA  = 0 0 141.48 110.97
+export CORE_AREA = 1.08 1.08 140.4 109.89
 export FOOTPRINT_TCL       = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PART_FLOW)/floorplan.tcl
