@@ -959,15 +959,6 @@ sign-off or in the README, with what else bears on integration.
      - Passed on release 1.3 at both levels: ``signoff run --release`` on
        the top (30 checks) and on the partition (29)
      - *Release 1.3 sign-off run*
-   * - A port's own rate
-     - A configuration loses no expiry while the die's token rate stays above
-       the need and each port's rate above 8/7 of its periodic need, with
-       ``ref_ready`` stalls spaced as *Mandovi-RTM Interface*, section Longest
-       ``ref_ready`` low time, asks. A port's rate depends on the other
-       ports' load, and the configuration alone fixes only the floor
-       ``R / 32``. Check your configuration against it, or against the rate
-       that your workload leaves each port.
-     - *Mandovi-RTM Design Review*, findings S12.2, S12.9 and S12.10
    * - Hold margin at the fast corner
      - +5.7 ps at the top in release 1.3's sign-off, at FF, with no hold
        cell from the ECO stage, whose margin is 3 ps on OpenRCX's parasitics

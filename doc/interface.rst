@@ -819,8 +819,8 @@ arrives, in this order:
    port's last command was targeted.
 4. Otherwise a targeted refresh goes ahead of a periodic one.
 
-A kind with nothing to send never holds the other back. What this order
-needs of a port's rate, so that it loses no expiry, is given in `Refresh
+A kind with nothing to send never holds the other back. What a
+configuration must keep so that no expiry is lost is given in `Refresh
 throughput`_.
 
 The port pops its lane's queue as soon as its targeted slot is empty and
@@ -881,7 +881,8 @@ Commands across the partition boundary
        register pops and the band's ``ref_accept`` register loads
    * - ``A+1``
      - ``ref_accept`` in the partition's input register. The token hold
-       starts and the port may request its next token in this cycle
+       starts. A port that kept a grant sends its next command in this
+       cycle
 
 The port's outstanding flag is its only flow control. It is set when the
 port sends and cleared by ``ref_accept``. The port asks for its next token as
@@ -910,7 +911,10 @@ registered once, so it is seen one cycle after the expiry or the visit that
 changes it. A port that has fallen behind, or that pays back postponed
 refreshes, therefore takes the grants of its partition that it needs ahead of
 the ports that keep up, and a grant can reach a port sooner than 7 edges
-after its own request.
+after its own request. The limit of 7 edges holds for each ``tok_req`` of the
+partition and its ``tok_grant``. A port that keeps up can wait longer for
+its own grant while another port of its partition is behind, up to about one
+visit interval, until one of its own channels has two expiries waiting.
 
 .. list-table::
    :header-rows: 1
@@ -1041,7 +1045,7 @@ chain data, so the ``ref_`` pins toggle and carry no commands. The controllers
 must ignore the ``ref_`` pins while ``test_mode`` is high. After shift the
 registers and the flags need not agree: a register can offer a command
 that no port sent, and a port whose flag is set with an empty register
-never asks for a token again. A core reset of at least 16 ``clk_core``
+never sends again: it asks for one more token and keeps the grant. A core reset of at least 16 ``clk_core``
 cycles, with ``test_mode`` and ``scan_en`` low, must therefore follow scan
 test before the block is used.
 
@@ -1226,8 +1230,9 @@ Where requests meet
      - The request is served from the tokens free before the release. The
        released token can be granted from the next cycle.
    * - Several ports of one partition asking for a token in one cycle
-     - The lowest port's request is sent first, one a cycle. Grants go to
-       the ports in the order in which their requests were sent.
+     - The lowest port's request is sent first, one a cycle. Each grant
+       goes to the oldest waiting request of a port that is behind, and
+       otherwise to the oldest request (see `Tokens`_).
    * - A partition's request or release while it is isolated or in reset
      - Ignored. Its counts stay at zero. A release for a partition that
        holds no token is ignored.
@@ -1399,7 +1404,10 @@ behind. Adding the request and grant path gives
 
 A port that keeps up can wait longer while another port of its partition is
 behind, but none of its channels then has more than one expiry waiting, and
-once one has two, its requests go first.
+once one has two, its requests go ahead of those of the ports that keep up.
+With ``TOKEN_CAP`` of 65 to 95, at least ``TOKEN_CAP`` - 64 tokens come free
+in each ``REFRESH_TIME`` + 8 cycles, so ``D_tok = ceil(32 / (TOKEN_CAP - 64))
+x (REFRESH_TIME + 8) + 16``. With 64 or less no stall is bounded.
 
 With the defaults at scale 4 (``T_v`` = 512, ``CREDIT_LIMIT`` = 8,
 ``REFRESH_TIME`` = 200), a controller may hold ``ref_ready`` low for at most
@@ -1411,13 +1419,11 @@ refreshes for each targeted one. A stall that starts before the port has
 worked the last one off adds to what is left of it, so ``ref_ready`` must
 then stay high long enough for the backlog of ``8 x (CREDIT_LIMIT + 1)``
 visits to drain at the port's surplus over its need. A port that is behind
-gets at least ``R / 8`` commands per cycle, or one every 8 cycles if that is
-less, while it is the only port of its partition that is behind. It gets at
-least ``R / 32`` when all four ports of every partition are behind, since the
-allocator serves the partitions in turn. The surplus is at least ``7/8 x R / 32 - 8 / T_v`` visits per cycle in the worst
-case. At the defaults that is ``72 / (0.0244 - 0.0156)``, about 8,200 cycles
-between two stalls at the limit, and about 900 cycles when only the stalled
-port of its partition is behind. With ``CREDIT_LIMIT`` at 12 or less, the
+gets at least ``R / 32`` commands per cycle, the share it gets when all four
+ports of every partition are behind, since the allocator serves the
+partitions in turn. The surplus is at least ``7/8 x R / 32 - 8 / T_v``
+visits per cycle. At the defaults that is ``72 / (0.0244 - 0.0156)``, about
+8,200 cycles between two stalls at the limit. With ``CREDIT_LIMIT`` at 12 or less, the
 default 8 included, and stalls so spaced, no expiry is lost. At 13 to 15 a
 stall at the limit can lose expiries.
 
@@ -1452,8 +1458,20 @@ commands per cycle. Periodic refresh alone needs ``256 / T_v`` per cycle at
 the hottest scale in use, a visit with a pay-back needs two, and every queue
 entry gives up to two targeted commands. The configuration must keep the
 token rate ``R`` above the sum. A configuration that does so loses no expiry
-on any channel. Stalls of ``ref_ready`` must also keep to `Longest ref_ready
-low time`_.
+on any channel, as long as ``T_v`` at the hottest scale in use is 240 cycles
+or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_.
+
+The bound on ``T_v`` keeps each partition and each port within its own
+rates, which no token setting raises. A partition's scheduler starts at most
+one visit every three cycles, so its 32 channels need ``T_v`` of 96 cycles or
+more. A port sends at most one command every 8 cycles on its own requests, and a
+visit that pays back takes two commands and the visit's own start, about 20
+cycles, so a port that pays back on every visit with its lane hammered
+needs 8/7 of ``16 / T_v``, one command in 10.5 cycles at ``T_v`` 240. The
+rule on ``R`` alone keeps ``T_v`` above ``256 x (REFRESH_TIME + 15) /
+TOKEN_CAP``, which is above 240 at the default ``REFRESH_TIME`` of 200 for
+any ``TOKEN_CAP`` up to 229. The bound matters only for a shorter
+``REFRESH_TIME`` or a ``TOKEN_CAP`` near its maximum.
 
 Near ``TOKEN_CAP``, requests wait for releases, and the releases come in
 bursts, because tokens granted together are released together. A port that
@@ -1463,9 +1481,12 @@ command is on its way, so it can send one command every 8 cycles, and once a
 channel of the port has two expiries waiting its requests go ahead of those
 of the partition's other ports (see `Tokens`_). A partition can hold 64
 tokens, enough for the periodic refreshes and pay-backs of its four ports
-under the rule above at any ``TOKEN_CAP``. Targeted refreshes beyond what a port can send after its
-periodic ones fill its lane's queue, and crossings that find it full are
-refused and counted in ``REFUSE_COUNT``. Urgent periodic refreshes go first
+under the rule above at any ``TOKEN_CAP``. It therefore sends at most
+``64 / (REFRESH_TIME + 15)`` commands per cycle, 0.30 at the default, and its
+lanes' targeted refreshes beyond that wait in their queues. Targeted
+refreshes beyond what a port can send after its periodic ones fill its
+lane's queue, and crossings that find it full are refused and counted in
+``REFUSE_COUNT``. Urgent periodic refreshes go first
 whatever the count, so a lane whose demand stays at or above
 ``DEMAND_LEVEL`` gets no targeted refresh while its channels are due. A
 configuration beyond the rule can let expiries wait, up to 15 per channel,

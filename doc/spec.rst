@@ -397,10 +397,10 @@ clock edge, and ``ref_ready`` goes straight from the pin to the pop. The
 pop drives only the valid bit and the ``ref_accept`` register, which sends
 one registered ``ref_accept`` back to the partition for each pop. The
 register loads a push only while it is empty, so a held command stays
-unchanged at the pins. A port sends its next command only after
-``ref_accept`` for the last, and that command reaches the register at least
-12 edges after the pop, so every push finds the register empty however long
-the controller holds ``ref_ready`` low. A push that met a held command,
+unchanged at the pins. A port sends its next command only in the cycle in
+which ``ref_accept`` for the last arrives or later, and that command reaches
+the register at least 4 edges after the pop, so every push finds the
+register empty however long the controller holds ``ref_ready`` low. A push that met a held command,
 with or without a pop, would be dropped, and a band assertion flags it.
 
 The valid bit and the ``ref_accept`` register are cleared while the core
