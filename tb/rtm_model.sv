@@ -172,6 +172,18 @@ module rtm_model;
   int unsigned periodic_history [CHANNELS][8];
   int unsigned visits_made [CHANNELS];
 
+  // The model runs a visit when its first command reaches the pins, with
+  // the demand of that cycle, but the port may hold a visit decided before a
+  // change of demand for many cycles. The first visit after a change is
+  // therefore run with the old level, and where the old level gave an urgent
+  // refresh at the credit limit and the new one a pay-back, the channel's
+  // next command may still be the pay-back's second. Only a change from high
+  // to low demand with the bank at the credit limit is resolved this way.
+  bit level_old_open [CHANNELS];
+  int unsigned level_old [CHANNELS];
+  bit payback_open [CHANNELS];
+  int unsigned payback_bank [CHANNELS];
+
   // Fewest cycles between two visits of a channel, and the cycle from which
   // visits are counted. Silent (postponed) visits leave nothing at the pins,
   // so the model bounds their number by the time that has passed.
@@ -351,6 +363,8 @@ module rtm_model;
     pending_count[channel] = 0;
     periodic_count[channel] = 0;
     visits_made[channel] = 0;
+    level_old_open[channel] = 0;
+    payback_open[channel] = 0;
     visit_start[channel] = now;
     expiry_given_up[channel] = 0;
   endfunction
@@ -1158,6 +1172,13 @@ module rtm_model;
 
   // Periodic refresh
 
+  function automatic void change_demand(int unsigned channel, int unsigned level);
+    level_old[channel] = demand[channel];
+    level_old_open[channel] = 1;
+    payback_open[channel] = 0;
+    demand[channel] = level;
+  endfunction
+
   // ROW_STEP of a channel's partition
   function automatic int unsigned row_step_of(int unsigned channel);
     int unsigned part;
@@ -1189,6 +1210,14 @@ module rtm_model;
         fail($sformatf("channel %0d: %0d visits needed by cycle %0d, more than the timer allows",
                        channel, visits_made[channel], periodic_last[channel]));
       high = demand[channel] >= demand_level;
+      if (level_old_open[channel]) begin
+        level_old_open[channel] = 0;
+        payback_open[channel] = !high && level_old[channel] >= demand_level &&
+                                bank_credit[channel][b] == credit_limit_of(channel) &&
+                                bank_credit[channel][b] > 0;
+        payback_bank[channel] = b;
+        high = level_old[channel] >= demand_level;
+      end
       if (high && bank_credit[channel][b] < credit_limit_of(channel)) begin
         bank_credit[channel][b]++;
       end else begin
@@ -1449,6 +1478,20 @@ module rtm_model;
       if (bank_pointer[channel][bank] >= ROWS)
         bank_pointer[channel][bank] = bank_pointer[channel][bank] % ROWS;
       return;
+    end
+    if (pending_count[channel] == 0 && payback_open[channel]) begin
+      payback_open[channel] = 0;
+      if (bank == payback_bank[channel] && row == bank_pointer[channel][bank]) begin
+        pending_bank[channel][0] = bank;
+        pending_row[channel][0] = row;
+        pending_urgent[channel][0] = 0;
+        pending_count[channel] = 1;
+        bank_pointer[channel][bank] += (1 << row_step_of(channel));
+        pending_wrap[channel][0] = bank_pointer[channel][bank] >= ROWS;
+        bank_pointer[channel][bank] %= ROWS;
+        bank_credit[channel][bank]--;
+        paybacks++;
+      end
     end
     if (pending_count[channel] == 0) begin
       next_visit(channel);

@@ -392,6 +392,13 @@ module rtm_tb;
     demand_changed = 1;
   endfunction
 
+  // Change a level while the channel's visits run
+  function automatic void change_demand(int unsigned channel, int unsigned level);
+    demand[channel] = level;
+    model.change_demand(channel, level);
+    demand_changed = 1;
+  endfunction
+
   // ref_ready driver
 
   localparam int READY_ALWAYS = 0;
