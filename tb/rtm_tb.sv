@@ -326,6 +326,7 @@ module rtm_tb;
   localparam int MODE_WORKLOAD = 1;
   localparam int MODE_COLD = 2;
   localparam int MODE_HAMMER = 3;
+  localparam int MODE_PAYBACK = 4;
 
   int unsigned act_mode;
   int unsigned hot_percent;
@@ -446,6 +447,61 @@ module rtm_tb;
   // Takes at the pins per port, and the cycle of the last
   int unsigned taken_on_port [32];
   int unsigned last_take_cycle [32];
+
+  // Periodic visits per channel, counted at the pins. A pay-back sends its
+  // second command to the same bank one row group on, while a channel's
+  // next visit goes to its next bank, so a periodic command that follows
+  // its channel's last one in this way belongs to the same visit.
+  int unsigned visits_seen [256];
+  int unsigned visit_bank_seen [256];
+  int unsigned visit_row_seen [256];
+  int unsigned paybacks_seen [256];
+
+  // Gaps between lane 0's commands while gap_watch is set
+  bit gap_watch;
+  int unsigned gap_last;
+  int unsigned gap_shortest;
+  int unsigned gap_longest;
+
+  initial begin
+    gap_watch = 0;
+    gap_last = 0;
+    gap_shortest = 0;
+    gap_longest = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      visits_seen[c] = 0;
+      visit_bank_seen[c] = 16;
+      visit_row_seen[c] = 0;
+      paybacks_seen[c] = 0;
+    end
+  end
+
+  function automatic void count_command(int unsigned lane, logic [24:0] fields);
+    int unsigned channel;
+    int unsigned bank;
+    int unsigned row;
+    if (lane == 0 && gap_watch) begin
+      if (gap_last != 0) begin
+        if (gap_shortest == 0 || cycle - gap_last < gap_shortest)
+          gap_shortest = cycle - gap_last;
+        if (cycle - gap_last > gap_longest)
+          gap_longest = cycle - gap_last;
+      end
+      gap_last = cycle;
+    end
+    if (fields[24])
+      return;
+    channel = 8 * lane + fields[23:21];
+    bank = fields[20:17];
+    row = fields[16:0];
+    if (bank == visit_bank_seen[channel] && row == (visit_row_seen[channel] + (1 << cfg_row_step)) % 131072)
+      paybacks_seen[channel]++;
+    else
+      visits_seen[channel]++;
+    visit_bank_seen[channel] = bank;
+    visit_row_seen[channel] = row;
+  endfunction
 
   // While the rail is lost a held command may leave the pins at the flush,
   // and a flushed port offers nothing until the power-up
@@ -619,6 +675,7 @@ module rtm_tb;
             model.periodic(cycle, g, fields[23:21], fields[20:17], fields[16:0]);
           if (fields[24] && first_targeted_cycle[g] == 0)
             first_targeted_cycle[g] = cycle;
+          count_command(g, fields);
           if (kind_watch[g] != 0) begin
             kind_log[g][kind_count[g]] = fields[24];
             kind_count[g]++;
@@ -695,6 +752,11 @@ module rtm_tb;
         channel = random_below(8);
         bank = 5;
         row = 9100 + 40 * random_below(4);
+      end else if (g == 0 && act_mode == MODE_PAYBACK && (cycle + 1) % 4 == 0) begin
+        valid = 1;
+        channel = ((cycle + 1) / 4) % 8;
+        bank = 3;
+        row = 9000 + 40 * random_below(8);
       end
       act_valid[g] = valid;
       act_channel[3*g +: 3] = channel[2:0];
@@ -1078,6 +1140,8 @@ module rtm_tb;
   int unsigned cfg_part_row_step [8];
   bit cfg_part_credit_limit_set [8];
   int unsigned cfg_part_credit_limit [8];
+  bit cfg_part_interval_set [8];
+  int unsigned cfg_part_interval [8];
   int unsigned cfg_token_cap;
   int unsigned cfg_srf_hold;
   int unsigned cfg_drain_timeout;
@@ -1096,6 +1160,7 @@ module rtm_tb;
     for (int p = 0; p < 8; p++) begin
       cfg_part_row_step_set[p] = 0;
       cfg_part_credit_limit_set[p] = 0;
+      cfg_part_interval_set[p] = 0;
     end
     cfg_token_cap = 64;
     cfg_srf_hold = 0;
@@ -1105,6 +1170,7 @@ module rtm_tb;
 
   // Tell the model what the partitions will run with
   function automatic void model_config();
+    int unsigned shortest;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
       model.threshold_low[p] = cfg_threshold;
@@ -1125,7 +1191,12 @@ module rtm_tb;
     model.token_cap = cfg_token_cap;
     // The first expiry after a partition reset comes a quarter of the reset
     // interval (2048) or of the configured one after the reset.
-    model.visit_interval_min = ((cfg_interval < 2048) ? cfg_interval : 2048) >> 2;
+    shortest = (cfg_interval < 2048) ? cfg_interval : 2048;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      if (cfg_part_interval_set[p] && cfg_part_interval[p] < shortest)
+        shortest = cfg_part_interval[p];
+    model.visit_interval_min = shortest >> 2;
   endfunction
 
   // Write every register that differs from its reset value
@@ -1162,6 +1233,10 @@ module rtm_tb;
     for (int p = 0; p < 8; p++)
       if (cfg_part_credit_limit_set[p])
         void'(ring_push(OP_WRITE, p, 3, cfg_part_credit_limit[p]));
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      if (cfg_part_interval_set[p])
+        void'(ring_push(OP_WRITE, p, 1, cfg_part_interval[p]));
   endfunction
 
   task automatic cycles(int unsigned n);
@@ -5386,6 +5461,174 @@ module rtm_tb;
     drain(6000);
   endtask
 
+  // Pay-back runs
+  // Lane 0's channels build full credits under high demand and then pay
+  // them back, two commands a visit, while every other channel refreshes
+  // once a visit. The die's token rate covers the sum. Partition 0's timers
+  // are set out of step with the others' by +payback_shift=N: in payback_a
+  // and payback_b the credits are built N cycles longer, and in payback_c
+  // partition 0 gets its REF_INTERVAL N cycles after the others.
+  task automatic test_payback(string name);
+    int unsigned interval;
+    int unsigned visit;
+    int unsigned shift;
+    int unsigned build;
+    int unsigned expiries;
+    int unsigned window;
+    int unsigned window_end;
+    int unsigned start_visits [256];
+    int unsigned start_paybacks;
+    int unsigned start_commands;
+    int unsigned paybacks;
+    int unsigned seen;
+    int unsigned lowest;
+    int unsigned others_lowest;
+    int unsigned others_highest;
+    int unsigned short_channels;
+    bit hammered;
+    string counts;
+
+    hammered = name == "payback_c";
+    interval = (name == "payback_b") ? 1440 : 1200;
+    visit = interval >> 2;
+    shift = 0;
+    void'($value$plusargs("payback_shift=%d", shift));
+    build = hammered ? 39900 : 17884 + shift;
+    expiries = 136;
+    window = expiries * visit;
+    watchdog_limit = build + window + 30000;
+
+    // Reset values but REF_INTERVAL, and THRESHOLD in payback_c. In
+    // payback_a and payback_b partition 0 builds its credits at T_v 128
+    // under a larger token cap; in payback_c it starts from the reset
+    // interval.
+    cfg_threshold = hammered ? 60 : 4096;
+    cfg_interval = interval;
+    cfg_refresh_time = 200;
+    cfg_token_cap = hammered ? 192 : 255;
+    cfg_drain_timeout = model.DRAIN_TIMEOUT_DEFAULT;
+    cfg_part_interval_set[0] = 1;
+    cfg_part_interval[0] = hammered ? 2048 : 512;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      set_demand(k, 15);
+    start_up();
+    note($sformatf("%s: REF_INTERVAL %0d, partition 0 shifted by %0d cycles", name, interval, shift));
+
+    // Build the credits
+    if (hammered) begin
+      cycles(shift);
+      ring_write(0, 1, interval);
+      cycles(build - shift);
+    end else begin
+      cycles(build);
+      ring_write(8, 0, 192);
+      ring_write(0, 1, interval);
+      ring_flush();
+      cycles(100);
+    end
+    note($sformatf("%s: credits built, lane 0's demand falls to 0", name));
+
+    // Pay back
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      change_demand(k, 0);
+
+    // A crossed row keeps the lowest count of the other ways, so once the
+    // eight rows have lifted every way of bank 3 to THRESHOLD nearly every
+    // activation crosses, and lane 0's queue stays full as in hammer_lane
+    if (hammered) begin
+      model.saturated[0] = 1;
+      model.saturated_from[0] = 32'hFFFF_FFFF;
+      model.refusals_open[0] = 1;
+      act_mode = MODE_PAYBACK;
+    end
+    cycles(700);
+
+    // Window of 136 intervals
+    model.token_cap = 192;
+    model.restart_window(cycle);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      start_visits[c] = visits_seen[c];
+    start_paybacks = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      start_paybacks += paybacks_seen[k];
+    start_commands = commands_seen;
+    gap_last = 0;
+    gap_shortest = 0;
+    gap_longest = 0;
+    gap_watch = 1;
+    note($sformatf("%s: window of %0d cycles, %0d expiries per channel", name, window, expiries));
+    window_end = cycle + window;
+    while (cycle < window_end) begin
+      cycles((window_end - cycle < 4000) ? window_end - cycle : 4000);
+      if (hammered && model.saturated_from[0] == 32'hFFFF_FFFF && window_end > cycle + 1000) begin
+        int unsigned refused;
+        ring_read(0, 9, refused);
+        if (refused != 0) begin
+          model.saturated_from[0] = cycle;
+          note($sformatf("%s: lane 0's queue full, REFUSE_COUNT %0d", name, refused));
+        end
+      end
+      counts = "";
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        counts = {counts, $sformatf(" %0d", visits_seen[k] - start_visits[k])};
+      note($sformatf("%s: after %0d cycles lane 0 visits per channel:%s, die %0d commands", name,
+                     cycle + window - window_end, counts, commands_seen - start_commands));
+    end
+    gap_watch = 0;
+    act_mode = MODE_IDLE;
+    note($sformatf("%s: die %0d commands in the window, %0d per 1000 cycles", name,
+                   commands_seen - start_commands, (commands_seen - start_commands) * 1000 / window));
+    note($sformatf("%s: lane 0's commands %0d to %0d cycles apart in the window", name, gap_shortest,
+                   gap_longest));
+
+    // Stop the timers and let every waiting expiry be visited
+    write_partitions(1, 65535);
+    cycles(6000);
+
+    // Compare each channel's visits with its expiries. Expiries that still
+    // waited when the window began, and those between its end and the new
+    // REF_INTERVAL, are visited too, so a loss up to their number passes.
+    paybacks = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      paybacks += paybacks_seen[k];
+    counts = "";
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      counts = {counts, $sformatf(" %0d", visits_seen[k] - start_visits[k])};
+    note($sformatf("%s: lane 0 visits per channel since the window began:%s, %0d of them paid back",
+                   name, counts, paybacks - start_paybacks));
+    lowest = 32'hFFFF_FFFF;
+    others_lowest = 32'hFFFF_FFFF;
+    others_highest = 0;
+    short_channels = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      seen = visits_seen[c] - start_visits[c];
+      if (seen < lowest)
+        lowest = seen;
+      if (c >= 8 && seen < others_lowest)
+        others_lowest = seen;
+      if (c >= 8 && seen > others_highest)
+        others_highest = seen;
+      if (seen < expiries) begin
+        short_channels++;
+        fail($sformatf("%s: lane %0d channel %0d: %0d visits for %0d expiries in the window",
+                       name, c / 8, c % 8, seen, expiries));
+      end
+    end
+    note($sformatf("%s: the other channels %0d to %0d visits", name, others_lowest, others_highest));
+    note($sformatf("%s shift %0d: fewest visits %0d for %0d expiries, %0d channels short", name, shift,
+                   lowest, expiries, short_channels));
+    bench_live = 0;
+    drain(6000);
+  endtask
+
   task automatic run_part(string name);
     case (name)
       "workload": test_workload();
@@ -5405,6 +5648,7 @@ module rtm_tb;
       "lost_rail_up": test_lost_rail_up();
       "drain_stall": test_drain_stall();
       "hammer_lane": test_hammer_lane();
+      "payback_a", "payback_b", "payback_c": test_payback(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
