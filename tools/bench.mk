@@ -5,6 +5,8 @@
 #   make -f mk/bench.mk power-lost-rail   rtm_power_tb on lost_rail, every top register known after each flush
 #   make -f mk/bench.mk bench-netlist     sign-off bench runs on the top and partition netlists
 #   make -f mk/bench.mk bench-4state-starts   every run with rtm_top started from random values and all ones
+#   make -f mk/bench.mk bench-payback     payback_a, payback_b and payback_c at every shift of partition 0's
+#                                         timers in PAYBACK_SHIFTS, failing if any run fails
 #
 # POWER_NETLIST replaces the RTL with a netlist and its cell models for the
 # power-cycle simulation on the final netlists, with the power bench's RTL
@@ -85,5 +87,33 @@ bench-netlist:
 	    POWER_BENCH_ONLY=1 scripts/power_netlist.sh $(BENCH_TOP_NETLIST) $(BENCH_PART_NETLIST) \
 	    $(BENCH_DIR)/netlist_$$run > $(BENCH_DIR)/netlist_$$run.log 2>&1 \
 	  && echo "$$run pass" || { echo "$$run FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Lane 0 pays back full credits while every other channel refreshes once a visit, with partition 0's
+# timers shifted against the others' by +payback_shift. Each run takes 15 to 35 s. These runs are not
+# in the sign-off bench.
+PAYBACK_RUNS   ?= payback_a payback_b payback_c
+PAYBACK_SHIFTS ?= 0 128 256 384
+
+.PHONY: bench-payback
+bench-payback: $(BENCH_DIR)/rtl.f
+	@status=0; \
+	for run in $(PAYBACK_RUNS); do \
+	  for shift in $(PAYBACK_SHIFTS); do \
+	    log=$(BENCH_DIR)/$$run.shift_$$shift.log; \
+	    start=$$(date +%s.%N); \
+	    $(POPPY) sim -f $(BENCH_DIR)/rtl.f $(BENCH_TB) --top rtm_tb --threads 2 --build-threads 2 \
+	      --seed $(POPPY_SEED) +test=$$run +payback_shift=$$shift +seed=$(BENCH_SEED) \
+	      +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	      result=pass; \
+	    else \
+	      result=FAIL; status=1; \
+	    fi; \
+	    printf '%-10s shift %-4s %-4s %5.1f s  %s\n' $$run $$shift $$result $$(echo "$$end - $$start" | bc) \
+	      "$$(sed -n 's/.* shift [0-9]*: //p' $$log)"; \
+	  done; \
 	done; \
 	exit $$status
