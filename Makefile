@@ -320,6 +320,11 @@ SIGNOFF_STEPS = signoff-rtm_part views-rtm_part signoff-rtm_top scan-rtm_part sc
 power-lost-rail:
 	$(MAKE) --no-print-directory -f mk/bench.mk power-lost-rail BENCH_DIR=$(CHECKS)/power_lost_rail
 
+# Pay-back runs of the testbench, outside sign-off
+.PHONY: bench-payback
+bench-payback:
+	$(MAKE) --no-print-directory -f mk/bench.mk bench-payback BENCH_DIR=$(BUILD)/bench_payback
+
 .PHONY: signoff
 signoff:
 	@status=0; \
