@@ -45,13 +45,15 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # Once the partition's input buffers stood at its pins, the same floorplan overflowed in the gcell row between
 # each band and the partitions' pins (141% at the tightest). A halo of five rows there in place of four gives
 # that row a quarter more horizontal tracks and no cell rows: 127% at the tightest, 67.9% of the rows. Six rows
-# routed too, but its repair took 110 um2 more buffers and the rows read 69.3%.
+# routed too, but its repair took 110 um2 more buffers and the rows read 69.3%. Release 1.4's partition is ten
+# rows taller, which lengthens the ends' rows: 5 um ends read 66.8%, and 4.8 um ends, whose partitions stand
+# one 0.432 um step further west, route and read 68.0%.
 export CORE_MARGIN      = 0.54
 export CHANNEL_WIDTH    = 6.0
 export PARTITION_HALO_X = 2.0
 export PARTITION_HALO_Y = 1.35
 export BAND_ROWS        = 10
-export END_WIDTH        = 5.0
+export END_WIDTH        = 4.8
 export TAP_PITCH        = 25
 export BUMP_PITCH       = 50
 export BUMP_PAD         = 16
