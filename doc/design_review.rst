@@ -1589,3 +1589,117 @@ is named.
        throughput, with the urgent exception, and let Scheduling and the
        specification refer to it. Done as proposed.
      - No step
+
+Review of the token grants for ports that fall behind (release 1.4)
+-------------------------------------------------------------------
+
+Near the token rate, a port that pays back postponed refreshes, or whose
+lane is hammered, needs more commands than the others. Release 1.3 gave it no
+more: the port asked for its next token only after its last accept, the
+partition served its ports in request order, and a partition held at most 32
+tokens. Grants and releases fall into bursts there, and the port lost
+expiries while the die kept its rule. Release 1.4 lets a port ask while its
+last command is on its way and keep a grant that comes before the accept,
+gives a partition's grants first to a port with a channel two or more
+expiries behind, and lets a partition hold 64 tokens.
+
+The plan as changed, *Mandovi-RTM Specification*, section Scheduler, and
+*Mandovi-RTM Interface*, sections Refresh commands at the pins, Commands
+across the partition boundary, Tokens, Longest ``ref_ready`` low time, Drain
+time-out and Refresh throughput, at ``c12125a``, was reviewed against the
+requirements. The RTL and the testbench were not read. A cycle model of the
+plan was written for the review and is not kept in the project. It has the
+channel timers, visits at most one every three cycles per partition, credits
+and pay-backs, the port's order, the early request and kept grant, the
+client's order and 64-token limit, the 7-edge loop, the allocator, the hold
+and ``ref_ready`` stalls. It assumes one edge from a visit to the slot, has
+no row pointers, round clears or temperature, and feeds targeted entries at
+a fixed rate. It did not reproduce the loss of case B before the change, so
+its passes are weaker evidence than its failures. With the old behaviour it
+loses 216 expiries in case A, and with the change none in A, B or C, with at
+most two expiries waiting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S13.1
+     - The claim that a configuration keeping ``R`` above the need loses no
+       expiry ignores the scheduler's visit rate, one visit every three
+       cycles per partition. With ``TOKEN_CAP`` 255, ``REFRESH_TIME`` 40 and
+       ``REF_INTERVAL`` 360 (``T_v`` 90), ``R`` is 4.64 against a need of
+       2.84, but each partition needs 0.356 visits a cycle against 0.333;
+       the model loses 3,504 expiries in 40,000 cycles
+     - Serious
+     - Done: the claim now also asks for ``T_v`` of 240 cycles or more at the
+       hottest scale in use, which the port's own rate of one command every
+       8 cycles and the visit's start also need for a port that pays back
+       on every visit with its lane hammered. At the default
+       ``REFRESH_TIME`` the rule on ``R`` already gives it for any
+       ``TOKEN_CAP`` up to 229
+     - Model only
+   * - S13.2
+     - The stall spacing gave a port that is the only one behind in its
+       partition ``R / 8`` and about 900 cycles between stalls at the
+       limit. With one request in flight the port waits the loop and its
+       partition's turn: at the defaults, with the other partitions' lanes
+       hammered (need 0.881), the model's port sends 0.057 to 0.068 a cycle
+       and four stalls at the limit 900 cycles apart lose 10 expiries
+     - Serious
+     - Done: only the worst case is given, ``R / 32`` and about 8,200
+       cycles, which held in every model run
+     - Model only
+   * - S13.3
+     - A port that keeps up loses every grant that comes while a port of its
+       partition that is behind has a request waiting, even with tokens
+       free. With port 0 of partition 0 stalled and port 1 hammered, port
+       1's wait for its grant rose from 7 to 123 cycles
+     - Moderate
+     - Done: Tokens states that the limit of 7 edges holds for the
+       partition's ``tok_req`` and ``tok_grant``, and that a port that keeps
+       up can wait longer for its own grant while another port of its
+       partition is behind, up to about one visit interval. The
+       requirement's token request to grant is the partition's loop, which
+       is unchanged
+     - ``check-targets`` latency (partition's loop)
+   * - S13.4
+     - The partition's 64 tokens cap its commands at ``64 / (REFRESH_TIME +
+       15)`` per cycle, targeted ones included. With ``TOKEN_CAP`` 255,
+       ``REF_INTERVAL`` 1600 and all four lanes of partition 0 paying back
+       and hammered, the die needs 1.02 against 1.186 but partition 0 0.46
+       against 0.298; 3,136 crossings are refused, no expiry is lost
+     - Moderate
+     - Done: Refresh throughput gives the partition's limit and says that
+       targeted refreshes beyond it wait in their queues
+     - Model only
+   * - S13.5
+     - Sentences that still stated the old behaviour: 12 edges from a pop
+       to the command register (specification, Command registers), grants
+       in request order (interface, Where requests meet), a port-rate rule
+       that Refresh throughput no longer has (Scheduling), a port that may
+       request only at ``A+1``, and a port after scan that never asks again
+     - Moderate
+     - Done: each sentence rewritten
+     - None
+   * - S13.6
+     - ``D_tok`` was given only for ``TOKEN_CAP`` of 96 or more, so caps of
+       64 to 95, which the plan covered before, had no stall limit
+     - Minor
+     - Done: ``D_tok = ceil(32 / (TOKEN_CAP - 64)) x (REFRESH_TIME + 8) +
+       16`` for 65 to 95, which is ``REFRESH_TIME`` + 24 from 96 on; a cap
+       of 64 or less bounds no stall
+     - None
+   * - S13.7
+     - No verification step covered the change, and one command every 8
+       cycles holds only when the next command already waits
+     - Minor
+     - Done: the specification's Verification names the pay-back runs and
+       the checks of the new order and spacing. Refresh throughput counts
+       a visit's start in a pay-back visit's time
+     - ``payback_a``, ``payback_b``, ``payback_c``
+

@@ -1260,6 +1260,21 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        cut frames, writes during a reload
      - Register values and access, frame format and latency, last write
        wins in the partition
+   * - ``payback_a``, ``payback_b``, ``payback_c`` (``make bench-payback``,
+       not among sign-off's runs)
+     - Ports that pay back postponed refreshes near the token rate.
+       ``ref_ready`` high, no sensor readings (scale 4), demand 0 except on
+       lane 0's channels. Credits are built with demand 15 on lane 0 (in
+       ``payback_a`` and ``payback_b`` at ``TOKEN_CAP`` 255 with partition 0
+       at ``REF_INTERVAL`` 512), then every visit of lane 0 pays back for a
+       window of 136 intervals: ``REF_INTERVAL`` 1200 in ``payback_a``
+       (need 0.880 against ``R`` = 0.893), 1440 in ``payback_b``, and 1200
+       with lane 0 hammered on eight rows of bank 3 (``THRESHOLD`` 60) in
+       ``payback_c``. Each runs at four shifts of partition 0's timers
+       against the others' (``+payback_shift``)
+     - Every channel of the die gets at least one visit per expiry of the
+       window once the waiting expiries have drained, and every command
+       matches the model
 
 Separate simulations and checks
 -------------------------------
