@@ -28,11 +28,11 @@ module rtm_token_client (
 
   // Requests waiting for a grant, and their order
   logic [3:0]  waiting;
-  logic [5:0]  lower_first;
   logic [3:0]  older [4];
   logic [3:0]  behind_q;
   logic [3:0]  candidate;
   logic [3:0]  pick;
+  logic [1:0]  request_port;
 
   // Token holds
   logic [12:0] now;
@@ -56,9 +56,11 @@ module rtm_token_client (
 
   always_comb begin
     request_sent = '0;
+    request_port = '0;
     for (int p = 3; p >= 0; p--) begin
       if (want[p] && room) begin
         request_sent = 4'b0001 << p;
+        request_port = 2'(p);
       end
     end
   end
@@ -80,21 +82,17 @@ module rtm_token_client (
     end
   end
 
-  // Keep the order of each pair of ports, (0,1) in bit 0 to (2,3) in bit 5,
-  // set while the lower port asked first
   always_ff @(posedge clk) begin
     if (|request_sent) begin
-      lower_first <= (lower_first | {request_sent[3], request_sent[3], request_sent[2],
-                                     request_sent[3], request_sent[2], request_sent[1]}) &
-                     ~{request_sent[2], request_sent[1], request_sent[1],
-                       request_sent[0], request_sent[0], request_sent[0]};
+      for (int p = 0; p < 4; p++) begin
+        if (p == int'(request_port)) begin
+          older[p] <= '0;
+        end else begin
+          older[p] <= older[p] | request_sent;
+        end
+      end
     end
   end
-
-  assign older[0] = {lower_first[2], lower_first[1], lower_first[0], 1'b0};
-  assign older[1] = {lower_first[4], lower_first[3], 1'b0, !lower_first[0]};
-  assign older[2] = {lower_first[5], 1'b0, !lower_first[3], !lower_first[1]};
-  assign older[3] = {1'b0, !lower_first[5], !lower_first[4], !lower_first[2]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +110,7 @@ module rtm_token_client (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pick[p] = candidate[p] && (candidate & ~older[p] & ~(4'b0001 << p)) == '0;
+      pick[p] = candidate[p] && ((older[p] & candidate) | (4'b0001 << p)) == candidate;
     end
   end
 
