@@ -3,7 +3,7 @@ Mandovi-RTM Integration Notes
 =============================
 
 Mandovi-RTM is delivered as one hard block, ``rtm_top``, a strip of
-1,190.97 by 117.45 um. Its eight ``rtm_part`` partitions stand in one row
+1,190.32 by 120.15 um. Its eight ``rtm_part`` partitions stand in one row
 along the middle of the strip, and the always-on logic sits in a band of rows
 along each long edge and in the two ends. You place the block between the
 north and south rows of channel controllers, feed it two supplies and ground

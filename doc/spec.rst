@@ -786,10 +786,10 @@ Floorplan
 
 The die is a strip close to 10:1 between the north and south controller
 rows, planned at about 1,150 by 118 um. With the partition outline (see
-`Partition outline`_) and bands of 10 rows it comes to 1,190.97 by 117.45 um.
-Its height is the partition's 108.27 um plus, on each side, a halo of 1.35
+`Partition outline`_) and bands of 10 rows it comes to 1,190.32 by 120.15 um.
+Its height is the partition's 110.97 um plus, on each side, a halo of 1.35
 um, a band of 2.70 um and a margin of 0.54 um, so the partitions stand at
-y = 4.59 um and the core is 1,189.89 by 116.37 um. The
+y = 4.59 um and the core is 1,189.24 by 119.07 um. The
 eight partitions stand in one row, partition 0 at the west, with 6 um
 channels between them (12 um is the limit). The channels carry routing,
 clock and power and have no rows.
@@ -1075,7 +1075,12 @@ partition came to 62.3% up to release 1.2. With the port's seven-to-one order
 and per-port visit pointer of release 1.3 its cells, taps and macros took
 9,313 um2, 61.3% of that core, so the core was lowered by eleven rows to
 139.32 by 106.11 um (14,783 um2, die 141.48 by 108.27 um), where the routed
-partition comes to 63.6%.
+partition came to 63.0%. Release 1.4's 64-entry hold list in the token
+client and the port's kept grant brought its cells, taps and macros to 9,594
+um2, 64.9% of that core, so the core was raised by ten rows to 139.32 by
+108.81 um (15,159 um2, die 141.48 by 110.97 um), 63.1% in the floorplan
+check. The outline at RTL freeze, one row taller, left global routing three
+tracks short on M6 near the north edge.
 
 ``MITQ_DEPTH`` is chosen in the same step: it is the value in 6 to 32 that
 brings the trial netlist nearest 39,000 cells per partition. Each step of
