@@ -5461,78 +5461,154 @@ module rtm_tb;
     drain(6000);
   endtask
 
+  // Credits and timers at the end of a build under the full token cap. A
+  // paying channel sends its first urgent refresh once every bank's credit
+  // is at CREDIT_LIMIT, and every other channel must keep up with its timer.
+  function automatic void check_payback_build(string name, int unsigned build_start,
+                                               int unsigned start_visits [256], bit paying [256],
+                                               int unsigned visit);
+    int unsigned seen;
+    int unsigned expected;
+    int unsigned urgent_fewest;
+    int unsigned most_behind;
+    urgent_fewest = 32'hFFFF_FFFF;
+    most_behind = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      seen = visits_seen[c] - start_visits[c];
+      if (paying[c]) begin
+        if (seen < urgent_fewest)
+          urgent_fewest = seen;
+        if (seen == 0)
+          fail($sformatf("%s: lane %0d channel %0d sent no urgent refresh in the build, credits below CREDIT_LIMIT",
+                         name, c / 8, c % 8));
+        continue;
+      end
+      expected = (cycle - build_start) / visit;
+      if (expected > seen && expected - seen > most_behind)
+        most_behind = expected - seen;
+      if (expected > seen + 2)
+        fail($sformatf("%s: lane %0d channel %0d: %0d visits for %0d expiries in the build",
+                       name, c / 8, c % 8, seen, expected));
+    end
+    note($sformatf("%s: in the build the paying channels sent at least %0d urgent refreshes, the others were at most %0d visits behind",
+                   name, urgent_fewest, most_behind));
+  endfunction
+
   // Pay-back runs
-  // Lane 0's channels build full credits under high demand and then pay
-  // them back, two commands a visit, while every other channel refreshes
-  // once a visit. The die's token rate covers the sum. Partition 0's timers
-  // are set out of step with the others' by +payback_shift=N: in payback_a
-  // and payback_b the credits are built N cycles longer, and in payback_c
-  // partition 0 gets its REF_INTERVAL N cycles after the others.
+  // Lane 0's channels build credits under high demand and then pay them
+  // back, two commands a visit, while every other channel refreshes once a
+  // visit. The die's token rate covers the sum. In payback_e all four lanes
+  // of partition 0 pay back. Partition 0's timers are set out of step with
+  // the others' by +payback_shift=N: in payback_a and payback_b the credits
+  // are built N cycles longer, in payback_c partition 0 gets its
+  // REF_INTERVAL N cycles after the others, and in payback_d and payback_e
+  // its timers are held for one interval and N cycles after the build.
   task automatic test_payback(string name);
     int unsigned interval;
     int unsigned visit;
     int unsigned shift;
     int unsigned build;
+    int unsigned build_start;
     int unsigned expiries;
     int unsigned window;
     int unsigned window_end;
+    int unsigned window_cap;
     int unsigned start_visits [256];
     int unsigned start_paybacks;
     int unsigned start_commands;
     int unsigned paybacks;
+    int unsigned window_paybacks;
+    int unsigned paying_visits;
     int unsigned seen;
     int unsigned lowest;
+    int unsigned paying_lowest;
     int unsigned others_lowest;
     int unsigned others_highest;
     int unsigned short_channels;
     bit hammered;
+    bit built;
+    bit full_cap;
+    bit paying [256];
     string counts;
 
-    hammered = name == "payback_c";
-    interval = (name == "payback_b") ? 1440 : 1200;
+    hammered = name == "payback_c" || name == "payback_e";
+    built = name != "payback_c";
+    full_cap = name == "payback_d" || name == "payback_e";
+    case (name)
+      "payback_b": interval = 1440;
+      "payback_d": interval = 960;
+      "payback_e": interval = 1000;
+      default: interval = 1200;
+    endcase
     visit = interval >> 2;
     shift = 0;
     void'($value$plusargs("payback_shift=%d", shift));
-    build = hammered ? 39900 : 17884 + shift;
-    expiries = 136;
+    if (!built)
+      build = 39900;
+    else if (full_cap)
+      build = 131 * visit - 300;
+    else
+      build = 17884 + shift;
+    expiries = full_cap ? 120 : 136;
     window = expiries * visit;
+    window_cap = full_cap ? 255 : 192;
     watchdog_limit = build + window + 30000;
 
-    // Reset values but REF_INTERVAL, and THRESHOLD in payback_c. In
-    // payback_a and payback_b partition 0 builds its credits at T_v 128
-    // under a larger token cap; in payback_c it starts from the reset
-    // interval.
+    // Paying channels
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      paying[c] = (name == "payback_e") ? model.part_of_lane(c / 8) == 0 : c < 8;
+
+    // Reset values but REF_INTERVAL, TOKEN_CAP, and THRESHOLD in payback_c
+    // and payback_e. In payback_a and payback_b partition 0 builds its
+    // credits at T_v 128 under a token cap of 255. In payback_d and
+    // payback_e it builds them at the run's own interval, because at T_v
+    // 128 under the full cap its other lanes fall 24 visits behind in the
+    // build. In payback_c it starts from the reset interval.
     cfg_threshold = hammered ? 60 : 4096;
     cfg_interval = interval;
     cfg_refresh_time = 200;
-    cfg_token_cap = hammered ? 192 : 255;
+    cfg_token_cap = built ? 255 : 192;
     cfg_drain_timeout = model.DRAIN_TIMEOUT_DEFAULT;
     cfg_part_interval_set[0] = 1;
-    cfg_part_interval[0] = hammered ? 2048 : 512;
+    cfg_part_interval[0] = full_cap ? interval : built ? 512 : 2048;
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++)
-      set_demand(k, 15);
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        set_demand(c, 15);
     start_up();
     note($sformatf("%s: REF_INTERVAL %0d, partition 0 shifted by %0d cycles", name, interval, shift));
 
     // Build the credits
-    if (hammered) begin
+    build_start = cycle;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      start_visits[c] = visits_seen[c];
+    if (!built) begin
       cycles(shift);
       ring_write(0, 1, interval);
       cycles(build - shift);
     end else begin
       cycles(build);
-      ring_write(8, 0, 192);
+      if (full_cap) begin
+        check_payback_build(name, build_start, start_visits, paying, visit);
+        ring_write(0, 1, 65535);
+        cycles(visit + shift);
+      end else begin
+        ring_write(8, 0, 192);
+      end
       ring_write(0, 1, interval);
       ring_flush();
       cycles(100);
     end
-    note($sformatf("%s: credits built, lane 0's demand falls to 0", name));
+    note($sformatf("%s: credits built, the paying lanes' demand falls to 0", name));
 
     // Pay back
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++)
-      change_demand(k, 0);
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        change_demand(c, 0);
 
     // A crossed row keeps the lowest count of the other ways, so once the
     // eight rows have lifted every way of bank 3 to THRESHOLD nearly every
@@ -5545,16 +5621,17 @@ module rtm_tb;
     end
     cycles(700);
 
-    // Window of 136 intervals
-    model.token_cap = 192;
+    // Window of the run's intervals
+    model.token_cap = window_cap;
     model.restart_window(cycle);
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
       start_visits[c] = visits_seen[c];
     start_paybacks = 0;
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++)
-      start_paybacks += paybacks_seen[k];
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        start_paybacks += paybacks_seen[c];
     start_commands = commands_seen;
     gap_last = 0;
     gap_shortest = 0;
@@ -5581,10 +5658,21 @@ module rtm_tb;
     end
     gap_watch = 0;
     act_mode = MODE_IDLE;
+    window_paybacks = 0;
+    paying_visits = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      if (paying[c]) begin
+        window_paybacks += paybacks_seen[c];
+        paying_visits += visits_seen[c] - start_visits[c];
+      end
+    window_paybacks -= start_paybacks;
     note($sformatf("%s: die %0d commands in the window, %0d per 1000 cycles", name,
                    commands_seen - start_commands, (commands_seen - start_commands) * 1000 / window));
     note($sformatf("%s: lane 0's commands %0d to %0d cycles apart in the window", name, gap_shortest,
                    gap_longest));
+    note($sformatf("%s: the paying channels had %0d visits in the window, %0d of them paid back", name,
+                   paying_visits, window_paybacks));
 
     // Stop the timers and let every waiting expiry be visited
     write_partitions(1, 65535);
@@ -5595,15 +5683,17 @@ module rtm_tb;
     // REF_INTERVAL, are visited too, so a loss up to their number passes.
     paybacks = 0;
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++)
-      paybacks += paybacks_seen[k];
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        paybacks += paybacks_seen[c];
     counts = "";
     /* verilator unroll_disable */
     for (int k = 0; k < 8; k++)
       counts = {counts, $sformatf(" %0d", visits_seen[k] - start_visits[k])};
-    note($sformatf("%s: lane 0 visits per channel since the window began:%s, %0d of them paid back",
+    note($sformatf("%s: lane 0 visits per channel since the window began:%s, %0d visits of the paying lanes paid back",
                    name, counts, paybacks - start_paybacks));
     lowest = 32'hFFFF_FFFF;
+    paying_lowest = 32'hFFFF_FFFF;
     others_lowest = 32'hFFFF_FFFF;
     others_highest = 0;
     short_channels = 0;
@@ -5612,9 +5702,11 @@ module rtm_tb;
       seen = visits_seen[c] - start_visits[c];
       if (seen < lowest)
         lowest = seen;
-      if (c >= 8 && seen < others_lowest)
+      if (paying[c] && seen < paying_lowest)
+        paying_lowest = seen;
+      if (!paying[c] && seen < others_lowest)
         others_lowest = seen;
-      if (c >= 8 && seen > others_highest)
+      if (!paying[c] && seen > others_highest)
         others_highest = seen;
       if (seen < expiries) begin
         short_channels++;
@@ -5622,7 +5714,8 @@ module rtm_tb;
                        name, c / 8, c % 8, seen, expiries));
       end
     end
-    note($sformatf("%s: the other channels %0d to %0d visits", name, others_lowest, others_highest));
+    note($sformatf("%s: the paying channels at least %0d visits, the other channels %0d to %0d", name,
+                   paying_lowest, others_lowest, others_highest));
     note($sformatf("%s shift %0d: fewest visits %0d for %0d expiries, %0d channels short", name, shift,
                    lowest, expiries, short_channels));
     bench_live = 0;
@@ -5648,7 +5741,7 @@ module rtm_tb;
       "lost_rail_up": test_lost_rail_up();
       "drain_stall": test_drain_stall();
       "hammer_lane": test_hammer_lane();
-      "payback_a", "payback_b", "payback_c": test_payback(name);
+      "payback_a", "payback_b", "payback_c", "payback_d", "payback_e": test_payback(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
