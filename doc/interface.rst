@@ -1459,7 +1459,13 @@ the hottest scale in use, a visit with a pay-back needs two, and every queue
 entry gives up to two targeted commands. The configuration must keep the
 token rate ``R`` above the sum. A configuration that does so loses no expiry
 on any channel, as long as ``T_v`` at the hottest scale in use is 240 cycles
-or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_.
+or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_,
+with one exception that is open. The allocator serves the partitions in
+turn, so near the token rate a partition whose four ports all pay back at
+once can fall behind: with ``TOKEN_CAP`` 255 and ``T_v`` 250 (a need of 1.16
+against 1.186) each channel of partition 0 lost 13 to 17 expiries in the
+testbench's ``payback_e`` run. One port that pays back, alone or with its
+lane hammered, kept up in the runs ``payback_a`` to ``payback_d``.
 
 The bound on ``T_v`` keeps each partition and each port within its own
 rates, which no token setting raises. A partition's scheduler starts at most

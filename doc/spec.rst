@@ -1265,8 +1265,8 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        cut frames, writes during a reload
      - Register values and access, frame format and latency, last write
        wins in the partition
-   * - ``payback_a``, ``payback_b``, ``payback_c`` (``make bench-payback``,
-       not among sign-off's runs)
+   * - ``payback_a`` to ``payback_e`` (``make bench-payback``, not among
+       sign-off's runs)
      - Ports that pay back postponed refreshes near the token rate.
        ``ref_ready`` high, no sensor readings (scale 4), demand 0 except on
        lane 0's channels. Credits are built with demand 15 on lane 0 (in
@@ -1275,11 +1275,17 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        window of 136 intervals: ``REF_INTERVAL`` 1200 in ``payback_a``
        (need 0.880 against ``R`` = 0.893), 1440 in ``payback_b``, and 1200
        with lane 0 hammered on eight rows of bank 3 (``THRESHOLD`` 60) in
-       ``payback_c``. Each runs at four shifts of partition 0's timers
-       against the others' (``+payback_shift``)
+       ``payback_c``. ``payback_d`` and ``payback_e`` keep ``TOKEN_CAP`` at
+       255 throughout and build the credits at the window's interval:
+       ``REF_INTERVAL`` 960 with lane 0 paying back (need 1.10 against
+       1.186), and 1000 with all four lanes of partition 0 paying back and
+       lane 0 hammered (need 1.16), over 120 intervals. Each runs at four
+       shifts of partition 0's timers against the others'
+       (``+payback_shift``)
      - Every channel of the die gets at least one visit per expiry of the
        window once the waiting expiries have drained, and every command
-       matches the model
+       matches the model. ``payback_e`` fails (*Mandovi-RTM Interface*,
+       section Refresh throughput)
 
 Separate simulations and checks
 -------------------------------
