@@ -436,6 +436,10 @@ module rtm_tb;
   int unsigned periodic_on_port [32];
   bit partitions_off;
 
+  // Fewest cycles between two commands of a port at the pins, the second
+  // sent on a grant kept until the first one's ref_accept
+  localparam int COMMAND_LOOP = 5;
+
   // Takes at the pins per port, and the cycle of the last
   int unsigned taken_on_port [32];
   int unsigned last_take_cycle [32];
@@ -590,11 +594,15 @@ module rtm_tb;
             fail($sformatf("port %0d: ref_valid high after the flush of a lost rail", g));
         end
         if (ref_valid[g] === 1'b1 && !(waiting[g] && !in_core_reset)) begin
-          // Each command needs its own token, which the port asks for only
-          // after the previous command was taken.
-          if (taken_at_once[g] && cycle < last_command_cycle[g] + 13 && !in_core_reset)
-            fail($sformatf("port %0d: commands %0d cycles apart, at least 13 expected", g,
-                           cycle - last_command_cycle[g]));
+          // A port may hold the grant for its next command while the last one
+          // waits, and then sends in the cycle in which ref_accept reaches it.
+          // Only the loop through five registers is left: the partition's
+          // output register, the band's register and the command register to
+          // the pins, then the band's ref_accept register and the partition's
+          // input register.
+          if (taken_at_once[g] && cycle < last_command_cycle[g] + COMMAND_LOOP && !in_core_reset)
+            fail($sformatf("port %0d: commands %0d cycles apart, at least %0d expected", g,
+                           cycle - last_command_cycle[g], COMMAND_LOOP));
           taken_at_once[g] = ref_ready[g];
           commands_seen++;
           last_command_cycle[g] = cycle;
