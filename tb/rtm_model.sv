@@ -1279,6 +1279,23 @@ module rtm_model;
     return 0;
   endfunction
 
+  // A port may take the grant of an older request of its partition only
+  // while one of its channels is behind. The bound on the expiries waiting
+  // falls one short while the phase taken from the partition's first command
+  // is late, which it is when the reload held the first visits back for
+  // most of an interval, so a port counts as possibly behind once any of its
+  // channels may have one expiry waiting. Without the visits followed, every
+  // port may be.
+  function automatic bit port_may_be_behind(int unsigned lane, int unsigned cycle);
+    if (!periodic_strict)
+      return 1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (waiting_bound(8 * lane + k, cycle) >= 1)
+        return 1;
+    return 0;
+  endfunction
+
   // A wrap of the row pointer is a round clear of that bank in the lane
   function automatic void note_wrap(int unsigned cycle, int unsigned channel,
                                     int unsigned bank);
