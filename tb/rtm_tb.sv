@@ -2897,6 +2897,9 @@ module rtm_tb;
     int unsigned issued;
     int unsigned takes_before;
     int unsigned sent_before;
+    int unsigned held_take;
+    int unsigned takes;
+    int unsigned sent;
     watchdog_limit = 30000;
     cfg_threshold = 32;
     cfg_interval = 1024;
@@ -2936,10 +2939,13 @@ module rtm_tb;
     ring_write(10, 0, 1);
     issued = cycle;
     rail_fall = 0;
+    held_take = 0;
     while (reg_rm_on === 1'b1) begin
       @(posedge clk_core);
       if (cycle == issued + 1000)
         ready_force_low[held_port] = 0;
+      if (held_take == 0 && taken_on_port[held_port] != takes_before)
+        held_take = last_take_cycle[held_port];
       if (cycle > live_cycle + 20000)
         break;
     end
@@ -2949,16 +2955,29 @@ module rtm_tb;
       fail($sformatf("rail request fell %0d cycles after the last command; 32 drained cycles, isolation and reset come first",
                      rail_fall - last_valid_cycle));
 
-    // The held command keeps its token, so the rail falls only after its take and hold
-    if (taken_on_port[held_port] - takes_before != 1)
-      fail($sformatf("port %0d: %0d takes in the power-down, the held command once expected", held_port,
-                     taken_on_port[held_port] - takes_before));
-    else if (rail_fall < last_take_cycle[held_port] + cfg_refresh_time + 48)
-      fail($sformatf("port %0d: rail request fell %0d cycles after the held command was taken, at least REFRESH_TIME + 48 expected",
-                     held_port, rail_fall - last_take_cycle[held_port]));
-    if (periodic_on_port[held_port] + targeted_on_port[held_port] != sent_before)
-      fail($sformatf("port %0d: %0d new commands during the power-down, none expected", held_port,
-                     periodic_on_port[held_port] + targeted_on_port[held_port] - sent_before));
+    // The held command keeps its token, so the rail falls only after its
+    // take and hold. The port may also have asked for its next token while
+    // the command was held and before the stop, which the partition pins
+    // show. Its grant then came during the hold and was kept, so that one
+    // command follows in the cycle of the held command's accept, and
+    // nothing after it.
+    takes = taken_on_port[held_port] - takes_before;
+    sent = periodic_on_port[held_port] + targeted_on_port[held_port] - sent_before;
+    if (sent > 1)
+      fail($sformatf("port %0d: %0d new commands during the power-down, at most one asked for before the stop expected",
+                     held_port, sent));
+    else if (takes != sent + 1)
+      fail($sformatf("port %0d: %0d takes in the power-down, the held command and %0d new expected", held_port,
+                     takes, sent));
+    else begin
+      if (sent == 1 && last_command_cycle[held_port] != held_take + COMMAND_LOOP)
+        fail($sformatf("port %0d: the command after the held one came %0d cycles after its take, on the grant kept through the hold %0d expected",
+                       held_port, last_command_cycle[held_port] - held_take, COMMAND_LOOP));
+      if (rail_fall < last_take_cycle[held_port] + cfg_refresh_time + 48)
+        fail($sformatf("port %0d: rail request fell %0d cycles after the last take, at least REFRESH_TIME + 48 expected",
+                       held_port, rail_fall - last_take_cycle[held_port]));
+    end
+    note($sformatf("port %0d: the held command and %0d more taken in the power-down", held_port, sent));
     partitions_off = 1;
     wait_state(STATE_OFF, 2000, status);
     if (status[STATUS_ERROR])
