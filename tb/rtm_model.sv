@@ -34,8 +34,12 @@ module rtm_model;
   localparam int INSERT_EDGE = 5;
 
   // Fewest cycles from a crossing activation to its first targeted command
-  // at the pins: queue insert (6 edges), pop and token request (2), token
-  // loop (7), the port's command register, the band's clamp register and its command register (3).
+  // at the pins: queue insert (5 edges after the band's), the pop (1), and
+  // the port's command register, the band's clamp register and its command
+  // register (3). The token loop is not among them, because a port may hold
+  // a grant from an earlier request while its last command waits, and sends
+  // in the pop's cycle if that command's accept arrives then. With no grant
+  // held, the request and the token loop add 8 cycles.
   int unsigned targeted_latency_min = 9;
 
   // Cycles from each lane's latest first-served crossing to its first
@@ -564,7 +568,9 @@ module rtm_model;
   // An entry is surely popped once one of its commands was seen at or before
   // the cycle in question. At most one entry, the oldest real one not yet
   // seen, can be popped and in progress with no command at the pins, because
-  // a port takes its next token only after the previous command's accept.
+  // a port sends a command only in or after the cycle of the previous one's
+  // accept, when that one has left the pins. A port may hold the grant for
+  // its next command earlier, but a grant pops nothing.
   function automatic void occupancy(int unsigned lane, int unsigned cycle,
                                     int unsigned older_than,
                                     output int unsigned upper,
@@ -1395,6 +1401,14 @@ module rtm_model;
     end
   endfunction
 
+  // Cycles at the pins from a periodic command until a command whose send
+  // surely found the periodic slot filled again. The slot empties at the
+  // send, and the port's visit may wait for those of the three other ports,
+  // three cycles each, before its own read and decision; a send 12 cycles
+  // after the last one sees the slot full. A grant kept from the accept may
+  // send sooner, at 5 cycles, and then sends a targeted refresh if one waits.
+  localparam int PERIODIC_REFILL = 12;
+
   // A targeted refresh after a targeted one is wrong while the port's
   // periodic slot is full and an expiry waits, because the port either
   // alternates or sends seven periodic refreshes per targeted one. Two
@@ -1404,7 +1418,9 @@ module rtm_model;
   // port is behind and sends a targeted refresh only after seven periodic
   // ones in a row. The port counts only those that passed a ready targeted
   // refresh, so every periodic command since the last targeted one is at
-  // least its count.
+  // least its count. A targeted refresh that comes within PERIODIC_REFILL of
+  // the lane's last periodic one may have been sent on a kept grant before
+  // the slot filled again, whatever the order, and is not judged.
   function automatic void check_alternation(int unsigned cycle, int unsigned lane);
     int unsigned part;
     int unsigned shown;
@@ -1412,6 +1428,8 @@ module rtm_model;
     int unsigned most;
     part = part_of_lane(lane);
     if (!lockstep[part] || !periodic_strict || !lane_demand_low(lane) || cycle < SEND_LEAD)
+      return;
+    if (lane_periodic_cycle[lane] != 0 && cycle < lane_periodic_cycle[lane] + PERIODIC_REFILL)
       return;
     alternation_checked[lane]++;
     shown = expiries_shown(part, cycle - SEND_LEAD);

@@ -468,10 +468,11 @@ module rtm_tb;
   bit [31:0] ref_unknown_allowed;
 
   // Kinds of the commands on a port after a hold of its ref_ready, 1 for
-  // targeted
+  // targeted, with the cycle in which each reached the pins
   int unsigned kind_watch [32];
   int unsigned kind_count [32];
   bit [31:0] kind_log [32];
+  int unsigned kind_cycle [32][32];
 
   // With one token and requests always waiting, every taken command frees
   // the token for the next one after the same number of cycles.
@@ -607,6 +608,9 @@ module rtm_tb;
             fail($sformatf("port %0d: ref_valid high after the flush of a lost rail", g));
         end
         if (ref_valid[g] === 1'b1 && !(waiting[g] && !in_core_reset)) begin
+          if (kind_watch[g] != 0) begin
+            kind_cycle[g][kind_count[g]] = cycle;
+          end
           // A port may hold the grant for its next command while the last one
           // waits, and then sends in the cycle in which ref_accept reaches it.
           // Only the loop through five registers is left: the partition's
@@ -1658,6 +1662,7 @@ module rtm_tb;
         kind_count[g] = 0;
         if (waiting[g]) begin
           kind_log[g][0] = waiting_fields[g][24];
+          kind_cycle[g][0] = last_command_cycle[g];
           kind_count[g] = 1;
         end
         kind_watch[g] = 12 - kind_count[g];
@@ -1674,20 +1679,35 @@ module rtm_tb;
   // targeted refreshes come in a row. The queue filled during the hold, so a
   // targeted refresh was ready at every grant after it, and seven periodic
   // ones in a row from the second command let the ninth go at the latest.
+  // A grant kept from the last command's accept may find the periodic slot
+  // not yet filled again, though, and then sends a targeted refresh, so one
+  // that comes within PERIODIC_REFILL of the last periodic one is not judged.
   function automatic void check_alternation();
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       if (held_lane(g)) begin
         string kinds;
+        bit periodic_seen;
+        int unsigned periodic_cycle;
         kinds = "";
         /* verilator unroll_disable */
         for (int i = 0; i < kind_count[g]; i++)
           kinds = {kinds, kind_log[g][i] ? "T" : "P"};
         note($sformatf("port %0d after the hold: %s", g, kinds));
-        if (kind_count[g] < 12)
+        if (kind_count[g] < 12) begin
           fail($sformatf("port %0d: %0d commands after the hold, 12 expected", g, kind_count[g]));
+          continue;
+        end
+        periodic_seen = 0;
+        periodic_cycle = 0;
         /* verilator unroll_disable */
         for (int i = 1; i < kind_count[g]; i++) begin
+          if (!kind_log[g][i - 1]) begin
+            periodic_seen = 1;
+            periodic_cycle = kind_cycle[g][i - 1];
+          end
+          if (kind_log[g][i] && periodic_seen && kind_cycle[g][i] < periodic_cycle + model.PERIODIC_REFILL)
+            continue;
           if (kind_log[g][i] && kind_log[g][i - 1])
             fail($sformatf("port %0d: targeted refreshes %0d and %0d after the hold in a row while expiries wait (%s)",
                            g, i - 1, i, kinds));
@@ -2009,7 +2029,8 @@ module rtm_tb;
     // every REFRESH_TIME + 15 cycles: 7 from its grant until the controller
     // can take the command, the hold, and 8 more until it can be granted
     // again. Each partition asks for its second token right after its first
-    // command is taken, so requests wait until the last command.
+    // command is sent, and the grant waits for the token's release, so
+    // requests wait until the last command.
     note("cap 1, every partition");
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
@@ -2281,7 +2302,9 @@ module rtm_tb;
   // waits, so every targeted refresh left goes first and the periodic one
   // is the last of the 24 commands. The slot holds at most one visit, so
   // while six or fewer periodic refreshes have gone, an expiry still waits
-  // and each command differs in kind from the one before it.
+  // and each command differs in kind from the one before it, unless a
+  // grant kept from the last accept sends a targeted refresh before the
+  // slot fills again, within PERIODIC_REFILL of the last periodic one.
   task automatic targeted_before_periodic();
     int unsigned channel;
     int unsigned bank;
@@ -2308,6 +2331,7 @@ module rtm_tb;
     for (int g = 0; g < 32; g++) begin
       kind_log[g] = '0;
       kind_log[g][0] = waiting_fields[g][24];
+      kind_cycle[g][0] = last_command_cycle[g];
       kind_count[g] = 1;
       kind_watch[g] = 23;
       ready_force_low[g] = 0;
@@ -2327,6 +2351,7 @@ module rtm_tb;
       string kinds;
       int unsigned periodic;
       int unsigned sent;
+      int unsigned periodic_cycle;
       kinds = "";
       periodic = 0;
       /* verilator unroll_disable */
@@ -2338,9 +2363,14 @@ module rtm_tb;
       if (g == 0 || g == 31)
         note($sformatf("port %0d: %s", g, kinds));
       sent = 0;
+      periodic_cycle = 0;
       /* verilator unroll_disable */
       for (int i = 1; i < kind_count[g]; i++) begin
         sent += !kind_log[g][i - 1];
+        if (!kind_log[g][i - 1])
+          periodic_cycle = kind_cycle[g][i - 1];
+        if (kind_log[g][i] && sent != 0 && kind_cycle[g][i] < periodic_cycle + model.PERIODIC_REFILL)
+          continue;
         if (sent <= 6 && kind_log[g][i] == kind_log[g][i - 1]) begin
           fail($sformatf("port %0d: commands %0d and %0d of one kind while %0d periodic had gone and expiries waited (%s)",
                          g, i - 1, i, sent, kinds));
