@@ -468,11 +468,15 @@ module rtm_tb;
   bit [31:0] ref_unknown_allowed;
 
   // Kinds of the commands on a port after a hold of its ref_ready, 1 for
-  // targeted, with the cycle in which each reached the pins
+  // targeted, with the cycle in which each reached the pins, its distance
+  // from the take of the command before it, and whether that one was taken
+  // at once
   int unsigned kind_watch [32];
   int unsigned kind_count [32];
   bit [31:0] kind_log [32];
   int unsigned kind_cycle [32][32];
+  int unsigned kind_gap [32][32];
+  bit [31:0] kind_prompt [32];
 
   // With one token and requests always waiting, every taken command frees
   // the token for the next one after the same number of cycles.
@@ -610,6 +614,8 @@ module rtm_tb;
         if (ref_valid[g] === 1'b1 && !(waiting[g] && !in_core_reset)) begin
           if (kind_watch[g] != 0) begin
             kind_cycle[g][kind_count[g]] = cycle;
+            kind_gap[g][kind_count[g]] = cycle - last_take_cycle[g];
+            kind_prompt[g][kind_count[g]] = taken_at_once[g];
           end
           // A port may hold the grant for its next command while the last one
           // waits, and then sends in the cycle in which ref_accept reaches it.
@@ -1646,6 +1652,9 @@ module rtm_tb;
            lane == lane_of(6, 0) || lane == lane_of(7, 3);
   endfunction
 
+  // Held ports that still offered their command when ref_ready rose
+  bit [31:0] held_at_release;
+
   // Hold ref_ready low on the held ports while their queues fill and their
   // channels' expiries wait behind a full periodic slot, then record the
   // kinds of the next twelve commands, the one left waiting first.
@@ -1660,6 +1669,7 @@ module rtm_tb;
     for (int g = 0; g < 32; g++)
       if (held_lane(g)) begin
         kind_count[g] = 0;
+        held_at_release[g] = waiting[g];
         if (waiting[g]) begin
           kind_log[g][0] = waiting_fields[g][24];
           kind_cycle[g][0] = last_command_cycle[g];
@@ -1682,18 +1692,30 @@ module rtm_tb;
   // A grant kept from the last command's accept may find the periodic slot
   // not yet filled again, though, and then sends a targeted refresh, so one
   // that comes within PERIODIC_REFILL of the last periodic one is not judged.
+  //
+  // The port asked for its next token during the hold, so the first command
+  // after the held one goes on the kept grant in the cycle of its accept.
+  // While the port is behind it takes each grant that reaches its partition
+  // while it waits, ahead of older requests of the other ports, so some of
+  // commands 2 to 6 come sooner after the one before than the token loop.
   function automatic void check_alternation();
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       if (held_lane(g)) begin
         string kinds;
+        string gaps;
+        int unsigned early;
         bit periodic_seen;
         int unsigned periodic_cycle;
         kinds = "";
+        gaps = "";
         /* verilator unroll_disable */
-        for (int i = 0; i < kind_count[g]; i++)
+        for (int i = 0; i < kind_count[g]; i++) begin
           kinds = {kinds, kind_log[g][i] ? "T" : "P"};
-        note($sformatf("port %0d after the hold: %s", g, kinds));
+          if (i > 0)
+            gaps = {gaps, $sformatf(" %0d", kind_gap[g][i])};
+        end
+        note($sformatf("port %0d after the hold: %s, cycles from the take before:%s", g, kinds, gaps));
         if (kind_count[g] < 12) begin
           fail($sformatf("port %0d: %0d commands after the hold, 12 expected", g, kind_count[g]));
           continue;
@@ -1718,6 +1740,19 @@ module rtm_tb;
         if (kind_count[g] >= 9 && kind_log[g][8:1] == '0)
           fail($sformatf("port %0d: no targeted refresh among commands 1 to 8 after the hold, with one ready (%s)",
                          g, kinds));
+
+        // Kept and passed grants
+        if (held_at_release[g] && kind_gap[g][1] != COMMAND_LOOP)
+          fail($sformatf("port %0d: the first command after the held one came %0d cycles after its take, on the grant kept through the hold %0d expected",
+                         g, kind_gap[g][1], COMMAND_LOOP));
+        early = 0;
+        /* verilator unroll_disable */
+        for (int i = 2; i <= 6; i++)
+          if (kind_prompt[g][i] && kind_gap[g][i] < TOKEN_LOOP)
+            early++;
+        if (early == 0)
+          fail($sformatf("port %0d: none of commands 2 to 6 after the hold came sooner than %0d cycles after the one before, though the port was behind (%s)",
+                         g, TOKEN_LOOP, gaps));
       end
   endfunction
 
