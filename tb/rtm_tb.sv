@@ -2089,6 +2089,38 @@ module rtm_tb;
     ring_read(8, 1, held);
     if (held != 0)
       fail($sformatf("%0d tokens still held at the end", held));
+
+    // One partition asking for more than 32 tokens at once. The four lanes
+    // of partition 5 cross twelve rows each, so that their ports ask for a
+    // token every few cycles, and with REFRESH_TIME at 400 each token is
+    // held long after its command. The partition reaches its limit of 64
+    // tokens asked for and not returned, and returns every one.
+    note("64 tokens in one partition");
+    ring_write(8, 0, 192);
+    write_partitions(4, 400);
+    ring_flush();
+    cycles(100);
+    model.token_cap = 192;
+    model.refresh_time = 400;
+    model.restart_window(cycle);
+    part_token_peak[5] = part_tokens[5];
+    /* verilator unroll_disable */
+    for (int l = 0; l < 4; l++)
+      for (int i = 0; i < 12; i++)
+        hammer(lane_of(5, l), 7, i, 8000 + i, activations_to_cross(lane_of(5, l), 7, i, 8000 + i), 0);
+    wait_directed();
+    wait_quiet(4000);
+    cycles(400 + 64);
+    note($sformatf("partition 5: at most %0d tokens asked for and not returned, %0d at the end",
+                   part_token_peak[5], part_tokens[5]));
+    if (part_token_peak[5] != PART_TOKEN_LIMIT)
+      fail($sformatf("partition 5: at most %0d tokens asked for and not returned with 96 commands due, its limit of %0d expected",
+                     part_token_peak[5], PART_TOKEN_LIMIT));
+    if (part_tokens[5] != 0)
+      fail($sformatf("partition 5: %0d tokens not returned after every hold ended", part_tokens[5]));
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens still held after the partition's 64", held));
   endtask
 
   // Queue reservation, refusal, duplicates and the edge rows
