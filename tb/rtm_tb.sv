@@ -164,6 +164,11 @@ module rtm_tb;
     $display("Summary: run ended at cycle %0d", cycle);
     $display("Summary: %0d periodic and %0d targeted commands, %0d accepts, peak %0d in a token window",
              model.periodic_seen, model.targeted_seen, model.accepts_seen, model.accept_peak);
+    $display("Summary: %0d grants kept and %0d commands sent in the cycle of the last one's accept, %0d commands on a grant ahead of their own request's",
+             grants_kept, kept_sends, early_commands);
+    $display("Summary: most tokens asked for and not returned in partitions 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+             part_token_peak[0], part_token_peak[1], part_token_peak[2], part_token_peak[3],
+             part_token_peak[4], part_token_peak[5], part_token_peak[6], part_token_peak[7]);
     $display("Summary: first rounds after a reset checked on lanes 0, 1, 16 and 17: %0d %0d %0d %0d, of them after a last visit away from channel 7: %0d %0d %0d %0d",
              model.first_rounds_checked[0], model.first_rounds_checked[1],
              model.first_rounds_checked[16], model.first_rounds_checked[17],
@@ -444,6 +449,17 @@ module rtm_tb;
   int unsigned periodic_on_port [32];
   bit partitions_off;
 
+  // Fewest cycles between two commands of a port at the pins, the second
+  // sent on a grant kept until the first one's ref_accept
+  localparam int COMMAND_LOOP = 5;
+
+  // Fewest cycles between two commands of a port at the pins when the second
+  // one's grant answers its own request: the request in the cycle after the
+  // first is sent, its register, and seven edges to the grant. A port that
+  // is behind may be given the grant of an older request and come sooner.
+  localparam int TOKEN_LOOP = 9;
+  int unsigned early_commands;
+
   // Takes at the pins per port, and the cycle of the last
   int unsigned taken_on_port [32];
   int unsigned last_take_cycle [32];
@@ -515,10 +531,15 @@ module rtm_tb;
   bit [31:0] ref_unknown_allowed;
 
   // Kinds of the commands on a port after a hold of its ref_ready, 1 for
-  // targeted
+  // targeted, with the cycle in which each reached the pins, its distance
+  // from the take of the command before it, and whether that one was taken
+  // at once
   int unsigned kind_watch [32];
   int unsigned kind_count [32];
   bit [31:0] kind_log [32];
+  int unsigned kind_cycle [32][32];
+  int unsigned kind_gap [32][32];
+  bit [31:0] kind_prompt [32];
 
   // With one token and requests always waiting, every taken command frees
   // the token for the next one after the same number of cycles.
@@ -572,6 +593,7 @@ module rtm_tb;
     accept_spacing = 0;
     last_accept_cycle = 0;
     spaced_accepts = 0;
+    early_commands = 0;
     watchdog_limit = 100000;
     random_state = 64'h9E37_79B9_7F4A_7C15;
     /* verilator unroll_disable */
@@ -653,11 +675,26 @@ module rtm_tb;
             fail($sformatf("port %0d: ref_valid high after the flush of a lost rail", g));
         end
         if (ref_valid[g] === 1'b1 && !(waiting[g] && !in_core_reset)) begin
-          // Each command needs its own token, which the port asks for only
-          // after the previous command was taken.
-          if (taken_at_once[g] && cycle < last_command_cycle[g] + 13 && !in_core_reset)
-            fail($sformatf("port %0d: commands %0d cycles apart, at least 13 expected", g,
-                           cycle - last_command_cycle[g]));
+          if (kind_watch[g] != 0) begin
+            kind_cycle[g][kind_count[g]] = cycle;
+            kind_gap[g][kind_count[g]] = cycle - last_take_cycle[g];
+            kind_prompt[g][kind_count[g]] = taken_at_once[g];
+          end
+          // A port may hold the grant for its next command while the last one
+          // waits, and then sends in the cycle in which ref_accept reaches it.
+          // Only the loop through five registers is left: the partition's
+          // output register, the band's register and the command register to
+          // the pins, then the band's ref_accept register and the partition's
+          // input register.
+          if (taken_at_once[g] && cycle < last_command_cycle[g] + COMMAND_LOOP && !in_core_reset)
+            fail($sformatf("port %0d: commands %0d cycles apart, at least %0d expected", g,
+                           cycle - last_command_cycle[g], COMMAND_LOOP));
+          else if (taken_at_once[g] && cycle < last_command_cycle[g] + TOKEN_LOOP && !in_core_reset) begin
+            early_commands++;
+            if (!model.port_may_be_behind(g, cycle))
+              fail($sformatf("port %0d: commands %0d cycles apart, so the grant passed an older request, but no channel of the port can be behind",
+                             g, cycle - last_command_cycle[g]));
+          end
           taken_at_once[g] = ref_ready[g];
           commands_seen++;
           last_command_cycle[g] = cycle;
@@ -787,6 +824,152 @@ module rtm_tb;
       sens_channel = item[18:11];
       sens_die = item[10:8];
       sens_code = item[7:0];
+    end
+  end
+
+  // Token handshake at the partitions' pins
+
+  // Every partition input is registered at the partition's edge and every
+  // output comes from a register, so cycle t of a partition is judged at the
+  // falling edge of cycle t + 1, from the outputs it drives then and the
+  // inputs that its pins showed two cycles before.
+  logic [7:0] part_reset_pin;
+  logic [7:0] part_stop_pin;
+  logic [7:0] part_request_pin;
+  logic [7:0] part_grant_pin;
+  logic [7:0] part_release_pin;
+  logic [3:0] part_send_pin [8];
+  logic [3:0] part_accept_pin [8];
+
+`define RTM_PART_PINS(N) \
+  assign part_reset_pin[N] = dut.u_part_``N.rst_n; \
+  assign part_stop_pin[N] = dut.u_part_``N.cfg_stop; \
+  assign part_request_pin[N] = dut.u_part_``N.tok_req; \
+  assign part_grant_pin[N] = dut.u_part_``N.tok_grant; \
+  assign part_release_pin[N] = dut.u_part_``N.tok_release; \
+  assign part_send_pin[N] = dut.u_part_``N.ref_valid; \
+  assign part_accept_pin[N] = dut.u_part_``N.ref_accept;
+
+  `RTM_PART_PINS(0)
+  `RTM_PART_PINS(1)
+  `RTM_PART_PINS(2)
+  `RTM_PART_PINS(3)
+  `RTM_PART_PINS(4)
+  `RTM_PART_PINS(5)
+  `RTM_PART_PINS(6)
+  `RTM_PART_PINS(7)
+`undef RTM_PART_PINS
+
+  // Most tokens that a partition asks for and has not returned
+  localparam int PART_TOKEN_LIMIT = 64;
+
+  // Each partition is followed from its last reset until its pins show an
+  // unknown value: the ports whose command waits for ref_accept, the grants
+  // that ports keep until then, and the tokens asked for and not returned.
+  bit [7:0] part_followed;
+  int unsigned part_settle [8];
+  logic [1:0] part_grant_seen [8];
+  logic [1:0] part_stop_seen [8];
+  logic [3:0] part_accept_seen [8][2];
+  bit [3:0] part_outstanding [8];
+  int unsigned part_kept [8];
+  int unsigned part_tokens [8];
+  int unsigned part_token_peak [8];
+  int unsigned grants_kept;
+  int unsigned kept_sends;
+
+  initial begin
+    part_followed = '0;
+    grants_kept = 0;
+    kept_sends = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      part_settle[p] = 0;
+      part_outstanding[p] = '0;
+      part_kept[p] = 0;
+      part_tokens[p] = 0;
+      part_token_peak[p] = 0;
+    end
+  end
+
+  // Judge one cycle of a partition and follow its state
+  function automatic void follow_partition(int unsigned p, logic grant, logic stop, logic [3:0] accept,
+                                           logic [3:0] send, logic request, logic release_pulse);
+    int unsigned sent;
+    int unsigned fresh;
+    int unsigned kept;
+    sent = $countones(send);
+    fresh = $countones(send & ~part_outstanding[p]);
+
+    // A port sends only once its last command is accepted, in the accept's
+    // cycle at the earliest, so no port has two commands that are not taken
+    if ((send & part_outstanding[p] & ~accept) != '0)
+      fail($sformatf("partition %0d: ports %b sent a command while the last one waited for ref_accept", p,
+                     send & part_outstanding[p] & ~accept));
+
+    // A port with no command waiting sends on a grant of this cycle, and a
+    // port whose accept comes in this cycle on a kept grant or on this one
+    if (fresh > 32'(grant) || sent > part_kept[p] + 32'(grant))
+      fail($sformatf("partition %0d: %0d commands sent with %0d grants kept and %0d arriving", p, sent,
+                     part_kept[p], grant));
+    kept = (part_kept[p] + 32'(grant) > sent) ? part_kept[p] + 32'(grant) - sent : 0;
+    if (kept > part_kept[p])
+      grants_kept++;
+    kept_sends += $countones(send & part_outstanding[p] & accept);
+    part_kept[p] = kept;
+    part_outstanding[p] = send | (part_outstanding[p] & ~accept);
+
+    // A grant that arrives while the port's command waits is kept and sent
+    // with the accept, so only a port whose command waits holds one
+    if (part_kept[p] > $countones(part_outstanding[p]))
+      fail($sformatf("partition %0d: %0d grants kept but %0d commands waiting for ref_accept", p, part_kept[p],
+                     $countones(part_outstanding[p])));
+
+    // No token is asked for while cfg_stop is high
+    if (request && stop)
+      fail($sformatf("partition %0d: a token requested with cfg_stop high", p));
+
+    // Count the tokens asked for and not returned
+    if (release_pulse && part_tokens[p] + 32'(request) == 0)
+      fail($sformatf("partition %0d: a token returned that was never asked for", p));
+    else
+      part_tokens[p] = part_tokens[p] + 32'(request) - 32'(release_pulse);
+    if (part_tokens[p] > part_token_peak[p])
+      part_token_peak[p] = part_tokens[p];
+    if (part_tokens[p] > PART_TOKEN_LIMIT)
+      fail($sformatf("partition %0d: %0d tokens asked for and not returned, at most %0d expected", p,
+                     part_tokens[p], PART_TOKEN_LIMIT));
+  endfunction
+
+  always @(negedge clk_core) begin
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++) begin
+      // The partition's reset reaches its units two edges after its pin
+      if (part_reset_pin[p] !== 1'b1) begin
+        part_settle[p] = 4;
+        part_followed[p] = 1;
+      end
+      if (part_settle[p] != 0) begin
+        part_settle[p]--;
+        part_outstanding[p] = '0;
+        part_kept[p] = 0;
+        part_tokens[p] = 0;
+      end else if (part_followed[p]) begin
+        // The power bench drives the outputs of an unpowered partition
+        // unknown, and the partition is followed again from its next reset
+        if ($isunknown({part_grant_seen[p][1], part_stop_seen[p][1], part_accept_seen[p][1], part_send_pin[p],
+                        part_request_pin[p], part_release_pin[p]})) begin
+          if (judge && reg_rm_good === 1'b1 && !rail_lost)
+            fail($sformatf("partition %0d: token or command pins unknown", p));
+          part_followed[p] = 0;
+        end else if (judge)
+          follow_partition(p, part_grant_seen[p][1], part_stop_seen[p][1], part_accept_seen[p][1],
+                           part_send_pin[p], part_request_pin[p], part_release_pin[p]);
+      end
+      part_grant_seen[p] = {part_grant_seen[p][0], part_grant_pin[p]};
+      part_stop_seen[p] = {part_stop_seen[p][0], part_stop_pin[p]};
+      part_accept_seen[p][1] = part_accept_seen[p][0];
+      part_accept_seen[p][0] = part_accept_pin[p];
     end
   end
 
@@ -1551,6 +1734,9 @@ module rtm_tb;
            lane == lane_of(6, 0) || lane == lane_of(7, 3);
   endfunction
 
+  // Held ports that still offered their command when ref_ready rose
+  bit [31:0] held_at_release;
+
   // Hold ref_ready low on the held ports while their queues fill and their
   // channels' expiries wait behind a full periodic slot, then record the
   // kinds of the next twelve commands, the one left waiting first.
@@ -1565,8 +1751,10 @@ module rtm_tb;
     for (int g = 0; g < 32; g++)
       if (held_lane(g)) begin
         kind_count[g] = 0;
+        held_at_release[g] = waiting[g];
         if (waiting[g]) begin
           kind_log[g][0] = waiting_fields[g][24];
+          kind_cycle[g][0] = last_command_cycle[g];
           kind_count[g] = 1;
         end
         kind_watch[g] = 12 - kind_count[g];
@@ -1583,20 +1771,47 @@ module rtm_tb;
   // targeted refreshes come in a row. The queue filled during the hold, so a
   // targeted refresh was ready at every grant after it, and seven periodic
   // ones in a row from the second command let the ninth go at the latest.
+  // A grant kept from the last command's accept may find the periodic slot
+  // not yet filled again, though, and then sends a targeted refresh, so one
+  // that comes within PERIODIC_REFILL of the last periodic one is not judged.
+  //
+  // The port asked for its next token during the hold, so the first command
+  // after the held one goes on the kept grant in the cycle of its accept.
+  // While the port is behind it takes each grant that reaches its partition
+  // while it waits, ahead of older requests of the other ports, so some of
+  // commands 2 to 6 come sooner after the one before than the token loop.
   function automatic void check_alternation();
     /* verilator unroll_disable */
     for (int g = 0; g < 32; g++)
       if (held_lane(g)) begin
         string kinds;
+        string gaps;
+        int unsigned early;
+        bit periodic_seen;
+        int unsigned periodic_cycle;
         kinds = "";
+        gaps = "";
         /* verilator unroll_disable */
-        for (int i = 0; i < kind_count[g]; i++)
+        for (int i = 0; i < kind_count[g]; i++) begin
           kinds = {kinds, kind_log[g][i] ? "T" : "P"};
-        note($sformatf("port %0d after the hold: %s", g, kinds));
-        if (kind_count[g] < 12)
+          if (i > 0)
+            gaps = {gaps, $sformatf(" %0d", kind_gap[g][i])};
+        end
+        note($sformatf("port %0d after the hold: %s, cycles from the take before:%s", g, kinds, gaps));
+        if (kind_count[g] < 12) begin
           fail($sformatf("port %0d: %0d commands after the hold, 12 expected", g, kind_count[g]));
+          continue;
+        end
+        periodic_seen = 0;
+        periodic_cycle = 0;
         /* verilator unroll_disable */
         for (int i = 1; i < kind_count[g]; i++) begin
+          if (!kind_log[g][i - 1]) begin
+            periodic_seen = 1;
+            periodic_cycle = kind_cycle[g][i - 1];
+          end
+          if (kind_log[g][i] && periodic_seen && kind_cycle[g][i] < periodic_cycle + model.PERIODIC_REFILL)
+            continue;
           if (kind_log[g][i] && kind_log[g][i - 1])
             fail($sformatf("port %0d: targeted refreshes %0d and %0d after the hold in a row while expiries wait (%s)",
                            g, i - 1, i, kinds));
@@ -1607,6 +1822,19 @@ module rtm_tb;
         if (kind_count[g] >= 9 && kind_log[g][8:1] == '0)
           fail($sformatf("port %0d: no targeted refresh among commands 1 to 8 after the hold, with one ready (%s)",
                          g, kinds));
+
+        // Kept and passed grants
+        if (held_at_release[g] && kind_gap[g][1] != COMMAND_LOOP)
+          fail($sformatf("port %0d: the first command after the held one came %0d cycles after its take, on the grant kept through the hold %0d expected",
+                         g, kind_gap[g][1], COMMAND_LOOP));
+        early = 0;
+        /* verilator unroll_disable */
+        for (int i = 2; i <= 6; i++)
+          if (kind_prompt[g][i] && kind_gap[g][i] < TOKEN_LOOP)
+            early++;
+        if (early == 0)
+          fail($sformatf("port %0d: none of commands 2 to 6 after the hold came sooner than %0d cycles after the one before, though the port was behind (%s)",
+                         g, TOKEN_LOOP, gaps));
       end
   endfunction
 
@@ -1918,7 +2146,8 @@ module rtm_tb;
     // every REFRESH_TIME + 15 cycles: 7 from its grant until the controller
     // can take the command, the hold, and 8 more until it can be granted
     // again. Each partition asks for its second token right after its first
-    // command is taken, so requests wait until the last command.
+    // command is sent, and the grant waits for the token's release, so
+    // requests wait until the last command.
     note("cap 1, every partition");
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++) begin
@@ -1942,6 +2171,38 @@ module rtm_tb;
     ring_read(8, 1, held);
     if (held != 0)
       fail($sformatf("%0d tokens still held at the end", held));
+
+    // One partition asking for more than 32 tokens at once. The four lanes
+    // of partition 5 cross twelve rows each, so that their ports ask for a
+    // token every few cycles, and with REFRESH_TIME at 400 each token is
+    // held long after its command. The partition reaches its limit of 64
+    // tokens asked for and not returned, and returns every one.
+    note("64 tokens in one partition");
+    ring_write(8, 0, 192);
+    write_partitions(4, 400);
+    ring_flush();
+    cycles(100);
+    model.token_cap = 192;
+    model.refresh_time = 400;
+    model.restart_window(cycle);
+    part_token_peak[5] = part_tokens[5];
+    /* verilator unroll_disable */
+    for (int l = 0; l < 4; l++)
+      for (int i = 0; i < 12; i++)
+        hammer(lane_of(5, l), 7, i, 8000 + i, activations_to_cross(lane_of(5, l), 7, i, 8000 + i), 0);
+    wait_directed();
+    wait_quiet(4000);
+    cycles(400 + 64);
+    note($sformatf("partition 5: at most %0d tokens asked for and not returned, %0d at the end",
+                   part_token_peak[5], part_tokens[5]));
+    if (part_token_peak[5] != PART_TOKEN_LIMIT)
+      fail($sformatf("partition 5: at most %0d tokens asked for and not returned with 96 commands due, its limit of %0d expected",
+                     part_token_peak[5], PART_TOKEN_LIMIT));
+    if (part_tokens[5] != 0)
+      fail($sformatf("partition 5: %0d tokens not returned after every hold ended", part_tokens[5]));
+    ring_read(8, 1, held);
+    if (held != 0)
+      fail($sformatf("%0d tokens still held after the partition's 64", held));
   endtask
 
   // Queue reservation, refusal, duplicates and the edge rows
@@ -2190,7 +2451,9 @@ module rtm_tb;
   // waits, so every targeted refresh left goes first and the periodic one
   // is the last of the 24 commands. The slot holds at most one visit, so
   // while six or fewer periodic refreshes have gone, an expiry still waits
-  // and each command differs in kind from the one before it.
+  // and each command differs in kind from the one before it, unless a
+  // grant kept from the last accept sends a targeted refresh before the
+  // slot fills again, within PERIODIC_REFILL of the last periodic one.
   task automatic targeted_before_periodic();
     int unsigned channel;
     int unsigned bank;
@@ -2217,6 +2480,7 @@ module rtm_tb;
     for (int g = 0; g < 32; g++) begin
       kind_log[g] = '0;
       kind_log[g][0] = waiting_fields[g][24];
+      kind_cycle[g][0] = last_command_cycle[g];
       kind_count[g] = 1;
       kind_watch[g] = 23;
       ready_force_low[g] = 0;
@@ -2236,6 +2500,7 @@ module rtm_tb;
       string kinds;
       int unsigned periodic;
       int unsigned sent;
+      int unsigned periodic_cycle;
       kinds = "";
       periodic = 0;
       /* verilator unroll_disable */
@@ -2247,9 +2512,14 @@ module rtm_tb;
       if (g == 0 || g == 31)
         note($sformatf("port %0d: %s", g, kinds));
       sent = 0;
+      periodic_cycle = 0;
       /* verilator unroll_disable */
       for (int i = 1; i < kind_count[g]; i++) begin
         sent += !kind_log[g][i - 1];
+        if (!kind_log[g][i - 1])
+          periodic_cycle = kind_cycle[g][i - 1];
+        if (kind_log[g][i] && sent != 0 && kind_cycle[g][i] < periodic_cycle + model.PERIODIC_REFILL)
+          continue;
         if (sent <= 6 && kind_log[g][i] == kind_log[g][i - 1]) begin
           fail($sformatf("port %0d: commands %0d and %0d of one kind while %0d periodic had gone and expiries waited (%s)",
                          g, i - 1, i, sent, kinds));
@@ -2806,6 +3076,9 @@ module rtm_tb;
     int unsigned issued;
     int unsigned takes_before;
     int unsigned sent_before;
+    int unsigned held_take;
+    int unsigned takes;
+    int unsigned sent;
     watchdog_limit = 30000;
     cfg_threshold = 32;
     cfg_interval = 1024;
@@ -2845,10 +3118,13 @@ module rtm_tb;
     ring_write(10, 0, 1);
     issued = cycle;
     rail_fall = 0;
+    held_take = 0;
     while (reg_rm_on === 1'b1) begin
       @(posedge clk_core);
       if (cycle == issued + 1000)
         ready_force_low[held_port] = 0;
+      if (held_take == 0 && taken_on_port[held_port] != takes_before)
+        held_take = last_take_cycle[held_port];
       if (cycle > live_cycle + 20000)
         break;
     end
@@ -2858,16 +3134,29 @@ module rtm_tb;
       fail($sformatf("rail request fell %0d cycles after the last command; 32 drained cycles, isolation and reset come first",
                      rail_fall - last_valid_cycle));
 
-    // The held command keeps its token, so the rail falls only after its take and hold
-    if (taken_on_port[held_port] - takes_before != 1)
-      fail($sformatf("port %0d: %0d takes in the power-down, the held command once expected", held_port,
-                     taken_on_port[held_port] - takes_before));
-    else if (rail_fall < last_take_cycle[held_port] + cfg_refresh_time + 48)
-      fail($sformatf("port %0d: rail request fell %0d cycles after the held command was taken, at least REFRESH_TIME + 48 expected",
-                     held_port, rail_fall - last_take_cycle[held_port]));
-    if (periodic_on_port[held_port] + targeted_on_port[held_port] != sent_before)
-      fail($sformatf("port %0d: %0d new commands during the power-down, none expected", held_port,
-                     periodic_on_port[held_port] + targeted_on_port[held_port] - sent_before));
+    // The held command keeps its token, so the rail falls only after its
+    // take and hold. The port may also have asked for its next token while
+    // the command was held and before the stop, which the partition pins
+    // show. Its grant then came during the hold and was kept, so that one
+    // command follows in the cycle of the held command's accept, and
+    // nothing after it.
+    takes = taken_on_port[held_port] - takes_before;
+    sent = periodic_on_port[held_port] + targeted_on_port[held_port] - sent_before;
+    if (sent > 1)
+      fail($sformatf("port %0d: %0d new commands during the power-down, at most one asked for before the stop expected",
+                     held_port, sent));
+    else if (takes != sent + 1)
+      fail($sformatf("port %0d: %0d takes in the power-down, the held command and %0d new expected", held_port,
+                     takes, sent));
+    else begin
+      if (sent == 1 && last_command_cycle[held_port] != held_take + COMMAND_LOOP)
+        fail($sformatf("port %0d: the command after the held one came %0d cycles after its take, on the grant kept through the hold %0d expected",
+                       held_port, last_command_cycle[held_port] - held_take, COMMAND_LOOP));
+      if (rail_fall < last_take_cycle[held_port] + cfg_refresh_time + 48)
+        fail($sformatf("port %0d: rail request fell %0d cycles after the last take, at least REFRESH_TIME + 48 expected",
+                       held_port, rail_fall - last_take_cycle[held_port]));
+    end
+    note($sformatf("port %0d: the held command and %0d more taken in the power-down", held_port, sent));
     partitions_off = 1;
     wait_state(STATE_OFF, 2000, status);
     if (status[STATUS_ERROR])
