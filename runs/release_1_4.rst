@@ -68,6 +68,12 @@ Mutants                         96.7% and 85%               not run (bench build
 ``signoff run --release`` failed at both levels on the same design check. ``make handoff`` and ``make
 handoff-try`` exited 0. The project's checks that need the top's drop maps failed for want of them.
 
+CI
+--
+
+``.ci/run`` passed on a clean clone of ``b85b4f5`` in 24 minutes. Its sign-off checks of the design, bench,
+coverage and mutants passed at both levels: mutants 96.7% and 85% at the partition, 93.3% and 75% at the top.
+
 Not done
 --------
 
