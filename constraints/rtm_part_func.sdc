@@ -50,8 +50,8 @@ set_input_delay {*}$outside -max $half_period [get_ports ref_accept*]
 set_input_delay {*}$outside -min $band_earliest [get_ports ref_accept*]
 
 # Power tokens
-set_output_delay {*}$outside -max $half_period [get_ports {tok_req tok_release}]
-set_output_delay {*}$outside -min 0 [get_ports {tok_req tok_release}]
+set_output_delay {*}$outside -max $half_period [get_ports {tok_req tok_behind tok_release}]
+set_output_delay {*}$outside -min 0 [get_ports {tok_req tok_behind tok_release}]
 set_input_delay {*}$outside -max $half_period [get_ports tok_grant]
 set_input_delay {*}$outside -min $band_earliest [get_ports tok_grant]
 

@@ -13,7 +13,10 @@
 # scripts/release_gate.sh, which ties the slices' ctl_flush and the
 # allocator's flush to 0, sets DRAIN_TIMEOUT in rtm_top.sv back to 4096, and in
 # rtm_powerseq.sv ties rail_fell to 0 and releases the partition reset in
-# ISOLATE as release 1.1 did.
+# ISOLATE as release 1.1 did. It also ties the allocator's input from the
+# partitions' tok_behind to 0 in every variant, since release 1.5 serves
+# partitions that are behind first; the proof then shows that this input
+# and its path are the only other change.
 # Both tops are read into generic gates with the partition as a box of the
 # same instance names, and the equivalence checker compares them register by
 # register from any state in which paired registers agree, at every output of

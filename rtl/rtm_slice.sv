@@ -24,6 +24,7 @@ module rtm_slice #(
   output logic         ready,
   output logic         reload_ack,
   output logic         tok_req,
+  output logic         tok_behind,
   output logic         tok_release,
   input  logic         tok_grant,
 
@@ -57,6 +58,7 @@ module rtm_slice #(
   input  logic [67:0]  part_ref_row,
   output logic [3:0]   part_ref_accept,
   input  logic         part_tok_req,
+  input  logic         part_tok_behind,
   output logic         part_tok_grant,
   input  logic         part_tok_release,
   output logic         part_temp_valid,
@@ -82,9 +84,10 @@ module rtm_slice #(
   logic         live_q;
   logic         flush_q;
   logic         iso;
-  logic [7:0]   stat_raw;
-  logic [7:0]   stat_clamped;
+  logic [8:0]   stat_raw;
+  logic [8:0]   stat_clamped;
   logic         tok_req_q;
+  logic         tok_behind_q;
   logic         tok_release_q;
   logic         stat_idle_q;
   logic         stat_ready_q;
@@ -207,10 +210,10 @@ module rtm_slice #(
   );
 
   // Clamp and register the token and status outputs
-  assign stat_raw = {part_tok_req, part_tok_release, part_stat_idle, part_stat_ready, part_stat_refuse};
+  assign stat_raw = {part_tok_behind, part_tok_req, part_tok_release, part_stat_idle, part_stat_ready, part_stat_refuse};
 
   rtm_clamp #(
-    .WIDTH(8)
+    .WIDTH(9)
   ) u_clamp (
     .iso(iso),
     .in (stat_raw),
@@ -220,11 +223,13 @@ module rtm_slice #(
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       tok_req_q     <= 1'b0;
+      tok_behind_q  <= 1'b0;
       tok_release_q <= 1'b0;
       stat_idle_q   <= 1'b0;
       stat_ready_q  <= 1'b0;
       refuse_q      <= '0;
     end else begin
+      tok_behind_q  <= stat_clamped[8];
       tok_req_q     <= stat_clamped[7];
       tok_release_q <= stat_clamped[6];
       stat_idle_q   <= stat_clamped[5];
@@ -246,6 +251,7 @@ module rtm_slice #(
   a_clamped: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) iso |-> (stat_clamped == '0));
 
   assign tok_req     = tok_req_q;
+  assign tok_behind  = tok_behind_q;
   assign tok_release = tok_release_q;
   assign ready       = stat_ready_q;
   assign drained     = stat_idle_q & north_empty & south_empty;

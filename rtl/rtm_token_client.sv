@@ -9,6 +9,7 @@ module rtm_token_client (
   input  logic [3:0]  behind,
   output logic [3:0]  request_sent,
   output logic        tok_req,
+  output logic        tok_behind,
   input  logic        tok_grant,
   output logic [3:0]  grant,
   input  logic [3:0]  accepted,
@@ -115,6 +116,18 @@ module rtm_token_client (
   end
 
   assign grant = {4{tok_grant}} & pick;
+
+  // Tell the allocator that a port that is behind waits for a grant, so that
+  // the partition goes ahead of partitions whose ports keep up. Its share in
+  // turn with the others would be an eighth of the tokens, however many of
+  // its ports pay back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_behind <= 1'b0;
+    end else begin
+      tok_behind <= |(waiting & behind_q);
+    end
+  end
 
   // Count cycles for the hold timestamps
   always_ff @(posedge clk) begin

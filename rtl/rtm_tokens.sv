@@ -9,6 +9,7 @@ module rtm_tokens #(
   input  logic             off,
   input  logic             flush,
   input  logic [PARTS-1:0] request,
+  input  logic [PARTS-1:0] behind,
   input  logic [PARTS-1:0] release_token,
   output logic [PARTS-1:0] grant,
   input  logic             cap_valid,
@@ -23,6 +24,7 @@ module rtm_tokens #(
   logic             off_q;
   logic             flush_q;
   logic [PARTS-1:0] request_q;
+  logic [PARTS-1:0] behind_q;
   logic [PARTS-1:0] release_q;
   logic [PARTS-1:0] grant_q;
   logic [2:0]       pending_q [PARTS];
@@ -35,16 +37,23 @@ module rtm_tokens #(
   logic [PARTS-1:0] request_in;
   logic [PARTS-1:0] release_in;
   logic [PARTS-1:0] requesting;
+  logic [PARTS-1:0] first;
+  logic [PW:0]      first_count;
   logic [8:0]       room;
   logic [PW:0]      free;
   logic [PW:0]      request_count;
   logic [PW:0]      release_count;
   logic [PW:0]      grant_count;
   logic [PARTS-1:0] rotated;
+  logic [PARTS-1:0] rotated_first;
   logic [PARTS-1:0] rotated_grant;
   logic [PW:0]      rank;
+  logic [PW:0]      rank_first;
+  logic [PW:0]      rank_rest;
   logic [PW-1:0]    first_denied;
   logic             denied;
+  logic [PW-1:0]    first_denied_behind;
+  logic             denied_behind;
   logic [PARTS-1:0] grant_next;
   logic             all_zero;
 
@@ -54,11 +63,13 @@ module rtm_tokens #(
       off_q     <= 1'b1;
       flush_q   <= 1'b0;
       request_q <= '0;
+      behind_q  <= '0;
       release_q <= '0;
     end else begin
       off_q     <= off;
       flush_q   <= flush;
       request_q <= request;
+      behind_q  <= behind;
       release_q <= release_token;
     end
   end
@@ -69,6 +80,7 @@ module rtm_tokens #(
       request_in[p] = request_q[p] & ~off_q;
       release_in[p] = release_q[p] & ~off_q & (held_q[p] != 8'd0);
       requesting[p] = (pending_q[p] != 3'd0) | request_in[p];
+      first[p]      = requesting[p] & behind_q[p] & ~off_q;
     end
   end
 
@@ -96,22 +108,42 @@ module rtm_tokens #(
 
   assign grant_count = (request_count < free) ? request_count : free;
 
-  // Grant round-robin from the pointer while tokens last
+  // Grant round-robin from the pointer while tokens last, first to the
+  // partitions in which a port that is behind waits, then to the others.
+  // In turn alone, a partition whose four ports all pay back gets an eighth
+  // of the tokens near the token rate, less than it needs.
+  always_comb begin
+    first_count = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      first_count = first_count + (PW+1)'(first[p]);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < PARTS; j++) begin
-      rotated[j] = requesting[PW'(j) + pointer_q];
+      rotated[j]       = requesting[PW'(j) + pointer_q];
+      rotated_first[j] = first[PW'(j) + pointer_q];
     end
-    rank          = '0;
-    first_denied  = '0;
-    denied        = 1'b0;
-    rotated_grant = '0;
+    rank_first    = '0;
+    rank_rest     = first_count;
+    first_denied        = '0;
+    denied              = 1'b0;
+    first_denied_behind = '0;
+    denied_behind       = 1'b0;
+    rotated_grant       = '0;
     for (int j = 0; j < PARTS; j++) begin
+      rank             = rotated_first[j] ? rank_first : rank_rest;
       rotated_grant[j] = rotated[j] & (rank < free);
       if (rotated[j] && rank >= free && !denied) begin
         first_denied = PW'(j);
         denied       = 1'b1;
       end
-      rank = rank + (PW+1)'(rotated[j]);
+      if (rotated_first[j] && rank >= free && !denied_behind) begin
+        first_denied_behind = PW'(j);
+        denied_behind       = 1'b1;
+      end
+      rank_first = rank_first + (PW+1)'(rotated_first[j]);
+      rank_rest  = rank_rest + (PW+1)'(rotated[j] & ~rotated_first[j]);
     end
     for (int p = 0; p < PARTS; p++) begin
       grant_next[p] = rotated_grant[PW'(p) - pointer_q];
@@ -137,11 +169,15 @@ module rtm_tokens #(
     end
   end
 
-  // Give the first partition denied this cycle the first turn next cycle
+  // Give the first partition denied this cycle the first turn next cycle,
+  // taking one that is behind if any was denied, so that partitions that
+  // are behind take turns among themselves.
   // The flush after a lost rail restarts the pointer, which may have taken unclamped requests.
   always_ff @(posedge clk) begin
     if (!rst_n || flush_q) begin
       pointer_q <= '0;
+    end else if (denied_behind) begin
+      pointer_q <= pointer_q + first_denied_behind;
     end else if (denied) begin
       pointer_q <= pointer_q + first_denied;
     end
@@ -192,6 +228,11 @@ module rtm_tokens #(
     a_pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       $isunknown(pending_q[p]) || pending_q[p] <= 3'd4);
   end
+
+  // Check the order: a partition that is not behind gets a grant only when every partition that is behind and
+  // asks gets one
+  a_behind_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                   |(grant_next & ~first) |-> (first & ~grant_next) == '0);
 
   a_total_cap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                 $isunknown({total_q, $past(total_q), $past(cap_q)}) ||

@@ -73,6 +73,7 @@ module rtm_top (
   logic [67:0]      part_ref_row [PARTS];
   logic [3:0]       part_ref_accept [PARTS];
   logic [PARTS-1:0] part_tok_req;
+  logic [PARTS-1:0] part_tok_behind;
   logic [PARTS-1:0] part_tok_grant;
   logic [PARTS-1:0] part_tok_release;
   logic [PARTS-1:0] part_temp_valid;
@@ -97,9 +98,11 @@ module rtm_top (
   logic [PARTS-1:0] west_ready;
   logic [PARTS-1:0] west_reload_ack;
   logic [PARTS-1:0] slice_tok_req;
+  logic [PARTS-1:0] slice_tok_behind;
   logic [PARTS-1:0] slice_tok_release;
   logic [PARTS-1:0] slice_tok_grant;
   logic [PARTS-1:0] middle_tok_req;
+  logic [PARTS-1:0] middle_tok_behind;
   logic [PARTS-1:0] middle_tok_release;
   logic [PARTS-1:0] middle_tok_grant;
   logic [PARTS-1:0] open_slot;
@@ -317,6 +320,7 @@ module rtm_top (
       .ready            (slice_ready[p]),
       .reload_ack       (slice_reload_ack[p]),
       .tok_req          (slice_tok_req[p]),
+      .tok_behind       (slice_tok_behind[p]),
       .tok_release      (slice_tok_release[p]),
       .tok_grant        (slice_tok_grant[p]),
       .act_valid        (lane_act_valid),
@@ -347,6 +351,7 @@ module rtm_top (
       .part_ref_row     (part_ref_row[p]),
       .part_ref_accept  (part_ref_accept[p]),
       .part_tok_req     (part_tok_req[p]),
+      .part_tok_behind  (part_tok_behind[p]),
       .part_tok_grant   (part_tok_grant[p]),
       .part_tok_release (part_tok_release[p]),
       .part_temp_valid  (part_temp_valid[p]),
@@ -383,13 +388,13 @@ module rtm_top (
 
     // Carry token pulses to the middle and grants back, one wire stage each way for every partition
     rtm_pipe #(
-      .WIDTH (2),
+      .WIDTH (3),
       .STAGES(1)
     ) u_request_pipe (
       .clk  (clk_core),
       .rst_n(rst_slice_q[p]),
-      .in   ({slice_tok_req[p], slice_tok_release[p]}),
-      .out  ({middle_tok_req[p], middle_tok_release[p]})
+      .in   ({slice_tok_behind[p], slice_tok_req[p], slice_tok_release[p]}),
+      .out  ({middle_tok_behind[p], middle_tok_req[p], middle_tok_release[p]})
     );
 
     rtm_pipe #(
@@ -415,6 +420,7 @@ module rtm_top (
     .off          (ctl[2][0] | ~ctl[2][1]),
     .flush        (ctl[2][5]),
     .request      (middle_tok_req),
+    .behind       (middle_tok_behind),
     .release_token(middle_tok_release),
     .grant        (middle_tok_grant),
     .cap_valid    (tokens_write_valid & (tokens_write_addr == 4'd0)),
@@ -628,6 +634,7 @@ module rtm_top (
     .ref_row     (part_ref_row[0]),
     .ref_accept  (part_ref_accept[0]),
     .tok_req     (part_tok_req[0]),
+    .tok_behind  (part_tok_behind[0]),
     .tok_grant   (part_tok_grant[0]),
     .tok_release (part_tok_release[0]),
     .temp_valid  (part_temp_valid[0]),
@@ -663,6 +670,7 @@ module rtm_top (
     .ref_row     (part_ref_row[1]),
     .ref_accept  (part_ref_accept[1]),
     .tok_req     (part_tok_req[1]),
+    .tok_behind  (part_tok_behind[1]),
     .tok_grant   (part_tok_grant[1]),
     .tok_release (part_tok_release[1]),
     .temp_valid  (part_temp_valid[1]),
@@ -698,6 +706,7 @@ module rtm_top (
     .ref_row     (part_ref_row[2]),
     .ref_accept  (part_ref_accept[2]),
     .tok_req     (part_tok_req[2]),
+    .tok_behind  (part_tok_behind[2]),
     .tok_grant   (part_tok_grant[2]),
     .tok_release (part_tok_release[2]),
     .temp_valid  (part_temp_valid[2]),
@@ -733,6 +742,7 @@ module rtm_top (
     .ref_row     (part_ref_row[3]),
     .ref_accept  (part_ref_accept[3]),
     .tok_req     (part_tok_req[3]),
+    .tok_behind  (part_tok_behind[3]),
     .tok_grant   (part_tok_grant[3]),
     .tok_release (part_tok_release[3]),
     .temp_valid  (part_temp_valid[3]),
@@ -768,6 +778,7 @@ module rtm_top (
     .ref_row     (part_ref_row[4]),
     .ref_accept  (part_ref_accept[4]),
     .tok_req     (part_tok_req[4]),
+    .tok_behind  (part_tok_behind[4]),
     .tok_grant   (part_tok_grant[4]),
     .tok_release (part_tok_release[4]),
     .temp_valid  (part_temp_valid[4]),
@@ -803,6 +814,7 @@ module rtm_top (
     .ref_row     (part_ref_row[5]),
     .ref_accept  (part_ref_accept[5]),
     .tok_req     (part_tok_req[5]),
+    .tok_behind  (part_tok_behind[5]),
     .tok_grant   (part_tok_grant[5]),
     .tok_release (part_tok_release[5]),
     .temp_valid  (part_temp_valid[5]),
@@ -838,6 +850,7 @@ module rtm_top (
     .ref_row     (part_ref_row[6]),
     .ref_accept  (part_ref_accept[6]),
     .tok_req     (part_tok_req[6]),
+    .tok_behind  (part_tok_behind[6]),
     .tok_grant   (part_tok_grant[6]),
     .tok_release (part_tok_release[6]),
     .temp_valid  (part_temp_valid[6]),
@@ -873,6 +886,7 @@ module rtm_top (
     .ref_row     (part_ref_row[7]),
     .ref_accept  (part_ref_accept[7]),
     .tok_req     (part_tok_req[7]),
+    .tok_behind  (part_tok_behind[7]),
     .tok_grant   (part_tok_grant[7]),
     .tok_release (part_tok_release[7]),
     .temp_valid  (part_temp_valid[7]),

@@ -6,7 +6,7 @@ import re
 import sys
 
 PARTITION = "rtm_part"
-PARTITION_OUTPUTS = {"ref_valid", "ref_kind", "ref_channel", "ref_bank", "ref_row", "tok_req",
+PARTITION_OUTPUTS = {"ref_valid", "ref_kind", "ref_channel", "ref_bank", "ref_row", "tok_req", "tok_behind",
                      "tok_release", "stat_idle", "stat_ready", "stat_refuse", "scan_out"}
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")

@@ -9,6 +9,9 @@
 # 1.1 value of 4096, and the sequencer's two changes from the review of the
 # lost rail are held inactive (a rail first seen low in ISOLATE no longer
 # taken as lost, and the partition reset released in ISOLATE as before). The
+# allocator's input from the partitions' tok_behind is tied to 0 in every
+# variant, which leaves release 1.5's order (partitions that are behind
+# first) out, so that the allocator grants in turn as in release 1.1. The
 # words flush, timeout and isolate leave one group of edits out, as the bad
 # inputs that the proof must fail on. Exits non-zero if a file is missing or
 # an edit does not apply exactly once.
@@ -56,6 +59,8 @@ edit() {
   sed -i "s/$1/$2/" "$file" || exit 1
   echo "release_gate: $3"
 }
+
+edit '(middle_tok_behind),' "({PARTS{1'b0}})," "allocator's behind input tied to 0"
 
 for name in $edits; do
   case $name in

@@ -16,6 +16,7 @@ module rtm_power_tb;
         force bench.dut.u_part_``N.ref_bank = 'x; \
         force bench.dut.u_part_``N.ref_row = 'x; \
         force bench.dut.u_part_``N.tok_req = 'x; \
+        force bench.dut.u_part_``N.tok_behind = 'x; \
         force bench.dut.u_part_``N.tok_release = 'x; \
         force bench.dut.u_part_``N.stat_idle = 'x; \
         force bench.dut.u_part_``N.stat_ready = 'x; \
@@ -28,6 +29,7 @@ module rtm_power_tb;
         release bench.dut.u_part_``N.ref_bank; \
         release bench.dut.u_part_``N.ref_row; \
         release bench.dut.u_part_``N.tok_req; \
+        release bench.dut.u_part_``N.tok_behind; \
         release bench.dut.u_part_``N.tok_release; \
         release bench.dut.u_part_``N.stat_idle; \
         release bench.dut.u_part_``N.stat_ready; \

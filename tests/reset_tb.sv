@@ -69,6 +69,7 @@ module reset_tb;
   logic [Parts-1:0][3:0] part_ref_valid;
   logic [Parts-1:0][3:0] part_stat_refuse;
   logic [Parts-1:0] part_tok_req;
+  logic [Parts-1:0] part_tok_behind;
   logic [Parts-1:0] part_tok_release;
   logic [Parts-1:0] part_stat_idle;
   logic [Parts-1:0] part_stat_ready;
@@ -77,6 +78,7 @@ module reset_tb;
     assign part_ref_valid[n]   = dut.u_part_``n.ref_valid; \
     assign part_stat_refuse[n] = dut.u_part_``n.stat_refuse; \
     assign part_tok_req[n]     = dut.u_part_``n.tok_req; \
+    assign part_tok_behind[n]  = dut.u_part_``n.tok_behind; \
     assign part_tok_release[n] = dut.u_part_``n.tok_release; \
     assign part_stat_idle[n]   = dut.u_part_``n.stat_idle; \
     assign part_stat_ready[n]  = dut.u_part_``n.stat_ready;
@@ -104,11 +106,11 @@ module reset_tb;
   always @(negedge clk_core) begin
     if (core_checked) begin
       samples++;
-      if ($isunknown({ref_valid, reg_rm_on, part_ref_valid, part_stat_refuse, part_tok_req, part_tok_release,
+      if ($isunknown({ref_valid, reg_rm_on, part_ref_valid, part_stat_refuse, part_tok_req, part_tok_behind, part_tok_release,
                       part_stat_idle, part_stat_ready})) begin
         if (unknown_core < 10)
-          $display("reset_tb: %t: unknown control output: ref_valid %h reg_rm_on %b ref_valid at the partitions %h tok_req %b tok_release %b stat_idle %b stat_ready %b stat_refuse %h",
-                   $time, ref_valid, reg_rm_on, part_ref_valid, part_tok_req, part_tok_release, part_stat_idle,
+          $display("reset_tb: %t: unknown control output: ref_valid %h reg_rm_on %b ref_valid at the partitions %h tok_req %b tok_behind %b tok_release %b stat_idle %b stat_ready %b stat_refuse %h",
+                   $time, ref_valid, reg_rm_on, part_ref_valid, part_tok_req, part_tok_behind, part_tok_release, part_stat_idle,
                    part_stat_ready, part_stat_refuse);
         unknown_core++;
       end

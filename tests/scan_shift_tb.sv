@@ -33,6 +33,7 @@ module scan_shift_tb;
     .ref_row(),
     .ref_accept(4'b0),
     .tok_req(),
+    .tok_behind(),
     .tok_grant(1'b0),
     .tok_release(),
     .temp_valid(1'b0),

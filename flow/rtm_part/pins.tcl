@@ -90,7 +90,7 @@ spread_pins [lane_pins 3] south $middle_east $east_end
 
 # Place the clock, reset, tokens and status in the middle of the north edge
 # The clock pin is on the centre line, where the partition's tree has its root.
-set north_middle [list rst_n tok_req tok_grant tok_release stat_idle clk_core stat_ready {*}[bits stat_refuse 0 3]]
+set north_middle [list rst_n tok_req tok_behind tok_grant tok_release stat_idle clk_core stat_ready {*}[bits stat_refuse 0 3]]
 spread_pins $north_middle north $middle_west $middle_east
 
 # Place the temperature and configuration writes in the middle of the south edge
