@@ -349,6 +349,12 @@ the mean clock arrival at the partition's registers.
      - ``clk_core``
      - One-cycle pulse per token wanted
      - 454.5 ps
+   * - ``tok_behind``
+     - out
+     - 1
+     - ``clk_core``
+     - Level: a request of a port that is behind waits for its grant
+     - 454.5 ps
    * - ``tok_grant``
      - in
      - 1
@@ -939,14 +945,26 @@ visit interval, until one of its own channels has two expiries waiting.
    * - 7
      - Partition input register (``tok_grant``)
 
+A partition holds ``tok_behind`` high while a request of one of its ports
+that is behind waits for its grant. The level is registered from the
+partition's request list and the ports' registered flags, so it rises one
+cycle after the ``tok_req`` of such a request, or one cycle after the flag of
+a port with a waiting request is seen, and falls one cycle after the last such
+request is granted. It reaches the allocator over the same stages as
+``tok_req``.
+
 The allocator holds, for each partition, a pending count (at most 4) and a
 held count, and the die-wide total held. In each cycle it grants at most one
 token to each partition that has a request pending, up to
 ``TOKEN_CAP`` minus the total held. When that is fewer than the partitions
-asking, they are served in round-robin order from a pointer, and the first
-partition refused in a cycle becomes the first in line for the next cycle. A
-release reaches the allocator over the same stages as a request and frees
-its token for the grants of the following cycle.
+asking, the partitions whose ``tok_behind`` is high are served first, then
+the others, each group in round-robin order from a pointer, and the first
+partition refused in a cycle becomes the first in line for the next cycle.
+Served in turn alone, a partition would get an eighth of the tokens near the
+token rate however many of its ports pay back; served first while it is
+behind, it gets what its ports need, and the partitions that keep up share
+the rest. A release reaches the allocator over the same stages as a request
+and frees its token for the grants of the following cycle.
 
 The token of a command is held from its grant until ``REFRESH_TIME`` cycles
 after the partition sees ``ref_accept``. The partition's ``tok_release``
@@ -1223,9 +1241,14 @@ Where requests meet
        Lowering the cap below the total revokes no token. Grants resume once
        releases bring the total under it. A cap of 0 stops all commands.
    * - More partitions asking than tokens free
-     - Round robin from the pointer. The first partition refused becomes
-       first in line for the next cycle. No partition waits more than 8
-       cycles with a free token in each of them.
+     - Partitions with ``tok_behind`` high first, then the others, each in
+       round robin from the pointer. The first partition refused becomes
+       first in line for the next cycle, the first refused with
+       ``tok_behind`` high if there is one. A partition with ``tok_behind``
+       high, or any partition while none is high, waits no more than 8
+       cycles with a free token in each of them. A partition with
+       ``tok_behind`` low waits while partitions that are behind take every
+       free token, until one of its own ports falls behind.
    * - A release and a request at the allocator in one cycle
      - The request is served from the tokens free before the release. The
        released token can be granted from the next cycle.
@@ -1397,14 +1420,16 @@ was taken. At most two tokens per port (64 in all) stay held through a stall,
 one by a command that has not been taken and one kept by the port for its
 next command. With ``TOKEN_CAP`` at least 96 (the default is 192), at least
 32 tokens come free within that time, which serves all requests ahead of a
-port that is behind, or of any port while no port of its partition is
-behind. Adding the request and grant path gives
+port that is behind: those of the other ports that are behind, whose
+partitions the allocator serves first, and one per port at most. Adding the
+request and grant path gives
 
   ``D_tok = REFRESH_TIME + 24``
 
-A port that keeps up can wait longer while another port of its partition is
-behind, but none of its channels then has more than one expiry waiting, and
-once one has two, its requests go ahead of those of the ports that keep up.
+A port that keeps up can wait longer while a port of its own or of another
+partition is behind, but none of its channels then has more than one expiry
+waiting, and once one has two, its requests go ahead of those of the ports
+that keep up.
 With ``TOKEN_CAP`` of 65 to 95, at least ``TOKEN_CAP`` - 64 tokens come free
 in each ``REFRESH_TIME`` + 8 cycles, so ``D_tok = ceil(32 / (TOKEN_CAP - 64))
 x (REFRESH_TIME + 8) + 16``. With 64 or less no stall is bounded.
@@ -1421,7 +1446,7 @@ then stay high long enough for the backlog of ``8 x (CREDIT_LIMIT + 1)``
 visits to drain at the port's surplus over its need. A port that is behind
 gets at least ``R / 32`` commands per cycle, the share it gets when all four
 ports of every partition are behind, since the allocator serves the
-partitions in turn. The surplus is at least ``7/8 x R / 32 - 8 / T_v``
+partitions that are behind in turn, ahead of the others. The surplus is at least ``7/8 x R / 32 - 8 / T_v``
 visits per cycle. At the defaults that is ``72 / (0.0244 - 0.0156)``, about
 8,200 cycles between two stalls at the limit. With ``CREDIT_LIMIT`` at 12 or less, the
 default 8 included, and stalls so spaced, no expiry is lost. At 13 to 15 a
@@ -1459,13 +1484,7 @@ the hottest scale in use, a visit with a pay-back needs two, and every queue
 entry gives up to two targeted commands. The configuration must keep the
 token rate ``R`` above the sum. A configuration that does so loses no expiry
 on any channel, as long as ``T_v`` at the hottest scale in use is 240 cycles
-or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_,
-with one exception that is open. The allocator serves the partitions in
-turn, so near the token rate a partition whose four ports all pay back at
-once can fall behind: with ``TOKEN_CAP`` 255 and ``T_v`` 250 (a need of 1.16
-against 1.186) each channel of partition 0 lost 13 to 17 expiries in the
-testbench's ``payback_e`` run. One port that pays back, alone or with its
-lane hammered, kept up in the runs ``payback_a`` to ``payback_d``.
+or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_.
 
 The bound on ``T_v`` keeps each partition and each port within its own
 rates, which no token setting raises. A partition's scheduler starts at most
@@ -1485,7 +1504,8 @@ needs more than the others, because its visits pay back or its lane is
 hammered, still gets its commands. It asks for its next token while its last
 command is on its way, so it can send one command every 8 cycles, and once a
 channel of the port has two expiries waiting its requests go ahead of those
-of the partition's other ports (see `Tokens`_). A partition can hold 64
+of the partition's other ports, and the partition's ahead of those of
+partitions whose ports keep up (see `Tokens`_). A partition can hold 64
 tokens, enough for the periodic refreshes and pay-backs of its four ports
 under the rule above at any ``TOKEN_CAP``. It therefore sends at most
 ``64 / (REFRESH_TIME + 15)`` commands per cycle, 0.30 at the default, and its

@@ -305,7 +305,9 @@ to the oldest request. A port that pays back postponed refreshes, or whose
 lane is hammered, needs more commands than the others, and near
 ``TOKEN_CAP`` the grants come in bursts that request order alone would share
 out equally. The client counts up to 64 tokens requested and not returned,
-and its hold list keeps one entry for each cycle with accepts.
+and its hold list keeps one entry for each cycle with accepts. It drives
+``tok_behind`` high, from a register, while a request of a port with a
+channel two or more expiries behind waits for its grant.
 
 While ``cfg_stop`` is high, the scheduler starts no visit, pops no queue
 entry, requests no token and starts no command. Commands that already have a
@@ -436,8 +438,15 @@ The allocator caps the die's concurrent refreshes at ``TOKEN_CAP``. For each
 partition it keeps the number of requests pending (0 to 4) and the number of
 tokens held, and it keeps the die-wide total held. In each cycle it grants
 one token to each partition with a request pending, as long as enough tokens
-are free. When fewer are free than partitions asking, a round-robin pointer
-chooses which partitions are served. While a partition is isolated or in
+are free. When fewer are free than partitions asking, the partitions whose
+``tok_behind`` is high are served first, then the others, each group from a
+round-robin pointer. The pointer moves to the first partition refused, the
+first refused with ``tok_behind`` high if there is one, so that partitions
+that are behind take turns among themselves. Served in turn alone, a
+partition whose four ports all pay back would get an eighth of the tokens
+near the token rate, less than it needs. ``tok_behind`` passes the clamp
+and the same band register and wire stage as ``tok_req``, and the
+allocator's input register. While a partition is isolated or in
 reset, its counts are held at zero and its pulses are ignored. The flush
 after a lost rail returns the pointer to 0, its reset value (see `Lost
 rail`_).
@@ -1265,7 +1274,7 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        cut frames, writes during a reload
      - Register values and access, frame format and latency, last write
        wins in the partition
-   * - ``payback_a`` to ``payback_e`` (``make bench-payback``, not among
+   * - ``payback_a`` to ``payback_f`` (``make bench-payback``, not among
        sign-off's runs)
      - Ports that pay back postponed refreshes near the token rate.
        ``ref_ready`` high, no sensor readings (scale 4), demand 0 except on
@@ -1279,13 +1288,14 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        255 throughout and build the credits at the window's interval:
        ``REF_INTERVAL`` 960 with lane 0 paying back (need 1.10 against
        1.186), and 1000 with all four lanes of partition 0 paying back and
-       lane 0 hammered (need 1.16), over 120 intervals. Each runs at four
-       shifts of partition 0's timers against the others'
-       (``+payback_shift``)
+       lane 0 hammered (need 1.16), over 120 intervals. ``payback_f`` is
+       ``payback_e`` at ``REF_INTERVAL`` 1200 with one lane of each other
+       partition paying back as well (need 1.155), so that several
+       partitions are behind at once. Each runs at four shifts of partition
+       0's timers against the others' (``+payback_shift``)
      - Every channel of the die gets at least one visit per expiry of the
        window once the waiting expiries have drained, and every command
-       matches the model. ``payback_e`` fails (*Mandovi-RTM Interface*,
-       section Refresh throughput)
+       matches the model
 
 Separate simulations and checks
 -------------------------------
