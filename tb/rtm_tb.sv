@@ -5642,10 +5642,11 @@ module rtm_tb;
   // Lane 0's channels build credits under high demand and then pay them
   // back, two commands a visit, while every other channel refreshes once a
   // visit. The die's token rate covers the sum. In payback_e all four lanes
-  // of partition 0 pay back. Partition 0's timers are set out of step with
-  // the others' by +payback_shift=N: in payback_a and payback_b the credits
+  // of partition 0 pay back, and in payback_f so does one lane of each other
+  // partition, so that several partitions are behind at once. Partition 0's
+  // timers are set out of step with the others' by +payback_shift=N: in payback_a and payback_b the credits
   // are built N cycles longer, in payback_c partition 0 gets its
-  // REF_INTERVAL N cycles after the others, and in payback_d and payback_e
+  // REF_INTERVAL N cycles after the others, and in payback_d to payback_f
   // its timers are held for one interval and N cycles after the build.
   task automatic test_payback(string name);
     int unsigned interval;
@@ -5675,13 +5676,14 @@ module rtm_tb;
     bit paying [256];
     string counts;
 
-    hammered = name == "payback_c" || name == "payback_e";
+    hammered = name == "payback_c" || name == "payback_e" || name == "payback_f";
     built = name != "payback_c";
-    full_cap = name == "payback_d" || name == "payback_e";
+    full_cap = name == "payback_d" || name == "payback_e" || name == "payback_f";
     case (name)
       "payback_b": interval = 1440;
       "payback_d": interval = 960;
       "payback_e": interval = 1000;
+      "payback_f": interval = 1200;
       default: interval = 1200;
     endcase
     visit = interval >> 2;
@@ -5701,12 +5703,14 @@ module rtm_tb;
     // Paying channels
     /* verilator unroll_disable */
     for (int c = 0; c < 256; c++)
-      paying[c] = (name == "payback_e") ? model.part_of_lane(c / 8) == 0 : c < 8;
+      paying[c] = (name == "payback_e") ? model.part_of_lane(c / 8) == 0 :
+                  (name == "payback_f") ? model.part_of_lane(c / 8) == 0 || (c / 8 < 16 && (c / 8) % 2 == 0) :
+                  c < 8;
 
-    // Reset values but REF_INTERVAL, TOKEN_CAP, and THRESHOLD in payback_c
-    // and payback_e. In payback_a and payback_b partition 0 builds its
-    // credits at T_v 128 under a token cap of 255. In payback_d and
-    // payback_e it builds them at the run's own interval, because at T_v
+    // Reset values but REF_INTERVAL, TOKEN_CAP, and THRESHOLD in payback_c,
+    // payback_e and payback_f. In payback_a and payback_b partition 0 builds
+    // its credits at T_v 128 under a token cap of 255. In payback_d to
+    // payback_f it builds them at the run's own interval, because at T_v
     // 128 under the full cap its other lanes fall 24 visits behind in the
     // build. In payback_c it starts from the reset interval.
     cfg_threshold = hammered ? 60 : 4096;
@@ -5884,7 +5888,7 @@ module rtm_tb;
       "lost_rail_up": test_lost_rail_up();
       "drain_stall": test_drain_stall();
       "hammer_lane": test_hammer_lane();
-      "payback_a", "payback_b", "payback_c", "payback_d", "payback_e": test_payback(name);
+      "payback_a", "payback_b", "payback_c", "payback_d", "payback_e", "payback_f": test_payback(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
