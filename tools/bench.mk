@@ -91,10 +91,10 @@ bench-netlist:
 	exit $$status
 
 # Lane 0 pays back full credits while every other channel refreshes once a visit, with partition 0's
-# timers shifted against the others' by +payback_shift. In payback_d and payback_e the token cap stays
-# at 255, and in payback_e all four lanes of partition 0 pay back. Each run takes 15 to 35 s. These
-# runs are not in the sign-off bench.
-PAYBACK_RUNS   ?= payback_a payback_b payback_c payback_d payback_e
+# timers shifted against the others' by +payback_shift. In payback_d to payback_f the token cap stays
+# at 255, in payback_e all four lanes of partition 0 pay back, and in payback_f one lane of each other
+# partition as well. Each run takes 15 to 45 s. These runs are not in the sign-off bench.
+PAYBACK_RUNS   ?= payback_a payback_b payback_c payback_d payback_e payback_f
 PAYBACK_SHIFTS ?= 0 128 256 384
 
 .PHONY: bench-payback
