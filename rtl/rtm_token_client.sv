@@ -117,15 +117,18 @@ module rtm_token_client (
 
   assign grant = {4{tok_grant}} & pick;
 
-  // Tell the allocator that a port that is behind waits for a grant, so that
+  // Tell the allocator that a port is behind while a request waits, so that
   // the partition goes ahead of partitions whose ports keep up. Its share in
   // turn with the others would be an eighth of the tokens, however many of
-  // its ports pay back.
+  // its ports pay back. Any waiting request counts, not only the behind
+  // port's own: a grant for another port's older request goes to the port
+  // that is behind if it waits by then, and a port that is behind but holds
+  // a kept grant has no request of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tok_behind <= 1'b0;
     end else begin
-      tok_behind <= |(waiting & behind_q);
+      tok_behind <= |behind_q && |waiting;
     end
   end
 
