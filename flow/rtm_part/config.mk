@@ -49,7 +49,10 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
 # Placement
-export PLACE_DENSITY         = 0.68
+# The west sides of the east lanes' inner macros, where their pins meet the routes of the lanes' edge pins,
+# are the tightest spot of global routing (97 to 98%). At a target density of 0.68 one more register in the
+# token client left M2 one track short there; 0.66 spreads the cells enough to route it.
+export PLACE_DENSITY         = 0.66
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
