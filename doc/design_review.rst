@@ -12,10 +12,12 @@ release 1.1, which replaces the band's command FIFOs by one-entry command
 registers, R16 and R17 the faults of release 1.1 that release 1.2 fixes
 with the lost-rail flush and a new reset value of ``DRAIN_TIMEOUT``, and R18
 the fault of release 1.2 that release 1.3 fixes with a new order of a port's
-commands and of the partition's visits. The reviews of the S9 fix, of the
-R15 change, of the R16 and R17 change and of the R18 change follow the
-table, with their own findings S9.1 to S9.6, S10.1 to S10.13, S11.1 to
-S11.14 and S12.1 to S12.11. A bench run
+commands and of the partition's visits, and R19 the fault of release 1.4 that
+release 1.5 fixes with the allocator's order. The reviews of the S9 fix, of
+the R15 change, of the R16 and R17 change, of the R18 change, of release
+1.4's token grants and of the R19 change follow the table, with their own
+findings S9.1 to S9.6, S10.1 to S10.13, S11.1 to S11.14, S12.1 to S12.11,
+S13.1 to S13.7 and S14.1 to S14.6. A bench run
 is named as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The sign-off bench takes at most 12 runs, so
 ``lost_rail``, ``lost_rail_up`` and ``drain_stall`` run as the second parts of
@@ -309,6 +311,24 @@ targets, and their results by run in ``runs/``.
        but that the interface's new rule for a port's own rate leaves this
        very configuration outside its promise (S12.9).
      - ``hammer_lane``
+   * - R19
+     - ``TOKEN_CAP`` 255, ``REFRESH_TIME`` 200, ``REF_INTERVAL`` 1000 (``T_v``
+       250) in every partition, scale 4, ``ref_ready`` always high, every
+       channel of partition 0's four lanes with credits at ``CREDIT_LIMIT``
+       and demand 0, so that each of its visits pays back, and lane 0 also
+       hammered. The need is 1.16 commands a cycle against a token rate of
+       1.186. Partition 0 needs 0.26 and got about 0.20: the allocator
+       served the partitions in turn, each of its ports had one request out
+       at a time, and about 8% of the tokens stood idle in the loop. Each of
+       its channels got 103 to 107 visits for 120 expiries at four timer
+       shifts, while every other channel kept up.
+     - Serious
+     - Each partition drives ``tok_behind`` while a port is behind and a
+       request waits, and the allocator serves those partitions first, in
+       turn among themselves. The review below (S14.1 to S14.6) found that
+       the change meets the case, and that the stall spacing never counted
+       the second command of a visit that pays back (S14.1).
+     - ``payback_e``, ``payback_f`` (``make bench-payback``)
 
 Review of S9
 ------------
@@ -1703,3 +1723,118 @@ most two expiries waiting.
        a visit's start in a pay-back visit's time
      - ``payback_a``, ``payback_b``, ``payback_c``
 
+Review of the allocator's order for partitions that are behind (R19, release 1.5)
+--------------------------------------------------------------------------------
+
+The plan as changed, *Mandovi-RTM Interface*, sections Tokens, the partition's
+pin table, Longest ``ref_ready`` low time, Drain time-out and Refresh
+throughput, and *Mandovi-RTM Specification*, the token client and Token
+allocator, at ``461fca3``, was reviewed against the requirements. The RTL
+and the testbench were not read. The review extended the cycle model of the
+previous review, which is not kept in the project, with ``tok_behind`` (seen
+at the allocator one cycle after its request and about 7 cycles after its
+grant), the new order and pointer, timer shifts between partitions and
+starting credits. It has no visit pipeline latency, row pointers, round
+clears, temperature or tracker, and feeds queue entries at a fixed rate. It
+reproduces ``payback_e``: 15 to 18 expiries lost on each channel of
+partition 0 with the old order (13 to 17 in the bench), none with the new.
+
+Found sound in the model, with no expiry lost: 26 runs of several
+partitions behind at once with unequal needs at ``TOKEN_CAP`` 255 and
+``REFRESH_TIME`` 200, at four timer shifts and one staggered set (partition
+0's four lanes with lane 0 of every other partition at ``REF_INTERVAL`` 1168
+to 1200, need up to 1.178; two partitions with two paying lanes each at
+``T_v`` 244 and 250; four, two and one paying lanes in partitions 0 to 2;
+the same at the defaults); all 32 ports paying back at ``REF_INTERVAL``
+1740, and at ``REFRESH_TIME`` 100 with ``T_v`` 240. A test of the allocator
+alone gave at most 6 cycles refused with a free token for a partition with
+``tok_behind`` high and 7 while none is high, 8 with the one cycle by which
+``tok_behind`` trails ``tok_req``. The longest request to grant in the stall
+runs was 166 cycles against ``D_tok`` of 224. The drain time-out rule is
+unchanged, since no request follows ``cfg_stop``. Not looked at: stalls
+with pay-backs at ``TOKEN_CAP`` 65 to 95, mixed scales, timer shifts within
+a partition, and ``tok_behind`` through reset and isolation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S14.1
+     - The stall spacing counts one command a visit, but a visit that pays
+       back needs two. Defaults (``TOKEN_CAP`` 192, ``REFRESH_TIME`` 200,
+       ``T_v`` 512, ``CREDIT_LIMIT`` 8), all four lanes of partition 0 and
+       lane 0 of partitions 1 to 7 paying back (need 0.672 against 0.893),
+       and four stalls of 3,872 cycles on all 32 ports, 8,200 cycles apart.
+       After each stall every partition is behind, a port of partition 0
+       gets about ``R / 32``, seven eighths of which is 0.0122 pay-back
+       visits a cycle against 0.0156 needed. The model lost 501 expiries
+       (455 with four credits a bank, 8 with two); with the old order 537.
+       With stalls 12,000 or more apart, or without stalls, none
+     - Serious
+     - Open. Longest ``ref_ready`` low time now gives the surplus of a port
+       whose visits pay back, below zero at the defaults, states that the
+       spacing holds only while no visit pays back, and names this case;
+       Refresh throughput's claim says the same. The review proposed that a
+       visit skip its pay-back, keeping the credit, while its port is
+       behind, so that the ``R / 32`` floor covers every port; that is a
+       change of the scheduler and its model, not made in release 1.5
+     - No step
+   * - S14.2
+     - The row on more partitions asking than tokens free limited every
+       partition's wait to 8 cycles with a free token, and S13.3 rested on
+       it. Under the new order a partition that is not behind can be
+       refused while tokens are free: in the model with four, two and one
+       paying lanes in partitions 0 to 2 at ``TOKEN_CAP`` 255, partitions 3
+       to 7 were refused up to 44 cycles in a row with a token free at the
+       start of each (19 in ``payback_e``'s case, 7 with the old order)
+     - Moderate
+     - Done in the text: the row states which wait is bounded, and that the
+       requirement's 8 cycles from request to grant is met by the token
+       loop for a request that finds a token free for its partition after
+       the partitions that are behind. The review's alternative, ageing a
+       refused partition into the first group, was not taken. The RTL
+       asserts the order (``a_behind_first``)
+     - ``a_behind_first``, ``a_token_latency``
+   * - S14.3
+     - While other partitions recover, a partition that keeps up gets only
+       the tokens that they leave. Defaults, every port but those of
+       partition 5 stalled for 3,872 cycles and lane 1 of partition 5
+       hammered: 46 crossings refused against 8 with the old order, the
+       longest wait from queue to command 3,519 cycles against 1,638, and
+       no expiry lost
+     - Minor
+     - Done: Refresh throughput says so
+     - Model only
+   * - S14.4
+     - The specification counted 896 clamps of the north and south
+       partition pins, the outputs before ``tok_behind``
+     - Minor
+     - Done: 904
+     - None
+   * - S14.5
+     - "Until one of its own ports falls behind" does not end a partition's
+       wait: ``tok_behind`` needs a waiting request of a port that is
+       behind, and a stalled port that is behind keeps a grant and has no
+       request
+     - Minor
+     - Done: ``tok_behind`` now rises while any port of the partition is
+       behind and any of its requests waits, so the row's "until one of its
+       own ports is behind" holds. The first definition, a waiting request
+       of a port that is behind, also failed the workload's check that a
+       port released from a hold gets some grants sooner than the token
+       loop: with every partition behind, a grant for another port's older
+       request no longer reached the partition while the released port
+       waited
+     - ``workload`` (port 12: gaps of 9 to 12 cycles with the first
+       definition)
+   * - S14.6
+     - Refresh throughput gave 8/7 of ``16 / T_v`` as one command in 10.5
+       cycles at ``T_v`` 240; it is one in 13.1 (older text)
+     - Minor
+     - Done: 13.1
+     - None

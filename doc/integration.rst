@@ -278,9 +278,9 @@ one strategy per partition, placed in the parent.
      - 0
      - Band row beside the partition pin, at most 1.3 um from it, before
        the band registers and command registers
-   * - ``tok_req``, ``tok_release``, ``stat_idle``, ``stat_ready``,
-       ``stat_refuse``
-     - 8
+   * - ``tok_req``, ``tok_behind``, ``tok_release``, ``stat_idle``,
+       ``stat_ready``, ``stat_refuse``
+     - 9
      - 0
      - Slice of the partition, in the band row beside the pin, at most
        1.3 um from it, before its status registers

@@ -353,7 +353,7 @@ the mean clock arrival at the partition's registers.
      - out
      - 1
      - ``clk_core``
-     - Level: a request of a port that is behind waits for its grant
+     - Level: a port is behind and a request waits for its grant
      - 454.5 ps
    * - ``tok_grant``
      - in
@@ -945,13 +945,15 @@ visit interval, until one of its own channels has two expiries waiting.
    * - 7
      - Partition input register (``tok_grant``)
 
-A partition holds ``tok_behind`` high while a request of one of its ports
-that is behind waits for its grant. The level is registered from the
-partition's request list and the ports' registered flags, so it rises one
-cycle after the ``tok_req`` of such a request, or one cycle after the flag of
-a port with a waiting request is seen, and falls one cycle after the last such
-request is granted. It reaches the allocator over the same stages as
-``tok_req``.
+A partition holds ``tok_behind`` high while one of its ports is behind and a
+request of any of its ports waits for its grant. A grant for another port's
+older request goes to the port that is behind if it waits by then, and a
+port that is behind may hold a kept grant with no request of its own. The
+level is registered from the partition's request list and the ports'
+registered flags, so it rises one cycle after the ``tok_req`` of the first
+waiting request, or one cycle after the flag of a port is seen, and falls
+one cycle after the last waiting request is granted or the last flag
+clears. It reaches the allocator over the same stages as ``tok_req``.
 
 The allocator holds, for each partition, a pending count (at most 4) and a
 held count, and the die-wide total held. In each cycle it grants at most one
@@ -1248,7 +1250,9 @@ Where requests meet
        high, or any partition while none is high, waits no more than 8
        cycles with a free token in each of them. A partition with
        ``tok_behind`` low waits while partitions that are behind take every
-       free token, until one of its own ports falls behind.
+       free token, until one of its own ports is behind. The limit of 8 cycles from request to grant is met by the
+       token loop itself (`Tokens`_); it holds for a request that finds a
+       token free for its partition after the partitions that are behind.
    * - A release and a request at the allocator in one cycle
      - The request is served from the tokens free before the release. The
        released token can be granted from the next cycle.
@@ -1420,8 +1424,8 @@ was taken. At most two tokens per port (64 in all) stay held through a stall,
 one by a command that has not been taken and one kept by the port for its
 next command. With ``TOKEN_CAP`` at least 96 (the default is 192), at least
 32 tokens come free within that time, which serves all requests ahead of a
-port that is behind: those of the other ports that are behind, whose
-partitions the allocator serves first, and one per port at most. Adding the
+port that is behind: those of the partitions with a port behind, which the
+allocator serves first, one per port at most. Adding the
 request and grant path gives
 
   ``D_tok = REFRESH_TIME + 24``
@@ -1446,11 +1450,24 @@ then stay high long enough for the backlog of ``8 x (CREDIT_LIMIT + 1)``
 visits to drain at the port's surplus over its need. A port that is behind
 gets at least ``R / 32`` commands per cycle, the share it gets when all four
 ports of every partition are behind, since the allocator serves the
-partitions that are behind in turn, ahead of the others. The surplus is at least ``7/8 x R / 32 - 8 / T_v``
+partitions that are behind in turn, ahead of the others. For a port whose
+visits refresh once, the surplus is at least ``7/8 x R / 32 - 8 / T_v``
 visits per cycle. At the defaults that is ``72 / (0.0244 - 0.0156)``, about
 8,200 cycles between two stalls at the limit. With ``CREDIT_LIMIT`` at 12 or less, the
 default 8 included, and stalls so spaced, no expiry is lost. At 13 to 15 a
 stall at the limit can lose expiries.
+
+A visit that pays back postponed refreshes takes two commands, so while a
+port's visits pay back its surplus is ``7/8 x R / 32 - 16 / T_v``, which is
+below zero at the defaults (0.0244 against 0.0313). No spacing is then
+bounded by this floor: after stalls at the limit on every port, every
+partition is behind, the allocator shares the tokens equally among them,
+and the backlog of a port that pays back grows until the other ports have
+caught up. The design review's cycle model lost expiries in such a case
+with stalls 8,200 cycles apart and lost none with 12,000 or more, but that
+is one case, not a bound. The spacing above therefore holds only while no
+channel pays back, which a controller cannot see; this case is open
+(*Mandovi-RTM Design Review*, finding S14.1).
 
 Drain time-out
 --------------
@@ -1484,7 +1501,8 @@ the hottest scale in use, a visit with a pay-back needs two, and every queue
 entry gives up to two targeted commands. The configuration must keep the
 token rate ``R`` above the sum. A configuration that does so loses no expiry
 on any channel, as long as ``T_v`` at the hottest scale in use is 240 cycles
-or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_.
+or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_,
+which bounds their spacing only while no visit pays back.
 
 The bound on ``T_v`` keeps each partition and each port within its own
 rates, which no token setting raises. A partition's scheduler starts at most
@@ -1492,7 +1510,7 @@ one visit every three cycles, so its 32 channels need ``T_v`` of 96 cycles or
 more. A port sends at most one command every 8 cycles on its own requests, and a
 visit that pays back takes two commands and the visit's own start, about 20
 cycles, so a port that pays back on every visit with its lane hammered
-needs 8/7 of ``16 / T_v``, one command in 10.5 cycles at ``T_v`` 240. The
+needs 8/7 of ``16 / T_v``, one command in 13.1 cycles at ``T_v`` 240. The
 rule on ``R`` alone keeps ``T_v`` above ``256 x (REFRESH_TIME + 15) /
 TOKEN_CAP``, which is above 240 at the default ``REFRESH_TIME`` of 200 for
 any ``TOKEN_CAP`` up to 229. The bound matters only for a shorter
@@ -1512,7 +1530,10 @@ under the rule above at any ``TOKEN_CAP``. It therefore sends at most
 lanes' targeted refreshes beyond that wait in their queues. Targeted
 refreshes beyond what a port can send after its periodic ones fill its
 lane's queue, and crossings that find it full are refused and counted in
-``REFUSE_COUNT``. Urgent periodic refreshes go first
+``REFUSE_COUNT``. While partitions that are behind recover, after stalls
+or while they pay back, a partition that keeps up gets only the tokens that
+they leave, so its lanes' targeted refreshes wait longer and more crossings
+can be refused. Urgent periodic refreshes go first
 whatever the count, so a lane whose demand stays at or above
 ``DEMAND_LEVEL`` gets no targeted refresh while its channels are due. A
 configuration beyond the rule can let expiries wait, up to 15 per channel,

@@ -306,8 +306,8 @@ lane is hammered, needs more commands than the others, and near
 ``TOKEN_CAP`` the grants come in bursts that request order alone would share
 out equally. The client counts up to 64 tokens requested and not returned,
 and its hold list keeps one entry for each cycle with accepts. It drives
-``tok_behind`` high, from a register, while a request of a port with a
-channel two or more expiries behind waits for its grant.
+``tok_behind`` high, from a register, while a port has a channel two or
+more expiries behind and a request of any port waits for its grant.
 
 While ``cfg_stop`` is high, the scheduler starts no visit, pops no queue
 entry, requests no token and starts no command. Commands that already have a
@@ -427,7 +427,7 @@ Every clamp and the partition output that it gates are kept as synthesized.
 The layout puts no buffer on that net, because a buffer there would sit on
 ``VDD_AO`` with a floating input while ``VDD_RM`` is off, and it neither
 resizes a clamp nor merges one into the logic behind it. Since the net
-carries no buffer, each of the 896 clamps of the north and south partition
+carries no buffer, each of the 904 clamps of the north and south partition
 pins is fixed in the band row beside its pin, at most 1.3 um away. The 64
 clamps of the scan outputs, whose pins face the channels, are placed freely.
 
