@@ -121,8 +121,15 @@ module rtm_model;
   // the queue and one in the port's targeted slot.
   // From saturated_from on, the lane's targeted slot holds an entry at every
   // grant, and REFUSE_COUNT of its partition is only bounded below.
+  // Once the activations stop at saturated_until the queue drains, so the
+  // slot is known to hold an entry only until the lane's first targeted
+  // command at the pins from that cycle on. The lane's order checks after
+  // that command are counted in saturated_unjudged and not judged.
   bit saturated [LANES];
   int unsigned saturated_from [LANES];
+  int unsigned saturated_until [LANES];
+  bit saturated_spent [LANES];
+  int unsigned saturated_unjudged;
   bit refusals_open [8];
 
   // expected queue entries per lane
@@ -483,6 +490,7 @@ module rtm_model;
     order_tail = 0;
     order_checked = 0;
     order_allowed = 0;
+    saturated_unjudged = 0;
     run_checked = 0;
     order_check = 1;
     accept_last_cycle = 0;
@@ -498,6 +506,8 @@ module rtm_model;
       frozen_until[g] = 0;
       saturated[g] = 0;
       saturated_from[g] = 0;
+      saturated_until[g] = 32'hFFFF_FFFF;
+      saturated_spent[g] = 0;
       port_run[g] = 0;
       rotation_checked[g] = 0;
       alternation_checked[g] = 0;
@@ -915,6 +925,8 @@ module rtm_model;
                                           int unsigned channel, int unsigned bank,
                                           int unsigned row);
     port_run[lane] = 0;
+    if (saturated[lane] && cycle >= saturated_until[lane])
+      saturated_spent[lane] = 1;
     /* verilator unroll_disable */
     for (int unsigned i = entry_head[lane]; i != entry_tail[lane]; i++) begin
       int unsigned k;
@@ -1020,6 +1032,14 @@ module rtm_model;
                                       bit urgent, bit behind);
     string which;
     bit ready;
+
+    // Skip a saturated lane whose queue may have drained
+    if (saturated[lane] && saturated_spent[lane]) begin
+      saturated_unjudged++;
+      port_run[lane] = 0;
+      return;
+    end
+
     ready = target_ready(cycle, lane, which);
     if (ready && !urgent) begin
       if (port_run[lane] >= 7)

@@ -170,6 +170,9 @@ module rtm_tb;
              model.first_rounds_checked[16], model.first_rounds_checked[17],
              model.first_rounds_moved[0], model.first_rounds_moved[1],
              model.first_rounds_moved[16], model.first_rounds_moved[17]);
+    if (model.saturated_unjudged != 0)
+      $display("Summary: %0d periodic commands of saturated lanes not judged for order after their hammer stopped",
+               model.saturated_unjudged);
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -5541,6 +5544,12 @@ module rtm_tb;
     end
     act_mode = MODE_IDLE;
 
+    // End the saturated queue with the hammer, because the queue drains from here
+    /* verilator unroll_disable */
+    for (int g = 0; g < 32; g++)
+      if (hammer_lanes[g])
+        model.saturated_until[g] = cycle;
+
     // Check every channel of every lane
     expected = window / interval;
     lowest = 32'hFFFF_FFFF;
@@ -5602,6 +5611,8 @@ module rtm_tb;
     end
     bench_live = 0;
     drain(6000);
+    note($sformatf("hammer_lane: %0d periodic commands of the hammered lanes not judged for order by the end of the drain",
+                   model.saturated_unjudged));
   endtask
 
   // Credits and timers at the end of a build under the full token cap. A
@@ -6027,7 +6038,10 @@ module rtm_tb;
       model.frozen_until[g] = 0;
       model.saturated[g] = 0;
       model.saturated_from[g] = 0;
+      model.saturated_until[g] = 32'hFFFF_FFFF;
+      model.saturated_spent[g] = 0;
     end
+    model.saturated_unjudged = 0;
     /* verilator unroll_disable */
     for (int p = 0; p < 8; p++)
       model.refusals_open[p] = 0;
