@@ -74,10 +74,29 @@ CI
 ``.ci/run`` passed on a clean clone of ``b85b4f5`` in 24 minutes. Its sign-off checks of the design, bench,
 coverage and mutants passed at both levels: mutants 96.7% and 85% at the partition, 93.3% and 75% at the top.
 
+Second run at ``08c5cfc``
+--------------------------
+
+A second run of the same command, with the release bars, started in a fresh clone of ``08c5cfc`` (the bench of
+``b85b4f5``) at 17:35 on 2026-12-28, beside the work on release 1.5. It was stopped at 19:32, before it ended,
+because the machine's free memory had fallen under the 30 GB that each whole sign-off waits for, and release
+1.5's run needed it.
+
+- Partition: ``SIGNOFF PASS rtm_part: 28 passed`` in ``make signoff``, and ``signoff run --release``
+  ``SIGNOFF PASS rtm_part: 29 passed``. Setup +29.7 ps, hold +9.3 ps, drop 0.34%, power 70.7 mW, 33,293 cells
+  synthesized and 38,636 placed, lines 100% and branches 99.5%, mutants 96.7% and 85%.
+- Top: the whole sign-off had passed 21 checks (lock, placement, size, structure, design, grid, equiv,
+  crossings, parasitics, electrical, slack, corners, rtl, macros, lvs, bench, coverage, routing, power, gatesim
+  and ir) when it was stopped; the rest did not run, and no top report was written. The top's
+  ``--release`` run had passed 18 checks and reported the rest as errors when its processes were stopped.
+- The project's own checks after the sign-offs did not run.
+
+Release 1.4 is therefore signed off at the partition and not at the top.
+
 Not done
 --------
 
-- A release run with the bench of ``b85b4f5``.
+- A complete release run with the bench of ``b85b4f5`` (the second run was stopped; see above).
 - The top's setup path at +1.3 ps was not read.
 - ``make pin-proof-port`` and ``pin-proof-port13`` now fail from frame 1, because the port asks for its token
   earlier in every state.
