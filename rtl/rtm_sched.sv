@@ -83,6 +83,7 @@ module rtm_sched (
   logic [16:0] row_pointer;
   logic [3:0]  demand;
   logic        demand_high;
+  logic        lane_behind;
   logic        postpone;
   logic        urgent;
   logic        payback;
@@ -270,12 +271,14 @@ module rtm_sched (
     end
   end
 
-  // Compare the channel's demand while the macro reads
+  // Compare the channel's demand while the macro reads, and note whether a
+  // channel of its port has two or more expiries waiting
   assign demand = dmd_level[4*visit_channel +: 4];
 
   always_ff @(posedge clk) begin
     if (visit_read) begin
       demand_high <= demand >= demand_level;
+      lane_behind <= port_behind[visit_lane];
     end
   end
 
@@ -285,7 +288,9 @@ module rtm_sched (
   assign row_pointer = state_half[16:0];
   assign postpone    = demand_high && credit < credit_limit;
   assign urgent      = demand_high && !postpone;
-  assign payback     = !demand_high && credit != 4'd0;
+  // A port that is behind pays nothing back: its visits refresh once and
+  // keep their credit, so that its need stays one command a visit
+  assign payback     = !demand_high && !lane_behind && credit != 4'd0;
 
   // Advance the pointer by one or two row groups
   assign step       = 17'd1 << row_step;
