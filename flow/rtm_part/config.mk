@@ -51,8 +51,10 @@ export MAX_ROUTING_LAYER   = M6
 # Placement
 # The west sides of the east lanes' inner macros, where their pins meet the routes of the lanes' edge pins,
 # are the tightest spot of global routing (97 to 98%). At a target density of 0.68 one more register in the
-# token client left M2 one track short there; 0.66 spreads the cells enough to route it.
-export PLACE_DENSITY         = 0.66
+# token client left M2 one track short there. At 0.66 the scheduler's pay-back gate left M6 two tracks short
+# at the west side of lane 3's inner macro, where the outer macro's wires come down after crossing it; 0.64
+# spreads the cells enough to route it.
+export PLACE_DENSITY         = 0.64
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
