@@ -195,6 +195,34 @@ module rtm_model;
   bit payback_open [CHANNELS];
   int unsigned payback_bank [CHANNELS];
 
+  // A port with two or more expiries waiting on any of its channels pays
+  // nothing back. The port's state is sampled one cycle before the decision,
+  // which comes between the lane's last periodic send and the visit's first
+  // command at the pins, so the model judges it from both ends of that span.
+  // Where neither bound decides, the visit is run as one refresh and left
+  // open, and the channel's next command settles it as for a change of
+  // demand.
+  localparam int BEHIND_NOT = 0;
+  localparam int BEHIND_SURE = 1;
+  localparam int BEHIND_EITHER = 2;
+  bit payback_unsure [CHANNELS];
+  int unsigned payback_paid;
+  int unsigned payback_held;
+  int unsigned payback_unsure_visits;
+  int unsigned payback_unsure_paid;
+
+  // Lower bound on the expiries. After a partition reset every channel runs
+  // at scale 4 until a sensor code arrives, so while no code has come and
+  // REF_INTERVAL has not been written in the run, the channels
+  // expire exactly REF_INTERVAL / 4 apart from a first expiry that comes
+  // before the partition's first periodic command. Elsewhere the model has
+  // no lower bound.
+  bit interval_written [8];
+  bit sensors_quiet [8];
+  bit first_command_known [8];
+  int unsigned first_command [8];
+  bit expiry_lost [CHANNELS];
+
   // Fewest cycles between two visits of a channel, and the cycle from which
   // visits are counted. Silent (postponed) visits leave nothing at the pins,
   // so the model bounds their number by the time that has passed.
@@ -376,6 +404,8 @@ module rtm_model;
     visits_made[channel] = 0;
     level_old_open[channel] = 0;
     payback_open[channel] = 0;
+    payback_unsure[channel] = 0;
+    expiry_lost[channel] = 0;
     visit_start[channel] = now;
     expiry_given_up[channel] = 0;
   endfunction
@@ -389,6 +419,8 @@ module rtm_model;
     lanes[2] = 16 + 2 * part;
     lanes[3] = 17 + 2 * part;
     expiry_known[part] = 0;
+    first_command_known[part] = 0;
+    sensors_quiet[part] = 1;
     lockstep[part] = 0;
     visits_high[part] = 0;
     /* verilator unroll_disable */
@@ -482,6 +514,13 @@ module rtm_model;
     targeted_seen = 0;
     accepts_seen = 0;
     paybacks = 0;
+    payback_paid = 0;
+    payback_held = 0;
+    payback_unsure_visits = 0;
+    payback_unsure_paid = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      interval_written[p] = 0;
     act_head = 0;
     act_tail = 0;
     obs_head = 0;
@@ -1201,7 +1240,8 @@ module rtm_model;
   function automatic void change_demand(int unsigned channel, int unsigned level);
     level_old[channel] = demand[channel];
     level_old_open[channel] = 1;
-    payback_open[channel] = 0;
+    if (!payback_unsure[channel])
+      payback_open[channel] = 0;
     demand[channel] = level;
   endfunction
 
@@ -1223,10 +1263,11 @@ module rtm_model;
   // visits a channel's banks in order, and the demand level is the one at
   // the visit, so the bench changes a channel's demand only just after one of
   // its commands and far from its next visit.
-  function automatic void next_visit(int unsigned channel);
+  function automatic void next_visit(int unsigned channel, int unsigned cycle);
     /* verilator unroll_disable */
     for (int n = 0; n < 16 * 17 && pending_count[channel] == 0; n++) begin
       int unsigned b;
+      int unsigned behind;
       bit high;
       b = visit_bank[channel];
       visit_bank[channel] = (b + 1) % 16;
@@ -1240,7 +1281,8 @@ module rtm_model;
         level_old_open[channel] = 0;
         payback_open[channel] = !high && level_old[channel] >= demand_level &&
                                 bank_credit[channel][b] == credit_limit_of(channel) &&
-                                bank_credit[channel][b] > 0;
+                                bank_credit[channel][b] > 0 &&
+                                lane_behind_state(channel, cycle) != BEHIND_SURE;
         payback_bank[channel] = b;
         high = level_old[channel] >= demand_level;
       end
@@ -1256,7 +1298,16 @@ module rtm_model;
         pending_wrap[channel][0] = bank_pointer[channel][b] >= ROWS;
         bank_pointer[channel][b] %= ROWS;
         pending_wrap[channel][1] = 0;
-        if (!high && bank_credit[channel][b] > 0) begin
+        behind = (!high && bank_credit[channel][b] > 0) ? lane_behind_state(channel, cycle) : BEHIND_NOT;
+        if (!high && bank_credit[channel][b] > 0 && behind == BEHIND_SURE)
+          payback_held++;
+        else if (!high && bank_credit[channel][b] > 0 && behind == BEHIND_EITHER) begin
+          payback_unsure_visits++;
+          payback_unsure[channel] = 1;
+          payback_open[channel] = 1;
+          payback_bank[channel] = b;
+        end else if (!high && bank_credit[channel][b] > 0) begin
+          payback_paid++;
           pending_bank[channel][1] = b;
           pending_row[channel][1] = bank_pointer[channel][b];
           pending_count[channel] = 2;
@@ -1317,6 +1368,8 @@ module rtm_model;
     end
     if (expiries <= taken)
       return 0;
+    if (expiries - taken >= 14)
+      expiry_lost[channel] = 1;
     if (expiries - taken > 16) begin
       expiry_given_up[channel] += expiries - taken - 16;
       return 16;
@@ -1349,6 +1402,69 @@ module rtm_model;
       if (waiting_bound(8 * lane + k, cycle) >= 1)
         return 1;
     return 0;
+  endfunction
+
+  // Expiries waiting in a channel, at least. The count is given up once the
+  // upper bound has come near 15, where the timer may have dropped some.
+  function automatic int unsigned waiting_lower(int unsigned channel, int unsigned cycle);
+    int unsigned part;
+    int unsigned expiries;
+    part = part_of_lane(channel / 8);
+    if (!first_command_known[part] || interval_written[part] || !sensors_quiet[part] ||
+        ring_value[part][1] < 4 || expiry_lost[channel] || cycle < first_command[part])
+      return 0;
+    expiries = 1 + (cycle - first_command[part]) / (ring_value[part][1] >> 2);
+    return (expiries > visits_made[channel]) ? expiries - visits_made[channel] : 0;
+  endfunction
+
+  // Drop the scale-4 assumption at any sensor code
+  function automatic void sensor_code();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 8; p++)
+      sensors_quiet[p] = 0;
+  endfunction
+
+  // Channels of the lane, other than the one visited, whose postponed
+  // visits may not be counted yet
+  function automatic bit lane_visits_counted(int unsigned channel);
+    int unsigned lane;
+    lane = channel / 8;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (8 * lane + k != channel &&
+          (demand[8 * lane + k] >= demand_level ||
+           (level_old_open[8 * lane + k] && level_old[8 * lane + k] >= demand_level)))
+        return 0;
+    return 1;
+  endfunction
+
+  // Whether the port of a visit whose first command reaches the pins in this
+  // cycle was behind at its decision. The upper bound is taken now, with the
+  // visit counted. The lower bound is taken SEND_LEAD before the lane's last
+  // periodic command, whose send emptied the slot that the visit filled.
+  function automatic int unsigned lane_behind_state(int unsigned channel, int unsigned cycle);
+    int unsigned lane;
+    int unsigned from;
+    bit below;
+    bit above;
+    lane = channel / 8;
+    below = 1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      if (waiting_bound(8 * lane + k, cycle) >= 2)
+        below = 0;
+    above = 0;
+    from = lane_periodic_cycle[lane];
+    if (from >= SEND_LEAD && lane_visits_counted(channel)) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        if (waiting_lower(8 * lane + k, from - SEND_LEAD) >= 2)
+          above = 1;
+    end
+    if (below && above)
+      fail($sformatf("channel %0d cycle %0d: the bounds on the expiries waiting in lane %0d cross",
+                     channel, cycle, lane));
+    return below ? BEHIND_NOT : above ? BEHIND_SURE : BEHIND_EITHER;
   endfunction
 
   // A wrap of the row pointer is a round clear of that bank in the lane
@@ -1522,6 +1638,10 @@ module rtm_model;
     periodic_count[channel]++;
     check_first_round(cycle, lane, channel_in_lane);
     follow_timers(part_of_lane(lane), cycle);
+    if (!first_command_known[part_of_lane(lane)]) begin
+      first_command_known[part_of_lane(lane)] = 1;
+      first_command[part_of_lane(lane)] = cycle;
+    end
     if (!periodic_strict) begin
       // Follow the design while the configuration settles.
       port_last_kind[lane] = 1;
@@ -1536,6 +1656,9 @@ module rtm_model;
     end
     if (pending_count[channel] == 0 && payback_open[channel]) begin
       payback_open[channel] = 0;
+      if (payback_unsure[channel] && bank == payback_bank[channel] && row == bank_pointer[channel][bank])
+        payback_unsure_paid++;
+      payback_unsure[channel] = 0;
       if (bank == payback_bank[channel] && row == bank_pointer[channel][bank]) begin
         pending_bank[channel][0] = bank;
         pending_row[channel][0] = row;
@@ -1549,7 +1672,7 @@ module rtm_model;
       end
     end
     if (pending_count[channel] == 0) begin
-      next_visit(channel);
+      next_visit(channel, cycle);
       if (pending_count[channel] != 0) begin
         check_rotation(cycle, lane, channel_in_lane);
         lane_last_channel[lane] = channel_in_lane;

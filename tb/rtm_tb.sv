@@ -173,6 +173,9 @@ module rtm_tb;
     if (model.saturated_unjudged != 0)
       $display("Summary: %0d periodic commands of saturated lanes not judged for order after their hammer stopped",
                model.saturated_unjudged);
+    $display("Summary: pay-back visits judged against the port's backlog: %0d, %0d paid back and %0d held while behind; left open: %0d, %0d of them paid back",
+             model.payback_paid + model.payback_held, model.payback_paid, model.payback_held,
+             model.payback_unsure_visits, model.payback_unsure_paid);
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -820,6 +823,7 @@ module rtm_tb;
       item = sensor_queue[sensor_head % QUEUE];
       sensor_head++;
       sens_valid = 1;
+      model.sensor_code();
       sens_channel = item[18:11];
       sens_die = item[10:8];
       sens_code = item[7:0];
@@ -914,8 +918,11 @@ module rtm_tb;
     ring_frame_gap[id % QUEUE] = gap;
     ring_result_valid[id % QUEUE] = 0;
     ring_send_tail++;
-    if (op == OP_WRITE && bytes == 4 && station_writable(station, address[3:0]))
+    if (op == OP_WRITE && bytes == 4 && station_writable(station, address[3:0])) begin
       model.ring_value[station][address[3:0]] = data & field_mask(station, address[3:0]);
+      if (station < 8 && address[3:0] == 1)
+        model.interval_written[station] = 1;
+    end
     return id;
   endfunction
 
