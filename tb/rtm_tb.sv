@@ -5881,6 +5881,183 @@ module rtm_tb;
     end
     note($sformatf("%s: the paying channels at least %0d visits, the other channels %0d to %0d", name,
                    paying_lowest, others_lowest, others_highest));
+    note_partition_visits(name, start_visits, expiries);
+    note($sformatf("%s shift %0d: fewest visits %0d for %0d expiries, %0d channels short", name, shift,
+                   lowest, expiries, short_channels));
+    bench_live = 0;
+    drain(6000);
+  endtask
+
+  // Fewest visits in partition 0 and on any other channel
+  function automatic void note_partition_visits(string name, int unsigned start_visits [256],
+                                                int unsigned expiries);
+    int unsigned seen;
+    int unsigned part_lowest;
+    int unsigned other_lowest;
+    int unsigned other_channel;
+    part_lowest = 32'hFFFF_FFFF;
+    other_lowest = 32'hFFFF_FFFF;
+    other_channel = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      seen = visits_seen[c] - start_visits[c];
+      if (model.part_of_lane(c / 8) == 0) begin
+        if (seen < part_lowest)
+          part_lowest = seen;
+      end else if (seen < other_lowest) begin
+        other_lowest = seen;
+        other_channel = c;
+      end
+    end
+    note($sformatf("%s: partition 0 at least %0d visits for %0d expiries, other partitions at least %0d (lane %0d channel %0d)",
+                   name, part_lowest, expiries, other_lowest, other_channel / 8, other_channel % 8));
+  endfunction
+
+  // Pay-back under stalls
+  // Partition 0's four lanes and lane 0 of every other partition build
+  // credits at the reset values, then pay them back while ref_ready falls on
+  // every port four times for 3,872 cycles, the longest stall at these
+  // values. After each stall every port is behind and must drain its backlog
+  // at its token share, which it can only do while its visits refresh once.
+  // +payback_shift=N moves the stalls N cycles later against the timers.
+  task automatic test_payback_stalls(string name);
+    int unsigned visit;
+    int unsigned shift;
+    int unsigned build;
+    int unsigned build_start;
+    int unsigned expiries;
+    int unsigned window;
+    int unsigned window_end;
+    int unsigned start_visits [256];
+    int unsigned start_paybacks;
+    int unsigned start_commands;
+    int unsigned paybacks;
+    int unsigned seen;
+    int unsigned lowest;
+    int unsigned paying_lowest;
+    int unsigned others_lowest;
+    int unsigned others_highest;
+    int unsigned short_channels;
+    int unsigned stall_length;
+    int unsigned stall_gap;
+    bit paying [256];
+    string counts;
+
+    visit = 2048 >> 2;
+    shift = 0;
+    void'($value$plusargs("payback_shift=%d", shift));
+    stall_length = 3872;
+    stall_gap = 8300;
+    build = 131 * visit - 300;
+    expiries = 100;
+    window = expiries * visit;
+    watchdog_limit = build + window + 30000;
+
+    // Reset values everywhere, so that nothing is written but the demand
+    cfg_threshold = 4096;
+    cfg_interval = 2048;
+    cfg_refresh_time = 200;
+    cfg_token_cap = model.TOKEN_CAP_DEFAULT;
+    cfg_drain_timeout = model.DRAIN_TIMEOUT_DEFAULT;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      paying[c] = model.part_of_lane(c / 8) == 0 || (c / 8 < 16 && (c / 8) % 2 == 0);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        set_demand(c, 15);
+    start_up();
+    note($sformatf("%s: reset values, stalls moved by %0d cycles", name, shift));
+
+    // Build the credits
+    build_start = cycle;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      start_visits[c] = visits_seen[c];
+    cycles(build);
+    check_payback_build(name, build_start, start_visits, paying, visit);
+    note($sformatf("%s: credits built, the paying lanes' demand falls to 0", name));
+
+    // Pay back
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        change_demand(c, 0);
+    cycles(700);
+
+    // Window with the four stalls
+    model.restart_window(cycle);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      start_visits[c] = visits_seen[c];
+    start_paybacks = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        start_paybacks += paybacks_seen[c];
+    start_commands = commands_seen;
+    note($sformatf("%s: window of %0d cycles, %0d expiries per channel", name, window, expiries));
+    window_end = cycle + window;
+    cycles(shift);
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("%s: stall %0d, ref_ready low on every port for %0d cycles", name, n + 1, stall_length));
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++)
+        ready_force_low[g] = 1;
+      cycles(stall_length);
+      /* verilator unroll_disable */
+      for (int g = 0; g < 32; g++)
+        ready_force_low[g] = 0;
+      cycles(stall_gap);
+      counts = "";
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        counts = {counts, $sformatf(" %0d", visits_seen[k] - start_visits[k])};
+      note($sformatf("%s: after %0d cycles lane 0 visits per channel:%s, die %0d commands", name,
+                     cycle + window - window_end, counts, commands_seen - start_commands));
+    end
+    if (cycle < window_end)
+      cycles(window_end - cycle);
+    note($sformatf("%s: die %0d commands in the window, %0d per 1000 cycles", name,
+                   commands_seen - start_commands, (commands_seen - start_commands) * 1000 / window));
+
+    // Stop the timers and let every waiting expiry be visited
+    write_partitions(1, 65535);
+    cycles(6000);
+
+    // Compare each channel's visits with its expiries
+    paybacks = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++)
+      if (paying[c])
+        paybacks += paybacks_seen[c];
+    lowest = 32'hFFFF_FFFF;
+    paying_lowest = 32'hFFFF_FFFF;
+    others_lowest = 32'hFFFF_FFFF;
+    others_highest = 0;
+    short_channels = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 256; c++) begin
+      seen = visits_seen[c] - start_visits[c];
+      if (seen < lowest)
+        lowest = seen;
+      if (paying[c] && seen < paying_lowest)
+        paying_lowest = seen;
+      if (!paying[c] && seen < others_lowest)
+        others_lowest = seen;
+      if (!paying[c] && seen > others_highest)
+        others_highest = seen;
+      if (seen < expiries) begin
+        short_channels++;
+        fail($sformatf("%s: lane %0d channel %0d: %0d visits for %0d expiries in the window",
+                       name, c / 8, c % 8, seen, expiries));
+      end
+    end
+    note($sformatf("%s: %0d visits of the paying lanes paid back since the window began", name,
+                   paybacks - start_paybacks));
+    note($sformatf("%s: the paying channels at least %0d visits, the other channels %0d to %0d", name,
+                   paying_lowest, others_lowest, others_highest));
+    note_partition_visits(name, start_visits, expiries);
     note($sformatf("%s shift %0d: fewest visits %0d for %0d expiries, %0d channels short", name, shift,
                    lowest, expiries, short_channels));
     bench_live = 0;
@@ -5907,6 +6084,7 @@ module rtm_tb;
       "drain_stall": test_drain_stall();
       "hammer_lane": test_hammer_lane();
       "payback_a", "payback_b", "payback_c", "payback_d", "payback_e", "payback_f": test_payback(name);
+      "payback_g": test_payback_stalls(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
