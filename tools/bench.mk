@@ -5,8 +5,8 @@
 #   make -f mk/bench.mk power-lost-rail   rtm_power_tb on lost_rail, every top register known after each flush
 #   make -f mk/bench.mk bench-netlist     sign-off bench runs on the top and partition netlists
 #   make -f mk/bench.mk bench-4state-starts   every run with rtm_top started from random values and all ones
-#   make -f mk/bench.mk bench-payback     payback_a to payback_e at every shift of partition 0's timers in
-#                                         PAYBACK_SHIFTS, failing if any run fails
+#   make -f mk/bench.mk bench-payback     payback_a to payback_g at every shift in PAYBACK_SHIFTS, failing
+#                                         if any run fails
 #
 # POWER_NETLIST replaces the RTL with a netlist and its cell models for the
 # power-cycle simulation on the final netlists, with the power bench's RTL
@@ -93,8 +93,10 @@ bench-netlist:
 # Lane 0 pays back full credits while every other channel refreshes once a visit, with partition 0's
 # timers shifted against the others' by +payback_shift. In payback_d to payback_f the token cap stays
 # at 255, in payback_e all four lanes of partition 0 pay back, and in payback_f one lane of each other
-# partition as well. Each run takes 15 to 45 s. These runs are not in the sign-off bench.
-PAYBACK_RUNS   ?= payback_a payback_b payback_c payback_d payback_e payback_f
+# partition as well. payback_g pays back on the lanes of payback_f at the reset values through four stalls
+# of ref_ready on every port, and its shift moves the stalls against the timers. Each run takes 10 to 20 s.
+# These runs are not in the sign-off bench.
+PAYBACK_RUNS   ?= payback_a payback_b payback_c payback_d payback_e payback_f payback_g
 PAYBACK_SHIFTS ?= 0 128 256 384
 
 .PHONY: bench-payback
