@@ -327,7 +327,8 @@ targets, and their results by run in ``runs/``.
        request waits, and the allocator serves those partitions first, in
        turn among themselves. The review below (S14.1 to S14.6) found that
        the change meets the case, and that the stall spacing never counted
-       the second command of a visit that pays back (S14.1).
+       the second command of a visit that pays back (S14.1), which a port
+       that is behind now skips.
      - ``payback_e``, ``payback_f`` (``make bench-payback``)
 
 Review of S9
@@ -1776,14 +1777,17 @@ a partition, and ``tok_behind`` through reset and isolation.
        (455 with four credits a bank, 8 with two); with the old order 537.
        With stalls 12,000 or more apart, or without stalls, none
      - Serious
-     - Open. Longest ``ref_ready`` low time now gives the surplus of a port
-       whose visits pay back, below zero at the defaults, states that the
-       spacing holds only while no visit pays back, and names this case;
-       Refresh throughput's claim says the same. The review proposed that a
-       visit skip its pay-back, keeping the credit, while its port is
-       behind, so that the ``R / 32`` floor covers every port; that is a
-       change of the scheduler and its model, not made in release 1.5
-     - No step
+     - Done as the review proposed: a visit of a port that is behind pays
+       nothing back and keeps its credit (*Mandovi-RTM Specification*,
+       section Scheduler), so a port that is behind needs one command a
+       visit. Longest ``ref_ready`` low time gives the spacing ``N = (8 x
+       (CREDIT_LIMIT + 1) + 1) / (7/8 x R / 32 - 8 / T_v)``, about 8,300
+       cycles at the defaults: stalls at the limit spaced at least ``N``
+       cycles apart lose no expiry, whether or not visits pay back. The
+       figure needs ``R`` above ``8/7 x 256 / T_v``, which the section
+       states as a condition on a configuration that stalls. The change
+       was not reviewed again
+     - ``payback_g`` (``make bench-payback``)
    * - S14.2
      - The row on more partitions asking than tokens free limited every
        partition's wait to 8 cycles with a free token, and S13.3 rested on

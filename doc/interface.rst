@@ -800,6 +800,11 @@ Scheduler. The rules for when it happens are these:
 * A visit compares the demand level that its channel had at the pins three
   cycles before the visit's decision, and reads the bank's credit and
   pointer from the refresh-state macro.
+* A visit of a port that is behind, one with a channel that has two or more
+  expiries waiting one cycle before the visit's decision, pays nothing back:
+  with demand below ``DEMAND_LEVEL`` and credit above 0 it sends one periodic
+  refresh and keeps the credit. The expiry that the visit takes is no longer
+  counted then.
 
 When several channels qualify in one cycle, the partition takes the ports in
 turn: the first port after the one visited last (port 3 after reset), in port
@@ -1446,28 +1451,42 @@ at most ``CREDIT_LIMIT`` + 1 of them to the one or two that a channel may
 already have waiting, and the port then works them off with seven periodic
 refreshes for each targeted one. A stall that starts before the port has
 worked the last one off adds to what is left of it, so ``ref_ready`` must
-then stay high long enough for the backlog of ``8 x (CREDIT_LIMIT + 1)``
-visits to drain at the port's surplus over its need. A port that is behind
-gets at least ``R / 32`` commands per cycle, the share it gets when all four
-ports of every partition are behind, since the allocator serves the
-partitions that are behind in turn, ahead of the others. For a port whose
-visits refresh once, the surplus is at least ``7/8 x R / 32 - 8 / T_v``
-visits per cycle. At the defaults that is ``72 / (0.0244 - 0.0156)``, about
-8,200 cycles between two stalls at the limit. With ``CREDIT_LIMIT`` at 12 or less, the
-default 8 included, and stalls so spaced, no expiry is lost. At 13 to 15 a
+then stay high long enough for the backlog to drain at the port's surplus
+over its need.
+
+A port that is behind pays nothing back: while a channel of the port has two
+or more expiries waiting, each visit of the port refreshes once and keeps its
+credit (see `Scheduling`_). A visit decided before the port fell behind still
+sends both its commands, so the backlog of a port after a stall is at most
+``8 x (CREDIT_LIMIT + 1) + 1`` commands, and through its drain the port needs
+one command a visit, ``8 / T_v`` per cycle, whether or not its channels have
+credit. A port that is behind gets at least ``R / 32`` commands per cycle,
+the share it gets when all four ports of every partition are behind, since
+the allocator serves the partitions that are behind in turn, ahead of the
+others, and seven eighths of it go to periodic refreshes. The surplus is
+therefore at least ``7/8 x R / 32 - 8 / T_v`` commands per cycle, and two
+stalls at the limit must be at least
+
+  ``N = (8 x (CREDIT_LIMIT + 1) + 1) / (7/8 x R / 32 - 8 / T_v)``
+
+cycles apart, from the end of one to the start of the next. At the defaults
+that is ``73 / (0.0244 - 0.0156)``, about 8,300 cycles. Once the port has
+caught up its visits pay back again, and if its share then falls short of
+their need, a channel reaches two expiries waiting, the port is behind and
+stops paying back: a port never holds more than the one or two waiting
+expiries a channel from which the figure starts. With ``CREDIT_LIMIT`` at 12
+or less, the default 8 included, stalls at the limit spaced at least ``N``
+cycles apart lose no expiry, whether or not visits pay back. At 13 to 15 a
 stall at the limit can lose expiries.
 
-A visit that pays back postponed refreshes takes two commands, so while a
-port's visits pay back its surplus is ``7/8 x R / 32 - 16 / T_v``, which is
-below zero at the defaults (0.0244 against 0.0313). No spacing is then
-bounded by this floor: after stalls at the limit on every port, every
-partition is behind, the allocator shares the tokens equally among them,
-and the backlog of a port that pays back grows until the other ports have
-caught up. The design review's cycle model lost expiries in such a case
-with stalls 8,200 cycles apart and lost none with 12,000 or more, but that
-is one case, not a bound. The spacing above therefore holds only while no
-channel pays back, which a controller cannot see; this case is open
-(*Mandovi-RTM Design Review*, finding S14.1).
+The figure needs ``R`` above 8/7 of the periodic need at the hottest scale in
+use, ``8/7 x 256 / T_v``: 0.571 at ``T_v`` 512, against the default ``R`` of
+0.893. A controller that stalls ``ref_ready`` must keep the configuration
+there. Between ``256 / T_v`` and that, the rule of `Refresh throughput`_ is
+kept and no expiry is lost without stalls, but a port whose lane's queue never
+empties may not catch up while every port is behind, and the time to work off
+a stall's backlog grows without bound as the token rate nears the need, so no
+spacing follows from the configuration alone.
 
 Drain time-out
 --------------
@@ -1501,8 +1520,7 @@ the hottest scale in use, a visit with a pay-back needs two, and every queue
 entry gives up to two targeted commands. The configuration must keep the
 token rate ``R`` above the sum. A configuration that does so loses no expiry
 on any channel, as long as ``T_v`` at the hottest scale in use is 240 cycles
-or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_,
-which bounds their spacing only while no visit pays back.
+or more and stalls of ``ref_ready`` keep to `Longest ref_ready low time`_.
 
 The bound on ``T_v`` keeps each partition and each port within its own
 rates, which no token setting raises. A partition's scheduler starts at most

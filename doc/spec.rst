@@ -260,12 +260,19 @@ A visit does one of the following:
    * - Demand at or above ``DEMAND_LEVEL`` and credit at ``CREDIT_LIMIT``
      - One urgent periodic refresh at the pointer
      - Pointer + ``2**ROW_STEP``
-   * - Demand below ``DEMAND_LEVEL``, credit 0
+   * - Demand below ``DEMAND_LEVEL``, and credit 0 or the port behind
      - One periodic refresh at the pointer
      - Pointer + ``2**ROW_STEP``
-   * - Demand below ``DEMAND_LEVEL``, credit above 0
+   * - Demand below ``DEMAND_LEVEL``, credit above 0, the port not behind
      - Two periodic refreshes, at the pointer and at the next row group
      - Pointer + ``2 * 2**ROW_STEP``, credit - 1
+
+A port is behind while a channel of it has two or more expiries waiting. The
+scheduler samples the port's state in the cycle in which the macro reads,
+with the demand compare. A port that is behind pays nothing back, so that it
+needs one command a visit while it works off a backlog, and the floor of its
+token share covers that need whatever the credits (*Mandovi-RTM Interface*,
+section Longest ``ref_ready`` low time).
 
 A periodic refresh carries the first row of its group in ``ref_row``, and the
 controller refreshes ``2**ROW_STEP`` rows from there. When the pointer wraps
