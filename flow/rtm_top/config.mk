@@ -76,8 +76,11 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 # Placement
 # The clock tree's hold buffers and repair add about a third to the placed cells. Packed to 0.72, a spot of
 # 12 x 8 um in the south band beside the last partition ended at 123% of what detailed routing can fill, and
-# the router stopped at 5 violations there.
-export PLACE_DENSITY          = 0.64
+# the router stopped at 5 violations there. At 0.64, with the allocator's order for partitions that are behind,
+# the repair after the tree rebuilt the allocator's cones into the north band between partitions 5 and 6, and
+# global routing stayed 20 tracks short there on M2, M4 and M6. At 0.60 the band keeps room for that logic:
+# global routing ends with no overflow, and with no cone rebuilt after the tree.
+export PLACE_DENSITY          = 0.60
 
 # Slew and load repair keeps a tenth of each limit in hand, in every stage and in the repair on the extracted
 # routes. Without it, that repair left an INVx1 driving eleven inverters at 347 ps against the 320 ps limit.
