@@ -1375,7 +1375,9 @@ Where requests meet
        activation.
    * - ``CREDIT_LIMIT`` lowered below a bank's credit
      - The bank's next visit issues an urgent refresh if demand is high (the
-       credit stays), or pays back one credit if demand is low.
+       credit stays), or, if demand is low, pays back one credit unless the
+       port is behind (see `Scheduling`_), when it refreshes once and the
+       credit stays.
    * - ``ROW_STEP`` changed during a round
      - Pointers advance by the new step from their current row. A round ends
        when a pointer passes row 131,071, wherever it then lands.

@@ -257,7 +257,7 @@ A visit does one of the following:
    * - Demand at or above ``DEMAND_LEVEL`` and credit below ``CREDIT_LIMIT``
      - None
      - Credit + 1
-   * - Demand at or above ``DEMAND_LEVEL`` and credit at ``CREDIT_LIMIT``
+   * - Demand at or above ``DEMAND_LEVEL`` and credit at or above ``CREDIT_LIMIT``
      - One urgent periodic refresh at the pointer
      - Pointer + ``2**ROW_STEP``
    * - Demand below ``DEMAND_LEVEL``, and credit 0 or the port behind
