@@ -20,9 +20,9 @@ findings S9.1 to S9.6, S10.1 to S10.13, S11.1 to S11.14, S12.1 to S12.11,
 S13.1 to S13.7 and S14.1 to S14.6. A bench run
 is named as ``+test=NAME`` or by its name alone, and its result is in the bench's
 sign-off report, not here. The sign-off bench takes at most 12 runs, so
-``lost_rail``, ``lost_rail_up`` and ``drain_stall`` run as the second parts of
-``power_timeout``, ``power_cycle`` and ``stalls``, and each can also run
-alone; their steps are named ``lost_rail, step NAME`` in the run's notes. The project's own checks are named by their make
+``lost_rail``, ``lost_rail_up``, ``drain_stall``, ``hammer_lane`` and
+``payback_g`` run as the second parts of ``power_timeout``, ``power_cycle``,
+``stalls``, ``reset_ring`` and ``bypass``, and each can also run alone; their steps are named ``lost_rail, step NAME`` in the run's notes. The project's own checks are named by their make
 targets, and their results by run in ``runs/``.
 
 .. list-table::
@@ -1787,7 +1787,8 @@ a partition, and ``tok_behind`` through reset and isolation.
        figure needs ``R`` above ``8/7 x 256 / T_v``, which the section
        states as a condition on a configuration that stalls. The change
        was not reviewed again
-     - ``payback_g`` (``make bench-payback``)
+     - ``payback_g`` (``make bench-payback`` at four shifts; at shift 0
+       also the second part of ``bypass``)
    * - S14.2
      - The row on more partitions asking than tokens free limited every
        partition's wait to 8 cycles with a free token, and S13.3 rested on

@@ -1269,8 +1269,10 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        one
    * - ``bypass``
      - Same-bank pairs at distances 1 to 5 cycles, single-bank bursts, round
-       clears against activations of the same bank
-     - Every count and queue entry matches the model, no X
+       clears against activations of the same bank. Then, after a reset,
+       ``payback_g`` at shift 0
+     - Every count and queue entry matches the model, no X. Then the
+       outcomes of ``payback_g``
    * - ``thermal``
      - Sensor writes aligned with the scheduler's reads, codes over
        ``SENS_MAX``, scales 1, 2 and 4, a power cycle at a hot temperature
@@ -1281,8 +1283,9 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        cut frames, writes during a reload
      - Register values and access, frame format and latency, last write
        wins in the partition
-   * - ``payback_a`` to ``payback_f`` (``make bench-payback``, not among
-       sign-off's runs)
+   * - ``payback_a`` to ``payback_g`` (``make bench-payback``; of these,
+       sign-off runs only ``payback_g`` at shift 0, as the second part of
+       ``bypass``)
      - Ports that pay back postponed refreshes near the token rate.
        ``ref_ready`` high, no sensor readings (scale 4), demand 0 except on
        lane 0's channels. Credits are built with demand 15 on lane 0 (in
@@ -1298,8 +1301,13 @@ a passing run is ``BENCH PASS``. The partitions are tested where they stand.
        lane 0 hammered (need 1.16), over 120 intervals. ``payback_f`` is
        ``payback_e`` at ``REF_INTERVAL`` 1200 with one lane of each other
        partition paying back as well (need 1.155), so that several
-       partitions are behind at once. Each runs at four shifts of partition
-       0's timers against the others' (``+payback_shift``)
+       partitions are behind at once. ``payback_g`` keeps the reset values
+       (``T_v`` 512, ``CREDIT_LIMIT`` 8), pays back on ``payback_f``'s lanes
+       (need 0.672 against 0.893) and holds ``ref_ready`` low on all 32
+       ports for 3,872 cycles four times, 8,300 cycles apart, over a window
+       of 100 intervals on all 256 channels. Each runs at four shifts of
+       partition 0's timers against the others' (``+payback_shift``), which
+       in ``payback_g`` moves the stalls against the timers
      - Every channel of the die gets at least one visit per expiry of the
        window once the waiting expiries have drained, and every command
        matches the model

@@ -6090,7 +6090,7 @@ module rtm_tb;
   endtask
 
   // Merged runs
-  // Four runs take a second test after their first. +second_part=NAME
+  // Five runs take a second test after their first. +second_part=NAME
   // replaces it, and +second_part=none runs the first test alone.
   function automatic string second_part_of(string name);
     case (name)
@@ -6098,6 +6098,7 @@ module rtm_tb;
       "power_timeout": return "lost_rail";
       "stalls": return "drain_stall";
       "reset_ring": return "hammer_lane";
+      "bypass": return "payback_g";
       default: return "none";
     endcase
   endfunction
@@ -6228,8 +6229,10 @@ module rtm_tb;
     end
     model.saturated_unjudged = 0;
     /* verilator unroll_disable */
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 8; p++) begin
       model.refusals_open[p] = 0;
+      model.interval_written[p] = 0;
+    end
 
     seed_random();
     default_config();
