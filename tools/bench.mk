@@ -95,7 +95,7 @@ bench-netlist:
 # at 255, in payback_e all four lanes of partition 0 pay back, and in payback_f one lane of each other
 # partition as well. payback_g pays back on the lanes of payback_f at the reset values through four stalls
 # of ref_ready on every port, and its shift moves the stalls against the timers. Each run takes 10 to 20 s.
-# These runs are not in the sign-off bench.
+# Of these, only payback_g at shift 0 is in the sign-off bench, as the second part of bypass.
 PAYBACK_RUNS   ?= payback_a payback_b payback_c payback_d payback_e payback_f payback_g
 PAYBACK_SHIFTS ?= 0 128 256 384
 
