@@ -61,7 +61,8 @@ if [ "$bench_only" != 1 ]; then
 fi
 
 # Find the flop that each scan_out shows, at the end of its top chain
-# Each chain is walked back from its scan_out buffer through buffers and inverters, and must hold as many
+# Each chain is walked back from its scan_out buffer through buffers and inverters (the repair also uses
+# the clock inverters CKINVDC on scan paths), and must hold as many
 # top flops as the chain list gives.
 if [ "$bench_only" != 1 ]; then
   top_chains=${TOP_CHAINS:-${top_netlist%.v}_chains.txt}
@@ -103,7 +104,7 @@ def flop_behind(net):
         cell, pins = instances[drivers[net]]
         if cell.startswith("SDFH"):
             return drivers[net]
-        if not re.match(r"(BUF|HB|INV)", cell) or len(pins.get("A", [])) != 1:
+        if not re.match(r"(BUF|HB|INV|CKINVDC)", cell) or len(pins.get("A", [])) != 1:
             return None
         net = pins["A"][0]
     return None
