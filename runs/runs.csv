@@ -92,3 +92,21 @@ rtm_part-1.3-trial-m6-416-2.97,2026-12-28,9a59f91,rtm_part,grt,23.8,0,10.9,0,,,,
 rtm_top-1.3-trial-m6-416-2.97,2026-12-28,9a59f91,rtm_top,final,54.1,0,6.1,0,,,,"top over the trial partition: the flow's own slack; VDD_RM 1.77% and VSS 1.71% in a scratch analysis, VDD_AO 1.53% in sign-off's ir check"
 rtm_part-release-1.3-run2,2026-12-28,d070e53,rtm_part,signoff,39.5,0,9.5,0,0,6074.6,37437,"release 1.3 second run, M6 straps 0.416 um every 2.97 um: SIGNOFF PASS, 28 passed; drop 0.34%; mutants 29 of 30, 17 of 20"
 rtm_top-release-1.3-run2,2026-12-28,d070e53,rtm_top,signoff,47.0,0,5.7,0,0,5061.6,35537,"release 1.3 second run: SIGNOFF PASS, 29 passed; VDD_AO 1.53%, VDD_RM 1.76%, VSS 1.71%; hold ECO 0 cells; mutants 28 of 30, 14 of 20"
+rtm_part-1.5-grt-02f0748,2026-12-28,02f0748,rtm_part,grt,20.6,0,10.9,1,,,,"release run start at 02f0748, PLACE_DENSITY 0.68: the flow's own slack at global routing; stopped on one track of M2 overflow west of lane 1's inner macro"
+rtm_part-1.5-trial-corner-blockage,2026-12-28,02f0748,rtm_part,grt,9.9,0,10.2,4,,,,"scratch trial: partial placement blockage (50%) in the corner of lane 1's inner macro; the tight spot moved down the macro's side; dropped"
+rtm_part-1.5-trial-pin-last,2026-12-28,02f0748,rtm_part,grt,,,,4,,,,"scratch trial: tok_behind at the end of the north pin list; dropped"
+rtm_part-1.5-trial-density-0.66,2026-12-28,bea27a8,rtm_part,grt,9.9,0,10.1,0,,,,"PLACE_DENSITY 0.66 on the final RTL: the flow's own slack at global routing; taken (90624a1)"
+rtm_part-release-1.4-run2,2026-12-28,08c5cfc,rtm_part,signoff,29.7,0,9.3,0,0,,38636,"release 1.4 second run: SIGNOFF PASS, 28 passed, release bars 29 passed; drop 0.34%; mutants 29 of 30, 17 of 20; top stopped during its sign-off"
+rtm_part-1.5-first-run,2026-12-28,842667b,rtm_part,signoff,22.4,0,10.7,0,0,,39752,"first release 1.5 run, before the scheduler's pay-back rule for a port that is behind; build lost with the machine before the project's checks ended: SIGNOFF PASS, 28 passed, release bars 29 passed; drop 0.34%; power 71.0 mW; mutants 29 of 30, 17 of 20"
+rtm_top-1.5-first-run,2026-12-28,842667b,rtm_top,signoff,46.0,0,4.3,0,0,,35656,"first release 1.5 run, before the scheduler's pay-back rule; build lost: SIGNOFF PASS, 29 passed; VDD_AO 1.69%, VDD_RM 1.76%, VSS 1.55%; hold ECO 1 cell; mutants 28 of 30, 15 of 20"
+rtm_part-1.5-grt-a8413cf,2026-12-29,a8413cf,rtm_part,grt,9.6,0,,2,,,,"PLACE_DENSITY 0.66 with the scheduler's pay-back gate: the flow's own slack at global routing; two M6 edges one track over the adjusted capacity west of lane 3's inner macro"
+rtm_part-1.5-trial-density-0.64,2026-12-29,a8413cf,rtm_part,grt,14.1,0,10.2,0,,,,"scratch trial: PLACE_DENSITY 0.64, the flow's own slack at global routing; taken (bb00163)"
+rtm_part-1.5-trial-density-0.62,2026-12-29,a8413cf,rtm_part,grt,9.9,0,10.1,0,,,,"scratch trial: PLACE_DENSITY 0.62; routed, not taken"
+rtm_part-1.5-final-bb00163,2026-12-29,bb00163,rtm_part,final,21.9,0,9.4,0,0,,,"working build: the flow's own slack on the final database"
+rtm_top-1.5-grt-3936d7f,2026-12-29,3936d7f,rtm_top,grt,,,,20,,,,"PLACE_DENSITY 0.64 over the partition of bb00163: 20 tracks short on M2, M4 and M6 in the north band near x = 880 um after the repair rebuilt 299 cones of the allocator"
+rtm_top-1.5-trial-density-0.62,2026-12-29,3936d7f,rtm_top,grt,-3.4,-9.6,5.0,0,0,,,"scratch trial: PLACE_DENSITY 0.62, the flow's own slack at global routing; detailed routing clean; not taken"
+rtm_top-1.5-trial-density-0.60,2026-12-29,3936d7f,rtm_top,grt,8.5,0,4.8,0,0,,,"scratch trial: PLACE_DENSITY 0.60, the flow's own slack at global routing; detailed routing clean; taken (b23302a)"
+rtm_top-1.5-trial-skip-pin-swap,2026-12-29,3936d7f,rtm_top,grt,-921.5,-77803.4,5.5,0,0,,,"scratch trial: PLACE_DENSITY 0.64 with the repair's pin swaps and cone rebuilds off; dropped"
+rtm_top-1.5-final-b23302a,2026-12-29,b23302a,rtm_top,final,39.9,0,5.1,0,0,,,"working build: the flow's own slack on the final database; hold ECO 0 cells"
+rtm_part-release-1.5,2026-12-30,54d8cc1,rtm_part,signoff,30.1,0,9.7,0,0,6328.2,38716,"release 1.5 run: SIGNOFF PASS, 27 passed (lock not applicable, no ../shared at the start); drop 0.34%; power 70.8 mW; mutants 29 of 30, 17 of 20"
+rtm_top-release-1.5,2026-12-30,54d8cc1,rtm_top,signoff,49.3,0,3.4,0,0,5054.3,35445,"release 1.5 run: SIGNOFF PASS, 28 passed; VDD_AO 1.84%, VDD_RM 1.68%, VSS 1.51%, both levels 2.02%; hold ECO 0 cells; mutants 28 of 30, 15 of 20"
