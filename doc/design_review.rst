@@ -1725,7 +1725,7 @@ most two expiries waiting.
      - ``payback_a``, ``payback_b``, ``payback_c``
 
 Review of the allocator's order for partitions that are behind (R19, release 1.5)
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 The plan as changed, *Mandovi-RTM Interface*, sections Tokens, the partition's
 pin table, Longest ``ref_ready`` low time, Drain time-out and Refresh

@@ -13,10 +13,10 @@ block's request, and the rest of the block on ``VDD_AO``. Ports, registers
 and protocols are defined in *Mandovi-RTM Interface*, and the design is
 described in *Mandovi-RTM Specification*.
 
-The figures in this guide come from the release 1.3 run of ``make signoff``
-at ``d070e53``, from an empty build, recorded in *Release 1.3 sign-off run*,
-unless another record is named. That run signed off both levels, and ``signoff run --release``
-passed at both levels in the same clone.
+The figures in this guide come from the release 1.5 run of ``make signoff``
+at ``54d8cc1``, from an empty build, recorded in *Release 1.5 sign-off run*,
+unless another record is named. That run signed off both levels, and ``signoff run --release`` passed at
+both levels in the same clone.
 
 Placement on the die
 ====================
@@ -189,15 +189,15 @@ Static drop at peak load, at the slow corner:
      - Limit
      - Record
    * - ``VDD_AO``, top
-     - 1.53%
+     - 1.84%, at the east-west clock trunk
      - 2.0%
-     - *Release 1.3 sign-off run*
+     - *Release 1.5 sign-off run*
    * - ``VDD_RM``, top
-     - 1.76%, at ``u_part_7``
+     - 1.68%, at ``u_part_7``
      - 2.0%
      - Same
    * - ``VSS``, top
-     - 1.71%
+     - 1.51%
      - 2.0%
      - Same
    * - ``VDD_RM``, partition
@@ -209,11 +209,11 @@ Static drop at peak load, at the slow corner:
      - 0.4%
      - Same
    * - ``VDD_RM``, both levels added
-     - At most 2.10%, at ``u_part_7``
+     - At most 2.02%, at ``u_part_7``
      - 2.4%
-     - *Release 1.3 sign-off run*
+     - Same
 
-The top's figures count each partition at 70.7 mW (71.3 mW in release 1.2). They rest on the
+The top's figures count each partition at 70.8 mW. They rest on the
 memories' typical-only views, so they are estimates. The first release 1.1
 run read 2.06% on ``VDD_RM`` at ``u_part_7`` over the release 1.0 grid; the
 grid above, with every M8 place filled and both supply nets under every bump
@@ -221,7 +221,7 @@ row, brought it to 1.90% (*Top closure*, section Release 1.1). With each
 partition counted at 89.2 mW, each ``VDD_RM`` bump carried about 36 mA
 (record *Supply grid of rtm_top*). The IR maps of ``VDD_AO`` and ``VDD_RM``
 at the top, and of ``VDD_RM`` in the partition, in ``doc/images`` are those
-of the release 1.3 run. The analysis takes each partition's current in at a
+of the release 1.5 run. The analysis takes each partition's current in at a
 node of its M6 supply pins near its centre, so most of the top's ``VDD_RM``
 and ``VSS`` drop lies in those straps. With the partition 2.97 um lower and
 its straps 0.288 um wide every 2.7 um, the drop at ``u_part_7`` rose to 2.03%
@@ -932,10 +932,10 @@ therefore an estimate:
 * The views charge 1.345 pJ at every edge of a memory's clock pin, about
   6.0 mW for a two-port memory and 3.1 mW for the single-port one at
   1.1 GHz, above the specification's 2.0, 0.8 and 1.5 mW.
-* In the release 1.3 run the partition drew 70.7 mW, 57.6 mW of it in its
-  memories' views, with each memory counted once.
-* In the same run the top drew 578.2 mW, of which 565.9 mW in the eight
-  partitions. The drop figures above take each partition at 70.7 mW.
+* In the release 1.5 run the partition drew 70.8 mW, with each memory
+  counted once at its view's power.
+* In the same run the top drew 578.5 mW, of which 566.3 mW in the eight
+  partitions. The drop figures above take each partition at 70.8 mW.
 
 The memories are simulated with the project's own models. The thermal map
 relies on a read of a word that a write changes at the same edge returning
@@ -956,28 +956,39 @@ sign-off or in the README, with what else bears on integration.
      - State
      - Record
    * - Release bars
-     - Passed on release 1.3 at both levels: ``signoff run --release`` on
+     - Passed on release 1.5 at both levels: ``signoff run --release`` on
        the top (30 checks) and on the partition (29)
-     - *Release 1.3 sign-off run*
+     - *Release 1.5 sign-off run*
    * - Hold margin at the fast corner
-     - +5.7 ps at the top in release 1.3's sign-off, at FF, with no hold
-       cell from the ECO stage, whose margin is 3 ps on OpenRCX's parasitics
-       (+5.2 ps in release 1.2). A change to the top's layout should be
-       judged on those parasitics
-     - *Release 1.3 sign-off run*
+     - +3.4 ps at the top in release 1.5's sign-off, at FF, from the input
+       ``act_row[527]`` to its register in a slice, with no hold cell from
+       the ECO stage, whose margin is 3 ps on OpenRCX's parasitics. A change
+       to the top's layout should be judged on those parasitics
+     - *Release 1.5 sign-off run*
    * - Timing views against flat timing
-     - Within 0.84 ps of flat timing on the worst path through every pin
-       in release 1.3, and pessimistic by more than 10 ps on 5,371 of the
-       25,600 figures, up to 19.03 ps (see `Views`_)
-     - *Release 1.3 sign-off run*
+     - Within 0.92 ps of flat timing on the worst path through every pin
+       in release 1.5, and pessimistic by more than 10 ps on 6,756 of the
+       25,664 figures, up to 20.77 ps (see `Views`_)
+     - *Release 1.5 sign-off run*
    * - Lost rail
      - Every top output and always-on register is defined from the end of
        the flush on the RTL in four states, and on the final netlists of
-       release 1.3, with the stations' status snapshots, and a ``scan_out``
+       release 1.5, with the stations' status snapshots, and a ``scan_out``
        bit whose chain ends on one, defined 16 ``clk_ring`` cycles later.
        ``REFUSE_COUNT`` restarts from 0 (see `Lost rail`_)
-     - *Release 1.3 sign-off run*, *Mandovi-RTM Design Review*, rows R16,
+     - *Release 1.5 sign-off run*, *Mandovi-RTM Design Review*, rows R16,
        S11.1 to S11.14
+   * - Stalls of ``ref_ready`` at the limit
+     - Stalls at the limit (3,872 cycles at the defaults) lose no expiry
+       when they are at least ``N = (8 x (CREDIT_LIMIT + 1) + 1) / (7/8 x
+       R / 32 - 8 / T_v)`` cycles apart, about 8,300 at the defaults,
+       whether or not visits pay back. The figure needs ``R`` above ``8/7 x
+       256 / T_v`` (0.571 at ``T_v`` 512) and ``CREDIT_LIMIT`` at 12 or
+       less; a configuration that stalls near the limit must keep both.
+       ``payback_g`` runs four stalls 8,300 cycles apart at the defaults
+       while ports pay back, on all 32 ports
+     - *Mandovi-RTM Interface*, Longest ``ref_ready`` low time;
+       *Mandovi-RTM Design Review*, S14.1
    * - Review findings without a test
      - S11.4 (a regulator that lowers ``reg_rm_good`` after the outputs
        fail) and S11.11 (``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` at 0 and
@@ -989,27 +1000,25 @@ sign-off or in the README, with what else bears on integration.
        the port's order
    * - Mutants
      - Partition 29 of 30, and 17 of 20 in control logic; top 28 of 30, and
-       14 of 20, at its bar. Four survivors are in the port change's
-       pointers and order, two in partition 0 and two in the port
-       controllers of other partitions. Checks added after the run catch
-       three of them in sign-off's own mutant check (a CI trial); 108, and a
-       control mutant that the run's bench caught (109), survive there
-     - *Release 1.3 sign-off run*
+       15 of 20. The survivors, and what they leave untested, are listed in
+       the README's open items
+     - *Release 1.5 sign-off run*
    * - Cell counts
-     - Partition 32,491 synthesized at ``MITQ_DEPTH`` 32, the top of its
-       range, and 37,437 placed, against the estimate of 39,000. Top 23,880
-       synthesized and 35,537 placed, against about 25,000.
-     - *Release 1.3 sign-off run*
+     - Partition 33,313 logic cells synthesized at ``MITQ_DEPTH`` 32, the
+       top of its range, and 38,716 in the final netlist, against the
+       estimate of 39,000. Top 24,316 synthesized and 35,445 in the final
+       netlist, against about 25,000.
+     - *Release 1.5 sign-off run*
    * - Scan capture
      - Not timed, and no test patterns generated
      - None
    * - Hand-off trial
-     - Passed on the release 1.3 data: 15 of 15 timer sessions read every
-       view (top hold +5.7 ps at FF, setup +47.0 ps at SS), and KLayout read
+     - Passed on the release 1.5 data: 15 of 15 timer sessions read every
+       view (top hold +3.5 ps at FF, setup +49.9 ps at SS), and KLayout read
        both GDS files
-     - *Release 1.3 sign-off run*
+     - *Release 1.5 sign-off run*
 
-Other results of the release 1.3 run bear on integration. The top's die is
-139,879 um2 with its rows 68.1% filled, and the partition's die 15,318 um2.
+Other results of the release 1.5 run bear on integration. The top's die is
+143,017 um2 with its rows 68.5% filled, and the partition's die 15,700 um2.
 The power-cycle run on the netlists passed from an unknown and from a zero
-start, and on the lost rail.
+start, and on the lost rail, with the chain walk of ``c768a2b``.
